@@ -1,0 +1,99 @@
+Isaac-LTA design review
+=======================
+
+Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R14 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Two sequencer states wait for flags on lanes 0 and 1. With 1 ns of skew the second flag arrives one cycle after the first, is compared with the old state's entry and is lost. A third transition in the next cycle finds no entry fetched.
+     - high
+     - Every flag vector is compared with both branches of the current state in the cycle it arrives. The final form reads both tables inside the state loop (R14).
+     - bench run trigger
+     - planned
+   * - R2
+     - Software configures a lane while its rx gate is closed, rx_clk is stopped or ``rx_rst_n`` is low. The handshake into rx_clk never completes and APB hangs. A PHY reset also wipes the lane's settings.
+     - high
+     - Lane registers on the ungated core_clk branch, reset by ``core_rst_n`` only, behind write-enable gates. The rx logic reads them as levels qualified by synchronized enables. Every access ends in a fixed number of cycles, with ``cfg_err`` where the logic behind it is in reset.
+     - bench run lane configuration
+     - planned
+   * - R3
+     - With 0.3 ns of pair skew the two elastic-buffer synchronizers deliver word k of the two lanes -1 to +2 cycles apart. A trailing lane read without delay meets entry k before its write and takes the word from 32 entries earlier.
+     - high
+     - Word-indexed deskew with an occupancy check and a register delay on the trailing lane (8 cycles since R12).
+     - bench run deskew
+     - planned
+   * - R4
+     - Two capture-all lanes offer 1.25 G records/s against 0.8 G drained. The FIFO stays full, and the overflow record and a trigger record inside the overload compete with ordinary records and are lost.
+     - medium
+     - Entries kept back from ordinary records, priority trigger, overflow, ordinary. The overflow record carries the drop count and the time of the first drop. The reserve and the gap rule were reworked in R13.
+     - bench run overload
+     - planned
+   * - R5
+     - A 12-bit APB address reaches 1,024 words, while the two tables alone take 1,024 and the eight lane windows 2,048.
+     - medium
+     - 16-bit ``apb_paddr`` with the map in Isaac-LTA interface, section Top-level APB map.
+     - bench run address map
+     - planned
+   * - R6
+     - ``rx_rst_n_2`` alone in mid-traffic drops the elastic-buffer write pointer from Gray 0001111 to 0, four bits at once. The unreset reader sees a mixed value and replays about 113 unwritten entries with random flags. ``core_rst_n`` alone replays words and ``trace_rst_n`` alone resends records.
+     - high
+     - Every two-sided crossing is reset from both domains through the AND of both raw resets. Ports stay closed until both sides are out of reset, and a reader treats its buffer as empty while the writer is in reset.
+     - bench run resets
+     - planned
+   * - R7
+     - At power-up with no link the root gates close from the first reset edge, so synchronous-reset registers see no clock in reset. ``trig_out`` and the formatter write pointer keep power-up values and give a false trigger and random records.
+     - high
+     - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
+     - four-state reset simulation with all lanes idle and one rx_clk stopped, gate-level simulation from random starts
+     - planned
+   * - R8
+     - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
+     - high
+     - The top enable includes an open configuration or table access and a pending arm. ``arm_in`` is registered on the ungated branch. The bridge drives gated logic only once the gate is open.
+     - bench run wake-up
+     - planned
+   * - R9
+     - At the top, 540 SRAM inputs need two to three ``BUFx2`` each at FF, scan adds 1.4 to 4.8%, and 864 lane-to-top bits need three to five each if the top is 70 ps late. The total is 17 to 31% of standard-cell area against 8%.
+     - high
+     - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
+     - hold-buffer script at each level after routing
+     - planned
+   * - R10
+     - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
+     - high
+     - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
+     - clock scripts for insertion and skew at SS, TT and FF, flat timing script
+     - planned
+   * - R11
+     - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
+     - medium
+     - A 14-bit tag defined after deskew. Match flags end at the trigger tap, ahead of deskew.
+     - bench run and synthesis at ``NUM_FILTERS`` = 12 as well as the chosen value
+     - planned
+   * - R12
+     - Header removal leaves one empty rx_clk cycle in 33, placed by each lane's block alignment. At Gen2 it lasts 3.49 core_clk cycles. With almost no skew the lane that showed its marker first can reach its empty cycle first, and its word k then arrives after the trailing word has left a three-cycle delay. The pairing is lost. Tests with equal block alignment on both lanes pass.
+     - high
+     - Trailing delay of 8 cycles (4 edges for the empty cycle, 2 of synchronizer spread, 1 of write-to-read turnaround, 1 spare). The buffer then holds at most 23 of 32 entries at 24 ns of skew.
+     - bench run deskew, with unequal block alignment on the two lanes at Gen2 and Gen3 and near-zero skew in both orders
+     - planned
+   * - R13
+     - Ordinary records arrive every core_clk cycle and the port drains 0.711 per cycle. Each drop next to the full FIFO opens a new gap whose overflow record takes a reserved entry, and then every freed entry by priority. Occupancy stays at 126 or above and no ordinary record is captured while the load lasts, although the throughput figure still reads 1.0. With ``trace_ready`` low, overflow records fill the reserve and the next trigger finds no room.
+     - high
+     - The last two entries are kept for trigger records only. A gap stays open until the FIFO holds at most 96 records, then its one overflow record is written and ordinary records are admitted again. Under sustained overload this gives one overflow record per 100 ordinary records.
+     - bench run overload, sustained with the port ready and with ``trace_ready`` held low, triggers inside the overload
+     - planned
+   * - R14
+     - With the current and successor entries in registers and the tables outside the loop, each transition needs two cycles before its successors are registered. Five flags on consecutive cycles, each causing a transition, are evaluated in cycles 1, 2, 4, 6 and 8, and the last launches ``trig_out`` at edge 8 against the limit of 7. A further level of prefetch needs four reads per cycle from two single-port tables.
+     - high
+     - The table read is inside the state loop. The table output feeds the compare, and the selected next state addresses both tables. One transition per cycle, ``trig_out`` at edge 4 of 7. The loop leaves 888.8 - 239.8 - 55.0 - 26.7 = 567 ps for compare and select (estimate, typical-only SRAM model).
+     - bench run trigger with runs of a transition in each cycle, sign-off setup timing of the loop at SS
+     - planned
