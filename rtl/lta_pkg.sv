@@ -2,7 +2,7 @@
 package lta_pkg;
 
   // SIZING
-  localparam int NUM_FILTERS = 8;   // per-lane filter comparators, 4 to 12
+  localparam int NUM_FILTERS = 12;  // per-lane filter comparators, 4 to 12
   localparam int MAX_FILTERS = 12;  // width of the flag field in the lane tag
   localparam int NUM_LANES = 8;
   localparam int NUM_PAIRS = 4;

@@ -1,0 +1,246 @@
+// Trigger sequencer: a two-branch state machine whose entries sit in two single-port tables.
+module top_sequencer
+  import lta_pkg::*;
+(
+  input  logic                             clk,          // column 8 of the top gate
+  input  logic                             rst_n,
+
+  // FLAGS FROM THE TOP INPUT REGISTERS
+  input  logic [NUM_LANES-1:0]             lane_valid,
+  input  logic [NUM_LANES*NUM_FILTERS-1:0] lane_flags,
+
+  // ARM CONTROL
+  input  logic                             arm,
+  input  logic                             disarm,
+  input  logic [7:0]                       start_state,
+
+  // TABLE ACCESS FROM APB
+  input  logic                             table_request,
+  input  logic                             table_write,
+  input  logic                             table_select,
+  input  logic [7:0]                       table_index,
+  input  logic [30:0]                      table_wdata,
+  output logic [30:0]                      table_rdata,
+
+  // STATUS AND TRIGGER
+  output logic                             armed,
+  output logic [7:0]                       state,
+  output logic                             trig_out,
+  output logic [7:0]                       trigger_state,
+  output logic [7:0]                       trigger_next_state,
+  output logic [15:0]                      trigger_count
+);
+
+  // Entry fields
+  localparam int LANE_MASK_LSB = 12;
+  localparam int NEXT_STATE_LSB = 20;
+  localparam int TRIGGER_BIT = 28;
+  localparam int STOP_BIT = 29;
+  localparam int VALID_BIT = 30;
+  localparam int ENTRY_BITS = 31;
+
+  // FLAG ROUTING REGISTER
+  logic [NUM_LANES*NUM_FILTERS-1:0] flags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        flags[lane*NUM_FILTERS +: NUM_FILTERS] <= lane_flags[lane*NUM_FILTERS +: NUM_FILTERS] & {NUM_FILTERS{lane_valid[lane]}};
+      end
+    end
+  end
+
+  // STATE TABLES
+  // Both tables are read at the address chosen in the same cycle, so their outputs always hold
+  // the two branches of the current state and the loop takes a transition in every cycle.
+  logic        table_enable;
+  logic [1:0]  table_write_enable;
+  logic [7:0]  table_addr;
+  logic [63:0] table_write_data;
+  logic [63:0] table_read_data [2];
+  logic [ENTRY_BITS-1:0] entry [2];
+
+  assign table_write_data = {{(64 - ENTRY_BITS){1'b0}}, table_wdata};
+  assign table_write_enable[0] = table_request & table_write & ~table_select;
+  assign table_write_enable[1] = table_request & table_write & table_select;
+
+  lta_ram_table u_table0 (
+    .clk          (clk),
+    .enable       (table_enable),
+    .write_enable (table_write_enable[0]),
+    .addr         (table_addr),
+    .write_data   (table_write_data),
+    .read_data    (table_read_data[0])
+  );
+
+  lta_ram_table u_table1 (
+    .clk          (clk),
+    .enable       (table_enable),
+    .write_enable (table_write_enable[1]),
+    .addr         (table_addr),
+    .write_data   (table_write_data),
+    .read_data    (table_read_data[1])
+  );
+
+  // Bits 63:31 are reserved, written 0 and never read.
+  assign entry[0] = table_read_data[0][ENTRY_BITS-1:0];
+  assign entry[1] = table_read_data[1][ENTRY_BITS-1:0];
+  assign table_rdata = table_select ? entry[1] : entry[0];
+
+  // BRANCH EVALUATION
+  logic [NUM_LANES-1:0] lane_hit [2];
+  logic [1:0] branch_match;
+  logic       take_branch0;
+  logic       take_branch1;
+  logic [7:0] next_state;
+  logic       fire;
+  logic       stop;
+  logic       arm_load;
+
+  always_comb begin
+    for (int branch = 0; branch < 2; branch++) begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_hit[branch][lane] = entry[branch][LANE_MASK_LSB + lane] & (|(flags[lane*NUM_FILTERS +: NUM_FILTERS] & entry[branch][NUM_FILTERS-1:0]));
+      end
+      branch_match[branch] = entry[branch][VALID_BIT] & (|lane_hit[branch]);
+    end
+  end
+
+  assign take_branch0 = armed & branch_match[0];
+  assign take_branch1 = armed & branch_match[1] & ~branch_match[0];
+
+  always_comb begin
+    if (take_branch0) begin
+      next_state = entry[0][NEXT_STATE_LSB +: 8];
+    end else if (take_branch1) begin
+      next_state = entry[1][NEXT_STATE_LSB +: 8];
+    end else begin
+      next_state = state;
+    end
+  end
+
+  assign fire = (take_branch0 & entry[0][TRIGGER_BIT]) | (take_branch1 & entry[1][TRIGGER_BIT]);
+  assign stop = (take_branch0 & entry[0][STOP_BIT]) | (take_branch1 & entry[1][STOP_BIT]);
+
+  // An arm request while armed is ignored, and a disarm in the same cycle wins.
+  assign arm_load = arm & ~armed & ~disarm;
+
+  // The table port serves the loop while armed, the start state on arming, else APB.
+  assign table_enable = armed | arm_load | table_request;
+
+  always_comb begin
+    if (armed) begin
+      table_addr = next_state;
+    end else if (arm_load) begin
+      table_addr = start_state;
+    end else begin
+      table_addr = table_index;
+    end
+  end
+
+  // STATE AND ACTION REGISTER
+  logic       fire_pending;
+  logic [7:0] fire_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      state <= '0;
+      fire_pending <= 1'b0;
+      fire_state <= '0;
+    end else begin
+      if (disarm || stop) begin
+        armed <= 1'b0;
+      end else if (arm_load) begin
+        armed <= 1'b1;
+      end
+      if (arm_load) begin
+        state <= start_state;
+      end else begin
+        state <= next_state;
+      end
+      fire_pending <= fire;
+      fire_state <= state;
+    end
+  end
+
+  // TRIGGER OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trig_out <= 1'b0;
+      trigger_state <= '0;
+      trigger_next_state <= '0;
+      trigger_count <= '0;
+    end else begin
+      trig_out <= fire_pending;
+      if (fire_pending) begin
+        trigger_state <= fire_state;
+        trigger_next_state <= state;
+        trigger_count <= trigger_count + 16'd1;
+      end
+    end
+  end
+
+  // CHECKS
+  // A behavioural model of the branch rule runs beside the loop. In every armed cycle the
+  // evaluated flag vector must move the state at the next edge, and a trigger must leave on
+  // trig_out two edges after its evaluation. The flags were at the lane output registers two
+  // edges before the evaluation, so trig_out follows them by four edges against a bound of seven.
+  localparam int TRIGGER_BOUND = 7;
+  localparam int ARRIVAL_TO_EVALUATION = 2;
+  localparam int EVALUATION_TO_TRIGGER = 2;
+
+  function automatic logic model_branch(input logic [ENTRY_BITS-1:0] branch_entry, input logic [NUM_LANES*NUM_FILTERS-1:0] flag_vector);
+    logic hit;
+    hit = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int filter = 0; filter < NUM_FILTERS; filter++) begin
+        if (branch_entry[LANE_MASK_LSB + lane] && branch_entry[filter] && flag_vector[lane*NUM_FILTERS + filter]) begin
+          hit = 1'b1;
+        end
+      end
+    end
+    return branch_entry[VALID_BIT] && hit;
+  endfunction
+
+  logic       model_take0;
+  logic       model_take1;
+  logic       model_fire;
+  logic [7:0] model_next;
+  logic       check_transition;
+  logic [7:0] check_state;
+  logic [EVALUATION_TO_TRIGGER-1:0] check_fire;
+
+  always_comb begin
+    model_take0 = armed && model_branch(entry[0], flags);
+    model_take1 = armed && !model_take0 && model_branch(entry[1], flags);
+    if (model_take0) begin
+      model_next = entry[0][NEXT_STATE_LSB +: 8];
+    end else if (model_take1) begin
+      model_next = entry[1][NEXT_STATE_LSB +: 8];
+    end else begin
+      model_next = state;
+    end
+    model_fire = (model_take0 && entry[0][TRIGGER_BIT]) || (model_take1 && entry[1][TRIGGER_BIT]);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_transition <= 1'b0;
+      check_state <= '0;
+      check_fire <= '0;
+    end else begin
+      check_transition <= armed && (model_take0 || model_take1);
+      check_state <= model_next;
+      check_fire <= {check_fire[EVALUATION_TO_TRIGGER-2:0], model_fire};
+      assert (ARRIVAL_TO_EVALUATION + EVALUATION_TO_TRIGGER <= TRIGGER_BOUND) else $error("trigger pipeline deeper than the bound");
+      assert (!armed || (table_enable && table_addr == model_next)) else $error("sequencer skipped the table read of the next state");
+      assert (!check_transition || state == check_state) else $error("flag vector lost its transition");
+      assert (trig_out == check_fire[EVALUATION_TO_TRIGGER-1]) else $error("trig_out missed its trigger");
+      assert (!(armed && table_request)) else $error("table access while armed");
+    end
+  end
+
+endmodule
