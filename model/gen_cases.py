@@ -1,0 +1,1471 @@
+#!/usr/bin/env python3
+"""Usage: python3 model/gen_cases.py [RUN ...]   (make model-cases: rewrites tests/cases/ byte for byte)"""
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lta_model as m  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/gen_cases.py"
+
+CORE_PS = 888.8
+GEN3_PS = 1551.5
+GEN2_PS = 3103.0
+PPM = [120, -260, 330, -140, 210, -380, 40, 290]
+SCRAMBLER_SEED = 0x2F3A_5C71_9E0B_D4
+FULL = (1 << 72) - 1
+
+# REGISTERS
+LANE_CTRL, LANE_STATUS, ERRORED_COUNT, DROP_COUNT, WORD_COUNT = 0x00, 0x01, 0x02, 0x03, 0x04
+ID, SEQ_CTRL, SEQ_STATUS, RECORD_CTRL, RECORD_DROPS = 0x000, 0x004, 0x008, 0x00C, 0x010
+DESKEW_CTRL, DESKEW_STATUS, LINK_STATE, TIME_LO, TIME_HI = 0x014, 0x018, 0x01C, 0x020, 0x024
+EN_CAPTURE, EN_OS, EN_LINK, EN_ERRORED = 1, 2, 4, 8
+FILTER_CTRL, VALUE_LO, VALUE_HI, MASK_LO, MASK_HI, HITS = range(6)
+ID_VALUE = 0x4C544131
+
+# EXPECTATION OPTIONS
+OPTIONAL, DROPPABLE, ANY = 1, 2, 3
+
+
+def lane_addr(lane, index):
+    return 0x4000 + 0x400 * lane + 4 * index
+
+
+def filter_addr(lane, number, offset):
+    return lane_addr(lane, 0x10 + 8 * number + offset)
+
+
+def table_addr(table, entry, high=0):
+    return 0x1000 * (table + 1) + 8 * entry + 4 * high
+
+
+def branch(filters, lanes, next_state, trigger=False, stop=False, valid=True):
+    return filters | (lanes << 12) | (next_state << 20) | (int(trigger) << 28) | (int(stop) << 29) | (int(valid) << 30)
+
+
+# PAYLOAD CONTENT
+CLASS_CAPTURE = 0xC5
+CLASS_PATTERN = 0x3C
+CLASS_ALIGN = 0x96
+CLASS_PARITY = 0xE1
+OTHER_OS = 0x99
+TRIGGER_SEQUENCE = 0xA5
+RESERVED = {CLASS_CAPTURE, CLASS_PATTERN, CLASS_ALIGN, CLASS_PARITY, OTHER_OS, 0x2D, 0x33, 0x55, 0x66, 0x78, 0x1E}
+
+
+def capture_filter():
+    return m.Filter(True, 0b1000, True, False, CLASS_CAPTURE << 40, 0xFF << 40)
+
+
+def os_start_filter(lane, sequence_low=None):
+    value = OTHER_OS | ((0x10 | lane) << 8)
+    mask = 0xFFFF
+    if sequence_low is not None:
+        value |= sequence_low << 16
+        mask |= 0xFF << 16
+    return m.Filter(True, 0b1000, False, False, value << 40, mask << 40)
+
+
+def pattern_filter():
+    return m.Filter(True, 0b0011, False, False, CLASS_PATTERN, 0xFF)
+
+
+def capture_all_filter():
+    return m.Filter(True, 0b0001, True, False, 0, 0)
+
+
+class LaneBuilder:
+    def __init__(self, lane, encoding, seed):
+        self.lane = lane
+        self.encoding = encoding
+        self.stream = m.LaneStream(encoding, 0, SCRAMBLER_SEED)
+        self.rng = random.Random(seed * 7919 + lane)
+        self.counter = 0
+        self.pwords = m.PAYLOAD_WORDS[encoding]
+        self.written = 0
+
+    def word(self, segment, cls=None):
+        while cls is None:
+            cls = self.rng.randrange(256)
+            if cls in RESERVED:
+                cls = None
+        value = cls | ((0x40 | (self.lane << 3) | (segment & 7)) << 8) | ((self.counter & 0xFFFF) << 16)
+        self.counter += 1
+        return value
+
+    def zeros(self, segment, count):
+        for _ in range(count):
+            self.stream.block("data", [0] * self.pwords, segment=segment)
+
+    def data(self, segment, classes=None):
+        classes = classes or {}
+        words = [self.word(segment, classes.get(j)) for j in range(self.pwords)]
+        self.stream.block("data", words, segment=segment)
+        self.written += 1
+        return len(self.stream.blocks()) - 1
+
+    def ordered_set(self, segment, type_byte, sequence=0):
+        first = type_byte | ((0x10 | self.lane) << 8) | ((sequence & 0xFFFF) << 16)
+        words = [first] + [self.word(segment, 0x00) for _ in range(self.pwords - 1)]
+        self.stream.block("os", words, segment=segment)
+        self.written += 1
+
+    def bad(self, segment):
+        header = (0,) * m.HEADER_BITS[self.encoding]
+        words = [self.word(segment) for _ in range(self.pwords)]
+        self.stream.block("bad", words, header=header, segment=segment)
+        self.written += 1
+
+
+class Run:
+    def __init__(self, name, encoding, limit_us, min_checks, seed, lanes=range(8), ppm=PPM):
+        self.name = name
+        self.encoding = encoding
+        self.limit_us = limit_us
+        self.min_checks = min_checks
+        self.rng = random.Random(seed)
+        base = GEN3_PS if encoding == 3 else GEN2_PS
+        self.period = [base * (1 + ppm[lane] * 1e-6) for lane in range(8)]
+        self.phase = [round(self.rng.uniform(0, base), 1) for _ in range(8)]
+        self.start = [0.0] * 8
+        self.active = list(lanes)
+        self.lanes = {lane: LaneBuilder(lane, encoding, seed * 16 + lane + 1) for lane in self.active}
+        self.offsets = [0] * 8
+        self.configs = {lane: {} for lane in self.active}
+        self.record_enables = {}
+        self.deskew = {}
+        self.restart = {}
+        self.errors = {}
+        self.steer = {}
+        self.cuts = {}
+        self.shifts = {}
+        self.record_windows = []
+        self.epoch_of_segment = {}
+        self.droppable_segments = set()
+        self.optional_segments = set()
+        self.annotate = {}
+        self.wildcards = []
+        self.seqevents = []
+        self.spreads = []
+        self.actions = []
+
+    def act(self, line):
+        self.actions.append(line)
+
+    def write(self, address, data):
+        self.act("w %04x %08x" % (address, data & 0xFFFFFFFF))
+
+    def write_error(self, address, data):
+        self.act("we %04x %08x" % (address, data & 0xFFFFFFFF))
+
+    def read(self, address, data, mask=0xFFFFFFFF):
+        self.act("r %04x %08x %08x" % (address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+
+    def read_error(self, address):
+        self.act("re %04x" % address)
+
+    def set_config(self, lanes, segments, config_of):
+        for lane in lanes:
+            for segment in segments:
+                self.configs[lane][segment] = config_of(lane)
+
+    def lane_ctrl_writes(self, lanes, config_of):
+        for lane in lanes:
+            self.write(lane_addr(lane, LANE_CTRL), config_of(lane).ctrl_word())
+
+    def filter_writes(self, lane, config, numbers=None):
+        for number, flt in enumerate(config.filters):
+            if (numbers is not None and number not in numbers) or not flt.enable:
+                continue
+            for offset, value in ((VALUE_LO, flt.value), (VALUE_HI, flt.value >> 32),
+                                  (MASK_LO, flt.mask), (MASK_HI, flt.mask >> 32)):
+                if value & 0xFFFFFFFF:
+                    self.write(filter_addr(lane, number, offset), value)
+            self.write(filter_addr(lane, number, FILTER_CTRL), flt.ctrl_word())
+
+    def table_writes(self, entries):
+        for table, entry, value in entries:
+            self.write(table_addr(table, entry, 0), value)
+            self.write(table_addr(table, entry, 1), 0)
+
+    def table_reads(self, entries):
+        for table, entry, value in entries:
+            self.read(table_addr(table, entry, 0), value)
+            self.read(table_addr(table, entry, 1), 0)
+
+    def wait_gap(self, number, offset, lanes=None):
+        for lane in lanes if lanes is not None else self.active:
+            self.act("@wait_gap %d %d %d" % (lane, number, offset))
+
+    def guard_gap(self, number, gap, lanes=None):
+        """The configuration written in a gap must land before the first word after it is written."""
+        lock_words = m.LOCK_HEADERS * block_bits(self.encoding) // 32
+        for lane in lanes if lanes is not None else self.active:
+            self.act("@guard_gap %d %d %d" % (lane, number, gap + lock_words - 8))
+
+    def stop_idle_clocks(self):
+        for lane in range(8):
+            if lane not in self.active:
+                self.act("rx_clk %d 0" % lane)
+
+
+# STREAM LAYOUT
+def block_bits(encoding):
+    return m.HEADER_BITS[encoding] + 32 * m.PAYLOAD_WORDS[encoding]
+
+
+def word_unit(encoding):
+    """Blocks after which a lane stream is back on a word boundary."""
+    return 32 // math.gcd(32, block_bits(encoding))
+
+
+def codeword_blocks(encoding):
+    return m.CODEWORD_WORDS // m.PAYLOAD_WORDS[encoding]
+
+
+PREAMBLE_CACHE = {}
+
+
+def preamble_blocks(encoding, offset_bits):
+    """Shortest zero-data preamble in which every hunting start and slip direction reaches lock."""
+    key = (encoding, offset_bits)
+    if key in PREAMBLE_CACHE:
+        return PREAMBLE_CACHE[key]
+    stream = m.LaneStream(encoding, offset_bits, SCRAMBLER_SEED)
+    for _ in range(400):
+        stream.block("data", [0] * m.PAYLOAD_WORDS[encoding])
+    encoded = m.encode(stream)
+    length = block_bits(encoding)
+    worst = 0
+    for start in range(offset_bits, offset_bits + length):
+        for slip in (1, -1):
+            position = m.hunt_lock_block(encoded, encoding, start, slip, len(encoded.bits))
+            if position is None:
+                raise ValueError("no lock within the preamble")
+            worst = max(worst, (position - offset_bits) // length + 1)
+    blocks = worst + 8
+    while (offset_bits + blocks * length) % 32:
+        blocks += 1
+    PREAMBLE_CACHE[key] = blocks
+    return blocks
+
+
+def start_streams(run, gap):
+    for lane in run.active:
+        builder = run.lanes[lane]
+        builder.stream.offset_bits = run.offsets[lane]
+        builder.zeros(0, preamble_blocks(run.encoding, run.offsets[lane]))
+        builder.stream.gap(gap)
+
+
+def begin_body(run, segment, lanes=None):
+    for lane in lanes if lanes is not None else run.active:
+        builder = run.lanes[lane]
+        builder.zeros(segment, m.LOCK_HEADERS)
+        builder.written = 0
+
+
+def end_body(run, segment, gap=None, lanes=None):
+    unit = codeword_blocks(run.encoding)
+    unit = unit * word_unit(run.encoding) // math.gcd(unit, word_unit(run.encoding))
+    for lane in lanes if lanes is not None else run.active:
+        builder = run.lanes[lane]
+        while builder.written % unit:
+            builder.data(segment)
+        if gap:
+            builder.stream.gap(gap)
+
+
+def zeros_region(run, segment, blocks, gap, lanes=None):
+    """Zero data in which a lane whose alignment is unknown locks again before the next gap."""
+    unit = word_unit(run.encoding)
+    for lane in lanes if lanes is not None else run.active:
+        builder = run.lanes[lane]
+        builder.zeros(segment, ((blocks + unit - 1) // unit) * unit)
+        builder.stream.gap(gap)
+
+
+def training(run, segment, spacing=3, lanes=None):
+    for type_name in ("SLOS", "TS1", "TS2", "TS3", "TS4"):
+        for lane in lanes if lanes is not None else run.active:
+            builder = run.lanes[lane]
+            builder.ordered_set(segment, m.OS_TYPE[type_name], 0)
+            for _ in range(spacing):
+                builder.data(segment)
+
+
+def content(run, segment, blocks, lanes=None, other_every=64, skp_every=40, capture_rate=24,
+            pattern_rate=30, trigger_every=None, classes_of=None, ordered_sets=None):
+    """Data blocks with ordered sets and SKP at the same places on every lane, and filter patterns."""
+    lanes = lanes if lanes is not None else run.active
+    layout = random.Random("%s-%d" % (run.name, segment))
+    plan = []
+    for index in range(blocks):
+        if ordered_sets is not None:
+            if index in ordered_sets:
+                plan.append(("os",) + ordered_sets[index])
+            else:
+                plan.append(("data", None, None))
+        elif other_every and index % other_every == other_every // 2:
+            number = index // other_every
+            low = TRIGGER_SEQUENCE if trigger_every and number % trigger_every == 1 else 0x11
+            plan.append(("os", OTHER_OS, (number << 8) | low))
+        elif skp_every and index % skp_every == skp_every // 3:
+            plan.append(("os", m.OS_TYPE["SKP"], 0))
+        else:
+            plan.append(("data", None, None))
+    seeds = [layout.random() for _ in range(8)]
+    for lane in lanes:
+        builder = run.lanes[lane]
+        rng = random.Random(seeds[lane])
+        for index, (kind, type_byte, sequence) in enumerate(plan):
+            if kind == "os":
+                builder.ordered_set(segment, type_byte, sequence)
+                continue
+            classes = {}
+            for j in range(builder.pwords):
+                if capture_rate and rng.randrange(capture_rate) == 0:
+                    classes[j] = CLASS_CAPTURE
+                elif pattern_rate and rng.randrange(pattern_rate) == 0:
+                    classes[j] = CLASS_PATTERN
+            if classes_of:
+                classes.update(classes_of(lane, index, rng))
+            builder.data(segment, classes)
+    return plan
+
+
+def data_block_indices(run, lane, segment):
+    return [i for i, b in enumerate(run.lanes[lane].stream.blocks()) if b.segment == segment and b.kind == "data"
+            and any(b.words)]
+
+
+# EXPECTED RESULTS
+def finish(run):
+    run.results = {}
+    for lane in run.active:
+        stream = run.lanes[lane].stream
+        configs = run.configs[lane]
+        encoded = m.encode(stream)
+        first = m.decode(stream, encoded, configs)
+        m.apply_parity(stream, first.codewords)
+        blocks = stream.blocks()
+        for number, target in run.steer.get(lane, []):
+            steer_parity(blocks, first.codewords[number], target)
+        for block_index, word_index, bit in run.errors.get(lane, []):
+            blocks[block_index].words[word_index] ^= 1 << bit
+        encoded = m.encode(stream)
+        result = m.decode(stream, encoded, configs)
+        if result.partial_codewords > 1:
+            raise ValueError("%s lane %d: a codeword is cut short by a loss of lock" % (run.name, lane))
+        cut_words(run, lane, result)
+        run.results[lane] = (encoded, result)
+
+
+def steer_parity(blocks, positions, target):
+    """Sets the low byte of a codeword's parity word by choosing the top byte of one of its data words."""
+    filler_block, filler_word = positions[len(positions) - 8]
+    last_block, last_word = positions[-1]
+    base = blocks[filler_block].words[filler_word] & 0x00FFFFFF
+    for value in range(256):
+        blocks[filler_block].words[filler_word] = base | (value << 24)
+        parity = m.rs_parity_word([blocks[b].words[w] for b, w in positions[:-1]])
+        if parity & 0xFF == target:
+            blocks[last_block].words[last_word] = parity
+            return
+    raise ValueError("no filler byte gives parity byte %02x" % target)
+
+
+def cut_words(run, lane, result):
+    """An rx reset loses the words behind it; the last few before it may or may not arrive."""
+    for start, stop, margin in run.cuts.get(lane, []):
+        kept = []
+        for word in result.words:
+            if start <= word.rx_cycle < stop:
+                continue
+            if start - margin <= word.rx_cycle < start:
+                word.optional = True
+            if word.rx_cycle >= stop:
+                word.after_cut = True
+            kept.append(word)
+        result.words = kept
+        result.lock_events = [e for e in result.lock_events if not start <= e[0] < stop] + [(start, False)]
+        result.lock_events.sort()
+
+
+def word_time_ns(run, lane, rx_cycle):
+    """Arrival of a word at the lane pins, from the start of the streams."""
+    extra = sum(ps for cycle, ps in run.shifts.get(lane, []) if cycle <= rx_cycle)
+    return (run.start[lane] + run.phase[lane] + extra + (rx_cycle + 1) * run.period[lane]) / 1000.0
+
+
+def segment_at(result, cycle):
+    segment = None
+    for word in result.words:
+        if word.rx_cycle <= cycle:
+            segment = word.segment
+        elif segment is None:
+            return word.segment
+        else:
+            break
+    return segment or 0
+
+
+def link_events(run, lane, result):
+    events = []
+    for cycle, locked in result.lock_events:
+        events.append((word_time_ns(run, lane, cycle), "lock", locked, segment_at(result, cycle)))
+    for cycle, idle in result.idle_events:
+        events.append((word_time_ns(run, lane, cycle), "idle", idle, segment_at(result, cycle)))
+    for word in result.words:
+        time = word_time_ns(run, lane, word.rx_cycle)
+        if word.os_code:
+            events.append((time, "os", word.os_code, word.segment))
+        elif word.kind == "data":
+            events.append((time, "data", True, word.segment))
+    return sorted(events, key=lambda e: e[0])
+
+
+def option_of(run, segment, time_ns=None, words=()):
+    """Any ordinary record may be dropped with a count when its holding register is still full. A record
+    that may be absent for another reason is optional, which is the weaker claim."""
+    option = DROPPABLE
+    if time_ns is not None:
+        for start, stop, window_option in run.record_windows:
+            if start <= time_ns < stop:
+                option = weaker(option, window_option)
+    if any(getattr(word, "optional", False) for word in words) or segment in run.optional_segments:
+        option = OPTIONAL
+    return option
+
+
+def weaker(first, second):
+    return OPTIONAL if OPTIONAL in (first, second) else max(first, second)
+
+
+def record_lines(run):
+    entries = []
+    counts = {"capture": 0, "os": 0, "link": 0, "errored": 0}
+
+    def enabled(segment, bit):
+        return run.record_enables.get(segment, 0) & bit
+
+    def epoch(segment):
+        return run.epoch_of_segment.get(segment, 1)
+
+    def rec(order, kind, source, segment, payload, care, option, alternate=0, note_lane=15, note=0, tie=0):
+        entries.append((order, "rec %d %d %d %018x %018x %d %d %d %03x %d" % (
+            kind, source, epoch(segment), payload, care, option, alternate, note_lane, note, tie)))
+
+    # A captured word of the trailing lane that also starts an ordered set is stamped twice with its arrival.
+    ties = {}
+    for pair, trailing in getattr(run, "trailing", {}).items():
+        a, b = 2 * pair, 2 * pair + 1
+        if not run.deskew.get(pair) or a not in run.active or b not in run.active:
+            continue
+        words_a = [w for w in run.results[a][1].words if w.segment >= 1]
+        words_b = [w for w in run.results[b][1].words if w.segment >= 1]
+        for wa, wb in m.deskew_pairs(words_a, words_b, run.restart.get(pair, ())):
+            word = wa if trailing == a else wb
+            if (wa.capture or wb.capture) and word.os_code and enabled(word.segment, EN_OS | EN_CAPTURE) == EN_OS | EN_CAPTURE:
+                ties[(trailing, word.index)] = len(ties) + 1
+
+    visible = {lane: set() for lane in run.active}
+    for lane in run.active:
+        _, result = run.results[lane]
+        for word in result.words:
+            if word.os_code and enabled(word.segment, EN_OS):
+                time = word_time_ns(run, lane, word.rx_cycle)
+                note = run.annotate.get(lane, 0) & word.flags
+                care = FULL
+                option = option_of(run, word.segment, time, [word])
+                if (word.word & 0xFF) == m.OS_TYPE["SKP"]:
+                    care = FULL & ~0x7
+                    option = OPTIONAL
+                rec(time, 2, lane, word.segment, m.os_payload(word), care, option, 0, lane if note else 15, note,
+                    ties.get((lane, word.index), 0))
+                if note and option != OPTIONAL:
+                    visible[lane].add(word.index)
+                counts["os"] += 1
+            if word.errored and enabled(word.segment, EN_ERRORED):
+                time = word_time_ns(run, lane, word.rx_cycle)
+                option = option_of(run, word.segment, time, [word])
+                note = run.annotate.get(lane, 0) & word.flags
+                rec(time, 5, lane, word.segment, 0, FULL, option, 0, lane if note else 15, note)
+                if note and option != OPTIONAL:
+                    visible[lane].add(word.index)
+                counts["errored"] += 1
+
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        if not run.deskew.get(pair) or a not in run.active or b not in run.active:
+            continue
+        trailing = getattr(run, "trailing", {}).get(pair)
+        words_a = [w for w in run.results[a][1].words if w.segment >= 1]
+        words_b = [w for w in run.results[b][1].words if w.segment >= 1]
+        for wa, wb in m.deskew_pairs(words_a, words_b, run.restart.get(pair, ())):
+            if not (wa.capture or wb.capture):
+                continue
+            segment = max(wa.segment, wb.segment)
+            if not enabled(segment, EN_CAPTURE):
+                continue
+            payload, alternate = m.capture_payload(wa, wb)
+            late = max(word_time_ns(run, a, wa.rx_cycle), word_time_ns(run, b, wb.rx_cycle))
+            option = option_of(run, segment, late, [wa, wb])
+            if getattr(wa, "after_cut", False) or getattr(wb, "after_cut", False):
+                option = OPTIONAL
+            note_lane, note, tie = 15, 0, 0
+            if trailing is not None:
+                word = wa if trailing == a else wb
+                tie = ties.get((trailing, word.index), 0)
+                if tie:
+                    note = 0
+                note = run.annotate.get(trailing, 0) & word.flags
+                if note:
+                    note_lane = trailing
+                    if option != OPTIONAL:
+                        visible[trailing].add(word.index)
+            rec(late, 1, pair, segment, payload, FULL, option, alternate, note_lane, note, tie)
+            counts["capture"] += 1
+
+    for lane, mask in run.annotate.items():
+        _, result = run.results[lane]
+        for word in result.words:
+            if word.flags & mask and word.index not in visible[lane]:
+                raise ValueError("%s: lane %d word %d raises a sequencer flag that no record shows"
+                                 % (run.name, lane, word.index))
+
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        if a not in run.active or b not in run.active:
+            continue
+        epochs = sorted(set(run.epoch_of_segment.values()) | {1})
+        for number in epochs:
+            segments = lambda e: run.epoch_of_segment.get(e[3], 1) == number
+            events_a = [e for e in link_events(run, a, run.results[a][1]) if segments(e)]
+            events_b = [e for e in link_events(run, b, run.results[b][1]) if segments(e)]
+            free_old = False
+            for time, new, old, segment in m.follow_link(events_a, events_b):
+                if not enabled(segment, EN_LINK):
+                    continue
+                option = option_of(run, segment, time)
+                if old in (m.LINK_ACTIVE, m.LINK_LOW_POWER) and new in (m.LINK_LOW_POWER, m.LINK_DOWN):
+                    for alt_new, alt_old in ((m.LINK_LOW_POWER, m.LINK_ACTIVE), (m.LINK_DOWN, m.LINK_LOW_POWER),
+                                             (m.LINK_DOWN, m.LINK_ACTIVE)):
+                        if old == m.LINK_LOW_POWER and alt_old != m.LINK_LOW_POWER:
+                            continue
+                        rec(time, 3, pair, segment, alt_new | (alt_old << 4), FULL, OPTIONAL)
+                    free_old = True
+                    continue
+                care = FULL & ~(0xF << 4) if free_old else FULL
+                free_old = False
+                rec(time, 3, pair, segment, new | (old << 4), care, option)
+                counts["link"] += 1
+
+    # ordered sets sent on both lanes of a pair: their arrival stamps differ by the skew at the pins
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        if a not in run.active or b not in run.active:
+            continue
+        seen = {}
+        for lane in (a, b):
+            for word in run.results[lane][1].words:
+                seen[(lane, word.word)] = seen.get((lane, word.word), 0) + 1
+        starts_b = {}
+        for word in run.results[b][1].words:
+            if (word.word & 0xFF) == OTHER_OS and word.os_code and enabled(word.segment, EN_OS):
+                starts_b[(word.word >> 16, word.segment)] = word
+        shown = 0
+        for word in run.results[a][1].words:
+            other = starts_b.get((word.word >> 16, word.segment))
+            if (word.word & 0xFF) != OTHER_OS or not word.os_code or other is None \
+                    or not enabled(word.segment, EN_OS) or shown >= 40:
+                continue
+            if getattr(word, "optional", False) or getattr(other, "optional", False):
+                continue
+            if seen[(a, word.word)] > 1 or seen[(b, other.word)] > 1:
+                continue
+            cycles = (word_time_ns(run, b, other.rx_cycle) - word_time_ns(run, a, word.rx_cycle)) / (CORE_PS / 1000.0)
+            run.spreads.append("spread %d %d %08x %08x %.2f" % (a, b, word.word, other.word, cycles))
+            shown += 1
+
+    for time, kind, source, segment, payload in run.wildcards:
+        rec(time, kind, source, segment, payload, FULL, ANY)
+    run.ties = len(ties)
+    entries.sort(key=lambda e: e[0])
+    return [line for _, line in entries], counts
+
+
+# FILE OUTPUT
+def stim_entries(cycles):
+    entries = []
+    idle = 0
+    for valid, data in cycles:
+        if valid:
+            if idle:
+                entries.append((0, idle))
+                idle = 0
+            entries.append((1, data))
+        else:
+            idle += 1
+    if idle:
+        entries.append((0, idle))
+    entries.append((2, 0))
+    return entries
+
+
+def gap_cycle(encoded, number):
+    """rx cycle at which idle gap number (0 = after the preamble) begins."""
+    idle = 0
+    found = -1
+    for cycle, (valid, _) in enumerate(encoded.cycles):
+        if valid:
+            idle = 0
+            continue
+        idle += 1
+        if idle == m.IDLE_CYCLES + 1:
+            found += 1
+            if found == number:
+                return cycle - m.IDLE_CYCLES
+    raise ValueError("gap %d not found" % number)
+
+
+def segment_words(run, lane, segment):
+    return [w for w in run.results[lane][1].words if w.segment == segment]
+
+
+def resolve(run, line):
+    if not line.startswith("@"):
+        return [line]
+    parts = line[1:].split()
+    kind = parts[0]
+    values = [int(p) for p in parts[1:]]
+    if kind in ("wait_gap", "guard_gap"):
+        lane, number, offset = values
+        cycle = gap_cycle(run.results[lane][0], number) + offset
+        return ["%s %d %d" % ("wait_cycle" if kind == "wait_gap" else "guard_cycle", lane, cycle)]
+    if kind == "wait_word":
+        lane, segment, position = values
+        return ["wait_cycle %d %d" % (lane, segment_words(run, lane, segment)[position].rx_cycle)]
+    if kind == "figure_from":
+        return ["figure_from %d %d" % (lane, gap_cycle(run.results[lane][0], 0)) for lane in run.active]
+    if kind == "counters":
+        lines = []
+        for lane in values[1:]:
+            counted = [w for w in run.results[lane][1].words if w.segment >= 1]
+            if values[0]:
+                lines.append("r %04x %08x ffffffff" % (lane_addr(lane, WORD_COUNT), len(counted)))
+                lines.append("r %04x %08x ffffffff" % (lane_addr(lane, DROP_COUNT), 0))
+            lines.append("r %04x %08x ffffffff" % (lane_addr(lane, ERRORED_COUNT), sum(w.errored for w in counted)))
+            for number in range(4):
+                hits = sum(1 for w in counted if w.flags & (1 << number))
+                lines.append("r %04x %08x ffffffff" % (filter_addr(lane, number, HITS), hits))
+        return lines
+    if kind == "counters_from":
+        lane, segment = values
+        counted = [w for w in run.results[lane][1].words if w.segment >= segment]
+        lines = ["r %04x %08x ffffffff" % (lane_addr(lane, WORD_COUNT), len(counted)),
+                 "r %04x %08x ffffffff" % (lane_addr(lane, ERRORED_COUNT), sum(w.errored for w in counted))]
+        for number in range(4):
+            hits = sum(1 for w in counted if w.flags & (1 << number))
+            lines.append("r %04x %08x ffffffff" % (filter_addr(lane, number, HITS), hits))
+        return lines
+    raise ValueError(line)
+
+
+def write_run(run):
+    finish(run)
+    lines = ["# generated by %s" % GENERATOR]
+    lines.append("test %s" % run.name)
+    lines.append("limit_us %d" % run.limit_us)
+    lines.append("min_checks %d" % run.min_checks)
+    stim = [(2, 0)]
+    for lane in range(8):
+        base = 0
+        if lane in run.active:
+            base = len(stim)
+            stim.extend(stim_entries(run.results[lane][0].cycles))
+        lines.append("lane %d %.4f %.1f %.1f %d" % (lane, run.period[lane], run.phase[lane], run.start[lane], base))
+    lines.append("stim %s.stim.hex" % run.name)
+    for lane, shifts in sorted(run.shifts.items()):
+        for cycle, extra_ps in shifts:
+            lines.append("shift %d %d %.1f" % (lane, cycle, extra_ps))
+    for lane in run.active:
+        _, result = run.results[lane]
+        lines.append("words %d %d %d %d %.4f %d %d" % (
+            lane, result.sent_words, len(result.words), result.skp_stripped, result.header_words,
+            result.hunting_words, result.errored_codewords))
+    records, counts = record_lines(run)
+    lines.extend(records)
+    for lane, flags in run.seqevents:
+        lines.append("seqev %d %03x" % (lane, flags))
+    lines.extend(run.spreads)
+    for line in run.actions:
+        lines.extend(resolve(run, line))
+    lines.append("end")
+
+    os.makedirs(CASES, exist_ok=True)
+    with open(os.path.join(CASES, run.name + ".cmd"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(CASES, run.name + ".stim.hex"), "w") as handle:
+        handle.write("// generated by %s\n" % GENERATOR)
+        for kind, data in stim:
+            handle.write("%x%08x\n" % (kind, data & 0xFFFFFFFF))
+    summary = ", ".join("%s %d" % item for item in counts.items())
+    print("%-15s %6d stim entries, records: %s" % (run.name, len(stim), summary))
+
+
+# COMMON STEPS
+def lane_config(run, filters, strip_skp=True, enable=True):
+    config = m.LaneConfig(enable=enable, encoding=run.encoding, strip_skp=strip_skp)
+    for number, flt in filters.items():
+        config.filters[number] = flt
+    return config
+
+
+def seqevents_from(run, lane, mask, segments=None):
+    _, result = run.results[lane]
+    return [(lane, w.flags & mask) for w in result.words
+            if w.flags & mask and (segments is None or w.segment in segments)]
+
+
+# RUNS
+def quiet_config(run, lanes, config_of, record_enables, deskew):
+    """Configuration written from reset while the rx clocks are stopped, before the streams start."""
+    run.act("reset_all")
+    for lane in range(8):
+        run.act("rx_clk %d 0" % lane)
+    run.lane_ctrl_writes(lanes, config_of)
+    for lane in lanes:
+        run.filter_writes(lane, config_of(lane))
+    if deskew:
+        run.write(DESKEW_CTRL, deskew)
+    if record_enables:
+        run.write(RECORD_CTRL, record_enables)
+
+
+def start_clocks_and_go(run):
+    for lane in run.active:
+        run.act("rx_clk %d 1" % lane)
+    run.act("go")
+
+
+def stop_clocks(run):
+    for lane in range(8):
+        run.act("rx_clk %d 0" % lane)
+
+
+def run_workload():
+    """All eight lanes streaming at once, with filters, captures, records and the sequencer."""
+    run = Run("workload", 3, 40, 1500, seed=11)
+    for lane in range(8):
+        run.start[lane] = round(run.rng.uniform(0, 900), 1)
+
+    def filters(lane):
+        chosen = {0: capture_filter(), 1: pattern_filter()}
+        if lane == 5:
+            chosen[2] = os_start_filter(lane, TRIGGER_SEQUENCE)
+        return chosen
+
+    def overload(lane):
+        chosen = filters(lane)
+        if lane < 4:
+            chosen[3] = capture_all_filter()
+        return lane_config(run, chosen)
+
+    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, filters(lane)))
+    run.set_config(run.active, [2], overload)
+    run.record_enables = {1: 0xF, 2: 0xF}
+    run.deskew = {pair: True for pair in range(4)}
+    run.droppable_segments = {2}
+    run.annotate = {5: 0b0100}
+
+    start_streams(run, gap=400)
+    begin_body(run, 1)
+    training(run, 1)
+    content(run, 1, 360, other_every=40, skp_every=36, trigger_every=2)
+    end_body(run, 1, gap=200)
+    begin_body(run, 2)
+    training(run, 2)
+    content(run, 2, 200, other_every=40, skp_every=36)
+    end_body(run, 2)
+    for lane in run.active:
+        blocks = data_block_indices(run, lane, 1)
+        run.errors[lane] = [(blocks[n], n % 4, (7 * lane + n) % 32) for n in (60, 160, 260)]
+    finish(run)
+    triggers = len([w for w in run.results[5][1].words if w.flags & 0b0100])
+
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0x7, 0xF)
+    entries = []
+    for state in range(triggers):
+        entries.append((0, state, branch(0b0100, 1 << 5, state + 1, trigger=True, stop=(state == triggers - 1))))
+        entries.append((1, state, 0))
+    run.table_writes(entries)
+    run.write(SEQ_CTRL, 1)
+    start_clocks_and_go(run)
+    run.wait_gap(0, 40)
+    for lane in run.active:
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+    run.write(RECORD_CTRL, 0xF)
+    run.guard_gap(0, 400)
+    run.act("@figure_from")
+    run.wait_gap(1, 40)
+    for lane in range(4):
+        run.filter_writes(lane, run.configs[lane][2], numbers=[3])
+    run.guard_gap(1, 200)
+    run.act("@wait_word 0 2 250")
+    run.act("trace_window 1")
+    run.act("@wait_word 0 2 700")
+    run.act("trace_window 0")
+    run.act("wait_streams")
+    run.act("drain 1000")
+    stop_clocks(run)
+    run.act("@counters 0 " + " ".join(str(lane) for lane in run.active))
+    run.read(DESKEW_STATUS, 0x0F)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_sequencer 0 0")
+    run.act("check_drops 0")
+    run.act("check_overflow_level")
+    run.act("figure_lanes")
+    run.act("figure_trace")
+    return run
+
+
+def run_idle():
+    """Electrical idle on every lane with rx_clk running, the sequencer disarmed and no APB traffic."""
+    run = Run("idle", 3, 10, 40, seed=12, lanes=[])
+    run.act("reset_all")
+    for lane in range(8):
+        run.write(lane_addr(lane, LANE_CTRL), 0x7)
+    run.act("go")
+    run.act("wait_ns 200")
+    run.act("idle_window 1")
+    run.act("wait_ns 2500")
+    run.act("idle_window 0")
+    for lane in range(8):
+        run.act("rx_clk %d 0" % lane)
+    for lane in range(8):
+        run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
+        run.read(lane_addr(lane, WORD_COUNT), 0)
+    run.read(SEQ_STATUS, 0)
+    run.read(RECORD_DROPS, 0)
+    run.read(LINK_STATE, 0)
+    run.read(DESKEW_STATUS, 0)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_quiet")
+    return run
+
+
+def run_trigger():
+    """Sequencer tables written from full idle, a one-cycle arm pulse, then transition flags that arrive 0, 1
+    and 2 cycles apart on one lane and across pairs. Each flag's arrival is stamped by a record of its own
+    lane: an ordered-set record for the start of an ordered set, and an errored-block record for the parity
+    word of an errored codeword that ends just before one."""
+    run = Run("trigger", 3, 30, 400, seed=13, lanes=[0, 1, 2, 3], ppm=[120, -260, -140, 330, 0, 0, 0, 0])
+    run.start = [900.0, 0.0, 400.0, 1300.0, 0, 0, 0, 0]
+    run.annotate = {lane: 0b0011 for lane in range(4)}
+    parity_class = CLASS_PARITY
+
+    def config_of(lane):
+        parity = m.Filter(True, 0b1000, False, False, parity_class << 40, 0xFF << 40)
+        return lane_config(run, {0: parity, 1: os_start_filter(lane), 2: capture_filter()})
+
+    run.set_config(run.active, [0, 1], config_of)
+    run.record_enables = {1: EN_CAPTURE | EN_OS | EN_ERRORED}
+    run.deskew = {0: True, 1: True}
+
+    # Ordered sets close every third codeword on every lane; on lanes 0 and 2 the codeword before it is
+    # errored and its parity word raises filter 0, one word ahead of the ordered-set start.
+    blocks_per_codeword = codeword_blocks(3)
+    ordered = {}
+    errored = []
+    for number in range(1, 24):
+        start = blocks_per_codeword * number
+        ordered[start] = (OTHER_OS, start)
+        if number % 2 == 1:
+            errored.append(number - 1)
+    for index in range(blocks_per_codeword * 24):
+        if index not in ordered and index % blocks_per_codeword == 5:
+            ordered[index] = (OTHER_OS, index)
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    content(run, 1, blocks_per_codeword * 24, capture_rate=16, pattern_rate=0, ordered_sets=ordered)
+    end_body(run, 1)
+    finish(run)
+    for lane in (0, 2):
+        run.steer[lane] = [(number, parity_class) for number in errored]
+        codewords = m.decode(run.lanes[lane].stream, m.encode(run.lanes[lane].stream), run.configs[lane]).codewords
+        run.errors[lane] = [(codewords[number][10][0], codewords[number][10][1], 3 + number % 20)
+                            for number in errored]
+
+    table = []
+    for state in range(8):
+        if state % 2 == 0:
+            table.append((0, state, branch(0b0001, 0b1001, (state + 1) % 8, trigger=True)))
+            table.append((1, state, branch(0b0010, 0b1111, (state + 2) % 8, trigger=True)))
+        else:
+            table.append((0, state, branch(0b0011, 0b1111, (state + 1) % 8, trigger=True)))
+            table.append((1, state, branch(0b0010, 0b0010, (state + 3) % 8)))
+
+    run.act("reset_all")
+    for lane in range(4, 8):
+        run.act("rx_clk %d 0" % lane)
+    run.act("wait_ns 100")
+    run.table_writes(table)
+    run.table_reads(table)
+    run.act("arm_pulse")
+    run.read(SEQ_STATUS, 0x100, 0x1FF)
+    run.read_error(table_addr(0, 3))
+    run.write_error(table_addr(1, 3, 1), 0)
+    run.act("arm_pulse")
+    run.read(SEQ_STATUS, 0x100, 0x1FF)
+    run.lane_ctrl_writes(run.active, config_of)
+    for lane in run.active:
+        run.filter_writes(lane, config_of(lane))
+    run.write(DESKEW_CTRL, 0x3)
+    run.write(RECORD_CTRL, EN_CAPTURE | EN_OS | EN_ERRORED)
+    run.act("go")
+    run.act("wait_streams")
+    run.act("drain 600")
+    stop_clocks(run)
+    run.read(DESKEW_STATUS, 0x03)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_drops 0")
+    run.act("check_sequencer 0 0")
+    run.write(SEQ_CTRL, 0)
+    run.read(SEQ_STATUS, 0, 0x100)
+    run.table_reads([entry for entry in table if entry[1] == 3])
+    return run
+
+
+def run_registers():
+    """Every APB window at its first and last address, and every lane's registers in idle, with its
+    rx clock stopped, while its rx reset is low and in the first cycle after that reset ends."""
+    run = Run("registers", 3, 40, 700, seed=14, lanes=[])
+    run.act("reset_all")
+    for lane in (1, 2, 4, 5, 6, 7):
+        run.act("rx_clk %d 0" % lane)
+    run.act("rx_rst 3 0")
+    run.act("rx_rst 6 0")
+    run.act("wait_ns 100")
+
+    # top registers
+    run.read(ID, ID_VALUE)
+    run.write(ID, 0x12345678)
+    run.read(ID, ID_VALUE)
+    run.read(0x0003, ID_VALUE)
+    run.read_error(0x0FFC)
+    run.write_error(0x0FFC, 1)
+    run.read_error(0x0028)
+    run.write(SEQ_CTRL, 0xFFFFAB00)
+    run.read(SEQ_CTRL, 0x0000AB00)
+    run.write(SEQ_CTRL, 0)
+    run.write(RECORD_CTRL, 0xFFFFFFFF)
+    run.read(RECORD_CTRL, 0xF)
+    run.write(RECORD_CTRL, 0)
+    run.write(DESKEW_CTRL, 0xFFFFFFFF)
+    run.read(DESKEW_CTRL, 0xF)
+    run.write(DESKEW_CTRL, 0)
+    run.read(RECORD_DROPS, 0)
+    run.write(RECORD_DROPS, 0xFFFFFFFF)
+    run.read(RECORD_DROPS, 0)
+    run.read(DESKEW_STATUS, 0)
+    run.write(DESKEW_STATUS, 0xFF)
+    run.read(DESKEW_STATUS, 0)
+    run.read(LINK_STATE, 0)
+    run.read(SEQ_STATUS, 0)
+    run.act("time_check")
+
+    # sequencer tables: first and last entry of each, the held low word, and refusals while armed
+    for table in (0, 1):
+        for entry, low in ((0, 0x4ABCDE01 + table), (255, 0x2F0F0F0F - table)):
+            run.write(table_addr(table, entry, 0), low)
+            run.write(table_addr(table, entry, 1), 0)
+            run.read(table_addr(table, entry, 0), low)
+            run.read(table_addr(table, entry, 1), 0)
+        for address in (0x1000 * (table + 1) + 0x800, 0x1000 * (table + 1) + 0xFFC):
+            run.read_error(address)
+            run.write_error(address, 1)
+    run.write(table_addr(0, 7, 0), 0x11111111)
+    run.write(table_addr(1, 9, 1), 0)
+    run.read(table_addr(1, 9, 0), 0x11111111)
+    run.read(table_addr(1, 9, 1), 0)
+    run.write(SEQ_CTRL, 1)
+    run.read(SEQ_CTRL, 1, 0x1)
+    run.read_error(table_addr(1, 9, 0))
+    run.write_error(table_addr(1, 9, 0), 0x22222222)
+    run.write_error(table_addr(1, 9, 1), 0)
+    run.write(SEQ_CTRL, 0)
+    run.read(table_addr(1, 9, 0), 0x11111111)
+    for address in (0x3000, 0x3FFC, 0x6000, 0x8000, 0xFFFC):
+        run.read_error(address)
+        run.write_error(address, 1)
+
+    # lane windows: first and last address
+    for lane in range(8):
+        run.write(lane_addr(lane, LANE_CTRL), 0x6)
+        run.read(lane_addr(lane, LANE_CTRL), 0x6)
+        run.read_error(lane_addr(lane, 0xFF))
+        run.write_error(lane_addr(lane, 0xFF), 1)
+
+    # rx domain state seen in LANE_STATUS
+    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xF)
+    run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
+    run.read(lane_addr(3, LANE_STATUS), 0x1, 0x3)
+    run.read(lane_addr(6, LANE_STATUS), 0x1, 0x3)
+
+    # every lane's registers
+    run.act("regsweep 2")
+    run.act("regsweep 3")
+    for lane in (0, 1, 4, 5, 6, 7):
+        run.act("regshort %d" % lane)
+    run.act("refusals 0")
+    run.act("refusals 5")
+
+    # first cycle after the rx reset ends, and after the rx clock starts again
+    run.write(lane_addr(3, LANE_CTRL), 0x5)
+    run.act("rx_rst 3 1")
+    run.read(lane_addr(3, LANE_CTRL), 0x5)
+    run.write(lane_addr(3, LANE_CTRL), 0x4)
+    run.act("rx_clk 2 1")
+    run.read(lane_addr(2, LANE_CTRL), 0x4)
+    run.act("rx_rst 6 1")
+    run.read(lane_addr(6, LANE_CTRL), 0x6)
+    run.act("wait_ns 100")
+    run.read(lane_addr(3, LANE_STATUS), 0xC, 0xF)
+    run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
+    return run
+
+
+def skew_starts(run, targets_ps):
+    """Start delays that put lane 2k+1's word k targets_ps[k] after lane 2k's."""
+    for pair, target in enumerate(targets_ps):
+        a, b = 2 * pair, 2 * pair + 1
+        run.start[a] = max(0.0, -target) + 4000.0
+        run.start[b] = round(run.start[a] + run.phase[a] - run.phase[b] + target, 1)
+
+
+def settle_skews(run, targets_ps):
+    """Moves lane 2k+1's start so that the pair skew is on target where the first body begins."""
+    for pair, target in enumerate(targets_ps):
+        a, b = 2 * pair, 2 * pair + 1
+        if a not in run.active:
+            continue
+        first_a = run.results[a][1].words[0].rx_cycle
+        first_b = run.results[b][1].words[0].rx_cycle
+        now = word_time_ns(run, b, first_b) - word_time_ns(run, a, first_a)
+        run.start[b] = round(run.start[b] + target - now * 1000.0, 1)
+    lowest = min(run.start[lane] for lane in run.active)
+    if lowest < 0:
+        for lane in run.active:
+            run.start[lane] = round(run.start[lane] - lowest + 100.0, 1)
+
+
+def pair_skew_ns(run, pair, cycle):
+    a, b = 2 * pair, 2 * pair + 1
+    return word_time_ns(run, b, cycle) - word_time_ns(run, a, cycle)
+
+
+def run_deskew_gen3():
+    """Pair skews of 0, +0.3, -0.3 and 1 ns, then +24, -24, 0 and -1 ns, with phases sweeping."""
+    run = Run("deskew_g3", 3, 30, 400, seed=15, ppm=[120, -260, -140, 330, 210, -380, 40, 290])
+    skew_starts(run, [0.0, 300.0, -300.0, 1000.0])
+    run.set_config(run.active, [0, 1, 2], lambda lane: lane_config(run, {0: capture_filter()}))
+    run.record_enables = {1: EN_CAPTURE | EN_OS, 2: EN_CAPTURE | EN_OS}
+    run.deskew = {pair: True for pair in range(4)}
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    content(run, 1, 160, other_every=20, skp_every=30, capture_rate=10, pattern_rate=0)
+    end_body(run, 1, gap=120)
+    begin_body(run, 2)
+    content(run, 2, 160, other_every=20, skp_every=30, capture_rate=10, pattern_rate=0)
+    end_body(run, 2)
+    finish(run)
+    settle_skews(run, [0.0, 300.0, -300.0, 1000.0])
+    shift_at = gap_cycle(run.results[0][0], 1) + 20
+    for pair, target in enumerate([24000.0, -24000.0, 0.0, -1000.0]):
+        now = pair_skew_ns(run, pair, shift_at) * 1000.0
+        delta = target - now
+        lane = 2 * pair + 1 if delta > 0 else 2 * pair
+        run.shifts[lane] = [(shift_at, round(abs(delta), 1))]
+    finish(run)
+    for pair in range(4):
+        first = gap_cycle(run.results[0][0], 0) + 40
+        print("  pair %d skew %.2f ns, then %.2f ns" % (
+            pair, pair_skew_ns(run, pair, first), pair_skew_ns(run, pair, shift_at + 10)))
+
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], EN_CAPTURE | EN_OS, 0xF)
+    start_clocks_and_go(run)
+    run.wait_gap(1, 30)
+    run.write(DESKEW_CTRL, 0)
+    run.read(DESKEW_STATUS, 0x00, 0x0F)
+    run.write(DESKEW_CTRL, 0xF)
+    run.guard_gap(1, 120)
+    run.act("wait_streams")
+    run.act("drain 600")
+    stop_clocks(run)
+    run.read(DESKEW_STATUS, 0x0F)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_drops 0")
+    return run
+
+
+def run_deskew_gen2():
+    """Gen2 pairs whose lanes have different block alignment, with skews of +0.3, +24, -1 and -24 ns."""
+    run = Run("deskew_g2", 2, 30, 300, seed=16, ppm=[120, -260, 330, -140, 210, -380, 40, 290])
+    run.offsets = [0, 18, 0, 34, 10, 0, 0, 50]
+    skew_starts(run, [300.0, 24000.0, -1000.0, -24000.0])
+    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, {0: capture_filter()}))
+    run.record_enables = {1: EN_CAPTURE | EN_OS}
+    run.deskew = {pair: True for pair in range(4)}
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    content(run, 1, 240, other_every=24, skp_every=30, capture_rate=8, pattern_rate=0)
+    end_body(run, 1)
+    finish(run)
+    settle_skews(run, [300.0, 24000.0, -1000.0, -24000.0])
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        print("  pair %d skew %.2f ns" % (pair, word_time_ns(run, b, run.results[b][1].words[0].rx_cycle)
+                                          - word_time_ns(run, a, run.results[a][1].words[0].rx_cycle)))
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], EN_CAPTURE | EN_OS, 0xF)
+    start_clocks_and_go(run)
+    run.act("wait_streams")
+    run.act("drain 600")
+    stop_clocks(run)
+    run.read(DESKEW_STATUS, 0x0F)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_drops 0")
+    return run
+
+
+def sequencer_ring(states, filters, lanes):
+    table = []
+    for state in range(states):
+        table.append((0, state, branch(filters, lanes, (state + 1) % states, trigger=True)))
+        table.append((1, state, 0))
+    return table
+
+
+def run_overload():
+    """Two capture-all pairs against a trace port that takes one record per cycle, with triggers inside."""
+    run = Run("overload", 3, 30, 300, seed=17, lanes=[0, 1, 2, 3, 4])
+
+    def config_of(lane):
+        if lane == 4:
+            return lane_config(run, {1: os_start_filter(4)})
+        return lane_config(run, {0: capture_filter(), 3: capture_all_filter()})
+
+    def quiet(lane):
+        config = config_of(lane)
+        config.filters[3] = m.Filter()
+        return config
+
+    run.set_config(run.active, [0], quiet)
+    run.set_config(run.active, [1], config_of)
+    run.record_enables = {1: EN_CAPTURE}
+    run.deskew = {0: True, 1: True}
+    run.droppable_segments = {1}
+    start_streams(run, gap=200)
+    begin_body(run, 1)
+    content(run, 1, 300, other_every=20, skp_every=36)
+    end_body(run, 1)
+    finish(run)
+    run.seqevents = seqevents_from(run, 4, 0b0010)
+
+    quiet_config(run, run.active, quiet, EN_CAPTURE, 0x3)
+    run.table_writes(sequencer_ring(4, 0b0010, 1 << 4))
+    run.write(SEQ_CTRL, 1)
+    start_clocks_and_go(run)
+    run.wait_gap(0, 40)
+    for lane in range(4):
+        run.filter_writes(lane, config_of(lane), numbers=[3])
+    run.guard_gap(0, 200)
+    run.act("@wait_word 0 1 300")
+    run.act("trace_window 1")
+    run.act("@wait_word 0 1 1000")
+    run.act("trace_window 0")
+    run.act("wait_streams")
+    run.act("drain 1000")
+    stop_clocks(run)
+    run.read(DESKEW_STATUS, 0x03)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_sequencer 1 0")
+    run.act("check_drops 0")
+    run.act("check_overflow_level")
+    run.act("figure_trace")
+    return run
+
+
+def run_overload_stall():
+    """A capture-all pair while trace_ready is low, with five triggers into a full FIFO, then a throttled port."""
+    run = Run("overload_stall", 3, 30, 200, seed=18, lanes=[0, 1, 4])
+
+    def config_of(lane):
+        if lane == 4:
+            return lane_config(run, {1: os_start_filter(4)})
+        return lane_config(run, {3: capture_all_filter()})
+
+    def quiet(lane):
+        config = config_of(lane)
+        config.filters[3] = m.Filter()
+        return config
+
+    run.set_config(run.active, [0], quiet)
+    run.set_config(run.active, [1], config_of)
+    run.record_enables = {1: EN_CAPTURE}
+    run.deskew = {0: True}
+    run.droppable_segments = {1}
+    start_streams(run, gap=200)
+    begin_body(run, 1)
+    content(run, 1, 400, lanes=[0, 1], other_every=50, skp_every=36)
+    triggers = {index: (OTHER_OS, index) for index in (100, 106, 112, 118, 124, 290, 330)}
+    content(run, 1, 400, lanes=[4], ordered_sets=triggers, capture_rate=0, pattern_rate=0)
+    end_body(run, 1)
+    finish(run)
+    run.seqevents = seqevents_from(run, 4, 0b0010)
+
+    quiet_config(run, run.active, quiet, EN_CAPTURE, 0x1)
+    run.table_writes(sequencer_ring(8, 0b0010, 1 << 4))
+    run.write(SEQ_CTRL, 1)
+    start_clocks_and_go(run)
+    run.wait_gap(0, 40)
+    for lane in (0, 1):
+        run.filter_writes(lane, config_of(lane), numbers=[3])
+    run.guard_gap(0, 200)
+    run.act("@wait_word 0 1 150")
+    run.act("ready 0 0")
+    run.act("@wait_word 0 1 800")
+    run.act("ready 2 50")
+    run.act("wait_streams")
+    run.act("ready 1 100")
+    run.act("drain 1000")
+    stop_clocks(run)
+    run.read(DESKEW_STATUS, 0x01)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_sequencer 1 1")
+    run.act("check_drops 0")
+    run.act("check_gaps 1 0 1")
+    run.act("check_overflow_level")
+    return run
+
+
+def run_gen2():
+    """Gen2 on every lane: RS errors, SKP kept and stripped, loss of lock and lock again, data_only and
+    every byte alignment, and short rx_valid bubbles."""
+    run = Run("gen2", 2, 30, 900, seed=19)
+    for lane in range(8):
+        run.start[lane] = round(run.rng.uniform(0, 1500), 1)
+
+    def filters(lane):
+        return {0: capture_filter(),
+                1: m.Filter(True, 0b1000, False, True, 0x33 << 40, 0xFF << 40),
+                2: m.Filter(True, 0b0110, False, False, CLASS_ALIGN << 16, 0xFF << 16),
+                3: m.Filter(True, 0b0001, False, False, (0x40 | (lane << 3) | 1) << 8, 0xFF00)}
+
+    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, filters(lane), strip_skp=lane not in (2, 3)))
+    run.record_enables = {1: 0xF}
+    run.deskew = {pair: True for pair in range(4)}
+
+    def classes_of(lane, index, rng):
+        chosen = {}
+        if rng.randrange(9) == 0:
+            chosen[rng.randrange(2)] = 0x33
+        if rng.randrange(11) == 0:
+            chosen[rng.randrange(2)] = CLASS_ALIGN
+        return chosen
+
+    ordered = {}
+    for index in range(300):
+        if index % 50 == 25:
+            ordered[index] = (OTHER_OS, index)
+        elif index % 30 == 10 or index == 103:
+            ordered[index] = (m.OS_TYPE["SKP"], 0)
+    start_streams(run, gap=150)
+    begin_body(run, 1)
+    training(run, 1, spacing=7)
+    content(run, 1, 112, capture_rate=20, pattern_rate=0, classes_of=classes_of,
+            ordered_sets={i: v for i, v in ordered.items() if i < 112})
+    for lane in (6, 7):
+        for _ in range(16):
+            run.lanes[lane].bad(1)
+        run.lanes[lane].zeros(1, m.LOCK_HEADERS)
+        run.lanes[lane].written = 0
+    training(run, 1, spacing=5, lanes=[6, 7])
+    rest = {i - 112: v for i, v in ordered.items() if i >= 112}
+    content(run, 1, 188, lanes=[0, 1, 2, 3, 4, 5], capture_rate=20, pattern_rate=0, classes_of=classes_of,
+            ordered_sets=rest)
+    content(run, 1, 160, lanes=[6, 7], capture_rate=20, pattern_rate=0, classes_of=classes_of,
+            ordered_sets={i: v for i, v in rest.items() if i < 160})
+    end_body(run, 1)
+    for lane in (4, 5):
+        stream = run.lanes[lane].stream
+        bubble_rng = random.Random(77)
+        for word in range(300, 1000, 41):
+            stream.bubbles[word] = 1 + bubble_rng.randrange(3) if lane == 4 else 2
+    for lane in run.active:
+        blocks = data_block_indices(run, lane, 1)
+        run.errors[lane] = [(blocks[n], n % 2, (5 * lane + n) % 32) for n in (30, 70, 75, 120)]
+    finish(run)
+
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0x7, 0xF)
+    start_clocks_and_go(run)
+    run.wait_gap(0, 30)
+    for lane in run.active:
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+    run.write(RECORD_CTRL, 0xF)
+    run.guard_gap(0, 150)
+    run.act("wait_streams")
+    run.act("drain 600")
+    stop_clocks(run)
+    run.act("@counters 1 " + " ".join(str(lane) for lane in run.active))
+    for lane in run.active:
+        run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
+    run.read(DESKEW_STATUS, 0x0F)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_drops 0")
+    return run
+
+
+def run_resets():
+    """Each reset alone in mid-traffic, each followed by an access in its first cycle."""
+    run = Run("resets", 3, 40, 600, seed=20, lanes=[0, 1, 2, 3])
+    config_of = lambda lane: lane_config(run, {0: capture_filter(), 1: pattern_filter()})
+    run.set_config(run.active, [0, 1, 2, 3], config_of)
+    run.record_enables = {1: 0xF, 2: 0xF, 3: 0xF}
+    run.epoch_of_segment = {1: 1, 2: 1, 3: 2}
+    run.deskew = {0: True, 1: True}
+    run.restart = {1: [2]}
+
+    start_streams(run, gap=300)
+    begin_body(run, 1)
+    training(run, 1)
+    content(run, 1, 200, other_every=20, skp_every=36, capture_rate=12)
+    end_body(run, 1)
+    zeros_region(run, 1, 240, 60)
+    begin_body(run, 2)
+    training(run, 2)
+    content(run, 2, 120, other_every=20, skp_every=36, capture_rate=12)
+    end_body(run, 2)
+    zeros_region(run, 2, 260, 300)
+    begin_body(run, 3)
+    training(run, 3)
+    content(run, 3, 100, other_every=20, skp_every=36, capture_rate=12)
+    end_body(run, 3)
+    finish(run)
+
+    def word_cycle(lane, segment, position):
+        return segment_words(run, lane, segment)[position].rx_cycle
+
+    # rx reset of lane 3 in segment 1, from training + content block 150
+    rx_reset_cycle = word_cycle(3, 1, 4 * (20 + 150) - 24)
+    rx_reset_end = gap_cycle(run.results[3][0], 1)
+    run.cuts[3] = [(rx_reset_cycle, rx_reset_end, 40)]
+    rx_reset_time = word_time_ns(run, 3, rx_reset_cycle)
+    run.wildcards.append((rx_reset_time, 5, 3, 1, 0))
+    # trace reset in segment 2 and core reset later in segment 2
+    trace_position = 4 * (20 + 30)
+    trace_time = word_time_ns(run, 0, word_cycle(0, 2, trace_position))
+    run.record_windows.append((trace_time - 0.4, trace_time + 0.25 + 0.4, DROPPABLE))
+    apb_position = 4 * (20 + 60)
+    core_position = 4 * (20 + 100)
+    core_time = word_time_ns(run, 0, word_cycle(0, 2, core_position))
+    run.record_windows.append((core_time - 0.6, core_time + 5.0, OPTIONAL))
+    finish(run)
+
+    quiet_config(run, run.active, config_of, 0x7, 0x3)
+    start_clocks_and_go(run)
+    run.wait_gap(0, 40)
+    for lane in run.active:
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+    run.write(RECORD_CTRL, 0xF)
+    run.guard_gap(0, 300)
+
+    # rx reset alone
+    run.act("wait_cycle 3 %d" % rx_reset_cycle)
+    run.act("rx_rst 3 0")
+    run.read(lane_addr(3, LANE_STATUS), 0x1, 0x3)
+    run.act("rsave %04x 0" % lane_addr(3, WORD_COUNT))
+    run.act("rx_rst 3 1")
+    run.act("rsame %04x 0" % lane_addr(3, WORD_COUNT))
+    run.read(lane_addr(3, LANE_CTRL), config_of(3).ctrl_word())
+    run.read(filter_addr(3, 0, MASK_HI), 0xFF << 8)
+    run.wait_gap(1, 10, lanes=[0])
+    run.read(DESKEW_STATUS, 0x21, 0xF3)
+    run.write(DESKEW_STATUS, 0x20)
+    run.read(DESKEW_STATUS, 0x01, 0xF3)
+
+    # trace reset alone, then presetn alone during a transfer
+    run.act("@wait_word 0 2 %d" % trace_position)
+    run.act("pulse_rst trace 250")
+    run.read(ID, ID_VALUE)
+    run.act("@wait_word 0 2 %d" % apb_position)
+    run.act("apb_rst_in_flight %04x 100" % RECORD_CTRL)
+    run.read(ID, ID_VALUE)
+    run.read(RECORD_CTRL, 0xF)
+    run.read(DESKEW_CTRL, 0x3)
+
+    # core reset alone
+    run.act("@wait_word 0 2 %d" % core_position)
+    run.act("core_rst 0")
+    run.act("wait_ns 20")
+    run.read_error(ID)
+    run.read_error(lane_addr(0, WORD_COUNT))
+    run.act("core_rst 1")
+    run.read(SEQ_STATUS, 0)
+    run.read(lane_addr(0, LANE_CTRL), 0x4)
+    run.read(lane_addr(1, WORD_COUNT), 0)
+    run.read(RECORD_CTRL, 0)
+    run.read(RECORD_DROPS, 0)
+    run.read(DESKEW_CTRL, 0)
+    run.act("time_check")
+    run.lane_ctrl_writes(run.active, config_of)
+    for lane in run.active:
+        run.filter_writes(lane, config_of(lane))
+    run.write(DESKEW_CTRL, 0x3)
+    run.write(RECORD_CTRL, 0x7)
+    run.wait_gap(2, 40)
+    for lane in run.active:
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+    run.write(RECORD_CTRL, 0xF)
+    run.guard_gap(2, 300)
+    run.act("wait_streams")
+    run.act("drain 600")
+    stop_clocks(run)
+    for lane in run.active:
+        run.act("@counters_from %d 3" % lane)
+    run.read(DESKEW_STATUS, 0x03)
+    run.act("check_records")
+    run.act("check_spread")
+    run.act("check_drops 16")
+    return run
+
+
+RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
+        run_overload, run_overload_stall, run_gen2]
+
+
+def main():
+    selected = sys.argv[1:]
+    for build in RUNS:
+        name = build.__name__[len("run_"):].replace("deskew_gen", "deskew_g")
+        if selected and name not in selected:
+            continue
+        write_run(build())
+
+
+if __name__ == "__main__":
+    main()

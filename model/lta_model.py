@@ -1,0 +1,590 @@
+from dataclasses import dataclass, field
+
+# FIELD CONSTANTS
+HEADERS = {
+    2: {"data": (0, 1), "os": (1, 0)},
+    3: {"data": (0, 1, 0, 1), "os": (1, 0, 1, 0)},
+}
+HEADER_BITS = {2: 2, 3: 4}
+PAYLOAD_WORDS = {2: 2, 3: 4}
+
+OS_TYPE = {"SLOS": 0x2D, "TS1": 0x33, "TS2": 0x55, "TS3": 0x66, "TS4": 0x78, "SKP": 0x1E}
+OS_CODE_OF_TYPE = {0x2D: 1, 0x33: 2, 0x55: 3, 0x66: 4, 0x78: 5}
+OS_OTHER = 6
+
+REC_CAPTURE = 1
+REC_OS = 2
+REC_LINK = 3
+REC_TRIGGER = 4
+REC_ERRORED = 5
+REC_OVERFLOW = 6
+
+LOCK_HEADERS = 32
+LOSS_WINDOW = 64
+LOSS_LIMIT = 16
+IDLE_CYCLES = 16
+CODEWORD_WORDS = 48
+
+MASK32 = 0xFFFFFFFF
+MASK64 = (1 << 64) - 1
+
+
+# GF(2^8) AND RS(192,188)
+GF_EXP = [0] * 512
+GF_LOG = [0] * 256
+_value = 1
+for _index in range(255):
+    GF_EXP[_index] = _value
+    GF_LOG[_value] = _index
+    _value <<= 1
+    if _value & 0x100:
+        _value ^= 0x11D
+for _index in range(255, 512):
+    GF_EXP[_index] = GF_EXP[_index - 255]
+
+
+def gf_mul(a, b):
+    if a == 0 or b == 0:
+        return 0
+    return GF_EXP[GF_LOG[a] + GF_LOG[b]]
+
+
+def _generator():
+    poly = [1]
+    for j in range(4):
+        root = GF_EXP[j]
+        result = poly + [0]
+        for i in range(len(poly)):
+            result[i + 1] ^= gf_mul(poly[i], root)
+        poly = result
+    return poly
+
+
+RS_GENERATOR = _generator()
+
+
+def word_bytes(words):
+    out = []
+    for word in words:
+        for b in range(4):
+            out.append((word >> (8 * b)) & 0xFF)
+    return out
+
+
+def rs_parity_word(words47):
+    remainder = [0, 0, 0, 0]
+    for byte in word_bytes(words47):
+        feedback = byte ^ remainder[0]
+        remainder = [
+            remainder[1] ^ gf_mul(feedback, RS_GENERATOR[1]),
+            remainder[2] ^ gf_mul(feedback, RS_GENERATOR[2]),
+            remainder[3] ^ gf_mul(feedback, RS_GENERATOR[3]),
+            gf_mul(feedback, RS_GENERATOR[4]),
+        ]
+    return remainder[0] | (remainder[1] << 8) | (remainder[2] << 16) | (remainder[3] << 24)
+
+
+def rs_errored(words48):
+    data = word_bytes(words48)
+    for j in range(4):
+        root = GF_EXP[j]
+        syndrome = 0
+        for byte in data:
+            syndrome = gf_mul(syndrome, root) ^ byte
+        if syndrome:
+            return True
+    return False
+
+
+# SCRAMBLER 1 + x^39 + x^58
+MASK39 = (1 << 39) - 1
+MASK58 = (1 << 58) - 1
+
+
+def scramble_bits(data, nbits, state):
+    """Scramble nbits of data (bit 0 first); state holds s(n-58)..s(n-1) in bits 0..57."""
+    out = 0
+    position = 0
+    history = state
+    while position < nbits:
+        chunk = min(39, nbits - position)
+        mask = (1 << chunk) - 1
+        piece = (data >> position) & mask
+        piece ^= (history >> 19) & mask
+        piece ^= history & mask
+        out |= piece << position
+        history = ((history >> chunk) | (piece << (58 - chunk))) & MASK58
+        position += chunk
+    return out, history
+
+
+def descramble_bits(stream, nbits, state):
+    full = (stream << 58) | state
+    plain = full ^ (full << 39) ^ (full << 58)
+    return (plain >> 58) & ((1 << nbits) - 1)
+
+
+# LANE CONFIGURATION
+@dataclass
+class Filter:
+    enable: bool = False
+    align_mask: int = 0
+    capture: bool = False
+    data_only: bool = False
+    value: int = 0
+    mask: int = 0
+
+    def ctrl_word(self):
+        return int(self.enable) | (self.align_mask << 1) | (int(self.capture) << 5) | (int(self.data_only) << 6)
+
+
+@dataclass
+class LaneConfig:
+    enable: bool = True
+    encoding: int = 3
+    strip_skp: bool = True
+    filters: list = field(default_factory=lambda: [Filter() for _ in range(4)])
+
+    def ctrl_word(self):
+        return int(self.enable) | ((1 if self.encoding == 3 else 0) << 1) | (int(self.strip_skp) << 2)
+
+
+# LANE STREAM BUILDER
+@dataclass
+class Block:
+    kind: str                 # "data", "os" or "bad"
+    words: list               # descrambled payload words
+    header: tuple = None      # header bits of a "bad" block
+    segment: int = 0
+
+
+class LaneStream:
+    """A lane's blocks in order, with idle gaps placed at block boundaries."""
+
+    def __init__(self, encoding, offset_bits=0, seed=1):
+        self.encoding = encoding
+        self.offset_bits = offset_bits
+        self.items = []          # ("block", Block) or ("gap", cycles)
+        self.bubbles = {}        # valid-word index -> rx_valid low cycles before it
+        self.seed = (seed & MASK58) or 1
+
+    def block(self, kind, words, header=None, segment=0):
+        assert len(words) == PAYLOAD_WORDS[self.encoding]
+        self.items.append(("block", Block(kind, list(words), header, segment)))
+
+    def gap(self, cycles):
+        self.items.append(("gap", cycles))
+
+    def blocks(self):
+        return [item[1] for item in self.items if item[0] == "block"]
+
+
+def header_bits(encoding, block):
+    if block.kind == "bad":
+        return block.header
+    return HEADERS[encoding][block.kind]
+
+
+@dataclass
+class Encoded:
+    bits: list
+    block_start_bit: list
+    cycles: list              # (valid, data) per rx cycle
+    bit_cycle: list           # rx cycle of each valid word
+    gap_bits: list            # bit positions at which idle gaps sit
+
+
+def encode(stream):
+    encoding = stream.encoding
+    pwords = PAYLOAD_WORDS[encoding]
+    payload_bits = 32 * pwords
+    blocks = stream.blocks()
+
+    plain = 0
+    for index, blk in enumerate(blocks):
+        for j, word in enumerate(blk.words):
+            plain |= (word & MASK32) << (32 * (index * pwords + j))
+    scrambled, _ = scramble_bits(plain, len(blocks) * payload_bits, stream.seed)
+
+    bits = [(0x2B5 >> (i % 10)) & 1 for i in range(stream.offset_bits)]
+    block_start_bit = []
+    gaps_at_bit = {}
+    index = 0
+    for kind, item in stream.items:
+        if kind == "gap":
+            gaps_at_bit.setdefault(len(bits), 0)
+            gaps_at_bit[len(bits)] += item
+            continue
+        block_start_bit.append(len(bits))
+        bits.extend(header_bits(encoding, item))
+        chunk = (scrambled >> (index * payload_bits)) & ((1 << payload_bits) - 1)
+        bits.extend((chunk >> i) & 1 for i in range(payload_bits))
+        index += 1
+    while len(bits) % 32:
+        bits.append(0)
+
+    cycles = []
+    bit_cycle = []
+    for word_index in range(len(bits) // 32):
+        position = 32 * word_index
+        if position in gaps_at_bit:
+            cycles.extend([(0, 0)] * gaps_at_bit.pop(position))
+        if word_index in stream.bubbles:
+            cycles.extend([(0, 0)] * stream.bubbles[word_index])
+        word = 0
+        for i in range(32):
+            word |= bits[position + i] << i
+        bit_cycle.append(len(cycles))
+        cycles.append((1, word))
+    for position, count in gaps_at_bit.items():
+        if position != len(bits):
+            raise ValueError("gap at bit %d is not on a word boundary" % position)
+        cycles.extend([(0, 0)] * count)
+    return Encoded(bits, block_start_bit, cycles, bit_cycle, sorted(gaps_at_bit))
+
+
+# BLOCK-LOCK HUNT AT BIT LEVEL
+def hunt_lock_block(encoded, encoding, start_offset, slip, limit_bit):
+    """Index of the block at whose header the lane locks, hunting from start_offset, else None."""
+    hbits = HEADER_BITS[encoding]
+    block_len = hbits + 32 * PAYLOAD_WORDS[encoding]
+    valid = (HEADERS[encoding]["data"], HEADERS[encoding]["os"])
+    bits = encoded.bits
+    position = start_offset
+    count = 0
+    while position + hbits <= limit_bit:
+        header = tuple(bits[position:position + hbits])
+        if header in valid:
+            count += 1
+            if count == LOCK_HEADERS:
+                return position
+            position += block_len
+        else:
+            count = 0
+            position += block_len + slip
+    return None
+
+
+# LANE DECODER
+@dataclass
+class LaneWord:
+    word: int
+    segment: int
+    block_start: bool
+    os_word: bool
+    os_code: int
+    kind: str
+    errored: bool = False
+    flags: int = 0
+    capture: bool = False
+    capture_index: int = 0
+    index: int = 0            # delivered-word index in the lane
+    rx_cycle: int = 0         # rx cycle that carries the word's last bit
+
+
+@dataclass
+class LaneResult:
+    words: list
+    lock_events: list         # (rx_cycle, locked)
+    idle_events: list         # (rx_cycle, idle)
+    skp_stripped: int
+    hunting_words: int        # payload words of blocks that were not written
+    header_words: float
+    errored_codewords: int
+    codewords: list           # (block, word) positions of every complete codeword
+    sent_words: int           # valid words from the first idle gap on
+    partial_codewords: int    # codewords cut short by a loss of lock
+
+
+def decode(stream, encoded, configs):
+    """Decodes from the first idle gap on; configs maps a segment number to its LaneConfig."""
+    encoding = stream.encoding
+    hbits = HEADER_BITS[encoding]
+    pwords = PAYLOAD_WORDS[encoding]
+    valid_headers = (HEADERS[encoding]["data"], HEADERS[encoding]["os"])
+    bits = encoded.bits
+    blocks = stream.blocks()
+    cycles = encoded.cycles
+
+    def cycle_of_bit(position):
+        return encoded.bit_cycle[position // 32]
+
+    # descrambled payload at the true alignment
+    scrambled = 0
+    for index, start in enumerate(encoded.block_start_bit):
+        value = 0
+        for i in range(32 * pwords):
+            value |= bits[start + hbits + i] << i
+        scrambled |= value << (index * 32 * pwords)
+    plain = descramble_bits(scrambled, len(blocks) * 32 * pwords, stream.seed)
+
+    def payload_word(block_index, j):
+        return (plain >> (32 * (block_index * pwords + j))) & MASK32
+
+    # electrical idle: (bit position, entry cycle, exit cycle)
+    idles = []
+    run = 0
+    position = 0
+    for cycle, (valid, _) in enumerate(cycles):
+        if valid:
+            if run >= IDLE_CYCLES:
+                idles.append((position, cycle - run + IDLE_CYCLES - 1, cycle))
+            run = 0
+            position += 32
+        else:
+            run += 1
+    # after its stream a lane is held in electrical idle
+    idles.append((position, len(cycles) - run + IDLE_CYCLES - 1, None))
+    if not idles:
+        raise ValueError("a lane stream needs an idle gap after its preamble")
+    first_gap_bit = idles[0][0]
+    first_gap_cycle = idles[0][1]
+    sent_words = sum(1 for c, (valid, _) in enumerate(cycles) if valid and c > first_gap_cycle)
+
+    words = []
+    lock_events = []
+    idle_events = []
+    for _, enter, leave in idles:
+        idle_events.append((enter, True))
+        if leave is not None:
+            idle_events.append((leave, False))
+
+    locked = False
+    count = 0
+    window_blocks = 0
+    window_bad = 0
+    codeword = []
+    codewords = []
+    errored_pending = False
+    errored_codewords = 0
+    skp_stripped = 0
+    hunting_words = 0
+    idle_pointer = 0
+    history = []
+    body_blocks = 0
+    partial_codewords = 0
+
+    for index, start in enumerate(encoded.block_start_bit):
+        if start < first_gap_bit:
+            continue
+        body_blocks += 1
+        while idle_pointer < len(idles) and idles[idle_pointer][0] <= start:
+            if locked:
+                lock_events.append((idles[idle_pointer][1], False))
+                partial_codewords += 1 if codeword else 0
+            locked = False
+            count = 0
+            codeword = []
+            idle_pointer += 1
+        blk = blocks[index]
+        header = tuple(bits[start:start + hbits])
+        valid = header in valid_headers
+        header_cycle = cycle_of_bit(start + hbits - 1)
+        if not locked:
+            hunting_words += pwords
+            if not valid:
+                raise ValueError("block %d: invalid header while hunting would slip the alignment" % index)
+            count += 1
+            if count == LOCK_HEADERS:
+                locked = True
+                lock_events.append((header_cycle, True))
+                window_blocks = 0
+                window_bad = 0
+                codeword = []
+                history = []
+            continue
+        window_blocks += 1
+        if not valid:
+            window_bad += 1
+            if window_bad == LOSS_LIMIT:
+                locked = False
+                count = 0
+                lock_events.append((header_cycle, False))
+                partial_codewords += 1 if codeword else 0
+                codeword = []
+                hunting_words += pwords
+                continue
+        if window_blocks == LOSS_WINDOW:
+            window_blocks = 0
+            window_bad = 0
+
+        config = configs[blk.segment]
+        if not config.enable:
+            hunting_words += pwords
+            continue
+        if header == HEADERS[encoding]["os"]:
+            kind = "os"
+        elif header == HEADERS[encoding]["data"]:
+            kind = "data"
+        else:
+            kind = "bad"
+        type_byte = payload_word(index, 0) & 0xFF
+        is_skp = kind == "os" and type_byte == OS_TYPE["SKP"]
+        for j in range(pwords):
+            value = payload_word(index, j)
+            codeword.append((index, j, value))
+            if len(codeword) == CODEWORD_WORDS:
+                codewords.append([(b, w) for b, w, _ in codeword])
+                if rs_errored([v for _, _, v in codeword]):
+                    errored_pending = True
+                    errored_codewords += 1
+                codeword = []
+            if is_skp and config.strip_skp:
+                skp_stripped += 1
+                continue
+            os_code = 0
+            if kind == "os" and j == 0:
+                os_code = OS_CODE_OF_TYPE.get(type_byte, OS_OTHER)
+            lane_word = LaneWord(
+                word=value,
+                segment=blk.segment,
+                block_start=(j == 0),
+                os_word=(kind == "os"),
+                os_code=os_code,
+                kind=kind,
+                errored=errored_pending,
+                index=len(words),
+                rx_cycle=cycle_of_bit(start + hbits + 32 * j + 31),
+            )
+            errored_pending = False
+            evaluate_filters(lane_word, history, config)
+            history.append(value)
+            if len(history) > 2:
+                history.pop(0)
+            words.append(lane_word)
+
+    header_words = body_blocks * hbits / 32.0
+    return LaneResult(
+        words=words,
+        lock_events=lock_events,
+        idle_events=idle_events,
+        skp_stripped=skp_stripped,
+        hunting_words=hunting_words,
+        header_words=header_words,
+        errored_codewords=errored_codewords,
+        codewords=codewords,
+        sent_words=sent_words,
+        partial_codewords=partial_codewords + (1 if codeword else 0),
+    )
+
+
+def apply_parity(stream, codewords):
+    blocks = stream.blocks()
+    for positions in codewords:
+        message = [blocks[b].words[j] for b, j in positions[:-1]]
+        last_block, last_word = positions[-1]
+        blocks[last_block].words[last_word] = rs_parity_word(message)
+
+
+def evaluate_filters(lane_word, history, config):
+    previous = history[-1] if len(history) >= 1 else 0
+    older = history[-2] if len(history) >= 2 else 0
+    window = (lane_word.word << 64) | (previous << 32) | older
+    flags = 0
+    capture_index = None
+    for i, flt in enumerate(config.filters):
+        if not flt.enable:
+            continue
+        if flt.data_only and lane_word.kind != "data":
+            continue
+        hit = False
+        for a in range(4):
+            if flt.align_mask & (1 << a):
+                compared = (window >> (8 * a)) & MASK64
+                if ((compared ^ flt.value) & flt.mask) == 0:
+                    hit = True
+                    break
+        if hit:
+            flags |= 1 << i
+            if flt.capture and capture_index is None:
+                capture_index = i
+    lane_word.flags = flags
+    lane_word.capture = capture_index is not None
+    lane_word.capture_index = capture_index or 0
+
+
+# TOP LEVEL
+def deskew_pairs(words_a, words_b, restart_segments=()):
+    """Pairs word k of both lanes from their markers; pairing restarts at the listed segments."""
+    pairs = []
+    segments = sorted(set([None] + list(restart_segments)), key=lambda s: -1 if s is None else s)
+
+    def markers(words, segment):
+        for position, w in enumerate(words):
+            if segment is not None and w.segment < segment:
+                continue
+            if w.block_start and w.os_word:
+                return position
+        return None
+
+    for number, segment in enumerate(segments):
+        start_a = markers(words_a, segment)
+        start_b = markers(words_b, segment)
+        if start_a is None or start_b is None:
+            continue
+        next_segment = segments[number + 1] if number + 1 < len(segments) else None
+        k = 0
+        while start_a + k < len(words_a) and start_b + k < len(words_b):
+            wa = words_a[start_a + k]
+            wb = words_b[start_b + k]
+            if next_segment is not None and (wa.segment >= next_segment or wb.segment >= next_segment):
+                break
+            pairs.append((wa, wb))
+            k += 1
+    return pairs
+
+
+def capture_payload(wa, wb):
+    index = wa.capture_index if wa.capture else wb.capture_index
+    payload = wa.word | (wb.word << 32) | (index << 64) | (int(wa.capture) << 68) | (int(wb.capture) << 69)
+    alternate = wb.capture_index if (wa.capture and wb.capture) else index
+    return payload, alternate
+
+
+def os_payload(word):
+    return word.os_code | (word.word << 3)
+
+
+LINK_DOWN, LINK_SLOS, LINK_TRAINING, LINK_TS2, LINK_BONDING, LINK_BONDED, LINK_ACTIVE, LINK_LOW_POWER = range(8)
+
+
+def follow_link(events_a, events_b):
+    """Link-state changes of a pair from both lanes' events, each (time_ns, kind, value, segment)."""
+    merged = sorted([(e[0], 0) + tuple(e[1:]) for e in events_a] + [(e[0], 1) + tuple(e[1:]) for e in events_b],
+                    key=lambda e: (e[0], e[1]))
+    state = LINK_DOWN
+    shown = [set(), set()]
+    idle = [False, False]
+    changes = []
+
+    def change(new, time, segment):
+        nonlocal state, shown
+        if new != state:
+            changes.append((time, new, state, segment))
+            state = new
+            shown = [set(), set()]
+
+    for time, lane, kind, value, segment in merged:
+        if kind == "lock" and not value:
+            change(LINK_DOWN, time, segment)
+            continue
+        if kind == "idle":
+            idle[lane] = value
+        elif kind == "os":
+            shown[lane].add(value)
+        elif kind == "data":
+            shown[lane].add("data")
+        candidates = [
+            (state == LINK_ACTIVE and idle[0] and idle[1], LINK_LOW_POWER),
+            (1 in shown[0] or 1 in shown[1], LINK_SLOS),
+            (2 in shown[0] and 2 in shown[1], LINK_TRAINING),
+            (3 in shown[0] and 3 in shown[1], LINK_TS2),
+            (4 in shown[0] and 4 in shown[1], LINK_BONDING),
+            (5 in shown[0] and 5 in shown[1], LINK_BONDED),
+            (state in (LINK_BONDED, LINK_LOW_POWER) and "data" in shown[0] and "data" in shown[1], LINK_ACTIVE),
+        ]
+        for holds, target in candidates:
+            if holds and target != state:
+                change(target, time, segment)
+                break
+    return changes

@@ -1,0 +1,1380 @@
+module lta_tb;
+
+  import lta_pkg::*;
+  import lta_tb_pkg::*;
+
+  // CLOCK PERIODS (ps)
+  localparam real CORE_PS = 888.8;
+  localparam real TRACE_PS = 1250.0;
+  localparam real PCLK_PS = 5000.0;
+  localparam real SCAN_PS = 10000.0;
+  localparam int APB_TIMEOUT = 16;
+  localparam int SHOWN_ERRORS = 40;
+
+  // DUT PORTS
+  logic         rx_clk [8];
+  logic         rx_rst_n [8];
+  logic [31:0]  rx_data [8];
+  logic         rx_valid [8];
+  logic         trace_clk;
+  logic         trace_rst_n;
+  logic [127:0] trace_data;
+  logic         trace_valid;
+  logic         trace_ready;
+  logic         trig_out;
+  logic         arm_in;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [15:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  lta_top dut (
+    .rx_clk_0 (rx_clk[0]), .rx_clk_1 (rx_clk[1]), .rx_clk_2 (rx_clk[2]), .rx_clk_3 (rx_clk[3]),
+    .rx_clk_4 (rx_clk[4]), .rx_clk_5 (rx_clk[5]), .rx_clk_6 (rx_clk[6]), .rx_clk_7 (rx_clk[7]),
+    .rx_rst_n_0 (rx_rst_n[0]), .rx_rst_n_1 (rx_rst_n[1]), .rx_rst_n_2 (rx_rst_n[2]), .rx_rst_n_3 (rx_rst_n[3]),
+    .rx_rst_n_4 (rx_rst_n[4]), .rx_rst_n_5 (rx_rst_n[5]), .rx_rst_n_6 (rx_rst_n[6]), .rx_rst_n_7 (rx_rst_n[7]),
+    .rx_data_0 (rx_data[0]), .rx_data_1 (rx_data[1]), .rx_data_2 (rx_data[2]), .rx_data_3 (rx_data[3]),
+    .rx_data_4 (rx_data[4]), .rx_data_5 (rx_data[5]), .rx_data_6 (rx_data[6]), .rx_data_7 (rx_data[7]),
+    .rx_valid_0 (rx_valid[0]), .rx_valid_1 (rx_valid[1]), .rx_valid_2 (rx_valid[2]), .rx_valid_3 (rx_valid[3]),
+    .rx_valid_4 (rx_valid[4]), .rx_valid_5 (rx_valid[5]), .rx_valid_6 (rx_valid[6]), .rx_valid_7 (rx_valid[7]),
+    .trace_clk (trace_clk), .trace_rst_n (trace_rst_n), .trace_data (trace_data),
+    .trace_valid (trace_valid), .trace_ready (trace_ready),
+    .trig_out (trig_out), .arm_in (arm_in),
+    .pclk (pclk), .presetn (presetn), .apb_psel (apb_psel), .apb_penable (apb_penable),
+    .apb_pwrite (apb_pwrite), .apb_paddr (apb_paddr), .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata), .apb_pready (apb_pready), .apb_pslverr (apb_pslverr),
+    .core_clk (core_clk), .core_rst_n (core_rst_n),
+    .scan_clk (scan_clk), .scan_en (scan_en), .test_mode (test_mode),
+    .scan_in (scan_in), .scan_out (scan_out)
+  );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    lta_tb_lane_driver #(.LANE(lane)) u_driver (
+      .rx_clk   (rx_clk[lane]),
+      .rx_data  (rx_data[lane]),
+      .rx_valid (rx_valid[lane])
+    );
+  end
+
+  // RESULT BOOKKEEPING
+  int errors = 0;
+  int checks = 0;
+  int min_checks = 1;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= SHOWN_ERRORS) $display("[%0t] MISMATCH %s", $realtime, message);
+  endfunction
+
+  function automatic void pass_check();
+    checks++;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (condition) checks++;
+    else fail(message);
+  endfunction
+
+  // CLOCKS
+  // Each edge is placed from its absolute time, so rounding to the time precision never accumulates.
+  task automatic run_clock(ref logic clk, input real period_ps, input real phase_ps);
+    longint edge_number;
+    real edge_ps;
+    clk = 1'b0;
+    edge_number = 0;
+    forever begin
+      edge_ps = phase_ps + edge_number * period_ps / 2.0;
+      if (edge_ps > $realtime * 1000.0) #((edge_ps - $realtime * 1000.0) * 1ps);
+      clk = ~clk;
+      edge_number++;
+    end
+  endtask
+
+  initial run_clock(core_clk, CORE_PS, 100.0);
+  initial run_clock(trace_clk, TRACE_PS, 333.0);
+  initial run_clock(pclk, PCLK_PS, 1200.0);
+  initial run_clock(scan_clk, SCAN_PS, 0.0);
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
+    initial begin
+      longint edge_number;
+      real edge_ps;
+      real origin_ps;
+      rx_clk[lane] = 1'b0;
+      wait (clocks_configured);
+      origin_ps = lane_phase_ps[lane];
+      edge_number = 0;
+      forever begin
+        if (rx_clock_stopped[lane]) begin
+          rx_clk[lane] = 1'b0;
+          wait (!rx_clock_stopped[lane]);
+          origin_ps = $realtime * 1000.0 + lane_phase_ps[lane];
+          edge_number = 0;
+        end
+        edge_ps = origin_ps + edge_number * lane_period_ps[lane] / 2.0;
+        if (edge_ps > $realtime * 1000.0) #((edge_ps - $realtime * 1000.0) * 1ps);
+        if (!rx_clock_stopped[lane]) rx_clk[lane] = ~rx_clk[lane];
+        edge_number++;
+      end
+    end
+  end
+
+  // CORE CYCLE COUNT AND TRIGGER OUTPUT
+  longint unsigned core_cycle = 0;  // core_clk cycles since core_rst_n release
+  int core_epoch = 0;               // core resets so far
+  int trace_epoch = 0;              // core or trace resets so far
+  realtime core_edge_time [$];      // time of each core_clk edge of the current epoch
+  longint unsigned trig_cycles [$];
+  bit in_core_reset = 1'b1;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_cycle <= 0;
+      in_core_reset <= 1'b1;
+    end else begin
+      if (in_core_reset) core_edge_time.delete();
+      in_core_reset <= 1'b0;
+      core_edge_time.push_back($realtime);
+      if (trig_out === 1'b1) begin
+        trig_cycles.push_back(core_cycle);
+      end else if (trig_out !== 1'b0) begin
+        fail("trig_out is unknown");
+      end
+      core_cycle <= core_cycle + 1;
+    end
+  end
+
+  // ARM INPUT
+  task automatic arm_pulse();
+    @(negedge core_clk);
+    arm_in = 1'b1;
+    @(negedge core_clk);
+    arm_in = 1'b0;
+  endtask
+
+  // TRACE PORT MONITOR
+  record_t received [$];
+  int ready_mode = 1;
+  int ready_percent = 100;
+  bit trace_window = 1'b0;
+  realtime window_times [$];
+  bit window_ready [$];
+  bit window_accept [$];
+  bit held_valid = 1'b0;
+  logic [127:0] held_data = '0;
+  int trace_reset_edges = 0;
+  int core_reset_trace_edges = 0;
+  int fifo_order = 0;
+  realtime last_accept_time = 0;
+
+  always @(negedge trace_clk) begin
+    case (ready_mode)
+      0: trace_ready <= 1'b0;
+      1: trace_ready <= 1'b1;
+      default: trace_ready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  always @(posedge trace_clk) begin
+    record_t item;
+    trace_reset_edges = trace_rst_n ? 0 : trace_reset_edges + 1;
+    core_reset_trace_edges = core_rst_n ? 0 : core_reset_trace_edges + 1;
+    if (trace_reset_edges >= 2 || core_reset_trace_edges >= 4) begin
+      if (trace_valid !== 1'b0) fail("trace_valid high while the trace FIFO is in reset");
+      held_valid = 1'b0;
+    end else if (trace_rst_n && core_rst_n) begin
+      if (trace_valid === 1'bx) fail("trace_valid is unknown");
+      if (held_valid) begin
+        if (trace_valid !== 1'b1) fail("trace_valid fell before its record was accepted");
+        else if (trace_data !== held_data) fail("trace_data changed while waiting for trace_ready");
+      end
+      if (trace_window) begin
+        window_times.push_back($realtime);
+        window_ready.push_back(trace_ready);
+        window_accept.push_back(trace_ready && trace_valid === 1'b1);
+      end
+      if (trace_valid === 1'b1 && trace_ready) begin
+        item.data = trace_data;
+        item.accept_time = $realtime;
+        item.epoch = core_epoch;
+        item.fifo_epoch = trace_epoch;
+        item.order = fifo_order;
+        fifo_order++;
+        received.push_back(item);
+        if (dump_records) $display("record %032h at %0t", trace_data, $realtime);
+        last_accept_time = $realtime;
+        held_valid = 1'b0;
+      end else begin
+        held_valid = (trace_valid === 1'b1);
+        held_data = trace_data;
+      end
+    end
+  end
+
+  // APB MASTER
+  logic [63:0] table_shadow [2][256] = '{default: '{default: '0}};
+  logic [31:0] table_low_held = '0;
+  int start_state = 0;
+  realtime apb_last_end = -1.0;
+  int apb_accesses = 0;
+  int apb_wait_cycles = 0;
+  int apb_longest = 0;
+  logic [31:0] saved [16] = '{default: '0};
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit lost);
+    int waited;
+    lost = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    // A transfer that directly follows another starts its setup phase in the same cycle.
+    if ($realtime != apb_last_end) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      waited++;
+      if (!presetn) begin
+        lost = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        apb_accesses++;
+        apb_wait_cycles += waited;
+        if (waited > apb_longest) apb_longest = waited;
+        break;
+      end
+      if (waited > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %04h not ready within %0d pclk cycles", address, APB_TIMEOUT));
+        lost = 1'b1;
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_last_end = $realtime;
+    if (!lost && !slverr && write) shadow_write(address, wdata);
+  endtask
+
+  function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
+    int table_number;
+    int entry;
+    if (address[15:12] == 4'h1 || address[15:12] == 4'h2) begin
+      table_number = address[15:12] - 1;
+      entry = address[10:3];
+      if (address[2] == 1'b0) table_low_held = data;
+      else table_shadow[table_number][entry] = {data, table_low_held};
+    end
+    if (address[15:2] == 14'h0001) start_state = data[15:8];
+  endfunction
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error);
+    logic [31:0] rdata;
+    bit slverr;
+    bit lost;
+    apb_access(1'b1, address, data, rdata, slverr, lost);
+    if (!lost) check(slverr == expect_error,
+                     $sformatf("APB write %04h = %08h: pslverr %0d, expected %0d", address, data, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, input bit expect_error);
+    bit slverr;
+    bit lost;
+    apb_access(1'b0, address, '0, data, slverr, lost);
+    if (!lost) begin
+      check(slverr == expect_error,
+            $sformatf("APB read %04h: pslverr %0d, expected %0d", address, slverr, expect_error));
+      if (slverr) check(data == 0, $sformatf("APB read %04h with pslverr returned %08h, not 0", address, data));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data, 1'b0);
+    check((data & mask) == (expected & mask),
+          $sformatf("read %04h = %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // An open APB transfer must end, and the slave shows pready high and prdata 0 while presetn is low.
+  int apb_reset_edges = 0;
+  always @(posedge pclk) begin
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    if (apb_reset_edges >= 2) begin
+      if (apb_pready !== 1'b1 || apb_prdata !== 32'h0)
+        fail($sformatf("during presetn: pready %b prdata %08h", apb_pready, apb_prdata));
+    end
+  end
+
+  // RESETS
+  task automatic reset_all();
+    for (int lane = 0; lane < 8; lane++) rx_rst_n[lane] = 1'b0;
+    core_rst_n = 1'b0;
+    trace_rst_n = 1'b0;
+    presetn = 1'b0;
+    #200ns;
+    for (int lane = 0; lane < 8; lane++) rx_rst_n[lane] = 1'b1;
+    core_rst_n = 1'b1;
+    trace_rst_n = 1'b1;
+    presetn = 1'b1;
+    core_epoch++;
+    trace_epoch++;
+    fifo_order = 0;
+    #100ns;
+  endtask
+
+  task automatic pulse_reset(input string kind, input real duration_ns);
+    case (kind)
+      "core": begin
+        core_rst_n = 1'b0;
+        #(duration_ns * 1ns);
+        core_rst_n = 1'b1;
+        core_epoch++;
+        trace_epoch++;
+        fifo_order = 0;
+      end
+      "trace": begin
+        trace_rst_n = 1'b0;
+        #(duration_ns * 1ns);
+        trace_rst_n = 1'b1;
+        trace_epoch++;
+        fifo_order = 0;
+      end
+      "apb": begin
+        presetn = 1'b0;
+        #(duration_ns * 1ns);
+        presetn = 1'b1;
+        @(posedge pclk);
+      end
+      default: fail({"unknown reset ", kind});
+    endcase
+  endtask
+
+  // An APB read is started, and presetn falls in its access phase, so that the transfer is lost.
+  task automatic reset_in_flight(input logic [15:0] address, input real duration_ns);
+    logic [31:0] rdata;
+    bit slverr;
+    bit lost;
+    fork
+      apb_access(1'b0, address, '0, rdata, slverr, lost);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    check(lost, "APB transfer in flight was not cut by presetn");
+    #(duration_ns * 1ns);
+    presetn = 1'b1;
+    // The pclk domain leaves reset two edges after presetn rises; the next transfer's setup phase
+    // then falls in the first cycle after that.
+    @(posedge pclk);
+  endtask
+
+  // EXPECTATIONS FROM THE MODEL
+  expect_t expected [$];
+  int seq_events_lane [$];
+  int seq_events_flags [$];
+  int model_sent [8] = '{default: 0};
+  int model_delivered [8] = '{default: 0};
+  int model_skp [8] = '{default: 0};
+  real model_header [8] = '{default: 0.0};
+  int model_hunting [8] = '{default: 0};
+  int lost_triggers = 0;
+  bit have_calibration = 1'b0;
+  longint calibration = 0;              // core_cycle minus timestamp, from trig_out
+
+  function automatic int record_kind(logic [127:0] data);
+    return int'(data[51:48]);
+  endfunction
+
+  function automatic int record_source(logic [127:0] data);
+    return int'(data[55:52]);
+  endfunction
+
+  function automatic longint unsigned record_time(logic [127:0] data);
+    return longint'(data[47:0]);
+  endfunction
+
+  function automatic bit payload_matches(expect_t item, logic [127:0] data);
+    logic [71:0] payload;
+    logic [71:0] other;
+    payload = data[127:56];
+    if (((payload ^ item.payload) & item.care) == 0) return 1'b1;
+    if (item.kind == 1) begin
+      other = item.payload;
+      other[67:64] = item.alternate[3:0];
+      if (((payload ^ other) & item.care) == 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // RECORD CHECKS
+  int missing_droppable = 0;
+  int missing_optional = 0;
+
+  task automatic check_records();
+    int exp_list [$];
+    int rec_list [$];
+    int shown;
+    int i;
+    int j;
+    missing_droppable = 0;
+    missing_optional = 0;
+    foreach (received[r]) begin
+      int kind;
+      kind = record_kind(received[r].data);
+      if (!(kind inside {1, 2, 3, 4, 5, 6}))
+        fail($sformatf("record %0d has unknown type %0d: %032h", r, kind, received[r].data));
+      if (record_time(received[r].data) == 0) fail($sformatf("record %0d has timestamp 0", r));
+    end
+    for (int kind = 1; kind <= 5; kind++) begin
+      if (kind == 4) continue;
+      for (int source = 0; source < 16; source++) begin
+        exp_list.delete();
+        rec_list.delete();
+        foreach (expected[e]) if (expected[e].kind == kind && expected[e].source == source) exp_list.push_back(e);
+        foreach (received[r])
+          if (record_kind(received[r].data) == kind && record_source(received[r].data) == source) rec_list.push_back(r);
+        if (exp_list.size() == 0 && rec_list.size() == 0) continue;
+        i = 0;
+        j = 0;
+        shown = 0;
+        while (i < exp_list.size() && j < rec_list.size()) begin
+          expect_t item;
+          record_t got;
+          item = expected[exp_list[i]];
+          got = received[rec_list[j]];
+          if (item.option == 3) begin
+            while (j < rec_list.size() && received[rec_list[j]].epoch == item.epoch
+                   && payload_matches(item, received[rec_list[j]].data)) j++;
+            i++;
+          end else if (got.epoch == item.epoch && payload_matches(item, got.data)) begin
+            expected[exp_list[i]].matched = 1'b1;
+            expected[exp_list[i]].record = rec_list[j];
+            pass_check();
+            i++;
+            j++;
+          end else if (item.option != 0) begin
+            i++;
+          end else begin
+            int ahead;
+            ahead = -1;
+            for (int n = i + 1; n < exp_list.size() && n < i + 16 && ahead < 0; n++)
+              if (expected[exp_list[n]].epoch == got.epoch && payload_matches(expected[exp_list[n]], got.data)) ahead = n;
+            if (ahead >= 0) begin
+              for (; i < ahead; i++)
+                if (expected[exp_list[i]].option == 0)
+                  fail($sformatf("type %0d source %0d: expected record %018h (entry %0d) missing before %032h",
+                                 kind, source, expected[exp_list[i]].payload, i, got.data));
+            end else begin
+              fail($sformatf("type %0d source %0d: record %032h (epoch %0d) where %018h (epoch %0d) was expected (entry %0d)",
+                             kind, source, got.data, got.epoch, item.payload, item.epoch, i));
+              j++;
+              shown++;
+              if (shown > 3) break;
+            end
+          end
+        end
+        for (; i < exp_list.size(); i++) begin
+          if (expected[exp_list[i]].option == 0)
+            fail($sformatf("type %0d source %0d: expected record %018h (entry %0d of %0d) missing",
+                           kind, source, expected[exp_list[i]].payload, i, exp_list.size()));
+        end
+        for (; j < rec_list.size(); j++)
+          fail($sformatf("type %0d source %0d: unexpected record %032h", kind, source, received[rec_list[j]].data));
+        foreach (exp_list[n]) begin
+          if (expected[exp_list[n]].matched) continue;
+          if (expected[exp_list[n]].option == 2) missing_droppable++;
+          if (expected[exp_list[n]].option == 1) missing_optional++;
+        end
+        for (int n = 1; n < rec_list.size(); n++) begin
+          if (received[rec_list[n]].epoch == received[rec_list[n - 1]].epoch)
+            check(record_time(received[rec_list[n]].data) > record_time(received[rec_list[n - 1]].data),
+                  $sformatf("type %0d source %0d: timestamps out of order at record %0d", kind, source, rec_list[n]));
+        end
+      end
+    end
+    $display("records: %0d received, %0d expected, %0d droppable and %0d optional ones absent",
+             received.size(), expected.size(), missing_droppable, missing_optional);
+  endtask
+
+  // SEQUENCER CHECK
+  // The sequencer is replayed from the flag arrivals that the records show, or from the model's event list.
+  task automatic check_sequencer(input int mode, input int allowed_lost);
+    trigger_t model [$];
+    trigger_t item;
+    longint unsigned times [$];
+    int lanes [$];
+    int flags [$];
+    int state;
+    bit armed;
+    int trig_records [$];
+    longint base_count;
+    int i;
+    int j;
+    logic [31:0] status;
+    state = start_state;
+    armed = 1'b1;
+    if (mode == 0) begin
+      foreach (expected[e]) begin
+        if (expected[e].note_lane != 15 && expected[e].matched) begin
+          times.push_back(record_time(received[expected[e].record].data));
+          lanes.push_back(expected[e].note_lane);
+          flags.push_back(expected[e].note_flags);
+        end
+      end
+    end else begin
+      foreach (seq_events_lane[n]) begin
+        times.push_back(longint'(n) + 1);
+        lanes.push_back(seq_events_lane[n]);
+        flags.push_back(seq_events_flags[n]);
+      end
+    end
+    // cycle by cycle in arrival order
+    begin
+      int order [$];
+      for (int n = 0; n < times.size(); n++) order.push_back(n);
+      order.sort() with (times[item]);
+      i = 0;
+      while (i < order.size() && armed) begin
+        logic [11:0] lane_flags [8];
+        longint unsigned now;
+        bit taken;
+        foreach (lane_flags[l]) lane_flags[l] = '0;
+        now = times[order[i]];
+        while (i < order.size() && times[order[i]] == now) begin
+          lane_flags[lanes[order[i]]] |= flags[order[i]];
+          i++;
+        end
+        taken = 1'b0;
+        for (int b = 0; b < 2 && !taken; b++) begin
+          logic [63:0] entry;
+          bit hit;
+          entry = table_shadow[b][state];
+          hit = 1'b0;
+          if (entry[30]) for (int l = 0; l < 8; l++) if (entry[12 + l] && |(lane_flags[l] & entry[11:0])) hit = 1'b1;
+          if (hit) begin
+            taken = 1'b1;
+            if (verbose && model.size() < 14)
+              $display("  replay at %0d: state %0d branch %0d to %0d, flags %03h %03h %03h %03h", now, state, b,
+                       entry[27:20], lane_flags[0], lane_flags[1], lane_flags[2], lane_flags[3]);
+            if (entry[28]) begin
+              item.arrival = (mode == 0) ? now : 0;
+              item.fired = state;
+              item.next = entry[27:20];
+              model.push_back(item);
+            end
+            state = entry[27:20];
+            if (entry[29]) armed = 1'b0;
+          end
+        end
+      end
+    end
+    foreach (received[r]) if (record_kind(received[r].data) == 4) trig_records.push_back(r);
+    $display("sequencer: %0d flag events, %0d triggers expected, %0d trigger records, %0d trig_out pulses",
+             times.size(), model.size(), trig_records.size(), trig_cycles.size());
+    if (mode == 0) begin
+      int gaps [4];
+      longint unsigned sorted_times [$];
+      foreach (expected[e])
+        if (expected[e].note_lane != 15 && !expected[e].matched) fail("a record that shows a flag arrival is absent");
+      sorted_times = times;
+      sorted_times.sort();
+      gaps = '{default: 0};
+      for (int n = 1; n < sorted_times.size(); n++)
+        if (sorted_times[n] - sorted_times[n - 1] < 4) gaps[sorted_times[n] - sorted_times[n - 1]]++;
+      $display("flag arrivals 0, 1, 2 and 3 cycles apart: %0d, %0d, %0d, %0d", gaps[0], gaps[1], gaps[2], gaps[3]);
+    end
+    check(trig_cycles.size() == model.size(),
+          $sformatf("%0d trig_out pulses, %0d triggers expected", trig_cycles.size(), model.size()));
+    i = 0;
+    j = 0;
+    base_count = -1;
+    lost_triggers = 0;
+    while (j < trig_records.size()) begin
+      logic [127:0] data;
+      data = received[trig_records[j]].data;
+      if (record_source(data) != 0) fail($sformatf("trigger record with source %0d", record_source(data)));
+      if (data[127:88] != 0) fail($sformatf("trigger record with reserved bits set: %032h", data));
+      while (i < model.size() && !(int'(data[63:56]) == model[i].fired && int'(data[71:64]) == model[i].next)
+             && lost_triggers < allowed_lost) begin
+        lost_triggers++;
+        i++;
+      end
+      if (i >= model.size()) begin
+        fail($sformatf("unexpected trigger record %032h", data));
+        break;
+      end
+      if (!(int'(data[63:56]) == model[i].fired && int'(data[71:64]) == model[i].next)) begin
+        fail($sformatf("trigger record %032h: expected state %0d to %0d", data, model[i].fired, model[i].next));
+        break;
+      end
+      pass_check();
+      if (verbose && j < 14) $display("  trigger record %0d: %032h", j, data);
+      if (base_count < 0) begin
+        base_count = longint'(data[87:72]) - i;
+        check(base_count == 0 || base_count == 1,
+              $sformatf("first trigger record counts %0d triggers", data[87:72]));
+      end else begin
+        check(longint'(data[87:72]) == ((base_count + i) & 16'hFFFF),
+              $sformatf("trigger record %032h: count %0d, expected %0d", data, data[87:72], base_count + i));
+      end
+      if (mode == 0) begin
+        longint latency;
+        latency = longint'(record_time(data)) - longint'(model[i].arrival);
+        check(latency >= 1 && latency <= 6,
+              $sformatf("trigger %0d: timestamp %0d is %0d cycles after its flag arrived (1 to 6 allowed)",
+                        i, record_time(data), latency));
+      end
+      if (i < trig_cycles.size()) begin
+        longint offset;
+        offset = longint'(trig_cycles[i]) - longint'(record_time(data));
+        if (!have_calibration) begin
+          have_calibration = 1'b1;
+          calibration = offset;
+        end else begin
+          check(offset == calibration,
+                $sformatf("trigger %0d: trig_out cycle and record timestamp differ by %0d, earlier %0d",
+                          i, offset, calibration));
+        end
+      end
+      i++;
+      j++;
+    end
+    lost_triggers += model.size() - i;
+    check(lost_triggers <= allowed_lost, $sformatf("%0d trigger records lost, %0d allowed", lost_triggers, allowed_lost));
+    if (allowed_lost > 0)
+      check(lost_triggers == allowed_lost, $sformatf("%0d trigger records lost, %0d expected", lost_triggers, allowed_lost));
+    apb_read(16'h0008, status, 1'b0);
+    check(int'(status[7:0]) == state, $sformatf("SEQ_STATUS state %0d, expected %0d", status[7:0], state));
+    check(status[8] == armed, $sformatf("SEQ_STATUS armed %0d, expected %0d", status[8], armed));
+    if (base_count >= 0)
+      check(longint'(status[31:16]) == ((base_count + model.size() - 1 + (base_count == 0 ? 1 : 0)) & 16'hFFFF),
+            $sformatf("SEQ_STATUS counts %0d triggers, %0d expected", status[31:16], model.size()));
+    else
+      check(status[31:16] == 0, $sformatf("SEQ_STATUS counts %0d triggers, none expected", status[31:16]));
+  endtask
+
+  // OVERFLOW AND DROP ACCOUNTING
+  int overflow_total = 0;
+
+  // Every absent droppable record is counted by an overflow record of its core reset epoch, and RECORD_DROPS
+  // of the current epoch equals those counts, plus the trigger records lost.
+  task automatic check_drops(input int uncounted);
+    int absent_droppable [int];
+    int absent_optional [int];
+    int counted [int];
+    int overflow_records;
+    longint unsigned previous_write;
+    int previous_epoch;
+    logic [31:0] drops;
+    overflow_records = 0;
+    previous_write = 0;
+    previous_epoch = -1;
+    for (int epoch = 0; epoch <= core_epoch; epoch++) begin
+      absent_droppable[epoch] = 0;
+      absent_optional[epoch] = 0;
+      counted[epoch] = 0;
+    end
+    foreach (expected[e]) begin
+      if (expected[e].matched || expected[e].kind == 4) continue;
+      if (expected[e].option == 2) absent_droppable[expected[e].epoch]++;
+      if (expected[e].option == 1) absent_optional[expected[e].epoch]++;
+    end
+    foreach (received[r]) begin
+      logic [127:0] data;
+      longint unsigned count;
+      longint unsigned first_drop;
+      data = received[r].data;
+      if (record_kind(data) != 6) continue;
+      overflow_records++;
+      count = data[79:56];
+      first_drop = data[127:80];
+      check(record_source(data) == 0, "overflow record with a nonzero source");
+      check(count >= 1, $sformatf("overflow record %0d counts no drop", r));
+      check(first_drop <= record_time(data),
+            $sformatf("overflow record %0d: first drop %0d after its write %0d", r, first_drop, record_time(data)));
+      if (received[r].epoch == previous_epoch)
+        check(first_drop >= previous_write,
+              $sformatf("overflow record %0d: its gap began at %0d, before the previous gap closed at %0d",
+                        r, first_drop, previous_write));
+      previous_write = record_time(data);
+      previous_epoch = received[r].epoch;
+      counted[received[r].epoch] += int'(count);
+    end
+    overflow_total = counted[core_epoch];
+    apb_read(16'h0010, drops, 1'b0);
+    for (int epoch = 1; epoch <= core_epoch; epoch++) begin
+      $display("drops in epoch %0d: overflow records count %0d, absent %0d droppable and %0d optional records",
+               epoch, counted[epoch], absent_droppable[epoch], absent_optional[epoch]);
+      check(absent_droppable[epoch] <= counted[epoch] + uncounted,
+            $sformatf("epoch %0d: %0d records absent but only %0d counted by overflow records",
+                      epoch, absent_droppable[epoch], counted[epoch]));
+      check(counted[epoch] <= absent_droppable[epoch] + absent_optional[epoch] + lost_triggers,
+            $sformatf("epoch %0d: overflow records count %0d drops but only %0d records are absent",
+                      epoch, counted[epoch], absent_droppable[epoch] + absent_optional[epoch]));
+    end
+    $display("RECORD_DROPS %0d, %0d overflow records, %0d trigger records lost", drops, overflow_records, lost_triggers);
+    if (absent_droppable[core_epoch] > counted[core_epoch] + uncounted) show_absent();
+    check(drops == overflow_total + lost_triggers || drops == overflow_total,
+          $sformatf("RECORD_DROPS %0d, overflow records count %0d, %0d triggers lost", drops, overflow_total, lost_triggers));
+  endtask
+
+  // The same ordered set on both lanes of a pair reaches the top with the skew it had at the pins, give or
+  // take the synchronizers and the lanes' own latency. The interface leaves that latency free, so the
+  // difference is reported and not judged.
+  string spreads [$];
+
+  task automatic check_spread();
+    longint unsigned stamp [string];
+    int compared;
+    int shown;
+    real worst;
+    compared = 0;
+    shown = 0;
+    worst = 0.0;
+    foreach (expected[e]) begin
+      if (expected[e].kind != 2 || !expected[e].matched) continue;
+      stamp[$sformatf("%0d %08h", expected[e].source, expected[e].payload[34:3])] =
+        record_time(received[expected[e].record].data);
+    end
+    foreach (spreads[n]) begin
+      int a;
+      int b;
+      logic [31:0] word_a;
+      logic [31:0] word_b;
+      real cycles;
+      real seen;
+      string key_a;
+      string key_b;
+      void'($sscanf(spreads[n], "spread %d %d %h %h %f", a, b, word_a, word_b, cycles));
+      key_a = $sformatf("%0d %08h", a, word_a);
+      key_b = $sformatf("%0d %08h", b, word_b);
+      if (!stamp.exists(key_a) || !stamp.exists(key_b)) continue;
+      seen = real'(longint'(stamp[key_b]) - longint'(stamp[key_a]));
+      if ((seen - cycles) > worst || (cycles - seen) > worst) worst = (seen > cycles) ? seen - cycles : cycles - seen;
+      if ((seen - cycles > 3.5 || cycles - seen > 3.5) && shown < 4) begin
+        $display("  lanes %0d and %0d: ordered set %08h reaches the top %0.0f cycles apart, %.1f at the pins",
+                 a, b, word_a, seen, cycles);
+        shown++;
+      end
+      compared++;
+    end
+    $display("spread: %0d ordered sets compared across pairs, largest departure from the pin skew %.1f cycles",
+             compared, worst);
+  endtask
+
+  // A capture record and an ordered-set record of the same word both carry its arrival at the top.
+  task automatic check_ties();
+    longint unsigned stamp [int];
+    int compared;
+    compared = 0;
+    foreach (expected[e]) begin
+      longint unsigned now;
+      if (expected[e].tie == 0 || !expected[e].matched) continue;
+      now = record_time(received[expected[e].record].data);
+      if (stamp.exists(expected[e].tie)) begin
+        check(now == stamp[expected[e].tie],
+              $sformatf("word %0d: capture and ordered-set records stamp its arrival at %0d and %0d",
+                        expected[e].tie, stamp[expected[e].tie], now));
+        compared++;
+      end else begin
+        stamp[expected[e].tie] = now;
+      end
+    end
+    check(compared > 0, "no word was stamped by both a capture and an ordered-set record");
+    $display("ties: %0d words stamped by two records", compared);
+  endtask
+
+  // Runs of absent records, to show where records went missing.
+  task automatic show_absent();
+    int shown;
+    int run_start;
+    int run_length;
+    shown = 0;
+    run_length = 0;
+    foreach (expected[e]) begin
+      bit absent;
+      absent = !expected[e].matched && expected[e].option == 2;
+      if (absent) begin
+        if (run_length == 0) run_start = e;
+        run_length++;
+      end
+      if ((!absent || e == expected.size() - 1) && run_length > 0) begin
+        if (shown < 12)
+          $display("  absent: %0d records from type %0d source %0d, the first %018h", run_length,
+                   expected[run_start].kind, expected[run_start].source, expected[run_start].payload);
+        shown++;
+        run_length = 0;
+      end
+    end
+  endtask
+
+  // Each gap of a single record source is one run of absent records, counted by one overflow record.
+  task automatic check_gaps(input int kind, input int source, input int tolerance);
+    int runs [$];
+    int run_length;
+    int overflow_counts [$];
+    run_length = 0;
+    foreach (expected[e]) begin
+      if (expected[e].kind != kind || expected[e].source != source) continue;
+      if (!expected[e].matched && expected[e].option == 2) run_length++;
+      else if (expected[e].matched && run_length > 0) begin
+        runs.push_back(run_length);
+        run_length = 0;
+      end
+    end
+    if (run_length > 0) runs.push_back(run_length);
+    foreach (received[r]) if (record_kind(received[r].data) == 6) overflow_counts.push_back(int'(received[r].data[79:56]));
+    check(runs.size() == overflow_counts.size(),
+          $sformatf("%0d runs of dropped records but %0d overflow records", runs.size(), overflow_counts.size()));
+    for (int n = 0; n < runs.size() && n < overflow_counts.size(); n++)
+      check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + tolerance,
+            $sformatf("gap %0d: %0d records dropped, overflow record counts %0d", n, runs[n], overflow_counts[n]));
+    $display("gaps: %0d runs of dropped records, %0d overflow records", runs.size(), overflow_counts.size());
+  endtask
+
+  // The overflow record is written only once the FIFO holds at most 96 records.
+  task automatic check_overflow_level();
+    int checked;
+    checked = 0;
+    if (!have_calibration) begin
+      fail("no trig_out pulse to place record timestamps in time");
+      return;
+    end
+    foreach (received[r]) begin
+      longint edge_index;
+      realtime write_time;
+      int written_before;
+      int read_before;
+      if (record_kind(received[r].data) != 6 || received[r].epoch != core_epoch) continue;
+      edge_index = longint'(record_time(received[r].data)) + calibration + 2;
+      if (edge_index < 0 || edge_index >= core_edge_time.size()) continue;
+      write_time = core_edge_time[edge_index];
+      written_before = received[r].order;
+      read_before = 0;
+      foreach (received[q])
+        if (received[q].fifo_epoch == received[r].fifo_epoch && received[q].accept_time <= write_time) read_before++;
+      check(written_before - read_before <= 96,
+            $sformatf("overflow record %0d written with %0d records in the FIFO", r, written_before - read_before));
+      checked++;
+    end
+    $display("overflow level: %0d overflow records placed in time", checked);
+  endtask
+
+  // FIGURES
+  task automatic figure_lanes();
+    real smallest;
+    smallest = 1.0e9;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [31:0] words;
+      logic [31:0] drops;
+      real accounted;
+      real ratio;
+      if (model_sent[lane] == 0) continue;
+      apb_read(16'h4000 + 16'(lane * 32'h400) + 16'h10, words, 1'b0);
+      apb_read(16'h4000 + 16'(lane * 32'h400) + 16'h0C, drops, 1'b0);
+      check(lane_counted_words[lane] == model_sent[lane],
+            $sformatf("lane %0d: %0d words sent, the model sent %0d", lane, lane_counted_words[lane], model_sent[lane]));
+      check(words == model_delivered[lane],
+            $sformatf("lane %0d: WORD_COUNT %0d, the model delivers %0d", lane, words, model_delivered[lane]));
+      check(drops == 0, $sformatf("lane %0d: DROP_COUNT %0d", lane, drops));
+      accounted = real'(words) + real'(drops) + real'(model_skp[lane]) + model_header[lane] + real'(model_hunting[lane]);
+      ratio = accounted / real'(lane_counted_words[lane]);
+      $display("lane %0d: %0d sent, %0d delivered, %0d dropped, %0d SKP, %.1f header, %0d before lock: %.4f",
+               lane, lane_counted_words[lane], words, drops, model_skp[lane], model_header[lane],
+               model_hunting[lane], ratio);
+      if (ratio < smallest) smallest = ratio;
+    end
+    $display("FIGURE lane_words_per_cycle %.4f", smallest);
+  endtask
+
+  // A trigger or overflow record is in the FIFO from its write, which its timestamp gives, until the port
+  // takes it, so records certainly wait in those intervals. The figure counts trace_clk cycles in them.
+  task automatic figure_trace();
+    realtime starts [$];
+    realtime stops [$];
+    longint ready_cycles;
+    longint accepted;
+    real ratio;
+    if (!have_calibration) begin
+      fail("no trig_out pulse to place record timestamps in time");
+      return;
+    end
+    foreach (received[r]) begin
+      longint edge_index;
+      if (!(record_kind(received[r].data) inside {4, 6}) || received[r].epoch != core_epoch) continue;
+      edge_index = longint'(record_time(received[r].data)) + calibration + 1;
+      if (edge_index < 0 || edge_index >= core_edge_time.size()) continue;
+      // the write pointer needs a few trace_clk cycles to cross
+      starts.push_back(core_edge_time[edge_index] + 5ns);
+      stops.push_back(received[r].accept_time);
+    end
+    ready_cycles = 0;
+    accepted = 0;
+    foreach (window_times[n]) begin
+      bit waiting;
+      waiting = 1'b0;
+      foreach (starts[i]) if (window_times[n] > starts[i] && window_times[n] <= stops[i]) waiting = 1'b1;
+      if (waiting && window_ready[n]) begin
+        ready_cycles++;
+        if (window_accept[n]) accepted++;
+        else if (ready_cycles - accepted <= 4)
+          $display("  trace_valid low at %0t with trace_ready high and a record waiting", window_times[n]);
+      end
+    end
+    check(ready_cycles >= 100, $sformatf("only %0d trace_clk cycles in the window with records certainly waiting", ready_cycles));
+    ratio = ready_cycles > 0 ? real'(accepted) / real'(ready_cycles) : 0.0;
+    $display("trace window: %0d cycles, %0d with trace_ready high while records certainly wait, %0d records taken",
+             window_times.size(), ready_cycles, accepted);
+    $display("FIGURE trace_records_per_cycle %.4f", ratio);
+  endtask
+
+  // LANE REGISTER SWEEP
+  function automatic logic [15:0] lane_register(int lane, int index);
+    return 16'h4000 + 16'(lane * 32'h400) + 16'(index * 4);
+  endfunction
+
+  task automatic register_sweep(input int lane);
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int last;
+    // control and status
+    apb_write(lane_register(lane, 0), 32'hFFFF_FFF8, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h0, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h6, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h6, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h2, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h2, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h4, 1'b0);
+    apb_read(lane_register(lane, 1), data, 1'b0);
+    check(data[31:4] == 0, $sformatf("lane %0d LANE_STATUS reserved bits %08h", lane, data));
+    for (int index = 2; index <= 4; index++) begin
+      apb_write(lane_register(lane, index), 32'hFFFF_FFFF, 1'b0);
+      apb_expect(lane_register(lane, index), 32'h0, 32'hFFFF_FFFF);
+    end
+    for (int index = 5; index < 16; index++) begin
+      apb_write(lane_register(lane, index), 32'h1, 1'b1);
+      apb_read(lane_register(lane, index), data, 1'b1);
+    end
+    // filters
+    for (int number = 0; number < NUM_FILTERS; number++) begin
+      int base;
+      base = 16'h10 + 8 * number;
+      for (int offset = 1; offset <= 4; offset += 3) begin
+        pattern = {8'(lane), 8'(number), 8'(offset), 8'hA5} ^ {offset[3:0], 28'h5A5A5A5};
+        apb_write(lane_register(lane, base + offset), pattern, 1'b0);
+        apb_expect(lane_register(lane, base + offset), pattern, 32'hFFFF_FFFF);
+      end
+      apb_write(lane_register(lane, base), 32'hFFFF_FF80 | 32'h7E, 1'b0);
+      apb_expect(lane_register(lane, base), 32'h7E, 32'hFFFF_FFFF);
+      apb_write(lane_register(lane, base + 5), 32'h1234_5678, 1'b0);
+      apb_expect(lane_register(lane, base + 5), 32'h0, 32'hFFFF_FFFF);
+      apb_write(lane_register(lane, base + 6 + (number & 1)), 32'h1, 1'b1);
+    end
+    // the words of one filter not swept above
+    for (int offset = 2; offset <= 3; offset++) begin
+      pattern = 32'h0F1E_2D3C ^ offset;
+      apb_write(lane_register(lane, 16'h10 + 8 * (NUM_FILTERS - 1) + offset), pattern, 1'b0);
+      apb_expect(lane_register(lane, 16'h10 + 8 * (NUM_FILTERS - 1) + offset), pattern, 32'hFFFF_FFFF);
+    end
+    last = 16'h10 + 8 * NUM_FILTERS;
+    if (last < 256) begin
+      apb_write(lane_register(lane, last), 32'h1, 1'b1);
+      apb_read(lane_register(lane, last + 1), data, 1'b1);
+    end
+    apb_read(lane_register(lane, 255), data, 1'b1);
+  endtask
+
+  // A few registers of a lane, with patterns that tell the lanes and the fields apart.
+  task automatic register_short(input int lane);
+    logic [31:0] pattern;
+    pattern = 32'h3C00_0000 | (lane << 16) | 32'h0000_5AA5;
+    apb_write(lane_register(lane, 16'h11), pattern, 1'b0);
+    apb_write(lane_register(lane, 16'h10 + 8 * (NUM_FILTERS - 1) + 4), ~pattern, 1'b0);
+    apb_expect(lane_register(lane, 16'h11), pattern, 32'hFFFF_FFFF);
+    apb_expect(lane_register(lane, 16'h10 + 8 * (NUM_FILTERS - 1) + 4), ~pattern, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 4), 32'hFFFF_FFFF, 1'b0);
+    apb_expect(lane_register(lane, 4), 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // Refusals: a filter's value or mask while it is enabled, the encoding while the lane stays enabled.
+  task automatic refusal_checks(input int lane);
+    logic [31:0] data;
+    apb_write(lane_register(lane, 16'h11), 32'h1111_1111, 1'b0);
+    apb_write(lane_register(lane, 16'h10), 32'h3, 1'b0);
+    for (int offset = 1; offset <= 4; offset++) begin
+      apb_write(lane_register(lane, 16'h10 + offset), 32'hDEAD_BEEF, 1'b1);
+    end
+    apb_expect(lane_register(lane, 16'h11), 32'h1111_1111, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 16'h10), 32'h0, 1'b0);
+    apb_write(lane_register(lane, 16'h11), 32'h2222_2222, 1'b0);
+    apb_expect(lane_register(lane, 16'h11), 32'h2222_2222, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h3, 1'b0);
+    apb_write(lane_register(lane, 0), 32'h1, 1'b1);
+    apb_expect(lane_register(lane, 0), 32'h3, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h7, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h7, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h0, 1'b0);
+    apb_write(lane_register(lane, 0), 32'h6, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h6, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h5, 1'b0);
+    apb_expect(lane_register(lane, 0), 32'h5, 32'hFFFF_FFFF);
+    apb_write(lane_register(lane, 0), 32'h4, 1'b0);
+  endtask
+
+  // COMMAND INTERPRETER
+  int command_file = 0;
+  bit verbose = 1'b0;
+  bit dump_records = 1'b0;
+  bit finished = 1'b0;
+  int quiet_violations = 0;
+  bit idle_window = 1'b0;
+  realtime idle_start = 0;
+
+  always @(posedge core_clk) if (idle_window && trig_out === 1'b1) quiet_violations++;
+  always @(posedge trace_clk) if (idle_window && trace_valid === 1'b1) quiet_violations++;
+
+  task automatic wait_lane_cycle(input int lane, input int unsigned cycle);
+    while (lane_cycle[lane] < cycle && !lane_finished[lane]) @(negedge rx_clk[lane] or posedge pclk);
+  endtask
+
+  task automatic drain(input real quiet_ns);
+    realtime limit;
+    limit = $realtime + 50us;
+    last_accept_time = $realtime;
+    while ($realtime - last_accept_time < quiet_ns * 1ns && $realtime < limit) #(100ns);
+    check($realtime < limit, "records kept coming for 50 us after the streams ended");
+  endtask
+
+  task automatic execute(input string line);
+    string word;
+    int count;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    real x;
+    real y;
+    real z;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [71:0] payload;
+    logic [71:0] care;
+    string text;
+    count = $sscanf(line, "%s", word);
+    if (count < 1 || word.len() == 0 || word[0] == "#") return;
+    if (verbose && word != "rec" && word != "seqev") $write("[%0t] %s", $realtime, line);
+    case (word)
+      "test": void'($sscanf(line, "test %s", test_name));
+      "limit_us": begin
+        void'($sscanf(line, "limit_us %d", a));
+        fork
+          begin
+            #(a * 1us);
+            $display("[%0t] watchdog: run limit of %0d us reached", $realtime, a);
+            $display("BENCH FAIL");
+            $finish;
+          end
+        join_none
+      end
+      "min_checks": void'($sscanf(line, "min_checks %d", min_checks));
+      "lane": begin
+        void'($sscanf(line, "lane %d %f %f %f %d", a, x, y, z, b));
+        lane_period_ps[a] = x;
+        lane_phase_ps[a] = y;
+        lane_start_ps[a] = z;
+        lane_base[a] = b;
+        if (a == 7) clocks_configured = 1'b1;
+      end
+      "stim": begin
+        void'($sscanf(line, "stim %s", text));
+        $readmemh({"tests/cases/", text}, stim);
+      end
+      "shift": begin
+        void'($sscanf(line, "shift %d %d %f", a, b, x));
+        shift_cycle[a][shift_count[a]] = b;
+        shift_ps[a][shift_count[a]] = x;
+        shift_count[a]++;
+      end
+      "words": begin
+        void'($sscanf(line, "words %d %d %d %d %f %d %d", a, b, c, d, x, e, count));
+        model_sent[a] = b;
+        model_delivered[a] = c;
+        model_skp[a] = d;
+        model_header[a] = x;
+        model_hunting[a] = e;
+      end
+      "rec": begin
+        expect_t item;
+        int tie;
+        tie = 0;
+        void'($sscanf(line, "rec %d %d %d %h %h %d %d %d %h %d", a, b, count, payload, care, c, d, e, data, tie));
+        item.kind = a;
+        item.source = b;
+        item.epoch = count;
+        item.payload = payload;
+        item.care = care;
+        item.option = c;
+        item.alternate = d;
+        item.note_lane = e;
+        item.note_flags = data;
+        item.tie = tie;
+        item.matched = 1'b0;
+        item.record = -1;
+        expected.push_back(item);
+      end
+      "seqev": begin
+        void'($sscanf(line, "seqev %d %h", a, data));
+        seq_events_lane.push_back(a);
+        seq_events_flags.push_back(data);
+      end
+      "reset_all": reset_all();
+      "ready": begin
+        void'($sscanf(line, "ready %d %d", a, b));
+        ready_mode = a;
+        ready_percent = b;
+      end
+      "go": lanes_go = 1'b1;
+      "w": begin
+        void'($sscanf(line, "w %h %h", a, data));
+        apb_write(16'(a), data, 1'b0);
+      end
+      "we": begin
+        void'($sscanf(line, "we %h %h", a, data));
+        apb_write(16'(a), data, 1'b1);
+      end
+      "r": begin
+        void'($sscanf(line, "r %h %h %h", a, data, mask));
+        apb_expect(16'(a), data, mask);
+      end
+      "re": begin
+        void'($sscanf(line, "re %h", a));
+        apb_read(16'(a), data, 1'b1);
+      end
+      "rsave": begin
+        void'($sscanf(line, "rsave %h %d", a, b));
+        apb_read(16'(a), saved[b], 1'b0);
+        check(saved[b] != 0, $sformatf("read %04h returned 0", a));
+      end
+      "rsame": begin
+        void'($sscanf(line, "rsame %h %d", a, b));
+        apb_read(16'(a), data, 1'b0);
+        check(data == saved[b], $sformatf("read %04h = %08h, earlier %08h", a, data, saved[b]));
+      end
+      "time_check": begin
+        longint unsigned cycle_at_start;
+        logic [31:0] high;
+        cycle_at_start = core_cycle;
+        apb_read(16'h0020, data, 1'b0);
+        apb_read(16'h0024, high, 1'b0);
+        check(longint'(data) + 8 >= longint'(cycle_at_start) && longint'(data) <= longint'(core_cycle) + 8,
+              $sformatf("TIME_LO %0d outside the access window %0d to %0d", data, cycle_at_start, core_cycle));
+        check(high == 0, $sformatf("TIME_HI %08h", high));
+      end
+      "wait_ns": begin
+        void'($sscanf(line, "wait_ns %f", x));
+        #(x * 1ns);
+      end
+      "wait_cycle": begin
+        void'($sscanf(line, "wait_cycle %d %d", a, b));
+        wait_lane_cycle(a, b);
+      end
+      "guard_cycle": begin
+        void'($sscanf(line, "guard_cycle %d %d", a, b));
+        check(lane_cycle[a] < b, $sformatf("lane %0d reached cycle %0d before the configuration was written (limit %0d)",
+                                           a, lane_cycle[a], b));
+      end
+      "figure_from": begin
+        void'($sscanf(line, "figure_from %d %d", a, b));
+        lane_count_from[a] = b;
+      end
+      "wait_streams": begin
+        for (int lane = 0; lane < 8; lane++) wait (lane_finished[lane]);
+      end
+      "drain": begin
+        void'($sscanf(line, "drain %f", x));
+        drain(x);
+      end
+      "trace_window": begin
+        void'($sscanf(line, "trace_window %d", a));
+        trace_window = a != 0;
+      end
+      "idle_window": begin
+        void'($sscanf(line, "idle_window %d", a));
+        idle_window = a != 0;
+        if (a != 0) idle_start = $realtime;
+        else begin
+          $display("FIGURE idle_from_ns %0d", longint'(idle_start / 1ns));
+          $display("FIGURE idle_to_ns %0d", longint'($realtime / 1ns));
+        end
+      end
+      "arm_pulse": arm_pulse();
+      "rx_clk": begin
+        void'($sscanf(line, "rx_clk %d %d", a, b));
+        rx_clock_stopped[a] = (b == 0);
+      end
+      "rx_rst": begin
+        void'($sscanf(line, "rx_rst %d %d", a, b));
+        rx_rst_n[a] = b[0];
+      end
+      "pulse_rx_rst": begin
+        void'($sscanf(line, "pulse_rx_rst %d %f", a, x));
+        rx_rst_n[a] = 1'b0;
+        #(x * 1ns);
+        rx_rst_n[a] = 1'b1;
+      end
+      "pulse_rst": begin
+        void'($sscanf(line, "pulse_rst %s %f", text, x));
+        pulse_reset(text, x);
+      end
+      "core_rst": begin
+        void'($sscanf(line, "core_rst %d", a));
+        core_rst_n = a[0];
+        if (a != 0) begin
+          core_epoch++;
+          trace_epoch++;
+          fifo_order = 0;
+        end
+      end
+      "trace_rst": begin
+        void'($sscanf(line, "trace_rst %d", a));
+        trace_rst_n = a[0];
+        if (a != 0) begin
+          trace_epoch++;
+          fifo_order = 0;
+        end
+      end
+      "apb_rst_in_flight": begin
+        void'($sscanf(line, "apb_rst_in_flight %h %f", a, x));
+        reset_in_flight(16'(a), x);
+      end
+      "regsweep": begin
+        void'($sscanf(line, "regsweep %d", a));
+        register_sweep(a);
+      end
+      "regshort": begin
+        void'($sscanf(line, "regshort %d", a));
+        register_short(a);
+      end
+      "refusals": begin
+        void'($sscanf(line, "refusals %d", a));
+        refusal_checks(a);
+      end
+      "check_records": check_records();
+      "check_sequencer": begin
+        a = 0;
+        b = 0;
+        void'($sscanf(line, "check_sequencer %d %d", a, b));
+        check_sequencer(a, b);
+      end
+      "check_drops": begin
+        a = 0;
+        void'($sscanf(line, "check_drops %d", a));
+        check_drops(a);
+      end
+      "check_gaps": begin
+        void'($sscanf(line, "check_gaps %d %d %d", a, b, c));
+        check_gaps(a, b, c);
+      end
+      "check_overflow_level": check_overflow_level();
+      "check_ties": check_ties();
+      "check_spread": check_spread();
+      "spread": spreads.push_back(line);
+      "check_quiet": begin
+        check(quiet_violations == 0, $sformatf("%0d outputs seen during the idle window", quiet_violations));
+        check(received.size() == 0, $sformatf("%0d records from an idle design", received.size()));
+        check(trig_cycles.size() == 0, $sformatf("%0d trig_out pulses from an idle design", trig_cycles.size()));
+      end
+      "figure_lanes": figure_lanes();
+      "figure_trace": figure_trace();
+      "end": begin
+        finish_run();
+        finished = 1'b1;
+      end
+      default: fail({"unknown command: ", line});
+    endcase
+  endtask
+
+  task automatic finish_run();
+    if (apb_accesses > 0)
+      $display("APB: %0d accesses, %.1f pclk cycles in the access phase on average, %0d at most",
+               apb_accesses, real'(apb_wait_cycles) / apb_accesses, apb_longest);
+    $display("%0d checks, %0d errors, %0d records received", checks, errors, received.size());
+    if (errors == 0 && checks >= min_checks) begin
+      $display("BENCH PASS");
+    end else begin
+      if (checks < min_checks) $display("only %0d checks ran, %0d required", checks, min_checks);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    string path;
+    string line;
+    real period_ns;
+    trace_ready = 1'b1;
+    arm_in = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    foreach (rx_rst_n[lane]) rx_rst_n[lane] = 1'b0;
+    core_rst_n = 1'b0;
+    trace_rst_n = 1'b0;
+    presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    verbose = $test$plusargs("verbose");
+    dump_records = $test$plusargs("dump_records");
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("period_ns %.4f given, core_clk runs at %.4f ns", period_ns, CORE_PS / 1000.0);
+    path = {"tests/cases/", test_name, ".cmd"};
+    command_file = $fopen(path, "r");
+    if (command_file == 0) begin
+      $display("cannot open %s", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s, NUM_FILTERS %0d", test_name, NUM_FILTERS);
+    while (!finished && $fgets(line, command_file) > 0) execute(line);
+    if (!finished) begin
+      $display("command file ended without 'end'");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
