@@ -1,7 +1,7 @@
 Isaac-LTA design review
 =======================
 
-Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R14 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists.
+Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R17 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists.
 
 .. list-table::
    :header-rows: 1
@@ -96,4 +96,22 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - The table read is inside the state loop. The table output feeds the compare, and the selected next state addresses both tables. One transition per cycle, ``trig_out`` at edge 4 of 7. The loop leaves 888.8 - 239.8 - 55.0 - 26.7 = 567 ps for compare and select (estimate, typical-only SRAM model).
      - bench run trigger with runs of a transition in each cycle, sign-off setup timing of the loop at SS
+     - planned
+   * - R15
+     - A raw reset whose synchronizer output falls asynchronously drives the synchronous-reset logic of a running domain. If presetn falls near a core_clk edge while a lane write is presented, the request flop sees the reset one cycle after the address and data flops, and the lane takes a write with a cleared address. The lane's registers are not reset by presetn and keep the wrong value. RTL simulation, crossing checks and timing see nothing.
+     - high
+     - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
+     - bench run resets (each reset alone in mid-traffic); gate-level simulation from random starts
+     - planned
+   * - R16
+     - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
+     - medium
+     - No update handshake crosses into rx_clk. The rx logic reads the configuration registers as levels, qualified by synchronized enables, so after any reset it uses the current values.
+     - bench run registers (access with rx_clk stopped and with rx_rst_n low, then traffic)
+     - planned
+   * - R17
+     - With the sequencer disarmed and one lane active, the lane's last ordered set leaves the elastic buffer as the lane turns idle. The top enable falls while the word is still in deskew, link state or the formatter, and its record waits until a later wake-up with a late timestamp.
+     - medium
+     - The top column gates stay open for 31 cycles after the last activity, longer than the path from a lane output to the trace FIFO write. The counter is on the ungated branch.
+     - bench run idle, after traffic ends on a single lane
      - planned

@@ -169,7 +169,9 @@ Block lock
 - After reset, after an exit from electrical idle and after a loss of lock, the lane hunts. It tests the header at its current alignment at each block boundary. A valid header adds one to a count, and an invalid one clears the count and slips the alignment by one bit.
 - Lock is gained when 32 consecutive headers are valid.
 - While locked, the lane counts invalid headers over windows of 64 blocks. At 16 invalid headers in one window lock is lost and the lane hunts again.
-- Words are written to the elastic buffer only while locked, starting with the first block that begins after lock is gained.
+- Words are written to the elastic buffer only while locked, starting with the block after the one whose header completes the 32. Codeword counting starts with the same block.
+- While ``LANE_CTRL.enable`` is clear the lane slips on invalid headers but never locks.
+- A block with an invalid header while locked is still written. Its words are data-kind words (``os_word`` clear), and ``data_only`` filters do not match them.
 
 Ordered sets
 ~~~~~~~~~~~~
@@ -204,12 +206,12 @@ An ordered-set block has the ordered-set header. Byte 0 of its first payload wor
      - other ordered set
      - 6
 
-SKP blocks are removed from the word stream when ``LANE_CTRL.strip_skp`` is set. They still count toward the FEC codeword and block lock.
+SKP blocks are removed from the word stream when ``LANE_CTRL.strip_skp`` is set. They still count toward the FEC codeword and block lock. With ``strip_skp`` clear, a SKP block is passed with code 6 and pulses ``lane_event`` bit 5.
 
 Reed-Solomon check
 ~~~~~~~~~~~~~~~~~~
 
-A codeword is 48 consecutive payload words (192 bytes) of RS(192,188) over GF(2^8) with field polynomial x^8 + x^4 + x^3 + x^2 + 1 and primitive element alpha = 0x02. Codeword boundaries count payload words from the first block after lock is gained. Byte 0 of the first word is the highest-order coefficient r(191), and the last byte of the last word is r(0). The generator polynomial is g(x) = (x - 1)(x - alpha)(x - alpha^2)(x - alpha^3), so a valid codeword gives S(j) = r(alpha^j) = 0 for j = 0 to 3. A codeword with any nonzero syndrome is errored. The lane only checks and counts, it never corrects.
+The check runs on descrambled payload words. A codeword is 48 consecutive payload words (192 bytes) of RS(192,188) over GF(2^8) with field polynomial x^8 + x^4 + x^3 + x^2 + 1 and primitive element alpha = 0x02. Codeword boundaries count payload words from the first block after lock is gained. Byte 0 of the first word is the highest-order coefficient r(191), and the last byte of the last word is r(0). The generator polynomial is g(x) = (x - 1)(x - alpha)(x - alpha^2)(x - alpha^3), so a valid codeword gives S(j) = r(alpha^j) = 0 for j = 0 to 3. A codeword with any nonzero syndrome is errored. The lane only checks and counts, it never corrects. A partial codeword at a loss of lock or at entry to electrical idle is not checked. Two errored codewords that end between the same two written words set one ``errored`` bit and count once.
 
 Lane tag
 --------
@@ -248,6 +250,8 @@ Lane tag
      - reserved
      - 0
 
+``lane_tag`` and ``lane_data`` read 0 while ``lane_valid`` is low.
+
 Filters
 ~~~~~~~
 
@@ -277,12 +281,12 @@ Lane events
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The buffer holds 64 entries of one word and its tag. The write side takes one word per ``rx_clk`` cycle and the read side delivers one per ``core_clk`` cycle, so the buffer stays near empty. A word that finds the buffer full is dropped, and the next written word carries the ``drop`` bit. The order of words is kept.
+The buffer holds 64 entries of one word and its tag. The write side takes one word per ``rx_clk`` cycle and the read side delivers one per ``core_clk`` cycle, so the buffer stays near empty. A word that finds the buffer full, or that arrives while the read side is in reset, is dropped, and the next written word carries the ``drop`` bit. The order of words is kept. A dropped word has already entered the filter window but is not counted in ``FILTER_HITS``.
 
 Electrical idle
 ~~~~~~~~~~~~~~~
 
-The lane enters electrical idle after 16 consecutive ``rx_clk`` cycles with ``rx_valid`` low and leaves it with the first ``rx_valid`` high. Lock is lost on entry, and no word is lost on exit.
+The lane enters electrical idle after 16 consecutive ``rx_clk`` cycles with ``rx_valid`` low and leaves it with the first ``rx_valid`` high. Lock is lost on entry, and no word is lost on exit. From an rx reset until the first ``rx_valid`` the lane reads as idle and unlocked, and ``lane_idle`` is high.
 
 Lane registers
 --------------
@@ -347,6 +351,8 @@ Configuration bus
 ~~~~~~~~~~~~~~~~~
 
 - A request is a one-cycle pulse on ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The lane answers with a one-cycle pulse on ``cfg_ack`` exactly three cycles after the request cycle, with ``cfg_rdata`` (0 for a write) and ``cfg_err``. A new request may follow in the cycle after ``cfg_ack``.
+- Requests must be at least one cycle apart after ``cfg_ack``. ``cfg_addr`` and ``cfg_wdata`` need not be held after the request cycle.
+- A write to a read-only register is ignored without ``cfg_err``. ``cfg_rdata`` is 0 whenever ``cfg_err`` is set.
 - ``cfg_err`` is set and nothing changes for: an index that is not in the table, a write to ``LANE_CTRL`` that changes ``encoding`` while ``enable`` is set and stays set, and a write to a filter's value or mask while that filter is enabled.
 - Registers live on ``core_clk`` and are reset by ``core_rst_n`` only. An access never waits for ``rx_clk``, and works the same with ``rx_clk`` stopped, while ``rx_rst_n`` is low, or while the lane is idle.
 - A write to a counter clears it. If the counter is incremented in the same cycle, the clear wins.
@@ -354,7 +360,7 @@ Configuration bus
 Top-level APB map
 -----------------
 
-``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase. An access with ``apb_pslverr`` set reads 0 and writes nothing.
+``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase (the design takes at most 7 while ``core_clk`` runs, and ends an access with ``apb_pslverr`` at 15 cycles if ``core_clk`` has stopped). An access with ``apb_pslverr`` set reads 0 and writes nothing. A write to a read-only register is ignored without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +380,7 @@ Top-level APB map
 
 ``apb_pslverr`` is also set for a lane access that the lane answers with ``cfg_err``, for a table access while the sequencer is armed, for a top register address that is not in the table below, and for any access while the core_clk domain is in reset.
 
-Table writes take two accesses. A write of the low word (offset 0) is held in the bridge, and a write of the high word (offset 4) writes both halves to the entry. A read of either word reads the entry from the table. A low-word write followed by a write of another entry's high word stores the held low word in that entry.
+Table writes take two accesses. A write of the low word (offset 0) is held in the bridge, and a write of the high word (offset 4) writes both halves to the entry. A read of either word reads the entry from the table. One held low word serves both tables, so a low-word write followed by a write of another entry's high word stores the held low word in that entry. Reserved bits 63:31 are stored as 0. The tables are not cleared by any reset, so software must write every entry that can be reached from ``start_state`` before arming.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -393,11 +399,11 @@ Top registers
    * - 0x004
      - ``SEQ_CTRL``
      - RW
-     - [0] ``arm``: write 1 arms, write 0 disarms, reads the armed state (0); [15:8] ``start_state`` (0)
+     - [0] ``arm``: write 1 arms (ignored while armed), write 0 disarms, reads the armed state (0); [15:8] ``start_state`` (0), used at the next arming
    * - 0x008
      - ``SEQ_STATUS``
      - RO
-     - [7:0] current state, [8] armed, [31:16] triggers since reset (wrapping)
+     - [7:0] current state, [8] armed, [31:16] triggers since reset, including the latest (wrapping)
    * - 0x00C
      - ``RECORD_CTRL``
      - RW
@@ -421,11 +427,11 @@ Top registers
    * - 0x020
      - ``TIME_LO``
      - RO
-     - timestamp bits 31:0; the read holds bits 47:32 for ``TIME_HI``
+     - timestamp bits 31:0; the read captures all 48 bits and holds bits 47:32 for ``TIME_HI``
    * - 0x024
      - ``TIME_HI``
      - RO
-     - bits 47:32 held at the last ``TIME_LO`` read
+     - bits 47:32 held at the last ``TIME_LO`` read (0 before the first)
 
 Deskew
 ------
@@ -433,6 +439,8 @@ Deskew
 Pair k is lanes 2k and 2k+1. Link direction k follows pair k: link A down, link A up, link B down, link B up for k = 0 to 3.
 
 A deskew marker is a lane word with ``block_start`` and ``os_word`` set. While ``DESKEW_CTRL`` bit k is set and the pair is not aligned, pair k waits for a marker on each lane. The lane whose marker arrives first at the top is the leading lane, and lane 2k leads when both arrive in the same cycle. The compare of the two markers takes one ``core_clk`` cycle, in which the pair becomes aligned and the deskew pointers are loaded. After that, word k of the leading lane (counted from its marker, which is word 0) is written to entry k mod 32 of the pair's buffer, and word k of the trailing lane is delayed eight cycles in registers and then read with entry k. The pair's output is the two words k side by side. A pairing error is flagged, and the pair returns to waiting for markers, when the trailing lane's word k leaves its delay and entry k is not yet written, when the leading lane runs 32 words ahead, or when the trailing marker does not arrive within 32 words of the leading one. Up to 24 ns of lane-to-lane skew is absorbed.
+
+A pairing error, or clearing the pair's ``DESKEW_CTRL`` bit, flushes the words in flight and returns the pair to waiting for markers. Words of either lane before its marker are discarded.
 
 Deskew output feeds capture records only. Match flags go to the sequencer from the top input registers, ahead of deskew.
 
@@ -474,7 +482,7 @@ Each link direction k has a state that follows the ordered sets of its pair. A l
      - ``LOW_POWER`` (CL1 or CL2)
      - from ACTIVE, both lanes in electrical idle
 
-From ``LOW_POWER`` a data word on both lanes returns the state to ``ACTIVE``. Each change writes a link-state record when enabled.
+From ``LOW_POWER`` a data word on both lanes returns the state to ``ACTIVE``. A lock loss that comes with electrical idle while ``ACTIVE`` is the entry to ``LOW_POWER``, not ``DOWN``. When several conditions hold in one cycle, the furthest state in the table wins. Each change writes a link-state record when enabled.
 
 Trigger sequencer
 -----------------
@@ -504,7 +512,8 @@ Each state s (0 to 255) has two branches. Branch b of state s is entry s of tabl
 - Arming (``SEQ_CTRL.arm`` written 1, or ``arm_in`` high) loads ``start_state``. The sequencer evaluates flags from the second ``core_clk`` cycle after the arm request reaches the core_clk domain.
 - While armed, in every cycle the flags of all eight lanes that arrived at the top are compared with both branches of the current state. Branch b matches when it is valid and, for some lane l in its lane mask, the flags of lane l and the filter mask share a set bit. Branch 0 wins when both match. The state moves to the next state of the matching branch in the next cycle, so a transition can happen in every cycle and no flag is lost.
 - A flag is at the top in the cycle that its word leaves the lane. ``trig_out`` is launched at most 7 ``core_clk`` edges later (the design takes 4).
-- Table accesses from APB while armed are refused with ``apb_pslverr``. ``SEQ_CTRL`` writes are accepted at any time.
+- Table accesses from APB while armed are refused with ``apb_pslverr``. ``SEQ_CTRL`` writes are accepted at any time. A disarm that meets a transition takes effect after it, so the transition and its trigger still happen.
+- Triggers in consecutive cycles keep ``trig_out`` high for as many cycles.
 
 Trace records
 -------------
@@ -535,7 +544,7 @@ Trace records
      - capture
      - pair
      - arrival at the top of the trailing lane's word
-     - [87:56] word of lane 2k, [119:88] word of lane 2k+1, [123:120] ``capture_index``, [124] lane 2k captured, [125] lane 2k+1 captured
+     - [87:56] word of lane 2k, [119:88] word of lane 2k+1, [123:120] ``capture_index`` (lane 2k's when both captured), [124] lane 2k captured, [125] lane 2k+1 captured
    * - 2
      - ordered-set event
      - lane
@@ -571,7 +580,8 @@ Record flow and overload
 - Priority at the FIFO: a waiting trigger record first, then a waiting overflow record, then the ordinary holding registers in round-robin order.
 - Ordinary records are written only while the FIFO holds fewer than 126 records. The last two entries are kept for trigger records.
 - An ordinary record is dropped when it finds its holding register full or a gap open. A drop opens a gap if none is open and counts in ``RECORD_DROPS`` and in the gap's count. While the gap is open, ordinary records are dropped. The gap's overflow record is written once the FIFO holds at most 96 records, and the gap then closes.
-- Trigger records wait in a two-record queue and are never dropped while the queue has room. A trigger that finds the queue full is lost and counted in ``RECORD_DROPS``.
+- Trigger records wait in a two-record queue and are never dropped while the queue has room. A trigger that finds the queue full is lost, counted in ``RECORD_DROPS``, and opens or extends a gap like an ordinary record.
+- The FIFO level used by these rules counts every record until the trace port has accepted it.
 - The trace port sends one record per ``trace_clk`` cycle while records wait and ``trace_ready`` is high. Records leave in the order written.
 
 Resets
@@ -592,18 +602,20 @@ Every crossing that holds state on both sides is reset when either side's raw re
      - ``LANE_STATUS`` bit 0, lock lost, ``lane_event`` bit 6 low
    * - ``core_rst_n``
      - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), trace FIFO, timestamp; the APB access in flight ends with ``apb_pslverr``
-     - lane rx decode state (lock), but no word is written while the elastic buffer is in reset
+     - sequencer tables; the lanes lose lock soon after, because ``LANE_CTRL.enable`` resets to 0
      - ``SEQ_STATUS``, ``LANE_CTRL`` and counters read their reset values, timestamp restarts at 0
    * - ``trace_rst_n``
      - trace FIFO and its records, trace port
-     - everything else; records made while it is low are dropped and counted
+     - everything else; records made while it is low are dropped and counted, records still in holding registers survive, records in the FIFO are lost without a count
      - ``trace_valid`` low, ``RECORD_DROPS``, an overflow record after release
    * - ``presetn``
      - APB slave and bridge; an access in flight is lost
      - all registers
      - ``apb_pready`` high, ``apb_prdata`` 0 until the next access
 
-An access in the first cycle after any reset ends is handled normally.
+An access in the first cycle after any reset ends (the first cycle after the domain's synchronous reset is released) is handled normally.
+
+The top's core_clk column gates stay open for 31 cycles after the last activity, which covers the path from a lane's output through deskew, link state and the formatter to the trace FIFO.
 
 Requests that meet
 ------------------
