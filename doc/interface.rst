@@ -286,7 +286,7 @@ The buffer holds 64 entries of one word and its tag. The write side takes one wo
 Electrical idle
 ~~~~~~~~~~~~~~~
 
-The lane enters electrical idle after 16 consecutive ``rx_clk`` cycles with ``rx_valid`` low and leaves it with the first ``rx_valid`` high. Lock is lost on entry, and no word is lost on exit. From an rx reset until the first ``rx_valid`` the lane reads as idle and unlocked, and ``lane_idle`` is high.
+The lane enters electrical idle after 16 consecutive ``rx_clk`` cycles with ``rx_valid`` low and leaves it with the first ``rx_valid`` high. Lock is lost on entry, and no word is lost on exit. While the rx domain is in reset the lane reads as unlocked and not in electrical idle (``LANE_STATUS`` bit 0 shows the reset), so the top sees a lock loss. ``lane_idle`` is high, because the rx clock may be stopped. From the end of the reset until the first ``rx_valid`` the lane reads as in electrical idle.
 
 Lane registers
 --------------

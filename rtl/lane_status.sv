@@ -32,10 +32,15 @@ module lane_status (
     .q     ({running_synced, idle_synced, locked_synced})
   );
 
-  // A domain in reset reads as idle and unlocked, since its clock may be stopped.
+  // A domain in reset reads as unlocked and not in electrical idle, so that the
+  // top sees a lock loss and not a power-state entry. Its clock may be stopped,
+  // so the root gate and lane_idle treat it as quiet.
+  logic quiet;
+
   assign status_rx_reset = ~running_synced;
-  assign status_idle = idle_synced | status_rx_reset;
+  assign status_idle = idle_synced & running_synced;
   assign status_lock = locked_synced & running_synced;
+  assign quiet = idle_synced | status_rx_reset;
 
   // ROOT GATE
   // Open while the read side is in reset and four cycles after, while words
@@ -53,15 +58,15 @@ module lane_status (
     end
   end
 
-  assign gate_enable = ~buffer_rst_n | (wake_count != 3'd0) | (drain_count != 2'd0) | ~eb_empty | ~status_idle | access_open;
+  assign gate_enable = ~buffer_rst_n | (wake_count != 3'd0) | (drain_count != 2'd0) | ~eb_empty | ~quiet | access_open;
 
   // OUTPUT LEVELS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_idle <= 1'b1;
-      level_event <= 2'b10;
+      level_event <= 2'b00;
     end else begin
-      lane_idle <= status_idle & eb_empty & (drain_count == 2'd0);
+      lane_idle <= quiet & eb_empty & (drain_count == 2'd0);
       level_event <= {status_idle, status_lock};
     end
   end

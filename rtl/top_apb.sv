@@ -86,6 +86,7 @@ module top_apb
   // RESETS
   // The bridge holds state on both sides, so either raw reset clears both of its halves.
   logic apb_rst_n;
+  logic apb_async_rst_n;
   logic bridge_raw_rst_n;
   logic bridge_pclk_rst_n;
   logic bridge_core_rst_n;
@@ -97,7 +98,7 @@ module top_apb
     .raw_rst_n   (presetn),
     .test_mode   (test_mode),
     .rst_n       (apb_rst_n),
-    .async_rst_n ()
+    .async_rst_n (apb_async_rst_n)
   );
 
   lta_reset_sync u_bridge_pclk_reset_sync (
@@ -133,6 +134,8 @@ module top_apb
   logic [31:0] answer_rdata;         // core side, 0 with an error
   logic        answer_error;         // core side
   logic [3:0]  wait_count;
+  logic        transfer_ready;       // registered apb_pready
+  logic [31:0] transfer_rdata;       // registered apb_prdata
   logic        setup_phase;
   logic        outstanding;
   logic        launch;
@@ -174,16 +177,16 @@ module top_apb
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
-      apb_pready <= 1'b1;
+      transfer_ready <= 1'b1;
       apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      transfer_rdata <= '0;
       wait_count <= '0;
     end else begin
       case (apb_state)
         APB_IDLE: begin
           if (setup_phase) begin
-            apb_prdata <= '0;
-            apb_pready <= outstanding;
+            transfer_rdata <= '0;
+            transfer_ready <= outstanding;
             apb_pslverr <= outstanding;
             wait_count <= '0;
             if (launch) begin
@@ -199,7 +202,7 @@ module top_apb
             apb_state <= APB_WAIT;
           end else if (wait_count == START_LIMIT) begin
             apb_state <= APB_IDLE;
-            apb_pready <= 1'b1;
+            transfer_ready <= 1'b1;
             apb_pslverr <= 1'b1;
           end
         end
@@ -207,18 +210,23 @@ module top_apb
           wait_count <= wait_count + 4'd1;
           if (!bridge_pclk_rst_n || wait_count == APB_TIMEOUT) begin
             apb_state <= APB_IDLE;
-            apb_pready <= 1'b1;
+            transfer_ready <= 1'b1;
             apb_pslverr <= 1'b1;
           end else if (!outstanding) begin
             apb_state <= APB_IDLE;
-            apb_pready <= 1'b1;
+            transfer_ready <= 1'b1;
             apb_pslverr <= answer_error;
-            apb_prdata <= answer_rdata;
+            transfer_rdata <= answer_rdata;
           end
         end
       endcase
     end
   end
+
+  // The synchronous reset acts only from the third pclk edge after presetn falls, and never with
+  // pclk stopped, so the in-reset status holds the bus at its reset values while presetn is low.
+  assign apb_pready = transfer_ready | ~apb_async_rst_n;
+  assign apb_prdata = transfer_rdata & {32{apb_async_rst_n}};
 
   // CORE SIDE
   typedef enum logic [2:0] {

@@ -392,12 +392,12 @@ module top_formatter
   assign room_close = advanced ? occupancy < 8'(CLOSE_LEVEL) : occupancy <= 8'(CLOSE_LEVEL);
 
   // OVERFLOW RECORD
-  // Drops up to the closing cycle reach the gap count COUNT_LATENCY cycles
-  // after the close, and the count then restarts with the next gap. The
-  // record carries the time of the close. It takes its FIFO entry when it
-  // wins the selection, ahead of every ordinary record made after the close,
-  // and is written into that entry once its count is final. Later records go
-  // on into the entries behind it.
+  // The gap closes in the cycle in which its record wins the selection and
+  // takes its FIFO entry, which is the record's time, so the next gap cannot
+  // begin before it. Drops up to that cycle reach the gap count COUNT_LATENCY
+  // cycles later, and the count then restarts with the next gap. The record
+  // is written into its entry once its count is final. Later records go on
+  // into the entries behind it.
   logic [COUNT_LATENCY-1:0] close_delay;
   logic count_final;
   logic count_held;               // count final and held, record not yet written
@@ -422,7 +422,7 @@ module top_formatter
   assign overflow_direct = overflow_take & count_ready;
   assign overflow_reserve = overflow_take & !count_ready;
   assign overflow_written = overflow_direct | fill_hole;
-  assign close = gap_open & !overflow_busy & fifo_open & room_close;
+  assign close = gap_open & !overflow_busy & fifo_open & room_close & (trigger_waiting == 2'd0);
 
   top_fmt_counter #(
     .WIDTH     (24),
@@ -481,8 +481,11 @@ module top_formatter
 
   assign fill_hole = fifo_open & overflow_reserved & count_ready;
   assign trigger_pop = fifo_open & !fill_hole & (trigger_waiting != 2'd0) & room_trigger;
-  assign overflow_take = fifo_open & !fill_hole & overflow_busy & !overflow_reserved & (trigger_waiting == 2'd0) & room_trigger;
-  assign ordinary_turn = fifo_open & !fill_hole & room_ordinary & (trigger_waiting == 2'd0) & !(overflow_busy & !overflow_reserved);
+  assign overflow_take = close | (fifo_open & !fill_hole & overflow_busy & !overflow_reserved & (trigger_waiting == 2'd0) & room_trigger);
+
+  // ordinary_turn repeats only the terms of overflow_take that it does not
+  // already hold, which keeps the group selection shallow.
+  assign ordinary_turn = fifo_open & !fill_hole & room_ordinary & (trigger_waiting == 2'd0) & !(overflow_busy & !overflow_reserved) & !(gap_open & !overflow_busy & room_close);
   assign group_ready = group_valid & {2{ordinary_turn}};
   assign group_pop[0] = group_ready[0] & (!group_ready[1] | last_group);
   assign group_pop[1] = group_ready[1] & (!group_ready[0] | !last_group);
@@ -607,6 +610,7 @@ module top_formatter
       assert (trigger_waiting <= 2'd2) else $error("trigger queue above two records");
       if (|group_pop) begin
         assert (room_ordinary) else $error("ordinary record written without room");
+        assert (!overflow_take) else $error("ordinary record written in the cycle of an overflow record");
       end
       if (overflow_reserved) begin
         assert (8'(overflow_pointer - publish_pointer) <= 8'(FIFO_DEPTH)) else $error("reserved entry published before it was written");
