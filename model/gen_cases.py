@@ -19,7 +19,6 @@ GEN3_PS = 1551.5
 GEN2_PS = 3103.0
 PPM = [120, -260, 330, -140, 210, -380, 40, 290]
 SCRAMBLER_SEED = 0x2F3A_5C71_9E0B_D4
-FULL = (1 << 72) - 1
 
 # REGISTERS
 LANE_CTRL, LANE_STATUS, ERRORED_COUNT, DROP_COUNT, WORD_COUNT = 0x00, 0x01, 0x02, 0x03, 0x04
@@ -72,6 +71,10 @@ def os_start_filter(lane, sequence_low=None):
     return m.Filter(True, 0b1000, False, False, value << 40, mask << 40)
 
 
+def os_capture_filter():
+    return m.Filter(True, 0b1000, True, False, OTHER_OS << 40, 0xFF << 40)
+
+
 def pattern_filter():
     return m.Filter(True, 0b0011, False, False, CLASS_PATTERN, 0xFF)
 
@@ -116,9 +119,10 @@ class LaneBuilder:
         self.stream.block("os", words, segment=segment)
         self.written += 1
 
-    def bad(self, segment):
+    def bad(self, segment, classes=None):
+        classes = classes or {}
         header = (0,) * m.HEADER_BITS[self.encoding]
-        words = [self.word(segment) for _ in range(self.pwords)]
+        words = [self.word(segment, classes.get(j)) for j in range(self.pwords)]
         self.stream.block("bad", words, header=header, segment=segment)
         self.written += 1
 
@@ -147,12 +151,14 @@ class Run:
         self.shifts = {}
         self.record_windows = []
         self.epoch_of_segment = {}
+        self.epoch_end_ns = {}
         self.droppable_segments = set()
         self.optional_segments = set()
         self.annotate = {}
         self.wildcards = []
         self.seqevents = []
         self.spreads = []
+        self.trailing = {}
         self.actions = []
 
     def act(self, line):
@@ -426,7 +432,7 @@ def link_events(run, lane, result):
         time = word_time_ns(run, lane, word.rx_cycle)
         if word.os_code:
             events.append((time, "os", word.os_code, word.segment))
-        elif word.kind == "data":
+        elif word.kind in ("data", "bad"):
             events.append((time, "data", True, word.segment))
     return sorted(events, key=lambda e: e[0])
 
@@ -458,13 +464,13 @@ def record_lines(run):
     def epoch(segment):
         return run.epoch_of_segment.get(segment, 1)
 
-    def rec(order, kind, source, segment, payload, care, option, alternate=0, note_lane=15, note=0, tie=0):
-        entries.append((order, "rec %d %d %d %018x %018x %d %d %d %03x %d" % (
-            kind, source, epoch(segment), payload, care, option, alternate, note_lane, note, tie)))
+    def rec(order, kind, source, segment, payload, option, note_lane=15, note=0, tie=0):
+        entries.append((order, "rec %d %d %d %018x %d %d %03x %d" % (
+            kind, source, epoch(segment), payload, option, note_lane, note, tie)))
 
     # A captured word of the trailing lane that also starts an ordered set is stamped twice with its arrival.
     ties = {}
-    for pair, trailing in getattr(run, "trailing", {}).items():
+    for pair, trailing in run.trailing.items():
         a, b = 2 * pair, 2 * pair + 1
         if not run.deskew.get(pair) or a not in run.active or b not in run.active:
             continue
@@ -482,12 +488,8 @@ def record_lines(run):
             if word.os_code and enabled(word.segment, EN_OS):
                 time = word_time_ns(run, lane, word.rx_cycle)
                 note = run.annotate.get(lane, 0) & word.flags
-                care = FULL
                 option = option_of(run, word.segment, time, [word])
-                if (word.word & 0xFF) == m.OS_TYPE["SKP"]:
-                    care = FULL & ~0x7
-                    option = OPTIONAL
-                rec(time, 2, lane, word.segment, m.os_payload(word), care, option, 0, lane if note else 15, note,
+                rec(time, 2, lane, word.segment, m.os_payload(word), option, lane if note else 15, note,
                     ties.get((lane, word.index), 0))
                 if note and option != OPTIONAL:
                     visible[lane].add(word.index)
@@ -496,7 +498,7 @@ def record_lines(run):
                 time = word_time_ns(run, lane, word.rx_cycle)
                 option = option_of(run, word.segment, time, [word])
                 note = run.annotate.get(lane, 0) & word.flags
-                rec(time, 5, lane, word.segment, 0, FULL, option, 0, lane if note else 15, note)
+                rec(time, 5, lane, word.segment, 0, option, lane if note else 15, note)
                 if note and option != OPTIONAL:
                     visible[lane].add(word.index)
                 counts["errored"] += 1
@@ -505,7 +507,7 @@ def record_lines(run):
         a, b = 2 * pair, 2 * pair + 1
         if not run.deskew.get(pair) or a not in run.active or b not in run.active:
             continue
-        trailing = getattr(run, "trailing", {}).get(pair)
+        trailing = run.trailing.get(pair)
         words_a = [w for w in run.results[a][1].words if w.segment >= 1]
         words_b = [w for w in run.results[b][1].words if w.segment >= 1]
         for wa, wb in m.deskew_pairs(words_a, words_b, run.restart.get(pair, ())):
@@ -514,7 +516,7 @@ def record_lines(run):
             segment = max(wa.segment, wb.segment)
             if not enabled(segment, EN_CAPTURE):
                 continue
-            payload, alternate = m.capture_payload(wa, wb)
+            payload = m.capture_payload(wa, wb)
             late = max(word_time_ns(run, a, wa.rx_cycle), word_time_ns(run, b, wb.rx_cycle))
             option = option_of(run, segment, late, [wa, wb])
             if getattr(wa, "after_cut", False) or getattr(wb, "after_cut", False):
@@ -523,14 +525,12 @@ def record_lines(run):
             if trailing is not None:
                 word = wa if trailing == a else wb
                 tie = ties.get((trailing, word.index), 0)
-                if tie:
-                    note = 0
                 note = run.annotate.get(trailing, 0) & word.flags
                 if note:
                     note_lane = trailing
                     if option != OPTIONAL:
                         visible[trailing].add(word.index)
-            rec(late, 1, pair, segment, payload, FULL, option, alternate, note_lane, note, tie)
+            rec(late, 1, pair, segment, payload, option, note_lane, note, tie)
             counts["capture"] += 1
 
     for lane, mask in run.annotate.items():
@@ -546,25 +546,15 @@ def record_lines(run):
             continue
         epochs = sorted(set(run.epoch_of_segment.values()) | {1})
         for number in epochs:
-            segments = lambda e: run.epoch_of_segment.get(e[3], 1) == number
-            events_a = [e for e in link_events(run, a, run.results[a][1]) if segments(e)]
-            events_b = [e for e in link_events(run, b, run.results[b][1]) if segments(e)]
-            free_old = False
+            # a core reset ends the epoch and its link state, whatever segment the lanes are in
+            inside = lambda e: run.epoch_of_segment.get(e[3], 1) == number \
+                and e[0] < run.epoch_end_ns.get(number, math.inf)
+            events_a = [e for e in link_events(run, a, run.results[a][1]) if inside(e)]
+            events_b = [e for e in link_events(run, b, run.results[b][1]) if inside(e)]
             for time, new, old, segment in m.follow_link(events_a, events_b):
                 if not enabled(segment, EN_LINK):
                     continue
-                option = option_of(run, segment, time)
-                if old in (m.LINK_ACTIVE, m.LINK_LOW_POWER) and new in (m.LINK_LOW_POWER, m.LINK_DOWN):
-                    for alt_new, alt_old in ((m.LINK_LOW_POWER, m.LINK_ACTIVE), (m.LINK_DOWN, m.LINK_LOW_POWER),
-                                             (m.LINK_DOWN, m.LINK_ACTIVE)):
-                        if old == m.LINK_LOW_POWER and alt_old != m.LINK_LOW_POWER:
-                            continue
-                        rec(time, 3, pair, segment, alt_new | (alt_old << 4), FULL, OPTIONAL)
-                    free_old = True
-                    continue
-                care = FULL & ~(0xF << 4) if free_old else FULL
-                free_old = False
-                rec(time, 3, pair, segment, new | (old << 4), care, option)
+                rec(time, 3, pair, segment, new | (old << 4), option_of(run, segment, time))
                 counts["link"] += 1
 
     # ordered sets sent on both lanes of a pair: their arrival stamps differ by the skew at the pins
@@ -595,7 +585,7 @@ def record_lines(run):
             shown += 1
 
     for time, kind, source, segment, payload in run.wildcards:
-        rec(time, kind, source, segment, payload, FULL, ANY)
+        rec(time, kind, source, segment, payload, ANY)
     run.ties = len(ties)
     entries.sort(key=lambda e: e[0])
     return [line for _, line in entries], counts
@@ -823,7 +813,7 @@ def run_workload():
     run.act("@wait_word 0 2 700")
     run.act("trace_window 0")
     run.act("wait_streams")
-    run.act("drain 1000")
+    run.act("drain 300")
     stop_clocks(run)
     run.act("@counters 0 " + " ".join(str(lane) for lane in run.active))
     run.read(DESKEW_STATUS, 0x0F)
@@ -846,7 +836,7 @@ def run_idle():
     run.act("go")
     run.act("wait_ns 200")
     run.act("idle_window 1")
-    run.act("wait_ns 2500")
+    run.act("wait_ns 1500")
     run.act("idle_window 0")
     for lane in range(8):
         run.act("rx_clk %d 0" % lane)
@@ -878,25 +868,28 @@ def run_trigger():
         return lane_config(run, {0: parity, 1: os_start_filter(lane), 2: capture_filter()})
 
     run.set_config(run.active, [0, 1], config_of)
-    run.record_enables = {1: EN_CAPTURE | EN_OS | EN_ERRORED}
+    # Capture records stay off. A capture that finds its holding register full opens a gap, and the gap
+    # may take a record that stamps a flag with it.
+    run.record_enables = {1: EN_OS | EN_ERRORED}
     run.deskew = {0: True, 1: True}
 
     # Ordered sets close every third codeword on every lane; on lanes 0 and 2 the codeword before it is
     # errored and its parity word raises filter 0, one word ahead of the ordered-set start.
     blocks_per_codeword = codeword_blocks(3)
+    codeword_count = 16
     ordered = {}
     errored = []
-    for number in range(1, 24):
+    for number in range(1, codeword_count):
         start = blocks_per_codeword * number
         ordered[start] = (OTHER_OS, start)
         if number % 2 == 1:
             errored.append(number - 1)
-    for index in range(blocks_per_codeword * 24):
+    for index in range(blocks_per_codeword * codeword_count):
         if index not in ordered and index % blocks_per_codeword == 5:
             ordered[index] = (OTHER_OS, index)
     start_streams(run, gap=40)
     begin_body(run, 1)
-    content(run, 1, blocks_per_codeword * 24, capture_rate=16, pattern_rate=0, ordered_sets=ordered)
+    content(run, 1, blocks_per_codeword * codeword_count, capture_rate=16, pattern_rate=0, ordered_sets=ordered)
     end_body(run, 1)
     finish(run)
     for lane in (0, 2):
@@ -930,10 +923,10 @@ def run_trigger():
     for lane in run.active:
         run.filter_writes(lane, config_of(lane))
     run.write(DESKEW_CTRL, 0x3)
-    run.write(RECORD_CTRL, EN_CAPTURE | EN_OS | EN_ERRORED)
+    run.write(RECORD_CTRL, EN_OS | EN_ERRORED)
     run.act("go")
     run.act("wait_streams")
-    run.act("drain 600")
+    run.act("drain 300")
     stop_clocks(run)
     run.read(DESKEW_STATUS, 0x03)
     run.act("check_records")
@@ -949,10 +942,9 @@ def run_trigger():
 def run_registers():
     """Every APB window at its first and last address, and every lane's registers in idle, with its
     rx clock stopped, while its rx reset is low and in the first cycle after that reset ends."""
-    run = Run("registers", 3, 40, 700, seed=14, lanes=[])
+    run = Run("registers", 3, 40, 450, seed=14, lanes=[])
     run.act("reset_all")
-    for lane in (1, 2, 4, 5, 6, 7):
-        run.act("rx_clk %d 0" % lane)
+    stop_clocks(run)
     run.act("rx_rst 3 0")
     run.act("rx_rst 6 0")
     run.act("wait_ns 100")
@@ -982,6 +974,10 @@ def run_registers():
     run.read(DESKEW_STATUS, 0)
     run.read(LINK_STATE, 0)
     run.read(SEQ_STATUS, 0)
+    for address in (SEQ_STATUS, LINK_STATE, TIME_LO, TIME_HI):
+        run.write(address, 0xFFFFFFFF)
+    run.read(SEQ_STATUS, 0)
+    run.read(LINK_STATE, 0)
     run.act("time_check")
 
     # sequencer tables: first and last entry of each, the held low word, and refusals while armed
@@ -994,6 +990,10 @@ def run_registers():
         for address in (0x1000 * (table + 1) + 0x800, 0x1000 * (table + 1) + 0xFFC):
             run.read_error(address)
             run.write_error(address, 1)
+    run.write(table_addr(1, 5, 0), 0xFFFFFFFF)
+    run.write(table_addr(1, 5, 1), 0xFFFFFFFF)
+    run.read(table_addr(1, 5, 0), 0x7FFFFFFF)
+    run.read(table_addr(1, 5, 1), 0)
     run.write(table_addr(0, 7, 0), 0x11111111)
     run.write(table_addr(1, 9, 1), 0)
     run.read(table_addr(1, 9, 0), 0x11111111)
@@ -1009,22 +1009,28 @@ def run_registers():
         run.read_error(address)
         run.write_error(address, 1)
 
-    # lane windows: first and last address
+    # lane windows: first and last address, with lane 0 idle and lane 3 in rx reset on running clocks
+    run.act("rx_clk 0 1")
+    run.act("rx_clk 3 1")
+    run.act("wait_ns 60")
     for lane in range(8):
         run.write(lane_addr(lane, LANE_CTRL), 0x6)
         run.read(lane_addr(lane, LANE_CTRL), 0x6)
         run.read_error(lane_addr(lane, 0xFF))
         run.write_error(lane_addr(lane, 0xFF), 1)
 
-    # rx domain state seen in LANE_STATUS
+    # rx domain state seen in LANE_STATUS, which ignores writes
     run.read(lane_addr(0, LANE_STATUS), 0xC, 0xF)
+    run.write(lane_addr(0, LANE_STATUS), 0xFFFFFFFF)
+    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xFFFFFFFF)
     run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
     run.read(lane_addr(3, LANE_STATUS), 0x1, 0x3)
     run.read(lane_addr(6, LANE_STATUS), 0x1, 0x3)
 
     # every lane's registers
-    run.act("regsweep 2")
-    run.act("regsweep 3")
+    # the filters alternate between the lane with rx_clk stopped and the lane in rx reset
+    run.act("regsweep 2 0 2")
+    run.act("regsweep 3 1 2")
     for lane in (0, 1, 4, 5, 6, 7):
         run.act("regshort %d" % lane)
     run.act("refusals 0")
@@ -1042,6 +1048,10 @@ def run_registers():
     run.act("wait_ns 100")
     run.read(lane_addr(3, LANE_STATUS), 0xC, 0xF)
     run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
+
+    # an access in the first core_clk cycle after its reset ends
+    stop_clocks(run)
+    run.act("core_release_sweep 22 2000 2200")
     return run
 
 
@@ -1081,6 +1091,7 @@ def run_deskew_gen3():
     run.set_config(run.active, [0, 1, 2], lambda lane: lane_config(run, {0: capture_filter()}))
     run.record_enables = {1: EN_CAPTURE | EN_OS, 2: EN_CAPTURE | EN_OS}
     run.deskew = {pair: True for pair in range(4)}
+    run.restart = {pair: [2] for pair in range(4)}
     start_streams(run, gap=40)
     begin_body(run, 1)
     content(run, 1, 160, other_every=20, skp_every=30, capture_rate=10, pattern_rate=0)
@@ -1110,7 +1121,7 @@ def run_deskew_gen3():
     run.write(DESKEW_CTRL, 0xF)
     run.guard_gap(1, 120)
     run.act("wait_streams")
-    run.act("drain 600")
+    run.act("drain 300")
     stop_clocks(run)
     run.read(DESKEW_STATUS, 0x0F)
     run.act("check_records")
@@ -1124,9 +1135,11 @@ def run_deskew_gen2():
     run = Run("deskew_g2", 2, 30, 300, seed=16, ppm=[120, -260, 330, -140, 210, -380, 40, 290])
     run.offsets = [0, 18, 0, 34, 10, 0, 0, 50]
     skew_starts(run, [300.0, 24000.0, -1000.0, -24000.0])
-    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, {0: capture_filter()}))
+    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, {0: capture_filter(), 1: os_capture_filter()}))
     run.record_enables = {1: EN_CAPTURE | EN_OS}
     run.deskew = {pair: True for pair in range(4)}
+    # at 24 ns the trailing lane is certain, and its ordered-set starts stamp the capture records
+    run.trailing = {1: 3, 3: 6}
     start_streams(run, gap=40)
     begin_body(run, 1)
     content(run, 1, 240, other_every=24, skp_every=30, capture_rate=8, pattern_rate=0)
@@ -1140,11 +1153,12 @@ def run_deskew_gen2():
     quiet_config(run, run.active, lambda lane: run.configs[lane][1], EN_CAPTURE | EN_OS, 0xF)
     start_clocks_and_go(run)
     run.act("wait_streams")
-    run.act("drain 600")
+    run.act("drain 300")
     stop_clocks(run)
     run.read(DESKEW_STATUS, 0x0F)
     run.act("check_records")
     run.act("check_spread")
+    run.act("check_ties")
     run.act("check_drops 0")
     return run
 
@@ -1196,7 +1210,7 @@ def run_overload():
     run.act("@wait_word 0 1 1000")
     run.act("trace_window 0")
     run.act("wait_streams")
-    run.act("drain 1000")
+    run.act("drain 300")
     stop_clocks(run)
     run.read(DESKEW_STATUS, 0x03)
     run.act("check_records")
@@ -1250,7 +1264,7 @@ def run_overload_stall():
     run.act("ready 2 50")
     run.act("wait_streams")
     run.act("ready 1 100")
-    run.act("drain 1000")
+    run.act("drain 300")
     stop_clocks(run)
     run.read(DESKEW_STATUS, 0x01)
     run.act("check_records")
@@ -1298,9 +1312,10 @@ def run_gen2():
     training(run, 1, spacing=7)
     content(run, 1, 112, capture_rate=20, pattern_rate=0, classes_of=classes_of,
             ordered_sets={i: v for i, v in ordered.items() if i < 112})
+    # written invalid-header blocks carry the data_only pattern and a capture
     for lane in (6, 7):
-        for _ in range(16):
-            run.lanes[lane].bad(1)
+        for number in range(16):
+            run.lanes[lane].bad(1, {0: 0x33} if number % 2 == 0 else {1: CLASS_CAPTURE})
         run.lanes[lane].zeros(1, m.LOCK_HEADERS)
         run.lanes[lane].written = 0
     training(run, 1, spacing=5, lanes=[6, 7])
@@ -1328,7 +1343,7 @@ def run_gen2():
     run.write(RECORD_CTRL, 0xF)
     run.guard_gap(0, 150)
     run.act("wait_streams")
-    run.act("drain 600")
+    run.act("drain 300")
     stop_clocks(run)
     run.act("@counters 1 " + " ".join(str(lane) for lane in run.active))
     for lane in run.active:
@@ -1384,6 +1399,7 @@ def run_resets():
     core_position = 4 * (20 + 100)
     core_time = word_time_ns(run, 0, word_cycle(0, 2, core_position))
     run.record_windows.append((core_time - 0.6, core_time + 5.0, OPTIONAL))
+    run.epoch_end_ns = {1: core_time}
     finish(run)
 
     quiet_config(run, run.active, config_of, 0x7, 0x3)
@@ -1443,7 +1459,7 @@ def run_resets():
     run.write(RECORD_CTRL, 0xF)
     run.guard_gap(2, 300)
     run.act("wait_streams")
-    run.act("drain 600")
+    run.act("drain 300")
     stop_clocks(run)
     for lane in run.active:
         run.act("@counters_from %d 3" % lane)

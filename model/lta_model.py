@@ -536,9 +536,7 @@ def deskew_pairs(words_a, words_b, restart_segments=()):
 
 def capture_payload(wa, wb):
     index = wa.capture_index if wa.capture else wb.capture_index
-    payload = wa.word | (wb.word << 32) | (index << 64) | (int(wa.capture) << 68) | (int(wb.capture) << 69)
-    alternate = wb.capture_index if (wa.capture and wb.capture) else index
-    return payload, alternate
+    return wa.word | (wb.word << 32) | (index << 64) | (int(wa.capture) << 68) | (int(wb.capture) << 69)
 
 
 def os_payload(word):
@@ -564,24 +562,30 @@ def follow_link(events_a, events_b):
             state = new
             shown = [set(), set()]
 
+    entering_idle = {(e[0], e[1]) for e in merged if e[2] == "idle" and e[3]}
     for time, lane, kind, value, segment in merged:
         if kind == "lock" and not value:
-            change(LINK_DOWN, time, segment)
-            continue
+            # a lock loss that comes with electrical idle is the CL entry itself
+            if state in (LINK_ACTIVE, LINK_LOW_POWER) and (time, lane) in entering_idle:
+                idle[lane] = True
+            else:
+                change(LINK_DOWN, time, segment)
+                continue
         if kind == "idle":
             idle[lane] = value
         elif kind == "os":
             shown[lane].add(value)
         elif kind == "data":
             shown[lane].add("data")
+        # of conditions met together the furthest state wins
         candidates = [
             (state == LINK_ACTIVE and idle[0] and idle[1], LINK_LOW_POWER),
-            (1 in shown[0] or 1 in shown[1], LINK_SLOS),
-            (2 in shown[0] and 2 in shown[1], LINK_TRAINING),
-            (3 in shown[0] and 3 in shown[1], LINK_TS2),
-            (4 in shown[0] and 4 in shown[1], LINK_BONDING),
-            (5 in shown[0] and 5 in shown[1], LINK_BONDED),
             (state in (LINK_BONDED, LINK_LOW_POWER) and "data" in shown[0] and "data" in shown[1], LINK_ACTIVE),
+            (5 in shown[0] and 5 in shown[1], LINK_BONDED),
+            (4 in shown[0] and 4 in shown[1], LINK_BONDING),
+            (3 in shown[0] and 3 in shown[1], LINK_TS2),
+            (2 in shown[0] and 2 in shown[1], LINK_TRAINING),
+            (1 in shown[0] or 1 in shown[1], LINK_SLOS),
         ]
         for holds, target in candidates:
             if holds and target != state:

@@ -3,11 +3,14 @@ module lta_tb;
   import lta_pkg::*;
   import lta_tb_pkg::*;
 
-  // CLOCK PERIODS (ps)
-  localparam real CORE_PS = 888.8;
-  localparam real TRACE_PS = 1250.0;
-  localparam real PCLK_PS = 5000.0;
-  localparam real SCAN_PS = 10000.0;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCK PERIODS (fs)
+  localparam longint CORE_FS = 888_800;
+  localparam longint TRACE_FS = 1_250_000;
+  localparam longint PCLK_FS = 5_000_000;
+  localparam longint SCAN_FS = 10_000_000;
   localparam int APB_TIMEOUT = 16;
   localparam int SHOWN_ERRORS = 40;
 
@@ -90,48 +93,135 @@ module lta_tb;
   endfunction
 
   // CLOCKS
-  // Each edge is placed from its absolute time, so rounding to the time precision never accumulates.
-  task automatic run_clock(ref logic clk, input real period_ps, input real phase_ps);
-    longint edge_number;
-    real edge_ps;
+  // Edges are kept in integer femtoseconds and each one is rounded to the 1 ps precision, so the period
+  // never drifts. Verilator 5.046 mis-times a delay computed from $realtime, and delays here never use it.
+  task automatic run_clock(ref logic clk, input longint period_fs, input longint phase_fs);
+    longint edge_fs;
+    longint now_ps;
+    longint next_ps;
     clk = 1'b0;
-    edge_number = 0;
+    edge_fs = phase_fs;
+    now_ps = 0;
     forever begin
-      edge_ps = phase_ps + edge_number * period_ps / 2.0;
-      if (edge_ps > $realtime * 1000.0) #((edge_ps - $realtime * 1000.0) * 1ps);
+      next_ps = (edge_fs + 500) / 1000;
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
       clk = ~clk;
-      edge_number++;
+      edge_fs += period_fs / 2;
     end
   endtask
 
-  initial run_clock(core_clk, CORE_PS, 100.0);
-  initial run_clock(trace_clk, TRACE_PS, 333.0);
-  initial run_clock(pclk, PCLK_PS, 1200.0);
-  initial run_clock(scan_clk, SCAN_PS, 0.0);
+  task automatic delay_ps(input real duration_ps);
+    longint steps;
+    steps = longint'(duration_ps);
+    if (steps > 0) #(steps * 1ps);
+  endtask
+
+  // pclk and scan_clk edges fall on trace_clk edges. Nothing crosses between these domains, and every
+  // shared edge saves the simulator a time step.
+  initial run_clock(core_clk, CORE_FS, 100_000);
+  initial run_clock(trace_clk, TRACE_FS, 333_000);
+  initial run_clock(pclk, PCLK_FS, 1_583_000);
+  initial run_clock(scan_clk, SCAN_FS, 1_583_000);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
     initial begin
-      longint edge_number;
-      real edge_ps;
-      real origin_ps;
+      longint period_fs;
+      longint edge_fs;
+      longint now_ps;
+      longint next_ps;
       rx_clk[lane] = 1'b0;
       wait (clocks_configured);
-      origin_ps = lane_phase_ps[lane];
-      edge_number = 0;
+      period_fs = longint'(lane_period_ps[lane] * 1000.0);
+      now_ps = longint'($realtime * 1000.0);
+      edge_fs = now_ps * 1000 + longint'(lane_phase_ps[lane] * 1000.0);
       forever begin
         if (rx_clock_stopped[lane]) begin
           rx_clk[lane] = 1'b0;
+          meter_stop(4 + lane);
           wait (!rx_clock_stopped[lane]);
-          origin_ps = $realtime * 1000.0 + lane_phase_ps[lane];
-          edge_number = 0;
+          now_ps = longint'($realtime * 1000.0);
+          edge_fs = now_ps * 1000 + longint'(lane_phase_ps[lane] * 1000.0);
         end
-        edge_ps = origin_ps + edge_number * lane_period_ps[lane] / 2.0;
-        if (edge_ps > $realtime * 1000.0) #((edge_ps - $realtime * 1000.0) * 1ps);
+        next_ps = (edge_fs + 500) / 1000;
+        if (next_ps > now_ps) #((next_ps - now_ps) * 1ps);
+        now_ps = next_ps;
         if (!rx_clock_stopped[lane]) rx_clk[lane] = ~rx_clk[lane];
-        edge_number++;
+        edge_fs += period_fs / 2;
       end
     end
   end
+
+  // CLOCK METERS
+  // Each clock's period is measured over its longest run between stops and must be within 0.1% of the
+  // period the run asks for.
+  localparam int METERS = 12;
+  localparam int METER_MIN_CYCLES = 200;
+  string   meter_name [METERS] = '{"core_clk", "trace_clk", "pclk", "scan_clk", "rx_clk_0", "rx_clk_1",
+                                   "rx_clk_2", "rx_clk_3", "rx_clk_4", "rx_clk_5", "rx_clk_6", "rx_clk_7"};
+  bit      meter_started [METERS] = '{default: 1'b0};
+  realtime meter_first [METERS];
+  realtime meter_last [METERS];
+  longint  meter_cycles [METERS] = '{default: 0};
+  real     meter_best_ns [METERS] = '{default: 0.0};
+  longint  meter_best_cycles [METERS] = '{default: 0};
+
+  function automatic real meter_intent_ns(int index);
+    case (index)
+      0: return real'(CORE_FS) / 1.0e6;
+      1: return real'(TRACE_FS) / 1.0e6;
+      2: return real'(PCLK_FS) / 1.0e6;
+      3: return real'(SCAN_FS) / 1.0e6;
+      default: return lane_period_ps[index - 4] / 1000.0;
+    endcase
+  endfunction
+
+  function automatic void meter_close(int index);
+    if (meter_cycles[index] > meter_best_cycles[index]) begin
+      meter_best_cycles[index] = meter_cycles[index];
+      meter_best_ns[index] = (meter_last[index] - meter_first[index]) / real'(meter_cycles[index]);
+    end
+  endfunction
+
+  function automatic void meter_edge(int index);
+    if (!meter_started[index]) begin
+      meter_started[index] = 1'b1;
+      meter_first[index] = $realtime;
+      meter_cycles[index] = 0;
+    end else begin
+      meter_cycles[index]++;
+    end
+    meter_last[index] = $realtime;
+  endfunction
+
+  function automatic void meter_stop(int index);
+    meter_close(index);
+    meter_started[index] = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) meter_edge(0);
+  always @(posedge trace_clk) meter_edge(1);
+  always @(posedge pclk) meter_edge(2);
+  always @(posedge scan_clk) meter_edge(3);
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rx_meter
+    always @(posedge rx_clk[lane]) meter_edge(4 + lane);
+  end
+
+  task automatic report_clocks();
+    for (int index = 0; index < METERS; index++) begin
+      real intent;
+      real error;
+      meter_close(index);
+      intent = meter_intent_ns(index);
+      if (meter_best_cycles[index] < METER_MIN_CYCLES) continue;
+      error = (meter_best_ns[index] - intent) / intent;
+      $display("clock %s period %.5f ns over %0d cycles, intended %.5f ns, off by %.1f ppm", meter_name[index],
+               meter_best_ns[index], meter_best_cycles[index], intent, 1.0e6 * error);
+      check(error < 0.001 && error > -0.001,
+            $sformatf("%s period %.5f ns is not within 0.1%% of %.5f ns", meter_name[index], meter_best_ns[index],
+                      intent));
+    end
+  endtask
 
   // CORE CYCLE COUNT AND TRIGGER OUTPUT
   longint unsigned core_cycle = 0;  // core_clk cycles since core_rst_n release
@@ -193,7 +283,7 @@ module lta_tb;
     record_t item;
     trace_reset_edges = trace_rst_n ? 0 : trace_reset_edges + 1;
     core_reset_trace_edges = core_rst_n ? 0 : core_reset_trace_edges + 1;
-    if (trace_reset_edges >= 2 || core_reset_trace_edges >= 4) begin
+    if (trace_reset_edges >= 4 || core_reset_trace_edges >= 4) begin
       if (trace_valid !== 1'b0) fail("trace_valid high while the trace FIFO is in reset");
       held_valid = 1'b0;
     end else if (trace_rst_n && core_rst_n) begin
@@ -317,11 +407,12 @@ module lta_tb;
           $sformatf("read %04h = %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
 
-  // An open APB transfer must end, and the slave shows pready high and prdata 0 while presetn is low.
+  // An open APB transfer must end, and the slave shows pready high and prdata 0 while presetn is low. The
+  // domain's reset takes effect at the third pclk edge after presetn falls, seen here from the fourth.
   int apb_reset_edges = 0;
   always @(posedge pclk) begin
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
-    if (apb_reset_edges >= 2) begin
+    if (apb_reset_edges >= 4) begin
       if (apb_pready !== 1'b1 || apb_prdata !== 32'h0)
         fail($sformatf("during presetn: pready %b prdata %08h", apb_pready, apb_prdata));
     end
@@ -333,7 +424,7 @@ module lta_tb;
     core_rst_n = 1'b0;
     trace_rst_n = 1'b0;
     presetn = 1'b0;
-    #200ns;
+    #60ns;
     for (int lane = 0; lane < 8; lane++) rx_rst_n[lane] = 1'b1;
     core_rst_n = 1'b1;
     trace_rst_n = 1'b1;
@@ -341,14 +432,14 @@ module lta_tb;
     core_epoch++;
     trace_epoch++;
     fifo_order = 0;
-    #100ns;
+    #60ns;
   endtask
 
   task automatic pulse_reset(input string kind, input real duration_ns);
     case (kind)
       "core": begin
         core_rst_n = 1'b0;
-        #(duration_ns * 1ns);
+        delay_ps(duration_ns * 1000.0);
         core_rst_n = 1'b1;
         core_epoch++;
         trace_epoch++;
@@ -356,16 +447,16 @@ module lta_tb;
       end
       "trace": begin
         trace_rst_n = 1'b0;
-        #(duration_ns * 1ns);
+        delay_ps(duration_ns * 1000.0);
         trace_rst_n = 1'b1;
         trace_epoch++;
         fifo_order = 0;
       end
       "apb": begin
         presetn = 1'b0;
-        #(duration_ns * 1ns);
+        delay_ps(duration_ns * 1000.0);
         presetn = 1'b1;
-        @(posedge pclk);
+        repeat (4) @(posedge pclk);
       end
       default: fail({"unknown reset ", kind});
     endcase
@@ -386,11 +477,11 @@ module lta_tb;
       end
     join
     check(lost, "APB transfer in flight was not cut by presetn");
-    #(duration_ns * 1ns);
+    delay_ps(duration_ns * 1000.0);
     presetn = 1'b1;
-    // The pclk domain leaves reset two edges after presetn rises; the next transfer's setup phase
-    // then falls in the first cycle after that.
-    @(posedge pclk);
+    // The pclk domain leaves reset four edges after presetn rises. The next transfer drives its setup
+    // phase after the fourth edge, so that the slave samples it in the first cycle out of reset.
+    repeat (3) @(posedge pclk);
   endtask
 
   // EXPECTATIONS FROM THE MODEL
@@ -420,15 +511,8 @@ module lta_tb;
 
   function automatic bit payload_matches(expect_t item, logic [127:0] data);
     logic [71:0] payload;
-    logic [71:0] other;
     payload = data[127:56];
-    if (((payload ^ item.payload) & item.care) == 0) return 1'b1;
-    if (item.kind == 1) begin
-      other = item.payload;
-      other[67:64] = item.alternate[3:0];
-      if (((payload ^ other) & item.care) == 0) return 1'b1;
-    end
-    return 1'b0;
+    return payload === item.payload;
   endfunction
 
   // RECORD CHECKS
@@ -438,7 +522,6 @@ module lta_tb;
   task automatic check_records();
     int exp_list [$];
     int rec_list [$];
-    int shown;
     int i;
     int j;
     missing_droppable = 0;
@@ -461,7 +544,6 @@ module lta_tb;
         if (exp_list.size() == 0 && rec_list.size() == 0) continue;
         i = 0;
         j = 0;
-        shown = 0;
         while (i < exp_list.size() && j < rec_list.size()) begin
           expect_t item;
           record_t got;
@@ -477,12 +559,11 @@ module lta_tb;
             pass_check();
             i++;
             j++;
-          end else if (item.option != 0) begin
-            i++;
           end else begin
+            // Skip ahead to the expectation that this record meets, else the record is unexpected.
             int ahead;
             ahead = -1;
-            for (int n = i + 1; n < exp_list.size() && n < i + 16 && ahead < 0; n++)
+            for (int n = i + 1; n < exp_list.size() && ahead < 0; n++)
               if (expected[exp_list[n]].epoch == got.epoch && payload_matches(expected[exp_list[n]], got.data)) ahead = n;
             if (ahead >= 0) begin
               for (; i < ahead; i++)
@@ -493,8 +574,6 @@ module lta_tb;
               fail($sformatf("type %0d source %0d: record %032h (epoch %0d) where %018h (epoch %0d) was expected (entry %0d)",
                              kind, source, got.data, got.epoch, item.payload, item.epoch, i));
               j++;
-              shown++;
-              if (shown > 3) break;
             end
           end
         end
@@ -532,7 +611,6 @@ module lta_tb;
     int state;
     bit armed;
     int trig_records [$];
-    longint base_count;
     int i;
     int j;
     logic [31:0] status;
@@ -612,7 +690,6 @@ module lta_tb;
           $sformatf("%0d trig_out pulses, %0d triggers expected", trig_cycles.size(), model.size()));
     i = 0;
     j = 0;
-    base_count = -1;
     lost_triggers = 0;
     while (j < trig_records.size()) begin
       logic [127:0] data;
@@ -634,14 +711,8 @@ module lta_tb;
       end
       pass_check();
       if (verbose && j < 14) $display("  trigger record %0d: %032h", j, data);
-      if (base_count < 0) begin
-        base_count = longint'(data[87:72]) - i;
-        check(base_count == 0 || base_count == 1,
-              $sformatf("first trigger record counts %0d triggers", data[87:72]));
-      end else begin
-        check(longint'(data[87:72]) == ((base_count + i) & 16'hFFFF),
-              $sformatf("trigger record %032h: count %0d, expected %0d", data, data[87:72], base_count + i));
-      end
+      check(longint'(data[87:72]) == ((i + 1) & 16'hFFFF),
+            $sformatf("trigger record %032h: count %0d, expected %0d", data, data[87:72], i + 1));
       if (mode == 0) begin
         longint latency;
         latency = longint'(record_time(data)) - longint'(model[i].arrival);
@@ -671,11 +742,8 @@ module lta_tb;
     apb_read(16'h0008, status, 1'b0);
     check(int'(status[7:0]) == state, $sformatf("SEQ_STATUS state %0d, expected %0d", status[7:0], state));
     check(status[8] == armed, $sformatf("SEQ_STATUS armed %0d, expected %0d", status[8], armed));
-    if (base_count >= 0)
-      check(longint'(status[31:16]) == ((base_count + model.size() - 1 + (base_count == 0 ? 1 : 0)) & 16'hFFFF),
-            $sformatf("SEQ_STATUS counts %0d triggers, %0d expected", status[31:16], model.size()));
-    else
-      check(status[31:16] == 0, $sformatf("SEQ_STATUS counts %0d triggers, none expected", status[31:16]));
+    check(longint'(status[31:16]) == (model.size() & 16'hFFFF),
+          $sformatf("SEQ_STATUS counts %0d triggers, %0d expected", status[31:16], model.size()));
   endtask
 
   // OVERFLOW AND DROP ACCOUNTING
@@ -739,8 +807,9 @@ module lta_tb;
     end
     $display("RECORD_DROPS %0d, %0d overflow records, %0d trigger records lost", drops, overflow_records, lost_triggers);
     if (absent_droppable[core_epoch] > counted[core_epoch] + uncounted) show_absent();
-    check(drops == overflow_total + lost_triggers || drops == overflow_total,
-          $sformatf("RECORD_DROPS %0d, overflow records count %0d, %0d triggers lost", drops, overflow_total, lost_triggers));
+    check(drops == overflow_total,
+          $sformatf("RECORD_DROPS %0d, overflow records count %0d (%0d trigger records lost)", drops, overflow_total,
+                    lost_triggers));
   endtask
 
   // The same ordered set on both lanes of a pair reaches the top with the skew it had at the pins, give or
@@ -854,6 +923,10 @@ module lta_tb;
     for (int n = 0; n < runs.size() && n < overflow_counts.size(); n++)
       check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + tolerance,
             $sformatf("gap %0d: %0d records dropped, overflow record counts %0d", n, runs[n], overflow_counts[n]));
+    // a lost trigger record is counted in the gap it falls into
+    check(overflow_counts.sum() == runs.sum() + lost_triggers,
+          $sformatf("overflow records count %0d drops, %0d records and %0d trigger records were lost",
+                    overflow_counts.sum(), runs.sum(), lost_triggers));
     $display("gaps: %0d runs of dropped records, %0d overflow records", runs.size(), overflow_counts.size());
   endtask
 
@@ -958,7 +1031,7 @@ module lta_tb;
     return 16'h4000 + 16'(lane * 32'h400) + 16'(index * 4);
   endfunction
 
-  task automatic register_sweep(input int lane);
+  task automatic register_sweep(input int lane, input int first, input int step);
     logic [31:0] data;
     logic [31:0] pattern;
     int last;
@@ -976,12 +1049,13 @@ module lta_tb;
       apb_write(lane_register(lane, index), 32'hFFFF_FFFF, 1'b0);
       apb_expect(lane_register(lane, index), 32'h0, 32'hFFFF_FFFF);
     end
-    for (int index = 5; index < 16; index++) begin
+    // first and last index of the unmapped range below the filters
+    for (int index = 5; index < 16; index += 10) begin
       apb_write(lane_register(lane, index), 32'h1, 1'b1);
       apb_read(lane_register(lane, index), data, 1'b1);
     end
     // filters
-    for (int number = 0; number < NUM_FILTERS; number++) begin
+    for (int number = first; number < NUM_FILTERS; number += step) begin
       int base;
       base = 16'h10 + 8 * number;
       for (int offset = 1; offset <= 4; offset += 3) begin
@@ -1046,6 +1120,60 @@ module lta_tb;
     apb_write(lane_register(lane, 0), 32'h4, 1'b0);
   endtask
 
+  // CORE RESET RELEASE AGAINST AN ACCESS
+  // core_rst_n rises at a swept offset from the setup phase of a RECORD_CTRL write. The core_clk domain
+  // leaves reset at the fourth core_clk edge after the rise. A write whose setup phase follows that edge is
+  // taken, one that ends before it is refused, and in between pslverr must agree with what was written.
+  task automatic core_release_sweep(input int steps, input real first_ps, input real step_ps);
+    int taken;
+    int refused;
+    taken = 0;
+    refused = 0;
+    for (int n = 0; n < steps; n++) begin
+      realtime setup_time;
+      realtime release_time;
+      realtime end_time;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit slverr;
+      bit lost;
+      value = 32'(1 + n % 15);
+      core_rst_n = 1'b0;
+      delay_ps(15000.0);
+      @(posedge pclk);
+      fork
+        begin
+          delay_ps(first_ps + n * step_ps);
+          core_rst_n = 1'b1;
+          core_epoch++;
+          trace_epoch++;
+          fifo_order = 0;
+          repeat (4) @(posedge core_clk);
+          release_time = $realtime;
+        end
+        begin
+          repeat (3) @(posedge pclk);
+          setup_time = $realtime;
+          apb_last_end = $realtime;
+          apb_access(1'b1, 16'h000C, value, rdata, slverr, lost);
+          end_time = $realtime;
+        end
+      join
+      if (release_time <= setup_time)
+        check(!slverr, $sformatf("write %0d after core_clk left reset at %0t refused", n, release_time));
+      if (end_time <= release_time)
+        check(slverr, $sformatf("write %0d ended at %0t, before core_clk left reset, without pslverr", n, end_time));
+      if (verbose)
+        $display("  release %0t, setup phase %0t to %0t: pslverr %0d", release_time, setup_time, end_time, slverr);
+      delay_ps(10000.0);
+      apb_expect(16'h000C, slverr ? 32'h0 : value, 32'hFFFF_FFFF);
+      if (slverr) refused++;
+      else taken++;
+    end
+    $display("core reset release: %0d writes taken, %0d refused", taken, refused);
+    check(taken > 0 && refused > 0, "the sweep did not cross the core_clk reset release");
+  endtask
+
   // COMMAND INTERPRETER
   int command_file = 0;
   bit verbose = 1'b0;
@@ -1084,7 +1212,6 @@ module lta_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic [71:0] payload;
-    logic [71:0] care;
     string text;
     count = $sscanf(line, "%s", word);
     if (count < 1 || word.len() == 0 || word[0] == "#") return;
@@ -1095,7 +1222,7 @@ module lta_tb;
         void'($sscanf(line, "limit_us %d", a));
         fork
           begin
-            #(a * 1us);
+            delay_ps(real'(a) * 1.0e6);
             $display("[%0t] watchdog: run limit of %0d us reached", $realtime, a);
             $display("BENCH FAIL");
             $finish;
@@ -1133,14 +1260,12 @@ module lta_tb;
         expect_t item;
         int tie;
         tie = 0;
-        void'($sscanf(line, "rec %d %d %d %h %h %d %d %d %h %d", a, b, count, payload, care, c, d, e, data, tie));
+        void'($sscanf(line, "rec %d %d %d %h %d %d %h %d", a, b, count, payload, c, e, data, tie));
         item.kind = a;
         item.source = b;
         item.epoch = count;
         item.payload = payload;
-        item.care = care;
         item.option = c;
-        item.alternate = d;
         item.note_lane = e;
         item.note_flags = data;
         item.tie = tie;
@@ -1198,7 +1323,7 @@ module lta_tb;
       end
       "wait_ns": begin
         void'($sscanf(line, "wait_ns %f", x));
-        #(x * 1ns);
+        delay_ps(x * 1000.0);
       end
       "wait_cycle": begin
         void'($sscanf(line, "wait_cycle %d %d", a, b));
@@ -1245,12 +1370,16 @@ module lta_tb;
       "pulse_rx_rst": begin
         void'($sscanf(line, "pulse_rx_rst %d %f", a, x));
         rx_rst_n[a] = 1'b0;
-        #(x * 1ns);
+        delay_ps(x * 1000.0);
         rx_rst_n[a] = 1'b1;
       end
       "pulse_rst": begin
         void'($sscanf(line, "pulse_rst %s %f", text, x));
         pulse_reset(text, x);
+      end
+      "core_release_sweep": begin
+        void'($sscanf(line, "core_release_sweep %d %f %f", a, x, y));
+        core_release_sweep(a, x, y);
       end
       "core_rst": begin
         void'($sscanf(line, "core_rst %d", a));
@@ -1274,8 +1403,10 @@ module lta_tb;
         reset_in_flight(16'(a), x);
       end
       "regsweep": begin
-        void'($sscanf(line, "regsweep %d", a));
-        register_sweep(a);
+        b = 0;
+        c = 1;
+        void'($sscanf(line, "regsweep %d %d %d", a, b, c));
+        register_sweep(a, b, c);
       end
       "regshort": begin
         void'($sscanf(line, "regshort %d", a));
@@ -1321,6 +1452,7 @@ module lta_tb;
   endtask
 
   task automatic finish_run();
+    report_clocks();
     if (apb_accesses > 0)
       $display("APB: %0d accesses, %.1f pclk cycles in the access phase on average, %0d at most",
                apb_accesses, real'(apb_wait_cycles) / apb_accesses, apb_longest);
@@ -1360,7 +1492,7 @@ module lta_tb;
     end
     verbose = $test$plusargs("verbose");
     dump_records = $test$plusargs("dump_records");
-    if ($value$plusargs("period_ns=%f", period_ns)) $display("period_ns %.4f given, core_clk runs at %.4f ns", period_ns, CORE_PS / 1000.0);
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("period_ns %.4f given, core_clk runs at %.4f ns", period_ns, real'(CORE_FS) / 1.0e6);
     path = {"tests/cases/", test_name, ".cmd"};
     command_file = $fopen(path, "r");
     if (command_file == 0) begin

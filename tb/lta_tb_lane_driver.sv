@@ -6,6 +6,9 @@ module lta_tb_lane_driver #(
   output logic        rx_valid
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import lta_tb_pkg::*;
 
   localparam logic [3:0] KIND_IDLE = 4'd0;
@@ -15,6 +18,7 @@ module lta_tb_lane_driver #(
   int unsigned idle_left;
   int unsigned next_shift;
   logic [35:0] entry;
+  longint      steps;
 
   // Words change on the falling edge so that they are stable at the rising edge.
   initial begin
@@ -26,7 +30,8 @@ module lta_tb_lane_driver #(
       lane_finished[LANE] = 1'b1;
       wait (1'b0);
     end
-    #(lane_start_ps[LANE] * 1ps);
+    steps = longint'(lane_start_ps[LANE]);
+    #(steps * 1ps);
     @(negedge rx_clk);
     pointer = lane_base[LANE];
     idle_left = 0;
@@ -34,7 +39,8 @@ module lta_tb_lane_driver #(
     forever begin
       if (next_shift < shift_count[LANE] && shift_cycle[LANE][next_shift] == lane_cycle[LANE]) begin
         rx_valid <= 1'b0;
-        #(shift_ps[LANE][next_shift] * 1ps);
+        steps = longint'(shift_ps[LANE][next_shift]);
+        #(steps * 1ps);
         next_shift++;
         @(negedge rx_clk);
       end

@@ -1,5 +1,8 @@
 package lta_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int STIM_DEPTH = 1 << 18;
   localparam int MAX_SHIFTS = 4;
 
@@ -36,9 +39,7 @@ package lta_tb_pkg;
     int          source;
     int          epoch;        // core resets before the record is made
     logic [71:0] payload;
-    logic [71:0] care;
     int          option;       // 0 required, 1 may be absent, 2 may be dropped with a count, 3 any number
-    int          alternate;    // other acceptable capture index
     int          note_lane;    // lane whose flags arrived in the record's timestamp cycle, 15 for none
     int          note_flags;
     int          tie;          // records of one word, whose timestamps must be equal

@@ -23,1024 +23,994 @@ words 4 1650 1328 16 50.0000 256 0
 words 5 1650 1328 16 50.0000 256 0
 words 6 1650 1328 16 50.0000 256 0
 words 7 1650 1328 16 50.0000 256 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000088bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20002b49c5002b4108 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20002c49c5002c41cb ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20002d59c5002d5180 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20002d49c5002d4119 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10002d7916002d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10002f59ed002f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10002f49fc002f41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20003069c5003061d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20003169c5003161ab ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20003249c50032417f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20003279c50032710a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30003349c5003341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10003479d1003471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000355919003551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20003859c50038514c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10003c4920003c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10003e596e003e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20003e69c5003e6115 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10003f5965003f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20004249c500424170 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100042795b004271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10004349e7004341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100043796f004371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000464982004641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20004759c50047515e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000474983004741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10004979f8004971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10004c49e6004c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10004e59f4004e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20004e79c5004e7131 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20004f49c5004f4159 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10004f692f004f61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20005159c500515197 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20005149c50051412c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005369c500536112 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100055594b005551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000576923005761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000586950005861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000587900005871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20005a59c5005a5138 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005a69c5005a61cf ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005b69c5005b61a7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10005c49e6005c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10005d79e9005d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20f71f60c5e78d8d50 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10006079f1006071c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000615929006151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100065796e006571c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10006869e7006861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20006879c500687159 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10006a59af006a51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10006a6957006a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20006b49c5006b4176 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10006c49cf006c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10006e694f006e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10006f49ef006f41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10006f69be006f61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10006f7914006f71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20007059c50070513d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30007349c5007341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20007479c500747160 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20007559c50075511a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20007549c5007541dc ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100075691a007561c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10007669c9007661c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000888bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20007a69c5007a61e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10007b791a007b71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20007c59c5007c51b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10007c4926007c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10007c79d3007c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10007d69e9007d61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20007e49c5007e4153 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20007f79c5007f714e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20008069c500806198 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10008259e7008251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20008279c50082718f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20008359c500835158 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20008369c500836163 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20008579c5008571d0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10008659c3008651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20008869c5008861ad ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10008a49a5008a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10008a6952008a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10008c59d5008c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10008c7992008c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10009279a2009271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20009469c5009461de ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100095590d009551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10009569dd009561c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20009659c5009651f2 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20009669c50096614f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000974984009741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100097696a009761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000994930009941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10009b692b009b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20009c69c5009c6192 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20009c79c5009c71a3 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10009d79d5009d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000a149c500a141a2 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000a1797600a171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000a359c500a3514d ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000a379c500a37157 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000a569c500a56153 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000a659d100a651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000aa79c500aa7128 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000ab49e900ab41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000ab79c500ab71d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000ad495200ad41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000ae595c00ae51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000b059a000b051c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000b149a200b141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000b459c500b451aa ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000b569be00b561c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3000b659c500b651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000b8592200b851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000b8796700b871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000b949a000b941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000b969c500b961ab ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000ba49c500ba4162 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000bf59c500bf5157 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000bf698f00bf61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000bf79f300bf71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000c159ea00c151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000c1499200c141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000c2491600c241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000c379c500c371d8 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001088bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000c8790d00c871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000cf49a700cf41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000d3593800d351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000d7593400d751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000d849d200d841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3000d869c500d861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000d949c500d9419f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000da49c500da41f0 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000da69c500da610e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000de592600de51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000df59d400df51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000e079c500e07175 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000e149c500e14125 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000e1693d00e161c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000e2795a00e271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000e3493d00e341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000e559c500e55105 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000e669c500e66153 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000e859c500e851ff ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000e8792c00e871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000ec49ad00ec41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000ee49c500ee4140 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000ef496200ef41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000f059c500f05187 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000f149b100f141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000f249c500f241b2 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000f379c500f37180 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000f549c500f5417e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000f569c500f5616d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000f769a700f761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000f9698900f961c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000fc69c500fc6146 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000fd49dd00fd41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3000ff69c500ff61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20010049c50100410f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001045959010451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20010479c50104717e ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001067921010671c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1001086983010861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20010a79c5010a71f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20010b59c5010b51c1 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10010e7967010e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20010f49c5010f4115 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001125935011251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10011249a6011241c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001888bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10011979f2011971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20011b69c5011b615f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20011c79c5011c7121 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10011e4937011e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20012049c50120416c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20012069c501206107 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20012079c5012071b5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20012179c501217197 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10012259ba012251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001224906012241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30012269c5012261c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20012279c5012271b7 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10012479dc012471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001275953012751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10012749d3012741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20012859c50128519e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20012959c5012951f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10012979e8012971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20012b49c5012b4120 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10012c797f012c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10012d4930012d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20012e79c5012e7124 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20012f49c5012f4159 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10012f799e012f71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20013079c5013071ac ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20013149c5013141da ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100131695a013161c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10013249a5013241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20013469c50134618c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20013569c501356156 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001377903013771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20013869c501386129 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001395964013951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20013969c5013961aa ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20013979c50139713d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10013b697f013b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10013d4901013d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20014069c5014061d3 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100141590a014151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20014269c5014261ad ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001435937014351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20014459c50144514c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20014649c50146412a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20014879c5014871b4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20014b69c5014b61d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20014d49c5014d4145 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20014e69c5014e614c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10014e7924014e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20014f49c5014f41f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10014f79d3014f71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20015069c50150613e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10015259df015251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30015249c5015241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015559c5015551ff ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015659c501565141 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20015649c50156414e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20015749c501574149 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10015a692b015a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20015c79c5015c7105 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30015e49c5015e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20016059c5016051e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001614903016141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20016269c5016261e8 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002088bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20016769c50167613b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10016a5905016a51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10016d698d016d61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20016e59c5016e51b4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20016f49c5016f4143 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10016f7950016f71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20017059c50170519b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10017049ed017041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20017079c501707135 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20017279c501727139 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20017349c501734195 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10017449f0017441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001755913017551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10017a79b2017a71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10017c49cc017c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30017c69c5017c61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10017c79c6017c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20017d69c5017d6171 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20017d79c5017d7150 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20017f59c5017f5108 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001817912018171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018259d5018251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10018279cc018271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20018359c5018351d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10018349e8018341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20018369c501836184 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100184597d018451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20018469c501846144 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10018479a0018471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20018569c5018561a2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018659e7018651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10018649c1018641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20018769c501876194 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20018779c50187716c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30018959c5018951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001894945018941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10018979de018971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10018e49fb018e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018f599b018f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10019079a5019071c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10019279d6019271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30019359c5019351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001945977019451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20019559c5019551e4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100195490f019541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20019779c501977191 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20019879c50198715f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20019969c5019961f2 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20019c69c5019c6132 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20019d59c5019d51e9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20019e79c5019e71c8 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001a479c501a4713d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1001a6697d01a661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001a749c501a7411b ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001a779a001a771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001aa79c501aa7184 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3001ac69c501ac61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3001ae49c501ae41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001b059c501b0516d ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000288894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000028889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000028888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000288884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002888bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1001b669b701b661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001b6795801b671c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001b759c501b75104 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001b8497901b841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001b869c501b861d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1001b9698d01b961c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001ba79b101ba71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001bb49c501bb41a6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001c059c501c05144 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001c0490d01c041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001c2792901c271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001c5495d01c541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001c649f001c641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001c669c501c661d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001c749d101c741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001c9593001c951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001ca497201ca41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001cd59d701cd51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001ce59c501ce51f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3001ce79c501ce71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001d059b801d051c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001d249c501d24132 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001d3792601d371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3001d549c501d541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001d969c501d961af ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001da79c501da71fb ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001dd597501dd51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001dd79c501dd7182 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3001de49c501de41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001df59c501df5186 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001df79c501df717e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001e1595101e151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001e249f901e241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001e3590601e351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001e459c501e45137 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001e469c501e4611b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001e959c501e9514d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001ea49c501ea41d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001eb49eb01eb41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001eb69c501eb61ad ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3001ec79c501ec71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001ed498a01ed41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001ee69c501ee6195 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001ee79f001ee71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001f259cf01f251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001f7495101f741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001f979a201f971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001fa49c501fa4161 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001fa79c501fa7158 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001fb595f01fb51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001fd593201fd51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001fe599b01fe51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001fe79ed01fe71c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000308894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000030888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000030889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000308884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003088bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20020359c5020351f6 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30020479c5020471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20020779c50207714e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10020849f8020841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10020a79c7020a71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20020c69c5020c617e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20020d49c5020d41de ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20020d79c5020d7185 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20020f49c5020f41af ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10020f69f9020f61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20020f79c5020f718e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002104965021041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20021149c5021141d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021169c5021161da ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021269c5021261db ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30021359c5021351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021569c5021561cf ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100215791c021571c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10021869e6021861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10021949b0021941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20021979c502197146 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10021a49b7021a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021a69c5021a616b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20021b59c5021b519f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10021b4972021b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021b69c5021b618a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20021c49c5021c414d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10021f6923021f61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20022049c5022041a9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20022079c502207148 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20022369c502236184 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20022649c502264170 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10022849bc022841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10022b49bb022b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20022d69c5022d61ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30023069c5023061c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20023559c502355185 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20023569c502356187 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20023779c5023771b5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002386932023861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20023a69c5023a6132 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10023c69bc023c61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20023d59c5023d51b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20023e69c5023e61d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10023f59a2023f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002406984024061c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10024279da024271c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20024679c502467148 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20024849c502484131 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20024969c50249614d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10024a4954024a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20024a79c5024a7173 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20024c79c5024c7197 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20024d69c5024d61d9 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000388894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000038888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000038889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000388884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003888bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20025279c5025271c8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20025649c502564156 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20025679c50256714d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10025a49b1025a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20025b59c5025b51f4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10025b69b7025b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10025f596e025f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100261692e026161c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20026259c50262513a ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20026269c50262614b ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20026279c502627123 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20026379c502637163 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002666962026661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100268693d026861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20026b69c5026b616b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10026c4941026c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20026e59c5026e514e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026e49c5026e41f9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20027179c5027171fe ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30027259c5027251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002726995027261c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002745995027451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20027449c502744175 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20027469c50274610c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002964ac5029642cb ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002994a12029942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20029b4ac5029b42d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002ab6a8902ab62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002ab7aa402ab72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20029e4ac5029e428d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3002ad6ac502ad62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20029f4ac5029f42fd ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002ae6aac02ae62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002b07ac502b072a8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002a24a4a02a242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002b17ac502b17292 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002a35a9002a352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002b37ae502b372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002a64a1002a642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002b57a7e02b572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002a75ab902a752c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002a74aa302a742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002a85ab502a852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002a84ac502a8425a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002b77a7b02b772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002ba7a5b02ba72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002ae5ae902ae52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002af5a8202af52c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002bd7ac502bd72d0 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002b24ac502b242fc ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002b35ac502b352cc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002b54ac502b54279 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002c37ac502c3720f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002c56af202c562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002b84ac502b84224 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002c66ac502c66262 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002c76a6202c762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002c96ac502c96258 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002bc4ac502bc4279 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002cc7a0802cc72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002d07ac502d0729f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002d37af702d372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002c54ac502c54294 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002d46ac502d46223 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002c65ac902c652c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002c74a2002c742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002d66a7c02d662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002d77ac502d772ec ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002d96a8a02d962c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002cc5a5a02cc52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002db7ac502db7256 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002ce4ac502ce4243 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002dd7ac502dd72c2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3002d04ac502d042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002df7a6e02df72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002d45ac502d4527f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3002e26ac502e262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3002e37ac502e372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002e56ac502e562de ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3002e97ac502e972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002eb7a0002eb72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002ed6af502ed62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002ef6ab302ef62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002ef7a0202ef72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3002e24ac502e242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002e34ac502e34250 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002e64a4702e642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002e94af902e942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002f76ac502f7621a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002f77ac502f77270 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002eb4ac502eb427c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002f97ac502f972f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002fa6ac502fa62ee ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002ee4ac502ee42d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002fc7a7a02fc72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002ef4ac502ef4234 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002f15ac502f15241 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002f34a8b02f342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003037acb030372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003046aee030462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003057afb030572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002f75a6302f752c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002fa5ac502fa52ba ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003096ac5030962ef ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000888acce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002fe5ac502fe523e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002fe4ac502fe425a ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003106af4031062c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003127ac50312726e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003074ac503074250 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003085aac030852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003156ac5031562a2 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003166ac5031662ca ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003176a77031762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20030b4ac5030b4290 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20031e6ac5031e62f5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10031e7a60031e72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3003125ac5031252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003206ac5032062b5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003227ac50322721a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3003257ac5032572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003297ac5032972a2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20031b4ac5031b4228 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20031c4ac5031c42ab ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30032b6ac5032b62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20032f7ac5032f72e4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003224a83032242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003327ac50332726e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003265ac5032652d7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003264a21032642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003274ac503274284 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20032a5ac5032a525e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003386a77033862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10032c5ad7032c52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10032d4ae5032d42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10033b6a14033b62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10033c6a89033c62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10033d7a28033d72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003427a30034272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003375ac5033752c7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3003385ac5033852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003384a47033842c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003476ac50347621b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20033a5ac5033a528e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10033e5aba033e52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30034f7ac5034f72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003425a93034252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003445ac503445276 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003444ab1034442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003546ae8035462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003474ac50347422a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003484a83034842c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003495ac5034952c0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10034a5ae0034a52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30034c5ac5034c52c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20034f4ac5034f4231 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003504a00035042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20035e6ac5035e6289 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10035e7a9b035e72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003626ae0036262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003627a08036272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003564a94035642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003647af0036472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003667a1b036672c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20036a7ac5036a7218 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10036b7ad0036b72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20036c6ac5036c6210 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20035e4ac5035e42f9 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10036d6acf036d62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10036e7ac9036e72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003644add036442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003726a8d037262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003664a91036642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003757a76037572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20036b5ac5036b5239 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10036c4adf036c42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10037a6a7e037a62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10037c6a2b037c62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20037d6ac5037d62e9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20037e7ac5037e72f5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003827ac5038272c3 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003846ac2038462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003867ac5038672a4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003876a6c038762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003877a65038772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003886a4b038862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003897a79038972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10037c5aac037c52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20038b6ac5038b621d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10037d4a88037d42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10037e5adc037e52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10038c7acf038c72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10038f6a16038f62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003907ac503907294 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003845ac503845275 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003855a73038552c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003854ac503854269 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003865ac5038652fe ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003864ac5038642ef ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003874a58038742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003956afb039562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003895ac5038952b3 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003967ac5039672a4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003894ac503894246 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10038a4ad4038a42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20039c6ac5039c62df ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20038f4ac5038f42fd ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003924a08039242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003a17a3203a172c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003954a1c039542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003a46a8103a462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003974abf039742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003995ac503995279 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003a77ac503a77286 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20039a5ac5039a529d ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003a87abc03a872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003a96ac503a962b6 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003af6a8a03af62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003a25ac503a252aa ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003a34a8503a342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003a54a0203a542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003b37ab603b372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003b46ac503b4628e ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003b57af603b572c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3003b77ac503b772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003b86ac503b8621d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003b96ac503b96206 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003ba6ac503ba6235 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003bb6a3a03bb62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003bb7a9303bb72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003b15a2203b152c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003c27a7003c272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003b44a8003b442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003c47ac503c47256 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003b75afe03b752c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003c57a2303c572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003b85ac503b8527c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003c87a4a03c872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003c96ac503c962b9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003ca7ac503ca727f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003be5a1003be52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003be4ac503be4273 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003bf5a4503bf52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003c05ac503c052e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3003c25ac503c252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003c44aa903c442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003d27a8803d272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003c54ad003c542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003d36ac503d362ca ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003c65ac503c652fa ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003d56a8503d562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003c94a8e03c942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003ca5ac503ca527d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003cc5ac503cc5219 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003cd4ac503cd428d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3003ce5ac503ce52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003db7ab203db72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003cf4adb03cf42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003dd6ac503dd62d0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003d35a9203d352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003d44ac503d44273 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003e36aae03e362c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003d65ac503d65235 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003e47ac503e472a8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003d64ac503d64234 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003d75a2e03d752c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003e57afe03e572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003d74add03d742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003d85af903d852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003e97aa403e972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003db4ac503db4291 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003dc4a5303dc42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003dd5ad603dd52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003de4a6c03de42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003ed6ac703ed62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003e15a2603e152c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003ef7a9a03ef72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003f06a4903f062c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003e35ac503e35286 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003e34a5803e342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003e44ad803e442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003e54a5f03e542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003f36a2c03f362c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003e64a4f03e642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003f47aee03f472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003f56ac503f562c0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003e85ac503e8525d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003e84ac503e842a6 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003f76a8203f762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003ea5ac503ea52c0 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003f86ac503f8622b ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003ed5ac503ed52c4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003ed4a4303ed42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003ee4ac503ee42ba ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003ef4ad903ef42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003fc7add03fc72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003fd6ac503fd62aa ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003f14a5203f142c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003f25a5b03f252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004006ac504006248 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003f65ac503f6521d ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004047ac5040472f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003f84ac503f84298 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004077af5040772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003fd5a4d03fd52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003fe5ac503fe524c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003fe4ac503fe4201 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20040d6ac5040d62da ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003ff5ac903ff52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004004ac5040042ee ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3004015ac5040152c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004025ac504025295 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004024ac5040242da ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004106ac50410626d ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004116ac504116269 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004157ac504157239 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004094ac8040942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10040a5a12040a52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10040c4acb040c42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30041a7ac5041a72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10041d7a84041d72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004105a6f041052c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10041e7ad2041e72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10041f7ae9041f72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004164ac504164259 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004246ac504246237 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004256ac50425628f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004266a09042662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004195ac5041952cc ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004277ac5042772a8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20041b4ac5041b4217 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20041d5ac5041d5200 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20042a7ac5042a7293 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20042b7ac5042b72dc ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004235ac1042352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004316ac504316239 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004326ac5043262af ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3004337ac5043372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004294ac5042942df ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004386ac504386298 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004387ac50438721c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20042d4ac5042d4258 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10043d6a87043d62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20042f5ac5042f520a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004325a77043252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004324ac50432427b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004335ae7043352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004334ac504334243 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004365ac5043652d2 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000288884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000028889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10043c5a8f043c52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10043c4a32043c42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20043d5ac5043d52fd ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10044c6aed044c62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10043f5ae2043f52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10044d6a7f044d62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004404ab8044042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004425ac6044252c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30044e7ac5044e72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004435ac504435219 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004454ac50445425e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004465ae5044652c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004527ac5045272e2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3004464ac5044642c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000288894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000028888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10044a5afc044a52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004587ac50458721f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004596ac504596220 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20045a7ac5045a7275 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10045b6a93045b62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10044e5ae2044e52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20045c7ac5045c721d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10044e4a88044e42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20045e6ac5045e622c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004617a4e046172c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004636a6c046362c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004647a5d046472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004667a3a046672c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004595a9b045952c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004677af1046772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004697a22046972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20045d5ac5045d527d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20045d4ac5045d4242 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30046c6ac5046c62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10045e5aaa045e52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10045f4a24045f42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004726aec047262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3004727ac5047272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004654a3b046542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20046b4ac5046b425f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20047d6ac5047d6267 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30046f5ac5046f52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20047e7ac5047e728e ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004807ac504807201 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004735a22047352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004826a6e048262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004827a93048272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004744aa2047442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004775ac504775225 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004784a72047842c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004876a4c048762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004877ac5048772f9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10047d5a57047d52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20047e4ac5047e42f5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20048d6ac5048d62fe ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004824ac504824290 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004907ac504907200 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004916a68049162c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004927ac50492723f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004875ac5048752ce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000308884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000030889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004996ac504996226 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004904aaa049042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004915a40049152c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004a06ac504a0628b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004934ab1049342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004a26ac504a26236 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004955a81049552c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004954ac5049542a1 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004a27ac504a27214 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000308894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000030888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004a37ac504a37247 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004a56aa904a562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004994a74049942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004a04ac504a04274 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004ae6aa404ae62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004a15ac504a15286 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004ae7ac504ae720f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004b07ac504b072d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004a75ac504a752ab ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004b86a9c04b862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004b97ab904b972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004ba7aec04ba72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004bb6a8f04bb62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004ad4ac504ad4283 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004bc7ac504bc72ab ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004bd7ac504bd7256 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004bf7ac504bf723a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004b35ac504b352d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3004b34ac504b342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004b55ac504b55275 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004c46ac504c462a9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 3004c47ac504c472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004b85a9e04b852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004b95af504b952c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004c77ac504c7726e ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004c87ac504c87268 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004bb4aa304bb42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004ca7a4e04ca72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004be4a7e04be42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004bf5aae04bf52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004c24a4904c242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004d07a7b04d072c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004d26a0204d262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004c85a2a04c852c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004d57ac504d57291 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3004ca4ac504ca42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3004d86ac504d862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004d97a0b04d972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004ce5ac504ce5221 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004ce4ac504ce42dd ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004dc7a3704dc72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004dd6a7a04dd62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004e16a5b04e162c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004e26ac104e262c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000388884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000038889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004e47afc04e472c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3004da5ac504da52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004ea6ac504ea6253 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004ec7a7b04ec72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004ef6a4104ef62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004f16ac504f1629a ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000388894ce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000038888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004f47a6204f472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004f57ac504f57263 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004f66ac904f662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004f86ac504f86238 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004f97ac504f9724b ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004fa6ac504fa6293 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004ec4ac504ec422e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004fc6aef04fc62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004fd7ac404fd72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004ff6a2a04ff62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004f15a6904f152c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005007ac5050072ed ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004f35ac504f352cb ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004f44a9b04f442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004f55ac504f552bd ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005047ac50504728a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004f84ac504f8426c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005067ac5050672ae ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004fa4ac604fa42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004fc5a8404fc52c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004fe4ac504fe42ab ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005015ac50501527a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005064ac5050642b7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005095ac5050952d3 ffffffffffffffffff 2 0 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 6 1 00000000000088b4ce 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 2 5 1 00000000000088acce 2 15 000 0
+rec 2 4 1 00000000000088a4ce 2 15 000 0
+rec 2 7 1 00000000000088bcce 2 15 000 0
+rec 1 0 1 20002b49c5002b4108 2 15 000 0
+rec 1 0 1 20002c49c5002c41cb 2 15 000 0
+rec 1 1 1 20002d59c5002d5180 2 15 000 0
+rec 1 0 1 20002d49c5002d4119 2 15 000 0
+rec 1 3 1 10002d7916002d71c5 2 15 000 0
+rec 1 1 1 10002f59ed002f51c5 2 15 000 0
+rec 1 0 1 10002f49fc002f41c5 2 15 000 0
+rec 1 2 1 20003069c5003061d5 2 15 000 0
+rec 1 2 1 20003169c5003161ab 2 15 000 0
+rec 1 0 1 20003249c50032417f 2 15 000 0
+rec 1 3 1 20003279c50032710a 2 15 000 0
+rec 1 0 1 30003349c5003341c5 2 15 000 0
+rec 1 3 1 10003479d1003471c5 2 15 000 0
+rec 1 1 1 1000355919003551c5 2 15 000 0
+rec 1 1 1 20003859c50038514c 2 15 000 0
+rec 1 0 1 10003c4920003c41c5 2 15 000 0
+rec 1 1 1 10003e596e003e51c5 2 15 000 0
+rec 1 2 1 20003e69c5003e6115 2 15 000 0
+rec 1 1 1 10003f5965003f51c5 2 15 000 0
+rec 1 0 1 20004249c500424170 2 15 000 0
+rec 1 3 1 100042795b004271c5 2 15 000 0
+rec 1 0 1 10004349e7004341c5 2 15 000 0
+rec 1 3 1 100043796f004371c5 2 15 000 0
+rec 1 0 1 1000464982004641c5 2 15 000 0
+rec 1 1 1 20004759c50047515e 2 15 000 0
+rec 1 0 1 1000474983004741c5 2 15 000 0
+rec 1 3 1 10004979f8004971c5 2 15 000 0
+rec 1 0 1 10004c49e6004c41c5 2 15 000 0
+rec 1 1 1 10004e59f4004e51c5 2 15 000 0
+rec 1 3 1 20004e79c5004e7131 2 15 000 0
+rec 1 0 1 20004f49c5004f4159 2 15 000 0
+rec 1 2 1 10004f692f004f61c5 2 15 000 0
+rec 1 1 1 20005159c500515197 2 15 000 0
+rec 1 0 1 20005149c50051412c 2 15 000 0
+rec 1 2 1 20005369c500536112 2 15 000 0
+rec 1 1 1 100055594b005551c5 2 15 000 0
+rec 1 2 1 1000576923005761c5 2 15 000 0
+rec 1 2 1 1000586950005861c5 2 15 000 0
+rec 1 3 1 1000587900005871c5 2 15 000 0
+rec 1 1 1 20005a59c5005a5138 2 15 000 0
+rec 1 2 1 20005a69c5005a61cf 2 15 000 0
+rec 1 2 1 20005b69c5005b61a7 2 15 000 0
+rec 1 0 1 10005c49e6005c41c5 2 15 000 0
+rec 1 3 1 10005d79e9005d71c5 2 15 000 0
+rec 1 3 1 20f71f60c5e78d8d50 2 15 000 0
+rec 1 3 1 10006079f1006071c5 2 15 000 0
+rec 1 1 1 1000615929006151c5 2 15 000 0
+rec 1 3 1 100065796e006571c5 2 15 000 0
+rec 1 2 1 10006869e7006861c5 2 15 000 0
+rec 1 3 1 20006879c500687159 2 15 000 0
+rec 1 1 1 10006a59af006a51c5 2 15 000 0
+rec 1 2 1 10006a6957006a61c5 2 15 000 0
+rec 1 0 1 20006b49c5006b4176 2 15 000 0
+rec 1 0 1 10006c49cf006c41c5 2 15 000 0
+rec 1 2 1 10006e694f006e61c5 2 15 000 0
+rec 1 0 1 10006f49ef006f41c5 2 15 000 0
+rec 1 2 1 10006f69be006f61c5 2 15 000 0
+rec 1 3 1 10006f7914006f71c5 2 15 000 0
+rec 1 1 1 20007059c50070513d 2 15 000 0
+rec 1 0 1 30007349c5007341c5 2 15 000 0
+rec 1 3 1 20007479c500747160 2 15 000 0
+rec 1 1 1 20007559c50075511a 2 15 000 0
+rec 1 0 1 20007549c5007541dc 2 15 000 0
+rec 1 2 1 100075691a007561c5 2 15 000 0
+rec 1 2 1 10007669c9007661c5 2 15 000 0
+rec 2 2 1 0000000000088894ce 2 15 000 0
+rec 2 3 1 000000000008889cce 2 15 000 0
+rec 2 6 1 00000000000888b4ce 2 15 000 0
+rec 2 1 1 000000000008888cce 2 15 000 0
+rec 2 0 1 0000000000088884ce 2 15 000 0
+rec 2 5 1 00000000000888acce 2 15 000 0
+rec 2 4 1 00000000000888a4ce 2 15 000 0
+rec 2 7 1 00000000000888bcce 2 15 000 0
+rec 1 2 1 20007a69c5007a61e6 2 15 000 0
+rec 1 3 1 10007b791a007b71c5 2 15 000 0
+rec 1 1 1 20007c59c5007c51b6 2 15 000 0
+rec 1 0 1 10007c4926007c41c5 2 15 000 0
+rec 1 3 1 10007c79d3007c71c5 2 15 000 0
+rec 1 2 1 10007d69e9007d61c5 2 15 000 0
+rec 1 0 1 20007e49c5007e4153 2 15 000 0
+rec 1 3 1 20007f79c5007f714e 2 15 000 0
+rec 1 2 1 20008069c500806198 2 15 000 0
+rec 1 1 1 10008259e7008251c5 2 15 000 0
+rec 1 3 1 20008279c50082718f 2 15 000 0
+rec 1 1 1 20008359c500835158 2 15 000 0
+rec 1 2 1 20008369c500836163 2 15 000 0
+rec 1 3 1 20008579c5008571d0 2 15 000 0
+rec 1 1 1 10008659c3008651c5 2 15 000 0
+rec 1 2 1 20008869c5008861ad 2 15 000 0
+rec 1 0 1 10008a49a5008a41c5 2 15 000 0
+rec 1 2 1 10008a6952008a61c5 2 15 000 0
+rec 1 1 1 10008c59d5008c51c5 2 15 000 0
+rec 1 3 1 10008c7992008c71c5 2 15 000 0
+rec 1 3 1 10009279a2009271c5 2 15 000 0
+rec 1 2 1 20009469c5009461de 2 15 000 0
+rec 1 1 1 100095590d009551c5 2 15 000 0
+rec 1 2 1 10009569dd009561c5 2 15 000 0
+rec 1 1 1 20009659c5009651f2 2 15 000 0
+rec 1 2 1 20009669c50096614f 2 15 000 0
+rec 1 0 1 1000974984009741c5 2 15 000 0
+rec 1 2 1 100097696a009761c5 2 15 000 0
+rec 1 0 1 1000994930009941c5 2 15 000 0
+rec 1 2 1 10009b692b009b61c5 2 15 000 0
+rec 1 2 1 20009c69c5009c6192 2 15 000 0
+rec 1 3 1 20009c79c5009c71a3 2 15 000 0
+rec 1 3 1 10009d79d5009d71c5 2 15 000 0
+rec 1 0 1 2000a149c500a141a2 2 15 000 0
+rec 1 3 1 1000a1797600a171c5 2 15 000 0
+rec 1 1 1 2000a359c500a3514d 2 15 000 0
+rec 1 3 1 2000a379c500a37157 2 15 000 0
+rec 1 2 1 2000a569c500a56153 2 15 000 0
+rec 1 1 1 1000a659d100a651c5 2 15 000 0
+rec 1 3 1 2000aa79c500aa7128 2 15 000 0
+rec 1 0 1 1000ab49e900ab41c5 2 15 000 0
+rec 1 3 1 2000ab79c500ab71d4 2 15 000 0
+rec 1 0 1 1000ad495200ad41c5 2 15 000 0
+rec 1 1 1 1000ae595c00ae51c5 2 15 000 0
+rec 1 1 1 1000b059a000b051c5 2 15 000 0
+rec 1 0 1 1000b149a200b141c5 2 15 000 0
+rec 1 1 1 2000b459c500b451aa 2 15 000 0
+rec 1 2 1 1000b569be00b561c5 2 15 000 0
+rec 1 1 1 3000b659c500b651c5 2 15 000 0
+rec 1 1 1 1000b8592200b851c5 2 15 000 0
+rec 1 3 1 1000b8796700b871c5 2 15 000 0
+rec 1 0 1 1000b949a000b941c5 2 15 000 0
+rec 1 2 1 2000b969c500b961ab 2 15 000 0
+rec 1 0 1 2000ba49c500ba4162 2 15 000 0
+rec 1 1 1 2000bf59c500bf5157 2 15 000 0
+rec 1 2 1 1000bf698f00bf61c5 2 15 000 0
+rec 1 3 1 1000bf79f300bf71c5 2 15 000 0
+rec 1 1 1 1000c159ea00c151c5 2 15 000 0
+rec 1 0 1 1000c1499200c141c5 2 15 000 0
+rec 1 0 1 1000c2491600c241c5 2 15 000 0
+rec 1 3 1 2000c379c500c371d8 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 2 6 1 00000000001088b4ce 2 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 2 5 1 00000000001088acce 2 15 000 0
+rec 2 4 1 00000000001088a4ce 2 15 000 0
+rec 2 7 1 00000000001088bcce 2 15 000 0
+rec 1 3 1 1000c8790d00c871c5 2 15 000 0
+rec 1 0 1 1000cf49a700cf41c5 2 15 000 0
+rec 1 1 1 1000d3593800d351c5 2 15 000 0
+rec 1 1 1 1000d7593400d751c5 2 15 000 0
+rec 1 0 1 1000d849d200d841c5 2 15 000 0
+rec 1 2 1 3000d869c500d861c5 2 15 000 0
+rec 1 0 1 2000d949c500d9419f 2 15 000 0
+rec 1 0 1 2000da49c500da41f0 2 15 000 0
+rec 1 2 1 2000da69c500da610e 2 15 000 0
+rec 1 1 1 1000de592600de51c5 2 15 000 0
+rec 1 1 1 1000df59d400df51c5 2 15 000 0
+rec 1 3 1 2000e079c500e07175 2 15 000 0
+rec 1 0 1 2000e149c500e14125 2 15 000 0
+rec 1 2 1 1000e1693d00e161c5 2 15 000 0
+rec 1 3 1 1000e2795a00e271c5 2 15 000 0
+rec 1 0 1 1000e3493d00e341c5 2 15 000 0
+rec 1 1 1 2000e559c500e55105 2 15 000 0
+rec 1 2 1 2000e669c500e66153 2 15 000 0
+rec 1 1 1 2000e859c500e851ff 2 15 000 0
+rec 1 3 1 1000e8792c00e871c5 2 15 000 0
+rec 1 0 1 1000ec49ad00ec41c5 2 15 000 0
+rec 1 0 1 2000ee49c500ee4140 2 15 000 0
+rec 1 0 1 1000ef496200ef41c5 2 15 000 0
+rec 1 1 1 2000f059c500f05187 2 15 000 0
+rec 1 0 1 1000f149b100f141c5 2 15 000 0
+rec 1 0 1 2000f249c500f241b2 2 15 000 0
+rec 1 3 1 2000f379c500f37180 2 15 000 0
+rec 1 0 1 2000f549c500f5417e 2 15 000 0
+rec 1 2 1 2000f569c500f5616d 2 15 000 0
+rec 1 2 1 1000f769a700f761c5 2 15 000 0
+rec 1 2 1 1000f9698900f961c5 2 15 000 0
+rec 1 2 1 2000fc69c500fc6146 2 15 000 0
+rec 1 0 1 1000fd49dd00fd41c5 2 15 000 0
+rec 1 2 1 3000ff69c500ff61c5 2 15 000 0
+rec 1 0 1 20010049c50100410f 2 15 000 0
+rec 1 1 1 1001045959010451c5 2 15 000 0
+rec 1 3 1 20010479c50104717e 2 15 000 0
+rec 1 3 1 1001067921010671c5 2 15 000 0
+rec 1 2 1 1001086983010861c5 2 15 000 0
+rec 1 3 1 20010a79c5010a71f7 2 15 000 0
+rec 1 1 1 20010b59c5010b51c1 2 15 000 0
+rec 1 3 1 10010e7967010e71c5 2 15 000 0
+rec 1 0 1 20010f49c5010f4115 2 15 000 0
+rec 1 1 1 1001125935011251c5 2 15 000 0
+rec 1 0 1 10011249a6011241c5 2 15 000 0
+rec 2 2 1 0000000000188894ce 2 15 000 0
+rec 2 3 1 000000000018889cce 2 15 000 0
+rec 2 6 1 00000000001888b4ce 2 15 000 0
+rec 2 1 1 000000000018888cce 2 15 000 0
+rec 2 5 1 00000000001888acce 2 15 000 0
+rec 2 0 1 0000000000188884ce 2 15 000 0
+rec 2 4 1 00000000001888a4ce 2 15 000 0
+rec 2 7 1 00000000001888bcce 2 15 000 0
+rec 1 3 1 10011979f2011971c5 2 15 000 0
+rec 1 2 1 20011b69c5011b615f 2 15 000 0
+rec 1 3 1 20011c79c5011c7121 2 15 000 0
+rec 1 0 1 10011e4937011e41c5 2 15 000 0
+rec 1 0 1 20012049c50120416c 2 15 000 0
+rec 1 2 1 20012069c501206107 2 15 000 0
+rec 1 3 1 20012079c5012071b5 2 15 000 0
+rec 1 3 1 20012179c501217197 2 15 000 0
+rec 1 1 1 10012259ba012251c5 2 15 000 0
+rec 1 0 1 1001224906012241c5 2 15 000 0
+rec 1 2 1 30012269c5012261c5 2 15 000 0
+rec 1 3 1 20012279c5012271b7 2 15 000 0
+rec 1 3 1 10012479dc012471c5 2 15 000 0
+rec 1 1 1 1001275953012751c5 2 15 000 0
+rec 1 0 1 10012749d3012741c5 2 15 000 0
+rec 1 1 1 20012859c50128519e 2 15 000 0
+rec 1 1 1 20012959c5012951f7 2 15 000 0
+rec 1 3 1 10012979e8012971c5 2 15 000 0
+rec 1 0 1 20012b49c5012b4120 2 15 000 0
+rec 1 3 1 10012c797f012c71c5 2 15 000 0
+rec 1 0 1 10012d4930012d41c5 2 15 000 0
+rec 1 3 1 20012e79c5012e7124 2 15 000 0
+rec 1 0 1 20012f49c5012f4159 2 15 000 0
+rec 1 3 1 10012f799e012f71c5 2 15 000 0
+rec 1 3 1 20013079c5013071ac 2 15 000 0
+rec 1 0 1 20013149c5013141da 2 15 000 0
+rec 1 2 1 100131695a013161c5 2 15 000 0
+rec 1 0 1 10013249a5013241c5 2 15 000 0
+rec 1 2 1 20013469c50134618c 2 15 000 0
+rec 1 2 1 20013569c501356156 2 15 000 0
+rec 1 3 1 1001377903013771c5 2 15 000 0
+rec 1 2 1 20013869c501386129 2 15 000 0
+rec 1 1 1 1001395964013951c5 2 15 000 0
+rec 1 2 1 20013969c5013961aa 2 15 000 0
+rec 1 3 1 20013979c50139713d 2 15 000 0
+rec 1 2 1 10013b697f013b61c5 2 15 000 0
+rec 1 0 1 10013d4901013d41c5 2 15 000 0
+rec 1 2 1 20014069c5014061d3 2 15 000 0
+rec 1 1 1 100141590a014151c5 2 15 000 0
+rec 1 2 1 20014269c5014261ad 2 15 000 0
+rec 1 1 1 1001435937014351c5 2 15 000 0
+rec 1 1 1 20014459c50144514c 2 15 000 0
+rec 1 0 1 20014649c50146412a 2 15 000 0
+rec 1 3 1 20014879c5014871b4 2 15 000 0
+rec 1 2 1 20014b69c5014b61d1 2 15 000 0
+rec 1 0 1 20014d49c5014d4145 2 15 000 0
+rec 1 2 1 20014e69c5014e614c 2 15 000 0
+rec 1 3 1 10014e7924014e71c5 2 15 000 0
+rec 1 0 1 20014f49c5014f41f8 2 15 000 0
+rec 1 3 1 10014f79d3014f71c5 2 15 000 0
+rec 1 2 1 20015069c50150613e 2 15 000 0
+rec 1 1 1 10015259df015251c5 2 15 000 0
+rec 1 0 1 30015249c5015241c5 2 15 000 0
+rec 1 1 1 20015559c5015551ff 2 15 000 0
+rec 1 1 1 20015659c501565141 2 15 000 0
+rec 1 0 1 20015649c50156414e 2 15 000 0
+rec 1 0 1 20015749c501574149 2 15 000 0
+rec 1 2 1 10015a692b015a61c5 2 15 000 0
+rec 1 3 1 20015c79c5015c7105 2 15 000 0
+rec 1 0 1 30015e49c5015e41c5 2 15 000 0
+rec 1 1 1 20016059c5016051e6 2 15 000 0
+rec 1 0 1 1001614903016141c5 2 15 000 0
+rec 1 2 1 20016269c5016261e8 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 2 6 1 00000000002088b4ce 2 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 2 5 1 00000000002088acce 2 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 2 4 1 00000000002088a4ce 2 15 000 0
+rec 2 7 1 00000000002088bcce 2 15 000 0
+rec 1 2 1 20016769c50167613b 2 15 000 0
+rec 1 1 1 10016a5905016a51c5 2 15 000 0
+rec 1 2 1 10016d698d016d61c5 2 15 000 0
+rec 1 1 1 20016e59c5016e51b4 2 15 000 0
+rec 1 0 1 20016f49c5016f4143 2 15 000 0
+rec 1 3 1 10016f7950016f71c5 2 15 000 0
+rec 1 1 1 20017059c50170519b 2 15 000 0
+rec 1 0 1 10017049ed017041c5 2 15 000 0
+rec 1 3 1 20017079c501707135 2 15 000 0
+rec 1 3 1 20017279c501727139 2 15 000 0
+rec 1 0 1 20017349c501734195 2 15 000 0
+rec 1 0 1 10017449f0017441c5 2 15 000 0
+rec 1 1 1 1001755913017551c5 2 15 000 0
+rec 1 3 1 10017a79b2017a71c5 2 15 000 0
+rec 1 0 1 10017c49cc017c41c5 2 15 000 0
+rec 1 2 1 30017c69c5017c61c5 2 15 000 0
+rec 1 3 1 10017c79c6017c71c5 2 15 000 0
+rec 1 2 1 20017d69c5017d6171 2 15 000 0
+rec 1 3 1 20017d79c5017d7150 2 15 000 0
+rec 1 1 1 20017f59c5017f5108 2 15 000 0
+rec 1 3 1 1001817912018171c5 2 15 000 0
+rec 1 1 1 10018259d5018251c5 2 15 000 0
+rec 1 3 1 10018279cc018271c5 2 15 000 0
+rec 1 1 1 20018359c5018351d5 2 15 000 0
+rec 1 0 1 10018349e8018341c5 2 15 000 0
+rec 1 2 1 20018369c501836184 2 15 000 0
+rec 1 1 1 100184597d018451c5 2 15 000 0
+rec 1 2 1 20018469c501846144 2 15 000 0
+rec 1 3 1 10018479a0018471c5 2 15 000 0
+rec 1 2 1 20018569c5018561a2 2 15 000 0
+rec 1 1 1 10018659e7018651c5 2 15 000 0
+rec 1 0 1 10018649c1018641c5 2 15 000 0
+rec 1 2 1 20018769c501876194 2 15 000 0
+rec 1 3 1 20018779c50187716c 2 15 000 0
+rec 1 1 1 30018959c5018951c5 2 15 000 0
+rec 1 0 1 1001894945018941c5 2 15 000 0
+rec 1 3 1 10018979de018971c5 2 15 000 0
+rec 1 0 1 10018e49fb018e41c5 2 15 000 0
+rec 1 1 1 10018f599b018f51c5 2 15 000 0
+rec 1 3 1 10019079a5019071c5 2 15 000 0
+rec 1 3 1 10019279d6019271c5 2 15 000 0
+rec 1 1 1 30019359c5019351c5 2 15 000 0
+rec 1 1 1 1001945977019451c5 2 15 000 0
+rec 1 1 1 20019559c5019551e4 2 15 000 0
+rec 1 0 1 100195490f019541c5 2 15 000 0
+rec 1 3 1 20019779c501977191 2 15 000 0
+rec 1 3 1 20019879c50198715f 2 15 000 0
+rec 1 2 1 20019969c5019961f2 2 15 000 0
+rec 1 2 1 20019c69c5019c6132 2 15 000 0
+rec 1 1 1 20019d59c5019d51e9 2 15 000 0
+rec 1 3 1 20019e79c5019e71c8 2 15 000 0
+rec 1 3 1 2001a479c501a4713d 2 15 000 0
+rec 1 2 1 1001a6697d01a661c5 2 15 000 0
+rec 1 0 1 2001a749c501a7411b 2 15 000 0
+rec 1 3 1 1001a779a001a771c5 2 15 000 0
+rec 1 3 1 2001aa79c501aa7184 2 15 000 0
+rec 1 2 1 3001ac69c501ac61c5 2 15 000 0
+rec 1 0 1 3001ae49c501ae41c5 2 15 000 0
+rec 1 1 1 2001b059c501b0516d 2 15 000 0
+rec 2 2 1 0000000000288894ce 2 15 000 0
+rec 2 6 1 00000000002888b4ce 2 15 000 0
+rec 2 3 1 000000000028889cce 2 15 000 0
+rec 2 1 1 000000000028888cce 2 15 000 0
+rec 2 5 1 00000000002888acce 2 15 000 0
+rec 2 0 1 0000000000288884ce 2 15 000 0
+rec 2 4 1 00000000002888a4ce 2 15 000 0
+rec 2 7 1 00000000002888bcce 2 15 000 0
+rec 1 2 1 1001b669b701b661c5 2 15 000 0
+rec 1 3 1 1001b6795801b671c5 2 15 000 0
+rec 1 1 1 2001b759c501b75104 2 15 000 0
+rec 1 0 1 1001b8497901b841c5 2 15 000 0
+rec 1 2 1 2001b869c501b861d9 2 15 000 0
+rec 1 2 1 1001b9698d01b961c5 2 15 000 0
+rec 1 3 1 1001ba79b101ba71c5 2 15 000 0
+rec 1 0 1 2001bb49c501bb41a6 2 15 000 0
+rec 1 1 1 2001c059c501c05144 2 15 000 0
+rec 1 0 1 1001c0490d01c041c5 2 15 000 0
+rec 1 3 1 1001c2792901c271c5 2 15 000 0
+rec 1 0 1 1001c5495d01c541c5 2 15 000 0
+rec 1 0 1 1001c649f001c641c5 2 15 000 0
+rec 1 2 1 2001c669c501c661d1 2 15 000 0
+rec 1 0 1 1001c749d101c741c5 2 15 000 0
+rec 1 1 1 1001c9593001c951c5 2 15 000 0
+rec 1 0 1 1001ca497201ca41c5 2 15 000 0
+rec 1 1 1 1001cd59d701cd51c5 2 15 000 0
+rec 1 1 1 2001ce59c501ce51f7 2 15 000 0
+rec 1 3 1 3001ce79c501ce71c5 2 15 000 0
+rec 1 1 1 1001d059b801d051c5 2 15 000 0
+rec 1 0 1 2001d249c501d24132 2 15 000 0
+rec 1 3 1 1001d3792601d371c5 2 15 000 0
+rec 1 0 1 3001d549c501d541c5 2 15 000 0
+rec 1 2 1 2001d969c501d961af 2 15 000 0
+rec 1 3 1 2001da79c501da71fb 2 15 000 0
+rec 1 1 1 1001dd597501dd51c5 2 15 000 0
+rec 1 3 1 2001dd79c501dd7182 2 15 000 0
+rec 1 0 1 3001de49c501de41c5 2 15 000 0
+rec 1 1 1 2001df59c501df5186 2 15 000 0
+rec 1 3 1 2001df79c501df717e 2 15 000 0
+rec 1 1 1 1001e1595101e151c5 2 15 000 0
+rec 1 0 1 1001e249f901e241c5 2 15 000 0
+rec 1 1 1 1001e3590601e351c5 2 15 000 0
+rec 1 1 1 2001e459c501e45137 2 15 000 0
+rec 1 2 1 2001e469c501e4611b 2 15 000 0
+rec 1 1 1 2001e959c501e9514d 2 15 000 0
+rec 1 0 1 2001ea49c501ea41d1 2 15 000 0
+rec 1 0 1 1001eb49eb01eb41c5 2 15 000 0
+rec 1 2 1 2001eb69c501eb61ad 2 15 000 0
+rec 1 3 1 3001ec79c501ec71c5 2 15 000 0
+rec 1 0 1 1001ed498a01ed41c5 2 15 000 0
+rec 1 2 1 2001ee69c501ee6195 2 15 000 0
+rec 1 3 1 1001ee79f001ee71c5 2 15 000 0
+rec 1 1 1 1001f259cf01f251c5 2 15 000 0
+rec 1 0 1 1001f7495101f741c5 2 15 000 0
+rec 1 3 1 1001f979a201f971c5 2 15 000 0
+rec 1 0 1 2001fa49c501fa4161 2 15 000 0
+rec 1 3 1 2001fa79c501fa7158 2 15 000 0
+rec 1 1 1 1001fb595f01fb51c5 2 15 000 0
+rec 1 1 1 1001fd593201fd51c5 2 15 000 0
+rec 1 1 1 1001fe599b01fe51c5 2 15 000 0
+rec 1 3 1 1001fe79ed01fe71c5 2 15 000 0
+rec 2 2 1 0000000000308894ce 2 15 000 0
+rec 2 6 1 00000000003088b4ce 2 15 000 0
+rec 2 1 1 000000000030888cce 2 15 000 0
+rec 2 3 1 000000000030889cce 2 15 000 0
+rec 2 5 1 00000000003088acce 2 15 000 0
+rec 2 0 1 0000000000308884ce 2 15 000 0
+rec 2 4 1 00000000003088a4ce 2 15 000 0
+rec 2 7 1 00000000003088bcce 2 15 000 0
+rec 1 1 1 20020359c5020351f6 2 15 000 0
+rec 1 3 1 30020479c5020471c5 2 15 000 0
+rec 1 3 1 20020779c50207714e 2 15 000 0
+rec 1 0 1 10020849f8020841c5 2 15 000 0
+rec 1 3 1 10020a79c7020a71c5 2 15 000 0
+rec 1 2 1 20020c69c5020c617e 2 15 000 0
+rec 1 0 1 20020d49c5020d41de 2 15 000 0
+rec 1 3 1 20020d79c5020d7185 2 15 000 0
+rec 1 0 1 20020f49c5020f41af 2 15 000 0
+rec 1 2 1 10020f69f9020f61c5 2 15 000 0
+rec 1 3 1 20020f79c5020f718e 2 15 000 0
+rec 1 0 1 1002104965021041c5 2 15 000 0
+rec 1 0 1 20021149c5021141d9 2 15 000 0
+rec 1 2 1 20021169c5021161da 2 15 000 0
+rec 1 2 1 20021269c5021261db 2 15 000 0
+rec 1 1 1 30021359c5021351c5 2 15 000 0
+rec 1 2 1 20021569c5021561cf 2 15 000 0
+rec 1 3 1 100215791c021571c5 2 15 000 0
+rec 1 2 1 10021869e6021861c5 2 15 000 0
+rec 1 0 1 10021949b0021941c5 2 15 000 0
+rec 1 3 1 20021979c502197146 2 15 000 0
+rec 1 0 1 10021a49b7021a41c5 2 15 000 0
+rec 1 2 1 20021a69c5021a616b 2 15 000 0
+rec 1 1 1 20021b59c5021b519f 2 15 000 0
+rec 1 0 1 10021b4972021b41c5 2 15 000 0
+rec 1 2 1 20021b69c5021b618a 2 15 000 0
+rec 1 0 1 20021c49c5021c414d 2 15 000 0
+rec 1 2 1 10021f6923021f61c5 2 15 000 0
+rec 1 0 1 20022049c5022041a9 2 15 000 0
+rec 1 3 1 20022079c502207148 2 15 000 0
+rec 1 2 1 20022369c502236184 2 15 000 0
+rec 1 0 1 20022649c502264170 2 15 000 0
+rec 1 0 1 10022849bc022841c5 2 15 000 0
+rec 1 0 1 10022b49bb022b41c5 2 15 000 0
+rec 1 2 1 20022d69c5022d61ce 2 15 000 0
+rec 1 2 1 30023069c5023061c5 2 15 000 0
+rec 1 1 1 20023559c502355185 2 15 000 0
+rec 1 2 1 20023569c502356187 2 15 000 0
+rec 1 3 1 20023779c5023771b5 2 15 000 0
+rec 1 2 1 1002386932023861c5 2 15 000 0
+rec 1 2 1 20023a69c5023a6132 2 15 000 0
+rec 1 2 1 10023c69bc023c61c5 2 15 000 0
+rec 1 1 1 20023d59c5023d51b6 2 15 000 0
+rec 1 2 1 20023e69c5023e61d6 2 15 000 0
+rec 1 1 1 10023f59a2023f51c5 2 15 000 0
+rec 1 2 1 1002406984024061c5 2 15 000 0
+rec 1 3 1 10024279da024271c5 2 15 000 0
+rec 1 3 1 20024679c502467148 2 15 000 0
+rec 1 0 1 20024849c502484131 2 15 000 0
+rec 1 2 1 20024969c50249614d 2 15 000 0
+rec 1 0 1 10024a4954024a41c5 2 15 000 0
+rec 1 3 1 20024a79c5024a7173 2 15 000 0
+rec 1 3 1 20024c79c5024c7197 2 15 000 0
+rec 1 2 1 20024d69c5024d61d9 2 15 000 0
+rec 2 2 1 0000000000388894ce 2 15 000 0
+rec 2 1 1 000000000038888cce 2 15 000 0
+rec 2 6 1 00000000003888b4ce 2 15 000 0
+rec 2 5 1 00000000003888acce 2 15 000 0
+rec 2 3 1 000000000038889cce 2 15 000 0
+rec 2 0 1 0000000000388884ce 2 15 000 0
+rec 2 4 1 00000000003888a4ce 2 15 000 0
+rec 2 7 1 00000000003888bcce 2 15 000 0
+rec 1 3 1 20025279c5025271c8 2 15 000 0
+rec 1 0 1 20025649c502564156 2 15 000 0
+rec 1 3 1 20025679c50256714d 2 15 000 0
+rec 1 0 1 10025a49b1025a41c5 2 15 000 0
+rec 1 1 1 20025b59c5025b51f4 2 15 000 0
+rec 1 2 1 10025b69b7025b61c5 2 15 000 0
+rec 1 1 1 10025f596e025f51c5 2 15 000 0
+rec 1 2 1 100261692e026161c5 2 15 000 0
+rec 1 1 1 20026259c50262513a 2 15 000 0
+rec 1 2 1 20026269c50262614b 2 15 000 0
+rec 1 3 1 20026279c502627123 2 15 000 0
+rec 1 3 1 20026379c502637163 2 15 000 0
+rec 1 2 1 1002666962026661c5 2 15 000 0
+rec 1 2 1 100268693d026861c5 2 15 000 0
+rec 1 2 1 20026b69c5026b616b 2 15 000 0
+rec 1 0 1 10026c4941026c41c5 2 15 000 0
+rec 1 1 1 20026e59c5026e514e 2 15 000 0
+rec 1 0 1 20026e49c5026e41f9 2 15 000 0
+rec 1 3 1 20027179c5027171fe 2 15 000 0
+rec 1 1 1 30027259c5027251c5 2 15 000 0
+rec 1 2 1 1002726995027261c5 2 15 000 0
+rec 1 1 1 1002745995027451c5 2 15 000 0
+rec 1 0 1 20027449c502744175 2 15 000 0
+rec 1 2 1 20027469c50274610c 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 2 5 1 00000000000088acce 2 15 000 0
+rec 2 4 1 00000000000088a4ce 2 15 000 0
+rec 2 7 1 00000000000088bcce 2 15 000 0
+rec 2 6 1 00000000000088b4ce 2 15 000 0
+rec 1 3 1 2002c37ac502c3720f 2 15 000 0
+rec 1 2 1 1002c56af202c562c5 2 15 000 0
+rec 1 2 1 2002c66ac502c66262 2 15 000 0
+rec 1 2 1 1002c76a6202c762c5 2 15 000 0
+rec 1 2 1 2002c96ac502c96258 2 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 1 3 1 1002cc7a0802cc72c5 2 15 000 0
+rec 1 3 1 2002d07ac502d0729f 2 15 000 0
+rec 1 3 1 1002d37af702d372c5 2 15 000 0
+rec 1 0 1 2002c54ac502c54294 2 15 000 0
+rec 1 2 1 2002d46ac502d46223 2 15 000 0
+rec 1 1 1 1002c65ac902c652c5 2 15 000 0
+rec 1 0 1 1002c74a2002c742c5 2 15 000 0
+rec 1 2 1 1002d66a7c02d662c5 2 15 000 0
+rec 1 3 1 2002d77ac502d772ec 2 15 000 0
+rec 1 2 1 1002d96a8a02d962c5 2 15 000 0
+rec 1 1 1 1002cc5a5a02cc52c5 2 15 000 0
+rec 1 3 1 2002db7ac502db7256 2 15 000 0
+rec 1 0 1 2002ce4ac502ce4243 2 15 000 0
+rec 1 3 1 2002dd7ac502dd72c2 2 15 000 0
+rec 1 0 1 3002d04ac502d042c5 2 15 000 0
+rec 1 3 1 1002df7a6e02df72c5 2 15 000 0
+rec 1 1 1 2002d45ac502d4527f 2 15 000 0
+rec 1 2 1 3002e26ac502e262c5 2 15 000 0
+rec 1 3 1 3002e37ac502e372c5 2 15 000 0
+rec 1 2 1 2002e56ac502e562de 2 15 000 0
+rec 1 3 1 3002e97ac502e972c5 2 15 000 0
+rec 1 3 1 1002eb7a0002eb72c5 2 15 000 0
+rec 1 2 1 1002ed6af502ed62c5 2 15 000 0
+rec 1 2 1 1002ef6ab302ef62c5 2 15 000 0
+rec 1 3 1 1002ef7a0202ef72c5 2 15 000 0
+rec 1 0 1 3002e24ac502e242c5 2 15 000 0
+rec 1 0 1 2002e34ac502e34250 2 15 000 0
+rec 1 0 1 1002e64a4702e642c5 2 15 000 0
+rec 1 0 1 1002e94af902e942c5 2 15 000 0
+rec 1 2 1 2002f76ac502f7621a 2 15 000 0
+rec 1 3 1 2002f77ac502f77270 2 15 000 0
+rec 1 0 1 2002eb4ac502eb427c 2 15 000 0
+rec 1 3 1 2002f97ac502f972f8 2 15 000 0
+rec 1 2 1 2002fa6ac502fa62ee 2 15 000 0
+rec 1 0 1 2002ee4ac502ee42d6 2 15 000 0
+rec 1 3 1 1002fc7a7a02fc72c5 2 15 000 0
+rec 1 0 1 2002ef4ac502ef4234 2 15 000 0
+rec 1 1 1 2002f15ac502f15241 2 15 000 0
+rec 1 0 1 1002f34a8b02f342c5 2 15 000 0
+rec 1 3 1 1003037acb030372c5 2 15 000 0
+rec 1 2 1 1003046aee030462c5 2 15 000 0
+rec 1 3 1 1003057afb030572c5 2 15 000 0
+rec 1 1 1 1002f75a6302f752c5 2 15 000 0
+rec 1 1 1 2002fa5ac502fa52ba 2 15 000 0
+rec 1 2 1 2003096ac5030962ef 2 15 000 0
+rec 2 3 1 000000000008889cce 2 15 000 0
+rec 2 0 1 0000000000088884ce 2 15 000 0
+rec 2 5 1 00000000000888acce 2 15 000 0
+rec 1 1 1 2002fe5ac502fe523e 2 15 000 0
+rec 1 0 1 2002fe4ac502fe425a 2 15 000 0
+rec 2 4 1 00000000000888a4ce 2 15 000 0
+rec 2 7 1 00000000000888bcce 2 15 000 0
+rec 2 6 1 00000000000888b4ce 2 15 000 0
+rec 1 2 1 1003106af4031062c5 2 15 000 0
+rec 1 3 1 2003127ac50312726e 2 15 000 0
+rec 1 0 1 2003074ac503074250 2 15 000 0
+rec 1 1 1 1003085aac030852c5 2 15 000 0
+rec 1 2 1 2003156ac5031562a2 2 15 000 0
+rec 1 2 1 2003166ac5031662ca 2 15 000 0
+rec 1 2 1 1003176a77031762c5 2 15 000 0
+rec 1 0 1 20030b4ac5030b4290 2 15 000 0
+rec 2 2 1 0000000000088894ce 2 15 000 0
+rec 2 1 1 000000000008888cce 2 15 000 0
+rec 1 2 1 20031e6ac5031e62f5 2 15 000 0
+rec 1 3 1 10031e7a60031e72c5 2 15 000 0
+rec 1 1 1 3003125ac5031252c5 2 15 000 0
+rec 1 2 1 2003206ac5032062b5 2 15 000 0
+rec 1 3 1 2003227ac50322721a 2 15 000 0
+rec 1 3 1 3003257ac5032572c5 2 15 000 0
+rec 1 3 1 2003297ac5032972a2 2 15 000 0
+rec 1 0 1 20031b4ac5031b4228 2 15 000 0
+rec 1 0 1 20031c4ac5031c42ab 2 15 000 0
+rec 1 2 1 30032b6ac5032b62c5 2 15 000 0
+rec 1 3 1 20032f7ac5032f72e4 2 15 000 0
+rec 1 0 1 1003224a83032242c5 2 15 000 0
+rec 1 3 1 2003327ac50332726e 2 15 000 0
+rec 1 1 1 2003265ac5032652d7 2 15 000 0
+rec 1 0 1 1003264a21032642c5 2 15 000 0
+rec 1 0 1 2003274ac503274284 2 15 000 0
+rec 1 1 1 20032a5ac5032a525e 2 15 000 0
+rec 1 2 1 1003386a77033862c5 2 15 000 0
+rec 1 1 1 10032c5ad7032c52c5 2 15 000 0
+rec 1 0 1 10032d4ae5032d42c5 2 15 000 0
+rec 1 2 1 10033b6a14033b62c5 2 15 000 0
+rec 1 2 1 10033c6a89033c62c5 2 15 000 0
+rec 1 3 1 10033d7a28033d72c5 2 15 000 0
+rec 1 3 1 1003427a30034272c5 2 15 000 0
+rec 1 1 1 2003375ac5033752c7 2 15 000 0
+rec 1 1 1 3003385ac5033852c5 2 15 000 0
+rec 1 0 1 1003384a47033842c5 2 15 000 0
+rec 1 2 1 2003476ac50347621b 2 15 000 0
+rec 1 1 1 20033a5ac5033a528e 2 15 000 0
+rec 1 1 1 10033e5aba033e52c5 2 15 000 0
+rec 1 3 1 30034f7ac5034f72c5 2 15 000 0
+rec 1 1 1 1003425a93034252c5 2 15 000 0
+rec 1 1 1 2003445ac503445276 2 15 000 0
+rec 1 0 1 1003444ab1034442c5 2 15 000 0
+rec 1 2 1 1003546ae8035462c5 2 15 000 0
+rec 1 0 1 2003474ac50347422a 2 15 000 0
+rec 1 0 1 1003484a83034842c5 2 15 000 0
+rec 1 1 1 2003495ac5034952c0 2 15 000 0
+rec 1 1 1 10034a5ae0034a52c5 2 15 000 0
+rec 1 1 1 30034c5ac5034c52c5 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 2 5 1 00000000001088acce 2 15 000 0
+rec 2 4 1 00000000001088a4ce 2 15 000 0
+rec 2 7 1 00000000001088bcce 2 15 000 0
+rec 2 6 1 00000000001088b4ce 2 15 000 0
+rec 1 0 1 20034f4ac5034f4231 2 15 000 0
+rec 1 0 1 1003504a00035042c5 2 15 000 0
+rec 1 2 1 20035e6ac5035e6289 2 15 000 0
+rec 1 3 1 10035e7a9b035e72c5 2 15 000 0
+rec 1 2 1 1003626ae0036262c5 2 15 000 0
+rec 1 3 1 1003627a08036272c5 2 15 000 0
+rec 1 0 1 1003564a94035642c5 2 15 000 0
+rec 1 3 1 1003647af0036472c5 2 15 000 0
+rec 1 3 1 1003667a1b036672c5 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 1 3 1 20036a7ac5036a7218 2 15 000 0
+rec 1 3 1 10036b7ad0036b72c5 2 15 000 0
+rec 1 2 1 20036c6ac5036c6210 2 15 000 0
+rec 1 0 1 20035e4ac5035e42f9 2 15 000 0
+rec 1 2 1 10036d6acf036d62c5 2 15 000 0
+rec 1 3 1 10036e7ac9036e72c5 2 15 000 0
+rec 1 0 1 1003644add036442c5 2 15 000 0
+rec 1 2 1 1003726a8d037262c5 2 15 000 0
+rec 1 0 1 1003664a91036642c5 2 15 000 0
+rec 1 3 1 1003757a76037572c5 2 15 000 0
+rec 1 1 1 20036b5ac5036b5239 2 15 000 0
+rec 1 0 1 10036c4adf036c42c5 2 15 000 0
+rec 1 2 1 10037a6a7e037a62c5 2 15 000 0
+rec 1 2 1 10037c6a2b037c62c5 2 15 000 0
+rec 1 2 1 20037d6ac5037d62e9 2 15 000 0
+rec 1 3 1 20037e7ac5037e72f5 2 15 000 0
+rec 1 3 1 2003827ac5038272c3 2 15 000 0
+rec 1 2 1 1003846ac2038462c5 2 15 000 0
+rec 1 3 1 2003867ac5038672a4 2 15 000 0
+rec 1 2 1 1003876a6c038762c5 2 15 000 0
+rec 1 3 1 1003877a65038772c5 2 15 000 0
+rec 1 2 1 1003886a4b038862c5 2 15 000 0
+rec 1 3 1 1003897a79038972c5 2 15 000 0
+rec 1 1 1 10037c5aac037c52c5 2 15 000 0
+rec 1 2 1 20038b6ac5038b621d 2 15 000 0
+rec 1 0 1 10037d4a88037d42c5 2 15 000 0
+rec 1 1 1 10037e5adc037e52c5 2 15 000 0
+rec 1 3 1 10038c7acf038c72c5 2 15 000 0
+rec 1 2 1 10038f6a16038f62c5 2 15 000 0
+rec 1 3 1 2003907ac503907294 2 15 000 0
+rec 1 1 1 2003845ac503845275 2 15 000 0
+rec 1 1 1 1003855a73038552c5 2 15 000 0
+rec 1 0 1 2003854ac503854269 2 15 000 0
+rec 1 1 1 2003865ac5038652fe 2 15 000 0
+rec 1 0 1 2003864ac5038642ef 2 15 000 0
+rec 1 0 1 1003874a58038742c5 2 15 000 0
+rec 1 2 1 1003956afb039562c5 2 15 000 0
+rec 1 1 1 2003895ac5038952b3 2 15 000 0
+rec 1 3 1 2003967ac5039672a4 2 15 000 0
+rec 1 0 1 2003894ac503894246 2 15 000 0
+rec 1 0 1 10038a4ad4038a42c5 2 15 000 0
+rec 1 2 1 20039c6ac5039c62df 2 15 000 0
+rec 1 0 1 20038f4ac5038f42fd 2 15 000 0
+rec 1 0 1 1003924a08039242c5 2 15 000 0
+rec 1 3 1 1003a17a3203a172c5 2 15 000 0
+rec 1 0 1 1003954a1c039542c5 2 15 000 0
+rec 1 2 1 1003a46a8103a462c5 2 15 000 0
+rec 1 0 1 1003974abf039742c5 2 15 000 0
+rec 1 1 1 2003995ac503995279 2 15 000 0
+rec 1 3 1 2003a77ac503a77286 2 15 000 0
+rec 1 1 1 20039a5ac5039a529d 2 15 000 0
+rec 1 3 1 1003a87abc03a872c5 2 15 000 0
+rec 1 2 1 2003a96ac503a962b6 2 15 000 0
+rec 2 3 1 000000000018889cce 2 15 000 0
+rec 2 0 1 0000000000188884ce 2 15 000 0
+rec 2 5 1 00000000001888acce 2 15 000 0
+rec 2 4 1 00000000001888a4ce 2 15 000 0
+rec 2 7 1 00000000001888bcce 2 15 000 0
+rec 2 6 1 00000000001888b4ce 2 15 000 0
+rec 1 2 1 1003af6a8a03af62c5 2 15 000 0
+rec 1 1 1 2003a25ac503a252aa 2 15 000 0
+rec 1 0 1 1003a34a8503a342c5 2 15 000 0
+rec 1 0 1 1003a54a0203a542c5 2 15 000 0
+rec 1 3 1 1003b37ab603b372c5 2 15 000 0
+rec 1 2 1 2003b46ac503b4628e 2 15 000 0
+rec 1 3 1 1003b57af603b572c5 2 15 000 0
+rec 2 2 1 0000000000188894ce 2 15 000 0
+rec 2 1 1 000000000018888cce 2 15 000 0
+rec 1 3 1 3003b77ac503b772c5 2 15 000 0
+rec 1 2 1 2003b86ac503b8621d 2 15 000 0
+rec 1 2 1 2003b96ac503b96206 2 15 000 0
+rec 1 2 1 2003ba6ac503ba6235 2 15 000 0
+rec 1 2 1 1003bb6a3a03bb62c5 2 15 000 0
+rec 1 3 1 1003bb7a9303bb72c5 2 15 000 0
+rec 1 1 1 1003b15a2203b152c5 2 15 000 0
+rec 1 3 1 1003c27a7003c272c5 2 15 000 0
+rec 1 0 1 1003b44a8003b442c5 2 15 000 0
+rec 1 3 1 2003c47ac503c47256 2 15 000 0
+rec 1 1 1 1003b75afe03b752c5 2 15 000 0
+rec 1 3 1 1003c57a2303c572c5 2 15 000 0
+rec 1 1 1 2003b85ac503b8527c 2 15 000 0
+rec 1 3 1 1003c87a4a03c872c5 2 15 000 0
+rec 1 2 1 2003c96ac503c962b9 2 15 000 0
+rec 1 3 1 2003ca7ac503ca727f 2 15 000 0
+rec 1 1 1 1003be5a1003be52c5 2 15 000 0
+rec 1 0 1 2003be4ac503be4273 2 15 000 0
+rec 1 1 1 1003bf5a4503bf52c5 2 15 000 0
+rec 1 1 1 2003c05ac503c052e6 2 15 000 0
+rec 1 1 1 3003c25ac503c252c5 2 15 000 0
+rec 1 0 1 1003c44aa903c442c5 2 15 000 0
+rec 1 3 1 1003d27a8803d272c5 2 15 000 0
+rec 1 0 1 1003c54ad003c542c5 2 15 000 0
+rec 1 2 1 2003d36ac503d362ca 2 15 000 0
+rec 1 1 1 2003c65ac503c652fa 2 15 000 0
+rec 1 2 1 1003d56a8503d562c5 2 15 000 0
+rec 1 0 1 1003c94a8e03c942c5 2 15 000 0
+rec 1 1 1 2003ca5ac503ca527d 2 15 000 0
+rec 1 1 1 2003cc5ac503cc5219 2 15 000 0
+rec 1 0 1 2003cd4ac503cd428d 2 15 000 0
+rec 1 1 1 3003ce5ac503ce52c5 2 15 000 0
+rec 1 3 1 1003db7ab203db72c5 2 15 000 0
+rec 1 0 1 1003cf4adb03cf42c5 2 15 000 0
+rec 1 2 1 2003dd6ac503dd62d0 2 15 000 0
+rec 1 1 1 1003d35a9203d352c5 2 15 000 0
+rec 1 0 1 2003d44ac503d44273 2 15 000 0
+rec 1 2 1 1003e36aae03e362c5 2 15 000 0
+rec 1 1 1 2003d65ac503d65235 2 15 000 0
+rec 1 3 1 2003e47ac503e472a8 2 15 000 0
+rec 1 0 1 2003d64ac503d64234 2 15 000 0
+rec 1 1 1 1003d75a2e03d752c5 2 15 000 0
+rec 1 3 1 1003e57afe03e572c5 2 15 000 0
+rec 1 0 1 1003d74add03d742c5 2 15 000 0
+rec 1 1 1 1003d85af903d852c5 2 15 000 0
+rec 1 3 1 1003e97aa403e972c5 2 15 000 0
+rec 1 0 1 2003db4ac503db4291 2 15 000 0
+rec 1 0 1 1003dc4a5303dc42c5 2 15 000 0
+rec 1 1 1 1003dd5ad603dd52c5 2 15 000 0
+rec 1 0 1 1003de4a6c03de42c5 2 15 000 0
+rec 1 2 1 1003ed6ac703ed62c5 2 15 000 0
+rec 1 1 1 1003e15a2603e152c5 2 15 000 0
+rec 1 3 1 1003ef7a9a03ef72c5 2 15 000 0
+rec 1 2 1 1003f06a4903f062c5 2 15 000 0
+rec 1 1 1 2003e35ac503e35286 2 15 000 0
+rec 1 0 1 1003e34a5803e342c5 2 15 000 0
+rec 1 0 1 1003e44ad803e442c5 2 15 000 0
+rec 1 0 1 1003e54a5f03e542c5 2 15 000 0
+rec 1 2 1 1003f36a2c03f362c5 2 15 000 0
+rec 1 0 1 1003e64a4f03e642c5 2 15 000 0
+rec 1 3 1 1003f47aee03f472c5 2 15 000 0
+rec 1 2 1 2003f56ac503f562c0 2 15 000 0
+rec 1 1 1 2003e85ac503e8525d 2 15 000 0
+rec 1 0 1 2003e84ac503e842a6 2 15 000 0
+rec 1 2 1 1003f76a8203f762c5 2 15 000 0
+rec 1 1 1 2003ea5ac503ea52c0 2 15 000 0
+rec 1 2 1 2003f86ac503f8622b 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 2 5 1 00000000002088acce 2 15 000 0
+rec 2 4 1 00000000002088a4ce 2 15 000 0
+rec 2 7 1 00000000002088bcce 2 15 000 0
+rec 2 6 1 00000000002088b4ce 2 15 000 0
+rec 1 1 1 2003ed5ac503ed52c4 2 15 000 0
+rec 1 0 1 1003ed4a4303ed42c5 2 15 000 0
+rec 1 0 1 2003ee4ac503ee42ba 2 15 000 0
+rec 1 0 1 1003ef4ad903ef42c5 2 15 000 0
+rec 1 3 1 1003fc7add03fc72c5 2 15 000 0
+rec 1 2 1 2003fd6ac503fd62aa 2 15 000 0
+rec 1 0 1 1003f14a5203f142c5 2 15 000 0
+rec 1 1 1 1003f25a5b03f252c5 2 15 000 0
+rec 1 2 1 2004006ac504006248 2 15 000 0
+rec 1 1 1 2003f65ac503f6521d 2 15 000 0
+rec 1 3 1 2004047ac5040472f7 2 15 000 0
+rec 1 0 1 2003f84ac503f84298 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 1 3 1 1004077af5040772c5 2 15 000 0
+rec 1 1 1 1003fd5a4d03fd52c5 2 15 000 0
+rec 1 1 1 2003fe5ac503fe524c 2 15 000 0
+rec 1 0 1 2003fe4ac503fe4201 2 15 000 0
+rec 1 2 1 20040d6ac5040d62da 2 15 000 0
+rec 1 1 1 1003ff5ac903ff52c5 2 15 000 0
+rec 1 0 1 2004004ac5040042ee 2 15 000 0
+rec 1 1 1 3004015ac5040152c5 2 15 000 0
+rec 1 1 1 2004025ac504025295 2 15 000 0
+rec 1 0 1 2004024ac5040242da 2 15 000 0
+rec 1 2 1 2004106ac50410626d 2 15 000 0
+rec 1 2 1 2004116ac504116269 2 15 000 0
+rec 1 3 1 2004157ac504157239 2 15 000 0
+rec 1 0 1 1004094ac8040942c5 2 15 000 0
+rec 1 1 1 10040a5a12040a52c5 2 15 000 0
+rec 1 0 1 10040c4acb040c42c5 2 15 000 0
+rec 1 3 1 30041a7ac5041a72c5 2 15 000 0
+rec 1 3 1 10041d7a84041d72c5 2 15 000 0
+rec 1 1 1 1004105a6f041052c5 2 15 000 0
+rec 1 3 1 10041e7ad2041e72c5 2 15 000 0
+rec 1 3 1 10041f7ae9041f72c5 2 15 000 0
+rec 1 0 1 2004164ac504164259 2 15 000 0
+rec 1 2 1 2004246ac504246237 2 15 000 0
+rec 1 2 1 2004256ac50425628f 2 15 000 0
+rec 1 2 1 1004266a09042662c5 2 15 000 0
+rec 1 1 1 2004195ac5041952cc 2 15 000 0
+rec 1 3 1 2004277ac5042772a8 2 15 000 0
+rec 1 0 1 20041b4ac5041b4217 2 15 000 0
+rec 1 1 1 20041d5ac5041d5200 2 15 000 0
+rec 1 3 1 20042a7ac5042a7293 2 15 000 0
+rec 1 3 1 20042b7ac5042b72dc 2 15 000 0
+rec 1 1 1 1004235ac1042352c5 2 15 000 0
+rec 1 2 1 2004316ac504316239 2 15 000 0
+rec 1 2 1 2004326ac5043262af 2 15 000 0
+rec 1 3 1 3004337ac5043372c5 2 15 000 0
+rec 1 0 1 2004294ac5042942df 2 15 000 0
+rec 1 2 1 2004386ac504386298 2 15 000 0
+rec 1 3 1 2004387ac50438721c 2 15 000 0
+rec 1 0 1 20042d4ac5042d4258 2 15 000 0
+rec 1 2 1 10043d6a87043d62c5 2 15 000 0
+rec 1 1 1 20042f5ac5042f520a 2 15 000 0
+rec 1 1 1 1004325a77043252c5 2 15 000 0
+rec 1 0 1 2004324ac50432427b 2 15 000 0
+rec 1 1 1 1004335ae7043352c5 2 15 000 0
+rec 1 0 1 2004334ac504334243 2 15 000 0
+rec 1 1 1 2004365ac5043652d2 2 15 000 0
+rec 2 0 1 0000000000288884ce 2 15 000 0
+rec 2 3 1 000000000028889cce 2 15 000 0
+rec 2 5 1 00000000002888acce 2 15 000 0
+rec 2 4 1 00000000002888a4ce 2 15 000 0
+rec 2 7 1 00000000002888bcce 2 15 000 0
+rec 2 6 1 00000000002888b4ce 2 15 000 0
+rec 1 1 1 10043c5a8f043c52c5 2 15 000 0
+rec 1 0 1 10043c4a32043c42c5 2 15 000 0
+rec 1 1 1 20043d5ac5043d52fd 2 15 000 0
+rec 1 2 1 10044c6aed044c62c5 2 15 000 0
+rec 1 1 1 10043f5ae2043f52c5 2 15 000 0
+rec 1 2 1 10044d6a7f044d62c5 2 15 000 0
+rec 1 0 1 1004404ab8044042c5 2 15 000 0
+rec 1 1 1 1004425ac6044252c5 2 15 000 0
+rec 1 3 1 30044e7ac5044e72c5 2 15 000 0
+rec 1 1 1 2004435ac504435219 2 15 000 0
+rec 1 0 1 2004454ac50445425e 2 15 000 0
+rec 1 1 1 1004465ae5044652c5 2 15 000 0
+rec 1 3 1 2004527ac5045272e2 2 15 000 0
+rec 1 0 1 3004464ac5044642c5 2 15 000 0
+rec 2 2 1 0000000000288894ce 2 15 000 0
+rec 2 1 1 000000000028888cce 2 15 000 0
+rec 1 1 1 10044a5afc044a52c5 2 15 000 0
+rec 1 3 1 2004587ac50458721f 2 15 000 0
+rec 1 2 1 2004596ac504596220 2 15 000 0
+rec 1 3 1 20045a7ac5045a7275 2 15 000 0
+rec 1 2 1 10045b6a93045b62c5 2 15 000 0
+rec 1 1 1 10044e5ae2044e52c5 2 15 000 0
+rec 1 3 1 20045c7ac5045c721d 2 15 000 0
+rec 1 0 1 10044e4a88044e42c5 2 15 000 0
+rec 1 2 1 20045e6ac5045e622c 2 15 000 0
+rec 1 3 1 1004617a4e046172c5 2 15 000 0
+rec 1 2 1 1004636a6c046362c5 2 15 000 0
+rec 1 3 1 1004647a5d046472c5 2 15 000 0
+rec 1 3 1 1004667a3a046672c5 2 15 000 0
+rec 1 1 1 1004595a9b045952c5 2 15 000 0
+rec 1 3 1 1004677af1046772c5 2 15 000 0
+rec 1 3 1 1004697a22046972c5 2 15 000 0
+rec 1 1 1 20045d5ac5045d527d 2 15 000 0
+rec 1 0 1 20045d4ac5045d4242 2 15 000 0
+rec 1 2 1 30046c6ac5046c62c5 2 15 000 0
+rec 1 1 1 10045e5aaa045e52c5 2 15 000 0
+rec 1 0 1 10045f4a24045f42c5 2 15 000 0
+rec 1 2 1 1004726aec047262c5 2 15 000 0
+rec 1 3 1 3004727ac5047272c5 2 15 000 0
+rec 1 0 1 1004654a3b046542c5 2 15 000 0
+rec 1 0 1 20046b4ac5046b425f 2 15 000 0
+rec 1 2 1 20047d6ac5047d6267 2 15 000 0
+rec 1 1 1 30046f5ac5046f52c5 2 15 000 0
+rec 1 3 1 20047e7ac5047e728e 2 15 000 0
+rec 1 3 1 2004807ac504807201 2 15 000 0
+rec 1 1 1 1004735a22047352c5 2 15 000 0
+rec 1 2 1 1004826a6e048262c5 2 15 000 0
+rec 1 3 1 1004827a93048272c5 2 15 000 0
+rec 1 0 1 1004744aa2047442c5 2 15 000 0
+rec 1 1 1 2004775ac504775225 2 15 000 0
+rec 1 0 1 1004784a72047842c5 2 15 000 0
+rec 1 2 1 1004876a4c048762c5 2 15 000 0
+rec 1 3 1 2004877ac5048772f9 2 15 000 0
+rec 1 1 1 10047d5a57047d52c5 2 15 000 0
+rec 1 0 1 20047e4ac5047e42f5 2 15 000 0
+rec 1 2 1 20048d6ac5048d62fe 2 15 000 0
+rec 1 0 1 2004824ac504824290 2 15 000 0
+rec 1 3 1 2004907ac504907200 2 15 000 0
+rec 1 2 1 1004916a68049162c5 2 15 000 0
+rec 1 3 1 2004927ac50492723f 2 15 000 0
+rec 1 1 1 2004875ac5048752ce 2 15 000 0
+rec 2 5 1 00000000003088acce 2 15 000 0
+rec 2 0 1 0000000000308884ce 2 15 000 0
+rec 2 3 1 000000000030889cce 2 15 000 0
+rec 2 4 1 00000000003088a4ce 2 15 000 0
+rec 2 7 1 00000000003088bcce 2 15 000 0
+rec 2 6 1 00000000003088b4ce 2 15 000 0
+rec 1 2 1 2004996ac504996226 2 15 000 0
+rec 1 0 1 1004904aaa049042c5 2 15 000 0
+rec 1 1 1 1004915a40049152c5 2 15 000 0
+rec 1 2 1 2004a06ac504a0628b 2 15 000 0
+rec 1 0 1 1004934ab1049342c5 2 15 000 0
+rec 1 2 1 2004a26ac504a26236 2 15 000 0
+rec 1 1 1 1004955a81049552c5 2 15 000 0
+rec 1 0 1 2004954ac5049542a1 2 15 000 0
+rec 1 3 1 2004a27ac504a27214 2 15 000 0
+rec 2 2 1 0000000000308894ce 2 15 000 0
+rec 2 1 1 000000000030888cce 2 15 000 0
+rec 1 3 1 2004a37ac504a37247 2 15 000 0
+rec 1 2 1 1004a56aa904a562c5 2 15 000 0
+rec 1 0 1 1004994a74049942c5 2 15 000 0
+rec 1 0 1 2004a04ac504a04274 2 15 000 0
+rec 1 2 1 1004ae6aa404ae62c5 2 15 000 0
+rec 1 1 1 2004a15ac504a15286 2 15 000 0
+rec 1 3 1 2004ae7ac504ae720f 2 15 000 0
+rec 1 3 1 2004b07ac504b072d9 2 15 000 0
+rec 1 1 1 2004a75ac504a752ab 2 15 000 0
+rec 1 2 1 1004b86a9c04b862c5 2 15 000 0
+rec 1 3 1 1004b97ab904b972c5 2 15 000 0
+rec 1 3 1 1004ba7aec04ba72c5 2 15 000 0
+rec 1 2 1 1004bb6a8f04bb62c5 2 15 000 0
+rec 1 0 1 2004ad4ac504ad4283 2 15 000 0
+rec 1 3 1 2004bc7ac504bc72ab 2 15 000 0
+rec 1 3 1 2004bd7ac504bd7256 2 15 000 0
+rec 1 3 1 2004bf7ac504bf723a 2 15 000 0
+rec 1 1 1 2004b35ac504b352d5 2 15 000 0
+rec 1 0 1 3004b34ac504b342c5 2 15 000 0
+rec 1 1 1 2004b55ac504b55275 2 15 000 0
+rec 1 2 1 2004c46ac504c462a9 2 15 000 0
+rec 1 3 1 3004c47ac504c472c5 2 15 000 0
+rec 1 1 1 1004b85a9e04b852c5 2 15 000 0
+rec 1 1 1 1004b95af504b952c5 2 15 000 0
+rec 1 3 1 2004c77ac504c7726e 2 15 000 0
+rec 1 3 1 2004c87ac504c87268 2 15 000 0
+rec 1 0 1 1004bb4aa304bb42c5 2 15 000 0
+rec 1 3 1 1004ca7a4e04ca72c5 2 15 000 0
+rec 1 0 1 1004be4a7e04be42c5 2 15 000 0
+rec 1 1 1 1004bf5aae04bf52c5 2 15 000 0
+rec 1 0 1 1004c24a4904c242c5 2 15 000 0
+rec 1 3 1 1004d07a7b04d072c5 2 15 000 0
+rec 1 2 1 1004d26a0204d262c5 2 15 000 0
+rec 1 1 1 1004c85a2a04c852c5 2 15 000 0
+rec 1 3 1 2004d57ac504d57291 2 15 000 0
+rec 1 0 1 3004ca4ac504ca42c5 2 15 000 0
+rec 1 2 1 3004d86ac504d862c5 2 15 000 0
+rec 1 3 1 1004d97a0b04d972c5 2 15 000 0
+rec 1 1 1 2004ce5ac504ce5221 2 15 000 0
+rec 1 0 1 2004ce4ac504ce42dd 2 15 000 0
+rec 1 3 1 1004dc7a3704dc72c5 2 15 000 0
+rec 1 2 1 1004dd6a7a04dd62c5 2 15 000 0
+rec 1 2 1 1004e16a5b04e162c5 2 15 000 0
+rec 1 2 1 1004e26ac104e262c5 2 15 000 0
+rec 2 5 1 00000000003888acce 2 15 000 0
+rec 2 0 1 0000000000388884ce 2 15 000 0
+rec 2 3 1 000000000038889cce 2 15 000 0
+rec 1 3 1 1004e47afc04e472c5 2 15 000 0
+rec 2 4 1 00000000003888a4ce 2 15 000 0
+rec 2 7 1 00000000003888bcce 2 15 000 0
+rec 2 6 1 00000000003888b4ce 2 15 000 0
+rec 1 1 1 3004da5ac504da52c5 2 15 000 0
+rec 1 2 1 2004ea6ac504ea6253 2 15 000 0
+rec 1 3 1 1004ec7a7b04ec72c5 2 15 000 0
+rec 1 2 1 1004ef6a4104ef62c5 2 15 000 0
+rec 1 2 1 2004f16ac504f1629a 2 15 000 0
+rec 2 2 1 0000000000388894ce 2 15 000 0
+rec 2 1 1 000000000038888cce 2 15 000 0
+rec 1 3 1 1004f47a6204f472c5 2 15 000 0
+rec 1 3 1 2004f57ac504f57263 2 15 000 0
+rec 1 2 1 1004f66ac904f662c5 2 15 000 0
+rec 1 2 1 2004f86ac504f86238 2 15 000 0
+rec 1 3 1 2004f97ac504f9724b 2 15 000 0
+rec 1 2 1 2004fa6ac504fa6293 2 15 000 0
+rec 1 0 1 2004ec4ac504ec422e 2 15 000 0
+rec 1 2 1 1004fc6aef04fc62c5 2 15 000 0
+rec 1 3 1 1004fd7ac404fd72c5 2 15 000 0
+rec 1 2 1 1004ff6a2a04ff62c5 2 15 000 0
+rec 1 1 1 1004f15a6904f152c5 2 15 000 0
+rec 1 3 1 2005007ac5050072ed 2 15 000 0
+rec 1 1 1 2004f35ac504f352cb 2 15 000 0
+rec 1 0 1 1004f44a9b04f442c5 2 15 000 0
+rec 1 1 1 2004f55ac504f552bd 2 15 000 0
+rec 1 3 1 2005047ac50504728a 2 15 000 0
+rec 1 0 1 2004f84ac504f8426c 2 15 000 0
+rec 1 3 1 2005067ac5050672ae 2 15 000 0
+rec 1 0 1 1004fa4ac604fa42c5 2 15 000 0
+rec 1 1 1 1004fc5a8404fc52c5 2 15 000 0
+rec 1 0 1 2004fe4ac504fe42ab 2 15 000 0
+rec 1 1 1 2005015ac50501527a 2 15 000 0
+rec 1 0 1 2005064ac5050642b7 2 15 000 0
+rec 1 1 1 2005095ac5050952d3 2 15 000 0
 reset_all
 rx_clk 0 0
 rx_clk 1 0
@@ -1113,7 +1083,7 @@ guard_cycle 5 1901
 guard_cycle 6 1901
 guard_cycle 7 1901
 wait_streams
-drain 600
+drain 300
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0

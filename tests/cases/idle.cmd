@@ -23,7 +23,7 @@ w 5c00 00000007
 go
 wait_ns 200
 idle_window 1
-wait_ns 2500
+wait_ns 1500
 idle_window 0
 rx_clk 0 0
 rx_clk 1 0

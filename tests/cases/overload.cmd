@@ -16,2358 +16,2358 @@ words 1 1419 1216 32 43.0000 128 0
 words 2 1419 1216 32 43.0000 128 0
 words 3 1419 1216 32 43.0000 128 0
 words 4 1419 1216 32 43.0000 128 0
-rec 1 0 1 330011119900111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330011139900111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330028490000284100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330028590000285100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330029490000294100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330029590000295100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33002a4900002a4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33002a5900002a5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33002b4990002b41b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33002b593a002b515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33002c4926002c410f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33002c593c002c51a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33002d494c002d41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33002d595c002d512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 334d12d5511232bb46 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3381fadba1579fdc2f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003249ce00324139 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30003259c5003251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33003349be003341ef ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330033599d003351a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330034498b0034413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003459db003451e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300354901003541c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003559430035511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330036492800364137 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003659140036511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003749880037415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300375914003751d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003849c50038411b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33003859bc003851c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300394998003941cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330039593e0039513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003a4959003a41a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003a59dd003a5134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003b490b003b41d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003b59a8003b5198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003c49d5003c41b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003c59ae003c51bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003d49eb003d4187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003d5959003d5128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003e499e003e4110 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33003e5979003e516a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33003f49c5003f417d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33003f5921003f510b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300404906004041db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004059e3004051e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004149310041414b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004159a10041519c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004249440042416a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004259f400425188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004349b100434184 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004359f500435145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004449230044414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330044599a00445191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004549ba00454148 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330045598500455191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004649c5004641de ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30004659f9004651c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330047494a004741fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330047590400475144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004849fc004841a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004859cb00485170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004949ed004941a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004959c000495188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004a49a3004a41c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004a59cd004a5146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004b493e004b41ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004b59a4004b5132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004c4905004c41b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004c5915004c519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004d4930004d4129 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004d592a004d5139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004e4901004e41ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004e596d004e51b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33004f495b004f41a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33004f5983004f51d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330050496d00504189 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330050590f00505186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005149ea005141ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005159d700515105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005249540052412f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005259b3005251fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300534921005341b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330053593c005351c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330054493c0054418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330054598500545107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330055495d005541d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330055592f0055512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330056495f00564183 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005659ec0056515c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005749e600574131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300575981005751aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300584934005841df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005859ac0058512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005949b6005941b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005959b400595175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005a4971005a41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005a59c5005a51b2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33005b4988005b4171 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005b598e005b5162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30005c49f9005c41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005c5932005c5150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33d2eed8375a714050 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33e85f58ea36ed63f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005e4981005e419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005e591f005e5164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33005f4929005f4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33005f59c5005f518c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33006049af0060418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330060597900605109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300614977006141ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006159f8006151d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006249a2006241d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006259ff0062515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006349410063410c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006359ef00635106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300644988006441d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006459f00064510f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330065499f006541bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330065598200655153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006649f600664168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006659cf00665122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330067490b00674145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330067592f006751b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330068497d006841b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006859180068519b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006949050069413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330069593c00695109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006a49a3006a419f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006a59c5006a5184 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33006b49ba006b41c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006b590c006b51d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006c490e006c41b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006c59c5006c51f4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30006d49a1006d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006d59d0006d51eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30006e49e0006e41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006e598a006e51f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006f49cc006f41e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33006f5950006f513a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007049890070414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007059800070513b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007149fe007141f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007159a500715111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007249fc0072415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330072596f0072519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3000734918007341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330073599800735120 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007449cc00744187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330074595600745118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300754961007541bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330075591000755134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330111119901111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330111139901111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330076490000764100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330076590000765100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330077490000774100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330077590000775100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330078490000784100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330078590000785100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007949dc00794134 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007959fb007951f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007a499c007a41c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007a59c7007a51bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007b4912007b412e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007b59a3007b518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007c4926007c41a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007c59e5007c5185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007d49d8007d4118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007d59ab007d51e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007e49ce007e417c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007e59a6007e518e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007f49b7007f41fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007f59c5007f5137 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330080493e0080416a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008059230080513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008149d100814184 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330081596f0081515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008249c300824153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008259d5008251ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330083499000834160 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3000835901008351c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008449490084418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330084599800845172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008549ce00854106 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300855931008551ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008649c400864185 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330086596f008651f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300874935008741e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330087596a008751d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330088492b00884150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330088591a00885117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3000894959008941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008959500089513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008a49f9008a41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008a59fb008a5193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008b49a9008b41fa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008b5987008b5193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333c7c337287910e5a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 338a79c473a606b144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008d49fe008d41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008d5910008d51bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008e497c008e41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008e59f5008e51a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008f4990008f417d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33008f59d5008f5153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009049a8009041da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009059c3009051a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009149fa0091416c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330091591200915104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300924986009241c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330092598600925150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330093493c009341b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009359d30093514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009449d400944153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009459c5009451e0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3300954977009541dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009559c50095510e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33009649b80096416f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009659590096514d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330097497f00974115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009759d3009751f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009849ed00984127 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009859440098519c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330099493c009941da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300995960009951d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009a4946009a41e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009a598e009a51b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009b49c5009b419e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33009b595b009b5134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009c4945009c4185 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009c5961009c5129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009d499b009d4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009d59a2009d51c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009e49ba009e4125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009e59e0009e5111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009f498d009f41d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33009f595a009f51ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a0492b00a0415f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a0594000a05182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a1492f00a141e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a1597100a15149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a2492300a241d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a2598000a251be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a3491f00a341b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a3594b00a3512a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a449e000a441f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a4598c00a45169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a549f000a54140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a5594d00a55168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a649d700a64195 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a6598b00a6515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a7494d00a7417b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a7595400a751a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a8494e00a84190 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a8595b00a8514a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a9497200a941b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300a959d800a95152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300aa492f00aa413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300aa59a000aa5182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ab498200ab4193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ab59ef00ab51dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ac493000ac41d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ac590300ac518b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ad49f900ad41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ad592f00ad513f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ae49bd00ae41cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ae591c00ae5156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300af493c00af413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300af59b300af51f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b0499500b04194 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b0598c00b051c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b1497f00b14180 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b1590700b151bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b2499200b2418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b259da00b2515f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b349cb00b3418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b359a800b351b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b4496400b44131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b459f900b4518c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b549cf00b54118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b5593900b551fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b6490900b64163 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b659f800b65198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b7491900b741cd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b7591700b751c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b849b000b84111 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b8591300b851e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3000b9494900b941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300b9591000b951d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ba494600ba41a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ba59d500ba51f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300bb49d300bb41d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300bb596700bb51f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33140547b9e43a6236 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33df5b3a1123e5b0ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c049e900c041c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c0592400c05172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c149b700c1410f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c1596000c1514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c2499c00c24195 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c259d600c25194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c3495f00c3417f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c3592a00c351af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330211119902111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330211139902111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c4490000c44100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c4590000c45100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c5490000c54100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c5590000c55100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c6490000c64100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c6590000c65100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c749c500c741ec ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3300c759ac00c751ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c8499500c8411f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c859fa00c85180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c949c400c941fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300c9598300c95138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ca49de00ca4173 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ca596e00ca519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cb492a00cb4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300cb594300cb513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cc49a600cc4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300cc590100cc513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cd49b600cd4193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300cd59bd00cd519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ce498d00ce410b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ce591b00ce5187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cf49e300cf412e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300cf59f800cf519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d0497600d041dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d0590400d05172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d1493a00d14195 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d159af00d1511a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d249f900d24104 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d2598300d25197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d349a000d3417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d3593400d351a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d4494e00d4410d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d459c500d451b3 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3300d5495000d541bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d5593600d55198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d6498b00d64169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d6593c00d65163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d749b900d74156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d7593400d75172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d8497c00d8410c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300d8599b00d85107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d949c500d941e2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3300d959e200d9515c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300da495100da4122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300da59c500da5186 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3300db49f400db41ca ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300db59b000db5134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300dc491400dc4193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300dc599400dc513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300dd498b00dd41a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300dd59bb00dd51c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300de49e600de41be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300de59fc00de51bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300df491c00df41cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300df59a700df5172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e0494100e041d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e059da00e0517f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e1497b00e1413a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e159ac00e15105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e249fe00e241d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e2593f00e25127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e349d500e34157 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e359ce00e351b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e4492400e4418a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e459e000e4516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e5499a00e5415c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e559d300e551b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e6490400e641c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e659a500e6518b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e7494600e7417b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e759cb00e751f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e8498a00e84114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e8598b00e8516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3000e949d800e941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300e9599700e9510d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 338fa40136ca61b1d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33f8a799f023b9efd0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300eb49ee00eb418f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300eb595c00eb51d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ec49a900ec4149 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ec59c500ec513c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3300ed497000ed414f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ed599b00ed5154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ee49ea00ee4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ee59f700ee5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ef491600ef418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ef599c00ef51af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f0491600f041e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f0598d00f05184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f149fd00f141d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f1596500f151e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f249a700f241f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3000f259a300f251c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f3490600f3419f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f3598b00f351f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f4491500f4416a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f459d500f45123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f5494900f54170 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f5598b00f55131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f6493700f64153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f6594000f651a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f7494000f741eb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f7592300f751c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f8492f00f8414b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f859ea00f85175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f949d600f94170 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300f9597200f951c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fa49ea00fa4156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300fa59d600fa512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fb491900fb4183 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300fb59c500fb51d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3300fc49c100fc41b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3000fc596c00fc51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fd49fa00fd4185 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300fd59cb00fd5108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fe493c00fe414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300fe599700fe51c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ff497300ff416e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3300ff59c500ff5106 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330100493801004161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330100594c010051b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010149a801014106 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301015909010151d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330102499101024187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330102596f010251d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010349f8010341c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301035958010351e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330104498c010441ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010459700104514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330105492f010541fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330105594301055124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330106493c010641a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301065945010651cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010749e3010741f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010759c501075109 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33010849bc0108418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010859420108514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330109494701094119 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301095942010951c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010a4970010a41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010a599e010a51bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010b4907010b41e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010b59d3010b517d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010c49fc010c412f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010c599f010c5143 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010d494c010d4177 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010d5911010d518c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010e4924010e413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010e59f8010e5190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010f498f010f41e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33010f5973010f5114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330110490701104123 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330110599a011051ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011149e801114169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011159e7011151d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011249c50112416e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3001125922011251c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330311119903111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330311139903111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330113490001134100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330113590001135100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330114490001144100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330114590001145100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330115490001154100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330115590001155100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301164905011641fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011659c501165118 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3301174947011741ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011759270117518e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011849a6011841e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011859c5011851ed ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33fc5618d21d296893 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 338d100ae6e18d0d3a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011a4986011a4187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011a5961011a5170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011b4929011b411f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30011b5967011b51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011c49be011c413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011c5927011c5127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011d49ea011d41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011d5958011d51f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011e49d8011e411a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011e5939011e5147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011f49bd011f417c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33011f5932011f5193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301204983012041ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330120598c012051bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012149df012141a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330121595d01215125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012249bb012241c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012259c50122515b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3301234906012341b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330123598d01235163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012449de01244114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012459f5012451d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012549ac012541f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330125599e012551c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012649770126413f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012659100126513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012749d001274127 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330127596501275117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330128492601284180 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012859c60128513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330129491501294118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330129597701295164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012a4931012a416c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012a5934012a51c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012b49ef012b41c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012b596a012b513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012c492e012c41bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012c59bf012c51a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012d49c5012d415b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33012d59dc012d514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012e494a012e41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012e590e012e516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012f498c012f417d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33012f59d1012f51cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330130493d01304115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013059230130516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013149e601314117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013159740131515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301324930013241cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013259440132519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330133490c0133413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330133592b013351ce ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013449650134417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013459b90134517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301354953013541a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013559ba01355169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301364921013641c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013659410136519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013749c50137414d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33013759d0013751a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330138499a01384145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330138597c0138516d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013949d701394131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013959ac01395186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013a49ac013a41e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013a597e013a5121 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013b49ae013b41f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013b59bb013b51ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30013c494f013c41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013c593e013c513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013d497a013d410f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013d5995013d5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013e4942013e4162 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013e59b1013e51e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013f49f3013f41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33013f5988013f51e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3001404939014041c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301405950014051b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330141492401414117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330141598301415131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301424956014241c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014259e00142510a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30014349b9014341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330143591c01435118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330144497101444156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014459e7014451e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330145499c01454153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014559bb0145516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014649360146413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014659f8014651c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301474970014741ce ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014759af01475162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014849e7014841f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014859bf0148519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33a43354e8c36e9d8b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33aa4429c69f7cc1df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014d493c014d41c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014d593c014d51bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014e4932014e4131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014e595e014e51f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014f4989014f4104 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33014f59c5014f511c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330150492a015041bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015059ce01505151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330151490401514135 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330151590a0151517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330152496e015241a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330152590e01525111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015349e40153411c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015359460153516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015449ba01544131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015459ab0154514a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330155490c0155415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015559b80155512b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330156490901564135 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30015659e8015651c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 300157498b015741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301575963015751ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330158490401584149 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015859ae01585112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3001594929015941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330159593c01595144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015a49f0015a41a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015a5994015a5150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015b49df015b4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015b59a0015b513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015c49fe015c41e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015c5962015c5105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015d49c9015d41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015d5981015d51fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015e4905015e41a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015e59e6015e5131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015f4948015f41b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33015f59f8015f51c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016049030160416c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016059c5016051ef ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330411119904111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330411139904111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330161490001614100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330161590001615100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330162490001624100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330162590001625100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330163490001634100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330163590001635100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330164492e016441a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001645916016451c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016549b801654128 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016559b101655177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016649d8016641ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016659b301665144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016749ec0167415f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001675930016751c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330168490d016841f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301685953016851d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330169491b016941f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330169590c01695102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30016a493c016a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016a5947016a5111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016b49a2016b41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016b59bd016b51d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016c493c016c4152 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016c593c016c51ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016d491a016d4184 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016d592b016d5123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016e494a016e4143 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016e593c016e519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016f49d3016f41ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33016f59b8016f5123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330170494201704123 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330170593e017051f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330171491a0171410c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301715922017151b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017249f1017241a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330172594301725115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330173491c0173416b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330173599e01735136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017449bb01744142 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330174596701745137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330175495e01754131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330175597101755123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017649d301764131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301765991017651ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33518eaaa3ef9afcb6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33f09616b51c408671 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017849b201784140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017859cb01785162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301794918017941d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017959420179515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017a4930017a415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017a5928017a518b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017b49b4017b413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017b5968017b514d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017c495d017c4135 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017c595e017c5162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017d4925017d4105 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017d5940017d514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017e49bc017e41c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017e5947017e51bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017f4928017f4120 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33017f5905017f516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018049720180413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018059da01805105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330181497701814101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330181594a01815150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018249c50182417e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330182597f0182516f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018349a1018341c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018359b801835171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330184493c018441a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 300184593c018451c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330185494c018541f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018559e90185516d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330186495b0186413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330186595a01865179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 300187498a018741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330187591c018751f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330188490f0188414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018859970188515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018949ff0189411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018959c50189512f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33018a4948018a4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018a59b8018a51e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018b4913018b41b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018b59c1018b5171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018c49b2018c416b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018c593c018c51d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018d49c5018d41b1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33018d59a6018d5111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018e4924018e416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33018e59e4018e513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018f493a018f4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30018f5939018f51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330190498b019041f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019059d601905187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330191499401914107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301915920019151be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301924920019241ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019259e701925103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019349970193413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019359be019351df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301944976019441ad ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019459eb019451db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019549a101954118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330195593401955168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330196495b01964151 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019659c30196510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330197492f019741ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330197592501975169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330198497f019841d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019859b9019851e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019949d40199418d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019959b201995115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019a4990019a41d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019a594f019a519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019b4909019b417f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019b5983019b51fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019c491b019c41a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019c5958019c51eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019d49db019d41ce ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019d5970019d51e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019e493c019e4162 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019e594a019e51e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019f4931019f417b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33019f5997019f5130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a049da01a041cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a0590901a05188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a1498201a1414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a1596c01a15125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a249c501a24192 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301a2594a01a2518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a3495701a34125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a359d601a3519d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a4494901a44124 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a459de01a451b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a5492c01a541e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001a5596c01a551c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a6496d01a641c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a6596a01a651c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33eb43c07107413117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33b2fa0b0473f48031 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a8491701a84186 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a8595a01a85104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a9499401a94137 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301a959cf01a951ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301aa49c801aa414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301aa595001aa5176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ab49bf01ab41de ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ab59ff01ab5182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ac492701ac4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ac595d01ac5189 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ad498f01ad4164 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ad596a01ad5152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ae49d801ae41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ae59a101ae513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301af49c501af41e8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301af593901af51c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330511119905111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330511139905111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b0490001b04100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b0590001b05100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b1490001b14100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b1590001b15100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b2490001b24100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b2590001b25100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b349a001b34103 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b3595201b351cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b4497f01b44139 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b4593b01b45194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b549c501b541b7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301b5593601b55191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b6492201b64144 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b659c501b651ed ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3301b7497e01b741a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b7599201b7513f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b8498f01b841a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b8595a01b85162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b9490301b941d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301b9596101b95175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ba49c901ba414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ba596401ba514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bb49fc01bb4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301bb597c01bb515f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bc49c501bc410b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301bc599a01bc51bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bd49c001bd41ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301bd59a501bd5103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3001be49e801be41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301be595201be51c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bf492b01bf4101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301bf599d01bf5149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c0497d01c041f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c0597601c05190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c1493c01c141af ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c1597b01c15186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c2492e01c241f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c259ef01c25102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c3495601c341fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c3595001c351a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c449b901c4415a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c4592001c45187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c549ab01c54167 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c559ff01c55163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c6495f01c6414b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c659a201c65138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3001c749d001c741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c759be01c751a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c849da01c84191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c8595301c85108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c9497901c9417d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301c959b101c95140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ca495b01ca412c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ca59b301ca51a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cb497901cb4188 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001cb597701cb51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cc49fb01cc41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301cc59c501cc5113 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3001cd49d901cd41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301cd590e01cd513a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ce498601ce414a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ce595401ce510a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cf49b901cf4101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301cf592c01cf513b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d0491701d041ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d0593c01d051bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d149cd01d141d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d159f601d151b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d2492701d2419c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d2592b01d251ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d3498001d341f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d3599401d351ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d4491f01d4412e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d459f301d451ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d5494a01d541a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301d5592901d55179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 334542aa582a3ae781 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33b130677c0cb2a0bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301da49d601da4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301da592c01da512b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301db49b501db4170 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301db59ec01db510a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301dc49c301dc4156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301dc591a01dc51be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301dd496701dd413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301dd592c01dd5170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301de495a01de41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301de594e01de518b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301df49f401df4161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301df59fc01df518b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e049f301e04138 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e0596901e051db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e1497901e14136 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e1594201e151c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e249d101e24138 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e2599801e251bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e349c501e3413c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301e3590d01e3510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e4490b01e441df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e4596101e451b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e549f701e541a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e5595201e5511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e649bd01e64182 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e6590601e65197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e749c501e74111 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3301e7598b01e751d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e8493c01e841de ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e8593601e8513a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e9491401e941a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301e959a101e951e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ea495101ea4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ea595001ea516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301eb491501eb4198 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001eb593c01eb51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ec498901ec41c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ec593201ec51ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ed493201ed4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ed59ac01ed514c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ee49e001ee4114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ee599d01ee518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ef498001ef41d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ef59fc01ef51c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f0493801f04136 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f0592101f0518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f1490b01f1414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f159bf01f151a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f2494d01f24111 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f259ad01f251ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f3499f01f341cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f3597e01f3511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f449ae01f441bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f459dd01f45147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f5495601f54171 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f5594e01f55182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f6490001f641c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f659c501f651ab ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3301f7491901f7413d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3001f759b001f751c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f849cb01f841ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f8590601f85137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f9492b01f941a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301f959fd01f95151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fa49ab01fa411f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301fa595401fa51a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fb492a01fb41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301fb59e001fb518d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fc49d101fc417b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301fc594f01fc5197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fd493b01fd41ef ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301fd599301fd516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330611119906111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330611139906111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fe490001fe4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301fe590001fe5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ff490001ff4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3301ff590001ff5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330200490002004100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330200590002005100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020149f4020141df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020159ed0201513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020249ff02024139 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330202598c020251f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020349c40203419b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302035956020351fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 331d970603d2684d28 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 335d27fdd71fbef688 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330205490202054148 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020559b202055164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330206499502064118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020659ab02065164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020749c3020741ef ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330207593d02075127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330208498b020841ba ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020859f40208516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020949920209413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020959e402095151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020a49c9020a4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020a595b020a5162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020b4907020b413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020b59f2020b51a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020c49f6020c410f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020c59f0020c51da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020d4937020d4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020d59ce020d5114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020e499b020e414f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020e59d9020e5138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020f493f020f4130 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33020f599f020f516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330210492a02104194 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330210595702105189 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021149060211416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330211599202115120 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330212494d02124153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330212596102125156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330213499002134151 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330213591b0213518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330214494f021441f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021459bc021451b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330215497602154161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330215592c0215519b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021649b902164152 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330216596c021651fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021749ec021741d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 300217592b021751c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330218493a021841fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 300218593b021851c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021949490219417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302195972021951f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021a49d6021a41f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021a595e021a51ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021b4937021b41e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021b5982021b5132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021c4904021c41c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021c5926021c5112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021d4991021d413e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021d59c7021d512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021e4949021e4115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021e59e9021e518e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021f49b4021f4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33021f59c5021f5117 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302204911022041c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022059480220514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022149a502214187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330221598f02215129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330222497e022241fa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330222594102225104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330223493c02234115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022359810223513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330224497702244188 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022459df022451b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330225495f022541a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302255942022551c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022649340226413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022659c5022651ac ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302274934022741a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022759a80227512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302284915022841a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022859d702285111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330229496b02294151 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022959210229516a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022a490b022a41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022a5920022a51f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022b49d4022b414a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022b599a022b51b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022c4992022c41db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022c598e022c5153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30022d4937022d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022d599e022d51ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022e492c022e41d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022e596c022e51d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022f49ac022f4194 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33022f59f5022f51e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023049cc0230418e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330230592502305152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023149d102314159 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023159b80231515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330232499d023241b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302325976023251d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330233497c02334100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023359c502335122 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 333e215d2ac3633f06 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 338f554e0276873b5e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330235493c02354183 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023559b70235513b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302364968023641f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330236591a02365184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302374950023741fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023759010237515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330238499d02384197 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3002385927023851c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302394985023941b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330239597902395175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023a49c8023a41ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023a5907023a5112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023b49d5023b4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023b5952023b5175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023c49fd023c418d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023c594c023c5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023d4917023d411b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023d59cd023d518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023e4979023e4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023e597d023e5130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30023f49d8023f41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33023f59a3023f51ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330240493c0240415b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330240597b02405148 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024149f60241412a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024159fd02415127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302424994024241f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330242593c0242516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024349ae02434140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024359fc0243514c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330244496402444162 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024459dc02445110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302454977024541ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024559c7024551a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024649a902464125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330246596a0246518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024749f7024741b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024759f4024751d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330248492102484179 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330248593c02485122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024949fb02494182 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330249599202495147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024a49bb024a4169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024a5917024a51e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024b4979024b4185 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024b59ca024b51f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024c498a024c418d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024c59eb024c5194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330711119907111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330711139907111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024d4900024d4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024d5900024d5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024e4900024e4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024e5900024e5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024f4900024f4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33024f5900024f5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025049ea02504140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330250596a0250519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025149ca02514122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025159a202515167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025249d3025241a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330252596e02525131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330253494f025341bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025359bf025351ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025449cf025441a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025459e402545164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025549ff02554158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330255593c02555130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330256490d02564120 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330256593b02565114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330257492a0257410b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025759c0025751fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025849c5025841b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33025859850258516d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025949e80259412e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330259590002595156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30025a4954025a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025a5935025a510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025b4986025b41bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025b5970025b5141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025c4991025c41f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025c59ed025c51dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025d491f025d4125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025d590e025d51b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025e496f025e4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33025e59b0025e51e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025f493c025f416a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30025f592e025f51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330260492902604129 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026059fd0260514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302614961026141cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026159c502615194 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3002624946026241c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330262594a026251a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 332cbf6dd5b351c88b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 333ca11a1a7e2281ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026749020267416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026759e60267517f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026849380268415c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026859e202685124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302694919026941d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330269593802695171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026a49ce026a4134 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026a59c5026a5138 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33026b496e026b41b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026b592e026b5162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026c49c5026c417d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33026c5920026c515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026d4982026d413d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026d5921026d512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026e494b026e4148 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33026e59fb026e51d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026f49c5026f417c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33026f5993026f517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027049bd0270411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302705973027051f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027149bc027141d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027159a10271515f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302724972027241b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027259c5027251d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302734952027341e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027359b90273512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330274496202744156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027459af0274517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027549e8027541b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027559f10275513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330276490b0276419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302765945027651dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027749a0027741eb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302775922027751c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330278493d027841bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330278598802785120 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330279490a02794175 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302795902027951e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027a4908027a41c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027a593c027a5129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027b496f027b4189 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027b59dc027b5125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027c4968027c41cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027c59a0027c5176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027d493c027d4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027d59ec027d51d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027e49d9027e41b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027e59cc027e51d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027f4956027f4141 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33027f592e027f5180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028049bf02804157 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028059670280513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028149950281413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330281595302815137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302824946028241b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330282599a02825120 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028349c502834173 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330283592702835143 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330284490402844145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302845914028451d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30028549b4028541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028559bf0285515c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028649d90286411c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302865915028651e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330287498a02874134 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330287599f0287513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028849e5028841b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330288593b02885141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330289498c02894149 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028959c0028951c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028a49bb028a41df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028a5976028a51d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028b49c8028b41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028b597e028b513d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028c4935028c4169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028c59c1028c5130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028d4993028d410c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028d594a028d51ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028e496b028e417e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028e5918028e513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028f49fd028f417f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33028f5905028f511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029049aa029041ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029059a50290512c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029149a302914161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330291590602915118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 337bef1a28bedb8327 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a5153d43b2d921 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029349e002934117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330293596902935130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330294495e02944126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029459ee0294513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029549b0029541e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029559fd029551f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029649be02964141 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330296595102965191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330297497302974103 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029759b302975127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029849b3029841c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330298595302985135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330299495802994158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029959c0029951a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30029a492b029a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029a599f029a512a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330811119908111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330811139908111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029b4900029b4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029b5900029b5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029c4900029c4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029c5900029c5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029d4900029d4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029d5900029d5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029e4913029e412e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029e59e5029e51fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029f49dc029f4164 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33029f59a0029f514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a0490602a041fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a0599202a051de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a149ce02a141d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a159ae02a151ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a2490f02a2415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a2593c02a251af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a3492802a341fa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a359eb02a351ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a4497c02a4416e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a4593c02a4517f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a5498b02a54148 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a559da02a551bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a6496702a6416c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a659d302a6510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a7492002a74154 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a7595202a751b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a849e402a8413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a8592202a85185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a949ba02a94156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302a959af02a951db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302aa498302aa41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302aa59c502aa51e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302ab495202ab414b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ab59a402ab5145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ac49fd02ac416f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ac598b02ac513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ad49c502ad41e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3302ad595102ad51e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ae49ab02ae41e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ae59e902ae51f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302af495b02af41c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302af59d702af515f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b0497002b0411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b0596902b051e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b1492c02b1411b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b159d002b15154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b2490d02b2411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b259d802b251a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b3497202b34187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b359b502b35126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b4492b02b44176 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b4596c02b45115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b549cf02b541fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b559e402b55174 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b649fb02b6413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b659b602b65127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3002b7498f02b741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b7599102b75153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b849e702b8410f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b859e302b8513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b949f702b941b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302b9590c02b951ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ba493902ba4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ba59d402ba519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bb49e802bb415f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302bb59cc02bb5140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bc49be02bc413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302bc591902bc517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bd497d02bd4163 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302bd593c02bd5180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302be498202be41a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302be598302be510d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bf49fe02bf413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302bf598002bf5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c049be02c04181 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c0596402c051ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33d5259c0979c8a7f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3336ba1dca52ccf35f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c249e302c24145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c2596302c251a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c349fc02c34101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c359cc02c351af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c4492b02c4415e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c459a902c45146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c549c202c541db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c5594402c5514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c649c502c6418f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3002c6591902c651c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c7498302c741f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c7594002c751f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c8498402c84185 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c8593802c85146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c949d802c941e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302c959c502c95187 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302ca493c02ca4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ca59f902ca5177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cb49ff02cb413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302cb592102cb516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cc496d02cc4118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302cc599102cc518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cd49c502cd415b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3302cd599102cd51ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ce492a02ce410a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ce59fe02ce514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cf491102cf4115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302cf59c502cf5153 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302d0498302d04158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d059cb02d0510f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d149de02d141b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d159b202d15126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d249ae02d24118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d2595f02d2519b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d349be02d34194 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d359ea02d35144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d449f002d44171 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d4595802d4513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d5499302d54161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d559b702d5510c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d649c902d64198 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d6593c02d65130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d7498802d7418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d7595202d75181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d8499202d8413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d859c502d851ba ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302d9497102d941e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302d9597a02d9512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302da49e902da411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302da59b502da513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302db49d402db41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302db598902db51f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302dc490402dc4172 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302dc598102dc5168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302dd49c502dd418a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3302dd59d502dd5172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302de496402de4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302de596b02de5136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3002df49d502df41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302df591802df51d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e0498a02e041a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e059c502e05171 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3302e1498f02e14132 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e1599a02e151d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e2491202e241c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e2591502e25144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e349d902e341b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e359d702e351ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e4494202e441bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e4593c02e45144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e549a402e541ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e5599002e551b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e6493202e64153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e6594702e65171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e7494f02e741cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e7594b02e751df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e8499e02e84115 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e859e302e8515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e9493b02e94117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302e9598e02e9515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330911119909111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330911139909111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ea490002ea4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ea590002ea5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302eb490002eb4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302eb590002eb5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ec490002ec4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ec590002ec5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ed496702ed4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3002ed593c02ed51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ee49f702ee41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ee594702ee51e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ef49b102ef41f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ef594f02ef51ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33d5fd7663f0f7df61 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 331afe4eb177823d81 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f4496202f44105 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3002f459e402f451c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f549b902f5414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302f5596102f5510f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f649f902f6410a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302f659b302f651cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f7490602f74160 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302f759a002f7513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f849c502f8413c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3302f8594402f851b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f9493c02f9419c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302f9591f02f951c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fa492602fa41fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302fa59f502fa514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fb49a902fb41ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302fb591302fb517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fc49f002fc4119 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302fc598102fc5177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3002fd494002fd41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302fd593c02fd5173 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fe49de02fe416b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302fe59bf02fe51b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ff49fa02ff41c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3302ff59aa02ff51be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030049e403004150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330300599103005131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030149be0301418e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330301594b03015131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330302498b0302417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330302594b03025185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303034902030341b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030359460303510d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330304499503044161 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303045937030451e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030549db0305418f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330305599003055168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330306493c030641dd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030659a90306516c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330307496f030741ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330307596b0307511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330308498c03084143 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330308593c03085177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030949cc03094116 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330309596503095190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30030a49d7030a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030a593f030a513f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030b4901030b4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30030b59ff030b51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030c4938030c4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030c5964030c51e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030d49eb030d41d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030d59e5030d51d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030e499e030e419d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030e596f030e51a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030f49d2030f41cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33030f5914030f51f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031049d603104167 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031059200310514a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330311491a0311411a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303115916031151d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031249c5031241b4 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330312595b0312518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303134931031341c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303135960031351d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303144917031441cd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303145984031451a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330315499c03154159 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330315594b031551ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330316498203164183 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330316596103165124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031749cb0317411a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330317599d03175187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330318494303184173 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031859ab031851c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031949050319411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330319590a031951df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031a49d0031a4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031a59d2031a51a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031b494a031b41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031b59ae031b513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031c4902031c41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031c59d9031c51b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031d49f3031d418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031d5961031d51af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031e494b031e412a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33031e59fb031e5176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33203f17747046ba53 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33007e7a15ab8e734b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032049710320419f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032059740320512c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330321492703214103 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330321598903215105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330322496d032241ce ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330322593e0322513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032349b50323417b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032359a9032351a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330324493c0324413f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032459a7032451bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330325492f032541af ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032559f803255195 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032649c5032641ff ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33032659c50326511d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330327492e0327415c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032759c50327518e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33032849d303284125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032859f70328512a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303294995032941f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032959850329511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032a493a032a4106 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032a593c032a5139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032b4923032b4143 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032b5952032b511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032c4923032c4117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032c5942032c519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032d49ba032d4195 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032d5927032d5181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032e49a1032e4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032e5959032e51c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032f49d1032f4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33032f598d032f5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033049df03304198 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033059ed033051f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033149eb033141f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033159f503315142 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330332492703324187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033259270332517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033349ae033341c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330333597703335126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330334493c0334413b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330334597a033451c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330335498c03354158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330335595e033551d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330336499703364150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033659b703365143 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330337491b0337414f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033759c503375176 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330a1111990a111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330a1113990a111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330338490003384100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330338590003385100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330339490003394100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330339590003395100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033a4900033a4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033a5900033a5100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033b4973033b4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033b59b1033b51d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033c49c3033c4145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033c593c033c5194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033d4945033d418a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033d59d5033d51b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033e494f033e41f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033e5973033e517b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033f496a033f416e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33033f59fc033f5197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330340495b034041a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034059600340515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034149b303414131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330341598103415139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034249f9034241f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303425923034251f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330343496e0343416b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034359060343518e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303444949034441c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034459860344519e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330345495603454151 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034559700345511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330346491a03464165 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330346597d03465182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034749020347415b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330347591d0347518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303484904034841dd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034859df0348518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330349493c0349418e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034959b7034951a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034a496d034a4120 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034a59d2034a519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034b492c034b41d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034b591b034b51db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034c49f4034c4146 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034c59f7034c5156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034d493c034d41a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30034d59af034d51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 336443cc21d5a3fc0c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 333033c4adf2da05d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034f4940034f4159 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33034f59c5034f516d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33035049c50350411f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330350593a035051fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035149140351419c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035159220351510b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330352499a03524104 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035259ed03525169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330353493c0353411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035359ee03535132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035449dd03544120 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035459e60354510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330355498003554188 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330355599f03555112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330356490303564142 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035659090356518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035749d903574100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330357590d0357511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330358498303584192 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330358597b03585168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035949830359417c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303595925035951c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035a498d035a41c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035a5927035a512f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035b4936035b41ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035b59c5035b5179 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33035c49e3035c41b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035c5945035c51a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035d493c035d41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035d59d8035d51a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035e496a035e4127 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035e594a035e5113 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035f4916035f4137 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33035f590b035f5161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330360491a03604187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303605932036051a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303614984036141ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036159bd0361512c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036249ed036241ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303625991036251ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036349d003634192 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303635971036351cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036449c5036441b3 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330364598a03645159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036549ff036541af ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036559860365513a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330366492803664128 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330366593c03665106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303674949036741ef ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330367597d0367519d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036849c103684131 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303685940036851ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036949f003694159 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303695950036951c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036a4925036a41fa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036a59a9036a51e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036b49f4036b414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036b59d8036b518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036c49b9036c41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036c592f036c5179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036d4927036d41bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036d59cd036d5151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036e49a7036e4120 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036e5916036e51e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036f497c036f41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33036f59f5036f51d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037049050370414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330370590403705128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330371492f03714132 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303715929037151a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303724931037241b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330372590f0372517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330373494903734187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330373599a0373514f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037449b103744165 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037459d80374513a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330375499d037541a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037559150375518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037649c50376414a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3003765935037651c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330377496103774118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330377592f03775147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330378498f037841c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330378599e03785165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30037949dc037941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037959e20379519c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037a491c037a4116 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037a5922037a51af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037b4929037b4129 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037b59b9037b51e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037c4995037c416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037c59c5037c5125 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33037d4950037d4156 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33037d59fc037d51c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 338d1e49521cce2566 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 332521e3c3fe1c21c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303824986038241ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038259a803825191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330383498b03834186 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038359c0038351e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038449a603844181 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330384590003845153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 300385499e038541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330385593c038551c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330b1111990b111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330b1113990b111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330386490003864100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330386590003865100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330387490003874100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330387590003875100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330388490003884100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330388590003885100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330389496303894125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303895961038951ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038a49ed038a4116 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038a593d038a51b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038b49dd038b414e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038b59c5038b512f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33038c49c6038c4145 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038c59dd038c513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30038d4911038d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038d593b038d51d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038e49d6038e4117 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038e59f5038e516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038f499f038f41df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33038f593c038f511a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330390499303904147 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330390591403905190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039149200391419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039159c50391517a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330392490f0392419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039259940392515a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330393498b0393415f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303935924039351a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303944929039441f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330394593c039451a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330395499d039541db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039559320395513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330396499c039641be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039659a7039651a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039749ee03974168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303975913039751c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330398490003984170 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039859ba0398517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039949c0039941d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039959a5039951dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039a49ce039a418e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039a593c039a5175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039b49ef039b41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039b595e039b51d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039c493f039c41b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039c5939039c51d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039d4990039d41b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039d5945039d513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039e497c039e4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039e593c039e51fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039f49bb039f413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33039f596b039f51db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a0496503a041ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a0591c03a05112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a149d503a14122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a159eb03a151d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a2495103a24109 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a259e403a2513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a349a703a34114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a359b703a351e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a4490403a4415d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a459a003a4515e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a549f603a54100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a5593c03a551ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a6493803a6413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a6594e03a65183 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a749dd03a74182 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a759fa03a7513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a8498d03a841a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a8594803a85102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a9493103a94135 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303a959f203a951e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303aa490103aa416f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303aa592b03aa51b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ab494503ab41be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ab59b403ab51c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 336abd53054d89404a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3383f1e8e4bb799a52 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003ad496803ad41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ad591803ad517d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ae494403ae41c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ae59e703ae51c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303af493203af41da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303af596303af51ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b0494d03b04114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b059ff03b051de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b149e603b14177 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b159d703b15182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b249b503b2411a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b2593e03b2514c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b349de03b34176 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b3596c03b351a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b449c503b44165 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3303b459c003b4513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b5498803b54125 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b559ea03b55132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b6492503b6417f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b6599a03b6510b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b7492503b74132 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b759cd03b751fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003b849b403b841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b8590003b85176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b949e803b941bf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303b959b903b951fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ba493c03ba414a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ba590403ba51bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bb49ac03bb415f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3003bb59aa03bb51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bc493803bc419e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303bc59b503bc51c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bd492e03bd415c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303bd59a203bd511d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303be49ec03be41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303be593503be51c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bf493703bf4102 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303bf599403bf512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c049a903c0415b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c059a803c0515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c1496b03c14167 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c1594903c15112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c2494d03c24158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c259be03c25104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c3497903c34189 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c359a803c351d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c449c703c44168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c4591803c45161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c5490503c541a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c5599203c551f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003c6496c03c641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c659c203c6513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c749e203c74143 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c7593c03c75183 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c8497d03c8410c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c8594f03c85144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c949f403c94112 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303c959bf03c95123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ca496903ca4103 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ca591903ca51b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cb49c503cb41ad ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3303cb594703cb51c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cc49f803cc410d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303cc593c03cc513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cd496703cd410e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303cd59ba03cd513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ce497703ce4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3003ce59fa03ce51c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cf496103cf413f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303cf593c03cf51f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d0493d03d0410d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d059ed03d0516e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003d1493f03d141c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d1595b03d151a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d2499003d2416f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d259fd03d25176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d3493c03d3411f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d359a003d3513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d4497e03d4411b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d4592c03d45169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330c1111990c111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330c1113990c111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d5490003d54100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d5590003d55100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d6490003d64100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d6590003d65100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d7490003d74100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d7590003d75100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d8499e03d8413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d8594103d8511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d949c903d94101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303d959c503d951c1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3303da493c03da41df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303da590203da5197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33a2aa77a2f943d3f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33ba89ec2946ceeb24 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303dc491303dc41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303dc591803dc5190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303dd49e903dd4151 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303dd591603dd51f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303de496503de4104 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303de596703de51ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303df493803df411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303df593c03df51b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e049c703e04140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e059ca03e05140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e1496303e14144 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e1592203e15190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e2498003e241bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e259df03e25187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e349e903e341c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3003e3590803e351c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e449a203e44119 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e4593c03e451ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e549e203e54191 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e5596303e5511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e649f403e641f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e6594c03e651ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e7493d03e74109 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e7598e03e751d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003e8493703e841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e8591803e85184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e9495d03e94188 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303e9599a03e95103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ea495a03ea414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ea598203ea51f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303eb49c503eb4128 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3303eb59aa03eb51ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ec49bc03ec4114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ec59d103ec511a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ed49c503ed413c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3303ed592f03ed511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ee490203ee415a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ee598003ee51a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ef493003ef4168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ef591203ef51a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f0490e03f0413b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f0591603f0510e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f1498803f141d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f1597003f15137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f249ce03f24109 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f2597703f25140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f349d203f34127 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f3592a03f3514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f449f703f441ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f459af03f4517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f5493d03f541eb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f5595703f5517d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3003f6499803f641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f6591603f651a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f7497603f741ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f759a903f75135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f849dc03f841f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f859c503f851fb ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3303f9491d03f9413d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303f9592a03f95172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fa498c03fa41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303fa593d03fa5118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fb49a003fb418b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303fb59ea03fb51c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fc49dc03fc4119 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303fc594803fc51d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fd49fa03fd4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303fd593103fd5109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fe49ca03fe4101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303fe597103fe510b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ff494603ff4164 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3303ff592003ff511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330400493c04004122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040059ce04005154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330401493c04014128 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040159e7040151fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040249110402411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 300402593d040251c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040349b004034157 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330403599804035152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040449ff0404419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304045918040451db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040549ae0405416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330405598404055112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30040649eb040641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304065940040651c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040749c5040741d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33040759a6040751bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040849cc0408413b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040859170408519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304094980040941a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040959a1040951a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040a4921040a41c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040a59ca040a511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33f4d2d9ae69d2bb47 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33d87b0624939ec39e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040f49b5040f410e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33040f59b0040f5173 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330410497504104111 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041059510410515f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330411498b041141a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330411592f041151d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041249df041241a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304125949041251f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041349db04134111 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041359ab041351b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304144947041441f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041459c304145140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330415498404154188 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330415590c0415511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330416492f04164162 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041659f1041651a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041749b7041741fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330417592204175152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330418493c0418412a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041859ab041851f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304194974041941ba ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330419591f041951b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041a499a041a4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041a59a8041a51a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041b4951041b4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041b59c5041b5104 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33041c4928041c41df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041c5992041c517d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041d4983041d412a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041d5913041d5156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041e49d0041e419d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041e59bf041e51d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041f492b041f41bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33041f5901041f514d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042049e60420419e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042059120420511d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3004214920042141c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042159cc04215177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042249ca04224198 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042259b604225154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330d1111990d111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330d1113990d111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330423490004234100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330423590004235100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330424490004244100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330424590004245100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330425490004254100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330425590004255100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042649c504264170 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33042659d404265145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042749b204274141 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042759cf04275144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330428490104284165 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042859c5042851e8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33042949070429414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330429599b042951fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042a4956042a41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042a5901042a512e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042b49a0042b4109 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042b598e042b517f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042c492e042c41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042c59f9042c51bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042d49c5042d418f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33042d5925042d5193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042e4998042e4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042e590c042e5180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042f49be042f41c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33042f5921042f511b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043049490430413c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043059b504305146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330431490404314106 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043159a804315136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043249450432412f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043259dc0432518c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043349ed043341cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043359f504335106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330434493a04344103 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043459fa0434513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330435490d043541c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043559f60435517a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043649b40436418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304365969043651c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304374914043741ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330437595904375111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330438493c04384122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043859650438517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33f9f7b59abe18277f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33282760794a878629 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043a49f5043a4160 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043a59f7043a51ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043b498d043b41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043b59cd043b51bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043c490d043c4148 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043c59a8043c5162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043d4989043d41ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043d59a0043d5140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043e49d6043e41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043e5994043e517f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043f496a043f41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33043f5949043f51e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330440497d04404193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044059b204405135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044149f104414179 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044159a8044151cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330442492a04424126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330442590e0442513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044349c50443412e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33044359e204435109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044449ca044441e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330444598504445132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044549a904454128 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044559cc0445519b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330446498d0446410b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330446594e04465126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044749f804474124 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044759fe0447513b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044849b1044841fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330448598c0448517c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044949ba044941ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044959f2044951be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044a490e044a41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044a5935044a5105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044b494d044b4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044b59e2044b51cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044c493c044c4140 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044c59ac044c510c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044d4980044d41d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044d5914044d51b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044e490f044e417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044e59c2044e51cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044f499e044f41af ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33044f5908044f5117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045049710450417a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045059c5045051f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330451499d045141d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304515902045151af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330452493c04524149 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045259fc04525137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304534904045341a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045359cd045351f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330454498b04544198 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304545910045451bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045549e7045541fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330455599004555135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045649b904564121 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330456598d04565188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 300457494c045741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045759ea045751ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045849230458417c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045859460458514b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330459493c0459417d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330459596404595174 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30045a4916045a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045a59c0045a519f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045b49c5045b4132 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33045b59a3045b5114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045c49c1045c41fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045c5913045c51a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045d49b6045d41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045d593c045d51cb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045e492c045e416d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045e59fc045e51eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045f49b3045f41d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33045f59e5045f51c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046049750460419e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330460599504605190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046149f5046141a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330461592a04615127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046249d504624119 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046259de046251f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330463495a04634173 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046359bd046351a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330464492604644113 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046459fe046451e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330465494504654170 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046559500465515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330466493104664169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330466593f0466517e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046749690467414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330467596e046751f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330468496d046841a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330468590304685188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 337578c58cc9392a1c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330357b0ad13b87ad0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046a4917046a4168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046a59e3046a516a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046b49d1046b410a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046b5942046b5158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046c49e5046c4137 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046c59e8046c518a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046d49c9046d41b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046d59ff046d513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046e4912046e41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046e5989046e5122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046f49a7046f41ba ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33046f5946046f51ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330470491204704118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047059b604705128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330471496f04714168 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330471590304715102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330e1111990e111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330e1113990e111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330472490004724100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330472590004725100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330473490004734100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330473590004735100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330474490004744100 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330474590004745100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047549f4047541c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047559a904755147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330476495e04764153 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047659cb047651ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330477497f04774114 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304775976047751b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047849f80478419a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330478590104785114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330479495a04794180 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047959cf04795194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047a4953047a41be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047a5904047a514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047b4932047b4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047b593f047b5164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047c4953047c4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047c593c047c514c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047d4979047d4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047d595b047d51a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047e4980047e41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047e59a6047e515d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047f4917047f4193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33047f5930047f5145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330480494604804129 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304805918048051ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304814908048141b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048159280481515b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048249ab048241cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330482594d048251f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048349b704834118 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048359d60483513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048449c5048441aa ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33048459a90484513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048549ac048541ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30048559d3048551c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330486499f048641ad ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330486597004865163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048749ef048741d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304875940048751dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048849d30488414c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048859bd04885136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3004894959048941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330489596f04895173 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048a49e4048a41da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048a5951048a5182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048b493c048b414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048b5969048b513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048c49bc048c4147 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048c5993048c51ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048d49c5048d4195 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33048d593c048d513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30048e49c5048e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33048e59d9048e513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048f493e048f4122 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33048f5911048f513c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049049a50490416c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049059ba049051f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330491493c0491419d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049159aa049151f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049249c904924116 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049259fb049251cb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330493496904934126 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304935945049351eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330494496504944107 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330494599f04945130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049549c504954165 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330495598b04955187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049649eb049641f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304965935049651a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330497490c0497415c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330497595204975191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013a7bba31caa2fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33aa1d7f3188cd6049 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330499497004994143 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049959ad04995176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049a497c049a418f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049a5974049a5110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049b495e049b41a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049b597a049b5186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049c4961049c41ca ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049c5965049c51e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049d4984049d4193 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049d59a5049d51fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049e4980049e411d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049e5964049e51a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049f4935049f41cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33049f5983049f51b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a0496c04a041a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a0594e04a051c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a1490504a1413d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a159f204a15190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a2490004a24132 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a2590b04a2511f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a349b604a34116 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a3593604a351fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a449c704a441a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a459ea04a451f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a5497104a54101 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a5597d04a55103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a649f004a641be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a6597904a65149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a749d404a741f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a7597104a751a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a8491304a84189 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a859a104a851be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a9495904a941bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304a959a604a95157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304aa495d04aa41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304aa596004aa516b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ab493904ab41ce ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304ab597c04ab519a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ac49b004ac4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304ac597304ac513e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ad496704ad4141 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304ad591204ad5108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ae49a304ae414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304ae59a304ae51d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304af491004af4137 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304af596f04af511c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b0493204b041b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b0594604b0514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b149c304b141f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b1598f04b151b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b2490a04b24186 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b2593f04b25167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b3490504b341ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b3596c04b35167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b4499c04b4418c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b459a904b4515a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b549c004b54187 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b5595204b55174 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b6490304b641ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b6595304b651cb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b7497f04b74152 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b759b804b7519c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b8499e04b841b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b8593e04b8514e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b9493904b94169 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304b959ee04b951a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ba490e04ba41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304ba596904ba5142 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bb496a04bb417f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304bb592404bb51ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bc491304bc417d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304bc597704bc51ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bd49d204bd414d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304bd593404bd5106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304be495804be41d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304be59c204be5159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bf49aa04bf41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304bf598304bf5197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c0491f04c04150 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c059ef04c051d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c149d004c14158 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c159f004c15107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c249ab04c24154 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c259e704c25191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c349f804c341e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c359f904c3518f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c449cf04c441b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c4593d04c451af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c549e504c54104 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c5591104c551c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c649f404c641fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c6590e04c651d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c7491104c74173 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3304c7591904c7512a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33ee118ad88c7a0195 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 338097c819392b28c6 ffffffffffffffffff 2 3 15 000 0
+rec 1 0 1 330011119900111099 2 15 000 0
+rec 1 1 1 330011139900111299 2 15 000 0
+rec 1 0 1 330028490000284100 2 15 000 0
+rec 1 1 1 330028590000285100 2 15 000 0
+rec 1 0 1 330029490000294100 2 15 000 0
+rec 1 1 1 330029590000295100 2 15 000 0
+rec 1 0 1 33002a4900002a4100 2 15 000 0
+rec 1 1 1 33002a5900002a5100 2 15 000 0
+rec 1 0 1 33002b4990002b41b5 2 15 000 0
+rec 1 1 1 33002b593a002b515e 2 15 000 0
+rec 1 0 1 33002c4926002c410f 2 15 000 0
+rec 1 1 1 33002c593c002c51a3 2 15 000 0
+rec 1 0 1 33002d494c002d41c6 2 15 000 0
+rec 1 1 1 33002d595c002d512e 2 15 000 0
+rec 1 0 1 334d12d5511232bb46 2 15 000 0
+rec 1 1 1 3381fadba1579fdc2f 2 15 000 0
+rec 1 0 1 33003249ce00324139 2 15 000 0
+rec 1 1 1 30003259c5003251c5 2 15 000 0
+rec 1 0 1 33003349be003341ef 2 15 000 0
+rec 1 1 1 330033599d003351a1 2 15 000 0
+rec 1 0 1 330034498b0034413c 2 15 000 0
+rec 1 1 1 33003459db003451e8 2 15 000 0
+rec 1 0 1 3300354901003541c0 2 15 000 0
+rec 1 1 1 33003559430035511b 2 15 000 0
+rec 1 0 1 330036492800364137 2 15 000 0
+rec 1 1 1 33003659140036511c 2 15 000 0
+rec 1 0 1 33003749880037415d 2 15 000 0
+rec 1 1 1 3300375914003751d5 2 15 000 0
+rec 1 0 1 33003849c50038411b 2 15 000 0
+rec 1 1 1 33003859bc003851c8 2 15 000 0
+rec 1 0 1 3300394998003941cb 2 15 000 0
+rec 1 1 1 330039593e0039513e 2 15 000 0
+rec 1 0 1 33003a4959003a41a2 2 15 000 0
+rec 1 1 1 33003a59dd003a5134 2 15 000 0
+rec 1 0 1 33003b490b003b41d4 2 15 000 0
+rec 1 1 1 33003b59a8003b5198 2 15 000 0
+rec 1 0 1 33003c49d5003c41b9 2 15 000 0
+rec 1 1 1 33003c59ae003c51bd 2 15 000 0
+rec 1 0 1 33003d49eb003d4187 2 15 000 0
+rec 1 1 1 33003d5959003d5128 2 15 000 0
+rec 1 0 1 33003e499e003e4110 2 15 000 0
+rec 1 1 1 33003e5979003e516a 2 15 000 0
+rec 1 0 1 33003f49c5003f417d 2 15 000 0
+rec 1 1 1 33003f5921003f510b 2 15 000 0
+rec 1 0 1 3300404906004041db 2 15 000 0
+rec 1 1 1 33004059e3004051e9 2 15 000 0
+rec 1 0 1 33004149310041414b 2 15 000 0
+rec 1 1 1 33004159a10041519c 2 15 000 0
+rec 1 0 1 33004249440042416a 2 15 000 0
+rec 1 1 1 33004259f400425188 2 15 000 0
+rec 1 0 1 33004349b100434184 2 15 000 0
+rec 1 1 1 33004359f500435145 2 15 000 0
+rec 1 0 1 33004449230044414e 2 15 000 0
+rec 1 1 1 330044599a00445191 2 15 000 0
+rec 1 0 1 33004549ba00454148 2 15 000 0
+rec 1 1 1 330045598500455191 2 15 000 0
+rec 1 0 1 33004649c5004641de 2 15 000 0
+rec 1 1 1 30004659f9004651c5 2 15 000 0
+rec 1 0 1 330047494a004741fe 2 15 000 0
+rec 1 1 1 330047590400475144 2 15 000 0
+rec 1 0 1 33004849fc004841a9 2 15 000 0
+rec 1 1 1 33004859cb00485170 2 15 000 0
+rec 1 0 1 33004949ed004941a8 2 15 000 0
+rec 1 1 1 33004959c000495188 2 15 000 0
+rec 1 0 1 33004a49a3004a41c4 2 15 000 0
+rec 1 1 1 33004a59cd004a5146 2 15 000 0
+rec 1 0 1 33004b493e004b41ab 2 15 000 0
+rec 1 1 1 33004b59a4004b5132 2 15 000 0
+rec 1 0 1 33004c4905004c41b2 2 15 000 0
+rec 1 1 1 33004c5915004c519a 2 15 000 0
+rec 1 0 1 33004d4930004d4129 2 15 000 0
+rec 1 1 1 33004d592a004d5139 2 15 000 0
+rec 1 0 1 33004e4901004e41ff 2 15 000 0
+rec 1 1 1 33004e596d004e51b9 2 15 000 0
+rec 1 0 1 33004f495b004f41a7 2 15 000 0
+rec 1 1 1 33004f5983004f51d0 2 15 000 0
+rec 1 0 1 330050496d00504189 2 15 000 0
+rec 1 1 1 330050590f00505186 2 15 000 0
+rec 1 0 1 33005149ea005141ea 2 15 000 0
+rec 1 1 1 33005159d700515105 2 15 000 0
+rec 1 0 1 33005249540052412f 2 15 000 0
+rec 1 1 1 33005259b3005251fe 2 15 000 0
+rec 1 0 1 3300534921005341b9 2 15 000 0
+rec 1 1 1 330053593c005351c2 2 15 000 0
+rec 1 0 1 330054493c0054418c 2 15 000 0
+rec 1 1 1 330054598500545107 2 15 000 0
+rec 1 0 1 330055495d005541d9 2 15 000 0
+rec 1 1 1 330055592f0055512e 2 15 000 0
+rec 1 0 1 330056495f00564183 2 15 000 0
+rec 1 1 1 33005659ec0056515c 2 15 000 0
+rec 1 0 1 33005749e600574131 2 15 000 0
+rec 1 1 1 3300575981005751aa 2 15 000 0
+rec 1 0 1 3300584934005841df 2 15 000 0
+rec 1 1 1 33005859ac0058512e 2 15 000 0
+rec 1 0 1 33005949b6005941b7 2 15 000 0
+rec 1 1 1 33005959b400595175 2 15 000 0
+rec 1 0 1 33005a4971005a41c8 2 15 000 0
+rec 1 1 1 33005a59c5005a51b2 2 15 000 0
+rec 1 0 1 33005b4988005b4171 2 15 000 0
+rec 1 1 1 33005b598e005b5162 2 15 000 0
+rec 1 0 1 30005c49f9005c41c5 2 15 000 0
+rec 1 1 1 33005c5932005c5150 2 15 000 0
+rec 1 0 1 33d2eed8375a714050 2 15 000 0
+rec 1 1 1 33e85f58ea36ed63f3 2 15 000 0
+rec 1 0 1 33005e4981005e419a 2 15 000 0
+rec 1 1 1 33005e591f005e5164 2 15 000 0
+rec 1 0 1 33005f4929005f4126 2 15 000 0
+rec 1 1 1 33005f59c5005f518c 2 15 000 0
+rec 1 0 1 33006049af0060418c 2 15 000 0
+rec 1 1 1 330060597900605109 2 15 000 0
+rec 1 0 1 3300614977006141ea 2 15 000 0
+rec 1 1 1 33006159f8006151d2 2 15 000 0
+rec 1 0 1 33006249a2006241d1 2 15 000 0
+rec 1 1 1 33006259ff0062515e 2 15 000 0
+rec 1 0 1 33006349410063410c 2 15 000 0
+rec 1 1 1 33006359ef00635106 2 15 000 0
+rec 1 0 1 3300644988006441d9 2 15 000 0
+rec 1 1 1 33006459f00064510f 2 15 000 0
+rec 1 0 1 330065499f006541bb 2 15 000 0
+rec 1 1 1 330065598200655153 2 15 000 0
+rec 1 0 1 33006649f600664168 2 15 000 0
+rec 1 1 1 33006659cf00665122 2 15 000 0
+rec 1 0 1 330067490b00674145 2 15 000 0
+rec 1 1 1 330067592f006751b7 2 15 000 0
+rec 1 0 1 330068497d006841b1 2 15 000 0
+rec 1 1 1 33006859180068519b 2 15 000 0
+rec 1 0 1 33006949050069413c 2 15 000 0
+rec 1 1 1 330069593c00695109 2 15 000 0
+rec 1 0 1 33006a49a3006a419f 2 15 000 0
+rec 1 1 1 33006a59c5006a5184 2 15 000 0
+rec 1 0 1 33006b49ba006b41c7 2 15 000 0
+rec 1 1 1 33006b590c006b51d3 2 15 000 0
+rec 1 0 1 33006c490e006c41b1 2 15 000 0
+rec 1 1 1 33006c59c5006c51f4 2 15 000 0
+rec 1 0 1 30006d49a1006d41c5 2 15 000 0
+rec 1 1 1 33006d59d0006d51eb 2 15 000 0
+rec 1 0 1 30006e49e0006e41c5 2 15 000 0
+rec 1 1 1 33006e598a006e51f8 2 15 000 0
+rec 1 0 1 33006f49cc006f41e5 2 15 000 0
+rec 1 1 1 33006f5950006f513a 2 15 000 0
+rec 1 0 1 33007049890070414d 2 15 000 0
+rec 1 1 1 33007059800070513b 2 15 000 0
+rec 1 0 1 33007149fe007141f9 2 15 000 0
+rec 1 1 1 33007159a500715111 2 15 000 0
+rec 1 0 1 33007249fc0072415d 2 15 000 0
+rec 1 1 1 330072596f0072519e 2 15 000 0
+rec 1 0 1 3000734918007341c5 2 15 000 0
+rec 1 1 1 330073599800735120 2 15 000 0
+rec 1 0 1 33007449cc00744187 2 15 000 0
+rec 1 1 1 330074595600745118 2 15 000 0
+rec 1 0 1 3300754961007541bd 2 15 000 0
+rec 1 1 1 330075591000755134 2 15 000 0
+rec 1 0 1 330111119901111099 2 15 000 0
+rec 1 1 1 330111139901111299 2 15 000 0
+rec 1 0 1 330076490000764100 2 15 000 0
+rec 1 1 1 330076590000765100 2 15 000 0
+rec 1 0 1 330077490000774100 2 15 000 0
+rec 1 1 1 330077590000775100 2 15 000 0
+rec 1 0 1 330078490000784100 2 15 000 0
+rec 1 1 1 330078590000785100 2 15 000 0
+rec 1 0 1 33007949dc00794134 2 15 000 0
+rec 1 1 1 33007959fb007951f8 2 15 000 0
+rec 1 0 1 33007a499c007a41c3 2 15 000 0
+rec 1 1 1 33007a59c7007a51bb 2 15 000 0
+rec 1 0 1 33007b4912007b412e 2 15 000 0
+rec 1 1 1 33007b59a3007b518a 2 15 000 0
+rec 1 0 1 33007c4926007c41a0 2 15 000 0
+rec 1 1 1 33007c59e5007c5185 2 15 000 0
+rec 1 0 1 33007d49d8007d4118 2 15 000 0
+rec 1 1 1 33007d59ab007d51e5 2 15 000 0
+rec 1 0 1 33007e49ce007e417c 2 15 000 0
+rec 1 1 1 33007e59a6007e518e 2 15 000 0
+rec 1 0 1 33007f49b7007f41fd 2 15 000 0
+rec 1 1 1 33007f59c5007f5137 2 15 000 0
+rec 1 0 1 330080493e0080416a 2 15 000 0
+rec 1 1 1 33008059230080513c 2 15 000 0
+rec 1 0 1 33008149d100814184 2 15 000 0
+rec 1 1 1 330081596f0081515e 2 15 000 0
+rec 1 0 1 33008249c300824153 2 15 000 0
+rec 1 1 1 33008259d5008251ae 2 15 000 0
+rec 1 0 1 330083499000834160 2 15 000 0
+rec 1 1 1 3000835901008351c5 2 15 000 0
+rec 1 0 1 33008449490084418b 2 15 000 0
+rec 1 1 1 330084599800845172 2 15 000 0
+rec 1 0 1 33008549ce00854106 2 15 000 0
+rec 1 1 1 3300855931008551ab 2 15 000 0
+rec 1 0 1 33008649c400864185 2 15 000 0
+rec 1 1 1 330086596f008651f7 2 15 000 0
+rec 1 0 1 3300874935008741e4 2 15 000 0
+rec 1 1 1 330087596a008751d1 2 15 000 0
+rec 1 0 1 330088492b00884150 2 15 000 0
+rec 1 1 1 330088591a00885117 2 15 000 0
+rec 1 0 1 3000894959008941c5 2 15 000 0
+rec 1 1 1 33008959500089513c 2 15 000 0
+rec 1 0 1 33008a49f9008a41bb 2 15 000 0
+rec 1 1 1 33008a59fb008a5193 2 15 000 0
+rec 1 0 1 33008b49a9008b41fa 2 15 000 0
+rec 1 1 1 33008b5987008b5193 2 15 000 0
+rec 1 0 1 333c7c337287910e5a 2 15 000 0
+rec 1 1 1 338a79c473a606b144 2 15 000 0
+rec 1 0 1 33008d49fe008d41a1 2 15 000 0
+rec 1 1 1 33008d5910008d51bb 2 15 000 0
+rec 1 0 1 33008e497c008e41c6 2 15 000 0
+rec 1 1 1 33008e59f5008e51a6 2 15 000 0
+rec 1 0 1 33008f4990008f417d 2 15 000 0
+rec 1 1 1 33008f59d5008f5153 2 15 000 0
+rec 1 0 1 33009049a8009041da 2 15 000 0
+rec 1 1 1 33009059c3009051a6 2 15 000 0
+rec 1 0 1 33009149fa0091416c 2 15 000 0
+rec 1 1 1 330091591200915104 2 15 000 0
+rec 1 0 1 3300924986009241c6 2 15 000 0
+rec 1 1 1 330092598600925150 2 15 000 0
+rec 1 0 1 330093493c009341b4 2 15 000 0
+rec 1 1 1 33009359d30093514e 2 15 000 0
+rec 1 0 1 33009449d400944153 2 15 000 0
+rec 1 1 1 33009459c5009451e0 2 15 000 0
+rec 1 0 1 3300954977009541dc 2 15 000 0
+rec 1 1 1 33009559c50095510e 2 15 000 0
+rec 1 0 1 33009649b80096416f 2 15 000 0
+rec 1 1 1 33009659590096514d 2 15 000 0
+rec 1 0 1 330097497f00974115 2 15 000 0
+rec 1 1 1 33009759d3009751f8 2 15 000 0
+rec 1 0 1 33009849ed00984127 2 15 000 0
+rec 1 1 1 33009859440098519c 2 15 000 0
+rec 1 0 1 330099493c009941da 2 15 000 0
+rec 1 1 1 3300995960009951d8 2 15 000 0
+rec 1 0 1 33009a4946009a41e9 2 15 000 0
+rec 1 1 1 33009a598e009a51b8 2 15 000 0
+rec 1 0 1 33009b49c5009b419e 2 15 000 0
+rec 1 1 1 33009b595b009b5134 2 15 000 0
+rec 1 0 1 33009c4945009c4185 2 15 000 0
+rec 1 1 1 33009c5961009c5129 2 15 000 0
+rec 1 0 1 33009d499b009d4144 2 15 000 0
+rec 1 1 1 33009d59a2009d51c8 2 15 000 0
+rec 1 0 1 33009e49ba009e4125 2 15 000 0
+rec 1 1 1 33009e59e0009e5111 2 15 000 0
+rec 1 0 1 33009f498d009f41d8 2 15 000 0
+rec 1 1 1 33009f595a009f51ee 2 15 000 0
+rec 1 0 1 3300a0492b00a0415f 2 15 000 0
+rec 1 1 1 3300a0594000a05182 2 15 000 0
+rec 1 0 1 3300a1492f00a141e0 2 15 000 0
+rec 1 1 1 3300a1597100a15149 2 15 000 0
+rec 1 0 1 3300a2492300a241d1 2 15 000 0
+rec 1 1 1 3300a2598000a251be 2 15 000 0
+rec 1 0 1 3300a3491f00a341b0 2 15 000 0
+rec 1 1 1 3300a3594b00a3512a 2 15 000 0
+rec 1 0 1 3300a449e000a441f7 2 15 000 0
+rec 1 1 1 3300a4598c00a45169 2 15 000 0
+rec 1 0 1 3300a549f000a54140 2 15 000 0
+rec 1 1 1 3300a5594d00a55168 2 15 000 0
+rec 1 0 1 3300a649d700a64195 2 15 000 0
+rec 1 1 1 3300a6598b00a6515b 2 15 000 0
+rec 1 0 1 3300a7494d00a7417b 2 15 000 0
+rec 1 1 1 3300a7595400a751a7 2 15 000 0
+rec 1 0 1 3300a8494e00a84190 2 15 000 0
+rec 1 1 1 3300a8595b00a8514a 2 15 000 0
+rec 1 0 1 3300a9497200a941b8 2 15 000 0
+rec 1 1 1 3300a959d800a95152 2 15 000 0
+rec 1 0 1 3300aa492f00aa413c 2 15 000 0
+rec 1 1 1 3300aa59a000aa5182 2 15 000 0
+rec 1 0 1 3300ab498200ab4193 2 15 000 0
+rec 1 1 1 3300ab59ef00ab51dd 2 15 000 0
+rec 1 0 1 3300ac493000ac41d6 2 15 000 0
+rec 1 1 1 3300ac590300ac518b 2 15 000 0
+rec 1 0 1 3300ad49f900ad41c6 2 15 000 0
+rec 1 1 1 3300ad592f00ad513f 2 15 000 0
+rec 1 0 1 3300ae49bd00ae41cc 2 15 000 0
+rec 1 1 1 3300ae591c00ae5156 2 15 000 0
+rec 1 0 1 3300af493c00af413c 2 15 000 0
+rec 1 1 1 3300af59b300af51f0 2 15 000 0
+rec 1 0 1 3300b0499500b04194 2 15 000 0
+rec 1 1 1 3300b0598c00b051c7 2 15 000 0
+rec 1 0 1 3300b1497f00b14180 2 15 000 0
+rec 1 1 1 3300b1590700b151bc 2 15 000 0
+rec 1 0 1 3300b2499200b2418b 2 15 000 0
+rec 1 1 1 3300b259da00b2515f 2 15 000 0
+rec 1 0 1 3300b349cb00b3418b 2 15 000 0
+rec 1 1 1 3300b359a800b351b9 2 15 000 0
+rec 1 0 1 3300b4496400b44131 2 15 000 0
+rec 1 1 1 3300b459f900b4518c 2 15 000 0
+rec 1 0 1 3300b549cf00b54118 2 15 000 0
+rec 1 1 1 3300b5593900b551fe 2 15 000 0
+rec 1 0 1 3300b6490900b64163 2 15 000 0
+rec 1 1 1 3300b659f800b65198 2 15 000 0
+rec 1 0 1 3300b7491900b741cd 2 15 000 0
+rec 1 1 1 3300b7591700b751c2 2 15 000 0
+rec 1 0 1 3300b849b000b84111 2 15 000 0
+rec 1 1 1 3300b8591300b851e5 2 15 000 0
+rec 1 0 1 3000b9494900b941c5 2 15 000 0
+rec 1 1 1 3300b9591000b951d0 2 15 000 0
+rec 1 0 1 3300ba494600ba41a8 2 15 000 0
+rec 1 1 1 3300ba59d500ba51f9 2 15 000 0
+rec 1 0 1 3300bb49d300bb41d5 2 15 000 0
+rec 1 1 1 3300bb596700bb51f7 2 15 000 0
+rec 1 0 1 33140547b9e43a6236 2 15 000 0
+rec 1 1 1 33df5b3a1123e5b0ad 2 15 000 0
+rec 1 0 1 3300c049e900c041c9 2 15 000 0
+rec 1 1 1 3300c0592400c05172 2 15 000 0
+rec 1 0 1 3300c149b700c1410f 2 15 000 0
+rec 1 1 1 3300c1596000c1514b 2 15 000 0
+rec 1 0 1 3300c2499c00c24195 2 15 000 0
+rec 1 1 1 3300c259d600c25194 2 15 000 0
+rec 1 0 1 3300c3495f00c3417f 2 15 000 0
+rec 1 1 1 3300c3592a00c351af 2 15 000 0
+rec 1 0 1 330211119902111099 2 15 000 0
+rec 1 1 1 330211139902111299 2 15 000 0
+rec 1 0 1 3300c4490000c44100 2 15 000 0
+rec 1 1 1 3300c4590000c45100 2 15 000 0
+rec 1 0 1 3300c5490000c54100 2 15 000 0
+rec 1 1 1 3300c5590000c55100 2 15 000 0
+rec 1 0 1 3300c6490000c64100 2 15 000 0
+rec 1 1 1 3300c6590000c65100 2 15 000 0
+rec 1 0 1 3300c749c500c741ec 2 15 000 0
+rec 1 1 1 3300c759ac00c751ed 2 15 000 0
+rec 1 0 1 3300c8499500c8411f 2 15 000 0
+rec 1 1 1 3300c859fa00c85180 2 15 000 0
+rec 1 0 1 3300c949c400c941fb 2 15 000 0
+rec 1 1 1 3300c9598300c95138 2 15 000 0
+rec 1 0 1 3300ca49de00ca4173 2 15 000 0
+rec 1 1 1 3300ca596e00ca519e 2 15 000 0
+rec 1 0 1 3300cb492a00cb4113 2 15 000 0
+rec 1 1 1 3300cb594300cb513e 2 15 000 0
+rec 1 0 1 3300cc49a600cc4176 2 15 000 0
+rec 1 1 1 3300cc590100cc513c 2 15 000 0
+rec 1 0 1 3300cd49b600cd4193 2 15 000 0
+rec 1 1 1 3300cd59bd00cd519e 2 15 000 0
+rec 1 0 1 3300ce498d00ce410b 2 15 000 0
+rec 1 1 1 3300ce591b00ce5187 2 15 000 0
+rec 1 0 1 3300cf49e300cf412e 2 15 000 0
+rec 1 1 1 3300cf59f800cf519e 2 15 000 0
+rec 1 0 1 3300d0497600d041dc 2 15 000 0
+rec 1 1 1 3300d0590400d05172 2 15 000 0
+rec 1 0 1 3300d1493a00d14195 2 15 000 0
+rec 1 1 1 3300d159af00d1511a 2 15 000 0
+rec 1 0 1 3300d249f900d24104 2 15 000 0
+rec 1 1 1 3300d2598300d25197 2 15 000 0
+rec 1 0 1 3300d349a000d3417a 2 15 000 0
+rec 1 1 1 3300d3593400d351a8 2 15 000 0
+rec 1 0 1 3300d4494e00d4410d 2 15 000 0
+rec 1 1 1 3300d459c500d451b3 2 15 000 0
+rec 1 0 1 3300d5495000d541bd 2 15 000 0
+rec 1 1 1 3300d5593600d55198 2 15 000 0
+rec 1 0 1 3300d6498b00d64169 2 15 000 0
+rec 1 1 1 3300d6593c00d65163 2 15 000 0
+rec 1 0 1 3300d749b900d74156 2 15 000 0
+rec 1 1 1 3300d7593400d75172 2 15 000 0
+rec 1 0 1 3300d8497c00d8410c 2 15 000 0
+rec 1 1 1 3300d8599b00d85107 2 15 000 0
+rec 1 0 1 3300d949c500d941e2 2 15 000 0
+rec 1 1 1 3300d959e200d9515c 2 15 000 0
+rec 1 0 1 3300da495100da4122 2 15 000 0
+rec 1 1 1 3300da59c500da5186 2 15 000 0
+rec 1 0 1 3300db49f400db41ca 2 15 000 0
+rec 1 1 1 3300db59b000db5134 2 15 000 0
+rec 1 0 1 3300dc491400dc4193 2 15 000 0
+rec 1 1 1 3300dc599400dc513c 2 15 000 0
+rec 1 0 1 3300dd498b00dd41a9 2 15 000 0
+rec 1 1 1 3300dd59bb00dd51c1 2 15 000 0
+rec 1 0 1 3300de49e600de41be 2 15 000 0
+rec 1 1 1 3300de59fc00de51bb 2 15 000 0
+rec 1 0 1 3300df491c00df41cc 2 15 000 0
+rec 1 1 1 3300df59a700df5172 2 15 000 0
+rec 1 0 1 3300e0494100e041d2 2 15 000 0
+rec 1 1 1 3300e059da00e0517f 2 15 000 0
+rec 1 0 1 3300e1497b00e1413a 2 15 000 0
+rec 1 1 1 3300e159ac00e15105 2 15 000 0
+rec 1 0 1 3300e249fe00e241d8 2 15 000 0
+rec 1 1 1 3300e2593f00e25127 2 15 000 0
+rec 1 0 1 3300e349d500e34157 2 15 000 0
+rec 1 1 1 3300e359ce00e351b4 2 15 000 0
+rec 1 0 1 3300e4492400e4418a 2 15 000 0
+rec 1 1 1 3300e459e000e4516b 2 15 000 0
+rec 1 0 1 3300e5499a00e5415c 2 15 000 0
+rec 1 1 1 3300e559d300e551b3 2 15 000 0
+rec 1 0 1 3300e6490400e641c2 2 15 000 0
+rec 1 1 1 3300e659a500e6518b 2 15 000 0
+rec 1 0 1 3300e7494600e7417b 2 15 000 0
+rec 1 1 1 3300e759cb00e751f8 2 15 000 0
+rec 1 0 1 3300e8498a00e84114 2 15 000 0
+rec 1 1 1 3300e8598b00e8516e 2 15 000 0
+rec 1 0 1 3000e949d800e941c5 2 15 000 0
+rec 1 1 1 3300e9599700e9510d 2 15 000 0
+rec 1 0 1 338fa40136ca61b1d9 2 15 000 0
+rec 1 1 1 33f8a799f023b9efd0 2 15 000 0
+rec 1 0 1 3300eb49ee00eb418f 2 15 000 0
+rec 1 1 1 3300eb595c00eb51d4 2 15 000 0
+rec 1 0 1 3300ec49a900ec4149 2 15 000 0
+rec 1 1 1 3300ec59c500ec513c 2 15 000 0
+rec 1 0 1 3300ed497000ed414f 2 15 000 0
+rec 1 1 1 3300ed599b00ed5154 2 15 000 0
+rec 1 0 1 3300ee49ea00ee4176 2 15 000 0
+rec 1 1 1 3300ee59f700ee5118 2 15 000 0
+rec 1 0 1 3300ef491600ef418c 2 15 000 0
+rec 1 1 1 3300ef599c00ef51af 2 15 000 0
+rec 1 0 1 3300f0491600f041e4 2 15 000 0
+rec 1 1 1 3300f0598d00f05184 2 15 000 0
+rec 1 0 1 3300f149fd00f141d9 2 15 000 0
+rec 1 1 1 3300f1596500f151e0 2 15 000 0
+rec 1 0 1 3300f249a700f241f7 2 15 000 0
+rec 1 1 1 3000f259a300f251c5 2 15 000 0
+rec 1 0 1 3300f3490600f3419f 2 15 000 0
+rec 1 1 1 3300f3598b00f351f2 2 15 000 0
+rec 1 0 1 3300f4491500f4416a 2 15 000 0
+rec 1 1 1 3300f459d500f45123 2 15 000 0
+rec 1 0 1 3300f5494900f54170 2 15 000 0
+rec 1 1 1 3300f5598b00f55131 2 15 000 0
+rec 1 0 1 3300f6493700f64153 2 15 000 0
+rec 1 1 1 3300f6594000f651a0 2 15 000 0
+rec 1 0 1 3300f7494000f741eb 2 15 000 0
+rec 1 1 1 3300f7592300f751c6 2 15 000 0
+rec 1 0 1 3300f8492f00f8414b 2 15 000 0
+rec 1 1 1 3300f859ea00f85175 2 15 000 0
+rec 1 0 1 3300f949d600f94170 2 15 000 0
+rec 1 1 1 3300f9597200f951c7 2 15 000 0
+rec 1 0 1 3300fa49ea00fa4156 2 15 000 0
+rec 1 1 1 3300fa59d600fa512f 2 15 000 0
+rec 1 0 1 3300fb491900fb4183 2 15 000 0
+rec 1 1 1 3300fb59c500fb51d1 2 15 000 0
+rec 1 0 1 3300fc49c100fc41b1 2 15 000 0
+rec 1 1 1 3000fc596c00fc51c5 2 15 000 0
+rec 1 0 1 3300fd49fa00fd4185 2 15 000 0
+rec 1 1 1 3300fd59cb00fd5108 2 15 000 0
+rec 1 0 1 3300fe493c00fe414c 2 15 000 0
+rec 1 1 1 3300fe599700fe51c1 2 15 000 0
+rec 1 0 1 3300ff497300ff416e 2 15 000 0
+rec 1 1 1 3300ff59c500ff5106 2 15 000 0
+rec 1 0 1 330100493801004161 2 15 000 0
+rec 1 1 1 330100594c010051b0 2 15 000 0
+rec 1 0 1 33010149a801014106 2 15 000 0
+rec 1 1 1 3301015909010151d5 2 15 000 0
+rec 1 0 1 330102499101024187 2 15 000 0
+rec 1 1 1 330102596f010251d8 2 15 000 0
+rec 1 0 1 33010349f8010341c1 2 15 000 0
+rec 1 1 1 3301035958010351e4 2 15 000 0
+rec 1 0 1 330104498c010441ee 2 15 000 0
+rec 1 1 1 33010459700104514b 2 15 000 0
+rec 1 0 1 330105492f010541fd 2 15 000 0
+rec 1 1 1 330105594301055124 2 15 000 0
+rec 1 0 1 330106493c010641a6 2 15 000 0
+rec 1 1 1 3301065945010651cf 2 15 000 0
+rec 1 0 1 33010749e3010741f6 2 15 000 0
+rec 1 1 1 33010759c501075109 2 15 000 0
+rec 1 0 1 33010849bc0108418c 2 15 000 0
+rec 1 1 1 33010859420108514b 2 15 000 0
+rec 1 0 1 330109494701094119 2 15 000 0
+rec 1 1 1 3301095942010951c8 2 15 000 0
+rec 1 0 1 33010a4970010a41dc 2 15 000 0
+rec 1 1 1 33010a599e010a51bf 2 15 000 0
+rec 1 0 1 33010b4907010b41e2 2 15 000 0
+rec 1 1 1 33010b59d3010b517d 2 15 000 0
+rec 1 0 1 33010c49fc010c412f 2 15 000 0
+rec 1 1 1 33010c599f010c5143 2 15 000 0
+rec 1 0 1 33010d494c010d4177 2 15 000 0
+rec 1 1 1 33010d5911010d518c 2 15 000 0
+rec 1 0 1 33010e4924010e413c 2 15 000 0
+rec 1 1 1 33010e59f8010e5190 2 15 000 0
+rec 1 0 1 33010f498f010f41e6 2 15 000 0
+rec 1 1 1 33010f5973010f5114 2 15 000 0
+rec 1 0 1 330110490701104123 2 15 000 0
+rec 1 1 1 330110599a011051ca 2 15 000 0
+rec 1 0 1 33011149e801114169 2 15 000 0
+rec 1 1 1 33011159e7011151d4 2 15 000 0
+rec 1 0 1 33011249c50112416e 2 15 000 0
+rec 1 1 1 3001125922011251c5 2 15 000 0
+rec 1 0 1 330311119903111099 2 15 000 0
+rec 1 1 1 330311139903111299 2 15 000 0
+rec 1 0 1 330113490001134100 2 15 000 0
+rec 1 1 1 330113590001135100 2 15 000 0
+rec 1 0 1 330114490001144100 2 15 000 0
+rec 1 1 1 330114590001145100 2 15 000 0
+rec 1 0 1 330115490001154100 2 15 000 0
+rec 1 1 1 330115590001155100 2 15 000 0
+rec 1 0 1 3301164905011641fb 2 15 000 0
+rec 1 1 1 33011659c501165118 2 15 000 0
+rec 1 0 1 3301174947011741ae 2 15 000 0
+rec 1 1 1 33011759270117518e 2 15 000 0
+rec 1 0 1 33011849a6011841e0 2 15 000 0
+rec 1 1 1 33011859c5011851ed 2 15 000 0
+rec 1 0 1 33fc5618d21d296893 2 15 000 0
+rec 1 1 1 338d100ae6e18d0d3a 2 15 000 0
+rec 1 0 1 33011a4986011a4187 2 15 000 0
+rec 1 1 1 33011a5961011a5170 2 15 000 0
+rec 1 0 1 33011b4929011b411f 2 15 000 0
+rec 1 1 1 30011b5967011b51c5 2 15 000 0
+rec 1 0 1 33011c49be011c413c 2 15 000 0
+rec 1 1 1 33011c5927011c5127 2 15 000 0
+rec 1 0 1 33011d49ea011d41e7 2 15 000 0
+rec 1 1 1 33011d5958011d51f8 2 15 000 0
+rec 1 0 1 33011e49d8011e411a 2 15 000 0
+rec 1 1 1 33011e5939011e5147 2 15 000 0
+rec 1 0 1 33011f49bd011f417c 2 15 000 0
+rec 1 1 1 33011f5932011f5193 2 15 000 0
+rec 1 0 1 3301204983012041ff 2 15 000 0
+rec 1 1 1 330120598c012051bf 2 15 000 0
+rec 1 0 1 33012149df012141a4 2 15 000 0
+rec 1 1 1 330121595d01215125 2 15 000 0
+rec 1 0 1 33012249bb012241c9 2 15 000 0
+rec 1 1 1 33012259c50122515b 2 15 000 0
+rec 1 0 1 3301234906012341b2 2 15 000 0
+rec 1 1 1 330123598d01235163 2 15 000 0
+rec 1 0 1 33012449de01244114 2 15 000 0
+rec 1 1 1 33012459f5012451d2 2 15 000 0
+rec 1 0 1 33012549ac012541f5 2 15 000 0
+rec 1 1 1 330125599e012551c0 2 15 000 0
+rec 1 0 1 33012649770126413f 2 15 000 0
+rec 1 1 1 33012659100126513c 2 15 000 0
+rec 1 0 1 33012749d001274127 2 15 000 0
+rec 1 1 1 330127596501275117 2 15 000 0
+rec 1 0 1 330128492601284180 2 15 000 0
+rec 1 1 1 33012859c60128513e 2 15 000 0
+rec 1 0 1 330129491501294118 2 15 000 0
+rec 1 1 1 330129597701295164 2 15 000 0
+rec 1 0 1 33012a4931012a416c 2 15 000 0
+rec 1 1 1 33012a5934012a51c4 2 15 000 0
+rec 1 0 1 33012b49ef012b41c2 2 15 000 0
+rec 1 1 1 33012b596a012b513c 2 15 000 0
+rec 1 0 1 33012c492e012c41bc 2 15 000 0
+rec 1 1 1 33012c59bf012c51a6 2 15 000 0
+rec 1 0 1 33012d49c5012d415b 2 15 000 0
+rec 1 1 1 33012d59dc012d514f 2 15 000 0
+rec 1 0 1 33012e494a012e41a5 2 15 000 0
+rec 1 1 1 33012e590e012e516e 2 15 000 0
+rec 1 0 1 33012f498c012f417d 2 15 000 0
+rec 1 1 1 33012f59d1012f51cd 2 15 000 0
+rec 1 0 1 330130493d01304115 2 15 000 0
+rec 1 1 1 33013059230130516e 2 15 000 0
+rec 1 0 1 33013149e601314117 2 15 000 0
+rec 1 1 1 33013159740131515b 2 15 000 0
+rec 1 0 1 3301324930013241cb 2 15 000 0
+rec 1 1 1 33013259440132519a 2 15 000 0
+rec 1 0 1 330133490c0133413c 2 15 000 0
+rec 1 1 1 330133592b013351ce 2 15 000 0
+rec 1 0 1 33013449650134417a 2 15 000 0
+rec 1 1 1 33013459b90134517c 2 15 000 0
+rec 1 0 1 3301354953013541a5 2 15 000 0
+rec 1 1 1 33013559ba01355169 2 15 000 0
+rec 1 0 1 3301364921013641c7 2 15 000 0
+rec 1 1 1 33013659410136519f 2 15 000 0
+rec 1 0 1 33013749c50137414d 2 15 000 0
+rec 1 1 1 33013759d0013751a3 2 15 000 0
+rec 1 0 1 330138499a01384145 2 15 000 0
+rec 1 1 1 330138597c0138516d 2 15 000 0
+rec 1 0 1 33013949d701394131 2 15 000 0
+rec 1 1 1 33013959ac01395186 2 15 000 0
+rec 1 0 1 33013a49ac013a41e8 2 15 000 0
+rec 1 1 1 33013a597e013a5121 2 15 000 0
+rec 1 0 1 33013b49ae013b41f3 2 15 000 0
+rec 1 1 1 33013b59bb013b51ab 2 15 000 0
+rec 1 0 1 30013c494f013c41c5 2 15 000 0
+rec 1 1 1 33013c593e013c513c 2 15 000 0
+rec 1 0 1 33013d497a013d410f 2 15 000 0
+rec 1 1 1 33013d5995013d5118 2 15 000 0
+rec 1 0 1 33013e4942013e4162 2 15 000 0
+rec 1 1 1 33013e59b1013e51e3 2 15 000 0
+rec 1 0 1 33013f49f3013f41f6 2 15 000 0
+rec 1 1 1 33013f5988013f51e2 2 15 000 0
+rec 1 0 1 3001404939014041c5 2 15 000 0
+rec 1 1 1 3301405950014051b7 2 15 000 0
+rec 1 0 1 330141492401414117 2 15 000 0
+rec 1 1 1 330141598301415131 2 15 000 0
+rec 1 0 1 3301424956014241c3 2 15 000 0
+rec 1 1 1 33014259e00142510a 2 15 000 0
+rec 1 0 1 30014349b9014341c5 2 15 000 0
+rec 1 1 1 330143591c01435118 2 15 000 0
+rec 1 0 1 330144497101444156 2 15 000 0
+rec 1 1 1 33014459e7014451e7 2 15 000 0
+rec 1 0 1 330145499c01454153 2 15 000 0
+rec 1 1 1 33014559bb0145516e 2 15 000 0
+rec 1 0 1 33014649360146413e 2 15 000 0
+rec 1 1 1 33014659f8014651c0 2 15 000 0
+rec 1 0 1 3301474970014741ce 2 15 000 0
+rec 1 1 1 33014759af01475162 2 15 000 0
+rec 1 0 1 33014849e7014841f7 2 15 000 0
+rec 1 1 1 33014859bf0148519a 2 15 000 0
+rec 1 0 1 33a43354e8c36e9d8b 2 15 000 0
+rec 1 1 1 33aa4429c69f7cc1df 2 15 000 0
+rec 1 0 1 33014d493c014d41c2 2 15 000 0
+rec 1 1 1 33014d593c014d51bd 2 15 000 0
+rec 1 0 1 33014e4932014e4131 2 15 000 0
+rec 1 1 1 33014e595e014e51f2 2 15 000 0
+rec 1 0 1 33014f4989014f4104 2 15 000 0
+rec 1 1 1 33014f59c5014f511c 2 15 000 0
+rec 1 0 1 330150492a015041bb 2 15 000 0
+rec 1 1 1 33015059ce01505151 2 15 000 0
+rec 1 0 1 330151490401514135 2 15 000 0
+rec 1 1 1 330151590a0151517c 2 15 000 0
+rec 1 0 1 330152496e015241a3 2 15 000 0
+rec 1 1 1 330152590e01525111 2 15 000 0
+rec 1 0 1 33015349e40153411c 2 15 000 0
+rec 1 1 1 33015359460153516e 2 15 000 0
+rec 1 0 1 33015449ba01544131 2 15 000 0
+rec 1 1 1 33015459ab0154514a 2 15 000 0
+rec 1 0 1 330155490c0155415d 2 15 000 0
+rec 1 1 1 33015559b80155512b 2 15 000 0
+rec 1 0 1 330156490901564135 2 15 000 0
+rec 1 1 1 30015659e8015651c5 2 15 000 0
+rec 1 0 1 300157498b015741c5 2 15 000 0
+rec 1 1 1 3301575963015751ee 2 15 000 0
+rec 1 0 1 330158490401584149 2 15 000 0
+rec 1 1 1 33015859ae01585112 2 15 000 0
+rec 1 0 1 3001594929015941c5 2 15 000 0
+rec 1 1 1 330159593c01595144 2 15 000 0
+rec 1 0 1 33015a49f0015a41a0 2 15 000 0
+rec 1 1 1 33015a5994015a5150 2 15 000 0
+rec 1 0 1 33015b49df015b4144 2 15 000 0
+rec 1 1 1 33015b59a0015b513c 2 15 000 0
+rec 1 0 1 33015c49fe015c41e4 2 15 000 0
+rec 1 1 1 33015c5962015c5105 2 15 000 0
+rec 1 0 1 33015d49c9015d41a1 2 15 000 0
+rec 1 1 1 33015d5981015d51fd 2 15 000 0
+rec 1 0 1 33015e4905015e41a7 2 15 000 0
+rec 1 1 1 33015e59e6015e5131 2 15 000 0
+rec 1 0 1 33015f4948015f41b4 2 15 000 0
+rec 1 1 1 33015f59f8015f51c3 2 15 000 0
+rec 1 0 1 33016049030160416c 2 15 000 0
+rec 1 1 1 33016059c5016051ef 2 15 000 0
+rec 1 0 1 330411119904111099 2 15 000 0
+rec 1 1 1 330411139904111299 2 15 000 0
+rec 1 0 1 330161490001614100 2 15 000 0
+rec 1 1 1 330161590001615100 2 15 000 0
+rec 1 0 1 330162490001624100 2 15 000 0
+rec 1 1 1 330162590001625100 2 15 000 0
+rec 1 0 1 330163490001634100 2 15 000 0
+rec 1 1 1 330163590001635100 2 15 000 0
+rec 1 0 1 330164492e016441a2 2 15 000 0
+rec 1 1 1 3001645916016451c5 2 15 000 0
+rec 1 0 1 33016549b801654128 2 15 000 0
+rec 1 1 1 33016559b101655177 2 15 000 0
+rec 1 0 1 33016649d8016641ea 2 15 000 0
+rec 1 1 1 33016659b301665144 2 15 000 0
+rec 1 0 1 33016749ec0167415f 2 15 000 0
+rec 1 1 1 3001675930016751c5 2 15 000 0
+rec 1 0 1 330168490d016841f2 2 15 000 0
+rec 1 1 1 3301685953016851d1 2 15 000 0
+rec 1 0 1 330169491b016941f5 2 15 000 0
+rec 1 1 1 330169590c01695102 2 15 000 0
+rec 1 0 1 30016a493c016a41c5 2 15 000 0
+rec 1 1 1 33016a5947016a5111 2 15 000 0
+rec 1 0 1 33016b49a2016b41f7 2 15 000 0
+rec 1 1 1 33016b59bd016b51d0 2 15 000 0
+rec 1 0 1 33016c493c016c4152 2 15 000 0
+rec 1 1 1 33016c593c016c51ac 2 15 000 0
+rec 1 0 1 33016d491a016d4184 2 15 000 0
+rec 1 1 1 33016d592b016d5123 2 15 000 0
+rec 1 0 1 33016e494a016e4143 2 15 000 0
+rec 1 1 1 33016e593c016e519a 2 15 000 0
+rec 1 0 1 33016f49d3016f41ae 2 15 000 0
+rec 1 1 1 33016f59b8016f5123 2 15 000 0
+rec 1 0 1 330170494201704123 2 15 000 0
+rec 1 1 1 330170593e017051f0 2 15 000 0
+rec 1 0 1 330171491a0171410c 2 15 000 0
+rec 1 1 1 3301715922017151b7 2 15 000 0
+rec 1 0 1 33017249f1017241a4 2 15 000 0
+rec 1 1 1 330172594301725115 2 15 000 0
+rec 1 0 1 330173491c0173416b 2 15 000 0
+rec 1 1 1 330173599e01735136 2 15 000 0
+rec 1 0 1 33017449bb01744142 2 15 000 0
+rec 1 1 1 330174596701745137 2 15 000 0
+rec 1 0 1 330175495e01754131 2 15 000 0
+rec 1 1 1 330175597101755123 2 15 000 0
+rec 1 0 1 33017649d301764131 2 15 000 0
+rec 1 1 1 3301765991017651ec 2 15 000 0
+rec 1 0 1 33518eaaa3ef9afcb6 2 15 000 0
+rec 1 1 1 33f09616b51c408671 2 15 000 0
+rec 1 0 1 33017849b201784140 2 15 000 0
+rec 1 1 1 33017859cb01785162 2 15 000 0
+rec 1 0 1 3301794918017941d1 2 15 000 0
+rec 1 1 1 33017959420179515b 2 15 000 0
+rec 1 0 1 33017a4930017a415d 2 15 000 0
+rec 1 1 1 33017a5928017a518b 2 15 000 0
+rec 1 0 1 33017b49b4017b413c 2 15 000 0
+rec 1 1 1 33017b5968017b514d 2 15 000 0
+rec 1 0 1 33017c495d017c4135 2 15 000 0
+rec 1 1 1 33017c595e017c5162 2 15 000 0
+rec 1 0 1 33017d4925017d4105 2 15 000 0
+rec 1 1 1 33017d5940017d514b 2 15 000 0
+rec 1 0 1 33017e49bc017e41c3 2 15 000 0
+rec 1 1 1 33017e5947017e51bc 2 15 000 0
+rec 1 0 1 33017f4928017f4120 2 15 000 0
+rec 1 1 1 33017f5905017f516b 2 15 000 0
+rec 1 0 1 33018049720180413e 2 15 000 0
+rec 1 1 1 33018059da01805105 2 15 000 0
+rec 1 0 1 330181497701814101 2 15 000 0
+rec 1 1 1 330181594a01815150 2 15 000 0
+rec 1 0 1 33018249c50182417e 2 15 000 0
+rec 1 1 1 330182597f0182516f 2 15 000 0
+rec 1 0 1 33018349a1018341c2 2 15 000 0
+rec 1 1 1 33018359b801835171 2 15 000 0
+rec 1 0 1 330184493c018441a0 2 15 000 0
+rec 1 1 1 300184593c018451c5 2 15 000 0
+rec 1 0 1 330185494c018541f0 2 15 000 0
+rec 1 1 1 33018559e90185516d 2 15 000 0
+rec 1 0 1 330186495b0186413e 2 15 000 0
+rec 1 1 1 330186595a01865179 2 15 000 0
+rec 1 0 1 300187498a018741c5 2 15 000 0
+rec 1 1 1 330187591c018751f7 2 15 000 0
+rec 1 0 1 330188490f0188414c 2 15 000 0
+rec 1 1 1 33018859970188515b 2 15 000 0
+rec 1 0 1 33018949ff0189411d 2 15 000 0
+rec 1 1 1 33018959c50189512f 2 15 000 0
+rec 1 0 1 33018a4948018a4112 2 15 000 0
+rec 1 1 1 33018a59b8018a51e7 2 15 000 0
+rec 1 0 1 33018b4913018b41b6 2 15 000 0
+rec 1 1 1 33018b59c1018b5171 2 15 000 0
+rec 1 0 1 33018c49b2018c416b 2 15 000 0
+rec 1 1 1 33018c593c018c51d6 2 15 000 0
+rec 1 0 1 33018d49c5018d41b1 2 15 000 0
+rec 1 1 1 33018d59a6018d5111 2 15 000 0
+rec 1 0 1 33018e4924018e416d 2 15 000 0
+rec 1 1 1 33018e59e4018e513c 2 15 000 0
+rec 1 0 1 33018f493a018f4107 2 15 000 0
+rec 1 1 1 30018f5939018f51c5 2 15 000 0
+rec 1 0 1 330190498b019041f4 2 15 000 0
+rec 1 1 1 33019059d601905187 2 15 000 0
+rec 1 0 1 330191499401914107 2 15 000 0
+rec 1 1 1 3301915920019151be 2 15 000 0
+rec 1 0 1 3301924920019241ff 2 15 000 0
+rec 1 1 1 33019259e701925103 2 15 000 0
+rec 1 0 1 33019349970193413c 2 15 000 0
+rec 1 1 1 33019359be019351df 2 15 000 0
+rec 1 0 1 3301944976019441ad 2 15 000 0
+rec 1 1 1 33019459eb019451db 2 15 000 0
+rec 1 0 1 33019549a101954118 2 15 000 0
+rec 1 1 1 330195593401955168 2 15 000 0
+rec 1 0 1 330196495b01964151 2 15 000 0
+rec 1 1 1 33019659c30196510e 2 15 000 0
+rec 1 0 1 330197492f019741ac 2 15 000 0
+rec 1 1 1 330197592501975169 2 15 000 0
+rec 1 0 1 330198497f019841d5 2 15 000 0
+rec 1 1 1 33019859b9019851e8 2 15 000 0
+rec 1 0 1 33019949d40199418d 2 15 000 0
+rec 1 1 1 33019959b201995115 2 15 000 0
+rec 1 0 1 33019a4990019a41d3 2 15 000 0
+rec 1 1 1 33019a594f019a519e 2 15 000 0
+rec 1 0 1 33019b4909019b417f 2 15 000 0
+rec 1 1 1 33019b5983019b51fa 2 15 000 0
+rec 1 0 1 33019c491b019c41a2 2 15 000 0
+rec 1 1 1 33019c5958019c51eb 2 15 000 0
+rec 1 0 1 33019d49db019d41ce 2 15 000 0
+rec 1 1 1 33019d5970019d51e9 2 15 000 0
+rec 1 0 1 33019e493c019e4162 2 15 000 0
+rec 1 1 1 33019e594a019e51e6 2 15 000 0
+rec 1 0 1 33019f4931019f417b 2 15 000 0
+rec 1 1 1 33019f5997019f5130 2 15 000 0
+rec 1 0 1 3301a049da01a041cb 2 15 000 0
+rec 1 1 1 3301a0590901a05188 2 15 000 0
+rec 1 0 1 3301a1498201a1414e 2 15 000 0
+rec 1 1 1 3301a1596c01a15125 2 15 000 0
+rec 1 0 1 3301a249c501a24192 2 15 000 0
+rec 1 1 1 3301a2594a01a2518f 2 15 000 0
+rec 1 0 1 3301a3495701a34125 2 15 000 0
+rec 1 1 1 3301a359d601a3519d 2 15 000 0
+rec 1 0 1 3301a4494901a44124 2 15 000 0
+rec 1 1 1 3301a459de01a451b3 2 15 000 0
+rec 1 0 1 3301a5492c01a541e0 2 15 000 0
+rec 1 1 1 3001a5596c01a551c5 2 15 000 0
+rec 1 0 1 3301a6496d01a641c6 2 15 000 0
+rec 1 1 1 3301a6596a01a651c4 2 15 000 0
+rec 1 0 1 33eb43c07107413117 2 15 000 0
+rec 1 1 1 33b2fa0b0473f48031 2 15 000 0
+rec 1 0 1 3301a8491701a84186 2 15 000 0
+rec 1 1 1 3301a8595a01a85104 2 15 000 0
+rec 1 0 1 3301a9499401a94137 2 15 000 0
+rec 1 1 1 3301a959cf01a951ba 2 15 000 0
+rec 1 0 1 3301aa49c801aa414c 2 15 000 0
+rec 1 1 1 3301aa595001aa5176 2 15 000 0
+rec 1 0 1 3301ab49bf01ab41de 2 15 000 0
+rec 1 1 1 3301ab59ff01ab5182 2 15 000 0
+rec 1 0 1 3301ac492701ac4191 2 15 000 0
+rec 1 1 1 3301ac595d01ac5189 2 15 000 0
+rec 1 0 1 3301ad498f01ad4164 2 15 000 0
+rec 1 1 1 3301ad596a01ad5152 2 15 000 0
+rec 1 0 1 3301ae49d801ae41aa 2 15 000 0
+rec 1 1 1 3301ae59a101ae513e 2 15 000 0
+rec 1 0 1 3301af49c501af41e8 2 15 000 0
+rec 1 1 1 3301af593901af51c6 2 15 000 0
+rec 1 0 1 330511119905111099 2 15 000 0
+rec 1 1 1 330511139905111299 2 15 000 0
+rec 1 0 1 3301b0490001b04100 2 15 000 0
+rec 1 1 1 3301b0590001b05100 2 15 000 0
+rec 1 0 1 3301b1490001b14100 2 15 000 0
+rec 1 1 1 3301b1590001b15100 2 15 000 0
+rec 1 0 1 3301b2490001b24100 2 15 000 0
+rec 1 1 1 3301b2590001b25100 2 15 000 0
+rec 1 0 1 3301b349a001b34103 2 15 000 0
+rec 1 1 1 3301b3595201b351cd 2 15 000 0
+rec 1 0 1 3301b4497f01b44139 2 15 000 0
+rec 1 1 1 3301b4593b01b45194 2 15 000 0
+rec 1 0 1 3301b549c501b541b7 2 15 000 0
+rec 1 1 1 3301b5593601b55191 2 15 000 0
+rec 1 0 1 3301b6492201b64144 2 15 000 0
+rec 1 1 1 3301b659c501b651ed 2 15 000 0
+rec 1 0 1 3301b7497e01b741a7 2 15 000 0
+rec 1 1 1 3301b7599201b7513f 2 15 000 0
+rec 1 0 1 3301b8498f01b841a8 2 15 000 0
+rec 1 1 1 3301b8595a01b85162 2 15 000 0
+rec 1 0 1 3301b9490301b941d5 2 15 000 0
+rec 1 1 1 3301b9596101b95175 2 15 000 0
+rec 1 0 1 3301ba49c901ba414e 2 15 000 0
+rec 1 1 1 3301ba596401ba514e 2 15 000 0
+rec 1 0 1 3301bb49fc01bb4113 2 15 000 0
+rec 1 1 1 3301bb597c01bb515f 2 15 000 0
+rec 1 0 1 3301bc49c501bc410b 2 15 000 0
+rec 1 1 1 3301bc599a01bc51bb 2 15 000 0
+rec 1 0 1 3301bd49c001bd41ae 2 15 000 0
+rec 1 1 1 3301bd59a501bd5103 2 15 000 0
+rec 1 0 1 3001be49e801be41c5 2 15 000 0
+rec 1 1 1 3301be595201be51c9 2 15 000 0
+rec 1 0 1 3301bf492b01bf4101 2 15 000 0
+rec 1 1 1 3301bf599d01bf5149 2 15 000 0
+rec 1 0 1 3301c0497d01c041f3 2 15 000 0
+rec 1 1 1 3301c0597601c05190 2 15 000 0
+rec 1 0 1 3301c1493c01c141af 2 15 000 0
+rec 1 1 1 3301c1597b01c15186 2 15 000 0
+rec 1 0 1 3301c2492e01c241f9 2 15 000 0
+rec 1 1 1 3301c259ef01c25102 2 15 000 0
+rec 1 0 1 3301c3495601c341fb 2 15 000 0
+rec 1 1 1 3301c3595001c351a3 2 15 000 0
+rec 1 0 1 3301c449b901c4415a 2 15 000 0
+rec 1 1 1 3301c4592001c45187 2 15 000 0
+rec 1 0 1 3301c549ab01c54167 2 15 000 0
+rec 1 1 1 3301c559ff01c55163 2 15 000 0
+rec 1 0 1 3301c6495f01c6414b 2 15 000 0
+rec 1 1 1 3301c659a201c65138 2 15 000 0
+rec 1 0 1 3001c749d001c741c5 2 15 000 0
+rec 1 1 1 3301c759be01c751a7 2 15 000 0
+rec 1 0 1 3301c849da01c84191 2 15 000 0
+rec 1 1 1 3301c8595301c85108 2 15 000 0
+rec 1 0 1 3301c9497901c9417d 2 15 000 0
+rec 1 1 1 3301c959b101c95140 2 15 000 0
+rec 1 0 1 3301ca495b01ca412c 2 15 000 0
+rec 1 1 1 3301ca59b301ca51a4 2 15 000 0
+rec 1 0 1 3301cb497901cb4188 2 15 000 0
+rec 1 1 1 3001cb597701cb51c5 2 15 000 0
+rec 1 0 1 3301cc49fb01cc41a5 2 15 000 0
+rec 1 1 1 3301cc59c501cc5113 2 15 000 0
+rec 1 0 1 3001cd49d901cd41c5 2 15 000 0
+rec 1 1 1 3301cd590e01cd513a 2 15 000 0
+rec 1 0 1 3301ce498601ce414a 2 15 000 0
+rec 1 1 1 3301ce595401ce510a 2 15 000 0
+rec 1 0 1 3301cf49b901cf4101 2 15 000 0
+rec 1 1 1 3301cf592c01cf513b 2 15 000 0
+rec 1 0 1 3301d0491701d041ec 2 15 000 0
+rec 1 1 1 3301d0593c01d051bf 2 15 000 0
+rec 1 0 1 3301d149cd01d141d1 2 15 000 0
+rec 1 1 1 3301d159f601d151b4 2 15 000 0
+rec 1 0 1 3301d2492701d2419c 2 15 000 0
+rec 1 1 1 3301d2592b01d251ed 2 15 000 0
+rec 1 0 1 3301d3498001d341f9 2 15 000 0
+rec 1 1 1 3301d3599401d351ff 2 15 000 0
+rec 1 0 1 3301d4491f01d4412e 2 15 000 0
+rec 1 1 1 3301d459f301d451ef 2 15 000 0
+rec 1 0 1 3301d5494a01d541a9 2 15 000 0
+rec 1 1 1 3301d5592901d55179 2 15 000 0
+rec 1 0 1 334542aa582a3ae781 2 15 000 0
+rec 1 1 1 33b130677c0cb2a0bf 2 15 000 0
+rec 1 0 1 3301da49d601da4126 2 15 000 0
+rec 1 1 1 3301da592c01da512b 2 15 000 0
+rec 1 0 1 3301db49b501db4170 2 15 000 0
+rec 1 1 1 3301db59ec01db510a 2 15 000 0
+rec 1 0 1 3301dc49c301dc4156 2 15 000 0
+rec 1 1 1 3301dc591a01dc51be 2 15 000 0
+rec 1 0 1 3301dd496701dd413e 2 15 000 0
+rec 1 1 1 3301dd592c01dd5170 2 15 000 0
+rec 1 0 1 3301de495a01de41bb 2 15 000 0
+rec 1 1 1 3301de594e01de518b 2 15 000 0
+rec 1 0 1 3301df49f401df4161 2 15 000 0
+rec 1 1 1 3301df59fc01df518b 2 15 000 0
+rec 1 0 1 3301e049f301e04138 2 15 000 0
+rec 1 1 1 3301e0596901e051db 2 15 000 0
+rec 1 0 1 3301e1497901e14136 2 15 000 0
+rec 1 1 1 3301e1594201e151c0 2 15 000 0
+rec 1 0 1 3301e249d101e24138 2 15 000 0
+rec 1 1 1 3301e2599801e251bd 2 15 000 0
+rec 1 0 1 3301e349c501e3413c 2 15 000 0
+rec 1 1 1 3301e3590d01e3510e 2 15 000 0
+rec 1 0 1 3301e4490b01e441df 2 15 000 0
+rec 1 1 1 3301e4596101e451b2 2 15 000 0
+rec 1 0 1 3301e549f701e541a1 2 15 000 0
+rec 1 1 1 3301e5595201e5511b 2 15 000 0
+rec 1 0 1 3301e649bd01e64182 2 15 000 0
+rec 1 1 1 3301e6590601e65197 2 15 000 0
+rec 1 0 1 3301e749c501e74111 2 15 000 0
+rec 1 1 1 3301e7598b01e751d3 2 15 000 0
+rec 1 0 1 3301e8493c01e841de 2 15 000 0
+rec 1 1 1 3301e8593601e8513a 2 15 000 0
+rec 1 0 1 3301e9491401e941a5 2 15 000 0
+rec 1 1 1 3301e959a101e951e7 2 15 000 0
+rec 1 0 1 3301ea495101ea4197 2 15 000 0
+rec 1 1 1 3301ea595001ea516b 2 15 000 0
+rec 1 0 1 3301eb491501eb4198 2 15 000 0
+rec 1 1 1 3001eb593c01eb51c5 2 15 000 0
+rec 1 0 1 3301ec498901ec41c3 2 15 000 0
+rec 1 1 1 3301ec593201ec51ad 2 15 000 0
+rec 1 0 1 3301ed493201ed4139 2 15 000 0
+rec 1 1 1 3301ed59ac01ed514c 2 15 000 0
+rec 1 0 1 3301ee49e001ee4114 2 15 000 0
+rec 1 1 1 3301ee599d01ee518f 2 15 000 0
+rec 1 0 1 3301ef498001ef41d4 2 15 000 0
+rec 1 1 1 3301ef59fc01ef51c3 2 15 000 0
+rec 1 0 1 3301f0493801f04136 2 15 000 0
+rec 1 1 1 3301f0592101f0518f 2 15 000 0
+rec 1 0 1 3301f1490b01f1414e 2 15 000 0
+rec 1 1 1 3301f159bf01f151a9 2 15 000 0
+rec 1 0 1 3301f2494d01f24111 2 15 000 0
+rec 1 1 1 3301f259ad01f251ab 2 15 000 0
+rec 1 0 1 3301f3499f01f341cb 2 15 000 0
+rec 1 1 1 3301f3597e01f3511f 2 15 000 0
+rec 1 0 1 3301f449ae01f441bd 2 15 000 0
+rec 1 1 1 3301f459dd01f45147 2 15 000 0
+rec 1 0 1 3301f5495601f54171 2 15 000 0
+rec 1 1 1 3301f5594e01f55182 2 15 000 0
+rec 1 0 1 3301f6490001f641c6 2 15 000 0
+rec 1 1 1 3301f659c501f651ab 2 15 000 0
+rec 1 0 1 3301f7491901f7413d 2 15 000 0
+rec 1 1 1 3001f759b001f751c5 2 15 000 0
+rec 1 0 1 3301f849cb01f841ea 2 15 000 0
+rec 1 1 1 3301f8590601f85137 2 15 000 0
+rec 1 0 1 3301f9492b01f941a7 2 15 000 0
+rec 1 1 1 3301f959fd01f95151 2 15 000 0
+rec 1 0 1 3301fa49ab01fa411f 2 15 000 0
+rec 1 1 1 3301fa595401fa51a4 2 15 000 0
+rec 1 0 1 3301fb492a01fb41bb 2 15 000 0
+rec 1 1 1 3301fb59e001fb518d 2 15 000 0
+rec 1 0 1 3301fc49d101fc417b 2 15 000 0
+rec 1 1 1 3301fc594f01fc5197 2 15 000 0
+rec 1 0 1 3301fd493b01fd41ef 2 15 000 0
+rec 1 1 1 3301fd599301fd516b 2 15 000 0
+rec 1 0 1 330611119906111099 2 15 000 0
+rec 1 1 1 330611139906111299 2 15 000 0
+rec 1 0 1 3301fe490001fe4100 2 15 000 0
+rec 1 1 1 3301fe590001fe5100 2 15 000 0
+rec 1 0 1 3301ff490001ff4100 2 15 000 0
+rec 1 1 1 3301ff590001ff5100 2 15 000 0
+rec 1 0 1 330200490002004100 2 15 000 0
+rec 1 1 1 330200590002005100 2 15 000 0
+rec 1 0 1 33020149f4020141df 2 15 000 0
+rec 1 1 1 33020159ed0201513c 2 15 000 0
+rec 1 0 1 33020249ff02024139 2 15 000 0
+rec 1 1 1 330202598c020251f4 2 15 000 0
+rec 1 0 1 33020349c40203419b 2 15 000 0
+rec 1 1 1 3302035956020351fe 2 15 000 0
+rec 1 0 1 331d970603d2684d28 2 15 000 0
+rec 1 1 1 335d27fdd71fbef688 2 15 000 0
+rec 1 0 1 330205490202054148 2 15 000 0
+rec 1 1 1 33020559b202055164 2 15 000 0
+rec 1 0 1 330206499502064118 2 15 000 0
+rec 1 1 1 33020659ab02065164 2 15 000 0
+rec 1 0 1 33020749c3020741ef 2 15 000 0
+rec 1 1 1 330207593d02075127 2 15 000 0
+rec 1 0 1 330208498b020841ba 2 15 000 0
+rec 1 1 1 33020859f40208516b 2 15 000 0
+rec 1 0 1 33020949920209413e 2 15 000 0
+rec 1 1 1 33020959e402095151 2 15 000 0
+rec 1 0 1 33020a49c9020a4100 2 15 000 0
+rec 1 1 1 33020a595b020a5162 2 15 000 0
+rec 1 0 1 33020b4907020b413c 2 15 000 0
+rec 1 1 1 33020b59f2020b51a9 2 15 000 0
+rec 1 0 1 33020c49f6020c410f 2 15 000 0
+rec 1 1 1 33020c59f0020c51da 2 15 000 0
+rec 1 0 1 33020d4937020d4107 2 15 000 0
+rec 1 1 1 33020d59ce020d5114 2 15 000 0
+rec 1 0 1 33020e499b020e414f 2 15 000 0
+rec 1 1 1 33020e59d9020e5138 2 15 000 0
+rec 1 0 1 33020f493f020f4130 2 15 000 0
+rec 1 1 1 33020f599f020f516b 2 15 000 0
+rec 1 0 1 330210492a02104194 2 15 000 0
+rec 1 1 1 330210595702105189 2 15 000 0
+rec 1 0 1 33021149060211416d 2 15 000 0
+rec 1 1 1 330211599202115120 2 15 000 0
+rec 1 0 1 330212494d02124153 2 15 000 0
+rec 1 1 1 330212596102125156 2 15 000 0
+rec 1 0 1 330213499002134151 2 15 000 0
+rec 1 1 1 330213591b0213518a 2 15 000 0
+rec 1 0 1 330214494f021441f2 2 15 000 0
+rec 1 1 1 33021459bc021451b1 2 15 000 0
+rec 1 0 1 330215497602154161 2 15 000 0
+rec 1 1 1 330215592c0215519b 2 15 000 0
+rec 1 0 1 33021649b902164152 2 15 000 0
+rec 1 1 1 330216596c021651fa 2 15 000 0
+rec 1 0 1 33021749ec021741d0 2 15 000 0
+rec 1 1 1 300217592b021751c5 2 15 000 0
+rec 1 0 1 330218493a021841fe 2 15 000 0
+rec 1 1 1 300218593b021851c5 2 15 000 0
+rec 1 0 1 33021949490219417a 2 15 000 0
+rec 1 1 1 3302195972021951f4 2 15 000 0
+rec 1 0 1 33021a49d6021a41f5 2 15 000 0
+rec 1 1 1 33021a595e021a51ad 2 15 000 0
+rec 1 0 1 33021b4937021b41e5 2 15 000 0
+rec 1 1 1 33021b5982021b5132 2 15 000 0
+rec 1 0 1 33021c4904021c41c7 2 15 000 0
+rec 1 1 1 33021c5926021c5112 2 15 000 0
+rec 1 0 1 33021d4991021d413e 2 15 000 0
+rec 1 1 1 33021d59c7021d512f 2 15 000 0
+rec 1 0 1 33021e4949021e4115 2 15 000 0
+rec 1 1 1 33021e59e9021e518e 2 15 000 0
+rec 1 0 1 33021f49b4021f4107 2 15 000 0
+rec 1 1 1 33021f59c5021f5117 2 15 000 0
+rec 1 0 1 3302204911022041c7 2 15 000 0
+rec 1 1 1 33022059480220514f 2 15 000 0
+rec 1 0 1 33022149a502214187 2 15 000 0
+rec 1 1 1 330221598f02215129 2 15 000 0
+rec 1 0 1 330222497e022241fa 2 15 000 0
+rec 1 1 1 330222594102225104 2 15 000 0
+rec 1 0 1 330223493c02234115 2 15 000 0
+rec 1 1 1 33022359810223513c 2 15 000 0
+rec 1 0 1 330224497702244188 2 15 000 0
+rec 1 1 1 33022459df022451b7 2 15 000 0
+rec 1 0 1 330225495f022541a3 2 15 000 0
+rec 1 1 1 3302255942022551c7 2 15 000 0
+rec 1 0 1 33022649340226413c 2 15 000 0
+rec 1 1 1 33022659c5022651ac 2 15 000 0
+rec 1 0 1 3302274934022741a0 2 15 000 0
+rec 1 1 1 33022759a80227512e 2 15 000 0
+rec 1 0 1 3302284915022841a5 2 15 000 0
+rec 1 1 1 33022859d702285111 2 15 000 0
+rec 1 0 1 330229496b02294151 2 15 000 0
+rec 1 1 1 33022959210229516a 2 15 000 0
+rec 1 0 1 33022a490b022a41a5 2 15 000 0
+rec 1 1 1 33022a5920022a51f7 2 15 000 0
+rec 1 0 1 33022b49d4022b414a 2 15 000 0
+rec 1 1 1 33022b599a022b51b7 2 15 000 0
+rec 1 0 1 33022c4992022c41db 2 15 000 0
+rec 1 1 1 33022c598e022c5153 2 15 000 0
+rec 1 0 1 30022d4937022d41c5 2 15 000 0
+rec 1 1 1 33022d599e022d51ea 2 15 000 0
+rec 1 0 1 33022e492c022e41d6 2 15 000 0
+rec 1 1 1 33022e596c022e51d1 2 15 000 0
+rec 1 0 1 33022f49ac022f4194 2 15 000 0
+rec 1 1 1 33022f59f5022f51e0 2 15 000 0
+rec 1 0 1 33023049cc0230418e 2 15 000 0
+rec 1 1 1 330230592502305152 2 15 000 0
+rec 1 0 1 33023149d102314159 2 15 000 0
+rec 1 1 1 33023159b80231515d 2 15 000 0
+rec 1 0 1 330232499d023241b3 2 15 000 0
+rec 1 1 1 3302325976023251d0 2 15 000 0
+rec 1 0 1 330233497c02334100 2 15 000 0
+rec 1 1 1 33023359c502335122 2 15 000 0
+rec 1 0 1 333e215d2ac3633f06 2 15 000 0
+rec 1 1 1 338f554e0276873b5e 2 15 000 0
+rec 1 0 1 330235493c02354183 2 15 000 0
+rec 1 1 1 33023559b70235513b 2 15 000 0
+rec 1 0 1 3302364968023641f5 2 15 000 0
+rec 1 1 1 330236591a02365184 2 15 000 0
+rec 1 0 1 3302374950023741fd 2 15 000 0
+rec 1 1 1 33023759010237515e 2 15 000 0
+rec 1 0 1 330238499d02384197 2 15 000 0
+rec 1 1 1 3002385927023851c5 2 15 000 0
+rec 1 0 1 3302394985023941b7 2 15 000 0
+rec 1 1 1 330239597902395175 2 15 000 0
+rec 1 0 1 33023a49c8023a41ae 2 15 000 0
+rec 1 1 1 33023a5907023a5112 2 15 000 0
+rec 1 0 1 33023b49d5023b4191 2 15 000 0
+rec 1 1 1 33023b5952023b5175 2 15 000 0
+rec 1 0 1 33023c49fd023c418d 2 15 000 0
+rec 1 1 1 33023c594c023c5118 2 15 000 0
+rec 1 0 1 33023d4917023d411b 2 15 000 0
+rec 1 1 1 33023d59cd023d518f 2 15 000 0
+rec 1 0 1 33023e4979023e4128 2 15 000 0
+rec 1 1 1 33023e597d023e5130 2 15 000 0
+rec 1 0 1 30023f49d8023f41c5 2 15 000 0
+rec 1 1 1 33023f59a3023f51ef 2 15 000 0
+rec 1 0 1 330240493c0240415b 2 15 000 0
+rec 1 1 1 330240597b02405148 2 15 000 0
+rec 1 0 1 33024149f60241412a 2 15 000 0
+rec 1 1 1 33024159fd02415127 2 15 000 0
+rec 1 0 1 3302424994024241f9 2 15 000 0
+rec 1 1 1 330242593c0242516e 2 15 000 0
+rec 1 0 1 33024349ae02434140 2 15 000 0
+rec 1 1 1 33024359fc0243514c 2 15 000 0
+rec 1 0 1 330244496402444162 2 15 000 0
+rec 1 1 1 33024459dc02445110 2 15 000 0
+rec 1 0 1 3302454977024541ed 2 15 000 0
+rec 1 1 1 33024559c7024551a1 2 15 000 0
+rec 1 0 1 33024649a902464125 2 15 000 0
+rec 1 1 1 330246596a0246518f 2 15 000 0
+rec 1 0 1 33024749f7024741b7 2 15 000 0
+rec 1 1 1 33024759f4024751d3 2 15 000 0
+rec 1 0 1 330248492102484179 2 15 000 0
+rec 1 1 1 330248593c02485122 2 15 000 0
+rec 1 0 1 33024949fb02494182 2 15 000 0
+rec 1 1 1 330249599202495147 2 15 000 0
+rec 1 0 1 33024a49bb024a4169 2 15 000 0
+rec 1 1 1 33024a5917024a51e8 2 15 000 0
+rec 1 0 1 33024b4979024b4185 2 15 000 0
+rec 1 1 1 33024b59ca024b51f4 2 15 000 0
+rec 1 0 1 33024c498a024c418d 2 15 000 0
+rec 1 1 1 33024c59eb024c5194 2 15 000 0
+rec 1 0 1 330711119907111099 2 15 000 0
+rec 1 1 1 330711139907111299 2 15 000 0
+rec 1 0 1 33024d4900024d4100 2 15 000 0
+rec 1 1 1 33024d5900024d5100 2 15 000 0
+rec 1 0 1 33024e4900024e4100 2 15 000 0
+rec 1 1 1 33024e5900024e5100 2 15 000 0
+rec 1 0 1 33024f4900024f4100 2 15 000 0
+rec 1 1 1 33024f5900024f5100 2 15 000 0
+rec 1 0 1 33025049ea02504140 2 15 000 0
+rec 1 1 1 330250596a0250519f 2 15 000 0
+rec 1 0 1 33025149ca02514122 2 15 000 0
+rec 1 1 1 33025159a202515167 2 15 000 0
+rec 1 0 1 33025249d3025241a6 2 15 000 0
+rec 1 1 1 330252596e02525131 2 15 000 0
+rec 1 0 1 330253494f025341bb 2 15 000 0
+rec 1 1 1 33025359bf025351ff 2 15 000 0
+rec 1 0 1 33025449cf025441a0 2 15 000 0
+rec 1 1 1 33025459e402545164 2 15 000 0
+rec 1 0 1 33025549ff02554158 2 15 000 0
+rec 1 1 1 330255593c02555130 2 15 000 0
+rec 1 0 1 330256490d02564120 2 15 000 0
+rec 1 1 1 330256593b02565114 2 15 000 0
+rec 1 0 1 330257492a0257410b 2 15 000 0
+rec 1 1 1 33025759c0025751fe 2 15 000 0
+rec 1 0 1 33025849c5025841b0 2 15 000 0
+rec 1 1 1 33025859850258516d 2 15 000 0
+rec 1 0 1 33025949e80259412e 2 15 000 0
+rec 1 1 1 330259590002595156 2 15 000 0
+rec 1 0 1 30025a4954025a41c5 2 15 000 0
+rec 1 1 1 33025a5935025a510e 2 15 000 0
+rec 1 0 1 33025b4986025b41bd 2 15 000 0
+rec 1 1 1 33025b5970025b5141 2 15 000 0
+rec 1 0 1 33025c4991025c41f9 2 15 000 0
+rec 1 1 1 33025c59ed025c51dd 2 15 000 0
+rec 1 0 1 33025d491f025d4125 2 15 000 0
+rec 1 1 1 33025d590e025d51b2 2 15 000 0
+rec 1 0 1 33025e496f025e4112 2 15 000 0
+rec 1 1 1 33025e59b0025e51e7 2 15 000 0
+rec 1 0 1 33025f493c025f416a 2 15 000 0
+rec 1 1 1 30025f592e025f51c5 2 15 000 0
+rec 1 0 1 330260492902604129 2 15 000 0
+rec 1 1 1 33026059fd0260514b 2 15 000 0
+rec 1 0 1 3302614961026141cb 2 15 000 0
+rec 1 1 1 33026159c502615194 2 15 000 0
+rec 1 0 1 3002624946026241c5 2 15 000 0
+rec 1 1 1 330262594a026251a4 2 15 000 0
+rec 1 0 1 332cbf6dd5b351c88b 2 15 000 0
+rec 1 1 1 333ca11a1a7e2281ee 2 15 000 0
+rec 1 0 1 33026749020267416d 2 15 000 0
+rec 1 1 1 33026759e60267517f 2 15 000 0
+rec 1 0 1 33026849380268415c 2 15 000 0
+rec 1 1 1 33026859e202685124 2 15 000 0
+rec 1 0 1 3302694919026941d0 2 15 000 0
+rec 1 1 1 330269593802695171 2 15 000 0
+rec 1 0 1 33026a49ce026a4134 2 15 000 0
+rec 1 1 1 33026a59c5026a5138 2 15 000 0
+rec 1 0 1 33026b496e026b41b1 2 15 000 0
+rec 1 1 1 33026b592e026b5162 2 15 000 0
+rec 1 0 1 33026c49c5026c417d 2 15 000 0
+rec 1 1 1 33026c5920026c515e 2 15 000 0
+rec 1 0 1 33026d4982026d413d 2 15 000 0
+rec 1 1 1 33026d5921026d512f 2 15 000 0
+rec 1 0 1 33026e494b026e4148 2 15 000 0
+rec 1 1 1 33026e59fb026e51d9 2 15 000 0
+rec 1 0 1 33026f49c5026f417c 2 15 000 0
+rec 1 1 1 33026f5993026f517c 2 15 000 0
+rec 1 0 1 33027049bd0270411d 2 15 000 0
+rec 1 1 1 3302705973027051f9 2 15 000 0
+rec 1 0 1 33027149bc027141d0 2 15 000 0
+rec 1 1 1 33027159a10271515f 2 15 000 0
+rec 1 0 1 3302724972027241b5 2 15 000 0
+rec 1 1 1 33027259c5027251d6 2 15 000 0
+rec 1 0 1 3302734952027341e9 2 15 000 0
+rec 1 1 1 33027359b90273512f 2 15 000 0
+rec 1 0 1 330274496202744156 2 15 000 0
+rec 1 1 1 33027459af0274517e 2 15 000 0
+rec 1 0 1 33027549e8027541b3 2 15 000 0
+rec 1 1 1 33027559f10275513c 2 15 000 0
+rec 1 0 1 330276490b0276419a 2 15 000 0
+rec 1 1 1 3302765945027651dd 2 15 000 0
+rec 1 0 1 33027749a0027741eb 2 15 000 0
+rec 1 1 1 3302775922027751c1 2 15 000 0
+rec 1 0 1 330278493d027841bc 2 15 000 0
+rec 1 1 1 330278598802785120 2 15 000 0
+rec 1 0 1 330279490a02794175 2 15 000 0
+rec 1 1 1 3302795902027951e6 2 15 000 0
+rec 1 0 1 33027a4908027a41c9 2 15 000 0
+rec 1 1 1 33027a593c027a5129 2 15 000 0
+rec 1 0 1 33027b496f027b4189 2 15 000 0
+rec 1 1 1 33027b59dc027b5125 2 15 000 0
+rec 1 0 1 33027c4968027c41cf 2 15 000 0
+rec 1 1 1 33027c59a0027c5176 2 15 000 0
+rec 1 0 1 33027d493c027d4150 2 15 000 0
+rec 1 1 1 33027d59ec027d51d3 2 15 000 0
+rec 1 0 1 33027e49d9027e41b7 2 15 000 0
+rec 1 1 1 33027e59cc027e51d9 2 15 000 0
+rec 1 0 1 33027f4956027f4141 2 15 000 0
+rec 1 1 1 33027f592e027f5180 2 15 000 0
+rec 1 0 1 33028049bf02804157 2 15 000 0
+rec 1 1 1 33028059670280513c 2 15 000 0
+rec 1 0 1 33028149950281413c 2 15 000 0
+rec 1 1 1 330281595302815137 2 15 000 0
+rec 1 0 1 3302824946028241b5 2 15 000 0
+rec 1 1 1 330282599a02825120 2 15 000 0
+rec 1 0 1 33028349c502834173 2 15 000 0
+rec 1 1 1 330283592702835143 2 15 000 0
+rec 1 0 1 330284490402844145 2 15 000 0
+rec 1 1 1 3302845914028451d8 2 15 000 0
+rec 1 0 1 30028549b4028541c5 2 15 000 0
+rec 1 1 1 33028559bf0285515c 2 15 000 0
+rec 1 0 1 33028649d90286411c 2 15 000 0
+rec 1 1 1 3302865915028651e8 2 15 000 0
+rec 1 0 1 330287498a02874134 2 15 000 0
+rec 1 1 1 330287599f0287513c 2 15 000 0
+rec 1 0 1 33028849e5028841b1 2 15 000 0
+rec 1 1 1 330288593b02885141 2 15 000 0
+rec 1 0 1 330289498c02894149 2 15 000 0
+rec 1 1 1 33028959c0028951c2 2 15 000 0
+rec 1 0 1 33028a49bb028a41df 2 15 000 0
+rec 1 1 1 33028a5976028a51d9 2 15 000 0
+rec 1 0 1 33028b49c8028b41f6 2 15 000 0
+rec 1 1 1 33028b597e028b513d 2 15 000 0
+rec 1 0 1 33028c4935028c4169 2 15 000 0
+rec 1 1 1 33028c59c1028c5130 2 15 000 0
+rec 1 0 1 33028d4993028d410c 2 15 000 0
+rec 1 1 1 33028d594a028d51ef 2 15 000 0
+rec 1 0 1 33028e496b028e417e 2 15 000 0
+rec 1 1 1 33028e5918028e513c 2 15 000 0
+rec 1 0 1 33028f49fd028f417f 2 15 000 0
+rec 1 1 1 33028f5905028f511f 2 15 000 0
+rec 1 0 1 33029049aa029041ea 2 15 000 0
+rec 1 1 1 33029059a50290512c 2 15 000 0
+rec 1 0 1 33029149a302914161 2 15 000 0
+rec 1 1 1 330291590602915118 2 15 000 0
+rec 1 0 1 337bef1a28bedb8327 2 15 000 0
+rec 1 1 1 3302a5153d43b2d921 2 15 000 0
+rec 1 0 1 33029349e002934117 2 15 000 0
+rec 1 1 1 330293596902935130 2 15 000 0
+rec 1 0 1 330294495e02944126 2 15 000 0
+rec 1 1 1 33029459ee0294513c 2 15 000 0
+rec 1 0 1 33029549b0029541e8 2 15 000 0
+rec 1 1 1 33029559fd029551f4 2 15 000 0
+rec 1 0 1 33029649be02964141 2 15 000 0
+rec 1 1 1 330296595102965191 2 15 000 0
+rec 1 0 1 330297497302974103 2 15 000 0
+rec 1 1 1 33029759b302975127 2 15 000 0
+rec 1 0 1 33029849b3029841c8 2 15 000 0
+rec 1 1 1 330298595302985135 2 15 000 0
+rec 1 0 1 330299495802994158 2 15 000 0
+rec 1 1 1 33029959c0029951a1 2 15 000 0
+rec 1 0 1 30029a492b029a41c5 2 15 000 0
+rec 1 1 1 33029a599f029a512a 2 15 000 0
+rec 1 0 1 330811119908111099 2 15 000 0
+rec 1 1 1 330811139908111299 2 15 000 0
+rec 1 0 1 33029b4900029b4100 2 15 000 0
+rec 1 1 1 33029b5900029b5100 2 15 000 0
+rec 1 0 1 33029c4900029c4100 2 15 000 0
+rec 1 1 1 33029c5900029c5100 2 15 000 0
+rec 1 0 1 33029d4900029d4100 2 15 000 0
+rec 1 1 1 33029d5900029d5100 2 15 000 0
+rec 1 0 1 33029e4913029e412e 2 15 000 0
+rec 1 1 1 33029e59e5029e51fc 2 15 000 0
+rec 1 0 1 33029f49dc029f4164 2 15 000 0
+rec 1 1 1 33029f59a0029f514b 2 15 000 0
+rec 1 0 1 3302a0490602a041fd 2 15 000 0
+rec 1 1 1 3302a0599202a051de 2 15 000 0
+rec 1 0 1 3302a149ce02a141d9 2 15 000 0
+rec 1 1 1 3302a159ae02a151ab 2 15 000 0
+rec 1 0 1 3302a2490f02a2415d 2 15 000 0
+rec 1 1 1 3302a2593c02a251af 2 15 000 0
+rec 1 0 1 3302a3492802a341fa 2 15 000 0
+rec 1 1 1 3302a359eb02a351ef 2 15 000 0
+rec 1 0 1 3302a4497c02a4416e 2 15 000 0
+rec 1 1 1 3302a4593c02a4517f 2 15 000 0
+rec 1 0 1 3302a5498b02a54148 2 15 000 0
+rec 1 1 1 3302a559da02a551bc 2 15 000 0
+rec 1 0 1 3302a6496702a6416c 2 15 000 0
+rec 1 1 1 3302a659d302a6510e 2 15 000 0
+rec 1 0 1 3302a7492002a74154 2 15 000 0
+rec 1 1 1 3302a7595202a751b3 2 15 000 0
+rec 1 0 1 3302a849e402a8413c 2 15 000 0
+rec 1 1 1 3302a8592202a85185 2 15 000 0
+rec 1 0 1 3302a949ba02a94156 2 15 000 0
+rec 1 1 1 3302a959af02a951db 2 15 000 0
+rec 1 0 1 3302aa498302aa41f7 2 15 000 0
+rec 1 1 1 3302aa59c502aa51e6 2 15 000 0
+rec 1 0 1 3302ab495202ab414b 2 15 000 0
+rec 1 1 1 3302ab59a402ab5145 2 15 000 0
+rec 1 0 1 3302ac49fd02ac416f 2 15 000 0
+rec 1 1 1 3302ac598b02ac513c 2 15 000 0
+rec 1 0 1 3302ad49c502ad41e6 2 15 000 0
+rec 1 1 1 3302ad595102ad51e8 2 15 000 0
+rec 1 0 1 3302ae49ab02ae41e0 2 15 000 0
+rec 1 1 1 3302ae59e902ae51f6 2 15 000 0
+rec 1 0 1 3302af495b02af41c1 2 15 000 0
+rec 1 1 1 3302af59d702af515f 2 15 000 0
+rec 1 0 1 3302b0497002b0411d 2 15 000 0
+rec 1 1 1 3302b0596902b051e0 2 15 000 0
+rec 1 0 1 3302b1492c02b1411b 2 15 000 0
+rec 1 1 1 3302b159d002b15154 2 15 000 0
+rec 1 0 1 3302b2490d02b2411d 2 15 000 0
+rec 1 1 1 3302b259d802b251a6 2 15 000 0
+rec 1 0 1 3302b3497202b34187 2 15 000 0
+rec 1 1 1 3302b359b502b35126 2 15 000 0
+rec 1 0 1 3302b4492b02b44176 2 15 000 0
+rec 1 1 1 3302b4596c02b45115 2 15 000 0
+rec 1 0 1 3302b549cf02b541fd 2 15 000 0
+rec 1 1 1 3302b559e402b55174 2 15 000 0
+rec 1 0 1 3302b649fb02b6413c 2 15 000 0
+rec 1 1 1 3302b659b602b65127 2 15 000 0
+rec 1 0 1 3002b7498f02b741c5 2 15 000 0
+rec 1 1 1 3302b7599102b75153 2 15 000 0
+rec 1 0 1 3302b849e702b8410f 2 15 000 0
+rec 1 1 1 3302b859e302b8513c 2 15 000 0
+rec 1 0 1 3302b949f702b941b8 2 15 000 0
+rec 1 1 1 3302b9590c02b951ac 2 15 000 0
+rec 1 0 1 3302ba493902ba4100 2 15 000 0
+rec 1 1 1 3302ba59d402ba519a 2 15 000 0
+rec 1 0 1 3302bb49e802bb415f 2 15 000 0
+rec 1 1 1 3302bb59cc02bb5140 2 15 000 0
+rec 1 0 1 3302bc49be02bc413c 2 15 000 0
+rec 1 1 1 3302bc591902bc517e 2 15 000 0
+rec 1 0 1 3302bd497d02bd4163 2 15 000 0
+rec 1 1 1 3302bd593c02bd5180 2 15 000 0
+rec 1 0 1 3302be498202be41a3 2 15 000 0
+rec 1 1 1 3302be598302be510d 2 15 000 0
+rec 1 0 1 3302bf49fe02bf413c 2 15 000 0
+rec 1 1 1 3302bf598002bf5118 2 15 000 0
+rec 1 0 1 3302c049be02c04181 2 15 000 0
+rec 1 1 1 3302c0596402c051ff 2 15 000 0
+rec 1 0 1 33d5259c0979c8a7f5 2 15 000 0
+rec 1 1 1 3336ba1dca52ccf35f 2 15 000 0
+rec 1 0 1 3302c249e302c24145 2 15 000 0
+rec 1 1 1 3302c2596302c251a6 2 15 000 0
+rec 1 0 1 3302c349fc02c34101 2 15 000 0
+rec 1 1 1 3302c359cc02c351af 2 15 000 0
+rec 1 0 1 3302c4492b02c4415e 2 15 000 0
+rec 1 1 1 3302c459a902c45146 2 15 000 0
+rec 1 0 1 3302c549c202c541db 2 15 000 0
+rec 1 1 1 3302c5594402c5514f 2 15 000 0
+rec 1 0 1 3302c649c502c6418f 2 15 000 0
+rec 1 1 1 3002c6591902c651c5 2 15 000 0
+rec 1 0 1 3302c7498302c741f2 2 15 000 0
+rec 1 1 1 3302c7594002c751f7 2 15 000 0
+rec 1 0 1 3302c8498402c84185 2 15 000 0
+rec 1 1 1 3302c8593802c85146 2 15 000 0
+rec 1 0 1 3302c949d802c941e2 2 15 000 0
+rec 1 1 1 3302c959c502c95187 2 15 000 0
+rec 1 0 1 3302ca493c02ca4153 2 15 000 0
+rec 1 1 1 3302ca59f902ca5177 2 15 000 0
+rec 1 0 1 3302cb49ff02cb413c 2 15 000 0
+rec 1 1 1 3302cb592102cb516e 2 15 000 0
+rec 1 0 1 3302cc496d02cc4118 2 15 000 0
+rec 1 1 1 3302cc599102cc518f 2 15 000 0
+rec 1 0 1 3302cd49c502cd415b 2 15 000 0
+rec 1 1 1 3302cd599102cd51ff 2 15 000 0
+rec 1 0 1 3302ce492a02ce410a 2 15 000 0
+rec 1 1 1 3302ce59fe02ce514f 2 15 000 0
+rec 1 0 1 3302cf491102cf4115 2 15 000 0
+rec 1 1 1 3302cf59c502cf5153 2 15 000 0
+rec 1 0 1 3302d0498302d04158 2 15 000 0
+rec 1 1 1 3302d059cb02d0510f 2 15 000 0
+rec 1 0 1 3302d149de02d141b5 2 15 000 0
+rec 1 1 1 3302d159b202d15126 2 15 000 0
+rec 1 0 1 3302d249ae02d24118 2 15 000 0
+rec 1 1 1 3302d2595f02d2519b 2 15 000 0
+rec 1 0 1 3302d349be02d34194 2 15 000 0
+rec 1 1 1 3302d359ea02d35144 2 15 000 0
+rec 1 0 1 3302d449f002d44171 2 15 000 0
+rec 1 1 1 3302d4595802d4513c 2 15 000 0
+rec 1 0 1 3302d5499302d54161 2 15 000 0
+rec 1 1 1 3302d559b702d5510c 2 15 000 0
+rec 1 0 1 3302d649c902d64198 2 15 000 0
+rec 1 1 1 3302d6593c02d65130 2 15 000 0
+rec 1 0 1 3302d7498802d7418b 2 15 000 0
+rec 1 1 1 3302d7595202d75181 2 15 000 0
+rec 1 0 1 3302d8499202d8413c 2 15 000 0
+rec 1 1 1 3302d859c502d851ba 2 15 000 0
+rec 1 0 1 3302d9497102d941e7 2 15 000 0
+rec 1 1 1 3302d9597a02d9512f 2 15 000 0
+rec 1 0 1 3302da49e902da411d 2 15 000 0
+rec 1 1 1 3302da59b502da513e 2 15 000 0
+rec 1 0 1 3302db49d402db41ac 2 15 000 0
+rec 1 1 1 3302db598902db51f8 2 15 000 0
+rec 1 0 1 3302dc490402dc4172 2 15 000 0
+rec 1 1 1 3302dc598102dc5168 2 15 000 0
+rec 1 0 1 3302dd49c502dd418a 2 15 000 0
+rec 1 1 1 3302dd59d502dd5172 2 15 000 0
+rec 1 0 1 3302de496402de4197 2 15 000 0
+rec 1 1 1 3302de596b02de5136 2 15 000 0
+rec 1 0 1 3002df49d502df41c5 2 15 000 0
+rec 1 1 1 3302df591802df51d3 2 15 000 0
+rec 1 0 1 3302e0498a02e041a9 2 15 000 0
+rec 1 1 1 3302e059c502e05171 2 15 000 0
+rec 1 0 1 3302e1498f02e14132 2 15 000 0
+rec 1 1 1 3302e1599a02e151d1 2 15 000 0
+rec 1 0 1 3302e2491202e241c8 2 15 000 0
+rec 1 1 1 3302e2591502e25144 2 15 000 0
+rec 1 0 1 3302e349d902e341b2 2 15 000 0
+rec 1 1 1 3302e359d702e351ac 2 15 000 0
+rec 1 0 1 3302e4494202e441bd 2 15 000 0
+rec 1 1 1 3302e4593c02e45144 2 15 000 0
+rec 1 0 1 3302e549a402e541ec 2 15 000 0
+rec 1 1 1 3302e5599002e551b9 2 15 000 0
+rec 1 0 1 3302e6493202e64153 2 15 000 0
+rec 1 1 1 3302e6594702e65171 2 15 000 0
+rec 1 0 1 3302e7494f02e741cf 2 15 000 0
+rec 1 1 1 3302e7594b02e751df 2 15 000 0
+rec 1 0 1 3302e8499e02e84115 2 15 000 0
+rec 1 1 1 3302e859e302e8515d 2 15 000 0
+rec 1 0 1 3302e9493b02e94117 2 15 000 0
+rec 1 1 1 3302e9598e02e9515d 2 15 000 0
+rec 1 0 1 330911119909111099 2 15 000 0
+rec 1 1 1 330911139909111299 2 15 000 0
+rec 1 0 1 3302ea490002ea4100 2 15 000 0
+rec 1 1 1 3302ea590002ea5100 2 15 000 0
+rec 1 0 1 3302eb490002eb4100 2 15 000 0
+rec 1 1 1 3302eb590002eb5100 2 15 000 0
+rec 1 0 1 3302ec490002ec4100 2 15 000 0
+rec 1 1 1 3302ec590002ec5100 2 15 000 0
+rec 1 0 1 3302ed496702ed4144 2 15 000 0
+rec 1 1 1 3002ed593c02ed51c5 2 15 000 0
+rec 1 0 1 3302ee49f702ee41f8 2 15 000 0
+rec 1 1 1 3302ee594702ee51e2 2 15 000 0
+rec 1 0 1 3302ef49b102ef41f1 2 15 000 0
+rec 1 1 1 3302ef594f02ef51ba 2 15 000 0
+rec 1 0 1 33d5fd7663f0f7df61 2 15 000 0
+rec 1 1 1 331afe4eb177823d81 2 15 000 0
+rec 1 0 1 3302f4496202f44105 2 15 000 0
+rec 1 1 1 3002f459e402f451c5 2 15 000 0
+rec 1 0 1 3302f549b902f5414c 2 15 000 0
+rec 1 1 1 3302f5596102f5510f 2 15 000 0
+rec 1 0 1 3302f649f902f6410a 2 15 000 0
+rec 1 1 1 3302f659b302f651cd 2 15 000 0
+rec 1 0 1 3302f7490602f74160 2 15 000 0
+rec 1 1 1 3302f759a002f7513c 2 15 000 0
+rec 1 0 1 3302f849c502f8413c 2 15 000 0
+rec 1 1 1 3302f8594402f851b2 2 15 000 0
+rec 1 0 1 3302f9493c02f9419c 2 15 000 0
+rec 1 1 1 3302f9591f02f951c0 2 15 000 0
+rec 1 0 1 3302fa492602fa41fe 2 15 000 0
+rec 1 1 1 3302fa59f502fa514f 2 15 000 0
+rec 1 0 1 3302fb49a902fb41ed 2 15 000 0
+rec 1 1 1 3302fb591302fb517c 2 15 000 0
+rec 1 0 1 3302fc49f002fc4119 2 15 000 0
+rec 1 1 1 3302fc598102fc5177 2 15 000 0
+rec 1 0 1 3002fd494002fd41c5 2 15 000 0
+rec 1 1 1 3302fd593c02fd5173 2 15 000 0
+rec 1 0 1 3302fe49de02fe416b 2 15 000 0
+rec 1 1 1 3302fe59bf02fe51b0 2 15 000 0
+rec 1 0 1 3302ff49fa02ff41c9 2 15 000 0
+rec 1 1 1 3302ff59aa02ff51be 2 15 000 0
+rec 1 0 1 33030049e403004150 2 15 000 0
+rec 1 1 1 330300599103005131 2 15 000 0
+rec 1 0 1 33030149be0301418e 2 15 000 0
+rec 1 1 1 330301594b03015131 2 15 000 0
+rec 1 0 1 330302498b0302417a 2 15 000 0
+rec 1 1 1 330302594b03025185 2 15 000 0
+rec 1 0 1 3303034902030341b6 2 15 000 0
+rec 1 1 1 33030359460303510d 2 15 000 0
+rec 1 0 1 330304499503044161 2 15 000 0
+rec 1 1 1 3303045937030451e2 2 15 000 0
+rec 1 0 1 33030549db0305418f 2 15 000 0
+rec 1 1 1 330305599003055168 2 15 000 0
+rec 1 0 1 330306493c030641dd 2 15 000 0
+rec 1 1 1 33030659a90306516c 2 15 000 0
+rec 1 0 1 330307496f030741ae 2 15 000 0
+rec 1 1 1 330307596b0307511c 2 15 000 0
+rec 1 0 1 330308498c03084143 2 15 000 0
+rec 1 1 1 330308593c03085177 2 15 000 0
+rec 1 0 1 33030949cc03094116 2 15 000 0
+rec 1 1 1 330309596503095190 2 15 000 0
+rec 1 0 1 30030a49d7030a41c5 2 15 000 0
+rec 1 1 1 33030a593f030a513f 2 15 000 0
+rec 1 0 1 33030b4901030b4112 2 15 000 0
+rec 1 1 1 30030b59ff030b51c5 2 15 000 0
+rec 1 0 1 33030c4938030c4191 2 15 000 0
+rec 1 1 1 33030c5964030c51e7 2 15 000 0
+rec 1 0 1 33030d49eb030d41d9 2 15 000 0
+rec 1 1 1 33030d59e5030d51d6 2 15 000 0
+rec 1 0 1 33030e499e030e419d 2 15 000 0
+rec 1 1 1 33030e596f030e51a7 2 15 000 0
+rec 1 0 1 33030f49d2030f41cf 2 15 000 0
+rec 1 1 1 33030f5914030f51f9 2 15 000 0
+rec 1 0 1 33031049d603104167 2 15 000 0
+rec 1 1 1 33031059200310514a 2 15 000 0
+rec 1 0 1 330311491a0311411a 2 15 000 0
+rec 1 1 1 3303115916031151d7 2 15 000 0
+rec 1 0 1 33031249c5031241b4 2 15 000 0
+rec 1 1 1 330312595b0312518f 2 15 000 0
+rec 1 0 1 3303134931031341c2 2 15 000 0
+rec 1 1 1 3303135960031351d3 2 15 000 0
+rec 1 0 1 3303144917031441cd 2 15 000 0
+rec 1 1 1 3303145984031451a7 2 15 000 0
+rec 1 0 1 330315499c03154159 2 15 000 0
+rec 1 1 1 330315594b031551ad 2 15 000 0
+rec 1 0 1 330316498203164183 2 15 000 0
+rec 1 1 1 330316596103165124 2 15 000 0
+rec 1 0 1 33031749cb0317411a 2 15 000 0
+rec 1 1 1 330317599d03175187 2 15 000 0
+rec 1 0 1 330318494303184173 2 15 000 0
+rec 1 1 1 33031859ab031851c9 2 15 000 0
+rec 1 0 1 33031949050319411d 2 15 000 0
+rec 1 1 1 330319590a031951df 2 15 000 0
+rec 1 0 1 33031a49d0031a4153 2 15 000 0
+rec 1 1 1 33031a59d2031a51a2 2 15 000 0
+rec 1 0 1 33031b494a031b41e7 2 15 000 0
+rec 1 1 1 33031b59ae031b513c 2 15 000 0
+rec 1 0 1 33031c4902031c41bb 2 15 000 0
+rec 1 1 1 33031c59d9031c51b6 2 15 000 0
+rec 1 0 1 33031d49f3031d418b 2 15 000 0
+rec 1 1 1 33031d5961031d51af 2 15 000 0
+rec 1 0 1 33031e494b031e412a 2 15 000 0
+rec 1 1 1 33031e59fb031e5176 2 15 000 0
+rec 1 0 1 33203f17747046ba53 2 15 000 0
+rec 1 1 1 33007e7a15ab8e734b 2 15 000 0
+rec 1 0 1 33032049710320419f 2 15 000 0
+rec 1 1 1 33032059740320512c 2 15 000 0
+rec 1 0 1 330321492703214103 2 15 000 0
+rec 1 1 1 330321598903215105 2 15 000 0
+rec 1 0 1 330322496d032241ce 2 15 000 0
+rec 1 1 1 330322593e0322513c 2 15 000 0
+rec 1 0 1 33032349b50323417b 2 15 000 0
+rec 1 1 1 33032359a9032351a4 2 15 000 0
+rec 1 0 1 330324493c0324413f 2 15 000 0
+rec 1 1 1 33032459a7032451bd 2 15 000 0
+rec 1 0 1 330325492f032541af 2 15 000 0
+rec 1 1 1 33032559f803255195 2 15 000 0
+rec 1 0 1 33032649c5032641ff 2 15 000 0
+rec 1 1 1 33032659c50326511d 2 15 000 0
+rec 1 0 1 330327492e0327415c 2 15 000 0
+rec 1 1 1 33032759c50327518e 2 15 000 0
+rec 1 0 1 33032849d303284125 2 15 000 0
+rec 1 1 1 33032859f70328512a 2 15 000 0
+rec 1 0 1 3303294995032941f8 2 15 000 0
+rec 1 1 1 33032959850329511c 2 15 000 0
+rec 1 0 1 33032a493a032a4106 2 15 000 0
+rec 1 1 1 33032a593c032a5139 2 15 000 0
+rec 1 0 1 33032b4923032b4143 2 15 000 0
+rec 1 1 1 33032b5952032b511b 2 15 000 0
+rec 1 0 1 33032c4923032c4117 2 15 000 0
+rec 1 1 1 33032c5942032c519f 2 15 000 0
+rec 1 0 1 33032d49ba032d4195 2 15 000 0
+rec 1 1 1 33032d5927032d5181 2 15 000 0
+rec 1 0 1 33032e49a1032e4191 2 15 000 0
+rec 1 1 1 33032e5959032e51c6 2 15 000 0
+rec 1 0 1 33032f49d1032f4139 2 15 000 0
+rec 1 1 1 33032f598d032f5118 2 15 000 0
+rec 1 0 1 33033049df03304198 2 15 000 0
+rec 1 1 1 33033059ed033051f7 2 15 000 0
+rec 1 0 1 33033149eb033141f6 2 15 000 0
+rec 1 1 1 33033159f503315142 2 15 000 0
+rec 1 0 1 330332492703324187 2 15 000 0
+rec 1 1 1 33033259270332517c 2 15 000 0
+rec 1 0 1 33033349ae033341c8 2 15 000 0
+rec 1 1 1 330333597703335126 2 15 000 0
+rec 1 0 1 330334493c0334413b 2 15 000 0
+rec 1 1 1 330334597a033451c4 2 15 000 0
+rec 1 0 1 330335498c03354158 2 15 000 0
+rec 1 1 1 330335595e033551d8 2 15 000 0
+rec 1 0 1 330336499703364150 2 15 000 0
+rec 1 1 1 33033659b703365143 2 15 000 0
+rec 1 0 1 330337491b0337414f 2 15 000 0
+rec 1 1 1 33033759c503375176 2 15 000 0
+rec 1 0 1 330a1111990a111099 2 15 000 0
+rec 1 1 1 330a1113990a111299 2 15 000 0
+rec 1 0 1 330338490003384100 2 15 000 0
+rec 1 1 1 330338590003385100 2 15 000 0
+rec 1 0 1 330339490003394100 2 15 000 0
+rec 1 1 1 330339590003395100 2 15 000 0
+rec 1 0 1 33033a4900033a4100 2 15 000 0
+rec 1 1 1 33033a5900033a5100 2 15 000 0
+rec 1 0 1 33033b4973033b4153 2 15 000 0
+rec 1 1 1 33033b59b1033b51d8 2 15 000 0
+rec 1 0 1 33033c49c3033c4145 2 15 000 0
+rec 1 1 1 33033c593c033c5194 2 15 000 0
+rec 1 0 1 33033d4945033d418a 2 15 000 0
+rec 1 1 1 33033d59d5033d51b4 2 15 000 0
+rec 1 0 1 33033e494f033e41f3 2 15 000 0
+rec 1 1 1 33033e5973033e517b 2 15 000 0
+rec 1 0 1 33033f496a033f416e 2 15 000 0
+rec 1 1 1 33033f59fc033f5197 2 15 000 0
+rec 1 0 1 330340495b034041a6 2 15 000 0
+rec 1 1 1 33034059600340515d 2 15 000 0
+rec 1 0 1 33034149b303414131 2 15 000 0
+rec 1 1 1 330341598103415139 2 15 000 0
+rec 1 0 1 33034249f9034241f6 2 15 000 0
+rec 1 1 1 3303425923034251f4 2 15 000 0
+rec 1 0 1 330343496e0343416b 2 15 000 0
+rec 1 1 1 33034359060343518e 2 15 000 0
+rec 1 0 1 3303444949034441c1 2 15 000 0
+rec 1 1 1 33034459860344519e 2 15 000 0
+rec 1 0 1 330345495603454151 2 15 000 0
+rec 1 1 1 33034559700345511c 2 15 000 0
+rec 1 0 1 330346491a03464165 2 15 000 0
+rec 1 1 1 330346597d03465182 2 15 000 0
+rec 1 0 1 33034749020347415b 2 15 000 0
+rec 1 1 1 330347591d0347518a 2 15 000 0
+rec 1 0 1 3303484904034841dd 2 15 000 0
+rec 1 1 1 33034859df0348518f 2 15 000 0
+rec 1 0 1 330349493c0349418e 2 15 000 0
+rec 1 1 1 33034959b7034951a9 2 15 000 0
+rec 1 0 1 33034a496d034a4120 2 15 000 0
+rec 1 1 1 33034a59d2034a519f 2 15 000 0
+rec 1 0 1 33034b492c034b41d2 2 15 000 0
+rec 1 1 1 33034b591b034b51db 2 15 000 0
+rec 1 0 1 33034c49f4034c4146 2 15 000 0
+rec 1 1 1 33034c59f7034c5156 2 15 000 0
+rec 1 0 1 33034d493c034d41a2 2 15 000 0
+rec 1 1 1 30034d59af034d51c5 2 15 000 0
+rec 1 0 1 336443cc21d5a3fc0c 2 15 000 0
+rec 1 1 1 333033c4adf2da05d5 2 15 000 0
+rec 1 0 1 33034f4940034f4159 2 15 000 0
+rec 1 1 1 33034f59c5034f516d 2 15 000 0
+rec 1 0 1 33035049c50350411f 2 15 000 0
+rec 1 1 1 330350593a035051fd 2 15 000 0
+rec 1 0 1 33035149140351419c 2 15 000 0
+rec 1 1 1 33035159220351510b 2 15 000 0
+rec 1 0 1 330352499a03524104 2 15 000 0
+rec 1 1 1 33035259ed03525169 2 15 000 0
+rec 1 0 1 330353493c0353411d 2 15 000 0
+rec 1 1 1 33035359ee03535132 2 15 000 0
+rec 1 0 1 33035449dd03544120 2 15 000 0
+rec 1 1 1 33035459e60354510e 2 15 000 0
+rec 1 0 1 330355498003554188 2 15 000 0
+rec 1 1 1 330355599f03555112 2 15 000 0
+rec 1 0 1 330356490303564142 2 15 000 0
+rec 1 1 1 33035659090356518a 2 15 000 0
+rec 1 0 1 33035749d903574100 2 15 000 0
+rec 1 1 1 330357590d0357511f 2 15 000 0
+rec 1 0 1 330358498303584192 2 15 000 0
+rec 1 1 1 330358597b03585168 2 15 000 0
+rec 1 0 1 33035949830359417c 2 15 000 0
+rec 1 1 1 3303595925035951c3 2 15 000 0
+rec 1 0 1 33035a498d035a41c9 2 15 000 0
+rec 1 1 1 33035a5927035a512f 2 15 000 0
+rec 1 0 1 33035b4936035b41ea 2 15 000 0
+rec 1 1 1 33035b59c5035b5179 2 15 000 0
+rec 1 0 1 33035c49e3035c41b8 2 15 000 0
+rec 1 1 1 33035c5945035c51a9 2 15 000 0
+rec 1 0 1 33035d493c035d41bb 2 15 000 0
+rec 1 1 1 33035d59d8035d51a4 2 15 000 0
+rec 1 0 1 33035e496a035e4127 2 15 000 0
+rec 1 1 1 33035e594a035e5113 2 15 000 0
+rec 1 0 1 33035f4916035f4137 2 15 000 0
+rec 1 1 1 33035f590b035f5161 2 15 000 0
+rec 1 0 1 330360491a03604187 2 15 000 0
+rec 1 1 1 3303605932036051a9 2 15 000 0
+rec 1 0 1 3303614984036141ed 2 15 000 0
+rec 1 1 1 33036159bd0361512c 2 15 000 0
+rec 1 0 1 33036249ed036241ed 2 15 000 0
+rec 1 1 1 3303625991036251ef 2 15 000 0
+rec 1 0 1 33036349d003634192 2 15 000 0
+rec 1 1 1 3303635971036351cd 2 15 000 0
+rec 1 0 1 33036449c5036441b3 2 15 000 0
+rec 1 1 1 330364598a03645159 2 15 000 0
+rec 1 0 1 33036549ff036541af 2 15 000 0
+rec 1 1 1 33036559860365513a 2 15 000 0
+rec 1 0 1 330366492803664128 2 15 000 0
+rec 1 1 1 330366593c03665106 2 15 000 0
+rec 1 0 1 3303674949036741ef 2 15 000 0
+rec 1 1 1 330367597d0367519d 2 15 000 0
+rec 1 0 1 33036849c103684131 2 15 000 0
+rec 1 1 1 3303685940036851ec 2 15 000 0
+rec 1 0 1 33036949f003694159 2 15 000 0
+rec 1 1 1 3303695950036951c6 2 15 000 0
+rec 1 0 1 33036a4925036a41fa 2 15 000 0
+rec 1 1 1 33036a59a9036a51e8 2 15 000 0
+rec 1 0 1 33036b49f4036b414e 2 15 000 0
+rec 1 1 1 33036b59d8036b518a 2 15 000 0
+rec 1 0 1 33036c49b9036c41f6 2 15 000 0
+rec 1 1 1 33036c592f036c5179 2 15 000 0
+rec 1 0 1 33036d4927036d41bd 2 15 000 0
+rec 1 1 1 33036d59cd036d5151 2 15 000 0
+rec 1 0 1 33036e49a7036e4120 2 15 000 0
+rec 1 1 1 33036e5916036e51e4 2 15 000 0
+rec 1 0 1 33036f497c036f41c8 2 15 000 0
+rec 1 1 1 33036f59f5036f51d2 2 15 000 0
+rec 1 0 1 33037049050370414c 2 15 000 0
+rec 1 1 1 330370590403705128 2 15 000 0
+rec 1 0 1 330371492f03714132 2 15 000 0
+rec 1 1 1 3303715929037151a1 2 15 000 0
+rec 1 0 1 3303724931037241b4 2 15 000 0
+rec 1 1 1 330372590f0372517e 2 15 000 0
+rec 1 0 1 330373494903734187 2 15 000 0
+rec 1 1 1 330373599a0373514f 2 15 000 0
+rec 1 0 1 33037449b103744165 2 15 000 0
+rec 1 1 1 33037459d80374513a 2 15 000 0
+rec 1 0 1 330375499d037541a1 2 15 000 0
+rec 1 1 1 33037559150375518a 2 15 000 0
+rec 1 0 1 33037649c50376414a 2 15 000 0
+rec 1 1 1 3003765935037651c5 2 15 000 0
+rec 1 0 1 330377496103774118 2 15 000 0
+rec 1 1 1 330377592f03775147 2 15 000 0
+rec 1 0 1 330378498f037841c1 2 15 000 0
+rec 1 1 1 330378599e03785165 2 15 000 0
+rec 1 0 1 30037949dc037941c5 2 15 000 0
+rec 1 1 1 33037959e20379519c 2 15 000 0
+rec 1 0 1 33037a491c037a4116 2 15 000 0
+rec 1 1 1 33037a5922037a51af 2 15 000 0
+rec 1 0 1 33037b4929037b4129 2 15 000 0
+rec 1 1 1 33037b59b9037b51e3 2 15 000 0
+rec 1 0 1 33037c4995037c416d 2 15 000 0
+rec 1 1 1 33037c59c5037c5125 2 15 000 0
+rec 1 0 1 33037d4950037d4156 2 15 000 0
+rec 1 1 1 33037d59fc037d51c0 2 15 000 0
+rec 1 0 1 338d1e49521cce2566 2 15 000 0
+rec 1 1 1 332521e3c3fe1c21c7 2 15 000 0
+rec 1 0 1 3303824986038241ed 2 15 000 0
+rec 1 1 1 33038259a803825191 2 15 000 0
+rec 1 0 1 330383498b03834186 2 15 000 0
+rec 1 1 1 33038359c0038351e8 2 15 000 0
+rec 1 0 1 33038449a603844181 2 15 000 0
+rec 1 1 1 330384590003845153 2 15 000 0
+rec 1 0 1 300385499e038541c5 2 15 000 0
+rec 1 1 1 330385593c038551c0 2 15 000 0
+rec 1 0 1 330b1111990b111099 2 15 000 0
+rec 1 1 1 330b1113990b111299 2 15 000 0
+rec 1 0 1 330386490003864100 2 15 000 0
+rec 1 1 1 330386590003865100 2 15 000 0
+rec 1 0 1 330387490003874100 2 15 000 0
+rec 1 1 1 330387590003875100 2 15 000 0
+rec 1 0 1 330388490003884100 2 15 000 0
+rec 1 1 1 330388590003885100 2 15 000 0
+rec 1 0 1 330389496303894125 2 15 000 0
+rec 1 1 1 3303895961038951ba 2 15 000 0
+rec 1 0 1 33038a49ed038a4116 2 15 000 0
+rec 1 1 1 33038a593d038a51b0 2 15 000 0
+rec 1 0 1 33038b49dd038b414e 2 15 000 0
+rec 1 1 1 33038b59c5038b512f 2 15 000 0
+rec 1 0 1 33038c49c6038c4145 2 15 000 0
+rec 1 1 1 33038c59dd038c513c 2 15 000 0
+rec 1 0 1 30038d4911038d41c5 2 15 000 0
+rec 1 1 1 33038d593b038d51d9 2 15 000 0
+rec 1 0 1 33038e49d6038e4117 2 15 000 0
+rec 1 1 1 33038e59f5038e516e 2 15 000 0
+rec 1 0 1 33038f499f038f41df 2 15 000 0
+rec 1 1 1 33038f593c038f511a 2 15 000 0
+rec 1 0 1 330390499303904147 2 15 000 0
+rec 1 1 1 330390591403905190 2 15 000 0
+rec 1 0 1 33039149200391419a 2 15 000 0
+rec 1 1 1 33039159c50391517a 2 15 000 0
+rec 1 0 1 330392490f0392419a 2 15 000 0
+rec 1 1 1 33039259940392515a 2 15 000 0
+rec 1 0 1 330393498b0393415f 2 15 000 0
+rec 1 1 1 3303935924039351a2 2 15 000 0
+rec 1 0 1 3303944929039441f8 2 15 000 0
+rec 1 1 1 330394593c039451a9 2 15 000 0
+rec 1 0 1 330395499d039541db 2 15 000 0
+rec 1 1 1 33039559320395513c 2 15 000 0
+rec 1 0 1 330396499c039641be 2 15 000 0
+rec 1 1 1 33039659a7039651a3 2 15 000 0
+rec 1 0 1 33039749ee03974168 2 15 000 0
+rec 1 1 1 3303975913039751c0 2 15 000 0
+rec 1 0 1 330398490003984170 2 15 000 0
+rec 1 1 1 33039859ba0398517e 2 15 000 0
+rec 1 0 1 33039949c0039941d7 2 15 000 0
+rec 1 1 1 33039959a5039951dd 2 15 000 0
+rec 1 0 1 33039a49ce039a418e 2 15 000 0
+rec 1 1 1 33039a593c039a5175 2 15 000 0
+rec 1 0 1 33039b49ef039b41ac 2 15 000 0
+rec 1 1 1 33039b595e039b51d0 2 15 000 0
+rec 1 0 1 33039c493f039c41b4 2 15 000 0
+rec 1 1 1 33039c5939039c51d0 2 15 000 0
+rec 1 0 1 33039d4990039d41b2 2 15 000 0
+rec 1 1 1 33039d5945039d513c 2 15 000 0
+rec 1 0 1 33039e497c039e4150 2 15 000 0
+rec 1 1 1 33039e593c039e51fc 2 15 000 0
+rec 1 0 1 33039f49bb039f413c 2 15 000 0
+rec 1 1 1 33039f596b039f51db 2 15 000 0
+rec 1 0 1 3303a0496503a041ee 2 15 000 0
+rec 1 1 1 3303a0591c03a05112 2 15 000 0
+rec 1 0 1 3303a149d503a14122 2 15 000 0
+rec 1 1 1 3303a159eb03a151d6 2 15 000 0
+rec 1 0 1 3303a2495103a24109 2 15 000 0
+rec 1 1 1 3303a259e403a2513c 2 15 000 0
+rec 1 0 1 3303a349a703a34114 2 15 000 0
+rec 1 1 1 3303a359b703a351e7 2 15 000 0
+rec 1 0 1 3303a4490403a4415d 2 15 000 0
+rec 1 1 1 3303a459a003a4515e 2 15 000 0
+rec 1 0 1 3303a549f603a54100 2 15 000 0
+rec 1 1 1 3303a5593c03a551ad 2 15 000 0
+rec 1 0 1 3303a6493803a6413c 2 15 000 0
+rec 1 1 1 3303a6594e03a65183 2 15 000 0
+rec 1 0 1 3303a749dd03a74182 2 15 000 0
+rec 1 1 1 3303a759fa03a7513c 2 15 000 0
+rec 1 0 1 3303a8498d03a841a0 2 15 000 0
+rec 1 1 1 3303a8594803a85102 2 15 000 0
+rec 1 0 1 3303a9493103a94135 2 15 000 0
+rec 1 1 1 3303a959f203a951e8 2 15 000 0
+rec 1 0 1 3303aa490103aa416f 2 15 000 0
+rec 1 1 1 3303aa592b03aa51b4 2 15 000 0
+rec 1 0 1 3303ab494503ab41be 2 15 000 0
+rec 1 1 1 3303ab59b403ab51c0 2 15 000 0
+rec 1 0 1 336abd53054d89404a 2 15 000 0
+rec 1 1 1 3383f1e8e4bb799a52 2 15 000 0
+rec 1 0 1 3003ad496803ad41c5 2 15 000 0
+rec 1 1 1 3303ad591803ad517d 2 15 000 0
+rec 1 0 1 3303ae494403ae41c4 2 15 000 0
+rec 1 1 1 3303ae59e703ae51c1 2 15 000 0
+rec 1 0 1 3303af493203af41da 2 15 000 0
+rec 1 1 1 3303af596303af51ab 2 15 000 0
+rec 1 0 1 3303b0494d03b04114 2 15 000 0
+rec 1 1 1 3303b059ff03b051de 2 15 000 0
+rec 1 0 1 3303b149e603b14177 2 15 000 0
+rec 1 1 1 3303b159d703b15182 2 15 000 0
+rec 1 0 1 3303b249b503b2411a 2 15 000 0
+rec 1 1 1 3303b2593e03b2514c 2 15 000 0
+rec 1 0 1 3303b349de03b34176 2 15 000 0
+rec 1 1 1 3303b3596c03b351a5 2 15 000 0
+rec 1 0 1 3303b449c503b44165 2 15 000 0
+rec 1 1 1 3303b459c003b4513c 2 15 000 0
+rec 1 0 1 3303b5498803b54125 2 15 000 0
+rec 1 1 1 3303b559ea03b55132 2 15 000 0
+rec 1 0 1 3303b6492503b6417f 2 15 000 0
+rec 1 1 1 3303b6599a03b6510b 2 15 000 0
+rec 1 0 1 3303b7492503b74132 2 15 000 0
+rec 1 1 1 3303b759cd03b751fb 2 15 000 0
+rec 1 0 1 3003b849b403b841c5 2 15 000 0
+rec 1 1 1 3303b8590003b85176 2 15 000 0
+rec 1 0 1 3303b949e803b941bf 2 15 000 0
+rec 1 1 1 3303b959b903b951fb 2 15 000 0
+rec 1 0 1 3303ba493c03ba414a 2 15 000 0
+rec 1 1 1 3303ba590403ba51bb 2 15 000 0
+rec 1 0 1 3303bb49ac03bb415f 2 15 000 0
+rec 1 1 1 3003bb59aa03bb51c5 2 15 000 0
+rec 1 0 1 3303bc493803bc419e 2 15 000 0
+rec 1 1 1 3303bc59b503bc51c4 2 15 000 0
+rec 1 0 1 3303bd492e03bd415c 2 15 000 0
+rec 1 1 1 3303bd59a203bd511d 2 15 000 0
+rec 1 0 1 3303be49ec03be41f7 2 15 000 0
+rec 1 1 1 3303be593503be51c9 2 15 000 0
+rec 1 0 1 3303bf493703bf4102 2 15 000 0
+rec 1 1 1 3303bf599403bf512e 2 15 000 0
+rec 1 0 1 3303c049a903c0415b 2 15 000 0
+rec 1 1 1 3303c059a803c0515d 2 15 000 0
+rec 1 0 1 3303c1496b03c14167 2 15 000 0
+rec 1 1 1 3303c1594903c15112 2 15 000 0
+rec 1 0 1 3303c2494d03c24158 2 15 000 0
+rec 1 1 1 3303c259be03c25104 2 15 000 0
+rec 1 0 1 3303c3497903c34189 2 15 000 0
+rec 1 1 1 3303c359a803c351d7 2 15 000 0
+rec 1 0 1 3303c449c703c44168 2 15 000 0
+rec 1 1 1 3303c4591803c45161 2 15 000 0
+rec 1 0 1 3303c5490503c541a1 2 15 000 0
+rec 1 1 1 3303c5599203c551f3 2 15 000 0
+rec 1 0 1 3003c6496c03c641c5 2 15 000 0
+rec 1 1 1 3303c659c203c6513c 2 15 000 0
+rec 1 0 1 3303c749e203c74143 2 15 000 0
+rec 1 1 1 3303c7593c03c75183 2 15 000 0
+rec 1 0 1 3303c8497d03c8410c 2 15 000 0
+rec 1 1 1 3303c8594f03c85144 2 15 000 0
+rec 1 0 1 3303c949f403c94112 2 15 000 0
+rec 1 1 1 3303c959bf03c95123 2 15 000 0
+rec 1 0 1 3303ca496903ca4103 2 15 000 0
+rec 1 1 1 3303ca591903ca51b2 2 15 000 0
+rec 1 0 1 3303cb49c503cb41ad 2 15 000 0
+rec 1 1 1 3303cb594703cb51c4 2 15 000 0
+rec 1 0 1 3303cc49f803cc410d 2 15 000 0
+rec 1 1 1 3303cc593c03cc513c 2 15 000 0
+rec 1 0 1 3303cd496703cd410e 2 15 000 0
+rec 1 1 1 3303cd59ba03cd513e 2 15 000 0
+rec 1 0 1 3303ce497703ce4197 2 15 000 0
+rec 1 1 1 3003ce59fa03ce51c5 2 15 000 0
+rec 1 0 1 3303cf496103cf413f 2 15 000 0
+rec 1 1 1 3303cf593c03cf51f2 2 15 000 0
+rec 1 0 1 3303d0493d03d0410d 2 15 000 0
+rec 1 1 1 3303d059ed03d0516e 2 15 000 0
+rec 1 0 1 3003d1493f03d141c5 2 15 000 0
+rec 1 1 1 3303d1595b03d151a2 2 15 000 0
+rec 1 0 1 3303d2499003d2416f 2 15 000 0
+rec 1 1 1 3303d259fd03d25176 2 15 000 0
+rec 1 0 1 3303d3493c03d3411f 2 15 000 0
+rec 1 1 1 3303d359a003d3513c 2 15 000 0
+rec 1 0 1 3303d4497e03d4411b 2 15 000 0
+rec 1 1 1 3303d4592c03d45169 2 15 000 0
+rec 1 0 1 330c1111990c111099 2 15 000 0
+rec 1 1 1 330c1113990c111299 2 15 000 0
+rec 1 0 1 3303d5490003d54100 2 15 000 0
+rec 1 1 1 3303d5590003d55100 2 15 000 0
+rec 1 0 1 3303d6490003d64100 2 15 000 0
+rec 1 1 1 3303d6590003d65100 2 15 000 0
+rec 1 0 1 3303d7490003d74100 2 15 000 0
+rec 1 1 1 3303d7590003d75100 2 15 000 0
+rec 1 0 1 3303d8499e03d8413c 2 15 000 0
+rec 1 1 1 3303d8594103d8511b 2 15 000 0
+rec 1 0 1 3303d949c903d94101 2 15 000 0
+rec 1 1 1 3303d959c503d951c1 2 15 000 0
+rec 1 0 1 3303da493c03da41df 2 15 000 0
+rec 1 1 1 3303da590203da5197 2 15 000 0
+rec 1 0 1 33a2aa77a2f943d3f3 2 15 000 0
+rec 1 1 1 33ba89ec2946ceeb24 2 15 000 0
+rec 1 0 1 3303dc491303dc41c6 2 15 000 0
+rec 1 1 1 3303dc591803dc5190 2 15 000 0
+rec 1 0 1 3303dd49e903dd4151 2 15 000 0
+rec 1 1 1 3303dd591603dd51f9 2 15 000 0
+rec 1 0 1 3303de496503de4104 2 15 000 0
+rec 1 1 1 3303de596703de51ac 2 15 000 0
+rec 1 0 1 3303df493803df411d 2 15 000 0
+rec 1 1 1 3303df593c03df51b3 2 15 000 0
+rec 1 0 1 3303e049c703e04140 2 15 000 0
+rec 1 1 1 3303e059ca03e05140 2 15 000 0
+rec 1 0 1 3303e1496303e14144 2 15 000 0
+rec 1 1 1 3303e1592203e15190 2 15 000 0
+rec 1 0 1 3303e2498003e241bb 2 15 000 0
+rec 1 1 1 3303e259df03e25187 2 15 000 0
+rec 1 0 1 3303e349e903e341c4 2 15 000 0
+rec 1 1 1 3003e3590803e351c5 2 15 000 0
+rec 1 0 1 3303e449a203e44119 2 15 000 0
+rec 1 1 1 3303e4593c03e451ac 2 15 000 0
+rec 1 0 1 3303e549e203e54191 2 15 000 0
+rec 1 1 1 3303e5596303e5511c 2 15 000 0
+rec 1 0 1 3303e649f403e641f2 2 15 000 0
+rec 1 1 1 3303e6594c03e651ca 2 15 000 0
+rec 1 0 1 3303e7493d03e74109 2 15 000 0
+rec 1 1 1 3303e7598e03e751d8 2 15 000 0
+rec 1 0 1 3003e8493703e841c5 2 15 000 0
+rec 1 1 1 3303e8591803e85184 2 15 000 0
+rec 1 0 1 3303e9495d03e94188 2 15 000 0
+rec 1 1 1 3303e9599a03e95103 2 15 000 0
+rec 1 0 1 3303ea495a03ea414d 2 15 000 0
+rec 1 1 1 3303ea598203ea51f4 2 15 000 0
+rec 1 0 1 3303eb49c503eb4128 2 15 000 0
+rec 1 1 1 3303eb59aa03eb51ab 2 15 000 0
+rec 1 0 1 3303ec49bc03ec4114 2 15 000 0
+rec 1 1 1 3303ec59d103ec511a 2 15 000 0
+rec 1 0 1 3303ed49c503ed413c 2 15 000 0
+rec 1 1 1 3303ed592f03ed511f 2 15 000 0
+rec 1 0 1 3303ee490203ee415a 2 15 000 0
+rec 1 1 1 3303ee598003ee51a1 2 15 000 0
+rec 1 0 1 3303ef493003ef4168 2 15 000 0
+rec 1 1 1 3303ef591203ef51a7 2 15 000 0
+rec 1 0 1 3303f0490e03f0413b 2 15 000 0
+rec 1 1 1 3303f0591603f0510e 2 15 000 0
+rec 1 0 1 3303f1498803f141d2 2 15 000 0
+rec 1 1 1 3303f1597003f15137 2 15 000 0
+rec 1 0 1 3303f249ce03f24109 2 15 000 0
+rec 1 1 1 3303f2597703f25140 2 15 000 0
+rec 1 0 1 3303f349d203f34127 2 15 000 0
+rec 1 1 1 3303f3592a03f3514e 2 15 000 0
+rec 1 0 1 3303f449f703f441ee 2 15 000 0
+rec 1 1 1 3303f459af03f4517e 2 15 000 0
+rec 1 0 1 3303f5493d03f541eb 2 15 000 0
+rec 1 1 1 3303f5595703f5517d 2 15 000 0
+rec 1 0 1 3003f6499803f641c5 2 15 000 0
+rec 1 1 1 3303f6591603f651a9 2 15 000 0
+rec 1 0 1 3303f7497603f741ac 2 15 000 0
+rec 1 1 1 3303f759a903f75135 2 15 000 0
+rec 1 0 1 3303f849dc03f841f2 2 15 000 0
+rec 1 1 1 3303f859c503f851fb 2 15 000 0
+rec 1 0 1 3303f9491d03f9413d 2 15 000 0
+rec 1 1 1 3303f9592a03f95172 2 15 000 0
+rec 1 0 1 3303fa498c03fa41f7 2 15 000 0
+rec 1 1 1 3303fa593d03fa5118 2 15 000 0
+rec 1 0 1 3303fb49a003fb418b 2 15 000 0
+rec 1 1 1 3303fb59ea03fb51c9 2 15 000 0
+rec 1 0 1 3303fc49dc03fc4119 2 15 000 0
+rec 1 1 1 3303fc594803fc51d4 2 15 000 0
+rec 1 0 1 3303fd49fa03fd4126 2 15 000 0
+rec 1 1 1 3303fd593103fd5109 2 15 000 0
+rec 1 0 1 3303fe49ca03fe4101 2 15 000 0
+rec 1 1 1 3303fe597103fe510b 2 15 000 0
+rec 1 0 1 3303ff494603ff4164 2 15 000 0
+rec 1 1 1 3303ff592003ff511c 2 15 000 0
+rec 1 0 1 330400493c04004122 2 15 000 0
+rec 1 1 1 33040059ce04005154 2 15 000 0
+rec 1 0 1 330401493c04014128 2 15 000 0
+rec 1 1 1 33040159e7040151fe 2 15 000 0
+rec 1 0 1 33040249110402411d 2 15 000 0
+rec 1 1 1 300402593d040251c5 2 15 000 0
+rec 1 0 1 33040349b004034157 2 15 000 0
+rec 1 1 1 330403599804035152 2 15 000 0
+rec 1 0 1 33040449ff0404419a 2 15 000 0
+rec 1 1 1 3304045918040451db 2 15 000 0
+rec 1 0 1 33040549ae0405416d 2 15 000 0
+rec 1 1 1 330405598404055112 2 15 000 0
+rec 1 0 1 30040649eb040641c5 2 15 000 0
+rec 1 1 1 3304065940040651c4 2 15 000 0
+rec 1 0 1 33040749c5040741d6 2 15 000 0
+rec 1 1 1 33040759a6040751bc 2 15 000 0
+rec 1 0 1 33040849cc0408413b 2 15 000 0
+rec 1 1 1 33040859170408519f 2 15 000 0
+rec 1 0 1 3304094980040941a7 2 15 000 0
+rec 1 1 1 33040959a1040951a5 2 15 000 0
+rec 1 0 1 33040a4921040a41c7 2 15 000 0
+rec 1 1 1 33040a59ca040a511f 2 15 000 0
+rec 1 0 1 33f4d2d9ae69d2bb47 2 15 000 0
+rec 1 1 1 33d87b0624939ec39e 2 15 000 0
+rec 1 0 1 33040f49b5040f410e 2 15 000 0
+rec 1 1 1 33040f59b0040f5173 2 15 000 0
+rec 1 0 1 330410497504104111 2 15 000 0
+rec 1 1 1 33041059510410515f 2 15 000 0
+rec 1 0 1 330411498b041141a5 2 15 000 0
+rec 1 1 1 330411592f041151d6 2 15 000 0
+rec 1 0 1 33041249df041241a7 2 15 000 0
+rec 1 1 1 3304125949041251f3 2 15 000 0
+rec 1 0 1 33041349db04134111 2 15 000 0
+rec 1 1 1 33041359ab041351b8 2 15 000 0
+rec 1 0 1 3304144947041441f0 2 15 000 0
+rec 1 1 1 33041459c304145140 2 15 000 0
+rec 1 0 1 330415498404154188 2 15 000 0
+rec 1 1 1 330415590c0415511b 2 15 000 0
+rec 1 0 1 330416492f04164162 2 15 000 0
+rec 1 1 1 33041659f1041651a3 2 15 000 0
+rec 1 0 1 33041749b7041741fc 2 15 000 0
+rec 1 1 1 330417592204175152 2 15 000 0
+rec 1 0 1 330418493c0418412a 2 15 000 0
+rec 1 1 1 33041859ab041851f3 2 15 000 0
+rec 1 0 1 3304194974041941ba 2 15 000 0
+rec 1 1 1 330419591f041951b2 2 15 000 0
+rec 1 0 1 33041a499a041a4175 2 15 000 0
+rec 1 1 1 33041a59a8041a51a9 2 15 000 0
+rec 1 0 1 33041b4951041b4153 2 15 000 0
+rec 1 1 1 33041b59c5041b5104 2 15 000 0
+rec 1 0 1 33041c4928041c41df 2 15 000 0
+rec 1 1 1 33041c5992041c517d 2 15 000 0
+rec 1 0 1 33041d4983041d412a 2 15 000 0
+rec 1 1 1 33041d5913041d5156 2 15 000 0
+rec 1 0 1 33041e49d0041e419d 2 15 000 0
+rec 1 1 1 33041e59bf041e51d8 2 15 000 0
+rec 1 0 1 33041f492b041f41bc 2 15 000 0
+rec 1 1 1 33041f5901041f514d 2 15 000 0
+rec 1 0 1 33042049e60420419e 2 15 000 0
+rec 1 1 1 33042059120420511d 2 15 000 0
+rec 1 0 1 3004214920042141c5 2 15 000 0
+rec 1 1 1 33042159cc04215177 2 15 000 0
+rec 1 0 1 33042249ca04224198 2 15 000 0
+rec 1 1 1 33042259b604225154 2 15 000 0
+rec 1 0 1 330d1111990d111099 2 15 000 0
+rec 1 1 1 330d1113990d111299 2 15 000 0
+rec 1 0 1 330423490004234100 2 15 000 0
+rec 1 1 1 330423590004235100 2 15 000 0
+rec 1 0 1 330424490004244100 2 15 000 0
+rec 1 1 1 330424590004245100 2 15 000 0
+rec 1 0 1 330425490004254100 2 15 000 0
+rec 1 1 1 330425590004255100 2 15 000 0
+rec 1 0 1 33042649c504264170 2 15 000 0
+rec 1 1 1 33042659d404265145 2 15 000 0
+rec 1 0 1 33042749b204274141 2 15 000 0
+rec 1 1 1 33042759cf04275144 2 15 000 0
+rec 1 0 1 330428490104284165 2 15 000 0
+rec 1 1 1 33042859c5042851e8 2 15 000 0
+rec 1 0 1 33042949070429414d 2 15 000 0
+rec 1 1 1 330429599b042951fe 2 15 000 0
+rec 1 0 1 33042a4956042a41f7 2 15 000 0
+rec 1 1 1 33042a5901042a512e 2 15 000 0
+rec 1 0 1 33042b49a0042b4109 2 15 000 0
+rec 1 1 1 33042b598e042b517f 2 15 000 0
+rec 1 0 1 33042c492e042c41dc 2 15 000 0
+rec 1 1 1 33042c59f9042c51bf 2 15 000 0
+rec 1 0 1 33042d49c5042d418f 2 15 000 0
+rec 1 1 1 33042d5925042d5193 2 15 000 0
+rec 1 0 1 33042e4998042e4138 2 15 000 0
+rec 1 1 1 33042e590c042e5180 2 15 000 0
+rec 1 0 1 33042f49be042f41c2 2 15 000 0
+rec 1 1 1 33042f5921042f511b 2 15 000 0
+rec 1 0 1 33043049490430413c 2 15 000 0
+rec 1 1 1 33043059b504305146 2 15 000 0
+rec 1 0 1 330431490404314106 2 15 000 0
+rec 1 1 1 33043159a804315136 2 15 000 0
+rec 1 0 1 33043249450432412f 2 15 000 0
+rec 1 1 1 33043259dc0432518c 2 15 000 0
+rec 1 0 1 33043349ed043341cf 2 15 000 0
+rec 1 1 1 33043359f504335106 2 15 000 0
+rec 1 0 1 330434493a04344103 2 15 000 0
+rec 1 1 1 33043459fa0434513c 2 15 000 0
+rec 1 0 1 330435490d043541c4 2 15 000 0
+rec 1 1 1 33043559f60435517a 2 15 000 0
+rec 1 0 1 33043649b40436418c 2 15 000 0
+rec 1 1 1 3304365969043651c3 2 15 000 0
+rec 1 0 1 3304374914043741ae 2 15 000 0
+rec 1 1 1 330437595904375111 2 15 000 0
+rec 1 0 1 330438493c04384122 2 15 000 0
+rec 1 1 1 33043859650438517c 2 15 000 0
+rec 1 0 1 33f9f7b59abe18277f 2 15 000 0
+rec 1 1 1 33282760794a878629 2 15 000 0
+rec 1 0 1 33043a49f5043a4160 2 15 000 0
+rec 1 1 1 33043a59f7043a51ff 2 15 000 0
+rec 1 0 1 33043b498d043b41f8 2 15 000 0
+rec 1 1 1 33043b59cd043b51bd 2 15 000 0
+rec 1 0 1 33043c490d043c4148 2 15 000 0
+rec 1 1 1 33043c59a8043c5162 2 15 000 0
+rec 1 0 1 33043d4989043d41ec 2 15 000 0
+rec 1 1 1 33043d59a0043d5140 2 15 000 0
+rec 1 0 1 33043e49d6043e41c6 2 15 000 0
+rec 1 1 1 33043e5994043e517f 2 15 000 0
+rec 1 0 1 33043f496a043f41c8 2 15 000 0
+rec 1 1 1 33043f5949043f51e7 2 15 000 0
+rec 1 0 1 330440497d04404193 2 15 000 0
+rec 1 1 1 33044059b204405135 2 15 000 0
+rec 1 0 1 33044149f104414179 2 15 000 0
+rec 1 1 1 33044159a8044151cd 2 15 000 0
+rec 1 0 1 330442492a04424126 2 15 000 0
+rec 1 1 1 330442590e0442513c 2 15 000 0
+rec 1 0 1 33044349c50443412e 2 15 000 0
+rec 1 1 1 33044359e204435109 2 15 000 0
+rec 1 0 1 33044449ca044441e6 2 15 000 0
+rec 1 1 1 330444598504445132 2 15 000 0
+rec 1 0 1 33044549a904454128 2 15 000 0
+rec 1 1 1 33044559cc0445519b 2 15 000 0
+rec 1 0 1 330446498d0446410b 2 15 000 0
+rec 1 1 1 330446594e04465126 2 15 000 0
+rec 1 0 1 33044749f804474124 2 15 000 0
+rec 1 1 1 33044759fe0447513b 2 15 000 0
+rec 1 0 1 33044849b1044841fb 2 15 000 0
+rec 1 1 1 330448598c0448517c 2 15 000 0
+rec 1 0 1 33044949ba044941ae 2 15 000 0
+rec 1 1 1 33044959f2044951be 2 15 000 0
+rec 1 0 1 33044a490e044a41a5 2 15 000 0
+rec 1 1 1 33044a5935044a5105 2 15 000 0
+rec 1 0 1 33044b494d044b4107 2 15 000 0
+rec 1 1 1 33044b59e2044b51cc 2 15 000 0
+rec 1 0 1 33044c493c044c4140 2 15 000 0
+rec 1 1 1 33044c59ac044c510c 2 15 000 0
+rec 1 0 1 33044d4980044d41d1 2 15 000 0
+rec 1 1 1 33044d5914044d51b8 2 15 000 0
+rec 1 0 1 33044e490f044e417a 2 15 000 0
+rec 1 1 1 33044e59c2044e51cc 2 15 000 0
+rec 1 0 1 33044f499e044f41af 2 15 000 0
+rec 1 1 1 33044f5908044f5117 2 15 000 0
+rec 1 0 1 33045049710450417a 2 15 000 0
+rec 1 1 1 33045059c5045051f7 2 15 000 0
+rec 1 0 1 330451499d045141d2 2 15 000 0
+rec 1 1 1 3304515902045151af 2 15 000 0
+rec 1 0 1 330452493c04524149 2 15 000 0
+rec 1 1 1 33045259fc04525137 2 15 000 0
+rec 1 0 1 3304534904045341a8 2 15 000 0
+rec 1 1 1 33045359cd045351f7 2 15 000 0
+rec 1 0 1 330454498b04544198 2 15 000 0
+rec 1 1 1 3304545910045451bd 2 15 000 0
+rec 1 0 1 33045549e7045541fe 2 15 000 0
+rec 1 1 1 330455599004555135 2 15 000 0
+rec 1 0 1 33045649b904564121 2 15 000 0
+rec 1 1 1 330456598d04565188 2 15 000 0
+rec 1 0 1 300457494c045741c5 2 15 000 0
+rec 1 1 1 33045759ea045751ee 2 15 000 0
+rec 1 0 1 33045849230458417c 2 15 000 0
+rec 1 1 1 33045859460458514b 2 15 000 0
+rec 1 0 1 330459493c0459417d 2 15 000 0
+rec 1 1 1 330459596404595174 2 15 000 0
+rec 1 0 1 30045a4916045a41c5 2 15 000 0
+rec 1 1 1 33045a59c0045a519f 2 15 000 0
+rec 1 0 1 33045b49c5045b4132 2 15 000 0
+rec 1 1 1 33045b59a3045b5114 2 15 000 0
+rec 1 0 1 33045c49c1045c41fb 2 15 000 0
+rec 1 1 1 33045c5913045c51a1 2 15 000 0
+rec 1 0 1 33045d49b6045d41aa 2 15 000 0
+rec 1 1 1 33045d593c045d51cb 2 15 000 0
+rec 1 0 1 33045e492c045e416d 2 15 000 0
+rec 1 1 1 33045e59fc045e51eb 2 15 000 0
+rec 1 0 1 33045f49b3045f41d6 2 15 000 0
+rec 1 1 1 33045f59e5045f51c7 2 15 000 0
+rec 1 0 1 33046049750460419e 2 15 000 0
+rec 1 1 1 330460599504605190 2 15 000 0
+rec 1 0 1 33046149f5046141a9 2 15 000 0
+rec 1 1 1 330461592a04615127 2 15 000 0
+rec 1 0 1 33046249d504624119 2 15 000 0
+rec 1 1 1 33046259de046251f7 2 15 000 0
+rec 1 0 1 330463495a04634173 2 15 000 0
+rec 1 1 1 33046359bd046351a1 2 15 000 0
+rec 1 0 1 330464492604644113 2 15 000 0
+rec 1 1 1 33046459fe046451e4 2 15 000 0
+rec 1 0 1 330465494504654170 2 15 000 0
+rec 1 1 1 33046559500465515b 2 15 000 0
+rec 1 0 1 330466493104664169 2 15 000 0
+rec 1 1 1 330466593f0466517e 2 15 000 0
+rec 1 0 1 33046749690467414c 2 15 000 0
+rec 1 1 1 330467596e046751f4 2 15 000 0
+rec 1 0 1 330468496d046841a4 2 15 000 0
+rec 1 1 1 330468590304685188 2 15 000 0
+rec 1 0 1 337578c58cc9392a1c 2 15 000 0
+rec 1 1 1 330357b0ad13b87ad0 2 15 000 0
+rec 1 0 1 33046a4917046a4168 2 15 000 0
+rec 1 1 1 33046a59e3046a516a 2 15 000 0
+rec 1 0 1 33046b49d1046b410a 2 15 000 0
+rec 1 1 1 33046b5942046b5158 2 15 000 0
+rec 1 0 1 33046c49e5046c4137 2 15 000 0
+rec 1 1 1 33046c59e8046c518a 2 15 000 0
+rec 1 0 1 33046d49c9046d41b4 2 15 000 0
+rec 1 1 1 33046d59ff046d513c 2 15 000 0
+rec 1 0 1 33046e4912046e41a1 2 15 000 0
+rec 1 1 1 33046e5989046e5122 2 15 000 0
+rec 1 0 1 33046f49a7046f41ba 2 15 000 0
+rec 1 1 1 33046f5946046f51ee 2 15 000 0
+rec 1 0 1 330470491204704118 2 15 000 0
+rec 1 1 1 33047059b604705128 2 15 000 0
+rec 1 0 1 330471496f04714168 2 15 000 0
+rec 1 1 1 330471590304715102 2 15 000 0
+rec 1 0 1 330e1111990e111099 2 15 000 0
+rec 1 1 1 330e1113990e111299 2 15 000 0
+rec 1 0 1 330472490004724100 2 15 000 0
+rec 1 1 1 330472590004725100 2 15 000 0
+rec 1 0 1 330473490004734100 2 15 000 0
+rec 1 1 1 330473590004735100 2 15 000 0
+rec 1 0 1 330474490004744100 2 15 000 0
+rec 1 1 1 330474590004745100 2 15 000 0
+rec 1 0 1 33047549f4047541c8 2 15 000 0
+rec 1 1 1 33047559a904755147 2 15 000 0
+rec 1 0 1 330476495e04764153 2 15 000 0
+rec 1 1 1 33047659cb047651ca 2 15 000 0
+rec 1 0 1 330477497f04774114 2 15 000 0
+rec 1 1 1 3304775976047751b4 2 15 000 0
+rec 1 0 1 33047849f80478419a 2 15 000 0
+rec 1 1 1 330478590104785114 2 15 000 0
+rec 1 0 1 330479495a04794180 2 15 000 0
+rec 1 1 1 33047959cf04795194 2 15 000 0
+rec 1 0 1 33047a4953047a41be 2 15 000 0
+rec 1 1 1 33047a5904047a514e 2 15 000 0
+rec 1 0 1 33047b4932047b4113 2 15 000 0
+rec 1 1 1 33047b593f047b5164 2 15 000 0
+rec 1 0 1 33047c4953047c4176 2 15 000 0
+rec 1 1 1 33047c593c047c514c 2 15 000 0
+rec 1 0 1 33047d4979047d4197 2 15 000 0
+rec 1 1 1 33047d595b047d51a9 2 15 000 0
+rec 1 0 1 33047e4980047e41ac 2 15 000 0
+rec 1 1 1 33047e59a6047e515d 2 15 000 0
+rec 1 0 1 33047f4917047f4193 2 15 000 0
+rec 1 1 1 33047f5930047f5145 2 15 000 0
+rec 1 0 1 330480494604804129 2 15 000 0
+rec 1 1 1 3304805918048051ad 2 15 000 0
+rec 1 0 1 3304814908048141b2 2 15 000 0
+rec 1 1 1 33048159280481515b 2 15 000 0
+rec 1 0 1 33048249ab048241cb 2 15 000 0
+rec 1 1 1 330482594d048251f3 2 15 000 0
+rec 1 0 1 33048349b704834118 2 15 000 0
+rec 1 1 1 33048359d60483513e 2 15 000 0
+rec 1 0 1 33048449c5048441aa 2 15 000 0
+rec 1 1 1 33048459a90484513c 2 15 000 0
+rec 1 0 1 33048549ac048541ea 2 15 000 0
+rec 1 1 1 30048559d3048551c5 2 15 000 0
+rec 1 0 1 330486499f048641ad 2 15 000 0
+rec 1 1 1 330486597004865163 2 15 000 0
+rec 1 0 1 33048749ef048741d8 2 15 000 0
+rec 1 1 1 3304875940048751dd 2 15 000 0
+rec 1 0 1 33048849d30488414c 2 15 000 0
+rec 1 1 1 33048859bd04885136 2 15 000 0
+rec 1 0 1 3004894959048941c5 2 15 000 0
+rec 1 1 1 330489596f04895173 2 15 000 0
+rec 1 0 1 33048a49e4048a41da 2 15 000 0
+rec 1 1 1 33048a5951048a5182 2 15 000 0
+rec 1 0 1 33048b493c048b414d 2 15 000 0
+rec 1 1 1 33048b5969048b513c 2 15 000 0
+rec 1 0 1 33048c49bc048c4147 2 15 000 0
+rec 1 1 1 33048c5993048c51ec 2 15 000 0
+rec 1 0 1 33048d49c5048d4195 2 15 000 0
+rec 1 1 1 33048d593c048d513c 2 15 000 0
+rec 1 0 1 30048e49c5048e41c5 2 15 000 0
+rec 1 1 1 33048e59d9048e513c 2 15 000 0
+rec 1 0 1 33048f493e048f4122 2 15 000 0
+rec 1 1 1 33048f5911048f513c 2 15 000 0
+rec 1 0 1 33049049a50490416c 2 15 000 0
+rec 1 1 1 33049059ba049051f0 2 15 000 0
+rec 1 0 1 330491493c0491419d 2 15 000 0
+rec 1 1 1 33049159aa049151f6 2 15 000 0
+rec 1 0 1 33049249c904924116 2 15 000 0
+rec 1 1 1 33049259fb049251cb 2 15 000 0
+rec 1 0 1 330493496904934126 2 15 000 0
+rec 1 1 1 3304935945049351eb 2 15 000 0
+rec 1 0 1 330494496504944107 2 15 000 0
+rec 1 1 1 330494599f04945130 2 15 000 0
+rec 1 0 1 33049549c504954165 2 15 000 0
+rec 1 1 1 330495598b04955187 2 15 000 0
+rec 1 0 1 33049649eb049641f6 2 15 000 0
+rec 1 1 1 3304965935049651a2 2 15 000 0
+rec 1 0 1 330497490c0497415c 2 15 000 0
+rec 1 1 1 330497595204975191 2 15 000 0
+rec 1 0 1 33013a7bba31caa2fd 2 15 000 0
+rec 1 1 1 33aa1d7f3188cd6049 2 15 000 0
+rec 1 0 1 330499497004994143 2 15 000 0
+rec 1 1 1 33049959ad04995176 2 15 000 0
+rec 1 0 1 33049a497c049a418f 2 15 000 0
+rec 1 1 1 33049a5974049a5110 2 15 000 0
+rec 1 0 1 33049b495e049b41a8 2 15 000 0
+rec 1 1 1 33049b597a049b5186 2 15 000 0
+rec 1 0 1 33049c4961049c41ca 2 15 000 0
+rec 1 1 1 33049c5965049c51e8 2 15 000 0
+rec 1 0 1 33049d4984049d4193 2 15 000 0
+rec 1 1 1 33049d59a5049d51fb 2 15 000 0
+rec 1 0 1 33049e4980049e411d 2 15 000 0
+rec 1 1 1 33049e5964049e51a8 2 15 000 0
+rec 1 0 1 33049f4935049f41cc 2 15 000 0
+rec 1 1 1 33049f5983049f51b4 2 15 000 0
+rec 1 0 1 3304a0496c04a041a0 2 15 000 0
+rec 1 1 1 3304a0594e04a051c6 2 15 000 0
+rec 1 0 1 3304a1490504a1413d 2 15 000 0
+rec 1 1 1 3304a159f204a15190 2 15 000 0
+rec 1 0 1 3304a2490004a24132 2 15 000 0
+rec 1 1 1 3304a2590b04a2511f 2 15 000 0
+rec 1 0 1 3304a349b604a34116 2 15 000 0
+rec 1 1 1 3304a3593604a351fe 2 15 000 0
+rec 1 0 1 3304a449c704a441a8 2 15 000 0
+rec 1 1 1 3304a459ea04a451f8 2 15 000 0
+rec 1 0 1 3304a5497104a54101 2 15 000 0
+rec 1 1 1 3304a5597d04a55103 2 15 000 0
+rec 1 0 1 3304a649f004a641be 2 15 000 0
+rec 1 1 1 3304a6597904a65149 2 15 000 0
+rec 1 0 1 3304a749d404a741f9 2 15 000 0
+rec 1 1 1 3304a7597104a751a0 2 15 000 0
+rec 1 0 1 3304a8491304a84189 2 15 000 0
+rec 1 1 1 3304a859a104a851be 2 15 000 0
+rec 1 0 1 3304a9495904a941bc 2 15 000 0
+rec 1 1 1 3304a959a604a95157 2 15 000 0
+rec 1 0 1 3304aa495d04aa41c8 2 15 000 0
+rec 1 1 1 3304aa596004aa516b 2 15 000 0
+rec 1 0 1 3304ab493904ab41ce 2 15 000 0
+rec 1 1 1 3304ab597c04ab519a 2 15 000 0
+rec 1 0 1 3304ac49b004ac4113 2 15 000 0
+rec 1 1 1 3304ac597304ac513e 2 15 000 0
+rec 1 0 1 3304ad496704ad4141 2 15 000 0
+rec 1 1 1 3304ad591204ad5108 2 15 000 0
+rec 1 0 1 3304ae49a304ae414d 2 15 000 0
+rec 1 1 1 3304ae59a304ae51d8 2 15 000 0
+rec 1 0 1 3304af491004af4137 2 15 000 0
+rec 1 1 1 3304af596f04af511c 2 15 000 0
+rec 1 0 1 3304b0493204b041b4 2 15 000 0
+rec 1 1 1 3304b0594604b0514e 2 15 000 0
+rec 1 0 1 3304b149c304b141f5 2 15 000 0
+rec 1 1 1 3304b1598f04b151b9 2 15 000 0
+rec 1 0 1 3304b2490a04b24186 2 15 000 0
+rec 1 1 1 3304b2593f04b25167 2 15 000 0
+rec 1 0 1 3304b3490504b341ac 2 15 000 0
+rec 1 1 1 3304b3596c04b35167 2 15 000 0
+rec 1 0 1 3304b4499c04b4418c 2 15 000 0
+rec 1 1 1 3304b459a904b4515a 2 15 000 0
+rec 1 0 1 3304b549c004b54187 2 15 000 0
+rec 1 1 1 3304b5595204b55174 2 15 000 0
+rec 1 0 1 3304b6490304b641ec 2 15 000 0
+rec 1 1 1 3304b6595304b651cb 2 15 000 0
+rec 1 0 1 3304b7497f04b74152 2 15 000 0
+rec 1 1 1 3304b759b804b7519c 2 15 000 0
+rec 1 0 1 3304b8499e04b841b7 2 15 000 0
+rec 1 1 1 3304b8593e04b8514e 2 15 000 0
+rec 1 0 1 3304b9493904b94169 2 15 000 0
+rec 1 1 1 3304b959ee04b951a8 2 15 000 0
+rec 1 0 1 3304ba490e04ba41ac 2 15 000 0
+rec 1 1 1 3304ba596904ba5142 2 15 000 0
+rec 1 0 1 3304bb496a04bb417f 2 15 000 0
+rec 1 1 1 3304bb592404bb51ca 2 15 000 0
+rec 1 0 1 3304bc491304bc417d 2 15 000 0
+rec 1 1 1 3304bc597704bc51ed 2 15 000 0
+rec 1 0 1 3304bd49d204bd414d 2 15 000 0
+rec 1 1 1 3304bd593404bd5106 2 15 000 0
+rec 1 0 1 3304be495804be41d9 2 15 000 0
+rec 1 1 1 3304be59c204be5159 2 15 000 0
+rec 1 0 1 3304bf49aa04bf41a6 2 15 000 0
+rec 1 1 1 3304bf598304bf5197 2 15 000 0
+rec 1 0 1 3304c0491f04c04150 2 15 000 0
+rec 1 1 1 3304c059ef04c051d8 2 15 000 0
+rec 1 0 1 3304c149d004c14158 2 15 000 0
+rec 1 1 1 3304c159f004c15107 2 15 000 0
+rec 1 0 1 3304c249ab04c24154 2 15 000 0
+rec 1 1 1 3304c259e704c25191 2 15 000 0
+rec 1 0 1 3304c349f804c341e7 2 15 000 0
+rec 1 1 1 3304c359f904c3518f 2 15 000 0
+rec 1 0 1 3304c449cf04c441b3 2 15 000 0
+rec 1 1 1 3304c4593d04c451af 2 15 000 0
+rec 1 0 1 3304c549e504c54104 2 15 000 0
+rec 1 1 1 3304c5591104c551c4 2 15 000 0
+rec 1 0 1 3304c649f404c641fc 2 15 000 0
+rec 1 1 1 3304c6590e04c651d4 2 15 000 0
+rec 1 0 1 3304c7491104c74173 2 15 000 0
+rec 1 1 1 3304c7591904c7512a 2 15 000 0
+rec 1 0 1 33ee118ad88c7a0195 2 15 000 0
+rec 1 1 1 338097c819392b28c6 2 15 000 0
 seqev 4 002
 seqev 4 002
 seqev 4 002
@@ -2456,7 +2456,7 @@ trace_window 1
 wait_cycle 0 2185
 trace_window 0
 wait_streams
-drain 1000
+drain 300
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0

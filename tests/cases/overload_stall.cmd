@@ -14,1498 +14,1498 @@ stim overload_stall.stim.hex
 words 0 1815 1588 44 55.0000 128 0
 words 1 1815 1588 44 55.0000 128 0
 words 4 1815 1632 0 55.0000 128 0
-rec 1 0 1 330011119900111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330063490000634100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330064490000644100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330065490000654100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006649ce0066417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006749fa00674111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006849da00684124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330069492500694152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006a49c7006a4125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006b49e4006b410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006c496b006c41e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006d499e006d41f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006e49c5006e413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33006f49bb006f41a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300704995007041ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330071491c0071412b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330072491d007241f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007349af0073415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007449030074419d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007549850075417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330076499a007641bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007749ee00774127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330078495a00784114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007949c500794128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007a4954007a4129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007b497a007b4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007c495d007c413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007d491f007d41d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007e49bc007e4149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33007f49cd007f4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008049d0008041ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008149d800814154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008249100082410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008349fc008341dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008449f800844116 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330085497900854176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008649cd0086419b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008749fa0087416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008849680088419e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330089492c00894110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008a4941008a411b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008b499a008b416e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008c4920008c4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33ef1d693291375c7a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008e49aa008e4119 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33008f499a008f41b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009049ff00904191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009149e2009141f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009249e6009241b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330093499b00934163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330094492000944170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330095493800954147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009649be009641be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009749e40097413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300984921009841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330099495a0099410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009a4983009a4151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009b49e8009b412e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009c499a009c4192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009d4976009d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009e4912009e41ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33009f4968009f41f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a0498c00a0411d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a149e000a141df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a2496100a2416b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a3497100a34182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a4494800a4414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a549dd00a541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a649c500a6411d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a7491d00a741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a8492800a8414f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300a9492100a94152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300aa495200aa4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ab493c00ab4103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ac496e00ac41f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ad49a900ad41f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ae498800ae410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300af491100af41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b049dd00b04101 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b149a400b14113 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b2496100b24197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b349f500b341c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b449c300b44168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b5493c00b54168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b6493c00b641c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b7491000b74115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b849ab00b841df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300b9491d00b94164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ba497000ba4160 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300bb49b800bb41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300bc49c500bc41a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33f4093929489bed2f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c149a400c141c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c249c700c24109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c3491500c3415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c449b000c4415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c5492400c54147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c6490d00c641c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c749ad00c7414d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c8497d00c84169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300c9496f00c941cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ca494700ca419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cb49fd00cb4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cc493200cc41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cd498900cd41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ce497c00ce4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300cf499100cf41cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d049e000d041a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d149f400d1410c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d2493c00d24158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d349de00d341ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d449cc00d4411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d549c000d541cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d6499000d64109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d7490d00d74189 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d849c200d84159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300d949c500d941b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300da494300da41f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300db494100db4188 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300dc49bf00dc418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300dd49f300dd4147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300de490e00de413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300df495800df4108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e0495800e0419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e149cd00e1416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e2494b00e241fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e349df00e3413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e449bb00e4419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e5497100e5414f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e6491900e6415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e7497b00e741c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e849ff00e841b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300e949f400e94131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ea49c500ea4194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300eb497c00eb4152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300aabac11e58b26c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ed49a400ed413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ee49b100ee4108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ef49c700ef4182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f049ab00f041b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f149bf00f14124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f249d600f2410f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f349c500f34169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f4495b00f441d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f549d900f5413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f6498300f6410a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f749ac00f741cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f8495000f8410c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300f949bb00f94105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fa490800fa41ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fb498600fb41dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fc497e00fc4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fd497600fd4158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300fe49c500fe41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3300ff49ac00ff4168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010049e9010041be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330101496f0101412f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301024990010241ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010349ed0103415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010449bf0104417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010549c5010541ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010649d30106410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330107499d0107410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010849d8010841ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010949720109413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010a49dc010a4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010b492b010b4198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010c49be010c417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010d4917010d4170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010e493c010e41d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33010f49be010f412e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330110495601104103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330111493c011141ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011249670112419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330113493c01134146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011449da01144193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301154926011541c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011649f101164103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330117493401174170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330118497d011841f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330119493a011941b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011a49a5011a4168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011b4975011b41a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3374664ba613198392 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011d495f011d418f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011e49df011e4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33011f49a5011f4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012049c5012041b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301214932012141ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012249a8012241ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301234931012341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330124492b012441f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330125490901254156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330126493701264154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330127490401274192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012849bf012841b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330111119901111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330129490001294100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012a4900012a4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012b4900012b4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012c4906012c4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012d49b9012d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012e493c012e41ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33012f495f012f413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013049d3013041a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330131498d01314164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013249be013241bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013349b3013341c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301344968013441b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013549f2013541f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330136492f01364169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013749f601374179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013849100138415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013949f50139413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013a495b013a41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013b4995013b4121 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013c49f7013c4185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013d4946013d41c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013e493a013e41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33013f4968013f413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330140490101404139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330141499101414163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301424912014241d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014349680143411b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014449250144412a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330145497401454138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014649850146413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330147493801474125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014849a10148416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014949cc01494112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014a49d5014a41e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33ed79e0e4e29d9675 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33014f4911014f41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330150492601504193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015149df015141b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330152499501524167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015349cb0153418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015449e8015441c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330155491f01554167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330156490c01564162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015749d901574123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330158498501584159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015949e301594165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015a499d015a4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015b4993015b4195 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015c49dc015c4137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015d49a8015d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015e4921015e41d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33015f49cf015f41b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016049c601604124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330161490e01614197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016249200162413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016349ca01634154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330164498e016441ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016549e301654139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330166496101664129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330167499401674157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330168492e0168413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016949040169419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016a49b8016a412b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016b4913016b41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016c4975016c417e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016d49f4016d41ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016e499f016e4114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33016f490a016f418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330170495e017041d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330171491f01714136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017249a0017241d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017349080173412f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017449f0017441bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330175493c01754110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301764949017641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330177498f017741da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330178499e017841c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017949f20179414f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33d5007f6288914083 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017b493c017b4143 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017c49c4017c416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017d4982017d417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017e4960017e415c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33017f49fc017f41bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330180493c01804150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018149d50181417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018249c2018241c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018349a8018341c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301844971018441aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330185493c018541a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018649e5018641eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330187495f01874141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018849cc0188413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330189494b018941b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018a492e018a412f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018b493c018b41c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018c49c7018c41d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018d4954018d4105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018e492c018e41e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33018f49ca018f413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330190494d01904101 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019149600191414a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330192492c019241f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330193495801934153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019449e2019441aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330195490d01954128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330196492e01964125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019749ae01974121 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330198492b019841b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019949c201994159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019a4945019a4122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019b497d019b41d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019c4937019c41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019d49cc019d4158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019e4935019e4123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33019f4957019f4147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a049a301a0416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a149f301a1413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a2496201a241c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a3495b01a341d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a449db01a4411f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a5493101a541e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a6491a01a64150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a749cd01a741a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a8495e01a8413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301a949b501a941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 336840349d5963dab1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ab494401ab410c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ac49a701ac41c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ad49e401ad41cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ae49e701ae41e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301af498c01af41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b049da01b0417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b1492501b1415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b249b201b2413b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b3498901b341e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b4492f01b441c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b5496d01b541b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b649bb01b6418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b7496501b741cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b8496001b8418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301b9499101b941d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ba495801ba41bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bb497501bb4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bc49c501bc4149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bd49ae01bd41c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301be493e01be41ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301bf495a01bf41d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c0492901c04191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c1496d01c141ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c249e901c24131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c349ad01c341ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c4490f01c441ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c549f801c54130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c649b401c6418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c7492901c741a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c8490d01c8418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301c949aa01c9419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ca49cb01ca41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cb494d01cb4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cc49eb01cc4184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cd493f01cd4177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ce493201ce41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301cf496201cf4163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d0492701d04142 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d1496301d141fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d2490d01d24184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d349de01d3414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d449c001d44184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d549df01d541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d6491501d64140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d7494401d7414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d8491401d841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301d9497501d941cb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3322e4fb4f55c61876 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301de49c201de4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301df49ab01df416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e049e901e04161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e1494201e14108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e2494c01e24194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e3494701e34105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e449f901e44194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e549cc01e5413f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e6492801e641fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e7490701e7418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e8498c01e84156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301e9493c01e941c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ea496f01ea41ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301eb49d201eb41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ec492701ec41ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ed49a801ed41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330211119902111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ee490001ee4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ef490001ef4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f0490001f04100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f1495601f141b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f249e801f241d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f3496501f3416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f4497601f4415e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f549f101f5413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f6499c01f641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f7495601f7410e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f849eb01f841cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301f9490201f94198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fa49ea01fa414e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fb498b01fb4162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fc495601fc4177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fd49bb01fd4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301fe49c501fe41a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301ff49e801ff41a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330200493e020041ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020149180201417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302024979020241b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330203498602034102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020449060204415d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330205497002054179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330206499102064104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330207493c0207415e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33ffea64fb6d8cc25a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330209492302094183 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020a49c3020a418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020b4988020b4172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020c493c020c4101 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020d498d020d4177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020e499f020e417e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33020f49ed020f418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302104975021041f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330211492a0211416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021249670212416e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021349fa0213418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021449b002144179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021549d7021541f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021649a902164141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021749bf021741a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021849b6021841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021949f00219418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021a4941021a4129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021b498a021b41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021c491a021c41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021d498f021d4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021e49c5021e4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33021f492c021f41a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330220496702204119 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022149d8022141f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330222494d022241e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022349e0022341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302244938022441c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022549f10225417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330226490c022641fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302274953022741aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022849740228418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022949d8022941cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022a4995022a41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022b49aa022b413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022c4972022c41c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022d49d6022d41fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022e496d022e41b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33022f49dc022f41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302304904023041cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330231490702314128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330232492a0232413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330233495e0233413f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330234490202344171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302354903023541a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023649dd02364114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023749b00237414a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33eb3d4d285ced371c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023949c80239415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023a49c5023a41ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023b498b023b4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023c49bb023c4132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023d498d023d415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023e49b1023e41b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33023f4977023f41ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330240499d024041ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330241492a024141f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330242490002424110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330243498e0243414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302444928024441f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024549c102454158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024649720246414e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024749bd0247410a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024849670248411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024949d702494127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024a49a4024a4198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024b49af024b41fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024c492e024c415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024d4912024d416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024e4900024e412e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33024f49ce024f41f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025049000250417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330251497b0251418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025249b402524158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302534944025341a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330254492c0254414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330255495d02554149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025649c502564144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330257494e025741f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025849c50258416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330259496a025941d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025a49ff025a4132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025b49ac025b4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025c493c025c4151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025d49fe025d413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025e49f1025e419e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33025f49a2025f41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026049dd02604176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302614941026141a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302624926026241e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330263493c0263418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026449c0026441b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026549b802654110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330266491602664181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026749020267413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 339504cefac145bd65 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026c494b026c4117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026d499b026d41a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026e49fb026e4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33026f495b026f413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330270491502704198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027149e302714106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330272495a02724190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027349670273417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330274494c02744182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330275491702754153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330276498e027641e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027749b2027741a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027849f70278413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330279499502794140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027a49c2027a413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027b49f7027b4180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027c49ec027c4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027d4961027d4171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027e4991027e418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33027f4932027f41f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028049af0280417b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028149c502814102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028249f40282411f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302834926028341e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302844959028441c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330285491a0285413b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028649a80286417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302874974028741fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330288490702884177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028949c0028941a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028a49c8028a410e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028b49c0028b4162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028c49e6028c413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028d493c028d4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028e49bd028e419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33028f49da028f4110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330290499302904132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029149ad02914197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029249c50292414f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330293493c029341a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029449e60294413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029549e70295412c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029649c502964108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33b3d9a3ca6f8b5d39 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029849af029841f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330299491202994145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029a494c029a41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029b490c029b41ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029c49ef029c41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029d4902029d41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029e49cd029e41ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33029f49f8029f4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a0490002a041ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a149e802a1411d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a249a302a241a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a349fc02a34120 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a4491f02a441c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a5493c02a541c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a6499102a641d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a749c802a741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a849e402a841c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302a9490c02a9413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302aa490902aa41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ab497102ab41f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ac49be02ac414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ad490d02ad41d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ae492102ae411f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302af494e02af41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b049b602b041ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b149c502b141fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b2494902b24127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b3493602b34168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330311119903111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b4490002b44100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b5490002b54100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b6490002b64100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b749e602b74161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b8495902b841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302b9493c02b94122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ba493102ba4162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bb49bc02bb4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bc49bf02bc4105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bd49a202bd415e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302be49cc02be4179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302bf49c502bf4108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c0494302c041a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c1496c02c1416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c2499c02c24163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c3497402c3410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c4499f02c44156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c5492e02c541cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33a80741b198460a13 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c7495c02c741f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c8497f02c8415e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302c949d502c9413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ca490202ca4195 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cb492402cb4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cc492402cc4114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cd491a02cd4118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ce497a02ce412b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302cf496102cf414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d0498502d041de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d1496702d14150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d2497302d241dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d349e202d34192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d449e402d441f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d549e002d5414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d649d302d64170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d7495702d741b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d8491702d841fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302d9493002d9417b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302da49e502da416b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302db49be02db41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302dc497b02dc4174 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302dd49df02dd4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302de492502de411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302df496b02df417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e049c502e041c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e1496c02e1415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e2497102e24161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e349b602e341b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e4496202e44160 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e549c002e54197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e6494302e64193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e749fb02e7419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e8498402e84135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302e9494002e9413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ea492802ea4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302eb49a002eb41df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ec498502ec4198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ed499402ed414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ee495a02ee41d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ef49f202ef417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f0494502f041f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f1493c02f1415d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f2493c02f2417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f3495c02f34190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f4493c02f44122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302f5497702f541d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33c6dae735301c8022 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fa490f02fa4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fb49ed02fb41db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fc490f02fc41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fd490202fd41e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302fe492002fe41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3302ff49f302ff41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030049c2030041c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030149520301413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030249cc030241ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303034913030341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030449ae03044140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030549a5030541f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030649b703064183 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303074932030741c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303084983030841b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330309493c030941a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030a4900030a4123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030b49d5030b41e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030c4908030c4136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030d496f030d4131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030e4940030e41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33030f493c030f4145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031049d5031041b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031149580311410f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031249e0031241da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330313492b03134161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031449e00314413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330315496b031541c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031649a803164176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031749c50317412a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330318496c0318417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303194913031941a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031a49c5031a415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031b490f031b41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031c492e031c41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031d49ba031d4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031e499e031e41a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33031f498b031f4187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032049800320412c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032149af0321411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330322493603224117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032349fb03234173 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032449720324413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33f49f9fa16dbce11e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303264942032641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032749ec0327413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330328490703284189 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303294982032941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032a4980032a41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032b496c032b41b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032c4990032c4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032d4981032d41c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032e495c032e4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33032f499b032f41f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033049d70330415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033149520331410c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033249c5033241be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033349d6033341c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330334493c03344170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033549a3033541f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033649f5033641b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330337496503374193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303384982033841bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303394908033941d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033a4949033a4152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033b492c033b418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033c4913033c4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033d4959033d41a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033e49ee033e41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33033f4961033f416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034049be034041de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330341498703414184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034249c503424149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330343490b03434122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034449d3034441b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330345499a03454182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303464975034641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303474924034741b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034849fa03484152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330349495c03494181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034a49c5034a41c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034b49a6034b41af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034c4939034c41dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034d49d3034d41c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034e4965034e41ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33034f4954034f413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330350498d035041a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035149cb0351417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035249ec03524107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035349c503534130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035449b703544172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33ca2a3a4ee0f4f7f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330356491d035641b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330357496d035741b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303584992035841d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330359496b03594189 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035a49f0035a4187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035b49ff035b4126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035c49cb035c4185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035d4975035d4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035e49a6035e4141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33035f4994035f4172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036049ff0360416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036149c5036141a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303624939036241f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036349b0036341c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303644990036441c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303654981036541bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036649e90366418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036749f103674127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303684961036841e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036949ef0369413b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036a49dd036a4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036b4914036b415f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036c4973036c4197 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036d4905036d417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036e49cf036e4165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33036f4901036f41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037049b003704153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037149a403714153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037249b30372416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330373494f037341ce ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330374490c03744107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037549170375416e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037649e00376414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037749c50377415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330378494c0378418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037949790379411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330411119904111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037a4900037a4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037b4900037b4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037c4900037c4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037d4956037d41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037e496b037e412e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33037f497a037f413f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038049890380417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303814926038141e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330382496503824172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303834943038341d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 336428b406ff545f08 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330388491d0388418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038949390389417b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038a4960038a4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038b49fe038b4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038c4942038c4134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038d49c3038d415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038e493c038e4127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33038f498b038f411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303904968039041af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330391495e03914104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039249ed0392418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330393497e03934147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303944920039441f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330395493d03954109 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330396493d039641c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039749e303974139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330398492303984153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039949d8039941ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039a49bf039a41d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039b49a5039b418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039c4990039c41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039d49c5039d412b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039e49c0039e4147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33039f49ba039f4106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a049e703a041e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a1492c03a141eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a249fc03a24192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a349e903a34185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a449d703a441d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a5496b03a54126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a6493c03a64187 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a7499503a74182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a8499303a841f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303a9491103a94191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303aa499203aa41e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ab49a203ab41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ac494303ac411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ad49b103ad4182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ae490703ae41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303af49d603af4123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b0496003b041e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b149fc03b1418f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b2494603b24165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33647ad351f2895f2c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b4490f03b4417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b549c403b541f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b6494703b64192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b749ce03b74195 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b8496703b84169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303b949bc03b9410a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ba49cb03ba4108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bb498e03bb413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bc490603bc4107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bd495a03bd41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303be496e03be41a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303bf497703bf41e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c0491f03c041e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c1497d03c141c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c2494803c2410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c3492203c34136 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c4496e03c44132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c5499703c541c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c649fa03c64176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c7495903c7417e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c8492903c8412c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303c9493c03c9418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ca49b903ca417b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cb492503cb4123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cc493c03cc4157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cd496e03cd417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ce49fe03ce414a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303cf496503cf413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d0494703d04157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d1493c03d14169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d249c603d24190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d3493103d341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d4496503d441fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d5490803d541ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d649dc03d64140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d7492603d74116 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d849ec03d841a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303d949c603d94146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303da491003da41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303db49e303db4115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303dc494803dc41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303dd498a03dd419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303de49d003de4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303df492603df4157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e049a903e0414d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e1497e03e141ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e249ee03e241ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33773919ba2afc4203 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e4494c03e44134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e549cd03e541e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e6498f03e64137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e7499f03e74148 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e8491b03e84194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303e949ba03e94158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ea493c03ea41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303eb491903eb418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ec499203ec4164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ed496b03ed419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ee496d03ee412b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ef493c03ef4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f0496403f0413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f149f503f141a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f249ee03f2418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f3492e03f34190 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f4494903f441fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f5498603f541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f649eb03f641f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f749b803f74121 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f849a503f84119 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303f949c503f94168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fa49e303fa41cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fb49ad03fb4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fc495703fc41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fd49e203fd4170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303fe495203fe41b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3303ff496303ff413d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304004948040041c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040149c5040141d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040249850402413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304034983040341fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304044998040441f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330405493a040541f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304064964040641ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304074910040741c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304084937040841c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330409499a040941ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040a4967040a41a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040b4985040b411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040c498d040c4157 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040d49bd040d41ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040e49e0040e4192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33040f49ca040f41e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330410492b041041e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041149b70411412f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330412497f04124193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3342d15da16214d17e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041749ab04174138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041849a20418413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041949d3041941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041a49c0041a41ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041b493c041b41ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041c49d3041c41c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041d4901041d413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041e49bf041e4102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33041f4947041f411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042049d90420413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330421498e0421413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330422498c0422413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042349510423418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042449c70424410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042549a30425415e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304264937042641c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304274951042741fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330428499d04284140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330429490d042941bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042a491b042a413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042b49c5042b4173 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042c49c8042c413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042d493f042d4110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042e492b042e41e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33042f490c042f4125 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304304920043041e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330431496a043141ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304324917043241cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043349ee043341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330434493c043441b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304354904043541a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043649f9043641b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330437498604374151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043849b30438416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043949c804394103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043a49e8043a414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043b495e043b41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043c4943043c41bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043d4907043d41d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043e49a8043e415d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330511119905111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33043f4900043f4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330440490004404100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330cb318f6e0e5abfe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330442498c0442410d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330443491f0443415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330444493c0444413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044549910445411f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330446490304464115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304474950044741f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304484909044841ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330449493c0449410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044a49f4044a41e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044b498a044b4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044c498d044c417e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044d4906044d41fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044e49b7044e41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33044f49f5044f4145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045049a304504123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330451498004514130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330452493d04524146 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304534951045341ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045449f104544148 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304554995045541d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045649200456413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045749f1045741da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330458493e045841dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330459493c045941c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045a492f045a41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045b497c045b41d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045c4947045c412a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045d493c045d4195 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045e4947045e410a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33045f491d045f4124 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330460499304604115 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304614944046141d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046249c504624170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330463496a04634122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330464492504644167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330465496104654183 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304664943046641c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330467492004674186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330468495104684144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330469497e046941c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046a495d046a418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046b4969046b4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046c49d6046c419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046d4965046d41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046e493c046e419b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33046f49c5046f41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330470496c047041dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 334a9a4ca713296a3f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304724907047241ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047349ce0473418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304744982047441b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047549b3047541a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330476493f04764180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304774963047741ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330478498c04784163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330479496904794100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047a49cb047a41b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047b49cb047b41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047c4979047c417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047d4946047d41b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047e4989047e4152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33047f4901047f412e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330480497b04804141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048149f6048141b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330482498b048241e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330483494c048341a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330484497e04844165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048549dc048541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330486498504864169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048749af048741cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330488496a04884184 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048949b804894171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048a49f3048a4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048b49db048b4127 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048c4975048c41eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048d49c5048d4128 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048e49bf048e413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33048f4905048f41e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330490496d0490416e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330491493c049141d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330492493c0492410c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049349cd04934117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049449c5049441ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049549a1049541fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049649a604964102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304974920049741db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304984925049841c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049949450499412a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049a4943049a41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049b495d049b4144 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049c49e9049c41a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049d49c2049d415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049e494d049e4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33049f4949049f4154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a0490704a04162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333cf031c1b3d02941 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a549f904a5419d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a6492804a641f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a749bd04a741d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a8491304a84170 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304a9493c04a9416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304aa49df04aa41ce ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ab498504ab4163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ac49a404ac4140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ad492404ad4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ae49e204ae4131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304af49fd04af4112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b0494304b041ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b1498004b141b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b2497204b2410f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b3492704b341cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b4498c04b441db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b549a004b5413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b649dc04b64193 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b749ee04b7416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b849c504b84138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304b949e804b9411b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ba490d04ba4165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bb49dc04bb4140 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bc495104bc416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bd494704bd4118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304be497e04be417c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304bf49cd04bf41ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c0497a04c04118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c1497304c14165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c2490604c241c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c349ef04c341c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c4497d04c4411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c5492f04c5414d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c6490204c64122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c749b604c74191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c8494904c8416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304c949ee04c9418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ca49c504ca41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304cb49e004cb41d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304cc493204cc4143 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304cd49ab04cd41b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ce492e04ce41cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304cf49a904cf41b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33b89b3bdb2a0424d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d149d104d141a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d249ef04d24151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d3493e04d341aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d4490d04d441b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d549c504d541af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d649b404d641b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d7496204d741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d849a404d84111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304d9497004d9419d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304da498804da4194 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304db49d204db41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304dc49c704dc4108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304dd495304dd4149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304de492c04de41f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304df492804df4163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e0497004e04118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e1490f04e141c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e249c504e24111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e3499704e3411a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e4498304e44168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e5499004e541d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e6493d04e641b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e749f204e741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e849eb04e841ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304e9497a04e94122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ea499e04ea419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304eb49a604eb41ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ec498604ec41a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ed496204ed415c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ee494c04ee4167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ef49ec04ef41bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f0497704f0418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f1493404f14100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f2497104f24181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f3492304f34181 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f4490204f4417e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f5497f04f5419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f649fc04f641c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f7494b04f741f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f8493b04f841f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304f9499204f94147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304fa49c604fa4132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304fb49c504fb41e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304fc49c504fc419d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304fd493c04fd417a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304fe498304fe4158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3304ff493c04ff418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333d8de9efe8d5afde ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050149c605014158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305024917050241d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050349f9050341f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050449540504411b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330611119906111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330505490005054100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330506490005064100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330507490005074100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050849a5050841fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330509498d05094169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050a4934050a4180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050b4932050b4151 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050c49ac050c411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050d493c050d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050e4938050e4110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33050f49c1050f416e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330510497105104161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330511497a05114182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305124967051241c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305134912051341a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051449da051441b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330515490305154106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330516497c051641b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330517491b05174179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051849fd05184176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330519496805194117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051a493d051a413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051b49ec051b4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051c4977051c4139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051d499e051d41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051e49c3051e419b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33051f4985051f41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052049c005204162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052149e005214162 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305224919052241d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052349ae052341e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305244917052441aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052549b0052541c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305264954052641fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330527499005274185 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052849280528413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052949d0052941d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052a4982052a41ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052b4980052b41f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052c49d8052c414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052d49db052d4148 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33052e49e3052e4164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 332c512f1c643ecf69 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053349f005334145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330534493405344158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330535491b0535416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053649ce053641f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053749420537415f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330538493b05384114 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330539492705394192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053a49c6053a4103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053b490e053b41a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053c491b053c41c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053d4905053d4132 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053e4992053e41b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33053f49a3053f41e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330540490c0540417b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330541497a05414130 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054249c405424112 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330543492005434119 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305444994054441e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054549c505454116 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330546491d05464110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330547493c054741da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054849a605484103 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054949b2054941dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054a4997054a41da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054b4941054b4192 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054c495e054c4153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054d499b054d41cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054e492e054e4165 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33054f494a054f4150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055049a505504159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055149950551415b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055249ce05524175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330553498b05534101 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330554493c0554413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305554957055541af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330556497705564167 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330557492a055741d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055849ac0558415f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055949170559418b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055a49e3055a41dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055b49d6055b4176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055c4976055c4160 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055d49ec055d41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 332e024814dc143d62 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33055f49e8055f4186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330560493505604156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330561491d056141c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330562493c056241c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056349f705634150 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056449ce05644117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056549b0056541fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056649ed056641ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305674973056741bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056849de0568413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305694926056941cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056a495e056a4191 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056b4970056b41b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056c4973056c41f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056d49f1056d413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056e49d4056e41ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33056f494f056f4137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057049e90570413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330571497c05714106 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305724965057241e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305734987057341f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057449d205744135 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057549800575414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305764984057641f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305774976057741bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330578496b057841c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057949210579413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057a493e057a418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057b4990057b41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057c4954057c41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057d49e4057d413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057e494f057e41c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33057f49c3057f41f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330580495e05804198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058149e405814131 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058249cc0582411d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058349eb0583413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058449d205844111 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058549ab0585413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058649e9058641b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330587493705874100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058849c5058841b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058949c5058941c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058a4995058a417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058b495f058b4154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058c4994058c414c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058d496d058d4177 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 338a06d36fda723145 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33058f4916058f41ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330590491905904118 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059149a905914182 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059249b90592411c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330593491205934107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330594496805944110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330595492a059541c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305964975059641bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330597496305974154 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059849de05984100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330599494305994117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059a49f8059a417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059b49f7059b41eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059c4900059c416f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059d49a5059d41c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059e493c059e41c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33059f4902059f4123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a0495805a041f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a149a505a14117 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a2497905a2418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a3493405a34110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a449da05a441dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a549ca05a541bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a649ac05a6413f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a7498805a7414d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a8492c05a841ce ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305a9493f05a94159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305aa49c605aa4129 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ab49f705ab4138 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ac495f05ac4168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ad490f05ad41b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ae496405ae41d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305af498105af416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b049fb05b04176 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b1492405b141ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b2495f05b24123 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b3493705b3413f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b4493c05b441cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b5496a05b54152 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b6493405b64126 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b749b605b741e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b849b605b841c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305b949f905b94108 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ba491c05ba41d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305bb49c205bb41bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305bc499d05bc414b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305bd49b105bd419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3301808957aaeceac7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c2494705c241ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c349da05c3413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c4494f05c441d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c549c405c5413e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c649cf05c6410f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c749ac05c7415f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c849bd05c84161 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305c9493605c94104 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330711119907111099 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ca490005ca4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305cb490005cb4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305cc490005cc4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305cd49a405cd4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ce49fa05ce41c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305cf494005cf4142 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d0495f05d0419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d1493505d1419a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d2493405d241c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d3492c05d34168 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d449a805d441a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d5493905d541c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d649f905d64156 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d7496405d74119 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d8490605d841a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305d9499a05d9417d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305da49c505da413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305db490805db4158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305dc495205dc419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305dd49d805dd4180 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305de494905de418d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305df497305df410f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e049c505e0416d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e1498505e14141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e249f905e2411b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e349f605e34175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e449f705e4413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e549a505e541d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e649fb05e6415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e7495305e7418a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e849f105e841e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e9495a05e941b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ea49be05ea41a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305eb49f405eb4175 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33a2dde1d78a5b84bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ed49ea05ed41d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ee493e05ee416c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ef498905ef4100 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f0499f05f041f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f149be05f141c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f2494905f24163 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f3494505f341dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f449c205f44139 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f549c505f541b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f649b705f64107 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f7491005f741c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f849e505f84179 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f949a905f9416a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fa49b205fa41f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fb497905fb41ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fc495005fc41fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fd49a105fd417f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fe49e405fe4113 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ff49e205ff415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330600495f06004147 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330601494906014137 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060249bc060241e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060349f00603415d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330604494c060441e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060549f00605412a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060649f5060641b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060749f00607415d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306084928060841e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060949fd060941d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060a4938060a41ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060b49f9060b4186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060c4957060c4169 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060d49dd060d412c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060e49c7060e41aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060f49ec060f413a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061049c506104198 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330611490206114164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330612496a061241d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330613498a0613415a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061449270614416b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061549e9061541c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061649100616411f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061749800617413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061849d80618418c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061949120619416b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061a4936061a419f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061b499f061b41fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333b3ff8b0153492b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061d49c6061d419b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061e4959061e4172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061f495f061f4105 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330620495f062041b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330621498f0621413c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330622496c06224149 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062349a7062341e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330624498006244102 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062549390625415c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062649b106264110 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062749ce0627419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330628490e062841c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330629493c06294172 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062a492e062a418e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062b49bd062b41c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062c49c5062c4158 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062d495d062d414f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062e4949062e4122 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062f490d062f41f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330630494d063041bf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063149ce0631414d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330632490906324159 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330633499106334141 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063449fb063441f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063549230635410b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306364920063641d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063749e5063741d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306384994063841ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330639499e0639415f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063a49ce063a4171 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063b4952063b41f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063c49e6063c4134 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063d49f6063d41dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063e492f063e4186 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063f49a2063f41c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330640496706404153 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064149fe064141e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064249e20642416b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330643497606434164 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306444973064441de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064549fe064541c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064649cb064641ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064749ec064741d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330648490e064841d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064949b6064941e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064a49eb064a411d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064b4911064b419c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 331ac6fef9a8ffa81d ffffffffffffffffff 2 3 15 000 0
+rec 1 0 1 330011119900111099 2 15 000 0
+rec 1 0 1 330063490000634100 2 15 000 0
+rec 1 0 1 330064490000644100 2 15 000 0
+rec 1 0 1 330065490000654100 2 15 000 0
+rec 1 0 1 33006649ce0066417c 2 15 000 0
+rec 1 0 1 33006749fa00674111 2 15 000 0
+rec 1 0 1 33006849da00684124 2 15 000 0
+rec 1 0 1 330069492500694152 2 15 000 0
+rec 1 0 1 33006a49c7006a4125 2 15 000 0
+rec 1 0 1 33006b49e4006b410b 2 15 000 0
+rec 1 0 1 33006c496b006c41e3 2 15 000 0
+rec 1 0 1 33006d499e006d41f9 2 15 000 0
+rec 1 0 1 33006e49c5006e413c 2 15 000 0
+rec 1 0 1 33006f49bb006f41a2 2 15 000 0
+rec 1 0 1 3300704995007041ed 2 15 000 0
+rec 1 0 1 330071491c0071412b 2 15 000 0
+rec 1 0 1 330072491d007241f4 2 15 000 0
+rec 1 0 1 33007349af0073415b 2 15 000 0
+rec 1 0 1 33007449030074419d 2 15 000 0
+rec 1 0 1 33007549850075417d 2 15 000 0
+rec 1 0 1 330076499a007641bd 2 15 000 0
+rec 1 0 1 33007749ee00774127 2 15 000 0
+rec 1 0 1 330078495a00784114 2 15 000 0
+rec 1 0 1 33007949c500794128 2 15 000 0
+rec 1 0 1 33007a4954007a4129 2 15 000 0
+rec 1 0 1 33007b497a007b4124 2 15 000 0
+rec 1 0 1 33007c495d007c413e 2 15 000 0
+rec 1 0 1 33007d491f007d41d9 2 15 000 0
+rec 1 0 1 33007e49bc007e4149 2 15 000 0
+rec 1 0 1 33007f49cd007f4144 2 15 000 0
+rec 1 0 1 33008049d0008041ff 2 15 000 0
+rec 1 0 1 33008149d800814154 2 15 000 0
+rec 1 0 1 33008249100082410b 2 15 000 0
+rec 1 0 1 33008349fc008341dc 2 15 000 0
+rec 1 0 1 33008449f800844116 2 15 000 0
+rec 1 0 1 330085497900854176 2 15 000 0
+rec 1 0 1 33008649cd0086419b 2 15 000 0
+rec 1 0 1 33008749fa0087416f 2 15 000 0
+rec 1 0 1 33008849680088419e 2 15 000 0
+rec 1 0 1 330089492c00894110 2 15 000 0
+rec 1 0 1 33008a4941008a411b 2 15 000 0
+rec 1 0 1 33008b499a008b416e 2 15 000 0
+rec 1 0 1 33008c4920008c4138 2 15 000 0
+rec 1 0 1 33ef1d693291375c7a 2 15 000 0
+rec 1 0 1 33008e49aa008e4119 2 15 000 0
+rec 1 0 1 33008f499a008f41b0 2 15 000 0
+rec 1 0 1 33009049ff00904191 2 15 000 0
+rec 1 0 1 33009149e2009141f5 2 15 000 0
+rec 1 0 1 33009249e6009241b0 2 15 000 0
+rec 1 0 1 330093499b00934163 2 15 000 0
+rec 1 0 1 330094492000944170 2 15 000 0
+rec 1 0 1 330095493800954147 2 15 000 0
+rec 1 0 1 33009649be009641be 2 15 000 0
+rec 1 0 1 33009749e40097413d 2 15 000 0
+rec 1 0 1 3300984921009841c5 2 15 000 0
+rec 1 0 1 330099495a0099410d 2 15 000 0
+rec 1 0 1 33009a4983009a4151 2 15 000 0
+rec 1 0 1 33009b49e8009b412e 2 15 000 0
+rec 1 0 1 33009c499a009c4192 2 15 000 0
+rec 1 0 1 33009d4976009d41c5 2 15 000 0
+rec 1 0 1 33009e4912009e41ef 2 15 000 0
+rec 1 0 1 33009f4968009f41f0 2 15 000 0
+rec 1 0 1 3300a0498c00a0411d 2 15 000 0
+rec 1 0 1 3300a149e000a141df 2 15 000 0
+rec 1 0 1 3300a2496100a2416b 2 15 000 0
+rec 1 0 1 3300a3497100a34182 2 15 000 0
+rec 1 0 1 3300a4494800a4414b 2 15 000 0
+rec 1 0 1 3300a549dd00a541c5 2 15 000 0
+rec 1 0 1 3300a649c500a6411d 2 15 000 0
+rec 1 0 1 3300a7491d00a741c5 2 15 000 0
+rec 1 0 1 3300a8492800a8414f 2 15 000 0
+rec 1 0 1 3300a9492100a94152 2 15 000 0
+rec 1 0 1 3300aa495200aa4126 2 15 000 0
+rec 1 0 1 3300ab493c00ab4103 2 15 000 0
+rec 1 0 1 3300ac496e00ac41f3 2 15 000 0
+rec 1 0 1 3300ad49a900ad41f9 2 15 000 0
+rec 1 0 1 3300ae498800ae410b 2 15 000 0
+rec 1 0 1 3300af491100af41e7 2 15 000 0
+rec 1 0 1 3300b049dd00b04101 2 15 000 0
+rec 1 0 1 3300b149a400b14113 2 15 000 0
+rec 1 0 1 3300b2496100b24197 2 15 000 0
+rec 1 0 1 3300b349f500b341c9 2 15 000 0
+rec 1 0 1 3300b449c300b44168 2 15 000 0
+rec 1 0 1 3300b5493c00b54168 2 15 000 0
+rec 1 0 1 3300b6493c00b641c6 2 15 000 0
+rec 1 0 1 3300b7491000b74115 2 15 000 0
+rec 1 0 1 3300b849ab00b841df 2 15 000 0
+rec 1 0 1 3300b9491d00b94164 2 15 000 0
+rec 1 0 1 3300ba497000ba4160 2 15 000 0
+rec 1 0 1 3300bb49b800bb41f6 2 15 000 0
+rec 1 0 1 3300bc49c500bc41a9 2 15 000 0
+rec 1 0 1 33f4093929489bed2f 2 15 000 0
+rec 1 0 1 3300c149a400c141c0 2 15 000 0
+rec 1 0 1 3300c249c700c24109 2 15 000 0
+rec 1 0 1 3300c3491500c3415b 2 15 000 0
+rec 1 0 1 3300c449b000c4415a 2 15 000 0
+rec 1 0 1 3300c5492400c54147 2 15 000 0
+rec 1 0 1 3300c6490d00c641c2 2 15 000 0
+rec 1 0 1 3300c749ad00c7414d 2 15 000 0
+rec 1 0 1 3300c8497d00c84169 2 15 000 0
+rec 1 0 1 3300c9496f00c941cd 2 15 000 0
+rec 1 0 1 3300ca494700ca419f 2 15 000 0
+rec 1 0 1 3300cb49fd00cb4113 2 15 000 0
+rec 1 0 1 3300cc493200cc41a6 2 15 000 0
+rec 1 0 1 3300cd498900cd41c8 2 15 000 0
+rec 1 0 1 3300ce497c00ce4100 2 15 000 0
+rec 1 0 1 3300cf499100cf41cf 2 15 000 0
+rec 1 0 1 3300d049e000d041a4 2 15 000 0
+rec 1 0 1 3300d149f400d1410c 2 15 000 0
+rec 1 0 1 3300d2493c00d24158 2 15 000 0
+rec 1 0 1 3300d349de00d341ea 2 15 000 0
+rec 1 0 1 3300d449cc00d4411a 2 15 000 0
+rec 1 0 1 3300d549c000d541cc 2 15 000 0
+rec 1 0 1 3300d6499000d64109 2 15 000 0
+rec 1 0 1 3300d7490d00d74189 2 15 000 0
+rec 1 0 1 3300d849c200d84159 2 15 000 0
+rec 1 0 1 3300d949c500d941b4 2 15 000 0
+rec 1 0 1 3300da494300da41f2 2 15 000 0
+rec 1 0 1 3300db494100db4188 2 15 000 0
+rec 1 0 1 3300dc49bf00dc418a 2 15 000 0
+rec 1 0 1 3300dd49f300dd4147 2 15 000 0
+rec 1 0 1 3300de490e00de413a 2 15 000 0
+rec 1 0 1 3300df495800df4108 2 15 000 0
+rec 1 0 1 3300e0495800e0419c 2 15 000 0
+rec 1 0 1 3300e149cd00e1416a 2 15 000 0
+rec 1 0 1 3300e2494b00e241fc 2 15 000 0
+rec 1 0 1 3300e349df00e3413c 2 15 000 0
+rec 1 0 1 3300e449bb00e4419f 2 15 000 0
+rec 1 0 1 3300e5497100e5414f 2 15 000 0
+rec 1 0 1 3300e6491900e6415a 2 15 000 0
+rec 1 0 1 3300e7497b00e741c8 2 15 000 0
+rec 1 0 1 3300e849ff00e841b9 2 15 000 0
+rec 1 0 1 3300e949f400e94131 2 15 000 0
+rec 1 0 1 3300ea49c500ea4194 2 15 000 0
+rec 1 0 1 3300eb497c00eb4152 2 15 000 0
+rec 1 0 1 3300aabac11e58b26c 2 15 000 0
+rec 1 0 1 3300ed49a400ed413c 2 15 000 0
+rec 1 0 1 3300ee49b100ee4108 2 15 000 0
+rec 1 0 1 3300ef49c700ef4182 2 15 000 0
+rec 1 0 1 3300f049ab00f041b3 2 15 000 0
+rec 1 0 1 3300f149bf00f14124 2 15 000 0
+rec 1 0 1 3300f249d600f2410f 2 15 000 0
+rec 1 0 1 3300f349c500f34169 2 15 000 0
+rec 1 0 1 3300f4495b00f441d4 2 15 000 0
+rec 1 0 1 3300f549d900f5413d 2 15 000 0
+rec 1 0 1 3300f6498300f6410a 2 15 000 0
+rec 1 0 1 3300f749ac00f741cd 2 15 000 0
+rec 1 0 1 3300f8495000f8410c 2 15 000 0
+rec 1 0 1 3300f949bb00f94105 2 15 000 0
+rec 1 0 1 3300fa490800fa41ba 2 15 000 0
+rec 1 0 1 3300fb498600fb41dd 2 15 000 0
+rec 1 0 1 3300fc497e00fc4191 2 15 000 0
+rec 1 0 1 3300fd497600fd4158 2 15 000 0
+rec 1 0 1 3300fe49c500fe41f6 2 15 000 0
+rec 1 0 1 3300ff49ac00ff4168 2 15 000 0
+rec 1 0 1 33010049e9010041be 2 15 000 0
+rec 1 0 1 330101496f0101412f 2 15 000 0
+rec 1 0 1 3301024990010241ee 2 15 000 0
+rec 1 0 1 33010349ed0103415a 2 15 000 0
+rec 1 0 1 33010449bf0104417f 2 15 000 0
+rec 1 0 1 33010549c5010541ad 2 15 000 0
+rec 1 0 1 33010649d30106410d 2 15 000 0
+rec 1 0 1 330107499d0107410d 2 15 000 0
+rec 1 0 1 33010849d8010841ad 2 15 000 0
+rec 1 0 1 33010949720109413c 2 15 000 0
+rec 1 0 1 33010a49dc010a4175 2 15 000 0
+rec 1 0 1 33010b492b010b4198 2 15 000 0
+rec 1 0 1 33010c49be010c417a 2 15 000 0
+rec 1 0 1 33010d4917010d4170 2 15 000 0
+rec 1 0 1 33010e493c010e41d5 2 15 000 0
+rec 1 0 1 33010f49be010f412e 2 15 000 0
+rec 1 0 1 330110495601104103 2 15 000 0
+rec 1 0 1 330111493c011141ee 2 15 000 0
+rec 1 0 1 33011249670112419a 2 15 000 0
+rec 1 0 1 330113493c01134146 2 15 000 0
+rec 1 0 1 33011449da01144193 2 15 000 0
+rec 1 0 1 3301154926011541c9 2 15 000 0
+rec 1 0 1 33011649f101164103 2 15 000 0
+rec 1 0 1 330117493401174170 2 15 000 0
+rec 1 0 1 330118497d011841f4 2 15 000 0
+rec 1 0 1 330119493a011941b0 2 15 000 0
+rec 1 0 1 33011a49a5011a4168 2 15 000 0
+rec 1 0 1 33011b4975011b41a8 2 15 000 0
+rec 1 0 1 3374664ba613198392 2 15 000 0
+rec 1 0 1 33011d495f011d418f 2 15 000 0
+rec 1 0 1 33011e49df011e4112 2 15 000 0
+rec 1 0 1 33011f49a5011f4197 2 15 000 0
+rec 1 0 1 33012049c5012041b5 2 15 000 0
+rec 1 0 1 3301214932012141ac 2 15 000 0
+rec 1 0 1 33012249a8012241ff 2 15 000 0
+rec 1 0 1 3301234931012341c5 2 15 000 0
+rec 1 0 1 330124492b012441f3 2 15 000 0
+rec 1 0 1 330125490901254156 2 15 000 0
+rec 1 0 1 330126493701264154 2 15 000 0
+rec 1 0 1 330127490401274192 2 15 000 0
+rec 1 0 1 33012849bf012841b4 2 15 000 0
+rec 1 0 1 330111119901111099 2 15 000 0
+rec 1 0 1 330129490001294100 2 15 000 0
+rec 1 0 1 33012a4900012a4100 2 15 000 0
+rec 1 0 1 33012b4900012b4100 2 15 000 0
+rec 1 0 1 33012c4906012c4139 2 15 000 0
+rec 1 0 1 33012d49b9012d41c5 2 15 000 0
+rec 1 0 1 33012e493c012e41ef 2 15 000 0
+rec 1 0 1 33012f495f012f413d 2 15 000 0
+rec 1 0 1 33013049d3013041a0 2 15 000 0
+rec 1 0 1 330131498d01314164 2 15 000 0
+rec 1 0 1 33013249be013241bf 2 15 000 0
+rec 1 0 1 33013349b3013341c3 2 15 000 0
+rec 1 0 1 3301344968013441b1 2 15 000 0
+rec 1 0 1 33013549f2013541f1 2 15 000 0
+rec 1 0 1 330136492f01364169 2 15 000 0
+rec 1 0 1 33013749f601374179 2 15 000 0
+rec 1 0 1 33013849100138415b 2 15 000 0
+rec 1 0 1 33013949f50139413c 2 15 000 0
+rec 1 0 1 33013a495b013a41aa 2 15 000 0
+rec 1 0 1 33013b4995013b4121 2 15 000 0
+rec 1 0 1 33013c49f7013c4185 2 15 000 0
+rec 1 0 1 33013d4946013d41c0 2 15 000 0
+rec 1 0 1 33013e493a013e41f4 2 15 000 0
+rec 1 0 1 33013f4968013f413c 2 15 000 0
+rec 1 0 1 330140490101404139 2 15 000 0
+rec 1 0 1 330141499101414163 2 15 000 0
+rec 1 0 1 3301424912014241d6 2 15 000 0
+rec 1 0 1 33014349680143411b 2 15 000 0
+rec 1 0 1 33014449250144412a 2 15 000 0
+rec 1 0 1 330145497401454138 2 15 000 0
+rec 1 0 1 33014649850146413c 2 15 000 0
+rec 1 0 1 330147493801474125 2 15 000 0
+rec 1 0 1 33014849a10148416d 2 15 000 0
+rec 1 0 1 33014949cc01494112 2 15 000 0
+rec 1 0 1 33014a49d5014a41e8 2 15 000 0
+rec 1 0 1 33ed79e0e4e29d9675 2 15 000 0
+rec 1 0 1 33014f4911014f41dc 2 15 000 0
+rec 1 0 1 330150492601504193 2 15 000 0
+rec 1 0 1 33015149df015141b5 2 15 000 0
+rec 1 0 1 330152499501524167 2 15 000 0
+rec 1 0 1 33015349cb0153418d 2 15 000 0
+rec 1 0 1 33015449e8015441c5 2 15 000 0
+rec 1 0 1 330155491f01554167 2 15 000 0
+rec 1 0 1 330156490c01564162 2 15 000 0
+rec 1 0 1 33015749d901574123 2 15 000 0
+rec 1 0 1 330158498501584159 2 15 000 0
+rec 1 0 1 33015949e301594165 2 15 000 0
+rec 1 0 1 33015a499d015a4175 2 15 000 0
+rec 1 0 1 33015b4993015b4195 2 15 000 0
+rec 1 0 1 33015c49dc015c4137 2 15 000 0
+rec 1 0 1 33015d49a8015d41c5 2 15 000 0
+rec 1 0 1 33015e4921015e41d7 2 15 000 0
+rec 1 0 1 33015f49cf015f41b0 2 15 000 0
+rec 1 0 1 33016049c601604124 2 15 000 0
+rec 1 0 1 330161490e01614197 2 15 000 0
+rec 1 0 1 33016249200162413d 2 15 000 0
+rec 1 0 1 33016349ca01634154 2 15 000 0
+rec 1 0 1 330164498e016441ac 2 15 000 0
+rec 1 0 1 33016549e301654139 2 15 000 0
+rec 1 0 1 330166496101664129 2 15 000 0
+rec 1 0 1 330167499401674157 2 15 000 0
+rec 1 0 1 330168492e0168413c 2 15 000 0
+rec 1 0 1 33016949040169419c 2 15 000 0
+rec 1 0 1 33016a49b8016a412b 2 15 000 0
+rec 1 0 1 33016b4913016b41da 2 15 000 0
+rec 1 0 1 33016c4975016c417e 2 15 000 0
+rec 1 0 1 33016d49f4016d41ca 2 15 000 0
+rec 1 0 1 33016e499f016e4114 2 15 000 0
+rec 1 0 1 33016f490a016f418c 2 15 000 0
+rec 1 0 1 330170495e017041d3 2 15 000 0
+rec 1 0 1 330171491f01714136 2 15 000 0
+rec 1 0 1 33017249a0017241d1 2 15 000 0
+rec 1 0 1 33017349080173412f 2 15 000 0
+rec 1 0 1 33017449f0017441bb 2 15 000 0
+rec 1 0 1 330175493c01754110 2 15 000 0
+rec 1 0 1 3301764949017641c5 2 15 000 0
+rec 1 0 1 330177498f017741da 2 15 000 0
+rec 1 0 1 330178499e017841c3 2 15 000 0
+rec 1 0 1 33017949f20179414f 2 15 000 0
+rec 1 0 1 33d5007f6288914083 2 15 000 0
+rec 1 0 1 33017b493c017b4143 2 15 000 0
+rec 1 0 1 33017c49c4017c416f 2 15 000 0
+rec 1 0 1 33017d4982017d417a 2 15 000 0
+rec 1 0 1 33017e4960017e415c 2 15 000 0
+rec 1 0 1 33017f49fc017f41bc 2 15 000 0
+rec 1 0 1 330180493c01804150 2 15 000 0
+rec 1 0 1 33018149d50181417c 2 15 000 0
+rec 1 0 1 33018249c2018241c5 2 15 000 0
+rec 1 0 1 33018349a8018341c4 2 15 000 0
+rec 1 0 1 3301844971018441aa 2 15 000 0
+rec 1 0 1 330185493c018541a1 2 15 000 0
+rec 1 0 1 33018649e5018641eb 2 15 000 0
+rec 1 0 1 330187495f01874141 2 15 000 0
+rec 1 0 1 33018849cc0188413c 2 15 000 0
+rec 1 0 1 330189494b018941b3 2 15 000 0
+rec 1 0 1 33018a492e018a412f 2 15 000 0
+rec 1 0 1 33018b493c018b41c0 2 15 000 0
+rec 1 0 1 33018c49c7018c41d2 2 15 000 0
+rec 1 0 1 33018d4954018d4105 2 15 000 0
+rec 1 0 1 33018e492c018e41e6 2 15 000 0
+rec 1 0 1 33018f49ca018f413c 2 15 000 0
+rec 1 0 1 330190494d01904101 2 15 000 0
+rec 1 0 1 33019149600191414a 2 15 000 0
+rec 1 0 1 330192492c019241f4 2 15 000 0
+rec 1 0 1 330193495801934153 2 15 000 0
+rec 1 0 1 33019449e2019441aa 2 15 000 0
+rec 1 0 1 330195490d01954128 2 15 000 0
+rec 1 0 1 330196492e01964125 2 15 000 0
+rec 1 0 1 33019749ae01974121 2 15 000 0
+rec 1 0 1 330198492b019841b0 2 15 000 0
+rec 1 0 1 33019949c201994159 2 15 000 0
+rec 1 0 1 33019a4945019a4122 2 15 000 0
+rec 1 0 1 33019b497d019b41d7 2 15 000 0
+rec 1 0 1 33019c4937019c41c8 2 15 000 0
+rec 1 0 1 33019d49cc019d4158 2 15 000 0
+rec 1 0 1 33019e4935019e4123 2 15 000 0
+rec 1 0 1 33019f4957019f4147 2 15 000 0
+rec 1 0 1 3301a049a301a0416f 2 15 000 0
+rec 1 0 1 3301a149f301a1413c 2 15 000 0
+rec 1 0 1 3301a2496201a241c8 2 15 000 0
+rec 1 0 1 3301a3495b01a341d0 2 15 000 0
+rec 1 0 1 3301a449db01a4411f 2 15 000 0
+rec 1 0 1 3301a5493101a541e0 2 15 000 0
+rec 1 0 1 3301a6491a01a64150 2 15 000 0
+rec 1 0 1 3301a749cd01a741a3 2 15 000 0
+rec 1 0 1 3301a8495e01a8413c 2 15 000 0
+rec 1 0 1 3301a949b501a941c5 2 15 000 0
+rec 1 0 1 336840349d5963dab1 2 15 000 0
+rec 1 0 1 3301ab494401ab410c 2 15 000 0
+rec 1 0 1 3301ac49a701ac41c4 2 15 000 0
+rec 1 0 1 3301ad49e401ad41cf 2 15 000 0
+rec 1 0 1 3301ae49e701ae41e4 2 15 000 0
+rec 1 0 1 3301af498c01af41a6 2 15 000 0
+rec 1 0 1 3301b049da01b0417d 2 15 000 0
+rec 1 0 1 3301b1492501b1415a 2 15 000 0
+rec 1 0 1 3301b249b201b2413b 2 15 000 0
+rec 1 0 1 3301b3498901b341e8 2 15 000 0
+rec 1 0 1 3301b4492f01b441c7 2 15 000 0
+rec 1 0 1 3301b5496d01b541b5 2 15 000 0
+rec 1 0 1 3301b649bb01b6418b 2 15 000 0
+rec 1 0 1 3301b7496501b741cf 2 15 000 0
+rec 1 0 1 3301b8496001b8418d 2 15 000 0
+rec 1 0 1 3301b9499101b941d3 2 15 000 0
+rec 1 0 1 3301ba495801ba41bc 2 15 000 0
+rec 1 0 1 3301bb497501bb4138 2 15 000 0
+rec 1 0 1 3301bc49c501bc4149 2 15 000 0
+rec 1 0 1 3301bd49ae01bd41c4 2 15 000 0
+rec 1 0 1 3301be493e01be41ae 2 15 000 0
+rec 1 0 1 3301bf495a01bf41d3 2 15 000 0
+rec 1 0 1 3301c0492901c04191 2 15 000 0
+rec 1 0 1 3301c1496d01c141ca 2 15 000 0
+rec 1 0 1 3301c249e901c24131 2 15 000 0
+rec 1 0 1 3301c349ad01c341ae 2 15 000 0
+rec 1 0 1 3301c4490f01c441ad 2 15 000 0
+rec 1 0 1 3301c549f801c54130 2 15 000 0
+rec 1 0 1 3301c649b401c6418c 2 15 000 0
+rec 1 0 1 3301c7492901c741a3 2 15 000 0
+rec 1 0 1 3301c8490d01c8418d 2 15 000 0
+rec 1 0 1 3301c949aa01c9419f 2 15 000 0
+rec 1 0 1 3301ca49cb01ca41c5 2 15 000 0
+rec 1 0 1 3301cb494d01cb4113 2 15 000 0
+rec 1 0 1 3301cc49eb01cc4184 2 15 000 0
+rec 1 0 1 3301cd493f01cd4177 2 15 000 0
+rec 1 0 1 3301ce493201ce41aa 2 15 000 0
+rec 1 0 1 3301cf496201cf4163 2 15 000 0
+rec 1 0 1 3301d0492701d04142 2 15 000 0
+rec 1 0 1 3301d1496301d141fb 2 15 000 0
+rec 1 0 1 3301d2490d01d24184 2 15 000 0
+rec 1 0 1 3301d349de01d3414c 2 15 000 0
+rec 1 0 1 3301d449c001d44184 2 15 000 0
+rec 1 0 1 3301d549df01d541c5 2 15 000 0
+rec 1 0 1 3301d6491501d64140 2 15 000 0
+rec 1 0 1 3301d7494401d7414c 2 15 000 0
+rec 1 0 1 3301d8491401d841c5 2 15 000 0
+rec 1 0 1 3301d9497501d941cb 2 15 000 0
+rec 1 0 1 3322e4fb4f55c61876 2 15 000 0
+rec 1 0 1 3301de49c201de4126 2 15 000 0
+rec 1 0 1 3301df49ab01df416d 2 15 000 0
+rec 1 0 1 3301e049e901e04161 2 15 000 0
+rec 1 0 1 3301e1494201e14108 2 15 000 0
+rec 1 0 1 3301e2494c01e24194 2 15 000 0
+rec 1 0 1 3301e3494701e34105 2 15 000 0
+rec 1 0 1 3301e449f901e44194 2 15 000 0
+rec 1 0 1 3301e549cc01e5413f 2 15 000 0
+rec 1 0 1 3301e6492801e641fd 2 15 000 0
+rec 1 0 1 3301e7490701e7418c 2 15 000 0
+rec 1 0 1 3301e8498c01e84156 2 15 000 0
+rec 1 0 1 3301e9493c01e941c3 2 15 000 0
+rec 1 0 1 3301ea496f01ea41ed 2 15 000 0
+rec 1 0 1 3301eb49d201eb41da 2 15 000 0
+rec 1 0 1 3301ec492701ec41ea 2 15 000 0
+rec 1 0 1 3301ed49a801ed41c5 2 15 000 0
+rec 1 0 1 330211119902111099 2 15 000 0
+rec 1 0 1 3301ee490001ee4100 2 15 000 0
+rec 1 0 1 3301ef490001ef4100 2 15 000 0
+rec 1 0 1 3301f0490001f04100 2 15 000 0
+rec 1 0 1 3301f1495601f141b4 2 15 000 0
+rec 1 0 1 3301f249e801f241d0 2 15 000 0
+rec 1 0 1 3301f3496501f3416a 2 15 000 0
+rec 1 0 1 3301f4497601f4415e 2 15 000 0
+rec 1 0 1 3301f549f101f5413c 2 15 000 0
+rec 1 0 1 3301f6499c01f641c5 2 15 000 0
+rec 1 0 1 3301f7495601f7410e 2 15 000 0
+rec 1 0 1 3301f849eb01f841cf 2 15 000 0
+rec 1 0 1 3301f9490201f94198 2 15 000 0
+rec 1 0 1 3301fa49ea01fa414e 2 15 000 0
+rec 1 0 1 3301fb498b01fb4162 2 15 000 0
+rec 1 0 1 3301fc495601fc4177 2 15 000 0
+rec 1 0 1 3301fd49bb01fd4126 2 15 000 0
+rec 1 0 1 3301fe49c501fe41a0 2 15 000 0
+rec 1 0 1 3301ff49e801ff41a9 2 15 000 0
+rec 1 0 1 330200493e020041ac 2 15 000 0
+rec 1 0 1 33020149180201417f 2 15 000 0
+rec 1 0 1 3302024979020241b9 2 15 000 0
+rec 1 0 1 330203498602034102 2 15 000 0
+rec 1 0 1 33020449060204415d 2 15 000 0
+rec 1 0 1 330205497002054179 2 15 000 0
+rec 1 0 1 330206499102064104 2 15 000 0
+rec 1 0 1 330207493c0207415e 2 15 000 0
+rec 1 0 1 33ffea64fb6d8cc25a 2 15 000 0
+rec 1 0 1 330209492302094183 2 15 000 0
+rec 1 0 1 33020a49c3020a418a 2 15 000 0
+rec 1 0 1 33020b4988020b4172 2 15 000 0
+rec 1 0 1 33020c493c020c4101 2 15 000 0
+rec 1 0 1 33020d498d020d4177 2 15 000 0
+rec 1 0 1 33020e499f020e417e 2 15 000 0
+rec 1 0 1 33020f49ed020f418e 2 15 000 0
+rec 1 0 1 3302104975021041f1 2 15 000 0
+rec 1 0 1 330211492a0211416f 2 15 000 0
+rec 1 0 1 33021249670212416e 2 15 000 0
+rec 1 0 1 33021349fa0213418d 2 15 000 0
+rec 1 0 1 33021449b002144179 2 15 000 0
+rec 1 0 1 33021549d7021541f9 2 15 000 0
+rec 1 0 1 33021649a902164141 2 15 000 0
+rec 1 0 1 33021749bf021741a9 2 15 000 0
+rec 1 0 1 33021849b6021841c5 2 15 000 0
+rec 1 0 1 33021949f00219418e 2 15 000 0
+rec 1 0 1 33021a4941021a4129 2 15 000 0
+rec 1 0 1 33021b498a021b41f7 2 15 000 0
+rec 1 0 1 33021c491a021c41e7 2 15 000 0
+rec 1 0 1 33021d498f021d4112 2 15 000 0
+rec 1 0 1 33021e49c5021e4128 2 15 000 0
+rec 1 0 1 33021f492c021f41a0 2 15 000 0
+rec 1 0 1 330220496702204119 2 15 000 0
+rec 1 0 1 33022149d8022141f2 2 15 000 0
+rec 1 0 1 330222494d022241e2 2 15 000 0
+rec 1 0 1 33022349e0022341c5 2 15 000 0
+rec 1 0 1 3302244938022441c5 2 15 000 0
+rec 1 0 1 33022549f10225417c 2 15 000 0
+rec 1 0 1 330226490c022641fe 2 15 000 0
+rec 1 0 1 3302274953022741aa 2 15 000 0
+rec 1 0 1 33022849740228418a 2 15 000 0
+rec 1 0 1 33022949d8022941cf 2 15 000 0
+rec 1 0 1 33022a4995022a41dc 2 15 000 0
+rec 1 0 1 33022b49aa022b413c 2 15 000 0
+rec 1 0 1 33022c4972022c41c1 2 15 000 0
+rec 1 0 1 33022d49d6022d41fa 2 15 000 0
+rec 1 0 1 33022e496d022e41b8 2 15 000 0
+rec 1 0 1 33022f49dc022f41bb 2 15 000 0
+rec 1 0 1 3302304904023041cd 2 15 000 0
+rec 1 0 1 330231490702314128 2 15 000 0
+rec 1 0 1 330232492a0232413c 2 15 000 0
+rec 1 0 1 330233495e0233413f 2 15 000 0
+rec 1 0 1 330234490202344171 2 15 000 0
+rec 1 0 1 3302354903023541a4 2 15 000 0
+rec 1 0 1 33023649dd02364114 2 15 000 0
+rec 1 0 1 33023749b00237414a 2 15 000 0
+rec 1 0 1 33eb3d4d285ced371c 2 15 000 0
+rec 1 0 1 33023949c80239415b 2 15 000 0
+rec 1 0 1 33023a49c5023a41ea 2 15 000 0
+rec 1 0 1 33023b498b023b4128 2 15 000 0
+rec 1 0 1 33023c49bb023c4132 2 15 000 0
+rec 1 0 1 33023d498d023d415b 2 15 000 0
+rec 1 0 1 33023e49b1023e41b6 2 15 000 0
+rec 1 0 1 33023f4977023f41ef 2 15 000 0
+rec 1 0 1 330240499d024041ec 2 15 000 0
+rec 1 0 1 330241492a024141f6 2 15 000 0
+rec 1 0 1 330242490002424110 2 15 000 0
+rec 1 0 1 330243498e0243414c 2 15 000 0
+rec 1 0 1 3302444928024441f3 2 15 000 0
+rec 1 0 1 33024549c102454158 2 15 000 0
+rec 1 0 1 33024649720246414e 2 15 000 0
+rec 1 0 1 33024749bd0247410a 2 15 000 0
+rec 1 0 1 33024849670248411a 2 15 000 0
+rec 1 0 1 33024949d702494127 2 15 000 0
+rec 1 0 1 33024a49a4024a4198 2 15 000 0
+rec 1 0 1 33024b49af024b41fd 2 15 000 0
+rec 1 0 1 33024c492e024c415a 2 15 000 0
+rec 1 0 1 33024d4912024d416f 2 15 000 0
+rec 1 0 1 33024e4900024e412e 2 15 000 0
+rec 1 0 1 33024f49ce024f41f5 2 15 000 0
+rec 1 0 1 33025049000250417d 2 15 000 0
+rec 1 0 1 330251497b0251418e 2 15 000 0
+rec 1 0 1 33025249b402524158 2 15 000 0
+rec 1 0 1 3302534944025341a8 2 15 000 0
+rec 1 0 1 330254492c0254414b 2 15 000 0
+rec 1 0 1 330255495d02554149 2 15 000 0
+rec 1 0 1 33025649c502564144 2 15 000 0
+rec 1 0 1 330257494e025741f2 2 15 000 0
+rec 1 0 1 33025849c50258416a 2 15 000 0
+rec 1 0 1 330259496a025941d5 2 15 000 0
+rec 1 0 1 33025a49ff025a4132 2 15 000 0
+rec 1 0 1 33025b49ac025b4139 2 15 000 0
+rec 1 0 1 33025c493c025c4151 2 15 000 0
+rec 1 0 1 33025d49fe025d413c 2 15 000 0
+rec 1 0 1 33025e49f1025e419e 2 15 000 0
+rec 1 0 1 33025f49a2025f41c6 2 15 000 0
+rec 1 0 1 33026049dd02604176 2 15 000 0
+rec 1 0 1 3302614941026141a4 2 15 000 0
+rec 1 0 1 3302624926026241e3 2 15 000 0
+rec 1 0 1 330263493c0263418a 2 15 000 0
+rec 1 0 1 33026449c0026441b1 2 15 000 0
+rec 1 0 1 33026549b802654110 2 15 000 0
+rec 1 0 1 330266491602664181 2 15 000 0
+rec 1 0 1 33026749020267413c 2 15 000 0
+rec 1 0 1 339504cefac145bd65 2 15 000 0
+rec 1 0 1 33026c494b026c4117 2 15 000 0
+rec 1 0 1 33026d499b026d41a2 2 15 000 0
+rec 1 0 1 33026e49fb026e4144 2 15 000 0
+rec 1 0 1 33026f495b026f413d 2 15 000 0
+rec 1 0 1 330270491502704198 2 15 000 0
+rec 1 0 1 33027149e302714106 2 15 000 0
+rec 1 0 1 330272495a02724190 2 15 000 0
+rec 1 0 1 33027349670273417a 2 15 000 0
+rec 1 0 1 330274494c02744182 2 15 000 0
+rec 1 0 1 330275491702754153 2 15 000 0
+rec 1 0 1 330276498e027641e2 2 15 000 0
+rec 1 0 1 33027749b2027741a7 2 15 000 0
+rec 1 0 1 33027849f70278413c 2 15 000 0
+rec 1 0 1 330279499502794140 2 15 000 0
+rec 1 0 1 33027a49c2027a413c 2 15 000 0
+rec 1 0 1 33027b49f7027b4180 2 15 000 0
+rec 1 0 1 33027c49ec027c4176 2 15 000 0
+rec 1 0 1 33027d4961027d4171 2 15 000 0
+rec 1 0 1 33027e4991027e418b 2 15 000 0
+rec 1 0 1 33027f4932027f41f9 2 15 000 0
+rec 1 0 1 33028049af0280417b 2 15 000 0
+rec 1 0 1 33028149c502814102 2 15 000 0
+rec 1 0 1 33028249f40282411f 2 15 000 0
+rec 1 0 1 3302834926028341e7 2 15 000 0
+rec 1 0 1 3302844959028441c1 2 15 000 0
+rec 1 0 1 330285491a0285413b 2 15 000 0
+rec 1 0 1 33028649a80286417c 2 15 000 0
+rec 1 0 1 3302874974028741fc 2 15 000 0
+rec 1 0 1 330288490702884177 2 15 000 0
+rec 1 0 1 33028949c0028941a8 2 15 000 0
+rec 1 0 1 33028a49c8028a410e 2 15 000 0
+rec 1 0 1 33028b49c0028b4162 2 15 000 0
+rec 1 0 1 33028c49e6028c413c 2 15 000 0
+rec 1 0 1 33028d493c028d4144 2 15 000 0
+rec 1 0 1 33028e49bd028e419a 2 15 000 0
+rec 1 0 1 33028f49da028f4110 2 15 000 0
+rec 1 0 1 330290499302904132 2 15 000 0
+rec 1 0 1 33029149ad02914197 2 15 000 0
+rec 1 0 1 33029249c50292414f 2 15 000 0
+rec 1 0 1 330293493c029341a0 2 15 000 0
+rec 1 0 1 33029449e60294413c 2 15 000 0
+rec 1 0 1 33029549e70295412c 2 15 000 0
+rec 1 0 1 33029649c502964108 2 15 000 0
+rec 1 0 1 33b3d9a3ca6f8b5d39 2 15 000 0
+rec 1 0 1 33029849af029841f7 2 15 000 0
+rec 1 0 1 330299491202994145 2 15 000 0
+rec 1 0 1 33029a494c029a41c5 2 15 000 0
+rec 1 0 1 33029b490c029b41ad 2 15 000 0
+rec 1 0 1 33029c49ef029c41c6 2 15 000 0
+rec 1 0 1 33029d4902029d41f4 2 15 000 0
+rec 1 0 1 33029e49cd029e41ad 2 15 000 0
+rec 1 0 1 33029f49f8029f4176 2 15 000 0
+rec 1 0 1 3302a0490002a041ac 2 15 000 0
+rec 1 0 1 3302a149e802a1411d 2 15 000 0
+rec 1 0 1 3302a249a302a241a9 2 15 000 0
+rec 1 0 1 3302a349fc02a34120 2 15 000 0
+rec 1 0 1 3302a4491f02a441c8 2 15 000 0
+rec 1 0 1 3302a5493c02a541c9 2 15 000 0
+rec 1 0 1 3302a6499102a641d2 2 15 000 0
+rec 1 0 1 3302a749c802a741c5 2 15 000 0
+rec 1 0 1 3302a849e402a841c9 2 15 000 0
+rec 1 0 1 3302a9490c02a9413c 2 15 000 0
+rec 1 0 1 3302aa490902aa41ac 2 15 000 0
+rec 1 0 1 3302ab497102ab41f5 2 15 000 0
+rec 1 0 1 3302ac49be02ac414c 2 15 000 0
+rec 1 0 1 3302ad490d02ad41d5 2 15 000 0
+rec 1 0 1 3302ae492102ae411f 2 15 000 0
+rec 1 0 1 3302af494e02af41c5 2 15 000 0
+rec 1 0 1 3302b049b602b041ea 2 15 000 0
+rec 1 0 1 3302b149c502b141fd 2 15 000 0
+rec 1 0 1 3302b2494902b24127 2 15 000 0
+rec 1 0 1 3302b3493602b34168 2 15 000 0
+rec 1 0 1 330311119903111099 2 15 000 0
+rec 1 0 1 3302b4490002b44100 2 15 000 0
+rec 1 0 1 3302b5490002b54100 2 15 000 0
+rec 1 0 1 3302b6490002b64100 2 15 000 0
+rec 1 0 1 3302b749e602b74161 2 15 000 0
+rec 1 0 1 3302b8495902b841c5 2 15 000 0
+rec 1 0 1 3302b9493c02b94122 2 15 000 0
+rec 1 0 1 3302ba493102ba4162 2 15 000 0
+rec 1 0 1 3302bb49bc02bb4107 2 15 000 0
+rec 1 0 1 3302bc49bf02bc4105 2 15 000 0
+rec 1 0 1 3302bd49a202bd415e 2 15 000 0
+rec 1 0 1 3302be49cc02be4179 2 15 000 0
+rec 1 0 1 3302bf49c502bf4108 2 15 000 0
+rec 1 0 1 3302c0494302c041a2 2 15 000 0
+rec 1 0 1 3302c1496c02c1416d 2 15 000 0
+rec 1 0 1 3302c2499c02c24163 2 15 000 0
+rec 1 0 1 3302c3497402c3410b 2 15 000 0
+rec 1 0 1 3302c4499f02c44156 2 15 000 0
+rec 1 0 1 3302c5492e02c541cf 2 15 000 0
+rec 1 0 1 33a80741b198460a13 2 15 000 0
+rec 1 0 1 3302c7495c02c741f3 2 15 000 0
+rec 1 0 1 3302c8497f02c8415e 2 15 000 0
+rec 1 0 1 3302c949d502c9413c 2 15 000 0
+rec 1 0 1 3302ca490202ca4195 2 15 000 0
+rec 1 0 1 3302cb492402cb4150 2 15 000 0
+rec 1 0 1 3302cc492402cc4114 2 15 000 0
+rec 1 0 1 3302cd491a02cd4118 2 15 000 0
+rec 1 0 1 3302ce497a02ce412b 2 15 000 0
+rec 1 0 1 3302cf496102cf414b 2 15 000 0
+rec 1 0 1 3302d0498502d041de 2 15 000 0
+rec 1 0 1 3302d1496702d14150 2 15 000 0
+rec 1 0 1 3302d2497302d241dc 2 15 000 0
+rec 1 0 1 3302d349e202d34192 2 15 000 0
+rec 1 0 1 3302d449e402d441f4 2 15 000 0
+rec 1 0 1 3302d549e002d5414c 2 15 000 0
+rec 1 0 1 3302d649d302d64170 2 15 000 0
+rec 1 0 1 3302d7495702d741b1 2 15 000 0
+rec 1 0 1 3302d8491702d841fd 2 15 000 0
+rec 1 0 1 3302d9493002d9417b 2 15 000 0
+rec 1 0 1 3302da49e502da416b 2 15 000 0
+rec 1 0 1 3302db49be02db41a6 2 15 000 0
+rec 1 0 1 3302dc497b02dc4174 2 15 000 0
+rec 1 0 1 3302dd49df02dd4150 2 15 000 0
+rec 1 0 1 3302de492502de411c 2 15 000 0
+rec 1 0 1 3302df496b02df417d 2 15 000 0
+rec 1 0 1 3302e049c502e041c5 2 15 000 0
+rec 1 0 1 3302e1496c02e1415a 2 15 000 0
+rec 1 0 1 3302e2497102e24161 2 15 000 0
+rec 1 0 1 3302e349b602e341b1 2 15 000 0
+rec 1 0 1 3302e4496202e44160 2 15 000 0
+rec 1 0 1 3302e549c002e54197 2 15 000 0
+rec 1 0 1 3302e6494302e64193 2 15 000 0
+rec 1 0 1 3302e749fb02e7419a 2 15 000 0
+rec 1 0 1 3302e8498402e84135 2 15 000 0
+rec 1 0 1 3302e9494002e9413c 2 15 000 0
+rec 1 0 1 3302ea492802ea4124 2 15 000 0
+rec 1 0 1 3302eb49a002eb41df 2 15 000 0
+rec 1 0 1 3302ec498502ec4198 2 15 000 0
+rec 1 0 1 3302ed499402ed414c 2 15 000 0
+rec 1 0 1 3302ee495a02ee41d9 2 15 000 0
+rec 1 0 1 3302ef49f202ef417f 2 15 000 0
+rec 1 0 1 3302f0494502f041f1 2 15 000 0
+rec 1 0 1 3302f1493c02f1415d 2 15 000 0
+rec 1 0 1 3302f2493c02f2417f 2 15 000 0
+rec 1 0 1 3302f3495c02f34190 2 15 000 0
+rec 1 0 1 3302f4493c02f44122 2 15 000 0
+rec 1 0 1 3302f5497702f541d4 2 15 000 0
+rec 1 0 1 33c6dae735301c8022 2 15 000 0
+rec 1 0 1 3302fa490f02fa4124 2 15 000 0
+rec 1 0 1 3302fb49ed02fb41db 2 15 000 0
+rec 1 0 1 3302fc490f02fc41f7 2 15 000 0
+rec 1 0 1 3302fd490202fd41e6 2 15 000 0
+rec 1 0 1 3302fe492002fe41e7 2 15 000 0
+rec 1 0 1 3302ff49f302ff41f4 2 15 000 0
+rec 1 0 1 33030049c2030041c5 2 15 000 0
+rec 1 0 1 33030149520301413c 2 15 000 0
+rec 1 0 1 33030249cc030241ba 2 15 000 0
+rec 1 0 1 3303034913030341c5 2 15 000 0
+rec 1 0 1 33030449ae03044140 2 15 000 0
+rec 1 0 1 33030549a5030541f3 2 15 000 0
+rec 1 0 1 33030649b703064183 2 15 000 0
+rec 1 0 1 3303074932030741c4 2 15 000 0
+rec 1 0 1 3303084983030841b8 2 15 000 0
+rec 1 0 1 330309493c030941a1 2 15 000 0
+rec 1 0 1 33030a4900030a4123 2 15 000 0
+rec 1 0 1 33030b49d5030b41e7 2 15 000 0
+rec 1 0 1 33030c4908030c4136 2 15 000 0
+rec 1 0 1 33030d496f030d4131 2 15 000 0
+rec 1 0 1 33030e4940030e41dc 2 15 000 0
+rec 1 0 1 33030f493c030f4145 2 15 000 0
+rec 1 0 1 33031049d5031041b3 2 15 000 0
+rec 1 0 1 33031149580311410f 2 15 000 0
+rec 1 0 1 33031249e0031241da 2 15 000 0
+rec 1 0 1 330313492b03134161 2 15 000 0
+rec 1 0 1 33031449e00314413a 2 15 000 0
+rec 1 0 1 330315496b031541c6 2 15 000 0
+rec 1 0 1 33031649a803164176 2 15 000 0
+rec 1 0 1 33031749c50317412a 2 15 000 0
+rec 1 0 1 330318496c0318417c 2 15 000 0
+rec 1 0 1 3303194913031941a1 2 15 000 0
+rec 1 0 1 33031a49c5031a415a 2 15 000 0
+rec 1 0 1 33031b490f031b41a6 2 15 000 0
+rec 1 0 1 33031c492e031c41ac 2 15 000 0
+rec 1 0 1 33031d49ba031d4153 2 15 000 0
+rec 1 0 1 33031e499e031e41a9 2 15 000 0
+rec 1 0 1 33031f498b031f4187 2 15 000 0
+rec 1 0 1 33032049800320412c 2 15 000 0
+rec 1 0 1 33032149af0321411c 2 15 000 0
+rec 1 0 1 330322493603224117 2 15 000 0
+rec 1 0 1 33032349fb03234173 2 15 000 0
+rec 1 0 1 33032449720324413d 2 15 000 0
+rec 1 0 1 33f49f9fa16dbce11e 2 15 000 0
+rec 1 0 1 3303264942032641c5 2 15 000 0
+rec 1 0 1 33032749ec0327413c 2 15 000 0
+rec 1 0 1 330328490703284189 2 15 000 0
+rec 1 0 1 3303294982032941c5 2 15 000 0
+rec 1 0 1 33032a4980032a41f8 2 15 000 0
+rec 1 0 1 33032b496c032b41b7 2 15 000 0
+rec 1 0 1 33032c4990032c4138 2 15 000 0
+rec 1 0 1 33032d4981032d41c7 2 15 000 0
+rec 1 0 1 33032e495c032e4124 2 15 000 0
+rec 1 0 1 33032f499b032f41f1 2 15 000 0
+rec 1 0 1 33033049d70330415b 2 15 000 0
+rec 1 0 1 33033149520331410c 2 15 000 0
+rec 1 0 1 33033249c5033241be 2 15 000 0
+rec 1 0 1 33033349d6033341c6 2 15 000 0
+rec 1 0 1 330334493c03344170 2 15 000 0
+rec 1 0 1 33033549a3033541f9 2 15 000 0
+rec 1 0 1 33033649f5033641b9 2 15 000 0
+rec 1 0 1 330337496503374193 2 15 000 0
+rec 1 0 1 3303384982033841bd 2 15 000 0
+rec 1 0 1 3303394908033941d3 2 15 000 0
+rec 1 0 1 33033a4949033a4152 2 15 000 0
+rec 1 0 1 33033b492c033b418e 2 15 000 0
+rec 1 0 1 33033c4913033c4128 2 15 000 0
+rec 1 0 1 33033d4959033d41a7 2 15 000 0
+rec 1 0 1 33033e49ee033e41c5 2 15 000 0
+rec 1 0 1 33033f4961033f416c 2 15 000 0
+rec 1 0 1 33034049be034041de 2 15 000 0
+rec 1 0 1 330341498703414184 2 15 000 0
+rec 1 0 1 33034249c503424149 2 15 000 0
+rec 1 0 1 330343490b03434122 2 15 000 0
+rec 1 0 1 33034449d3034441b3 2 15 000 0
+rec 1 0 1 330345499a03454182 2 15 000 0
+rec 1 0 1 3303464975034641c5 2 15 000 0
+rec 1 0 1 3303474924034741b0 2 15 000 0
+rec 1 0 1 33034849fa03484152 2 15 000 0
+rec 1 0 1 330349495c03494181 2 15 000 0
+rec 1 0 1 33034a49c5034a41c4 2 15 000 0
+rec 1 0 1 33034b49a6034b41af 2 15 000 0
+rec 1 0 1 33034c4939034c41dd 2 15 000 0
+rec 1 0 1 33034d49d3034d41c0 2 15 000 0
+rec 1 0 1 33034e4965034e41ba 2 15 000 0
+rec 1 0 1 33034f4954034f413c 2 15 000 0
+rec 1 0 1 330350498d035041a7 2 15 000 0
+rec 1 0 1 33035149cb0351417d 2 15 000 0
+rec 1 0 1 33035249ec03524107 2 15 000 0
+rec 1 0 1 33035349c503534130 2 15 000 0
+rec 1 0 1 33035449b703544172 2 15 000 0
+rec 1 0 1 33ca2a3a4ee0f4f7f5 2 15 000 0
+rec 1 0 1 330356491d035641b2 2 15 000 0
+rec 1 0 1 330357496d035741b9 2 15 000 0
+rec 1 0 1 3303584992035841d6 2 15 000 0
+rec 1 0 1 330359496b03594189 2 15 000 0
+rec 1 0 1 33035a49f0035a4187 2 15 000 0
+rec 1 0 1 33035b49ff035b4126 2 15 000 0
+rec 1 0 1 33035c49cb035c4185 2 15 000 0
+rec 1 0 1 33035d4975035d4124 2 15 000 0
+rec 1 0 1 33035e49a6035e4141 2 15 000 0
+rec 1 0 1 33035f4994035f4172 2 15 000 0
+rec 1 0 1 33036049ff0360416c 2 15 000 0
+rec 1 0 1 33036149c5036141a5 2 15 000 0
+rec 1 0 1 3303624939036241f4 2 15 000 0
+rec 1 0 1 33036349b0036341c3 2 15 000 0
+rec 1 0 1 3303644990036441c2 2 15 000 0
+rec 1 0 1 3303654981036541bb 2 15 000 0
+rec 1 0 1 33036649e90366418e 2 15 000 0
+rec 1 0 1 33036749f103674127 2 15 000 0
+rec 1 0 1 3303684961036841e9 2 15 000 0
+rec 1 0 1 33036949ef0369413b 2 15 000 0
+rec 1 0 1 33036a49dd036a4138 2 15 000 0
+rec 1 0 1 33036b4914036b415f 2 15 000 0
+rec 1 0 1 33036c4973036c4197 2 15 000 0
+rec 1 0 1 33036d4905036d417f 2 15 000 0
+rec 1 0 1 33036e49cf036e4165 2 15 000 0
+rec 1 0 1 33036f4901036f41aa 2 15 000 0
+rec 1 0 1 33037049b003704153 2 15 000 0
+rec 1 0 1 33037149a403714153 2 15 000 0
+rec 1 0 1 33037249b30372416c 2 15 000 0
+rec 1 0 1 330373494f037341ce 2 15 000 0
+rec 1 0 1 330374490c03744107 2 15 000 0
+rec 1 0 1 33037549170375416e 2 15 000 0
+rec 1 0 1 33037649e00376414b 2 15 000 0
+rec 1 0 1 33037749c50377415b 2 15 000 0
+rec 1 0 1 330378494c0378418b 2 15 000 0
+rec 1 0 1 33037949790379411a 2 15 000 0
+rec 1 0 1 330411119904111099 2 15 000 0
+rec 1 0 1 33037a4900037a4100 2 15 000 0
+rec 1 0 1 33037b4900037b4100 2 15 000 0
+rec 1 0 1 33037c4900037c4100 2 15 000 0
+rec 1 0 1 33037d4956037d41da 2 15 000 0
+rec 1 0 1 33037e496b037e412e 2 15 000 0
+rec 1 0 1 33037f497a037f413f 2 15 000 0
+rec 1 0 1 33038049890380417d 2 15 000 0
+rec 1 0 1 3303814926038141e0 2 15 000 0
+rec 1 0 1 330382496503824172 2 15 000 0
+rec 1 0 1 3303834943038341d4 2 15 000 0
+rec 1 0 1 336428b406ff545f08 2 15 000 0
+rec 1 0 1 330388491d0388418b 2 15 000 0
+rec 1 0 1 33038949390389417b 2 15 000 0
+rec 1 0 1 33038a4960038a4175 2 15 000 0
+rec 1 0 1 33038b49fe038b4138 2 15 000 0
+rec 1 0 1 33038c4942038c4134 2 15 000 0
+rec 1 0 1 33038d49c3038d415a 2 15 000 0
+rec 1 0 1 33038e493c038e4127 2 15 000 0
+rec 1 0 1 33038f498b038f411c 2 15 000 0
+rec 1 0 1 3303904968039041af 2 15 000 0
+rec 1 0 1 330391495e03914104 2 15 000 0
+rec 1 0 1 33039249ed0392418a 2 15 000 0
+rec 1 0 1 330393497e03934147 2 15 000 0
+rec 1 0 1 3303944920039441f9 2 15 000 0
+rec 1 0 1 330395493d03954109 2 15 000 0
+rec 1 0 1 330396493d039641c1 2 15 000 0
+rec 1 0 1 33039749e303974139 2 15 000 0
+rec 1 0 1 330398492303984153 2 15 000 0
+rec 1 0 1 33039949d8039941ec 2 15 000 0
+rec 1 0 1 33039a49bf039a41d9 2 15 000 0
+rec 1 0 1 33039b49a5039b418c 2 15 000 0
+rec 1 0 1 33039c4990039c41da 2 15 000 0
+rec 1 0 1 33039d49c5039d412b 2 15 000 0
+rec 1 0 1 33039e49c0039e4147 2 15 000 0
+rec 1 0 1 33039f49ba039f4106 2 15 000 0
+rec 1 0 1 3303a049e703a041e7 2 15 000 0
+rec 1 0 1 3303a1492c03a141eb 2 15 000 0
+rec 1 0 1 3303a249fc03a24192 2 15 000 0
+rec 1 0 1 3303a349e903a34185 2 15 000 0
+rec 1 0 1 3303a449d703a441d3 2 15 000 0
+rec 1 0 1 3303a5496b03a54126 2 15 000 0
+rec 1 0 1 3303a6493c03a64187 2 15 000 0
+rec 1 0 1 3303a7499503a74182 2 15 000 0
+rec 1 0 1 3303a8499303a841f2 2 15 000 0
+rec 1 0 1 3303a9491103a94191 2 15 000 0
+rec 1 0 1 3303aa499203aa41e6 2 15 000 0
+rec 1 0 1 3303ab49a203ab41c8 2 15 000 0
+rec 1 0 1 3303ac494303ac411a 2 15 000 0
+rec 1 0 1 3303ad49b103ad4182 2 15 000 0
+rec 1 0 1 3303ae490703ae41f8 2 15 000 0
+rec 1 0 1 3303af49d603af4123 2 15 000 0
+rec 1 0 1 3303b0496003b041e2 2 15 000 0
+rec 1 0 1 3303b149fc03b1418f 2 15 000 0
+rec 1 0 1 3303b2494603b24165 2 15 000 0
+rec 1 0 1 33647ad351f2895f2c 2 15 000 0
+rec 1 0 1 3303b4490f03b4417c 2 15 000 0
+rec 1 0 1 3303b549c403b541f8 2 15 000 0
+rec 1 0 1 3303b6494703b64192 2 15 000 0
+rec 1 0 1 3303b749ce03b74195 2 15 000 0
+rec 1 0 1 3303b8496703b84169 2 15 000 0
+rec 1 0 1 3303b949bc03b9410a 2 15 000 0
+rec 1 0 1 3303ba49cb03ba4108 2 15 000 0
+rec 1 0 1 3303bb498e03bb413d 2 15 000 0
+rec 1 0 1 3303bc490603bc4107 2 15 000 0
+rec 1 0 1 3303bd495a03bd41c5 2 15 000 0
+rec 1 0 1 3303be496e03be41a7 2 15 000 0
+rec 1 0 1 3303bf497703bf41e4 2 15 000 0
+rec 1 0 1 3303c0491f03c041e7 2 15 000 0
+rec 1 0 1 3303c1497d03c141c5 2 15 000 0
+rec 1 0 1 3303c2494803c2410d 2 15 000 0
+rec 1 0 1 3303c3492203c34136 2 15 000 0
+rec 1 0 1 3303c4496e03c44132 2 15 000 0
+rec 1 0 1 3303c5499703c541c0 2 15 000 0
+rec 1 0 1 3303c649fa03c64176 2 15 000 0
+rec 1 0 1 3303c7495903c7417e 2 15 000 0
+rec 1 0 1 3303c8492903c8412c 2 15 000 0
+rec 1 0 1 3303c9493c03c9418b 2 15 000 0
+rec 1 0 1 3303ca49b903ca417b 2 15 000 0
+rec 1 0 1 3303cb492503cb4123 2 15 000 0
+rec 1 0 1 3303cc493c03cc4157 2 15 000 0
+rec 1 0 1 3303cd496e03cd417a 2 15 000 0
+rec 1 0 1 3303ce49fe03ce414a 2 15 000 0
+rec 1 0 1 3303cf496503cf413c 2 15 000 0
+rec 1 0 1 3303d0494703d04157 2 15 000 0
+rec 1 0 1 3303d1493c03d14169 2 15 000 0
+rec 1 0 1 3303d249c603d24190 2 15 000 0
+rec 1 0 1 3303d3493103d341c5 2 15 000 0
+rec 1 0 1 3303d4496503d441fc 2 15 000 0
+rec 1 0 1 3303d5490803d541ea 2 15 000 0
+rec 1 0 1 3303d649dc03d64140 2 15 000 0
+rec 1 0 1 3303d7492603d74116 2 15 000 0
+rec 1 0 1 3303d849ec03d841a1 2 15 000 0
+rec 1 0 1 3303d949c603d94146 2 15 000 0
+rec 1 0 1 3303da491003da41f4 2 15 000 0
+rec 1 0 1 3303db49e303db4115 2 15 000 0
+rec 1 0 1 3303dc494803dc41c8 2 15 000 0
+rec 1 0 1 3303dd498a03dd419a 2 15 000 0
+rec 1 0 1 3303de49d003de4124 2 15 000 0
+rec 1 0 1 3303df492603df4157 2 15 000 0
+rec 1 0 1 3303e049a903e0414d 2 15 000 0
+rec 1 0 1 3303e1497e03e141ca 2 15 000 0
+rec 1 0 1 3303e249ee03e241ae 2 15 000 0
+rec 1 0 1 33773919ba2afc4203 2 15 000 0
+rec 1 0 1 3303e4494c03e44134 2 15 000 0
+rec 1 0 1 3303e549cd03e541e8 2 15 000 0
+rec 1 0 1 3303e6498f03e64137 2 15 000 0
+rec 1 0 1 3303e7499f03e74148 2 15 000 0
+rec 1 0 1 3303e8491b03e84194 2 15 000 0
+rec 1 0 1 3303e949ba03e94158 2 15 000 0
+rec 1 0 1 3303ea493c03ea41c5 2 15 000 0
+rec 1 0 1 3303eb491903eb418c 2 15 000 0
+rec 1 0 1 3303ec499203ec4164 2 15 000 0
+rec 1 0 1 3303ed496b03ed419c 2 15 000 0
+rec 1 0 1 3303ee496d03ee412b 2 15 000 0
+rec 1 0 1 3303ef493c03ef4144 2 15 000 0
+rec 1 0 1 3303f0496403f0413c 2 15 000 0
+rec 1 0 1 3303f149f503f141a6 2 15 000 0
+rec 1 0 1 3303f249ee03f2418b 2 15 000 0
+rec 1 0 1 3303f3492e03f34190 2 15 000 0
+rec 1 0 1 3303f4494903f441fa 2 15 000 0
+rec 1 0 1 3303f5498603f541c5 2 15 000 0
+rec 1 0 1 3303f649eb03f641f1 2 15 000 0
+rec 1 0 1 3303f749b803f74121 2 15 000 0
+rec 1 0 1 3303f849a503f84119 2 15 000 0
+rec 1 0 1 3303f949c503f94168 2 15 000 0
+rec 1 0 1 3303fa49e303fa41cd 2 15 000 0
+rec 1 0 1 3303fb49ad03fb4128 2 15 000 0
+rec 1 0 1 3303fc495703fc41c5 2 15 000 0
+rec 1 0 1 3303fd49e203fd4170 2 15 000 0
+rec 1 0 1 3303fe495203fe41b5 2 15 000 0
+rec 1 0 1 3303ff496303ff413d 2 15 000 0
+rec 1 0 1 3304004948040041c5 2 15 000 0
+rec 1 0 1 33040149c5040141d4 2 15 000 0
+rec 1 0 1 33040249850402413c 2 15 000 0
+rec 1 0 1 3304034983040341fd 2 15 000 0
+rec 1 0 1 3304044998040441f6 2 15 000 0
+rec 1 0 1 330405493a040541f9 2 15 000 0
+rec 1 0 1 3304064964040641ee 2 15 000 0
+rec 1 0 1 3304074910040741c9 2 15 000 0
+rec 1 0 1 3304084937040841c4 2 15 000 0
+rec 1 0 1 330409499a040941ee 2 15 000 0
+rec 1 0 1 33040a4967040a41a6 2 15 000 0
+rec 1 0 1 33040b4985040b411a 2 15 000 0
+rec 1 0 1 33040c498d040c4157 2 15 000 0
+rec 1 0 1 33040d49bd040d41ee 2 15 000 0
+rec 1 0 1 33040e49e0040e4192 2 15 000 0
+rec 1 0 1 33040f49ca040f41e0 2 15 000 0
+rec 1 0 1 330410492b041041e0 2 15 000 0
+rec 1 0 1 33041149b70411412f 2 15 000 0
+rec 1 0 1 330412497f04124193 2 15 000 0
+rec 1 0 1 3342d15da16214d17e 2 15 000 0
+rec 1 0 1 33041749ab04174138 2 15 000 0
+rec 1 0 1 33041849a20418413c 2 15 000 0
+rec 1 0 1 33041949d3041941c5 2 15 000 0
+rec 1 0 1 33041a49c0041a41ea 2 15 000 0
+rec 1 0 1 33041b493c041b41ee 2 15 000 0
+rec 1 0 1 33041c49d3041c41c9 2 15 000 0
+rec 1 0 1 33041d4901041d413e 2 15 000 0
+rec 1 0 1 33041e49bf041e4102 2 15 000 0
+rec 1 0 1 33041f4947041f411c 2 15 000 0
+rec 1 0 1 33042049d90420413c 2 15 000 0
+rec 1 0 1 330421498e0421413e 2 15 000 0
+rec 1 0 1 330422498c0422413a 2 15 000 0
+rec 1 0 1 33042349510423418d 2 15 000 0
+rec 1 0 1 33042449c70424410d 2 15 000 0
+rec 1 0 1 33042549a30425415e 2 15 000 0
+rec 1 0 1 3304264937042641c1 2 15 000 0
+rec 1 0 1 3304274951042741fd 2 15 000 0
+rec 1 0 1 330428499d04284140 2 15 000 0
+rec 1 0 1 330429490d042941bb 2 15 000 0
+rec 1 0 1 33042a491b042a413c 2 15 000 0
+rec 1 0 1 33042b49c5042b4173 2 15 000 0
+rec 1 0 1 33042c49c8042c413c 2 15 000 0
+rec 1 0 1 33042d493f042d4110 2 15 000 0
+rec 1 0 1 33042e492b042e41e8 2 15 000 0
+rec 1 0 1 33042f490c042f4125 2 15 000 0
+rec 1 0 1 3304304920043041e3 2 15 000 0
+rec 1 0 1 330431496a043141ae 2 15 000 0
+rec 1 0 1 3304324917043241cc 2 15 000 0
+rec 1 0 1 33043349ee043341c5 2 15 000 0
+rec 1 0 1 330434493c043441b6 2 15 000 0
+rec 1 0 1 3304354904043541a3 2 15 000 0
+rec 1 0 1 33043649f9043641b1 2 15 000 0
+rec 1 0 1 330437498604374151 2 15 000 0
+rec 1 0 1 33043849b30438416f 2 15 000 0
+rec 1 0 1 33043949c804394103 2 15 000 0
+rec 1 0 1 33043a49e8043a414b 2 15 000 0
+rec 1 0 1 33043b495e043b41c5 2 15 000 0
+rec 1 0 1 33043c4943043c41bc 2 15 000 0
+rec 1 0 1 33043d4907043d41d7 2 15 000 0
+rec 1 0 1 33043e49a8043e415d 2 15 000 0
+rec 1 0 1 330511119905111099 2 15 000 0
+rec 1 0 1 33043f4900043f4100 2 15 000 0
+rec 1 0 1 330440490004404100 2 15 000 0
+rec 1 0 1 330cb318f6e0e5abfe 2 15 000 0
+rec 1 0 1 330442498c0442410d 2 15 000 0
+rec 1 0 1 330443491f0443415b 2 15 000 0
+rec 1 0 1 330444493c0444413c 2 15 000 0
+rec 1 0 1 33044549910445411f 2 15 000 0
+rec 1 0 1 330446490304464115 2 15 000 0
+rec 1 0 1 3304474950044741f4 2 15 000 0
+rec 1 0 1 3304484909044841ee 2 15 000 0
+rec 1 0 1 330449493c0449410b 2 15 000 0
+rec 1 0 1 33044a49f4044a41e3 2 15 000 0
+rec 1 0 1 33044b498a044b4150 2 15 000 0
+rec 1 0 1 33044c498d044c417e 2 15 000 0
+rec 1 0 1 33044d4906044d41fb 2 15 000 0
+rec 1 0 1 33044e49b7044e41a1 2 15 000 0
+rec 1 0 1 33044f49f5044f4145 2 15 000 0
+rec 1 0 1 33045049a304504123 2 15 000 0
+rec 1 0 1 330451498004514130 2 15 000 0
+rec 1 0 1 330452493d04524146 2 15 000 0
+rec 1 0 1 3304534951045341ee 2 15 000 0
+rec 1 0 1 33045449f104544148 2 15 000 0
+rec 1 0 1 3304554995045541d5 2 15 000 0
+rec 1 0 1 33045649200456413c 2 15 000 0
+rec 1 0 1 33045749f1045741da 2 15 000 0
+rec 1 0 1 330458493e045841dc 2 15 000 0
+rec 1 0 1 330459493c045941c5 2 15 000 0
+rec 1 0 1 33045a492f045a41a1 2 15 000 0
+rec 1 0 1 33045b497c045b41d7 2 15 000 0
+rec 1 0 1 33045c4947045c412a 2 15 000 0
+rec 1 0 1 33045d493c045d4195 2 15 000 0
+rec 1 0 1 33045e4947045e410a 2 15 000 0
+rec 1 0 1 33045f491d045f4124 2 15 000 0
+rec 1 0 1 330460499304604115 2 15 000 0
+rec 1 0 1 3304614944046141d3 2 15 000 0
+rec 1 0 1 33046249c504624170 2 15 000 0
+rec 1 0 1 330463496a04634122 2 15 000 0
+rec 1 0 1 330464492504644167 2 15 000 0
+rec 1 0 1 330465496104654183 2 15 000 0
+rec 1 0 1 3304664943046641c5 2 15 000 0
+rec 1 0 1 330467492004674186 2 15 000 0
+rec 1 0 1 330468495104684144 2 15 000 0
+rec 1 0 1 330469497e046941c1 2 15 000 0
+rec 1 0 1 33046a495d046a418c 2 15 000 0
+rec 1 0 1 33046b4969046b4139 2 15 000 0
+rec 1 0 1 33046c49d6046c419c 2 15 000 0
+rec 1 0 1 33046d4965046d41da 2 15 000 0
+rec 1 0 1 33046e493c046e419b 2 15 000 0
+rec 1 0 1 33046f49c5046f41c5 2 15 000 0
+rec 1 0 1 330470496c047041dd 2 15 000 0
+rec 1 0 1 334a9a4ca713296a3f 2 15 000 0
+rec 1 0 1 3304724907047241ac 2 15 000 0
+rec 1 0 1 33047349ce0473418c 2 15 000 0
+rec 1 0 1 3304744982047441b6 2 15 000 0
+rec 1 0 1 33047549b3047541a6 2 15 000 0
+rec 1 0 1 330476493f04764180 2 15 000 0
+rec 1 0 1 3304774963047741ec 2 15 000 0
+rec 1 0 1 330478498c04784163 2 15 000 0
+rec 1 0 1 330479496904794100 2 15 000 0
+rec 1 0 1 33047a49cb047a41b5 2 15 000 0
+rec 1 0 1 33047b49cb047b41c5 2 15 000 0
+rec 1 0 1 33047c4979047c417a 2 15 000 0
+rec 1 0 1 33047d4946047d41b0 2 15 000 0
+rec 1 0 1 33047e4989047e4152 2 15 000 0
+rec 1 0 1 33047f4901047f412e 2 15 000 0
+rec 1 0 1 330480497b04804141 2 15 000 0
+rec 1 0 1 33048149f6048141b9 2 15 000 0
+rec 1 0 1 330482498b048241e2 2 15 000 0
+rec 1 0 1 330483494c048341a2 2 15 000 0
+rec 1 0 1 330484497e04844165 2 15 000 0
+rec 1 0 1 33048549dc048541c5 2 15 000 0
+rec 1 0 1 330486498504864169 2 15 000 0
+rec 1 0 1 33048749af048741cd 2 15 000 0
+rec 1 0 1 330488496a04884184 2 15 000 0
+rec 1 0 1 33048949b804894171 2 15 000 0
+rec 1 0 1 33048a49f3048a4153 2 15 000 0
+rec 1 0 1 33048b49db048b4127 2 15 000 0
+rec 1 0 1 33048c4975048c41eb 2 15 000 0
+rec 1 0 1 33048d49c5048d4128 2 15 000 0
+rec 1 0 1 33048e49bf048e413e 2 15 000 0
+rec 1 0 1 33048f4905048f41e3 2 15 000 0
+rec 1 0 1 330490496d0490416e 2 15 000 0
+rec 1 0 1 330491493c049141d2 2 15 000 0
+rec 1 0 1 330492493c0492410c 2 15 000 0
+rec 1 0 1 33049349cd04934117 2 15 000 0
+rec 1 0 1 33049449c5049441ec 2 15 000 0
+rec 1 0 1 33049549a1049541fa 2 15 000 0
+rec 1 0 1 33049649a604964102 2 15 000 0
+rec 1 0 1 3304974920049741db 2 15 000 0
+rec 1 0 1 3304984925049841c7 2 15 000 0
+rec 1 0 1 33049949450499412a 2 15 000 0
+rec 1 0 1 33049a4943049a41ac 2 15 000 0
+rec 1 0 1 33049b495d049b4144 2 15 000 0
+rec 1 0 1 33049c49e9049c41a4 2 15 000 0
+rec 1 0 1 33049d49c2049d415b 2 15 000 0
+rec 1 0 1 33049e494d049e4191 2 15 000 0
+rec 1 0 1 33049f4949049f4154 2 15 000 0
+rec 1 0 1 3304a0490704a04162 2 15 000 0
+rec 1 0 1 333cf031c1b3d02941 2 15 000 0
+rec 1 0 1 3304a549f904a5419d 2 15 000 0
+rec 1 0 1 3304a6492804a641f8 2 15 000 0
+rec 1 0 1 3304a749bd04a741d5 2 15 000 0
+rec 1 0 1 3304a8491304a84170 2 15 000 0
+rec 1 0 1 3304a9493c04a9416a 2 15 000 0
+rec 1 0 1 3304aa49df04aa41ce 2 15 000 0
+rec 1 0 1 3304ab498504ab4163 2 15 000 0
+rec 1 0 1 3304ac49a404ac4140 2 15 000 0
+rec 1 0 1 3304ad492404ad4112 2 15 000 0
+rec 1 0 1 3304ae49e204ae4131 2 15 000 0
+rec 1 0 1 3304af49fd04af4112 2 15 000 0
+rec 1 0 1 3304b0494304b041ed 2 15 000 0
+rec 1 0 1 3304b1498004b141b1 2 15 000 0
+rec 1 0 1 3304b2497204b2410f 2 15 000 0
+rec 1 0 1 3304b3492704b341cd 2 15 000 0
+rec 1 0 1 3304b4498c04b441db 2 15 000 0
+rec 1 0 1 3304b549a004b5413e 2 15 000 0
+rec 1 0 1 3304b649dc04b64193 2 15 000 0
+rec 1 0 1 3304b749ee04b7416d 2 15 000 0
+rec 1 0 1 3304b849c504b84138 2 15 000 0
+rec 1 0 1 3304b949e804b9411b 2 15 000 0
+rec 1 0 1 3304ba490d04ba4165 2 15 000 0
+rec 1 0 1 3304bb49dc04bb4140 2 15 000 0
+rec 1 0 1 3304bc495104bc416d 2 15 000 0
+rec 1 0 1 3304bd494704bd4118 2 15 000 0
+rec 1 0 1 3304be497e04be417c 2 15 000 0
+rec 1 0 1 3304bf49cd04bf41ca 2 15 000 0
+rec 1 0 1 3304c0497a04c04118 2 15 000 0
+rec 1 0 1 3304c1497304c14165 2 15 000 0
+rec 1 0 1 3304c2490604c241c7 2 15 000 0
+rec 1 0 1 3304c349ef04c341c5 2 15 000 0
+rec 1 0 1 3304c4497d04c4411c 2 15 000 0
+rec 1 0 1 3304c5492f04c5414d 2 15 000 0
+rec 1 0 1 3304c6490204c64122 2 15 000 0
+rec 1 0 1 3304c749b604c74191 2 15 000 0
+rec 1 0 1 3304c8494904c8416a 2 15 000 0
+rec 1 0 1 3304c949ee04c9418b 2 15 000 0
+rec 1 0 1 3304ca49c504ca41c5 2 15 000 0
+rec 1 0 1 3304cb49e004cb41d2 2 15 000 0
+rec 1 0 1 3304cc493204cc4143 2 15 000 0
+rec 1 0 1 3304cd49ab04cd41b1 2 15 000 0
+rec 1 0 1 3304ce492e04ce41cf 2 15 000 0
+rec 1 0 1 3304cf49a904cf41b6 2 15 000 0
+rec 1 0 1 33b89b3bdb2a0424d3 2 15 000 0
+rec 1 0 1 3304d149d104d141a0 2 15 000 0
+rec 1 0 1 3304d249ef04d24151 2 15 000 0
+rec 1 0 1 3304d3493e04d341aa 2 15 000 0
+rec 1 0 1 3304d4490d04d441b0 2 15 000 0
+rec 1 0 1 3304d549c504d541af 2 15 000 0
+rec 1 0 1 3304d649b404d641b1 2 15 000 0
+rec 1 0 1 3304d7496204d741c5 2 15 000 0
+rec 1 0 1 3304d849a404d84111 2 15 000 0
+rec 1 0 1 3304d9497004d9419d 2 15 000 0
+rec 1 0 1 3304da498804da4194 2 15 000 0
+rec 1 0 1 3304db49d204db41a5 2 15 000 0
+rec 1 0 1 3304dc49c704dc4108 2 15 000 0
+rec 1 0 1 3304dd495304dd4149 2 15 000 0
+rec 1 0 1 3304de492c04de41f2 2 15 000 0
+rec 1 0 1 3304df492804df4163 2 15 000 0
+rec 1 0 1 3304e0497004e04118 2 15 000 0
+rec 1 0 1 3304e1490f04e141c5 2 15 000 0
+rec 1 0 1 3304e249c504e24111 2 15 000 0
+rec 1 0 1 3304e3499704e3411a 2 15 000 0
+rec 1 0 1 3304e4498304e44168 2 15 000 0
+rec 1 0 1 3304e5499004e541d7 2 15 000 0
+rec 1 0 1 3304e6493d04e641b4 2 15 000 0
+rec 1 0 1 3304e749f204e741c5 2 15 000 0
+rec 1 0 1 3304e849eb04e841ad 2 15 000 0
+rec 1 0 1 3304e9497a04e94122 2 15 000 0
+rec 1 0 1 3304ea499e04ea419a 2 15 000 0
+rec 1 0 1 3304eb49a604eb41ab 2 15 000 0
+rec 1 0 1 3304ec498604ec41a5 2 15 000 0
+rec 1 0 1 3304ed496204ed415c 2 15 000 0
+rec 1 0 1 3304ee494c04ee4167 2 15 000 0
+rec 1 0 1 3304ef49ec04ef41bb 2 15 000 0
+rec 1 0 1 3304f0497704f0418d 2 15 000 0
+rec 1 0 1 3304f1493404f14100 2 15 000 0
+rec 1 0 1 3304f2497104f24181 2 15 000 0
+rec 1 0 1 3304f3492304f34181 2 15 000 0
+rec 1 0 1 3304f4490204f4417e 2 15 000 0
+rec 1 0 1 3304f5497f04f5419c 2 15 000 0
+rec 1 0 1 3304f649fc04f641c8 2 15 000 0
+rec 1 0 1 3304f7494b04f741f7 2 15 000 0
+rec 1 0 1 3304f8493b04f841f2 2 15 000 0
+rec 1 0 1 3304f9499204f94147 2 15 000 0
+rec 1 0 1 3304fa49c604fa4132 2 15 000 0
+rec 1 0 1 3304fb49c504fb41e3 2 15 000 0
+rec 1 0 1 3304fc49c504fc419d 2 15 000 0
+rec 1 0 1 3304fd493c04fd417a 2 15 000 0
+rec 1 0 1 3304fe498304fe4158 2 15 000 0
+rec 1 0 1 3304ff493c04ff418c 2 15 000 0
+rec 1 0 1 333d8de9efe8d5afde 2 15 000 0
+rec 1 0 1 33050149c605014158 2 15 000 0
+rec 1 0 1 3305024917050241d7 2 15 000 0
+rec 1 0 1 33050349f9050341f5 2 15 000 0
+rec 1 0 1 33050449540504411b 2 15 000 0
+rec 1 0 1 330611119906111099 2 15 000 0
+rec 1 0 1 330505490005054100 2 15 000 0
+rec 1 0 1 330506490005064100 2 15 000 0
+rec 1 0 1 330507490005074100 2 15 000 0
+rec 1 0 1 33050849a5050841fb 2 15 000 0
+rec 1 0 1 330509498d05094169 2 15 000 0
+rec 1 0 1 33050a4934050a4180 2 15 000 0
+rec 1 0 1 33050b4932050b4151 2 15 000 0
+rec 1 0 1 33050c49ac050c411c 2 15 000 0
+rec 1 0 1 33050d493c050d41c5 2 15 000 0
+rec 1 0 1 33050e4938050e4110 2 15 000 0
+rec 1 0 1 33050f49c1050f416e 2 15 000 0
+rec 1 0 1 330510497105104161 2 15 000 0
+rec 1 0 1 330511497a05114182 2 15 000 0
+rec 1 0 1 3305124967051241c5 2 15 000 0
+rec 1 0 1 3305134912051341a2 2 15 000 0
+rec 1 0 1 33051449da051441b1 2 15 000 0
+rec 1 0 1 330515490305154106 2 15 000 0
+rec 1 0 1 330516497c051641b7 2 15 000 0
+rec 1 0 1 330517491b05174179 2 15 000 0
+rec 1 0 1 33051849fd05184176 2 15 000 0
+rec 1 0 1 330519496805194117 2 15 000 0
+rec 1 0 1 33051a493d051a413c 2 15 000 0
+rec 1 0 1 33051b49ec051b4153 2 15 000 0
+rec 1 0 1 33051c4977051c4139 2 15 000 0
+rec 1 0 1 33051d499e051d41f4 2 15 000 0
+rec 1 0 1 33051e49c3051e419b 2 15 000 0
+rec 1 0 1 33051f4985051f41f8 2 15 000 0
+rec 1 0 1 33052049c005204162 2 15 000 0
+rec 1 0 1 33052149e005214162 2 15 000 0
+rec 1 0 1 3305224919052241d4 2 15 000 0
+rec 1 0 1 33052349ae052341e2 2 15 000 0
+rec 1 0 1 3305244917052441aa 2 15 000 0
+rec 1 0 1 33052549b0052541c5 2 15 000 0
+rec 1 0 1 3305264954052641fd 2 15 000 0
+rec 1 0 1 330527499005274185 2 15 000 0
+rec 1 0 1 33052849280528413c 2 15 000 0
+rec 1 0 1 33052949d0052941d5 2 15 000 0
+rec 1 0 1 33052a4982052a41ca 2 15 000 0
+rec 1 0 1 33052b4980052b41f0 2 15 000 0
+rec 1 0 1 33052c49d8052c414b 2 15 000 0
+rec 1 0 1 33052d49db052d4148 2 15 000 0
+rec 1 0 1 33052e49e3052e4164 2 15 000 0
+rec 1 0 1 332c512f1c643ecf69 2 15 000 0
+rec 1 0 1 33053349f005334145 2 15 000 0
+rec 1 0 1 330534493405344158 2 15 000 0
+rec 1 0 1 330535491b0535416c 2 15 000 0
+rec 1 0 1 33053649ce053641f7 2 15 000 0
+rec 1 0 1 33053749420537415f 2 15 000 0
+rec 1 0 1 330538493b05384114 2 15 000 0
+rec 1 0 1 330539492705394192 2 15 000 0
+rec 1 0 1 33053a49c6053a4103 2 15 000 0
+rec 1 0 1 33053b490e053b41a3 2 15 000 0
+rec 1 0 1 33053c491b053c41c2 2 15 000 0
+rec 1 0 1 33053d4905053d4132 2 15 000 0
+rec 1 0 1 33053e4992053e41b1 2 15 000 0
+rec 1 0 1 33053f49a3053f41e9 2 15 000 0
+rec 1 0 1 330540490c0540417b 2 15 000 0
+rec 1 0 1 330541497a05414130 2 15 000 0
+rec 1 0 1 33054249c405424112 2 15 000 0
+rec 1 0 1 330543492005434119 2 15 000 0
+rec 1 0 1 3305444994054441e3 2 15 000 0
+rec 1 0 1 33054549c505454116 2 15 000 0
+rec 1 0 1 330546491d05464110 2 15 000 0
+rec 1 0 1 330547493c054741da 2 15 000 0
+rec 1 0 1 33054849a605484103 2 15 000 0
+rec 1 0 1 33054949b2054941dc 2 15 000 0
+rec 1 0 1 33054a4997054a41da 2 15 000 0
+rec 1 0 1 33054b4941054b4192 2 15 000 0
+rec 1 0 1 33054c495e054c4153 2 15 000 0
+rec 1 0 1 33054d499b054d41cd 2 15 000 0
+rec 1 0 1 33054e492e054e4165 2 15 000 0
+rec 1 0 1 33054f494a054f4150 2 15 000 0
+rec 1 0 1 33055049a505504159 2 15 000 0
+rec 1 0 1 33055149950551415b 2 15 000 0
+rec 1 0 1 33055249ce05524175 2 15 000 0
+rec 1 0 1 330553498b05534101 2 15 000 0
+rec 1 0 1 330554493c0554413a 2 15 000 0
+rec 1 0 1 3305554957055541af 2 15 000 0
+rec 1 0 1 330556497705564167 2 15 000 0
+rec 1 0 1 330557492a055741d2 2 15 000 0
+rec 1 0 1 33055849ac0558415f 2 15 000 0
+rec 1 0 1 33055949170559418b 2 15 000 0
+rec 1 0 1 33055a49e3055a41dd 2 15 000 0
+rec 1 0 1 33055b49d6055b4176 2 15 000 0
+rec 1 0 1 33055c4976055c4160 2 15 000 0
+rec 1 0 1 33055d49ec055d41c5 2 15 000 0
+rec 1 0 1 332e024814dc143d62 2 15 000 0
+rec 1 0 1 33055f49e8055f4186 2 15 000 0
+rec 1 0 1 330560493505604156 2 15 000 0
+rec 1 0 1 330561491d056141c7 2 15 000 0
+rec 1 0 1 330562493c056241c5 2 15 000 0
+rec 1 0 1 33056349f705634150 2 15 000 0
+rec 1 0 1 33056449ce05644117 2 15 000 0
+rec 1 0 1 33056549b0056541fb 2 15 000 0
+rec 1 0 1 33056649ed056641ca 2 15 000 0
+rec 1 0 1 3305674973056741bf 2 15 000 0
+rec 1 0 1 33056849de0568413c 2 15 000 0
+rec 1 0 1 3305694926056941cc 2 15 000 0
+rec 1 0 1 33056a495e056a4191 2 15 000 0
+rec 1 0 1 33056b4970056b41b2 2 15 000 0
+rec 1 0 1 33056c4973056c41f8 2 15 000 0
+rec 1 0 1 33056d49f1056d413c 2 15 000 0
+rec 1 0 1 33056e49d4056e41ea 2 15 000 0
+rec 1 0 1 33056f494f056f4137 2 15 000 0
+rec 1 0 1 33057049e90570413c 2 15 000 0
+rec 1 0 1 330571497c05714106 2 15 000 0
+rec 1 0 1 3305724965057241e9 2 15 000 0
+rec 1 0 1 3305734987057341f0 2 15 000 0
+rec 1 0 1 33057449d205744135 2 15 000 0
+rec 1 0 1 33057549800575414b 2 15 000 0
+rec 1 0 1 3305764984057641f9 2 15 000 0
+rec 1 0 1 3305774976057741bd 2 15 000 0
+rec 1 0 1 330578496b057841c5 2 15 000 0
+rec 1 0 1 33057949210579413a 2 15 000 0
+rec 1 0 1 33057a493e057a418c 2 15 000 0
+rec 1 0 1 33057b4990057b41c5 2 15 000 0
+rec 1 0 1 33057c4954057c41c8 2 15 000 0
+rec 1 0 1 33057d49e4057d413c 2 15 000 0
+rec 1 0 1 33057e494f057e41c8 2 15 000 0
+rec 1 0 1 33057f49c3057f41f9 2 15 000 0
+rec 1 0 1 330580495e05804198 2 15 000 0
+rec 1 0 1 33058149e405814131 2 15 000 0
+rec 1 0 1 33058249cc0582411d 2 15 000 0
+rec 1 0 1 33058349eb0583413c 2 15 000 0
+rec 1 0 1 33058449d205844111 2 15 000 0
+rec 1 0 1 33058549ab0585413e 2 15 000 0
+rec 1 0 1 33058649e9058641b8 2 15 000 0
+rec 1 0 1 330587493705874100 2 15 000 0
+rec 1 0 1 33058849c5058841b2 2 15 000 0
+rec 1 0 1 33058949c5058941c2 2 15 000 0
+rec 1 0 1 33058a4995058a417d 2 15 000 0
+rec 1 0 1 33058b495f058b4154 2 15 000 0
+rec 1 0 1 33058c4994058c414c 2 15 000 0
+rec 1 0 1 33058d496d058d4177 2 15 000 0
+rec 1 0 1 338a06d36fda723145 2 15 000 0
+rec 1 0 1 33058f4916058f41ff 2 15 000 0
+rec 1 0 1 330590491905904118 2 15 000 0
+rec 1 0 1 33059149a905914182 2 15 000 0
+rec 1 0 1 33059249b90592411c 2 15 000 0
+rec 1 0 1 330593491205934107 2 15 000 0
+rec 1 0 1 330594496805944110 2 15 000 0
+rec 1 0 1 330595492a059541c6 2 15 000 0
+rec 1 0 1 3305964975059641bb 2 15 000 0
+rec 1 0 1 330597496305974154 2 15 000 0
+rec 1 0 1 33059849de05984100 2 15 000 0
+rec 1 0 1 330599494305994117 2 15 000 0
+rec 1 0 1 33059a49f8059a417f 2 15 000 0
+rec 1 0 1 33059b49f7059b41eb 2 15 000 0
+rec 1 0 1 33059c4900059c416f 2 15 000 0
+rec 1 0 1 33059d49a5059d41c1 2 15 000 0
+rec 1 0 1 33059e493c059e41c1 2 15 000 0
+rec 1 0 1 33059f4902059f4123 2 15 000 0
+rec 1 0 1 3305a0495805a041f0 2 15 000 0
+rec 1 0 1 3305a149a505a14117 2 15 000 0
+rec 1 0 1 3305a2497905a2418d 2 15 000 0
+rec 1 0 1 3305a3493405a34110 2 15 000 0
+rec 1 0 1 3305a449da05a441dd 2 15 000 0
+rec 1 0 1 3305a549ca05a541bc 2 15 000 0
+rec 1 0 1 3305a649ac05a6413f 2 15 000 0
+rec 1 0 1 3305a7498805a7414d 2 15 000 0
+rec 1 0 1 3305a8492c05a841ce 2 15 000 0
+rec 1 0 1 3305a9493f05a94159 2 15 000 0
+rec 1 0 1 3305aa49c605aa4129 2 15 000 0
+rec 1 0 1 3305ab49f705ab4138 2 15 000 0
+rec 1 0 1 3305ac495f05ac4168 2 15 000 0
+rec 1 0 1 3305ad490f05ad41b4 2 15 000 0
+rec 1 0 1 3305ae496405ae41d5 2 15 000 0
+rec 1 0 1 3305af498105af416c 2 15 000 0
+rec 1 0 1 3305b049fb05b04176 2 15 000 0
+rec 1 0 1 3305b1492405b141ee 2 15 000 0
+rec 1 0 1 3305b2495f05b24123 2 15 000 0
+rec 1 0 1 3305b3493705b3413f 2 15 000 0
+rec 1 0 1 3305b4493c05b441cc 2 15 000 0
+rec 1 0 1 3305b5496a05b54152 2 15 000 0
+rec 1 0 1 3305b6493405b64126 2 15 000 0
+rec 1 0 1 3305b749b605b741e3 2 15 000 0
+rec 1 0 1 3305b849b605b841c9 2 15 000 0
+rec 1 0 1 3305b949f905b94108 2 15 000 0
+rec 1 0 1 3305ba491c05ba41d4 2 15 000 0
+rec 1 0 1 3305bb49c205bb41bd 2 15 000 0
+rec 1 0 1 3305bc499d05bc414b 2 15 000 0
+rec 1 0 1 3305bd49b105bd419f 2 15 000 0
+rec 1 0 1 3301808957aaeceac7 2 15 000 0
+rec 1 0 1 3305c2494705c241ca 2 15 000 0
+rec 1 0 1 3305c349da05c3413c 2 15 000 0
+rec 1 0 1 3305c4494f05c441d2 2 15 000 0
+rec 1 0 1 3305c549c405c5413e 2 15 000 0
+rec 1 0 1 3305c649cf05c6410f 2 15 000 0
+rec 1 0 1 3305c749ac05c7415f 2 15 000 0
+rec 1 0 1 3305c849bd05c84161 2 15 000 0
+rec 1 0 1 3305c9493605c94104 2 15 000 0
+rec 1 0 1 330711119907111099 2 15 000 0
+rec 1 0 1 3305ca490005ca4100 2 15 000 0
+rec 1 0 1 3305cb490005cb4100 2 15 000 0
+rec 1 0 1 3305cc490005cc4100 2 15 000 0
+rec 1 0 1 3305cd49a405cd4175 2 15 000 0
+rec 1 0 1 3305ce49fa05ce41c5 2 15 000 0
+rec 1 0 1 3305cf494005cf4142 2 15 000 0
+rec 1 0 1 3305d0495f05d0419f 2 15 000 0
+rec 1 0 1 3305d1493505d1419a 2 15 000 0
+rec 1 0 1 3305d2493405d241c0 2 15 000 0
+rec 1 0 1 3305d3492c05d34168 2 15 000 0
+rec 1 0 1 3305d449a805d441a1 2 15 000 0
+rec 1 0 1 3305d5493905d541c3 2 15 000 0
+rec 1 0 1 3305d649f905d64156 2 15 000 0
+rec 1 0 1 3305d7496405d74119 2 15 000 0
+rec 1 0 1 3305d8490605d841a5 2 15 000 0
+rec 1 0 1 3305d9499a05d9417d 2 15 000 0
+rec 1 0 1 3305da49c505da413c 2 15 000 0
+rec 1 0 1 3305db490805db4158 2 15 000 0
+rec 1 0 1 3305dc495205dc419c 2 15 000 0
+rec 1 0 1 3305dd49d805dd4180 2 15 000 0
+rec 1 0 1 3305de494905de418d 2 15 000 0
+rec 1 0 1 3305df497305df410f 2 15 000 0
+rec 1 0 1 3305e049c505e0416d 2 15 000 0
+rec 1 0 1 3305e1498505e14141 2 15 000 0
+rec 1 0 1 3305e249f905e2411b 2 15 000 0
+rec 1 0 1 3305e349f605e34175 2 15 000 0
+rec 1 0 1 3305e449f705e4413c 2 15 000 0
+rec 1 0 1 3305e549a505e541d2 2 15 000 0
+rec 1 0 1 3305e649fb05e6415a 2 15 000 0
+rec 1 0 1 3305e7495305e7418a 2 15 000 0
+rec 1 0 1 3305e849f105e841e0 2 15 000 0
+rec 1 0 1 3305e9495a05e941b7 2 15 000 0
+rec 1 0 1 3305ea49be05ea41a1 2 15 000 0
+rec 1 0 1 3305eb49f405eb4175 2 15 000 0
+rec 1 0 1 33a2dde1d78a5b84bf 2 15 000 0
+rec 1 0 1 3305ed49ea05ed41d7 2 15 000 0
+rec 1 0 1 3305ee493e05ee416c 2 15 000 0
+rec 1 0 1 3305ef498905ef4100 2 15 000 0
+rec 1 0 1 3305f0499f05f041f1 2 15 000 0
+rec 1 0 1 3305f149be05f141c5 2 15 000 0
+rec 1 0 1 3305f2494905f24163 2 15 000 0
+rec 1 0 1 3305f3494505f341dc 2 15 000 0
+rec 1 0 1 3305f449c205f44139 2 15 000 0
+rec 1 0 1 3305f549c505f541b0 2 15 000 0
+rec 1 0 1 3305f649b705f64107 2 15 000 0
+rec 1 0 1 3305f7491005f741c5 2 15 000 0
+rec 1 0 1 3305f849e505f84179 2 15 000 0
+rec 1 0 1 3305f949a905f9416a 2 15 000 0
+rec 1 0 1 3305fa49b205fa41f4 2 15 000 0
+rec 1 0 1 3305fb497905fb41ae 2 15 000 0
+rec 1 0 1 3305fc495005fc41fd 2 15 000 0
+rec 1 0 1 3305fd49a105fd417f 2 15 000 0
+rec 1 0 1 3305fe49e405fe4113 2 15 000 0
+rec 1 0 1 3305ff49e205ff415a 2 15 000 0
+rec 1 0 1 330600495f06004147 2 15 000 0
+rec 1 0 1 330601494906014137 2 15 000 0
+rec 1 0 1 33060249bc060241e5 2 15 000 0
+rec 1 0 1 33060349f00603415d 2 15 000 0
+rec 1 0 1 330604494c060441e6 2 15 000 0
+rec 1 0 1 33060549f00605412a 2 15 000 0
+rec 1 0 1 33060649f5060641b1 2 15 000 0
+rec 1 0 1 33060749f00607415d 2 15 000 0
+rec 1 0 1 3306084928060841e5 2 15 000 0
+rec 1 0 1 33060949fd060941d7 2 15 000 0
+rec 1 0 1 33060a4938060a41ac 2 15 000 0
+rec 1 0 1 33060b49f9060b4186 2 15 000 0
+rec 1 0 1 33060c4957060c4169 2 15 000 0
+rec 1 0 1 33060d49dd060d412c 2 15 000 0
+rec 1 0 1 33060e49c7060e41aa 2 15 000 0
+rec 1 0 1 33060f49ec060f413a 2 15 000 0
+rec 1 0 1 33061049c506104198 2 15 000 0
+rec 1 0 1 330611490206114164 2 15 000 0
+rec 1 0 1 330612496a061241d0 2 15 000 0
+rec 1 0 1 330613498a0613415a 2 15 000 0
+rec 1 0 1 33061449270614416b 2 15 000 0
+rec 1 0 1 33061549e9061541c9 2 15 000 0
+rec 1 0 1 33061649100616411f 2 15 000 0
+rec 1 0 1 33061749800617413c 2 15 000 0
+rec 1 0 1 33061849d80618418c 2 15 000 0
+rec 1 0 1 33061949120619416b 2 15 000 0
+rec 1 0 1 33061a4936061a419f 2 15 000 0
+rec 1 0 1 33061b499f061b41fe 2 15 000 0
+rec 1 0 1 333b3ff8b0153492b6 2 15 000 0
+rec 1 0 1 33061d49c6061d419b 2 15 000 0
+rec 1 0 1 33061e4959061e4172 2 15 000 0
+rec 1 0 1 33061f495f061f4105 2 15 000 0
+rec 1 0 1 330620495f062041b3 2 15 000 0
+rec 1 0 1 330621498f0621413c 2 15 000 0
+rec 1 0 1 330622496c06224149 2 15 000 0
+rec 1 0 1 33062349a7062341e0 2 15 000 0
+rec 1 0 1 330624498006244102 2 15 000 0
+rec 1 0 1 33062549390625415c 2 15 000 0
+rec 1 0 1 33062649b106264110 2 15 000 0
+rec 1 0 1 33062749ce0627419c 2 15 000 0
+rec 1 0 1 330628490e062841c3 2 15 000 0
+rec 1 0 1 330629493c06294172 2 15 000 0
+rec 1 0 1 33062a492e062a418e 2 15 000 0
+rec 1 0 1 33062b49bd062b41c6 2 15 000 0
+rec 1 0 1 33062c49c5062c4158 2 15 000 0
+rec 1 0 1 33062d495d062d414f 2 15 000 0
+rec 1 0 1 33062e4949062e4122 2 15 000 0
+rec 1 0 1 33062f490d062f41f7 2 15 000 0
+rec 1 0 1 330630494d063041bf 2 15 000 0
+rec 1 0 1 33063149ce0631414d 2 15 000 0
+rec 1 0 1 330632490906324159 2 15 000 0
+rec 1 0 1 330633499106334141 2 15 000 0
+rec 1 0 1 33063449fb063441f3 2 15 000 0
+rec 1 0 1 33063549230635410b 2 15 000 0
+rec 1 0 1 3306364920063641d5 2 15 000 0
+rec 1 0 1 33063749e5063741d6 2 15 000 0
+rec 1 0 1 3306384994063841ff 2 15 000 0
+rec 1 0 1 330639499e0639415f 2 15 000 0
+rec 1 0 1 33063a49ce063a4171 2 15 000 0
+rec 1 0 1 33063b4952063b41f6 2 15 000 0
+rec 1 0 1 33063c49e6063c4134 2 15 000 0
+rec 1 0 1 33063d49f6063d41dc 2 15 000 0
+rec 1 0 1 33063e492f063e4186 2 15 000 0
+rec 1 0 1 33063f49a2063f41c7 2 15 000 0
+rec 1 0 1 330640496706404153 2 15 000 0
+rec 1 0 1 33064149fe064141e5 2 15 000 0
+rec 1 0 1 33064249e20642416b 2 15 000 0
+rec 1 0 1 330643497606434164 2 15 000 0
+rec 1 0 1 3306444973064441de 2 15 000 0
+rec 1 0 1 33064549fe064541c9 2 15 000 0
+rec 1 0 1 33064649cb064641ca 2 15 000 0
+rec 1 0 1 33064749ec064741d5 2 15 000 0
+rec 1 0 1 330648490e064841d0 2 15 000 0
+rec 1 0 1 33064949b6064941e5 2 15 000 0
+rec 1 0 1 33064a49eb064a411d 2 15 000 0
+rec 1 0 1 33064b4911064b419c 2 15 000 0
+rec 1 0 1 331ac6fef9a8ffa81d 2 15 000 0
 seqev 4 002
 seqev 4 002
 seqev 4 002
@@ -1581,7 +1581,7 @@ wait_cycle 0 1974
 ready 2 50
 wait_streams
 ready 1 100
-drain 1000
+drain 300
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0

@@ -15,632 +15,618 @@ words 0 4554 3984 48 138.0000 384 0
 words 1 4554 3984 48 138.0000 384 0
 words 2 4554 3984 48 138.0000 384 0
 words 3 4554 2744 48 138.0000 384 0
-rec 2 1 1 000000000000008969 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009969 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 000000000000008169 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009169 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000000000899a ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 00000000000000999a ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000000000819a ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000000000919a ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008aab ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009aab ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000082ab ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000092ab ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 000000000000008334 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009334 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000083c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000093c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20004b49c5004b4170 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20004c49c5004c4142 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10004c596e004c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20005259c500525145 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10005749cf005741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20005b49c5005b41d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10005c59be005c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20005d59c5005d5118 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000634946006341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10006a49e7006a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000764993007641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000775946007751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100085494e008541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10008d598a008d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20009049c5009041d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000945926009451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20009559c50095511b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20009659c500965104 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10009849cf009841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10009859c4009851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20009b49c5009b41e9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10009c491d009c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000a149c500a141b8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000a159c500a151b9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000a949c500a941b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000aa49d600aa41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000af595700af51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000b659c500b651cb ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000b749c500b741a3 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000ba491200ba41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000ba591000ba51c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000c649c500c6411a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000ca59c500ca51c4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000d9496e00d941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000da597e00da51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000db59c500db517b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000dd49f300dd41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000e159c500e15174 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000e4499200e441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000e6595d00e651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000e949c500e941e3 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000ea49c500ea41b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000f1596500f151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000f449c500f44195 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000f549c500f54162 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000fa49d500fa41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000fc59c500fc517b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000fd492100fd41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000fe49c500fe418a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20010759c501075130 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10010b5903010b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10010e5981010e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10011449df011441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10011849f5011841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100118590e011851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10011c492b011c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20011f59c5011f5114 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20012549c501254197 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30012749c5012741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20012859c5012851a0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20012959c501295189 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10013059b9013051c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30013449c5013441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20013459c50134518d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20013d59c5013d5185 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001464994014641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30014949c5014941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20014d49c5014d4172 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10014e49d2014e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20015049c501504109 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10015259c9015251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015359c5015351d7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10015859b0015851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015959c501595169 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001665929016651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20016759c50167515f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20016849c5016841c9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10016b59c8016b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20016c49c5016c413e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20016e59c5016e5157 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10017c59ae017c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20017e49c5017e4101 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20017e59c5017e51a5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20018249c5018241d2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018659fe018651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100187593c018751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20018849c501884151 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100189496a018941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20018b49c5018b4165 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018c5944018c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20019259c5019251da ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20019a49c5019a41fc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10019b4960019b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3001a249c501a241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001a559c501a551a7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001a649d801a641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001a659c501a65125 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001a849c501a8419f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001a9592e01a951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001aa59d701aa51c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001af498801af41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001b349c501b3415b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001b359c501b35148 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001be59c501be51d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001c659c501c65100 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001cb593a01cb51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001d7496701d741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001d759c501d7514c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001da491501da41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001dd496f01dd41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001de49c501de419b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001e059c501e0517e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001e549c501e5415c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001e6498d01e641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001e8591f01e851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001ec49da01ec41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001f049c501f04198 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001f059c501f0511c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001f149c501f141ff ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001f349c501f3419d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001f359c501f35100 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000028888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001fa59c501fa517a ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000028889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000288884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000288894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10020249c6020241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20020259c50202513c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20020459c502045152 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20020549c5020541ae ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100206590e020651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20020749c50207415c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100208491d020841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100208593d020851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002095970020951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20020a49c5020a4167 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20020e59c5020e51d2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10021159aa021151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10021749e9021741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20022d59c5022d5195 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10022f59f7022f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20023249c502324104 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100234495b023441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002354970023541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20023559c5023551d3 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100236597b023651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002384922023841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10023b595e023b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10023d49eb023d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10023d5991023d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10023e5913023e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10024059ec024051c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000030888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000030889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000308884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000308894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10024d4990024d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10025159f3025151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20025659c5025651a6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20025949c502594197 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100259590a025951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10025b4943025b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10025c490e025c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026149c5026141f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026949c502694154 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20026a59c5026a51f3 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 10026d598c026d51c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20027a59c5027a5127 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20027b49c5027b41ef ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20027b59c5027b5169 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20027e49c5027e41b4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20028449c5028441e4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20028649c50286416e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10028b49d2028b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20028d49c5028d4120 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 5 3 1 000000000000000000 ffffffffffffffffff 3 0 15 000 0
-rec 1 0 1 100292491d029241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100295493d029541c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000038888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000388884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000388894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002b4495602b441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002b7498602b741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002bb49c502bb41a8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002c049dd02c041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002c249c502c241d0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002d649b502d641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002d9491302d941c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000040888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000408884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000408894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002fc49c502fc41cb ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10030749ac030741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20031d49c5031d415b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20032949c503294139 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10032a4929032a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20032e49c5032e41e7 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000048888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000488884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000488894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20034149c5034141ad ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10034349f3034341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10035049d2035041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10035249df035241c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003534925035341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100358496f035841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10035a4979035a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 1 000000000000008969 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 3 1 000000000000009969 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 0 1 000000000000008169 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009169 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000000000899a ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 00000000000000999a ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000000000819a ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000000000919a ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008aab ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009aab ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000082ab ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000092ab ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 000000000000008334 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009334 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000083c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000093c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003f64ac003f642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003fd5a3603fd52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004015afd040152c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004044a27040442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004075a68040752c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10040b4a9c040b42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20040c4ac5040c4258 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004135ad5041352c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004145a06041452c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004194a79041942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004195ac50419529a ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10041c4acc041c42c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004214a79042142c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004295a80042952c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2004305ac504305202 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004325ae9043252c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004355a7e043552c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20043d4ac5043d423b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004414ac5044142d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004434ac5044342ba ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10044a5afb044a52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 10044c5a0b044c52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20044f4ac5044f420b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004554ac5045542cd ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004574ac504574205 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30045a4ac5045a42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20045d4ac5045d4270 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10045d5a35045d52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2004625ac50462523c ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004674ad7046742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004684a73046842c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10046b4ab6046b42c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004755a24047552c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10047a4a5b047a42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10047a5adf047a52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20047c4ac5047c425d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30047c5ac5047c52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20047d4ac5047d4292 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10047e4af9047e42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20047f5ac5047f523e ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004804aa8048042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004814ac5048142bc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004834a81048342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004865ac504865230 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004894a16048942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004904ae8049042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004964ac504964280 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004994ac50499420d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10049a5ae4049a52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20049f4ac5049f4235 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004a25ab404a252c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 3004a45ac504a452c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 3004a64ac504a642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004ad4a3c04ad42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3004af4ac504af42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004b15a3c04b152c5 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004c15ac504c15226 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004c54ac604c542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004ca5ad004ca52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1004d04afa04d042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004de4ac504de42bc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004e54aa204e542c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004e64ac504e64253 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004eb4ac504eb42ef ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004f65a8604f652c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004f75a0704f752c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1004f85a8404f852c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2004f95ac504f9524a ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 2005014ac50501429e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3005044ac5050442c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005124aad051242c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005154ac5051542e6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005155ac5051552ae ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005165ac505165225 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005195ac8051952c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20051c5ac5051c523a ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005215ac50521524a ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 2005254ac5052542ba ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005294aef052942c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10052a4a49052a42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10052d5a92052d52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 2005324ac505324256 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10053a5a77053a52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 20053b4ac5053b42a4 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10053c5a3c053c52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1005464a5b054642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10054f5a9b054f52c5 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005565ac7055652c5 ffffffffffffffffff 1 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20055a4ac5055a42da ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20055a5ac5055a5271 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 10055c5a09055c52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 10055e5aba055e52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005615a16056152c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1005644a8e056442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20056a4ac5056a42dc ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10056a5ab6056a52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005715a89057152c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005745ac505745281 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1005764a4b057642c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005774ac5057742bb ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005775ac5057752d7 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20057a5ac5057a528d ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20057e5ac5057e52df ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10057f4aab057f42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005804a6d058042c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005815ac505815203 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1005844adb058442c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005884ad3058842c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005885ac505885235 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005895a41058952c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10058a4a45058a42c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 30058b4ac5058b42c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20058b5ac5058b523c ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10058d4a39058d42c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005965ac505965221 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005975ac5059752a5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 10059b4a58059b42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20059b5ac5059b525a ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 20059e5ac5059e523c ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005a15ac505a1524a ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005a25ac505a252a5 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 1 000000000028888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000028889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000288884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000288894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005a94ac505a94210 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005aa5a5f05aa52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005ae5afe05ae52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 1005b05ad505b052c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 2005b54ac505b5423c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005b74ac505b74270 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005b75ad205b752c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 1005b84aea05b842c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005bc4ae305bc42c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005bd5adc05bd52c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 1 2005be5ac505be5248 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 1 2005bf4ac505bf424c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005c34a0805c342c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005c44ac505c44257 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3005c74ac505c742c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005c94afa05c942c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 2 000000000000008969 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000000009969 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 000000000000008169 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 000000000000009169 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 00000000000000899a ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 00000000000000999a ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 00000000000000819a ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 00000000000000919a ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 000000000000008aab ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000000009aab ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000000082ab ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000000092ab ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 000000000000008b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000000009b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 000000000000008334 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 000000000000009334 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 000000000000008bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000000009bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000000083c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000000093c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 2 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1006294ba5062943c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 20062a5bc5062a538b ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006304bf2063043c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1006314bec063143c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006305bc506305317 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006324b53063243c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006325baa063253c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006364beb063643c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006385bc50638533c ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 20063a4bc5063a4368 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 20063a5bc5063a5369 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 10063f4b74063f43c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006445bc5064453d7 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1006465ba3064653c5 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 2 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2006534bc506534329 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006605b2a066053c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2006645bc50664533c ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006674b08066743c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006695bfa066953c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2006724bc5067243be ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006755bcf067553c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006774ba7067743c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006775b45067753c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 20067a4bc5067a43d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 20067f5bc5067f5349 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2006805bc50680531f ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006834b01068343c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2006894bc50689436d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 10068c5bd0068c53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006904bed069043c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006915bc5069153e5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1006945bf1069453c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2006985bc506985329 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 2 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006a25bce06a253c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2006a35bc506a3538a ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2006aa4bc506aa438f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 3006af5bc506af53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006b14b6306b143c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2006be4bc506be43f1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 3006c04bc506c043c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006bf5be606bf53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2006c14bc506c14385 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006c05bc506c053ef ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1006c25bb306c253c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006c54bac06c543c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006c75bc506c753c9 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2006cc4bc506cc43fe ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006cd5bc506cd53a7 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2006ce5bc506ce5353 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1006d05b7c06d053c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006d44b3f06d443c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1006d64b6d06d643c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006d75bc506d753a1 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006d94b3c06d943c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1006dc4b0306dc43c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006db5bc506db533c ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006de4b6f06de43c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006df5b3e06df53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1006e34b1f06e343c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1006e35bc106e353c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 3006e45bc506e453c5 ffffffffffffffffff 1 0 15 000 0
-rec 2 1 2 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2006f44bc506f443b7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2006f45bc506f4534f ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1006f55bae06f553c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1007064bfa070643c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1007084b40070843c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1007114bc7071143c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2007125bc507125343 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1007134bae071343c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1007135b47071353c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 10071d4b37071d43c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 10071e5b22071e53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2007235bc5072353e4 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1007285b3c072853c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2007295bc50729536d ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1007305bc6073053c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 3007334bc5073343c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1007344b9a073443c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2007384bc507384362 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1007425b88074253c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2007504bc5075043c2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2007524bc5075243dc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 2007554bc5075543ed ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 2007545bc507545338 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 20075b5bc5075b5338 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2007624bc507624311 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 1007655b3b076553c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1007695b35076953c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 2007764bc5077643b2 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 2 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 2 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 2 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 2 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 20078c5bc5078c53f2 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 10078f5bde078f53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1007984b7e079843c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1007994b3f079943c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 20079a4bc5079a4351 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 20079a5bc5079a5348 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 20079c5bc5079c5324 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 20079d5bc5079d53bf ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 20079f4bc5079f434b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 2 10079f5bea079f53c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2007a25bc507a253c7 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 2007a45bc507a45319 ffffffffffffffffff 1 0 15 000 0
-rec 1 1 2 1007a75b0d07a753c5 ffffffffffffffffff 1 0 15 000 0
-rec 1 0 2 1007aa4b1207aa43c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 2 1007ae4ba007ae43c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 2 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 2 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 2 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 2 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 2 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 2 000000000000000060 ffffffffffffffffff 1 0 15 000 0
+rec 2 1 1 000000000000008969 2 15 000 0
+rec 3 0 1 000000000000000001 2 15 000 0
+rec 2 3 1 000000000000009969 2 15 000 0
+rec 3 1 1 000000000000000001 2 15 000 0
+rec 2 0 1 000000000000008169 2 15 000 0
+rec 2 2 1 000000000000009169 2 15 000 0
+rec 2 1 1 00000000000000899a 2 15 000 0
+rec 2 3 1 00000000000000999a 2 15 000 0
+rec 2 0 1 00000000000000819a 2 15 000 0
+rec 3 0 1 000000000000000012 2 15 000 0
+rec 2 2 1 00000000000000919a 2 15 000 0
+rec 3 1 1 000000000000000012 2 15 000 0
+rec 2 1 1 000000000000008aab 2 15 000 0
+rec 2 3 1 000000000000009aab 2 15 000 0
+rec 2 0 1 0000000000000082ab 2 15 000 0
+rec 3 0 1 000000000000000023 2 15 000 0
+rec 2 2 1 0000000000000092ab 2 15 000 0
+rec 3 1 1 000000000000000023 2 15 000 0
+rec 2 1 1 000000000000008b34 2 15 000 0
+rec 2 3 1 000000000000009b34 2 15 000 0
+rec 2 0 1 000000000000008334 2 15 000 0
+rec 3 0 1 000000000000000034 2 15 000 0
+rec 2 2 1 000000000000009334 2 15 000 0
+rec 3 1 1 000000000000000034 2 15 000 0
+rec 2 1 1 000000000000008bc5 2 15 000 0
+rec 2 3 1 000000000000009bc5 2 15 000 0
+rec 2 0 1 0000000000000083c5 2 15 000 0
+rec 3 0 1 000000000000000045 2 15 000 0
+rec 2 2 1 0000000000000093c5 2 15 000 0
+rec 3 1 1 000000000000000045 2 15 000 0
+rec 3 0 1 000000000000000056 2 15 000 0
+rec 3 1 1 000000000000000056 2 15 000 0
+rec 1 0 1 20004b49c5004b4170 2 15 000 0
+rec 1 0 1 20004c49c5004c4142 2 15 000 0
+rec 1 1 1 10004c596e004c51c5 2 15 000 0
+rec 1 1 1 20005259c500525145 2 15 000 0
+rec 1 0 1 10005749cf005741c5 2 15 000 0
+rec 1 0 1 20005b49c5005b41d4 2 15 000 0
+rec 1 1 1 10005c59be005c51c5 2 15 000 0
+rec 1 1 1 20005d59c5005d5118 2 15 000 0
+rec 1 0 1 1000634946006341c5 2 15 000 0
+rec 1 0 1 10006a49e7006a41c5 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 1 0 1 1000764993007641c5 2 15 000 0
+rec 1 1 1 1000775946007751c5 2 15 000 0
+rec 1 0 1 100085494e008541c5 2 15 000 0
+rec 1 1 1 10008d598a008d51c5 2 15 000 0
+rec 1 0 1 20009049c5009041d6 2 15 000 0
+rec 1 1 1 1000945926009451c5 2 15 000 0
+rec 1 1 1 20009559c50095511b 2 15 000 0
+rec 1 1 1 20009659c500965104 2 15 000 0
+rec 1 0 1 10009849cf009841c5 2 15 000 0
+rec 1 1 1 10009859c4009851c5 2 15 000 0
+rec 1 0 1 20009b49c5009b41e9 2 15 000 0
+rec 1 0 1 10009c491d009c41c5 2 15 000 0
+rec 1 0 1 2000a149c500a141b8 2 15 000 0
+rec 1 1 1 2000a159c500a151b9 2 15 000 0
+rec 1 0 1 2000a949c500a941b0 2 15 000 0
+rec 1 0 1 1000aa49d600aa41c5 2 15 000 0
+rec 1 1 1 1000af595700af51c5 2 15 000 0
+rec 1 1 1 2000b659c500b651cb 2 15 000 0
+rec 1 0 1 2000b749c500b741a3 2 15 000 0
+rec 1 0 1 1000ba491200ba41c5 2 15 000 0
+rec 1 1 1 1000ba591000ba51c5 2 15 000 0
+rec 2 1 1 000000000008888cce 2 15 000 0
+rec 2 3 1 000000000008889cce 2 15 000 0
+rec 2 0 1 0000000000088884ce 2 15 000 0
+rec 2 2 1 0000000000088894ce 2 15 000 0
+rec 1 0 1 2000c649c500c6411a 2 15 000 0
+rec 1 1 1 2000ca59c500ca51c4 2 15 000 0
+rec 1 0 1 1000d9496e00d941c5 2 15 000 0
+rec 1 1 1 1000da597e00da51c5 2 15 000 0
+rec 1 1 1 2000db59c500db517b 2 15 000 0
+rec 1 0 1 1000dd49f300dd41c5 2 15 000 0
+rec 1 1 1 2000e159c500e15174 2 15 000 0
+rec 1 0 1 1000e4499200e441c5 2 15 000 0
+rec 1 1 1 1000e6595d00e651c5 2 15 000 0
+rec 1 0 1 2000e949c500e941e3 2 15 000 0
+rec 1 0 1 2000ea49c500ea41b6 2 15 000 0
+rec 1 1 1 1000f1596500f151c5 2 15 000 0
+rec 1 0 1 2000f449c500f44195 2 15 000 0
+rec 1 0 1 2000f549c500f54162 2 15 000 0
+rec 1 0 1 1000fa49d500fa41c5 2 15 000 0
+rec 1 1 1 2000fc59c500fc517b 2 15 000 0
+rec 1 0 1 1000fd492100fd41c5 2 15 000 0
+rec 1 0 1 2000fe49c500fe418a 2 15 000 0
+rec 1 1 1 20010759c501075130 2 15 000 0
+rec 1 1 1 10010b5903010b51c5 2 15 000 0
+rec 1 1 1 10010e5981010e51c5 2 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 1 0 1 10011449df011441c5 2 15 000 0
+rec 1 0 1 10011849f5011841c5 2 15 000 0
+rec 1 1 1 100118590e011851c5 2 15 000 0
+rec 1 0 1 10011c492b011c41c5 2 15 000 0
+rec 1 1 1 20011f59c5011f5114 2 15 000 0
+rec 1 0 1 20012549c501254197 2 15 000 0
+rec 1 0 1 30012749c5012741c5 2 15 000 0
+rec 1 1 1 20012859c5012851a0 2 15 000 0
+rec 1 1 1 20012959c501295189 2 15 000 0
+rec 1 1 1 10013059b9013051c5 2 15 000 0
+rec 1 0 1 30013449c5013441c5 2 15 000 0
+rec 1 1 1 20013459c50134518d 2 15 000 0
+rec 1 1 1 20013d59c5013d5185 2 15 000 0
+rec 1 0 1 1001464994014641c5 2 15 000 0
+rec 1 0 1 30014949c5014941c5 2 15 000 0
+rec 1 0 1 20014d49c5014d4172 2 15 000 0
+rec 1 0 1 10014e49d2014e41c5 2 15 000 0
+rec 1 0 1 20015049c501504109 2 15 000 0
+rec 1 1 1 10015259c9015251c5 2 15 000 0
+rec 1 1 1 20015359c5015351d7 2 15 000 0
+rec 1 1 1 10015859b0015851c5 2 15 000 0
+rec 1 1 1 20015959c501595169 2 15 000 0
+rec 2 1 1 000000000018888cce 2 15 000 0
+rec 2 3 1 000000000018889cce 2 15 000 0
+rec 2 0 1 0000000000188884ce 2 15 000 0
+rec 2 2 1 0000000000188894ce 2 15 000 0
+rec 1 1 1 1001665929016651c5 2 15 000 0
+rec 1 1 1 20016759c50167515f 2 15 000 0
+rec 1 0 1 20016849c5016841c9 2 15 000 0
+rec 1 1 1 10016b59c8016b51c5 2 15 000 0
+rec 1 0 1 20016c49c5016c413e 2 15 000 0
+rec 1 1 1 20016e59c5016e5157 2 15 000 0
+rec 1 1 1 10017c59ae017c51c5 2 15 000 0
+rec 1 0 1 20017e49c5017e4101 2 15 000 0
+rec 1 1 1 20017e59c5017e51a5 2 15 000 0
+rec 1 0 1 20018249c5018241d2 2 15 000 0
+rec 1 1 1 10018659fe018651c5 2 15 000 0
+rec 1 1 1 100187593c018751c5 2 15 000 0
+rec 1 0 1 20018849c501884151 2 15 000 0
+rec 1 0 1 100189496a018941c5 2 15 000 0
+rec 1 0 1 20018b49c5018b4165 2 15 000 0
+rec 1 1 1 10018c5944018c51c5 2 15 000 0
+rec 1 1 1 20019259c5019251da 2 15 000 0
+rec 1 0 1 20019a49c5019a41fc 2 15 000 0
+rec 1 0 1 10019b4960019b41c5 2 15 000 0
+rec 1 0 1 3001a249c501a241c5 2 15 000 0
+rec 1 1 1 2001a559c501a551a7 2 15 000 0
+rec 1 0 1 1001a649d801a641c5 2 15 000 0
+rec 1 1 1 2001a659c501a65125 2 15 000 0
+rec 1 0 1 2001a849c501a8419f 2 15 000 0
+rec 1 1 1 1001a9592e01a951c5 2 15 000 0
+rec 1 1 1 1001aa59d701aa51c5 2 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 1 0 1 1001af498801af41c5 2 15 000 0
+rec 1 0 1 2001b349c501b3415b 2 15 000 0
+rec 1 1 1 2001b359c501b35148 2 15 000 0
+rec 1 1 1 2001be59c501be51d5 2 15 000 0
+rec 1 1 1 2001c659c501c65100 2 15 000 0
+rec 1 1 1 1001cb593a01cb51c5 2 15 000 0
+rec 1 0 1 1001d7496701d741c5 2 15 000 0
+rec 1 1 1 2001d759c501d7514c 2 15 000 0
+rec 1 0 1 1001da491501da41c5 2 15 000 0
+rec 1 0 1 1001dd496f01dd41c5 2 15 000 0
+rec 1 0 1 2001de49c501de419b 2 15 000 0
+rec 1 1 1 2001e059c501e0517e 2 15 000 0
+rec 1 0 1 2001e549c501e5415c 2 15 000 0
+rec 1 0 1 1001e6498d01e641c5 2 15 000 0
+rec 1 1 1 1001e8591f01e851c5 2 15 000 0
+rec 1 0 1 1001ec49da01ec41c5 2 15 000 0
+rec 1 0 1 2001f049c501f04198 2 15 000 0
+rec 1 1 1 2001f059c501f0511c 2 15 000 0
+rec 1 0 1 2001f149c501f141ff 2 15 000 0
+rec 1 0 1 2001f349c501f3419d 2 15 000 0
+rec 1 1 1 2001f359c501f35100 2 15 000 0
+rec 2 1 1 000000000028888cce 2 15 000 0
+rec 1 1 1 2001fa59c501fa517a 2 15 000 0
+rec 2 3 1 000000000028889cce 2 15 000 0
+rec 2 0 1 0000000000288884ce 2 15 000 0
+rec 2 2 1 0000000000288894ce 2 15 000 0
+rec 1 0 1 10020249c6020241c5 2 15 000 0
+rec 1 1 1 20020259c50202513c 2 15 000 0
+rec 1 1 1 20020459c502045152 2 15 000 0
+rec 1 0 1 20020549c5020541ae 2 15 000 0
+rec 1 1 1 100206590e020651c5 2 15 000 0
+rec 1 0 1 20020749c50207415c 2 15 000 0
+rec 1 0 1 100208491d020841c5 2 15 000 0
+rec 1 1 1 100208593d020851c5 2 15 000 0
+rec 1 1 1 1002095970020951c5 2 15 000 0
+rec 1 0 1 20020a49c5020a4167 2 15 000 0
+rec 1 1 1 20020e59c5020e51d2 2 15 000 0
+rec 1 1 1 10021159aa021151c5 2 15 000 0
+rec 1 0 1 10021749e9021741c5 2 15 000 0
+rec 1 1 1 20022d59c5022d5195 2 15 000 0
+rec 1 1 1 10022f59f7022f51c5 2 15 000 0
+rec 1 0 1 20023249c502324104 2 15 000 0
+rec 1 0 1 100234495b023441c5 2 15 000 0
+rec 1 0 1 1002354970023541c5 2 15 000 0
+rec 1 1 1 20023559c5023551d3 2 15 000 0
+rec 1 1 1 100236597b023651c5 2 15 000 0
+rec 1 0 1 1002384922023841c5 2 15 000 0
+rec 1 1 1 10023b595e023b51c5 2 15 000 0
+rec 1 0 1 10023d49eb023d41c5 2 15 000 0
+rec 1 1 1 10023d5991023d51c5 2 15 000 0
+rec 1 1 1 10023e5913023e51c5 2 15 000 0
+rec 1 1 1 10024059ec024051c5 2 15 000 0
+rec 2 1 1 000000000030888cce 2 15 000 0
+rec 2 3 1 000000000030889cce 2 15 000 0
+rec 2 0 1 0000000000308884ce 2 15 000 0
+rec 2 2 1 0000000000308894ce 2 15 000 0
+rec 1 0 1 10024d4990024d41c5 2 15 000 0
+rec 1 1 1 10025159f3025151c5 2 15 000 0
+rec 1 1 1 20025659c5025651a6 2 15 000 0
+rec 1 0 1 20025949c502594197 2 15 000 0
+rec 1 1 1 100259590a025951c5 2 15 000 0
+rec 1 0 1 10025b4943025b41c5 2 15 000 0
+rec 1 0 1 10025c490e025c41c5 2 15 000 0
+rec 1 0 1 20026149c5026141f8 2 15 000 0
+rec 1 0 1 20026949c502694154 2 15 000 0
+rec 1 1 1 20026a59c5026a51f3 1 15 000 0
+rec 1 1 1 10026d598c026d51c5 1 15 000 0
+rec 1 1 1 20027a59c5027a5127 1 15 000 0
+rec 1 0 1 20027b49c5027b41ef 2 15 000 0
+rec 1 1 1 20027b59c5027b5169 1 15 000 0
+rec 1 0 1 20027e49c5027e41b4 2 15 000 0
+rec 1 0 1 20028449c5028441e4 2 15 000 0
+rec 1 0 1 20028649c50286416e 2 15 000 0
+rec 1 0 1 10028b49d2028b41c5 2 15 000 0
+rec 1 0 1 20028d49c5028d4120 2 15 000 0
+rec 3 1 1 000000000000000060 2 15 000 0
+rec 5 3 1 000000000000000000 3 15 000 0
+rec 1 0 1 100292491d029241c5 2 15 000 0
+rec 1 0 1 100295493d029541c5 2 15 000 0
+rec 2 1 1 000000000038888cce 2 15 000 0
+rec 2 0 1 0000000000388884ce 2 15 000 0
+rec 2 2 1 0000000000388894ce 2 15 000 0
+rec 1 0 1 1002b4495602b441c5 2 15 000 0
+rec 1 0 1 1002b7498602b741c5 2 15 000 0
+rec 1 0 1 2002bb49c502bb41a8 2 15 000 0
+rec 1 0 1 1002c049dd02c041c5 2 15 000 0
+rec 1 0 1 2002c249c502c241d0 2 15 000 0
+rec 1 0 1 1002d649b502d641c5 2 15 000 0
+rec 1 0 1 1002d9491302d941c5 2 15 000 0
+rec 2 1 1 000000000040888cce 2 15 000 0
+rec 2 0 1 0000000000408884ce 2 15 000 0
+rec 2 2 1 0000000000408894ce 2 15 000 0
+rec 1 0 1 2002fc49c502fc41cb 2 15 000 0
+rec 1 0 1 10030749ac030741c5 2 15 000 0
+rec 1 0 1 20031d49c5031d415b 2 15 000 0
+rec 1 0 1 20032949c503294139 2 15 000 0
+rec 1 0 1 10032a4929032a41c5 2 15 000 0
+rec 1 0 1 20032e49c5032e41e7 2 15 000 0
+rec 2 1 1 000000000048888cce 2 15 000 0
+rec 2 0 1 0000000000488884ce 2 15 000 0
+rec 2 2 1 0000000000488894ce 2 15 000 0
+rec 1 0 1 20034149c5034141ad 2 15 000 0
+rec 1 0 1 10034349f3034341c5 2 15 000 0
+rec 1 0 1 10035049d2035041c5 2 15 000 0
+rec 1 0 1 10035249df035241c5 2 15 000 0
+rec 1 0 1 1003534925035341c5 2 15 000 0
+rec 1 0 1 100358496f035841c5 2 15 000 0
+rec 1 0 1 10035a4979035a41c5 2 15 000 0
+rec 3 0 1 000000000000000067 2 15 000 0
+rec 2 1 1 000000000000008969 2 15 000 0
+rec 3 0 1 000000000000000071 2 15 000 0
+rec 2 3 1 000000000000009969 2 15 000 0
+rec 3 1 1 000000000000000001 2 15 000 0
+rec 2 0 1 000000000000008169 2 15 000 0
+rec 2 2 1 000000000000009169 2 15 000 0
+rec 2 1 1 00000000000000899a 2 15 000 0
+rec 2 3 1 00000000000000999a 2 15 000 0
+rec 2 0 1 00000000000000819a 2 15 000 0
+rec 3 0 1 000000000000000012 2 15 000 0
+rec 2 2 1 00000000000000919a 2 15 000 0
+rec 3 1 1 000000000000000012 2 15 000 0
+rec 2 1 1 000000000000008aab 2 15 000 0
+rec 2 3 1 000000000000009aab 2 15 000 0
+rec 2 0 1 0000000000000082ab 2 15 000 0
+rec 3 0 1 000000000000000023 2 15 000 0
+rec 2 2 1 0000000000000092ab 2 15 000 0
+rec 3 1 1 000000000000000023 2 15 000 0
+rec 2 1 1 000000000000008b34 2 15 000 0
+rec 2 3 1 000000000000009b34 2 15 000 0
+rec 2 0 1 000000000000008334 2 15 000 0
+rec 3 0 1 000000000000000034 2 15 000 0
+rec 2 2 1 000000000000009334 2 15 000 0
+rec 3 1 1 000000000000000034 2 15 000 0
+rec 2 1 1 000000000000008bc5 2 15 000 0
+rec 2 3 1 000000000000009bc5 2 15 000 0
+rec 2 0 1 0000000000000083c5 2 15 000 0
+rec 3 0 1 000000000000000045 2 15 000 0
+rec 2 2 1 0000000000000093c5 2 15 000 0
+rec 3 1 1 000000000000000045 2 15 000 0
+rec 3 0 1 000000000000000056 2 15 000 0
+rec 3 1 1 000000000000000056 2 15 000 0
+rec 1 0 1 1003f64ac003f642c5 2 15 000 0
+rec 1 1 1 1003fd5a3603fd52c5 1 15 000 0
+rec 1 1 1 1004015afd040152c5 1 15 000 0
+rec 1 0 1 1004044a27040442c5 2 15 000 0
+rec 1 1 1 1004075a68040752c5 1 15 000 0
+rec 1 0 1 10040b4a9c040b42c5 2 15 000 0
+rec 1 0 1 20040c4ac5040c4258 2 15 000 0
+rec 1 1 1 1004135ad5041352c5 1 15 000 0
+rec 1 1 1 1004145a06041452c5 1 15 000 0
+rec 1 0 1 1004194a79041942c5 2 15 000 0
+rec 1 1 1 2004195ac50419529a 1 15 000 0
+rec 1 0 1 10041c4acc041c42c5 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 1 0 1 1004214a79042142c5 2 15 000 0
+rec 1 1 1 1004295a80042952c5 1 15 000 0
+rec 1 1 1 2004305ac504305202 1 15 000 0
+rec 1 1 1 1004325ae9043252c5 1 15 000 0
+rec 1 1 1 1004355a7e043552c5 1 15 000 0
+rec 1 0 1 20043d4ac5043d423b 2 15 000 0
+rec 1 0 1 2004414ac5044142d1 2 15 000 0
+rec 1 0 1 2004434ac5044342ba 2 15 000 0
+rec 1 1 1 10044a5afb044a52c5 1 15 000 0
+rec 1 1 1 10044c5a0b044c52c5 1 15 000 0
+rec 1 0 1 20044f4ac5044f420b 2 15 000 0
+rec 1 0 1 2004554ac5045542cd 2 15 000 0
+rec 1 0 1 2004574ac504574205 2 15 000 0
+rec 1 0 1 30045a4ac5045a42c5 2 15 000 0
+rec 1 0 1 20045d4ac5045d4270 2 15 000 0
+rec 1 1 1 10045d5a35045d52c5 1 15 000 0
+rec 1 1 1 2004625ac50462523c 1 15 000 0
+rec 1 0 1 1004674ad7046742c5 2 15 000 0
+rec 1 0 1 1004684a73046842c5 2 15 000 0
+rec 2 1 1 000000000008888cce 2 15 000 0
+rec 1 0 1 10046b4ab6046b42c5 2 15 000 0
+rec 2 3 1 000000000008889cce 2 15 000 0
+rec 2 0 1 0000000000088884ce 2 15 000 0
+rec 2 2 1 0000000000088894ce 2 15 000 0
+rec 1 1 1 1004755a24047552c5 1 15 000 0
+rec 1 0 1 10047a4a5b047a42c5 2 15 000 0
+rec 1 1 1 10047a5adf047a52c5 1 15 000 0
+rec 1 0 1 20047c4ac5047c425d 2 15 000 0
+rec 1 1 1 30047c5ac5047c52c5 1 15 000 0
+rec 1 0 1 20047d4ac5047d4292 2 15 000 0
+rec 1 0 1 10047e4af9047e42c5 2 15 000 0
+rec 1 1 1 20047f5ac5047f523e 1 15 000 0
+rec 1 0 1 1004804aa8048042c5 2 15 000 0
+rec 1 0 1 2004814ac5048142bc 2 15 000 0
+rec 1 0 1 1004834a81048342c5 2 15 000 0
+rec 1 1 1 2004865ac504865230 1 15 000 0
+rec 1 0 1 1004894a16048942c5 2 15 000 0
+rec 1 0 1 1004904ae8049042c5 2 15 000 0
+rec 1 0 1 2004964ac504964280 2 15 000 0
+rec 1 0 1 2004994ac50499420d 2 15 000 0
+rec 1 1 1 10049a5ae4049a52c5 1 15 000 0
+rec 1 0 1 20049f4ac5049f4235 2 15 000 0
+rec 1 1 1 1004a25ab404a252c5 1 15 000 0
+rec 1 1 1 3004a45ac504a452c5 1 15 000 0
+rec 1 0 1 3004a64ac504a642c5 2 15 000 0
+rec 1 0 1 1004ad4a3c04ad42c5 2 15 000 0
+rec 1 0 1 3004af4ac504af42c5 2 15 000 0
+rec 1 1 1 1004b15a3c04b152c5 1 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 1 1 1 2004c15ac504c15226 1 15 000 0
+rec 1 0 1 1004c54ac604c542c5 2 15 000 0
+rec 1 1 1 1004ca5ad004ca52c5 1 15 000 0
+rec 1 0 1 1004d04afa04d042c5 2 15 000 0
+rec 1 0 1 2004de4ac504de42bc 2 15 000 0
+rec 1 0 1 1004e54aa204e542c5 2 15 000 0
+rec 1 0 1 2004e64ac504e64253 2 15 000 0
+rec 1 0 1 2004eb4ac504eb42ef 2 15 000 0
+rec 1 1 1 1004f65a8604f652c5 1 15 000 0
+rec 1 1 1 1004f75a0704f752c5 1 15 000 0
+rec 1 1 1 1004f85a8404f852c5 1 15 000 0
+rec 1 1 1 2004f95ac504f9524a 1 15 000 0
+rec 1 0 1 2005014ac50501429e 2 15 000 0
+rec 1 0 1 3005044ac5050442c5 2 15 000 0
+rec 2 1 1 000000000018888cce 2 15 000 0
+rec 2 3 1 000000000018889cce 2 15 000 0
+rec 2 0 1 0000000000188884ce 2 15 000 0
+rec 2 2 1 0000000000188894ce 2 15 000 0
+rec 1 0 1 1005124aad051242c5 2 15 000 0
+rec 1 0 1 2005154ac5051542e6 2 15 000 0
+rec 1 1 1 2005155ac5051552ae 1 15 000 0
+rec 1 1 1 2005165ac505165225 1 15 000 0
+rec 1 1 1 1005195ac8051952c5 1 15 000 0
+rec 1 1 1 20051c5ac5051c523a 1 15 000 0
+rec 1 1 1 2005215ac50521524a 1 15 000 0
+rec 1 0 1 2005254ac5052542ba 2 15 000 0
+rec 1 0 1 1005294aef052942c5 2 15 000 0
+rec 1 0 1 10052a4a49052a42c5 2 15 000 0
+rec 1 1 1 10052d5a92052d52c5 1 15 000 0
+rec 1 0 1 2005324ac505324256 2 15 000 0
+rec 1 1 1 10053a5a77053a52c5 1 15 000 0
+rec 1 0 1 20053b4ac5053b42a4 2 15 000 0
+rec 1 1 1 10053c5a3c053c52c5 1 15 000 0
+rec 1 0 1 1005464a5b054642c5 2 15 000 0
+rec 1 1 1 10054f5a9b054f52c5 1 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 1 1 1 1005565ac7055652c5 1 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 1 0 1 20055a4ac5055a42da 2 15 000 0
+rec 1 1 1 20055a5ac5055a5271 1 15 000 0
+rec 1 1 1 10055c5a09055c52c5 1 15 000 0
+rec 1 1 1 10055e5aba055e52c5 1 15 000 0
+rec 1 1 1 1005615a16056152c5 1 15 000 0
+rec 1 0 1 1005644a8e056442c5 2 15 000 0
+rec 1 0 1 20056a4ac5056a42dc 2 15 000 0
+rec 1 1 1 10056a5ab6056a52c5 1 15 000 0
+rec 1 1 1 1005715a89057152c5 1 15 000 0
+rec 1 1 1 2005745ac505745281 1 15 000 0
+rec 1 0 1 1005764a4b057642c5 2 15 000 0
+rec 1 0 1 2005774ac5057742bb 2 15 000 0
+rec 1 1 1 2005775ac5057752d7 1 15 000 0
+rec 1 1 1 20057a5ac5057a528d 1 15 000 0
+rec 1 1 1 20057e5ac5057e52df 1 15 000 0
+rec 1 0 1 10057f4aab057f42c5 2 15 000 0
+rec 1 0 1 1005804a6d058042c5 2 15 000 0
+rec 1 1 1 2005815ac505815203 1 15 000 0
+rec 1 0 1 1005844adb058442c5 2 15 000 0
+rec 1 0 1 1005884ad3058842c5 2 15 000 0
+rec 1 1 1 2005885ac505885235 1 15 000 0
+rec 1 1 1 1005895a41058952c5 1 15 000 0
+rec 1 0 1 10058a4a45058a42c5 1 15 000 0
+rec 1 0 1 30058b4ac5058b42c5 1 15 000 0
+rec 1 1 1 20058b5ac5058b523c 1 15 000 0
+rec 1 0 1 10058d4a39058d42c5 1 15 000 0
+rec 1 1 1 2005965ac505965221 1 15 000 0
+rec 1 1 1 2005975ac5059752a5 1 15 000 0
+rec 1 0 1 10059b4a58059b42c5 2 15 000 0
+rec 1 1 1 20059b5ac5059b525a 1 15 000 0
+rec 1 1 1 20059e5ac5059e523c 1 15 000 0
+rec 1 1 1 2005a15ac505a1524a 1 15 000 0
+rec 1 1 1 2005a25ac505a252a5 1 15 000 0
+rec 2 1 1 000000000028888cce 2 15 000 0
+rec 2 3 1 000000000028889cce 2 15 000 0
+rec 2 0 1 0000000000288884ce 2 15 000 0
+rec 2 2 1 0000000000288894ce 2 15 000 0
+rec 1 0 1 2005a94ac505a94210 2 15 000 0
+rec 1 1 1 1005aa5a5f05aa52c5 1 15 000 0
+rec 1 1 1 1005ae5afe05ae52c5 1 15 000 0
+rec 1 1 1 1005b05ad505b052c5 1 15 000 0
+rec 1 0 1 2005b54ac505b5423c 2 15 000 0
+rec 1 0 1 2005b74ac505b74270 2 15 000 0
+rec 1 1 1 1005b75ad205b752c5 1 15 000 0
+rec 1 0 1 1005b84aea05b842c5 2 15 000 0
+rec 1 0 1 1005bc4ae305bc42c5 2 15 000 0
+rec 1 1 1 1005bd5adc05bd52c5 1 15 000 0
+rec 1 1 1 2005be5ac505be5248 1 15 000 0
+rec 1 0 1 2005bf4ac505bf424c 2 15 000 0
+rec 1 0 1 1005c34a0805c342c5 2 15 000 0
+rec 1 0 1 2005c44ac505c44257 2 15 000 0
+rec 1 0 1 3005c74ac505c742c5 2 15 000 0
+rec 1 0 1 1005c94afa05c942c5 2 15 000 0
+rec 2 1 2 000000000000008969 2 15 000 0
+rec 3 0 2 000000000000000001 2 15 000 0
+rec 2 3 2 000000000000009969 2 15 000 0
+rec 3 1 2 000000000000000001 2 15 000 0
+rec 2 0 2 000000000000008169 2 15 000 0
+rec 2 2 2 000000000000009169 2 15 000 0
+rec 2 1 2 00000000000000899a 2 15 000 0
+rec 2 3 2 00000000000000999a 2 15 000 0
+rec 2 0 2 00000000000000819a 2 15 000 0
+rec 3 0 2 000000000000000012 2 15 000 0
+rec 2 2 2 00000000000000919a 2 15 000 0
+rec 3 1 2 000000000000000012 2 15 000 0
+rec 2 1 2 000000000000008aab 2 15 000 0
+rec 2 3 2 000000000000009aab 2 15 000 0
+rec 2 0 2 0000000000000082ab 2 15 000 0
+rec 3 0 2 000000000000000023 2 15 000 0
+rec 2 2 2 0000000000000092ab 2 15 000 0
+rec 3 1 2 000000000000000023 2 15 000 0
+rec 2 1 2 000000000000008b34 2 15 000 0
+rec 2 3 2 000000000000009b34 2 15 000 0
+rec 2 0 2 000000000000008334 2 15 000 0
+rec 3 0 2 000000000000000034 2 15 000 0
+rec 2 2 2 000000000000009334 2 15 000 0
+rec 3 1 2 000000000000000034 2 15 000 0
+rec 2 1 2 000000000000008bc5 2 15 000 0
+rec 2 3 2 000000000000009bc5 2 15 000 0
+rec 2 0 2 0000000000000083c5 2 15 000 0
+rec 3 0 2 000000000000000045 2 15 000 0
+rec 2 2 2 0000000000000093c5 2 15 000 0
+rec 3 1 2 000000000000000045 2 15 000 0
+rec 3 0 2 000000000000000056 2 15 000 0
+rec 3 1 2 000000000000000056 2 15 000 0
+rec 1 0 2 1006294ba5062943c5 2 15 000 0
+rec 1 1 2 20062a5bc5062a538b 1 15 000 0
+rec 1 0 2 1006304bf2063043c5 2 15 000 0
+rec 1 0 2 1006314bec063143c5 2 15 000 0
+rec 1 1 2 2006305bc506305317 1 15 000 0
+rec 1 0 2 1006324b53063243c5 2 15 000 0
+rec 1 1 2 1006325baa063253c5 1 15 000 0
+rec 1 0 2 1006364beb063643c5 2 15 000 0
+rec 1 1 2 2006385bc50638533c 1 15 000 0
+rec 1 0 2 20063a4bc5063a4368 2 15 000 0
+rec 1 1 2 20063a5bc5063a5369 1 15 000 0
+rec 1 0 2 10063f4b74063f43c5 2 15 000 0
+rec 1 1 2 2006445bc5064453d7 1 15 000 0
+rec 1 1 2 1006465ba3064653c5 1 15 000 0
+rec 2 1 2 000000000000888cce 2 15 000 0
+rec 2 3 2 000000000000889cce 2 15 000 0
+rec 2 0 2 0000000000008884ce 2 15 000 0
+rec 2 2 2 0000000000008894ce 2 15 000 0
+rec 1 0 2 2006534bc506534329 2 15 000 0
+rec 1 1 2 1006605b2a066053c5 1 15 000 0
+rec 1 1 2 2006645bc50664533c 1 15 000 0
+rec 1 0 2 1006674b08066743c5 2 15 000 0
+rec 1 1 2 1006695bfa066953c5 1 15 000 0
+rec 1 0 2 2006724bc5067243be 2 15 000 0
+rec 1 1 2 1006755bcf067553c5 1 15 000 0
+rec 1 0 2 1006774ba7067743c5 2 15 000 0
+rec 1 1 2 1006775b45067753c5 1 15 000 0
+rec 1 0 2 20067a4bc5067a43d9 2 15 000 0
+rec 1 1 2 20067f5bc5067f5349 1 15 000 0
+rec 1 1 2 2006805bc50680531f 1 15 000 0
+rec 1 0 2 1006834b01068343c5 2 15 000 0
+rec 1 0 2 2006894bc50689436d 2 15 000 0
+rec 1 1 2 10068c5bd0068c53c5 1 15 000 0
+rec 1 0 2 1006904bed069043c5 2 15 000 0
+rec 1 1 2 2006915bc5069153e5 1 15 000 0
+rec 1 1 2 1006945bf1069453c5 1 15 000 0
+rec 1 1 2 2006985bc506985329 1 15 000 0
+rec 2 1 2 000000000008888cce 2 15 000 0
+rec 2 3 2 000000000008889cce 2 15 000 0
+rec 2 0 2 0000000000088884ce 2 15 000 0
+rec 2 2 2 0000000000088894ce 2 15 000 0
+rec 1 1 2 1006a25bce06a253c5 1 15 000 0
+rec 1 1 2 2006a35bc506a3538a 1 15 000 0
+rec 1 0 2 2006aa4bc506aa438f 2 15 000 0
+rec 1 1 2 3006af5bc506af53c5 1 15 000 0
+rec 1 0 2 1006b14b6306b143c5 2 15 000 0
+rec 1 0 2 2006be4bc506be43f1 2 15 000 0
+rec 1 0 2 3006c04bc506c043c5 2 15 000 0
+rec 1 1 2 1006bf5be606bf53c5 1 15 000 0
+rec 1 0 2 2006c14bc506c14385 2 15 000 0
+rec 1 1 2 2006c05bc506c053ef 1 15 000 0
+rec 1 1 2 1006c25bb306c253c5 1 15 000 0
+rec 1 0 2 1006c54bac06c543c5 2 15 000 0
+rec 1 1 2 2006c75bc506c753c9 1 15 000 0
+rec 1 0 2 2006cc4bc506cc43fe 2 15 000 0
+rec 1 1 2 2006cd5bc506cd53a7 1 15 000 0
+rec 1 1 2 2006ce5bc506ce5353 1 15 000 0
+rec 1 1 2 1006d05b7c06d053c5 1 15 000 0
+rec 1 0 2 1006d44b3f06d443c5 2 15 000 0
+rec 1 0 2 1006d64b6d06d643c5 2 15 000 0
+rec 1 1 2 2006d75bc506d753a1 1 15 000 0
+rec 1 0 2 1006d94b3c06d943c5 2 15 000 0
+rec 1 0 2 1006dc4b0306dc43c5 2 15 000 0
+rec 1 1 2 2006db5bc506db533c 1 15 000 0
+rec 1 0 2 1006de4b6f06de43c5 2 15 000 0
+rec 1 1 2 1006df5b3e06df53c5 1 15 000 0
+rec 1 0 2 1006e34b1f06e343c5 2 15 000 0
+rec 1 1 2 1006e35bc106e353c5 1 15 000 0
+rec 1 1 2 3006e45bc506e453c5 1 15 000 0
+rec 2 1 2 000000000010888cce 2 15 000 0
+rec 2 3 2 000000000010889cce 2 15 000 0
+rec 2 0 2 0000000000108884ce 2 15 000 0
+rec 2 2 2 0000000000108894ce 2 15 000 0
+rec 1 0 2 2006f44bc506f443b7 2 15 000 0
+rec 1 1 2 2006f45bc506f4534f 1 15 000 0
+rec 1 1 2 1006f55bae06f553c5 1 15 000 0
+rec 1 0 2 1007064bfa070643c5 2 15 000 0
+rec 1 0 2 1007084b40070843c5 2 15 000 0
+rec 1 0 2 1007114bc7071143c5 2 15 000 0
+rec 1 1 2 2007125bc507125343 1 15 000 0
+rec 1 0 2 1007134bae071343c5 2 15 000 0
+rec 1 1 2 1007135b47071353c5 1 15 000 0
+rec 1 0 2 10071d4b37071d43c5 2 15 000 0
+rec 1 1 2 10071e5b22071e53c5 1 15 000 0
+rec 1 1 2 2007235bc5072353e4 1 15 000 0
+rec 1 1 2 1007285b3c072853c5 1 15 000 0
+rec 1 1 2 2007295bc50729536d 1 15 000 0
+rec 1 1 2 1007305bc6073053c5 1 15 000 0
+rec 1 0 2 3007334bc5073343c5 2 15 000 0
+rec 1 0 2 1007344b9a073443c5 2 15 000 0
+rec 1 0 2 2007384bc507384362 2 15 000 0
+rec 2 1 2 000000000018888cce 2 15 000 0
+rec 2 3 2 000000000018889cce 2 15 000 0
+rec 2 0 2 0000000000188884ce 2 15 000 0
+rec 2 2 2 0000000000188894ce 2 15 000 0
+rec 1 1 2 1007425b88074253c5 1 15 000 0
+rec 1 0 2 2007504bc5075043c2 2 15 000 0
+rec 1 0 2 2007524bc5075243dc 2 15 000 0
+rec 1 0 2 2007554bc5075543ed 2 15 000 0
+rec 1 1 2 2007545bc507545338 1 15 000 0
+rec 1 1 2 20075b5bc5075b5338 1 15 000 0
+rec 1 0 2 2007624bc507624311 2 15 000 0
+rec 1 1 2 1007655b3b076553c5 1 15 000 0
+rec 1 1 2 1007695b35076953c5 1 15 000 0
+rec 1 0 2 2007764bc5077643b2 2 15 000 0
+rec 2 1 2 000000000020888cce 2 15 000 0
+rec 2 3 2 000000000020889cce 2 15 000 0
+rec 2 0 2 0000000000208884ce 2 15 000 0
+rec 2 2 2 0000000000208894ce 2 15 000 0
+rec 1 1 2 20078c5bc5078c53f2 1 15 000 0
+rec 1 1 2 10078f5bde078f53c5 1 15 000 0
+rec 1 0 2 1007984b7e079843c5 2 15 000 0
+rec 1 0 2 1007994b3f079943c5 2 15 000 0
+rec 1 0 2 20079a4bc5079a4351 2 15 000 0
+rec 1 1 2 20079a5bc5079a5348 1 15 000 0
+rec 1 1 2 20079c5bc5079c5324 1 15 000 0
+rec 1 1 2 20079d5bc5079d53bf 1 15 000 0
+rec 1 0 2 20079f4bc5079f434b 2 15 000 0
+rec 1 1 2 10079f5bea079f53c5 1 15 000 0
+rec 1 1 2 2007a25bc507a253c7 1 15 000 0
+rec 1 1 2 2007a45bc507a45319 1 15 000 0
+rec 1 1 2 1007a75b0d07a753c5 1 15 000 0
+rec 1 0 2 1007aa4b1207aa43c5 2 15 000 0
+rec 1 0 2 1007ae4ba007ae43c5 2 15 000 0
+rec 3 0 2 000000000000000067 2 15 000 0
+rec 3 1 2 000000000000000067 2 15 000 0
 spread 0 1 06111099 06111199 -1.61
 spread 0 1 07111099 07111199 -1.66
 spread 0 1 08111099 08111199 -1.72
@@ -780,7 +766,7 @@ guard_cycle 1 5503
 guard_cycle 2 5503
 guard_cycle 3 5503
 wait_streams
-drain 600
+drain 300
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0

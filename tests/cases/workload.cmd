@@ -19,2718 +19,2702 @@ words 4 2838 2436 60 86.0000 256 3
 words 5 2838 2436 60 86.0000 256 3
 words 6 2838 2436 60 86.0000 256 3
 words 7 2838 2436 60 86.0000 256 3
-rec 2 3 1 000000000000009969 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000000a969 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b169 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008969 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000001 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a169 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000b969 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 000000000000008169 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009169 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 00000000000000999a ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000000a99a ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b19a ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000000000899a ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a19a ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000b99a ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000000000819a ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000000000919a ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009aab ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000000aaab ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b2ab ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008aab ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a2ab ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000baab ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000082ab ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000092ab ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000000ab34 ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b334 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a334 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000bb34 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 000000000000008334 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009334 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000000abc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b3c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000008bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a3c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000bbc5 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000083c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000093c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20004f79c5004f71c2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10004f496c004f41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000515995005151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20005249c50052417b ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005369c500536142 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005669c5005661f6 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10005769b5005761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000586924005861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10005d693c005d61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20005e69c5005e6132 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10006069c7006061c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100061595f006151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100066699d006661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20006769c500676153 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10006859e8006851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20006c69c5006c61e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10007179e5007171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20007779c500777179 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20007a69c5007a6192 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20007e79c5007e7175 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 30008069c5008061c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10008159b7008151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20008679c5008671a0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10008649b0008641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20009149c5009141a7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100096498f009641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20009859c500985112 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10009d4945009d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10009e59c9009e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000a079c500a0710e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000a149c500a141e9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000a449c500a44171 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000aa790b00aa71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000ab79c500ab71d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000ab59c500ab51d8 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000b6696800b661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000bd699400bd61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000bf796d00bf71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000c149c500c141c6 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000c3693400c361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000cb79c500cb7117 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000cb594400cb51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000ce59c500ce51d2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000d4596e00d451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000d769c500d761ee ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1000e5698700e561c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1000e679a200e671c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000e649c700e641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000e959c500e951ea ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000ed59c500ed513c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000f169c500f1611d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000f459c500f4516e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000f669c500f661e9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000f749c500f74154 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2000f759c500f751a1 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000f879c500f871a9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000f9597200f951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2000fa49c500fa4112 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2000fb79c500fb7100 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1000fc492700fc41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1000fc598200fc51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2000ff69c500ff6111 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100100596c010051c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20010849c5010841f9 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20010c59c5010c5170 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20010e59c5010e5102 ffffffffffffffffff 2 0 15 000 0
-rec 5 3 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 5 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 1 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 6 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 4 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 7 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 0 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 2 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20012479c501247111 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10012979b1012971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10012e59c8012e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10013369f7013361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100133794a013371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20013749c5013741a3 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 00000000000d289cce ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000d28acce ffffffffffffffffff 2 0 5 004 0
-rec 2 1 1 00000000000d288cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000d28b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000d28a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000d28bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000000d2884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000000d2894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20013c49c5013c4101 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20013d69c5013d617f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20014179c501417168 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20014259c501425105 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100143597b014351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20014a69c5014a61cf ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10014d494d014d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20014f79c5014f71c2 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015a59c5015a5185 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20015c79c5015c71ab ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20015d59c5015d5186 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10016149d8016141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100163697b016361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10016669f8016661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001667915016671c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100168495b016841c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20017449c501744191 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20017579c501757131 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20018059c5018051e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100189697f018961c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20018a79c5018a71ed ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10018b7929018b71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10018c793f018c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10018d4988018d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20018d79c5018d71d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10018d597c018d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10018e493c018e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20019369c501936184 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20019449c5019441db ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20019459c501945110 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20019c49c5019c41be ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10019d59ef019d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1001a769af01a761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001ab59c501ab514b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001af59bf01af51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001b749c501b74131 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001b9598e01b951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001c779c501c771b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001cd49c501cd413c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001cf495d01cf41c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001d949c501d9419c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001d979c501d9717e ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001d959c501d9519d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001dc492f01dc41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001dc79ec01dc71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001dc59c501dc516d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001e2596301e251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2001e359c501e3511a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2001e779c501e77126 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1001ee595e01ee51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2001f869c501f86193 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1001f9497c01f941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1001fb794301fb71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2001fc49c501fc410d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100203493c020341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20020579c5020571be ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002095937020951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10020c5917020c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10020e59ed020e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10021c694c021c61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10021e69af021e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20021f69c5021f61cc ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002237915022371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10022f49e8022f41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20023759c5023751a0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20023849c502384193 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10023a6994023a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10023f5990023f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002436937024361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002487979024871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20024c59c5024c5195 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10024e69b8024e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20025249c5025241e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20025259c50252515f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002574962025741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20025a59c5025a518b ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10025d79eb025d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10025e4959025e41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10025e5951025e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002626983026261c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026549c5026541be ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002676935026761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026749c50267417e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20026849c5026841a4 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10026879e9026871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20026979c502697168 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10026d596c026d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10026f492b026f41c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000001d28acce ffffffffffffffffff 2 0 5 004 0
-rec 2 3 1 00000000001d289cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000001d288cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000001d28b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000001d28a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000001d2884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001d28bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000001d2894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20027c69c5027c61ae ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10027c7945027c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002814908028141c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100281793f028171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100286593c028651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20028e69c5028e611a ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100290699f029061c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100291596e029151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100297693c029761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20029d69c5029d61d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10029e69d5029e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002a259c502a25177 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002a8690102a861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002a979c502a97174 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002ab59c502ab5152 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002ac79c502ac7170 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1002ae69ee02ae61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2002b069c502b061dc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002bd49c502bd410d ffffffffffffffffff 2 0 15 000 0
-rec 5 5 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 3 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 1 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 6 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 4 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 0 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 7 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 2 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002c459c502c451d2 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002c879c402c871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002cd794702cd71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002cd594d02cd51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002d0592102d051c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002d379ec02d371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002d7494602d741c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002d9791802d971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002db49fb02db41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002df79c502df713f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002e059c502e05116 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002e959c502e95129 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1002ea59df02ea51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1002ec496d02ec41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002ef79c502ef713c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002f279c502f271ed ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002f359c502f3514d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3002f559c502f551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1002f779f802f771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002fd49c502fd411a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2002fe49c502fe41f9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2002ff79c502ff7134 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2002ff59c502ff51e2 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20030179c50301719c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20030549c5030541b8 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20030669c5030661a0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100306496f030641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10030f59c0030f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10031179d6031171c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10031669ca031661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003187925031871c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003197981031971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20031959c50319513c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10031a69d9031a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10031a5964031a51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20031c49c5031c41dc ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20031d69c5031d610a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10031e59ba031e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20032269c503226194 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20032469c503246157 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100328693c032861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20033579c503357148 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100339593c033951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20033a69c5033a6109 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20033d59c5033d51b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10034c79dc034c71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20034d69c5034d6150 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20034e49c5034e410d ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10035179ec035171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10035e794a035e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10035e59e5035e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20036069c5036061e2 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100363698a036361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20036559c5036551b8 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20036869c503686180 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10036959a0036951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10036b69a5036b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003704977037041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20037549c503754131 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10037759f3037751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100378598e037851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20037949c50379410b ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003797962037971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10037e7967037e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20038249c5038241eb ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100383591f038351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 100387790e038771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10038b59ea038b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10038e692b038e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10038e5917038e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20038f69c5038f6130 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20039649c50396417a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003965998039651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20039869c503986127 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20039849c503984180 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10039b693c039b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10039c494f039c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20039d69c5039d61dd ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10039d49b1039d41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003ad49d503ad41c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002d28acce ffffffffffffffffff 2 0 5 004 0
-rec 2 3 1 00000000002d289cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000002d288cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000002d28b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000002d28a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000002d2884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002d28bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000002d2894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003b379c503b371cd ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003b4493703b441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003b969c503b961ca ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003bc49c503bc41e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003bc79c503bc710f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003be691f03be61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003bf49c503bf4104 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003c049c503c041e3 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003c249c503c24142 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003c6491703c641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2003cc79c503cc71ab ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003d669c503d6617e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1003d9499c03d941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003d9599e03d951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003e169c503e1615a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003e1593803e151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3003e449c503e441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2003e569c503e5619f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003e659c503e651d7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003e859c503e8519a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003e949c503e941b5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003e9593c03e951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1003ec596003ec51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2003ed59c503ed5121 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1003f2695103f261c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003f349c503f34126 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2003f549c503f54146 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1003f6798003f671c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10040779b4040771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20040b79c5040b7185 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10040c4961040c41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10040e792f040e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20040e59c5040e5170 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30041479c5041471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10041a693c041a61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10041d69e3041d61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20041d59c5041d515c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20041e49c5041e41dd ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20042779c50427716f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100428599d042851c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20042e69c5042e61f0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 30043549c5043541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20043949c5043941a4 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 30043979c5043971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10043959df043951c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10043b5910043b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20043e69c5043e61bf ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20044049c50440413c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20044569c5044561f4 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000030889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000030888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000308884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000308894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20045269c5045261fd ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20045359c50453519b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20045859c5045851a9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20045c79c5045c71b2 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004637994046371c5 ffffffffffffffffff 2 0 15 000 0
-rec 5 5 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 3 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 1 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 6 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20046a59c5046a5140 ffffffffffffffffff 2 0 15 000 0
-rec 5 4 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 0 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 7 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 5 2 1 000000000000000000 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20046f49c5046f4140 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004707920047071c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20047459c5047451e8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100475598c047551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20047779c5047771d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100479496b047941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20047b79c5047b712c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10047d7925047d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10047e69a8047e61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10047e795c047e71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20047f49c5047f41d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20048069c50480616f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100480494b048041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10048159ea048151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20048379c504837163 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20048479c5048471a3 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20048659c50486511b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10048a59af048a51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20048d49c5048d41f4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 100497699b049761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20049969c5049961d8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10049949f6049941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004a2598304a251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3004a349c504a341c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004a7690904a761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004aa49ad04aa41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004ac69c504ac617a ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004ad79c504ad716e ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004af69c504af614b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004b359c504b351c1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004b4598404b451c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1004b7599304b751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2004bd79c504bd71d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004bf491304bf41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004c569c204c561c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004d349c504d34158 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004d749c504d741ae ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004d9497104d941c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004db59c504db511d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2004e049c504e0413c ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004e1799204e171c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004e6696704e661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1004e9799f04e971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2004ea59c504ea5102 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000003d28acce ffffffffffffffffff 2 0 5 004 0
-rec 2 3 1 00000000003d289cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 00000000003d288cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000003d28b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000003d28a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 00000000003d2884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000003d28bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000003d2894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2004f069c504f061e8 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 3004f369c504f361c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1004f4490204f441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004f669b604f661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1004f7698e04f761c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20050259c5050251a5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10050379de050371c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10050869f6050861c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10050f5961050f51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20051359c50513516a ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10051669da051661c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20051779c505177116 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10051b694a051b61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10051b5930051b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10051d59ba051d51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20051e49c5051e4177 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005225975052251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10052449b6052441c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10052549ed052541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20052669c505266124 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10053259e8053251c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10053479a7053471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10053549b6053541c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10053a4942053a41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10053b4969053b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20054a49c5054a414b ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20055149c505514177 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005515920055151c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20055469c5055461d0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20055459c50554511a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10055559bd055551c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20055859c505585101 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20055b49c5055b4100 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10055d792f055d71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10055e59fe055e51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005604997056041c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20056769c5056761a0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10056b5977056b51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10057269c6057261c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20057579c505757117 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 100576594f057651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10057779df057771c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10057759f4057751c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20057a69c5057a6104 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20057e79c5057e71d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1005816947058161c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 20058649c5058641bf ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 20058659c505865195 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 100588499d058841c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000004088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000040889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000040888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000004088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000004088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000408884ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000004088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000408894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 10059169f4059161c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 20059469c50594616c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 10059b4967059b41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 10059c5951059c51c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20059f79c5059f718f ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2005a669c505a661e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005a6497105a641c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1005ab796e05ab71c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1005ac699d05ac61c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005ad79c505ad71ed ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005b359b705b351c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1005b9797105b971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 1005bb495005bb41c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005bd49c505bd417c ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2005be69c505be614d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 2005c349c505c34162 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1005c4796f05c471c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 1005c6598f05c651c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1005c9790c05c971c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005cb79c505cb71c8 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005d279c505d27122 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 2005d659c505d651e5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2005d879c505d8713c ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 2 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 2 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 2 5 1 00000000000000a969 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 1 1 000000000000008969 ffffffffffffffffff 2 0 15 000 0
-rec 3 0 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 3 1 000000000000009969 ffffffffffffffffff 2 0 15 000 0
-rec 3 1 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 6 1 00000000000000b169 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000001 ffffffffffffffff0f 2 0 15 000 0
-rec 2 0 1 000000000000008169 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330000112d0000102d ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000000000a169 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000b969 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009169 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330000132d0000122d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305e94a0005e94200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305e95a0005e95200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ea4a0005ea4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ea5a0005ea5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305eb4a0005eb4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305eb5a0005eb5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ec4a3505ec425f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ec5aaf05ec52f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ed4a1305ed42e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ed5a1905ed5231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ee4ad205ee4262 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ee5a6105ee52f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ef4af705ef4293 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ef5ab205ef52ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f04af905f04280 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f05a4405f05248 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f14a6305f1427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f15af005f1528d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f24a8305f242cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f25ac005f25214 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f34aae05f3429c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f35a6e05f35210 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f44a3605f442bb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f45a5405f45235 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f54a8805f542b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f55a1005f552ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f64afc05f64217 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000000000a99a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3305f65a9b05f65232 ffffffffffffffffff 2 3 15 000 0
-rec 2 1 1 00000000000000899a ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 00000000000000999a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3305f74a1705f742dd ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000000000b19a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3305f75a4805f75240 ffffffffffffffffff 2 3 15 000 0
-rec 2 0 1 00000000000000819a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330000113300001033 ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a19a ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000b99a ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 00000000000000919a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330000133300001233 ffffffffffffffffff 2 3 15 000 0
-rec 3 1 1 000000000000000012 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3305f84a0005f84200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f85a0005f85200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305f94a0005f94200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305f95a0005f95200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fa4a0005fa4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305fa5a0005fa5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fb4ace05fb4205 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305fb5a1205fb52c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fc4a6e05fc4270 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305fc5a8705fc524e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fd4a5005fd4246 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305fd5a6e05fd5281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305fe4a2f05fe42fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305fe5a7105fe521c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3305ff4a7505ff42bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3305ff5a4b05ff52bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306004a7b060042fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306005a7d060052b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306014ade0601420d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306015abe0601526b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306024a6d0602426a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306025a41060252d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306034ad406034292 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306035af70603523d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306044a0806044286 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306045ac006045264 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306054a02060542ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306055a4e0605524d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306064a8706064272 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000000000aaab ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306065a22060652a6 ffffffffffffffffff 2 3 15 000 0
-rec 2 1 1 000000000000008aab ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009aab ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b2ab ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000082ab ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330000115500001055 ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a2ab ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000baab ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000092ab ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330000135500001255 ffffffffffffffffff 2 3 15 000 0
-rec 3 1 1 000000000000000023 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306074a0006074200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306075a0006075200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306084a0006084200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306085a0006085200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306094a0006094200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306095a0006095200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060a4a9a060a42f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060a5a5a060a52e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060b4a7e060b42b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060b5a1d060b52bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060c4a5f060c4242 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060c5a5f060c5294 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060d4a62060d4234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060d5ad1060d520f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060e4a51060e4220 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060e5a7d060e5272 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33060f4a64060f424b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33060f5a19060f52fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306104a560610424b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306105a040610525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306114a4006114230 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306115a6506115295 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306124a86061242e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306125aae061252bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306134a3b061342c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306135ab4061352df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306144ae5061442b7 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000000000ab34 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306145ad906145273 ffffffffffffffffff 2 3 15 000 0
-rec 2 1 1 000000000000008b34 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009b34 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33f6c616fb213d89c1 ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000000000b334 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3374a7971c7d5ae77e ffffffffffffffffff 2 3 15 000 0
-rec 2 0 1 000000000000008334 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330000116600001066 ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a334 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000bb34 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 000000000000009334 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330000136600001266 ffffffffffffffffff 2 3 15 000 0
-rec 3 1 1 000000000000000034 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306164a0006164200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306165a0006165200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306174a0006174200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306175a0006175200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306184a0006184200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306185a0006185200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306194ab206194257 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306195aa8061952ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061a4af8061a426e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061a5a17061a52fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061b4abe061b4225 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061b5a4f061b5260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061c4a34061c42e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061c5ad4061c522b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061d4acf061d4282 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061d5a63061d529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061e4a72061e4222 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061e5aca061e525b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33061f4a19061f426e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33061f5a72061f5224 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306204a05062042ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306205a2906205267 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306214af506214286 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306215a1706215240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306224a4c06224289 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306225adc06225256 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306234aba06234213 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306235a940623529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306244aea06244244 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000000000abc5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306245acd062452f2 ffffffffffffffffff 2 3 15 000 0
-rec 2 1 1 000000000000008bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000009bc5 ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000000b3c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000000083c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330000117800001078 ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 4 1 00000000000000a3c5 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000000bbc5 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000000093c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330000137800001278 ffffffffffffffffff 2 3 15 000 0
-rec 3 1 1 000000000000000045 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306254a0006254200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306255a0006255200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306264a0006264200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306265a0006265200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306274a0006274200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306275a0006275200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306284ad0062842dd ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 2 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 3 3 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306285a8b062852c6 ffffffffffffffffff 2 3 15 000 0
-rec 3 1 1 000000000000000056 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306294ae4062942a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306295aba06295210 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062a4a11062a4249 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062a5a45062a52dd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062b4a34062b420d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062b5a06062b52d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062c4a5a062c4230 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062c5ac8062c525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062d4a6a062d42d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062d5a4c062d520a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062e4ae7062e423f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062e5ab1062e52a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33062f4a7a062f42f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33062f5a01062f52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306304a05063042c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306305a380630522c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306314a92063142f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306315a2506315235 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306324a0a063242b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306325a8406325215 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306334a9f06334200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306335a3406335229 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306344ac9063442c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306345a7b06345260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306354a83063542d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306355a3506355201 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306364a7706364290 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306365ab206365229 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306374a3206374287 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306375a5b06375282 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306384a9b06384274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306385a4906385250 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306394a2b063942b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306395aec063952cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063a4acd063a42f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063a5a1b063a526b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063b4adb063b4211 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063b5ad0063b52fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063c4af1063c4241 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063c5a97063c5270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063d4a56063d4206 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063d5a61063d52b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33063e4a02063e42ca ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063e5ac5063e52e7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33063f4a60063f423e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33063f5ab9063f52c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306404ae00640423f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306405afc06405213 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306414a42064142cd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006415a62064152c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306424acd0642425b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306425ad5064252e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 337832c9a60d2a7e68 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 334eb70e50b4c96d01 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306444ae706444220 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306445af0064452c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306454ada0645424c ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006457acf064572c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306455a1806455291 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306464ac40646423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306465a2c064652ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306474a7706474250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306475a1c06475228 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306484ade06484274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306485abd06485289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306494a3c0649425d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006495aee064952c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064a4a8c064a42a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064a5a43064a526d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064b4aae064b422e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064b5a8b064b52a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064c4a7c064c4235 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064c5abc064c524f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064d4a5e064d4276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064d5a6a064d5243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064e4a59064e42e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064e5a6d064e5273 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33064f4a09064f4212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33064f5af4064f523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306504a5c0650424f ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2006507ac5065072df ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3006505ac8065052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306514a3c06514209 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306515ac206515234 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306524afb06524290 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306525ac5065252c9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306534a620653421f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306535a9b065352df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306544aa006544276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306545abc065452cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306554a62065542f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1006556abe065562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306555a6c065552a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306564adf065642b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306565a700656523f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306574aca065742d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306575a2306575215 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306584a5a0658423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306585ab906585288 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306594a7e065942fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006595a11065952c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065a4a4d065a4212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33065a5a2c065a52d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065b4ac1065b42e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33065b5ad2065b52ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065c4a31065c4284 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33065c5afc065c52cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065d4a3c065d42e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30065d5a52065d52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065e4ae9065e421c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33065e5a19065e521a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33065f4ab5065f42f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33065f5a80065f525b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306604acd0660425e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306605af306605260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306614ac506614224 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306615acd0661523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306624a9d06624220 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306625a3506625220 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306634af50663423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306635ab00663529c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306674ab706674270 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306675a3a0667527d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306684acd06684212 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006687af5066872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306685a2e06685279 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306694a6106694212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306695ade06695265 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066a4ac8066a426c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33066a5a61066a52df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066b4a23066b4298 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33066b5a09066b5258 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066c4aa1066c42d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33066c5a62066c52fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066d4ac5066d42eb ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33066d5aad066d52a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066e4a39066e423d ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20066e7ac5066e724f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33066e5a80066e526f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33066f4a58066f4295 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33066f5a64066f52b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306704a71067042b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1006706ac9067062c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306705aa006705248 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306714aa7067142d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306715af50671525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33e935b5cf48a2047c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 333a049d72aeff6725 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306734ae00673427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306735a680673523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306744ae9067442b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1006746a6b067462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306745ac50674525e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306754a2206754251 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306755ad2067552e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306764a090676423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306765aa106765250 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306774a4906774272 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306775a01067752ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306784aec067842b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306785a57067852d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306794a5c067942eb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006795aec067952c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30067a4a63067a42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067a5ab0067a523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33067b4a3e067b42c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067b5a7a067b52cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33067c4a94067c4246 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067c5a8e067c52fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33067d4a87067d4289 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067d5a14067d5283 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33067e4a36067e4221 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067e5a08067e52b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33067f4a16067f4271 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33067f5a79067f5285 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306804ab606804283 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306805ade0680524e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306814a8c06814236 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006816ac5068162f1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306815ac906815236 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306824aa7068242e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2006827ac5068272c6 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000000088acce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306825a2a06825252 ffffffffffffffffff 2 3 15 000 0
-rec 2 1 1 000000000000888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000000889cce ffffffffffffffffff 2 0 15 000 0
-rec 2 6 1 00000000000088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000008884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330011119900111099 ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000000088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000008894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330011139900111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306834a0006834200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306835a0006835200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306844a0006844200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306845a0006845200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306854a0006854200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306855a0006855200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306864a5e068642d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306865ae506865235 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306874af006874267 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306875a7b068752c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306884a7206884237 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2006887ac506887256 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306885a81068852b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306894a6a068942d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006897aba068972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306895a4106895239 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068a4aab068a42bf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33068a5acb068a520c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068b4a3a068b4240 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33068b5a47068b52f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068c4af4068c42fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33068c5aad068c52a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068d4ad0068d42e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 10068d6afc068d62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33068d5a35068d5280 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068e4a92068e4206 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33068e5ade068e52b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33068f4a44068f42f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20068f7ac5068f729d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33068f5a98068f52a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306904a3c06904232 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306905a3906905259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306914ae306914271 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306915ac506915220 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306924a34069242e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006927a9a069272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306925ace0692520a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306934ae3069342df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306935a8b06935282 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306944a7e069442be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306945a1206945269 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306954af40695425f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306955afb06955254 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306964a9d069642d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306965a5e069652e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306974aba06974205 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306975a4d06975260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306984ab5069842c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306985a2e069852cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306994a6c06994258 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306995af6069952cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069a4a0a069a4271 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069a5a0b069a5259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069b4af5069b42f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069b5ada069b521d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069c4a07069c42d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069c5a21069c526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069d4a7f069d42cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069d5abc069d52d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069e4a70069e42c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069e5af1069e5253 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33069f4ad9069f4259 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33069f5ad5069f52a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a04ac506a042f1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306a05a1206a0523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3340a6fa3c57af68f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33c781d843f640935f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a24a3c06a242d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a25a6206a252f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a34ae006a3426a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a35a8406a35237 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a44a0f06a44222 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a45a2c06a45220 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a54ab906a542ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a55a9c06a5528c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a64a6c06a642b5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a65a8c06a652eb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a74aed06a74218 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a75aee06a7526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a84a3406a84232 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a85ad906a8523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306a94acf06a94265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306a95ac306a95273 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306aa4aa306aa4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306aa5a2c06aa5240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ab4aa906ab42f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ab5ac506ab5270 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306ac4aaf06ac4284 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ac5aa306ac5287 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ad4a6c06ad423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ad5a5c06ad52e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ae4afc06ae42ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ae5ac306ae521b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306af4a1906af42b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306af5a2106af52fa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b04a8b06b0425f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006b06ac506b0628b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306b05aaf06b0524c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b14ac506b14216 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306b15abb06b15228 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b24a9806b24222 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1006b26af006b262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306b25a6506b25250 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b34aab06b34206 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306b35a2c06b352c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b44aaa06b442b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006b46ac506b462ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306b45ae306b4520c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b54a7f06b54213 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306b55ada06b5528f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b64ade06b6424e ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006b66ac506b662ad ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306b65add06b652a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b74a9706b7421b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306b75a9a06b752e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b84a3c06b84219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306b85ae506b852c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306b94a0f06b9428f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306b95af506b9521b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ba4aca06ba420c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ba5ad506ba52a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306bb4a9a06bb4251 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306bb5a0306bb523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306bc4a3606bc423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306bc5a3206bc529b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306bd4a3b06bd42e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306bd5ae306bd523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306be4a9206be420d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306be5a3b06be5206 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306bf4a2a06bf42b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2006bf7ac506bf7293 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306bf5a0806bf52ea ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3006c04ab106c042c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306c05a6006c0527a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c14ac406c142ad ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1006c16aff06c162c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3006c15a3d06c152c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c24ad706c2424f ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006c27a8906c272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306c25ab606c2526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c34a0a06c342a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1006c37a0806c372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306c35a8806c35231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c44a7a06c44265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306c45a4b06c4521f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c54ac406c542dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306c55a4106c55214 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c64a0f06c6422f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306c65af206c6526e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c74af506c7423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306c75ac506c752cc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306c84ac506c84259 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306c85aa506c8521d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306c94ac506c942fe ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 2006c96ac506c96250 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306c95a1a06c95279 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ca4a1c06ca428c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ca5a0e06ca52a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306cb4af906cb42d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306cb5aeb06cb52f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306cc4a5906cc4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306cc5a6706cc523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306cd4a1006cd421c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006cd5ad806cd52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ce4ad906ce429f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ce5aaa06ce5253 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306cf4acc06cf427d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306cf5a2006cf5282 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d04a4206d0426f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d05af106d052c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33897094ec3eba55aa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33a9e036ef343ac6f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d24a0506d242bc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d25a1606d25287 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d34a6d06d3420a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d35a4406d3527c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d44a6d06d442be ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d45a6006d45225 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d54a6e06d54246 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d55ad406d5524f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d64af106d64216 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d65ac806d6526e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d74a3c06d74247 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d75a1906d75260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d84a9e06d84206 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d85a7106d852c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306d94a3c06d9428d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306d95ac506d952b7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306da4a3c06da4271 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306da5abb06da52ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306db4a0c06db426f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306db5a9d06db52f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306dc4a5306dc4260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306dc5a4906dc52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3006dd4a2206dd42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306dd5a1906dd52a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306de4a5106de42a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306de5ac506de526a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3306df4a6a06df4215 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306df5a3e06df52ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e04ab706e04209 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006e05ae306e052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e14a0c06e1423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e15a0506e1523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e24a4e06e242e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e25ae906e25212 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e34aaa06e342b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e35a8706e352f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e44a3d06e4423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e45a3106e452b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e54afd06e54232 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e55ac506e55253 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3006e64a4b06e642c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e65a3006e652f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e74ab606e74249 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e75ac306e75218 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e84a3c06e84264 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e85ad306e852e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306e94a5806e94279 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306e95aaa06e952bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ea4a2406ea424f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ea5ab706ea5291 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306eb4ae706eb42d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306eb5a2e06eb5283 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ec4a0506ec423f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006ec6ac506ec62dc ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306ec5ac206ec5209 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3006ed4aeb06ed42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ed5a8b06ed5220 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ee4aaa06ee4286 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ee5a6206ee5265 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ef4ac506ef421a ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306ef5adb06ef5249 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f04a5906f0420a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3006f05a5a06f052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f14a0a06f142e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306f15aed06f15212 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f54a3c06f54290 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2006f56ac506f56267 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3306f55ab906f5526f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f64af706f64268 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306f65ae306f65282 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f74a9806f742ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306f75a5706f7523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f84ad306f8425e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306f85a9806f85214 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306f94a0506f9423f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306f95adc06f95242 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306fa4afb06fa4212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306fa5a4706fa52db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306fb4ae706fb4234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306fb5a2c06fb523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306fc4a1706fc42dd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306fc5acc06fc5288 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306fd4ad506fd42bf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306fd5a1106fd52b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306fe4a2706fe4209 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306fe5aa106fe5271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3306ff4a7106ff42a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3306ff5a5d06ff52f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33fdaee5dc9090d473 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33a662f61bbe6324d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307014a9e070142f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307015aa20701526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307024af1070242d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307025af807025221 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307034af1070342ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307035a1f07035295 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307044a0f0704427f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307045a500704522f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307054aa4070542ca ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007056af9070562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307055a7507055280 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307064a1c07064280 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307065a35070652df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307074a75070742b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307075a5107075203 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307084a0b0708424c ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007086ac507086248 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307085af807085217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307094a94070942a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307095a6e07095234 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070a4aa0070a42ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33070a5ad8070a528b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070b4aca070b42a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33070b5a41070b5239 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070c4a1a070c4276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33070c5af1070c523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070d4ac2070d4210 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 10070d7a74070d72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33070d5ab7070d52db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070e4ae3070e4276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33070e5a89070e526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33070f4a8a070f4298 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33070f5a4a070f52b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307104a360710426b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307105ab807105221 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307114a9a071142cb ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007116ad3071162c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307115aaf0711523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307124a6d0712423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307125a0207125210 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007134a28071342c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307135a87071352fc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307144a65071442c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007147a3e071472c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307145a77071452ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307154a6c07154292 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307155ac5071552b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307164a6807164272 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007166a58071662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3007165a90071652c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307174a6e07174260 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007176a12071762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307175a3c07175217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307184a00071842c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307185ade07185232 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307194a5b071942b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307195ab7071952de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33071a4aba071a422e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33071a5ab4071a5208 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30071b4a22071b42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33071b5a6e071b529c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33071c4a3c071c422b ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 10071c7ae5071c72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33071c5a19071c5218 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33071d4a3d071d42d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33071d5a3d071d52cb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33071e4add071e42ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33071e5ae7071e5289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33071f4aa7071f42a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33071f5a57071f5244 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307204ac9072042db ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000000888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000008888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000008889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307205afa07205231 ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000000888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000088884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330111119901111099 ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000000888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000000888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000088894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330111139901111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307214a0007214200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307215a0007215200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307224a0007224200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307225a0007225200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307234a0007234200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307235a0007235200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307244a8d072442ad ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307245aae07245264 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007254a83072542c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307255ac5072552ec ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307264a1f0726428f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007266a7b072662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307265a41072652f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307274a0d07274258 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007276ac507276292 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307275afc072752ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307284ab107284277 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307285a9a07285204 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307294a760729426c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307295a3d0729520e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33072a4afd072a423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33072a5ab7072a5259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33072b4a49072b423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33072b5a1b072b526a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33072c4a4c072c4238 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 10072c6afc072c62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33072c5a9f072c52e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33072d4a4f072d42f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33072d5a7c072d52e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33072e4a7f072e4246 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33072e5aef072e52ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3335f833d522d33196 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33aac4c015aa30d990 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307304a7b07304288 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307305a060730523e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307314aae07314258 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307315aea073152ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307324a0007324214 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007326ae5073262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307325a04073252f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307334a1c07334229 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007335ac5073352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307344aca07344281 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307345af307345270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307354a3b0735426d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307355a5b073552a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307364aed073642b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007365afb073652c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307374aa8073742ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307375a9c07375294 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307384ad0073842fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307385a88073852e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307394ab00739422e ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007396a11073962c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307395ab007395276 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33073a4a64073a4241 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073a5aa9073a522c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33073b4abb073b4242 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073b5ac5073b5209 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33073c4ae7073c4282 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073c5aaa073c52bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33073d4a39073d4218 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073d5a3d073d5207 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33073e4ae0073e42c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073e5a83073e5218 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33073f4a7a073f42f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33073f5ab4073f5285 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307404a53074042dd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307405ac4074052e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007414a4f074142c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307415ac9074152f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307424a810742426b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307425a83074252a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307434a930743429b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307435ac007435264 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307444abd074442c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007446ac50744627f ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2007447ac50744724d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307445a7007445272 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307454af9074542ab ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307455a8e07455289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307464a2907464265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307465a3b0746526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307474ae607474289 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307475a3e074752a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307484a7107484234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307485a41074852df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307494abd07494260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307495ae20749529a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074a4a15074a42d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33074a5a43074a52fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074b4a22074b4209 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33074b5a3c074b5237 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074c4ad9074c429f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33074c5a21074c520b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074d4a80074d42d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33074d5aaa074d5242 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074e4a76074e426a ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20074e7ac5074e723c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33074e5a84074e52bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33074f4aad074f42ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33074f5aaf074f5247 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307504a9b07504241 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307505a4f07505221 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307514a3507514239 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007517a4f075172c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307515af50751527b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307524aa5075242e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307525a4e075252b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307534ad5075342b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307535a47075352a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307544a5a075442df ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007546ac507546275 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307545ad60754526e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307554a3a0755420c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307555a0607555287 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307564a03075642cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307565a95075652c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307574a4107574216 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307575ad007575245 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007584adb075842c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007585af0075852c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307594a2f0759423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307595a2a07595245 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33075a4a5f075a4224 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33075a5a3a075a5202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33075b4a52075b42a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33075b5a16075b52d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33075c4ae2075c42ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33075c5ab1075c523e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33075d4a5e075d423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33075d5a9c075d52d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33075e4a85075e425d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33075e5ac5075e521d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3363c38773ef37cec4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33ec8bc3415a023f8b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307604abf076042c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007607a3c076072c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307605aa00760522f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307614ac5076142b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307615aa80761527a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307624aea076242e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307625a2f07625288 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307634a8807634208 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307635a26076352af ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307644adb0764424a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307645acb07645261 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307654ac507654262 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307655af107655281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307664a0f076642a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307665aec07665240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307674afd076742c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007676a84076762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307675af90767527a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307684abc076842b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007686a40076862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307685a370768524a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307694a000769428b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307695ac507695282 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33076a4adb076a4250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33076a5ab6076a52f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33076b4af4076b4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33076b5a2e076b5283 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33076c4a54076c428c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33076c5ab3076c5282 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33076d4a90076d4263 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33076d5a3a076d525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33076e4a85076e4216 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33076e5a9f076e529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33076f4ac9076f42d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 10076f7a3c076f72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 30076f5a1a076f52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307704a080770429c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007705a09077052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307714a0607714248 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307715acd07715279 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307724a81077242a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307725a74077252ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307734a67077342e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307735ace0773521f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307744afc077442e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307745a4d07745202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307754aac07754225 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2007757ac5077572f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307755af907755227 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307764a9707764279 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307765a59077652d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307774af307774204 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307775a4107775258 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307784ac60778421d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307785ab307785271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307794ae70779423c ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007796ac50779629b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307795a200779525e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077a4a58077a4259 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33077a5a2b077a5270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077b4ad8077b421d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33077b5aac077b5252 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077c4a3c077c4265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33077c5a9b077c52a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077d4a04077d4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33077d5ae2077d5284 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077e4ac5077e423c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33077e5aed077e523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33077f4a65077f4225 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33077f5a4d077f5248 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307834a940783427b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307835ac5078352e0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307844a7d078442d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307845aa307845248 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307854aee078542f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007856ac50785623c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307855a1f07855206 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307864a680786428b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307865a140786525d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307874a3c07874217 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007877a5a078772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3007875aba078752c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307884a15078842eb ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007887af0078872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307885a59078852f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307894ae507894246 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007896a75078962c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307895aef07895265 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33078a4aea078a42d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33078a5add078a528f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33078b4a34078b428a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33078b5acb078b520c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33078c4a9d078c420e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33078c5a40078c525e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33078d4a45078d428c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33078d5af6078d529e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 336a6f65c1167c0d7d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 337f4747e591f4e901 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33078f4ac5078f42f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33078f5a15078f52b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307904a6e079042dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307905a4507905272 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307914a3107914276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307915a7a079152f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307924a05079242e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307925a4207925281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007934a29079342c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307935a9707935213 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307944a5e0794429e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307945a89079452f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307954ab9079542dc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307955a710795526b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307964a5e07964236 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2007967ac5079672ef ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307965a7f0796520a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307974adf079742da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307975ad5079752b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307984ae2079842d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307985a39079852f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307994ac707994261 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307995ac207995249 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079a4a02079a4265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079a5af8079a523f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079b4a00079b4219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079b5a94079b52a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079c4abe079c42df ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079c5af7079c529c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079d4ab2079d4273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079d5a05079d525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079e4aa4079e425f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079e5aa7079e52bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33079f4a3c079f427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33079f5ac5079f5297 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307a04ab007a042ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a05ac507a05295 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307a14a0407a1428a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a15a3007a15275 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a24ac507a242b9 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1007a27a9f07a272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307a25a4907a2524d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a34afd07a342ba ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a35aba07a352aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a44a0e07a44283 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a45af807a45241 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a54a3407a54216 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a55ac507a55242 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307a64a9507a64253 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a65a2e07a6527e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a74acd07a74225 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a75a8d07a75251 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a84ad907a842a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a85a0a07a852ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307a94ad207a9425b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307a95afc07a95293 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307aa4a3c07aa42b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307aa5a6107aa5274 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ab4a6807ab42ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ab5a2e07ab5273 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ac4a8e07ac420d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ac5a8607ac52f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007ad4aca07ad42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ad5a6e07ad520b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ae4a9807ae42ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ae5a8507ae526d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307af4a0307af4243 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307af5a1607af5268 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b04aa407b0429f ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007b07ab507b072c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307b05a9307b052a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b14a8107b14270 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b15adf07b15267 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b24a7a07b242ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b25afc07b25270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b34a7907b3427a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b35a5007b352b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b44a9707b4426d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b45a0c07b45261 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b54a9507b5427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b55a3c07b5523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b64a8d07b642f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b65a3c07b65217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b74ac507b74248 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307b75aac07b7523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b84a4d07b842f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b85a8907b8523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307b94aec07b94273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307b95a9b07b9523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ba4a0407ba4202 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ba5a1c07ba5297 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307bb4ae007bb42d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007bb7a3d07bb72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307bb5a8507bb524b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307bc4a3007bc4294 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307bc5a7007bc523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307bd4af107bd42ed ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307bd5a1307bd52c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330e41523b801a91f6 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000001088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000010888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000010889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33fbb217d5eafdad9d ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000001088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000108884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330211119902111099 ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000001088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001088bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000108894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330211139902111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307bf4a0007bf4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307bf5a0007bf5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c04a0007c04200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c05a0007c05200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c14a0007c14200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c15a0007c15200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c24a8f07c2427a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c25a8b07c252fd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c34ac507c342d6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307c35a2007c35205 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c44acf07c44223 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c45ab207c4525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c54a2c07c54275 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c55a0507c5525d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c64adc07c6429d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c65a3707c652f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c74a8c07c742cb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c75a8407c7521a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c84a5307c8426b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307c85a6c07c85265 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307c94a7c07c9421f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007c96ac507c96240 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307c95ac507c952d8 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307ca4a9d07ca4216 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007ca6ac507ca6227 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307ca5a9a07ca526d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007cb4a4807cb42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307cb5a3c07cb521c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307cc4a7a07cc42e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307cc5a6407cc52f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307cd4a8307cd425e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307cd5aca07cd520b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ce4a5207ce4267 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ce5ab407ce527b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007cf4aee07cf42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307cf5a7407cf52ed ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d04a3c07d04282 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007d05a5e07d052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3007d14aad07d142c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d15ac507d15230 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307d24a0307d24292 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d25a0907d25202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d34ace07d34274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d35a2607d352ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d44a7107d4428f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d45a3c07d4524c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d54aab07d54251 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d55adb07d5524b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d64a2407d642d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007d66ac507d66236 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307d65a3907d652ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d74a5007d74297 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307d75af107d7525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d84a8607d84298 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 3007d87ac507d872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307d85a4407d8524a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307d94a1807d942f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2007d97ac507d9720d ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307d95aee07d95200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307da4a8407da42bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307da5a9007da521a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307db4a5e07db42f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307db5afa07db525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307dc4a7c07dc42bd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307dc5a8207dc52a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307dd4a4807dd4219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307dd5a8107dd5271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307de4ae707de4264 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307de5abc07de5269 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307df4ae907df4281 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307df5a1a07df5236 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e04af607e04232 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e05ac507e052cc ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307e14ac607e14232 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e15ab207e152cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e24a0607e24252 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e25aa807e25203 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e34a5c07e34218 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3007e35ade07e352c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e44a4807e4424d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e45a3107e45274 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e54ad907e542e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e55ac907e5528b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e64a3507e64234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e65a0607e65256 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e74a3507e742e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e75a0b07e75214 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e84aa107e8428b ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1007e87a3c07e872c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307e85ac207e85224 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307e94a9207e94265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307e95a8c07e95207 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ea4af007ea4257 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ea5abf07ea5276 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307eb4aea07eb423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307eb5af307eb52da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ec4a8207ec4260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ec5adf07ec520a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333a5f2710fd0ee844 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330b7fe94ee99963e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ee4a3807ee42e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ee5aba07ee52d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ef4a3d07ef426e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ef5aba07ef52ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f04af307f04225 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f05a1d07f0528c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f14a5707f14207 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f15a7507f15209 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f24a6807f242eb ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007f26a3507f262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1007f27a8307f272c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307f25a7707f25286 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f34aa807f3425e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f35ac507f352f7 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3307f44ab007f4424e ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2007f46ac507f4628b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307f45a2f07f452cc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f54a3a07f5422f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f55adf07f552ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f64a1b07f642c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1007f66a7907f662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307f65a3c07f6529a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f74a7c07f7424f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f75ac407f7523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f84ac507f842d5 ffffffffffffffffff 2 0 15 000 0
-rec 1 2 1 1007f86a8c07f862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307f85afa07f85253 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307f94a7c07f94276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307f95a1607f952e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307fa4ac907fa42fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307fa5add07fa52ce ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307fb4a2007fb42fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307fb5abe07fb522e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307fc4a2807fc4205 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307fc5a0f07fc526b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307fd4a2c07fd42f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2007fd7ac507fd7270 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3307fd5adf07fd5217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307fe4ac607fe4241 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307fe5abc07fe521f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3307ff4af807ff4210 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3307ff5aeb07ff5239 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308004a860800429f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2008006ac508006286 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308005aaa08005231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308014ad4080142a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308015af3080152ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308024a6e080242f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308025a75080252a2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308034a0d0803423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308035a3f080352b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308044aae0804429a ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008046a89080462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308045a3708045290 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308054aff08054229 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308055ac708055259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308064ad908064220 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308065a2e080652a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308074a6208074261 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008077ac508077245 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308075a46080752c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308084a3208084213 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308085a3b08085287 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308094ac508094221 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308095ac5080952d4 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33080a4a69080a42e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33080a5a75080a52d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33080b4a37080b427b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33080b5aa4080b52b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30080c4a24080c42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33080c5abb080c5213 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33080d4a90080d4250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30080d5ab0080d52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308114ab5081142f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308115a4e081152b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308124a0f081242c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308125a3c081252bb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308134a69081342ee ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2008136ac5081362b5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308135a5d0813528c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308144ae30814423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308145a7908145267 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308154a7d081542f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308155a0b08155284 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308164acc0816420f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308165ac50816523a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308174a5808174264 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308175abf081752e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308184a20081842f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308185aeb08185205 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308194a09081942b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008197ab7081972c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308195a0708195268 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33081a4ad2081a423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33081a5a68081a52d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33081b4adb081b4284 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 20081b6ac5081b6218 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33081b5a3e081b52ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 330cca9e8f52378da0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3329a4f99036c766ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33081d4a63081d42b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33081d5a15081d525e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33081e4aec081e427f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33081e5a75081e5218 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33081f4a5f081f42a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33081f5a0f081f5290 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308204a8308204214 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308205ac80820523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308214ae3082142f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308215ab3082152d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308224a2c082242a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308225a36082252ad ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308234a9308234275 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308235ad908235231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308244a7c082442ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308245a88082452c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308254ad90825429b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308255aaa082552e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308264a88082642d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308265adf08265272 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308274a7608274280 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308275ad40827525b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308284a1308284231 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308285a5b082852a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308294a8e082942f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008297ac508297282 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308295af1082952c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082a4a0c082a4229 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082a5a14082a52ff ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082b4a21082b4212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082b5a97082b5292 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082c4a9a082c4219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082c5aef082c529b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082d4ab2082d423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082d5aff082d525d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082e4afb082e42e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082e5ad3082e522a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33082f4a32082f4223 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33082f5ad4082f5289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308304ae6083042d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308305a00083052a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308314a6b08314220 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308315ac4083152d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308324aab083242a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308325a9e083252e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308334ad708334204 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308335aeb08335236 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308344aef08344234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308345a5e08345270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308354a72083542d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308355a5208355241 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308364ab20836424f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308365a460836521c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308374a9f0837427d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308375a4d08375226 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308384a8e083842a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308385a02083852bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308394a82083942ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308395aa70839524f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083a4abb083a42e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083a5a85083a5285 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083b4a86083b42f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083b5a08083b5268 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083c4a85083c424a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083c5ab5083c52b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083d4a3c083d4213 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083d5abc083d524d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083e4a3a083e42b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083e5aab083e522f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33083f4a70083f42ca ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33083f5a48083f5205 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308404a67084042d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308405a5d0840522a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308414a3c084142fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308415af80841528f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308424abf084242f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308425ac50842522e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308434af4084342ba ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308435aef08435231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308444a5a084442b0 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008446a13084462c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308445a140844527e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308454a8b0845423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308455a1b08455247 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308464a2b084642b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308465ac508465290 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308474abd08474260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308475ac5084752d2 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308484ae308484260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308485ac808485243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308494a86084942fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308495ab308495293 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33084a4a64084a4293 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33084a5abc084a52a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33084b4a75084b4234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33084b5a68084b5225 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 337b87cfc88adfb236 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 330c1b1ef09898770f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33084d4a21084d42d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33084d5a0a084d52d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33084e4adb084e42a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33084e5a46084e52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33084f4aeb084f428b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33084f5a80084f52ec ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308504a3408504227 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308505ad708505203 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308514a1f08514291 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308515ab00851526c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308524acb0852428d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308525ab9085252b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308534a13085342f8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308535a540853523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308544ae3085442b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308545a2908545283 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308554abd08554297 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008556a09085562c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308555afb0855527e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008564aaa085642c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308565a82085652f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308574a60085742ef ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2008576ac5085762d1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308575af408575240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308584af40858420e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308585a8a08585207 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308594ac808594243 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308595ab8085952b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085a4add085a420f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33085a5a5b085a5204 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085b4ab6085b42d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 10085b6a28085b62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 10085b7a5e085b72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33085b5a81085b52c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085c4aa3085c42c7 ffffffffffffffffff 2 3 15 000 0
-rec 2 5 1 00000000001888acce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000018888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000018889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33085c5a81085c5261 ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000001888b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000188884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330311119903111099 ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000001888a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000001888bcce ffffffffffffffffff 2 0 15 000 0
-rec 2 2 1 0000000000188894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330311139903111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085d4a00085d4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33085d5a00085d5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085e4a00085e4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33085e5a00085e5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33085f4a00085f4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33085f5a00085f5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308604a7108604273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308605a3b08605249 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308614acf086142b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308615af9086152ca ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308624ae9086242ad ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308625af5086252d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308634ac408634291 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008637a31086372c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308635ac408635259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308644a4c086442c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308645a490864523a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308654a6d086542c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308655ab60865522b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308664a0b0866424a ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008667ae8086672c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308665ac508665270 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308674a7d086742b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308675a690867520e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308684a3c086842d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308685a2a08685243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308694acc08694209 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308695ad808695215 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33086a4a81086a421a ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 20086a6ac5086a6297 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20086a7ac5086a72f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33086a5a39086a525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30086b4a3c086b42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33086b5adb086b5257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33086c4a6a086c429e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33086c5a15086c52e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33086d4a03086d42b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 10086d6a3c086d62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 20086d7ac5086d72db ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33086d5a15086d524a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33086e4a1a086e4243 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33086e5af6086e5224 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33086f4a0c086f426d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33086f5a95086f5267 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308704a27087042e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308705a9d087052e6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308714afc0871420d ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2008716ac5087162b1 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308715ad80871523f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308724ae20872429d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308725ab708725244 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308734a5b08734274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308735ab708735237 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308744a08087442fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308745a1a08745258 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308754adf087542f3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308755a1808755225 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308764ad0087642d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308765aca08765271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308774a3908774216 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308775ad008775230 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308784a700878427b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308785a3c087852ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308794aba0879422e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308795a3e08795232 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33087a4ac5087a42b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33087a5a44087a524e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 333d1fdf778587c929 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33286c2b83905efa22 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33087c4af1087c4218 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33087c5a64087c52f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33087d4a86087d427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33087d5af3087d52bd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33087e4aae087e4256 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33087e5ad9087e52c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33087f4ae6087f4269 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 10087f6aec087f62c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33087f5ac5087f5257 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308804a8b08804265 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308805a0108805257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308814a5f0881425a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308815a1d088152f9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308824a7b0882427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308825ae2088252be ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308834a950883427f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308835af80883524c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308844a3108844215 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308845a5a08845290 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308854a59088542c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308855aaa0885523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308864a16088642f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308865a6f088652dc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308874a3f088742e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308875a2508875213 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008884aed088842c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308885a0c08885287 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308894a4a08894223 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308895ad508895202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33088a4abf088a42ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088a5a6c088a5232 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33088b4a14088b426d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088b5a79088b52c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33088c4a51088c423d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088c5a88088c52ae ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30088d4a3c088d42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088d5a3c088d521b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33088e4ad0088e4254 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088e5a8b088e52a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33088f4aec088f421f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33088f5aa4088f527b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308904ac50890426c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308905a58089052b3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308914ad7089142ae ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308915aec08915268 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308924a81089242ca ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008926a34089262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308925a63089252e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308934ab0089342ef ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308935a4d089352b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308944a10089442f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308945afe08945202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308954a150895423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308955a450895526a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308964ac8089642c8 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008966ac7089662c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308965a76089652d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308974a8b08974235 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3008975a3c089752c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308984aae089842f5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308985a340898523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308994ac5089942ed ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308995adb08995223 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33089a4a31089a4219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33089a5a5a089a5246 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33089b4ae4089b422f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33089b5a06089b52da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33089f4a93089f4219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30089f5a50089f52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008a04a9108a042c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008a07a1008a072c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308a05a5a08a0525a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008a14a8308a142c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a15a1208a15223 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a24a4d08a24239 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a25a0b08a25243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008a34a9708a342c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a35ac508a35203 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308a44ac508a4421f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308a45aae08a4520a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a54aed08a54202 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a55a8c08a5523d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a64a6908a6429b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a65a8708a65252 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a74ae608a742aa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a75a0508a752c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a84ac508a842c0 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308a85a9008a852d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308a94ad408a942cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308a95acc08a952da ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33f02aa65d794eb585 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3313f5e098dc3c192f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ab4a5c08ab426f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ab5aad08ab523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ac4ac708ac4273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ac5a4908ac52bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ad4a4108ad422b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ad5a4808ad526f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ae4a1d08ae4283 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ae5a2108ae5202 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308af4a5408af42e3 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008af7ac508af7228 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308af5af008af52cf ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b04af408b04283 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008b07ac508b072f8 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308b05ae208b05291 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b14ac808b14267 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b15afd08b15270 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b24a8708b24274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b25a9308b2525e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b34a5608b34284 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b35af508b3524d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b44ac508b4420b ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308b45ac508b45264 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308b54a3c08b54279 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b55af008b5520d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b64a2408b6422c ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008b67ac508b67206 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308b65a7008b65246 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b74aa908b742d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008b77adc08b772c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308b84a3c08b842a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b75abf08b75290 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308b94a1108b94253 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b85ad508b85214 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ba4a4008ba420f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308b95a3408b95241 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ba5a7b08ba5257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308bb4ad208bb4259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308bc4ac508bc429c ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308bb5abe08bb52c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308bd4ad708bd4250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308bc5a2c08bc524e ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008bd7ad108bd72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308be4a5208be42a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308bd5a9108bd5243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308bf4a0508bf420a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308be5a9008be5297 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c04a4208c04291 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308bf5a6408bf528e ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008c06a1708c062c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308c14a0a08c14260 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c05aeb08c05274 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c24a9308c24249 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c15a4508c152bb ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008c26ab108c262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308c34a1408c342db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c25a5608c25293 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c44ace08c44275 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c35afc08c352a7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c54a8008c542c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c45af708c45240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c64ad308c642cd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c55a4f08c5527c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c74af908c74273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c65a4108c6525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c84acb08c84284 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c75aca08c75281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308c94a7008c942ac ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c85ac508c85254 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308ca4a6708ca42c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308c95a6d08c95246 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308cb4a6308cb422c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ca5ab308ca52df ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308cc4a9f08cc423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308cb5a1608cb526e ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1008cc7af808cc72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308cd4ab008cd4224 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308cc5aa508cc52f6 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008cd7ac508cd728e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308ce4ac708ce423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308cd5ac908cd5229 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308cf4a2408cf42a6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ce5acb08ce52e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2008cf7ac508cf72af ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308d04ae608d04269 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308cf5a6d08cf5261 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d14a8508d1425f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d05a8408d052ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d24ae708d242b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d15aed08d1528d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d34a8d08d34282 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d25a4608d2523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d44abc08d44291 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d35a5e08d35257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d54a6208d542ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d45a8708d4523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d64ac508d6422f ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308d55a7508d552c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d74a0f08d74206 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d65ae408d6528d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d84a2808d8427c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d75aa608d752f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308d94a9f08d94223 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d85abf08d8528f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008d96aef08d962c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 335394c4699d200a78 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308d95aee08d95201 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33afafebe05ff2bbfb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308db4a2508db4241 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308dc4a9108dc4275 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308db5af908db52c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308dd4ad708dd42db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308dc5a0b08dc5209 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308de4a5e08de4211 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308dd5aca08dd52e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308df4a0708df421c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308de5abb08de5291 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e04a1408e04249 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308df5a9b08df52de ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e14ac008e142ea ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e05a7a08e052d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e24a0f08e242b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e15a3c08e152b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3008e34acb08e342c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e25a9d08e25271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e44ac308e442d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e35ac508e35212 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308e54a0b08e542a0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e45a1408e4529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e64a7408e642b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e55a3c08e552e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e74a2508e742d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e65a4808e65270 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008e76aff08e762c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308e84a5c08e84259 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e75ac808e75243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308e94a2b08e94269 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3008e85ad008e852c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008e96a2808e962c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308ea4ab108ea423e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308e95a0f08e95253 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308eb4a3c08eb423c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ea5aeb08ea52ba ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ec4a3c08ec42fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308eb5ad908eb5267 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ed4a8f08ed425a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ec5a2208ec52d7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ee4a2508ee42e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ed5ad808ed52d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ef4aac08ef4203 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ee5ac508ee52b6 ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 1008ef7ae408ef72c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308f04ac408f042d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ef5acd08ef5221 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2008f06ac508f0628d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308f14a3908f142ee ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f05a5708f052f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f24a9d08f24250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f15aba08f15257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f34ac508f34253 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308f25ae408f25218 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 3008f36ac508f362c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308f44a9708f44287 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3008f35ac508f352c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308f54ad808f542bf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f45a4e08f452d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f64a7b08f64256 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f55a7108f55227 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f74a6108f74252 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f65abb08f6527b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f84ad708f84240 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f75a4608f75217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308f94a1a08f942d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f85ac508f8525f ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308fa4a4d08fa42b9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308f95a4808f95261 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1008fa6ad208fa62c5 ffffffffffffffffff 2 0 15 000 0
-rec 2 5 1 00000000002088acce ffffffffffffffffff 2 0 15 000 0
-rec 2 1 1 000000000020888cce ffffffffffffffffff 2 0 15 000 0
-rec 2 3 1 000000000020889cce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3308fa5a0c08fa5224 ffffffffffffffffff 2 3 15 000 0
-rec 2 6 1 00000000002088b4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 0 1 0000000000208884ce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 330411119904111099 ffffffffffffffffff 2 3 15 000 0
-rec 2 4 1 00000000002088a4ce ffffffffffffffffff 2 0 15 000 0
-rec 2 7 1 00000000002088bcce ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3308fb4a0008fb4200 ffffffffffffffffff 2 3 15 000 0
-rec 2 2 1 0000000000208894ce ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 330411139904111299 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308fc4a0008fc4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308fb5a0008fb5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308fd4a0008fd4200 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308fc5a0008fc5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308fe4ae608fe42b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308fd5a0008fd5200 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3308ff4ae208ff42a9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308fe5ac508fe5267 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309004ad10900420b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3308ff5a6708ff52d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309014acf0901426b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309005a61090052c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309024a7309024243 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309015ae90901525a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309034aee0903421c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309025a32090252fb ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309044a3c09044291 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309035a7a0903529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309054a6a090542d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309045ada090452ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309064a4f090642c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309055aed090552d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309074a230907421b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309065a590906522c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309084a0a0908429a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309075a5b09075293 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 335230d24b72575e6c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309085af509085222 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33090a4a9e090a421f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3389174f007195afe6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33090b4a50090b4228 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33090a5ac5090a5243 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33090c4a4e090c424c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33090b5a3d090b524d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33090d4ac5090d4284 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 33090c5a52090c5284 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33090e4a76090e42b2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33090d5ac4090d5259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30090f4aff090f42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30090e5a63090e52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309104aa4091042d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33090f5a0b090f5298 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309114adc091142d2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309105aa70910521c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309124a6509124219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309115a6409115213 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1009126a6b091262c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309134aba091342c3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309125ade0912520f ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1009136a92091362c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309144a0e091442f4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309135abe091352c7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309154a69091542fe ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309145a36091452cd ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309164a83091642b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309155a3c091552d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309174a0c09174248 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309165ace09165294 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309184a8509184245 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309175a7a091752d3 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 1009186afe091862c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309194a3809194231 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309185a1309185273 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309195aac091952c2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33091a4a29091a4229 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30091b4a39091b42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091a5a8d091a52b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33091c4a3c091c4234 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091b5ac9091b5234 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33091d4aaf091d42a3 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091c5ac5091c52b0 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33091e4a40091e42c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091d5a87091d5281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33091f4a19091f42a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091e5a52091e52c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309204a1a0920424b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33091f5a16091f52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309214a49092142ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309205a470920524b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309224a4409224219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309215a7e092152c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309234ac509234217 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3309225a270922528f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309244a0709244231 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309235a2a0923529d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309254af60925429b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309245aee0924526b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309264aa8092642db ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309255acf0925521f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309274a7d0927429c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309265a5909265258 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309284aa10928428a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309275a9d09275275 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309294a42092942cd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309285ade09285289 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309295ab109295234 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 30092d4a60092d42c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33092e4a19092e4211 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33092d5a13092d5240 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33092f4ad4092f422c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 30092e5a38092e52c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309304a2c09304225 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33092f5ac5092f5254 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309314a18093142a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309305a88093052dc ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 1009317a57093172c5 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309324a77093242bf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309315a48093152ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309334a0d09334238 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309325a0b09325221 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 2009337ac50933723c ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309344ad209344215 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309335a5309335265 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309354a5a09354226 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309345a9309345280 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309364a1509364267 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309355a360935522a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309374a4d09374214 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309365a31093652cf ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2009376ac5093762de ffffffffffffffffff 2 0 15 000 0
-rec 1 3 1 2009377ac50937722e ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33c8cd21e826d11885 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309375ac20937526d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33da00218fe811ce93 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309394a0c09394288 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33093a4a15093a4291 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309395a3d093952f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20093a7ac5093a72ed ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33093b4a74093b4242 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093a5aaf093a5205 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20093b7ac5093b72d9 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33093c4a73093c42cf ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093b5a3a093b5218 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33093d4a7e093d42d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093c5a90093c52ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33093e4a4b093e4276 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093d5ac6093d5213 ffffffffffffffffff 2 3 15 000 0
-rec 1 3 1 20093e7ac5093e7285 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 33093f4aab093f42a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093e5ab2093e523c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309404a1609404228 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33093f5a5c093f52ab ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309414ac5094142b3 ffffffffffffffffff 2 0 15 000 0
-rec 1 1 1 3009405afb094052c5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309424a7009424256 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309415a3809415289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309434abe0943428d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309425af109425257 ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2009436ac509436257 ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309444aa40944426e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309435a0b094352fe ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309454a48094542fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309445a92094452bc ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2009456ac50945626a ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309464ae00946423b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309455a130945525d ffffffffffffffffff 2 3 15 000 0
-rec 1 2 1 2009466ac50946620d ffffffffffffffffff 2 0 15 000 0
-rec 1 0 1 3309474a63094742e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309465af00946522e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309484a8209484208 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309475a6109475210 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309494a4909494221 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309485a3c0948523d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094a4a62094a42ff ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309495a020949526d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094b4a7b094b42d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094a5ab2094a523b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094c4a04094c42f7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094b5a77094b5242 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094d4a35094d4214 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094c5a64094c525d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094e4ad2094e42b6 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094d5a8b094d527a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33094f4a3b094f42e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094e5a84094e52d9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309504a5109504263 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33094f5a53094f52f0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309514a3d0951420c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309505ac809505273 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309524a46095242b8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309515a4d09515289 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309534a3209534204 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309525a1209525221 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309544a16095442ad ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309535a4b09535228 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309554ac409554224 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309545a180954520b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309564a9f09564294 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309555ae3095552d0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309574a0e09574294 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309565add0956525c ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309584af309584269 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309575a46095752e5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309585a9a0958528d ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309594aac095942a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095a4ae8095a4253 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309595a8b095952e8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095b4a27095b4244 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095a5ad6095a5290 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095c4ace095c42cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095b5a9d095b5230 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095d4a12095d42fa ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095c5ad0095c52f2 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095e4aab095e4238 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095d5ae8095d5234 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33095f4aa3095f429f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095e5a88095e52c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309604a370960423e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33095f5aba095f5279 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309614aa209614215 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309605a8f09605260 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309624a94096242c0 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309615aab09615212 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309634a8f096342a8 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309625a620962529f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309644a41096442da ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309635abd096352ee ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309654a1009654253 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309645a43096452c9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309664a9409664242 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309655abc09655271 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309674ab0096742b7 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309665ae90966524f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 332e319ae26061d0a1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309675ac609675225 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309694a11096942ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 337f64a3ee20ca8429 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096a4a84096a4284 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309695a9209695205 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096b4aee096b425b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096a5a6f096a52e9 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096c4aa7096c42e2 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096b5a4f096b52aa ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096d4ac8096d4228 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096c5a3a096c52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096e4ab9096e425d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096d5a4a096d5259 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33096f4a13096f42a5 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096e5aeb096e5257 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309704a3809704219 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33096f5a23096f5236 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309714a9009714230 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309705a3009705252 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309724a4c09724247 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309715ada0971524a ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309734a21097342ce ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309725a7c097252d5 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309744a0d0974429e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309735ade097352db ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309754a3809754274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309745aeb097452bc ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309764a0509764204 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309755a0d09755211 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309774a4a09774288 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309765a8109765207 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309784aea097842eb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309775ab509775274 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309785a8e097852c6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309794acb09794251 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097a4a6e097a4212 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309795ac609795247 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097b4a6f097b4283 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097a5a2c097a528e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097c4a0f097c427d ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097b5a17097b52e0 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097d4adc097d42fd ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097c5a85097c52f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097e4add097e424b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097d5a8c097d524f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33097f4a2a097f420c ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097e5ad7097e52f1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309804a5e09804222 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33097f5a05097f52d8 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309814af809814290 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309805ade098052d6 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309824af5098242ec ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309815ab509815217 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309834a4f09834202 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309825a880982525e ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309844aa409844272 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309835a1709835279 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309854a1a098542a4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309845a9a098452b4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309864afe0986421a ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309855ab8098552ac ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309874a04098742fc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309865a100986525f ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309884ad109884251 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309875ae709875230 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309894a9a098942b1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309885a3e09885231 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098a4a20098a420f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309895ae209895281 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098b4a57098b427f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098a5a10098a52ef ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098c4a3f098c4250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098b5a6b098b52c4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098d4a57098d427e ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098c5a74098c5263 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098e4a46098e42cc ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098d5a56098d52c1 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 33098f4af4098f421f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098e5a92098e523b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309904a8009904251 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 33098f5ac1098f5298 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309914aad09914257 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309905a6a09905277 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309924a1709924253 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309915a2b09915243 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309934ac9099342d1 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309925a6b09925256 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309944a9c099442fb ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309935ab2099352e7 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309954abe09954250 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309945a92099452e4 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309964a3a099642d4 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309955af00995525b ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3309974af809974280 ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309965ad409965238 ffffffffffffffffff 2 3 15 000 0
-rec 1 0 1 3368b56f318489304f ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 3309975a0c0997529b ffffffffffffffffff 2 3 15 000 0
-rec 1 1 1 332132b0759764f28e ffffffffffffffffff 2 3 15 000 0
-rec 3 0 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 0 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 2 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 2 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 2 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 3 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000067 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000070 ffffffffffffffffff 1 0 15 000 0
-rec 3 1 1 000000000000000060 ffffffffffffffffff 1 0 15 000 0
+rec 2 3 1 000000000000009969 2 15 000 0
+rec 3 1 1 000000000000000001 2 15 000 0
+rec 2 5 1 00000000000000a969 2 15 000 0
+rec 3 2 1 000000000000000001 2 15 000 0
+rec 2 6 1 00000000000000b169 2 15 000 0
+rec 3 3 1 000000000000000001 2 15 000 0
+rec 2 1 1 000000000000008969 2 15 000 0
+rec 3 0 1 000000000000000001 2 15 000 0
+rec 2 4 1 00000000000000a169 2 15 000 0
+rec 2 7 1 00000000000000b969 2 15 000 0
+rec 2 0 1 000000000000008169 2 15 000 0
+rec 2 2 1 000000000000009169 2 15 000 0
+rec 2 3 1 00000000000000999a 2 15 000 0
+rec 2 5 1 00000000000000a99a 2 15 000 0
+rec 2 6 1 00000000000000b19a 2 15 000 0
+rec 2 1 1 00000000000000899a 2 15 000 0
+rec 2 4 1 00000000000000a19a 2 15 000 0
+rec 3 2 1 000000000000000012 2 15 000 0
+rec 2 7 1 00000000000000b99a 2 15 000 0
+rec 3 3 1 000000000000000012 2 15 000 0
+rec 2 0 1 00000000000000819a 2 15 000 0
+rec 3 0 1 000000000000000012 2 15 000 0
+rec 2 2 1 00000000000000919a 2 15 000 0
+rec 3 1 1 000000000000000012 2 15 000 0
+rec 2 3 1 000000000000009aab 2 15 000 0
+rec 2 5 1 00000000000000aaab 2 15 000 0
+rec 2 6 1 00000000000000b2ab 2 15 000 0
+rec 2 1 1 000000000000008aab 2 15 000 0
+rec 2 4 1 00000000000000a2ab 2 15 000 0
+rec 3 2 1 000000000000000023 2 15 000 0
+rec 2 7 1 00000000000000baab 2 15 000 0
+rec 3 3 1 000000000000000023 2 15 000 0
+rec 2 0 1 0000000000000082ab 2 15 000 0
+rec 3 0 1 000000000000000023 2 15 000 0
+rec 2 2 1 0000000000000092ab 2 15 000 0
+rec 3 1 1 000000000000000023 2 15 000 0
+rec 2 3 1 000000000000009b34 2 15 000 0
+rec 2 5 1 00000000000000ab34 2 15 000 0
+rec 2 6 1 00000000000000b334 2 15 000 0
+rec 2 1 1 000000000000008b34 2 15 000 0
+rec 2 4 1 00000000000000a334 2 15 000 0
+rec 3 2 1 000000000000000034 2 15 000 0
+rec 2 7 1 00000000000000bb34 2 15 000 0
+rec 3 3 1 000000000000000034 2 15 000 0
+rec 2 0 1 000000000000008334 2 15 000 0
+rec 3 0 1 000000000000000034 2 15 000 0
+rec 2 2 1 000000000000009334 2 15 000 0
+rec 3 1 1 000000000000000034 2 15 000 0
+rec 2 3 1 000000000000009bc5 2 15 000 0
+rec 2 5 1 00000000000000abc5 2 15 000 0
+rec 2 6 1 00000000000000b3c5 2 15 000 0
+rec 2 1 1 000000000000008bc5 2 15 000 0
+rec 2 4 1 00000000000000a3c5 2 15 000 0
+rec 3 2 1 000000000000000045 2 15 000 0
+rec 2 7 1 00000000000000bbc5 2 15 000 0
+rec 3 3 1 000000000000000045 2 15 000 0
+rec 2 0 1 0000000000000083c5 2 15 000 0
+rec 3 0 1 000000000000000045 2 15 000 0
+rec 2 2 1 0000000000000093c5 2 15 000 0
+rec 3 1 1 000000000000000045 2 15 000 0
+rec 3 2 1 000000000000000056 2 15 000 0
+rec 3 3 1 000000000000000056 2 15 000 0
+rec 3 0 1 000000000000000056 2 15 000 0
+rec 3 1 1 000000000000000056 2 15 000 0
+rec 1 3 1 20004f79c5004f71c2 2 15 000 0
+rec 1 0 1 10004f496c004f41c5 2 15 000 0
+rec 1 1 1 1000515995005151c5 2 15 000 0
+rec 1 0 1 20005249c50052417b 2 15 000 0
+rec 1 2 1 20005369c500536142 2 15 000 0
+rec 1 2 1 20005669c5005661f6 2 15 000 0
+rec 1 2 1 10005769b5005761c5 2 15 000 0
+rec 1 2 1 1000586924005861c5 2 15 000 0
+rec 1 2 1 10005d693c005d61c5 2 15 000 0
+rec 1 2 1 20005e69c5005e6132 2 15 000 0
+rec 1 2 1 10006069c7006061c5 2 15 000 0
+rec 1 1 1 100061595f006151c5 2 15 000 0
+rec 1 2 1 100066699d006661c5 2 15 000 0
+rec 1 2 1 20006769c500676153 2 15 000 0
+rec 1 1 1 10006859e8006851c5 2 15 000 0
+rec 1 2 1 20006c69c5006c61e5 2 15 000 0
+rec 1 3 1 10007179e5007171c5 2 15 000 0
+rec 1 3 1 20007779c500777179 2 15 000 0
+rec 1 2 1 20007a69c5007a6192 2 15 000 0
+rec 1 3 1 20007e79c5007e7175 2 15 000 0
+rec 1 2 1 30008069c5008061c5 2 15 000 0
+rec 1 1 1 10008159b7008151c5 2 15 000 0
+rec 1 3 1 20008679c5008671a0 2 15 000 0
+rec 1 0 1 10008649b0008641c5 2 15 000 0
+rec 1 0 1 20009149c5009141a7 2 15 000 0
+rec 1 0 1 100096498f009641c5 2 15 000 0
+rec 1 1 1 20009859c500985112 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 5 1 00000000000088acce 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 2 6 1 00000000000088b4ce 2 15 000 0
+rec 2 4 1 00000000000088a4ce 2 15 000 0
+rec 2 7 1 00000000000088bcce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 1 0 1 10009d4945009d41c5 2 15 000 0
+rec 1 1 1 10009e59c9009e51c5 2 15 000 0
+rec 1 3 1 2000a079c500a0710e 2 15 000 0
+rec 1 0 1 2000a149c500a141e9 2 15 000 0
+rec 1 0 1 2000a449c500a44171 2 15 000 0
+rec 1 3 1 1000aa790b00aa71c5 2 15 000 0
+rec 1 3 1 2000ab79c500ab71d5 2 15 000 0
+rec 1 1 1 2000ab59c500ab51d8 2 15 000 0
+rec 1 2 1 1000b6696800b661c5 2 15 000 0
+rec 1 2 1 1000bd699400bd61c5 2 15 000 0
+rec 1 3 1 1000bf796d00bf71c5 2 15 000 0
+rec 1 0 1 2000c149c500c141c6 2 15 000 0
+rec 1 2 1 1000c3693400c361c5 2 15 000 0
+rec 1 3 1 2000cb79c500cb7117 2 15 000 0
+rec 1 1 1 1000cb594400cb51c5 2 15 000 0
+rec 1 1 1 2000ce59c500ce51d2 2 15 000 0
+rec 1 1 1 1000d4596e00d451c5 2 15 000 0
+rec 1 2 1 2000d769c500d761ee 2 15 000 0
+rec 1 2 1 1000e5698700e561c5 2 15 000 0
+rec 1 3 1 1000e679a200e671c5 2 15 000 0
+rec 1 0 1 1000e649c700e641c5 2 15 000 0
+rec 1 1 1 2000e959c500e951ea 2 15 000 0
+rec 1 1 1 2000ed59c500ed513c 2 15 000 0
+rec 1 2 1 2000f169c500f1611d 2 15 000 0
+rec 1 1 1 2000f459c500f4516e 2 15 000 0
+rec 1 2 1 2000f669c500f661e9 2 15 000 0
+rec 1 0 1 2000f749c500f74154 2 15 000 0
+rec 1 1 1 2000f759c500f751a1 2 15 000 0
+rec 1 3 1 2000f879c500f871a9 2 15 000 0
+rec 1 1 1 1000f9597200f951c5 2 15 000 0
+rec 1 0 1 2000fa49c500fa4112 2 15 000 0
+rec 1 3 1 2000fb79c500fb7100 2 15 000 0
+rec 1 0 1 1000fc492700fc41c5 2 15 000 0
+rec 1 1 1 1000fc598200fc51c5 2 15 000 0
+rec 1 2 1 2000ff69c500ff6111 2 15 000 0
+rec 1 1 1 100100596c010051c5 2 15 000 0
+rec 1 0 1 20010849c5010841f9 2 15 000 0
+rec 1 1 1 20010c59c5010c5170 2 15 000 0
+rec 1 1 1 20010e59c5010e5102 2 15 000 0
+rec 5 3 1 000000000000000000 2 15 000 0
+rec 5 5 1 000000000000000000 2 15 000 0
+rec 5 1 1 000000000000000000 2 15 000 0
+rec 5 6 1 000000000000000000 2 15 000 0
+rec 5 4 1 000000000000000000 2 15 000 0
+rec 5 7 1 000000000000000000 2 15 000 0
+rec 5 0 1 000000000000000000 2 15 000 0
+rec 5 2 1 000000000000000000 2 15 000 0
+rec 1 3 1 20012479c501247111 2 15 000 0
+rec 1 3 1 10012979b1012971c5 2 15 000 0
+rec 1 1 1 10012e59c8012e51c5 2 15 000 0
+rec 1 2 1 10013369f7013361c5 2 15 000 0
+rec 1 3 1 100133794a013371c5 2 15 000 0
+rec 1 0 1 20013749c5013741a3 2 15 000 0
+rec 2 3 1 00000000000d289cce 2 15 000 0
+rec 2 5 1 00000000000d28acce 2 5 004 0
+rec 2 1 1 00000000000d288cce 2 15 000 0
+rec 2 6 1 00000000000d28b4ce 2 15 000 0
+rec 2 4 1 00000000000d28a4ce 2 15 000 0
+rec 2 7 1 00000000000d28bcce 2 15 000 0
+rec 2 0 1 00000000000d2884ce 2 15 000 0
+rec 2 2 1 00000000000d2894ce 2 15 000 0
+rec 1 0 1 20013c49c5013c4101 2 15 000 0
+rec 1 2 1 20013d69c5013d617f 2 15 000 0
+rec 1 3 1 20014179c501417168 2 15 000 0
+rec 1 1 1 20014259c501425105 2 15 000 0
+rec 1 1 1 100143597b014351c5 2 15 000 0
+rec 1 2 1 20014a69c5014a61cf 2 15 000 0
+rec 1 0 1 10014d494d014d41c5 2 15 000 0
+rec 1 3 1 20014f79c5014f71c2 2 15 000 0
+rec 1 1 1 20015a59c5015a5185 2 15 000 0
+rec 1 3 1 20015c79c5015c71ab 2 15 000 0
+rec 1 1 1 20015d59c5015d5186 2 15 000 0
+rec 1 0 1 10016149d8016141c5 2 15 000 0
+rec 1 2 1 100163697b016361c5 2 15 000 0
+rec 1 2 1 10016669f8016661c5 2 15 000 0
+rec 1 3 1 1001667915016671c5 2 15 000 0
+rec 1 0 1 100168495b016841c5 2 15 000 0
+rec 1 0 1 20017449c501744191 2 15 000 0
+rec 1 3 1 20017579c501757131 2 15 000 0
+rec 1 1 1 20018059c5018051e5 2 15 000 0
+rec 1 2 1 100189697f018961c5 2 15 000 0
+rec 1 3 1 20018a79c5018a71ed 2 15 000 0
+rec 1 3 1 10018b7929018b71c5 2 15 000 0
+rec 1 3 1 10018c793f018c71c5 2 15 000 0
+rec 1 0 1 10018d4988018d41c5 2 15 000 0
+rec 1 3 1 20018d79c5018d71d4 2 15 000 0
+rec 1 1 1 10018d597c018d51c5 2 15 000 0
+rec 1 0 1 10018e493c018e41c5 2 15 000 0
+rec 1 2 1 20019369c501936184 2 15 000 0
+rec 1 0 1 20019449c5019441db 2 15 000 0
+rec 1 1 1 20019459c501945110 2 15 000 0
+rec 1 0 1 20019c49c5019c41be 2 15 000 0
+rec 1 1 1 10019d59ef019d51c5 2 15 000 0
+rec 1 2 1 1001a769af01a761c5 2 15 000 0
+rec 1 1 1 2001ab59c501ab514b 2 15 000 0
+rec 1 1 1 1001af59bf01af51c5 2 15 000 0
+rec 1 0 1 2001b749c501b74131 2 15 000 0
+rec 1 1 1 1001b9598e01b951c5 2 15 000 0
+rec 1 3 1 2001c779c501c771b0 2 15 000 0
+rec 1 0 1 2001cd49c501cd413c 2 15 000 0
+rec 1 0 1 1001cf495d01cf41c5 2 15 000 0
+rec 2 5 1 00000000001088acce 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 2 6 1 00000000001088b4ce 2 15 000 0
+rec 2 4 1 00000000001088a4ce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 2 7 1 00000000001088bcce 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 1 0 1 2001d949c501d9419c 2 15 000 0
+rec 1 3 1 2001d979c501d9717e 2 15 000 0
+rec 1 1 1 2001d959c501d9519d 2 15 000 0
+rec 1 0 1 1001dc492f01dc41c5 2 15 000 0
+rec 1 3 1 1001dc79ec01dc71c5 2 15 000 0
+rec 1 1 1 2001dc59c501dc516d 2 15 000 0
+rec 1 1 1 1001e2596301e251c5 2 15 000 0
+rec 1 1 1 2001e359c501e3511a 2 15 000 0
+rec 1 3 1 2001e779c501e77126 2 15 000 0
+rec 1 1 1 1001ee595e01ee51c5 2 15 000 0
+rec 1 2 1 2001f869c501f86193 2 15 000 0
+rec 1 0 1 1001f9497c01f941c5 2 15 000 0
+rec 1 3 1 1001fb794301fb71c5 2 15 000 0
+rec 1 0 1 2001fc49c501fc410d 2 15 000 0
+rec 1 0 1 100203493c020341c5 2 15 000 0
+rec 1 3 1 20020579c5020571be 2 15 000 0
+rec 1 1 1 1002095937020951c5 2 15 000 0
+rec 1 1 1 10020c5917020c51c5 2 15 000 0
+rec 1 1 1 10020e59ed020e51c5 2 15 000 0
+rec 1 2 1 10021c694c021c61c5 2 15 000 0
+rec 1 2 1 10021e69af021e61c5 2 15 000 0
+rec 1 2 1 20021f69c5021f61cc 2 15 000 0
+rec 1 3 1 1002237915022371c5 2 15 000 0
+rec 1 0 1 10022f49e8022f41c5 2 15 000 0
+rec 1 1 1 20023759c5023751a0 2 15 000 0
+rec 1 0 1 20023849c502384193 2 15 000 0
+rec 1 2 1 10023a6994023a61c5 2 15 000 0
+rec 1 1 1 10023f5990023f51c5 2 15 000 0
+rec 1 2 1 1002436937024361c5 2 15 000 0
+rec 1 3 1 1002487979024871c5 2 15 000 0
+rec 1 1 1 20024c59c5024c5195 2 15 000 0
+rec 1 2 1 10024e69b8024e61c5 2 15 000 0
+rec 1 0 1 20025249c5025241e5 2 15 000 0
+rec 1 1 1 20025259c50252515f 2 15 000 0
+rec 1 0 1 1002574962025741c5 2 15 000 0
+rec 1 1 1 20025a59c5025a518b 2 15 000 0
+rec 1 3 1 10025d79eb025d71c5 2 15 000 0
+rec 1 0 1 10025e4959025e41c5 2 15 000 0
+rec 1 1 1 10025e5951025e51c5 2 15 000 0
+rec 1 2 1 1002626983026261c5 2 15 000 0
+rec 1 0 1 20026549c5026541be 2 15 000 0
+rec 1 2 1 1002676935026761c5 2 15 000 0
+rec 1 0 1 20026749c50267417e 2 15 000 0
+rec 1 0 1 20026849c5026841a4 2 15 000 0
+rec 1 3 1 10026879e9026871c5 2 15 000 0
+rec 1 3 1 20026979c502697168 2 15 000 0
+rec 1 1 1 10026d596c026d51c5 2 15 000 0
+rec 1 0 1 10026f492b026f41c5 2 15 000 0
+rec 2 5 1 00000000001d28acce 2 5 004 0
+rec 2 3 1 00000000001d289cce 2 15 000 0
+rec 2 1 1 00000000001d288cce 2 15 000 0
+rec 2 6 1 00000000001d28b4ce 2 15 000 0
+rec 2 4 1 00000000001d28a4ce 2 15 000 0
+rec 2 0 1 00000000001d2884ce 2 15 000 0
+rec 2 7 1 00000000001d28bcce 2 15 000 0
+rec 2 2 1 00000000001d2894ce 2 15 000 0
+rec 1 2 1 20027c69c5027c61ae 2 15 000 0
+rec 1 3 1 10027c7945027c71c5 2 15 000 0
+rec 1 0 1 1002814908028141c5 2 15 000 0
+rec 1 3 1 100281793f028171c5 2 15 000 0
+rec 1 1 1 100286593c028651c5 2 15 000 0
+rec 1 2 1 20028e69c5028e611a 2 15 000 0
+rec 1 2 1 100290699f029061c5 2 15 000 0
+rec 1 1 1 100291596e029151c5 2 15 000 0
+rec 1 2 1 100297693c029761c5 2 15 000 0
+rec 1 2 1 20029d69c5029d61d9 2 15 000 0
+rec 1 2 1 10029e69d5029e61c5 2 15 000 0
+rec 1 1 1 2002a259c502a25177 2 15 000 0
+rec 1 2 1 1002a8690102a861c5 2 15 000 0
+rec 1 3 1 2002a979c502a97174 2 15 000 0
+rec 1 1 1 2002ab59c502ab5152 2 15 000 0
+rec 1 3 1 2002ac79c502ac7170 2 15 000 0
+rec 1 2 1 1002ae69ee02ae61c5 2 15 000 0
+rec 1 2 1 2002b069c502b061dc 2 15 000 0
+rec 1 0 1 2002bd49c502bd410d 2 15 000 0
+rec 5 5 1 000000000000000000 2 15 000 0
+rec 5 3 1 000000000000000000 2 15 000 0
+rec 5 1 1 000000000000000000 2 15 000 0
+rec 5 6 1 000000000000000000 2 15 000 0
+rec 5 4 1 000000000000000000 2 15 000 0
+rec 5 0 1 000000000000000000 2 15 000 0
+rec 5 7 1 000000000000000000 2 15 000 0
+rec 5 2 1 000000000000000000 2 15 000 0
+rec 1 1 1 2002c459c502c451d2 2 15 000 0
+rec 1 3 1 1002c879c402c871c5 2 15 000 0
+rec 1 3 1 1002cd794702cd71c5 2 15 000 0
+rec 1 1 1 1002cd594d02cd51c5 2 15 000 0
+rec 1 1 1 1002d0592102d051c5 2 15 000 0
+rec 1 3 1 1002d379ec02d371c5 2 15 000 0
+rec 1 0 1 1002d7494602d741c5 2 15 000 0
+rec 1 3 1 1002d9791802d971c5 2 15 000 0
+rec 1 0 1 1002db49fb02db41c5 2 15 000 0
+rec 1 3 1 2002df79c502df713f 2 15 000 0
+rec 1 1 1 2002e059c502e05116 2 15 000 0
+rec 1 1 1 2002e959c502e95129 2 15 000 0
+rec 1 1 1 1002ea59df02ea51c5 2 15 000 0
+rec 1 0 1 1002ec496d02ec41c5 2 15 000 0
+rec 1 3 1 2002ef79c502ef713c 2 15 000 0
+rec 1 3 1 2002f279c502f271ed 2 15 000 0
+rec 1 1 1 2002f359c502f3514d 2 15 000 0
+rec 1 1 1 3002f559c502f551c5 2 15 000 0
+rec 1 3 1 1002f779f802f771c5 2 15 000 0
+rec 1 0 1 2002fd49c502fd411a 2 15 000 0
+rec 1 0 1 2002fe49c502fe41f9 2 15 000 0
+rec 1 3 1 2002ff79c502ff7134 2 15 000 0
+rec 1 1 1 2002ff59c502ff51e2 2 15 000 0
+rec 1 3 1 20030179c50301719c 2 15 000 0
+rec 1 0 1 20030549c5030541b8 2 15 000 0
+rec 1 2 1 20030669c5030661a0 2 15 000 0
+rec 1 0 1 100306496f030641c5 2 15 000 0
+rec 1 1 1 10030f59c0030f51c5 2 15 000 0
+rec 1 3 1 10031179d6031171c5 2 15 000 0
+rec 2 5 1 00000000002088acce 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 2 6 1 00000000002088b4ce 2 15 000 0
+rec 2 4 1 00000000002088a4ce 2 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 2 7 1 00000000002088bcce 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 1 2 1 10031669ca031661c5 2 15 000 0
+rec 1 3 1 1003187925031871c5 2 15 000 0
+rec 1 3 1 1003197981031971c5 2 15 000 0
+rec 1 1 1 20031959c50319513c 2 15 000 0
+rec 1 2 1 10031a69d9031a61c5 2 15 000 0
+rec 1 1 1 10031a5964031a51c5 2 15 000 0
+rec 1 0 1 20031c49c5031c41dc 2 15 000 0
+rec 1 2 1 20031d69c5031d610a 2 15 000 0
+rec 1 1 1 10031e59ba031e51c5 2 15 000 0
+rec 1 2 1 20032269c503226194 2 15 000 0
+rec 1 2 1 20032469c503246157 2 15 000 0
+rec 1 2 1 100328693c032861c5 2 15 000 0
+rec 1 3 1 20033579c503357148 2 15 000 0
+rec 1 1 1 100339593c033951c5 2 15 000 0
+rec 1 2 1 20033a69c5033a6109 2 15 000 0
+rec 1 1 1 20033d59c5033d51b0 2 15 000 0
+rec 1 3 1 10034c79dc034c71c5 2 15 000 0
+rec 1 2 1 20034d69c5034d6150 2 15 000 0
+rec 1 0 1 20034e49c5034e410d 2 15 000 0
+rec 1 3 1 10035179ec035171c5 2 15 000 0
+rec 1 3 1 10035e794a035e71c5 2 15 000 0
+rec 1 1 1 10035e59e5035e51c5 2 15 000 0
+rec 1 2 1 20036069c5036061e2 2 15 000 0
+rec 1 2 1 100363698a036361c5 2 15 000 0
+rec 1 1 1 20036559c5036551b8 2 15 000 0
+rec 1 2 1 20036869c503686180 2 15 000 0
+rec 1 1 1 10036959a0036951c5 2 15 000 0
+rec 1 2 1 10036b69a5036b61c5 2 15 000 0
+rec 1 0 1 1003704977037041c5 2 15 000 0
+rec 1 0 1 20037549c503754131 2 15 000 0
+rec 1 1 1 10037759f3037751c5 2 15 000 0
+rec 1 1 1 100378598e037851c5 2 15 000 0
+rec 1 0 1 20037949c50379410b 2 15 000 0
+rec 1 3 1 1003797962037971c5 2 15 000 0
+rec 1 3 1 10037e7967037e71c5 2 15 000 0
+rec 1 0 1 20038249c5038241eb 2 15 000 0
+rec 1 1 1 100383591f038351c5 2 15 000 0
+rec 1 3 1 100387790e038771c5 2 15 000 0
+rec 1 1 1 10038b59ea038b51c5 2 15 000 0
+rec 1 2 1 10038e692b038e61c5 2 15 000 0
+rec 1 1 1 10038e5917038e51c5 2 15 000 0
+rec 1 2 1 20038f69c5038f6130 2 15 000 0
+rec 1 0 1 20039649c50396417a 2 15 000 0
+rec 1 1 1 1003965998039651c5 2 15 000 0
+rec 1 2 1 20039869c503986127 2 15 000 0
+rec 1 0 1 20039849c503984180 2 15 000 0
+rec 1 2 1 10039b693c039b61c5 2 15 000 0
+rec 1 0 1 10039c494f039c41c5 2 15 000 0
+rec 1 2 1 20039d69c5039d61dd 2 15 000 0
+rec 1 0 1 10039d49b1039d41c5 2 15 000 0
+rec 1 0 1 1003ad49d503ad41c5 2 15 000 0
+rec 2 5 1 00000000002d28acce 2 5 004 0
+rec 2 3 1 00000000002d289cce 2 15 000 0
+rec 2 1 1 00000000002d288cce 2 15 000 0
+rec 2 6 1 00000000002d28b4ce 2 15 000 0
+rec 2 4 1 00000000002d28a4ce 2 15 000 0
+rec 2 0 1 00000000002d2884ce 2 15 000 0
+rec 2 7 1 00000000002d28bcce 2 15 000 0
+rec 2 2 1 00000000002d2894ce 2 15 000 0
+rec 1 3 1 2003b379c503b371cd 2 15 000 0
+rec 1 0 1 1003b4493703b441c5 2 15 000 0
+rec 1 2 1 2003b969c503b961ca 2 15 000 0
+rec 1 0 1 2003bc49c503bc41e5 2 15 000 0
+rec 1 3 1 2003bc79c503bc710f 2 15 000 0
+rec 1 2 1 1003be691f03be61c5 2 15 000 0
+rec 1 0 1 2003bf49c503bf4104 2 15 000 0
+rec 1 0 1 2003c049c503c041e3 2 15 000 0
+rec 1 0 1 2003c249c503c24142 2 15 000 0
+rec 1 0 1 1003c6491703c641c5 2 15 000 0
+rec 1 3 1 2003cc79c503cc71ab 2 15 000 0
+rec 1 2 1 2003d669c503d6617e 2 15 000 0
+rec 1 0 1 1003d9499c03d941c5 2 15 000 0
+rec 1 1 1 1003d9599e03d951c5 2 15 000 0
+rec 1 2 1 2003e169c503e1615a 2 15 000 0
+rec 1 1 1 1003e1593803e151c5 2 15 000 0
+rec 1 0 1 3003e449c503e441c5 2 15 000 0
+rec 1 2 1 2003e569c503e5619f 2 15 000 0
+rec 1 1 1 2003e659c503e651d7 2 15 000 0
+rec 1 1 1 2003e859c503e8519a 2 15 000 0
+rec 1 0 1 2003e949c503e941b5 2 15 000 0
+rec 1 1 1 1003e9593c03e951c5 2 15 000 0
+rec 1 1 1 1003ec596003ec51c5 2 15 000 0
+rec 1 1 1 2003ed59c503ed5121 2 15 000 0
+rec 1 2 1 1003f2695103f261c5 2 15 000 0
+rec 1 0 1 2003f349c503f34126 2 15 000 0
+rec 1 0 1 2003f549c503f54146 2 15 000 0
+rec 1 3 1 1003f6798003f671c5 2 15 000 0
+rec 1 3 1 10040779b4040771c5 2 15 000 0
+rec 1 3 1 20040b79c5040b7185 2 15 000 0
+rec 1 0 1 10040c4961040c41c5 2 15 000 0
+rec 1 3 1 10040e792f040e71c5 2 15 000 0
+rec 1 1 1 20040e59c5040e5170 2 15 000 0
+rec 1 3 1 30041479c5041471c5 2 15 000 0
+rec 1 2 1 10041a693c041a61c5 2 15 000 0
+rec 1 2 1 10041d69e3041d61c5 2 15 000 0
+rec 1 1 1 20041d59c5041d515c 2 15 000 0
+rec 1 0 1 20041e49c5041e41dd 2 15 000 0
+rec 1 3 1 20042779c50427716f 2 15 000 0
+rec 1 1 1 100428599d042851c5 2 15 000 0
+rec 1 2 1 20042e69c5042e61f0 2 15 000 0
+rec 1 0 1 30043549c5043541c5 2 15 000 0
+rec 1 0 1 20043949c5043941a4 2 15 000 0
+rec 1 3 1 30043979c5043971c5 2 15 000 0
+rec 1 1 1 10043959df043951c5 2 15 000 0
+rec 1 1 1 10043b5910043b51c5 2 15 000 0
+rec 1 2 1 20043e69c5043e61bf 2 15 000 0
+rec 1 0 1 20044049c50440413c 2 15 000 0
+rec 1 2 1 20044569c5044561f4 2 15 000 0
+rec 2 5 1 00000000003088acce 2 15 000 0
+rec 2 3 1 000000000030889cce 2 15 000 0
+rec 2 1 1 000000000030888cce 2 15 000 0
+rec 2 6 1 00000000003088b4ce 2 15 000 0
+rec 2 4 1 00000000003088a4ce 2 15 000 0
+rec 2 0 1 0000000000308884ce 2 15 000 0
+rec 2 7 1 00000000003088bcce 2 15 000 0
+rec 2 2 1 0000000000308894ce 2 15 000 0
+rec 1 2 1 20045269c5045261fd 2 15 000 0
+rec 1 1 1 20045359c50453519b 2 15 000 0
+rec 1 1 1 20045859c5045851a9 2 15 000 0
+rec 1 3 1 20045c79c5045c71b2 2 15 000 0
+rec 1 3 1 1004637994046371c5 2 15 000 0
+rec 5 5 1 000000000000000000 2 15 000 0
+rec 5 3 1 000000000000000000 2 15 000 0
+rec 5 1 1 000000000000000000 2 15 000 0
+rec 5 6 1 000000000000000000 2 15 000 0
+rec 1 1 1 20046a59c5046a5140 2 15 000 0
+rec 5 4 1 000000000000000000 2 15 000 0
+rec 5 0 1 000000000000000000 2 15 000 0
+rec 5 7 1 000000000000000000 2 15 000 0
+rec 5 2 1 000000000000000000 2 15 000 0
+rec 1 0 1 20046f49c5046f4140 2 15 000 0
+rec 1 3 1 1004707920047071c5 2 15 000 0
+rec 1 1 1 20047459c5047451e8 2 15 000 0
+rec 1 1 1 100475598c047551c5 2 15 000 0
+rec 1 3 1 20047779c5047771d1 2 15 000 0
+rec 1 0 1 100479496b047941c5 2 15 000 0
+rec 1 3 1 20047b79c5047b712c 2 15 000 0
+rec 1 3 1 10047d7925047d71c5 2 15 000 0
+rec 1 2 1 10047e69a8047e61c5 2 15 000 0
+rec 1 3 1 10047e795c047e71c5 2 15 000 0
+rec 1 0 1 20047f49c5047f41d4 2 15 000 0
+rec 1 2 1 20048069c50480616f 2 15 000 0
+rec 1 0 1 100480494b048041c5 2 15 000 0
+rec 1 1 1 10048159ea048151c5 2 15 000 0
+rec 1 3 1 20048379c504837163 2 15 000 0
+rec 1 3 1 20048479c5048471a3 2 15 000 0
+rec 1 1 1 20048659c50486511b 2 15 000 0
+rec 1 1 1 10048a59af048a51c5 2 15 000 0
+rec 1 0 1 20048d49c5048d41f4 2 15 000 0
+rec 1 2 1 100497699b049761c5 2 15 000 0
+rec 1 2 1 20049969c5049961d8 2 15 000 0
+rec 1 0 1 10049949f6049941c5 2 15 000 0
+rec 1 1 1 1004a2598304a251c5 2 15 000 0
+rec 1 0 1 3004a349c504a341c5 2 15 000 0
+rec 1 2 1 1004a7690904a761c5 2 15 000 0
+rec 1 0 1 1004aa49ad04aa41c5 2 15 000 0
+rec 1 2 1 2004ac69c504ac617a 2 15 000 0
+rec 1 3 1 2004ad79c504ad716e 2 15 000 0
+rec 1 2 1 2004af69c504af614b 2 15 000 0
+rec 1 1 1 2004b359c504b351c1 2 15 000 0
+rec 1 1 1 1004b4598404b451c5 2 15 000 0
+rec 1 1 1 1004b7599304b751c5 2 15 000 0
+rec 1 3 1 2004bd79c504bd71d5 2 15 000 0
+rec 1 0 1 1004bf491304bf41c5 2 15 000 0
+rec 1 2 1 1004c569c204c561c5 2 15 000 0
+rec 1 0 1 2004d349c504d34158 2 15 000 0
+rec 1 0 1 2004d749c504d741ae 2 15 000 0
+rec 1 0 1 1004d9497104d941c5 2 15 000 0
+rec 1 1 1 2004db59c504db511d 2 15 000 0
+rec 1 0 1 2004e049c504e0413c 2 15 000 0
+rec 1 3 1 1004e1799204e171c5 2 15 000 0
+rec 1 2 1 1004e6696704e661c5 2 15 000 0
+rec 1 3 1 1004e9799f04e971c5 2 15 000 0
+rec 1 1 1 2004ea59c504ea5102 2 15 000 0
+rec 2 5 1 00000000003d28acce 2 5 004 0
+rec 2 3 1 00000000003d289cce 2 15 000 0
+rec 2 1 1 00000000003d288cce 2 15 000 0
+rec 2 6 1 00000000003d28b4ce 2 15 000 0
+rec 2 4 1 00000000003d28a4ce 2 15 000 0
+rec 2 0 1 00000000003d2884ce 2 15 000 0
+rec 2 7 1 00000000003d28bcce 2 15 000 0
+rec 2 2 1 00000000003d2894ce 2 15 000 0
+rec 1 2 1 2004f069c504f061e8 2 15 000 0
+rec 1 2 1 3004f369c504f361c5 2 15 000 0
+rec 1 0 1 1004f4490204f441c5 2 15 000 0
+rec 1 2 1 1004f669b604f661c5 2 15 000 0
+rec 1 2 1 1004f7698e04f761c5 2 15 000 0
+rec 1 1 1 20050259c5050251a5 2 15 000 0
+rec 1 3 1 10050379de050371c5 2 15 000 0
+rec 1 2 1 10050869f6050861c5 2 15 000 0
+rec 1 1 1 10050f5961050f51c5 2 15 000 0
+rec 1 1 1 20051359c50513516a 2 15 000 0
+rec 1 2 1 10051669da051661c5 2 15 000 0
+rec 1 3 1 20051779c505177116 2 15 000 0
+rec 1 2 1 10051b694a051b61c5 2 15 000 0
+rec 1 1 1 10051b5930051b51c5 2 15 000 0
+rec 1 1 1 10051d59ba051d51c5 2 15 000 0
+rec 1 0 1 20051e49c5051e4177 2 15 000 0
+rec 1 1 1 1005225975052251c5 2 15 000 0
+rec 1 0 1 10052449b6052441c5 2 15 000 0
+rec 1 0 1 10052549ed052541c5 2 15 000 0
+rec 1 2 1 20052669c505266124 2 15 000 0
+rec 1 1 1 10053259e8053251c5 2 15 000 0
+rec 1 3 1 10053479a7053471c5 2 15 000 0
+rec 1 0 1 10053549b6053541c5 2 15 000 0
+rec 1 0 1 10053a4942053a41c5 2 15 000 0
+rec 1 0 1 10053b4969053b41c5 2 15 000 0
+rec 1 0 1 20054a49c5054a414b 2 15 000 0
+rec 1 0 1 20055149c505514177 2 15 000 0
+rec 1 1 1 1005515920055151c5 2 15 000 0
+rec 1 2 1 20055469c5055461d0 2 15 000 0
+rec 1 1 1 20055459c50554511a 2 15 000 0
+rec 1 1 1 10055559bd055551c5 2 15 000 0
+rec 1 1 1 20055859c505585101 2 15 000 0
+rec 1 0 1 20055b49c5055b4100 2 15 000 0
+rec 1 3 1 10055d792f055d71c5 2 15 000 0
+rec 1 1 1 10055e59fe055e51c5 2 15 000 0
+rec 1 0 1 1005604997056041c5 2 15 000 0
+rec 1 2 1 20056769c5056761a0 2 15 000 0
+rec 1 1 1 10056b5977056b51c5 2 15 000 0
+rec 1 2 1 10057269c6057261c5 2 15 000 0
+rec 1 3 1 20057579c505757117 2 15 000 0
+rec 1 1 1 100576594f057651c5 2 15 000 0
+rec 1 3 1 10057779df057771c5 2 15 000 0
+rec 1 1 1 10057759f4057751c5 2 15 000 0
+rec 1 2 1 20057a69c5057a6104 2 15 000 0
+rec 1 3 1 20057e79c5057e71d4 2 15 000 0
+rec 1 2 1 1005816947058161c5 2 15 000 0
+rec 1 0 1 20058649c5058641bf 2 15 000 0
+rec 1 1 1 20058659c505865195 2 15 000 0
+rec 1 0 1 100588499d058841c5 2 15 000 0
+rec 2 5 1 00000000004088acce 2 15 000 0
+rec 2 3 1 000000000040889cce 2 15 000 0
+rec 2 1 1 000000000040888cce 2 15 000 0
+rec 2 6 1 00000000004088b4ce 2 15 000 0
+rec 2 4 1 00000000004088a4ce 2 15 000 0
+rec 2 0 1 0000000000408884ce 2 15 000 0
+rec 2 7 1 00000000004088bcce 2 15 000 0
+rec 2 2 1 0000000000408894ce 2 15 000 0
+rec 1 2 1 10059169f4059161c5 2 15 000 0
+rec 1 2 1 20059469c50594616c 2 15 000 0
+rec 1 0 1 10059b4967059b41c5 2 15 000 0
+rec 1 1 1 10059c5951059c51c5 2 15 000 0
+rec 1 3 1 20059f79c5059f718f 2 15 000 0
+rec 1 2 1 2005a669c505a661e5 2 15 000 0
+rec 1 0 1 1005a6497105a641c5 2 15 000 0
+rec 1 3 1 1005ab796e05ab71c5 2 15 000 0
+rec 1 2 1 1005ac699d05ac61c5 2 15 000 0
+rec 1 3 1 2005ad79c505ad71ed 2 15 000 0
+rec 1 1 1 1005b359b705b351c5 2 15 000 0
+rec 1 3 1 1005b9797105b971c5 2 15 000 0
+rec 1 0 1 1005bb495005bb41c5 2 15 000 0
+rec 1 0 1 2005bd49c505bd417c 2 15 000 0
+rec 1 2 1 2005be69c505be614d 2 15 000 0
+rec 1 0 1 2005c349c505c34162 2 15 000 0
+rec 1 3 1 1005c4796f05c471c5 2 15 000 0
+rec 1 1 1 1005c6598f05c651c5 2 15 000 0
+rec 1 3 1 1005c9790c05c971c5 2 15 000 0
+rec 1 3 1 2005cb79c505cb71c8 2 15 000 0
+rec 1 3 1 2005d279c505d27122 2 15 000 0
+rec 1 1 1 2005d659c505d651e5 2 15 000 0
+rec 1 3 1 2005d879c505d8713c 2 15 000 0
+rec 3 0 1 000000000000000067 2 15 000 0
+rec 3 2 1 000000000000000067 2 15 000 0
+rec 3 3 1 000000000000000067 2 15 000 0
+rec 3 1 1 000000000000000067 2 15 000 0
+rec 2 5 1 00000000000000a969 2 15 000 0
+rec 3 2 1 000000000000000071 2 15 000 0
+rec 2 1 1 000000000000008969 2 15 000 0
+rec 3 0 1 000000000000000071 2 15 000 0
+rec 2 3 1 000000000000009969 2 15 000 0
+rec 3 1 1 000000000000000071 2 15 000 0
+rec 2 6 1 00000000000000b169 2 15 000 0
+rec 3 3 1 000000000000000071 2 15 000 0
+rec 2 0 1 000000000000008169 2 15 000 0
+rec 1 0 1 330000112d0000102d 2 15 000 0
+rec 2 4 1 00000000000000a169 2 15 000 0
+rec 2 7 1 00000000000000b969 2 15 000 0
+rec 2 2 1 000000000000009169 2 15 000 0
+rec 1 1 1 330000132d0000122d 2 15 000 0
+rec 1 0 1 3305e94a0005e94200 2 15 000 0
+rec 1 1 1 3305e95a0005e95200 2 15 000 0
+rec 1 0 1 3305ea4a0005ea4200 2 15 000 0
+rec 1 1 1 3305ea5a0005ea5200 2 15 000 0
+rec 1 0 1 3305eb4a0005eb4200 2 15 000 0
+rec 1 1 1 3305eb5a0005eb5200 2 15 000 0
+rec 1 0 1 3305ec4a3505ec425f 2 15 000 0
+rec 1 1 1 3305ec5aaf05ec52f3 2 15 000 0
+rec 1 0 1 3305ed4a1305ed42e2 2 15 000 0
+rec 1 1 1 3305ed5a1905ed5231 2 15 000 0
+rec 1 0 1 3305ee4ad205ee4262 2 15 000 0
+rec 1 1 1 3305ee5a6105ee52f3 2 15 000 0
+rec 1 0 1 3305ef4af705ef4293 2 15 000 0
+rec 1 1 1 3305ef5ab205ef52ca 2 15 000 0
+rec 1 0 1 3305f04af905f04280 2 15 000 0
+rec 1 1 1 3305f05a4405f05248 2 15 000 0
+rec 1 0 1 3305f14a6305f1427e 2 15 000 0
+rec 1 1 1 3305f15af005f1528d 2 15 000 0
+rec 1 0 1 3305f24a8305f242cc 2 15 000 0
+rec 1 1 1 3305f25ac005f25214 2 15 000 0
+rec 1 0 1 3305f34aae05f3429c 2 15 000 0
+rec 1 1 1 3305f35a6e05f35210 2 15 000 0
+rec 1 0 1 3305f44a3605f442bb 2 15 000 0
+rec 1 1 1 3305f45a5405f45235 2 15 000 0
+rec 1 0 1 3305f54a8805f542b6 2 15 000 0
+rec 1 1 1 3305f55a1005f552ed 2 15 000 0
+rec 1 0 1 3305f64afc05f64217 2 15 000 0
+rec 2 5 1 00000000000000a99a 2 15 000 0
+rec 1 1 1 3305f65a9b05f65232 2 15 000 0
+rec 2 1 1 00000000000000899a 2 15 000 0
+rec 2 3 1 00000000000000999a 2 15 000 0
+rec 1 0 1 3305f74a1705f742dd 2 15 000 0
+rec 2 6 1 00000000000000b19a 2 15 000 0
+rec 1 1 1 3305f75a4805f75240 2 15 000 0
+rec 2 0 1 00000000000000819a 2 15 000 0
+rec 1 0 1 330000113300001033 2 15 000 0
+rec 3 0 1 000000000000000012 2 15 000 0
+rec 2 4 1 00000000000000a19a 2 15 000 0
+rec 3 2 1 000000000000000012 2 15 000 0
+rec 2 7 1 00000000000000b99a 2 15 000 0
+rec 3 3 1 000000000000000012 2 15 000 0
+rec 2 2 1 00000000000000919a 2 15 000 0
+rec 1 1 1 330000133300001233 2 15 000 0
+rec 3 1 1 000000000000000012 2 15 000 0
+rec 1 0 1 3305f84a0005f84200 2 15 000 0
+rec 1 1 1 3305f85a0005f85200 2 15 000 0
+rec 1 0 1 3305f94a0005f94200 2 15 000 0
+rec 1 1 1 3305f95a0005f95200 2 15 000 0
+rec 1 0 1 3305fa4a0005fa4200 2 15 000 0
+rec 1 1 1 3305fa5a0005fa5200 2 15 000 0
+rec 1 0 1 3305fb4ace05fb4205 2 15 000 0
+rec 1 1 1 3305fb5a1205fb52c0 2 15 000 0
+rec 1 0 1 3305fc4a6e05fc4270 2 15 000 0
+rec 1 1 1 3305fc5a8705fc524e 2 15 000 0
+rec 1 0 1 3305fd4a5005fd4246 2 15 000 0
+rec 1 1 1 3305fd5a6e05fd5281 2 15 000 0
+rec 1 0 1 3305fe4a2f05fe42fc 2 15 000 0
+rec 1 1 1 3305fe5a7105fe521c 2 15 000 0
+rec 1 0 1 3305ff4a7505ff42bc 2 15 000 0
+rec 1 1 1 3305ff5a4b05ff52bc 2 15 000 0
+rec 1 0 1 3306004a7b060042fd 2 15 000 0
+rec 1 1 1 3306005a7d060052b5 2 15 000 0
+rec 1 0 1 3306014ade0601420d 2 15 000 0
+rec 1 1 1 3306015abe0601526b 2 15 000 0
+rec 1 0 1 3306024a6d0602426a 2 15 000 0
+rec 1 1 1 3306025a41060252d4 2 15 000 0
+rec 1 0 1 3306034ad406034292 2 15 000 0
+rec 1 1 1 3306035af70603523d 2 15 000 0
+rec 1 0 1 3306044a0806044286 2 15 000 0
+rec 1 1 1 3306045ac006045264 2 15 000 0
+rec 1 0 1 3306054a02060542ee 2 15 000 0
+rec 1 1 1 3306055a4e0605524d 2 15 000 0
+rec 1 0 1 3306064a8706064272 2 15 000 0
+rec 2 5 1 00000000000000aaab 2 15 000 0
+rec 1 1 1 3306065a22060652a6 2 15 000 0
+rec 2 1 1 000000000000008aab 2 15 000 0
+rec 2 3 1 000000000000009aab 2 15 000 0
+rec 2 6 1 00000000000000b2ab 2 15 000 0
+rec 2 0 1 0000000000000082ab 2 15 000 0
+rec 1 0 1 330000115500001055 2 15 000 0
+rec 3 0 1 000000000000000023 2 15 000 0
+rec 2 4 1 00000000000000a2ab 2 15 000 0
+rec 3 2 1 000000000000000023 2 15 000 0
+rec 2 7 1 00000000000000baab 2 15 000 0
+rec 3 3 1 000000000000000023 2 15 000 0
+rec 2 2 1 0000000000000092ab 2 15 000 0
+rec 1 1 1 330000135500001255 2 15 000 0
+rec 3 1 1 000000000000000023 2 15 000 0
+rec 1 0 1 3306074a0006074200 2 15 000 0
+rec 1 1 1 3306075a0006075200 2 15 000 0
+rec 1 0 1 3306084a0006084200 2 15 000 0
+rec 1 1 1 3306085a0006085200 2 15 000 0
+rec 1 0 1 3306094a0006094200 2 15 000 0
+rec 1 1 1 3306095a0006095200 2 15 000 0
+rec 1 0 1 33060a4a9a060a42f9 2 15 000 0
+rec 1 1 1 33060a5a5a060a52e8 2 15 000 0
+rec 1 0 1 33060b4a7e060b42b4 2 15 000 0
+rec 1 1 1 33060b5a1d060b52bc 2 15 000 0
+rec 1 0 1 33060c4a5f060c4242 2 15 000 0
+rec 1 1 1 33060c5a5f060c5294 2 15 000 0
+rec 1 0 1 33060d4a62060d4234 2 15 000 0
+rec 1 1 1 33060d5ad1060d520f 2 15 000 0
+rec 1 0 1 33060e4a51060e4220 2 15 000 0
+rec 1 1 1 33060e5a7d060e5272 2 15 000 0
+rec 1 0 1 33060f4a64060f424b 2 15 000 0
+rec 1 1 1 33060f5a19060f52fc 2 15 000 0
+rec 1 0 1 3306104a560610424b 2 15 000 0
+rec 1 1 1 3306105a040610525c 2 15 000 0
+rec 1 0 1 3306114a4006114230 2 15 000 0
+rec 1 1 1 3306115a6506115295 2 15 000 0
+rec 1 0 1 3306124a86061242e9 2 15 000 0
+rec 1 1 1 3306125aae061252bb 2 15 000 0
+rec 1 0 1 3306134a3b061342c1 2 15 000 0
+rec 1 1 1 3306135ab4061352df 2 15 000 0
+rec 1 0 1 3306144ae5061442b7 2 15 000 0
+rec 2 5 1 00000000000000ab34 2 15 000 0
+rec 1 1 1 3306145ad906145273 2 15 000 0
+rec 2 1 1 000000000000008b34 2 15 000 0
+rec 2 3 1 000000000000009b34 2 15 000 0
+rec 1 0 1 33f6c616fb213d89c1 2 15 000 0
+rec 2 6 1 00000000000000b334 2 15 000 0
+rec 1 1 1 3374a7971c7d5ae77e 2 15 000 0
+rec 2 0 1 000000000000008334 2 15 000 0
+rec 1 0 1 330000116600001066 2 15 000 0
+rec 3 0 1 000000000000000034 2 15 000 0
+rec 2 4 1 00000000000000a334 2 15 000 0
+rec 3 2 1 000000000000000034 2 15 000 0
+rec 2 7 1 00000000000000bb34 2 15 000 0
+rec 3 3 1 000000000000000034 2 15 000 0
+rec 2 2 1 000000000000009334 2 15 000 0
+rec 1 1 1 330000136600001266 2 15 000 0
+rec 3 1 1 000000000000000034 2 15 000 0
+rec 1 0 1 3306164a0006164200 2 15 000 0
+rec 1 1 1 3306165a0006165200 2 15 000 0
+rec 1 0 1 3306174a0006174200 2 15 000 0
+rec 1 1 1 3306175a0006175200 2 15 000 0
+rec 1 0 1 3306184a0006184200 2 15 000 0
+rec 1 1 1 3306185a0006185200 2 15 000 0
+rec 1 0 1 3306194ab206194257 2 15 000 0
+rec 1 1 1 3306195aa8061952ae 2 15 000 0
+rec 1 0 1 33061a4af8061a426e 2 15 000 0
+rec 1 1 1 33061a5a17061a52fa 2 15 000 0
+rec 1 0 1 33061b4abe061b4225 2 15 000 0
+rec 1 1 1 33061b5a4f061b5260 2 15 000 0
+rec 1 0 1 33061c4a34061c42e0 2 15 000 0
+rec 1 1 1 33061c5ad4061c522b 2 15 000 0
+rec 1 0 1 33061d4acf061d4282 2 15 000 0
+rec 1 1 1 33061d5a63061d529f 2 15 000 0
+rec 1 0 1 33061e4a72061e4222 2 15 000 0
+rec 1 1 1 33061e5aca061e525b 2 15 000 0
+rec 1 0 1 33061f4a19061f426e 2 15 000 0
+rec 1 1 1 33061f5a72061f5224 2 15 000 0
+rec 1 0 1 3306204a05062042ec 2 15 000 0
+rec 1 1 1 3306205a2906205267 2 15 000 0
+rec 1 0 1 3306214af506214286 2 15 000 0
+rec 1 1 1 3306215a1706215240 2 15 000 0
+rec 1 0 1 3306224a4c06224289 2 15 000 0
+rec 1 1 1 3306225adc06225256 2 15 000 0
+rec 1 0 1 3306234aba06234213 2 15 000 0
+rec 1 1 1 3306235a940623529f 2 15 000 0
+rec 1 0 1 3306244aea06244244 2 15 000 0
+rec 2 5 1 00000000000000abc5 2 15 000 0
+rec 1 1 1 3306245acd062452f2 2 15 000 0
+rec 2 1 1 000000000000008bc5 2 15 000 0
+rec 2 3 1 000000000000009bc5 2 15 000 0
+rec 2 6 1 00000000000000b3c5 2 15 000 0
+rec 2 0 1 0000000000000083c5 2 15 000 0
+rec 1 0 1 330000117800001078 2 15 000 0
+rec 3 0 1 000000000000000045 2 15 000 0
+rec 2 4 1 00000000000000a3c5 2 15 000 0
+rec 3 2 1 000000000000000045 2 15 000 0
+rec 2 7 1 00000000000000bbc5 2 15 000 0
+rec 3 3 1 000000000000000045 2 15 000 0
+rec 2 2 1 0000000000000093c5 2 15 000 0
+rec 1 1 1 330000137800001278 2 15 000 0
+rec 3 1 1 000000000000000045 2 15 000 0
+rec 1 0 1 3306254a0006254200 2 15 000 0
+rec 1 1 1 3306255a0006255200 2 15 000 0
+rec 1 0 1 3306264a0006264200 2 15 000 0
+rec 1 1 1 3306265a0006265200 2 15 000 0
+rec 1 0 1 3306274a0006274200 2 15 000 0
+rec 1 1 1 3306275a0006275200 2 15 000 0
+rec 1 0 1 3306284ad0062842dd 2 15 000 0
+rec 3 0 1 000000000000000056 2 15 000 0
+rec 3 2 1 000000000000000056 2 15 000 0
+rec 3 3 1 000000000000000056 2 15 000 0
+rec 1 1 1 3306285a8b062852c6 2 15 000 0
+rec 3 1 1 000000000000000056 2 15 000 0
+rec 1 0 1 3306294ae4062942a2 2 15 000 0
+rec 1 1 1 3306295aba06295210 2 15 000 0
+rec 1 0 1 33062a4a11062a4249 2 15 000 0
+rec 1 1 1 33062a5a45062a52dd 2 15 000 0
+rec 1 0 1 33062b4a34062b420d 2 15 000 0
+rec 1 1 1 33062b5a06062b52d8 2 15 000 0
+rec 1 0 1 33062c4a5a062c4230 2 15 000 0
+rec 1 1 1 33062c5ac8062c525f 2 15 000 0
+rec 1 0 1 33062d4a6a062d42d9 2 15 000 0
+rec 1 1 1 33062d5a4c062d520a 2 15 000 0
+rec 1 0 1 33062e4ae7062e423f 2 15 000 0
+rec 1 1 1 33062e5ab1062e52a8 2 15 000 0
+rec 1 0 1 33062f4a7a062f42f5 2 15 000 0
+rec 1 1 1 33062f5a01062f52e0 2 15 000 0
+rec 1 0 1 3306304a05063042c0 2 15 000 0
+rec 1 1 1 3306305a380630522c 2 15 000 0
+rec 1 0 1 3306314a92063142f7 2 15 000 0
+rec 1 1 1 3306315a2506315235 2 15 000 0
+rec 1 0 1 3306324a0a063242b9 2 15 000 0
+rec 1 1 1 3306325a8406325215 2 15 000 0
+rec 1 0 1 3306334a9f06334200 2 15 000 0
+rec 1 1 1 3306335a3406335229 2 15 000 0
+rec 1 0 1 3306344ac9063442c7 2 15 000 0
+rec 1 1 1 3306345a7b06345260 2 15 000 0
+rec 1 0 1 3306354a83063542d8 2 15 000 0
+rec 1 1 1 3306355a3506355201 2 15 000 0
+rec 1 0 1 3306364a7706364290 2 15 000 0
+rec 1 1 1 3306365ab206365229 2 15 000 0
+rec 1 0 1 3306374a3206374287 2 15 000 0
+rec 1 1 1 3306375a5b06375282 2 15 000 0
+rec 1 0 1 3306384a9b06384274 2 15 000 0
+rec 1 1 1 3306385a4906385250 2 15 000 0
+rec 1 0 1 3306394a2b063942b7 2 15 000 0
+rec 1 1 1 3306395aec063952cf 2 15 000 0
+rec 1 0 1 33063a4acd063a42f9 2 15 000 0
+rec 1 1 1 33063a5a1b063a526b 2 15 000 0
+rec 1 0 1 33063b4adb063b4211 2 15 000 0
+rec 1 1 1 33063b5ad0063b52fd 2 15 000 0
+rec 1 0 1 33063c4af1063c4241 2 15 000 0
+rec 1 1 1 33063c5a97063c5270 2 15 000 0
+rec 1 0 1 33063d4a56063d4206 2 15 000 0
+rec 1 1 1 33063d5a61063d52b5 2 15 000 0
+rec 1 0 1 33063e4a02063e42ca 2 15 000 0
+rec 1 1 1 33063e5ac5063e52e7 2 15 000 0
+rec 1 0 1 33063f4a60063f423e 2 15 000 0
+rec 1 1 1 33063f5ab9063f52c6 2 15 000 0
+rec 1 0 1 3306404ae00640423f 2 15 000 0
+rec 1 1 1 3306405afc06405213 2 15 000 0
+rec 1 0 1 3306414a42064142cd 2 15 000 0
+rec 1 1 1 3006415a62064152c5 2 15 000 0
+rec 1 0 1 3306424acd0642425b 2 15 000 0
+rec 1 1 1 3306425ad5064252e0 2 15 000 0
+rec 1 0 1 337832c9a60d2a7e68 2 15 000 0
+rec 1 1 1 334eb70e50b4c96d01 2 15 000 0
+rec 1 0 1 3306444ae706444220 2 15 000 0
+rec 1 1 1 3306445af0064452c3 2 15 000 0
+rec 1 0 1 3306454ada0645424c 2 15 000 0
+rec 1 3 1 1006457acf064572c5 2 15 000 0
+rec 1 1 1 3306455a1806455291 2 15 000 0
+rec 1 0 1 3306464ac40646423c 2 15 000 0
+rec 1 1 1 3306465a2c064652ea 2 15 000 0
+rec 1 0 1 3306474a7706474250 2 15 000 0
+rec 1 1 1 3306475a1c06475228 2 15 000 0
+rec 1 0 1 3306484ade06484274 2 15 000 0
+rec 1 1 1 3306485abd06485289 2 15 000 0
+rec 1 0 1 3306494a3c0649425d 2 15 000 0
+rec 1 1 1 3006495aee064952c5 2 15 000 0
+rec 1 0 1 33064a4a8c064a42a6 2 15 000 0
+rec 1 1 1 33064a5a43064a526d 2 15 000 0
+rec 1 0 1 33064b4aae064b422e 2 15 000 0
+rec 1 1 1 33064b5a8b064b52a8 2 15 000 0
+rec 1 0 1 33064c4a7c064c4235 2 15 000 0
+rec 1 1 1 33064c5abc064c524f 2 15 000 0
+rec 1 0 1 33064d4a5e064d4276 2 15 000 0
+rec 1 1 1 33064d5a6a064d5243 2 15 000 0
+rec 1 0 1 33064e4a59064e42e2 2 15 000 0
+rec 1 1 1 33064e5a6d064e5273 2 15 000 0
+rec 1 0 1 33064f4a09064f4212 2 15 000 0
+rec 1 1 1 33064f5af4064f523a 2 15 000 0
+rec 1 0 1 3306504a5c0650424f 2 15 000 0
+rec 1 3 1 2006507ac5065072df 2 15 000 0
+rec 1 1 1 3006505ac8065052c5 2 15 000 0
+rec 1 0 1 3306514a3c06514209 2 15 000 0
+rec 1 1 1 3306515ac206515234 2 15 000 0
+rec 1 0 1 3306524afb06524290 2 15 000 0
+rec 1 1 1 3306525ac5065252c9 2 15 000 0
+rec 1 0 1 3306534a620653421f 2 15 000 0
+rec 1 1 1 3306535a9b065352df 2 15 000 0
+rec 1 0 1 3306544aa006544276 2 15 000 0
+rec 1 1 1 3306545abc065452cf 2 15 000 0
+rec 1 0 1 3306554a62065542f6 2 15 000 0
+rec 1 2 1 1006556abe065562c5 2 15 000 0
+rec 1 1 1 3306555a6c065552a8 2 15 000 0
+rec 1 0 1 3306564adf065642b4 2 15 000 0
+rec 1 1 1 3306565a700656523f 2 15 000 0
+rec 1 0 1 3306574aca065742d2 2 15 000 0
+rec 1 1 1 3306575a2306575215 2 15 000 0
+rec 1 0 1 3306584a5a0658423c 2 15 000 0
+rec 1 1 1 3306585ab906585288 2 15 000 0
+rec 1 0 1 3306594a7e065942fb 2 15 000 0
+rec 1 1 1 3006595a11065952c5 2 15 000 0
+rec 1 0 1 33065a4a4d065a4212 2 15 000 0
+rec 1 1 1 33065a5a2c065a52d8 2 15 000 0
+rec 1 0 1 33065b4ac1065b42e9 2 15 000 0
+rec 1 1 1 33065b5ad2065b52ae 2 15 000 0
+rec 1 0 1 33065c4a31065c4284 2 15 000 0
+rec 1 1 1 33065c5afc065c52cf 2 15 000 0
+rec 1 0 1 33065d4a3c065d42e8 2 15 000 0
+rec 1 1 1 30065d5a52065d52c5 2 15 000 0
+rec 1 0 1 33065e4ae9065e421c 2 15 000 0
+rec 1 1 1 33065e5a19065e521a 2 15 000 0
+rec 1 0 1 33065f4ab5065f42f4 2 15 000 0
+rec 1 1 1 33065f5a80065f525b 2 15 000 0
+rec 1 0 1 3306604acd0660425e 2 15 000 0
+rec 1 1 1 3306605af306605260 2 15 000 0
+rec 1 0 1 3306614ac506614224 2 15 000 0
+rec 1 1 1 3306615acd0661523c 2 15 000 0
+rec 1 0 1 3306624a9d06624220 2 15 000 0
+rec 1 1 1 3306625a3506625220 2 15 000 0
+rec 1 0 1 3306634af50663423c 2 15 000 0
+rec 1 1 1 3306635ab00663529c 2 15 000 0
+rec 1 0 1 3306674ab706674270 2 15 000 0
+rec 1 1 1 3306675a3a0667527d 2 15 000 0
+rec 1 0 1 3306684acd06684212 2 15 000 0
+rec 1 3 1 1006687af5066872c5 2 15 000 0
+rec 1 1 1 3306685a2e06685279 2 15 000 0
+rec 1 0 1 3306694a6106694212 2 15 000 0
+rec 1 1 1 3306695ade06695265 2 15 000 0
+rec 1 0 1 33066a4ac8066a426c 2 15 000 0
+rec 1 1 1 33066a5a61066a52df 2 15 000 0
+rec 1 0 1 33066b4a23066b4298 2 15 000 0
+rec 1 1 1 33066b5a09066b5258 2 15 000 0
+rec 1 0 1 33066c4aa1066c42d2 2 15 000 0
+rec 1 1 1 33066c5a62066c52fa 2 15 000 0
+rec 1 0 1 33066d4ac5066d42eb 2 15 000 0
+rec 1 1 1 33066d5aad066d52a6 2 15 000 0
+rec 1 0 1 33066e4a39066e423d 2 15 000 0
+rec 1 3 1 20066e7ac5066e724f 2 15 000 0
+rec 1 1 1 33066e5a80066e526f 2 15 000 0
+rec 1 0 1 33066f4a58066f4295 2 15 000 0
+rec 1 1 1 33066f5a64066f52b9 2 15 000 0
+rec 1 0 1 3306704a71067042b2 2 15 000 0
+rec 1 2 1 1006706ac9067062c5 2 15 000 0
+rec 1 1 1 3306705aa006705248 2 15 000 0
+rec 1 0 1 3306714aa7067142d9 2 15 000 0
+rec 1 1 1 3306715af50671525c 2 15 000 0
+rec 1 0 1 33e935b5cf48a2047c 2 15 000 0
+rec 1 1 1 333a049d72aeff6725 2 15 000 0
+rec 1 0 1 3306734ae00673427e 2 15 000 0
+rec 1 1 1 3306735a680673523a 2 15 000 0
+rec 1 0 1 3306744ae9067442b1 2 15 000 0
+rec 1 2 1 1006746a6b067462c5 2 15 000 0
+rec 1 1 1 3306745ac50674525e 2 15 000 0
+rec 1 0 1 3306754a2206754251 2 15 000 0
+rec 1 1 1 3306755ad2067552e2 2 15 000 0
+rec 1 0 1 3306764a090676423c 2 15 000 0
+rec 1 1 1 3306765aa106765250 2 15 000 0
+rec 1 0 1 3306774a4906774272 2 15 000 0
+rec 1 1 1 3306775a01067752ab 2 15 000 0
+rec 1 0 1 3306784aec067842b8 2 15 000 0
+rec 1 1 1 3306785a57067852d3 2 15 000 0
+rec 1 0 1 3306794a5c067942eb 2 15 000 0
+rec 1 1 1 3006795aec067952c5 2 15 000 0
+rec 1 0 1 30067a4a63067a42c5 2 15 000 0
+rec 1 1 1 33067a5ab0067a523c 2 15 000 0
+rec 1 0 1 33067b4a3e067b42c0 2 15 000 0
+rec 1 1 1 33067b5a7a067b52cd 2 15 000 0
+rec 1 0 1 33067c4a94067c4246 2 15 000 0
+rec 1 1 1 33067c5a8e067c52fc 2 15 000 0
+rec 1 0 1 33067d4a87067d4289 2 15 000 0
+rec 1 1 1 33067d5a14067d5283 2 15 000 0
+rec 1 0 1 33067e4a36067e4221 2 15 000 0
+rec 1 1 1 33067e5a08067e52b0 2 15 000 0
+rec 1 0 1 33067f4a16067f4271 2 15 000 0
+rec 1 1 1 33067f5a79067f5285 2 15 000 0
+rec 1 0 1 3306804ab606804283 2 15 000 0
+rec 1 1 1 3306805ade0680524e 2 15 000 0
+rec 1 0 1 3306814a8c06814236 2 15 000 0
+rec 1 2 1 2006816ac5068162f1 2 15 000 0
+rec 1 1 1 3306815ac906815236 2 15 000 0
+rec 1 0 1 3306824aa7068242e5 2 15 000 0
+rec 1 3 1 2006827ac5068272c6 2 15 000 0
+rec 2 5 1 00000000000088acce 2 15 000 0
+rec 1 1 1 3306825a2a06825252 2 15 000 0
+rec 2 1 1 000000000000888cce 2 15 000 0
+rec 2 3 1 000000000000889cce 2 15 000 0
+rec 2 6 1 00000000000088b4ce 2 15 000 0
+rec 2 0 1 0000000000008884ce 2 15 000 0
+rec 1 0 1 330011119900111099 2 15 000 0
+rec 2 4 1 00000000000088a4ce 2 15 000 0
+rec 2 7 1 00000000000088bcce 2 15 000 0
+rec 2 2 1 0000000000008894ce 2 15 000 0
+rec 1 1 1 330011139900111299 2 15 000 0
+rec 1 0 1 3306834a0006834200 2 15 000 0
+rec 1 1 1 3306835a0006835200 2 15 000 0
+rec 1 0 1 3306844a0006844200 2 15 000 0
+rec 1 1 1 3306845a0006845200 2 15 000 0
+rec 1 0 1 3306854a0006854200 2 15 000 0
+rec 1 1 1 3306855a0006855200 2 15 000 0
+rec 1 0 1 3306864a5e068642d9 2 15 000 0
+rec 1 1 1 3306865ae506865235 2 15 000 0
+rec 1 0 1 3306874af006874267 2 15 000 0
+rec 1 1 1 3306875a7b068752c6 2 15 000 0
+rec 1 0 1 3306884a7206884237 2 15 000 0
+rec 1 3 1 2006887ac506887256 2 15 000 0
+rec 1 1 1 3306885a81068852b4 2 15 000 0
+rec 1 0 1 3306894a6a068942d2 2 15 000 0
+rec 1 3 1 1006897aba068972c5 2 15 000 0
+rec 1 1 1 3306895a4106895239 2 15 000 0
+rec 1 0 1 33068a4aab068a42bf 2 15 000 0
+rec 1 1 1 33068a5acb068a520c 2 15 000 0
+rec 1 0 1 33068b4a3a068b4240 2 15 000 0
+rec 1 1 1 33068b5a47068b52f6 2 15 000 0
+rec 1 0 1 33068c4af4068c42fc 2 15 000 0
+rec 1 1 1 33068c5aad068c52a3 2 15 000 0
+rec 1 0 1 33068d4ad0068d42e7 2 15 000 0
+rec 1 2 1 10068d6afc068d62c5 2 15 000 0
+rec 1 1 1 33068d5a35068d5280 2 15 000 0
+rec 1 0 1 33068e4a92068e4206 2 15 000 0
+rec 1 1 1 33068e5ade068e52b3 2 15 000 0
+rec 1 0 1 33068f4a44068f42f2 2 15 000 0
+rec 1 3 1 20068f7ac5068f729d 2 15 000 0
+rec 1 1 1 33068f5a98068f52a3 2 15 000 0
+rec 1 0 1 3306904a3c06904232 2 15 000 0
+rec 1 1 1 3306905a3906905259 2 15 000 0
+rec 1 0 1 3306914ae306914271 2 15 000 0
+rec 1 1 1 3306915ac506915220 2 15 000 0
+rec 1 0 1 3306924a34069242e0 2 15 000 0
+rec 1 3 1 1006927a9a069272c5 2 15 000 0
+rec 1 1 1 3306925ace0692520a 2 15 000 0
+rec 1 0 1 3306934ae3069342df 2 15 000 0
+rec 1 1 1 3306935a8b06935282 2 15 000 0
+rec 1 0 1 3306944a7e069442be 2 15 000 0
+rec 1 1 1 3306945a1206945269 2 15 000 0
+rec 1 0 1 3306954af40695425f 2 15 000 0
+rec 1 1 1 3306955afb06955254 2 15 000 0
+rec 1 0 1 3306964a9d069642d8 2 15 000 0
+rec 1 1 1 3306965a5e069652e9 2 15 000 0
+rec 1 0 1 3306974aba06974205 2 15 000 0
+rec 1 1 1 3306975a4d06975260 2 15 000 0
+rec 1 0 1 3306984ab5069842c7 2 15 000 0
+rec 1 1 1 3306985a2e069852cc 2 15 000 0
+rec 1 0 1 3306994a6c06994258 2 15 000 0
+rec 1 1 1 3306995af6069952cf 2 15 000 0
+rec 1 0 1 33069a4a0a069a4271 2 15 000 0
+rec 1 1 1 33069a5a0b069a5259 2 15 000 0
+rec 1 0 1 33069b4af5069b42f5 2 15 000 0
+rec 1 1 1 33069b5ada069b521d 2 15 000 0
+rec 1 0 1 33069c4a07069c42d1 2 15 000 0
+rec 1 1 1 33069c5a21069c526c 2 15 000 0
+rec 1 0 1 33069d4a7f069d42cc 2 15 000 0
+rec 1 1 1 33069d5abc069d52d9 2 15 000 0
+rec 1 0 1 33069e4a70069e42c6 2 15 000 0
+rec 1 1 1 33069e5af1069e5253 2 15 000 0
+rec 1 0 1 33069f4ad9069f4259 2 15 000 0
+rec 1 1 1 33069f5ad5069f52a6 2 15 000 0
+rec 1 0 1 3306a04ac506a042f1 2 15 000 0
+rec 1 1 1 3306a05a1206a0523c 2 15 000 0
+rec 1 0 1 3340a6fa3c57af68f1 2 15 000 0
+rec 1 1 1 33c781d843f640935f 2 15 000 0
+rec 1 0 1 3306a24a3c06a242d7 2 15 000 0
+rec 1 1 1 3306a25a6206a252f2 2 15 000 0
+rec 1 0 1 3306a34ae006a3426a 2 15 000 0
+rec 1 1 1 3306a35a8406a35237 2 15 000 0
+rec 1 0 1 3306a44a0f06a44222 2 15 000 0
+rec 1 1 1 3306a45a2c06a45220 2 15 000 0
+rec 1 0 1 3306a54ab906a542ec 2 15 000 0
+rec 1 1 1 3306a55a9c06a5528c 2 15 000 0
+rec 1 0 1 3306a64a6c06a642b5 2 15 000 0
+rec 1 1 1 3306a65a8c06a652eb 2 15 000 0
+rec 1 0 1 3306a74aed06a74218 2 15 000 0
+rec 1 1 1 3306a75aee06a7526c 2 15 000 0
+rec 1 0 1 3306a84a3406a84232 2 15 000 0
+rec 1 1 1 3306a85ad906a8523c 2 15 000 0
+rec 1 0 1 3306a94acf06a94265 2 15 000 0
+rec 1 1 1 3306a95ac306a95273 2 15 000 0
+rec 1 0 1 3306aa4aa306aa4200 2 15 000 0
+rec 1 1 1 3306aa5a2c06aa5240 2 15 000 0
+rec 1 0 1 3306ab4aa906ab42f2 2 15 000 0
+rec 1 1 1 3306ab5ac506ab5270 2 15 000 0
+rec 1 0 1 3306ac4aaf06ac4284 2 15 000 0
+rec 1 1 1 3306ac5aa306ac5287 2 15 000 0
+rec 1 0 1 3306ad4a6c06ad423c 2 15 000 0
+rec 1 1 1 3306ad5a5c06ad52e7 2 15 000 0
+rec 1 0 1 3306ae4afc06ae42ea 2 15 000 0
+rec 1 1 1 3306ae5ac306ae521b 2 15 000 0
+rec 1 0 1 3306af4a1906af42b0 2 15 000 0
+rec 1 1 1 3306af5a2106af52fa 2 15 000 0
+rec 1 0 1 3306b04a8b06b0425f 2 15 000 0
+rec 1 2 1 2006b06ac506b0628b 2 15 000 0
+rec 1 1 1 3306b05aaf06b0524c 2 15 000 0
+rec 1 0 1 3306b14ac506b14216 2 15 000 0
+rec 1 1 1 3306b15abb06b15228 2 15 000 0
+rec 1 0 1 3306b24a9806b24222 2 15 000 0
+rec 1 2 1 1006b26af006b262c5 2 15 000 0
+rec 1 1 1 3306b25a6506b25250 2 15 000 0
+rec 1 0 1 3306b34aab06b34206 2 15 000 0
+rec 1 1 1 3306b35a2c06b352c4 2 15 000 0
+rec 1 0 1 3306b44aaa06b442b1 2 15 000 0
+rec 1 2 1 2006b46ac506b462ce 2 15 000 0
+rec 1 1 1 3306b45ae306b4520c 2 15 000 0
+rec 1 0 1 3306b54a7f06b54213 2 15 000 0
+rec 1 1 1 3306b55ada06b5528f 2 15 000 0
+rec 1 0 1 3306b64ade06b6424e 2 15 000 0
+rec 1 2 1 2006b66ac506b662ad 2 15 000 0
+rec 1 1 1 3306b65add06b652a7 2 15 000 0
+rec 1 0 1 3306b74a9706b7421b 2 15 000 0
+rec 1 1 1 3306b75a9a06b752e6 2 15 000 0
+rec 1 0 1 3306b84a3c06b84219 2 15 000 0
+rec 1 1 1 3306b85ae506b852c6 2 15 000 0
+rec 1 0 1 3306b94a0f06b9428f 2 15 000 0
+rec 1 1 1 3306b95af506b9521b 2 15 000 0
+rec 1 0 1 3306ba4aca06ba420c 2 15 000 0
+rec 1 1 1 3306ba5ad506ba52a0 2 15 000 0
+rec 1 0 1 3306bb4a9a06bb4251 2 15 000 0
+rec 1 1 1 3306bb5a0306bb523c 2 15 000 0
+rec 1 0 1 3306bc4a3606bc423c 2 15 000 0
+rec 1 1 1 3306bc5a3206bc529b 2 15 000 0
+rec 1 0 1 3306bd4a3b06bd42e5 2 15 000 0
+rec 1 1 1 3306bd5ae306bd523c 2 15 000 0
+rec 1 0 1 3306be4a9206be420d 2 15 000 0
+rec 1 1 1 3306be5a3b06be5206 2 15 000 0
+rec 1 0 1 3306bf4a2a06bf42b1 2 15 000 0
+rec 1 3 1 2006bf7ac506bf7293 2 15 000 0
+rec 1 1 1 3306bf5a0806bf52ea 2 15 000 0
+rec 1 0 1 3006c04ab106c042c5 2 15 000 0
+rec 1 1 1 3306c05a6006c0527a 2 15 000 0
+rec 1 0 1 3306c14ac406c142ad 2 15 000 0
+rec 1 2 1 1006c16aff06c162c5 2 15 000 0
+rec 1 1 1 3006c15a3d06c152c5 2 15 000 0
+rec 1 0 1 3306c24ad706c2424f 2 15 000 0
+rec 1 3 1 1006c27a8906c272c5 2 15 000 0
+rec 1 1 1 3306c25ab606c2526c 2 15 000 0
+rec 1 0 1 3306c34a0a06c342a1 2 15 000 0
+rec 1 3 1 1006c37a0806c372c5 2 15 000 0
+rec 1 1 1 3306c35a8806c35231 2 15 000 0
+rec 1 0 1 3306c44a7a06c44265 2 15 000 0
+rec 1 1 1 3306c45a4b06c4521f 2 15 000 0
+rec 1 0 1 3306c54ac406c542dc 2 15 000 0
+rec 1 1 1 3306c55a4106c55214 2 15 000 0
+rec 1 0 1 3306c64a0f06c6422f 2 15 000 0
+rec 1 1 1 3306c65af206c6526e 2 15 000 0
+rec 1 0 1 3306c74af506c7423c 2 15 000 0
+rec 1 1 1 3306c75ac506c752cc 2 15 000 0
+rec 1 0 1 3306c84ac506c84259 2 15 000 0
+rec 1 1 1 3306c85aa506c8521d 2 15 000 0
+rec 1 0 1 3306c94ac506c942fe 2 15 000 0
+rec 1 2 1 2006c96ac506c96250 2 15 000 0
+rec 1 1 1 3306c95a1a06c95279 2 15 000 0
+rec 1 0 1 3306ca4a1c06ca428c 2 15 000 0
+rec 1 1 1 3306ca5a0e06ca52a0 2 15 000 0
+rec 1 0 1 3306cb4af906cb42d5 2 15 000 0
+rec 1 1 1 3306cb5aeb06cb52f2 2 15 000 0
+rec 1 0 1 3306cc4a5906cc4200 2 15 000 0
+rec 1 1 1 3306cc5a6706cc523c 2 15 000 0
+rec 1 0 1 3306cd4a1006cd421c 2 15 000 0
+rec 1 1 1 3006cd5ad806cd52c5 2 15 000 0
+rec 1 0 1 3306ce4ad906ce429f 2 15 000 0
+rec 1 1 1 3306ce5aaa06ce5253 2 15 000 0
+rec 1 0 1 3306cf4acc06cf427d 2 15 000 0
+rec 1 1 1 3306cf5a2006cf5282 2 15 000 0
+rec 1 0 1 3306d04a4206d0426f 2 15 000 0
+rec 1 1 1 3306d05af106d052c0 2 15 000 0
+rec 1 0 1 33897094ec3eba55aa 2 15 000 0
+rec 1 1 1 33a9e036ef343ac6f0 2 15 000 0
+rec 1 0 1 3306d24a0506d242bc 2 15 000 0
+rec 1 1 1 3306d25a1606d25287 2 15 000 0
+rec 1 0 1 3306d34a6d06d3420a 2 15 000 0
+rec 1 1 1 3306d35a4406d3527c 2 15 000 0
+rec 1 0 1 3306d44a6d06d442be 2 15 000 0
+rec 1 1 1 3306d45a6006d45225 2 15 000 0
+rec 1 0 1 3306d54a6e06d54246 2 15 000 0
+rec 1 1 1 3306d55ad406d5524f 2 15 000 0
+rec 1 0 1 3306d64af106d64216 2 15 000 0
+rec 1 1 1 3306d65ac806d6526e 2 15 000 0
+rec 1 0 1 3306d74a3c06d74247 2 15 000 0
+rec 1 1 1 3306d75a1906d75260 2 15 000 0
+rec 1 0 1 3306d84a9e06d84206 2 15 000 0
+rec 1 1 1 3306d85a7106d852c3 2 15 000 0
+rec 1 0 1 3306d94a3c06d9428d 2 15 000 0
+rec 1 1 1 3306d95ac506d952b7 2 15 000 0
+rec 1 0 1 3306da4a3c06da4271 2 15 000 0
+rec 1 1 1 3306da5abb06da52ef 2 15 000 0
+rec 1 0 1 3306db4a0c06db426f 2 15 000 0
+rec 1 1 1 3306db5a9d06db52f8 2 15 000 0
+rec 1 0 1 3306dc4a5306dc4260 2 15 000 0
+rec 1 1 1 3306dc5a4906dc52e0 2 15 000 0
+rec 1 0 1 3006dd4a2206dd42c5 2 15 000 0
+rec 1 1 1 3306dd5a1906dd52a8 2 15 000 0
+rec 1 0 1 3306de4a5106de42a4 2 15 000 0
+rec 1 1 1 3306de5ac506de526a 2 15 000 0
+rec 1 0 1 3306df4a6a06df4215 2 15 000 0
+rec 1 1 1 3306df5a3e06df52ab 2 15 000 0
+rec 1 0 1 3306e04ab706e04209 2 15 000 0
+rec 1 1 1 3006e05ae306e052c5 2 15 000 0
+rec 1 0 1 3306e14a0c06e1423c 2 15 000 0
+rec 1 1 1 3306e15a0506e1523c 2 15 000 0
+rec 1 0 1 3306e24a4e06e242e5 2 15 000 0
+rec 1 1 1 3306e25ae906e25212 2 15 000 0
+rec 1 0 1 3306e34aaa06e342b6 2 15 000 0
+rec 1 1 1 3306e35a8706e352f8 2 15 000 0
+rec 1 0 1 3306e44a3d06e4423c 2 15 000 0
+rec 1 1 1 3306e45a3106e452b1 2 15 000 0
+rec 1 0 1 3306e54afd06e54232 2 15 000 0
+rec 1 1 1 3306e55ac506e55253 2 15 000 0
+rec 1 0 1 3006e64a4b06e642c5 2 15 000 0
+rec 1 1 1 3306e65a3006e652f0 2 15 000 0
+rec 1 0 1 3306e74ab606e74249 2 15 000 0
+rec 1 1 1 3306e75ac306e75218 2 15 000 0
+rec 1 0 1 3306e84a3c06e84264 2 15 000 0
+rec 1 1 1 3306e85ad306e852e8 2 15 000 0
+rec 1 0 1 3306e94a5806e94279 2 15 000 0
+rec 1 1 1 3306e95aaa06e952bb 2 15 000 0
+rec 1 0 1 3306ea4a2406ea424f 2 15 000 0
+rec 1 1 1 3306ea5ab706ea5291 2 15 000 0
+rec 1 0 1 3306eb4ae706eb42d0 2 15 000 0
+rec 1 1 1 3306eb5a2e06eb5283 2 15 000 0
+rec 1 0 1 3306ec4a0506ec423f 2 15 000 0
+rec 1 2 1 2006ec6ac506ec62dc 2 15 000 0
+rec 1 1 1 3306ec5ac206ec5209 2 15 000 0
+rec 1 0 1 3006ed4aeb06ed42c5 2 15 000 0
+rec 1 1 1 3306ed5a8b06ed5220 2 15 000 0
+rec 1 0 1 3306ee4aaa06ee4286 2 15 000 0
+rec 1 1 1 3306ee5a6206ee5265 2 15 000 0
+rec 1 0 1 3306ef4ac506ef421a 2 15 000 0
+rec 1 1 1 3306ef5adb06ef5249 2 15 000 0
+rec 1 0 1 3306f04a5906f0420a 2 15 000 0
+rec 1 1 1 3006f05a5a06f052c5 2 15 000 0
+rec 1 0 1 3306f14a0a06f142e2 2 15 000 0
+rec 1 1 1 3306f15aed06f15212 2 15 000 0
+rec 1 0 1 3306f54a3c06f54290 2 15 000 0
+rec 1 2 1 2006f56ac506f56267 2 15 000 0
+rec 1 1 1 3306f55ab906f5526f 2 15 000 0
+rec 1 0 1 3306f64af706f64268 2 15 000 0
+rec 1 1 1 3306f65ae306f65282 2 15 000 0
+rec 1 0 1 3306f74a9806f742ac 2 15 000 0
+rec 1 1 1 3306f75a5706f7523c 2 15 000 0
+rec 1 0 1 3306f84ad306f8425e 2 15 000 0
+rec 1 1 1 3306f85a9806f85214 2 15 000 0
+rec 1 0 1 3306f94a0506f9423f 2 15 000 0
+rec 1 1 1 3306f95adc06f95242 2 15 000 0
+rec 1 0 1 3306fa4afb06fa4212 2 15 000 0
+rec 1 1 1 3306fa5a4706fa52db 2 15 000 0
+rec 1 0 1 3306fb4ae706fb4234 2 15 000 0
+rec 1 1 1 3306fb5a2c06fb523c 2 15 000 0
+rec 1 0 1 3306fc4a1706fc42dd 2 15 000 0
+rec 1 1 1 3306fc5acc06fc5288 2 15 000 0
+rec 1 0 1 3306fd4ad506fd42bf 2 15 000 0
+rec 1 1 1 3306fd5a1106fd52b0 2 15 000 0
+rec 1 0 1 3306fe4a2706fe4209 2 15 000 0
+rec 1 1 1 3306fe5aa106fe5271 2 15 000 0
+rec 1 0 1 3306ff4a7106ff42a6 2 15 000 0
+rec 1 1 1 3306ff5a5d06ff52f6 2 15 000 0
+rec 1 0 1 33fdaee5dc9090d473 2 15 000 0
+rec 1 1 1 33a662f61bbe6324d4 2 15 000 0
+rec 1 0 1 3307014a9e070142f8 2 15 000 0
+rec 1 1 1 3307015aa20701526c 2 15 000 0
+rec 1 0 1 3307024af1070242d7 2 15 000 0
+rec 1 1 1 3307025af807025221 2 15 000 0
+rec 1 0 1 3307034af1070342ab 2 15 000 0
+rec 1 1 1 3307035a1f07035295 2 15 000 0
+rec 1 0 1 3307044a0f0704427f 2 15 000 0
+rec 1 1 1 3307045a500704522f 2 15 000 0
+rec 1 0 1 3307054aa4070542ca 2 15 000 0
+rec 1 2 1 1007056af9070562c5 2 15 000 0
+rec 1 1 1 3307055a7507055280 2 15 000 0
+rec 1 0 1 3307064a1c07064280 2 15 000 0
+rec 1 1 1 3307065a35070652df 2 15 000 0
+rec 1 0 1 3307074a75070742b0 2 15 000 0
+rec 1 1 1 3307075a5107075203 2 15 000 0
+rec 1 0 1 3307084a0b0708424c 2 15 000 0
+rec 1 2 1 2007086ac507086248 2 15 000 0
+rec 1 1 1 3307085af807085217 2 15 000 0
+rec 1 0 1 3307094a94070942a2 2 15 000 0
+rec 1 1 1 3307095a6e07095234 2 15 000 0
+rec 1 0 1 33070a4aa0070a42ab 2 15 000 0
+rec 1 1 1 33070a5ad8070a528b 2 15 000 0
+rec 1 0 1 33070b4aca070b42a2 2 15 000 0
+rec 1 1 1 33070b5a41070b5239 2 15 000 0
+rec 1 0 1 33070c4a1a070c4276 2 15 000 0
+rec 1 1 1 33070c5af1070c523a 2 15 000 0
+rec 1 0 1 33070d4ac2070d4210 2 15 000 0
+rec 1 3 1 10070d7a74070d72c5 2 15 000 0
+rec 1 1 1 33070d5ab7070d52db 2 15 000 0
+rec 1 0 1 33070e4ae3070e4276 2 15 000 0
+rec 1 1 1 33070e5a89070e526c 2 15 000 0
+rec 1 0 1 33070f4a8a070f4298 2 15 000 0
+rec 1 1 1 33070f5a4a070f52b8 2 15 000 0
+rec 1 0 1 3307104a360710426b 2 15 000 0
+rec 1 1 1 3307105ab807105221 2 15 000 0
+rec 1 0 1 3307114a9a071142cb 2 15 000 0
+rec 1 2 1 1007116ad3071162c5 2 15 000 0
+rec 1 1 1 3307115aaf0711523c 2 15 000 0
+rec 1 0 1 3307124a6d0712423c 2 15 000 0
+rec 1 1 1 3307125a0207125210 2 15 000 0
+rec 1 0 1 3007134a28071342c5 2 15 000 0
+rec 1 1 1 3307135a87071352fc 2 15 000 0
+rec 1 0 1 3307144a65071442c4 2 15 000 0
+rec 1 3 1 1007147a3e071472c5 2 15 000 0
+rec 1 1 1 3307145a77071452ca 2 15 000 0
+rec 1 0 1 3307154a6c07154292 2 15 000 0
+rec 1 1 1 3307155ac5071552b6 2 15 000 0
+rec 1 0 1 3307164a6807164272 2 15 000 0
+rec 1 2 1 1007166a58071662c5 2 15 000 0
+rec 1 1 1 3007165a90071652c5 2 15 000 0
+rec 1 0 1 3307174a6e07174260 2 15 000 0
+rec 1 2 1 1007176a12071762c5 2 15 000 0
+rec 1 1 1 3307175a3c07175217 2 15 000 0
+rec 1 0 1 3307184a00071842c4 2 15 000 0
+rec 1 1 1 3307185ade07185232 2 15 000 0
+rec 1 0 1 3307194a5b071942b1 2 15 000 0
+rec 1 1 1 3307195ab7071952de 2 15 000 0
+rec 1 0 1 33071a4aba071a422e 2 15 000 0
+rec 1 1 1 33071a5ab4071a5208 2 15 000 0
+rec 1 0 1 30071b4a22071b42c5 2 15 000 0
+rec 1 1 1 33071b5a6e071b529c 2 15 000 0
+rec 1 0 1 33071c4a3c071c422b 2 15 000 0
+rec 1 3 1 10071c7ae5071c72c5 2 15 000 0
+rec 1 1 1 33071c5a19071c5218 2 15 000 0
+rec 1 0 1 33071d4a3d071d42d8 2 15 000 0
+rec 1 1 1 33071d5a3d071d52cb 2 15 000 0
+rec 1 0 1 33071e4add071e42ab 2 15 000 0
+rec 1 1 1 33071e5ae7071e5289 2 15 000 0
+rec 1 0 1 33071f4aa7071f42a3 2 15 000 0
+rec 1 1 1 33071f5a57071f5244 2 15 000 0
+rec 1 0 1 3307204ac9072042db 2 15 000 0
+rec 2 5 1 00000000000888acce 2 15 000 0
+rec 2 1 1 000000000008888cce 2 15 000 0
+rec 2 3 1 000000000008889cce 2 15 000 0
+rec 1 1 1 3307205afa07205231 2 15 000 0
+rec 2 6 1 00000000000888b4ce 2 15 000 0
+rec 2 0 1 0000000000088884ce 2 15 000 0
+rec 1 0 1 330111119901111099 2 15 000 0
+rec 2 4 1 00000000000888a4ce 2 15 000 0
+rec 2 7 1 00000000000888bcce 2 15 000 0
+rec 2 2 1 0000000000088894ce 2 15 000 0
+rec 1 1 1 330111139901111299 2 15 000 0
+rec 1 0 1 3307214a0007214200 2 15 000 0
+rec 1 1 1 3307215a0007215200 2 15 000 0
+rec 1 0 1 3307224a0007224200 2 15 000 0
+rec 1 1 1 3307225a0007225200 2 15 000 0
+rec 1 0 1 3307234a0007234200 2 15 000 0
+rec 1 1 1 3307235a0007235200 2 15 000 0
+rec 1 0 1 3307244a8d072442ad 2 15 000 0
+rec 1 1 1 3307245aae07245264 2 15 000 0
+rec 1 0 1 3007254a83072542c5 2 15 000 0
+rec 1 1 1 3307255ac5072552ec 2 15 000 0
+rec 1 0 1 3307264a1f0726428f 2 15 000 0
+rec 1 2 1 1007266a7b072662c5 2 15 000 0
+rec 1 1 1 3307265a41072652f2 2 15 000 0
+rec 1 0 1 3307274a0d07274258 2 15 000 0
+rec 1 2 1 2007276ac507276292 2 15 000 0
+rec 1 1 1 3307275afc072752ec 2 15 000 0
+rec 1 0 1 3307284ab107284277 2 15 000 0
+rec 1 1 1 3307285a9a07285204 2 15 000 0
+rec 1 0 1 3307294a760729426c 2 15 000 0
+rec 1 1 1 3307295a3d0729520e 2 15 000 0
+rec 1 0 1 33072a4afd072a423c 2 15 000 0
+rec 1 1 1 33072a5ab7072a5259 2 15 000 0
+rec 1 0 1 33072b4a49072b423c 2 15 000 0
+rec 1 1 1 33072b5a1b072b526a 2 15 000 0
+rec 1 0 1 33072c4a4c072c4238 2 15 000 0
+rec 1 2 1 10072c6afc072c62c5 2 15 000 0
+rec 1 1 1 33072c5a9f072c52e2 2 15 000 0
+rec 1 0 1 33072d4a4f072d42f7 2 15 000 0
+rec 1 1 1 33072d5a7c072d52e7 2 15 000 0
+rec 1 0 1 33072e4a7f072e4246 2 15 000 0
+rec 1 1 1 33072e5aef072e52ca 2 15 000 0
+rec 1 0 1 3335f833d522d33196 2 15 000 0
+rec 1 1 1 33aac4c015aa30d990 2 15 000 0
+rec 1 0 1 3307304a7b07304288 2 15 000 0
+rec 1 1 1 3307305a060730523e 2 15 000 0
+rec 1 0 1 3307314aae07314258 2 15 000 0
+rec 1 1 1 3307315aea073152ab 2 15 000 0
+rec 1 0 1 3307324a0007324214 2 15 000 0
+rec 1 2 1 1007326ae5073262c5 2 15 000 0
+rec 1 1 1 3307325a04073252f7 2 15 000 0
+rec 1 0 1 3307334a1c07334229 2 15 000 0
+rec 1 1 1 3007335ac5073352c5 2 15 000 0
+rec 1 0 1 3307344aca07344281 2 15 000 0
+rec 1 1 1 3307345af307345270 2 15 000 0
+rec 1 0 1 3307354a3b0735426d 2 15 000 0
+rec 1 1 1 3307355a5b073552a8 2 15 000 0
+rec 1 0 1 3307364aed073642b8 2 15 000 0
+rec 1 1 1 3007365afb073652c5 2 15 000 0
+rec 1 0 1 3307374aa8073742ab 2 15 000 0
+rec 1 1 1 3307375a9c07375294 2 15 000 0
+rec 1 0 1 3307384ad0073842fe 2 15 000 0
+rec 1 1 1 3307385a88073852e5 2 15 000 0
+rec 1 0 1 3307394ab00739422e 2 15 000 0
+rec 1 2 1 1007396a11073962c5 2 15 000 0
+rec 1 1 1 3307395ab007395276 2 15 000 0
+rec 1 0 1 33073a4a64073a4241 2 15 000 0
+rec 1 1 1 33073a5aa9073a522c 2 15 000 0
+rec 1 0 1 33073b4abb073b4242 2 15 000 0
+rec 1 1 1 33073b5ac5073b5209 2 15 000 0
+rec 1 0 1 33073c4ae7073c4282 2 15 000 0
+rec 1 1 1 33073c5aaa073c52bb 2 15 000 0
+rec 1 0 1 33073d4a39073d4218 2 15 000 0
+rec 1 1 1 33073d5a3d073d5207 2 15 000 0
+rec 1 0 1 33073e4ae0073e42c4 2 15 000 0
+rec 1 1 1 33073e5a83073e5218 2 15 000 0
+rec 1 0 1 33073f4a7a073f42f9 2 15 000 0
+rec 1 1 1 33073f5ab4073f5285 2 15 000 0
+rec 1 0 1 3307404a53074042dd 2 15 000 0
+rec 1 1 1 3307405ac4074052e4 2 15 000 0
+rec 1 0 1 3007414a4f074142c5 2 15 000 0
+rec 1 1 1 3307415ac9074152f8 2 15 000 0
+rec 1 0 1 3307424a810742426b 2 15 000 0
+rec 1 1 1 3307425a83074252a9 2 15 000 0
+rec 1 0 1 3307434a930743429b 2 15 000 0
+rec 1 1 1 3307435ac007435264 2 15 000 0
+rec 1 0 1 3307444abd074442c4 2 15 000 0
+rec 1 2 1 2007446ac50744627f 2 15 000 0
+rec 1 3 1 2007447ac50744724d 2 15 000 0
+rec 1 1 1 3307445a7007445272 2 15 000 0
+rec 1 0 1 3307454af9074542ab 2 15 000 0
+rec 1 1 1 3307455a8e07455289 2 15 000 0
+rec 1 0 1 3307464a2907464265 2 15 000 0
+rec 1 1 1 3307465a3b0746526c 2 15 000 0
+rec 1 0 1 3307474ae607474289 2 15 000 0
+rec 1 1 1 3307475a3e074752a4 2 15 000 0
+rec 1 0 1 3307484a7107484234 2 15 000 0
+rec 1 1 1 3307485a41074852df 2 15 000 0
+rec 1 0 1 3307494abd07494260 2 15 000 0
+rec 1 1 1 3307495ae20749529a 2 15 000 0
+rec 1 0 1 33074a4a15074a42d7 2 15 000 0
+rec 1 1 1 33074a5a43074a52fe 2 15 000 0
+rec 1 0 1 33074b4a22074b4209 2 15 000 0
+rec 1 1 1 33074b5a3c074b5237 2 15 000 0
+rec 1 0 1 33074c4ad9074c429f 2 15 000 0
+rec 1 1 1 33074c5a21074c520b 2 15 000 0
+rec 1 0 1 33074d4a80074d42d1 2 15 000 0
+rec 1 1 1 33074d5aaa074d5242 2 15 000 0
+rec 1 0 1 33074e4a76074e426a 2 15 000 0
+rec 1 3 1 20074e7ac5074e723c 2 15 000 0
+rec 1 1 1 33074e5a84074e52bd 2 15 000 0
+rec 1 0 1 33074f4aad074f42ff 2 15 000 0
+rec 1 1 1 33074f5aaf074f5247 2 15 000 0
+rec 1 0 1 3307504a9b07504241 2 15 000 0
+rec 1 1 1 3307505a4f07505221 2 15 000 0
+rec 1 0 1 3307514a3507514239 2 15 000 0
+rec 1 3 1 1007517a4f075172c5 2 15 000 0
+rec 1 1 1 3307515af50751527b 2 15 000 0
+rec 1 0 1 3307524aa5075242e7 2 15 000 0
+rec 1 1 1 3307525a4e075252b4 2 15 000 0
+rec 1 0 1 3307534ad5075342b6 2 15 000 0
+rec 1 1 1 3307535a47075352a3 2 15 000 0
+rec 1 0 1 3307544a5a075442df 2 15 000 0
+rec 1 2 1 2007546ac507546275 2 15 000 0
+rec 1 1 1 3307545ad60754526e 2 15 000 0
+rec 1 0 1 3307554a3a0755420c 2 15 000 0
+rec 1 1 1 3307555a0607555287 2 15 000 0
+rec 1 0 1 3307564a03075642cc 2 15 000 0
+rec 1 1 1 3307565a95075652c2 2 15 000 0
+rec 1 0 1 3307574a4107574216 2 15 000 0
+rec 1 1 1 3307575ad007575245 2 15 000 0
+rec 1 0 1 3007584adb075842c5 2 15 000 0
+rec 1 1 1 3007585af0075852c5 2 15 000 0
+rec 1 0 1 3307594a2f0759423c 2 15 000 0
+rec 1 1 1 3307595a2a07595245 2 15 000 0
+rec 1 0 1 33075a4a5f075a4224 2 15 000 0
+rec 1 1 1 33075a5a3a075a5202 2 15 000 0
+rec 1 0 1 33075b4a52075b42a4 2 15 000 0
+rec 1 1 1 33075b5a16075b52d4 2 15 000 0
+rec 1 0 1 33075c4ae2075c42ac 2 15 000 0
+rec 1 1 1 33075c5ab1075c523e 2 15 000 0
+rec 1 0 1 33075d4a5e075d423c 2 15 000 0
+rec 1 1 1 33075d5a9c075d52d4 2 15 000 0
+rec 1 0 1 33075e4a85075e425d 2 15 000 0
+rec 1 1 1 33075e5ac5075e521d 2 15 000 0
+rec 1 0 1 3363c38773ef37cec4 2 15 000 0
+rec 1 1 1 33ec8bc3415a023f8b 2 15 000 0
+rec 1 0 1 3307604abf076042c3 2 15 000 0
+rec 1 3 1 1007607a3c076072c5 2 15 000 0
+rec 1 1 1 3307605aa00760522f 2 15 000 0
+rec 1 0 1 3307614ac5076142b0 2 15 000 0
+rec 1 1 1 3307615aa80761527a 2 15 000 0
+rec 1 0 1 3307624aea076242e3 2 15 000 0
+rec 1 1 1 3307625a2f07625288 2 15 000 0
+rec 1 0 1 3307634a8807634208 2 15 000 0
+rec 1 1 1 3307635a26076352af 2 15 000 0
+rec 1 0 1 3307644adb0764424a 2 15 000 0
+rec 1 1 1 3307645acb07645261 2 15 000 0
+rec 1 0 1 3307654ac507654262 2 15 000 0
+rec 1 1 1 3307655af107655281 2 15 000 0
+rec 1 0 1 3307664a0f076642a6 2 15 000 0
+rec 1 1 1 3307665aec07665240 2 15 000 0
+rec 1 0 1 3307674afd076742c3 2 15 000 0
+rec 1 2 1 1007676a84076762c5 2 15 000 0
+rec 1 1 1 3307675af90767527a 2 15 000 0
+rec 1 0 1 3307684abc076842b7 2 15 000 0
+rec 1 2 1 1007686a40076862c5 2 15 000 0
+rec 1 1 1 3307685a370768524a 2 15 000 0
+rec 1 0 1 3307694a000769428b 2 15 000 0
+rec 1 1 1 3307695ac507695282 2 15 000 0
+rec 1 0 1 33076a4adb076a4250 2 15 000 0
+rec 1 1 1 33076a5ab6076a52f3 2 15 000 0
+rec 1 0 1 33076b4af4076b4200 2 15 000 0
+rec 1 1 1 33076b5a2e076b5283 2 15 000 0
+rec 1 0 1 33076c4a54076c428c 2 15 000 0
+rec 1 1 1 33076c5ab3076c5282 2 15 000 0
+rec 1 0 1 33076d4a90076d4263 2 15 000 0
+rec 1 1 1 33076d5a3a076d525f 2 15 000 0
+rec 1 0 1 33076e4a85076e4216 2 15 000 0
+rec 1 1 1 33076e5a9f076e529f 2 15 000 0
+rec 1 0 1 33076f4ac9076f42d7 2 15 000 0
+rec 1 3 1 10076f7a3c076f72c5 2 15 000 0
+rec 1 1 1 30076f5a1a076f52c5 2 15 000 0
+rec 1 0 1 3307704a080770429c 2 15 000 0
+rec 1 1 1 3007705a09077052c5 2 15 000 0
+rec 1 0 1 3307714a0607714248 2 15 000 0
+rec 1 1 1 3307715acd07715279 2 15 000 0
+rec 1 0 1 3307724a81077242a6 2 15 000 0
+rec 1 1 1 3307725a74077252ab 2 15 000 0
+rec 1 0 1 3307734a67077342e9 2 15 000 0
+rec 1 1 1 3307735ace0773521f 2 15 000 0
+rec 1 0 1 3307744afc077442e5 2 15 000 0
+rec 1 1 1 3307745a4d07745202 2 15 000 0
+rec 1 0 1 3307754aac07754225 2 15 000 0
+rec 1 3 1 2007757ac5077572f7 2 15 000 0
+rec 1 1 1 3307755af907755227 2 15 000 0
+rec 1 0 1 3307764a9707764279 2 15 000 0
+rec 1 1 1 3307765a59077652d5 2 15 000 0
+rec 1 0 1 3307774af307774204 2 15 000 0
+rec 1 1 1 3307775a4107775258 2 15 000 0
+rec 1 0 1 3307784ac60778421d 2 15 000 0
+rec 1 1 1 3307785ab307785271 2 15 000 0
+rec 1 0 1 3307794ae70779423c 2 15 000 0
+rec 1 2 1 2007796ac50779629b 2 15 000 0
+rec 1 1 1 3307795a200779525e 2 15 000 0
+rec 1 0 1 33077a4a58077a4259 2 15 000 0
+rec 1 1 1 33077a5a2b077a5270 2 15 000 0
+rec 1 0 1 33077b4ad8077b421d 2 15 000 0
+rec 1 1 1 33077b5aac077b5252 2 15 000 0
+rec 1 0 1 33077c4a3c077c4265 2 15 000 0
+rec 1 1 1 33077c5a9b077c52a3 2 15 000 0
+rec 1 0 1 33077d4a04077d4200 2 15 000 0
+rec 1 1 1 33077d5ae2077d5284 2 15 000 0
+rec 1 0 1 33077e4ac5077e423c 2 15 000 0
+rec 1 1 1 33077e5aed077e523c 2 15 000 0
+rec 1 0 1 33077f4a65077f4225 2 15 000 0
+rec 1 1 1 33077f5a4d077f5248 2 15 000 0
+rec 1 0 1 3307834a940783427b 2 15 000 0
+rec 1 1 1 3307835ac5078352e0 2 15 000 0
+rec 1 0 1 3307844a7d078442d2 2 15 000 0
+rec 1 1 1 3307845aa307845248 2 15 000 0
+rec 1 0 1 3307854aee078542f4 2 15 000 0
+rec 1 2 1 2007856ac50785623c 2 15 000 0
+rec 1 1 1 3307855a1f07855206 2 15 000 0
+rec 1 0 1 3307864a680786428b 2 15 000 0
+rec 1 1 1 3307865a140786525d 2 15 000 0
+rec 1 0 1 3307874a3c07874217 2 15 000 0
+rec 1 3 1 1007877a5a078772c5 2 15 000 0
+rec 1 1 1 3007875aba078752c5 2 15 000 0
+rec 1 0 1 3307884a15078842eb 2 15 000 0
+rec 1 3 1 1007887af0078872c5 2 15 000 0
+rec 1 1 1 3307885a59078852f9 2 15 000 0
+rec 1 0 1 3307894ae507894246 2 15 000 0
+rec 1 2 1 1007896a75078962c5 2 15 000 0
+rec 1 1 1 3307895aef07895265 2 15 000 0
+rec 1 0 1 33078a4aea078a42d9 2 15 000 0
+rec 1 1 1 33078a5add078a528f 2 15 000 0
+rec 1 0 1 33078b4a34078b428a 2 15 000 0
+rec 1 1 1 33078b5acb078b520c 2 15 000 0
+rec 1 0 1 33078c4a9d078c420e 2 15 000 0
+rec 1 1 1 33078c5a40078c525e 2 15 000 0
+rec 1 0 1 33078d4a45078d428c 2 15 000 0
+rec 1 1 1 33078d5af6078d529e 2 15 000 0
+rec 1 0 1 336a6f65c1167c0d7d 2 15 000 0
+rec 1 1 1 337f4747e591f4e901 2 15 000 0
+rec 1 0 1 33078f4ac5078f42f8 2 15 000 0
+rec 1 1 1 33078f5a15078f52b4 2 15 000 0
+rec 1 0 1 3307904a6e079042dc 2 15 000 0
+rec 1 1 1 3307905a4507905272 2 15 000 0
+rec 1 0 1 3307914a3107914276 2 15 000 0
+rec 1 1 1 3307915a7a079152f5 2 15 000 0
+rec 1 0 1 3307924a05079242e4 2 15 000 0
+rec 1 1 1 3307925a4207925281 2 15 000 0
+rec 1 0 1 3007934a29079342c5 2 15 000 0
+rec 1 1 1 3307935a9707935213 2 15 000 0
+rec 1 0 1 3307944a5e0794429e 2 15 000 0
+rec 1 1 1 3307945a89079452f0 2 15 000 0
+rec 1 0 1 3307954ab9079542dc 2 15 000 0
+rec 1 1 1 3307955a710795526b 2 15 000 0
+rec 1 0 1 3307964a5e07964236 2 15 000 0
+rec 1 3 1 2007967ac5079672ef 2 15 000 0
+rec 1 1 1 3307965a7f0796520a 2 15 000 0
+rec 1 0 1 3307974adf079742da 2 15 000 0
+rec 1 1 1 3307975ad5079752b3 2 15 000 0
+rec 1 0 1 3307984ae2079842d6 2 15 000 0
+rec 1 1 1 3307985a39079852f2 2 15 000 0
+rec 1 0 1 3307994ac707994261 2 15 000 0
+rec 1 1 1 3307995ac207995249 2 15 000 0
+rec 1 0 1 33079a4a02079a4265 2 15 000 0
+rec 1 1 1 33079a5af8079a523f 2 15 000 0
+rec 1 0 1 33079b4a00079b4219 2 15 000 0
+rec 1 1 1 33079b5a94079b52a7 2 15 000 0
+rec 1 0 1 33079c4abe079c42df 2 15 000 0
+rec 1 1 1 33079c5af7079c529c 2 15 000 0
+rec 1 0 1 33079d4ab2079d4273 2 15 000 0
+rec 1 1 1 33079d5a05079d525c 2 15 000 0
+rec 1 0 1 33079e4aa4079e425f 2 15 000 0
+rec 1 1 1 33079e5aa7079e52bd 2 15 000 0
+rec 1 0 1 33079f4a3c079f427e 2 15 000 0
+rec 1 1 1 33079f5ac5079f5297 2 15 000 0
+rec 1 0 1 3307a04ab007a042ee 2 15 000 0
+rec 1 1 1 3307a05ac507a05295 2 15 000 0
+rec 1 0 1 3307a14a0407a1428a 2 15 000 0
+rec 1 1 1 3307a15a3007a15275 2 15 000 0
+rec 1 0 1 3307a24ac507a242b9 2 15 000 0
+rec 1 3 1 1007a27a9f07a272c5 2 15 000 0
+rec 1 1 1 3307a25a4907a2524d 2 15 000 0
+rec 1 0 1 3307a34afd07a342ba 2 15 000 0
+rec 1 1 1 3307a35aba07a352aa 2 15 000 0
+rec 1 0 1 3307a44a0e07a44283 2 15 000 0
+rec 1 1 1 3307a45af807a45241 2 15 000 0
+rec 1 0 1 3307a54a3407a54216 2 15 000 0
+rec 1 1 1 3307a55ac507a55242 2 15 000 0
+rec 1 0 1 3307a64a9507a64253 2 15 000 0
+rec 1 1 1 3307a65a2e07a6527e 2 15 000 0
+rec 1 0 1 3307a74acd07a74225 2 15 000 0
+rec 1 1 1 3307a75a8d07a75251 2 15 000 0
+rec 1 0 1 3307a84ad907a842a2 2 15 000 0
+rec 1 1 1 3307a85a0a07a852ad 2 15 000 0
+rec 1 0 1 3307a94ad207a9425b 2 15 000 0
+rec 1 1 1 3307a95afc07a95293 2 15 000 0
+rec 1 0 1 3307aa4a3c07aa42b0 2 15 000 0
+rec 1 1 1 3307aa5a6107aa5274 2 15 000 0
+rec 1 0 1 3307ab4a6807ab42ff 2 15 000 0
+rec 1 1 1 3307ab5a2e07ab5273 2 15 000 0
+rec 1 0 1 3307ac4a8e07ac420d 2 15 000 0
+rec 1 1 1 3307ac5a8607ac52f0 2 15 000 0
+rec 1 0 1 3007ad4aca07ad42c5 2 15 000 0
+rec 1 1 1 3307ad5a6e07ad520b 2 15 000 0
+rec 1 0 1 3307ae4a9807ae42ee 2 15 000 0
+rec 1 1 1 3307ae5a8507ae526d 2 15 000 0
+rec 1 0 1 3307af4a0307af4243 2 15 000 0
+rec 1 1 1 3307af5a1607af5268 2 15 000 0
+rec 1 0 1 3307b04aa407b0429f 2 15 000 0
+rec 1 3 1 1007b07ab507b072c5 2 15 000 0
+rec 1 1 1 3307b05a9307b052a9 2 15 000 0
+rec 1 0 1 3307b14a8107b14270 2 15 000 0
+rec 1 1 1 3307b15adf07b15267 2 15 000 0
+rec 1 0 1 3307b24a7a07b242ea 2 15 000 0
+rec 1 1 1 3307b25afc07b25270 2 15 000 0
+rec 1 0 1 3307b34a7907b3427a 2 15 000 0
+rec 1 1 1 3307b35a5007b352b0 2 15 000 0
+rec 1 0 1 3307b44a9707b4426d 2 15 000 0
+rec 1 1 1 3307b45a0c07b45261 2 15 000 0
+rec 1 0 1 3307b54a9507b5427e 2 15 000 0
+rec 1 1 1 3307b55a3c07b5523c 2 15 000 0
+rec 1 0 1 3307b64a8d07b642f7 2 15 000 0
+rec 1 1 1 3307b65a3c07b65217 2 15 000 0
+rec 1 0 1 3307b74ac507b74248 2 15 000 0
+rec 1 1 1 3307b75aac07b7523a 2 15 000 0
+rec 1 0 1 3307b84a4d07b842f9 2 15 000 0
+rec 1 1 1 3307b85a8907b8523c 2 15 000 0
+rec 1 0 1 3307b94aec07b94273 2 15 000 0
+rec 1 1 1 3307b95a9b07b9523c 2 15 000 0
+rec 1 0 1 3307ba4a0407ba4202 2 15 000 0
+rec 1 1 1 3307ba5a1c07ba5297 2 15 000 0
+rec 1 0 1 3307bb4ae007bb42d8 2 15 000 0
+rec 1 3 1 1007bb7a3d07bb72c5 2 15 000 0
+rec 1 1 1 3307bb5a8507bb524b 2 15 000 0
+rec 1 0 1 3307bc4a3007bc4294 2 15 000 0
+rec 1 1 1 3307bc5a7007bc523c 2 15 000 0
+rec 1 0 1 3307bd4af107bd42ed 2 15 000 0
+rec 1 1 1 3307bd5a1307bd52c4 2 15 000 0
+rec 1 0 1 330e41523b801a91f6 2 15 000 0
+rec 2 5 1 00000000001088acce 2 15 000 0
+rec 2 1 1 000000000010888cce 2 15 000 0
+rec 2 3 1 000000000010889cce 2 15 000 0
+rec 1 1 1 33fbb217d5eafdad9d 2 15 000 0
+rec 2 6 1 00000000001088b4ce 2 15 000 0
+rec 2 0 1 0000000000108884ce 2 15 000 0
+rec 1 0 1 330211119902111099 2 15 000 0
+rec 2 4 1 00000000001088a4ce 2 15 000 0
+rec 2 7 1 00000000001088bcce 2 15 000 0
+rec 2 2 1 0000000000108894ce 2 15 000 0
+rec 1 1 1 330211139902111299 2 15 000 0
+rec 1 0 1 3307bf4a0007bf4200 2 15 000 0
+rec 1 1 1 3307bf5a0007bf5200 2 15 000 0
+rec 1 0 1 3307c04a0007c04200 2 15 000 0
+rec 1 1 1 3307c05a0007c05200 2 15 000 0
+rec 1 0 1 3307c14a0007c14200 2 15 000 0
+rec 1 1 1 3307c15a0007c15200 2 15 000 0
+rec 1 0 1 3307c24a8f07c2427a 2 15 000 0
+rec 1 1 1 3307c25a8b07c252fd 2 15 000 0
+rec 1 0 1 3307c34ac507c342d6 2 15 000 0
+rec 1 1 1 3307c35a2007c35205 2 15 000 0
+rec 1 0 1 3307c44acf07c44223 2 15 000 0
+rec 1 1 1 3307c45ab207c4525f 2 15 000 0
+rec 1 0 1 3307c54a2c07c54275 2 15 000 0
+rec 1 1 1 3307c55a0507c5525d 2 15 000 0
+rec 1 0 1 3307c64adc07c6429d 2 15 000 0
+rec 1 1 1 3307c65a3707c652f5 2 15 000 0
+rec 1 0 1 3307c74a8c07c742cb 2 15 000 0
+rec 1 1 1 3307c75a8407c7521a 2 15 000 0
+rec 1 0 1 3307c84a5307c8426b 2 15 000 0
+rec 1 1 1 3307c85a6c07c85265 2 15 000 0
+rec 1 0 1 3307c94a7c07c9421f 2 15 000 0
+rec 1 2 1 2007c96ac507c96240 2 15 000 0
+rec 1 1 1 3307c95ac507c952d8 2 15 000 0
+rec 1 0 1 3307ca4a9d07ca4216 2 15 000 0
+rec 1 2 1 2007ca6ac507ca6227 2 15 000 0
+rec 1 1 1 3307ca5a9a07ca526d 2 15 000 0
+rec 1 0 1 3007cb4a4807cb42c5 2 15 000 0
+rec 1 1 1 3307cb5a3c07cb521c 2 15 000 0
+rec 1 0 1 3307cc4a7a07cc42e6 2 15 000 0
+rec 1 1 1 3307cc5a6407cc52f5 2 15 000 0
+rec 1 0 1 3307cd4a8307cd425e 2 15 000 0
+rec 1 1 1 3307cd5aca07cd520b 2 15 000 0
+rec 1 0 1 3307ce4a5207ce4267 2 15 000 0
+rec 1 1 1 3307ce5ab407ce527b 2 15 000 0
+rec 1 0 1 3007cf4aee07cf42c5 2 15 000 0
+rec 1 1 1 3307cf5a7407cf52ed 2 15 000 0
+rec 1 0 1 3307d04a3c07d04282 2 15 000 0
+rec 1 1 1 3007d05a5e07d052c5 2 15 000 0
+rec 1 0 1 3007d14aad07d142c5 2 15 000 0
+rec 1 1 1 3307d15ac507d15230 2 15 000 0
+rec 1 0 1 3307d24a0307d24292 2 15 000 0
+rec 1 1 1 3307d25a0907d25202 2 15 000 0
+rec 1 0 1 3307d34ace07d34274 2 15 000 0
+rec 1 1 1 3307d35a2607d352ff 2 15 000 0
+rec 1 0 1 3307d44a7107d4428f 2 15 000 0
+rec 1 1 1 3307d45a3c07d4524c 2 15 000 0
+rec 1 0 1 3307d54aab07d54251 2 15 000 0
+rec 1 1 1 3307d55adb07d5524b 2 15 000 0
+rec 1 0 1 3307d64a2407d642d9 2 15 000 0
+rec 1 2 1 2007d66ac507d66236 2 15 000 0
+rec 1 1 1 3307d65a3907d652ae 2 15 000 0
+rec 1 0 1 3307d74a5007d74297 2 15 000 0
+rec 1 1 1 3307d75af107d7525f 2 15 000 0
+rec 1 0 1 3307d84a8607d84298 2 15 000 0
+rec 1 3 1 3007d87ac507d872c5 2 15 000 0
+rec 1 1 1 3307d85a4407d8524a 2 15 000 0
+rec 1 0 1 3307d94a1807d942f1 2 15 000 0
+rec 1 3 1 2007d97ac507d9720d 2 15 000 0
+rec 1 1 1 3307d95aee07d95200 2 15 000 0
+rec 1 0 1 3307da4a8407da42bd 2 15 000 0
+rec 1 1 1 3307da5a9007da521a 2 15 000 0
+rec 1 0 1 3307db4a5e07db42f4 2 15 000 0
+rec 1 1 1 3307db5afa07db525c 2 15 000 0
+rec 1 0 1 3307dc4a7c07dc42bd 2 15 000 0
+rec 1 1 1 3307dc5a8207dc52a8 2 15 000 0
+rec 1 0 1 3307dd4a4807dd4219 2 15 000 0
+rec 1 1 1 3307dd5a8107dd5271 2 15 000 0
+rec 1 0 1 3307de4ae707de4264 2 15 000 0
+rec 1 1 1 3307de5abc07de5269 2 15 000 0
+rec 1 0 1 3307df4ae907df4281 2 15 000 0
+rec 1 1 1 3307df5a1a07df5236 2 15 000 0
+rec 1 0 1 3307e04af607e04232 2 15 000 0
+rec 1 1 1 3307e05ac507e052cc 2 15 000 0
+rec 1 0 1 3307e14ac607e14232 2 15 000 0
+rec 1 1 1 3307e15ab207e152cf 2 15 000 0
+rec 1 0 1 3307e24a0607e24252 2 15 000 0
+rec 1 1 1 3307e25aa807e25203 2 15 000 0
+rec 1 0 1 3307e34a5c07e34218 2 15 000 0
+rec 1 1 1 3007e35ade07e352c5 2 15 000 0
+rec 1 0 1 3307e44a4807e4424d 2 15 000 0
+rec 1 1 1 3307e45a3107e45274 2 15 000 0
+rec 1 0 1 3307e54ad907e542e7 2 15 000 0
+rec 1 1 1 3307e55ac907e5528b 2 15 000 0
+rec 1 0 1 3307e64a3507e64234 2 15 000 0
+rec 1 1 1 3307e65a0607e65256 2 15 000 0
+rec 1 0 1 3307e74a3507e742e6 2 15 000 0
+rec 1 1 1 3307e75a0b07e75214 2 15 000 0
+rec 1 0 1 3307e84aa107e8428b 2 15 000 0
+rec 1 3 1 1007e87a3c07e872c5 2 15 000 0
+rec 1 1 1 3307e85ac207e85224 2 15 000 0
+rec 1 0 1 3307e94a9207e94265 2 15 000 0
+rec 1 1 1 3307e95a8c07e95207 2 15 000 0
+rec 1 0 1 3307ea4af007ea4257 2 15 000 0
+rec 1 1 1 3307ea5abf07ea5276 2 15 000 0
+rec 1 0 1 3307eb4aea07eb423c 2 15 000 0
+rec 1 1 1 3307eb5af307eb52da 2 15 000 0
+rec 1 0 1 3307ec4a8207ec4260 2 15 000 0
+rec 1 1 1 3307ec5adf07ec520a 2 15 000 0
+rec 1 0 1 333a5f2710fd0ee844 2 15 000 0
+rec 1 1 1 330b7fe94ee99963e0 2 15 000 0
+rec 1 0 1 3307ee4a3807ee42e2 2 15 000 0
+rec 1 1 1 3307ee5aba07ee52d4 2 15 000 0
+rec 1 0 1 3307ef4a3d07ef426e 2 15 000 0
+rec 1 1 1 3307ef5aba07ef52ad 2 15 000 0
+rec 1 0 1 3307f04af307f04225 2 15 000 0
+rec 1 1 1 3307f05a1d07f0528c 2 15 000 0
+rec 1 0 1 3307f14a5707f14207 2 15 000 0
+rec 1 1 1 3307f15a7507f15209 2 15 000 0
+rec 1 0 1 3307f24a6807f242eb 2 15 000 0
+rec 1 2 1 1007f26a3507f262c5 2 15 000 0
+rec 1 3 1 1007f27a8307f272c5 2 15 000 0
+rec 1 1 1 3307f25a7707f25286 2 15 000 0
+rec 1 0 1 3307f34aa807f3425e 2 15 000 0
+rec 1 1 1 3307f35ac507f352f7 2 15 000 0
+rec 1 0 1 3307f44ab007f4424e 2 15 000 0
+rec 1 2 1 2007f46ac507f4628b 2 15 000 0
+rec 1 1 1 3307f45a2f07f452cc 2 15 000 0
+rec 1 0 1 3307f54a3a07f5422f 2 15 000 0
+rec 1 1 1 3307f55adf07f552ae 2 15 000 0
+rec 1 0 1 3307f64a1b07f642c4 2 15 000 0
+rec 1 2 1 1007f66a7907f662c5 2 15 000 0
+rec 1 1 1 3307f65a3c07f6529a 2 15 000 0
+rec 1 0 1 3307f74a7c07f7424f 2 15 000 0
+rec 1 1 1 3307f75ac407f7523c 2 15 000 0
+rec 1 0 1 3307f84ac507f842d5 2 15 000 0
+rec 1 2 1 1007f86a8c07f862c5 2 15 000 0
+rec 1 1 1 3307f85afa07f85253 2 15 000 0
+rec 1 0 1 3307f94a7c07f94276 2 15 000 0
+rec 1 1 1 3307f95a1607f952e2 2 15 000 0
+rec 1 0 1 3307fa4ac907fa42fc 2 15 000 0
+rec 1 1 1 3307fa5add07fa52ce 2 15 000 0
+rec 1 0 1 3307fb4a2007fb42fb 2 15 000 0
+rec 1 1 1 3307fb5abe07fb522e 2 15 000 0
+rec 1 0 1 3307fc4a2807fc4205 2 15 000 0
+rec 1 1 1 3307fc5a0f07fc526b 2 15 000 0
+rec 1 0 1 3307fd4a2c07fd42f5 2 15 000 0
+rec 1 3 1 2007fd7ac507fd7270 2 15 000 0
+rec 1 1 1 3307fd5adf07fd5217 2 15 000 0
+rec 1 0 1 3307fe4ac607fe4241 2 15 000 0
+rec 1 1 1 3307fe5abc07fe521f 2 15 000 0
+rec 1 0 1 3307ff4af807ff4210 2 15 000 0
+rec 1 1 1 3307ff5aeb07ff5239 2 15 000 0
+rec 1 0 1 3308004a860800429f 2 15 000 0
+rec 1 2 1 2008006ac508006286 2 15 000 0
+rec 1 1 1 3308005aaa08005231 2 15 000 0
+rec 1 0 1 3308014ad4080142a6 2 15 000 0
+rec 1 1 1 3308015af3080152ae 2 15 000 0
+rec 1 0 1 3308024a6e080242f2 2 15 000 0
+rec 1 1 1 3308025a75080252a2 2 15 000 0
+rec 1 0 1 3308034a0d0803423c 2 15 000 0
+rec 1 1 1 3308035a3f080352b0 2 15 000 0
+rec 1 0 1 3308044aae0804429a 2 15 000 0
+rec 1 2 1 1008046a89080462c5 2 15 000 0
+rec 1 1 1 3308045a3708045290 2 15 000 0
+rec 1 0 1 3308054aff08054229 2 15 000 0
+rec 1 1 1 3308055ac708055259 2 15 000 0
+rec 1 0 1 3308064ad908064220 2 15 000 0
+rec 1 1 1 3308065a2e080652a5 2 15 000 0
+rec 1 0 1 3308074a6208074261 2 15 000 0
+rec 1 3 1 2008077ac508077245 2 15 000 0
+rec 1 1 1 3308075a46080752c8 2 15 000 0
+rec 1 0 1 3308084a3208084213 2 15 000 0
+rec 1 1 1 3308085a3b08085287 2 15 000 0
+rec 1 0 1 3308094ac508094221 2 15 000 0
+rec 1 1 1 3308095ac5080952d4 2 15 000 0
+rec 1 0 1 33080a4a69080a42e8 2 15 000 0
+rec 1 1 1 33080a5a75080a52d4 2 15 000 0
+rec 1 0 1 33080b4a37080b427b 2 15 000 0
+rec 1 1 1 33080b5aa4080b52b1 2 15 000 0
+rec 1 0 1 30080c4a24080c42c5 2 15 000 0
+rec 1 1 1 33080c5abb080c5213 2 15 000 0
+rec 1 0 1 33080d4a90080d4250 2 15 000 0
+rec 1 1 1 30080d5ab0080d52c5 2 15 000 0
+rec 1 0 1 3308114ab5081142f7 2 15 000 0
+rec 1 1 1 3308115a4e081152b1 2 15 000 0
+rec 1 0 1 3308124a0f081242c8 2 15 000 0
+rec 1 1 1 3308125a3c081252bb 2 15 000 0
+rec 1 0 1 3308134a69081342ee 2 15 000 0
+rec 1 2 1 2008136ac5081362b5 2 15 000 0
+rec 1 1 1 3308135a5d0813528c 2 15 000 0
+rec 1 0 1 3308144ae30814423c 2 15 000 0
+rec 1 1 1 3308145a7908145267 2 15 000 0
+rec 1 0 1 3308154a7d081542f9 2 15 000 0
+rec 1 1 1 3308155a0b08155284 2 15 000 0
+rec 1 0 1 3308164acc0816420f 2 15 000 0
+rec 1 1 1 3308165ac50816523a 2 15 000 0
+rec 1 0 1 3308174a5808174264 2 15 000 0
+rec 1 1 1 3308175abf081752e4 2 15 000 0
+rec 1 0 1 3308184a20081842f1 2 15 000 0
+rec 1 1 1 3308185aeb08185205 2 15 000 0
+rec 1 0 1 3308194a09081942b4 2 15 000 0
+rec 1 3 1 1008197ab7081972c5 2 15 000 0
+rec 1 1 1 3308195a0708195268 2 15 000 0
+rec 1 0 1 33081a4ad2081a423c 2 15 000 0
+rec 1 1 1 33081a5a68081a52d0 2 15 000 0
+rec 1 0 1 33081b4adb081b4284 2 15 000 0
+rec 1 2 1 20081b6ac5081b6218 2 15 000 0
+rec 1 1 1 33081b5a3e081b52ad 2 15 000 0
+rec 1 0 1 330cca9e8f52378da0 2 15 000 0
+rec 1 1 1 3329a4f99036c766ba 2 15 000 0
+rec 1 0 1 33081d4a63081d42b6 2 15 000 0
+rec 1 1 1 33081d5a15081d525e 2 15 000 0
+rec 1 0 1 33081e4aec081e427f 2 15 000 0
+rec 1 1 1 33081e5a75081e5218 2 15 000 0
+rec 1 0 1 33081f4a5f081f42a8 2 15 000 0
+rec 1 1 1 33081f5a0f081f5290 2 15 000 0
+rec 1 0 1 3308204a8308204214 2 15 000 0
+rec 1 1 1 3308205ac80820523a 2 15 000 0
+rec 1 0 1 3308214ae3082142f0 2 15 000 0
+rec 1 1 1 3308215ab3082152d5 2 15 000 0
+rec 1 0 1 3308224a2c082242a0 2 15 000 0
+rec 1 1 1 3308225a36082252ad 2 15 000 0
+rec 1 0 1 3308234a9308234275 2 15 000 0
+rec 1 1 1 3308235ad908235231 2 15 000 0
+rec 1 0 1 3308244a7c082442ec 2 15 000 0
+rec 1 1 1 3308245a88082452c2 2 15 000 0
+rec 1 0 1 3308254ad90825429b 2 15 000 0
+rec 1 1 1 3308255aaa082552e3 2 15 000 0
+rec 1 0 1 3308264a88082642d7 2 15 000 0
+rec 1 1 1 3308265adf08265272 2 15 000 0
+rec 1 0 1 3308274a7608274280 2 15 000 0
+rec 1 1 1 3308275ad40827525b 2 15 000 0
+rec 1 0 1 3308284a1308284231 2 15 000 0
+rec 1 1 1 3308285a5b082852a7 2 15 000 0
+rec 1 0 1 3308294a8e082942f6 2 15 000 0
+rec 1 3 1 2008297ac508297282 2 15 000 0
+rec 1 1 1 3308295af1082952c2 2 15 000 0
+rec 1 0 1 33082a4a0c082a4229 2 15 000 0
+rec 1 1 1 33082a5a14082a52ff 2 15 000 0
+rec 1 0 1 33082b4a21082b4212 2 15 000 0
+rec 1 1 1 33082b5a97082b5292 2 15 000 0
+rec 1 0 1 33082c4a9a082c4219 2 15 000 0
+rec 1 1 1 33082c5aef082c529b 2 15 000 0
+rec 1 0 1 33082d4ab2082d423c 2 15 000 0
+rec 1 1 1 33082d5aff082d525d 2 15 000 0
+rec 1 0 1 33082e4afb082e42e8 2 15 000 0
+rec 1 1 1 33082e5ad3082e522a 2 15 000 0
+rec 1 0 1 33082f4a32082f4223 2 15 000 0
+rec 1 1 1 33082f5ad4082f5289 2 15 000 0
+rec 1 0 1 3308304ae6083042d6 2 15 000 0
+rec 1 1 1 3308305a00083052a7 2 15 000 0
+rec 1 0 1 3308314a6b08314220 2 15 000 0
+rec 1 1 1 3308315ac4083152d7 2 15 000 0
+rec 1 0 1 3308324aab083242a7 2 15 000 0
+rec 1 1 1 3308325a9e083252e6 2 15 000 0
+rec 1 0 1 3308334ad708334204 2 15 000 0
+rec 1 1 1 3308335aeb08335236 2 15 000 0
+rec 1 0 1 3308344aef08344234 2 15 000 0
+rec 1 1 1 3308345a5e08345270 2 15 000 0
+rec 1 0 1 3308354a72083542d7 2 15 000 0
+rec 1 1 1 3308355a5208355241 2 15 000 0
+rec 1 0 1 3308364ab20836424f 2 15 000 0
+rec 1 1 1 3308365a460836521c 2 15 000 0
+rec 1 0 1 3308374a9f0837427d 2 15 000 0
+rec 1 1 1 3308375a4d08375226 2 15 000 0
+rec 1 0 1 3308384a8e083842a9 2 15 000 0
+rec 1 1 1 3308385a02083852bc 2 15 000 0
+rec 1 0 1 3308394a82083942ff 2 15 000 0
+rec 1 1 1 3308395aa70839524f 2 15 000 0
+rec 1 0 1 33083a4abb083a42e9 2 15 000 0
+rec 1 1 1 33083a5a85083a5285 2 15 000 0
+rec 1 0 1 33083b4a86083b42f1 2 15 000 0
+rec 1 1 1 33083b5a08083b5268 2 15 000 0
+rec 1 0 1 33083c4a85083c424a 2 15 000 0
+rec 1 1 1 33083c5ab5083c52b9 2 15 000 0
+rec 1 0 1 33083d4a3c083d4213 2 15 000 0
+rec 1 1 1 33083d5abc083d524d 2 15 000 0
+rec 1 0 1 33083e4a3a083e42b2 2 15 000 0
+rec 1 1 1 33083e5aab083e522f 2 15 000 0
+rec 1 0 1 33083f4a70083f42ca 2 15 000 0
+rec 1 1 1 33083f5a48083f5205 2 15 000 0
+rec 1 0 1 3308404a67084042d8 2 15 000 0
+rec 1 1 1 3308405a5d0840522a 2 15 000 0
+rec 1 0 1 3308414a3c084142fb 2 15 000 0
+rec 1 1 1 3308415af80841528f 2 15 000 0
+rec 1 0 1 3308424abf084242f4 2 15 000 0
+rec 1 1 1 3308425ac50842522e 2 15 000 0
+rec 1 0 1 3308434af4084342ba 2 15 000 0
+rec 1 1 1 3308435aef08435231 2 15 000 0
+rec 1 0 1 3308444a5a084442b0 2 15 000 0
+rec 1 2 1 1008446a13084462c5 2 15 000 0
+rec 1 1 1 3308445a140844527e 2 15 000 0
+rec 1 0 1 3308454a8b0845423c 2 15 000 0
+rec 1 1 1 3308455a1b08455247 2 15 000 0
+rec 1 0 1 3308464a2b084642b3 2 15 000 0
+rec 1 1 1 3308465ac508465290 2 15 000 0
+rec 1 0 1 3308474abd08474260 2 15 000 0
+rec 1 1 1 3308475ac5084752d2 2 15 000 0
+rec 1 0 1 3308484ae308484260 2 15 000 0
+rec 1 1 1 3308485ac808485243 2 15 000 0
+rec 1 0 1 3308494a86084942fb 2 15 000 0
+rec 1 1 1 3308495ab308495293 2 15 000 0
+rec 1 0 1 33084a4a64084a4293 2 15 000 0
+rec 1 1 1 33084a5abc084a52a1 2 15 000 0
+rec 1 0 1 33084b4a75084b4234 2 15 000 0
+rec 1 1 1 33084b5a68084b5225 2 15 000 0
+rec 1 0 1 337b87cfc88adfb236 2 15 000 0
+rec 1 1 1 330c1b1ef09898770f 2 15 000 0
+rec 1 0 1 33084d4a21084d42d4 2 15 000 0
+rec 1 1 1 33084d5a0a084d52d4 2 15 000 0
+rec 1 0 1 33084e4adb084e42a6 2 15 000 0
+rec 1 1 1 33084e5a46084e52e0 2 15 000 0
+rec 1 0 1 33084f4aeb084f428b 2 15 000 0
+rec 1 1 1 33084f5a80084f52ec 2 15 000 0
+rec 1 0 1 3308504a3408504227 2 15 000 0
+rec 1 1 1 3308505ad708505203 2 15 000 0
+rec 1 0 1 3308514a1f08514291 2 15 000 0
+rec 1 1 1 3308515ab00851526c 2 15 000 0
+rec 1 0 1 3308524acb0852428d 2 15 000 0
+rec 1 1 1 3308525ab9085252b8 2 15 000 0
+rec 1 0 1 3308534a13085342f8 2 15 000 0
+rec 1 1 1 3308535a540853523c 2 15 000 0
+rec 1 0 1 3308544ae3085442b3 2 15 000 0
+rec 1 1 1 3308545a2908545283 2 15 000 0
+rec 1 0 1 3308554abd08554297 2 15 000 0
+rec 1 2 1 1008556a09085562c5 2 15 000 0
+rec 1 1 1 3308555afb0855527e 2 15 000 0
+rec 1 0 1 3008564aaa085642c5 2 15 000 0
+rec 1 1 1 3308565a82085652f9 2 15 000 0
+rec 1 0 1 3308574a60085742ef 2 15 000 0
+rec 1 2 1 2008576ac5085762d1 2 15 000 0
+rec 1 1 1 3308575af408575240 2 15 000 0
+rec 1 0 1 3308584af40858420e 2 15 000 0
+rec 1 1 1 3308585a8a08585207 2 15 000 0
+rec 1 0 1 3308594ac808594243 2 15 000 0
+rec 1 1 1 3308595ab8085952b9 2 15 000 0
+rec 1 0 1 33085a4add085a420f 2 15 000 0
+rec 1 1 1 33085a5a5b085a5204 2 15 000 0
+rec 1 0 1 33085b4ab6085b42d5 2 15 000 0
+rec 1 2 1 10085b6a28085b62c5 2 15 000 0
+rec 1 3 1 10085b7a5e085b72c5 2 15 000 0
+rec 1 1 1 33085b5a81085b52c8 2 15 000 0
+rec 1 0 1 33085c4aa3085c42c7 2 15 000 0
+rec 2 5 1 00000000001888acce 2 15 000 0
+rec 2 1 1 000000000018888cce 2 15 000 0
+rec 2 3 1 000000000018889cce 2 15 000 0
+rec 1 1 1 33085c5a81085c5261 2 15 000 0
+rec 2 6 1 00000000001888b4ce 2 15 000 0
+rec 2 0 1 0000000000188884ce 2 15 000 0
+rec 1 0 1 330311119903111099 2 15 000 0
+rec 2 4 1 00000000001888a4ce 2 15 000 0
+rec 2 7 1 00000000001888bcce 2 15 000 0
+rec 2 2 1 0000000000188894ce 2 15 000 0
+rec 1 1 1 330311139903111299 2 15 000 0
+rec 1 0 1 33085d4a00085d4200 2 15 000 0
+rec 1 1 1 33085d5a00085d5200 2 15 000 0
+rec 1 0 1 33085e4a00085e4200 2 15 000 0
+rec 1 1 1 33085e5a00085e5200 2 15 000 0
+rec 1 0 1 33085f4a00085f4200 2 15 000 0
+rec 1 1 1 33085f5a00085f5200 2 15 000 0
+rec 1 0 1 3308604a7108604273 2 15 000 0
+rec 1 1 1 3308605a3b08605249 2 15 000 0
+rec 1 0 1 3308614acf086142b6 2 15 000 0
+rec 1 1 1 3308615af9086152ca 2 15 000 0
+rec 1 0 1 3308624ae9086242ad 2 15 000 0
+rec 1 1 1 3308625af5086252d1 2 15 000 0
+rec 1 0 1 3308634ac408634291 2 15 000 0
+rec 1 3 1 1008637a31086372c5 2 15 000 0
+rec 1 1 1 3308635ac408635259 2 15 000 0
+rec 1 0 1 3308644a4c086442c6 2 15 000 0
+rec 1 1 1 3308645a490864523a 2 15 000 0
+rec 1 0 1 3308654a6d086542c0 2 15 000 0
+rec 1 1 1 3308655ab60865522b 2 15 000 0
+rec 1 0 1 3308664a0b0866424a 2 15 000 0
+rec 1 3 1 1008667ae8086672c5 2 15 000 0
+rec 1 1 1 3308665ac508665270 2 15 000 0
+rec 1 0 1 3308674a7d086742b7 2 15 000 0
+rec 1 1 1 3308675a690867520e 2 15 000 0
+rec 1 0 1 3308684a3c086842d1 2 15 000 0
+rec 1 1 1 3308685a2a08685243 2 15 000 0
+rec 1 0 1 3308694acc08694209 2 15 000 0
+rec 1 1 1 3308695ad808695215 2 15 000 0
+rec 1 0 1 33086a4a81086a421a 2 15 000 0
+rec 1 2 1 20086a6ac5086a6297 2 15 000 0
+rec 1 3 1 20086a7ac5086a72f8 2 15 000 0
+rec 1 1 1 33086a5a39086a525c 2 15 000 0
+rec 1 0 1 30086b4a3c086b42c5 2 15 000 0
+rec 1 1 1 33086b5adb086b5257 2 15 000 0
+rec 1 0 1 33086c4a6a086c429e 2 15 000 0
+rec 1 1 1 33086c5a15086c52e8 2 15 000 0
+rec 1 0 1 33086d4a03086d42b2 2 15 000 0
+rec 1 2 1 10086d6a3c086d62c5 2 15 000 0
+rec 1 3 1 20086d7ac5086d72db 2 15 000 0
+rec 1 1 1 33086d5a15086d524a 2 15 000 0
+rec 1 0 1 33086e4a1a086e4243 2 15 000 0
+rec 1 1 1 33086e5af6086e5224 2 15 000 0
+rec 1 0 1 33086f4a0c086f426d 2 15 000 0
+rec 1 1 1 33086f5a95086f5267 2 15 000 0
+rec 1 0 1 3308704a27087042e0 2 15 000 0
+rec 1 1 1 3308705a9d087052e6 2 15 000 0
+rec 1 0 1 3308714afc0871420d 2 15 000 0
+rec 1 2 1 2008716ac5087162b1 2 15 000 0
+rec 1 1 1 3308715ad80871523f 2 15 000 0
+rec 1 0 1 3308724ae20872429d 2 15 000 0
+rec 1 1 1 3308725ab708725244 2 15 000 0
+rec 1 0 1 3308734a5b08734274 2 15 000 0
+rec 1 1 1 3308735ab708735237 2 15 000 0
+rec 1 0 1 3308744a08087442fb 2 15 000 0
+rec 1 1 1 3308745a1a08745258 2 15 000 0
+rec 1 0 1 3308754adf087542f3 2 15 000 0
+rec 1 1 1 3308755a1808755225 2 15 000 0
+rec 1 0 1 3308764ad0087642d4 2 15 000 0
+rec 1 1 1 3308765aca08765271 2 15 000 0
+rec 1 0 1 3308774a3908774216 2 15 000 0
+rec 1 1 1 3308775ad008775230 2 15 000 0
+rec 1 0 1 3308784a700878427b 2 15 000 0
+rec 1 1 1 3308785a3c087852ee 2 15 000 0
+rec 1 0 1 3308794aba0879422e 2 15 000 0
+rec 1 1 1 3308795a3e08795232 2 15 000 0
+rec 1 0 1 33087a4ac5087a42b6 2 15 000 0
+rec 1 1 1 33087a5a44087a524e 2 15 000 0
+rec 1 0 1 333d1fdf778587c929 2 15 000 0
+rec 1 1 1 33286c2b83905efa22 2 15 000 0
+rec 1 0 1 33087c4af1087c4218 2 15 000 0
+rec 1 1 1 33087c5a64087c52f1 2 15 000 0
+rec 1 0 1 33087d4a86087d427e 2 15 000 0
+rec 1 1 1 33087d5af3087d52bd 2 15 000 0
+rec 1 0 1 33087e4aae087e4256 2 15 000 0
+rec 1 1 1 33087e5ad9087e52c6 2 15 000 0
+rec 1 0 1 33087f4ae6087f4269 2 15 000 0
+rec 1 2 1 10087f6aec087f62c5 2 15 000 0
+rec 1 1 1 33087f5ac5087f5257 2 15 000 0
+rec 1 0 1 3308804a8b08804265 2 15 000 0
+rec 1 1 1 3308805a0108805257 2 15 000 0
+rec 1 0 1 3308814a5f0881425a 2 15 000 0
+rec 1 1 1 3308815a1d088152f9 2 15 000 0
+rec 1 0 1 3308824a7b0882427e 2 15 000 0
+rec 1 1 1 3308825ae2088252be 2 15 000 0
+rec 1 0 1 3308834a950883427f 2 15 000 0
+rec 1 1 1 3308835af80883524c 2 15 000 0
+rec 1 0 1 3308844a3108844215 2 15 000 0
+rec 1 1 1 3308845a5a08845290 2 15 000 0
+rec 1 0 1 3308854a59088542c7 2 15 000 0
+rec 1 1 1 3308855aaa0885523c 2 15 000 0
+rec 1 0 1 3308864a16088642f5 2 15 000 0
+rec 1 1 1 3308865a6f088652dc 2 15 000 0
+rec 1 0 1 3308874a3f088742e4 2 15 000 0
+rec 1 1 1 3308875a2508875213 2 15 000 0
+rec 1 0 1 3008884aed088842c5 2 15 000 0
+rec 1 1 1 3308885a0c08885287 2 15 000 0
+rec 1 0 1 3308894a4a08894223 2 15 000 0
+rec 1 1 1 3308895ad508895202 2 15 000 0
+rec 1 0 1 33088a4abf088a42ae 2 15 000 0
+rec 1 1 1 33088a5a6c088a5232 2 15 000 0
+rec 1 0 1 33088b4a14088b426d 2 15 000 0
+rec 1 1 1 33088b5a79088b52c2 2 15 000 0
+rec 1 0 1 33088c4a51088c423d 2 15 000 0
+rec 1 1 1 33088c5a88088c52ae 2 15 000 0
+rec 1 0 1 30088d4a3c088d42c5 2 15 000 0
+rec 1 1 1 33088d5a3c088d521b 2 15 000 0
+rec 1 0 1 33088e4ad0088e4254 2 15 000 0
+rec 1 1 1 33088e5a8b088e52a1 2 15 000 0
+rec 1 0 1 33088f4aec088f421f 2 15 000 0
+rec 1 1 1 33088f5aa4088f527b 2 15 000 0
+rec 1 0 1 3308904ac50890426c 2 15 000 0
+rec 1 1 1 3308905a58089052b3 2 15 000 0
+rec 1 0 1 3308914ad7089142ae 2 15 000 0
+rec 1 1 1 3308915aec08915268 2 15 000 0
+rec 1 0 1 3308924a81089242ca 2 15 000 0
+rec 1 2 1 1008926a34089262c5 2 15 000 0
+rec 1 1 1 3308925a63089252e3 2 15 000 0
+rec 1 0 1 3308934ab0089342ef 2 15 000 0
+rec 1 1 1 3308935a4d089352b2 2 15 000 0
+rec 1 0 1 3308944a10089442f4 2 15 000 0
+rec 1 1 1 3308945afe08945202 2 15 000 0
+rec 1 0 1 3308954a150895423c 2 15 000 0
+rec 1 1 1 3308955a450895526a 2 15 000 0
+rec 1 0 1 3308964ac8089642c8 2 15 000 0
+rec 1 2 1 1008966ac7089662c5 2 15 000 0
+rec 1 1 1 3308965a76089652d1 2 15 000 0
+rec 1 0 1 3308974a8b08974235 2 15 000 0
+rec 1 1 1 3008975a3c089752c5 2 15 000 0
+rec 1 0 1 3308984aae089842f5 2 15 000 0
+rec 1 1 1 3308985a340898523c 2 15 000 0
+rec 1 0 1 3308994ac5089942ed 2 15 000 0
+rec 1 1 1 3308995adb08995223 2 15 000 0
+rec 1 0 1 33089a4a31089a4219 2 15 000 0
+rec 1 1 1 33089a5a5a089a5246 2 15 000 0
+rec 1 0 1 33089b4ae4089b422f 2 15 000 0
+rec 1 1 1 33089b5a06089b52da 2 15 000 0
+rec 1 0 1 33089f4a93089f4219 2 15 000 0
+rec 1 1 1 30089f5a50089f52c5 2 15 000 0
+rec 1 0 1 3008a04a9108a042c5 2 15 000 0
+rec 1 3 1 1008a07a1008a072c5 2 15 000 0
+rec 1 1 1 3308a05a5a08a0525a 2 15 000 0
+rec 1 0 1 3008a14a8308a142c5 2 15 000 0
+rec 1 1 1 3308a15a1208a15223 2 15 000 0
+rec 1 0 1 3308a24a4d08a24239 2 15 000 0
+rec 1 1 1 3308a25a0b08a25243 2 15 000 0
+rec 1 0 1 3008a34a9708a342c5 2 15 000 0
+rec 1 1 1 3308a35ac508a35203 2 15 000 0
+rec 1 0 1 3308a44ac508a4421f 2 15 000 0
+rec 1 1 1 3308a45aae08a4520a 2 15 000 0
+rec 1 0 1 3308a54aed08a54202 2 15 000 0
+rec 1 1 1 3308a55a8c08a5523d 2 15 000 0
+rec 1 0 1 3308a64a6908a6429b 2 15 000 0
+rec 1 1 1 3308a65a8708a65252 2 15 000 0
+rec 1 0 1 3308a74ae608a742aa 2 15 000 0
+rec 1 1 1 3308a75a0508a752c0 2 15 000 0
+rec 1 0 1 3308a84ac508a842c0 2 15 000 0
+rec 1 1 1 3308a85a9008a852d5 2 15 000 0
+rec 1 0 1 3308a94ad408a942cf 2 15 000 0
+rec 1 1 1 3308a95acc08a952da 2 15 000 0
+rec 1 0 1 33f02aa65d794eb585 2 15 000 0
+rec 1 1 1 3313f5e098dc3c192f 2 15 000 0
+rec 1 0 1 3308ab4a5c08ab426f 2 15 000 0
+rec 1 1 1 3308ab5aad08ab523c 2 15 000 0
+rec 1 0 1 3308ac4ac708ac4273 2 15 000 0
+rec 1 1 1 3308ac5a4908ac52bc 2 15 000 0
+rec 1 0 1 3308ad4a4108ad422b 2 15 000 0
+rec 1 1 1 3308ad5a4808ad526f 2 15 000 0
+rec 1 0 1 3308ae4a1d08ae4283 2 15 000 0
+rec 1 1 1 3308ae5a2108ae5202 2 15 000 0
+rec 1 0 1 3308af4a5408af42e3 2 15 000 0
+rec 1 3 1 2008af7ac508af7228 2 15 000 0
+rec 1 1 1 3308af5af008af52cf 2 15 000 0
+rec 1 0 1 3308b04af408b04283 2 15 000 0
+rec 1 3 1 2008b07ac508b072f8 2 15 000 0
+rec 1 1 1 3308b05ae208b05291 2 15 000 0
+rec 1 0 1 3308b14ac808b14267 2 15 000 0
+rec 1 1 1 3308b15afd08b15270 2 15 000 0
+rec 1 0 1 3308b24a8708b24274 2 15 000 0
+rec 1 1 1 3308b25a9308b2525e 2 15 000 0
+rec 1 0 1 3308b34a5608b34284 2 15 000 0
+rec 1 1 1 3308b35af508b3524d 2 15 000 0
+rec 1 0 1 3308b44ac508b4420b 2 15 000 0
+rec 1 1 1 3308b45ac508b45264 2 15 000 0
+rec 1 0 1 3308b54a3c08b54279 2 15 000 0
+rec 1 1 1 3308b55af008b5520d 2 15 000 0
+rec 1 0 1 3308b64a2408b6422c 2 15 000 0
+rec 1 3 1 2008b67ac508b67206 2 15 000 0
+rec 1 1 1 3308b65a7008b65246 2 15 000 0
+rec 1 0 1 3308b74aa908b742d5 2 15 000 0
+rec 1 3 1 1008b77adc08b772c5 2 15 000 0
+rec 1 0 1 3308b84a3c08b842a0 2 15 000 0
+rec 1 1 1 3308b75abf08b75290 2 15 000 0
+rec 1 0 1 3308b94a1108b94253 2 15 000 0
+rec 1 1 1 3308b85ad508b85214 2 15 000 0
+rec 1 0 1 3308ba4a4008ba420f 2 15 000 0
+rec 1 1 1 3308b95a3408b95241 2 15 000 0
+rec 1 1 1 3308ba5a7b08ba5257 2 15 000 0
+rec 1 0 1 3308bb4ad208bb4259 2 15 000 0
+rec 1 0 1 3308bc4ac508bc429c 2 15 000 0
+rec 1 1 1 3308bb5abe08bb52c1 2 15 000 0
+rec 1 0 1 3308bd4ad708bd4250 2 15 000 0
+rec 1 1 1 3308bc5a2c08bc524e 2 15 000 0
+rec 1 3 1 1008bd7ad108bd72c5 2 15 000 0
+rec 1 0 1 3308be4a5208be42a1 2 15 000 0
+rec 1 1 1 3308bd5a9108bd5243 2 15 000 0
+rec 1 0 1 3308bf4a0508bf420a 2 15 000 0
+rec 1 1 1 3308be5a9008be5297 2 15 000 0
+rec 1 0 1 3308c04a4208c04291 2 15 000 0
+rec 1 1 1 3308bf5a6408bf528e 2 15 000 0
+rec 1 2 1 1008c06a1708c062c5 2 15 000 0
+rec 1 0 1 3308c14a0a08c14260 2 15 000 0
+rec 1 1 1 3308c05aeb08c05274 2 15 000 0
+rec 1 0 1 3308c24a9308c24249 2 15 000 0
+rec 1 1 1 3308c15a4508c152bb 2 15 000 0
+rec 1 2 1 1008c26ab108c262c5 2 15 000 0
+rec 1 0 1 3308c34a1408c342db 2 15 000 0
+rec 1 1 1 3308c25a5608c25293 2 15 000 0
+rec 1 0 1 3308c44ace08c44275 2 15 000 0
+rec 1 1 1 3308c35afc08c352a7 2 15 000 0
+rec 1 0 1 3308c54a8008c542c6 2 15 000 0
+rec 1 1 1 3308c45af708c45240 2 15 000 0
+rec 1 0 1 3308c64ad308c642cd 2 15 000 0
+rec 1 1 1 3308c55a4f08c5527c 2 15 000 0
+rec 1 0 1 3308c74af908c74273 2 15 000 0
+rec 1 1 1 3308c65a4108c6525f 2 15 000 0
+rec 1 0 1 3308c84acb08c84284 2 15 000 0
+rec 1 1 1 3308c75aca08c75281 2 15 000 0
+rec 1 0 1 3308c94a7008c942ac 2 15 000 0
+rec 1 1 1 3308c85ac508c85254 2 15 000 0
+rec 1 0 1 3308ca4a6708ca42c6 2 15 000 0
+rec 1 1 1 3308c95a6d08c95246 2 15 000 0
+rec 1 0 1 3308cb4a6308cb422c 2 15 000 0
+rec 1 1 1 3308ca5ab308ca52df 2 15 000 0
+rec 1 0 1 3308cc4a9f08cc423c 2 15 000 0
+rec 1 1 1 3308cb5a1608cb526e 2 15 000 0
+rec 1 3 1 1008cc7af808cc72c5 2 15 000 0
+rec 1 0 1 3308cd4ab008cd4224 2 15 000 0
+rec 1 1 1 3308cc5aa508cc52f6 2 15 000 0
+rec 1 3 1 2008cd7ac508cd728e 2 15 000 0
+rec 1 0 1 3308ce4ac708ce423c 2 15 000 0
+rec 1 1 1 3308cd5ac908cd5229 2 15 000 0
+rec 1 0 1 3308cf4a2408cf42a6 2 15 000 0
+rec 1 1 1 3308ce5acb08ce52e4 2 15 000 0
+rec 1 3 1 2008cf7ac508cf72af 2 15 000 0
+rec 1 0 1 3308d04ae608d04269 2 15 000 0
+rec 1 1 1 3308cf5a6d08cf5261 2 15 000 0
+rec 1 0 1 3308d14a8508d1425f 2 15 000 0
+rec 1 1 1 3308d05a8408d052ac 2 15 000 0
+rec 1 0 1 3308d24ae708d242b2 2 15 000 0
+rec 1 1 1 3308d15aed08d1528d 2 15 000 0
+rec 1 0 1 3308d34a8d08d34282 2 15 000 0
+rec 1 1 1 3308d25a4608d2523c 2 15 000 0
+rec 1 0 1 3308d44abc08d44291 2 15 000 0
+rec 1 1 1 3308d35a5e08d35257 2 15 000 0
+rec 1 0 1 3308d54a6208d542ea 2 15 000 0
+rec 1 1 1 3308d45a8708d4523c 2 15 000 0
+rec 1 0 1 3308d64ac508d6422f 2 15 000 0
+rec 1 1 1 3308d55a7508d552c7 2 15 000 0
+rec 1 0 1 3308d74a0f08d74206 2 15 000 0
+rec 1 1 1 3308d65ae408d6528d 2 15 000 0
+rec 1 0 1 3308d84a2808d8427c 2 15 000 0
+rec 1 1 1 3308d75aa608d752f7 2 15 000 0
+rec 1 0 1 3308d94a9f08d94223 2 15 000 0
+rec 1 1 1 3308d85abf08d8528f 2 15 000 0
+rec 1 2 1 1008d96aef08d962c5 2 15 000 0
+rec 1 0 1 335394c4699d200a78 2 15 000 0
+rec 1 1 1 3308d95aee08d95201 2 15 000 0
+rec 1 1 1 33afafebe05ff2bbfb 2 15 000 0
+rec 1 0 1 3308db4a2508db4241 2 15 000 0
+rec 1 0 1 3308dc4a9108dc4275 2 15 000 0
+rec 1 1 1 3308db5af908db52c6 2 15 000 0
+rec 1 0 1 3308dd4ad708dd42db 2 15 000 0
+rec 1 1 1 3308dc5a0b08dc5209 2 15 000 0
+rec 1 0 1 3308de4a5e08de4211 2 15 000 0
+rec 1 1 1 3308dd5aca08dd52e8 2 15 000 0
+rec 1 0 1 3308df4a0708df421c 2 15 000 0
+rec 1 1 1 3308de5abb08de5291 2 15 000 0
+rec 1 0 1 3308e04a1408e04249 2 15 000 0
+rec 1 1 1 3308df5a9b08df52de 2 15 000 0
+rec 1 0 1 3308e14ac008e142ea 2 15 000 0
+rec 1 1 1 3308e05a7a08e052d2 2 15 000 0
+rec 1 0 1 3308e24a0f08e242b4 2 15 000 0
+rec 1 1 1 3308e15a3c08e152b4 2 15 000 0
+rec 1 0 1 3008e34acb08e342c5 2 15 000 0
+rec 1 1 1 3308e25a9d08e25271 2 15 000 0
+rec 1 0 1 3308e44ac308e442d0 2 15 000 0
+rec 1 1 1 3308e35ac508e35212 2 15 000 0
+rec 1 0 1 3308e54a0b08e542a0 2 15 000 0
+rec 1 1 1 3308e45a1408e4529f 2 15 000 0
+rec 1 0 1 3308e64a7408e642b7 2 15 000 0
+rec 1 1 1 3308e55a3c08e552e2 2 15 000 0
+rec 1 0 1 3308e74a2508e742d4 2 15 000 0
+rec 1 1 1 3308e65a4808e65270 2 15 000 0
+rec 1 2 1 1008e76aff08e762c5 2 15 000 0
+rec 1 0 1 3308e84a5c08e84259 2 15 000 0
+rec 1 1 1 3308e75ac808e75243 2 15 000 0
+rec 1 0 1 3308e94a2b08e94269 2 15 000 0
+rec 1 1 1 3008e85ad008e852c5 2 15 000 0
+rec 1 2 1 1008e96a2808e962c5 2 15 000 0
+rec 1 0 1 3308ea4ab108ea423e 2 15 000 0
+rec 1 1 1 3308e95a0f08e95253 2 15 000 0
+rec 1 0 1 3308eb4a3c08eb423c 2 15 000 0
+rec 1 1 1 3308ea5aeb08ea52ba 2 15 000 0
+rec 1 0 1 3308ec4a3c08ec42fd 2 15 000 0
+rec 1 1 1 3308eb5ad908eb5267 2 15 000 0
+rec 1 0 1 3308ed4a8f08ed425a 2 15 000 0
+rec 1 1 1 3308ec5a2208ec52d7 2 15 000 0
+rec 1 0 1 3308ee4a2508ee42e8 2 15 000 0
+rec 1 1 1 3308ed5ad808ed52d9 2 15 000 0
+rec 1 0 1 3308ef4aac08ef4203 2 15 000 0
+rec 1 1 1 3308ee5ac508ee52b6 2 15 000 0
+rec 1 3 1 1008ef7ae408ef72c5 2 15 000 0
+rec 1 0 1 3308f04ac408f042d1 2 15 000 0
+rec 1 1 1 3308ef5acd08ef5221 2 15 000 0
+rec 1 2 1 2008f06ac508f0628d 2 15 000 0
+rec 1 0 1 3308f14a3908f142ee 2 15 000 0
+rec 1 1 1 3308f05a5708f052f1 2 15 000 0
+rec 1 0 1 3308f24a9d08f24250 2 15 000 0
+rec 1 1 1 3308f15aba08f15257 2 15 000 0
+rec 1 0 1 3308f34ac508f34253 2 15 000 0
+rec 1 1 1 3308f25ae408f25218 2 15 000 0
+rec 1 2 1 3008f36ac508f362c5 2 15 000 0
+rec 1 0 1 3308f44a9708f44287 2 15 000 0
+rec 1 1 1 3008f35ac508f352c5 2 15 000 0
+rec 1 0 1 3308f54ad808f542bf 2 15 000 0
+rec 1 1 1 3308f45a4e08f452d8 2 15 000 0
+rec 1 0 1 3308f64a7b08f64256 2 15 000 0
+rec 1 1 1 3308f55a7108f55227 2 15 000 0
+rec 1 0 1 3308f74a6108f74252 2 15 000 0
+rec 1 1 1 3308f65abb08f6527b 2 15 000 0
+rec 1 0 1 3308f84ad708f84240 2 15 000 0
+rec 1 1 1 3308f75a4608f75217 2 15 000 0
+rec 1 0 1 3308f94a1a08f942d2 2 15 000 0
+rec 1 1 1 3308f85ac508f8525f 2 15 000 0
+rec 1 0 1 3308fa4a4d08fa42b9 2 15 000 0
+rec 1 1 1 3308f95a4808f95261 2 15 000 0
+rec 1 2 1 1008fa6ad208fa62c5 2 15 000 0
+rec 2 5 1 00000000002088acce 2 15 000 0
+rec 2 1 1 000000000020888cce 2 15 000 0
+rec 2 3 1 000000000020889cce 2 15 000 0
+rec 1 1 1 3308fa5a0c08fa5224 2 15 000 0
+rec 2 6 1 00000000002088b4ce 2 15 000 0
+rec 2 0 1 0000000000208884ce 2 15 000 0
+rec 1 0 1 330411119904111099 2 15 000 0
+rec 2 4 1 00000000002088a4ce 2 15 000 0
+rec 2 7 1 00000000002088bcce 2 15 000 0
+rec 1 0 1 3308fb4a0008fb4200 2 15 000 0
+rec 2 2 1 0000000000208894ce 2 15 000 0
+rec 1 1 1 330411139904111299 2 15 000 0
+rec 1 0 1 3308fc4a0008fc4200 2 15 000 0
+rec 1 1 1 3308fb5a0008fb5200 2 15 000 0
+rec 1 0 1 3308fd4a0008fd4200 2 15 000 0
+rec 1 1 1 3308fc5a0008fc5200 2 15 000 0
+rec 1 0 1 3308fe4ae608fe42b8 2 15 000 0
+rec 1 1 1 3308fd5a0008fd5200 2 15 000 0
+rec 1 0 1 3308ff4ae208ff42a9 2 15 000 0
+rec 1 1 1 3308fe5ac508fe5267 2 15 000 0
+rec 1 0 1 3309004ad10900420b 2 15 000 0
+rec 1 1 1 3308ff5a6708ff52d8 2 15 000 0
+rec 1 0 1 3309014acf0901426b 2 15 000 0
+rec 1 1 1 3309005a61090052c2 2 15 000 0
+rec 1 0 1 3309024a7309024243 2 15 000 0
+rec 1 1 1 3309015ae90901525a 2 15 000 0
+rec 1 0 1 3309034aee0903421c 2 15 000 0
+rec 1 1 1 3309025a32090252fb 2 15 000 0
+rec 1 0 1 3309044a3c09044291 2 15 000 0
+rec 1 1 1 3309035a7a0903529f 2 15 000 0
+rec 1 0 1 3309054a6a090542d2 2 15 000 0
+rec 1 1 1 3309045ada090452ef 2 15 000 0
+rec 1 0 1 3309064a4f090642c3 2 15 000 0
+rec 1 1 1 3309055aed090552d3 2 15 000 0
+rec 1 0 1 3309074a230907421b 2 15 000 0
+rec 1 1 1 3309065a590906522c 2 15 000 0
+rec 1 0 1 3309084a0a0908429a 2 15 000 0
+rec 1 1 1 3309075a5b09075293 2 15 000 0
+rec 1 0 1 335230d24b72575e6c 2 15 000 0
+rec 1 1 1 3309085af509085222 2 15 000 0
+rec 1 0 1 33090a4a9e090a421f 2 15 000 0
+rec 1 1 1 3389174f007195afe6 2 15 000 0
+rec 1 0 1 33090b4a50090b4228 2 15 000 0
+rec 1 1 1 33090a5ac5090a5243 2 15 000 0
+rec 1 0 1 33090c4a4e090c424c 2 15 000 0
+rec 1 1 1 33090b5a3d090b524d 2 15 000 0
+rec 1 0 1 33090d4ac5090d4284 2 15 000 0
+rec 1 1 1 33090c5a52090c5284 2 15 000 0
+rec 1 0 1 33090e4a76090e42b2 2 15 000 0
+rec 1 1 1 33090d5ac4090d5259 2 15 000 0
+rec 1 0 1 30090f4aff090f42c5 2 15 000 0
+rec 1 1 1 30090e5a63090e52c5 2 15 000 0
+rec 1 0 1 3309104aa4091042d9 2 15 000 0
+rec 1 1 1 33090f5a0b090f5298 2 15 000 0
+rec 1 0 1 3309114adc091142d2 2 15 000 0
+rec 1 1 1 3309105aa70910521c 2 15 000 0
+rec 1 0 1 3309124a6509124219 2 15 000 0
+rec 1 1 1 3309115a6409115213 2 15 000 0
+rec 1 2 1 1009126a6b091262c5 2 15 000 0
+rec 1 0 1 3309134aba091342c3 2 15 000 0
+rec 1 1 1 3309125ade0912520f 2 15 000 0
+rec 1 2 1 1009136a92091362c5 2 15 000 0
+rec 1 0 1 3309144a0e091442f4 2 15 000 0
+rec 1 1 1 3309135abe091352c7 2 15 000 0
+rec 1 0 1 3309154a69091542fe 2 15 000 0
+rec 1 1 1 3309145a36091452cd 2 15 000 0
+rec 1 0 1 3309164a83091642b7 2 15 000 0
+rec 1 1 1 3309155a3c091552d1 2 15 000 0
+rec 1 0 1 3309174a0c09174248 2 15 000 0
+rec 1 1 1 3309165ace09165294 2 15 000 0
+rec 1 0 1 3309184a8509184245 2 15 000 0
+rec 1 1 1 3309175a7a091752d3 2 15 000 0
+rec 1 2 1 1009186afe091862c5 2 15 000 0
+rec 1 0 1 3309194a3809194231 2 15 000 0
+rec 1 1 1 3309185a1309185273 2 15 000 0
+rec 1 1 1 3309195aac091952c2 2 15 000 0
+rec 1 0 1 33091a4a29091a4229 2 15 000 0
+rec 1 0 1 30091b4a39091b42c5 2 15 000 0
+rec 1 1 1 33091a5a8d091a52b8 2 15 000 0
+rec 1 0 1 33091c4a3c091c4234 2 15 000 0
+rec 1 1 1 33091b5ac9091b5234 2 15 000 0
+rec 1 0 1 33091d4aaf091d42a3 2 15 000 0
+rec 1 1 1 33091c5ac5091c52b0 2 15 000 0
+rec 1 0 1 33091e4a40091e42c9 2 15 000 0
+rec 1 1 1 33091d5a87091d5281 2 15 000 0
+rec 1 0 1 33091f4a19091f42a1 2 15 000 0
+rec 1 1 1 33091e5a52091e52c1 2 15 000 0
+rec 1 0 1 3309204a1a0920424b 2 15 000 0
+rec 1 1 1 33091f5a16091f52e0 2 15 000 0
+rec 1 0 1 3309214a49092142ff 2 15 000 0
+rec 1 1 1 3309205a470920524b 2 15 000 0
+rec 1 0 1 3309224a4409224219 2 15 000 0
+rec 1 1 1 3309215a7e092152c6 2 15 000 0
+rec 1 0 1 3309234ac509234217 2 15 000 0
+rec 1 1 1 3309225a270922528f 2 15 000 0
+rec 1 0 1 3309244a0709244231 2 15 000 0
+rec 1 1 1 3309235a2a0923529d 2 15 000 0
+rec 1 0 1 3309254af60925429b 2 15 000 0
+rec 1 1 1 3309245aee0924526b 2 15 000 0
+rec 1 0 1 3309264aa8092642db 2 15 000 0
+rec 1 1 1 3309255acf0925521f 2 15 000 0
+rec 1 0 1 3309274a7d0927429c 2 15 000 0
+rec 1 1 1 3309265a5909265258 2 15 000 0
+rec 1 0 1 3309284aa10928428a 2 15 000 0
+rec 1 1 1 3309275a9d09275275 2 15 000 0
+rec 1 0 1 3309294a42092942cd 2 15 000 0
+rec 1 1 1 3309285ade09285289 2 15 000 0
+rec 1 1 1 3309295ab109295234 2 15 000 0
+rec 1 0 1 30092d4a60092d42c5 2 15 000 0
+rec 1 0 1 33092e4a19092e4211 2 15 000 0
+rec 1 1 1 33092d5a13092d5240 2 15 000 0
+rec 1 0 1 33092f4ad4092f422c 2 15 000 0
+rec 1 1 1 30092e5a38092e52c5 2 15 000 0
+rec 1 0 1 3309304a2c09304225 2 15 000 0
+rec 1 1 1 33092f5ac5092f5254 2 15 000 0
+rec 1 0 1 3309314a18093142a4 2 15 000 0
+rec 1 1 1 3309305a88093052dc 2 15 000 0
+rec 1 3 1 1009317a57093172c5 2 15 000 0
+rec 1 0 1 3309324a77093242bf 2 15 000 0
+rec 1 1 1 3309315a48093152ac 2 15 000 0
+rec 1 0 1 3309334a0d09334238 2 15 000 0
+rec 1 1 1 3309325a0b09325221 2 15 000 0
+rec 1 3 1 2009337ac50933723c 2 15 000 0
+rec 1 0 1 3309344ad209344215 2 15 000 0
+rec 1 1 1 3309335a5309335265 2 15 000 0
+rec 1 0 1 3309354a5a09354226 2 15 000 0
+rec 1 1 1 3309345a9309345280 2 15 000 0
+rec 1 0 1 3309364a1509364267 2 15 000 0
+rec 1 1 1 3309355a360935522a 2 15 000 0
+rec 1 0 1 3309374a4d09374214 2 15 000 0
+rec 1 1 1 3309365a31093652cf 2 15 000 0
+rec 1 2 1 2009376ac5093762de 2 15 000 0
+rec 1 3 1 2009377ac50937722e 2 15 000 0
+rec 1 0 1 33c8cd21e826d11885 2 15 000 0
+rec 1 1 1 3309375ac20937526d 2 15 000 0
+rec 1 1 1 33da00218fe811ce93 2 15 000 0
+rec 1 0 1 3309394a0c09394288 2 15 000 0
+rec 1 0 1 33093a4a15093a4291 2 15 000 0
+rec 1 1 1 3309395a3d093952f7 2 15 000 0
+rec 1 3 1 20093a7ac5093a72ed 2 15 000 0
+rec 1 0 1 33093b4a74093b4242 2 15 000 0
+rec 1 1 1 33093a5aaf093a5205 2 15 000 0
+rec 1 3 1 20093b7ac5093b72d9 2 15 000 0
+rec 1 0 1 33093c4a73093c42cf 2 15 000 0
+rec 1 1 1 33093b5a3a093b5218 2 15 000 0
+rec 1 0 1 33093d4a7e093d42d6 2 15 000 0
+rec 1 1 1 33093c5a90093c52ac 2 15 000 0
+rec 1 0 1 33093e4a4b093e4276 2 15 000 0
+rec 1 1 1 33093d5ac6093d5213 2 15 000 0
+rec 1 3 1 20093e7ac5093e7285 2 15 000 0
+rec 1 0 1 33093f4aab093f42a1 2 15 000 0
+rec 1 1 1 33093e5ab2093e523c 2 15 000 0
+rec 1 0 1 3309404a1609404228 2 15 000 0
+rec 1 1 1 33093f5a5c093f52ab 2 15 000 0
+rec 1 0 1 3309414ac5094142b3 2 15 000 0
+rec 1 1 1 3009405afb094052c5 2 15 000 0
+rec 1 0 1 3309424a7009424256 2 15 000 0
+rec 1 1 1 3309415a3809415289 2 15 000 0
+rec 1 0 1 3309434abe0943428d 2 15 000 0
+rec 1 1 1 3309425af109425257 2 15 000 0
+rec 1 2 1 2009436ac509436257 2 15 000 0
+rec 1 0 1 3309444aa40944426e 2 15 000 0
+rec 1 1 1 3309435a0b094352fe 2 15 000 0
+rec 1 0 1 3309454a48094542fc 2 15 000 0
+rec 1 1 1 3309445a92094452bc 2 15 000 0
+rec 1 2 1 2009456ac50945626a 2 15 000 0
+rec 1 0 1 3309464ae00946423b 2 15 000 0
+rec 1 1 1 3309455a130945525d 2 15 000 0
+rec 1 2 1 2009466ac50946620d 2 15 000 0
+rec 1 0 1 3309474a63094742e2 2 15 000 0
+rec 1 1 1 3309465af00946522e 2 15 000 0
+rec 1 0 1 3309484a8209484208 2 15 000 0
+rec 1 1 1 3309475a6109475210 2 15 000 0
+rec 1 0 1 3309494a4909494221 2 15 000 0
+rec 1 1 1 3309485a3c0948523d 2 15 000 0
+rec 1 0 1 33094a4a62094a42ff 2 15 000 0
+rec 1 1 1 3309495a020949526d 2 15 000 0
+rec 1 0 1 33094b4a7b094b42d4 2 15 000 0
+rec 1 1 1 33094a5ab2094a523b 2 15 000 0
+rec 1 0 1 33094c4a04094c42f7 2 15 000 0
+rec 1 1 1 33094b5a77094b5242 2 15 000 0
+rec 1 0 1 33094d4a35094d4214 2 15 000 0
+rec 1 1 1 33094c5a64094c525d 2 15 000 0
+rec 1 0 1 33094e4ad2094e42b6 2 15 000 0
+rec 1 1 1 33094d5a8b094d527a 2 15 000 0
+rec 1 0 1 33094f4a3b094f42e4 2 15 000 0
+rec 1 1 1 33094e5a84094e52d9 2 15 000 0
+rec 1 0 1 3309504a5109504263 2 15 000 0
+rec 1 1 1 33094f5a53094f52f0 2 15 000 0
+rec 1 0 1 3309514a3d0951420c 2 15 000 0
+rec 1 1 1 3309505ac809505273 2 15 000 0
+rec 1 0 1 3309524a46095242b8 2 15 000 0
+rec 1 1 1 3309515a4d09515289 2 15 000 0
+rec 1 0 1 3309534a3209534204 2 15 000 0
+rec 1 1 1 3309525a1209525221 2 15 000 0
+rec 1 0 1 3309544a16095442ad 2 15 000 0
+rec 1 1 1 3309535a4b09535228 2 15 000 0
+rec 1 0 1 3309554ac409554224 2 15 000 0
+rec 1 1 1 3309545a180954520b 2 15 000 0
+rec 1 0 1 3309564a9f09564294 2 15 000 0
+rec 1 1 1 3309555ae3095552d0 2 15 000 0
+rec 1 0 1 3309574a0e09574294 2 15 000 0
+rec 1 1 1 3309565add0956525c 2 15 000 0
+rec 1 0 1 3309584af309584269 2 15 000 0
+rec 1 1 1 3309575a46095752e5 2 15 000 0
+rec 1 1 1 3309585a9a0958528d 2 15 000 0
+rec 1 0 1 3309594aac095942a4 2 15 000 0
+rec 1 0 1 33095a4ae8095a4253 2 15 000 0
+rec 1 1 1 3309595a8b095952e8 2 15 000 0
+rec 1 0 1 33095b4a27095b4244 2 15 000 0
+rec 1 1 1 33095a5ad6095a5290 2 15 000 0
+rec 1 0 1 33095c4ace095c42cc 2 15 000 0
+rec 1 1 1 33095b5a9d095b5230 2 15 000 0
+rec 1 0 1 33095d4a12095d42fa 2 15 000 0
+rec 1 1 1 33095c5ad0095c52f2 2 15 000 0
+rec 1 0 1 33095e4aab095e4238 2 15 000 0
+rec 1 1 1 33095d5ae8095d5234 2 15 000 0
+rec 1 0 1 33095f4aa3095f429f 2 15 000 0
+rec 1 1 1 33095e5a88095e52c1 2 15 000 0
+rec 1 0 1 3309604a370960423e 2 15 000 0
+rec 1 1 1 33095f5aba095f5279 2 15 000 0
+rec 1 0 1 3309614aa209614215 2 15 000 0
+rec 1 1 1 3309605a8f09605260 2 15 000 0
+rec 1 0 1 3309624a94096242c0 2 15 000 0
+rec 1 1 1 3309615aab09615212 2 15 000 0
+rec 1 0 1 3309634a8f096342a8 2 15 000 0
+rec 1 1 1 3309625a620962529f 2 15 000 0
+rec 1 0 1 3309644a41096442da 2 15 000 0
+rec 1 1 1 3309635abd096352ee 2 15 000 0
+rec 1 0 1 3309654a1009654253 2 15 000 0
+rec 1 1 1 3309645a43096452c9 2 15 000 0
+rec 1 0 1 3309664a9409664242 2 15 000 0
+rec 1 1 1 3309655abc09655271 2 15 000 0
+rec 1 0 1 3309674ab0096742b7 2 15 000 0
+rec 1 1 1 3309665ae90966524f 2 15 000 0
+rec 1 0 1 332e319ae26061d0a1 2 15 000 0
+rec 1 1 1 3309675ac609675225 2 15 000 0
+rec 1 0 1 3309694a11096942ec 2 15 000 0
+rec 1 1 1 337f64a3ee20ca8429 2 15 000 0
+rec 1 0 1 33096a4a84096a4284 2 15 000 0
+rec 1 1 1 3309695a9209695205 2 15 000 0
+rec 1 0 1 33096b4aee096b425b 2 15 000 0
+rec 1 1 1 33096a5a6f096a52e9 2 15 000 0
+rec 1 0 1 33096c4aa7096c42e2 2 15 000 0
+rec 1 1 1 33096b5a4f096b52aa 2 15 000 0
+rec 1 0 1 33096d4ac8096d4228 2 15 000 0
+rec 1 1 1 33096c5a3a096c52e0 2 15 000 0
+rec 1 0 1 33096e4ab9096e425d 2 15 000 0
+rec 1 1 1 33096d5a4a096d5259 2 15 000 0
+rec 1 0 1 33096f4a13096f42a5 2 15 000 0
+rec 1 1 1 33096e5aeb096e5257 2 15 000 0
+rec 1 0 1 3309704a3809704219 2 15 000 0
+rec 1 1 1 33096f5a23096f5236 2 15 000 0
+rec 1 0 1 3309714a9009714230 2 15 000 0
+rec 1 1 1 3309705a3009705252 2 15 000 0
+rec 1 0 1 3309724a4c09724247 2 15 000 0
+rec 1 1 1 3309715ada0971524a 2 15 000 0
+rec 1 0 1 3309734a21097342ce 2 15 000 0
+rec 1 1 1 3309725a7c097252d5 2 15 000 0
+rec 1 0 1 3309744a0d0974429e 2 15 000 0
+rec 1 1 1 3309735ade097352db 2 15 000 0
+rec 1 0 1 3309754a3809754274 2 15 000 0
+rec 1 1 1 3309745aeb097452bc 2 15 000 0
+rec 1 0 1 3309764a0509764204 2 15 000 0
+rec 1 1 1 3309755a0d09755211 2 15 000 0
+rec 1 0 1 3309774a4a09774288 2 15 000 0
+rec 1 1 1 3309765a8109765207 2 15 000 0
+rec 1 0 1 3309784aea097842eb 2 15 000 0
+rec 1 1 1 3309775ab509775274 2 15 000 0
+rec 1 1 1 3309785a8e097852c6 2 15 000 0
+rec 1 0 1 3309794acb09794251 2 15 000 0
+rec 1 0 1 33097a4a6e097a4212 2 15 000 0
+rec 1 1 1 3309795ac609795247 2 15 000 0
+rec 1 0 1 33097b4a6f097b4283 2 15 000 0
+rec 1 1 1 33097a5a2c097a528e 2 15 000 0
+rec 1 0 1 33097c4a0f097c427d 2 15 000 0
+rec 1 1 1 33097b5a17097b52e0 2 15 000 0
+rec 1 0 1 33097d4adc097d42fd 2 15 000 0
+rec 1 1 1 33097c5a85097c52f1 2 15 000 0
+rec 1 0 1 33097e4add097e424b 2 15 000 0
+rec 1 1 1 33097d5a8c097d524f 2 15 000 0
+rec 1 0 1 33097f4a2a097f420c 2 15 000 0
+rec 1 1 1 33097e5ad7097e52f1 2 15 000 0
+rec 1 0 1 3309804a5e09804222 2 15 000 0
+rec 1 1 1 33097f5a05097f52d8 2 15 000 0
+rec 1 0 1 3309814af809814290 2 15 000 0
+rec 1 1 1 3309805ade098052d6 2 15 000 0
+rec 1 0 1 3309824af5098242ec 2 15 000 0
+rec 1 1 1 3309815ab509815217 2 15 000 0
+rec 1 0 1 3309834a4f09834202 2 15 000 0
+rec 1 1 1 3309825a880982525e 2 15 000 0
+rec 1 0 1 3309844aa409844272 2 15 000 0
+rec 1 1 1 3309835a1709835279 2 15 000 0
+rec 1 0 1 3309854a1a098542a4 2 15 000 0
+rec 1 1 1 3309845a9a098452b4 2 15 000 0
+rec 1 0 1 3309864afe0986421a 2 15 000 0
+rec 1 1 1 3309855ab8098552ac 2 15 000 0
+rec 1 0 1 3309874a04098742fc 2 15 000 0
+rec 1 1 1 3309865a100986525f 2 15 000 0
+rec 1 0 1 3309884ad109884251 2 15 000 0
+rec 1 1 1 3309875ae709875230 2 15 000 0
+rec 1 0 1 3309894a9a098942b1 2 15 000 0
+rec 1 1 1 3309885a3e09885231 2 15 000 0
+rec 1 0 1 33098a4a20098a420f 2 15 000 0
+rec 1 1 1 3309895ae209895281 2 15 000 0
+rec 1 0 1 33098b4a57098b427f 2 15 000 0
+rec 1 1 1 33098a5a10098a52ef 2 15 000 0
+rec 1 0 1 33098c4a3f098c4250 2 15 000 0
+rec 1 1 1 33098b5a6b098b52c4 2 15 000 0
+rec 1 0 1 33098d4a57098d427e 2 15 000 0
+rec 1 1 1 33098c5a74098c5263 2 15 000 0
+rec 1 0 1 33098e4a46098e42cc 2 15 000 0
+rec 1 1 1 33098d5a56098d52c1 2 15 000 0
+rec 1 0 1 33098f4af4098f421f 2 15 000 0
+rec 1 1 1 33098e5a92098e523b 2 15 000 0
+rec 1 0 1 3309904a8009904251 2 15 000 0
+rec 1 1 1 33098f5ac1098f5298 2 15 000 0
+rec 1 0 1 3309914aad09914257 2 15 000 0
+rec 1 1 1 3309905a6a09905277 2 15 000 0
+rec 1 0 1 3309924a1709924253 2 15 000 0
+rec 1 1 1 3309915a2b09915243 2 15 000 0
+rec 1 0 1 3309934ac9099342d1 2 15 000 0
+rec 1 1 1 3309925a6b09925256 2 15 000 0
+rec 1 0 1 3309944a9c099442fb 2 15 000 0
+rec 1 1 1 3309935ab2099352e7 2 15 000 0
+rec 1 0 1 3309954abe09954250 2 15 000 0
+rec 1 1 1 3309945a92099452e4 2 15 000 0
+rec 1 0 1 3309964a3a099642d4 2 15 000 0
+rec 1 1 1 3309955af00995525b 2 15 000 0
+rec 1 0 1 3309974af809974280 2 15 000 0
+rec 1 1 1 3309965ad409965238 2 15 000 0
+rec 1 0 1 3368b56f318489304f 2 15 000 0
+rec 1 1 1 3309975a0c0997529b 2 15 000 0
+rec 1 1 1 332132b0759764f28e 2 15 000 0
+rec 3 0 1 000000000000000067 2 15 000 0
+rec 3 2 1 000000000000000067 2 15 000 0
+rec 3 3 1 000000000000000067 2 15 000 0
+rec 3 1 1 000000000000000067 2 15 000 0
 spread 0 1 01a51099 01a51199 -0.75
 spread 0 1 03a51099 03a51199 -0.96
 spread 0 1 05a51099 05a51199 -1.18
@@ -2917,7 +2901,7 @@ trace_window 1
 wait_cycle 0 3983
 trace_window 0
 wait_streams
-drain 1000
+drain 300
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0
