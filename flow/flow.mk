@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+LANE_DIR := $(FLOW_BUILD)/lta_lane
+TOP_DIR := $(FLOW_BUILD)/lta_top
+STAGE := flow/scripts/stage.sh
+RUN_OPENROAD := flow/scripts/run_openroad.sh
+
+LANE_RTL ?= rtl/lta_pkg.sv \
+  $(sort $(filter-out rtl/lta_pkg.sv rtl/lta_top.sv, $(wildcard rtl/lta_*.sv))) \
+  $(sort $(wildcard rtl/lane_*.sv))
+TOP_RTL ?= rtl/lta_pkg.sv \
+  $(sort $(filter-out rtl/lta_pkg.sv rtl/lta_lane.sv, $(wildcard rtl/lta_*.sv))) \
+  $(sort $(wildcard rtl/top_*.sv))
+
+# STAGE INPUTS
+# A stage reruns when the content of any of its inputs changes.
+COMMON := flow/scripts/common.tcl
+LANE_FLOORPLAN := $(COMMON) flow/scripts/scan.tcl flow/scripts/floorplan_lane.tcl flow/lta_lane/settings.tcl
+LANE_PDN := $(COMMON) flow/scripts/pdn_lane.tcl flow/lta_lane/settings.tcl
+LANE_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scripts/place.tcl flow/lta_lane/settings.tcl
+LANE_ABSTRACT := $(COMMON) flow/scripts/abstract_lane.tcl flow/lta_lane/settings.tcl
+TOP_FLOORPLAN := $(COMMON) flow/scripts/scan.tcl flow/scripts/floorplan_top.tcl flow/lta_top/settings.tcl
+TOP_PDN := $(COMMON) flow/scripts/pdn_top.tcl flow/lta_top/settings.tcl
+TOP_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scripts/place.tcl flow/lta_top/settings.tcl
+
+LANE_SDC := constraints/lta_lane.func.sdc constraints/lta_lane.common.sdc
+TOP_SDC := constraints/lta_top.func.sdc constraints/lta_top.common.sdc
+LANE_ENV := LEVEL=lta_lane STAGE_DIR=$(LANE_DIR) MACROS=fakeregfile_64x64 SDC=constraints/lta_lane.func.sdc
+TOP_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
+  MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
+  BLOCK_LEFS=$(LANE_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_DIR)/lta_lane_SS.lib \
+  SDC=constraints/lta_top.func.sdc
+
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane
+.PHONY: synth-top floorplan-top place-top
+.PHONY: ci-flow check-floorplan check-floorplan-top check-floorplan-case check-flow-case early-lane early-top
+
+# LANE
+synth-lane:
+	$(STAGE) $(LANE_DIR)/1_synth.v $(LANE_DIR)/logs/1_synth.log \
+	  $(LANE_RTL) flow/lta_lane/config.mk flow/scripts/synth.sh -- \
+	  flow/scripts/synth.sh lta_lane $(LANE_DIR) $(LANE_RTL)
+
+floorplan-lane: synth-lane
+	$(STAGE) $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/logs/2_floorplan.log \
+	  $(LANE_DIR)/1_synth.v $(LANE_FLOORPLAN) $(LANE_SDC) -- \
+	  env $(LANE_ENV) $(RUN_OPENROAD) flow/scripts/floorplan_lane.tcl
+	$(STAGE) $(LANE_DIR)/3_pdn.odb $(LANE_DIR)/logs/3_pdn.log \
+	  $(LANE_DIR)/2_floorplan.odb $(LANE_PDN) $(LANE_SDC) -- \
+	  env $(LANE_ENV) $(RUN_OPENROAD) flow/scripts/pdn_lane.tcl
+
+place-lane: floorplan-lane
+	$(STAGE) $(LANE_DIR)/5_place.odb $(LANE_DIR)/logs/5_place.log \
+	  $(LANE_DIR)/3_pdn.odb $(LANE_PLACE) $(LANE_SDC) -- \
+	  env $(LANE_ENV) SETUP_REPAIR=1 $(RUN_OPENROAD) flow/scripts/place.tcl
+
+# Views for the top, one session per corner.
+abstract-lane: place-lane
+	for corner in SS TT FF; do \
+	  $(STAGE) $(LANE_DIR)/lta_lane_$$corner.lib $(LANE_DIR)/logs/abstract_$$corner.log \
+	    $(LANE_DIR)/5_place.odb $(LANE_ABSTRACT) $(LANE_SDC) -- \
+	    env $(LANE_ENV) CORNER=$$corner $(RUN_OPENROAD) flow/scripts/abstract_lane.tcl || exit 1; \
+	done
+
+# TOP
+synth-top:
+	$(STAGE) $(TOP_DIR)/1_synth.v $(TOP_DIR)/logs/1_synth.log \
+	  $(TOP_RTL) rtl/lta_lane.sv flow/lta_top/config.mk flow/scripts/synth.sh -- \
+	  flow/scripts/synth.sh lta_top $(TOP_DIR) $(TOP_RTL)
+
+floorplan-top: synth-top abstract-lane
+	$(STAGE) $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/logs/2_floorplan.log \
+	  $(TOP_DIR)/1_synth.v $(LANE_DIR)/lta_lane.lef $(LANE_DIR)/lta_lane_SS.lib \
+	  $(TOP_FLOORPLAN) $(TOP_SDC) -- \
+	  env $(TOP_ENV) $(RUN_OPENROAD) flow/scripts/floorplan_top.tcl
+	$(STAGE) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/logs/3_pdn.log \
+	  $(TOP_DIR)/2_floorplan.odb $(TOP_PDN) $(TOP_SDC) -- \
+	  env $(TOP_ENV) $(RUN_OPENROAD) flow/scripts/pdn_top.tcl
+
+place-top: floorplan-top
+	$(STAGE) $(TOP_DIR)/5_place.odb $(TOP_DIR)/logs/5_place.log \
+	  $(TOP_DIR)/3_pdn.odb $(TOP_PLACE) $(TOP_SDC) -- \
+	  env $(TOP_ENV) SETUP_REPAIR=1 $(RUN_OPENROAD) flow/scripts/place.tcl
+
+# CHECKS
+# The flow checks (constraints that match nothing, unconstrained endpoints,
+# illegal placement, unconnected supplies) run inside the stages above.
+FLOORPLAN_CHECK := openroad -exit -no_init -python scripts/check_floorplan.py
+
+check-floorplan: place-lane
+	$(FLOORPLAN_CHECK) --level lta_lane --odb $(LANE_DIR)/5_place.odb --settings flow/lta_lane/settings.tcl
+
+check-floorplan-top: place-top
+	$(FLOORPLAN_CHECK) --level lta_top --odb $(TOP_DIR)/5_place.odb --settings flow/lta_top/settings.tcl
+
+# Settings off the targets (utilization, aspect, layers) must be refused
+# with the failing items named; a crash does not count.
+check-floorplan-case: place-lane
+	$(FLOORPLAN_CHECK) --level lta_lane --odb $(LANE_DIR)/5_place.odb \
+	  --settings tests/cases/floorplan_bad_settings.tcl > $(LANE_DIR)/logs/floorplan_bad_settings.log 2>&1; \
+	  status=$$?; cat $(LANE_DIR)/logs/floorplan_bad_settings.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL settings utilization" $(LANE_DIR)/logs/floorplan_bad_settings.log && \
+	  grep -q "^FAIL settings routing layer" $(LANE_DIR)/logs/floorplan_bad_settings.log && \
+	  grep -q "^FAIL aspect" $(LANE_DIR)/logs/floorplan_bad_settings.log && \
+	  grep -q "^FLOORPLAN CHECK FAILED" $(LANE_DIR)/logs/floorplan_bad_settings.log
+
+# A constraint that names a port the lane lacks must stop the flow.
+check-flow-case: place-lane
+	env $(LANE_ENV) SDC=tests/cases/flow_unmatched.sdc CHECK_STAGE=5_place \
+	  $(RUN_OPENROAD) flow/scripts/flow_checks.tcl > $(LANE_DIR)/logs/flow_unmatched.log 2>&1; \
+	  status=$$?; tail -n 4 $(LANE_DIR)/logs/flow_unmatched.log; \
+	  test $$status -ne 0 && \
+	  grep -q "^Reading the constraints raised" $(LANE_DIR)/logs/flow_unmatched.log && \
+	  grep -q "port 'cfg_strobe' not found" $(LANE_DIR)/logs/flow_unmatched.log
+
+early-lane: place-lane
+	signoff run signoff/lta_lane.toml --early $(LANE_DIR)/5_place.odb --out $(FLOW_BUILD)/signoff-early/lta_lane
+
+# The lane's views let the top's early run judge the paths into the lanes.
+early-top: synth-top abstract-lane
+	signoff run signoff/lta_top.toml --early $(TOP_DIR)/1_synth.v --out $(FLOW_BUILD)/signoff-early/lta_top
+
+ci-flow: place-lane check-floorplan check-floorplan-case check-flow-case early-lane early-top

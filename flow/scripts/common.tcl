@@ -1,0 +1,67 @@
+set level $::env(LEVEL)
+set stage_dir $::env(STAGE_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform_dir/lib/NLDM
+source [file join [file dirname [info script]] .. $level settings.tcl]
+
+# LIBRARIES
+# One corner per session. The slow corner drives every stage; the views
+# of the lane are written once per corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+source $platform_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty $liberty_dir/$macro.lib
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform_dir/lef/$macro.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Markers around the constraints let the flow check find every warning
+# that reading them raised.
+# CELL USE
+# The platform bars the *xp* cells, which also holds back the HB delay
+# cells. Those are freed for hold repair.
+proc set_cell_use {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+  unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
+}
+
+proc read_constraints {} {
+  puts "CONSTRAINTS BEGIN $::env(SDC)"
+  read_sdc $::env(SDC)
+  puts "CONSTRAINTS END"
+}
+
+proc open_stage {name} {
+  read_db $::stage_dir/$name.odb
+  set_cell_use
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+}

@@ -1,0 +1,17 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells,notes
+lane-synth-1,2026-12-20,lta_lane,synthesis,,,,,,2461.1,16613,first synthesis; NUM_FILTERS 8; LVT RVT SLVT
+lane-place-1,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,0.099,,2447.0,16563,SS ideal clocks; SLVT 36.8% of cells against 25%
+lane-synth-2,2026-12-20,lta_lane,synthesis,,,,,,2440.4,15521,NUM_FILTERS 8; LVT RVT
+lane-place-2,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,2427.2,15524,LVT RVT only; SLVT 0%; worst setup slack +0.142 ns
+lane-filters-4,2026-12-20,lta_lane,synthesis,,,,,,1671.5,10351,NUM_FILTERS 4 in a scratch build
+lane-filters-12,2026-12-20,lta_lane,synthesis,,,,,,3199.3,20649,NUM_FILTERS 12 in a scratch build; 1287 cells per filter
+top-synth-1,2026-12-20,lta_top,synthesis,,,,,,,,elaboration failed: lane register file unknown to the frontend
+top-synth-2,2026-12-20,lta_top,synthesis,,,,,,6500.2,32432,lanes as black boxes; netlist unreadable (parameter on the black box)
+top-synth-3,2026-12-20,lta_top,synthesis,,,,,,6530,32712,lane port list as the black box; 2.0 times the planned 16000 cells
+lane-synth-3,2026-12-20,lta_lane,synthesis,,,,,,3199.4,20661,NUM_FILTERS 12
+lane-place-3,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,0.098,,3270.9,20775,SS ideal clocks; worst setup slack +0.130 ns; core 54.49 x 109.08 um
+top-place-1,2026-12-20,lta_top,placement,0.000,0.000,0.028,0.099,,4660.1,30371,SS ideal clocks; -0.137 ns before setup repair (sequencer table address)
+top-synth-4,2026-12-20,lta_top,synthesis,,,,,,6588.7,33205,RTL of the day
+top-place-2,2026-12-20,lta_top,placement,-0.058,-0.843,,0.098,,,,lane views with both clocks; stopped in check_setup (lanes' scan_clk pins unclocked); -0.325 ns before setup repair
+top-place-3,2026-12-20,lta_top,global placement,,,,0.59,,,,stopped after 40 min: 21 rounds of routability inflation at congestion 1.09 to 1.13 against the default target 1.01
+top-place-4,2026-12-20,lta_top,placement,-0.084,-1.234,0.036,0.099,,4743.3,31013,congestion target 1.15; 380 placer iterations; 16 endpoints fail on the sequencer table address (RTL)

@@ -1,0 +1,157 @@
+include = "signoff/lta_lane.limits.toml"
+design = "designs/lta_lane.json"
+
+[files]
+synth = "build/lta_lane/1_synth.v"
+odb = "build/lta_lane/6_final.odb"
+gds = "build/lta_lane/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lta_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lta_lane.shift.sdc"]
+
+# PORT BUDGETS
+# The lane's own budgets, derived from the top's in the lane constraints:
+# the top's 620 ps plus 30 ps of feed on the south edge, 550 ps for the
+# top's side of a flop-to-flop north pin, and the 3.0 ns scan budget plus
+# 300 ps of top-level route in shift.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "rx_valid"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "rx_valid"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "rx_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = "tb/models/fakeregfile_64x64.v"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = "tb/models/fakeregfile_32x46.v"
+
+[[macro]]
+name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = "tb/models/fakeregfile_128x64.v"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released by the reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_reset.stage2", "u_rx_link_reset.stage2", "u_core_link_reset.stage2"]
+modes = ["func"]
+reason = "a domain's in-reset status, synchronized into the other domain so that a reader sees its writer in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.write_gray", "u_eb.read_gray", "u_eb.read_pointer[6]"]
+reason = "elastic-buffer pointers in Gray code; the read pointer's top bit is also the Gray code's top bit, which synthesis merged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.idle", "u_status.update_toggle", "u_block_sync.locked", "u_regs.g_filter[*].u_control.value"]
+reason = "levels and toggles through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_lane_ctrl.value"]
+to = ["u_block_sync.u_enable_sync.stage1", "u_os_match.u_strip_sync.stage1"]
+reason = "lane enable and SKP stripping, one bit each, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_lane_ctrl.value"]
+to = ["u_block_sync.encoding"]
+reason = "the encoding is sampled only while the synchronized lane enable is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_filter[*].u_mask_hi.value", "u_regs.g_filter[*].u_mask_lo.value", "u_regs.g_filter[*].u_value_hi.value", "u_regs.g_filter[*].u_value_lo.value"]
+reason = "a filter's value and mask change only while the filter is disabled, and its compare follows the enable synchronized by its u_control_sync"
