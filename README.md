@@ -1,0 +1,69 @@
+# Isaac-LTA
+
+Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps two USB4 links in both directions, two lanes each. Eight lane partitions (`lta_lane`, one per lane) find block lock on 64b/66b or 128b/132b headers, descramble, check Reed-Solomon syndromes, match SLOS and TS1 to TS4, strip SKP and filter the stream on their own recovered clocks, and hand decoded words to the top level (`lta_top`) on `core_clk` at 1.125 GHz. The top deskews bonded lane pairs, follows link state, runs a trigger sequencer and streams time-stamped records to a 128-bit trace port. Control is APB.
+
+![lta_top after placement](doc/lta_top_place.png)
+
+The picture shows the top after placement (run `top-place-1`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
+
+**Status: not signed off.** The design is placed at full size at both levels. Clock trees, routing, GDS and the full sign-off runs are not done yet, so most targets below have no measured figure.
+
+## Targets and results
+
+Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists every run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
+| trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
+| lane cells (planned 24,000, ceiling 48,000) | | 20,661 synthesized, 20,775 placed | `lane-synth-3`, `lane-place-3` |
+| top cells (planned 16,000, ceiling 32,000) | | 33,205 synthesized | `top-synth-4` |
+| setup at SS, lane, placed, ideal clocks | 0 | +0.130 ns | `lane-place-3` |
+| setup at SS, top, placed, ideal clocks | 0 | TOPWNS | TOPRUN |
+| hold at SS, TT, FF, both modes | 0 | not measured (no clock tree) | |
+| hold buffers, share of standard-cell area | under 8% per level | not measured | |
+| core_clk skew in a lane / across the hierarchy | 80 ps / 100 ps | not measured | |
+| core_clk insertion delay | at most 600 ps | not measured | |
+| idle over full-load standard-cell power at TT | at most 0.15 | not measured | |
+| SLVT share of cells | at most 25% | lane 0.0% | `lane-place-3` |
+| starting utilization | lane 54%, top 52% | lane 54%, top 52% | `lane-place-3`, TOPRUN |
+| channel between partitions | at most 12 um | 8 um | TOPRUN |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured | |
+
+## Closed and open
+
+Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
+
+Open: clock trees, routing, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail.
+
+## Tools
+
+The project needs these tools, as installed on the build machine: the `signoff` command (the project's sign-off, which judges every level), OpenROAD and OpenROAD-flow-scripts (synthesis through Yosys with its built-in `read_slang`), Verilator 5, Icarus Verilog, KLayout and Python 3.11. Only SIGNOFF PASS from `signoff` counts as signed off.
+
+## Use
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on both levels, and the floorplan and scan check with its failing case. Other targets:
+
+    make bench          the testbench in Verilator
+    make model-cases    regenerate tests/cases from the reference model
+    make place-lane     lane synthesis, floorplan, power grid, scan and placement
+    make place-top      the same for the top, with the lane's views
+    make picture        the layout picture above
+
+## Layout
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench, macro and clock-gate simulation models |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to placement |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | the project's own checks and the picture |
+| `runs/` | table of runs and a record of each run that decided something |
+| `doc/` | specification, interface, review table |
