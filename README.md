@@ -4,7 +4,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after placement](doc/lta_top_place.png)
 
-The picture shows the top after placement (run `top-place-1`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the top after placement (run `top-place-4`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
 
 **Status: not signed off.** The design is placed at full size at both levels. Clock trees, routing, GDS and the full sign-off runs are not done yet, so most targets below have no measured figure.
 
@@ -19,15 +19,15 @@ Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists ever
 | lane cells (planned 24,000, ceiling 48,000) | | 20,661 synthesized, 20,775 placed | `lane-synth-3`, `lane-place-3` |
 | top cells (planned 16,000, ceiling 32,000) | | 33,205 synthesized | `top-synth-4` |
 | setup at SS, lane, placed, ideal clocks | 0 | +0.130 ns | `lane-place-3` |
-| setup at SS, top, placed, ideal clocks | 0 | TOPWNS | TOPRUN |
+| setup at SS, top, placed, ideal clocks | 0 (placement aim: -0.044 ns) | -0.084 ns, all on the sequencer's table loop | `top-place-4` |
 | hold at SS, TT, FF, both modes | 0 | not measured (no clock tree) | |
 | hold buffers, share of standard-cell area | under 8% per level | not measured | |
 | core_clk skew in a lane / across the hierarchy | 80 ps / 100 ps | not measured | |
 | core_clk insertion delay | at most 600 ps | not measured | |
 | idle over full-load standard-cell power at TT | at most 0.15 | not measured | |
-| SLVT share of cells | at most 25% | lane 0.0% | `lane-place-3` |
-| starting utilization | lane 54%, top 52% | lane 54%, top 52% | `lane-place-3`, TOPRUN |
-| channel between partitions | at most 12 um | 8 um | TOPRUN |
+| SLVT share of cells | at most 25% | lane 0.0%, top 0.3% | `lane-place-3`, `top-place-4` |
+| starting utilization | lane 54%, top 52% | lane 54%, top 52% (floorplan settings, held by `scripts/check_floorplan.py`) | `lane-place-3`, `top-place-4` |
+| channel between partitions | at most 12 um | 8 um | `top-place-4` |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured | |
 
 ## Closed and open
