@@ -94,32 +94,24 @@ module top_sequencer
   logic [1:0] branch_match;
   logic       take_branch0;
   logic       take_branch1;
-  logic [7:0] next_state;
+  logic       hold_state;
   logic       fire;
   logic       stop;
   logic       arm_load;
+  logic [7:0] hold_addr;
 
   always_comb begin
     for (int branch = 0; branch < 2; branch++) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         lane_hit[branch][lane] = entry[branch][LANE_MASK_LSB + lane] & (|(flags[lane*NUM_FILTERS +: NUM_FILTERS] & entry[branch][NUM_FILTERS-1:0]));
       end
-      branch_match[branch] = entry[branch][VALID_BIT] & (|lane_hit[branch]);
+      branch_match[branch] = armed & entry[branch][VALID_BIT] & (|lane_hit[branch]);
     end
   end
 
-  assign take_branch0 = armed & branch_match[0];
-  assign take_branch1 = armed & branch_match[1] & ~branch_match[0];
-
-  always_comb begin
-    if (take_branch0) begin
-      next_state = entry[0][NEXT_STATE_LSB +: 8];
-    end else if (take_branch1) begin
-      next_state = entry[1][NEXT_STATE_LSB +: 8];
-    end else begin
-      next_state = state;
-    end
-  end
+  assign take_branch0 = branch_match[0];
+  assign take_branch1 = branch_match[1] & ~branch_match[0];
+  assign hold_state = ~branch_match[0] & ~branch_match[1];
 
   assign fire = (take_branch0 & entry[0][TRIGGER_BIT]) | (take_branch1 & entry[1][TRIGGER_BIT]);
   assign stop = (take_branch0 & entry[0][STOP_BIT]) | (take_branch1 & entry[1][STOP_BIT]);
@@ -127,18 +119,23 @@ module top_sequencer
   // An arm request while armed is ignored, and a disarm in the same cycle wins.
   assign arm_load = arm & ~armed & ~disarm;
 
-  // The table port serves the loop while armed, the start state on arming, else APB.
+  // ADDRESS SELECT
+  // Arming and APB are chosen on the hold leg, which settles long before the branch match, so
+  // only the branch select lies between the match and the address pins. A mux behind the select
+  // would put that choice back into the state loop.
   assign table_enable = armed | arm_load | table_request;
 
   always_comb begin
     if (armed) begin
-      table_addr = next_state;
+      hold_addr = state;
     end else if (arm_load) begin
-      table_addr = start_state;
+      hold_addr = start_state;
     end else begin
-      table_addr = table_index;
+      hold_addr = table_index;
     end
   end
+
+  assign table_addr = ({8{take_branch0}} & entry[0][NEXT_STATE_LSB +: 8]) | ({8{take_branch1}} & entry[1][NEXT_STATE_LSB +: 8]) | ({8{hold_state}} & hold_addr);
 
   // STATE AND ACTION REGISTER
   logic       fire_pending;
@@ -156,10 +153,9 @@ module top_sequencer
       end else if (arm_load) begin
         armed <= 1'b1;
       end
-      if (arm_load) begin
-        state <= start_state;
-      end else begin
-        state <= next_state;
+      // The table address is the next state while armed and the start state on arming.
+      if (armed || arm_load) begin
+        state <= table_addr;
       end
       fire_pending <= fire;
       fire_state <= state;
