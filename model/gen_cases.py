@@ -83,6 +83,22 @@ def capture_all_filter():
     return m.Filter(True, 0b0001, True, False, 0, 0)
 
 
+# Filters 2 and 4 to 11 of the workload. Each compares one byte of the window, made of a word's class byte,
+# lane byte and counter, at its own byte alignments. Filters 7 to 10 capture on disjoint counter values, so
+# capture records carry indices 7 to 10. Filter 5 keeps its upper mask word at the reset value.
+SPREAD_FILTERS = {
+    2: m.Filter(True, 0b0100, False, False, 0x02 << 8, 0x0F << 8),
+    4: m.Filter(True, 0b0001, False, False, 0x03 << 48, 0x0F << 48),
+    5: m.Filter(True, 0b0001, False, False, 0x05 << 16, 0x07 << 16),
+    6: m.Filter(True, 0b1100, False, True, 0x0A << 8, 0x1F << 8),
+    7: m.Filter(True, 0b0100, True, False, 0x21 << 32, 0x3F << 32),
+    8: m.Filter(True, 0b1000, True, False, 0x0D << 56, 0x3F << 56),
+    9: m.Filter(True, 0b0101, True, False, 0x5B, 0xFF),
+    10: m.Filter(True, 0b1010, True, False, 0x77 << 8, 0xFF << 8),
+    11: m.Filter(True, 0b1111, False, True, 0x06 << 24, 0x0F << 24),
+}
+
+
 class LaneBuilder:
     def __init__(self, lane, encoding, seed):
         self.lane = lane
@@ -629,6 +645,12 @@ def segment_words(run, lane, segment):
     return [w for w in run.results[lane][1].words if w.segment == segment]
 
 
+def counted_filters(run, lane):
+    """Filters 0 to 3 and every filter that the lane enables at some time."""
+    used = {number for config in run.configs[lane].values() for number, flt in enumerate(config.filters) if flt.enable}
+    return sorted(used | {0, 1, 2, 3})
+
+
 def resolve(run, line):
     if not line.startswith("@"):
         return [line]
@@ -652,7 +674,7 @@ def resolve(run, line):
                 lines.append("r %04x %08x ffffffff" % (lane_addr(lane, WORD_COUNT), len(counted)))
                 lines.append("r %04x %08x ffffffff" % (lane_addr(lane, DROP_COUNT), 0))
             lines.append("r %04x %08x ffffffff" % (lane_addr(lane, ERRORED_COUNT), sum(w.errored for w in counted)))
-            for number in range(4):
+            for number in counted_filters(run, lane):
                 hits = sum(1 for w in counted if w.flags & (1 << number))
                 lines.append("r %04x %08x ffffffff" % (filter_addr(lane, number, HITS), hits))
         return lines
@@ -661,7 +683,7 @@ def resolve(run, line):
         counted = [w for w in run.results[lane][1].words if w.segment >= segment]
         lines = ["r %04x %08x ffffffff" % (lane_addr(lane, WORD_COUNT), len(counted)),
                  "r %04x %08x ffffffff" % (lane_addr(lane, ERRORED_COUNT), sum(w.errored for w in counted))]
-        for number in range(4):
+        for number in counted_filters(run, lane):
             hits = sum(1 for w in counted if w.flags & (1 << number))
             lines.append("r %04x %08x ffffffff" % (filter_addr(lane, number, HITS), hits))
         return lines
@@ -756,10 +778,21 @@ def run_workload():
     for lane in range(8):
         run.start[lane] = round(run.rng.uniform(0, 900), 1)
 
+    # Lane 0 uses every filter, lanes 6 and 7 a few of them. Each configuration write costs about 30 ns of
+    # simulated time. Lane 5 raises the sequencer flags on filters 7, 8, 10 and 11, all on the same
+    # ordered-set starts.
+    spread = {0: SPREAD_FILTERS.keys(), 6: (5, 7), 7: (11,)}
+
     def filters(lane):
         chosen = {0: capture_filter(), 1: pattern_filter()}
+        chosen.update({number: SPREAD_FILTERS[number] for number in spread.get(lane, ())})
+        if lane == 0:
+            chosen[0].align_mask = 0b1010
         if lane == 5:
-            chosen[2] = os_start_filter(lane, TRIGGER_SEQUENCE)
+            for number in (7, 8, 10, 11):
+                chosen[number] = os_start_filter(lane, TRIGGER_SEQUENCE)
+                if number % 2 == 0:
+                    chosen[number].mask &= ~(0xFF << 48)
         return chosen
 
     def overload(lane):
@@ -773,7 +806,7 @@ def run_workload():
     run.record_enables = {1: 0xF, 2: 0xF}
     run.deskew = {pair: True for pair in range(4)}
     run.droppable_segments = {2}
-    run.annotate = {5: 0b0100}
+    run.annotate = {5: 0xD80}
 
     start_streams(run, gap=400)
     begin_body(run, 1)
@@ -788,13 +821,20 @@ def run_workload():
         blocks = data_block_indices(run, lane, 1)
         run.errors[lane] = [(blocks[n], n % 4, (7 * lane + n) % 32) for n in (60, 160, 260)]
     finish(run)
-    triggers = len([w for w in run.results[5][1].words if w.flags & 0b0100])
+    triggers = len([w for w in run.results[5][1].words if w.flags & 0xD80])
 
+    # Each transition needs one of the flags 7, 8, 10 and 11 alone. Odd states take branch 1, behind a valid
+    # branch 0 with an empty lane mask.
     quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0x7, 0xF)
     entries = []
     for state in range(triggers):
-        entries.append((0, state, branch(0b0100, 1 << 5, state + 1, trigger=True, stop=(state == triggers - 1))))
-        entries.append((1, state, 0))
+        taken = branch(1 << (7, 10, 8, 11)[state % 4], 1 << 5, state + 1, trigger=True, stop=(state == triggers - 1))
+        if state % 2 == 0:
+            entries.append((0, state, taken))
+            entries.append((1, state, 0))
+        else:
+            entries.append((0, state, branch(0xFFF, 0, 0)))
+            entries.append((1, state, taken))
     run.table_writes(entries)
     run.write(SEQ_CTRL, 1)
     start_clocks_and_go(run)
@@ -810,12 +850,23 @@ def run_workload():
     run.guard_gap(1, 200)
     run.act("@wait_word 0 2 250")
     run.act("trace_window 1")
+    for lane in run.active:
+        run.read(lane_addr(lane, LANE_STATUS), 0x2, 0x7)
     run.act("@wait_word 0 2 700")
     run.act("trace_window 0")
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
+    # A filter's control write leaves its count, and a write of the count clears it.
+    for number in range(m.NUM_FILTERS):
+        run.write(filter_addr(0, number, FILTER_CTRL), 0)
     run.act("@counters 0 " + " ".join(str(lane) for lane in run.active))
+    for number in range(m.NUM_FILTERS):
+        run.write(filter_addr(0, number, HITS), 0xFFFFFFFF)
+    for number in range(m.NUM_FILTERS):
+        run.read(filter_addr(0, number, HITS), 0)
+    for lane in run.active:
+        run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
     run.read(DESKEW_STATUS, 0x0F)
     run.act("check_records")
     run.act("check_spread")
@@ -860,12 +911,14 @@ def run_trigger():
     word of an errored codeword that ends just before one."""
     run = Run("trigger", 3, 30, 400, seed=13, lanes=[0, 1, 2, 3], ppm=[120, -260, -140, 330, 0, 0, 0, 0])
     run.start = [900.0, 0.0, 400.0, 1300.0, 0, 0, 0, 0]
-    run.annotate = {lane: 0b0011 for lane in range(4)}
+    run.annotate = {lane: 0x183 for lane in range(4)}
     parity_class = CLASS_PARITY
 
+    # Filters 7 and 8 repeat filter 1, so that some branches depend on flags 7 and 8 alone.
     def config_of(lane):
         parity = m.Filter(True, 0b1000, False, False, parity_class << 40, 0xFF << 40)
-        return lane_config(run, {0: parity, 1: os_start_filter(lane), 2: capture_filter()})
+        return lane_config(run, {0: parity, 1: os_start_filter(lane), 2: capture_filter(), 7: os_start_filter(lane),
+                                 8: os_start_filter(lane)})
 
     run.set_config(run.active, [0, 1], config_of)
     # Capture records stay off. A capture that finds its holding register full opens a gap, and the gap
@@ -902,9 +955,9 @@ def run_trigger():
     for state in range(8):
         if state % 2 == 0:
             table.append((0, state, branch(0b0001, 0b1001, (state + 1) % 8, trigger=True)))
-            table.append((1, state, branch(0b0010, 0b1111, (state + 2) % 8, trigger=True)))
+            table.append((1, state, branch(1 << 7, 0b1111, (state + 2) % 8, trigger=True)))
         else:
-            table.append((0, state, branch(0b0011, 0b1111, (state + 1) % 8, trigger=True)))
+            table.append((0, state, branch(0b0001 | 1 << 8, 0b1111, (state + 1) % 8, trigger=True)))
             table.append((1, state, branch(0b0010, 0b0010, (state + 3) % 8)))
 
     run.act("reset_all")
@@ -945,7 +998,7 @@ def run_registers():
     run = Run("registers", 3, 40, 450, seed=14, lanes=[])
     run.act("reset_all")
     stop_clocks(run)
-    run.act("rx_rst 3 0")
+    run.act("rx_rst 0 0")
     run.act("rx_rst 6 0")
     run.act("wait_ns 100")
 
@@ -1009,7 +1062,7 @@ def run_registers():
         run.read_error(address)
         run.write_error(address, 1)
 
-    # lane windows: first and last address, with lane 0 idle and lane 3 in rx reset on running clocks
+    # lane windows: first and last address, with lane 3 idle and lane 0 in rx reset on running clocks
     run.act("rx_clk 0 1")
     run.act("rx_clk 3 1")
     run.act("wait_ns 60")
@@ -1020,33 +1073,33 @@ def run_registers():
         run.write_error(lane_addr(lane, 0xFF), 1)
 
     # rx domain state seen in LANE_STATUS, which ignores writes
-    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xF)
-    run.write(lane_addr(0, LANE_STATUS), 0xFFFFFFFF)
-    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xFFFFFFFF)
+    run.read(lane_addr(3, LANE_STATUS), 0xC, 0xF)
+    run.write(lane_addr(3, LANE_STATUS), 0xFFFFFFFF)
+    run.read(lane_addr(3, LANE_STATUS), 0xC, 0xFFFFFFFF)
     run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
-    run.read(lane_addr(3, LANE_STATUS), 0x1, 0x3)
+    run.read(lane_addr(0, LANE_STATUS), 0x1, 0x3)
     run.read(lane_addr(6, LANE_STATUS), 0x1, 0x3)
 
     # every lane's registers
     # the filters alternate between the lane with rx_clk stopped and the lane in rx reset
     run.act("regsweep 2 0 2")
-    run.act("regsweep 3 1 2")
-    for lane in (0, 1, 4, 5, 6, 7):
+    run.act("regsweep 0 1 2")
+    for lane in (1, 3, 4, 5, 6, 7):
         run.act("regshort %d" % lane)
-    run.act("refusals 0")
+    run.act("refusals 3")
     run.act("refusals 5")
 
     # first cycle after the rx reset ends, and after the rx clock starts again
-    run.write(lane_addr(3, LANE_CTRL), 0x5)
-    run.act("rx_rst 3 1")
-    run.read(lane_addr(3, LANE_CTRL), 0x5)
-    run.write(lane_addr(3, LANE_CTRL), 0x4)
+    run.write(lane_addr(0, LANE_CTRL), 0x5)
+    run.act("rx_rst 0 1")
+    run.read(lane_addr(0, LANE_CTRL), 0x5)
+    run.write(lane_addr(0, LANE_CTRL), 0x4)
     run.act("rx_clk 2 1")
     run.read(lane_addr(2, LANE_CTRL), 0x4)
     run.act("rx_rst 6 1")
     run.read(lane_addr(6, LANE_CTRL), 0x6)
     run.act("wait_ns 100")
-    run.read(lane_addr(3, LANE_STATUS), 0xC, 0xF)
+    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xF)
     run.read(lane_addr(2, LANE_STATUS), 0xC, 0xF)
 
     # an access in the first core_clk cycle after its reset ends
@@ -1172,7 +1225,8 @@ def sequencer_ring(states, filters, lanes):
 
 
 def run_overload():
-    """Two capture-all pairs against a trace port that takes one record per cycle, with triggers inside."""
+    """Two capture-all pairs against a trace port that takes one record per cycle, with triggers inside, then
+    a long stall of the port that drops more than 4,096 records."""
     run = Run("overload", 3, 30, 300, seed=17, lanes=[0, 1, 2, 3, 4])
 
     def config_of(lane):
@@ -1193,6 +1247,9 @@ def run_overload():
     start_streams(run, gap=200)
     begin_body(run, 1)
     content(run, 1, 300, other_every=20, skp_every=36)
+    # no trigger during the stall, whose records would be lost
+    content(run, 1, 470, lanes=[0, 1, 2, 3], other_every=20, skp_every=36)
+    content(run, 1, 470, lanes=[4], ordered_sets={}, capture_rate=0, pattern_rate=0)
     end_body(run, 1)
     finish(run)
     run.seqevents = seqevents_from(run, 4, 0b0010)
@@ -1209,6 +1266,10 @@ def run_overload():
     run.act("trace_window 1")
     run.act("@wait_word 0 1 1000")
     run.act("trace_window 0")
+    run.act("@wait_word 0 1 1260")
+    run.act("ready 0 0")
+    run.act("@wait_word 0 1 2900")
+    run.act("ready 1 100")
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
@@ -1279,19 +1340,25 @@ def run_overload_stall():
 def run_gen2():
     """Gen2 on every lane: RS errors, SKP kept and stripped, loss of lock and lock again, data_only and
     every byte alignment, and short rx_valid bubbles."""
-    run = Run("gen2", 2, 30, 900, seed=19)
+    run = Run("gen2", 2, 30, 750, seed=19)
     for lane in range(8):
         run.start[lane] = round(run.rng.uniform(0, 1500), 1)
 
     def filters(lane):
-        return {0: capture_filter(),
-                1: m.Filter(True, 0b1000, False, True, 0x33 << 40, 0xFF << 40),
-                2: m.Filter(True, 0b0110, False, False, CLASS_ALIGN << 16, 0xFF << 16),
-                3: m.Filter(True, 0b0001, False, False, (0x40 | (lane << 3) | 1) << 8, 0xFF00)}
+        chosen = {0: capture_filter(),
+                  1: m.Filter(True, 0b1000, False, True, 0x33 << 40, 0xFF << 40),
+                  2: m.Filter(True, 0b0110, False, False, CLASS_ALIGN << 16, 0xFF << 16),
+                  3: m.Filter(True, 0b0001, False, False, (0x40 | (lane << 3) | 1) << 8, 0xFF00)}
+        # on lane 0 one counter value of the word before, two bytes at alignment 1
+        if lane == 0:
+            chosen[3] = m.Filter(True, 0b0010, False, False, 0x0123 << 40, 0xFFFF << 40)
+        return chosen
 
-    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, filters(lane), strip_skp=lane not in (2, 3)))
+    run.set_config(run.active, [0, 1], lambda lane: lane_config(run, filters(lane), strip_skp=lane not in (0, 2, 3)))
     run.record_enables = {1: 0xF}
-    run.deskew = {pair: True for pair in range(4)}
+    # Lanes 0 and 2 lose lock without their partners, so pairs 0 and 1 are not deskewed.
+    run.deskew = {2: True, 3: True}
+    relock = (0, 2, 6, 7)
 
     def classes_of(lane, index, rng):
         chosen = {}
@@ -1310,22 +1377,27 @@ def run_gen2():
     start_streams(run, gap=150)
     begin_body(run, 1)
     training(run, 1, spacing=7)
+    # ten invalid headers in the first window after lock, which keeps lock
+    for lane in run.active:
+        for _ in range(10):
+            run.lanes[lane].bad(1)
     content(run, 1, 112, capture_rate=20, pattern_rate=0, classes_of=classes_of,
             ordered_sets={i: v for i, v in ordered.items() if i < 112})
     # written invalid-header blocks carry the data_only pattern and a capture
-    for lane in (6, 7):
+    for lane in relock:
         for number in range(16):
             run.lanes[lane].bad(1, {0: 0x33} if number % 2 == 0 else {1: CLASS_CAPTURE})
         run.lanes[lane].zeros(1, m.LOCK_HEADERS)
         run.lanes[lane].written = 0
-    training(run, 1, spacing=5, lanes=[6, 7])
+    training(run, 1, spacing=5, lanes=relock)
     rest = {i - 112: v for i, v in ordered.items() if i >= 112}
-    content(run, 1, 188, lanes=[0, 1, 2, 3, 4, 5], capture_rate=20, pattern_rate=0, classes_of=classes_of,
+    steady = [lane for lane in run.active if lane not in relock]
+    content(run, 1, 188, lanes=steady, capture_rate=20, pattern_rate=0, classes_of=classes_of,
             ordered_sets=rest)
-    content(run, 1, 160, lanes=[6, 7], capture_rate=20, pattern_rate=0, classes_of=classes_of,
+    content(run, 1, 160, lanes=relock, capture_rate=20, pattern_rate=0, classes_of=classes_of,
             ordered_sets={i: v for i, v in rest.items() if i < 160})
     end_body(run, 1)
-    for lane in (4, 5):
+    for lane in (0, 4, 5):
         stream = run.lanes[lane].stream
         bubble_rng = random.Random(77)
         for word in range(300, 1000, 41):
@@ -1335,7 +1407,7 @@ def run_gen2():
         run.errors[lane] = [(blocks[n], n % 2, (5 * lane + n) % 32) for n in (30, 70, 75, 120)]
     finish(run)
 
-    quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0x7, 0xF)
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0x7, 0xC)
     start_clocks_and_go(run)
     run.wait_gap(0, 30)
     for lane in run.active:
@@ -1348,7 +1420,7 @@ def run_gen2():
     run.act("@counters 1 " + " ".join(str(lane) for lane in run.active))
     for lane in run.active:
         run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
-    run.read(DESKEW_STATUS, 0x0F)
+    run.read(DESKEW_STATUS, 0x0C)
     run.act("check_records")
     run.act("check_spread")
     run.act("check_drops 0")

@@ -19,6 +19,7 @@ REC_TRIGGER = 4
 REC_ERRORED = 5
 REC_OVERFLOW = 6
 
+NUM_FILTERS = 12
 LOCK_HEADERS = 32
 LOSS_WINDOW = 64
 LOSS_LIMIT = 16
@@ -143,7 +144,7 @@ class LaneConfig:
     enable: bool = True
     encoding: int = 3
     strip_skp: bool = True
-    filters: list = field(default_factory=lambda: [Filter() for _ in range(4)])
+    filters: list = field(default_factory=lambda: [Filter() for _ in range(NUM_FILTERS)])
 
     def ctrl_word(self):
         return int(self.enable) | ((1 if self.encoding == 3 else 0) << 1) | (int(self.strip_skp) << 2)
@@ -452,6 +453,10 @@ def decode(stream, encoded, configs):
             if len(history) > 2:
                 history.pop(0)
             words.append(lane_word)
+
+    # the idle that ends the stream takes the lock with it
+    if locked and idle_pointer < len(idles):
+        lock_events.append((idles[idle_pointer][1], False))
 
     header_words = body_blocks * hbits / 32.0
     return LaneResult(

@@ -20,7 +20,7 @@ rx_clk 4 0
 rx_clk 5 0
 rx_clk 6 0
 rx_clk 7 0
-rx_rst 3 0
+rx_rst 0 0
 rx_rst 6 0
 wait_ns 100
 r 0000 4c544131 ffffffff
@@ -138,32 +138,32 @@ w 5c00 00000006
 r 5c00 00000006 ffffffff
 re 5ffc
 we 5ffc 00000001
-r 4004 0000000c 0000000f
-w 4004 ffffffff
-r 4004 0000000c ffffffff
+r 4c04 0000000c 0000000f
+w 4c04 ffffffff
+r 4c04 0000000c ffffffff
 r 4804 0000000c 0000000f
-r 4c04 00000001 00000003
+r 4004 00000001 00000003
 r 5804 00000001 00000003
 regsweep 2 0 2
-regsweep 3 1 2
-regshort 0
+regsweep 0 1 2
 regshort 1
+regshort 3
 regshort 4
 regshort 5
 regshort 6
 regshort 7
-refusals 0
+refusals 3
 refusals 5
-w 4c00 00000005
-rx_rst 3 1
-r 4c00 00000005 ffffffff
-w 4c00 00000004
+w 4000 00000005
+rx_rst 0 1
+r 4000 00000005 ffffffff
+w 4000 00000004
 rx_clk 2 1
 r 4800 00000004 ffffffff
 rx_rst 6 1
 r 5800 00000006 ffffffff
 wait_ns 100
-r 4c04 0000000c 0000000f
+r 4004 0000000c 0000000f
 r 4804 0000000c 0000000f
 rx_clk 0 0
 rx_clk 1 0
