@@ -1,7 +1,7 @@
 Isaac-LTA design review
 =======================
 
-Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R17 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists.
+Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R17 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists. The status names the result of that run at the last landing.
 
 .. list-table::
    :header-rows: 1
@@ -17,50 +17,50 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - Two sequencer states wait for flags on lanes 0 and 1. With 1 ns of skew the second flag arrives one cycle after the first, is compared with the old state's entry and is lost. A third transition in the next cycle finds no entry fetched.
      - high
      - Every flag vector is compared with both branches of the current state in the cycle it arrives. The final form reads both tables inside the state loop (R14).
-     - bench run trigger
-     - planned
+     - bench run ``trigger`` (flags 0 to 3 cycles apart on one lane and across pairs, trigger within 1 to 6 cycles of arrival) and the sequencer assertions
+     - passes
    * - R2
      - Software configures a lane while its rx gate is closed, rx_clk is stopped or ``rx_rst_n`` is low. The handshake into rx_clk never completes and APB hangs. A PHY reset also wipes the lane's settings.
      - high
      - Lane registers on the ungated core_clk branch, reset by ``core_rst_n`` only, behind write-enable gates. The rx logic reads them as levels qualified by synchronized enables. Every access ends in a fixed number of cycles, with ``cfg_err`` where the logic behind it is in reset.
-     - bench run lane configuration
-     - planned
+     - bench run ``registers`` (every lane after idle, with rx_clk stopped, with rx_rst_n low and in the first cycle after release)
+     - passes
    * - R3
      - With 0.3 ns of pair skew the two elastic-buffer synchronizers deliver word k of the two lanes -1 to +2 cycles apart. A trailing lane read without delay meets entry k before its write and takes the word from 32 entries earlier.
      - high
      - Word-indexed deskew with an occupancy check and a register delay on the trailing lane (8 cycles since R12).
-     - bench run deskew
-     - planned
+     - bench runs ``deskew_g3`` and ``deskew_g2`` (skews 0, 0.3 ns both ways, 1 ns and 24 ns, lane clocks 40 to 380 ppm apart)
+     - passes
    * - R4
      - Two capture-all lanes offer 1.25 G records/s against 0.8 G drained. The FIFO stays full, and the overflow record and a trigger record inside the overload compete with ordinary records and are lost.
      - medium
      - Entries kept back from ordinary records, priority trigger, overflow, ordinary. The overflow record carries the drop count and the time of the first drop. The reserve and the gap rule were reworked in R13.
-     - bench run overload
-     - planned
+     - bench runs ``overload`` and ``overload_stall``
+     - passes
    * - R5
      - A 12-bit APB address reaches 1,024 words, while the two tables alone take 1,024 and the eight lane windows 2,048.
      - medium
      - 16-bit ``apb_paddr`` with the map in Isaac-LTA interface, section Top-level APB map.
-     - bench run address map
-     - planned
+     - bench run ``registers`` (first and last address of every window, accesses outside)
+     - passes
    * - R6
      - ``rx_rst_n_2`` alone in mid-traffic drops the elastic-buffer write pointer from Gray 0001111 to 0, four bits at once. The unreset reader sees a mixed value and replays about 113 unwritten entries with random flags. ``core_rst_n`` alone replays words and ``trace_rst_n`` alone resends records.
      - high
      - Every two-sided crossing is reset from both domains through the AND of both raw resets. Ports stay closed until both sides are out of reset, and a reader treats its buffer as empty while the writer is in reset.
-     - bench run resets
-     - planned
+     - bench run ``resets`` (each reset alone in mid-traffic, access in the first cycle after each release)
+     - passes
    * - R7
      - At power-up with no link the root gates close from the first reset edge, so synchronous-reset registers see no clock in reset. ``trig_out`` and the formatter write pointer keep power-up values and give a false trigger and random records.
      - high
      - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
-     - four-state reset simulation with all lanes idle and one rx_clk stopped, gate-level simulation from random starts
+     - four-state reset simulation in Icarus with all lanes idle and one rx_clk stopped; gate-level simulation from random starts
      - planned
    * - R8
      - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
      - high
      - The top enable includes an open configuration or table access and a pending arm. ``arm_in`` is registered on the ungated branch. The bridge drives gated logic only once the gate is open.
-     - bench run wake-up
-     - planned
+     - bench run ``trigger`` (table writes and read-back from full idle, one-cycle arm_in, trigger)
+     - passes
    * - R9
      - At the top, 540 SRAM inputs need two to three ``BUFx2`` each at FF, scan adds 1.4 to 4.8%, and 864 lane-to-top bits need three to five each if the top is 70 ps late. The total is 17 to 31% of standard-cell area against 8%.
      - high
@@ -77,41 +77,41 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium
      - A 14-bit tag defined after deskew. Match flags end at the trigger tap, ahead of deskew.
-     - bench run and synthesis at ``NUM_FILTERS`` = 12 as well as the chosen value
-     - planned
+     - bench and synthesis at ``NUM_FILTERS`` = 12, which is the chosen value (runs ``lane-synth-3``, ``lane-filters-12``)
+     - passes
    * - R12
      - Header removal leaves one empty rx_clk cycle in 33, placed by each lane's block alignment. At Gen2 it lasts 3.49 core_clk cycles. With almost no skew the lane that showed its marker first can reach its empty cycle first, and its word k then arrives after the trailing word has left a three-cycle delay. The pairing is lost. Tests with equal block alignment on both lanes pass.
      - high
      - Trailing delay of 8 cycles (4 edges for the empty cycle, 2 of synchronizer spread, 1 of write-to-read turnaround, 1 spare). The buffer then holds at most 23 of 32 entries at 24 ns of skew.
-     - bench run deskew, with unequal block alignment on the two lanes at Gen2 and Gen3 and near-zero skew in both orders
-     - planned
+     - bench run ``deskew_g2`` with unequal block alignment on the two lanes of a pair
+     - passes
    * - R13
      - Ordinary records arrive every core_clk cycle and the port drains 0.711 per cycle. Each drop next to the full FIFO opens a new gap whose overflow record takes a reserved entry, and then every freed entry by priority. Occupancy stays at 126 or above and no ordinary record is captured while the load lasts, although the throughput figure still reads 1.0. With ``trace_ready`` low, overflow records fill the reserve and the next trigger finds no room.
      - high
      - The last two entries are kept for trigger records only. A gap stays open until the FIFO holds at most 96 records, then its one overflow record is written and ordinary records are admitted again. Under sustained overload this gives one overflow record per 100 ordinary records.
-     - bench run overload, sustained with the port ready and with ``trace_ready`` held low, triggers inside the overload
-     - planned
+     - bench runs ``overload`` (port ready) and ``overload_stall`` (trace_ready low), triggers inside the overload
+     - passes
    * - R14
      - With the current and successor entries in registers and the tables outside the loop, each transition needs two cycles before its successors are registered. Five flags on consecutive cycles, each causing a transition, are evaluated in cycles 1, 2, 4, 6 and 8, and the last launches ``trig_out`` at edge 8 against the limit of 7. A further level of prefetch needs four reads per cycle from two single-port tables.
      - high
      - The table read is inside the state loop. The table output feeds the compare, and the selected next state addresses both tables. One transition per cycle, ``trig_out`` at edge 4 of 7. The loop leaves 888.8 - 239.8 - 55.0 - 26.7 = 567 ps for compare and select (estimate, typical-only SRAM model).
-     - bench run trigger with runs of a transition in each cycle, sign-off setup timing of the loop at SS
-     - planned
+     - bench run ``trigger`` (a transition in consecutive cycles); setup timing of the loop at SS
+     - bench passes; placement timing open
    * - R15
      - A raw reset whose synchronizer output falls asynchronously drives the synchronous-reset logic of a running domain. If presetn falls near a core_clk edge while a lane write is presented, the request flop sees the reset one cycle after the address and data flops, and the lane takes a write with a cleared address. The lane's registers are not reset by presetn and keep the wrong value. RTL simulation, crossing checks and timing see nothing.
      - high
      - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
-     - bench run resets (each reset alone in mid-traffic); gate-level simulation from random starts
-     - planned
+     - bench run ``resets``; gate-level simulation from random starts
+     - bench passes; gate level planned
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
      - No update handshake crosses into rx_clk. The rx logic reads the configuration registers as levels, qualified by synchronized enables, so after any reset it uses the current values.
-     - bench run registers (access with rx_clk stopped and with rx_rst_n low, then traffic)
-     - planned
+     - bench run ``registers`` (access with rx_clk stopped and with rx_rst_n low, then traffic)
+     - passes
    * - R17
      - With the sequencer disarmed and one lane active, the lane's last ordered set leaves the elastic buffer as the lane turns idle. The top enable falls while the word is still in deskew, link state or the formatter, and its record waits until a later wake-up with a late timestamp.
      - medium
      - The top column gates stay open for 31 cycles after the last activity, longer than the path from a lane output to the trace FIFO write. The counter is on the ungated branch.
-     - bench run idle, after traffic ends on a single lane
-     - planned
+     - bench run ``idle`` after traffic ends on a single lane
+     - planned; the bench does not yet check this case

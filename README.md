@@ -32,9 +32,9 @@ Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists ever
 
 ## Closed and open
 
-Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
+Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing; mutants caught: top 26 of 30 and 14 of 20, lane 28 of 30 and 17 of 20), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
 
-Open: clock trees, routing, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail.
+Open: the top's setup at placement (the sequencer's table loop), clock trees, routing, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
 
 ## Tools
 
@@ -46,7 +46,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on both levels, and the floorplan and scan check with its failing case. Other targets:
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case. The three parts run side by side and take about 25 minutes on 15 cores, over the 20 that we aim at; the mutants take most of it. Other targets:
 
     make bench          the testbench in Verilator
     make model-cases    regenerate tests/cases from the reference model
