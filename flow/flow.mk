@@ -19,19 +19,24 @@ LANE_FLOORPLAN := $(COMMON) flow/scripts/scan.tcl flow/scripts/floorplan_lane.tc
 LANE_PDN := $(COMMON) flow/scripts/pdn_lane.tcl flow/lta_lane/settings.tcl
 LANE_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scripts/place.tcl flow/lta_lane/settings.tcl
 LANE_ABSTRACT := $(COMMON) flow/scripts/abstract_lane.tcl flow/lta_lane/settings.tcl
+LANE_CTS := $(COMMON) flow/scripts/reports.tcl flow/scripts/cts.tcl flow/lta_lane/settings.tcl
+LANE_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_lane/settings.tcl
+LANE_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_lane/settings.tcl
 TOP_FLOORPLAN := $(COMMON) flow/scripts/scan.tcl flow/scripts/floorplan_top.tcl flow/lta_top/settings.tcl
 TOP_PDN := $(COMMON) flow/scripts/pdn_top.tcl flow/lta_top/settings.tcl
 TOP_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scripts/place.tcl flow/lta_top/settings.tcl
 
 LANE_SDC := constraints/lta_lane.func.sdc constraints/lta_lane.common.sdc
 TOP_SDC := constraints/lta_top.func.sdc constraints/lta_top.common.sdc
+LANE_FLOW_SDC := constraints/lta_lane.flow.sdc $(LANE_SDC)
 LANE_ENV := LEVEL=lta_lane STAGE_DIR=$(LANE_DIR) MACROS=fakeregfile_64x64 SDC=constraints/lta_lane.func.sdc
 TOP_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
   MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
   BLOCK_LEFS=$(LANE_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_DIR)/lta_lane_SS.lib \
   SDC=constraints/lta_top.func.sdc
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane cts-lane route-lane finish-lane views-lane
+.PHONY: check-clock-lane check-clock-case
 .PHONY: synth-top floorplan-top place-top
 .PHONY: ci-flow check-floorplan check-floorplan-top check-floorplan-case check-flow-case early-lane early-top
 
@@ -61,6 +66,53 @@ abstract-lane: place-lane
 	    $(LANE_DIR)/5_place.odb $(LANE_ABSTRACT) $(LANE_SDC) -- \
 	    env $(LANE_ENV) CORNER=$$corner $(RUN_OPENROAD) flow/scripts/abstract_lane.tcl || exit 1; \
 	done
+
+# From the tree on, the flow constraints leave scan_en free, and hold is
+# repaired at the slow and the fast corner in one session.
+LANE_ROUTE_ENV := $(LANE_ENV) SDC=constraints/lta_lane.flow.sdc CORNERS="SS FF"
+
+cts-lane: place-lane
+	$(STAGE) $(LANE_DIR)/6_1_cts.odb $(LANE_DIR)/logs/6_1_cts.log \
+	  $(LANE_DIR)/5_place.odb $(LANE_CTS) $(LANE_FLOW_SDC) -- \
+	  env $(LANE_ROUTE_ENV) $(RUN_OPENROAD) flow/scripts/cts.tcl
+
+route-lane: cts-lane
+	$(STAGE) $(LANE_DIR)/6_2_route.odb $(LANE_DIR)/logs/6_2_route.log \
+	  $(LANE_DIR)/6_1_cts.odb $(LANE_ROUTE) $(LANE_FLOW_SDC) -- \
+	  env $(LANE_ROUTE_ENV) $(RUN_OPENROAD) flow/scripts/route.tcl
+
+finish-lane: route-lane
+	$(STAGE) $(LANE_DIR)/6_final.gds $(LANE_DIR)/logs/6_final.log \
+	  $(LANE_DIR)/6_2_route.odb $(LANE_FINISH) $(LANE_SDC) -- \
+	  env $(LANE_ENV) $(RUN_OPENROAD) flow/scripts/finish.tcl
+
+# Hand-off views from the routed lane, one session per corner.
+views-lane: finish-lane
+	for corner in SS TT FF; do \
+	  $(STAGE) $(LANE_DIR)/final/lta_lane_$$corner.lib $(LANE_DIR)/logs/views_$$corner.log \
+	    $(LANE_DIR)/6_final.gds $(LANE_ABSTRACT) $(LANE_SDC) -- \
+	    env $(LANE_ENV) CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(LANE_DIR)/final \
+	    $(RUN_OPENROAD) flow/scripts/abstract_lane.tcl || exit 1; \
+	done
+
+# Clock tree limits of the lane: core_clk skew 80 ps and insertion 600 ps
+# at every register, at both corners.
+LANE_CLOCK_LIMITS := core_clk 80 600
+CLOCK_CHECK := flow/scripts/check_clock_tree.tcl
+
+check-clock-lane: cts-lane
+	env $(LANE_ROUTE_ENV) CHECK_STAGE=6_1_cts CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" \
+	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(LANE_DIR)/logs/check_clock.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(LANE_DIR)/logs/check_clock.log; exit $$status
+
+# Limits no tree can meet must fail the check, with the figures named.
+check-clock-case: cts-lane
+	env $(LANE_ROUTE_ENV) CHECK_STAGE=6_1_cts CLOCK_LIMITS="core_clk 5 100" \
+	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(LANE_DIR)/logs/check_clock_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(LANE_DIR)/logs/check_clock_case.log; \
+	  test $$status -ne 0 && \
+	  grep -q "^FAIL core_clk SS" $(LANE_DIR)/logs/check_clock_case.log && \
+	  grep -q "^CLOCK TREE CHECK FAILED" $(LANE_DIR)/logs/check_clock_case.log
 
 # TOP
 synth-top:

@@ -15,3 +15,8 @@ top-synth-4,2026-12-20,lta_top,synthesis,,,,,,6588.7,33205,RTL of the day
 top-place-2,2026-12-20,lta_top,placement,-0.058,-0.843,,0.098,,,,lane views with both clocks; stopped in check_setup (lanes' scan_clk pins unclocked); -0.325 ns before setup repair
 top-place-3,2026-12-20,lta_top,global placement,,,,0.59,,,,stopped after 40 min: 21 rounds of routability inflation at congestion 1.09 to 1.13 against the default target 1.01
 top-place-4,2026-12-20,lta_top,placement,-0.084,-1.234,0.036,0.099,,4743.3,31013,congestion target 1.15; 380 placer iterations; 16 endpoints fail on the sequencer table address (RTL)
+top-synth-5,2026-12-20,lta_top,synthesis,,,,,,6573.5,33034,sequencer table address as one AND-OR select; u_sequencer 807 cells
+top-place-5,2026-12-20,lta_top,global placement,,,,,,,,sequencer fenced between its tables; -0.071 ns before setup repair (formatter); stopped in legalization (DPL-0036: 8 repair buffers inside the fence)
+top-place-6,2026-12-20,lta_top,placement,0.000,0.000,0.028,,,4751.7,31125,worst setup slack +0.004 ns; table address +0.024 ns; fence dropped after legalization; 378 placer iterations
+lane-place-4,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3272.3,20769,rerun for changed settings; worst setup slack +0.097 ns
+lane-cts-1,2026-12-20,lta_lane,clock tree,-0.002,-0.020,0.020,,,3735.8,24661,SS and FF; core_clk skew 33.7 ps and insertion 271.3 ps at SS; 2935 hold cells (8.02% of cell area)

@@ -4,6 +4,22 @@ set aspect 2.0
 set core_margin 1.08
 set macro_keepout 2.16
 
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set macro_clock_pins {wclk rclk}
+
+# HOLD REPAIR
+# Margin in ps over the flow's estimate, for extraction at sign-off and
+# for flat timing at the top.
+set hold_margin 20
+
+# ROUTING
+set routing_adjustment 0.25
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # LAYERS
 set pin_layers {M4 M5}
 set supply_pin_layer M6

@@ -10,6 +10,9 @@ set lane_channel 8.0
 # target of 1.01 was never reached in twenty rounds of cell inflation.
 set congestion_target 1.15
 
+# Depth of the sequencer's fence below its tables, in um.
+set sequencer_fence_depth 16.0
+
 # LAYERS
 set pin_layers {M4 M5}
 set supply_pin_layer M7

@@ -1,15 +1,28 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The placed lane gives the top its first views; the routed lane, with
+# its clock trees and extracted wires, gives the hand-off views.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_place"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $stage_dir}]
+file mkdir $view_dir
+
 # Block views leave out port drivers and derates
 set ::timing_view 1
-open_stage 5_place
-estimate_parasitics -placement
+if {$view_stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
+open_stage $view_stage
+if {$view_stage eq "6_final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # The chains' pins keep their arcs in the view, for the top's shift mode.
 unset_case_analysis [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 
-write_timing_model -library_name lta_lane_$corner -cell_name lta_lane $stage_dir/lta_lane_$corner.lib
+write_timing_model -library_name lta_lane_$corner -cell_name lta_lane $view_dir/lta_lane_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/lta_lane.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/lta_lane.lef
 }

@@ -5,23 +5,33 @@ set liberty_dir $platform_dir/lib/NLDM
 source [file join [file dirname [info script]] .. $level settings.tcl]
 
 # LIBRARIES
-# One corner per session. The slow corner drives every stage; the views
-# of the lane are written once per corner.
+# One corner per session, the slow one unless named. The slow corner
+# drives every stage to placement, and the views of the lane are written
+# once per corner. Hold repair after the tree loads the slow and the fast
+# corner together (CORNERS).
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $::env(MACROS) {
-  read_liberty $liberty_dir/$macro.lib
-}
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $liberty_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_option $liberty_dir/$macro.lib
+  }
+  # A block's views are named by corner (lta_lane_SS.lib).
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      read_liberty {*}$corner_option [regsub {_SS\.lib$} $lib _${lib_corner}.lib]
+    }
   }
 }
 

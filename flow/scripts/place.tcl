@@ -3,6 +3,42 @@ source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 open_stage 3_pdn
 
+# SEQUENCER FENCE
+# The table loop (read data, compare, next address) closes within one
+# core_clk cycle through no register, so every sequencer cell is fenced
+# into the gap between the two tables, whose pins face it, and a strip
+# under them. The fence is exclusive, and the strip leaves the west edge
+# to the APB bridge below it.
+if {[info exists sequencer_fence_depth]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tables {}
+  set sequencer_cells {}
+  foreach inst [$block getInsts] {
+    if {![string match u_sequencer/* [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock]} {
+      lappend tables [$inst getBBox]
+    } else {
+      lappend sequencer_cells $inst
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tables] west_table east_table
+  set keepout [expr {round($macro_keepout * $dbu)}]
+  set table_bottom [expr {min([$west_table yMin], [$east_table yMin])}]
+  set fence_bottom [expr {$table_bottom - round($sequencer_fence_depth * $dbu)}]
+
+  set region [odb::dbRegion_create $block sequencer]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {[$west_table xMax] + $keepout}] $table_bottom \
+    [expr {[$east_table xMin] - $keepout}] [$west_table yMax]
+  odb::dbBox_create $region [$west_table xMin] $fence_bottom [$east_table xMax] $table_bottom
+  set group [odb::dbGroup_create $region sequencer]
+  foreach inst $sequencer_cells {
+    $group addInst $inst
+  }
+  puts "Sequencer fence: [llength $sequencer_cells] cells"
+}
+
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
 set congestion_option {}
@@ -44,7 +80,31 @@ set_case_analysis 0 [get_ports scan_en]
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR)} {
   repair_timing -setup -skip_last_gasp -max_utilization 70
 }
+
+# Repair buffers join no group. Those that repair left inside the fence
+# join it, because legalization finds them no row there otherwise.
+if {[info exists sequencer_fence_depth]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set location [$inst getBBox]
+    foreach boundary [$region getBoundaries] {
+      if {[$location xMin] >= [$boundary xMin] && [$location xMin] < [$boundary xMax] &&
+          [$location yMin] >= [$boundary yMin] && [$location yMin] < [$boundary yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
 detailed_placement
+
+# check_placement stops with a vector range error on a database that has
+# a region once it is legalized, so the fence goes after legalization.
+# Later stages move cells only within legalization distance.
+if {[info exists sequencer_fence_depth]} {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 optimize_mirroring
 check_placement -verbose
 check_macros

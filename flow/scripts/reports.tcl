@@ -93,6 +93,44 @@ proc report_cells {} {
     [expr {100.0 * [dict get $counts SLVT] / max($total, 1)}] [dict get $counts physical]]
 }
 
+# Clock arrival at every register, by clock and corner: the latest
+# arrival is the insertion delay and the spread is the skew.
+proc report_clock_trees {} {
+  puts [format "%-10s %-6s %9s %9s %9s %9s" clock corner registers min_ps max_ps skew_ps]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
+    }
+    dict for {corner values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts [format "%-10s %-6s %9d %9.1f %9.1f %9.1f" $clock $corner [llength $values] $low $high [expr {$high - $low}]]
+    }
+  }
+}
+
+# Hold buffers and delay cells from repair, against the standard-cell area.
+proc report_hold_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hold_area 0.0
+  set cell_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr count
+    }
+  }
+  puts [format "Hold cells %d, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+    $count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+}
+
 proc report_stage_timing {} {
   puts "TIMING BEGIN"
   report_tns

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set ::clock_tree_built 1
+open_stage 6_2_route
+
+# FILL
+# Plain fillers only: decaps placed after routing can break spacing to
+# the wires. The half-site filler is barred with the other *xp* cells.
+unset_dont_use [get_lib_cells FILLERxp5*]
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# OUTPUTS
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $stage_dir/6_final.def
+write_verilog $stage_dir/6_final.v
+exec [file join [file dirname [info script]] stream_out.sh] $level $stage_dir >@ stdout 2>@ stderr
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_clock_trees
+report_stage_timing
+report_hold_cells
