@@ -4,9 +4,9 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after placement](doc/lta_top_place.png)
 
-The picture shows the top after placement (run `top-place-4`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the top after placement (run `top-place-6`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: not signed off.** The design is placed at full size at both levels. Clock trees, routing, GDS and the full sign-off runs are not done yet, so most targets below have no measured figure.
+**Status: not signed off.** The design is placed at full size at both levels, and the lane has its clock trees. Routing, GDS and the full sign-off runs are not done yet, so most targets below have no measured figure. Figures from the flow's own reports are not sign-off figures.
 
 ## Targets and results
 
@@ -17,24 +17,24 @@ Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists ever
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
 | lane cells (planned 24,000, ceiling 48,000) | | 20,661 synthesized, 20,775 placed | `lane-synth-3`, `lane-place-3` |
-| top cells (planned 16,000, ceiling 32,000) | | 33,205 synthesized | `top-synth-4` |
-| setup at SS, lane, placed, ideal clocks | 0 | +0.130 ns | `lane-place-3` |
-| setup at SS, top, placed, ideal clocks | 0 (placement aim: -0.044 ns) | -0.084 ns, all on the sequencer's table loop | `top-place-4` |
-| hold at SS, TT, FF, both modes | 0 | not measured (no clock tree) | |
-| hold buffers, share of standard-cell area | under 8% per level | not measured | |
-| core_clk skew in a lane / across the hierarchy | 80 ps / 100 ps | not measured | |
-| core_clk insertion delay | at most 600 ps | not measured | |
+| top cells (planned 16,000, ceiling 32,000) | | 33,205 synthesized, 31,125 placed (the formatter alone is 13,710) | `top-synth-4`, `top-place-6` |
+| setup at SS, lane, placed, ideal clocks | 0 | +0.097 ns | `lane-place-4` |
+| setup at SS, top, placed, ideal clocks | 0 (placement aim: -0.044 ns) | +0.004 ns (table loop +0.024 ns, sequencer fenced to its tables) | `top-place-6` |
+| hold at SS, TT, FF, both modes | 0 | lane after its tree: +0.020 ns at the flow's SS and FF; sign-off not run | `lane-cts-1` |
+| hold buffers, share of standard-cell area | under 8% per level | lane 8.02% after its tree (over the limit; the flow's own count, no script yet) | `lane-cts-1` |
+| core_clk skew in a lane / across the hierarchy | 80 ps / 100 ps | lane 33.7 ps at SS, 22.9 ps at FF; hierarchy not measured | `lane-cts-1` |
+| core_clk insertion delay | at most 600 ps | lane 271 ps at SS; top not measured | `lane-cts-1` |
 | idle over full-load standard-cell power at TT | at most 0.15 | not measured | |
-| SLVT share of cells | at most 25% | lane 0.0%, top 0.3% | `lane-place-3`, `top-place-4` |
-| starting utilization | lane 54%, top 52% | lane 54%, top 52% (floorplan settings, held by `scripts/check_floorplan.py`) | `lane-place-3`, `top-place-4` |
-| channel between partitions | at most 12 um | 8 um | `top-place-4` |
+| SLVT share of cells | at most 25% | lane 0.0%, top 0.3% at placement | `lane-place-4`, `top-place-4` |
+| starting utilization | lane 54%, top 52% | lane 54%, top 52% (floorplan settings, held by `scripts/check_floorplan.py`) | `lane-place-4`, `top-place-6` |
+| channel between partitions | at most 12 um | 8 um | `top-place-6` |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured | |
 
 ## Closed and open
 
 Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing; mutants caught: top 26 of 30 and 14 of 20, lane 28 of 30 and 17 of 20), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
 
-Open: the top's setup at placement (the sequencer's table loop), clock trees, routing, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
+Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
 
 ## Tools
 
