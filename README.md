@@ -34,7 +34,7 @@ Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists ever
 
 Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing; mutants caught: top 26 of 30 and 14 of 20, lane 28 of 30 and 17 of 20), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
 
-Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
+The four-state reset simulation and the lane's scan shift simulation pass. Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the top's scan shift simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
 
 ## Tools
 
@@ -53,6 +53,8 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane'
     make place-lane     lane synthesis, floorplan, power grid, scan and placement
     make place-top      the same for the top, with the lane's views
     make picture        the layout picture above
+    make reset-sim      four-state reset simulation in Icarus (reset-sim-fault shows it failing)
+    make scan-sim-lane  scan shift simulation through both chains of the placed lane (scan-sim-fault shows it failing)
 
 ## Layout
 
