@@ -10,7 +10,7 @@ The picture shows the top after placement (run `top-place-6`): the eight lanes i
 
 ## Targets and results
 
-Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists every run.
+Figures come from the runs named: the bench and mutant figures from commit `cb1ec06`, the flow figures from commit `0c74686`. `runs/runs.csv` lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Figures come from the runs named, on commit `COMMIT`. `runs/runs.csv` lists ever
 
 Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing; mutants caught: top 26 of 30 and 14 of 20, lane 28 of 30 and 17 of 20), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
 
-The four-state reset simulation and the lane's scan shift simulation pass. Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the top's scan shift simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). `signoff/pending` lists every check that is known to fail; the checks that CI runs all pass.
+The four-state reset simulation and the lane's scan shift simulation pass. Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the top's scan shift simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). The checks that CI runs all pass, so no pending list is kept yet; the full sign-off has not been run.
 
 ## Tools
 
