@@ -100,6 +100,114 @@ in 3,000 buffers::
 
 Nine in ten hold cells sit on chain links, where the scan output of a
 flop drives the scan input of its neighbour with no logic between them.
-The share is just over the 8% target, so it is open. The margin of
-20 ps and the chain order (by location, not by leaf) are where to look
-first.
+The share is just over the 8% target, so it is open.
+
+Two scratch runs of the same stage, from the same placement, with
+smaller margins show that most chain links have between 10 and 20 ps of
+hold slack before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold margin (ps)
+     - Endpoints to repair
+     - Buffers inserted
+     - Hold cells, share of cell area
+     - Hold WNS after repair (ps)
+   * - 20 (lane-cts-1)
+     - 2,946
+     - 3,000
+     - 8.02%
+     - +19.5
+   * - 10
+     - 235
+     - 286
+     - 0.58%
+     - +9.6
+   * - 5
+     - 183
+     - 214
+     - 0.42%
+     - +4.8
+
+The next lane run should use 10 ps in ``flow/lta_lane/settings.tcl``, as
+long as the lane's sign-off shows that margin is enough at FF with
+extracted wires. That has not been checked yet.
+
+Routing
+-------
+
+Global routing on M2 to M6, with a layer adjustment of 0.25, left no
+overflow, so the router wrote no congestion report. Its first timing, at
+SS and FF with the constraints read after the tree, missed setup by
+111 ps::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_intake/out_data[12]$_DFF_P_
+    u_intake/out_data[12]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  840.82  951.90 -111.08 (VIOLATED)
+
+The flow constraints time ``scan_en`` from core_clk, so its path into the
+rx_clk flops falls under the crossing bound of 888.8 ps. Electrical
+repair had built its net as a chain of fifteen buffers. Setup repair
+at global route took the miss to +1.7 ps with 17 resized cells and
+17 buffers. Hold repair then added 10 buffers (+20.0 ps). Neither
+sign-off mode times ``scan_en``, so the next run should bound it more
+loosely in the flow constraints and keep this repair for real paths.
+
+Detailed routing was slow on the shared machine. Its first pass took
+25 minutes and ended with 9,190 violations::
+
+    [INFO DRT-0199]   Number of violations = 9190.
+
+The second pass ended with 2,320 violations. The third pass was
+running faster, and routing was still in progress when this record was
+written.
+
+The finishing stage and the hand-off views were run in a scratch
+folder on the tree's database (placed, not routed) to test the scripts.
+The first attempt stopped in fill::
+
+    [ERROR DPL-0050] No fillers found for LVTN.
+
+The rows hold cells of all three Vts, so the legalizer needs fillers of
+each. ``fill_cells`` now lists them. With that change the stage placed
+66,544 fillers, wrote the database, DEF and netlist, and streamed the
+GDS with KLayout from the DEF's own folder. The register file was the
+only empty cell (``GDS_ALLOW_EMPTY``). The SS view was then written from
+that database. The routed database, the fill, the GDS, the hand-off views
+and the lane's first full sign-off run are still to come. Until then the
+top is placed against the lane's placed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Cells
+     - Cell area (um2)
+   * - lane-place-4
+     - 0.000
+     - 0.000
+     - -0.007
+     - 20,769
+     - 3,272.3
+   * - lane-cts-1
+     - -0.002
+     - -0.020
+     - +0.020
+     - 24,661
+     - 3,735.8
+   * - lane-route-1, global route before repair
+     - -0.111
+     - -14.194
+     - +0.017
+     - 
+     - 
+   * - lane-route-1, global route after repair
+     - +0.002
+     - 0.000
+     - +0.020
+     - 
+     - 

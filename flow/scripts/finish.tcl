@@ -6,8 +6,7 @@ open_stage 6_2_route
 
 # FILL
 # Plain fillers only: decaps placed after routing can break spacing to
-# the wires. The half-site filler is barred with the other *xp* cells.
-unset_dont_use [get_lib_cells FILLERxp5*]
+# the wires.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
