@@ -7,5 +7,7 @@ source [file join [file dirname [info script]] lta_lane.func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 # scan_en is switched only while the tester holds every clock low between
-# shift and capture, so it has no hold requirement.
-set_false_path -hold -from [get_ports scan_en]
+# shift and capture, so it has neither a setup nor a hold requirement.
+# Without this the flow would time it at core_clk into the rx_clk flops
+# and buffer it as if it were a data path.
+set_false_path -from [get_ports scan_en]

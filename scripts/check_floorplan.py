@@ -110,6 +110,18 @@ def check_outline(level, block, settings):
     report("utilization", abs(starting - settings["utilization"]) < 0.01,
            f"{starting:.3f} of a {core_area:.0f} um2 core at the floorplan, setting {settings['utilization']}")
 
+    # The top counts its cells, its SRAMs and the eight lanes as placed.
+    if level == "lta_top":
+        blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+        lanes = [inst for inst in blocks if inst.getMaster().getName() == "lta_lane"]
+        lane_area = sum(area_um2(block, lane.getBBox().getDX(), lane.getBBox().getDY()) for lane in lanes)
+        sram_area = sum(area_um2(block, inst.getBBox().getDX(), inst.getBBox().getDY())
+                        for inst in blocks if inst not in lanes)
+        top = (cells.getValue() + sram_area + lane_area) / core_area
+        report("top utilization", len(lanes) == 8 and abs(top - settings["utilization"]) < 0.01,
+               f"{top:.3f}: cells {cells.getValue():.1f} um2, SRAMs {sram_area:.1f} um2, "
+               f"{len(lanes)} lanes {lane_area:.1f} um2, core {core_area:.1f} um2")
+
     placed = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -122,7 +134,7 @@ def check_outline(level, block, settings):
                f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, height over width {aspect:.3f}")
 
 
-def check_macros(level, block, settings):
+def check_macros(level, block, settings, target):
     core = block.getCoreArea()
     keepout = int(round(settings["macro_keepout"] * block.getDbUnitsPerMicron()))
     tolerance = int(TOLERANCE_UM * block.getDbUnitsPerMicron())
@@ -171,8 +183,15 @@ def check_macros(level, block, settings):
         for left, right in zip(lanes, lanes[1:]):
             channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
             report(f"channel {left.getName()} {right.getName()}",
-                   channel <= TARGETS["lta_top"]["max_channel"] and abs(channel - settings["lane_channel"]) < 0.06,
-                   f"{channel:.2f} um, setting {settings['lane_channel']} um")
+                   channel <= target["max_channel"] and abs(channel - settings["lane_channel"]) < 0.06,
+                   f"{channel:.2f} um (limit {target['max_channel']:g} um), setting {settings['lane_channel']} um")
+
+            # A plain channel holds no cell beside the lanes.
+            gap = odb.Rect(left.getBBox().xMax(), min(left.getBBox().yMin(), right.getBBox().yMin()),
+                           right.getBBox().xMin(), max(left.getBBox().yMax(), right.getBBox().yMax()))
+            inside = [cell.getName() for cell in cells if cell.isPlaced() and _strict_overlap(gap, box_of(cell))]
+            report(f"channel {left.getName()} {right.getName()} plain", not inside,
+                   f"{len(inside)} cells" + (f" ({', '.join(inside[:3])})" if inside else ""))
 
 
 def box_of(inst):
@@ -289,7 +308,7 @@ def scan_fanout(net):
                 loads.append(inst)
             elif pin == "D" and inst.getName().startswith("scan_lockup_"):
                 loads.append(inst)
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(r"(BUF|INV|HB)", master) or (inst.getName().startswith("scan_out_gate_") and pin == "A"):
                 for output in inst.getITerms():
                     if output.isOutputSignal():
                         pending.append(output.getNet())
@@ -306,12 +325,15 @@ def check_scan(level, block, target):
         flops = []
         last = None
         reached = False
+        head = None
         while net is not None:
             loads, ports = scan_fanout(net)
             if len(loads) != 1:
                 reached = scan_out in ports and not loads
                 break
             inst = loads[0]
+            if head is None:
+                head = inst.getMaster().getName()
             if inst.getName().startswith("scan_lockup_"):
                 net = inst.findITerm("Q").getNet()
                 continue
@@ -322,6 +344,8 @@ def check_scan(level, block, target):
             net = inst.findITerm("QN").getNet()
         report(f"chain {scan_in}", bool(flops) and reached,
                f"{len(flops)} flops, {'ends at ' + scan_out if reached else 'does not reach ' + scan_out}")
+        report(f"chain {scan_in} head latch", bool(head) and head.startswith("DHL"),
+               f"first cell {head}")
         if last is not None:
             report(f"chain {scan_in} end", not re.search(r"/stage1(\\?\[|\$|$)", last.getName()),
                    f"last flop {last.getName()}")
@@ -339,9 +363,12 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--max-channel", type=float, help="a tighter channel limit in um (top)")
     args = parser.parse_args()
 
-    target = TARGETS[args.level]
+    target = dict(TARGETS[args.level])
+    if args.max_channel is not None:
+        target["max_channel"] = min(args.max_channel, target.get("max_channel", args.max_channel))
     settings = read_settings(args.settings)
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -349,7 +376,7 @@ def main():
 
     check_settings(args.level, settings, target)
     check_outline(args.level, block, settings)
-    check_macros(args.level, block, settings)
+    check_macros(args.level, block, settings, target)
     check_pins(args.level, block, settings)
     check_layers(args.level, block, settings, target)
     check_scan(args.level, block, target)

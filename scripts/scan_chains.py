@@ -8,7 +8,8 @@ PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|reg\s+|logic\s+)?
 MODULE = re.compile(r"^\s*module\s+([\w$]+)(.*?)^\s*endmodule", re.M | re.S)
 
 SCAN_FLOP = re.compile(r"^SDFH")
-LOCKUP = re.compile(r"^DLL")
+LOCKUP = re.compile(r"^D[LH]L")
+OUT_GATE = re.compile(r"^scan_out_gate_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 
@@ -181,7 +182,7 @@ def next_stages(module, net, scan_out, lane_chains):
                 found.append(("latch", instance, pin, inverted))
             elif master in lane_chains and pin.startswith("scan_in["):
                 found.append(("lane", instance, pin, inverted))
-            elif BUFFER.match(master) or INVERTER.match(master):
+            elif BUFFER.match(master) or INVERTER.match(master) or (OUT_GATE.match(instance) and pin == "A"):
                 output = pins.get("Y")
                 if output is not None and output not in seen:
                     seen.add(output)
@@ -328,11 +329,11 @@ def main():
         longest = max(longest, chain["flops"])
         print(f"chain {index:2d}: {chain['flops']:5d} flops, {chain['latches']:3d} lockup latches, inversion parity {chain['parity']}")
         plusargs.append(f"+length{index}={chain['flops']} +parity{index}={chain['parity']}")
-    # The specification puts a lockup latch at every scan_in pin, for hold at the port. Shift
-    # in this zero-delay simulation works without it, so it is reported and not judged.
+    # Every chain starts with a lockup latch at its scan_in pin, for hold at the port.
     without_latch = [str(index) for index in args.chains if results[index].get("first") == "flop"]
     if without_latch:
-        print(f"note: chains starting at a flop, with no lockup latch at scan_in: {' '.join(without_latch)}")
+        print(f"chains starting at a flop, with no lockup latch at scan_in: {' '.join(without_latch)}")
+        failed = True
     missing = len(scan_flops) - len(on_chains)
     print(f"Scan flops of {args.top} on a complete chain: {len(on_chains)} of {len(scan_flops)}")
     if missing:

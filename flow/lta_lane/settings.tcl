@@ -12,13 +12,17 @@ set macro_clock_pins {wclk rclk}
 # HOLD REPAIR
 # Margin in ps over the flow's estimate, for extraction at sign-off and
 # for flat timing at the top.
-set hold_margin 20
+set hold_margin 10
 
 # ROUTING
 set routing_adjustment 0.25
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The legalizer wants fillers of each Vt that the rows hold.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # LAYERS
 set pin_layers {M4 M5}

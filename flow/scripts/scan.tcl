@@ -137,6 +137,9 @@ proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set head_latch_master [$db findMaster DHLx1_ASAP7_75t_L]
+  set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+  set test_mode_net [[$block findBTerm test_mode] getNet]
 
   set members {}
   foreach inst [$block getInsts] {
@@ -195,6 +198,21 @@ proc stitch_scan_chains {chains} {
     set previous_gate ""
     set previous_flop ""
     set lockups 0
+
+    # The chain starts with a latch that is open while the first flop's
+    # clock is high, so the flop takes the value held since the falling
+    # edge and the port's zero minimum delay needs no hold buffers.
+    set first_flop [lindex $order 0 1]
+    set name "scan_lockup_${chain_index}_head"
+    set latch [odb::dbInst_create $block $head_latch_master $name]
+    set latch_net [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm D] connect $previous_net
+    [$latch findITerm CLK] connect [[$first_flop findITerm CLK] getNet]
+    [$latch findITerm Q] connect $latch_net
+    lassign [$first_flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    set previous_net $latch_net
     foreach item $order {
       lassign $item gate flop
       if {$previous_flop ne "" && $gate ne $previous_gate} {
@@ -215,20 +233,45 @@ proc stitch_scan_chains {chains} {
       set previous_gate $gate
       set previous_flop $flop
     }
-    # The port was tied low in the RTL. A tie cell left with no load goes.
+    # SCAN OUT
+    # The RTL ties the port low. Outside test mode it stays low behind an
+    # AND gate, since the chain's last flop has no reset. The tie and its
+    # port buffer go once nothing else loads them. A tie net that stays
+    # keeps the port's name, and Verilog joins nets by name, so it is
+    # renamed.
     set out_term [$block findBTerm $scan_out]
-    set tie_net [$out_term getNet]
+    set net [$out_term getNet]
     $out_term disconnect
-    $out_term connect $previous_net
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-      set tie [[lindex [$tie_net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+      set upstream "NULL"
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set driver_master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF)} $driver_master]} {
+          error "scan_out $scan_out is driven by [$driver getName] ($driver_master)"
+        }
+        if {[string match BUF* $driver_master]} {
+          set upstream [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
       }
+      odb::dbNet_destroy $net
+      set net $upstream
     }
+    if {$net ne "NULL" && [$net getName] eq [$out_term getName]} {
+      $net rename "scan_tie_$chain_index"
+    }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+    set out_net [odb::dbNet_create $block [$out_term getName]]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $out_net
+    $out_term connect $out_net
+    lassign [$previous_flop getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
-    lappend report [format "%-12s %-12s %-10s %-8s %6d flops %3d lockup latches" \
+    lappend report [format "%-12s %-12s %-10s %-8s %6d flops %3d lockup latches and a head latch" \
       $scan_in $scan_out $port $gating [llength $order] $lockups]
     incr placed [llength $order]
     incr chain_index
