@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] lta_lane.func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 # scan_en is switched only while the tester holds every clock low between
-# shift and capture, so it has neither a setup nor a hold requirement.
-# Without this the flow would time it at core_clk into the rx_clk flops
-# and buffer it as if it were a data path.
-set_false_path -from [get_ports scan_en]
+# shift and capture, so it has no hold requirement, and its setup bound is
+# half the scan_clk period rather than a core_clk cycle into the rx_clk
+# flops, which would have it buffered as a data path.
+set_false_path -hold -from [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]

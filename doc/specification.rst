@@ -131,7 +131,7 @@ Here 0.573 is the number of rx words per core_clk cycle at Gen3 (0.8888 ns x 0.6
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
-The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The enables and the other single-bit controls cross into rx_clk as levels on their own synchronizers, and the rx root gate stays open while a changed level is still crossing. There is no pulse handshake on this crossing. A reset of either side leaves nothing to repeat, and the rx side picks up the current levels when it leaves reset.
+The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens only in the access cycle, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The enables and the other single-bit controls cross into rx_clk as levels on their own synchronizers, and the rx root gate stays open while a changed level is still crossing. There is no pulse handshake on this crossing. A reset of either side leaves nothing to repeat, and the rx side picks up the current levels when it leaves reset.
 
 Top level
 ---------

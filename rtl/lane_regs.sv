@@ -140,11 +140,32 @@ module lane_regs
   assign write_ok = access & access_write & ~error;
   assign config_written = write_ok & (lane_select[LANE_CTRL] | ((|filter_select) & ~field_select[FILTER_HITS]));
 
+  // REGISTER ROOT GATES
+  // Every bank and counter has its own gate, and those gates hang behind
+  // two root gates, so that in idle the ungated tree ends at two gates
+  // instead of every bank's. The tag is 0 between words.
+  logic bank_clk;
+  logic counter_clk;
+
+  lta_clock_gate u_bank_root_gate (
+    .clk         (clk),
+    .enable      (access | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bank_clk)
+  );
+
+  lta_clock_gate u_counter_root_gate (
+    .clk         (clk),
+    .enable      (access | word_valid | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (counter_clk)
+  );
+
   // LANE CONTROL
   logic [2:0] lane_ctrl;
 
   lane_reg_bank #(.WIDTH(3), .RESET_VALUE(3'b100)) u_lane_ctrl (
-    .clk        (clk),
+    .clk        (bank_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .write      (write_ok & lane_select[LANE_CTRL]),
@@ -162,7 +183,7 @@ module lane_regs
   logic [31:0] word_count;
 
   lane_counter #(.SATURATE(1'b1)) u_errored_count (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .increment (word_tag[TAG_ERRORED]),
@@ -171,7 +192,7 @@ module lane_regs
   );
 
   lane_counter #(.SATURATE(1'b1)) u_drop_count (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .increment (word_tag[TAG_DROP]),
@@ -180,7 +201,7 @@ module lane_regs
   );
 
   lane_counter #(.SATURATE(1'b0)) u_word_count (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .increment (word_valid),
@@ -199,7 +220,7 @@ module lane_regs
     assign selected = write_ok & filter_select[i];
 
     lane_reg_bank #(.WIDTH(7)) u_control (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .write      (selected & field_select[FILTER_CTRL]),
@@ -208,7 +229,7 @@ module lane_regs
     );
 
     lane_reg_bank #(.WIDTH(32)) u_value_lo (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .write      (selected & field_select[FILTER_VALUE_LO]),
@@ -217,7 +238,7 @@ module lane_regs
     );
 
     lane_reg_bank #(.WIDTH(32)) u_value_hi (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .write      (selected & field_select[FILTER_VALUE_HI]),
@@ -226,7 +247,7 @@ module lane_regs
     );
 
     lane_reg_bank #(.WIDTH(32)) u_mask_lo (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .write      (selected & field_select[FILTER_MASK_LO]),
@@ -235,7 +256,7 @@ module lane_regs
     );
 
     lane_reg_bank #(.WIDTH(32)) u_mask_hi (
-      .clk        (clk),
+      .clk        (bank_clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
       .write      (selected & field_select[FILTER_MASK_HI]),
@@ -244,7 +265,7 @@ module lane_regs
     );
 
     lane_counter #(.SATURATE(1'b1)) u_hits (
-      .clk       (clk),
+      .clk       (counter_clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
       .increment (word_tag[TAG_FLAGS_LSB + i]),
