@@ -24,7 +24,9 @@ TARGETS = {
     },
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-TOLERANCE_UM = 0.005
+# Macros are moved by less than one track pitch (48 nm) to put their pins
+# on tracks, and no row or cell fits in such a gap.
+TOLERANCE_UM = 0.05
 
 failures = []
 

@@ -75,3 +75,36 @@ proc open_stage {name} {
 proc save_stage {name} {
   write_db $::stage_dir/$name.odb
 }
+
+# MACRO PINS ON TRACKS
+# The SRAM pins are 24 nm squares on M4, two tracks apart, and a pin off
+# the M4 and M5 tracks makes the router jog into its neighbour. The macro
+# is moved by less than one track pitch, in the direction given for each
+# axis (1 or -1, 0 to stay), away from the core edge it is flush with.
+proc snap_macro_to_tracks {inst x_direction y_direction} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_pitch
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_pitch
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [llength [[$iterm getMTerm] getMPins]] > 0} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  if {$pin eq ""} {
+    error "[$inst getName] has no signal pin to align"
+  }
+  set x_offset [expr {(([$pin xMin] + [$pin xMax]) / 2 - $x_origin) % $x_pitch}]
+  set y_offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $y_origin) % $y_pitch}]
+  set x_shift [expr {$x_direction > 0 ? ($x_pitch - $x_offset) % $x_pitch : -$x_offset}]
+  set y_shift [expr {$y_direction > 0 ? ($y_pitch - $y_offset) % $y_pitch : -$y_offset}]
+  if {$x_direction == 0} { set x_shift 0 }
+  if {$y_direction == 0} { set y_shift 0 }
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $x_shift}] [expr {$y + $y_shift}]
+  $inst setPlacementStatus $status
+}

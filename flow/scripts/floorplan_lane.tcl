@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
   set top [expr {[$core yMax] / double($dbu) - 0.2 * $core_height}]
   set y [expr {round(($top - $height - $margin) / $row_height) * $row_height + $margin}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  snap_macro_to_tracks $inst -1 -1
 }
 
 # ROWS AND TAPS

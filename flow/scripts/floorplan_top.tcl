@@ -68,6 +68,7 @@ foreach lane $lanes {
   regexp {(\d+)$} [$lane getName] -> index
   set x [expr {$core_left + $index * ($lane_width + $lane_channel)}]
   place_macro -macro_name [$lane getName] -location [list $x $margin] -orientation R0 -exact
+  snap_macro_to_tracks $lane 1 0
 }
 
 # The channels stay plain: no rows in the lane band, so no cells and no
@@ -82,10 +83,11 @@ foreach row [$block getRows] {
 # NORTH BAND MACROS
 # Every SRAM is flush with the north core edge. R0 puts its pins on the
 # west side, MY on the east side, so each faces the logic it serves.
-proc place_north {inst x orientation} {
+proc place_north {inst x orientation {x_direction 1}} {
   set height [microns [[$inst getMaster] getHeight]]
   place_macro -macro_name [$inst getName] -location [list $x [expr {$::core_top - $height}]] \
     -orientation $orientation -exact
+  snap_macro_to_tracks $inst $x_direction -1
 }
 
 # Deskew k above the channel between lanes 2k and 2k+1, pins east over
