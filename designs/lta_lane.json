@@ -65,7 +65,8 @@
       "+test=deskew_g2",
       "+test=overload",
       "+test=overload_stall",
-      "+test=gen2"
+      "+test=gen2",
+      "+test=apb_stop"
     ]
   },
   "spec": "doc/interface.rst",

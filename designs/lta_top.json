@@ -154,7 +154,8 @@
       "+test=deskew_g2",
       "+test=overload",
       "+test=overload_stall",
-      "+test=gen2"
+      "+test=gen2",
+      "+test=apb_stop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -114,4 +114,4 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - medium
      - The top column gates stay open for 31 cycles after the last activity, longer than the path from a lane output to the trace FIFO write. The counter is on the ungated branch.
      - bench run ``idle`` after traffic ends on a single lane
-     - planned; the bench does not yet check this case
+     - passes in bench run ``idle`` (which fails when the hold is cut to 4 cycles)

@@ -360,7 +360,7 @@ Configuration bus
 Top-level APB map
 -----------------
 
-``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase (the design takes at most 7 while ``core_clk`` runs, and ends an access with ``apb_pslverr`` at 15 cycles if ``core_clk`` has stopped). An access with ``apb_pslverr`` set reads 0 and writes nothing. A write to a read-only register is ignored without ``apb_pslverr``.
+``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase (the design takes at most 7 while ``core_clk`` runs, and ends an access with ``apb_pslverr`` at 15 cycles if ``core_clk`` has stopped). An access with ``apb_pslverr`` set reads 0 and writes nothing. An access that times out stays cancelled until the core_clk side answers it, so a core_clk that starts again later does not carry it out. Only an access that the core_clk side took up just before the time-out can still complete. A write to a read-only register is ignored without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1

@@ -556,17 +556,18 @@ def record_lines(run):
                 raise ValueError("%s: lane %d word %d raises a sequencer flag that no record shows"
                                  % (run.name, lane, word.index))
 
+    # a pair with one lane streaming follows it alone, since the other never locks
     for pair in range(4):
         a, b = 2 * pair, 2 * pair + 1
-        if a not in run.active or b not in run.active:
+        if a not in run.active and b not in run.active:
             continue
         epochs = sorted(set(run.epoch_of_segment.values()) | {1})
         for number in epochs:
             # a core reset ends the epoch and its link state, whatever segment the lanes are in
             inside = lambda e: run.epoch_of_segment.get(e[3], 1) == number \
                 and e[0] < run.epoch_end_ns.get(number, math.inf)
-            events_a = [e for e in link_events(run, a, run.results[a][1]) if inside(e)]
-            events_b = [e for e in link_events(run, b, run.results[b][1]) if inside(e)]
+            events_a = [e for e in link_events(run, a, run.results[a][1]) if inside(e)] if a in run.active else []
+            events_b = [e for e in link_events(run, b, run.results[b][1]) if inside(e)] if b in run.active else []
             for time, new, old, segment in m.follow_link(events_a, events_b):
                 if not enabled(segment, EN_LINK):
                     continue
@@ -879,29 +880,128 @@ def run_workload():
 
 
 def run_idle():
-    """Electrical idle on every lane with rx_clk running, the sequencer disarmed and no APB traffic."""
-    run = Run("idle", 3, 10, 40, seed=12, lanes=[])
+    """One lane trains and goes idle with the sequencer disarmed, and its last records must leave before the top
+    gates close. Then every lane is in electrical idle with rx_clk running, no APB traffic and nothing on the
+    outputs. Then core_clk stops while the lane streams again, which overflows its elastic buffer, and last an
+    rx reset among ordered sets turns the lane idle while its words are still on their way to the trace FIFO."""
+    run = Run("idle", 3, 20, 120, seed=12, lanes=[0])
+    run.start[0] = 300.0
+    match_all = m.Filter(True, 0b0001, False, False, 0, 0)
+    run.set_config(run.active, [0, 1, 2, 3], lambda lane: lane_config(run, {0: match_all}))
+    run.record_enables = {1: EN_OS | EN_LINK, 2: EN_OS | EN_LINK, 3: EN_OS | EN_LINK}
+
+    # The tail ends on a codeword and word boundary, and its last block is an ordered set.
+    idle_gap = 1400
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    training(run, 1)
+    content(run, 1, 28, capture_rate=0, pattern_rate=0,
+            ordered_sets={10: (OTHER_OS, 0x10), 27: (m.OS_TYPE["TS2"], 0x27)})
+    end_body(run, 1, gap=idle_gap)
+    if run.lanes[0].stream.blocks()[-1].kind != "os":
+        raise ValueError("idle: the tail does not end on an ordered set")
+    begin_body(run, 2)
+    content(run, 2, 64, other_every=6, skp_every=30, capture_rate=0, pattern_rate=0)
+    end_body(run, 2, gap=300)
+    begin_body(run, 3)
+    training(run, 3)
+    content(run, 3, 16, capture_rate=0, pattern_rate=0,
+            ordered_sets={index: (OTHER_OS, 0x300 + index) for index in range(16)})
+    end_body(run, 3)
+    finish(run)
+
+    # core_clk is held while words stop_word to stop_word + held_words of the second body reach the pins. The
+    # buffer has room for at most 64 of them. Up to 4 more are dropped while the writer learns of the first
+    # reads, and up to 8 for the occupancy it saw when core_clk stopped.
+    stop_word, held_words = 60, 150
+    words = segment_words(run, 0, 2)
+    stop_cycle, restart_cycle = words[stop_word].rx_cycle, words[stop_word + held_words].rx_cycle
+    run.record_windows.append((word_time_ns(run, 0, stop_cycle), word_time_ns(run, 0, restart_cycle + 16), OPTIONAL))
+    # the rx reset falls in the middle of the ordered sets of the third body and lasts past the end of the stream
+    reset_word = [w for w in segment_words(run, 0, 3) if w.os_code and w.word >> 16 == 0x308][0]
+    run.cuts[0] = [(reset_word.rx_cycle, 1 << 30, 40)]
+    finish(run)
+    delivered = len([w for w in run.results[0][1].words if w.segment in (1, 2)])
+
     run.act("reset_all")
     for lane in range(8):
         run.write(lane_addr(lane, LANE_CTRL), 0x7)
+    run.filter_writes(0, run.configs[0][1])
+    run.write(RECORD_CTRL, EN_OS | EN_LINK)
     run.act("go")
-    run.act("wait_ns 200")
+    run.wait_gap(0, 20)
+    run.write(lane_addr(0, WORD_COUNT), 0)
+    run.write(filter_addr(0, 0, HITS), 0)
+    run.guard_gap(0, 40)
+
+    # tail and idle
+    run.wait_gap(1, 200)
+    run.act("records_so_far %d" % tail_count(run))
     run.act("idle_window 1")
     run.act("wait_ns 1500")
     run.act("idle_window 0")
-    for lane in range(8):
-        run.act("rx_clk %d 0" % lane)
+    run.act("check_quiet")
+    run.act("@guard_gap 0 1 %d" % idle_gap)
     for lane in range(8):
         run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
+    for lane in range(1, 8):
         run.read(lane_addr(lane, WORD_COUNT), 0)
     run.read(SEQ_STATUS, 0)
     run.read(RECORD_DROPS, 0)
     run.read(LINK_STATE, 0)
     run.read(DESKEW_STATUS, 0)
-    run.act("check_records")
-    run.act("check_spread")
     run.act("check_quiet")
+
+    # An access with core_clk stopped ends with an error, and one behind it at once.
+    run.act("@wait_word 0 2 %d" % stop_word)
+    run.act("core_clk 0")
+    run.read_error(ID)
+    run.read_error(RECORD_CTRL)
+    run.act("@wait_word 0 2 %d" % (stop_word + held_words))
+    run.act("core_clk 1")
+    run.act("wait_ns 100")
+    run.read(ID, ID_VALUE)
+    run.wait_gap(2, 10)
+    run.read(lane_addr(0, DROP_COUNT), 1)
+    run.write(lane_addr(0, DROP_COUNT), 0xFFFFFFFF)
+    run.read(lane_addr(0, DROP_COUNT), 0)
+    run.read(lane_addr(0, ERRORED_COUNT), 0)
+    run.act("rrange %04x %d %d" % (lane_addr(0, WORD_COUNT), delivered - (held_words - 64 + 12),
+                                   delivered - (held_words - 64)))
+    run.act("rsave %04x 0" % lane_addr(0, WORD_COUNT))
+    run.act("rsame %04x 0" % filter_addr(0, 0, HITS))
+    run.act("@guard_gap 0 2 300")
+
+    # rx reset with words in flight, then a wake-up that must find no record left behind
+    run.act("wait_cycle 0 %d" % reset_word.rx_cycle)
+    run.act("rx_rst 0 0")
+    run.act("wait_streams")
+    run.act("wait_ns 50")
+    run.act("rx_rst 0 1")
+    run.act("wait_ns 300")
+    run.act("records_mark")
+    run.read(ID, ID_VALUE)
+    run.act("wait_ns 200")
+    run.act("records_unchanged")
+
+    run.act("drain 300")
+    stop_clocks(run)
+    run.read(lane_addr(0, DROP_COUNT), 0)
+    run.act("rsave %04x 1" % lane_addr(0, WORD_COUNT))
+    run.act("rsame %04x 1" % filter_addr(0, 0, HITS))
+    run.read(RECORD_DROPS, 0)
+    run.read(LINK_STATE, 0)
+    run.act("check_records")
     return run
+
+
+def tail_count(run):
+    """Records of the first body alone."""
+    enables, spreads = run.record_enables, list(run.spreads)
+    run.record_enables = {1: enables[1]}
+    count = len(record_lines(run)[0])
+    run.record_enables, run.spreads = enables, spreads
+    return count
 
 
 def run_trigger():
@@ -1542,8 +1642,26 @@ def run_resets():
     return run
 
 
+def run_apb_stop():
+    """APB writes while core_clk is stopped end with pslverr and must write nothing once it runs again. The RTL
+    carries out the first of them when core_clk restarts, so this run fails and stays out of the bench's list."""
+    run = Run("apb_stop", 3, 5, 8, seed=21, lanes=[])
+    run.act("reset_all")
+    stop_clocks(run)
+    run.read(RECORD_CTRL, 0)
+    run.act("core_clk 0")
+    run.act("wait_ns 20")
+    run.write_error(RECORD_CTRL, 0xF)
+    run.write_error(lane_addr(0, LANE_CTRL), 0x7)
+    run.act("core_clk 1")
+    run.act("wait_ns 200")
+    run.read(RECORD_CTRL, 0)
+    run.read(lane_addr(0, LANE_CTRL), 0x4)
+    return run
+
+
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
-        run_overload, run_overload_stall, run_gen2]
+        run_overload, run_overload_stall, run_gen2, run_apb_stop]
 
 
 def main():

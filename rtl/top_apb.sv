@@ -129,6 +129,7 @@ module top_apb
   logic [31:0] request_wdata;
   logic        request_write;
   logic        request_toggle;
+  logic        request_cancel;       // the access timed out before its answer
   logic        answer_toggle;        // core side
   logic        answer_toggle_sync;
   logic [31:0] answer_rdata;         // core side, 0 with an error
@@ -162,6 +163,20 @@ module top_apb
       request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // A request that times out is cancelled until its answer returns, so a
+  // core side that resumes after the error reports it and writes nothing.
+  // The cancel crosses as a level, and a request already taken by a
+  // running core_clk may still complete.
+  always_ff @(posedge pclk) begin
+    if (!bridge_pclk_rst_n) begin
+      request_cancel <= 1'b0;
+    end else if (launch) begin
+      request_cancel <= 1'b0;
+    end else if (apb_state == APB_WAIT && wait_count == APB_TIMEOUT && outstanding) begin
+      request_cancel <= 1'b1;
     end
   end
 
@@ -253,6 +268,15 @@ module top_apb
     .q     (request_toggle_sync)
   );
 
+  logic cancel_sync;
+
+  lta_sync u_cancel_sync (
+    .clk   (core_clk),
+    .rst_n (bridge_core_rst_n),
+    .d     (request_cancel),
+    .q     (cancel_sync)
+  );
+
   assign new_request = (core_state == CORE_IDLE) & (request_toggle_sync ^ answer_toggle);
 
   // Request bank
@@ -290,7 +314,7 @@ module top_apb
   assign top_known = top_offset <= REG_TIME_HI;
   assign lane_number = core_addr[12:10];
 
-  assign decode_cycle = (core_state == CORE_DECODE) & bridge_core_rst_n;
+  assign decode_cycle = (core_state == CORE_DECODE) & bridge_core_rst_n & ~cancel_sync;
   assign register_write = decode_cycle & is_top & core_write;
   assign register_read = decode_cycle & is_top & ~core_write;
   assign hold_write = decode_cycle & is_table & ~seq_armed & core_write & ~core_addr[2];

@@ -16,9 +16,9 @@ run_step() {
 }
 
 # FUNCTION CHECKS AND FLOW
-run_step function-lane signoff run signoff/lta_lane.toml -j 5 --only lock,design,bench,mutants --out build/ci/signoff-lta_lane &
+run_step function-lane signoff run signoff/lta_lane.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff-lta_lane &
 lane_job=$!
-run_step function-top signoff run signoff/lta_top.toml -j 5 --only lock,design,bench,mutants --out build/ci/signoff-lta_top &
+run_step function-top signoff run signoff/lta_top.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff-lta_top &
 top_job=$!
 run_step flow env THREADS=4 make ci-flow &
 flow_job=$!

@@ -150,8 +150,8 @@ reason = "trace FIFO pointers in Gray code; the published pointer's top bit is a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_toggle", "u_apb.answer_toggle"]
-reason = "APB bridge request and answer toggles through two-flop synchronizers"
+from = ["u_apb.request_toggle", "u_apb.answer_toggle", "u_apb.request_cancel"]
+reason = "APB bridge request and answer toggles and the request cancel, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -95,7 +95,10 @@ module lta_tb;
   // CLOCKS
   // Edges are kept in integer femtoseconds and each one is rounded to the 1 ps precision, so the period
   // never drifts. Verilator 5.046 mis-times a delay computed from $realtime, and delays here never use it.
-  task automatic run_clock(ref logic clk, input longint period_fs, input longint phase_fs);
+  bit clock_held [4] = '{default: 1'b0};  // core_clk, trace_clk, pclk, scan_clk
+
+  // A held clock skips its rising edges but keeps its grid, so it restarts in phase.
+  task automatic run_clock(ref logic clk, input longint period_fs, input longint phase_fs, input int meter);
     longint edge_fs;
     longint now_ps;
     longint next_ps;
@@ -106,7 +109,7 @@ module lta_tb;
       next_ps = (edge_fs + 500) / 1000;
       #((next_ps - now_ps) * 1ps);
       now_ps = next_ps;
-      clk = ~clk;
+      if (clk || !clock_held[meter]) clk = ~clk;
       edge_fs += period_fs / 2;
     end
   endtask
@@ -119,10 +122,10 @@ module lta_tb;
 
   // pclk and scan_clk edges fall on trace_clk edges. Nothing crosses between these domains, and every
   // shared edge saves the simulator a time step.
-  initial run_clock(core_clk, CORE_FS, 100_000);
-  initial run_clock(trace_clk, TRACE_FS, 333_000);
-  initial run_clock(pclk, PCLK_FS, 1_583_000);
-  initial run_clock(scan_clk, SCAN_FS, 1_583_000);
+  initial run_clock(core_clk, CORE_FS, 100_000, 0);
+  initial run_clock(trace_clk, TRACE_FS, 333_000, 1);
+  initial run_clock(pclk, PCLK_FS, 1_583_000, 2);
+  initial run_clock(scan_clk, SCAN_FS, 1_583_000, 3);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rx_clock
     initial begin
@@ -1182,6 +1185,9 @@ module lta_tb;
   int quiet_violations = 0;
   bit idle_window = 1'b0;
   realtime idle_start = 0;
+  int idle_records = 0;     // records received before the idle window
+  int marked_records = 0;
+  int idle_triggers = 0;
 
   always @(posedge core_clk) if (idle_window && trig_out === 1'b1) quiet_violations++;
   always @(posedge trace_clk) if (idle_window && trace_valid === 1'b1) quiet_violations++;
@@ -1306,6 +1312,13 @@ module lta_tb;
         apb_read(16'(a), saved[b], 1'b0);
         check(saved[b] != 0, $sformatf("read %04h returned 0", a));
       end
+      "rrange": begin
+        void'($sscanf(line, "rrange %h %d %d", a, b, c));
+        apb_read(16'(a), data, 1'b0);
+        check(longint'(data) >= b && longint'(data) <= c,
+              $sformatf("read %04h = %0d, expected %0d to %0d", a, data, b, c));
+        $display("read %04h = %0d, expected %0d to %0d", a, data, b, c);
+      end
       "rsame": begin
         void'($sscanf(line, "rsame %h %d", a, b));
         apb_read(16'(a), data, 1'b0);
@@ -1352,13 +1365,29 @@ module lta_tb;
       "idle_window": begin
         void'($sscanf(line, "idle_window %d", a));
         idle_window = a != 0;
-        if (a != 0) idle_start = $realtime;
-        else begin
+        if (a != 0) begin
+          idle_start = $realtime;
+          idle_records = received.size();
+          idle_triggers = trig_cycles.size();
+        end else begin
           $display("FIGURE idle_from_ns %0d", longint'(idle_start / 1ns));
           $display("FIGURE idle_to_ns %0d", longint'($realtime / 1ns));
         end
       end
       "arm_pulse": arm_pulse();
+      "core_clk": begin
+        void'($sscanf(line, "core_clk %d", a));
+        clock_held[0] = (a == 0);
+        if (a == 0) meter_stop(0);
+      end
+      "records_so_far": begin
+        void'($sscanf(line, "records_so_far %d", a));
+        check(received.size() == a, $sformatf("%0d records received by %0t, %0d expected", received.size(), $realtime, a));
+      end
+      "records_mark": marked_records = received.size();
+      "records_unchanged": check(received.size() == marked_records,
+                                 $sformatf("%0d records received since %0d were counted", received.size() - marked_records,
+                                           marked_records));
       "rx_clk": begin
         void'($sscanf(line, "rx_clk %d %d", a, b));
         rx_clock_stopped[a] = (b == 0);
@@ -1438,8 +1467,10 @@ module lta_tb;
       "spread": spreads.push_back(line);
       "check_quiet": begin
         check(quiet_violations == 0, $sformatf("%0d outputs seen during the idle window", quiet_violations));
-        check(received.size() == 0, $sformatf("%0d records from an idle design", received.size()));
-        check(trig_cycles.size() == 0, $sformatf("%0d trig_out pulses from an idle design", trig_cycles.size()));
+        check(received.size() == idle_records,
+              $sformatf("%0d records from an idle design", received.size() - idle_records));
+        check(trig_cycles.size() == idle_triggers,
+              $sformatf("%0d trig_out pulses from an idle design", trig_cycles.size() - idle_triggers));
       end
       "figure_lanes": figure_lanes();
       "figure_trace": figure_trace();

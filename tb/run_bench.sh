@@ -1,14 +1,23 @@
 #!/usr/bin/env bash
-# Usage: tb/run_bench.sh [-r RTL_DIR] [-o BUILD_DIR] [TEST ...]
+# Usage: tb/run_bench.sh [-r RTL_DIR] [-o BUILD_DIR] [-x SOURCE]... [-a VERILATOR_ARG]...
+#                        [-p PLUSARG]... [-j JOBS] [TEST ...]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 rtl_dir=rtl
 build_dir=build/bench
-while getopts "r:o:" option; do
+jobs=8
+extra_sources=()
+extra_arguments=()
+extra_plusargs=()
+while getopts "r:o:x:a:p:j:" option; do
   case $option in
     r) rtl_dir=$OPTARG ;;
     o) build_dir=$OPTARG ;;
+    x) extra_sources+=("$OPTARG") ;;
+    a) extra_arguments+=("$OPTARG") ;;
+    p) extra_plusargs+=("$OPTARG") ;;
+    j) jobs=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -23,14 +32,14 @@ sources=("$rtl_dir/lta_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
   [ "$file" = "$rtl_dir/lta_pkg.sv" ] || sources+=("$file")
 done
-sources+=(tb/models/*.v tb/lta_tb_pkg.sv tb/lta_tb_lane_driver.sv tb/lta_tb.sv)
+sources+=(tb/models/*.v tb/lta_tb_pkg.sv tb/lta_tb_lane_driver.sv tb/lta_tb.sv "${extra_sources[@]}")
 
 mkdir -p "$build_dir"
 start=$(date +%s.%N)
-verilator --binary --timing -j 8 --top-module lta_tb --timescale 1ns/1ps \
+verilator --binary --timing -j "$jobs" --top-module lta_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  --Mdir "$build_dir/obj" -o lta_tb "${sources[@]}" > "$build_dir/build.log" 2>&1 || {
+  "${extra_arguments[@]}" --Mdir "$build_dir/obj" -o lta_tb "${sources[@]}" > "$build_dir/build.log" 2>&1 || {
   tail -40 "$build_dir/build.log"
   echo "bench build failed"
   exit 1
@@ -42,7 +51,7 @@ total=0
 for test in "${tests[@]}"; do
   log="$build_dir/$test.log"
   begin=$(date +%s.%N)
-  "$build_dir/obj/lta_tb" +verilator+seed+1 "+test=$test" "+period_ns=0.8888" > "$log" 2>&1 || true
+  "$build_dir/obj/lta_tb" +verilator+seed+1 "+test=$test" "+period_ns=0.8888" "${extra_plusargs[@]}" > "$log" 2>&1 || true
   seconds=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   seconds=${seconds:-$(echo "$(date +%s.%N) - $begin" | bc)}
   total=$(echo "$total + $seconds" | bc)

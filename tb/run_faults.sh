@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Usage: tb/run_faults.sh [-o BUILD_DIR] [NAME ...]
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build_dir=build/bench-fault
+while getopts "o:" option; do
+  case $option in
+    o) build_dir=$OPTARG ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+# FAULTS
+# Each is one edit of a copy of the RTL, and the named bench run must fail on it with the message given.
+# name | RTL file | text | replacement | bench run | message
+faults=(
+  "hold_short|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd4;|idle|MISMATCH 8 records received by"
+  "drop_untagged|lane_eb.sv|{8'd0, drop_pending, errored_pending|{8'd0, 1'b0, errored_pending|idle|MISMATCH read 400c = 00000000, expected 00000001"
+)
+
+# MISSES
+# Runs that fail on the RTL as it stands, because it departs from the Isaac-LTA interface. They stay
+# out of the bench's list until the RTL is mended, and this script fails once one of them passes.
+# name | bench run | message
+misses=()
+
+names=()
+for entry in "${faults[@]}" "${misses[@]}"; do
+  names+=("${entry%%|*}")
+done
+wanted=("$@")
+for name in "${wanted[@]}"; do
+  [[ " ${names[*]} " =~ " $name " ]] || { echo "unknown fault or miss $name"; exit 1; }
+done
+
+chosen() {
+  [ ${#wanted[@]} -eq 0 ] || [[ " ${wanted[*]} " =~ " $1 " ]]
+}
+
+status=0
+
+# The run must fail, and for the reason named.
+judge() {
+  local kind=$1 name=$2 folder=$3 test=$4 message=$5
+  local log=$folder/out/$test.log
+  if [ ! -f "$log" ] || ! grep -q "^BENCH FAIL" "$log"; then
+    echo "$kind $name: run $test did not fail (see $folder/summary.txt)"
+    status=1
+  elif ! grep -qF "$message" "$log"; then
+    echo "$kind $name: run $test failed without '$message' (see $log)"
+    status=1
+  else
+    echo "$kind $name: run $test fails: $(grep -m1 -F "$message" "$log")"
+  fi
+}
+
+for entry in "${faults[@]}"; do
+  IFS="|" read -r name file text replacement test message <<< "$entry"
+  chosen "$name" || continue
+  folder=$build_dir/$name
+  rm -rf "$folder"
+  mkdir -p "$folder/rtl"
+  cp rtl/*.sv "$folder/rtl/"
+  FAULT_TEXT=$text FAULT_REPLACEMENT=$replacement python3 - "$folder/rtl/$file" <<'EOF'
+import os, sys
+path = sys.argv[1]
+text, replacement = os.environ["FAULT_TEXT"], os.environ["FAULT_REPLACEMENT"]
+source = open(path).read()
+if source.count(text) != 1:
+    sys.exit("%s: expected one '%s', found %d" % (path, text, source.count(text)))
+open(path, "w").write(source.replace(text, replacement))
+EOF
+  tb/run_bench.sh -j 4 -r "$folder/rtl" -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
+  judge fault "$name" "$folder" "$test" "$message"
+done
+
+for entry in "${misses[@]}"; do
+  IFS="|" read -r name test message <<< "$entry"
+  chosen "$name" || continue
+  folder=$build_dir/misses
+  mkdir -p "$folder"
+  tb/run_bench.sh -j 4 -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
+  judge miss "$name" "$folder" "$test" "$message"
+done
+
+exit $status
