@@ -40,3 +40,4 @@ picture: place-top
 	openroad -python -exit scripts/layout_boxes.py build/lta_top/5_place.odb build/lta_top/boxes.txt
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/lta_top/boxes.txt -rd png=doc/lta_top_place.png
 -include tests/checks.mk
+include tests/power.mk

@@ -45,3 +45,138 @@ scan-sim-fault: place-lane
 	  grep -q "^chain  1: BROKEN" $(SCAN_FAULT_LOG) && \
 	  grep -q "^chain  1: length .* FAIL$$" $(SCAN_FAULT_LOG) && \
 	  grep -q "^SCAN SHIFT FAIL$$" $(SCAN_FAULT_LOG)
+
+# HOLD CELLS, THRESHOLD FLAVOURS, TOP OUTLINE AND FLAT TIMING
+# These take the databases as they are and build nothing, so that a check
+# never starts the flow of a level. CHECK_STAGE names the database.
+.PHONY: check-hold-lane check-hold-top check-hold-case check-vt-lane check-vt-top check-vt-case
+.PHONY: check-top-outline check-top-outline-case flat-timing flat-timing-case
+
+CHECK_LOGS ?= build/checks/targets
+CHECK_STAGE ?= 6_final
+CHECK_LANE_DIR ?= $(LANE_DIR)
+CHECK_TOP_DIR ?= $(TOP_DIR)
+
+# Hold cells are charged by their worst hold path at the fast corner.
+# The top times its lanes through their views, the routed lane's once
+# they exist.
+HOLD_CHECK := scripts/check_hold_share.tcl
+HOLD_LANE_SDC ?= constraints/lta_lane.flow.sdc
+HOLD_TOP_SDC ?= constraints/lta_top.func.sdc
+HOLD_VIEW_DIR ?= $(if $(wildcard $(LANE_DIR)/final/lta_lane_SS.lib),$(LANE_DIR)/final,$(LANE_DIR))
+HOLD_LANE_ENV = LEVEL=lta_lane STAGE_DIR=$(CHECK_LANE_DIR) MACROS=fakeregfile_64x64 \
+  SDC=$(HOLD_LANE_SDC) CORNER=FF THREADS=4
+HOLD_TOP_ENV = LEVEL=lta_top STAGE_DIR=$(CHECK_TOP_DIR) \
+  MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
+  BLOCK_LEFS=$(HOLD_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(HOLD_VIEW_DIR)/lta_lane_SS.lib \
+  SDC=$(HOLD_TOP_SDC) CORNER=FF THREADS=4
+HOLD_LINES := ^(term|sram|port|boundary|scan|other|Hold|PASS|FAIL|HOLD)
+
+check-hold-lane:
+	mkdir -p $(CHECK_LOGS)
+	env $(HOLD_LANE_ENV) CHECK_STAGE=$(CHECK_STAGE) $(RUN_OPENROAD) $(HOLD_CHECK) > $(CHECK_LOGS)/hold_lane.log 2>&1; \
+	  status=$$?; grep -E "$(HOLD_LINES)" $(CHECK_LOGS)/hold_lane.log; \
+	  test $$status -eq 0 && grep -q "^HOLD SHARE CHECK PASSED$$" $(CHECK_LOGS)/hold_lane.log
+
+check-hold-top:
+	mkdir -p $(CHECK_LOGS)
+	env $(HOLD_TOP_ENV) CHECK_STAGE=$(CHECK_STAGE) $(RUN_OPENROAD) $(HOLD_CHECK) > $(CHECK_LOGS)/hold_top.log 2>&1; \
+	  status=$$?; grep -E "$(HOLD_LINES)" $(CHECK_LOGS)/hold_top.log; \
+	  test $$status -eq 0 && grep -q "^HOLD SHARE CHECK PASSED$$" $(CHECK_LOGS)/hold_top.log
+
+# A limit of 0.1% is below the lane's share, so the check must fail and
+# name the figure.
+check-hold-case:
+	mkdir -p $(CHECK_LOGS)
+	env $(HOLD_LANE_ENV) CHECK_STAGE=$(CHECK_STAGE) HOLD_LIMIT=0.1 $(RUN_OPENROAD) $(HOLD_CHECK) \
+	  > $(CHECK_LOGS)/hold_case.log 2>&1; \
+	  status=$$?; grep -E "$(HOLD_LINES)" $(CHECK_LOGS)/hold_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL hold cells lta_lane .*(limit 0.1%)$$" $(CHECK_LOGS)/hold_case.log && \
+	  grep -q "^HOLD SHARE CHECK FAILED$$" $(CHECK_LOGS)/hold_case.log
+
+# SLVT share of the logic cells at each level.
+VT_CHECK := openroad -exit -no_init -python scripts/check_vt_share.py
+
+check-vt-lane:
+	$(VT_CHECK) --odb $(CHECK_LANE_DIR)/$(CHECK_STAGE).odb
+
+check-vt-top:
+	$(VT_CHECK) --odb $(CHECK_TOP_DIR)/$(CHECK_STAGE).odb
+
+# A copy of the lane with every third logic cell swapped to SLVT must fail.
+check-vt-case:
+	mkdir -p $(CHECK_LOGS)
+	openroad -exit -no_init -python scripts/vt_case.py --odb $(CHECK_LANE_DIR)/$(CHECK_STAGE).odb \
+	  --out $(CHECK_LOGS)/vt_case.odb
+	$(VT_CHECK) --odb $(CHECK_LOGS)/vt_case.odb > $(CHECK_LOGS)/vt_case.log 2>&1; \
+	  status=$$?; cat $(CHECK_LOGS)/vt_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL SLVT share: 3[0-9]\.[0-9]*% .*(limit 25%)$$" $(CHECK_LOGS)/vt_case.log && \
+	  grep -q "^VT SHARE CHECK FAILED$$" $(CHECK_LOGS)/vt_case.log
+
+# The placed top as it is: utilization over every placed object, the
+# channels between the lanes, and the rest of the floorplan check.
+TOP_OUTLINE_ODB ?= $(CHECK_TOP_DIR)/5_place.odb
+
+check-top-outline:
+	$(FLOORPLAN_CHECK) --level lta_top --odb $(TOP_OUTLINE_ODB) --settings flow/lta_top/settings.tcl
+
+# Settings with 60% utilization and a channel limit of 6 um must fail
+# the utilization items and every channel.
+check-top-outline-case:
+	mkdir -p $(CHECK_LOGS)
+	sed 's/^set utilization .*/set utilization 0.60/' flow/lta_top/settings.tcl > $(CHECK_LOGS)/top_bad_settings.tcl
+	$(FLOORPLAN_CHECK) --level lta_top --odb $(TOP_OUTLINE_ODB) --settings $(CHECK_LOGS)/top_bad_settings.tcl \
+	  --max-channel 6 > $(CHECK_LOGS)/top_outline_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN).*(utilization|channel|CHECK)" $(CHECK_LOGS)/top_outline_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL settings utilization" $(CHECK_LOGS)/top_outline_case.log && \
+	  grep -q "^FAIL top utilization" $(CHECK_LOGS)/top_outline_case.log && \
+	  test $$(grep -c "^FAIL channel u_lane[0-9] u_lane[0-9]: .*(limit 6 um)" $(CHECK_LOGS)/top_outline_case.log) -eq 7 && \
+	  grep -q "^FLOORPLAN CHECK FAILED" $(CHECK_LOGS)/top_outline_case.log
+
+# FLAT TIMING
+# Every level's final netlist and parasitics in one timer, one session per
+# corner and mode. Limits: core_clk skew in a lane, skew across the
+# hierarchy, and insertion, in ps.
+FLAT_CORNERS ?= SS TT FF
+FLAT_MODES ?= func shift
+FLAT_LANE_NETLIST ?= build/signoff/lta_lane/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/lta_top/layout/final.v
+FLAT_LANE_PARASITICS ?= build/signoff/lta_lane/parasitics
+FLAT_TOP_PARASITICS ?= build/signoff/lta_top/parasitics
+FLAT_CLOCK_LIMITS ?= core_clk 80 100 600
+FLAT_LINES := ^(PASS|FAIL|FLAT|group|u_lane|top )
+
+flat_session = env FLOW_HOME=$(FLOW_HOME) CORNER=$(1) MODE=$(2) SDC=constraints/lta_top.$(2).sdc \
+  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  LANE_SPEF=$(FLAT_LANE_PARASITICS)/$(1).spef TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef \
+  CLOCK_LIMITS="$(3)" sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+
+flat-timing:
+	mkdir -p $(CHECK_LOGS)
+	failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(CHECK_LOGS)/flat_$${mode}_$${corner}.log; \
+	    $(call flat_session,$$corner,$$mode,$(FLAT_CLOCK_LIMITS)) > $$log 2>&1; \
+	    status=$$?; grep -E "$(FLAT_LINES)" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^FLAT TIMING PASSED" $$log; then \
+	      echo "FAIL flat timing $$mode $$corner, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Clock limits of 5 ps of skew and 100 ps of insertion must fail at SS
+# with the figures named.
+flat-timing-case:
+	mkdir -p $(CHECK_LOGS)
+	$(call flat_session,SS,func,core_clk 5 5 100) > $(CHECK_LOGS)/flat_case.log 2>&1; \
+	  status=$$?; grep -E "$(FLAT_LINES)" $(CHECK_LOGS)/flat_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL core_clk skew u_lane0 SS" $(CHECK_LOGS)/flat_case.log && \
+	  grep -q "^FAIL core_clk skew across the hierarchy SS" $(CHECK_LOGS)/flat_case.log && \
+	  grep -q "^FAIL core_clk insertion SS" $(CHECK_LOGS)/flat_case.log && \
+	  grep -q "^FLAT TIMING FAILED: func SS$$" $(CHECK_LOGS)/flat_case.log
