@@ -41,3 +41,38 @@ picture: place-top
 	klayout -zz -r scripts/layout_picture.py -rd boxes=build/lta_top/boxes.txt -rd png=doc/lta_top_place.png
 -include tests/checks.mk
 include tests/power.mk
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each, then the
+# project's own checks on the final databases and their parasitics. Every
+# step runs, and the target fails at the end if any step failed.
+FINAL_LANE_ODB := build/lta_lane/6_final.odb
+FINAL_TOP_ODB := build/lta_top/6_final.odb
+FINAL_SETTINGS := SCAN_LANE_ODB=$(FINAL_LANE_ODB) SCAN_TOP_ODB=$(FINAL_TOP_ODB) \
+  POWER_LANE=$(FINAL_LANE_ODB) POWER_TOP=$(FINAL_TOP_ODB) \
+  POWER_LANE_SPEF=build/signoff/lta_lane/parasitics/TT.spef \
+  POWER_TOP_SPEF=build/signoff/lta_top/parasitics/TT.spef \
+  TOP_OUTLINE_ODB=$(FINAL_TOP_ODB) CHECK_STAGE=6_final
+OWN_CHECKS := reset-sim reset-sim-fault reset-sim-gate scan-sim-lane scan-sim-top scan-sim-fault \
+  check-clock-lane check-clock-case check-hold-lane check-hold-top check-hold-case \
+  check-vt-lane check-vt-top check-vt-case check-top-outline check-top-outline-case \
+  flat-timing flat-timing-case idle-power idle-power-fault
+
+.PHONY: signoff own-checks
+
+signoff: views-lane finish-top
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	mkdir -p build/checks
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check $(FINAL_SETTINGS) > build/checks/$$check.log 2>&1 \
+	    && echo "PASS $$check" || { echo "FAIL $$check, log in build/checks/$$check.log"; status=1; }; \
+	done; \
+	exit $$status
