@@ -56,7 +56,7 @@ FINAL_SETTINGS := SCAN_LANE_ODB=$(FINAL_LANE_ODB) SCAN_TOP_ODB=$(FINAL_TOP_ODB) 
 OWN_CHECKS := reset-sim reset-sim-fault reset-sim-gate scan-sim-lane scan-sim-top scan-sim-fault \
   check-clock-lane check-clock-case check-hold-lane check-hold-top check-hold-case \
   check-vt-lane check-vt-top check-vt-case check-top-outline check-top-outline-case \
-  flat-timing flat-timing-case idle-power idle-power-fault
+  flat-timing flat-timing-case idle-power idle-power-fault prove-scan-select prove-scan-select-case
 
 .PHONY: signoff own-checks
 

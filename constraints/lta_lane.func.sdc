@@ -42,12 +42,10 @@ set_output_delay {*}$core_reference -max 550 $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 
 # SCAN OUTPUTS
-# The output delay only names the clock of each chain's last flop.
+# scan_out is held low outside test mode. The output delay only names the
+# clock of each chain's last flop, for the arcs of the lane's views.
 set_output_delay 0 -clock rx_clk [get_ports {scan_out[0]}]
 set_output_delay 0 -clock core_clk [get_ports {scan_out[1]}]
-# scan_out carries the last flop of each chain, which nothing samples in
-# functional mode. The shift mode times it against scan_clk.
-set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS
 # The raw resets are asserted asynchronously and released through the

@@ -15,6 +15,18 @@ set_case_analysis 1 [get_ports scan_en]
 # The PHY clock does not reach the logic while test_mode selects scan_clk.
 set_case_analysis 0 [get_ports rx_clk]
 
+
+# RESETS
+# The tester holds every raw reset high during shift. The reset
+# synchronizers are off the chains, and test_mode holds their outputs
+# inactive.
+set_case_analysis 1 [get_ports {rx_rst_n core_rst_n}]
+
+# SCAN FLOP DATA INPUTS
+# With scan_en high every scan flop takes SI and never samples D, which
+# scripts/prove_scan_select.sh proves from the cells' Liberty functions.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
 source [file join [file dirname [info script]] lta_lane.common.sdc]
 
 set scan_reference [at_mean_arrival scan_clk]
@@ -32,7 +44,7 @@ set_output_delay {*}$scan_reference -min 0 $scan_outputs
 # OTHER PORTS
 # The tester drives and strobes every other pin on scan_clk during shift,
 # with the scan budget.
-set other_inputs [get_ports {rx_rst_n rx_data[*] rx_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*] core_rst_n}]
+set other_inputs [get_ports {rx_data[*] rx_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set other_outputs [get_ports {lane_valid lane_data[*] lane_tag[*] lane_event[*] lane_idle cfg_ack cfg_err cfg_rdata[*]}]
 set_input_delay {*}$scan_reference -max 3300 $other_inputs
 set_input_delay {*}$scan_reference -min 0 $other_inputs

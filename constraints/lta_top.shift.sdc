@@ -18,6 +18,18 @@ set_case_analysis 1 [get_ports scan_en]
 # scan_clk.
 set_case_analysis 0 [get_ports {core_clk trace_clk pclk}]
 
+
+# RESETS
+# The tester holds every raw reset high during shift. The reset
+# synchronizers are off the chains, and test_mode holds their outputs
+# inactive.
+set_case_analysis 1 [get_ports {rx_rst_n_* core_rst_n trace_rst_n presetn}]
+
+# SCAN FLOP DATA INPUTS
+# With scan_en high every scan flop takes SI and never samples D, which
+# scripts/prove_scan_select.sh proves from the cells' Liberty functions.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+
 source [file join [file dirname [info script]] lta_top.common.sdc]
 
 set scan_reference [at_mean_arrival scan_clk]
@@ -33,7 +45,7 @@ set_output_delay {*}$scan_reference -min 0 $scan_outputs
 # OTHER PORTS
 # The tester drives and strobes every other pin on scan_clk during shift,
 # with the scan budget.
-set other_inputs [get_ports {rx_rst_n_* rx_data_* rx_valid_* trace_rst_n trace_ready arm_in presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] core_rst_n}]
+set other_inputs [get_ports {rx_data_* rx_valid_* trace_ready arm_in apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set other_outputs [get_ports {trace_data[*] trace_valid trig_out apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$scan_reference -max 3000 $other_inputs
 set_input_delay {*}$scan_reference -min 0 $other_inputs

@@ -216,8 +216,17 @@ module lane_block_sync (
   end
 
   // CHECKS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (count <= 6'd36)
         else $error("gearbox holds more than 36 unconsumed bits");
     end

@@ -162,8 +162,17 @@ module lane_eb (
   assign read_gray_step = read_gray ^ (read_enable ? to_gray(read_pointer_next) : read_gray);
   assign write_gray_step = write_gray ^ to_gray(write_pointer);
 
+  // Checks start at the first reset, since the state before it is random.
+  logic read_checks_on = 1'b0;
+
   always_ff @(posedge read_clk) begin
-    if (read_rst_n && write_status_n) begin
+    if (!read_rst_n) begin
+      read_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst_n && write_status_n && read_checks_on) begin
       assert (!read_enable || (written_ahead != 7'd0 && written_ahead <= 7'd64))
         else $error("elastic buffer read of an entry not yet written");
       assert (!(read_enable && ram_write && ram_write_addr == read_pointer[5:0]))
@@ -173,8 +182,17 @@ module lane_eb (
     end
   end
 
+  // Checks start at the first reset, since the state before it is random.
+  logic write_checks_on = 1'b0;
+
   always_ff @(posedge write_clk) begin
-    if (write_rst_n) begin
+    if (!write_rst_n) begin
+      write_checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst_n && write_checks_on) begin
       assert ((write_gray_step & (write_gray_step - 7'd1)) == 7'd0)
         else $error("write pointer Gray code changes more than one bit");
       assert (!(ram_write && read_enable && read_rst_n && ram_write_addr == read_pointer[5:0]))

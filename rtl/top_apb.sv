@@ -583,8 +583,17 @@ module top_apb
 
   // CHECKS
   // The lane answers exactly three cycles after its request, which the fixed answer count assumes.
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!bridge_core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always @(posedge core_clk) begin
-    if (bridge_core_rst_n && core_state == CORE_LANE && lane_count == LANE_ANSWER_COUNT) begin
+    if (bridge_core_rst_n && checks_on && core_state == CORE_LANE && lane_count == LANE_ANSWER_COUNT) begin
       assert (cfg_ack) else $error("lane configuration answer not in its cycle");
     end
   end

@@ -252,8 +252,17 @@ module top_deskew
     end
   end
 
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       if (markers_met) begin
         assert (aligned && delay_valid[0] && read_pointer == 5'd0) else $error("marker compare took more than one cycle");
       end

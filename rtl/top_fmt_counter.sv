@@ -61,8 +61,17 @@ module top_fmt_counter #(
   end
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       if (!restart && carry) begin
         assert (high_plus_one == high + HIGH_WIDTH'(1)) else $error("counter carry met a stale upper half");
       end

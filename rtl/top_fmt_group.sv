@@ -75,8 +75,17 @@ module top_fmt_group #(
   end
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       if (pop) begin
         assert (head_valid) else $error("group queue popped while empty");
       end

@@ -52,8 +52,17 @@ module top_fmt_round_robin #(
   end
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert ($countones(grant) <= 1) else $error("more than one grant");
       assert ((grant & ~request) == '0) else $error("grant without request");
     end

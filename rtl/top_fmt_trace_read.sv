@@ -121,8 +121,17 @@ module top_fmt_trace_read (
   end
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge trace_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge trace_clk) begin
+    if (rst_n && checks_on) begin
       if (ram_read_enable) begin
         assert (read_position != write_gray_sync) else $error("trace FIFO read of an unwritten entry");
         assert (!memory_valid || port_free) else $error("trace FIFO read over a record not yet sent");

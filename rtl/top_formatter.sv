@@ -598,8 +598,17 @@ module top_formatter
   assign busy = (|hold_valid) | (|group_valid) | (trigger_waiting != 2'd0) | gap_open | overflow_busy | overflow_reserved | (|close_delay) | (|drop_stage) | (|slice_count) | (drop_count != 5'd0) | write_enable | advanced | (publish_pointer != write_pointer) | (occupancy != 8'd0) | !write_ready;
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (write_rst_n) begin
+    if (!write_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_rst_n && checks_on) begin
       if (publish_pointer != publish_limit) begin
         assert ($countones(write_gray ^ (publish_next ^ (publish_next >> 1))) == 1) else $error("write pointer Gray code moved more than one bit");
       end

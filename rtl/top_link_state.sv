@@ -157,8 +157,17 @@ module top_link_state
   end
 
   // ASSERTIONS
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (state[3] == 1'b0) else $error("link state code out of range");
     end
   end

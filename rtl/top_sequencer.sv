@@ -222,6 +222,15 @@ module top_sequencer
     model_fire = (model_take0 && entry[0][TRIGGER_BIT]) || (model_take1 && entry[1][TRIGGER_BIT]);
   end
 
+  // Checks start at the first reset, since the state before it is random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       check_transition <= 1'b0;
@@ -231,11 +240,13 @@ module top_sequencer
       check_transition <= armed && (model_take0 || model_take1);
       check_state <= model_next;
       check_fire <= {check_fire[EVALUATION_TO_TRIGGER-2:0], model_fire};
-      assert (ARRIVAL_TO_EVALUATION + EVALUATION_TO_TRIGGER <= TRIGGER_BOUND) else $error("trigger pipeline deeper than the bound");
-      assert (!armed || (table_enable && table_addr == model_next)) else $error("sequencer skipped the table read of the next state");
-      assert (!check_transition || state == check_state) else $error("flag vector lost its transition");
-      assert (trig_out == check_fire[EVALUATION_TO_TRIGGER-1]) else $error("trig_out missed its trigger");
-      assert (!(armed && table_request)) else $error("table access while armed");
+      if (checks_on) begin
+        assert (ARRIVAL_TO_EVALUATION + EVALUATION_TO_TRIGGER <= TRIGGER_BOUND) else $error("trigger pipeline deeper than the bound");
+        assert (!armed || (table_enable && table_addr == model_next)) else $error("sequencer skipped the table read of the next state");
+        assert (!check_transition || state == check_state) else $error("flag vector lost its transition");
+        assert (trig_out == check_fire[EVALUATION_TO_TRIGGER-1]) else $error("trig_out missed its trigger");
+        assert (!(armed && table_request)) else $error("table access while armed");
+      end
     end
   end
 

@@ -67,16 +67,6 @@ modes = ["shift"]
 input_ns = [0.0, 3.3]
 
 [[timing.port]]
-name = "rx_rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = "core_rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-
-[[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 3.3]
@@ -110,6 +100,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["lane_tag[24]", "lane_tag[25]", "lane_tag[26]", "lane_tag[27]", "lane_tag[28]", "lane_tag[29]", "lane_tag[30]", "lane_tag[31]"]
+reason = "lane_tag[31:24] is reserved and reads 0 (Isaac-LTA interface, lane tag bits)"
 
 [[allow]]
 what = "latch"

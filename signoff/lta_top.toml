@@ -36,11 +36,6 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = "rx_rst_n_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
 name = "trace_data*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
@@ -52,11 +47,6 @@ output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "trace_ready"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "trace_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
@@ -75,16 +65,6 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "presetn"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "core_rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
 
 # MACROS
 [[macro]]

@@ -180,3 +180,16 @@ flat-timing-case:
 	  grep -q "^FAIL core_clk skew across the hierarchy SS" $(CHECK_LOGS)/flat_case.log && \
 	  grep -q "^FAIL core_clk insertion SS" $(CHECK_LOGS)/flat_case.log && \
 	  grep -q "^FLAT TIMING FAILED: func SS$$" $(CHECK_LOGS)/flat_case.log
+
+# SCAN SELECT
+# The shift constraints drop the scan flops' D checks, which rests on this
+# proof. With SE held at 0 the same proof must fail.
+.PHONY: prove-scan-select prove-scan-select-case
+
+prove-scan-select:
+	scripts/prove_scan_select.sh 1
+
+prove-scan-select-case:
+	scripts/prove_scan_select.sh 0 > build/checks/scan_select_case.log 2>&1; \
+	  status=$$?; tail -n 2 build/checks/scan_select_case.log; \
+	  test $$status -eq 1 && grep -q "^SCAN SELECT PROOF FAILED$$" build/checks/scan_select_case.log

@@ -30,6 +30,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Constants cross module boundaries. Without it the formatter's second
+# arbitration group kept some 1,200 AND-OR gates with one input tied low,
+# all on one tie net of 1,261 loads.
+export SYNTH_OPT_HIER = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888

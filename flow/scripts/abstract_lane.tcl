@@ -22,7 +22,6 @@ if {$view_stage eq "6_final"} {
 # Each scan_out passes an AND gate with test_mode, which the functional
 # constraints hold low, so test_mode is freed as well.
 unset_case_analysis [get_ports {scan_in[*] test_mode}]
-unset_path_exceptions -to [get_ports {scan_out[*]}]
 
 write_timing_model -library_name lta_lane_$corner -cell_name lta_lane $view_dir/lta_lane_$corner.lib
 if {$corner eq "SS"} {

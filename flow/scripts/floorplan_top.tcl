@@ -159,7 +159,11 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^(trig_out|arm_in|pclk|presetn|apb_|scan_|test_mode)} $name]} { lappend west_pins $name }
 }
-set_io_pin_constraint -region left:* -pin_names $west_pins
+# West pins stay within the north band: beside the lane row a wire could
+# only leave the edge on M7, which runs upright.
+set west_start [format %.2f [expr {double($band_top) / $dbu}]]
+set west_end [format %.2f [expr {$core_top + $margin}]]
+set_io_pin_constraint -region left:$west_start-$west_end -pin_names $west_pins
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
   -corner_avoidance 1.08 -min_distance 2 -min_distance_in_tracks
 

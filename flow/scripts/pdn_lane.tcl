@@ -20,11 +20,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The register file's supply pins are M4 bars, which the core grid's M5
-# straps cross.
+# The register file's supply pins are M4 bars. With only the core grid's
+# M5 straps across them the macro read 1.19% of drop against the lane's
+# 1.0%, so the macro gets M5 straps of its own at a fifth of the pitch.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 MY} -halo [lrepeat 4 $macro_keepout]
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -67,15 +67,24 @@ if {$level eq "lta_lane"} {
 stitch_scan_chains $chains
 save_stage 4_global_place
 
-# REPAIR AND LEGALIZATION
+# PORT BUFFERS AND REPAIR
+# Every port meets a buffer at its pin. test_mode and scan_en are
+# constants in functional mode, which hides their nets from port
+# buffering and repair, so they are freed for both.
+# At the top the lane inputs run straight up into the lanes, whose own
+# pins are buffered, and the lane row has no rows for a buffer.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set straight_nets [get_nets -quiet {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
+if {[llength $straight_nets] > 0} {
+  set_dont_touch $straight_nets
+}
+buffer_ports -inputs -outputs
+if {[llength $straight_nets] > 0} {
+  unset_dont_touch $straight_nets
+}
 estimate_parasitics -placement
 repair_design
-
-# The scan enable is a constant in functional mode, which hides its net
-# from repair. It is freed for an electrical repair of its tree.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR)} {
   repair_timing -setup -skip_last_gasp -max_utilization 70
