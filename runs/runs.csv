@@ -20,3 +20,12 @@ top-place-5,2026-12-20,lta_top,global placement,,,,,,,,sequencer fenced between 
 top-place-6,2026-12-20,lta_top,placement,0.000,0.000,0.028,,,4751.7,31125,worst setup slack +0.004 ns; table address +0.024 ns; fence dropped after legalization; 378 placer iterations
 lane-place-4,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3272.3,20769,rerun for changed settings; worst setup slack +0.097 ns
 lane-cts-1,2026-12-20,lta_lane,clock tree,-0.002,-0.020,0.020,,,3735.8,24661,SS and FF; core_clk skew 33.7 ps and insertion 271.3 ps at SS; 2935 hold cells (8.02% of cell area)
+lane-place-5,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3272.4,20768,head latch at each scan_in and scan_out gated by test_mode; worst setup slack +0.097 ns
+lane-cts-2,2026-12-20,lta_lane,clock tree,0.000,0.000,0.009,,,3462.7,21980,hold margin 10 ps; worst setup slack +0.081 ns; core_clk skew 33.6 ps at SS
+lane-route-2,2026-12-20,lta_lane,detailed route,,,,0,797,,,stopped after 12 passes at 797 violations, all at the elastic buffer's pins (off the M4 and M5 tracks)
+lane-place-6,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3255.7,20691,register root gates; macro on tracks; worst setup slack +0.073 ns
+lane-cts-3,2026-12-20,lta_lane,clock tree,-0.012,-0.047,0.008,,,3563.1,23035,core_clk skew 63.6 ps at SS with the second gate level; port path into the capture register
+lane-route-3,2026-12-20,lta_lane,GDS,0.000,0.000,0.010,0,0,3564.9,23052,setup +0.2 ps after repair at global route; detailed route clean after 7 passes
+lane-signoff-1,2026-12-20,lta_lane,sign-off,0.000,0.000,-0.110,0,0,3564.9,23052,SIGNOFF FAIL: gatesim structure ir slack electrical exceptions record; func setup +9.9 ps SS and hold +6.4 ps FF; IR 1.19%
+top-place-7,2026-12-20,lta_top,placement,-0.001,-0.001,0.020,,,4753.4,31113,against the lane's placed views with scan_out gated; worst setup slack -0.5 ps
+top-place-8,2026-12-20,lta_top,placement,-0.012,,0.020,,,4748.2,31076,macros and lanes on tracks; -11.8 ps on a table address path from column_enable
