@@ -1643,9 +1643,10 @@ def run_resets():
 
 
 def run_apb_stop():
-    """APB writes while core_clk is stopped end with pslverr and must write nothing once it runs again. The RTL
-    carries out the first of them when core_clk restarts, so this run fails and stays out of the bench's list."""
-    run = Run("apb_stop", 3, 5, 8, seed=21, lanes=[])
+    """APB writes while core_clk is stopped end with pslverr and must write nothing once it runs again. Then
+    accesses to a top and a lane register start with core_clk stopped, and core_clk runs again 25 ns later, long
+    before the time-out, so each must complete normally."""
+    run = Run("apb_stop", 3, 5, 14, seed=21, lanes=[])
     run.act("reset_all")
     stop_clocks(run)
     run.read(RECORD_CTRL, 0)
@@ -1657,6 +1658,13 @@ def run_apb_stop():
     run.act("wait_ns 200")
     run.read(RECORD_CTRL, 0)
     run.read(lane_addr(0, LANE_CTRL), 0x4)
+
+    # brief stops
+    for address, value in ((RECORD_CTRL, 0x5), (lane_addr(0, LANE_CTRL), 0x6)):
+        for access in (run.write, run.read):
+            run.act("core_clk 0")
+            run.act("core_clk 1 25")
+            access(address, value)
     return run
 
 

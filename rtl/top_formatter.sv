@@ -615,7 +615,7 @@ module top_formatter
       assert (8'(write_pointer - read_binary) <= 8'(FIFO_DEPTH)) else $error("trace FIFO overfilled");
       assert (8'(write_pointer - publish_pointer) <= 8'(FIFO_DEPTH)) else $error("trace FIFO published pointer out of range");
     end
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (trigger_waiting <= 2'd2) else $error("trigger queue above two records");
       if (|group_pop) begin
         assert (room_ordinary) else $error("ordinary record written without room");

@@ -114,6 +114,11 @@ module lta_tb;
     end
   endtask
 
+  function automatic void hold_core_clk(bit held);
+    clock_held[0] = held;
+    if (held) meter_stop(0);
+  endfunction
+
   task automatic delay_ps(input real duration_ps);
     longint steps;
     steps = longint'(duration_ps);
@@ -1376,9 +1381,19 @@ module lta_tb;
       end
       "arm_pulse": arm_pulse();
       "core_clk": begin
-        void'($sscanf(line, "core_clk %d", a));
-        clock_held[0] = (a == 0);
-        if (a == 0) meter_stop(0);
+        x = 0.0;
+        count = $sscanf(line, "core_clk %d %f", a, x);
+        // A delayed change runs beside the commands that follow, so an APB access can be under way when it lands.
+        if (count == 2 && x > 0.0) begin
+          fork
+            begin
+              delay_ps(x * 1000.0);
+              hold_core_clk(a == 0);
+            end
+          join_none
+        end else begin
+          hold_core_clk(a == 0);
+        end
       end
       "records_so_far": begin
         void'($sscanf(line, "records_so_far %d", a));

@@ -18,6 +18,7 @@ shift $((OPTIND - 1))
 faults=(
   "hold_short|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd4;|idle|MISMATCH 8 records received by"
   "drop_untagged|lane_eb.sv|{8'd0, drop_pending, errored_pending|{8'd0, 1'b0, errored_pending|idle|MISMATCH read 400c = 00000000, expected 00000001"
+  "cancel_early|top_apb.sv|APB_WAIT && wait_count == APB_TIMEOUT|APB_WAIT && wait_count != APB_TIMEOUT|apb_stop|MISMATCH read 000c = 00000000, expected 00000005"
 )
 
 # MISSES

@@ -78,7 +78,11 @@ set straight_nets [get_nets -quiet {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
 if {[llength $straight_nets] > 0} {
   set_dont_touch $straight_nets
 }
+# The delay cells are freed for hold repair, and buffer_ports would take
+# one as the smallest buffer, so they are barred while it runs.
+set_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
 buffer_ports -inputs -outputs
+unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
 if {[llength $straight_nets] > 0} {
   unset_dont_touch $straight_nets
 }
