@@ -134,6 +134,45 @@ place-top: floorplan-top
 	  $(TOP_DIR)/3_pdn.odb $(TOP_PLACE) $(TOP_SDC) -- \
 	  env $(TOP_ENV) SETUP_REPAIR=1 $(RUN_OPENROAD) flow/scripts/place.tcl
 
+# From the tree on, the top reads the routed lane's views. Hold is
+# repaired at the slow and the fast corner in one session.
+TOP_CTS := $(COMMON) flow/scripts/reports.tcl flow/scripts/cts_top.tcl flow/lta_top/settings.tcl
+TOP_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_top/settings.tcl
+TOP_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_top/settings.tcl
+LANE_VIEW_DIR ?= $(LANE_DIR)/final
+TOP_LANE_VIEWS := $(LANE_VIEW_DIR)/lta_lane.lef $(LANE_VIEW_DIR)/lta_lane_SS.lib $(LANE_VIEW_DIR)/lta_lane_FF.lib
+TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
+  MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
+  BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
+  SDC=constraints/lta_top.func.sdc
+
+.PHONY: cts-top route-top finish-top check-clock-top
+
+cts-top: place-top views-lane
+	$(STAGE) $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/logs/6_1_cts.log \
+	  $(TOP_DIR)/5_place.odb $(TOP_CTS) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/cts_top.tcl
+
+route-top: cts-top
+	$(STAGE) $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/logs/6_2_route.log \
+	  $(TOP_DIR)/6_1_cts.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/route.tcl
+
+# Clock tree limits of the top's own registers. The lanes' registers sit
+# behind their views and are counted in the stage's own report.
+TOP_CLOCK_LIMITS := core_clk 100 600
+
+check-clock-top: cts-top
+	env $(TOP_LATE_ENV) CORNERS="SS FF" CHECK_STAGE=6_1_cts CLOCK_LIMITS="$(TOP_CLOCK_LIMITS)" \
+	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(TOP_DIR)/logs/check_clock.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(TOP_DIR)/logs/check_clock.log; exit $$status
+
+# The lane's layout goes into the top's GDS.
+finish-top: route-top finish-lane
+	$(STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/logs/6_final.log \
+	  $(TOP_DIR)/6_2_route.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
+
 # CHECKS
 # The flow checks (constraints that match nothing, unconstrained endpoints,
 # illegal placement, unconnected supplies) run inside the stages above.

@@ -13,6 +13,31 @@ set congestion_target 1.15
 # Depth of the sequencer's fence below its tables, in um.
 set sequencer_fence_depth 16.0
 
+# CLOCK TREE
+set trunk_buffer BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set macro_clock_pins {wclk rclk clk}
+# Pins on each side of a macro clock pin: inputs, then outputs.
+set macro_clock_sides {
+  wclk {{wen_in waddr_in* wdata_in*} {}}
+  rclk {{ren_in raddr_in*} {rdata_out*}}
+  clk {{ce_in we_in addr_in* wd_in*} {rd_out*}}
+}
+
+# HOLD REPAIR
+# Margin in ps over the flow's estimate, for extraction at sign-off.
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
+
+# FILL
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # LAYERS
 set pin_layers {M4 M5}
 set supply_pin_layer M7

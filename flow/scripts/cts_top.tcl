@@ -1,0 +1,637 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+open_stage 5_place
+
+# The platform estimates clock wires at 51 ohm/um; the trees run on M5.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A clock buffer at a location (um), fed by input_net, that takes over
+# the given load pins on a net of its own name.
+proc add_clock_buffer {name master location input_net loads} {
+  lassign $location x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round(($x - [microns [[$inst getMaster] getWidth]] / 2.0) * $::dbu)}] \
+    [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+# The scan mux in front of a functional clock port, and the net it drives.
+proc scan_mux {port} {
+  set loads [[[$::block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "$port reaches [llength $loads] pins, where one scan mux was expected"
+  }
+  set mux [[lindex $loads 0] getInst]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} { return [list $mux [$iterm getNet]] }
+  }
+}
+
+# Nets behind the clock gates on a net, at any depth.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    lappend found $output {*}[gated_nets $output]
+  }
+  return $found
+}
+
+# MACRO CLOCK PINS
+# The tree builder would put every SRAM on a macro tree of its own, clocked
+# well ahead of the registers around it. The clock pins are taken off
+# before the tree and hung on the leaf of their own registers after it.
+# The lanes keep their clock pins on the trunk.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $inst [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# The lane's own latency behind its core_clk pin, {min max} in ps, from
+# the clock tree paths of its view at a corner. A view from the placed
+# lane has ideal clocks and gives nothing.
+proc lane_tree_latency {corner} {
+  set lib [regsub {_SS\.lib$} [lindex $::env(BLOCK_LIBS) 0] _${corner}.lib]
+  set text [read [set file [open $lib]]]
+  close $file
+  if {![regexp {pin\("core_clk"\)(.*?)\n    \}} $text -> pin_text]} {
+    error "$lib has no core_clk pin"
+  }
+  set found {}
+  foreach side {min max} {
+    if {![regexp "${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" $pin_text -> value]} {
+      error "$lib gives no ${side}_clock_tree_path at core_clk"
+    }
+    lappend found $value
+  }
+  if {[lindex $found 0] == 0} { return {} }
+  return $found
+}
+
+# CORE_CLK TAPS
+# One tap over each lane's core_clk pin, on the lowest row of the north
+# band, and one at the west end for column 8.
+lassign [scan_mux core_clk] core_mux core_root
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lta_lane"} { lappend lanes $inst }
+}
+set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
+set lowest_row [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set spine_y [microns $lowest_row]
+
+set taps [dict create]
+foreach lane $lanes {
+  regexp {(\d+)$} [$lane getName] -> index
+  lassign [centre [$lane findITerm core_clk]] pin_x
+  dict set taps $index location [list $pin_x $spine_y]
+  dict set taps $index lane [$lane findITerm core_clk]
+}
+
+# Each tap drives its copy of the root gate. The gate is found on the
+# root net by the column net it drives.
+set free_sinks {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set column_net [[$inst findITerm GCLK] getNet]
+    if {[regexp {^column_clk\\?\[(\d+)\\?\]$} [$column_net getName] -> index]} {
+      dict set taps $index gate $iterm
+      dict set taps $index column_net $column_net
+      continue
+    }
+  }
+  lappend free_sinks $iterm
+}
+if {[dict size $taps] != 9 || [dict size [dict filter $taps script {index tap} {dict exists $tap gate}]] != 9} {
+  error "expected nine column gates and eight lanes on [$core_root getName]"
+}
+
+# The west tap sits toward the registers of column 8, as far from its
+# trunk node as the lane taps are from theirs.
+set x_sum 0.0
+set y_sum 0.0
+set column_sinks [[dict get $taps 8 column_net] getITerms]
+foreach iterm $column_sinks {
+  lassign [centre [$iterm getInst]] x y
+  set x_sum [expr {$x_sum + $x}]
+  set y_sum [expr {$y_sum + $y}]
+}
+set west_x [expr {$x_sum / [llength $column_sinks]}]
+set west_y [expr {$y_sum / [llength $column_sinks]}]
+lassign [dict get $taps 0 location] x0
+lassign [dict get $taps 1 location] x1
+set node_x [expr {($x0 + $x1) / 2.0}]
+set reach [expr {($x1 - $x0) / 2.0}]
+set dx [expr {$west_x - $node_x}]
+set dy [expr {max($west_y - $spine_y, 0.0)}]
+set scale [expr {$reach / max(abs($dx) + $dy, 1.0)}]
+dict set taps 8 location [list [expr {$node_x + $dx * $scale}] [expr {$spine_y + $dy * $scale}]]
+dict set taps 8 lane {}
+
+proc nearest_tap {x y} {
+  set nearest ""
+  dict for {index tap} $::taps {
+    lassign [dict get $tap location] tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $index
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# Sinks by nearest tap, with their centroid: {tap {sinks x y}}.
+proc group_by_tap {iterms} {
+  set groups [dict create]
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend groups [nearest_tap $x $y] [list $iterm $x $y]
+  }
+  return [dict map {index members} $groups {
+    list [lmap member $members {lindex $member 0}] \
+      [mean [lmap member $members {lindex $member 1}]] [mean [lmap member $members {lindex $member 2}]]
+  }]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# COLUMN GATE COPIES
+# Placement puts a few of a column's registers far from the rest (the
+# lane configuration bus of column 4 sits at the west end beside the APB
+# bridge), and one tree over both spans the band. Registers more than one
+# and a half lane pitches east or west of their own tap move to a copy of
+# the column gate at the nearest other tap, with the same enables, and
+# each gate stands at the centre of its registers.
+set reach_limit [expr {1.5 * ([lindex [dict get $taps 1 location] 0] - [lindex [dict get $taps 0 location] 0])}]
+set gates_by_tap [dict create]
+set copy_of [dict create]
+for {set index 0} {$index < 9} {incr index} {
+  set gate [[dict get $taps $index gate] getInst]
+  set column_net [dict get $taps $index column_net]
+  lassign [dict get $taps $index location] tap_x tap_y
+  set sinks [lmap iterm [$column_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set far {}
+  set near {}
+  foreach iterm $sinks {
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $tap_x) > $reach_limit} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {$far eq {}} continue
+  dict for {other group} [group_by_tap $far] {
+    lassign $group members x y
+    set copy [odb::dbInst_create $block [$gate getMaster] column_gate${index}_tap$other]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block column_clk${index}_tap$other]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    dict lappend gates_by_tap $other [$copy findITerm CLK]
+    dict set copy_of [$copy_net getName] [$column_net getName]
+    puts [format "Column %d: %d registers on a gate copy at tap %d" $index [llength $members] $other]
+  }
+  if {$near ne {}} {
+    set x [mean [lmap iterm $near {lindex [centre [$iterm getInst]] 0}]]
+    set y [mean [lmap iterm $near {lindex [centre [$iterm getInst]] 1}]]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+}
+
+# Registers and gates on the ungated branch go to the nearest tap. Its
+# clock gates hang on the tap like the column gate, and its registers
+# share a buffer there that stands in for a root gate.
+set free_by_tap [dict create]
+foreach iterm $free_sinks {
+  lassign [centre [$iterm getInst]] x y
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend gates_by_tap [nearest_tap $x $y] $iterm
+  } else {
+    dict lappend free_by_tap [nearest_tap $x $y] $iterm
+  }
+}
+
+# CORE_CLK TRUNK
+# An H-tree over the eight lane taps: each node stands midway between its
+# two children on the spine, so every path from the centre to a tap has
+# the same length and the same number of buffers. The last nodes drive
+# the loads of their taps, and the west tap hangs on the westmost of them.
+# A buffer at the port drives the drop from the north edge to the centre
+# of the spine. The clock gates stay where placement put them, near their
+# registers.
+# While the lane is seen through its placed view, whose clock pin carries
+# the whole unbuffered clock net (200 fF), each lane pin gets a buffer of
+# its own to keep that load off the taps.
+set lane_buffers [expr {[lane_tree_latency SS] eq {}}]
+set trunk_cells {}
+set trunk_nets {}
+set leaf_nets {}
+dict for {index tap} $taps {
+  lassign [dict get $tap location] x y
+  set loads [list [dict get $tap gate]]
+  lappend leaf_nets [dict get $tap column_net]
+  if {[dict exists $gates_by_tap $index]} {
+    foreach iterm [dict get $gates_by_tap $index] {
+      lappend loads $iterm
+      lappend leaf_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+  if {[dict get $tap lane] ne {} && $lane_buffers} {
+    set lane_buffer [add_clock_buffer core_clk_lane$index $trunk_buffer [list $x $y] \
+      $core_root [list [dict get $tap lane]]]
+    lappend loads [$lane_buffer findITerm A]
+  } elseif {[dict get $tap lane] ne {}} {
+    lappend loads [dict get $tap lane]
+  }
+  if {[dict exists $free_by_tap $index]} {
+    set free [add_clock_buffer core_clk_free$index $clock_root_buffer [list $x [expr {$y + 0.27}]] \
+      $core_root [dict get $free_by_tap $index]]
+    lappend loads [$free findITerm A]
+    lappend leaf_nets [[$free findITerm Y] getNet]
+  }
+  dict set taps $index loads $loads
+}
+
+# Nodes as {x loads}, from the taps up.
+set nodes [lmap index {0 1 2 3 4 5 6 7} {
+  list [lindex [dict get $taps $index location] 0] [dict get $taps $index loads]
+}]
+set level 3
+while {[llength $nodes] > 1} {
+  set parents {}
+  foreach {first second} $nodes {
+    lassign $first x_first loads_first
+    lassign $second x_second loads_second
+    set loads [concat $loads_first $loads_second]
+    if {$level == 3 && [llength $parents] == 0} {
+      lappend loads {*}[dict get $taps 8 loads]
+    }
+    set x [expr {($x_first + $x_second) / 2.0}]
+    set node [add_clock_buffer core_clk_trunk${level}_[llength $parents] $trunk_buffer [list $x $spine_y] \
+      $core_root $loads]
+    lappend trunk_nets [[$node findITerm Y] getNet]
+    lappend parents [list $x [list [$node findITerm A]]]
+  }
+  set nodes $parents
+  incr level -1
+}
+
+# The mux stands under the port, with the drop buffer beside it.
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set top_row [lindex [lsort -integer -decreasing [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+$core_mux setLocation [expr {round($port_x * $dbu) - [[$core_mux getMaster] getWidth]}] $top_row
+set drop [add_clock_buffer core_clk_drop $trunk_buffer [list [expr {$port_x + 0.5}] [microns $top_row]] \
+  $core_root [lindex $nodes 0 1]]
+lappend trunk_cells $core_mux
+lappend trunk_nets [[$drop findITerm Y] getNet]
+
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "Core clock trunk: [llength $trunk_cells] cells, [llength $trunk_nets] nets"
+dict for {index tap} $taps {
+  set free_count [expr {[dict exists $free_by_tap $index] ? [llength [dict get $free_by_tap $index]] : 0}]
+  set gate_count [expr {[dict exists $gates_by_tap $index] ? [llength [dict get $gates_by_tap $index]] : 0}]
+  puts [format "  tap %d at (%.1f, %.1f): %s, %d other gates, %d ungated registers" $index \
+    {*}[dict get $tap location] [[dict get $tap column_net] getName] $gate_count $free_count]
+}
+
+# LEAF TREES
+# The tree builder works only on the nets it is given, so the trunk above
+# the taps is left as placed. It gets every net behind a column gate or an
+# ungated tap buffer, the trace and APB roots, and the nets behind the
+# clock gates on all of them.
+lassign [scan_mux trace_clk] trace_mux trace_root
+lassign [scan_mux pclk] pclk_mux pclk_root
+set roots [concat $leaf_nets [list $trace_root $pclk_root]]
+set tree_nets {}
+foreach net $roots {
+  lappend tree_nets $net {*}[gated_nets $net]
+}
+set tree_net_names [lmap net $tree_nets {$net getName}]
+puts "Clock nets given to the tree builder: [llength $tree_net_names]"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -clk_nets [join $tree_net_names]
+
+# The tree builder clones clock gates that drive far-flung registers. A
+# clone hangs on the same trunk net as its original and roots a leaf of
+# its own.
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ni $leaf_nets} { lappend leaf_nets $output }
+  }
+}
+
+# The net that a clock net's buffers hang from: the first net up the
+# tree whose driver is not a clock buffer.
+proc tree_root_net {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each macro clock pin joins the leaf that clocks most of the registers on
+# its side of the macro (those driving its inputs and, for the read side,
+# those taking its data), among the leaves of the net it was on.
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock inst pin net_name
+  set name [$inst getName]
+  lassign [dict get $macro_clock_sides $pin] inputs outputs
+  set registers [get_fanin -flat -only_cells -startpoints_only \
+    -to [get_pins [lmap pattern $inputs {set pattern $name/$pattern}]]]
+  if {$outputs ne {}} {
+    lappend registers {*}[get_fanout -flat -only_cells -endpoints_only \
+      -from [get_pins [lmap pattern $outputs {set pattern $name/$pattern}]]]
+  }
+  set leaves [dict create]
+  foreach cell $registers {
+    set register [sta::sta_to_db_inst $cell]
+    if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} continue
+    set leaf [[$register findITerm CLK] getNet]
+    if {$leaf eq "NULL"} continue
+    set root [tree_root_net $leaf]
+    if {[dict exists $copy_of $root]} { set root [dict get $copy_of $root] }
+    if {$root ne $net_name} continue
+    dict incr leaves [$leaf getName]
+  }
+  if {[dict size $leaves] == 0} {
+    error "no leaf of $net_name clocks the registers at $name/$pin"
+  }
+  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  [$inst findITerm $pin] connect [$block findNet $leaf_name]
+  puts "$name/$pin on $leaf_name ([dict get $leaves $leaf_name] of [llength $registers] registers)"
+}
+
+# CLOCK ARRIVAL AT TAPS AND LEAVES
+# Arrival is the mean of early and late latency, in ps, at each corner.
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+  return [dict map {corner time} $times {sta::time_sta_ui $time}]
+}
+
+proc report_taps {} {
+  puts [format "%-4s %-30s %9s %9s" tap pin SS_ps FF_ps]
+  set spread [dict create]
+  dict for {index tap} $::taps {
+    set pins [list [pin_name [dict get $tap gate]]]
+    if {[dict get $tap lane] ne {}} { lappend pins [pin_name [dict get $tap lane]] }
+    foreach name $pins {
+      set arrival [pin_arrival $name]
+      puts [format "%-4d %-30s %9.1f %9.1f" $index $name [dict get $arrival SS] [dict get $arrival FF]]
+      if {[string match *icg/CLK $name]} {
+        dict for {corner time} $arrival { dict lappend spread $corner $time }
+      }
+    }
+  }
+  dict for {corner times} $spread {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "Column gates at %s: %.1f to %.1f ps, spread %.1f ps" $corner $low $high [expr {$high - $low}]]
+  }
+}
+
+# Register arrivals by corner, grouped by the leaf root above them:
+# {root {corner {ps...}}}.
+proc leaf_arrivals {} {
+  set root_names [lmap net $::leaf_nets {$net getName}]
+  set groups [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 32 && [$net getName] ni $root_names} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    set root [expr {[$net getName] in $root_names ? [$net getName] : "other"}]
+    dict for {corner time} $corners { dict lappend groups $root [list $corner [sta::time_sta_ui $time]] }
+  }
+  return [dict map {root entries} $groups {
+    set by_corner [dict create]
+    foreach entry $entries { dict lappend by_corner {*}$entry }
+    set by_corner
+  }]
+}
+
+# Leaf registers by column at both corners; with the lane's tree known,
+# the lanes' registers count in the skew across the hierarchy.
+proc report_leaves {} {
+  set arrivals [leaf_arrivals]
+  puts [format "%-24s %9s %8s %8s %8s %8s %8s %8s" leaf registers SS_min SS_mean SS_max FF_min FF_mean FF_max]
+  foreach root [lsort -dictionary [dict keys $arrivals]] {
+    set line [format "%-24s %9d" $root [llength [dict get $arrivals $root SS]]]
+    foreach corner {SS FF} {
+      set times [dict get $arrivals $root $corner]
+      append line [format " %8.1f %8.1f %8.1f" [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+    }
+    puts $line
+  }
+  foreach corner {SS FF} {
+    set lane_tree [lane_tree_latency $corner]
+    set top_times [concat {*}[lmap root [dict keys $arrivals] {dict get $arrivals $root $corner}]]
+    set low [tcl::mathfunc::min {*}$top_times]
+    set high [tcl::mathfunc::max {*}$top_times]
+    puts [format "core_clk at %s, top registers: %.1f to %.1f ps, skew %.1f ps" $corner $low $high [expr {$high - $low}]]
+    if {$lane_tree eq {}} {
+      puts "core_clk at $corner across the hierarchy: not known, the lane view has no clock tree"
+      continue
+    }
+    dict for {index tap} $::taps {
+      if {[dict get $tap lane] eq {}} continue
+      set pin_time [dict get [pin_arrival [pin_name [dict get $tap lane]]] $corner]
+      set low [expr {min($low, $pin_time + [lindex $lane_tree 0])}]
+      set high [expr {max($high, $pin_time + [lindex $lane_tree 1])}]
+    }
+    puts [format "core_clk at %s across the hierarchy (lane tree %.1f to %.1f ps behind its pin): %.1f to %.1f ps, skew %.1f ps" \
+      $corner {*}$lane_tree $low $high [expr {$high - $low}]]
+  }
+}
+
+# PORT BUDGETS
+# The port delays count from the mean clock arrival, which exists only
+# now. The constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_trees
+report_taps
+report_leaves
+
+# LEAF BALANCE
+# The leaf trees differ in size and spread, and the tree builder balances
+# none of them against another. Each leaf and each lane is brought up to
+# the latest mid-range of arrival at SS among them by buffers in front of
+# its gate, ungated buffer or lane pin. Aligning mid-ranges rather than
+# means gives the least overall spread. A lane counts with its own tree,
+# and only where its view gives one.
+proc balance_entries {} {
+  set lane_tree [lane_tree_latency SS]
+  set arrivals [leaf_arrivals]
+  set entries {}
+  foreach leaf $::leaf_nets {
+    set name [$leaf getName]
+    if {![dict exists $arrivals $name]} continue
+    set times [dict get $arrivals $name SS]
+    set entry [[$leaf getFirstOutput] getInst]
+    set input [$entry findITerm A]
+    if {$input eq "NULL"} { set input [$entry findITerm CLK] }
+    lappend entries [list $name $input \
+      [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+  }
+  if {$lane_tree ne {}} {
+    dict for {index tap} $::taps {
+      if {[dict get $tap lane] eq {}} continue
+      set lane_pin [pin_name [dict get $tap lane]]
+      lappend entries [list $lane_pin [dict get $tap lane] \
+        [expr {[dict get [pin_arrival $lane_pin] SS] + [mean $lane_tree]}]]
+    }
+  }
+  return $entries
+}
+
+# Pads each entry up to the target, judging each step by the arrival at
+# the entry's input. An entry within half a typical step of the target
+# is left alone. A lane's pads stand on the row above its pin.
+set pad_steps {}
+proc pad_entries {entries target} {
+  set added 0
+  foreach entry $entries {
+    lassign $entry name input middle
+    set pin [pin_name $input]
+    set start [dict get [pin_arrival $pin] SS]
+    set step [expr {$::pad_steps eq {} ? 0.0 : [mean $::pad_steps]}]
+    for {set stage 0} {$target - $middle > max($step, 0.0) / 2.0 && $stage < 12} {incr stage} {
+      lassign [centre $input] x y
+      if {[[$input getInst] isBlock]} { set y $::spine_y }
+      add_clock_buffer core_clk_pad$::pad_count $::clock_root_buffer [list $x $y] [$input getNet] [list $input]
+      incr ::pad_count
+      set now [dict get [pin_arrival $pin] SS]
+      set step [expr {$now - $start}]
+      if {$step > 0.0} { lappend ::pad_steps $step }
+      set middle [expr {$middle + $step}]
+      set start $now
+    }
+    if {$stage > 0} {
+      puts [format "  %-28s %2d pad buffers, mid-range at SS %.1f ps" $name $stage $middle]
+    }
+    incr added $stage
+  }
+  return $added
+}
+
+# A pad's wires are known only once it is legalized, and pads on one
+# trunk node shift their neighbours. The first round stops short of the
+# target, and later rounds, measured again, top up until none is needed.
+set pad_count 0
+set entries [balance_entries]
+set target [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+puts [format "Leaf mid-range target at SS: %.1f ps" $target]
+set added [pad_entries $entries [expr {$target - 15.0}]]
+for {set round 1} {$added > 0 && $round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Pad round $round"
+  set added [pad_entries [balance_entries] $target]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Pad buffers: $pad_count"
+report_taps
+report_leaves
+
+# SETUP AND HOLD REPAIR
+# Both corners are loaded (CORNERS): setup is repaired at SS and hold at
+# SS and FF together, with a margin for extraction at sign-off.
+# The lane inputs run straight up from the south edge into the lanes, and
+# the lane row has no rows, so a hold buffer on them would stand in the
+# north band and drag the net over a lane. Their nets are left out, and
+# stay marked in the database so that repair at global route leaves them
+# too.
+repair_timing -setup -skip_last_gasp -max_utilization 75
+set straight_nets [get_nets {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
+set_dont_touch $straight_nets
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS AND REPORTS
+estimate_parasitics -placement
+check_constrained
+report_clock_trees
+report_taps
+report_leaves
+report_stage_timing
+report_hold_cells
+
+save_stage 6_1_cts
