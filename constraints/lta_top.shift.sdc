@@ -26,9 +26,13 @@ set_case_analysis 0 [get_ports {core_clk trace_clk pclk}]
 set_case_analysis 1 [get_ports {rx_rst_n_* core_rst_n trace_rst_n presetn}]
 
 # SCAN FLOP DATA INPUTS
-# With scan_en high every scan flop takes SI and never samples D, which
-# scripts/prove_scan_select.sh proves from the cells' Liberty functions.
-set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+# A netlist from before scan insertion has no scan flop.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+if {[llength $scan_data_pins] > 0} {
+  # With scan_en high every scan flop takes SI and never samples D, which
+  # scripts/prove_scan_select.sh proves from the cells' Liberty functions.
+  set_false_path -to $scan_data_pins
+}
 
 source [file join [file dirname [info script]] lta_top.common.sdc]
 

@@ -210,6 +210,7 @@ early-lane: place-lane
 
 # The lane's views let the top's early run judge the paths into the lanes.
 early-top: synth-top abstract-lane
-	signoff run signoff/lta_top.toml --early $(TOP_DIR)/1_synth.v --out $(FLOW_BUILD)/signoff-early/lta_top
+	signoff run signoff/lta_top.toml --early $(TOP_DIR)/1_synth.v -D lane_views=$(LANE_DIR) \
+	  --out $(FLOW_BUILD)/signoff-early/lta_top
 
 ci-flow: place-lane check-floorplan check-floorplan-case check-flow-case early-lane early-top

@@ -1,6 +1,11 @@
 include = "signoff/lta_top.limits.toml"
 design = "designs/lta_top.json"
 
+# The routed lane's timing views; the early run before routing takes the
+# placed lane's (-D lane_views=build/lta_lane).
+[vars]
+lane_views = "build/lta_lane/final"
+
 [files]
 synth = "build/lta_top/1_synth.v"
 odb = "build/lta_top/6_final.odb"
@@ -71,7 +76,7 @@ output_ns = [0.0, 3.0]
 name = "lta_lane"
 lef = "build/lta_lane/lta_lane.lef"
 gds = "build/lta_lane/6_final.gds"
-lib = { slow = "build/lta_lane/lta_lane_SS.lib", typical = "build/lta_lane/lta_lane_TT.lib", fast = "build/lta_lane/lta_lane_FF.lib" }
+lib = { slow = "$lane_views/lta_lane_SS.lib", typical = "$lane_views/lta_lane_TT.lib", fast = "$lane_views/lta_lane_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
