@@ -69,3 +69,12 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# SCAN FLOP SCAN INPUTS
+# A netlist from before scan insertion has no scan flop.
+set scan_shift_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_shift_pins] > 0} {
+  # With scan_en low every scan flop takes D and never samples SI, which
+  # scripts/prove_scan_select.sh proves from the cells' Liberty functions.
+  set_false_path -to $scan_shift_pins
+}

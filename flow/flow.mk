@@ -28,6 +28,7 @@ TOP_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scrip
 
 LANE_SDC := constraints/lta_lane.func.sdc constraints/lta_lane.common.sdc
 TOP_SDC := constraints/lta_top.func.sdc constraints/lta_top.common.sdc
+TOP_FLOW_SDC := constraints/lta_top.flow.sdc $(TOP_SDC)
 LANE_FLOW_SDC := constraints/lta_lane.flow.sdc $(LANE_SDC)
 LANE_ENV := LEVEL=lta_lane STAGE_DIR=$(LANE_DIR) MACROS=fakeregfile_64x64 SDC=constraints/lta_lane.func.sdc
 TOP_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
@@ -144,18 +145,18 @@ TOP_LANE_VIEWS := $(LANE_VIEW_DIR)/lta_lane.lef $(LANE_VIEW_DIR)/lta_lane_SS.lib
 TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
   MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
   BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
-  SDC=constraints/lta_top.func.sdc
+  SDC=constraints/lta_top.flow.sdc
 
 .PHONY: cts-top route-top finish-top check-clock-top
 
 cts-top: place-top views-lane
 	$(STAGE) $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/logs/6_1_cts.log \
-	  $(TOP_DIR)/5_place.odb $(TOP_CTS) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  $(TOP_DIR)/5_place.odb $(TOP_CTS) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/cts_top.tcl
 
 route-top: cts-top
 	$(STAGE) $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/logs/6_2_route.log \
-	  $(TOP_DIR)/6_1_cts.odb $(TOP_ROUTE) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  $(TOP_DIR)/6_1_cts.odb $(TOP_ROUTE) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/route.tcl
 
 # Clock tree limits of the top's own registers. The lanes' registers sit
@@ -170,7 +171,7 @@ check-clock-top: cts-top
 # The lane's layout goes into the top's GDS.
 finish-top: route-top finish-lane
 	$(STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/logs/6_final.log \
-	  $(TOP_DIR)/6_2_route.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  $(TOP_DIR)/6_2_route.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
 
 # CHECKS

@@ -1,16 +1,22 @@
 #!/bin/bash
-# Usage: scripts/prove_scan_select.sh [SE_VALUE]
+# Usage: scripts/prove_scan_select.sh SE_VALUE PIN
 # Proves for every SDFH cell of the kit, from its Liberty function, that
-# with SE held at SE_VALUE (default 1, as in shift mode) the flop's state
-# never depends on D: two copies with the same clock and SI and free,
-# different D inputs agree at every step. Exit 0 when every proof holds,
-# 1 when one fails, 2 when the proof cannot run.
+# with SE held at SE_VALUE the flop's state never depends on PIN (D or
+# SI): two copies with the same clock and other inputs, and free,
+# different inputs on PIN, agree at every step. Exit 0 when every proof
+# holds, 1 when one fails, 2 when the proof cannot run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-select_value=${1:-1}
+select_value=${1:?usage: $0 SE_VALUE PIN}
+pin=${2:?usage: $0 SE_VALUE PIN}
+case $pin in
+  D) other=SI ;;
+  SI) other=D ;;
+  *) echo "PIN is D or SI"; exit 2 ;;
+esac
 library_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-work=build/checks/scan_select/se_$select_value
+work=build/checks/scan_select/se_${select_value}_$pin
 mkdir -p "$work"
 command -v yosys > /dev/null || { echo "missing tool: yosys"; exit 2; }
 
@@ -22,11 +28,11 @@ for vt in LVT RVT SLVT; do
   for drive in 1 2 3 4; do
     cell=SDFHx${drive}_ASAP7_75t_$suffix
     cat > "$work/$cell.v" <<VERILOG
-module check(input CLK, input D1, input D2, input SI, output same);
+module check(input CLK, input free1, input free2, input held, output same);
   wire q1;
   wire q2;
-  $cell first (.CLK(CLK), .D(D1), .SE(1'b$select_value), .SI(SI), .QN(q1));
-  $cell second (.CLK(CLK), .D(D2), .SE(1'b$select_value), .SI(SI), .QN(q2));
+  $cell first (.CLK(CLK), .$pin(free1), .$other(held), .SE(1'b$select_value), .QN(q1));
+  $cell second (.CLK(CLK), .$pin(free2), .$other(held), .SE(1'b$select_value), .QN(q2));
   assign same = q1 == q2;
 endmodule
 VERILOG
@@ -36,9 +42,9 @@ VERILOG
       sat -tempinduct -prove same 1 -set-init-zero -seq 1 -verify" > /dev/null 2>&1
     result=$?
     if [ $result -eq 0 ] && grep -q "SUCCESS" "$log"; then
-      echo "PASS $cell: state independent of D with SE = $select_value"
+      echo "PASS $cell: state independent of $pin with SE = $select_value"
     elif grep -q "FAIL\|failed" "$log"; then
-      echo "FAIL $cell: state depends on D with SE = $select_value, log in $log"
+      echo "FAIL $cell: state depends on $pin with SE = $select_value, log in $log"
       status=1
     else
       echo "ERROR $cell: proof did not run, log in $log"

@@ -182,14 +182,17 @@ flat-timing-case:
 	  grep -q "^FLAT TIMING FAILED: func SS$$" $(CHECK_LOGS)/flat_case.log
 
 # SCAN SELECT
-# The shift constraints drop the scan flops' D checks, which rests on this
-# proof. With SE held at 0 the same proof must fail.
+# The constraints drop the scan flops' D checks in shift and their SI
+# checks in functional mode, which rests on these proofs. With SE held at
+# 0, the state does depend on D, and that proof must fail.
 .PHONY: prove-scan-select prove-scan-select-case
 
 prove-scan-select:
-	scripts/prove_scan_select.sh 1
+	scripts/prove_scan_select.sh 1 D
+	scripts/prove_scan_select.sh 0 SI
 
 prove-scan-select-case:
-	scripts/prove_scan_select.sh 0 > build/checks/scan_select_case.log 2>&1; \
+	mkdir -p build/checks
+	scripts/prove_scan_select.sh 0 D > build/checks/scan_select_case.log 2>&1; \
 	  status=$$?; tail -n 2 build/checks/scan_select_case.log; \
 	  test $$status -eq 1 && grep -q "^SCAN SELECT PROOF FAILED$$" build/checks/scan_select_case.log

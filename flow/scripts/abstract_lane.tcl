@@ -22,6 +22,8 @@ if {$view_stage eq "6_final"} {
 # Each scan_out passes an AND gate with test_mode, which the functional
 # constraints hold low, so test_mode is freed as well.
 unset_case_analysis [get_ports {scan_in[*] test_mode}]
+set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+unset_path_exceptions -to $scan_inputs
 
 write_timing_model -library_name lta_lane_$corner -cell_name lta_lane $view_dir/lta_lane_$corner.lib
 if {$corner eq "SS"} {
