@@ -23,14 +23,16 @@ proc pin_name {iterm} {
 }
 
 # A clock buffer at a location (um), fed by input_net, that takes over
-# the given load pins on a net of its own name.
+# the given load pins on a net named after it. A netlist reader takes an
+# instance and a net of one name as one object, so the net's name ends
+# in _out.
 proc add_clock_buffer {name master location input_net loads} {
   lassign $location x y
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round(($x - [microns [[$inst getMaster] getWidth]] / 2.0) * $::dbu)}] \
     [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

@@ -11,6 +11,16 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# NAMES
+# A net that shares its name with an instance is renamed, since a netlist
+# reader takes the two as one object.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+  }
+}
+
 # OUTPUTS
 # Written before extraction, which drops the router's patches.
 save_stage 6_final

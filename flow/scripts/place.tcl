@@ -68,12 +68,12 @@ stitch_scan_chains $chains
 save_stage 4_global_place
 
 # PORT BUFFERS AND REPAIR
-# Every port meets a buffer at its pin. test_mode and scan_en are
-# constants in functional mode, which hides their nets from port
+# Every port meets a buffer at its pin. test_mode, scan_en and scan_in
+# are constants in functional mode, which hides their nets from port
 # buffering and repair, so they are freed for both.
 # At the top the lane inputs run straight up into the lanes, whose own
 # pins are buffered, and the lane row has no rows for a buffer.
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set straight_nets [get_nets -quiet {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
 if {[llength $straight_nets] > 0} {
   set_dont_touch $straight_nets
@@ -88,7 +88,7 @@ if {[llength $straight_nets] > 0} {
 }
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 
 if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR)} {
   repair_timing -setup -skip_last_gasp -max_utilization 70
