@@ -133,3 +133,43 @@ Other figures of the run: 23,052 placed cells, 3,564.9 um2 of cell area,
 7.07 mW at TT on the bench's workload, hold cells 1,380 (3.95% of cell
 area by the flow's count, which misses buffers inside modules; the
 project's ``make check-hold-lane`` counts them).
+
+Second run
+----------
+
+``lane-signoff-2`` ran on the lane rebuilt with those changes
+(``lane-route-4``, detailed route clean after eight passes) and was
+recorded with ``--record`` in ``runs/signoff.csv``. 27 checks pass,
+gatesim among them (22 of 22 runs on the synthesized and the final
+netlist, from three random starts and from all ones). One fails::
+
+    FAIL  electrical   12 of 13 items passed, 142 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1]
+
+``buffer_ports`` skips inputs under case analysis, and the functional
+constraints hold ``scan_in`` at 0. Placement now frees ``scan_in`` as
+well while the ports are buffered; this lane was built before that
+change, so the miss stands in ``signoff/pending`` until the lane is
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-signoff-1
+     - lane-signoff-2
+   * - setup, func, SS (ns)
+     - +0.010
+     - +0.052
+   * - hold, worst of both modes and three corners (ns)
+     - -0.110 (removal, shift)
+     - +0.003 (shift, FF)
+   * - static IR drop on VDD
+     - 1.19%
+     - 0.29%
+   * - gatesim
+     - 0 of 22
+     - 22 of 22
+   * - placed cells / cell area (um2)
+     - 23,052 / 3,564.9
+     - 23,018 / 3,558.5

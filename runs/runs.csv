@@ -29,3 +29,10 @@ lane-route-3,2026-12-20,lta_lane,GDS,0.000,0.000,0.010,0,0,3564.9,23052,setup +0
 lane-signoff-1,2026-12-20,lta_lane,sign-off,0.000,0.000,-0.110,0,0,3564.9,23052,SIGNOFF FAIL: gatesim structure ir slack electrical exceptions record; func setup +9.9 ps SS and hold +6.4 ps FF; IR 1.19%
 top-place-7,2026-12-20,lta_top,placement,-0.001,-0.001,0.020,,,4753.4,31113,against the lane's placed views with scan_out gated; worst setup slack -0.5 ps
 top-place-8,2026-12-20,lta_top,placement,-0.012,,0.020,,,4748.2,31076,macros and lanes on tracks; -11.8 ps on a table address path from column_enable
+lane-place-7,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3251.3,20665,ports buffered (BUFx2); M5 straps over the register file; worst setup slack +0.072 ns
+lane-cts-4,2026-12-20,lta_lane,clock tree,0.000,0.000,0.009,,,3555.1,22985,core_clk skew 54.1 ps at SS and insertion 327.3 ps; worst setup slack +3.9 ps
+lane-route-4,2026-12-20,lta_lane,GDS,0.000,0.000,0.010,0,0,3558.5,23018,detailed route clean after 8 passes
+lane-signoff-2,2026-12-20,lta_lane,sign-off,0.052,0.000,0.003,0,0,3558.5,23018,SIGNOFF FAIL on electrical alone (scan_in[0] and scan_in[1] unbuffered); 27 checks pass; IR 0.29%; recorded in runs/signoff.csv
+top-synth-6,2026-12-20,lta_top,synthesis,,,,,,6318.1,31648,constants carried across module boundaries (SYNTH_OPT_HIER)
+top-place-9,2026-12-20,lta_top,placement,0.000,0.000,0.020,,,4449.7,29207,west pins in the north band; ports buffered; worst setup slack +1.2 ps
+top-cts-9,2026-12-20,lta_top,clock tree,0.000,0.000,-0.163,,,4815.4,31768,trunk and leaf balance with the views of lane-route-3; skew across the hierarchy 115.8 ps at SS; hold misses on the lane inputs only
