@@ -35,10 +35,10 @@ ci:
 -include flow/flow.mk
 
 # LAYOUT PICTURE
-# Committed as doc/lta_top_place.png; drawn from the placed top.
-picture: place-top
-	openroad -python -exit scripts/layout_boxes.py build/lta_top/5_place.odb build/lta_top/boxes.txt
-	klayout -zz -r scripts/layout_picture.py -rd boxes=build/lta_top/boxes.txt -rd png=doc/lta_top_place.png
+# Committed as doc/lta_top_final.png; drawn from the routed top as built.
+picture:
+	openroad -python -exit scripts/layout_boxes.py build/lta_top/6_final.odb build/lta_top/boxes.txt
+	klayout -zz -r scripts/layout_picture.py -rd boxes=build/lta_top/boxes.txt -rd png=doc/lta_top_final.png
 -include tests/checks.mk
 include tests/power.mk
 

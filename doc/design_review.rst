@@ -54,7 +54,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
      - four-state reset simulation in Icarus with all lanes idle and one rx_clk stopped; gate-level simulation from random starts
-     - planned
+     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-2, top-signoff-1)
    * - R8
      - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
      - high
@@ -66,13 +66,13 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
      - hold-buffer script at each level after routing
-     - planned
+     - passes after routing: lane 4.16% (scan 3.61%), top 2.96% (SRAM 1.88%), make check-hold-lane and check-hold-top
    * - R10
      - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
      - high
      - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
      - clock scripts for insertion and skew at SS, TT and FF, flat timing script
-     - planned
+     - open: skew across the hierarchy 115.8 ps at SS after the top tree against 100 (top-cts-9); flat timing in runs/top_signoff_1.rst
    * - R11
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium
@@ -96,13 +96,13 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - The table read is inside the state loop. The table output feeds the compare, and the selected next state addresses both tables. One transition per cycle, ``trig_out`` at edge 4 of 7. The loop leaves 888.8 - 239.8 - 55.0 - 26.7 = 567 ps for compare and select (estimate, typical-only SRAM model).
      - bench run ``trigger`` (a transition in consecutive cycles); setup timing of the loop at SS
-     - bench passes; placement timing open
+     - bench passes; the loop meets setup at placement (top-place-9) and in the top sign-off run
    * - R15
      - A raw reset whose synchronizer output falls asynchronously drives the synchronous-reset logic of a running domain. If presetn falls near a core_clk edge while a lane write is presented, the request flop sees the reset one cycle after the address and data flops, and the lane takes a write with a cleared address. The lane's registers are not reset by presetn and keep the wrong value. RTL simulation, crossing checks and timing see nothing.
      - high
      - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
      - bench run ``resets``; gate-level simulation from random starts
-     - bench passes; gate level planned
+     - bench passes; sign-off gatesim from random starts passes at both levels
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium

@@ -19,6 +19,8 @@ with open(sys.argv[2], "w") as out:
             kind = "partition"
         elif master.isBlock():
             kind = "sram"
+        elif master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
         else:
             kind = "cell"
         out.write(line(kind, instance.getBBox()))

@@ -2,43 +2,49 @@
 
 Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps two USB4 links in both directions, two lanes each. Eight lane partitions (`lta_lane`, one per lane) find block lock on 64b/66b or 128b/132b headers, descramble, check Reed-Solomon syndromes, match SLOS and TS1 to TS4, strip SKP and filter the stream on their own recovered clocks, and hand decoded words to the top level (`lta_top`) on `core_clk` at 1.125 GHz. The top deskews bonded lane pairs, follows link state, runs a trigger sequencer and streams time-stamped records to a 128-bit trace port. Control is APB.
 
-![lta_top after placement](doc/lta_top_place.png)
+![lta_top after routing](doc/lta_top_final.png)
 
-The picture shows the top after placement (run `top-place-6`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band, and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the routed top (run `top-route-1`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: not signed off.** The design is placed at full size at both levels, and the lane has its clock trees. Routing, GDS and the full sign-off runs are not done yet, so most targets below have no measured figure. Figures from the flow's own reports are not sign-off figures.
+**Status: not signed off.** Both levels are routed and streamed to GDS, and each has had a full `signoff` run. The lane fails one check (two unbuffered scan ports, fixed in the flow but not yet rebuilt) and one of the project's own targets (idle power). The top's misses are listed in `signoff/pending` and below. RTL freeze has not been declared.
 
 ## Targets and results
 
-Figures come from the runs named: the bench and mutant figures from commit `cb1ec06`, the flow figures from commit `0c74686`. `runs/runs.csv` lists every run.
+Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.rst` records the runs that decided something. Sign-off figures are from `signoff run` with extracted parasitics; figures marked "flow" are from the flow's own reports. The SRAMs have typical-only models, so every figure that rests on them is an estimate.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
-| trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | 1.0000 | bench run `workload` |
-| lane cells (planned 24,000, ceiling 48,000) | | 20,661 synthesized, 20,775 placed | `lane-synth-3`, `lane-place-3` |
-| top cells (planned 16,000, ceiling 32,000) | | 33,205 synthesized, 31,125 placed (the formatter alone is 13,710) | `top-synth-4`, `top-place-6` |
-| setup at SS, lane, placed, ideal clocks | 0 | +0.097 ns | `lane-place-4` |
-| setup at SS, top, placed, ideal clocks | 0 (placement aim: -0.044 ns) | +0.004 ns (table loop +0.024 ns, sequencer fenced to its tables) | `top-place-6` |
-| hold at SS, TT, FF, both modes | 0 | lane after its tree: +0.020 ns at the flow's SS and FF; sign-off not run | `lane-cts-1` |
-| hold buffers, share of standard-cell area | under 8% per level | lane 8.02% after its tree (over the limit; the flow's own count, no script yet) | `lane-cts-1` |
-| core_clk skew in a lane / across the hierarchy | 80 ps / 100 ps | lane 33.7 ps at SS, 22.9 ps at FF; hierarchy not measured | `lane-cts-1` |
-| core_clk insertion delay | at most 600 ps | lane 271 ps at SS; top not measured | `lane-cts-1` |
-| idle over full-load standard-cell power at TT | at most 0.15 | not measured | |
-| SLVT share of cells | at most 25% | lane 0.0%, top 0.3% at placement | `lane-place-4`, `top-place-4` |
-| starting utilization | lane 54%, top 52% | lane 54%, top 52% (floorplan settings, held by `scripts/check_floorplan.py`) | `lane-place-4`, `top-place-6` |
-| channel between partitions | at most 12 um | 8 um | `top-place-6` |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured | |
+| target | limit | lane | top | runs |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | TOP_VERDICT | `lane-signoff-2`, `top-signoff-1` |
+| lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
+| trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
+| setup at SS, functional mode | 0 | +0.052 ns | TOP_SETUP | sign-off runs |
+| hold at SS, TT and FF, both modes | 0 | +0.003 ns (shift, FF) | TOP_HOLD | sign-off runs |
+| hold buffers, share of standard-cell area | under 8% | 4.16% (SRAM 0.24, port 0.19, boundary 0.12, scan 3.61) | 2.96% (SRAM 1.88, port 0.00, boundary 0, scan 1.03) | `make check-hold-lane`, `check-hold-top` on `6_final` |
+| core_clk skew in a lane | 80 ps | 54.1 ps SS, 22.7 ps FF (flow, after the tree) | | `make check-clock-lane` |
+| core_clk skew across the hierarchy | 100 ps | | 115.8 ps SS, 64.9 ps FF (flow, lane views); FLAT_SKEW | `top-cts-9`, `make flat-timing` |
+| core_clk insertion delay | at most 600 ps | 327.3 ps SS (flow) | 580.1 ps SS (flow, lane registers by view); FLAT_INSERTION | `top-cts-9`, `make flat-timing` |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.156 (0.616 of 3.942 mW) | TOP_IDLE | `make idle-power` on `6_final` with TT SPEF |
+| SLVT share of cells | at most 25% | 0.70% | 1.47% | `make check-vt-lane`, `check-vt-top` |
+| starting utilization | lane 54%, top 52% | 54% (53.9% of a 5,949 um2 core) | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
+| channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
+| static IR drop | lane 1.0%, top 2.0% | 0.29% | TOP_IR | sign-off runs |
+| DRC, LVS | no class beyond a stock block's | clean | TOP_DRC | sign-off runs |
+| cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,018 placed | 31,648 synthesized, 31,965 placed | `lane-route-4`, `top-route-1` |
+| outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | TOP_DIE | sign-off runs |
 
-## Closed and open
+The lane's hand-off core_clk latency, from its pin to its registers, is 187.7 to 247.6 ps at SS and 108.5 to 144.2 ps at FF (clock-tree paths of its timing views), with a skew of 54.1 ps among its registers at SS.
 
-Closed for the trial netlist: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full RTL, the reference model and the testbench (ten runs, all passing; mutants caught: top 26 of 30 and 14 of 20, lane 28 of 30 and 17 of 20), constraints for both modes, synthesis, floorplan, power grid, scan insertion and placement at both levels.
+## Open
 
-The four-state reset simulation and the lane's scan shift simulation pass. Open: the top's clock trees, the lane's routing (stages written, not yet judged), routing of the top, GDS and hand-off views, the full sign-off runs, flat timing across the hierarchy, the top's scan shift simulation, coverage, and the scripts for the targets that `signoff` does not measure. The top is twice its planned cell count (see `runs/top_synth.rst`). The checks that CI runs all pass, so no pending list is kept yet; the full sign-off has not been run.
+`signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
+
+- Lane: `scan_in[0]` and `scan_in[1]` have no port buffer (fixed in the flow, lane not yet rebuilt); the idle power ratio is 0.156 against 0.15.
+- Top: TOP_OPEN
+- Coverage is in CI from this landing on; RTL freeze is not declared, since the top's clock balance and the lane inputs' hold may still call for changes.
 
 ## Tools
 
-The project needs these tools, as installed on the build machine: the `signoff` command (the project's sign-off, which judges every level), OpenROAD and OpenROAD-flow-scripts (synthesis through Yosys with its built-in `read_slang`), Verilator 5, Icarus Verilog, KLayout and Python 3.11. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs these tools, as installed on the build machine: the `signoff` command (the project's sign-off, which judges every level), OpenROAD and OpenROAD-flow-scripts (synthesis through Yosys with its built-in `read_slang`), Verilator 5, Icarus Verilog 13, Yosys, KLayout and Python 3.11. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
 
@@ -46,15 +52,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case. The three parts run side by side and take about 25 minutes on 15 cores, over the 20 that we aim at; the mutants take most of it. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. Other targets:
 
+    make signoff        both levels from the RTL to GDS, signoff on each, then every own check (hours)
+    make own-checks     the project's own checks on the final databases
     make bench          the testbench in Verilator
     make model-cases    regenerate tests/cases from the reference model
-    make place-lane     lane synthesis, floorplan, power grid, scan and placement
-    make place-top      the same for the top, with the lane's views
+    make views-lane     the lane to GDS and its timing views, one session a corner
+    make finish-top     the top to GDS, with the lane's layout merged
     make picture        the layout picture above
-    make reset-sim      four-state reset simulation in Icarus (reset-sim-fault shows it failing)
-    make scan-sim-lane  scan shift simulation through both chains of the placed lane (scan-sim-fault shows it failing)
+
+The own checks, each with a target that shows it failing once: `reset-sim` and `reset-sim-gate` (four-state reset simulation, RTL and netlists), `scan-sim-lane` and `scan-sim-top` (scan shift through every chain), `check-clock-lane` and `check-clock-top`, `check-hold-*` (hold-buffer share by cause), `check-vt-*` (SLVT share), `check-top-outline` (utilization and channels), `flat-timing` (both levels' netlists and parasitics in one timer), `idle-power` (idle over full-load power at TT) and `prove-scan-select` (the scan flops ignore D in shift and SI in functional mode, which the constraints rely on).
 
 ## Layout
 
@@ -63,9 +71,9 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the lane'
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, macro and clock-gate simulation models |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC by level and mode |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to placement |
+| `constraints/` | SDC by level and mode, and the flows' own variants |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and the picture |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, the sign-off record and a record of each run that decided something |
 | `doc/` | specification, interface, review table |
