@@ -96,7 +96,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - The table read is inside the state loop. The table output feeds the compare, and the selected next state addresses both tables. One transition per cycle, ``trig_out`` at edge 4 of 7. The loop leaves 888.8 - 239.8 - 55.0 - 26.7 = 567 ps for compare and select (estimate, typical-only SRAM model).
      - bench run ``trigger`` (a transition in consecutive cycles); setup timing of the loop at SS
-     - bench passes; the loop meets setup at placement (top-place-9) and in the top sign-off run
+     - bench passes; the loop meets setup at placement (top-place-9) and in the top's sign-off run, whose five worst setup misses at SS are all on the core reset fan-out (top-signoff-1)
    * - R15
      - A raw reset whose synchronizer output falls asynchronously drives the synchronous-reset logic of a running domain. If presetn falls near a core_clk edge while a lane write is presented, the request flop sees the reset one cycle after the address and data flops, and the lane takes a write with a cleared address. The lane's registers are not reset by presetn and keep the wrong value. RTL simulation, crossing checks and timing see nothing.
      - high

@@ -14,23 +14,23 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | TOP_VERDICT | `lane-signoff-2`, `top-signoff-1` |
+| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | FAIL: structure, ir, electrical, slack, clocks; 21 checks pass, gatesim, LVS and DRC among them; the routing check had not finished at the landing | `lane-signoff-2`, `top-signoff-1` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
-| setup at SS, functional mode | 0 | +0.052 ns | TOP_SETUP | sign-off runs |
-| hold at SS, TT and FF, both modes | 0 | +0.003 ns (shift, FF) | TOP_HOLD | sign-off runs |
+| setup at SS, functional mode | 0 | +0.052 ns | -0.006 ns (5 endpoints behind the core reset synchronizer) | sign-off runs |
+| hold at SS, TT and FF, both modes | 0 | +0.003 ns (shift, FF) | func -0.101 ns at FF (lane inputs into the lanes); shift -0.655 ns at SS (outputs against the mean scan_clk arrival) | sign-off runs |
 | hold buffers, share of standard-cell area | under 8% | 4.16% (SRAM 0.24, port 0.19, boundary 0.12, scan 3.61) | 2.96% (SRAM 1.88, port 0.00, boundary 0, scan 1.03) | `make check-hold-lane`, `check-hold-top` on `6_final` |
 | core_clk skew in a lane | 80 ps | 54.1 ps SS, 22.7 ps FF (flow, after the tree) | | `make check-clock-lane` |
-| core_clk skew across the hierarchy | 100 ps | | 115.8 ps SS, 64.9 ps FF (flow, lane views); FLAT_SKEW | `top-cts-9`, `make flat-timing` |
-| core_clk insertion delay | at most 600 ps | 327.3 ps SS (flow) | 580.1 ps SS (flow, lane registers by view); FLAT_INSERTION | `top-cts-9`, `make flat-timing` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.156 (0.616 of 3.942 mW) | TOP_IDLE | `make idle-power` on `6_final` with TT SPEF |
+| core_clk skew across the hierarchy | 100 ps | | 115.8 ps SS, 64.9 ps FF (flow, through the lane views); flat timing could not annotate parasitics | `top-cts-9`, `make flat-timing` |
+| core_clk insertion delay | at most 600 ps | 327.3 ps SS (flow) | 580.1 ps SS (flow, lane registers through the views) | `top-cts-9`, `make flat-timing` |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.156 (0.616 of 3.942 mW) | 0.107 (2.150 of 20.152 mW) | `make idle-power` on `6_final` with TT SPEF |
 | SLVT share of cells | at most 25% | 0.70% | 1.47% | `make check-vt-lane`, `check-vt-top` |
 | starting utilization | lane 54%, top 52% | 54% (53.9% of a 5,949 um2 core) | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.29% | TOP_IR | sign-off runs |
-| DRC, LVS | no class beyond a stock block's | clean | TOP_DRC | sign-off runs |
+| static IR drop | lane 1.0%, top 2.0% | 0.29% | not measured (the run's feed points came from an earlier floorplan) | sign-off runs |
+| DRC, LVS | no class beyond a stock block's | clean | clean (DRC on 229 of 1,144 windows, as signoff draws them) | sign-off runs |
 | cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,018 placed | 31,648 synthesized, 31,965 placed | `lane-route-4`, `top-route-1` |
-| outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | TOP_DIE | sign-off runs |
+| outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um (core 509.65 x 214.92 um) | sign-off runs |
 
 The lane's hand-off core_clk latency, from its pin to its registers, is 187.7 to 247.6 ps at SS and 108.5 to 144.2 ps at FF (clock-tree paths of its timing views), with a skew of 54.1 ps among its registers at SS.
 
@@ -39,7 +39,7 @@ The lane's hand-off core_clk latency, from its pin to its registers, is 187.7 to
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
 - Lane: `scan_in[0]` and `scan_in[1]` have no port buffer (fixed in the flow, lane not yet rebuilt); the idle power ratio is 0.156 against 0.15.
-- Top: TOP_OPEN
+- Top: hold on the 264 lane inputs (-0.101 ns at FF), since the top counts their budget from the lane pin and the lane does not repair against its rx tree; shift-mode output hold and port skew (-0.655 ns), since scan_clk has no tree of its own and the trees differ by up to 0.8 ns in shift; unbuffered ports (the lane inputs, scan ports) and their slews; 89.7 ps clock slew on one sequencer leaf; -6 ps of setup on the core reset fan-out; core_clk skew across the hierarchy 115.8 ps at SS; IR not yet measured; flat timing could not annotate the sign-off parasitics.
 - Coverage is in CI from this landing on; RTL freeze is not declared, since the top's clock balance and the lane inputs' hold may still call for changes.
 
 ## Tools
