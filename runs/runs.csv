@@ -37,4 +37,4 @@ top-synth-6,2026-12-20,lta_top,synthesis,,,,,,6318.1,31648,constants carried acr
 top-place-9,2026-12-20,lta_top,placement,0.000,0.000,0.020,,,4449.7,29207,west pins in the north band; ports buffered; worst setup slack +1.2 ps
 top-cts-9,2026-12-20,lta_top,clock tree,0.000,0.000,-0.163,,,4815.4,31768,trunk and leaf balance with the views of lane-route-3; skew across the hierarchy 115.8 ps at SS; hold misses on the lane inputs only
 top-route-1,2026-12-20,lta_top,GDS,0.000,0.000,-0.163,0,0,4837.4,31965,global route without overflow; detailed route clean after 7 passes; flow hold misses on the lane inputs only; lane of lane-route-4 merged
-top-signoff-1,2026-12-20,lta_top,sign-off,-0.006,-0.054,-0.655,0,,4837.4,31965,SIGNOFF FAIL: structure ir electrical slack (see runs/top_signoff_1.rst); gatesim 22 of 22 and LVS pass; idle ratio 0.107
+top-signoff-1,2026-12-20,lta_top,sign-off,-0.006,-0.054,-0.655,0,0,4837.4,31965,SIGNOFF FAIL: structure ir electrical slack clocks levels; 23 checks pass; IR 11.0% with bump feed points (rerun); recorded in runs/signoff.csv

@@ -31,11 +31,11 @@ Sign-off
 --------
 
 ``top-signoff-1`` ran on ``top-route-1`` with the lane's routed views.
-21 checks pass, among them bench, coverage, mutants, equiv, gatesim (22
-of 22 runs from random starts and all ones), crossings, LVS, DRC (229 of
-1,144 windows), power, macros, constrained, exceptions and sdc. The
-router's own check had not ended when this record was written. Five
-fail:
+It was recorded with ``--record`` in ``runs/signoff.csv``. 23 checks
+pass, among them bench, coverage, mutants, equiv, gatesim (22 of 22 runs
+from random starts and all ones), crossings, LVS, DRC (229 of 1,144
+windows), routing, power, macros, constrained, exceptions and sdc. Six
+fail (levels only because the lane's run ended FAIL):
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +70,12 @@ fail:
      - ``apb_paddr[1:0]`` unread
      - listed since; ``--only structure`` passes with the entry
    * - ir
-     - error: feed points on no wire
-     - the points were written from an earlier floorplan of the top;
-       ``scripts/bump_sources.tcl`` has written them again
+     - error: feed points on no wire; with the points written again,
+       11.0% on VDD and 8.3% on VSS (77.1 mV at ``u_deskew2``'s register
+       file) against 2.0% (``signoff --only power,ir``, 143.6 mW in all)
+     - the first points came from an earlier floorplan of the top; the
+       grid ends in M7 straps 10.8 um apart, and the north band's macros
+       sit 40 um beyond the last row of bumps
 
 The project's own checks on the routed top (``6_final``):
 

@@ -14,7 +14,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | FAIL: structure, ir, electrical, slack, clocks; 21 checks pass, gatesim, LVS and DRC among them; the routing check had not finished at the landing | `lane-signoff-2`, `top-signoff-1` |
+| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | FAIL: structure, ir, electrical, slack, clocks, levels; 23 checks pass, gatesim, LVS, DRC and routing among them | `lane-signoff-2`, `top-signoff-1` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
 | setup at SS, functional mode | 0 | +0.052 ns | -0.006 ns (5 endpoints behind the core reset synchronizer) | sign-off runs |
@@ -27,7 +27,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | SLVT share of cells | at most 25% | 0.70% | 1.47% | `make check-vt-lane`, `check-vt-top` |
 | starting utilization | lane 54%, top 52% | 54% (53.9% of a 5,949 um2 core) | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.29% | not measured (the run's feed points came from an earlier floorplan) | sign-off runs |
+| static IR drop | lane 1.0%, top 2.0% | 0.29% | 11.0% VDD, 8.3% VSS at the bump feed points (over 2.0%) | sign-off runs |
 | DRC, LVS | no class beyond a stock block's | clean | clean (DRC on 229 of 1,144 windows, as signoff draws them) | sign-off runs |
 | cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,018 placed | 31,648 synthesized, 31,965 placed | `lane-route-4`, `top-route-1` |
 | outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um (core 509.65 x 214.92 um) | sign-off runs |
@@ -39,7 +39,7 @@ The lane's hand-off core_clk latency, from its pin to its registers, is 187.7 to
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
 - Lane: `scan_in[0]` and `scan_in[1]` have no port buffer (fixed in the flow, lane not yet rebuilt); the idle power ratio is 0.156 against 0.15.
-- Top: hold on the 264 lane inputs (-0.101 ns at FF), since the top counts their budget from the lane pin and the lane does not repair against its rx tree; shift-mode output hold and port skew (-0.655 ns), since scan_clk has no tree of its own and the trees differ by up to 0.8 ns in shift; unbuffered ports (the lane inputs, scan ports) and their slews; 89.7 ps clock slew on one sequencer leaf; -6 ps of setup on the core reset fan-out; core_clk skew across the hierarchy 115.8 ps at SS; IR not yet measured; flat timing could not annotate the sign-off parasitics.
+- Top: hold on the 264 lane inputs (-0.101 ns at FF), since the top counts their budget from the lane pin and the lane does not repair against its rx tree; shift-mode output hold and port skew (-0.655 ns), since scan_clk has no tree of its own and the trees differ by up to 0.8 ns in shift; unbuffered ports (the lane inputs, scan ports) and their slews; 89.7 ps clock slew on one sequencer leaf; -6 ps of setup on the core reset fan-out; core_clk skew across the hierarchy 115.8 ps at SS; static IR drop of 11.0% at the north band's macros, since the grid ends in M7 straps; flat timing could not annotate the sign-off parasitics.
 - Coverage is in CI from this landing on; RTL freeze is not declared, since the top's clock balance and the lane inputs' hold may still call for changes.
 
 ## Tools
