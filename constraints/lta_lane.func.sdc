@@ -22,11 +22,13 @@ source [file join [file dirname [info script]] lta_lane.common.sdc]
 
 # LANE INPUT, SOUTH EDGE (rx_clk)
 # The top's budget of 620 ps at its port plus 30 ps for the short feed
-# from the top's south edge to the lane pin above it.
-set rx_reference [at_mean_arrival rx_clk]
+# from the top's south edge to the lane pin above it. These inputs count
+# from the rx_clk pin, not from the mean arrival at the registers,
+# because the top reads the lane as a macro and times them against the
+# pin. The lane's own hold repair then covers its rx_clk tree.
 set rx_inputs [get_ports {rx_data[*] rx_valid}]
-set_input_delay {*}$rx_reference -max 650 $rx_inputs
-set_input_delay {*}$rx_reference -min 0 $rx_inputs
+set_input_delay -clock rx_clk -max 650 $rx_inputs
+set_input_delay -clock rx_clk -min 0 $rx_inputs
 
 # NORTH EDGE (core_clk)
 # Every north pin is registered beside the pin on both sides of the

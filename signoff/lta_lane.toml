@@ -17,9 +17,10 @@ sdc = ["constraints/lta_lane.shift.sdc"]
 
 # PORT BUDGETS
 # The lane's own budgets, derived from the top's in the lane constraints:
-# the top's 620 ps plus 30 ps of feed on the south edge, 550 ps for the
-# top's side of a flop-to-flop north pin, and the 3.0 ns scan budget plus
-# 300 ps of top-level route in shift.
+# the top's 620 ps plus 30 ps of feed on the south edge, counted from the
+# rx_clk pin as the top counts them, 550 ps for the top's side of a
+# flop-to-flop north pin, and the 3.0 ns scan budget plus 300 ps of
+# top-level route in shift.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -29,11 +30,13 @@ load_ff = 4.0
 name = "rx_data*"
 modes = ["func"]
 input_ns = [0.0, 0.650]
+against = "pin"
 
 [[timing.port]]
 name = "rx_valid"
 modes = ["func"]
 input_ns = [0.0, 0.650]
+against = "pin"
 
 [[timing.port]]
 name = "cfg_*"

@@ -7,6 +7,7 @@ set macro_keepout 2.16
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {wclk rclk}
 
 # HOLD REPAIR

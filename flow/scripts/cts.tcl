@@ -29,6 +29,16 @@ puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
+# DELAY CHAINS
+# The tree builder pads branches with chains of its root buffer, and the
+# chains ahead of the root gates run in idle. Into one buffer input a
+# small buffer has about the same delay for a sixth of the power.
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_delay_buffer]
+  }
+}
+
 # The net that a clock net's buffers hang from: the first net up the
 # tree whose driver is not a clock buffer.
 proc tree_root_net {net} {
@@ -90,6 +100,13 @@ report_clock_trees
 # Both corners are loaded (CORNERS): setup is repaired at SS and hold at
 # SS and FF together, with a margin for extraction at sign-off.
 repair_timing -setup -skip_last_gasp -max_utilization 75
+# Hold repair puts its delay cells next to the driver, which for an input
+# is the port, and every port must meet its buffer. The nets from the
+# input ports to their buffers are left out, and stay marked in the
+# database for the repair after global routing.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT"} { [$port getNet] setDoNotTouch 1 }
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 optimize_mirroring
