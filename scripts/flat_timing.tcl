@@ -48,21 +48,15 @@ if {[llength $lanes] != 8} {
 # The top's SPEF comes first. A lane's SPEF read under its instance then
 # adds the lane's side of each net through a lane pin to the top's
 # network of that net, so that the driver sees the whole net.
-# A SPEF from a flat layout whose names hold slashes sets its divider to
-# "|", and the reader must be told. A name that the netlist lacks means
-# the SPEF belongs to another layout, which fails the run.
+# The timer's divider stays "/" although the SPEFs declare "|". A flat
+# name such as u_link3/_063_ is an escaped identifier in the netlists, and
+# the reader finds it only when it may take that "/" for a divider and try
+# the escaped form. A name that the netlist lacks means the SPEF belongs
+# to another layout, which fails the run.
 proc read_parasitics {file args} {
-  set divider /
-  set handle [open $file]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
-  }
-  close $handle
-  sta::set_path_divider $divider
   sta::redirect_string_begin
   set failed [catch {read_spef {*}$args $file} message]
   set text [sta::redirect_string_end]
-  sta::set_path_divider /
   if {$failed} {
     error $message
   }
@@ -129,6 +123,17 @@ proc has_load {pin} {
   return $loaded
 }
 
+# Loaded drivers, top input ports included
+set drivers [get_pins -hierarchical -filter "direction == output && is_hierarchical == 0" *]
+foreach port [all_inputs] {
+  lappend drivers [sta::get_port_pin $port]
+}
+set total 0
+foreach pin $drivers {
+  if {[has_load $pin]} { incr total }
+}
+
+# Drivers without full parasitics
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -140,8 +145,8 @@ foreach line [split $annotation \n] {
     dict set counts $kind $count
     continue
   }
+  if {![regexp {^ \S} $line]} continue
   set name [string trim $line]
-  if {$name eq ""} continue
   set pin [get_pins -quiet $name]
   if {![llength $pin] && [llength [get_ports -quiet $name]] == 1} {
     set pin [sta::get_port_pin [get_ports $name]]
@@ -154,17 +159,19 @@ foreach line [split $annotation \n] {
     incr unloaded
   }
 }
-if {[llength $spef_faults]} {
-  puts "FAIL parasitics: [join $spef_faults {; }]"
-  incr failures
-} elseif {[dict size $counts] != 2} {
-  puts "FAIL parasitics: the annotation report gave no counts"
-  incr failures
-} elseif {[llength $loaded]} {
-  puts "FAIL parasitics: [llength $loaded] loaded drivers without full parasitics ([join [lrange $loaded 0 2] {, }])"
+set annotated [expr {$total - [llength $loaded]}]
+set faults $spef_faults
+if {[llength $loaded]} {
+  lappend faults "[llength $loaded] without full parasitics ([join [lrange $loaded 0 2] {, }])"
+}
+if {[dict size $counts] != 2} {
+  lappend faults "the annotation report gave no counts"
+}
+if {[llength $faults]} {
+  puts "FAIL parasitics: $annotated of $total loaded nets annotated; [join $faults {; }]"
   incr failures
 } else {
-  puts "PASS parasitics: every loaded driver annotated ($unloaded drivers without a load have none)"
+  puts "PASS parasitics: $annotated of $total loaded nets annotated ($unloaded drivers without a load have none)"
 }
 
 # SLACK
