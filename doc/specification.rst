@@ -373,9 +373,10 @@ Top utilization counts all placed objects of the top over the top core, its cell
 
 With 16,000 x 0.105 = 1,680 um2 of cells, 4 x 102.1 + 2 x 702.2 + 2 x 280.9 = 2,374.9 um2 of SRAM and 8 x 5,100 = 40,801 um2 of lanes, the core needs 44,856 / 0.52 = 86,260 um2.
 
-- The lanes stand in a row along the south edge, flush with the south, west and east core edges. Between neighbours there is a plain channel of 8 um (the limit is 12 um). The row is 8 x 50.5 + 7 x 8 = 460.0 um wide, which sets the core width.
+- The lanes stand in a row along the south edge, flush with the west and east core edges. Between neighbours there is a plain channel of 8 um (the limit is 12 um). The row is 8 x 50.5 + 7 x 8 = 460.0 um wide, which sets the core width.
+- Under the lane row, a strip of four rows (1.08 um) runs along the south core edge, and the lanes stand one keep-out (2.16 um) above it. Sign-off wants a buffer at every port that switches, and each lane's input pins are right above its ports, so the strip holds the 34 port buffers of each lane (``rx_data``, ``rx_valid``, ``rx_rst_n``) and no other cell. ``rx_clk`` goes straight to the lane's clock mux.
 - The core height is 86,260 / 460 = 187.5 um, rounded up to 695 rows, 187.7 um.
-- The north band above the lanes is 187.7 - 101.0 = 86.7 um tall. It holds the 42 um sequencer tables with 44 um of rows to spare, and all top logic and SRAMs. Its cells fill only about 4.5% of its rows, because the utilization rule counts the lanes. The room is used for the pipelined buses and the hold buffers.
+- The north band above the lanes is 187.7 - 3.2 - 101.0 = 83.5 um tall in this estimate. It holds the 42 um sequencer tables with 41 um of rows to spare, and all top logic and SRAMs. Its cells fill only about 4.5% of its rows, because the utilization rule counts the lanes. The room is used for the pipelined buses and the hold buffers.
 - The channels hold no cells. A row shorter than 14 um gets no tap cell, and the channels also keep the lanes' edge shapes apart.
 
 For the same reason a macro sits flush with a core edge, a lane or another macro, or leaves at least 14 um of row beside it.
@@ -398,7 +399,7 @@ For the same reason a macro sits flush with a core edge, a lane or another macro
      - place
      - orientation
    * - lane N
-     - x = 58.5 N, y = 0
+     - x = 58.5 N, y = 3.24 (the port strip and the keep-out below)
      - R0
    * - deskew k (32x46) and link state k
      - above the channel between lanes 2k and 2k+1 (x = 54.5 + 117 k at the channel centre), on the top edge of the lane row, link state beside it
@@ -457,6 +458,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the port registers. Every minimum delay is 0, because the neighbours state no hold-side figure. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 4 fF. The time left inside is the period less the budget and the setup uncertainty.
+
+The lane's own rx inputs are the exception. They count from the lane's ``rx_clk`` pin, because the top sees the lane through its timing view and times these inputs against that pin, not against the lane's registers. The lane therefore covers its own rx_clk insertion delay (about 300 ps at SS to the intake registers) with hold buffers behind its port buffers, and the top needs none.
 
 .. list-table::
    :header-rows: 1

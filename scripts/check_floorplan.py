@@ -156,8 +156,11 @@ def check_macros(level, block, settings, target):
             "south": abs(box.yMin() - core.yMin()) <= tolerance,
             "north": abs(box.yMax() - core.yMax()) <= tolerance,
         }
-        report(f"macro {name} flush", any(flush.values()),
-               "against " + (", ".join(edge for edge, hit in flush.items() if hit) or "no core edge"))
+        # The lanes stand on the port strip, which the lane row check below
+        # covers.
+        if macro.getMaster().getName() != "lta_lane":
+            report(f"macro {name} flush", any(flush.values()),
+                   "against " + (", ".join(edge for edge, hit in flush.items() if hit) or "no core edge"))
         inside = (box.xMin() >= core.xMin() - tolerance and box.xMax() <= core.xMax() + tolerance
                   and box.yMin() >= core.yMin() - tolerance and box.yMax() <= core.yMax() + tolerance)
         report(f"macro {name} inside core", inside, "within the core" if inside else "crosses the core edge")
@@ -179,9 +182,14 @@ def check_macros(level, block, settings, target):
         lanes = sorted((m for m in macros if m.getMaster().getName() == "lta_lane"),
                        key=lambda inst: inst.getBBox().xMin())
         report("lanes", len(lanes) == 8, f"{len(lanes)} lane partitions")
+        # The lane row stands on the port strip and the lanes' keep-out.
+        row_height = list(block.getRows())[0].getSite().getHeight()
+        lane_bottom = (core.yMin() + int(settings["port_strip_rows"]) * row_height
+                       + int(round(settings["macro_keepout"] * block.getDbUnitsPerMicron())))
         for lane in lanes:
-            report(f"lane {lane.getName()} south", abs(lane.getBBox().yMin() - core.yMin()) <= tolerance,
-                   "flush with the south core edge")
+            offset = microns(block, lane.getBBox().yMin() - core.yMin())
+            report(f"lane {lane.getName()} south", abs(lane.getBBox().yMin() - lane_bottom) <= tolerance,
+                   f"{offset:.2f} um above the south core edge, on the port strip")
         for left, right in zip(lanes, lanes[1:]):
             channel = microns(block, right.getBBox().xMin() - left.getBBox().xMax())
             report(f"channel {left.getName()} {right.getName()}",

@@ -3,12 +3,19 @@ set utilization 0.52
 set core_margin 1.08
 set macro_keepout 2.16
 set lane_channel 8.0
+# Rows under the lanes for the lane inputs' port buffers: 34 buffers a
+# lane fit in one row, and four leave the legalizer room.
+set port_strip_rows 4
 
 # PLACEMENT
 # The north band carries every lane's word stream and the configuration
 # bus, and its estimated congestion settles near 1.1. The placer's default
 # target of 1.01 was never reached in twenty rounds of cell inflation.
 set congestion_target 1.15
+
+# Fanout limit for repair at placement (the core_clk reset reaches some
+# 2,000 registers).
+set max_fanout 24
 
 # Depth of the sequencer's fence below its tables, in um.
 set sequencer_fence_depth 16.0

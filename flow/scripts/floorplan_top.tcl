@@ -49,7 +49,8 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin $core_margin
 puts [format "Cell area %.1f um2, macro area %.1f um2, core %.3f x %.3f um, north band %.1f um" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_height - $lane_height}]]
+  $cell_area $macro_area $core_width $core_height \
+  [expr {$core_height - $port_strip_rows * $row_height - $macro_keepout - $lane_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -63,19 +64,26 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 # LANES
-# Lane N is placed Nth from the west, flush with the south core edge.
+# Lane N is placed Nth from the west. The lane row stands on a strip of
+# rows along the south edge, with the lanes' keep-out between, because
+# every lane input needs a buffer at its port and the lane's own pins
+# are directly above the ports.
+set strip_top [expr {$margin + $port_strip_rows * $row_height}]
+set lane_bottom [expr {$strip_top + $macro_keepout}]
 foreach lane $lanes {
   regexp {(\d+)$} [$lane getName] -> index
   set x [expr {$core_left + $index * ($lane_width + $lane_channel)}]
-  place_macro -macro_name [$lane getName] -location [list $x $margin] -orientation R0 -exact
+  place_macro -macro_name [$lane getName] -location [list $x $lane_bottom] -orientation R0 -exact
   snap_macro_to_tracks $lane 1 0
 }
 
-# The channels stay plain: no rows in the lane band, so no cells and no
-# taps between the lanes.
-set band_top [expr {round(($margin + $lane_height + $macro_keepout) * $dbu)}]
+# The channels stay plain: no rows between the port strip and the north
+# band, so no cells and no taps between the lanes.
+set strip_end [expr {round($strip_top * $dbu)}]
+set band_top [expr {round(($lane_bottom + $lane_height + $macro_keepout) * $dbu)}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $band_top} {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom >= $strip_end && $row_bottom < $band_top} {
     odb::dbRow_destroy $row
   }
 }
@@ -160,9 +168,11 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(trig_out|arm_in|pclk|presetn|apb_|scan_|test_mode)} $name]} { lappend west_pins $name }
 }
 # West pins stay within the north band: beside the lane row a wire could
-# only leave the edge on M7, which runs upright.
+# only leave the edge on M7, which runs upright. They also stay below the
+# west sequencer table, beside which no row holds their port buffers.
+set table_height [microns [[$table0 getMaster] getHeight]]
 set west_start [format %.2f [expr {double($band_top) / $dbu}]]
-set west_end [format %.2f [expr {$core_top + $margin}]]
+set west_end [format %.2f [expr {$core_top - $table_height - $macro_keepout}]]
 set_io_pin_constraint -region left:$west_start-$west_end -pin_names $west_pins
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
   -corner_avoidance 1.08 -min_distance 2 -min_distance_in_tracks

@@ -39,6 +39,21 @@ if {[info exists sequencer_fence_depth]} {
   puts "Sequencer fence: [llength $sequencer_cells] cells"
 }
 
+# PORT STRIP
+# The rows under the lanes hold only the lane inputs' port buffers. A
+# blockage keeps global placement out of them until the buffers are in.
+set strip_blockage {}
+if {[info exists port_strip_rows]} {
+  set block [ord::get_db_block]
+  set lane_bottom {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lta_lane"} { lappend lane_bottom [[$inst getBBox] yMin] }
+  }
+  set core [$block getCoreArea]
+  set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+    [tcl::mathfunc::min {*}$lane_bottom]]
+}
+
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
 set congestion_option {}
@@ -71,10 +86,13 @@ save_stage 4_global_place
 # Every port meets a buffer at its pin. test_mode, scan_en and scan_in
 # are constants in functional mode, which hides their nets from port
 # buffering and repair, so they are freed for both.
-# At the top the lane inputs run straight up into the lanes, whose own
-# pins are buffered, and the lane row has no rows for a buffer.
+# At the top the lanes' rx_clk runs straight up into each lane's clock
+# mux.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set straight_nets [get_nets -quiet {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
+if {$strip_blockage ne {}} {
+  odb::dbBlockage_destroy $strip_blockage
+}
+set straight_nets [get_nets -quiet {rx_clk_*}]
 if {[llength $straight_nets] > 0} {
   set_dont_touch $straight_nets
 }
@@ -87,6 +105,12 @@ if {[llength $straight_nets] > 0} {
   unset_dont_touch $straight_nets
 }
 estimate_parasitics -placement
+# Without a fanout limit, repair buffers a high-fanout net such as a
+# synchronized reset by slew alone, as a chain of buffers. The limit
+# holds for this stage only, and makes it a tree.
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 
