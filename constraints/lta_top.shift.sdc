@@ -1,11 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# The lanes' views time each lane's rx_clk logic against its rx_clk pin,
-# which the lane's own mux replaces with scan_clk in shift mode. The
-# rx_clk ports are therefore timed as sources of scan_clk, so that the
-# lanes' rx_clk chains are timed in shift.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_*}]
+# The lanes' views carry arcs from their scan_clk pins, which each lane's
+# rx_clk mux passes in shift mode, so the lanes' rx_clk chains are timed
+# through the top's scan_clk tree.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -17,6 +16,8 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks do not reach the logic while test_mode selects
 # scan_clk.
 set_case_analysis 0 [get_ports {core_clk trace_clk pclk}]
+# The tester holds the lanes' recovered clocks low in shift mode.
+set_case_analysis 0 [get_ports rx_clk_*]
 
 
 # RESETS

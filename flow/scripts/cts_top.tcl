@@ -73,8 +73,9 @@ proc gated_nets {net} {
 # MACRO CLOCK PINS
 # The tree builder would put every SRAM on a macro tree of its own, clocked
 # well ahead of the registers around it. The clock pins are taken off
-# before the tree and hung on the leaf of their own registers after it.
-# The lanes keep their clock pins on the trunk.
+# before the tree and, after it, each gets a buffer of its own beside the
+# driver of the leaf of its own registers. The lanes keep their clock pins
+# on the trunk.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -88,20 +89,20 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 
-# The lane's own latency behind its core_clk pin, {min max} in ps, from
-# the clock tree paths of its view at a corner. A view from the placed
-# lane has ideal clocks and gives nothing.
-proc lane_tree_latency {corner} {
+# The lane's own latency behind a clock pin, {min max} in ps, from the
+# clock tree paths of its view at a corner. A view from the placed lane
+# has ideal clocks and gives nothing.
+proc lane_tree_latency {corner {pin core_clk}} {
   set lib [regsub {_SS\.lib$} [lindex $::env(BLOCK_LIBS) 0] _${corner}.lib]
   set text [read [set file [open $lib]]]
   close $file
-  if {![regexp {pin\("core_clk"\)(.*?)\n    \}} $text -> pin_text]} {
-    error "$lib has no core_clk pin"
+  if {![regexp [format {pin\("%s"\)(.*?)\n    \}} $pin] $text -> pin_text]} {
+    error "$lib has no $pin pin"
   }
   set found {}
   foreach side {min max} {
     if {![regexp "${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" $pin_text -> value]} {
-      error "$lib gives no ${side}_clock_tree_path at core_clk"
+      error "$lib gives no ${side}_clock_tree_path at $pin"
     }
     lappend found $value
   }
@@ -398,9 +399,12 @@ proc tree_root_net {net} {
   return ""
 }
 
-# Each macro clock pin joins the leaf that clocks most of the registers on
-# its side of the macro (those driving its inputs and, for the read side,
-# those taking its data), among the leaves of the net it was on.
+# Each macro clock pin follows the leaf that clocks most of the registers
+# on its side of the macro (those driving its inputs and, for the read
+# side, those taking its data), among the leaves of the net it was on.
+# Hung on the leaf itself, two table pins pushed the leaf's slew to 90 ps
+# at TT. The pin's buffer is fed from the leaf driver's own input and
+# stands beside it, so that it arrives with the leaf's registers.
 foreach macro_clock $macro_clocks {
   lassign $macro_clock inst pin net_name
   set name [$inst getName]
@@ -426,16 +430,22 @@ foreach macro_clock $macro_clocks {
     error "no leaf of $net_name clocks the registers at $name/$pin"
   }
   set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-  [$inst findITerm $pin] connect [$block findNet $leaf_name]
-  puts "$name/$pin on $leaf_name ([dict get $leaves $leaf_name] of [llength $registers] registers)"
+  set leaf_driver [[[$block findNet $leaf_name] getFirstOutput] getInst]
+  set parent [$block findNet $leaf_name]
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+  }
+  add_clock_buffer clock_[string map {/ _} $name]_$pin [lindex $clock_buffers 0] [centre $leaf_driver] \
+    $parent [list [$inst findITerm $pin]]
+  puts "$name/$pin beside $leaf_name on [$parent getName] ([dict get $leaves $leaf_name] of [llength $registers] registers)"
 }
 
 # CLOCK ARRIVAL AT TAPS AND LEAVES
 # Arrival is the mean of early and late latency, in ps, at each corner.
-proc pin_arrival {name} {
+proc pin_arrival {name {clock core_clk}} {
   sta::worst_slack_cmd max
   set pin [get_pins $name]
-  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
   return [dict map {corner time} $times {sta::time_sta_ui $time}]
 }
 
@@ -611,17 +621,245 @@ puts "Pad buffers: $pad_count"
 report_taps
 report_leaves
 
+# SCAN CLOCK
+# scan_clk enters at the west edge and reaches the scan inputs of the three
+# muxes and every lane's scan_clk pin. A buffer at the port starts four
+# branches: repeaters to the core_clk mux, repeaters to the trace_clk mux,
+# the pclk mux beside the port, and a feed to an H-tree over the lanes'
+# pins on the spine, like the core_clk trunk's. The lanes' pins stand
+# next to their core_clk pins.
+set scan_repeater_pitch 120.0
+set scan_net [[$block findBTerm scan_clk] getNet]
+lassign [centre [$block findBTerm scan_clk]] scan_x scan_y
+set scan_loads [dict create]
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    dict lappend scan_loads lanes $iterm
+    continue
+  }
+  foreach {branch mux} [list core $core_mux trace $trace_mux pclk $pclk_mux] {
+    if {[string match [regsub {[^/]*$} [$mux getName] {}]* [$inst getName]]} {
+      dict lappend scan_loads $branch $iterm
+    }
+  }
+}
+foreach {branch count} {core 1 trace 1 pclk 1 lanes 8} {
+  if {![dict exists $scan_loads $branch] || [llength [dict get $scan_loads $branch]] != $count} {
+    error "scan_clk should reach $count pins of $branch"
+  }
+}
+set scan_root [add_clock_buffer scan_clk_root $trunk_buffer [list $scan_x $scan_y] $scan_net [$scan_net getITerms]]
+set scan_root_net [[$scan_root findITerm Y] getNet]
+
+# Repeaters from a net to loads at a point, evenly along a path that runs
+# east or west first. The last stands at the loads. Returns the first.
+proc add_repeaters {name input_net to loads} {
+  lassign $to x1 y1
+  set dx [expr {$x1 - $::scan_x}]
+  set dy [expr {$y1 - $::scan_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil($length / $::scan_repeater_pitch)))}]
+  for {set index $count} {$index > 0} {incr index -1} {
+    set distance [expr {$length * $index / double($count)}]
+    if {$distance <= abs($dx)} {
+      set location [list [expr {$::scan_x + ($dx < 0 ? -$distance : $distance)}] $::scan_y]
+    } else {
+      set rest [expr {$distance - abs($dx)}]
+      set location [list $x1 [expr {$::scan_y + ($dy < 0 ? -$rest : $rest)}]]
+    }
+    set repeater [add_clock_buffer scan_clk_${name}$index $::trunk_buffer $location $input_net $loads]
+    set loads [list [$repeater findITerm A]]
+  }
+  return $repeater
+}
+
+foreach branch {core trace} {
+  set load [dict get $scan_loads $branch]
+  add_repeaters $branch $scan_root_net [centre $load] $load
+}
+
+set nodes [lmap iterm [dict get $scan_loads lanes] {
+  list [lindex [centre $iterm] 0] [list $iterm]
+}]
+set nodes [lsort -real -index 0 $nodes]
+set level 3
+while {[llength $nodes] > 1} {
+  set parents {}
+  foreach {first second} $nodes {
+    lassign $first x_first loads_first
+    lassign $second x_second loads_second
+    set x [expr {($x_first + $x_second) / 2.0}]
+    set node [add_clock_buffer scan_clk_lanes${level}_[llength $parents] $trunk_buffer [list $x $spine_y] \
+      $scan_root_net [concat $loads_first $loads_second]]
+    lappend parents [list $x [list [$node findITerm A]]]
+  }
+  set nodes $parents
+  incr level -1
+}
+set lane_top [lindex $nodes 0 1 0]
+add_repeaters lanes $scan_root_net [list [lindex $nodes 0 0] $spine_y] [list $lane_top]
+dict set scan_loads lanes [list $lane_top]
+
+# SCAN CLOCK BALANCE
+# In shift every domain should see scan_clk at one arrival, that of the
+# core_clk registers, which sit behind the trunk and cannot come earlier.
+# The trace_clk, pclk and lane branches are padded in front of their mux
+# input or H-tree. Padding costs nothing in functional mode, where
+# scan_clk is stopped.
+# Each domain's mean arrival is the branch's arrival at its mux input, the
+# mux's scan path, and the functional tree behind the mux, which the
+# functional clock gives. The lanes count with their view's rx_clk tree
+# path, since in shift the lane's rx_clk mux passes its scan_clk pin into
+# that tree. The view gives no path behind the scan_clk pin itself.
+proc mean_by_clock {} {
+  set found [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict lappend sums $corner [sta::time_sta_ui $time] }
+    }
+    dict set found $clock [dict map {corner times} $sums {mean $times}]
+  }
+  return $found
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_name $iterm] }
+  }
+}
+
+set register_means [mean_by_clock]
+set behind_mux [dict create]
+foreach {branch clock mux} [list core core_clk $core_mux trace trace_clk $trace_mux pclk pclk $pclk_mux] {
+  set at_output [pin_arrival [output_pin $mux] $clock]
+  dict set behind_mux $branch [dict map {corner time} [dict get $register_means $clock] {
+    expr {$time - [dict get $at_output $corner]}
+  }]
+}
+
+# The scan path is timed as data from the scan_clk port, with test_mode
+# selecting scan_clk, and the functional mode is restored before repair.
+# A clock created on the port and deleted again left OpenSTA reporting
+# two clocks at every register.
+unset_case_analysis [get_ports {test_mode scan_clk}]
+set_case_analysis 1 [get_ports test_mode]
+set_input_delay 0 -clock core_clk [get_ports scan_clk]
+
+# Arrival of a rising edge from the port by corner, {corner ps}, midway
+# between early and late.
+proc scan_arrival {name} {
+  sta::find_timing_cmd 0
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      dict lappend times [lindex [$path tag] 1] [$path arrival]
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {
+    sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }]
+}
+
+# Domain means in shift by corner: {domain {corner ps}}.
+proc scan_domains {} {
+  set domains [dict create]
+  foreach {branch mux} [list core $::core_mux trace $::trace_mux pclk $::pclk_mux] {
+    set at_input [scan_arrival [pin_name [lindex [dict get $::scan_loads $branch] 0]]]
+    set at_output [scan_arrival [output_pin $mux]]
+    dict set domains $branch [dict map {corner time} $at_output {
+      expr {$time + [dict get $::behind_mux $branch $corner]}
+    }]
+    dict set domains ${branch}_input $at_input
+  }
+  set lane_means [dict create]
+  foreach lane $::lanes {
+    dict for {corner time} [scan_arrival [pin_name [$lane findITerm scan_clk]]] {
+      set tree [lane_tree_latency $corner rx_clk]
+      dict lappend lane_means $corner [expr {$time + ($tree eq {} ? 0.0 : [mean $tree])}]
+    }
+  }
+  dict set domains lanes [dict map {corner times} $lane_means {mean $times}]
+  dict set domains lanes_input [scan_arrival [pin_name [lindex [dict get $::scan_loads lanes] 0]]]
+  return $domains
+}
+
+proc report_scan_domains {} {
+  set domains [scan_domains]
+  puts [format "%-8s %12s %12s %12s %12s" domain SS_input_ps SS_mean_ps FF_input_ps FF_mean_ps]
+  foreach branch {core trace pclk lanes} {
+    puts [format "%-8s %12.1f %12.1f %12.1f %12.1f" $branch \
+      [dict get $domains ${branch}_input SS] [dict get $domains $branch SS] \
+      [dict get $domains ${branch}_input FF] [dict get $domains $branch FF]]
+  }
+  return $domains
+}
+
+# Pads in front of each branch's input up to the core_clk registers' mean
+# at SS, one at a time, each judged by the arrival it gives.
+proc pad_scan_branches {domains} {
+  set target [dict get $domains core SS]
+  set added 0
+  foreach branch {trace pclk lanes} {
+    set input [lindex [dict get $::scan_loads $branch] 0]
+    set short [expr {$target - [dict get $domains $branch SS]}]
+    set before [dict get [scan_arrival [pin_name $input]] SS]
+    set step [expr {$::scan_pad_steps eq {} ? 20.0 : [mean $::scan_pad_steps]}]
+    for {set stage 0} {$short > $step / 2.0 && $stage < 40} {incr stage} {
+      add_clock_buffer scan_clk_pad$::scan_pad_count $::clock_root_buffer [centre $input] [$input getNet] [list $input]
+      incr ::scan_pad_count
+      set now [dict get [scan_arrival [pin_name $input]] SS]
+      set step [expr {$now - $before}]
+      if {$step > 0.0} { lappend ::scan_pad_steps $step }
+      set short [expr {$short - $step}]
+      set before $now
+    }
+    if {$stage > 0} {
+      puts [format "  %-6s %2d pad buffers, %.1f ps short of the target at SS" $branch $stage $short]
+    }
+    incr added $stage
+  }
+  return $added
+}
+
+detailed_placement
+estimate_parasitics -placement
+puts "Scan clock before its pads"
+set domains [report_scan_domains]
+set scan_pad_count 0
+set scan_pad_steps {}
+set added [pad_scan_branches $domains]
+for {set round 1} {$added > 0 && $round < 4} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Scan pad round $round"
+  set added [pad_scan_branches [scan_domains]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Scan clock pad buffers: $scan_pad_count"
+report_scan_domains
+
+unset_input_delay -clock core_clk [get_ports scan_clk]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
+
 # SETUP AND HOLD REPAIR
 # Both corners are loaded (CORNERS): setup is repaired at SS and hold at
 # SS and FF together, with a margin for extraction at sign-off.
-# The lane inputs run straight up from the south edge into the lanes, and
-# the lane row has no rows, so a hold buffer on them would stand in the
-# north band and drag the net over a lane. Their nets are left out, and
-# stay marked in the database so that repair at global route leaves them
-# too.
+# Hold repair puts its delay cells next to the driver, which for an input
+# is the port, and every port must meet its buffer. The nets from the
+# input ports to their buffers are left out, and stay marked in the
+# database for the repair after global routing.
 repair_timing -setup -skip_last_gasp -max_utilization 75
-set straight_nets [get_nets {rx_clk_* rx_rst_n_* rx_data_* rx_valid_*}]
-set_dont_touch $straight_nets
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT"} { [$port getNet] setDoNotTouch 1 }
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 optimize_mirroring
