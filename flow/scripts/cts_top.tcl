@@ -403,8 +403,10 @@ proc tree_root_net {net} {
 # on its side of the macro (those driving its inputs and, for the read
 # side, those taking its data), among the leaves of the net it was on.
 # Hung on the leaf itself, two table pins pushed the leaf's slew to 90 ps
-# at TT. The pin's buffer is fed from the leaf driver's own input and
-# stands beside it, so that it arrives with the leaf's registers.
+# at TT. The pin's buffer is fed from the leaf driver's own input, so
+# that it arrives with the leaf's registers, and stands midway between
+# that driver and the pin, because some macros lie 160 um from the leaf
+# that clocks their registers.
 foreach macro_clock $macro_clocks {
   lassign $macro_clock inst pin net_name
   set name [$inst getName]
@@ -435,9 +437,13 @@ foreach macro_clock $macro_clocks {
   if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
     set parent [[$leaf_driver findITerm A] getNet]
   }
-  add_clock_buffer clock_[string map {/ _} $name]_$pin [lindex $clock_buffers 0] [centre $leaf_driver] \
+  lassign [centre $leaf_driver] driver_x driver_y
+  lassign [centre [$inst findITerm $pin]] pin_x pin_y
+  set location [list [expr {($driver_x + $pin_x) / 2.0}] [expr {($driver_y + $pin_y) / 2.0}]]
+  add_clock_buffer clock_[string map {/ _} $name]_$pin [lindex $clock_buffers 0] $location \
     $parent [list [$inst findITerm $pin]]
-  puts "$name/$pin beside $leaf_name on [$parent getName] ([dict get $leaves $leaf_name] of [llength $registers] registers)"
+  puts [format "%s/%s from %s on %s (%d of %d registers), %.0f um away" $name $pin $leaf_name [$parent getName] \
+    [dict get $leaves $leaf_name] [llength $registers] [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
 }
 
 # CLOCK ARRIVAL AT TAPS AND LEAVES

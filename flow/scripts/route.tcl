@@ -17,8 +17,10 @@ report_stage_timing
 
 # REPAIR AT GLOBAL ROUTE
 # The global route's parasitics are the first with real clock wires, so
-# setup and hold are repaired once more at both corners.
-repair_design
+# setup and hold are repaired once more at both corners. Slews are held
+# 10% under the limit, since sign-off's extraction read a lane net 3.6%
+# over it that the global route's estimate had passed.
+repair_design -slew_margin 10
 repair_timing -setup -skip_last_gasp -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 global_route -start_incremental
