@@ -1,10 +1,11 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# The lanes' views carry arcs from their scan_clk pins, which each lane's
-# rx_clk mux passes in shift mode, so the lanes' rx_clk chains are timed
-# through the top's scan_clk tree.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The lanes' views time each lane's rx_clk logic against its rx_clk pin,
+# which the lane's own mux replaces with scan_clk in shift mode. The
+# rx_clk ports are therefore timed as sources of scan_clk, so that the
+# lanes' rx_clk chains are timed in shift.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_*}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -16,8 +17,6 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks do not reach the logic while test_mode selects
 # scan_clk.
 set_case_analysis 0 [get_ports {core_clk trace_clk pclk}]
-# The tester holds the lanes' recovered clocks low in shift mode.
-set_case_analysis 0 [get_ports rx_clk_*]
 
 
 # RESETS
@@ -36,6 +35,24 @@ if {[llength $scan_data_pins] > 0} {
 }
 
 source [file join [file dirname [info script]] lta_top.common.sdc]
+
+# LANE RX CHAINS
+# In the layout a lane's rx_clk registers see scan_clk through the top's
+# scan_clk tree and the lane's scan_clk pin. The rx_clk port that stands
+# in for that path is late by scan_clk's arrival at the lane's pin.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks scan_clk]
+  sta::worst_slack_cmd max
+  set lane_arrivals {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    set lane_pin [get_pins u_lane$index/scan_clk]
+    set arrivals [::clock_arrival::at_vertex [lindex [$lane_pin vertices] 0] rise]
+    lappend lane_arrivals $index [sta::time_sta_ui [lindex [dict get $arrivals scan_clk] 1]]
+  }
+  foreach {index arrival} $lane_arrivals {
+    set_clock_latency -source -clock scan_clk $arrival [get_ports rx_clk_$index]
+  }
+}
 
 set scan_reference [at_mean_arrival scan_clk]
 

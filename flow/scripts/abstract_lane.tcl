@@ -25,15 +25,6 @@ unset_case_analysis [get_ports {scan_in[*] test_mode}]
 set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
 unset_path_exceptions -to $scan_inputs
 
-# In shift mode the rx_clk mux passes the scan_clk pin, so the view also
-# keeps arcs from that pin, for the top's shift mode. The functional
-# constraints hold scan_clk low, so it is freed and becomes a clock here.
-unset_case_analysis [get_ports scan_clk]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks scan_clk]
-}
-
 write_timing_model -library_name lta_lane_$corner -cell_name lta_lane $view_dir/lta_lane_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/lta_lane.lef

@@ -118,11 +118,16 @@ if {[info exists ::env(SETUP_REPAIR)] && $::env(SETUP_REPAIR)} {
   repair_timing -setup -skip_last_gasp -max_utilization 70
 }
 
-# Repair buffers join no group. Those that repair left inside the fence
-# join it, because legalization finds them no row there otherwise.
+# Repair buffers join no group. Those that repair named in the sequencer
+# or left inside the fence join it, because legalization finds them no
+# row there otherwise. One left over a table found no row within reach.
 if {[info exists sequencer_fence_depth]} {
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[string match u_sequencer/* [$inst getName]]} {
+      $group addInst $inst
+      continue
+    }
     set location [$inst getBBox]
     foreach boundary [$region getBoundaries] {
       if {[$location xMin] >= [$boundary xMin] && [$location xMin] < [$boundary xMax] &&
