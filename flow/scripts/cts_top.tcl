@@ -119,7 +119,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lta_lane"} { lappend lanes $inst }
 }
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
-set lowest_row [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+# The spine runs along the lowest row of the north band, above the lanes
+# and clear of the port strip under them.
+set lane_top [tcl::mathfunc::max {*}[lmap lane $lanes {[$lane getBBox] yMax}]]
+set band_rows [lmap row [$block getRows] {
+  if {[[$row getBBox] yMin] < $lane_top} continue
+  [$row getBBox] yMin
+}]
+set lowest_row [lindex [lsort -integer $band_rows] 0]
 set spine_y [microns $lowest_row]
 
 set taps [dict create]
