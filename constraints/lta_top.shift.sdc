@@ -36,24 +36,6 @@ if {[llength $scan_data_pins] > 0} {
 
 source [file join [file dirname [info script]] lta_top.common.sdc]
 
-# LANE RX CHAINS
-# In the layout a lane's rx_clk registers see scan_clk through the top's
-# scan_clk tree and the lane's scan_clk pin. The rx_clk port that stands
-# in for that path is late by scan_clk's arrival at the lane's pin.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks scan_clk]
-  sta::worst_slack_cmd max
-  set lane_arrivals {}
-  foreach index {0 1 2 3 4 5 6 7} {
-    set lane_pin [get_pins u_lane$index/scan_clk]
-    set arrivals [::clock_arrival::at_vertex [lindex [$lane_pin vertices] 0] rise]
-    lappend lane_arrivals $index [sta::time_sta_ui [lindex [dict get $arrivals scan_clk] 1]]
-  }
-  foreach {index arrival} $lane_arrivals {
-    set_clock_latency -source -clock scan_clk $arrival [get_ports rx_clk_$index]
-  }
-}
-
 set scan_reference [at_mean_arrival scan_clk]
 
 # SCAN PORTS, WEST EDGE

@@ -20,7 +20,17 @@ report_stage_timing
 # setup and hold are repaired once more at both corners. Slews are held
 # 10% under the limit, since sign-off's extraction read a lane net 3.6%
 # over it that the global route's estimate had passed.
+# At the top, test_mode, scan_en and scan_in are constants in functional
+# mode, which hides their nets from repair, and the tree stage spread
+# test_mode over column gate copies across the band (2.3 ns of slew at
+# SS). They are freed for this repair, as at placement.
+if {$level eq "lta_top"} {
+  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+}
 repair_design -slew_margin 10
+if {$level eq "lta_top"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+}
 repair_timing -setup -skip_last_gasp -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 global_route -start_incremental
