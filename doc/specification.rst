@@ -620,6 +620,8 @@ There are two modes, ``func`` and ``shift``, each with its own constraints. In `
 
 One scan clock runs through trees built for different functional clocks, so neighbours on a chain can see the full difference in insertion delay. Chains are therefore kept within one branch, and the lockup latches absorb the difference where they cannot be.
 
+At the top, ``scan_clk`` has a tree of its own: a root buffer at the west edge port, repeaters to the core_clk and trace_clk muxes, the pclk mux beside the port, and an H-tree on the spine over the eight lanes' ``scan_clk`` pins. Each branch is padded so that, in shift, the registers behind every mux and in every lane see scan_clk near the mean arrival of the core_clk registers. The pads sit on scan_clk alone, which is stopped in functional mode, so they cost no functional power. The shift-mode port budgets count from that mean arrival.
+
 Verification
 ------------
 
