@@ -38,3 +38,18 @@ top-place-9,2026-12-20,lta_top,placement,0.000,0.000,0.020,,,4449.7,29207,west p
 top-cts-9,2026-12-20,lta_top,clock tree,0.000,0.000,-0.163,,,4815.4,31768,trunk and leaf balance with the views of lane-route-3; skew across the hierarchy 115.8 ps at SS; hold misses on the lane inputs only
 top-route-1,2026-12-20,lta_top,GDS,0.000,0.000,-0.163,0,0,4837.4,31965,global route without overflow; detailed route clean after 7 passes; flow hold misses on the lane inputs only; lane of lane-route-4 merged
 top-signoff-1,2026-12-20,lta_top,sign-off,-0.006,-0.054,-0.655,0,0,4837.4,31965,SIGNOFF FAIL: structure ir electrical slack clocks levels; 23 checks pass; IR 11.0% with bump feed points (rerun); recorded in runs/signoff.csv
+lane-cts-5,2026-12-20,lta_lane,clock tree,0.000,0.000,0.010,,,,,rx inputs timed against the rx_clk pin: -312 ps on the intake registers repaired with 1287 hold buffers; 77 of them between an input port and its buffer; stopped
+lane-cts-6,2026-12-20,lta_lane,clock tree,0.000,0.000,0.010,,,3563.8,23100,input port nets left out of hold repair; delay chains in BUFx2; core_clk skew 32.4 ps and insertion 296.3 ps at SS
+lane-route-6,2026-12-20,lta_lane,GDS,0.000,0.000,0.009,0,0,3567.1,23133,detailed route clean
+lane-signoff-3,2026-12-20,lta_lane,sign-off,,,,0,,3567.1,23133,slack 39 of 39 items pass; electrical fails on one 71-load net (0.3315 ns against 0.32); stopped after electrical
+lane-route-7,2026-12-20,lta_lane,GDS,0.000,0.000,0.009,0,0,3568.0,23141,slews held 10% under the limit at global route; detailed route clean
+lane-signoff-4,2026-12-20,lta_lane,sign-off,,,,0,,3568.0,23141,electrical fails only on the stale pending row of the scan ports; stopped and repeated
+lane-signoff-5,2026-12-20,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,23141,SIGNOFF PASS (29 checks); IR 0.29%; idle power ratio 0.134 (make idle-power)
+top-place-10,2026-12-20,lta_top,placement,,,,,,,,trial with the port strip; legalization failed on the scan_in port buffers beside the west sequencer table
+top-place-11,2026-12-20,lta_top,placement,-0.006,-0.061,0.039,,,,,trial; west pins below the table; every switching port buffered; floorplan check passes
+top-place-12,2026-12-20,lta_top,placement,,,,,,,,legalization failed on one sequencer repair buffer over a table
+top-place-13,2026-12-20,lta_top,placement,,,,,,,,stopped: lane views with scan_clk arcs left 280 lane inputs unconstrained
+top-place-14,2026-12-20,lta_top,placement,-0.092,-6.773,0.039,,,4577.8,31100,fanout limit 24; port strip; placed views without scan_clk arcs
+top-cts-10,2026-12-20,lta_top,clock tree,,,,,,,,spine on the port strip under the lanes: column gates 376 to 470 ps at SS; stopped
+top-cts-11,2026-12-20,lta_top,clock tree,-0.039,-5.768,0.008,,,4924.8,33348,scan_clk tree and shift balance; SRAM clock buffers; skew across the hierarchy 94.2 ps at SS (flow); worst setup on a scan input
+top-route-2,2026-12-20,lta_top,global route,,,,,,,,stopped to free the scan controls for repair (test_mode 2.3 ns of slew)

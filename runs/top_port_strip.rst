@@ -1,8 +1,9 @@
 Top rebuilt with a port strip, a scan clock tree and a denser grid
 =================================================================
 
-Runs ``top-place-10`` to ``top-route-2`` answer the misses of
-``top-signoff-1``. The trials ran in scratch folders on copies of the
+Runs ``top-place-10`` to ``top-signoff-2`` answer the misses of
+``top-signoff-1``. The trials (``top-place-10`` and ``-11``, and the
+scan clock and grid trials) ran in scratch folders on copies of the
 ``top-place-9`` and ``top-route-1`` databases. The flow runs use the lane
 of ``lane-route-7``.
 
@@ -29,10 +30,12 @@ The first trial, ``top-place-10``, stopped in legalization::
 The scan inputs, newly buffered, had their pins beside the west
 sequencer table, which is flush with the west and north edges and
 42 um tall, so no row lay within reach. The west pins now stay below
-that table. ``top-place-11`` then failed on one repair buffer named in
-the sequencer and left over a table; such buffers now join the
-sequencer's fence. With every switching port buffered, ``check_floorplan``
-reads::
+that table, and ``top-place-11`` placed. In the flow, ``top-place-12``
+then failed on one repair buffer named in the sequencer and left over a
+table; such buffers now join the sequencer's fence. ``top-place-13``
+stopped on 280 unconstrained lane inputs (see Scan clock below), and
+``top-place-14`` placed. With every switching port buffered,
+``check_floorplan`` reads::
 
     PASS lane u_lane0 south: 4.32 um above the south core edge, on the port strip
     FLOORPLAN CHECK PASSED
@@ -44,7 +47,7 @@ The setup miss of ``top-signoff-1`` (-6 ps) ran through a chain of five
 repair buffers on the core_clk reset (fanouts 42, 70, 53, 101 and 83).
 Repair at placement now runs with a fanout limit of 24, which makes it a
 tree. The trial placement ended at -5.7 ps on its estimate.
-``top-place-12`` ended at -92 ps, on a formatter path through two
+``top-place-14`` ended at -92 ps, on a formatter path through two
 ``BUFx2`` fanout buffers of 24 loads each, and the tree stage repaired
 the rest (two endpoints were left, the worst at -39 ps on a scan input,
 which sign-off's functional mode drops).
@@ -117,6 +120,8 @@ A shift-mode check of the ``top-cts-11`` database also showed
 ``test_mode`` with 2.3 ns of slew at the column gate copies, since the
 functional constraints hold it constant and repair skips it. Repair at
 global route now frees the scan controls at the top, as placement does.
+``top-route-2`` was stopped for this, and ``top-route-3`` is the run
+that carries it.
 
 Power grid
 ----------
