@@ -298,7 +298,9 @@ def main():
         instance, pin, net = chain["links"][len(chain["links"]) // 2]
         start, end = module.instances[instance][2]
         statement = text[start:end]
-        pattern = re.compile(r"\.SI\(\s*" + re.escape(net) + r"\s*\)")
+        # The link's net as walked can lie before a hold buffer, so the pin
+        # is opened whatever net it is on.
+        pattern = re.compile(r"\.SI\([^)]*\)")
         cut, count = pattern.subn(".SI(scan_cut_open)", statement)
         if count != 1:
             print(f"could not open {instance}/SI in the netlist text")
