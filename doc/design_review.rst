@@ -54,7 +54,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
      - four-state reset simulation in Icarus with all lanes idle and one rx_clk stopped; gate-level simulation from random starts
-     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-2, top-signoff-1)
+     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-5, top-signoff-2)
    * - R8
      - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
      - high
@@ -66,13 +66,13 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
      - hold-buffer script at each level after routing
-     - passes after routing: lane 4.16% (scan 3.61%), top 2.96% (SRAM 1.88%), make check-hold-lane and check-hold-top
+     - passes after routing: lane 4.49% (scan 3.60%), top 2.19% (SRAM 0.87%, scan 1.06%), make check-hold-lane and check-hold-top on lane-route-7 and top-route-3
    * - R10
      - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
      - high
      - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
      - clock scripts for insertion and skew at SS, TT and FF, flat timing script
-     - open: skew across the hierarchy 115.8 ps at SS after the top tree against 100 (top-cts-9); flat timing in runs/top_signoff_1.rst
+     - open: flat timing on top-route-3 and lane-route-7 reads 177.6 ps of skew across the hierarchy at SS, 132.0 at TT and 104.9 at FF against 100, and 653.8 ps of insertion at SS against 600 (runs/top_signoff_2.rst); the tree stage's estimate through the views was 94.2 ps at SS
    * - R11
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium

@@ -53,3 +53,5 @@ top-place-14,2026-12-20,lta_top,placement,-0.092,-6.773,0.039,,,4577.8,31100,fan
 top-cts-10,2026-12-20,lta_top,clock tree,,,,,,,,spine on the port strip under the lanes: column gates 376 to 470 ps at SS; stopped
 top-cts-11,2026-12-20,lta_top,clock tree,-0.039,-5.768,0.008,,,4924.8,33348,scan_clk tree and shift balance; SRAM clock buffers; skew across the hierarchy 94.2 ps at SS (flow); worst setup on a scan input
 top-route-2,2026-12-20,lta_top,global route,,,,,,,,stopped to free the scan controls for repair (test_mode 2.3 ns of slew)
+top-route-3,2026-12-20,lta_top,GDS,-0.019,-0.722,0.005,0,0,4990.5,33804,scan controls freed for repair at global route; detailed route clean; lane of lane-route-7 merged
+top-signoff-2,2026-12-20,lta_top,sign-off,-0.006,-0.032,-0.325,0,0,4990.5,33804,SIGNOFF FAIL: slack clocks electrical and ir open (levels on a stale pending row); 24 checks pass; IR 4.77%; recorded in runs/signoff.csv

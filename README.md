@@ -4,43 +4,53 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after routing](doc/lta_top_final.png)
 
-The picture shows the routed top (run `top-route-1`): the eight lanes in a row along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the routed top (run `top-route-3`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: not signed off.** Both levels are routed and streamed to GDS, and each has had a full `signoff` run. The lane fails one check (two unbuffered scan ports, fixed in the flow but not yet rebuilt) and one of the project's own targets (idle power). The top's misses are listed in `signoff/pending` and below. RTL freeze has not been declared.
+**Status: not signed off.** The lane partition gives SIGNOFF PASS (`lane-signoff-5`, 29 checks) and meets every target of its own. The top (`top-signoff-2`) fails four checks: static IR drop (4.77% against 2.0%), slack (a few ps of setup and hold, and the shift hold of the lanes' rx chains as the top times them), electrical (one long scan link and slews up to 0.38 ns at SS) and clocks (one trigger port register 51 ps from the mean). The flat timing run fails the skew across the hierarchy and, at SS, the insertion delay. Every miss stands in `signoff/pending` with its figure and cause. RTL freeze is declared below.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.rst` records the runs that decided something. Sign-off figures are from `signoff run` with extracted parasitics; figures marked "flow" are from the flow's own reports. The SRAMs have typical-only models, so every figure that rests on them is an estimate.
+Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.rst` records the runs that decided something. Sign-off figures are from `signoff run` with extracted parasitics, and "flat" figures from `make flat-timing` on the sign-off netlists and parasitics of both levels. The SRAMs have typical-only models, so every figure that rests on them is an estimate.
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on electrical only (27 checks pass) | FAIL: structure, ir, electrical, slack, clocks, levels; 23 checks pass, gatesim, LVS, DRC and routing among them | `lane-signoff-2`, `top-signoff-1` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks) | FAIL: ir, slack, electrical, clocks; the other checks pass, gatesim, LVS, DRC, crossings and equivalence among them | `lane-signoff-5`, `top-signoff-2` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
-| setup at SS, functional mode | 0 | +0.052 ns | -0.006 ns (5 endpoints behind the core reset synchronizer) | sign-off runs |
-| hold at SS, TT and FF, both modes | 0 | +0.003 ns (shift, FF) | func -0.101 ns at FF (lane inputs into the lanes); shift -0.655 ns at SS (outputs against the mean scan_clk arrival) | sign-off runs |
-| hold buffers, share of standard-cell area | under 8% | 4.16% (SRAM 0.24, port 0.19, boundary 0.12, scan 3.61) | 2.96% (SRAM 1.88, port 0.00, boundary 0, scan 1.03) | `make check-hold-lane`, `check-hold-top` on `6_final` |
-| core_clk skew in a lane | 80 ps | 54.1 ps SS, 22.7 ps FF (flow, after the tree) | | `make check-clock-lane` |
-| core_clk skew across the hierarchy | 100 ps | | 115.8 ps SS, 64.9 ps FF (flow, through the lane views); flat timing could not annotate parasitics | `top-cts-9`, `make flat-timing` |
-| core_clk insertion delay | at most 600 ps | 327.3 ps SS (flow) | 580.1 ps SS (flow, lane registers through the views) | `top-cts-9`, `make flat-timing` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.156 (0.616 of 3.942 mW) | 0.107 (2.150 of 20.152 mW) | `make idle-power` on `6_final` with TT SPEF |
-| SLVT share of cells | at most 25% | 0.70% | 1.47% | `make check-vt-lane`, `check-vt-top` |
-| starting utilization | lane 54%, top 52% | 54% (53.9% of a 5,949 um2 core) | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
+| setup at SS, functional mode | 0 | +0.069 ns | -0.006 ns (10 formatter endpoints); flat -5.8 ps | sign-off runs, `make flat-timing` |
+| hold at SS, TT and FF, both modes | 0 | +0.005 ns (shift, FF) | func -0.004 ns at FF (SRAM inputs); shift -0.325 ns at SS on the lanes' rx chain outputs, -0.020 ns at FF elsewhere | sign-off runs |
+| hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.19% (SRAM 0.87, port 0.00, boundary 0.21, scan 1.06, other 0.05) | `make check-hold-lane`, `check-hold-top` on `6_final` |
+| core_clk skew in a lane | 80 ps | 32.4 ps SS, 19.7 ps FF (flow); 62 to 67 ps SS in the flat run | | `make check-clock-lane`, `make flat-timing` |
+| core_clk skew across the hierarchy | 100 ps | | flat: 177.6 ps SS, 132.0 ps TT, 104.9 ps FF (94.2 ps SS in the tree stage's estimate) | `make flat-timing`, `top-cts-11` |
+| core_clk insertion delay | at most 600 ps | 296.3 ps SS (flow) | flat: 653.8 ps SS, 489.6 ps TT, 396.0 ps FF | `make flat-timing` |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.519 of 3.865 mW) | 0.108 (2.219 of 20.555 mW) | `make idle-power` on `6_final` with TT SPEF |
+| SLVT share of cells | at most 25% | 0.69% | 2.05% | `make check-vt-lane`, `check-vt-top` |
+| starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.29% | 11.0% VDD, 8.3% VSS at the bump feed points (over 2.0%) | sign-off runs |
-| DRC, LVS | no class beyond a stock block's | clean | clean (DRC on 229 of 1,144 windows, as signoff draws them) | sign-off runs |
-| cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,018 placed | 31,648 synthesized, 31,965 placed | `lane-route-4`, `top-route-1` |
+| static IR drop | lane 1.0%, top 2.0% | 0.29% | 4.77% VDD, 2.86% VSS at the bump feed points | sign-off runs |
+| DRC, LVS | no class beyond a stock block's | clean | clean | sign-off runs |
+| cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,141 placed | 31,660 synthesized, 33,804 placed | `lane-route-7`, `top-route-3` |
 | outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um (core 509.65 x 214.92 um) | sign-off runs |
 
-The lane's hand-off core_clk latency, from its pin to its registers, is 187.7 to 247.6 ps at SS and 108.5 to 144.2 ps at FF (clock-tree paths of its timing views), with a skew of 54.1 ps among its registers at SS.
+The lane's hand-off core_clk latency, from its pin to its registers, is 187.4 to 227.0 ps at SS and 108.3 to 127.8 ps at FF (clock-tree paths of its timing views), with a skew of 32.4 ps among its registers at SS.
+
+## RTL freeze
+
+The RTL is frozen from this point. No miss that the runs show calls for an RTL change: the remaining ones are in the power grid, the clock trees and the last few picoseconds of repair. At freeze:
+
+| level | synthesized cells | placed cells | die | core | utilization |
+|---|---|---|---|---|---|
+| `lta_lane` | 20,663 | 23,141 | 56.70 x 111.24 um (6,307 um2) | 54.54 x 109.08 um (5,949 um2) | 53.9% at the floorplan, 64.5% placed |
+| `lta_top` | 31,660 (lanes and SRAMs as instances) | 33,804 | 511.81 x 217.08 um (111,104 um2) | 509.65 x 214.92 um (109,534 um2) | 51.9% at the floorplan (top cells, SRAMs and lanes) |
 
 ## Open
 
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
-- Lane: `scan_in[0]` and `scan_in[1]` have no port buffer (fixed in the flow, lane not yet rebuilt); the idle power ratio is 0.156 against 0.15.
-- Top: hold on the 264 lane inputs (-0.101 ns at FF), since the top counts their budget from the lane pin and the lane does not repair against its rx tree; shift-mode output hold and port skew (-0.655 ns), since scan_clk has no tree of its own and the trees differ by up to 0.8 ns in shift; unbuffered ports (the lane inputs, scan ports) and their slews; 89.7 ps clock slew on one sequencer leaf; -6 ps of setup on the core reset fan-out; core_clk skew across the hierarchy 115.8 ps at SS; static IR drop of 11.0% at the north band's macros, since the grid ends in M7 straps; flat timing could not annotate the sign-off parasitics.
-- Coverage is in CI from this landing on; RTL freeze is not declared, since the top's clock balance and the lane inputs' hold may still call for changes.
+- Top IR drop: 4.77% on VDD at the deskew SRAMs of the north band, which lies up to 40 um beyond the last VDD bump row, with M7 as the highest layer. The SRAMs' own M5 straps and the denser north band grid took it from 11.0%.
+- Top shift hold on the lanes' rx chains (-0.325 ns at SS): the lane's timing view is written in functional mode, so the top times the rx chains from the `rx_clk` ports at time 0 while in the layout they run on scan_clk through the top's tree. Sign-off accepts no source latency on a port, and a view with scan_clk arcs leaves the lane inputs unconstrained in the functional mode.
+- Top setup (-6 ps), hold (-4 ps at FF into an SRAM, -20 ps in shift), slews on one long scan link and 51 nets at SS, one trigger port register 51 ps from the mean: each small, for an ECO on the routed top.
+- Skew across the hierarchy and insertion at SS in the flat run: the top's column leaves spread 80 ps by themselves, and the trunk, the leaves and the balance pads together reach 654 ps at SS.
 
 ## Tools
 
