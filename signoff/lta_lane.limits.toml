@@ -36,3 +36,9 @@ macro_mw = { fakeregfile_64x64 = 3.0 }
 [[goal]]
 figure = "bench_lane_words_per_cycle"
 min = 1.0
+
+# OUTLINE
+# From the starting utilization of 54%, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 6340

@@ -130,3 +130,10 @@ min = 1.0
 [[goal]]
 figure = "bench_trace_records_per_cycle"
 min = 1.0
+
+# OUTLINE
+# From the starting utilization of 52% over top cells, SRAMs and lanes,
+# fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 111700
