@@ -1,8 +1,8 @@
-# Writes the top's IR feed points for signoff/lta_top.toml: one pad of
-# each rail on a 50 um grid, VSS offset from VDD by 25 um in x and y, and
-# three points on each M7 strap of the pad's rail under its 16 um opening.
+# Writes the top's IR feed points for signoff/lta_top.toml from the bump
+# map of flow/scripts/bump_map.tcl: three points on each M7 strap of the
+# bump's rail under its 16 um opening.
 # Usage: ODB=DATABASE OUTPUT=FILE openroad -exit -no_init scripts/bump_sources.tcl
-set pitch 50.0
+source [file join [file dirname [info script]] .. flow scripts bump_map.tcl]
 set pad 16.0
 set layer_name M7
 
@@ -30,26 +30,34 @@ proc strap_centres {net_name} {
   return $centres
 }
 
-set output [open $::env(OUTPUT) w]
-foreach {net offset} {VDD 0.0 VSS 25.0} {
-  set points {}
-  set straps [strap_centres $net]
-  for {set y [expr {$pitch / 2 + $offset}]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-    for {set x [expr {$pitch / 2 + $offset}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-      foreach strap $straps {
-        lassign $strap centre bottom top
-        if {abs($centre - $x) > $pad / 2} continue
-        foreach dy {-6.0 0.0 6.0} {
-          set point_y [expr {$y + $dy}]
-          if {$point_y <= $bottom || $point_y >= $top} continue
-          lappend points [format {["%s", %.3f, %.3f]} $layer_name $centre $point_y]
-        }
-      }
+set straps(VDD) [strap_centres VDD]
+set straps(VSS) [strap_centres VSS]
+set points(VDD) {}
+set points(VSS) {}
+set bumps(VDD) 0
+set bumps(VSS) 0
+foreach site [bump_sites $die_width $die_height] {
+  lassign $site x y net
+  incr bumps($net)
+  set found 0
+  foreach strap $straps($net) {
+    lassign $strap centre bottom top
+    if {abs($centre - $x) > $pad / 2} continue
+    foreach dy {-6.0 0.0 6.0} {
+      set point_y [expr {$y + $dy}]
+      if {$point_y <= $bottom || $point_y >= $top} continue
+      lappend points($net) [format {["%s", %.3f, %.3f]} $layer_name $centre $point_y]
+      set found 1
     }
   }
-  if {$points eq {}} {
-    error "no feed points found for $net"
+  if {!$found} {
+    error [format "no %s strap of %s under the bump at %.2f %.2f" $layer_name $net $x $y]
   }
-  puts $output "sources.$net = \[[join $points {, }]\]"
+}
+
+set output [open $::env(OUTPUT) w]
+foreach net {VDD VSS} {
+  puts "$net: $bumps($net) bumps, [llength $points($net)] feed points"
+  puts $output "sources.$net = \[[join $points($net) {, }]\]"
 }
 close $output

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 open_stage 2_floorplan
+set block [ord::get_db_block]
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -8,19 +9,30 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and M5/M6 straps in the north band, as in the lane.
-# Upright M7 straps span the whole core and land on the lanes' M6 straps.
-# The north band holds every SRAM and lies up to 40 um beyond the last VDD
-# bump row, and most of its drop was below M7, so M5 and M6 run at half
-# the lane's pitch and M6 is wider. Global routing used under 5% of M5
-# and M6 with the lane's pitch. M7 stays at 0.544 um, the widest in the
-# kit's width table.
+# Rails on M1 and M2, and M5/M6 straps as in the lane. Upright M7 straps
+# span the whole core and land on the lanes' M6 straps. M7 is the top's
+# highest layer and carries the current from the bumps to the north band,
+# which holds every SRAM, so it runs at six straps of each rail per bump
+# column and M6 at the widest width in the kit's table. Each bump column
+# has a VDD strap a quarter pitch left of its centre line and a VSS strap
+# a quarter pitch right of it, so both rails lie under every bump.
+source [file join [file dirname [info script]] bump_map.tcl]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+lassign [bump_lattice [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]] bump_width
+set m7_width 0.544
+set m7_pitch [expr {round($bump_width / 6.0 * 500) / 500.0}]
+set m7_first [expr {$bump_width / 2 - $m7_pitch / 4 - $m7_width / 2 - [$core xMin] / $dbu}]
+set m7_offset [expr {round(fmod($m7_first, $m7_pitch) * 1000) / 1000.0}]
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 2.7 -offset 0.449
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.385
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,11 +42,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # MACRO GRIDS
 # SRAM supply pins are M4 bars. One core M5 strap of each net across a
 # deskew buffer left it 4% below the cells around it, so every SRAM gets
-# M5 straps of its own at a fifth of the core pitch, as in the lane.
+# M5 straps of its own at a fifth of the core pitch. With the bumps over
+# the band, the SRAMs were still the worst points, the 32x46 most of all
+# (2 mW on 102 um2), and halving the M5 pitch over them took the top's
+# drop from 2.3% to 2.1% in a trial on the routed top.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64} \
   -orient {R0 MY} -halo [lrepeat 4 $macro_keepout]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
