@@ -137,7 +137,7 @@ place-top: floorplan-top
 
 # From the tree on, the top reads the routed lane's views. Hold is
 # repaired at the slow and the fast corner in one session.
-TOP_CTS := $(COMMON) flow/scripts/reports.tcl flow/scripts/cts_top.tcl flow/lta_top/settings.tcl
+TOP_CTS := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/cts_top.tcl flow/lta_top/settings.tcl
 TOP_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_top/settings.tcl
 TOP_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_top/settings.tcl
 LANE_VIEW_DIR ?= $(LANE_DIR)/final
@@ -147,7 +147,7 @@ TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
   BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
   SDC=constraints/lta_top.flow.sdc
 
-.PHONY: cts-top route-top finish-top check-clock-top
+.PHONY: cts-top route-top eco-top finish-top check-clock-top
 
 cts-top: place-top views-lane
 	$(STAGE) $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/logs/6_1_cts.log \
@@ -168,11 +168,27 @@ check-clock-top: cts-top
 	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(TOP_DIR)/logs/check_clock.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(TOP_DIR)/logs/check_clock.log; exit $$status
 
+# ECO on the routed top, on extracted wires: the clock balance, then
+# slews, setup and hold in the functional mode, then hold in shift.
+TOP_ECO := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/eco.tcl flow/lta_top/settings.tcl
+
+eco-top: route-top
+	$(STAGE) $(TOP_DIR)/6_3_eco_clock.odb $(TOP_DIR)/logs/6_3_eco_clock.log \
+	  $(TOP_DIR)/6_2_route.odb $(TOP_ECO) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" ECO_MODE=clock $(RUN_OPENROAD) flow/scripts/eco.tcl
+	$(STAGE) $(TOP_DIR)/6_3_eco_func.odb $(TOP_DIR)/logs/6_3_eco_func.log \
+	  $(TOP_DIR)/6_3_eco_clock.odb $(TOP_ECO) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" ECO_MODE=func $(RUN_OPENROAD) flow/scripts/eco.tcl
+	$(STAGE) $(TOP_DIR)/6_3_eco.odb $(TOP_DIR)/logs/6_3_eco.log \
+	  $(TOP_DIR)/6_3_eco_func.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=shift \
+	  $(RUN_OPENROAD) flow/scripts/eco.tcl
+
 # The lane's layout goes into the top's GDS.
-finish-top: route-top finish-lane
+finish-top: eco-top finish-lane
 	$(STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/logs/6_final.log \
-	  $(TOP_DIR)/6_2_route.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
-	  env $(TOP_LATE_ENV) BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
+	  $(TOP_DIR)/6_3_eco.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) SOURCE_STAGE=6_3_eco BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
 
 # CHECKS
 # The flow checks (constraints that match nothing, unconstrained endpoints,

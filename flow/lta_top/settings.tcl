@@ -33,8 +33,13 @@ set macro_clock_sides {
 }
 
 # HOLD REPAIR
+# The HB delay cells serve hold repair only. The lane was closed with them
+# free at every repair.
+set delay_cells_for_hold_only 1
 # Margin in ps over the flow's estimate, for extraction at sign-off.
 set hold_margin 10
+# The ECO stage times the extracted wires, as sign-off does.
+set eco_hold_margin 5
 
 # ROUTING
 set routing_adjustment 0.25

@@ -13,7 +13,7 @@ if {$view_stage eq "6_final"} {
 }
 open_stage $view_stage
 if {$view_stage eq "6_final"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires views_$corner
 } else {
   estimate_parasitics -placement
 }

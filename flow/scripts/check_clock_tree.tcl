@@ -1,15 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# Skew and insertion delay of each clock at every register, against the
-# limits in CLOCK_LIMITS (clock, skew in ps, insertion in ps). The arrival
-# at a register is the mean of its early and late latency, at each corner.
+# Skew and insertion delay of each clock at every flip-flop, against the
+# limits in CLOCK_LIMITS (clock, skew in ps, insertion in ps), as the
+# specification defines them (section Clocks): the latency of a flip-flop
+# is the mean of its early and late arrival at each corner. Clock gates,
+# SRAMs and the scan lockup latches are no sinks.
 set ::clock_tree_built 1
 open_stage $::env(CHECK_STAGE)
 if {$::env(CHECK_STAGE) eq "6_1_cts"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires check_clock
 }
 
 set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -22,6 +24,7 @@ foreach {clock max_skew max_insertion} $::env(CLOCK_LIMITS) {
   }
   set times {}
   dict for {pin corners} [dict get $arrivals $clock] {
+    if {[regexp {^(DLL|DHL)} [get_name [[$pin instance] cell]]]} continue
     dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
   }
   dict for {corner values} $times {

@@ -52,10 +52,21 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 # that reading them raised.
 # CELL USE
 # The platform bars the *xp* cells, which also holds back the HB delay
-# cells. Those are freed for hold repair.
+# cells. Those are freed for hold repair. Where delay_cells_for_hold_only
+# is set, they are freed for hold repair alone, because repair_design
+# otherwise takes them as fanout buffers (204 of them at the top, two in
+# series on one setup path).
 proc set_cell_use {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+  if {![info exists ::delay_cells_for_hold_only] || !$::delay_cells_for_hold_only} {
+    unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
+  }
+}
+
+proc repair_hold {args} {
   unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
+  repair_timing -hold {*}$args
+  set_cell_use
 }
 
 proc read_constraints {} {
@@ -70,6 +81,25 @@ proc open_stage {name} {
   read_constraints
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
+}
+
+# EXTRACTION
+# extract_parasitics alone leaves the timer on its earlier parasitics: the
+# lane's views read 36 ps less clock latency that way than sign-off's
+# parasitics give. The extracted wires are written out and read back, and
+# the cut layers get sign-off's resistances first, since the kit's
+# technology LEF gives them none.
+proc extract_wires {name} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::stage_dir/$name.spef
+  write_spef $spef
+  foreach lib_corner $::corners {
+    set corner_option [expr {[llength $::corners] > 1 ? [list -corner $lib_corner] : {}}]
+    read_spef {*}$corner_option $spef
+  }
 }
 
 proc save_stage {name} {

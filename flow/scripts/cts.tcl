@@ -107,7 +107,7 @@ repair_timing -setup -skip_last_gasp -max_utilization 75
 foreach port [$block getBTerms] {
   if {[$port getIoType] eq "INPUT"} { [$port getNet] setDoNotTouch 1 }
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 open_stage 5_place
 
 # The platform estimates clock wires at 51 ohm/um; the trees run on M5.
@@ -9,18 +10,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc microns {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # A clock buffer at a location (um), fed by input_net, that takes over
 # the given load pins on a net named after it. A netlist reader takes an
@@ -88,27 +77,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
-
-# The lane's own latency behind a clock pin, {min max} in ps, from the
-# clock tree paths of its view at a corner. A view from the placed lane
-# has ideal clocks and gives nothing.
-proc lane_tree_latency {corner {pin core_clk}} {
-  set lib [regsub {_SS\.lib$} [lindex $::env(BLOCK_LIBS) 0] _${corner}.lib]
-  set text [read [set file [open $lib]]]
-  close $file
-  if {![regexp [format {pin\("%s"\)(.*?)\n    \}} $pin] $text -> pin_text]} {
-    error "$lib has no $pin pin"
-  }
-  set found {}
-  foreach side {min max} {
-    if {![regexp "${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" $pin_text -> value]} {
-      error "$lib gives no ${side}_clock_tree_path at $pin"
-    }
-    lappend found $value
-  }
-  if {[lindex $found 0] == 0} { return {} }
-  return $found
-}
 
 # CORE_CLK TAPS
 # One tap over each lane's core_clk pin, on the lowest row of the north
@@ -454,14 +422,6 @@ foreach macro_clock $macro_clocks {
 }
 
 # CLOCK ARRIVAL AT TAPS AND LEAVES
-# Arrival is the mean of early and late latency, in ps, at each corner.
-proc pin_arrival {name {clock core_clk}} {
-  sta::worst_slack_cmd max
-  set pin [get_pins $name]
-  set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
-  return [dict map {corner time} $times {sta::time_sta_ui $time}]
-}
-
 proc report_taps {} {
   puts [format "%-4s %-30s %9s %9s" tap pin SS_ps FF_ps]
   set spread [dict create]
@@ -873,7 +833,7 @@ repair_timing -setup -skip_last_gasp -max_utilization 75
 foreach port [$block getBTerms] {
   if {[$port getIoType] eq "INPUT"} { [$port getNet] setDoNotTouch 1 }
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_hold -hold_margin $hold_margin -max_utilization 75
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set ::clock_tree_built 1
-open_stage 6_2_route
+open_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "6_2_route"}]
 
 # FILL
 # Plain fillers only: decaps placed after routing can break spacing to
@@ -29,7 +29,7 @@ write_verilog $stage_dir/6_final.v
 exec [file join [file dirname [info script]] stream_out.sh] $level $stage_dir >@ stdout 2>@ stderr
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires 6_final
 report_clock_trees
 report_stage_timing
 report_hold_cells

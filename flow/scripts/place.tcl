@@ -100,7 +100,7 @@ if {[llength $straight_nets] > 0} {
 # one as the smallest buffer, so they are barred while it runs.
 set_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
 buffer_ports -inputs -outputs
-unset_dont_use [get_lib_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}]
+set_cell_use
 if {[llength $straight_nets] > 0} {
   unset_dont_touch $straight_nets
 }

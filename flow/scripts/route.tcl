@@ -32,7 +32,7 @@ if {$level eq "lta_top"} {
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 }
 repair_timing -setup -skip_last_gasp -max_utilization 75
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_hold -hold_margin $hold_margin -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/6_2_congestion_repair.rpt

@@ -1,0 +1,303 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# The routed database is repaired on the wires as extracted, with the
+# extraction rules and via resistances of sign-off, at the slow and fast
+# corner. Unchanged cells keep their places, and only the nets whose pins
+# change are routed again. Three sessions follow each other: the clock
+# balance, then slews, setup and hold in the functional mode, then hold
+# in shift with the shift constraints, which routes what all three
+# changed. Each session reads the constraints afresh, because the port
+# budgets count from the clock's mean arrival.
+set ::clock_tree_built 1
+set eco_mode $::env(ECO_MODE)
+set stages {clock {6_2_route 6_3_eco_clock} func {6_3_eco_clock 6_3_eco_func} shift {6_3_eco_func 6_3_eco}}
+lassign [dict get $stages $eco_mode] source_stage target_stage
+open_stage $source_stage
+set block [ord::get_db_block]
+file mkdir $stage_dir/reports
+
+# PARASITICS
+extract_wires eco_$eco_mode
+report_stage_timing
+report_hold_cells
+
+# Cells on the database before the repair, with their masters, and the
+# nets whose pins the repair moves.
+set touched_nets [dict create]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK BRANCHES
+# The tree stage balances its leaves on estimated wires, which put them
+# 125 ps apart once extracted (flat timing, top-route-3), while each leaf
+# by itself spread less than 36 ps. A branch is what hangs below the
+# trunk: a column or module clock gate, an ungated tap buffer or a lane
+# pin. Its latency is measured on the extracted wires, and a lane counts
+# with the clock tree paths of its view.
+set lane_tree [lane_tree_latency SS]
+set lane_middle [expr {([lindex $lane_tree 0] + [lindex $lane_tree 1]) / 2.0}]
+
+proc is_flop {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+# Flip-flops behind a clock net, through buffers, inverters and gates.
+proc flops_behind {net} {
+  set flops {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[is_flop $inst]} {
+        lappend flops $inst
+        continue
+      }
+      foreach output {Y GCLK} {
+        set out [$inst findITerm $output]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Branches: {input_iterm flops}. The trunk is the port's mux, the drop,
+# the trunk buffers and the tree stage's pads.
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[$inst isBlock]} {
+        lappend branches [list $iterm {}]
+      } elseif {[regexp {^(u_core_clock_mux/|core_clk_drop|core_clk_trunk|core_clk_pad|core_clk_eco_pad|core_clk_lane_driver)} $name]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend branches [list $iterm [flops_behind [[$inst findITerm GCLK] getNet]]]
+      } elseif {[string match core_clk_free* $name]} {
+        lappend branches [list $iterm [flops_behind [[$inst findITerm Y] getNet]]]
+      } else {
+        error "unexpected load of the core_clk trunk: $name"
+      }
+    }
+  }
+  return $branches
+}
+
+# Mid-range of latency at SS behind each branch, in ps.
+proc branch_middles {branches} {
+  set latency [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners SS]]
+  }
+  set middles {}
+  foreach branch $branches {
+    lassign $branch iterm flops
+    if {[[$iterm getInst] isBlock]} {
+      lappend middles [expr {[dict get [pin_arrival [pin_name $iterm]] SS] + $::lane_middle}]
+      continue
+    }
+    set times [lmap flop $flops {dict get $latency [string map {\\ {}} "[$flop getName]/CLK"]}]
+    lappend middles [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  }
+  return $middles
+}
+
+proc report_branches {branches} {
+  set middles [branch_middles $branches]
+  foreach branch $branches middle $middles {
+    puts [format "  %-32s %5d flops  mid-range %.1f ps" [pin_name [lindex $branch 0]] [llength [lindex $branch 1]] $middle]
+  }
+  puts [format "Branch mid-ranges at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles]]
+  return $middles
+}
+
+# The tree stage's pads in front of a branch, nearest first: buffers
+# that drive nothing but the next pad or the branch.
+proc branch_pads {iterm} {
+  set pads {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^core_clk_(eco_)?pad} [$inst getName]]} break
+    if {[llength [$net getITerms]] != 2} break
+    lappend pads $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $pads
+}
+
+# A pad is taken out by joining its load to its input net.
+proc remove_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  dict set ::touched_nets [$input_net getName] $input_net
+}
+
+if {$eco_mode eq "clock"} {
+  # CLOCK BALANCE
+  # A lane pin on a shared trunk net gets a buffer of its own. Lane 0's
+  # pin hung on a trunk node with 14 other loads, at 102 ps of slew, which
+  # the view's clock paths do not depend on and which flat timing read as
+  # 18 ps more latency inside the lane.
+  set lane_drivers 0
+  set pad_count 0
+  foreach branch [clock_branches] {
+    set iterm [lindex $branch 0]
+    if {![[$iterm getInst] isBlock]} continue
+    set loads [llength [lsearch -all -inline -not [lmap other [[$iterm getNet] getITerms] {$other isOutputSignal}] 1]]
+    if {$loads > 1} {
+      lassign [centre $iterm] x y
+      insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $clock_root_buffer \
+        -buffer_name core_clk_lane_driver$lane_drivers -net_name core_clk_lane_driver_net$lane_drivers \
+        -location [list $x $y]
+      incr lane_drivers
+    }
+  }
+
+  # Every branch is brought to one target, by pads added in front of the
+  # early ones and the tree stage's pads taken out of the late ones. The
+  # target is the lowest that every branch can reach, which keeps the
+  # insertion delay down.
+  set branches [clock_branches]
+  set middles [report_branches $branches]
+  set step 21.0
+  set floors [lmap branch $branches middle $middles {
+    expr {$middle - [llength [branch_pads [lindex $branch 0]]] * $step}
+  }]
+  set target [tcl::mathfunc::max {*}$floors]
+  puts [format "Clock balance target at SS: %.1f ps" $target]
+  set removed 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach branch $branches middle $middles {
+      set iterm [lindex $branch 0]
+      set pads [expr {int(round(($target - $middle) / $step))}]
+      lassign [centre $iterm] x y
+      for {set index 0} {$index < $pads} {incr index} {
+        insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $clock_root_buffer \
+          -buffer_name core_clk_eco_pad$pad_count -net_name core_clk_eco_pad_net$pad_count \
+          -location [list $x $y]
+        incr pad_count
+        incr changed
+      }
+      foreach pad [lrange [branch_pads $iterm] 0 [expr {-$pads - 1}]] {
+        remove_pad $pad
+        incr removed
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    set middles [report_branches $branches]
+  }
+  puts "Clock balance pads removed: $removed"
+  puts "Clock balance pads: $pad_count"
+}
+
+if {$eco_mode eq "func"} {
+  # SLEW, SETUP AND HOLD
+  # Scan controls are constants in functional mode and hide their nets
+  # from repair, as at global route.
+  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+  repair_design -slew_margin 10 -max_utilization 80
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+  repair_timing -setup -skip_last_gasp -max_utilization 80
+}
+if {$eco_mode ne "clock"} {
+  repair_hold -hold_margin $eco_hold_margin -max_utilization 80
+}
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move.
+# A detailed route on the routed top takes as long as a first one, so the
+# nets that each session changes are routed once, by the last session.
+# Until then the timer sees them without wires.
+set changed_nets $touched_nets
+if {[file exists $stage_dir/$source_stage.nets]} {
+  set file [open $stage_dir/$source_stage.nets]
+  foreach name [read $file] {
+    dict set changed_nets $name 1
+  }
+  close $file
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed_nets] nets to route again"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+if {$eco_mode ne "shift"} {
+  set file [open $stage_dir/$target_stage.nets w]
+  puts $file [dict keys $changed_nets]
+  close $file
+  report_branches [clock_branches]
+  report_stage_timing
+  save_stage $target_stage
+  exit
+}
+
+# ROUTING
+global_route -start_incremental
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
+detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "some nets are left unrouted"
+}
+
+# CHECKS AND REPORTS
+extract_wires $target_stage
+report_branches [clock_branches]
+report_stage_timing
+report_hold_cells
+save_stage $target_stage
