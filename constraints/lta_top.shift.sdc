@@ -1,11 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# The lanes' views time each lane's rx_clk logic against its rx_clk pin,
-# which the lane's own mux replaces with scan_clk in shift mode. The
-# rx_clk ports are therefore timed as sources of scan_clk, so that the
-# lanes' rx_clk chains are timed in shift.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk_*}]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -36,6 +32,38 @@ if {[llength $scan_data_pins] > 0} {
 
 source [file join [file dirname [info script]] lta_top.common.sdc]
 
+# LANE RX CHAINS
+# In shift each lane's own mux clocks its rx_clk chain from the lane's
+# scan_clk pin, while the lane's view times that chain from its rx_clk
+# pin. Each rx_clk pin therefore carries a clock of scan_clk's period and
+# edges, whose source latency is scan_clk's arrival at the same lane's
+# scan_clk pin, early and late, at the corner being timed. The mux's own
+# AND gate inside the lane is not in this figure, and flat timing covers
+# it. In a flat netlist the lanes are no blocks, and scan_clk reaches the
+# rx_clk registers through the muxes themselves.
+set lane_cells [get_cells -quiet -filter "ref_name == lta_lane" *]
+if {[llength $lane_cells] > 0 && [get_property [lindex $lane_cells 0] is_hierarchical] == 0} {
+  foreach lane $lane_cells {
+    set name [get_name $lane]
+    regexp {(\d+)$} $name -> index
+    set rx_scan_clock scan_clk_rx_$index
+    create_clock -name $rx_scan_clock -period 10000 [get_pins $name/rx_clk]
+    set_clock_uncertainty -setup 300 [get_clocks $rx_scan_clock]
+    set_clock_uncertainty -hold 8 [get_clocks $rx_scan_clock]
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} continue
+    set_propagated_clock [get_clocks [list scan_clk $rx_scan_clock]]
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $name/scan_clk] vertices] 0]
+    set early [dict values [::clock_arrival::edges $vertex rise min]]
+    set late [dict values [::clock_arrival::edges $vertex rise max]]
+    if {![llength $early] || ![llength $late]} {
+      error "scan_clk does not reach $name/scan_clk"
+    }
+    set_clock_latency -source -early [sta::time_sta_ui [tcl::mathfunc::min {*}$early]] [get_clocks $rx_scan_clock]
+    set_clock_latency -source -late [sta::time_sta_ui [tcl::mathfunc::max {*}$late]] [get_clocks $rx_scan_clock]
+  }
+}
+
 set scan_reference [at_mean_arrival scan_clk]
 
 # SCAN PORTS, WEST EDGE
@@ -50,6 +78,10 @@ set_output_delay {*}$scan_reference -min 0 $scan_outputs
 # The tester drives and strobes every other pin on scan_clk during shift,
 # with the scan budget.
 set other_inputs [get_ports {rx_data_* rx_valid_* trace_ready arm_in apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# The lanes' muxes leave the rx_clk ports unused in shift.
+if {[llength [get_clocks -quiet scan_clk_rx_*]] > 0} {
+  set other_inputs [concat $other_inputs [get_ports rx_clk_*]]
+}
 set other_outputs [get_ports {trace_data[*] trace_valid trig_out apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$scan_reference -max 3000 $other_inputs
 set_input_delay {*}$scan_reference -min 0 $other_inputs

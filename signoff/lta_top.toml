@@ -20,6 +20,16 @@ sdc = ["constraints/lta_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lta_top.shift.sdc"]
 
+# SHIFT CLOCKS OF THE LANES' RX CHAINS
+# In shift each lane's rx_clk pin carries scan_clk through the lane's own
+# mux, as a clock of its own at that pin (constraints, section LANE RX
+# CHAINS), with scan_clk's period and uncertainty.
+[[timing.clock]]
+name = "scan_clk_rx_*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # PORT BUDGETS
 # Drivers and loads for the ports that the specification's entries leave
 # out (clocks, resets, scan and test pins).
@@ -37,6 +47,11 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "rx_valid_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rx_clk_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
