@@ -23,9 +23,11 @@ What is seen at the ports and in the registers is given in Isaac-LTA interface a
    * - top
      - ``lta_top``
      - 1
-     - 16,000 of its own
+     - 32,000 of its own
      - 32,000
      - four 32x46, two 256x64, two 128x64
+
+The top was first planned at 16,000 cells of its own and synthesized to 31,660 (``top-route-3``), because the formatter's 128-bit records, its holding registers and the trace read stage take about 13,700 cells. Nothing was cut or added to meet the estimate, and the planned size is now 32,000 cells. The floorplan and hold-buffer estimates below were worked out with 16,000.
 
 The lane is hardened once and placed from the same views eight times, with no parameter override. The parameter that moves size most is ``NUM_FILTERS`` in ``lta_pkg`` (8 planned, 4 to 12 accepted). It is set once after the first synthesis, to the value that brings the lane nearest 24,000 cells. Throughput does not depend on it, and the lane tag and the sequencer entries have room for 12 filters.
 
@@ -334,8 +336,9 @@ core_clk tree
 
 The top's core_clk tree is a designed trunk from the port at the north edge centre to nine taps of equal latency, one above each lane's clock pin and one at the west end. Each lane's core_clk pin hangs on its tap, and the top registers in the same column hang on a copy of the top root gate at that tap. Top and lane registers therefore see the same trunk, and the skew across the hierarchy is set by the two leaf trees rather than by distance.
 
-- Insertion delay must be at most 600 ps at any core_clk register. We plan the trunk (port, scan mux, trunk buffers to the tap) at up to 250 ps and each leaf tree (root gate and the tree below it) at up to 200 ps, so 450 ps. The remaining 150 ps covers the 5% late derate (22.5 ps at 450 ps) and any lengthening of the lane taps.
+- Insertion delay must be at most 600 ps at any core_clk register. We plan the trunk (port, scan mux, trunk buffers to the tap) at up to 250 ps and each leaf tree (root gate and the tree below it) at up to 200 ps, so 450 ps. The remaining 150 ps covers the corners and any lengthening of the lane taps.
 - Skew must be at most 80 ps within a lane and 100 ps across the hierarchy. We plan each leaf tree with a spread of at most 50 ps, the nine taps within 15 ps of each other, and the mean leaf latency of a lane and of a top column within 15 ps of each other (the boundary skew at FF). The worst pair across the hierarchy is then 15 + 15 + 50 = 80 ps, and a pair within a lane is at most 50 ps.
+- The latency of a flip-flop is the arrival of the clock's rising edge at its clock pin, counted from the clock port's edge at one corner, on extracted wires, and taken midway between its early and its late arrival. Skew is the spread of latency over a group of flip-flops (a lane, or the whole hierarchy), and insertion delay is the largest latency. The 5% derates widen early and late arrival equally, so the midway figure is the arrival without them. We use it because the derates are margins that the timer adds to every path check, while the neighbours match the tree's own latency, and one figure serves both skew and insertion. Clock gates, SRAM clock pins and the scan lockup latches are not counted. A lockup latch launches and captures no functional data and is clocked on the falling edge, and its shift paths are checked by the timer. The flow's clock check and the flat timing check use this definition.
 - The lane's core_clk latency is a hand-off figure of the lane, stated with its tolerance. If the levels must be matched, the lane taps are lengthened and the top is left alone.
 - Registers at a port sit on one leaf of their clock, so that they arrive near the clock's mean arrival, against which sign-off counts the port budgets.
 

@@ -84,6 +84,13 @@ read_all_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# A clock gate whose test enable is held at 1 passes no rising edge in
+# this timer, which would leave every gated register untimed in shift.
+# test_mode is freed: the functional clock ports stay held at 0, so the
+# muxes still pass scan_clk alone.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
@@ -192,16 +199,18 @@ foreach {check side} {setup max hold min} {
 }
 
 # CLOCK TREE ACROSS THE HIERARCHY
-# The arrival at each register is the mean of its early and late latency,
-# as in the port budgets, and skew is the spread of that mean. Insertion
-# delay is the late latency, derate included. Clock gates and the SRAMs
-# are no sinks.
+# Latency, skew and insertion delay as the specification defines them
+# (section Clocks): a flip-flop's latency is the mean of its early and
+# late arrival, skew is the spread of latency in a group, and insertion
+# delay is the largest latency. Clock gates, SRAMs and the scan lockup
+# latches are no sinks.
 if {$mode eq "func"} {
   lassign $::env(CLOCK_LIMITS) clock lane_skew_limit hierarchy_skew_limit insertion_limit
   sta::worst_slack_cmd max
   set groups {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[get_name [[$pin instance] cell]] in $srams} continue
+    set cell_name [get_name [[$pin instance] cell]]
+    if {$cell_name in $srams || [regexp {^(DLL|DHL)} $cell_name]} continue
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
@@ -218,7 +227,7 @@ if {$mode eq "func"} {
     set late [tcl::mathfunc::max {*}$late]
     set name [get_full_name $pin]
     set group [expr {[regexp {^(u_lane\d+)/} $name -> lane] ? $lane : "top"}]
-    dict lappend groups $group [list $early $late [expr {($early + $late) / 2.0}]]
+    dict lappend groups $group [list $early $late [expr {($early + $late) / 2.0}] $name]
   }
 
   if {![dict size $groups]} {
@@ -241,6 +250,26 @@ if {$mode eq "func"} {
         $early_min $late_max $mean_min $mean_max [expr {$mean_max - $mean_min}]]
     }
 
+    if {[info exists ::env(LATENCY_FILE)]} {
+      set latency_file [open $::env(LATENCY_FILE) w]
+      dict for {group rows} $groups {
+        foreach row $rows {
+          lassign $row early late mean name
+          set cell [get_name [[get_cells -of_objects [get_pins $name]] liberty_cell]]
+          puts $latency_file [format "%s %.1f %.1f %.1f %s %s" $group $early $late $mean $cell $name]
+        }
+      }
+      close $latency_file
+    }
+
+    # Earliest and latest register of each group
+    foreach group [lsort -dictionary [dict keys $groups]] {
+      set rows [lsort -real -index 2 [dict get $groups $group]]
+      foreach {label row} [list earliest [lindex $rows 0] latest [lindex $rows end]] {
+        puts [format "%-8s %-8s %9.1f %s" $group $label [lindex $row 2] [lindex $row 3]]
+      }
+    }
+
     set reached [llength [lsearch -all -regexp [dict keys $groups] {^u_lane}]]
     if {$reached != [llength $lanes]} {
       puts "FAIL $clock $corner: reaches the registers of $reached of [llength $lanes] lanes"
@@ -258,7 +287,7 @@ if {$mode eq "func"} {
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%s %s skew across the hierarchy %s: %.1f ps over %d registers (limit %s)" \
       $verdict $clock $corner $spread [llength $all] $hierarchy_skew_limit]
-    set insertion [tcl::mathfunc::max {*}[lmap row $all { lindex $row 1 }]]
+    set insertion [tcl::mathfunc::max {*}$means]
     set verdict [expr {$insertion <= $insertion_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%s %s insertion %s: %.1f ps at the latest register (limit %s)" \
