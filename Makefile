@@ -12,6 +12,7 @@ help:
 	@echo "make bench         testbench on the RTL in Verilator"
 	@echo "make model-cases   regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from RTL to GDS, then the sign-off runs"
+	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 
 # VERIFICATION
 bench:
@@ -33,6 +34,7 @@ ci:
 	scripts/ci.sh
 
 -include flow/flow.mk
+include flow/handoff.mk
 
 # LAYOUT PICTURE
 # Committed as doc/lta_top_final.png; drawn from the routed top as built.
@@ -56,7 +58,8 @@ FINAL_SETTINGS := SCAN_LANE_ODB=$(FINAL_LANE_ODB) SCAN_TOP_ODB=$(FINAL_TOP_ODB) 
 OWN_CHECKS := reset-sim reset-sim-fault reset-sim-gate scan-sim-lane scan-sim-top scan-sim-fault \
   check-clock-lane check-clock-case check-hold-lane check-hold-top check-hold-case \
   check-vt-lane check-vt-top check-vt-case check-top-outline check-top-outline-case \
-  flat-timing flat-timing-case idle-power idle-power-fault prove-scan-select prove-scan-select-case
+  flat-timing flat-timing-case idle-power idle-power-fault prove-scan-select prove-scan-select-case \
+  check-reset-tree check-reset-tree-case
 
 .PHONY: signoff own-checks
 
@@ -65,6 +68,7 @@ signoff: views-lane finish-top
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) || status=1; \
 	done; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -101,8 +101,8 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - A raw reset whose synchronizer output falls asynchronously drives the synchronous-reset logic of a running domain. If presetn falls near a core_clk edge while a lane write is presented, the request flop sees the reset one cycle after the address and data flops, and the lane takes a write with a cleared address. The lane's registers are not reset by presetn and keep the wrong value. RTL simulation, crossing checks and timing see nothing.
      - high
      - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
-     - bench run ``resets``; gate-level simulation from random starts
-     - bench passes; sign-off gatesim from random starts passes at both levels
+     - bench run ``resets``; a trace of every reset synchronizer in the final netlists and the slack from its second retiming flop to the flops it resets, with sign-off parasitics at SS and FF (``make check-reset-tree``). Gate-level simulation does not cover it, because its cells have no delay and the asynchronous fall reaches every flop at the same edge with or without the fix.
+     - bench passes; make check-reset-tree passes on lane-route-7 and top-route-3 for all 10 synchronizers (4 in the lane, 6 at the top). The asynchronous stage reaches only status synchronizers, clock-gate enables, ports and the crossing flops that it holds in reset together with retime2 (99 in the lane, 1 at the top). Worst slack on the fan-out is +70.1 ps setup at SS and +33.3 ps hold at FF in the lane, and +19.6 ps setup at SS and +46.1 ps hold at FF at the top.
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
@@ -115,3 +115,55 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - The top column gates stay open for 31 cycles after the last activity, longer than the path from a lane output to the trace FIFO write. The counter is on the ungated branch.
      - bench run ``idle`` after traffic ends on a single lane
      - passes in bench run ``idle`` (which fails when the hold is cut to 4 cycles)
+
+Closure and hand-off review
+---------------------------
+
+The closure and hand-off plan was reviewed against the requirements and the project as it stood at commit 3847df6. Five faults and one wrong figure were shown, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 32 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The top's balance pads are sized to the lane's hand-off latency of 187 to 227 ps at SS. One pad moves a lane by about 20 ps, and the last lane rebuild moved the lane's insertion by 31 ps. A lane rebuilt, or its scan mux moved, after the top's closure work has started in parallel leaves the top balanced to a stale lane. The grid, stitching and tree changes of separate top runs cannot be merged.
+     - high
+     - Faults are diagnosed on the routed databases first. The lane is rebuilt once with all its changes and signed off, then the top is rebuilt once with every change, and the ECO stage comes last.
+     - lane sign-off on the rebuilt lane, then one top rebuild on that lane's views and the top's sign-off (``make signoff``)
+     - planned
+   * - C2
+     - With one functional view per corner, the chain ports of each level are timed against functional clocks, which are stopped in shift. In shift every branch runs on scan_clk, padded to about 500 ps at SS. The lane's functional view already left 8 chain ports unconstrained and gave the top's shift hold miss of -0.325 ns.
+     - high
+     - Hand-off Liberty for each corner in both modes, or a note that shift is timed flat at the level above. Each view is compared with the flat run at the chain ports.
+     - ``make handoff`` and ``make handoff-compare``
+     - planned
+   * - C3
+     - A timing ECO with its own sign-off configuration leaves ``lta_top`` judging the database from before the ECO. An ECO run without limits judges none of its own nets.
+     - medium
+     - The timing ECO is the flow's last stage before the final database. It leaves the clock tree and the unchanged cells in place, and the top's own sign-off judges its result.
+     - the top's sign-off on the final database written by the ECO stage
+     - planned
+   * - C4
+     - Estimates at placement and global route differed from the extracted figures by more than the misses. Skew across the hierarchy was 94 ps in the tree stage's estimate against 178 ps extracted, and slews passed at global route that fail at sign-off. The two clock scripts also define insertion differently (mean of early and late against late with derate), which differ by about 30 ps at 600 ps.
+     - medium
+     - Clock and timing fixes are judged by flat timing on the routed databases and by sign-off parasitics. Skew and insertion are defined once in the specification, and both scripts use that definition.
+     - ``make flat-timing`` on the routed databases with sign-off parasitics; ``make check-clock-lane`` and ``check-clock-top``
+     - planned
+   * - C5
+     - R15 was listed as covered by gate-level simulation, whose cells have no delay, so it passes with or without the fix.
+     - medium
+     - A trace of every reset synchronizer in the final netlists and the sign-off slack on its fan-out (R15).
+     - ``make check-reset-tree``
+     - passes on lane-route-7 and top-route-3 (R15)
+   * - C6
+     - The top's cell limit was to move from 32,000 to 64,000. Sign-off reads that figure as the planned size and allows 1.5 times it, so 32,000 already allows 48,000 logic cells against 31,660 synthesized.
+     - low
+     - The limit stays at 32,000. The planned size is corrected to 32,000 in the specification only.
+     - the specification's levels table; the size check of the top's sign-off
+     - table corrected; the size check reads 26,563 logic cells against at most 48,000, with 32,000 planned (top-signoff-2)

@@ -196,3 +196,69 @@ prove-scan-select-case:
 	scripts/prove_scan_select.sh 0 D > build/checks/scan_select_case.log 2>&1; \
 	  status=$$?; tail -n 2 build/checks/scan_select_case.log; \
 	  test $$status -eq 1 && grep -q "^SCAN SELECT PROOF FAILED$$" build/checks/scan_select_case.log
+
+# RESET TREE
+# Each level's final netlist alone with its sign-off parasitics, the top
+# with its lanes as their views. Every reset synchronizer is checked by
+# structure, and the slack from its second retiming flop to the flops and
+# clock gates it resets must not be negative.
+.PHONY: check-reset-tree check-reset-tree-case
+
+RESET_CORNERS ?= SS FF
+RESET_LANE_NETLIST ?= build/signoff/lta_lane/layout/final.v
+RESET_TOP_NETLIST ?= build/signoff/lta_top/layout/final.v
+RESET_LANE_PARASITICS ?= build/signoff/lta_lane/parasitics
+RESET_TOP_PARASITICS ?= build/signoff/lta_top/parasitics
+RESET_LANE_VIEWS ?= build/lta_lane/final
+RESET_LINES := ^(PASS|FAIL|RESET TREE)
+
+reset_session = env FLOW_HOME=$(FLOW_HOME) LEVEL=$(1) CORNER=$(2) NETLIST=$(3) SPEF=$(4)/$(2).spef \
+  SDC=constraints/$(1).func.sdc LANE_VIEWS=$(RESET_LANE_VIEWS) $(5) \
+  sta -no_init -exit -threads 4 scripts/check_reset_tree.tcl
+
+check-reset-tree:
+	mkdir -p $(CHECK_LOGS)
+	failed=0; \
+	for corner in $(RESET_CORNERS); do \
+	  for level in lta_lane lta_top; do \
+	    if [ $$level = lta_lane ]; then \
+	      netlist=$(RESET_LANE_NETLIST); parasitics=$(RESET_LANE_PARASITICS); \
+	    else \
+	      netlist=$(RESET_TOP_NETLIST); parasitics=$(RESET_TOP_PARASITICS); \
+	    fi; \
+	    log=$(CHECK_LOGS)/reset_tree_$${level}_$${corner}.log; \
+	    $(call reset_session,$$level,$$corner,$$netlist,$$parasitics) > $$log 2>&1; \
+	    status=$$?; grep -E "$(RESET_LINES)" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^RESET TREE PASSED: $$level $$corner$$" $$log; then \
+	      echo "FAIL reset tree $$level $$corner, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESET TREE CHECK PASSED"; else echo "RESET TREE CHECK FAILED"; exit 1; fi
+
+# A copy of the lane's netlist in which the first two AND gates on the rx
+# domain's reset net take it from retime1 and from stage2 instead must fail
+# that synchronizer on both counts. A slack limit of 1 ns on the lane as
+# it is must fail the slack of its core_clk domain.
+RESET_CASE_NETLIST := $(CHECK_LOGS)/reset_tree_case.v
+RESET_CASE_GATE := \( AND2[^ ]* [^ ]*  *(\.A(\)rx_domain_rst_n)
+
+check-reset-tree-case:
+	mkdir -p $(CHECK_LOGS)
+	sed -e '0,\|^$(RESET_CASE_GATE)|s||\1\\u_rx_reset/retime1 )|' \
+	  -e '0,\|^$(RESET_CASE_GATE)|s||\1\\u_rx_reset/stage2 )|' \
+	  $(RESET_LANE_NETLIST) > $(RESET_CASE_NETLIST)
+	test $$(diff $(RESET_LANE_NETLIST) $(RESET_CASE_NETLIST) | grep -c '^>') -eq 2
+	$(call reset_session,lta_lane,SS,$(RESET_CASE_NETLIST),$(RESET_LANE_PARASITICS)) \
+	  > $(CHECK_LOGS)/reset_tree_case.log 2>&1; \
+	  status=$$?; grep -E "$(RESET_LINES)" $(CHECK_LOGS)/reset_tree_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL u_rx_reset: .*retime1 reaches 1 pins besides retime2" $(CHECK_LOGS)/reset_tree_case.log && \
+	  grep -q "^FAIL u_rx_reset: .*asynchronous stage reaches 1 pins outside the status logic" $(CHECK_LOGS)/reset_tree_case.log && \
+	  grep -q "^RESET TREE FAILED: lta_lane SS$$" $(CHECK_LOGS)/reset_tree_case.log
+	$(call reset_session,lta_lane,FF,$(RESET_LANE_NETLIST),$(RESET_LANE_PARASITICS),SLACK_LIMIT=1000) \
+	  > $(CHECK_LOGS)/reset_tree_limit_case.log 2>&1; \
+	  status=$$?; grep -E "$(RESET_LINES)" $(CHECK_LOGS)/reset_tree_limit_case.log; \
+	  test $$status -eq 1 && \
+	  grep -q "^FAIL slack u_core_reset FF: .*setup slack .* below 1000" $(CHECK_LOGS)/reset_tree_limit_case.log && \
+	  grep -q "^RESET TREE FAILED: lta_lane FF$$" $(CHECK_LOGS)/reset_tree_limit_case.log
