@@ -47,7 +47,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - ``rx_rst_n_2`` alone in mid-traffic drops the elastic-buffer write pointer from Gray 0001111 to 0, four bits at once. The unreset reader sees a mixed value and replays about 113 unwritten entries with random flags. ``core_rst_n`` alone replays words and ``trace_rst_n`` alone resends records.
      - high
      - Every two-sided crossing is reset from both domains through the AND of both raw resets. Ports stay closed until both sides are out of reset, and a reader treats its buffer as empty while the writer is in reset.
-     - bench run ``resets`` (each reset alone in mid-traffic, access in the first cycle after each release)
+     - bench run ``resets``: ``rx_rst_n_3``, ``_1``, ``_0`` and ``_2`` in turn, ``core_rst_n``, ``trace_rst_n`` and ``presetn``, each alone in mid-traffic, with a lane word, an arm, a trace transfer or an APB setup in the first cycle after each release, checked against the model; lanes 4 to 7 are not reset in mid-traffic
      - passes
    * - R7
      - At power-up with no link the root gates close from the first reset edge, so synchronous-reset registers see no clock in reset. ``trig_out`` and the formatter write pointer keep power-up values and give a false trigger and random records.
@@ -113,8 +113,8 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - With the sequencer disarmed and one lane active, the lane's last ordered set leaves the elastic buffer as the lane turns idle. The top enable falls while the word is still in deskew, link state or the formatter, and its record waits until a later wake-up with a late timestamp.
      - medium
      - The top column gates stay open for 31 cycles after the last activity, longer than the path from a lane output to the trace FIFO write. The counter is on the ungated branch.
-     - bench run ``idle`` after traffic ends on a single lane
-     - passes in bench run ``idle`` (which fails when the hold is cut to 4 cycles)
+     - first part of bench run ``idle``: one lane ends on a TS2 ordered set with the sequencer disarmed, and its records must reach the trace port with their own timestamps (TS2 record 120 to 124 cycles after the previous ordered set, the link's DOWN record 1 to 41 cycles after TS2)
+     - passes; fails with a hold-off of 5 cycles or less, and cannot tell 8 from 31 at the ports, because the longest path from a lane to the trace FIFO is shorter than 8 cycles
 
 Closure and hand-off review
 ---------------------------

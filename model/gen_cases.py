@@ -404,15 +404,18 @@ def steer_parity(blocks, positions, target):
 
 
 def cut_words(run, lane, result):
-    """An rx reset loses the words behind it; the last few before it may or may not arrive."""
-    for start, stop, margin in run.cuts.get(lane, []):
+    """An rx reset loses the words behind it; the last few before it may or may not arrive. A reset that ends on
+    the first word of a segment at which its pair restarts leaves the pairing after it as the model has it."""
+    for cut in run.cuts.get(lane, []):
+        start, stop, margin = cut[:3]
+        realigned = len(cut) > 3 and cut[3]
         kept = []
         for word in result.words:
             if start <= word.rx_cycle < stop:
                 continue
             if start - margin <= word.rx_cycle < start:
                 word.optional = True
-            if word.rx_cycle >= stop:
+            if word.rx_cycle >= stop and not realigned:
                 word.after_cut = True
             kept.append(word)
         result.words = kept
@@ -881,9 +884,10 @@ def run_workload():
 
 def run_idle():
     """One lane trains and goes idle with the sequencer disarmed, and its last records must leave before the top
-    gates close. Then every lane is in electrical idle with rx_clk running, no APB traffic and nothing on the
-    outputs. Then core_clk stops while the lane streams again, which overflows its elastic buffer, and last an
-    rx reset among ordered sets turns the lane idle while its words are still on their way to the trace FIFO."""
+    gates close, stamped when they were made. Then every lane is in electrical idle with rx_clk running, no APB
+    traffic and nothing on the outputs. Then core_clk stops while the lane streams again, which overflows its
+    elastic buffer, and last an rx reset among ordered sets turns the lane idle while its words are still on
+    their way to the trace FIFO."""
     run = Run("idle", 3, 20, 120, seed=12, lanes=[0])
     run.start[0] = 300.0
     match_all = m.Filter(True, 0b0001, False, False, 0, 0)
@@ -934,9 +938,21 @@ def run_idle():
     run.write(filter_addr(0, 0, HITS), 0)
     run.guard_gap(0, 40)
 
-    # tail and idle
+    # A lone lane ends on an ordered set with the sequencer disarmed. Its records must reach the port before the
+    # top gates close. The ordered set is stamped at the spacing it had from the one before at the pins, and
+    # the link's fall to DOWN at most 8 cycles later than the lane's idle entry at the pins.
+    words = segment_words(run, 0, 1)
+    last_os = [w for w in words if w.os_code][-1]
+    other_os = [w for w in words if w.os_code and w.word & 0xFF == OTHER_OS][-1]
+    down_time, down_new, down_old, _ = [c for c in m.follow_link(link_events(run, 0, run.results[0][1]), [])
+                                        if c[3] == 1][-1]
+    last_time = word_time_ns(run, 0, last_os.rx_cycle)
+    spacing = (last_time - word_time_ns(run, 0, other_os.rx_cycle)) / (CORE_PS / 1000.0)
+    down_after = (down_time - last_time) / (CORE_PS / 1000.0)
     run.wait_gap(1, 200)
     run.act("records_so_far %d" % tail_count(run))
+
+    # full idle
     run.act("idle_window 1")
     run.act("wait_ns 1500")
     run.act("idle_window 0")
@@ -951,6 +967,13 @@ def run_idle():
     run.read(LINK_STATE, 0)
     run.read(DESKEW_STATUS, 0)
     run.act("check_quiet")
+
+    # The stamps are judged after these reads have woken the top, so that a record held back until then shows
+    # its late stamp.
+    run.act("stamp_step 2 0 %018x 2 0 %018x %d %d" % (m.os_payload(other_os), m.os_payload(last_os),
+                                                       round(spacing) - 2, round(spacing) + 2))
+    run.act("stamp_step 2 0 %018x 3 0 %018x 1 %d" % (m.os_payload(last_os), down_new | (down_old << 4),
+                                                      round(down_after) + 8))
 
     # An access with core_clk stopped ends with an error, and one behind it at once.
     run.act("@wait_word 0 2 %d" % stop_word)
@@ -1527,15 +1550,34 @@ def run_gen2():
     return run
 
 
+def first_word_after_gap(run, lane, number):
+    """rx cycle of the first valid word after idle gap number."""
+    cycles = run.results[lane][0].cycles
+    cycle = gap_cycle(run.results[lane][0], number)
+    while not cycles[cycle][0]:
+        cycle += 1
+    return cycle
+
+
+def link_state_at(run, pair, since_ns, time_ns):
+    """State of a link direction at a time, from the changes after since_ns (a core reset's end)."""
+    a, b = 2 * pair, 2 * pair + 1
+    events = [[e for e in link_events(run, lane, run.results[lane][1]) if since_ns <= e[0] < time_ns]
+              for lane in (a, b)]
+    changes = m.follow_link(events[0], events[1])
+    return changes[-1][1] if changes else m.LINK_DOWN
+
+
 def run_resets():
-    """Each reset alone in mid-traffic, each followed by an access in its first cycle."""
-    run = Run("resets", 3, 40, 600, seed=20, lanes=[0, 1, 2, 3])
+    """Each reset alone in mid-traffic, each followed by an access in its first cycle. Every streaming lane takes
+    an rx reset in turn, released so that the first word of its next segment is the first it samples."""
+    run = Run("resets", 3, 40, 650, seed=20, lanes=[0, 1, 2, 3])
     config_of = lambda lane: lane_config(run, {0: capture_filter(), 1: pattern_filter()})
-    run.set_config(run.active, [0, 1, 2, 3], config_of)
-    run.record_enables = {1: 0xF, 2: 0xF, 3: 0xF}
-    run.epoch_of_segment = {1: 1, 2: 1, 3: 2}
+    run.set_config(run.active, [0, 1, 2, 3, 4], config_of)
+    run.record_enables = {1: 0xF, 2: 0xF, 3: 0xF, 4: 0xF}
+    run.epoch_of_segment = {1: 1, 2: 1, 3: 2, 4: 2}
     run.deskew = {0: True, 1: True}
-    run.restart = {1: [2]}
+    run.restart = {0: [3, 4], 1: [2, 4]}
 
     start_streams(run, gap=300)
     begin_body(run, 1)
@@ -1552,29 +1594,64 @@ def run_resets():
     training(run, 3)
     content(run, 3, 100, other_every=20, skp_every=36, capture_rate=12)
     end_body(run, 3)
+    # Pair 1 streams zeros for 32 blocks more than pair 0 here, so that the rx resets of lanes 0 and 2 in these
+    # zeros follow one another.
+    zeros_region(run, 3, 32, 60, lanes=[0, 1])
+    zeros_region(run, 3, 64, 60, lanes=[2, 3])
+    begin_body(run, 4)
+    training(run, 4)
+    content(run, 4, 24, other_every=20, skp_every=36, capture_rate=12)
+    end_body(run, 4)
     finish(run)
 
     def word_cycle(lane, segment, position):
         return segment_words(run, lane, segment)[position].rx_cycle
 
-    # rx reset of lane 3 in segment 1, from training + content block 150
-    rx_reset_cycle = word_cycle(3, 1, 4 * (20 + 150) - 24)
-    rx_reset_end = gap_cycle(run.results[3][0], 1)
-    run.cuts[3] = [(rx_reset_cycle, rx_reset_end, 40)]
-    rx_reset_time = word_time_ns(run, 3, rx_reset_cycle)
+    def zeros_cycle(lane, gap, blocks_before):
+        """rx cycle of a word in the zeros that end before idle gap number gap."""
+        return gap_cycle(run.results[lane][0], gap) - round(blocks_before * block_bits(3) / 32)
+
+    # rx resets, each from a word in traffic to the first word after the next gap
+    resets = {3: (word_cycle(3, 1, 4 * (20 + 150) - 24), first_word_after_gap(run, 3, 1)),
+              1: (zeros_cycle(1, 2, 60), first_word_after_gap(run, 1, 2)),
+              0: (zeros_cycle(0, 3, 16), first_word_after_gap(run, 0, 3)),
+              2: (zeros_cycle(2, 3, 12), first_word_after_gap(run, 2, 3))}
+    for lane, (fall, first) in resets.items():
+        run.cuts[lane] = [(fall, first, 40, True)]
+    if word_time_ns(run, 2, resets[2][0]) < word_time_ns(run, 0, resets[0][1]) + 30:
+        raise ValueError("resets: the rx resets of lanes 0 and 2 overlap")
+    rx_reset_time = word_time_ns(run, 3, resets[3][0])
     run.wildcards.append((rx_reset_time, 5, 3, 1, 0))
-    # trace reset in segment 2 and core reset later in segment 2
+    # Records still in the trace FIFO when trace_rst_n falls are lost without a count, and those made while it
+    # is low are dropped with one. A core reset loses the records on their way and makes none until the record
+    # enables are written again, after the second segment.
     trace_position = 4 * (20 + 30)
     trace_time = word_time_ns(run, 0, word_cycle(0, 2, trace_position))
-    run.record_windows.append((trace_time - 0.4, trace_time + 0.25 + 0.4, DROPPABLE))
+    run.record_windows.append((trace_time - 150, trace_time + 50, OPTIONAL))
     apb_position = 4 * (20 + 60)
     core_position = 4 * (20 + 100)
     core_time = word_time_ns(run, 0, word_cycle(0, 2, core_position))
-    run.record_windows.append((core_time - 0.6, core_time + 5.0, OPTIONAL))
+    run.record_windows.append((core_time - 150, word_time_ns(run, 0, gap_cycle(run.results[0][0], 2)), OPTIONAL))
     run.epoch_end_ns = {1: core_time}
     finish(run)
 
+    # Each lane's link direction after its own rx reset and the training that follows, read once the training
+    # is some way behind.
+    def link_check(lane, segment, since_ns):
+        pair = lane // 2
+        position = 4 * (20 + 12)
+        time = word_time_ns(run, lane, word_cycle(lane, segment, position))
+        state = link_state_at(run, pair, since_ns, time)
+        if state != m.LINK_ACTIVE:
+            raise ValueError("resets: link %d is in state %d after lane %d trains again" % (pair, state, lane))
+        run.act("@wait_word %d %d %d" % (lane, segment, position))
+        run.read(LINK_STATE, state << (4 * pair), 0xF << (4 * pair))
+
+    # Entry 0 of both tables is written invalid, so that the sequencer armed in the first core_clk cycle after a
+    # core reset stays in state 0. The tables keep it through the reset.
+    entries = [(0, 0, branch(0x5A5, 0x3C, 0x81, valid=False)), (1, 0, branch(0xA5A, 0xC3, 0x18, valid=False))]
     quiet_config(run, run.active, config_of, 0x7, 0x3)
+    run.table_writes(entries)
     start_clocks_and_go(run)
     run.wait_gap(0, 40)
     for lane in run.active:
@@ -1582,12 +1659,13 @@ def run_resets():
     run.write(RECORD_CTRL, 0xF)
     run.guard_gap(0, 300)
 
-    # rx reset alone
-    run.act("wait_cycle 3 %d" % rx_reset_cycle)
+    # rx reset of lane 3 alone
+    run.act("guard_cycle 3 %d" % resets[3][0])
+    run.act("wait_cycle 3 %d" % resets[3][0])
     run.act("rx_rst 3 0")
     run.read(lane_addr(3, LANE_STATUS), 0x1, 0x3)
     run.act("rsave %04x 0" % lane_addr(3, WORD_COUNT))
-    run.act("rx_rst 3 1")
+    run.act("rx_release 3 %d" % resets[3][1])
     run.act("rsame %04x 0" % lane_addr(3, WORD_COUNT))
     run.read(lane_addr(3, LANE_CTRL), config_of(3).ctrl_word())
     run.read(filter_addr(3, 0, MASK_HI), 0xFF << 8)
@@ -1595,6 +1673,7 @@ def run_resets():
     run.read(DESKEW_STATUS, 0x21, 0xF3)
     run.write(DESKEW_STATUS, 0x20)
     run.read(DESKEW_STATUS, 0x01, 0xF3)
+    link_check(3, 2, 0.0)
 
     # trace reset alone, then presetn alone during a transfer
     run.act("@wait_word 0 2 %d" % trace_position)
@@ -1605,15 +1684,19 @@ def run_resets():
     run.read(ID, ID_VALUE)
     run.read(RECORD_CTRL, 0xF)
     run.read(DESKEW_CTRL, 0x3)
+    run.act("check_trace_release")
 
-    # core reset alone
+    # core reset alone, with an arm request in the first cycle after it
     run.act("@wait_word 0 2 %d" % core_position)
     run.act("core_rst 0")
     run.act("wait_ns 20")
     run.read_error(ID)
     run.read_error(lane_addr(0, WORD_COUNT))
-    run.act("core_rst 1")
+    run.act("core_release_arm 0")
+    run.read(SEQ_STATUS, 0x100)
+    run.write(SEQ_CTRL, 0)
     run.read(SEQ_STATUS, 0)
+    run.table_reads(entries)
     run.read(lane_addr(0, LANE_CTRL), 0x4)
     run.read(lane_addr(1, WORD_COUNT), 0)
     run.read(RECORD_CTRL, 0)
@@ -1625,20 +1708,58 @@ def run_resets():
         run.filter_writes(lane, config_of(lane))
     run.write(DESKEW_CTRL, 0x3)
     run.write(RECORD_CTRL, 0x7)
+
+    # rx reset of lane 1 alone
+    run.act("guard_cycle 1 %d" % resets[1][0])
+    run.act("wait_cycle 1 %d" % resets[1][0])
+    run.act("rx_rst 1 0")
+    run.read(lane_addr(1, LANE_STATUS), 0x1, 0x3)
+    run.act("rx_release 1 %d" % resets[1][1])
     run.wait_gap(2, 40)
     for lane in run.active:
         run.write(lane_addr(lane, WORD_COUNT), 0)
     run.write(RECORD_CTRL, 0xF)
     run.guard_gap(2, 300)
+    link_check(1, 3, core_time)
+
+    # rx resets of lanes 0 and 2, one after the other; their word counts restart in the reset
+    for lane in (0, 2):
+        run.act("guard_cycle %d %d" % (lane, resets[lane][0]))
+        run.act("wait_cycle %d %d" % (lane, resets[lane][0]))
+        run.act("rx_rst %d 0" % lane)
+        run.read(lane_addr(lane, LANE_STATUS), 0x1, 0x3)
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+        run.act("rx_release %d %d" % (lane, resets[lane][1]))
+    link_check(0, 4, core_time)
+    link_check(2, 4, core_time)
+
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
-    for lane in run.active:
+    for lane in (1, 3):
         run.act("@counters_from %d 3" % lane)
-    run.read(DESKEW_STATUS, 0x03)
+    for lane in (0, 2):
+        words = run.results[lane][1].words
+        run.read(lane_addr(lane, WORD_COUNT), len([w for w in words if w.segment >= 4]))
+        run.read(lane_addr(lane, ERRORED_COUNT), sum(w.errored for w in words if w.segment >= 3))
+        for number in counted_filters(run, lane):
+            hits = sum(1 for w in words if w.segment >= 3 and w.flags & (1 << number))
+            run.read(filter_addr(lane, number, HITS), hits)
+    run.read(DESKEW_STATUS, 0x33)
     run.act("check_records")
     run.act("check_spread")
-    run.act("check_drops 16")
+    run.act("check_drops 0")
+
+    # A core reset pulse shorter than an rx_clk cycle, with every lane idle on a running rx_clk after its
+    # traffic. It must empty both sides of each elastic buffer, so no lane delivers a word after it.
+    for lane in run.active:
+        run.act("rx_clk %d 1" % lane)
+    run.act("wait_ns 100")
+    run.act("pulse_rst core 0.5")
+    run.act("wait_ns 300")
+    for lane in run.active:
+        run.read(lane_addr(lane, WORD_COUNT), 0)
+        run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
     return run
 
 

@@ -277,6 +277,7 @@ module lta_tb;
   int trace_reset_edges = 0;
   int core_reset_trace_edges = 0;
   int fifo_order = 0;
+  int trace_release_epoch = -1;
   realtime last_accept_time = 0;
 
   always @(negedge trace_clk) begin
@@ -458,6 +459,7 @@ module lta_tb;
         delay_ps(duration_ns * 1000.0);
         trace_rst_n = 1'b1;
         trace_epoch++;
+        trace_release_epoch = trace_epoch;
         fifo_order = 0;
       end
       "apb": begin
@@ -490,6 +492,41 @@ module lta_tb;
     // The pclk domain leaves reset four edges after presetn rises. The next transfer drives its setup
     // phase after the fourth edge, so that the slave samples it in the first cycle out of reset.
     repeat (3) @(posedge pclk);
+  endtask
+
+  // The rx domain leaves reset four rx_clk edges after rx_rst_n rises, so the release lands on the falling
+  // edge that drives word release_first - 4, and word release_first is the first one sampled out of reset. A
+  // release runs beside the commands that follow.
+  int unsigned release_first [8] = '{default: 0};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rx_release
+    initial forever begin
+      wait (release_first[lane] != 0);
+      if (lane_cycle[lane] > release_first[lane] - 4) begin
+        fail($sformatf("lane %0d passed cycle %0d before its rx reset was released", lane, release_first[lane] - 4));
+      end else begin
+        do @(posedge rx_clk[lane]); while (lane_cycle[lane] < release_first[lane] - 4);
+        @(negedge rx_clk[lane]);
+        rx_rst_n[lane] = 1'b1;
+        if (verbose) $display("[%0t] rx_rst_n_%0d released for word cycle %0d", $realtime, lane, release_first[lane]);
+      end
+      release_first[lane] = 0;
+    end
+  end
+
+  // core_rst_n rises at a falling core_clk edge and arm_in is high for the one cycle sampled at the fifth
+  // rising edge, which is the first cycle of the core_clk domain out of reset. A shift moves the pulse.
+  task automatic core_release_arm(input int shift);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_epoch++;
+    trace_epoch++;
+    fifo_order = 0;
+    repeat (4 + shift) @(posedge core_clk);
+    @(negedge core_clk);
+    arm_in = 1'b1;
+    @(negedge core_clk);
+    arm_in = 1'b0;
   endtask
 
   // EXPECTATIONS FROM THE MODEL
@@ -884,6 +921,54 @@ module lta_tb;
     end
     check(compared > 0, "no word was stamped by both a capture and an ordered-set record");
     $display("ties: %0d words stamped by two records", compared);
+  endtask
+
+  // The records made while trace_rst_n was low open a gap, and its overflow record is the first record out of
+  // the port after the release. RECORD_DROPS holds the drops that the overflow records of this core epoch count.
+  task automatic check_trace_release();
+    int first;
+    longint unsigned counted;
+    logic [31:0] drops;
+    first = -1;
+    foreach (received[r]) if (first < 0 && received[r].fifo_epoch == trace_release_epoch) first = r;
+    if (first < 0) begin
+      fail("no record received after the trace reset");
+      return;
+    end
+    check(record_kind(received[first].data) == 6,
+          $sformatf("first record after the trace reset is %032h, not an overflow record", received[first].data));
+    counted = 0;
+    foreach (received[r])
+      if (received[r].epoch == core_epoch && record_kind(received[r].data) == 6) counted += received[r].data[79:56];
+    check(counted >= 1, "no drop counted by an overflow record after the trace reset");
+    apb_read(16'h0010, drops, 1'b0);
+    check(longint'(drops) == counted,
+          $sformatf("RECORD_DROPS %0d after the trace reset, overflow records count %0d", drops, counted));
+    $display("trace reset: record %0d is the first after the release, %0d drops counted", first, counted);
+  endtask
+
+  // Timestamp step from the first record of one kind, source and payload to the first of another.
+  task automatic stamp_step(input int kind_a, input int source_a, input logic [71:0] payload_a, input int kind_b,
+                            input int source_b, input logic [71:0] payload_b, input longint low, input longint high);
+    int found [2];
+    longint step;
+    found = '{-1, -1};
+    foreach (received[r]) begin
+      if (found[0] < 0 && record_kind(received[r].data) == kind_a && record_source(received[r].data) == source_a
+          && received[r].data[127:56] === payload_a) found[0] = r;
+      if (found[1] < 0 && record_kind(received[r].data) == kind_b && record_source(received[r].data) == source_b
+          && received[r].data[127:56] === payload_b) found[1] = r;
+    end
+    if (found[0] < 0 || found[1] < 0) begin
+      fail($sformatf("stamp step: record %0d %0d %018h or %0d %0d %018h not received", kind_a, source_a, payload_a,
+                     kind_b, source_b, payload_b));
+      return;
+    end
+    step = longint'(record_time(received[found[1]].data)) - longint'(record_time(received[found[0]].data));
+    check(step >= low && step <= high,
+          $sformatf("record %032h is stamped %0d cycles after %032h, %0d to %0d expected", received[found[1]].data,
+                    step, received[found[0]].data, low, high));
+    $display("stamp step: %0d cycles from type %0d to type %0d (%0d to %0d expected)", step, kind_a, kind_b, low, high);
   endtask
 
   // Runs of absent records, to show where records went missing.
@@ -1442,6 +1527,15 @@ module lta_tb;
           fifo_order = 0;
         end
       end
+      "rx_release": begin
+        void'($sscanf(line, "rx_release %d %d", a, b));
+        release_first[a] = b;
+      end
+      "core_release_arm": begin
+        a = 0;
+        void'($sscanf(line, "core_release_arm %d", a));
+        core_release_arm(a);
+      end
       "apb_rst_in_flight": begin
         void'($sscanf(line, "apb_rst_in_flight %h %f", a, x));
         reset_in_flight(16'(a), x);
@@ -1477,6 +1571,14 @@ module lta_tb;
         check_gaps(a, b, c);
       end
       "check_overflow_level": check_overflow_level();
+      "check_trace_release": check_trace_release();
+      "stamp_step": begin
+        logic [71:0] other;
+        longint low;
+        longint high;
+        void'($sscanf(line, "stamp_step %d %d %h %d %d %h %d %d", a, b, payload, c, d, other, low, high));
+        stamp_step(a, b, payload, c, d, other, low, high);
+      end
       "check_ties": check_ties();
       "check_spread": check_spread();
       "spread": spreads.push_back(line);

@@ -15,10 +15,14 @@ shift $((OPTIND - 1))
 # FAULTS
 # Each is one edit of a copy of the RTL, and the named bench run must fail on it with the message given.
 # name | RTL file | text | replacement | bench run | message
+# A '|' in the text or its replacement is written as \x7c.
 faults=(
   "hold_short|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd4;|idle|MISMATCH 8 records received by"
   "drop_untagged|lane_eb.sv|{8'd0, drop_pending, errored_pending|{8'd0, 1'b0, errored_pending|idle|MISMATCH read 400c = 00000000, expected 00000001"
   "cancel_early|top_apb.sv|APB_WAIT && wait_count == APB_TIMEOUT|APB_WAIT && wait_count != APB_TIMEOUT|apb_stop|MISMATCH read 000c = 00000000, expected 00000005"
+  "hold_five|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd5;|idle|is stamped 2033 cycles after 0000000000013882ab02"
+  "drops_uncounted|top_formatter.sv|assign drop_vector = {trigger_lost, ordinary_drop};|assign drop_vector = {trigger_lost, {SOURCES{1'b0}}};|resets|not an overflow record"
+  "release_late|lta_reset_sync.sv|assign rst_n = retime2 \\x7c test_mode;|logic retime3; always_ff @(posedge clk) retime3 <= retime2; assign rst_n = (retime2 & retime3) \\x7c test_mode;|resets|MISMATCH read 0008 = 00000000, expected 00000100"
 )
 
 # MISSES
@@ -67,7 +71,7 @@ for entry in "${faults[@]}"; do
   FAULT_TEXT=$text FAULT_REPLACEMENT=$replacement python3 - "$folder/rtl/$file" <<'EOF'
 import os, sys
 path = sys.argv[1]
-text, replacement = os.environ["FAULT_TEXT"], os.environ["FAULT_REPLACEMENT"]
+text, replacement = (os.environ[name].replace("\\x7c", "|") for name in ("FAULT_TEXT", "FAULT_REPLACEMENT"))
 source = open(path).read()
 if source.count(text) != 1:
     sys.exit("%s: expected one '%s', found %d" % (path, text, source.count(text)))
