@@ -37,7 +37,8 @@ source [file join [file dirname [info script]] lta_top.common.sdc]
 # scan_clk pin, while the lane's view times that chain from its rx_clk
 # pin. Each rx_clk pin therefore carries a clock of scan_clk's period and
 # edges, whose source latency is scan_clk's arrival at the same lane's
-# scan_clk pin, early and late, at the corner being timed. The mux's own
+# scan_clk pin, early and late, at the corner being timed (in a session
+# with several corners, the earliest and latest of all). The mux's own
 # AND gate inside the lane is not in this figure, and flat timing covers
 # it. In a flat netlist the lanes are no blocks, and scan_clk reaches the
 # rx_clk registers through the muxes themselves.

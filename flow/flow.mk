@@ -97,18 +97,22 @@ views-lane: finish-lane
 	done
 
 # Clock tree limits of the lane: core_clk skew 80 ps and insertion 600 ps
-# at every register, at both corners.
+# at every flip-flop, at each corner. The check reads a stage's database,
+# the final one unless named, on extracted wires; the tree stage's on the
+# placement's estimate.
 LANE_CLOCK_LIMITS := core_clk 80 600
 CLOCK_CHECK := flow/scripts/check_clock_tree.tcl
+CLOCK_CHECK_STAGE ?= 6_final
+CLOCK_CHECK_CORNERS := SS TT FF
 
 check-clock-lane: cts-lane
-	env $(LANE_ROUTE_ENV) CHECK_STAGE=6_1_cts CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" \
+	env $(LANE_ROUTE_ENV) CORNERS="$(CLOCK_CHECK_CORNERS)" CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" \
 	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(LANE_DIR)/logs/check_clock.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(LANE_DIR)/logs/check_clock.log; exit $$status
 
 # Limits no tree can meet must fail the check, with the figures named.
 check-clock-case: cts-lane
-	env $(LANE_ROUTE_ENV) CHECK_STAGE=6_1_cts CLOCK_LIMITS="core_clk 5 100" \
+	env $(LANE_ROUTE_ENV) CORNERS="$(CLOCK_CHECK_CORNERS)" CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_LIMITS="core_clk 5 100" \
 	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(LANE_DIR)/logs/check_clock_case.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(LANE_DIR)/logs/check_clock_case.log; \
 	  test $$status -ne 0 && \
@@ -160,11 +164,11 @@ route-top: cts-top
 	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/route.tcl
 
 # Clock tree limits of the top's own registers. The lanes' registers sit
-# behind their views and are counted in the stage's own report.
+# behind their views, and flat timing counts them.
 TOP_CLOCK_LIMITS := core_clk 100 600
 
 check-clock-top: cts-top
-	env $(TOP_LATE_ENV) CORNERS="SS FF" CHECK_STAGE=6_1_cts CLOCK_LIMITS="$(TOP_CLOCK_LIMITS)" \
+	env $(TOP_LATE_ENV) CORNERS="$(CLOCK_CHECK_CORNERS)" CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_LIMITS="$(TOP_CLOCK_LIMITS)" \
 	  $(RUN_OPENROAD) $(CLOCK_CHECK) > $(TOP_DIR)/logs/check_clock.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(TOP_DIR)/logs/check_clock.log; exit $$status
 

@@ -38,8 +38,10 @@ set macro_clock_sides {
 set delay_cells_for_hold_only 1
 # Margin in ps over the flow's estimate, for extraction at sign-off.
 set hold_margin 10
-# The ECO stage times the extracted wires, as sign-off does.
+# The ECO stage times the extracted wires, as sign-off does, but its
+# own new nets only by their pins until they are routed.
 set eco_hold_margin 5
+set eco_setup_margin 5
 
 # ROUTING
 set routing_adjustment 0.25

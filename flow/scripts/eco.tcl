@@ -16,12 +16,44 @@ set stages {clock {6_2_route 6_3_eco_clock} func {6_3_eco_clock 6_3_eco_func} sh
 lassign [dict get $stages $eco_mode] source_stage target_stage
 open_stage $source_stage
 set block [ord::get_db_block]
+
+# The kit's clock gates lose their clock arc while the test enable is
+# held at 1, which leaves every gated register unclocked in shift, and
+# the timer then crashes on the lockup latches behind them. test_mode is
+# freed; the functional clock ports stay held at 0, so the muxes still
+# pass scan_clk alone.
+if {$eco_mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 file mkdir $stage_dir/reports
 
+# REPORTS
+# In shift, with both corners loaded, the timer crashes when it sums the
+# setup slack of the lockup latches (report_tns). Shift reports hold
+# alone, which is what the shift session repairs.
+proc eco_timing_report {} {
+  if {$::eco_mode eq "shift"} {
+    report_worst_slack -min
+    report_checks -path_delay min -group_path_count 5 -format end
+  } else {
+    report_stage_timing
+  }
+  report_hold_cells
+}
+
 # PARASITICS
+# Nets that the earlier sessions changed are not routed yet. Their old
+# wires stay for the extraction, and the timer warns where a pin has left
+# one (STA-1651).
+set unrouted_nets {}
+file delete -force $stage_dir/$target_stage.nets
+if {[file exists $stage_dir/$source_stage.nets]} {
+  set file [open $stage_dir/$source_stage.nets]
+  set unrouted_nets [read $file]
+  close $file
+}
 extract_wires eco_$eco_mode
-report_stage_timing
-report_hold_cells
+eco_timing_report
 
 # Cells on the database before the repair, with their masters, and the
 # nets whose pins the repair moves.
@@ -86,7 +118,7 @@ proc clock_branches {} {
       set name [$inst getName]
       if {[$inst isBlock]} {
         lappend branches [list $iterm {}]
-      } elseif {[regexp {^(u_core_clock_mux/|core_clk_drop|core_clk_trunk|core_clk_pad|core_clk_eco_pad|core_clk_lane_driver)} $name]} {
+      } elseif {[regexp {^(u_core_clock_mux/|core_clk_drop|core_clk_trunk|core_clk_pad)|(^|/)(core_clk_eco_pad|core_clk_lane_driver)} $name]} {
         lappend queue [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend branches [list $iterm [flops_behind [[$inst findITerm GCLK] getNet]]]
@@ -137,7 +169,7 @@ proc branch_pads {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![regexp {^core_clk_(eco_)?pad} [$inst getName]]} break
+    if {![regexp {(^|/)core_clk_(eco_)?pad} [$inst getName]]} break
     if {[llength [$net getITerms]] != 2} break
     lappend pads $inst
     set net [[$inst findITerm A] getNet]
@@ -226,7 +258,7 @@ if {$eco_mode eq "func"} {
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   repair_design -slew_margin 10 -max_utilization 80
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-  repair_timing -setup -skip_last_gasp -max_utilization 80
+  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
 }
 if {$eco_mode ne "clock"} {
   repair_hold -hold_margin $eco_hold_margin -max_utilization 80
@@ -234,16 +266,11 @@ if {$eco_mode ne "clock"} {
 
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.
-# A detailed route on the routed top takes as long as a first one, so the
-# nets that each session changes are routed once, by the last session.
-# Until then the timer sees them without wires.
+# A detailed route on the routed top takes nearly as long as a first one,
+# so what the three sessions change is routed once, by the last.
 set changed_nets $touched_nets
-if {[file exists $stage_dir/$source_stage.nets]} {
-  set file [open $stage_dir/$source_stage.nets]
-  foreach name [read $file] {
-    dict set changed_nets $name 1
-  }
-  close $file
+foreach name $unrouted_nets {
+  dict set changed_nets $name 1
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -298,6 +325,5 @@ if {![design_is_routed]} {
 # CHECKS AND REPORTS
 extract_wires $target_stage
 report_branches [clock_branches]
-report_stage_timing
-report_hold_cells
+eco_timing_report
 save_stage $target_stage
