@@ -267,7 +267,7 @@ if {$eco_mode ne "clock"} {
 # PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.
 # A detailed route on the routed top takes nearly as long as a first one,
-# so what the three sessions change is routed once, by the last.
+# so the three sessions are routed once, by the last.
 set changed_nets $touched_nets
 foreach name $unrouted_nets {
   dict set changed_nets $name 1
@@ -307,16 +307,18 @@ if {$eco_mode ne "shift"} {
 }
 
 # ROUTING
-global_route -start_incremental
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+# An incremental route left the old wire of an untouched port net
+# unconnected and the router crashed (checkConnectivity on
+# apb_pwdata[22]). Every signal wire is taken up instead, and the top is
+# routed again from fresh guides, which takes about as long.
+puts "ECO: [dict size $changed_nets] nets changed in the three sessions"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
 }
-global_route -end_incremental -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+global_route -congestion_iterations 50 \
+  -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
 detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "some nets are left unrouted"
