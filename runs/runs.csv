@@ -55,3 +55,15 @@ top-cts-11,2026-12-20,lta_top,clock tree,-0.039,-5.768,0.008,,,4924.8,33348,scan
 top-route-2,2026-12-20,lta_top,global route,,,,,,,,stopped to free the scan controls for repair (test_mode 2.3 ns of slew)
 top-route-3,2026-12-20,lta_top,GDS,-0.019,-0.722,0.005,0,0,4990.5,33804,scan controls freed for repair at global route; detailed route clean; lane of lane-route-7 merged
 top-signoff-2,2026-12-20,lta_top,sign-off,-0.006,-0.032,-0.325,0,0,4990.5,33804,SIGNOFF FAIL: slack clocks electrical and ir open (levels on a stale pending row); 24 checks pass; IR 4.77%; recorded in runs/signoff.csv
+flat-diag-1,2026-12-20,flat,timing,-0.006,,0.031,,,,,flat timing on top-route-3 and lane-route-7 at SS with every latency written out: latest register in every group a lockup latch; lanes 31 to 36 ps and top branches 0 to 22 ps each; branches 125 ps apart
+top-ir-trial-1,2026-12-20,lta_top,IR on the routed top,,,,,,,,new bump map alone on top-route-3: VDD 2.40% VSS 3.33%
+top-ir-trial-2,2026-12-20,lta_top,IR on the routed top,,,,,,,,new map; M7 six straps a bump column; M6 0.544 um: VDD 2.25% VSS 2.32%
+top-ir-trial-3,2026-12-20,lta_top,IR on the routed top,,,,,,,,SRAM grids with M6 straps of their own lost their M6 to M7 vias: VDD 12.71% VSS 10.58%; dropped
+top-ir-trial-4,2026-12-20,lta_top,IR on the routed top,,,,,,,,SRAM M5 straps at 0.54 um: VDD 1.99% VSS 2.11%; kept
+lane-views-2,2026-12-20,lta_lane,timing views,,,,,,,,views written again from lane-route-7 with the extracted wires read into the timer: core_clk 218.9 to 267.0 ps at SS behind the pin (187.4 to 227.0 before)
+top-eco-trial-1,2026-12-20,lta_top,ECO trial,,,,,,,,clock balance on top-route-3 with the new views (estimate before routing): branch mid-ranges 436.7 to 562.8 ps then 520.1 to 553.1 ps; 92 pads added and 13 taken out
+top-eco-trial-2,2026-12-20,lta_top,ECO trial,,,,,,,,shift session crashed in report_worst_slack (test_mode held: the kit's clock gates lose their arc); detailed route of the ECO took as long as a first one; stopped
+top-place-15,2026-12-20,lta_top,placement,-0.082,-0.239,0.039,,,4536.5,30759,new bump map and grid; HB cells barred outside hold repair (TNS -6.8 ns at top-place-14)
+top-cts-12,2026-12-20,lta_top,clock tree,-0.092,-0.257,0.009,,,4904.0,33161,balanced against the corrected lane views (lane tree 218.9 to 267.0 ps at SS); 185 pad buffers
+top-route-4,2026-12-20,lta_top,detailed route,-0.113,-0.367,0.006,0,0,4982.2,33511,worst setup on scan links timed at core_clk by the flow's constraints; -35 ps on u_apb answer_rdata otherwise
+top-eco-1,2026-12-21,lta_top,ECO,,,,,,,,clock session: branch mid-ranges 483.6 to 583.2 ps then 530.8 to 552.4 ps at SS (33 pads added and 8 taken out); functional session: 21 slew buffers and 40 hold buffers; the shift session's incremental route crashed (checkConnectivity on apb_pwdata[22])

@@ -169,9 +169,10 @@ from = ["u_apb.answer_rdata", "u_apb.answer_error"]
 reason = "answer held in core_clk registers until the next request; pclk takes it on the synchronized answer toggle"
 
 # IR FEED POINTS
-# Package bumps, one pad of each rail on a 50 um grid, as points on the
-# M7 straps under each 16 um pad opening. Written by
-# scripts/bump_sources.tcl from the top's power grid.
+# Package bumps in the checkerboard of flow/scripts/bump_map.tcl (one of
+# each rail per 2,469 um2), as points on the M7 straps of the bump's rail
+# under each 16 um opening. Written by scripts/bump_sources.tcl from the
+# final top's power grid.
 [power]
 sources.VDD = [["M7", 25.480, 19.000], ["M7", 25.480, 25.000], ["M7", 25.480, 31.000], ["M7", 79.480, 19.000], ["M7", 79.480, 25.000], ["M7", 79.480, 31.000], ["M7", 68.680, 19.000], ["M7", 68.680, 25.000], ["M7", 68.680, 31.000], ["M7", 126.096, 19.000], ["M7", 126.096, 25.000], ["M7", 126.096, 31.000], ["M7", 122.680, 19.000], ["M7", 122.680, 25.000], ["M7", 122.680, 31.000], ["M7", 176.680, 19.000], ["M7", 176.680, 25.000], ["M7", 176.680, 31.000], ["M7", 230.680, 19.000], ["M7", 230.680, 25.000], ["M7", 230.680, 31.000], ["M7", 219.880, 19.000], ["M7", 219.880, 25.000], ["M7", 219.880, 31.000], ["M7", 273.880, 19.000], ["M7", 273.880, 25.000], ["M7", 273.880, 31.000], ["M7", 320.208, 19.000], ["M7", 320.208, 25.000], ["M7", 320.208, 31.000], ["M7", 327.880, 19.000], ["M7", 327.880, 25.000], ["M7", 327.880, 31.000], ["M7", 317.080, 19.000], ["M7", 317.080, 25.000], ["M7", 317.080, 31.000], ["M7", 381.880, 19.000], ["M7", 381.880, 25.000], ["M7", 381.880, 31.000], ["M7", 371.080, 19.000], ["M7", 371.080, 25.000], ["M7", 371.080, 31.000], ["M7", 425.080, 19.000], ["M7", 425.080, 25.000], ["M7", 425.080, 31.000], ["M7", 479.080, 19.000], ["M7", 479.080, 25.000], ["M7", 479.080, 31.000], ["M7", 468.280, 19.000], ["M7", 468.280, 25.000], ["M7", 468.280, 31.000], ["M7", 25.480, 69.000], ["M7", 25.480, 75.000], ["M7", 25.480, 81.000], ["M7", 79.480, 69.000], ["M7", 79.480, 75.000], ["M7", 79.480, 81.000], ["M7", 68.680, 69.000], ["M7", 68.680, 75.000], ["M7", 68.680, 81.000], ["M7", 126.096, 69.000], ["M7", 126.096, 75.000], ["M7", 126.096, 81.000], ["M7", 122.680, 69.000], ["M7", 122.680, 75.000], ["M7", 122.680, 81.000], ["M7", 176.680, 69.000], ["M7", 176.680, 75.000], ["M7", 176.680, 81.000], ["M7", 230.680, 69.000], ["M7", 230.680, 75.000], ["M7", 230.680, 81.000], ["M7", 219.880, 69.000], ["M7", 219.880, 75.000], ["M7", 219.880, 81.000], ["M7", 273.880, 69.000], ["M7", 273.880, 75.000], ["M7", 273.880, 81.000], ["M7", 320.208, 69.000], ["M7", 320.208, 75.000], ["M7", 320.208, 81.000], ["M7", 327.880, 69.000], ["M7", 327.880, 75.000], ["M7", 327.880, 81.000], ["M7", 317.080, 69.000], ["M7", 317.080, 75.000], ["M7", 317.080, 81.000], ["M7", 381.880, 69.000], ["M7", 381.880, 75.000], ["M7", 381.880, 81.000], ["M7", 371.080, 69.000], ["M7", 371.080, 75.000], ["M7", 371.080, 81.000], ["M7", 425.080, 69.000], ["M7", 425.080, 75.000], ["M7", 425.080, 81.000], ["M7", 479.080, 69.000], ["M7", 479.080, 75.000], ["M7", 479.080, 81.000], ["M7", 468.280, 69.000], ["M7", 468.280, 75.000], ["M7", 468.280, 81.000], ["M7", 25.480, 119.000], ["M7", 25.480, 125.000], ["M7", 25.480, 131.000], ["M7", 79.480, 119.000], ["M7", 79.480, 125.000], ["M7", 79.480, 131.000], ["M7", 68.680, 119.000], ["M7", 68.680, 125.000], ["M7", 68.680, 131.000], ["M7", 126.096, 119.000], ["M7", 122.680, 119.000], ["M7", 122.680, 125.000], ["M7", 122.680, 131.000], ["M7", 176.680, 119.000], ["M7", 176.680, 125.000], ["M7", 176.680, 131.000], ["M7", 230.680, 119.000], ["M7", 230.680, 125.000], ["M7", 230.680, 131.000], ["M7", 219.880, 119.000], ["M7", 219.880, 125.000], ["M7", 219.880, 131.000], ["M7", 273.880, 119.000], ["M7", 273.880, 125.000], ["M7", 273.880, 131.000], ["M7", 320.208, 119.000], ["M7", 327.880, 119.000], ["M7", 327.880, 125.000], ["M7", 327.880, 131.000], ["M7", 317.080, 119.000], ["M7", 317.080, 125.000], ["M7", 317.080, 131.000], ["M7", 381.880, 119.000], ["M7", 381.880, 125.000], ["M7", 381.880, 131.000], ["M7", 371.080, 119.000], ["M7", 371.080, 125.000], ["M7", 371.080, 131.000], ["M7", 425.080, 119.000], ["M7", 425.080, 125.000], ["M7", 425.080, 131.000], ["M7", 479.080, 119.000], ["M7", 479.080, 125.000], ["M7", 479.080, 131.000], ["M7", 468.280, 119.000], ["M7", 468.280, 125.000], ["M7", 468.280, 131.000], ["M7", 25.480, 169.000], ["M7", 25.480, 175.000], ["M7", 25.480, 181.000], ["M7", 79.480, 169.000], ["M7", 79.480, 175.000], ["M7", 79.480, 181.000], ["M7", 68.680, 169.000], ["M7", 68.680, 175.000], ["M7", 68.680, 181.000], ["M7", 122.680, 169.000], ["M7", 122.680, 175.000], ["M7", 122.680, 181.000], ["M7", 176.680, 169.000], ["M7", 176.680, 175.000], ["M7", 176.680, 181.000], ["M7", 230.680, 169.000], ["M7", 230.680, 175.000], ["M7", 230.680, 181.000], ["M7", 219.880, 169.000], ["M7", 219.880, 175.000], ["M7", 219.880, 181.000], ["M7", 273.880, 169.000], ["M7", 273.880, 175.000], ["M7", 273.880, 181.000], ["M7", 327.880, 169.000], ["M7", 327.880, 175.000], ["M7", 327.880, 181.000], ["M7", 317.080, 169.000], ["M7", 317.080, 175.000], ["M7", 317.080, 181.000], ["M7", 381.880, 169.000], ["M7", 381.880, 175.000], ["M7", 381.880, 181.000], ["M7", 371.080, 169.000], ["M7", 371.080, 175.000], ["M7", 371.080, 181.000], ["M7", 425.080, 169.000], ["M7", 425.080, 175.000], ["M7", 425.080, 181.000], ["M7", 479.080, 169.000], ["M7", 479.080, 175.000], ["M7", 479.080, 181.000], ["M7", 468.280, 169.000], ["M7", 468.280, 175.000], ["M7", 468.280, 181.000]]
 sources.VSS = [["M7", 57.080, 44.000], ["M7", 57.080, 50.000], ["M7", 57.080, 56.000], ["M7", 46.280, 44.000], ["M7", 46.280, 50.000], ["M7", 46.280, 56.000], ["M7", 100.280, 44.000], ["M7", 100.280, 50.000], ["M7", 100.280, 56.000], ["M7", 154.280, 44.000], ["M7", 154.280, 50.000], ["M7", 154.280, 56.000], ["M7", 143.480, 44.000], ["M7", 143.480, 50.000], ["M7", 143.480, 56.000], ["M7", 197.480, 44.000], ["M7", 197.480, 50.000], ["M7", 197.480, 56.000], ["M7", 256.336, 44.000], ["M7", 256.336, 50.000], ["M7", 256.336, 56.000], ["M7", 251.480, 44.000], ["M7", 251.480, 50.000], ["M7", 251.480, 56.000], ["M7", 305.480, 44.000], ["M7", 305.480, 50.000], ["M7", 305.480, 56.000], ["M7", 294.680, 44.000], ["M7", 294.680, 50.000], ["M7", 294.680, 56.000], ["M7", 348.680, 44.000], ["M7", 348.680, 50.000], ["M7", 348.680, 56.000], ["M7", 402.680, 44.000], ["M7", 402.680, 50.000], ["M7", 402.680, 56.000], ["M7", 450.448, 44.000], ["M7", 450.448, 50.000], ["M7", 450.448, 56.000], ["M7", 456.680, 44.000], ["M7", 456.680, 50.000], ["M7", 456.680, 56.000], ["M7", 445.880, 44.000], ["M7", 445.880, 50.000], ["M7", 445.880, 56.000], ["M7", 499.880, 44.000], ["M7", 499.880, 50.000], ["M7", 499.880, 56.000], ["M7", 57.080, 94.000], ["M7", 57.080, 100.000], ["M7", 57.080, 106.000], ["M7", 46.280, 94.000], ["M7", 46.280, 100.000], ["M7", 46.280, 106.000], ["M7", 100.280, 94.000], ["M7", 100.280, 100.000], ["M7", 100.280, 106.000], ["M7", 154.280, 94.000], ["M7", 154.280, 100.000], ["M7", 154.280, 106.000], ["M7", 143.480, 94.000], ["M7", 143.480, 100.000], ["M7", 143.480, 106.000], ["M7", 197.480, 94.000], ["M7", 197.480, 100.000], ["M7", 197.480, 106.000], ["M7", 256.336, 94.000], ["M7", 256.336, 100.000], ["M7", 256.336, 106.000], ["M7", 251.480, 94.000], ["M7", 251.480, 100.000], ["M7", 251.480, 106.000], ["M7", 305.480, 94.000], ["M7", 305.480, 100.000], ["M7", 305.480, 106.000], ["M7", 294.680, 94.000], ["M7", 294.680, 100.000], ["M7", 294.680, 106.000], ["M7", 348.680, 94.000], ["M7", 348.680, 100.000], ["M7", 348.680, 106.000], ["M7", 402.680, 94.000], ["M7", 402.680, 100.000], ["M7", 402.680, 106.000], ["M7", 450.448, 94.000], ["M7", 450.448, 100.000], ["M7", 450.448, 106.000], ["M7", 456.680, 94.000], ["M7", 456.680, 100.000], ["M7", 456.680, 106.000], ["M7", 445.880, 94.000], ["M7", 445.880, 100.000], ["M7", 445.880, 106.000], ["M7", 499.880, 94.000], ["M7", 499.880, 100.000], ["M7", 499.880, 106.000], ["M7", 57.080, 144.000], ["M7", 57.080, 150.000], ["M7", 57.080, 156.000], ["M7", 46.280, 144.000], ["M7", 46.280, 150.000], ["M7", 46.280, 156.000], ["M7", 100.280, 144.000], ["M7", 100.280, 150.000], ["M7", 100.280, 156.000], ["M7", 154.280, 144.000], ["M7", 154.280, 150.000], ["M7", 154.280, 156.000], ["M7", 143.480, 144.000], ["M7", 143.480, 150.000], ["M7", 143.480, 156.000], ["M7", 197.480, 144.000], ["M7", 197.480, 150.000], ["M7", 197.480, 156.000], ["M7", 251.480, 144.000], ["M7", 251.480, 150.000], ["M7", 251.480, 156.000], ["M7", 305.480, 144.000], ["M7", 305.480, 150.000], ["M7", 305.480, 156.000], ["M7", 294.680, 144.000], ["M7", 294.680, 150.000], ["M7", 294.680, 156.000], ["M7", 348.680, 144.000], ["M7", 348.680, 150.000], ["M7", 348.680, 156.000], ["M7", 402.680, 144.000], ["M7", 402.680, 150.000], ["M7", 402.680, 156.000], ["M7", 456.680, 144.000], ["M7", 456.680, 150.000], ["M7", 456.680, 156.000], ["M7", 445.880, 144.000], ["M7", 445.880, 150.000], ["M7", 445.880, 156.000], ["M7", 499.880, 144.000], ["M7", 499.880, 150.000], ["M7", 499.880, 156.000], ["M7", 57.080, 194.000], ["M7", 57.080, 200.000], ["M7", 57.080, 206.000], ["M7", 46.280, 194.000], ["M7", 46.280, 200.000], ["M7", 46.280, 206.000], ["M7", 100.280, 194.000], ["M7", 100.280, 200.000], ["M7", 100.280, 206.000], ["M7", 154.280, 194.000], ["M7", 154.280, 200.000], ["M7", 154.280, 206.000], ["M7", 143.480, 194.000], ["M7", 143.480, 200.000], ["M7", 143.480, 206.000], ["M7", 197.480, 194.000], ["M7", 197.480, 200.000], ["M7", 197.480, 206.000], ["M7", 251.480, 194.000], ["M7", 251.480, 200.000], ["M7", 251.480, 206.000], ["M7", 305.480, 194.000], ["M7", 305.480, 200.000], ["M7", 305.480, 206.000], ["M7", 294.680, 194.000], ["M7", 294.680, 200.000], ["M7", 294.680, 206.000], ["M7", 348.680, 194.000], ["M7", 348.680, 200.000], ["M7", 348.680, 206.000], ["M7", 402.680, 194.000], ["M7", 402.680, 200.000], ["M7", 402.680, 206.000], ["M7", 456.680, 194.000], ["M7", 456.680, 200.000], ["M7", 456.680, 206.000], ["M7", 445.880, 194.000], ["M7", 445.880, 200.000], ["M7", 445.880, 206.000], ["M7", 499.880, 194.000], ["M7", 499.880, 200.000], ["M7", 499.880, 206.000]]

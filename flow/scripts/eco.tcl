@@ -324,8 +324,10 @@ if {![design_is_routed]} {
   error "some nets are left unrouted"
 }
 
-# CHECKS AND REPORTS
-extract_wires $target_stage
-report_branches [clock_branches]
-eco_timing_report
 save_stage $target_stage
+
+# CHECKS AND REPORTS
+# Shift constraints define scan_clk alone, so the clock balance is
+# reported by the functional sessions and flat timing.
+extract_wires $target_stage
+eco_timing_report
