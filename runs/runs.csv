@@ -66,4 +66,8 @@ top-eco-trial-2,2026-12-20,lta_top,ECO trial,,,,,,,,shift session crashed in rep
 top-place-15,2026-12-20,lta_top,placement,-0.082,-0.239,0.039,,,4536.5,30759,new bump map and grid; HB cells barred outside hold repair (TNS -6.8 ns at top-place-14)
 top-cts-12,2026-12-20,lta_top,clock tree,-0.092,-0.257,0.009,,,4904.0,33161,balanced against the corrected lane views (lane tree 218.9 to 267.0 ps at SS); 185 pad buffers
 top-route-4,2026-12-20,lta_top,detailed route,-0.113,-0.367,0.006,0,0,4982.2,33511,worst setup on scan links timed at core_clk by the flow's constraints; -35 ps on u_apb answer_rdata otherwise
-top-eco-1,2026-12-21,lta_top,ECO,,,,,,,,clock session: branch mid-ranges 483.6 to 583.2 ps then 530.8 to 552.4 ps at SS (33 pads added and 8 taken out); functional session: 21 slew buffers and 40 hold buffers; the shift session's incremental route crashed (checkConnectivity on apb_pwdata[22])
+top-eco-1,2026-12-21,lta_top,ECO,,,,,,,,clock session: branch mid-ranges 483.6 to 583.2 ps then 530.8 to 552.4 ps at SS (33 pads added and 8 taken out); functional session: 21 slew buffers and 40 hold buffers; the shift session's incremental route crashed (checkConnectivity on apb_pwdata[22]) and its rerun with a full route stopped on a report after routing and lost the database
+top-eco-2,2026-12-21,lta_top,GDS,0.006,0.000,0.018,0,0,4994.4,33600,shift session (2 hold buffers) and a full route from fresh guides after the three sessions; 0 router violations; flow's figures on extracted wires at SS and FF (functional paths; scan links timed at core_clk by the flow's constraints excepted)
+lane-signoff-6,2026-12-21,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,23141,SIGNOFF PASS on the layout of lane-route-7 with the die-area goal (6307.3 um2 against 6340)
+flat-timing-2,2026-12-21,flat,timing,0.006,,-0.007,,,,,make flat-timing on top-eco-2 and lane-route-7 with top-signoff-3 and lane-signoff-6 parasitics: skew across the hierarchy 84.3/71.0/63.5 ps and insertion 585.9/445.5/366.4 ps at SS/TT/FF pass; hold -1.5 ps func FF and -6.5 ps shift FF
+top-signoff-3,2026-12-21,lta_top,sign-off,0.006,0.000,-0.006,0,0,4994.4,33600,SIGNOFF FAIL: slack and clocks partly on stale pending rows; open ir (VSS 2.13%) and electrical (one pin 0.331 ns); 25 checks pass; recorded in runs/signoff.csv

@@ -1,0 +1,82 @@
+Top IR drop: bump map from the die outline
+==========================================
+
+``top-signoff-2`` read 4.77% of static drop on VDD at ``u_deskew3``'s
+register file and 2.86% on VSS at the west sequencer table, against the
+top's 2.0%::
+
+    Worstcase IR drop: 3.34e-02 V
+    Percentage drop  : 4.77 %
+
+Diagnosis
+---------
+
+The feed points sat on a 50 um grid for each rail counted from the die
+origin, so the last VDD row stood at y = 175 um and the north band, which
+holds every SRAM, reached 42 um beyond it on a die 217 um tall. The top's
+highest layer is M7, whose straps (0.544 um at a 10.8 um pitch, 5% of the
+area for each rail) carried the current up to the band.
+
+The trials below ran sign-off's own solver script (the ``ir`` folder of
+``top-signoff-2``, with its instance powers) on copies of the routed top
+``top-route-3``. For the grid trials the grid was deleted and rebuilt by
+``flow/scripts/pdn_top.tcl`` on that database. The router's wires kept a
+few M7 straps out of the lane row there, so those figures are slightly
+pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - VDD
+     - VSS
+     - worst point
+   * - ``top-signoff-2`` (old map, old grid)
+     - 4.77%
+     - 2.86%
+     - north band
+   * - new map, old grid
+     - 2.40%
+     - 3.33%
+     - formatter and table SRAMs, deskew SRAMs
+   * - new map; M7 six straps a bump column, M6 0.544 um
+     - 2.25%
+     - 2.32%
+     - deskew SRAMs (VSS 16.2 mV against 10 mV around them)
+   * - as above, SRAM M6 straps of their own
+     - 12.71%
+     - 10.58%
+     - the SRAM grids lost their M6 to M7 vias
+   * - as the third row, SRAM M5 straps at 0.54 um instead of 1.08 um
+     - 1.99%
+     - 2.11%
+     - deskew SRAMs (VSS 14.8 mV)
+
+Fix
+---
+
+- ``flow/scripts/bump_map.tcl`` lays the bumps from the die outline: a
+  checkerboard of nearly square cells, VDD where the row and column
+  indices sum to an even number. Each outer row and column holds both
+  rails, half a cell (17 and 18 um) from the die edge. The cell counts
+  are rounded to the package's density of one bump of each rail per
+  2,500 um2: 15 by 6 cells of 34.1 by 36.2 um, one bump of each rail per
+  2,469 um2.
+- ``flow/scripts/pdn_top.tcl`` derives the M7 pitch from the bump
+  columns: six straps of each rail per column, with a VDD strap a quarter
+  pitch left of each column's centre line and a VSS strap a quarter pitch
+  right of it, so both rails lie under every bump. M6 runs at 0.544 um,
+  the widest in the kit's width table. Every SRAM's own M5 straps run at
+  0.54 um.
+- ``scripts/bump_sources.tcl`` writes the feed points from the same map
+  and fails where a bump finds no strap of its rail under it.
+
+The remaining drop is local to the 32x46 register files, the densest
+supply load in the design (2 mW on 102 um2). The solver takes a macro's
+current at its supply pins, and the M4 pin bars between the M5 straps
+carry it.
+
+Result on the rebuilt top
+-------------------------
+
+See ``runs/top_signoff_3.rst``.
