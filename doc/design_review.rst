@@ -66,13 +66,13 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
      - hold-buffer script at each level after routing
-     - passes after routing: lane 4.49% (scan 3.60%), top 2.19% (SRAM 0.87%, scan 1.06%), make check-hold-lane and check-hold-top on lane-route-7 and top-route-3
+     - passes on the final databases: lane 4.49% (scan 3.60%), top 2.35% (SRAM 0.93%, boundary 0.23%, scan 1.01%), make check-hold-lane and check-hold-top on lane-route-7 and top-eco-2
    * - R10
      - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
      - high
      - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
      - clock scripts for insertion and skew at SS, TT and FF, flat timing script
-     - open: flat timing on top-route-3 and lane-route-7 reads 177.6 ps of skew across the hierarchy at SS, 132.0 at TT and 104.9 at FF against 100, and 653.8 ps of insertion at SS against 600 (runs/top_signoff_2.rst); the tree stage's estimate through the views was 94.2 ps at SS
+     - passes: flat timing (flat-timing-2, on top-eco-2 and lane-route-7) reads 84.3 ps of skew across the hierarchy at SS, 71.0 at TT and 63.5 at FF, and 585.9 ps of insertion at SS, by the specification's definition; the clock balance of the top's ECO stage brought its branches within 22 ps of each other (runs/clock_hierarchy.rst)
    * - R11
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium
@@ -135,26 +135,26 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - The top's balance pads are sized to the lane's hand-off latency of 187 to 227 ps at SS. One pad moves a lane by about 20 ps, and the last lane rebuild moved the lane's insertion by 31 ps. A lane rebuilt, or its scan mux moved, after the top's closure work has started in parallel leaves the top balanced to a stale lane. The grid, stitching and tree changes of separate top runs cannot be merged.
      - high
      - Faults are diagnosed on the routed databases first. The lane is rebuilt once with all its changes and signed off, then the top is rebuilt once with every change, and the ECO stage comes last.
-     - lane sign-off on the rebuilt lane, then one top rebuild on that lane's views and the top's sign-off (``make signoff``)
-     - planned
+     - the lane's views written again from its unchanged layout (lane-views-2, lane-signoff-6), one top rebuild from the power grid on those views (top-place-15 to top-route-4), the ECO stage last (top-eco-2), top-signoff-3
+     - done; the lane's layout needed no change, only its views
    * - C2
      - With one functional view per corner, the chain ports of each level are timed against functional clocks, which are stopped in shift. In shift every branch runs on scan_clk, padded to about 500 ps at SS. The lane's functional view already left 8 chain ports unconstrained and gave the top's shift hold miss of -0.325 ns.
      - high
      - Hand-off Liberty for each corner in both modes, or a note that shift is timed flat at the level above. Each view is compared with the flat run at the chain ports.
-     - ``make handoff`` and ``make handoff-compare``
-     - planned
+     - ``make handoff`` and ``make handoff-compare`` on the final databases
+     - views of both modes written at every corner; the comparison fails on the views' latest-only clock-to-output and the latches at the chain heads (listed in the pending list)
    * - C3
      - A timing ECO with its own sign-off configuration leaves ``lta_top`` judging the database from before the ECO. An ECO run without limits judges none of its own nets.
      - medium
      - The timing ECO is the flow's last stage before the final database. It leaves the clock tree and the unchanged cells in place, and the top's own sign-off judges its result.
-     - the top's sign-off on the final database written by the ECO stage
-     - planned
+     - the top's sign-off on the final database written by the ECO stage (top-signoff-3)
+     - done: the ECO stage is ``make eco-top``, ahead of ``finish-top``
    * - C4
      - Estimates at placement and global route differed from the extracted figures by more than the misses. Skew across the hierarchy was 94 ps in the tree stage's estimate against 178 ps extracted, and slews passed at global route that fail at sign-off. The two clock scripts also define insertion differently (mean of early and late against late with derate), which differ by about 30 ps at 600 ps.
      - medium
      - Clock and timing fixes are judged by flat timing on the routed databases and by sign-off parasitics. Skew and insertion are defined once in the specification, and both scripts use that definition.
-     - ``make flat-timing`` on the routed databases with sign-off parasitics; ``make check-clock-lane`` and ``check-clock-top``
-     - planned
+     - ``make flat-timing`` on the routed databases with sign-off parasitics; ``make check-clock-lane`` and ``check-clock-top`` on the final databases
+     - done: both scripts use the specification's definition, and the top's own flip-flops read the same figures in both (75.8 ps of skew and 577.4 ps of insertion at SS)
    * - C5
      - R15 was listed as covered by gate-level simulation, whose cells have no delay, so it passes with or without the fix.
      - medium

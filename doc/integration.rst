@@ -1,0 +1,393 @@
+Isaac-LTA integration notes
+===========================
+
+``lta_top`` is delivered as one hard block of 511.81 x 217.08 um, routed on M1 to M7. It contains eight placements of the lane partition ``lta_lane`` (56.70 x 111.24 um, routed on M1 to M6) in a row along the south edge, and the top logic and SRAMs in the north band above them. The lanes are placed from one set of views and need no work at the level above. The chip level sees only the top's pins, its M7 supply straps and its timing views.
+
+These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top was read from its final database (``top-eco-2``, written by the flow's ECO stage) and its sign-off run ``top-signoff-3``, and the lane from ``lane-route-7`` and ``lane-signoff-6``. Pin positions are those of the floorplan, which the top's rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
+
+Pins
+----
+
+Pin positions were read from the routed database of ``top-route-3``; the rebuilt top's floorplan is made by the same script from the same netlist. Signal pins stand 0.096 um apart within a group. Inputs are budgeted with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load, and all minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and layer
+     - pins
+     - position along the edge (um)
+     - clock
+     - budget, func
+     - budget, shift
+   * - south, M5
+     - ``rx_clk_N``, ``rx_rst_n_N``, ``rx_data_N[31:0]``, ``rx_valid_N`` (35 a lane, 280 in all)
+     - one group of 3.26 um under each lane, in that order and in bit order (positions below)
+     - ``rx_clk_N``
+     - 620 ps in
+     - 3.0 ns in (data and valid)
+   * - north, M5
+     - ``core_clk``, ``core_rst_n``
+     - x = 255.900 and 258.876
+     - ``core_clk``
+     - clock, raw reset
+     - held low, held high
+   * - north, M5
+     - ``trace_clk``, ``trace_rst_n``, ``trace_ready``, ``trace_valid``, ``trace_data[127:0]`` (132)
+     - x = 348.348 to 360.924, not in bit order
+     - ``trace_clk``
+     - 625 ps out and in
+     - 3.0 ns out and in
+   * - west, M4
+     - ``apb_*`` (85), ``pclk``, ``presetn``
+     - y = 117.756 to 129.756
+     - ``pclk``
+     - 2.75 ns out and in
+     - 3.0 ns out and in
+   * - west, M4
+     - ``trig_out``, ``arm_in``
+     - y = 129.660 and 125.628
+     - ``core_clk``
+     - 400 ps out and in
+     - 3.0 ns out and in
+   * - west, M4
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - y = 125.916 to 129.564
+     - ``scan_clk``
+     - inputs held at 0, outputs low
+     - 3.0 ns out and in
+
+Each south group sits directly under the lane's input pins, so the feed into the lane is a short vertical wire through the port buffer strip. ``rx_clk_N`` is the westmost pin of group N, at x = 28.140, 92.844, 157.548, 222.252, 286.956, 351.660, 416.316 and 481.020 um for N = 0 to 7. Six west pins (``scan_in[19:16]`` and ``apb_paddr[1:0]``) stand apart from the others at y = 171.324 to 171.804 um. ``apb_paddr[1:0]`` are not read, because the APB address is a byte address.
+
+Budgets count from the mean clock arrival at the port's registers, given under Clocks. The rx inputs are the exception. No top register is on ``rx_clk_N``, so they count from the ``rx_clk_N`` edge at the port, and the lane absorbs its rx_clk tree (see The lane at its pins). The raw resets are asserted asynchronously and need no timing from the level above. In shift the tester drives and strobes the functional pins on scan_clk with the scan budget, and ``scan_en`` and ``test_mode`` change only while all clocks are held low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - mean arrival at port registers, SS / TT / FF
+   * - ``core_clk``
+     - 888.8 ps
+     - 26.7 ps
+     - 537.2 / 406.4 / 332.0 ps (``trig_out``, ``arm_in``)
+   * - ``rx_clk_N``
+     - 1,551.5 ps (Gen2 3,103 ps)
+     - 46.6 ps
+     - no top register (lane intake 302.3 / 217.5 / 170.2 ps behind the lane pin)
+   * - ``trace_clk``
+     - 1,250 ps
+     - 37.5 ps
+     - 118.9 / 85.9 / 67.5 ps
+   * - ``pclk``
+     - 5,000 ps
+     - 150 ps
+     - 95.7 / 69.3 / 54.2 ps
+   * - ``scan_clk``
+     - 10,000 ps, shift only
+     - 300 ps
+     - 775.2 / 592.1 / 487.5 ps
+
+Hold uncertainty is 8 ps on all clocks. The arrivals are those of sign-off (``top-signoff-3``, and ``lane-signoff-6`` for the lane intake), with extracted parasitics, the 5% derate and the port driver.
+
+core_clk insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours on core_clk must match the insertion delay from the ``core_clk`` port to the flip-flops of both levels. The reference figure is ``make flat-timing``, which times the final netlists and parasitics of ``top-signoff-3`` and ``lane-signoff-6`` in one session. A flip-flop's latency is taken midway between its early and late arrival, as Isaac-LTA specification, section Clocks, defines it, over the 24,973 core_clk flip-flops of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top flip-flops
+     - lane flip-flops
+     - insertion (latest)
+     - skew across the hierarchy
+   * - SS
+     - 501.6 to 577.4 ps
+     - 513.6 to 585.9 ps
+     - 585.9 ps
+     - 84.3 ps
+   * - TT
+     - 374.6 to 438.0 ps
+     - 381.3 to 445.5 ps
+     - 445.5 ps
+     - 71.0 ps
+   * - FF
+     - 302.8 to 361.2 ps
+     - 305.4 to 366.4 ps
+     - 366.4 ps
+     - 63.5 ps
+
+The limits are 600 ps of insertion and 100 ps of skew across the hierarchy, and both are met at every corner. The margin on insertion at SS is 14 ps. A lane's own flip-flops spread 30.9 ps at SS and 25.6 ps at FF (limit 80 ps).
+
+Supplies and IR drop
+--------------------
+
+The top's supply pins are its M7 straps, 0.544 um wide, 89 VDD and 90 VSS, all running the core height. Their pitch follows the bump columns: six straps of each rail per column of 34.12 um (5.688 um), with a VDD strap 1.42 um left of each column's centre line and a VSS strap 1.42 um right of it. The lanes' supply pins are 21 M6 straps a rail, which the top's M7 straps reach through V6 arrays. The block occupies every layer up to M7.
+
+The block is fed from package bumps, not from each strap. The package gives one bump of each rail per 2,500 um2. The bump map (``flow/scripts/bump_map.tcl``) is laid from the die outline: a checkerboard of 15 columns of 34.12 um and 6 rows of 36.18 um, VDD where the column and row indices sum to an even number and VSS elsewhere. Every outer row and column holds both rails, the first and last bump centres stand half a cell (17.06 um and 18.09 um) from the die edges, and each rail has 45 bumps, one per 2,469 um2, 1% denser than the package's figure because the cell counts are whole numbers. ``scripts/bump_sources.tcl`` writes the feed points into the top's sign-off configuration from the final grid, at three points 6 um apart on each M7 strap of a bump's rail that lies under the bump's 16 um opening: 405 points on each rail. It fails where a bump has no strap of its rail under it.
+
+Static IR drop may be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is split as 1.0% in the lane (7 mV at 0.7 V, from its M6 pins) and 2.0% at the top (14 mV, from the bumps to the lanes' pins). The SRAMs draw their stated power for IR (3 mW per 64x64, 2 mW per 32x46, 5 mW per 256x64 or 128x64), so the IR figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - lane, from its M6 pins
+     - 1.0%
+     - 0.29% (2.0 mV at the elastic buffer)
+     - 0.25% (1.8 mV)
+     - ``lane-signoff-6``
+   * - top, worst node
+     - 2.0%
+     - 1.67%
+     - 2.13% (14.9 mV at ``u_deskew2``'s register file)
+     - ``top-signoff-3``
+
+The top misses its share on VSS by 0.13% at the deskew register files, the densest supply load of the design (2 mW on 102 um2), and the lane cells see at most the sum of both levels' drops, inside the 3% per rail.
+
+Power
+-----
+
+Full load is the bench's sustained workload with all eight lanes streaming. Idle is all lanes in electrical idle with the sequencer disarmed. All figures are at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - full load
+     - idle
+     - run
+   * - lane, standard cells (``u_lane0``)
+     - 3.865 mW
+     - 0.519 mW
+     - ``make idle-power`` on ``lane-route-7`` with the TT SPEF of ``lane-signoff-6``
+   * - top, standard cells of the top
+     - 21.141 mW
+     - 2.924 mW
+     - ``make idle-power`` on ``top-eco-2`` with the TT SPEF of ``top-signoff-3``
+   * - lane, all
+     - 7.00 mW (1.91 mW standard cells, 5.09 mW SRAM, estimate)
+     - not measured
+     - ``lane-signoff-6``
+   * - top with lanes and SRAMs
+     - 143.9 mW (19.5 mW top standard cells, 124.4 mW lanes and SRAMs, estimate)
+     - not measured
+     - ``top-signoff-3``
+
+Sign-off averages over the whole workload run (14.3 us), and ``make idle-power`` over its streaming window (5,300 to 10,279 ns), so their standard-cell figures differ. If each lane draws what ``u_lane0`` draws, the block's standard cells take 52.1 mW at full load and 7.07 mW in idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers (limit under 8% of standard-cell area)
+     - idle over full load (limit 0.15)
+   * - lane
+     - 4.49% (160.2 of 3,568.0 um2)
+     - 0.134
+   * - top
+     - 2.35% (117.5 of 4,994.4 um2)
+     - 0.138
+
+The hold shares come from ``make check-hold-lane`` and ``make check-hold-top`` on the final databases of ``lane-route-7`` and ``top-eco-2``, and the ratios from the ``make idle-power`` run above.
+
+Scan
+----
+
+There is one mode besides functional operation: scan shift at 100 MHz on ``scan_clk``. ``test_mode`` high selects scan_clk in the clock muxes (core_clk, trace_clk and pclk at the top, rx_clk in each lane), opens the clock gates and holds the synchronized resets inactive. ``scan_en`` high selects the scan input of the scan flops. In shift the raw resets are held high and the functional clocks held low. There is no capture mode.
+
+The top has 20 chains. Chain 2N+k is lane N chain k, wired pin to pin, and chains 16 to 19 hold the top registers, one clock branch each. Lengths are from ``make scan-sim-top`` on ``top-eco-2`` with the lanes of ``lane-route-7``, which shifted all 20 chains end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - registers
+     - flops
+     - lockup latches
+     - inverting
+   * - 0, 2, ... 14 (lane N chain 0)
+     - lane rx_clk
+     - 1,271
+     - 2
+     - yes
+   * - 1, 3, ... 15 (lane N chain 1)
+     - lane core_clk
+     - 2,345
+     - 6
+     - yes
+   * - 16
+     - top core_clk, gated
+     - 6,057
+     - 13
+     - yes
+   * - 17
+     - top core_clk, ungated
+     - 118
+     - 1
+     - no
+   * - 18
+     - top trace_clk
+     - 180
+     - 1
+     - no
+   * - 19
+     - top pclk
+     - 96
+     - 1
+     - no
+
+Chain 16 sets the shift time at 6,057 cycles, 60.6 us a load. Inverting chains deliver the complement of the bit shifted in. Each chain starts with a latch at its ``scan_in`` (a lane chain at the lane's pin), transparent while its first flop's clock is high, so the first flop takes the value held since the falling edge and the 0 ns minimum input delay needs no hold buffers. Further lockup latches sit where a chain changes clock branch. Each ``scan_out`` is ANDed with ``test_mode`` (inside the lane for chains 0 to 15) and stays low in functional operation. Shift overwrites the registers, so functional operation after a scan session starts with the power-up sequence below.
+
+Shift timing of the lanes' rx chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift a lane's rx chain runs on scan_clk, which enters at the lane's ``scan_clk`` pin and passes the lane's clock mux, while the lane's view times that chain from its ``rx_clk`` pin. The top's shift constraints therefore put a clock ``scan_clk_rx_N`` on each lane's ``rx_clk`` pin, with scan_clk's period and edges, whose early and late source latency is scan_clk's arrival at the same lane's ``scan_clk`` pin at the corner being timed. The ``rx_clk_N`` ports are unused in shift and take the scan budget. The model leaves out the AND gate in front of the lane's mux, one gate delay. ``make flat-timing`` times the lanes' netlists with that gate and is the reference for these paths.
+
+A level above that reads the top's views in shift sees these chains through the top's own shift view, whose arcs count from ``scan_clk``.
+
+Resets
+------
+
+All resets are active low, asserted asynchronously and released through the reset synchronizer of their domain. A domain enters its synchronous reset two edges of its clock after the raw reset falls and leaves it four edges after the raw reset rises. A domain whose clock is stopped is held in reset while its raw reset is low. A crossing that keeps state on both sides is reset when either side's raw reset is low, and the port in front of it stays closed until both sides are out of reset. The full rules are in Isaac-LTA interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps
+     - after release
+   * - ``rx_rst_n_N``
+     - lane N decode state, lock, filter windows, its elastic buffer
+     - lane N registers and counters, everything else
+     - lane N hunts and locks again. Its pair flags a pairing error (``DESKEW_STATUS``, write 1 to clear) and its link direction reads ``DOWN`` until training is seen again.
+   * - ``core_rst_n``
+     - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), trace FIFO, timestamp
+     - sequencer tables
+     - software writes the lane and top registers again. ``LANE_CTRL.enable`` is 0, so the lanes stop decoding. The timestamp restarts at 0.
+   * - ``trace_rst_n``
+     - trace FIFO and its records, trace port
+     - everything else
+     - records made meanwhile are dropped and counted, and an overflow record follows the release
+   * - ``presetn``
+     - APB slave and bridge, the access in flight
+     - all registers
+     - the APB master repeats the lost access
+
+The sequence at power-up is the following:
+
+1. Hold ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low, and all raw resets low, from power-on.
+2. Start ``core_clk``, ``trace_clk`` and ``pclk``. ``rx_clk_N`` may start later, since a lane's rx domain stays in reset until its clock has run four edges after the release.
+3. Keep each raw reset low for at least three edges of its running clock (two for the synchronizer and one for the registers). The testbench holds all of them low together for 60 ns, which is 12 ``pclk`` cycles.
+4. Release the raw resets in any order. An APB access ends with ``apb_pslverr`` until the core_clk domain is out of reset, and an access in the first cycle after that is handled normally.
+5. Write each sequencer table entry that can be reached from ``start_state`` before arming, since the tables power up random and no reset clears them. Then program the lanes, deskew and record enables.
+
+A single reset alone follows steps 3 and 4 for its domain while the others keep running, and the table above gives what must be restored after it. A reset may be applied in mid-traffic and no port takes a transfer while the logic behind it is in reset. The testbench checks each reset alone in mid-traffic and an access in the first cycle after each release (bench run ``resets``, passing in ``top-signoff-2``).
+
+The lane at its pins
+--------------------
+
+The lane is hardened once and placed eight times in orientation R0 at y = 4.32 um, with lane N at x = 1.104, 65.808, 130.512, 195.216, 259.920, 324.624, 389.280 and 453.984 um. All its signal pins are on M5. The 35 lane input pins run along the south edge at x = 27.036 to 30.300 um of the lane, and the 159 core-side pins along the north edge at x = 19.068 to 48.444 um (configuration bus in the west, clock, reset and scan at the centre, word stream and status in the east). Its supply pins are 21 M6 straps a rail.
+
+The lane's sign-off (``lane-signoff-6``, SIGNOFF PASS on the same layout as ``lane-signoff-5``) holds it to these budgets at its pins, with 0 ns minimum delays and the same drivers and loads as the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - budget, func
+     - budget, shift
+     - counted from
+     - worst setup slack at SS
+   * - ``rx_data``, ``rx_valid``
+     - ``rx_clk``
+     - 650 ps in (the top's 620 ps plus 30 ps of feed)
+     - 3.3 ns in
+     - the ``rx_clk`` pin
+     - +0.364 ns
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``core_clk``
+     - 550 ps in
+     - 3.3 ns in
+     - mean arrival
+     - +0.069 ns
+   * - ``lane_*``, ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
+     - ``core_clk``
+     - 550 ps out
+     - 3.3 ns out
+     - mean arrival
+     - +0.079 ns
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``scan_clk``
+     - held low
+     - 3.3 ns in and out (the top's 3.0 ns plus 0.3 ns of route)
+     - mean arrival
+     - passes
+
+Worst hold slack in ``lane-signoff-6`` is +0.0085 ns in func and +0.005 ns in shift, both at FF. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
+
+The hand-off latency is the clock-tree path from the lane's clock pin to its registers in its timing views, written by ``make views-lane`` from ``lane-route-7`` with its extracted wires, without derate or port driver (run ``lane-views-2``; the views before it were written without wires and read 32 to 40 ps less):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view corner
+     - conditions
+     - ``core_clk``
+     - ``rx_clk``
+     - ``core_clk`` pin capacitance
+   * - SS
+     - 0.63 V, 100 C
+     - 218.9 to 267.0 ps
+     - 252.7 to 304.7 ps
+     - 5.11 fF
+   * - TT
+     - 0.70 V, 25 C
+     - 161.0 to 198.8 ps
+     - 184.8 to 220.5 ps
+     - 5.23 fF
+   * - FF
+     - 0.77 V, 0 C
+     - 127.4 to 160.4 ps
+     - 145.4 to 173.3 ps
+     - 5.41 fF
+
+With the BUFx2 driver and the derate, the lane's sign-off places the mean arrival at its core_clk port registers at 271.4 ps (SS), 197.1 ps (TT) and 155.8 ps (FF), and ``make flat-timing`` (``flat-timing-2``) measures 30.9 ps of core_clk skew among a lane's flip-flops at SS and 25.6 ps at FF (limit 80 ps). The views of ``make views-lane``, which the top's flow and sign-off read, are written in functional mode. The scan inputs and ``test_mode`` are freed before writing so that the chain pins keep their arcs, and ``scan_clk`` has no arcs in the view.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off of each level into ``build/handoff/NAME/`` from its final database and the parasitics that sign-off extracted from it:
+
+- GDS of the final layout (the top's with the lane's layout merged)
+- the abstract LEF, with pins, supply straps and obstructions
+- Liberty timing views at SS, TT and FF, one for ``func`` and one for ``shift`` at each corner, each written in a session of its own without port drivers or derates
+- the final Verilog netlist, and the netlist with supply pins for LVS
+- SPEF at each corner
+- SDC for both modes as sign-off reads them, with the common file they source
+
+``make handoff-compare`` times each of the lane's views against its netlist with the same parasitics and port constraints. Setup and hold at every input agree within 0.1 ps. Two things a view cannot hold make the comparison fail, and the level above must allow for them:
+
+- Each clock-to-output arc holds the latest delay only, so a reader's hold check at an output is optimistic by up to 26 ps at SS (lane outputs, 12 ps at FF) and up to 83 ps at the top's outputs (``make handoff-compare`` on the final databases).
+- The chain heads are lockup latches. The view turns each into a rising-edge setup arc, about 5 ns later than the latch closes, so setup at ``scan_in`` must be taken from flat timing.
+
+Open at hand-off
+----------------
+
+The top's misses that touch the level above, each listed with its cause in ``signoff/pending``:
+
+- IR drop at the top, 2.13% on VSS against 2.0% at the deskew register files (``top-signoff-3``); VDD passes at 1.67%.
+- Hold in shift at FF, -0.006 ns on three deskew chain links (``top-signoff-3``), and at FF in flat timing, -1.5 ps in func on a lane 6 output into the top's input register and -6.5 ps in shift on the same chain links (``flat-timing-2``).
+- One pin at 0.331 ns of slew at SS against 0.32 ns (``top-signoff-3``).
+- The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``make handoff-compare``).

@@ -4,9 +4,9 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after routing](doc/lta_top_final.png)
 
-The picture shows the routed top (run `top-route-3`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the final top (`top-eco-2`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: not signed off.** The lane partition gives SIGNOFF PASS (`lane-signoff-5`, 29 checks) and meets every target of its own. The top (`top-signoff-2`) fails four checks: static IR drop (4.77% against 2.0%), slack (a few ps of setup and hold, and the shift hold of the lanes' rx chains as the top times them), electrical (one long scan link and slews up to 0.38 ns at SS) and clocks (one trigger port register 51 ps from the mean). The flat timing run fails the skew across the hierarchy and, at SS, the insertion delay. Every miss stands in `signoff/pending` with its figure and cause. RTL freeze is declared below.
+**Status: not signed off.** The figures below come from the flow and constraints of commit 82e33bc, the databases `lane-route-7` and `top-eco-2`, and the sign-off runs `lane-signoff-6` and `top-signoff-3`. The lane partition gives SIGNOFF PASS (29 checks) and meets every target of its own. The top gives SIGNOFF FAIL with 25 checks passed (`top-signoff-3`). Its `slack` and `clocks` checks failed partly on pending rows that its own fixes had made stale, since removed. What remains open is static IR drop on VSS (2.13% against 2.0%), shift hold at FF (-6 ps on three chain links) and one pin's slew at SS (0.331 ns against 0.32). Flat timing across both levels meets the skew and insertion targets at every corner and misses hold at FF by 1.5 ps (functional) and 6.5 ps (shift). Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -14,25 +14,25 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks) | FAIL: ir, slack, electrical, clocks; the other checks pass, gatesim, LVS, DRC, crossings and equivalence among them | `lane-signoff-5`, `top-signoff-2` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks) | FAIL (25 passed; slack and clocks partly on stale pending rows; open: ir, electrical) | `lane-signoff-6`, `top-signoff-3` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
-| setup at SS, functional mode | 0 | +0.069 ns | -0.006 ns (10 formatter endpoints); flat -5.8 ps | sign-off runs, `make flat-timing` |
-| hold at SS, TT and FF, both modes | 0 | +0.005 ns (shift, FF) | func -0.004 ns at FF (SRAM inputs); shift -0.325 ns at SS on the lanes' rx chain outputs, -0.020 ns at FF elsewhere | sign-off runs |
-| hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.19% (SRAM 0.87, port 0.00, boundary 0.21, scan 1.06, other 0.05) | `make check-hold-lane`, `check-hold-top` on `6_final` |
-| core_clk skew in a lane | 80 ps | 32.4 ps SS, 19.7 ps FF (flow); 62 to 67 ps SS in the flat run | | `make check-clock-lane`, `make flat-timing` |
-| core_clk skew across the hierarchy | 100 ps | | flat: 177.6 ps SS, 132.0 ps TT, 104.9 ps FF (94.2 ps SS in the tree stage's estimate) | `make flat-timing`, `top-cts-11` |
-| core_clk insertion delay | at most 600 ps | 296.3 ps SS (flow) | flat: 653.8 ps SS, 489.6 ps TT, 396.0 ps FF | `make flat-timing` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.519 of 3.865 mW) | 0.108 (2.219 of 20.555 mW) | `make idle-power` on `6_final` with TT SPEF |
-| SLVT share of cells | at most 25% | 0.69% | 2.05% | `make check-vt-lane`, `check-vt-top` |
+| setup at SS, functional mode | 0 | +0.069 ns | +0.006 ns; flat +5.8 ps | sign-off runs, `make flat-timing` |
+| hold at SS, TT and FF, both modes | 0 | +0.005 ns (shift, FF) | func +0.005 ns (FF); shift -0.006 ns at FF on 3 deskew chain links; flat -1.5 ps (func FF), -6.5 ps (shift FF) | sign-off runs, `make flat-timing` |
+| hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.35% (SRAM 0.93, port 0.00, boundary 0.23, scan 1.01, other 0.17) | `make check-hold-lane`, `check-hold-top` on the final databases |
+| core_clk skew in a lane | 80 ps | 32.2 ps SS, 25.9 ps FF (lane alone); 30.9 ps SS, 25.6 ps FF (flat) | | `make check-clock-lane`, `make flat-timing` |
+| core_clk skew across the hierarchy | 100 ps | | flat: 84.3 ps SS, 71.0 ps TT, 63.5 ps FF | `make flat-timing` |
+| core_clk insertion delay | at most 600 ps | 283.6 ps SS (lane alone, from a BUFx2 driver) | flat: 585.9 ps SS, 445.5 ps TT, 366.4 ps FF | `make check-clock-lane`, `make flat-timing` |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.519 of 3.865 mW) | 0.138 (2.924 of 21.141 mW) | `make idle-power` on the final databases with TT SPEF |
+| SLVT share of cells | at most 25% | 0.69% | 1.21% | `make check-vt-lane`, `check-vt-top` |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.29% | 4.77% VDD, 2.86% VSS at the bump feed points | sign-off runs |
+| static IR drop | lane 1.0%, top 2.0% | 0.29% | 1.67% VDD, 2.13% VSS at the bump points | sign-off runs |
 | DRC, LVS | no class beyond a stock block's | clean | clean | sign-off runs |
-| cells | lane planned 24,000, top 16,000 | 20,663 synthesized, 23,141 placed | 31,660 synthesized, 33,804 placed | `lane-route-7`, `top-route-3` |
-| outline (die) | lane 1:2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um (core 509.65 x 214.92 um) | sign-off runs |
+| cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,141 placed | 31,660 synthesized, 33,600 placed | `lane-route-7`, `top-eco-2` |
+| die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | sign-off runs |
 
-The lane's hand-off core_clk latency, from its pin to its registers, is 187.4 to 227.0 ps at SS and 108.3 to 127.8 ps at FF (clock-tree paths of its timing views), with a skew of 32.4 ps among its registers at SS.
+The lane's hand-off core_clk latency, from its pin to its registers, is 218.9 to 267.0 ps at SS and 127.4 to 160.4 ps at FF (clock-tree paths of its timing views, `lane-views-2`), with a skew of 32.2 ps among its flip-flops at SS.
 
 ## RTL freeze
 
@@ -47,10 +47,11 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
-- Top IR drop: 4.77% on VDD at the deskew SRAMs of the north band, which lies up to 40 um beyond the last VDD bump row, with M7 as the highest layer. The SRAMs' own M5 straps and the denser north band grid took it from 11.0%.
-- Top shift hold on the lanes' rx chains (-0.325 ns at SS): the lane's timing view is written in functional mode, so the top times the rx chains from the `rx_clk` ports at time 0 while in the layout they run on scan_clk through the top's tree. Sign-off accepts no source latency on a port, and a view with scan_clk arcs leaves the lane inputs unconstrained in the functional mode.
-- Top setup (-6 ps), hold (-4 ps at FF into an SRAM, -20 ps in shift), slews on one long scan link and 51 nets at SS, one trigger port register 51 ps from the mean: each small, for an ECO on the routed top.
-- Skew across the hierarchy and insertion at SS in the flat run: the top's column leaves spread 80 ps by themselves, and the trunk, the leaves and the balance pads together reach 654 ps at SS.
+- Top IR drop on VSS: 2.13% against 2.0% at the deskew register files, the densest supply load of the design; VDD passes at 1.67%. The bump map laid from the die outline and the new M7, M6 and SRAM straps took the top from 4.77% and 2.86% (`runs/top_ir_bumps.rst`).
+- Hold at FF by a few picoseconds: -6 ps in shift on three deskew chain links (sign-off and flat timing agree) and -1.5 ps in flat timing on one lane output into the top's input register. The ECO stage repaired both to +5 ps on its estimate, and the full route that closes it moved their wires (`runs/top_eco.rst`).
+- One pin at 0.331 ns of slew at SS against 0.32 ns.
+- The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
+- Not done: `make signoff` from a clean checkout of one commit, and release 1.0. The figures above come from the databases built step by step in one working tree, with the lane's layout kept from `lane-route-7` and the top rebuilt from its power grid.
 
 ## Tools
 
@@ -69,10 +70,12 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
     make bench          the testbench in Verilator
     make model-cases    regenerate tests/cases from the reference model
     make views-lane     the lane to GDS and its timing views, one session a corner
-    make finish-top     the top to GDS, with the lane's layout merged
+    make eco-top        the top's ECO stage on its routed database (clock balance, repair, shift hold)
+    make finish-top     the top to GDS from the ECO stage, with the lane's layout merged
+    make handoff        hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC)
     make picture        the layout picture above
 
-The own checks, each with a target that shows it failing once: `reset-sim` and `reset-sim-gate` (four-state reset simulation, RTL and netlists), `scan-sim-lane` and `scan-sim-top` (scan shift through every chain), `check-clock-lane` and `check-clock-top`, `check-hold-*` (hold-buffer share by cause), `check-vt-*` (SLVT share), `check-top-outline` (utilization and channels), `flat-timing` (both levels' netlists and parasitics in one timer), `idle-power` (idle over full-load power at TT) and `prove-scan-select` (the scan flops ignore D in shift and SI in functional mode, which the constraints rely on).
+The own checks, each with a target that shows it failing once: `reset-sim` and `reset-sim-gate` (four-state reset simulation, RTL and netlists), `scan-sim-lane` and `scan-sim-top` (scan shift through every chain), `check-clock-lane` and `check-clock-top`, `check-hold-*` (hold-buffer share by cause), `check-vt-*` (SLVT share), `check-top-outline` (utilization and channels), `flat-timing` (both levels' netlists and parasitics in one timer), `idle-power` (idle over full-load power at TT), `prove-scan-select` (the scan flops ignore D in shift and SI in functional mode, which the constraints rely on) and `check-reset-tree` (every reset synchronizer's flops traced to its second retiming flop, with the slack on that fan-out). `make handoff-compare` compares the lane's views with its netlist at the ports, with a failing case of its own. `make signoff` builds the hand-off views after the sign-off runs; nothing of them is committed.
 
 ## Layout
 
@@ -86,4 +89,4 @@ The own checks, each with a target that shows it failing once: `reset-sim` and `
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and the picture |
 | `runs/` | table of runs, the sign-off record and a record of each run that decided something |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, integration notes, review table |
