@@ -63,7 +63,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit e03ac89 with an empty HOME it took 833 s on the build machine: 425 s for the lane's function checks, 833 s for the top's and 398 s for the flow, side by side. Other targets:
 
     make signoff        both levels from the RTL to GDS, signoff on each, then every own check (hours)
     make own-checks     the project's own checks on the final databases
