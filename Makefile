@@ -61,15 +61,45 @@ OWN_CHECKS := reset-sim reset-sim-fault reset-sim-gate scan-sim-lane scan-sim-to
   flat-timing flat-timing-case idle-power idle-power-fault prove-scan-select prove-scan-select-case \
   check-reset-tree check-reset-tree-case
 
-.PHONY: signoff own-checks
+# Each level's sign-off starts as soon as its final database and views
+# exist, so that with make -j2 the lane's runs beside the top's flow. A
+# verdict-* target keeps its run's exit status in build/verdicts and
+# does not stop make, so that every step runs; signoff and release fail
+# at the end if any run failed. SIGNOFF_ARGS passes, for example,
+# --record to the sign-off runs. The release runs apply the release bars, on the same
+# databases, in folders of their own.
+SIGNOFF_ARGS ?=
+VERDICTS := build/verdicts
+SIGNOFF_OUT_signoff = $(SIGNOFF_ARGS)
+SIGNOFF_OUT_release = --release --out build/signoff-release/$(2)
+.PHONY: signoff own-checks release
+define verdict_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(3)
+	@mkdir -p $(VERDICTS)
+	$(SIGNOFF) run signoff/$(2).toml -j $(JOBS) $(SIGNOFF_OUT_$(1)); \
+	  echo $$$$? > $(VERDICTS)/$(1)-$(2).rc
+endef
+$(eval $(call verdict_rule,signoff,lta_lane,views-lane))
+$(eval $(call verdict_rule,signoff,lta_top,finish-top))
+$(eval $(call verdict_rule,release,lta_lane,views-lane))
+$(eval $(call verdict_rule,release,lta_top,finish-top))
 
-signoff: views-lane finish-top
-	status=0; \
+verdicts = status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) || status=1; \
-	done; \
+	  rc=$$(cat $(VERDICTS)/$(1)-$$level.rc 2>/dev/null || echo missing); \
+	  echo "$(1) $$level: exit status $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
+	done
+
+signoff: signoff-lta_lane signoff-lta_top
+	$(call verdicts,signoff); \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+release: release-lta_lane release-lta_top
+	$(call verdicts,release); \
 	exit $$status
 
 own-checks:

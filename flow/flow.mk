@@ -187,12 +187,16 @@ eco-top: route-top
 	  $(TOP_DIR)/6_3_eco_func.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=shift \
 	  $(RUN_OPENROAD) flow/scripts/eco.tcl
+	$(STAGE) $(TOP_DIR)/6_4_eco_fix.odb $(TOP_DIR)/logs/6_4_eco_fix.log \
+	  $(TOP_DIR)/6_3_eco.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=fix \
+	  $(RUN_OPENROAD) flow/scripts/eco.tcl
 
 # The lane's layout goes into the top's GDS.
 finish-top: eco-top finish-lane
 	$(STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/logs/6_final.log \
-	  $(TOP_DIR)/6_3_eco.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
-	  env $(TOP_LATE_ENV) SOURCE_STAGE=6_3_eco BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
+	  $(TOP_DIR)/6_4_eco_fix.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) SOURCE_STAGE=6_4_eco_fix BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
 
 # CHECKS
 # The flow checks (constraints that match nothing, unconstrained endpoints,

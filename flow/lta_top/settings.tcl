@@ -39,9 +39,22 @@ set delay_cells_for_hold_only 1
 # Margin in ps over the flow's estimate, for extraction at sign-off.
 set hold_margin 10
 # The ECO stage times the extracted wires, as sign-off does, but its
-# own new nets only by their pins until they are routed.
+# own new nets only by their pins until they are routed, and its shift
+# session routes every net again. After that route (top-eco-2), one pin
+# held 10% under the slew limit read 3% over it, and three chain links
+# held at +5 ps read -6 to 0 ps. Wider margins there would have cost
+# thousands of hold buffers for three links (1,604 chain links lie under
+# 15 ps): the fix session after the route repairs what is left.
 set eco_hold_margin 5
-set eco_setup_margin 5
+set eco_shift_hold_margin 5
+set eco_setup_margin 10
+set eco_slew_margin 20
+set eco_fix_hold_margin 5
+# The fix session's route moved one pin held 10% under the slew limit to
+# 7% over it (0.342 ns at place4561/Y, top-signoff-4), as the shift
+# session's route had done at 10% (top-signoff-3): the fix session holds
+# slews 20% under, as the functional session does.
+set eco_fix_slew_margin 20
 
 # ROUTING
 set routing_adjustment 0.25

@@ -9,10 +9,14 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 # balance, then slews, setup and hold in the functional mode, then hold
 # in shift with the shift constraints, which routes what all three
 # changed. Each session reads the constraints afresh, because the port
-# budgets count from the clock's mean arrival.
+# budgets count from the clock's mean arrival. A fourth session, fix,
+# repairs what that full route left, on its extracted wires, and routes
+# again on the guides of that route, with new guides for the nets that it
+# changes.
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
-set stages {clock {6_2_route 6_3_eco_clock} func {6_3_eco_clock 6_3_eco_func} shift {6_3_eco_func 6_3_eco}}
+set stages {clock {6_2_route 6_3_eco_clock} func {6_3_eco_clock 6_3_eco_func} shift {6_3_eco_func 6_3_eco}
+  fix {6_3_eco 6_4_eco_fix}}
 lassign [dict get $stages $eco_mode] source_stage target_stage
 open_stage $source_stage
 set block [ord::get_db_block]
@@ -22,7 +26,7 @@ set block [ord::get_db_block]
 # the timer then crashes on the lockup latches behind them. test_mode is
 # freed; the functional clock ports stay held at 0, so the muxes still
 # pass scan_clk alone.
-if {$eco_mode eq "shift"} {
+if {$eco_mode in {shift fix}} {
   unset_case_analysis [get_ports test_mode]
 }
 file mkdir $stage_dir/reports
@@ -32,7 +36,7 @@ file mkdir $stage_dir/reports
 # setup slack of the lockup latches (report_tns). Shift reports hold
 # alone, which is what the shift session repairs.
 proc eco_timing_report {} {
-  if {$::eco_mode eq "shift"} {
+  if {$::eco_mode in {shift fix}} {
     report_worst_slack -min
     report_checks -path_delay min -group_path_count 5 -format end
   } else {
@@ -256,12 +260,33 @@ if {$eco_mode eq "func"} {
   # Scan controls are constants in functional mode and hide their nets
   # from repair, as at global route.
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-  repair_design -slew_margin 10 -max_utilization 80
+  repair_design -slew_margin $eco_slew_margin -max_utilization 80
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
   repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
 }
-if {$eco_mode ne "clock"} {
+if {$eco_mode eq "func"} {
+  # The lane's views hold only the latest clock-to-output, and flat
+  # timing read a path from a lane output 6.5 ps worse for hold than the
+  # view gave (flat-timing-2). The functional hold repair takes the lanes'
+  # arcs 10% early instead of 5%, which moves the paths from a lane's
+  # outputs about 10 ps earlier at FF (the lane's clock tree lies inside
+  # its clock-to-output arcs).
+  set lanes [get_cells -filter "ref_name == lta_lane" *]
+  if {[llength $lanes] != 8} {
+    error "expected 8 lane instances, found [llength $lanes]"
+  }
+  set_timing_derate -early -cell_delay 0.90 $lanes
   repair_hold -hold_margin $eco_hold_margin -max_utilization 80
+} elseif {$eco_mode eq "shift"} {
+  repair_hold -hold_margin $eco_shift_hold_margin -max_utilization 80
+} elseif {$eco_mode eq "fix"} {
+  # The full route moves wires of the clock and of every net. Against the
+  # estimate before it, most endpoints moved by less than 3 ps, and three
+  # deskew and formatter chain links lost 18 to 21 ps (top-eco-2). The
+  # global router follows the changes from here on.
+  global_route -start_incremental
+  repair_design -slew_margin $eco_fix_slew_margin -max_utilization 80
+  repair_hold -hold_margin $eco_fix_hold_margin -max_utilization 80
 }
 
 # PLACEMENT
@@ -296,7 +321,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-if {$eco_mode ne "shift"} {
+if {$eco_mode in {clock func}} {
   set file [open $stage_dir/$target_stage.nets w]
   puts $file [dict keys $changed_nets]
   close $file
@@ -307,19 +332,35 @@ if {$eco_mode ne "shift"} {
 }
 
 # ROUTING
-# An incremental route left the old wire of an untouched port net
-# unconnected and the router crashed (checkConnectivity on
-# apb_pwdata[22]). Every signal wire is taken up instead, and the top is
-# routed again from fresh guides, which takes about as long.
-puts "ECO: [dict size $changed_nets] nets changed in the three sessions"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
+proc destroy_signal_wires {nets} {
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
-global_route -congestion_iterations 50 \
-  -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
-detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {$eco_mode eq "shift"} {
+  # An incremental route after the three sessions left the old wire of an
+  # untouched port net unconnected and the router crashed
+  # (checkConnectivity on apb_pwdata[22]). Every signal wire is taken up
+  # instead, and the top is routed again from fresh guides, which takes
+  # about as long.
+  puts "ECO: [dict size $changed_nets] nets changed in the three sessions"
+  destroy_signal_wires [$block getNets]
+  set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
+  detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+} else {
+  # The incremental global route gives the changed nets new guides and
+  # keeps every other net's. With the old wires left in place, the router
+  # routed every net on top of them (928,690 violations at 70% of its
+  # first pass), so every signal wire is taken up and the whole top is
+  # routed again on those guides.
+  puts "ECO: [dict size $changed_nets] nets changed in the fix session"
+  global_route -end_incremental -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
+  destroy_signal_wires [$block getNets]
+  detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 if {![design_is_routed]} {
   error "some nets are left unrouted"
 }

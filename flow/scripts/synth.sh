@@ -21,14 +21,18 @@ if [ "$level" = lta_top ]; then
 fi
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command
-# line: DFFHQx4 has no scan twin.
-make -C "$FLOW_HOME" \
-  DESIGN_CONFIG="$(realpath flow/$level/config.mk)" \
-  WORK_HOME="$build_dir/orfs" \
-  VERILOG_FILES="${rtl[*]}" \
-  NUM_CORES=8 \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-  do-yosys-canonicalize do-yosys
+# line: DFFHQx4 has no scan twin. The two steps run one after the other:
+# under make -j the platform's make would otherwise start the second
+# before the first has written its output.
+for step in do-yosys-canonicalize do-yosys; do
+  make -j1 -C "$FLOW_HOME" \
+    DESIGN_CONFIG="$(realpath flow/$level/config.mk)" \
+    WORK_HOME="$build_dir/orfs" \
+    VERILOG_FILES="${rtl[*]}" \
+    NUM_CORES=8 \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+    "$step"
+done
 
 results=$build_dir/orfs/results/asap7/$level/base
 reports=$build_dir/orfs/reports/asap7/$level/base
