@@ -3,7 +3,7 @@ Isaac-LTA integration notes
 
 ``lta_top`` is delivered as one hard block of 511.81 x 217.08 um, routed on M1 to M7. It contains eight placements of the lane partition ``lta_lane`` (56.70 x 111.24 um, routed on M1 to M6) in a row along the south edge, and the top logic and SRAMs in the north band above them. The lanes are placed from one set of views and need no work at the level above. The chip level sees only the top's pins, its M7 supply straps and its timing views.
 
-These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top was read from its final database (``top-eco-2``, written by the flow's ECO stage) and its sign-off run ``top-signoff-3``, and the lane from ``lane-route-7`` and ``lane-signoff-6``. Pin positions are those of the floorplan, which the top's rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
+These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top was read from its final database (``top-eco-2``, written by the flow's ECO stage) and its sign-off run ``top-signoff-3``, and the lane from ``lane-route-7`` and ``lane-signoff-6``. Release 1.0 (``runs/release_1_0.rst``) rebuilt both levels from a clean checkout: the lane came out the same database, view for view, and the top the same up to its ECO stage, which then added a functional hold repair with the lanes' arcs taken early and a fix session after its last route (33,737 cells against 33,600, and every signal net routed again). The top's figures below that come from ``top-eco-2`` and ``top-signoff-3`` were not measured again on the release's top, and may differ from it by a few picoseconds at a pin. Pin positions are those of the floorplan, which the top's rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
 
 Pins
 ----
@@ -385,9 +385,8 @@ Hand-off views
 Open at hand-off
 ----------------
 
-The top's misses that touch the level above, each listed with its cause in ``signoff/pending``:
+The top's misses that touch the level above, each listed with its cause in ``signoff/pending`` (Release 1.0, ``top-signoff-4``):
 
-- IR drop at the top, 2.13% on VSS against 2.0% at the deskew register files (``top-signoff-3``); VDD passes at 1.67%.
-- Hold in shift at FF, -0.006 ns on three deskew chain links (``top-signoff-3``), and at FF in flat timing, -1.5 ps in func on a lane 6 output into the top's input register and -6.5 ps in shift on the same chain links (``flat-timing-2``).
-- One pin at 0.331 ns of slew at SS against 0.32 ns (``top-signoff-3``).
+- IR drop at the top, 2.13% on VSS against 2.0% at the deskew register files (``top-signoff-3``); VDD passes at 1.67%. The drop at a register file follows its distance to the nearest bump of each rail (``runs/top_ir_bumps.rst``), so a change of the bump map near the north edge, with a bump of each rail within about 12 um of every register file, is the next step, and would be stated here.
+- Hold at FF in func, -7.5 ps on 4 endpoints inside the top (``u_timestamp`` into ``u_apb``), and one pin at 0.342 ns of slew at SS against 0.32 ns. Neither is at a pin of the top. Shift hold passes.
 - The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``make handoff-compare``).

@@ -71,3 +71,13 @@ top-eco-2,2026-12-21,lta_top,GDS,0.006,0.000,0.018,0,0,4994.4,33600,shift sessio
 lane-signoff-6,2026-12-21,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,23141,SIGNOFF PASS on the layout of lane-route-7 with the die-area goal (6307.3 um2 against 6340)
 flat-timing-2,2026-12-21,flat,timing,0.006,,-0.007,,,,,make flat-timing on top-eco-2 and lane-route-7 with top-signoff-3 and lane-signoff-6 parasitics: skew across the hierarchy 84.3/71.0/63.5 ps and insertion 585.9/445.5/366.4 ps at SS/TT/FF pass; hold -1.5 ps func FF and -6.5 ps shift FF
 top-signoff-3,2026-12-21,lta_top,sign-off,0.006,0.000,-0.006,0,0,4994.4,33600,SIGNOFF FAIL: slack and clocks partly on stale pending rows; open ir (VSS 2.13%) and electrical (one pin 0.331 ns); 25 checks pass; recorded in runs/signoff.csv
+top-eco-trial-3,2026-12-21,lta_top,ECO trial,,,,,,,,ECO margins of 15 ps (func) and 20 ps (shift) on top-route-4: 1834 and 3335 hold buffers (hold cells 1109 to 6278; about 12% of the cell area against 8%); stopped in its route
+eco-fix-trial-1,2026-12-21,lta_top,ECO trial,,,,,,,,fix session on top-eco-2 with the old wires kept: the router routed every net over them (928690 violations at 70% of its first pass); stopped
+eco-fix-trial-2,2026-12-21,lta_top,ECO trial,,,0.005,,0,4995.3,,fix session on top-eco-2 with every signal wire taken up and the guides kept: 7 slew buffers and 4 hold buffers; 43.5 min route with 0 violations; shift hold at FF -6.46 to +5.00 ps (flow's extraction)
+top-ir-trial-5,2026-12-21,lta_top,IR on the routed top,,,,,,,,the four deskew register files centred between a VDD and a VSS bump column on top-eco-2 (grid rebuilt; top-signoff-3 powers): VDD 2.17% VSS 1.89%; the drop moves to the other rail
+lane-release,2026-12-21,lta_lane,GDS,,,,,0,3568.0,23141,make -j3 signoff release from a clean checkout of 05f3a97: the same databases as lane-route-7 stage for stage (placed database and routed views compare equal)
+lane-signoff-7,2026-12-21,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,23141,SIGNOFF PASS (28 passed; record not applicable) with --record; release 1.0
+lane-release-signoff,2026-12-21,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,23141,signoff run --release: SIGNOFF PASS (29 passed); release 1.0
+top-release,2026-12-21,lta_top,GDS,,,,,0,5007.7,33737,make -j3 signoff release from a clean checkout of 05f3a97: equal to top-place-15 through placement; ECO func 148 hold buffers with the lanes' arcs 10% early and 43 slew buffers; shift 2 hold buffers and a full route; fix session 4 slew and 3 hold buffers and a route on the guides (shift hold -3.15 to +4.88 ps on the flow's extraction)
+top-signoff-4,2026-12-21,lta_top,sign-off,0.000,0.000,-0.007,0,0,5007.7,33737,SIGNOFF FAIL (26 passed; failed slack: hold -7.5 ps at FF in func on 4 endpoints; electrical: place4561/Y 0.342 ns at SS; open ir: VSS 2.13%); shift hold passes (+4.9 ps); setup +0.3 ps; release 1.0
+top-release-signoff,2026-12-21,lta_top,sign-off,0.000,0.000,-0.007,0,0,5007.7,33737,signoff run --release: SIGNOFF FAIL (27 passed; failed ir slack electrical); release 1.0

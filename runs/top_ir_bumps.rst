@@ -76,6 +76,62 @@ supply load in the design (2 mW on 102 um2). The solver takes a macro's
 current at its supply pins, and the M4 pin bars between the M5 straps
 carry it.
 
+A fourth trial on the final top
+-------------------------------
+
+On ``top-eco-2``'s final database, with ``top-signoff-3``'s instance
+powers and feed points and the same solver script, the four deskew
+register files were each moved along the north edge to the middle
+between a VDD and a VSS bump column (by 3.1 to 17.3 um), and the grid
+was built again around them (``top-ir-trial-5``). The signal wires were
+left as they were, so the trial says nothing about routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register file
+     - centre before, um
+     - VSS before, mV
+     - centre in the trial, um
+     - VSS, mV
+     - VDD, mV
+   * - ``u_deskew0``
+     - 64.9
+     - 14.24
+     - 68.0
+     - 13.20
+     - 11.99
+   * - ``u_deskew1``
+     - 194.3
+     - 13.99
+     - 204.4
+     - 11.74
+     - 11.71
+   * - ``u_deskew2``
+     - 323.6
+     - 14.90
+     - 340.9
+     - 12.19
+     - 15.00
+   * - ``u_deskew3``
+     - 453.0
+     - 14.46
+     - 443.2
+     - 12.96
+     - 15.16
+
+VSS passes at 1.89% and VDD fails at 2.17%: the drop moves to the other
+rail. The drop at a register file follows the distance to the nearest
+bump of its rail: on VDD in ``top-signoff-3``, 5.9 and 6.2 mV with a VDD
+bump within 6 um and 10.5 mV at 12.5 um; in the trial 11.7 to 15.2 mV
+with bumps of both rails 16 to 18 um away; on VSS in ``top-signoff-3``,
+14.0 to 14.9 mV at 19 to 35 um. With both rails' bumps 34 um apart in
+the checkerboard, no place along the edge is close enough to both. What
+would close it is a bump of each rail within about 12 um of every
+register file (a change to the map near the north edge, to be stated in
+the integration notes) or a shorter supply path into the register
+files' M4 pin bars.
+
 Result on the rebuilt top
 -------------------------
 
