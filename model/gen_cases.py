@@ -765,6 +765,19 @@ def quiet_config(run, lanes, config_of, record_enables, deskew):
         run.write(RECORD_CTRL, record_enables)
 
 
+def idle_gates(run, lanes):
+    """With every lane idle on a running rx_clk, every clock gate stays closed, and an rx root gate stays closed
+    through writes that change no configuration level."""
+    mask = sum(1 << lane for lane in lanes)
+    run.act("gates_mark")
+    run.act("wait_ns 200")
+    run.act("gates_closed all %02x" % mask)
+    run.act("gates_mark")
+    for lane in lanes:
+        run.write(lane_addr(lane, LANE_STATUS), 0xFFFFFFFF)
+    run.act("gates_closed rx %02x" % mask)
+
+
 def start_clocks_and_go(run):
     for lane in run.active:
         run.act("rx_clk %d 1" % lane)
@@ -860,6 +873,7 @@ def run_workload():
     run.act("trace_window 0")
     run.act("wait_streams")
     run.act("drain 300")
+    idle_gates(run, run.active)
     stop_clocks(run)
     # A filter's control write leaves its count, and a write of the count clears it.
     for number in range(m.NUM_FILTERS):
@@ -954,8 +968,10 @@ def run_idle():
 
     # full idle
     run.act("idle_window 1")
+    run.act("gates_mark")
     run.act("wait_ns 1500")
     run.act("idle_window 0")
+    run.act("gates_closed all ff")
     run.act("check_quiet")
     run.act("@guard_gap 0 1 %d" % idle_gap)
     for lane in range(8):
@@ -1766,8 +1782,22 @@ def run_resets():
 def run_apb_stop():
     """APB writes while core_clk is stopped end with pslverr and must write nothing once it runs again. Then
     accesses to a top and a lane register start with core_clk stopped, and core_clk runs again 25 ns later, long
-    before the time-out, so each must complete normally."""
-    run = Run("apb_stop", 3, 5, 14, seed=21, lanes=[])
+    before the time-out, so each must complete normally. Last, lane 0 takes an rx reset while core_clk is
+    stopped and streams again: its elastic buffer's read side stays in reset until core_clk runs, so every
+    word is dropped and only the first word after core_clk starts again carries the drop bit."""
+    run = Run("apb_stop", 3, 12, 30, seed=21, lanes=[0, 7])
+    run.set_config(run.active, [0, 1, 2], lambda lane: lane_config(run, {}))
+
+    # Lane 7 streams only its preamble, so that both lanes have delivered words before the idle check.
+    reset_gap, restart_gap = 120, 300
+    start_streams(run, gap=reset_gap)
+    for segment, gap in ((1, restart_gap), (2, None)):
+        begin_body(run, segment, lanes=[0])
+        content(run, segment, codeword_blocks(3), lanes=[0], other_every=0, skp_every=0, capture_rate=0,
+                pattern_rate=0)
+        end_body(run, segment, gap=gap, lanes=[0])
+    finish(run)
+
     run.act("reset_all")
     stop_clocks(run)
     run.read(RECORD_CTRL, 0)
@@ -1786,6 +1816,28 @@ def run_apb_stop():
             run.act("core_clk 0")
             run.act("core_clk 1 25")
             access(address, value)
+
+    # rx reset with core_clk stopped
+    run.lane_ctrl_writes(run.active, lambda lane: run.configs[lane][1])
+    start_clocks_and_go(run)
+    run.wait_gap(0, 20, lanes=[0])
+    run.write(lane_addr(0, WORD_COUNT), 0)
+    run.act("core_clk 0")
+    run.act("pulse_rx_rst 0 20")
+    run.act("@guard_gap 0 0 %d" % reset_gap)
+    run.wait_gap(1, 20, lanes=[0])
+    run.act("core_clk 1")
+    run.act("wait_ns 100")
+    run.read(lane_addr(0, WORD_COUNT), 0)
+    run.read(lane_addr(0, DROP_COUNT), 0)
+    run.read(lane_addr(0, LANE_STATUS), 0xC, 0xF)
+    run.act("@guard_gap 0 1 %d" % restart_gap)
+    run.act("wait_streams")
+    run.act("wait_ns 100")
+    run.read(lane_addr(0, WORD_COUNT), len(segment_words(run, 0, 2)))
+    run.read(lane_addr(0, DROP_COUNT), 1)
+    run.act("wait_ns 100")
+    idle_gates(run, run.active)
     return run
 
 

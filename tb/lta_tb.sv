@@ -1119,6 +1119,113 @@ module lta_tb;
     $display("FIGURE trace_records_per_cycle %.4f", ratio);
   endtask
 
+  // CLOCK GATES
+  // The kit's gate model counts the edges that each gate passes. The lanes' rx and core root gates and the
+  // top's column gates are told apart by instance name. A netlist simulation takes the kit's cells from
+  // Liberty, so that its gates have no model here and are reported as not judged.
+  string       gate_kinds [$];
+  int          gate_lanes [$];
+  int unsigned gate_marks [$];
+  realtime     gate_mark_time = 0;
+
+  function automatic int text_at(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    return -1;
+  endfunction
+
+  function automatic void gate_classify();
+    for (int i = gate_kinds.size(); i < lta_gate_probe::names.size(); i++) begin
+      string name;
+      int at;
+      int lane;
+      name = lta_gate_probe::names[i];
+      if (text_at(name, "u_rx_root_gate") >= 0) gate_kinds.push_back("rx");
+      else if (text_at(name, "u_core_root_gate") >= 0) gate_kinds.push_back("core");
+      else if (text_at(name, "u_column_gate") >= 0) gate_kinds.push_back("column");
+      else gate_kinds.push_back("other");
+      lane = -1;
+      at = text_at(name, "u_lane");
+      if (at >= 0 && at + 6 < name.len() && name.getc(at + 6) inside {["0":"7"]}) lane = name.getc(at + 6) - "0";
+      gate_lanes.push_back(lane);
+    end
+  endfunction
+
+  // Each lane with gate models has exactly one rx and one core root gate among them, and a top with gate
+  // models has nine column gates.
+  function automatic void gate_survey();
+    int lane_gates [8];
+    int rx_gates [8];
+    int core_gates [8];
+    int top_gates;
+    int columns;
+    gate_classify();
+    lane_gates = '{default: 0};
+    rx_gates = '{default: 0};
+    core_gates = '{default: 0};
+    top_gates = 0;
+    columns = 0;
+    foreach (gate_kinds[i]) begin
+      if (gate_lanes[i] < 0) begin
+        top_gates++;
+        if (gate_kinds[i] == "column") columns++;
+      end else begin
+        lane_gates[gate_lanes[i]]++;
+        if (gate_kinds[i] == "rx") rx_gates[gate_lanes[i]]++;
+        if (gate_kinds[i] == "core") core_gates[gate_lanes[i]]++;
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_gates[lane] == 0) continue;
+      check(rx_gates[lane] == 1 && core_gates[lane] == 1,
+            $sformatf("lane %0d: %0d gate models, among them %0d rx root and %0d core root gates", lane,
+                      lane_gates[lane], rx_gates[lane], core_gates[lane]));
+    end
+    if (top_gates > 0)
+      check(columns == 9, $sformatf("top: %0d gate models, among them %0d column gates", top_gates, columns));
+  endfunction
+
+  function automatic void gates_mark();
+    gate_classify();
+    gate_marks = lta_gate_probe::edges;
+    gate_mark_time = $realtime;
+  endfunction
+
+  // No gate of the kinds given (rx, core, column, or all) passes an edge from the mark on. Lane gates count
+  // only in the lanes that the mask selects.
+  function automatic void gates_closed(string kinds, int lanes);
+    int judged;
+    int opened;
+    int shown [string];
+    gate_survey();
+    if (lta_gate_probe::names.size() == 0) begin
+      $display("clock gates: no gate model in this simulation, so gating is not judged");
+      return;
+    end
+    judged = 0;
+    opened = 0;
+    shown.delete();
+    foreach (gate_kinds[i]) begin
+      int unsigned passed;
+      if (gate_lanes[i] >= 0 && !lanes[gate_lanes[i]]) continue;
+      if (kinds != "all" && text_at(kinds, gate_kinds[i]) < 0) continue;
+      passed = lta_gate_probe::edges[i] - (i < gate_marks.size() ? gate_marks[i] : 0);
+      judged++;
+      if (passed != 0) begin
+        opened++;
+        // a few of each kind, so that a lane gate is not hidden behind the nine column gates
+        if (!shown.exists(gate_kinds[i])) shown[gate_kinds[i]] = 0;
+        if (shown[gate_kinds[i]] < 2)
+          fail($sformatf("clock gate %s passed %0d edges since %0t", lta_gate_probe::names[i], passed, gate_mark_time));
+        shown[gate_kinds[i]]++;
+      end
+    end
+    check(opened == 0, $sformatf("%0d of %0d clock gates (%s, lanes %02h) passed edges since %0t", opened, judged, kinds,
+                                 lanes, gate_mark_time));
+    $display("clock gates: %0d judged (%s, lanes %02h) from %0t, %0d passed edges", judged, kinds, lanes,
+             gate_mark_time, opened);
+  endfunction
+
   // LANE REGISTER SWEEP
   function automatic logic [15:0] lane_register(int lane, int index);
     return 16'h4000 + 16'(lane * 32'h400) + 16'(index * 4);
@@ -1588,6 +1695,11 @@ module lta_tb;
               $sformatf("%0d records from an idle design", received.size() - idle_records));
         check(trig_cycles.size() == idle_triggers,
               $sformatf("%0d trig_out pulses from an idle design", trig_cycles.size() - idle_triggers));
+      end
+      "gates_mark": gates_mark();
+      "gates_closed": begin
+        void'($sscanf(line, "gates_closed %s %h", text, a));
+        gates_closed(text, a);
       end
       "figure_lanes": figure_lanes();
       "figure_trace": figure_trace();

@@ -23,6 +23,9 @@ faults=(
   "hold_five|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd5;|idle|is stamped 2033 cycles after 0000000000013882ab02"
   "drops_uncounted|top_formatter.sv|assign drop_vector = {trigger_lost, ordinary_drop};|assign drop_vector = {trigger_lost, {SOURCES{1'b0}}};|resets|not an overflow record"
   "release_late|lta_reset_sync.sv|assign rst_n = retime2 \\x7c test_mode;|logic retime3; always_ff @(posedge clk) retime3 <= retime2; assign rst_n = (retime2 & retime3) \\x7c test_mode;|resets|MISMATCH read 0008 = 00000000, expected 00000100"
+  "busy_stuck|top_formatter.sv|assign busy = (\\x7chold_valid) \\x7c (\\x7cgroup_valid)|assign busy = 1'b1|apb_stop|MISMATCH clock gate lta_tb.dut.u_column_gate"
+  "drain_held|lane_status.sv|drain_count - {1'b0, drain_count != 2'd0}|drain_count|apb_stop|u_core_root_gate.u_icg passed"
+  "update_on_write|lane_regs.sv|assign config_written = write_ok & (lane_select[LANE_CTRL]|assign config_written = write_ok & (1'b1|apb_stop|u_rx_root_gate.u_icg passed"
 )
 
 # MISSES

@@ -66,8 +66,10 @@ guard_cycle 0 956
 wait_cycle 0 1362
 records_so_far 9
 idle_window 1
+gates_mark
 wait_ns 1500
 idle_window 0
+gates_closed all ff
 check_quiet
 guard_cycle 0 2562
 r 4004 0000000c 0000000f

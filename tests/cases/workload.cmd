@@ -3066,6 +3066,19 @@ wait_cycle 0 3983
 trace_window 0
 wait_streams
 drain 300
+gates_mark
+wait_ns 200
+gates_closed all ff
+gates_mark
+w 4004 ffffffff
+w 4404 ffffffff
+w 4804 ffffffff
+w 4c04 ffffffff
+w 5004 ffffffff
+w 5404 ffffffff
+w 5804 ffffffff
+w 5c04 ffffffff
+gates_closed rx ff
 rx_clk 0 0
 rx_clk 1 0
 rx_clk 2 0
