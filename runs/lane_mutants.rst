@@ -6,7 +6,7 @@ mutant of ``lta_lane`` sits in all eight lanes at once. Sign-off's
 mutants check on the lane left three survivors with the testbench of
 3efc82a: 28 of 30 over all modules and 19 of 20 in control logic.
 
-Two of them only change how the lane's clock gates open, which no port
+Mutant 98 only changes when the lane's rx root gate opens, which no port
 shows. The testbench now counts the edges that each clock gate passes:
 the bench's model of the kit's clock gate adds itself to a list in a
 package at time 0 and counts the rising clock edges at which its latched
@@ -21,15 +21,16 @@ nine column gates. Two new bench commands use it:
   (``rx``, ``core``, ``column`` or ``all``) in the lanes given that passed
   an edge since the mark.
 
-Every clock gate must pass no edge while the design is idle, since the
-specification's idle power list leaves only the ungated branches clocked.
+Every clock gate must pass no edge while the design is idle, since only
+the ungated branches stay clocked in idle (Isaac-LTA specification,
+section Idle power).
 The ``idle`` run checks this over its idle window, and the ``workload``
 and ``apb_stop`` runs over 200 ns after their traffic, with every lane
 that streamed idle on a running rx_clk. The rx root gates must also stay
 closed through a write of ``LANE_STATUS`` on each of those lanes, because
 such a write changes no configuration level and the rx root gate opens
-only while a changed level is crossing (specification, section Clock
-gating). ``apb_stop`` now streams lanes 0 and 7, so that it ends with both
+only while a changed level is crossing (Isaac-LTA specification,
+section Clock gating). ``apb_stop`` now streams lanes 0 and 7, so that it ends with both
 idle after traffic.
 
 ``apb_stop`` also takes an rx reset on lane 0 while core_clk is stopped.
@@ -69,6 +70,41 @@ given by the specification. The rx reset with core_clk stopped in
 ``core_buffer_rst_n = core_link_rst_n`` passes ``apb_stop``, ``idle`` and
 ``resets``), because the buffer was empty when core_clk stopped.
 
+The mutants check on the changed testbench (``signoff run
+signoff/lta_lane.toml -j 4 --only lock,design,bench,coverage,mutants``,
+889 s for the mutants):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 889 s
+           note: survivor 1 (all): rtl/lane_counter.sv:46: u_regs.g_filter[3].u_hits.high[0] stuck at 1 in 'high == 16'hFFFE', ...
+           note: survivor 15 (all): rtl/lta_lane.sv:84: u_eb.u_read_ready_sync.d stuck at 1 in 'core_link_rst_n & core_link_status_n', ...
+
+``apb_stop``, the shortest run and the first that the check tries, now
+catches 19 of the 48 mutants caught, 98 among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - all modules
+     - control logic
+   * - 3efc82a (before)
+     - 28 of 30
+     - 19 of 20
+   * - this change (after)
+     - 28 of 30
+     - 20 of 20
+
+The bench check notes that the 11 runs took 46 s of processor time, over
+the 40 s that it aims at. With ``tb/run_bench.sh`` on the same shared
+machine they took 38.9 s before this change and 41.9 s after it. Of the
+difference ``apb_stop`` takes 1.0 s and the checks at the end of
+``workload`` about 0.3 s, and the rest is the machine's load, which moves
+a run by up to a second from one try to the next.
+
 Each new check was seen to fail on a copy of the RTL in the build folder
 (``tb/run_faults.sh``, faults ``busy_stuck``, ``drain_held`` and
-``update_on_write``).
+``update_on_write``). Not run: the project's netlist simulations
+(``idle-power``, ``scan-sim-*``, ``reset-sim-gate``), which use the same
+clock-gate model, and sign-off's gatesim.
