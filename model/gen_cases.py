@@ -1784,7 +1784,8 @@ def run_apb_stop():
     accesses to a top and a lane register start with core_clk stopped, and core_clk runs again 25 ns later, long
     before the time-out, so each must complete normally. Last, lane 0 takes an rx reset while core_clk is
     stopped and streams again: its elastic buffer's read side stays in reset until core_clk runs, so every
-    word is dropped and only the first word after core_clk starts again carries the drop bit."""
+    word is dropped and only the first word after core_clk starts again carries the drop bit. Both lanes then
+    idle with every clock gate closed."""
     run = Run("apb_stop", 3, 12, 30, seed=21, lanes=[0, 7])
     run.set_config(run.active, [0, 1, 2], lambda lane: lane_config(run, {}))
 

@@ -103,8 +103,39 @@ difference ``apb_stop`` takes 1.0 s and the checks at the end of
 ``workload`` about 0.3 s, and the rest is the machine's load, which moves
 a run by up to a second from one try to the next.
 
-Each new check was seen to fail on a copy of the RTL in the build folder
-(``tb/run_faults.sh``, faults ``busy_stuck``, ``drain_held`` and
-``update_on_write``). Not run: the project's netlist simulations
-(``idle-power``, ``scan-sim-*``, ``reset-sim-gate``), which use the same
-clock-gate model, and sign-off's gatesim.
+``make ci`` on the same testbench gave the same survivors on both levels.
+
+Each new check was seen to fail on a copy of the RTL in the build folder.
+``tb/run_faults.sh`` holds the copies, each against ``apb_stop``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - fails with
+   * - ``busy_stuck``
+     - formatter busy always high
+     - column gates passing edges in the idle check (also in ``idle`` and ``workload``)
+   * - ``drain_held``
+     - a lane's drain count never decrements
+     - ``u_lane0.u_core_root_gate`` passing edges
+   * - ``update_on_write``
+     - ``config_written`` on every write
+     - ``u_lane0.u_rx_root_gate`` passing 4 edges through the ``LANE_STATUS`` writes (also in ``workload``)
+   * - ``read_side_ignored``
+     - the write side ignores the read side's reset
+     - ``WORD_COUNT`` 0x40 after core_clk starts again, where 0 is expected
+   * - ``drop_counts_words``
+     - ``DROP_COUNT`` counts every word
+     - ``DROP_COUNT`` not 0 after core_clk starts again
+   * - ``idle_unseen``
+     - ``LANE_STATUS`` never shows electrical idle
+     - ``LANE_STATUS`` 0x8 after core_clk starts again
+
+The existing fault ``drop_untagged`` (no drop bit in the buffer's entries)
+also fails ``apb_stop``, at ``DROP_COUNT`` 0 where 1 is expected, and a
+copy with ``u_rx_root_gate`` renamed fails every lane's count of root
+gates. Not run: the project's netlist simulations (``idle-power``,
+``scan-sim-*``, ``reset-sim-gate``), which take the same clock-gate model,
+and sign-off's gatesim.

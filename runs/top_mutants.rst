@@ -97,6 +97,10 @@ signoff/lta_top.toml -j 4 --only lock,design,bench,coverage,mutants``,
      - 28 of 30
      - 15 of 20
 
+``make ci`` on the same testbench, its three steps held to four cores
+beside a place-and-route run, gave the same survivors on both levels in
+2,167 s (lane function checks 1,712 s, top 2,167 s, flow 1,907 s).
+
 Other findings of the same work:
 
 - In sign-off's gatesim the netlist's cells come from Liberty and not

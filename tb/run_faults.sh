@@ -25,6 +25,9 @@ faults=(
   "release_late|lta_reset_sync.sv|assign rst_n = retime2 \\x7c test_mode;|logic retime3; always_ff @(posedge clk) retime3 <= retime2; assign rst_n = (retime2 & retime3) \\x7c test_mode;|resets|MISMATCH read 0008 = 00000000, expected 00000100"
   "busy_stuck|top_formatter.sv|assign busy = (\\x7chold_valid) \\x7c (\\x7cgroup_valid)|assign busy = 1'b1|apb_stop|MISMATCH clock gate lta_tb.dut.u_column_gate"
   "drain_held|lane_status.sv|drain_count - {1'b0, drain_count != 2'd0}|drain_count|apb_stop|u_core_root_gate.u_icg passed"
+  "read_side_ignored|lta_lane.sv|.read_status_n  (core_link_status_n)|.read_status_n  (1'b1)|apb_stop|MISMATCH read 4010 = "
+  "drop_counts_words|lane_regs.sv|.increment (word_tag[TAG_DROP]),|.increment (word_tag[TAG_DROP] \\x7c word_valid),|apb_stop|MISMATCH read 400c = "
+  "idle_unseen|lane_status.sv|assign status_idle = idle_synced & running_synced;|assign status_idle = 1'b0;|apb_stop|MISMATCH read 4004 = "
   "update_on_write|lane_regs.sv|assign config_written = write_ok & (lane_select[LANE_CTRL]|assign config_written = write_ok & (1'b1|apb_stop|u_rx_root_gate.u_icg passed"
 )
 
