@@ -136,6 +136,7 @@ Each new check was seen to fail on a copy of the RTL in the build folder.
 The existing fault ``drop_untagged`` (no drop bit in the buffer's entries)
 also fails ``apb_stop``, at ``DROP_COUNT`` 0 where 1 is expected, and a
 copy with ``u_rx_root_gate`` renamed fails every lane's count of root
-gates. Not run: the project's netlist simulations (``idle-power``,
-``scan-sim-*``, ``reset-sim-gate``), which take the same clock-gate model,
-and sign-off's gatesim.
+gates. ``make reset-sim``, the four-state simulation of the RTL in
+Icarus, compiles the changed clock-gate model and passes. Not run: the
+project's netlist simulations (``idle-power``, ``scan-sim-*``,
+``reset-sim-gate``), which take the same model, and sign-off's gatesim.
