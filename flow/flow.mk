@@ -36,7 +36,7 @@ TOP_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
   BLOCK_LEFS=$(LANE_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_DIR)/lta_lane_SS.lib \
   SDC=constraints/lta_top.func.sdc
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane cts-lane route-lane finish-lane views-lane
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane cts-lane route-lane eco-lane finish-lane views-lane
 .PHONY: check-clock-lane check-clock-case
 .PHONY: synth-top floorplan-top place-top
 .PHONY: ci-flow check-floorplan check-floorplan-top check-floorplan-case check-flow-case early-lane early-top
@@ -82,10 +82,19 @@ route-lane: cts-lane
 	  $(LANE_DIR)/6_1_cts.odb $(LANE_ROUTE) $(LANE_FLOW_SDC) -- \
 	  env $(LANE_ROUTE_ENV) $(RUN_OPENROAD) flow/scripts/route.tcl
 
-finish-lane: route-lane
+# Slews and hold once more on the extracted wires, then a route on the
+# global route's guides.
+LANE_ECO := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/eco.tcl flow/lta_lane/settings.tcl
+
+eco-lane: route-lane
+	$(STAGE) $(LANE_DIR)/6_3_eco.odb $(LANE_DIR)/logs/6_3_eco.log \
+	  $(LANE_DIR)/6_2_route.odb $(LANE_ECO) $(LANE_FLOW_SDC) -- \
+	  env $(LANE_ROUTE_ENV) ECO_MODE=lane $(RUN_OPENROAD) flow/scripts/eco.tcl
+
+finish-lane: eco-lane
 	$(STAGE) $(LANE_DIR)/6_final.gds $(LANE_DIR)/logs/6_final.log \
-	  $(LANE_DIR)/6_2_route.odb $(LANE_FINISH) $(LANE_SDC) -- \
-	  env $(LANE_ENV) $(RUN_OPENROAD) flow/scripts/finish.tcl
+	  $(LANE_DIR)/6_3_eco.odb $(LANE_FINISH) $(LANE_SDC) -- \
+	  env $(LANE_ENV) SOURCE_STAGE=6_3_eco $(RUN_OPENROAD) flow/scripts/finish.tcl
 
 # Hand-off views from the routed lane, one session per corner.
 views-lane: finish-lane
@@ -173,7 +182,8 @@ check-clock-top: cts-top
 	  status=$$?; grep -E "^(PASS|FAIL|CLOCK)" $(TOP_DIR)/logs/check_clock.log; exit $$status
 
 # ECO on the routed top, on extracted wires: the clock balance, then
-# slews, setup and hold in the functional mode, then hold in shift.
+# slews, setup and hold in the functional mode, then hold in shift, then
+# the same in both modes on the wires of that route.
 TOP_ECO := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/eco.tcl flow/lta_top/settings.tcl
 
 eco-top: route-top
@@ -187,8 +197,11 @@ eco-top: route-top
 	  $(TOP_DIR)/6_3_eco_func.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=shift \
 	  $(RUN_OPENROAD) flow/scripts/eco.tcl
+	$(STAGE) $(TOP_DIR)/6_4_eco_fixfunc.odb $(TOP_DIR)/logs/6_4_eco_fixfunc.log \
+	  $(TOP_DIR)/6_3_eco.odb $(TOP_ECO) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" ECO_MODE=fixfunc $(RUN_OPENROAD) flow/scripts/eco.tcl
 	$(STAGE) $(TOP_DIR)/6_4_eco_fix.odb $(TOP_DIR)/logs/6_4_eco_fix.log \
-	  $(TOP_DIR)/6_3_eco.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
+	  $(TOP_DIR)/6_4_eco_fixfunc.odb $(TOP_ECO) constraints/lta_top.shift.sdc $(TOP_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=fix \
 	  $(RUN_OPENROAD) flow/scripts/eco.tcl
 

@@ -9,14 +9,14 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 # balance, then slews, setup and hold in the functional mode, then hold
 # in shift with the shift constraints, which routes what all three
 # changed. Each session reads the constraints afresh, because the port
-# budgets count from the clock's mean arrival. A fourth session, fix,
-# repairs what that full route left, on its extracted wires, and routes
-# again on the guides of that route, with new guides for the nets that it
-# changes.
+# budgets count from the clock's mean arrival. Two more sessions repair
+# what that full route left, on its extracted wires, first in the
+# functional mode and then in shift, and the last routes the top again on
+# the guides of that route, with new guides for the nets that they change.
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set stages {clock {6_2_route 6_3_eco_clock} func {6_3_eco_clock 6_3_eco_func} shift {6_3_eco_func 6_3_eco}
-  fix {6_3_eco 6_4_eco_fix}}
+  fixfunc {6_3_eco 6_4_eco_fixfunc} fix {6_4_eco_fixfunc 6_4_eco_fix} lane {6_2_route 6_3_eco}}
 lassign [dict get $stages $eco_mode] source_stage target_stage
 open_stage $source_stage
 set block [ord::get_db_block]
@@ -74,8 +74,10 @@ foreach inst [$block getInsts] {
 # trunk: a column or module clock gate, an ungated tap buffer or a lane
 # pin. Its latency is measured on the extracted wires, and a lane counts
 # with the clock tree paths of its view.
-set lane_tree [lane_tree_latency SS]
-set lane_middle [expr {([lindex $lane_tree 0] + [lindex $lane_tree 1]) / 2.0}]
+if {$level eq "lta_top"} {
+  set lane_tree [lane_tree_latency SS]
+  set lane_middle [expr {([lindex $lane_tree 0] + [lindex $lane_tree 1]) / 2.0}]
+}
 
 proc is_flop {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
@@ -255,28 +257,49 @@ if {$eco_mode eq "clock"} {
   puts "Clock balance pads: $pad_count"
 }
 
-if {$eco_mode eq "func"} {
-  # SLEW, SETUP AND HOLD
-  # Scan controls are constants in functional mode and hide their nets
-  # from repair, as at global route.
+# SLEW, SETUP AND HOLD
+# Scan controls are constants in functional mode and hide their nets
+# from repair, as at global route. The lane's views hold only the latest
+# clock-to-output, and flat timing read a path from a lane output 6.5 ps
+# worse for hold than the view gave (flat-timing-2). The functional hold
+# repair takes the lanes' arcs 10% early instead of 5%, which moves the
+# paths from a lane's outputs about 10 ps earlier at FF (the lane's clock
+# tree lies inside its clock-to-output arcs).
+if {$eco_mode in {func fixfunc}} {
+  if {$eco_mode eq "fixfunc"} {
+    # The shift session's full route moved the clock trunk's wires, and
+    # four functional hold endpoints repaired to +5 ps read -7.5 ps at FF
+    # after it (top-signoff-4). The global router keeps every other
+    # net's guides from here to the fix session's route.
+    global_route -start_incremental
+    set repair_slew_margin $eco_fix_slew_margin
+    set repair_hold_margin $eco_fix_hold_margin
+  } else {
+    set repair_slew_margin $eco_slew_margin
+    set repair_hold_margin $eco_hold_margin
+  }
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-  repair_design -slew_margin $eco_slew_margin -max_utilization 80
+  repair_design -slew_margin $repair_slew_margin -max_utilization 80
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
-}
-if {$eco_mode eq "func"} {
-  # The lane's views hold only the latest clock-to-output, and flat
-  # timing read a path from a lane output 6.5 ps worse for hold than the
-  # view gave (flat-timing-2). The functional hold repair takes the lanes'
-  # arcs 10% early instead of 5%, which moves the paths from a lane's
-  # outputs about 10 ps earlier at FF (the lane's clock tree lies inside
-  # its clock-to-output arcs).
+  if {$eco_mode eq "func"} {
+    repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
+  }
   set lanes [get_cells -filter "ref_name == lta_lane" *]
   if {[llength $lanes] != 8} {
     error "expected 8 lane instances, found [llength $lanes]"
   }
   set_timing_derate -early -cell_delay 0.90 $lanes
-  repair_hold -hold_margin $eco_hold_margin -max_utilization 80
+  repair_hold -hold_margin $repair_hold_margin -max_utilization 80
+} elseif {$eco_mode eq "lane"} {
+  # The lane's route repairs slews 10% under the limit on the global
+  # route's estimate. On one placement, a buffer driving 71 register
+  # inputs read 0.404 ns after extraction (lane-release-2), so the lane
+  # repairs slews and hold once more on its extracted wires. The route
+  # after it moved one top pin from 10% under the slew limit to 7% over,
+  # so slews are held 20% under.
+  global_route -start_incremental
+  repair_design -slew_margin 20 -max_utilization 80
+  repair_hold -hold_margin 5 -max_utilization 80
 } elseif {$eco_mode eq "shift"} {
   repair_hold -hold_margin $eco_shift_hold_margin -max_utilization 80
 } elseif {$eco_mode eq "fix"} {
@@ -321,7 +344,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-if {$eco_mode in {clock func}} {
+if {$eco_mode in {clock func fixfunc}} {
+  if {$eco_mode eq "fixfunc"} {
+    global_route -end_incremental -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
+  }
   set file [open $stage_dir/$target_stage.nets w]
   puts $file [dict keys $changed_nets]
   close $file
@@ -356,7 +382,7 @@ if {$eco_mode eq "shift"} {
   # routed every net on top of them (928,690 violations at 70% of its
   # first pass), so every signal wire is taken up and the whole top is
   # routed again on those guides.
-  puts "ECO: [dict size $changed_nets] nets changed in the fix session"
+  puts "ECO: [dict size $changed_nets] nets changed in the $eco_mode session"
   global_route -end_incremental -congestion_report_file $stage_dir/reports/${target_stage}_congestion.rpt
   destroy_signal_wires [$block getNets]
   detailed_route -output_drc $stage_dir/reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
