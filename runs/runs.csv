@@ -81,3 +81,10 @@ lane-release-signoff,2026-12-21,lta_lane,sign-off,0.069,0.000,0.005,0,0,3568.0,2
 top-release,2026-12-21,lta_top,GDS,,,,,0,5007.7,33737,make -j3 signoff release from a clean checkout of 05f3a97: equal to top-place-15 through placement; ECO func 148 hold buffers with the lanes' arcs 10% early and 43 slew buffers; shift 2 hold buffers and a full route; fix session 4 slew and 3 hold buffers and a route on the guides (shift hold -3.15 to +4.88 ps on the flow's extraction)
 top-signoff-4,2026-12-21,lta_top,sign-off,0.000,0.000,-0.007,0,0,5007.7,33737,SIGNOFF FAIL (26 passed; failed slack: hold -7.5 ps at FF in func on 4 endpoints; electrical: place4561/Y 0.342 ns at SS; open ir: VSS 2.13%); shift hold passes (+4.9 ps); setup +0.3 ps; release 1.0
 top-release-signoff,2026-12-21,lta_top,sign-off,0.000,0.000,-0.007,0,0,5007.7,33737,signoff run --release: SIGNOFF FAIL (27 passed; failed ir slack electrical); release 1.0
+lane-release-2,2026-12-21,lta_lane,GDS,,,,,,3567.3,23135,make -j3 signoff release from a clean checkout of 07ad24f on a second build machine (Xeon at 2.0 GHz): the lane's placement differs from lane-release from the first placement on (the flow repeats at a fixed thread count on one machine only); hold cells 4.24% of the cell area; detailed route 85 to 100 minutes at 8 threads
+lane-signoff-8,2026-12-21,lta_lane,sign-off,0.063,0.000,0.008,0,1,3567.3,23135,SIGNOFF FAIL (27 passed) on lane-release-2 with --record: electrical slew at SS on 40 pins (worst 0.404 ns on u_regs/net1099; BUFx8 place1099 with 71 loads) and routing (one Corner_Spacing on M4 at 52.497 49.620); hold +8.8 ps func FF and +7.9 ps shift FF; IR 0.29%; power 7.0 mW
+lane-release-2-signoff,2026-12-21,lta_lane,sign-off,0.063,0.000,0.008,0,1,3567.3,23135,signoff run --release on lane-release-2: SIGNOFF FAIL on the same two checks
+top-release-2,2026-12-21,lta_top,route,,,,,,,,make signoff release on 07ad24f: stopped at 70% of the top's first detailed-route pass once the lane had failed sign-off (lane-signoff-8)
+incr-route-1,2026-12-21,lta_lane,ECO trial,,,,,,,,20 hold buffers put into lane-release-2 with only their 40 nets' wires taken up and an incremental global route: detailed_route assigned tracks to every net again (312 violations at 30% of the first pass after 19 minutes at 4 threads); stopped; no time saved and no wire kept
+smoke-fixfunc-1,2026-12-21,lta_top,ECO trial,,,,,,,,functional fix session on a copy of the top's tree database (global route only): repair_timing -setup under an incremental global route stopped with GRT-0703; setup repair taken out of the fix sessions
+lane-eco-1,2026-12-21,lta_lane,ECO,,,,,,,,lane ECO stage (6_3_eco) on lane-release-2: 5 slew buffers in 5 nets and no hold repair needed (10 nets changed); 7746 router violations after the first pass; lost with the build machine before its route ended
