@@ -155,7 +155,11 @@ TOP_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_
 TOP_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_top/settings.tcl
 LANE_VIEW_DIR ?= $(LANE_DIR)/final
 TOP_LANE_VIEWS := $(LANE_VIEW_DIR)/lta_lane.lef $(LANE_VIEW_DIR)/lta_lane_SS.lib $(LANE_VIEW_DIR)/lta_lane_FF.lib
-TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \
+# The top's detailed routes take most of its flow (58 minutes for the
+# first route and two more in its ECO stage at 8 threads in top-release),
+# so its stages from the tree on run at 12 threads. The thread count is
+# part of each stage's command, since results repeat only at one count.
+TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) THREADS=12 \
   MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
   BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
   SDC=constraints/lta_top.flow.sdc
