@@ -88,3 +88,6 @@ top-release-2,2026-12-21,lta_top,route,,,,,,,,make signoff release on 07ad24f: s
 incr-route-1,2026-12-21,lta_lane,ECO trial,,,,,,,,20 hold buffers put into lane-release-2 with only their 40 nets' wires taken up and an incremental global route: detailed_route assigned tracks to every net again (312 violations at 30% of the first pass after 19 minutes at 4 threads); stopped; no time saved and no wire kept
 smoke-fixfunc-1,2026-12-21,lta_top,ECO trial,,,,,,,,functional fix session on a copy of the top's tree database (global route only): repair_timing -setup under an incremental global route stopped with GRT-0703; setup repair taken out of the fix sessions
 lane-eco-1,2026-12-21,lta_lane,ECO,,,,,,,,lane ECO stage (6_3_eco) on lane-release-2: 5 slew buffers in 5 nets and no hold repair needed (10 nets changed); 7746 router violations after the first pass; lost with the build machine before its route ended
+lane-release-3,2026-12-21,lta_lane,GDS,0.068,0.000,0.007,0,0,3568.9,23147,make -j3 signoff release from a clean checkout on the third build machine (8 threads): the same as lane-route-7 through its route; ECO stage 6 slew buffers in 6 nets and no hold repair; a 44-minute route on the guides with 0 violations
+lane-signoff-9,2026-12-21,lta_lane,sign-off,0.068,0.000,0.007,0,0,3568.9,23147,SIGNOFF PASS (28 passed; record not applicable) with --record; worst slew 0.2515 ns at SS; hold +8.3 ps func FF and +7.4 ps shift FF; IR 0.28%; power 6.90 mW
+lane-release-3-signoff,2026-12-21,lta_lane,sign-off,0.068,0.000,0.007,0,0,3568.9,23147,signoff run --release: SIGNOFF PASS (29 passed)
