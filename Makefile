@@ -1,6 +1,11 @@
 # Isaac-LTA build and check targets. Build products go to build/.
 
 SHELL := /bin/bash
+# Every target runs to its end, whatever else fails: under make -j3
+# signoff release, the release run of a failing level stopped make before
+# the sign-off target's hand-off views and own checks (top-release-3).
+# make still exits non-zero if anything failed.
+MAKEFLAGS += --keep-going
 SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := lta_lane lta_top

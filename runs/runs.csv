@@ -91,3 +91,6 @@ lane-eco-1,2026-12-21,lta_lane,ECO,,,,,,,,lane ECO stage (6_3_eco) on lane-relea
 lane-release-3,2026-12-21,lta_lane,GDS,0.068,0.000,0.007,0,0,3568.9,23147,make -j3 signoff release from a clean checkout on the third build machine (8 threads): the same as lane-route-7 through its route; ECO stage 6 slew buffers in 6 nets and no hold repair; a 44-minute route on the guides with 0 violations
 lane-signoff-9,2026-12-21,lta_lane,sign-off,0.068,0.000,0.007,0,0,3568.9,23147,SIGNOFF PASS (28 passed; record not applicable) with --record; worst slew 0.2515 ns at SS; hold +8.3 ps func FF and +7.4 ps shift FF; IR 0.28%; power 6.90 mW
 lane-release-3-signoff,2026-12-21,lta_lane,sign-off,0.068,0.000,0.007,0,0,3568.9,23147,signoff run --release: SIGNOFF PASS (29 passed)
+top-release-3,2026-12-21,lta_top,GDS,,,,0,0,5013.9,33796,make -j3 signoff release on 7075724 (top from the tree on at 12 threads): tree and route 49 minutes; ECO clock 38 pads added and 6 taken out; func 49 slew buffers and 149 hold buffers; shift 2 hold buffers and a full route; fixfunc 24 slew buffers and 23 hold buffers on the full route's extraction (branch mid-ranges 503.8 to 564.6 ps there); fix 2 hold buffers and a route on the guides with 0 violations
+top-signoff-5,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,SIGNOFF FAIL (26 passed; failed slack: setup -16.9 ps at SS on 24 APB endpoints and the stale hold/func/FF pending row; electrical: the stale slew pending row; open ir: VSS 2.55% on the spine row); hold func FF +7.3 ps and shift FF +5.5 ps; worst slew 0.310 ns; recorded in runs/signoff.csv
+top-release-3-signoff,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,signoff run --release: SIGNOFF FAIL (27 passed; failed ir slack electrical)
