@@ -173,6 +173,60 @@ ECO put them side by side on one row. The register files read as in
 Own checks
 ----------
 
-See the table below; the checks ran with ``make own-checks`` after the
-sign-off runs, on the release's final databases and sign-off
-parasitics (``build/checks/``).
+The checks ran with ``make own-checks`` after the sign-off runs, on the
+release's final databases and sign-off parasitics (``build/checks/``),
+and ``make handoff`` after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``reset-sim``, ``reset-sim-gate``, ``scan-sim-lane``, ``scan-sim-top``
+     - pass
+   * - ``check-clock-lane``
+     - pass: 31.4 / 26.9 / 26.0 ps of skew and 282.6 / 207.5 / 166.0 ps
+       of insertion at SS / TT / FF
+   * - ``check-hold-lane``, ``check-hold-top``
+     - pass: 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) and
+       2.62% (SRAM 0.93, port 0.00, boundary 0.50, scan 1.02, other 0.17)
+   * - ``check-vt-lane``, ``check-vt-top``
+     - pass: 0.69% and 1.23%
+   * - ``check-top-outline``
+     - pass
+   * - ``flat-timing`` (``flat-timing-3``)
+     - fails: setup at SS in func, -16.9 ps at ``u_apb/answer_rdata[21]``
+       (as sign-off). Passes: skew across the hierarchy 79.6 / 65.4 /
+       58.3 ps and insertion 578.8 / 437.1 / 358.5 ps at SS / TT / FF,
+       skew in each lane 30.1 ps at SS, setup at TT and FF, hold in func
+       (+7.3 ps at FF) and in shift (+5.5 ps at FF)
+   * - ``idle-power``
+     - pass: lane 0.134 (0.520 of 3.865 mW), top 0.141 (2.982 of
+       21.206 mW), TT parasitics
+   * - ``prove-scan-select``, ``check-reset-tree``
+     - pass
+   * - every failing case (``reset-sim-fault``, ``scan-sim-fault``,
+       ``check-clock-case``, ``check-hold-case``, ``check-vt-case``,
+       ``check-top-outline-case``, ``flat-timing-case``,
+       ``idle-power-fault``, ``prove-scan-select-case``,
+       ``check-reset-tree-case``)
+     - fails as intended
+   * - ``make handoff``
+     - every view written (GDS, LEF, netlists, SPEF, SDC, and Liberty at
+       SS, TT and FF for func and shift at both levels);
+       ``make handoff-compare`` was not run on this run's views
+
+What follows
+------------
+
+The insertion delay, which the first run missed by 3.3 ps, passes with
+21 ps to spare, and so do hold and slews after the functional fix
+session. The setup miss comes from the clock balance being judged
+before the full route that moves the branches; balancing again after
+that route was tried on a copy (``runs/top_eco_rebalance.rst``): it
+halves the skew but, without setup repair after it, moves the miss to
+another path, and it showed that the top's view-based timing and flat
+timing disagree by about 127 ps on the lanes' configuration inputs. The
+IR drop at the spine row calls for the clock pads to be spread along
+their row or made of smaller cells, which needs the ECO stage run
+again from its clock session.

@@ -6,7 +6,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 The picture shows the final top of the third release run (`top-release-3`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 candidate, not signed off at the top.** `make -j3 signoff release` ran from a clean checkout of commit 7075724 on the third build machine (`runs/release_1_0_run3.rst`; the first run, on a commit lost with its machine, is `runs/release_1_0.rst`). The lane partition gives SIGNOFF PASS under both the sign-off and the release bars (`lane-signoff-9`, `lane-release-3-signoff`), with its new ECO stage (`runs/lane_eco.rst`), and meets every target of its own. The top gives SIGNOFF FAIL with 26 checks passed (`top-signoff-5`; the release run `top-release-3-signoff` fails as well, since the release bars allow nothing open). What is open at the top: setup at SS in func, -16.9 ps on 24 of 7,569 endpoints of the APB answer path, whose launch clock branch arrives 78 ps after its capture branch once the ECO's full route has moved the branches it balanced; static IR drop on VSS, 2.55% against 2.0% (VDD 1.67%), now at the east end of the row that holds the core_clk spine and its BUFx12 pads, with the deskew register files next (2.1%). The functional fix session added in this run closed the two misses of the first run, hold at FF in func (+7.3 ps now) and one pin's slew (0.310 ns now against 0.32). Of the project's own checks on this run's databases, the simulations, clock, hold-share, SLVT and outline checks pass, and flat timing passes skew (79.6 ps across the hierarchy at SS) and insertion (578.8 ps at SS) and fails setup at SS by the same 16.9 ps as sign-off. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: Release 1.0 candidate, not signed off at the top.** `make -j3 signoff release` ran from a clean checkout of commit 7075724 on the third build machine (`runs/release_1_0_run3.rst`; the first run, on a commit lost with its machine, is `runs/release_1_0.rst`). The lane partition gives SIGNOFF PASS under both the sign-off and the release bars (`lane-signoff-9`, `lane-release-3-signoff`), with its new ECO stage (`runs/lane_eco.rst`), and meets every target of its own. The top gives SIGNOFF FAIL with 26 checks passed (`top-signoff-5`; the release run `top-release-3-signoff` fails as well, since the release bars allow nothing open). What is open at the top: setup at SS in func, -16.9 ps on 24 of 7,569 endpoints of the APB answer path, whose launch clock branch arrives 78 ps after its capture branch once the ECO's full route has moved the branches it balanced; static IR drop on VSS, 2.55% against 2.0% (VDD 1.67%), now at the east end of the row that holds the core_clk spine and its BUFx12 pads, with the deskew register files next (2.1%). The functional fix session added in this run closed the two misses of the first run, hold at FF in func (+7.3 ps now) and one pin's slew (0.310 ns now against 0.32). Of the project's own checks on this run's databases, the simulations, clock, hold-share, SLVT, outline, idle-power, scan-select and reset-tree checks pass with each failing case failing as it should, `make handoff` wrote every view, and flat timing passes skew (79.6 ps across the hierarchy at SS) and insertion (578.8 ps at SS) and fails setup at SS by the same 16.9 ps as sign-off. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `top-release-3` |
 | core_clk skew across the hierarchy | 100 ps | | flat: 79.6 ps SS, 65.4 ps TT, 58.3 ps FF | `make flat-timing` on `top-release-3` |
 | core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 578.8 ps SS, 437.1 ps TT, 358.5 ps FF | `make check-clock-lane`, `make flat-timing` on `top-release-3` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.519 of 3.865 mW) | 0.138 (2.924 of 21.141 mW) | `make idle-power` on the final databases with TT SPEF |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.520 of 3.865 mW) | 0.141 (2.982 of 21.206 mW) | `make idle-power` on `top-release-3`'s final databases with TT SPEF |
 | SLVT share of cells | at most 25% | 0.69% | 1.23% | `make check-vt-lane`, `check-vt-top` on `top-release-3`'s final databases |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
@@ -49,6 +49,7 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 - Top setup at SS in func, -16.9 ps on 24 APB endpoints (`top-signoff-5`, and the same in flat timing): the ECO's clock session balances the clock branches on the first route's wires, and its full route afterwards moved branches by up to 40 ps; the functional fix session repairs slews and hold after that route, but no setup (`runs/release_1_0_run3.rst`).
 - Top IR drop on VSS: 2.55% against 2.0% (`top-signoff-5`) at the east end of the row of the core_clk spine, where tree and ECO pads (BUFx12) stand side by side; next come the deskew register files at 2.1%, the worst point of the earlier runs, after four attempts on them (`runs/top_ir_bumps.rst`).
+- The top's sign-off, which times the lanes through their views, and flat timing disagree by about 127 ps on the lanes' configuration inputs: on `top-release-3`, +136.1 ps at `u_lane7/cfg_wdata[17]` in sign-off against +9.1 ps in flat timing, which reads 0.9 ns of slew at lane 7's input buffer behind a five-lane net. Whether the view or the flat joining of the two parasitics files is wrong has not been found; flat timing passes on that run (`runs/top_eco_rebalance.rst`).
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
 
 ## Tools
@@ -61,7 +62,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit cd6dc32 with an empty HOME it took 996 s on the build machine, beside a top route of the release run: 578 s for the lane's function checks, 996 s for the top's and 547 s for the flow, side by side. With the clock-gate checks of commit b031abf (`runs/lane_mutants.rst`, `runs/top_mutants.rst`) and all three steps held to four cores beside a place-and-route run, it took 2,167 s: 1,712 s for the lane's function checks, 2,167 s for the top's and 1,907 s for the flow. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit cd6dc32 with an empty HOME it took 996 s on the build machine, beside a top route of the release run: 578 s for the lane's function checks, 996 s for the top's and 547 s for the flow, side by side. On a clean clone of commit 94ff8f5 with an empty HOME, beside a sign-off run and the own checks of the release run, it took 685 s: 312 s for the lane's function checks, 685 s for the top's and 292 s for the flow. With the clock-gate checks of commit b031abf (`runs/lane_mutants.rst`, `runs/top_mutants.rst`) and all three steps held to four cores beside a place-and-route run, it took 2,167 s: 1,712 s for the lane's function checks, 2,167 s for the top's and 1,907 s for the flow. Other targets:
 
     make signoff        both levels from the RTL to GDS, signoff on each, then every own check (hours;
                         with -j2 the lane's sign-off runs beside the top's flow; SIGNOFF_ARGS=--record
