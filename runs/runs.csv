@@ -96,5 +96,5 @@ top-signoff-5,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,
 top-release-3-signoff,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,signoff run --release: SIGNOFF FAIL (27 passed; failed ir slack electrical)
 flat-timing-3,2026-12-21,flat,timing,-0.017,,0.0055,,,,,make flat-timing on top-release-3 and lane-release-3 with top-signoff-5 and lane-signoff-9 parasitics: setup at SS in func -16.9 ps (as sign-off) fails; skew across the hierarchy 79.6/65.4/58.3 ps and insertion 578.8/437.1/358.5 ps at SS/TT/FF and each lane's skew (30.1 ps SS) pass; hold +7.3 ps func FF and +5.5 ps shift FF
 top-eco-trial-4,2026-12-21,lta_top,ECO trial,,,0.0053,,0,5024.8,,the functional fix session on a copy of top-release-3's 6_3_eco balances the clock branches again on the full route's extracted wires (25 pads added and 6 taken out; mid-ranges 503.8 to 564.6 ps to 530.6 to 553.1 ps), then 24 slew buffers and 87 hold buffers; fix session 1 hold buffer and a route on the guides with 0 violations (8 threads); a first attempt was killed by the out-of-memory killer in its route
-top-eco-trial-4-signoff,2026-12-21,lta_top,sign-off (--only),-0.005,-0.010,,,,5024.8,,signoff run --only parasitics corners slack electrical clocks ir on top-eco-trial-4: setup -5.3 ps at SS on 6 endpoints; clocks pass; hold and slews pass (the two pending rows it read as stale were those of the checkout it ran in)
+top-eco-trial-4-signoff,2026-12-21,lta_top,sign-off (--only),-0.005,-0.010,,,,5024.8,,signoff run --only parasitics corners slack electrical clocks ir on top-eco-trial-4: setup -5.3 ps at SS on 6 endpoints; clocks pass; hold and slews pass (the two pending rows it read as stale were those of the checkout it ran in); its ir check had not ended when the work was handed in
 flat-timing-4,2026-12-21,flat,timing,-0.035,,,,,,,make flat-timing at SS in func on top-eco-trial-4: skew across the hierarchy 45.6 ps and insertion 566.8 ps pass; setup -35.2 ps at u_lane7/u_regs/access_wdata[17] (sign-off reads +90.8 ps at u_lane7/cfg_wdata[17]: 0.9 ns of slew at lane 7's input buffer in flat timing)

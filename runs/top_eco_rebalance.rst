@@ -47,8 +47,10 @@ Result
 ------
 
 ``signoff run --only parasitics,corners,slack,electrical,clocks,ir`` on
-the trial's database (``top-eco-trial-4-signoff``) and ``make
-flat-timing`` at SS in func on its parasitics (``flat-timing-4``):
+the trial's database (``top-eco-trial-4-signoff``; its ``ir`` check had
+not ended after 37 minutes when the work was handed in, and gives no
+figure here) and ``make flat-timing`` at SS in func on its parasitics
+(``flat-timing-4``):
 
 .. list-table::
    :header-rows: 1
