@@ -335,6 +335,8 @@ The lane's sign-off (``lane-signoff-6``, SIGNOFF PASS on the same layout as ``la
      - mean arrival
      - passes
 
+The views' setup and hold arcs at the inputs are single values, made with a ``BUFx2_ASAP7_75t_R`` driving each input, and their pins carry no slew limit of their own. A level that times the lane through its views must therefore keep the slew at every lane input within the library's limit (320 ps at SS), as the top's constraints do with a design-wide ``set_max_transition 320``. Without it, the top brought up to 1.47 ns of slew to 122 lane inputs (``cfg_wdata``, ``cfg_addr``, ``cfg_write``, ``scan_in``) on ``top-signoff-5``'s parasitics, and flat timing read a ``cfg_wdata`` path into lane 7 127 ps slower than the view did, since the lane's input buffer slows with the slew it receives.
+
 Worst hold slack in ``lane-signoff-6`` is +0.0085 ns in func and +0.005 ns in shift, both at FF. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
 
 The hand-off latency is the clock-tree path from the lane's clock pin to its registers in its timing views, written by ``make views-lane`` from ``lane-route-7`` with its extracted wires, without derate or port driver (run ``lane-views-2``; the views before it were written without wires and read 32 to 40 ps less):

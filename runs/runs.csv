@@ -98,3 +98,6 @@ flat-timing-3,2026-12-21,flat,timing,-0.017,,0.0055,,,,,make flat-timing on top-
 top-eco-trial-4,2026-12-21,lta_top,ECO trial,,,0.0053,,0,5024.8,,the functional fix session on a copy of top-release-3's 6_3_eco balances the clock branches again on the full route's extracted wires (25 pads added and 6 taken out; mid-ranges 503.8 to 564.6 ps to 530.6 to 553.1 ps), then 24 slew buffers and 87 hold buffers; fix session 1 hold buffer and a route on the guides with 0 violations (8 threads); a first attempt was killed by the out-of-memory killer in its route
 top-eco-trial-4-signoff,2026-12-21,lta_top,sign-off (--only),-0.005,-0.010,,,,5024.8,,signoff run --only parasitics corners slack electrical clocks ir on top-eco-trial-4: setup -5.3 ps at SS on 6 endpoints; clocks pass; hold and slews pass (the two pending rows it read as stale were those of the checkout it ran in); its ir check had not ended when the work was handed in
 flat-timing-4,2026-12-21,flat,timing,-0.035,,,,,,,make flat-timing at SS in func on top-eco-trial-4: skew across the hierarchy 45.6 ps and insertion 566.8 ps pass; setup -35.2 ps at u_lane7/u_regs/access_wdata[17] (sign-off reads +90.8 ps at u_lane7/cfg_wdata[17]: 0.9 ns of slew at lane 7's input buffer in flat timing)
+top-pdn-trial-1,2026-12-21,lta_top,power grid,,,,,,,,pdn stage on top-release-3's floorplan with the lanes' grid halo one row pair shorter on the north side: VSS vias on the north band's lowest rail (y = 117.72 um) 64 to 847; the M5 straps over the lanes start at 117.29 um instead of 118.24 um
+smoke-fixfunc-2,2026-12-21,lta_top,ECO trial,-0.031,,0.0024,,,,,functional fix session on a copy of top-release-3's 6_3_eco with setup repair after the branch balance (stopped before placement): no GRT-0703 on the routed database; 35 setup endpoints left at the scan flops' SI pins (-30.6 ps at u_apb/core_addr[12]/SI) which sign-off's functional mode drops
+smoke-fixfunc-3,2026-12-21,lta_top,ECO trial,0.015,,0.0024,,,,,as smoke-fixfunc-2 with setup checks to SI pins left out and the design-wide 320 ps slew limit: start -92.2 ps at u_apb/answer_rdata[16] (launch branch 565.0 ps, capture 487.0 ps); after the balance (25 pads in, 6 out) and 135 slew buffers in 71 nets -17.6 ps; after setup repair (13 cells resized) +15.1 ps on the flow's estimate

@@ -55,6 +55,11 @@ set eco_fix_hold_margin 5
 # session's route had done at 10% (top-signoff-3): the fix session holds
 # slews 20% under, as the functional session does.
 set eco_fix_slew_margin 20
+# The fix session's route on the guides moved setup at SS by up to
+# 5 ps after the branches had been balanced once more before it
+# (top-eco-trial-4, sign-off -5.3 ps on six endpoints), so the
+# functional fix session repairs setup 15 ps over the limit.
+set eco_fix_setup_margin 15
 
 # ROUTING
 set routing_adjustment 0.25

@@ -197,6 +197,49 @@ proc remove_pad {pad} {
   dict set ::touched_nets [$input_net getName] $input_net
 }
 
+# Every branch is brought to one target, by pads added in front of the
+# early ones and the pads taken out of the late ones. The target is the
+# lowest that every branch can reach, which keeps the insertion delay
+# down. Each round measures the branches again; pads added in a round
+# have no wires until the next route, so a round after the first judges
+# them on their pins alone.
+proc balance_clock {rounds prefix} {
+  set branches [clock_branches]
+  set middles [report_branches $branches]
+  set step 21.0
+  set floors [lmap branch $branches middle $middles {
+    expr {$middle - [llength [branch_pads [lindex $branch 0]]] * $step}
+  }]
+  set target [tcl::mathfunc::max {*}$floors]
+  puts [format "Clock balance target at SS: %.1f ps" $target]
+  set added 0
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach branch $branches middle $middles {
+      set iterm [lindex $branch 0]
+      set pads [expr {int(round(($target - $middle) / $step))}]
+      lassign [centre $iterm] x y
+      for {set index 0} {$index < $pads} {incr index} {
+        insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $::clock_root_buffer \
+          -buffer_name $prefix$added -net_name ${prefix}_net$added \
+          -location [list $x $y]
+        incr added
+        incr changed
+      }
+      foreach pad [lrange [branch_pads $iterm] 0 [expr {-$pads - 1}]] {
+        remove_pad $pad
+        incr removed
+        incr changed
+      }
+    }
+    if {$changed == 0} break
+    set middles [report_branches $branches]
+  }
+  puts "Clock balance pads removed: $removed"
+  puts "Clock balance pads: $added"
+}
+
 if {$eco_mode eq "clock"} {
   # CLOCK BALANCE
   # A lane pin on a shared trunk net gets a buffer of its own. Lane 0's
@@ -204,7 +247,6 @@ if {$eco_mode eq "clock"} {
   # the view's clock paths do not depend on and which flat timing read as
   # 18 ps more latency inside the lane.
   set lane_drivers 0
-  set pad_count 0
   foreach branch [clock_branches] {
     set iterm [lindex $branch 0]
     if {![[$iterm getInst] isBlock]} continue
@@ -218,43 +260,7 @@ if {$eco_mode eq "clock"} {
     }
   }
 
-  # Every branch is brought to one target, by pads added in front of the
-  # early ones and the tree stage's pads taken out of the late ones. The
-  # target is the lowest that every branch can reach, which keeps the
-  # insertion delay down.
-  set branches [clock_branches]
-  set middles [report_branches $branches]
-  set step 21.0
-  set floors [lmap branch $branches middle $middles {
-    expr {$middle - [llength [branch_pads [lindex $branch 0]]] * $step}
-  }]
-  set target [tcl::mathfunc::max {*}$floors]
-  puts [format "Clock balance target at SS: %.1f ps" $target]
-  set removed 0
-  for {set round 0} {$round < 3} {incr round} {
-    set changed 0
-    foreach branch $branches middle $middles {
-      set iterm [lindex $branch 0]
-      set pads [expr {int(round(($target - $middle) / $step))}]
-      lassign [centre $iterm] x y
-      for {set index 0} {$index < $pads} {incr index} {
-        insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $clock_root_buffer \
-          -buffer_name core_clk_eco_pad$pad_count -net_name core_clk_eco_pad_net$pad_count \
-          -location [list $x $y]
-        incr pad_count
-        incr changed
-      }
-      foreach pad [lrange [branch_pads $iterm] 0 [expr {-$pads - 1}]] {
-        remove_pad $pad
-        incr removed
-        incr changed
-      }
-    }
-    if {$changed == 0} break
-    set middles [report_branches $branches]
-  }
-  puts "Clock balance pads removed: $removed"
-  puts "Clock balance pads: $pad_count"
+  balance_clock 3 core_clk_eco_pad
 }
 
 # SLEW, SETUP AND HOLD
@@ -272,18 +278,38 @@ if {$eco_mode in {func fixfunc}} {
     # after it (top-signoff-4). The global router keeps every other
     # net's guides from here to the fix session's route.
     global_route -start_incremental
+    # The clock session balanced the branches on wires that the shift
+    # session's full route then replaced: the branch mid-ranges at SS
+    # spread from 538.9 to 570.7 ps before that route and from 503.8 to
+    # 564.6 ps after it, and a launch branch of the APB answer path
+    # arrived 78 ps after its capture branch, which left setup 17 ps
+    # short at SS (top-release-3). The branches are balanced once more
+    # on the extracted wires of that route, in one round, since new pads
+    # have no wires until the fix session routes them.
+    if {$level eq "lta_top"} {
+      balance_clock 1 core_clk_eco_pad_f
+    }
     set repair_slew_margin $eco_fix_slew_margin
+    set repair_setup_margin $eco_fix_setup_margin
     set repair_hold_margin $eco_fix_hold_margin
   } else {
     set repair_slew_margin $eco_slew_margin
+    set repair_setup_margin $eco_setup_margin
     set repair_hold_margin $eco_hold_margin
   }
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   repair_design -slew_margin $repair_slew_margin -max_utilization 80
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-  if {$eco_mode eq "func"} {
-    repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
-  }
+  # The flow's constraints time the scan flops' SI pins for hold repair,
+  # at the functional clock's period. Sign-off's functional mode drops
+  # them (scan_en low, as proved by scripts/prove_scan_select.sh) and
+  # shift runs on scan_clk at 10 ns, so setup repair leaves them out:
+  # after the full route they were the 35 worst setup endpoints (-30.6 ps
+  # at u_apb/core_addr[12]/SI, smoke-fixfunc-2) and hid the real ones.
+  set si_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+  set_false_path -setup -to $si_pins
+  report_stage_timing
+  repair_timing -setup -skip_last_gasp -setup_margin $repair_setup_margin -max_utilization 80
   set lanes [get_cells -filter "ref_name == lta_lane" *]
   if {[llength $lanes] != 8} {
     error "expected 8 lane instances, found [llength $lanes]"

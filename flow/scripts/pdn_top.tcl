@@ -53,9 +53,16 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# The lanes' supply pins are their M6 straps, under the M7 straps.
+# The lanes' supply pins are their M6 straps, under the M7 straps. The
+# north band's lowest row stands on the lanes' keep-out, and with the
+# keep-out as the grid's halo on the north side too, the core M5 straps
+# over each lane stopped short of that row's VSS rail, which then reached
+# the grid only in the channels between the lanes: 17.8 mV (2.55%) at its
+# east end, where the clock spine's buffers stand, against 1 to 2 mV on
+# the rows above it (top-signoff-5). The halo on the north side is one
+# row pair shorter, so that the straps cross that rail.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells lta_lane \
-  -orient {R0} -halo [lrepeat 4 $macro_keepout]
+  -orient {R0} -halo [list $macro_keepout $macro_keepout $macro_keepout [expr {$macro_keepout - 0.54}]]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
