@@ -164,7 +164,7 @@ TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) THREADS=12 \
   BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
   SDC=constraints/lta_top.flow.sdc
 
-.PHONY: cts-top route-top eco-top finish-top check-clock-top
+.PHONY: cts-top route-top eco-top eco-vt-top finish-top check-clock-top
 
 cts-top: place-top views-lane
 	$(STAGE) $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/logs/6_1_cts.log \
@@ -209,11 +209,23 @@ eco-top: route-top
 	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=fix \
 	  $(RUN_OPENROAD) flow/scripts/eco.tcl
 
+# The last setup misses on the routed top, by threshold flavour swaps
+# alone, which leave every wire as routed.
+TOP_ECO_VT := $(COMMON) flow/scripts/reports.tcl flow/scripts/eco_vt.tcl flow/lta_top/settings.tcl
+
+eco-vt-top: eco-top
+	$(STAGE) $(TOP_DIR)/6_5_eco_vt.swaps $(TOP_DIR)/logs/6_5_eco_vt_find.log \
+	  $(TOP_DIR)/6_4_eco_fix.odb $(TOP_ECO_VT) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" VT_STEP=find $(RUN_OPENROAD) flow/scripts/eco_vt.tcl
+	$(STAGE) $(TOP_DIR)/6_5_eco_vt.odb $(TOP_DIR)/logs/6_5_eco_vt.log \
+	  $(TOP_DIR)/6_4_eco_fix.odb $(TOP_DIR)/6_5_eco_vt.swaps $(TOP_ECO_VT) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) CORNERS="SS FF" VT_STEP=apply $(RUN_OPENROAD) flow/scripts/eco_vt.tcl
+
 # The lane's layout goes into the top's GDS.
-finish-top: eco-top finish-lane
+finish-top: eco-vt-top finish-lane
 	$(STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/logs/6_final.log \
-	  $(TOP_DIR)/6_4_eco_fix.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
-	  env $(TOP_LATE_ENV) SOURCE_STAGE=6_4_eco_fix BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
+	  $(TOP_DIR)/6_5_eco_vt.odb $(LANE_DIR)/6_final.gds $(TOP_FINISH) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
+	  env $(TOP_LATE_ENV) SOURCE_STAGE=6_5_eco_vt BLOCK_GDS=$(LANE_DIR)/6_final.gds $(RUN_OPENROAD) flow/scripts/finish.tcl
 
 # CHECKS
 # The flow checks (constraints that match nothing, unconstrained endpoints,

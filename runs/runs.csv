@@ -101,3 +101,6 @@ flat-timing-4,2026-12-21,flat,timing,-0.035,,,,,,,make flat-timing at SS in func
 top-pdn-trial-1,2026-12-21,lta_top,power grid,,,,,,,,pdn stage on top-release-3's floorplan with the lanes' grid halo one row pair shorter on the north side: VSS vias on the north band's lowest rail (y = 117.72 um) 64 to 847; the M5 straps over the lanes start at 117.29 um instead of 118.24 um
 smoke-fixfunc-2,2026-12-21,lta_top,ECO trial,-0.031,,0.0024,,,,,functional fix session on a copy of top-release-3's 6_3_eco with setup repair after the branch balance (stopped before placement): no GRT-0703 on the routed database; 35 setup endpoints left at the scan flops' SI pins (-30.6 ps at u_apb/core_addr[12]/SI) which sign-off's functional mode drops
 smoke-fixfunc-3,2026-12-21,lta_top,ECO trial,0.015,,0.0024,,,,,as smoke-fixfunc-2 with setup checks to SI pins left out and the design-wide 320 ps slew limit: start -92.2 ps at u_apb/answer_rdata[16] (launch branch 565.0 ps, capture 487.0 ps); after the balance (25 pads in, 6 out) and 135 slew buffers in 71 nets -17.6 ps; after setup repair (13 cells resized) +15.1 ps on the flow's estimate
+top-eco-trial-5,2026-12-21,lta_top,ECO trial,,,0.0055,,0,,,functional fix session of commit 6f71e18 (balance after the full route: 25 pads in and 6 out; 135 slew buffers in 71 nets with the lanes' pins now limited; setup repair to +15.1 ps on the flow's estimate; 87 hold buffers) and fix session with a route on the guides (3 threads) on a copy of top-release-3's 6_3_eco
+top-eco-trial-5-signoff,2026-12-21,lta_top,sign-off (--only),-0.016,-0.016,0.0055,,,,,signoff run --only parasitics corners slack electrical clocks on top-eco-trial-5: setup -16.1 ps at SS on 1 of 7569 endpoints (lane_cfg_wdata[6] into u_lane7/cfg_wdata[6]: the fix session's estimate of the new buffers' nets missed by 31 ps); electrical passes with the lanes' pins under the 320 ps limit; clocks pass; hold +5.5 ps
+top-eco-trial-5-vt,2026-12-21,lta_top,ECO trial,0.006,,0.0055,,,,,flavour-swap session on top-eco-trial-5's routed database: the flow's extracted estimate reads -16.07 ps as sign-off does; the resizer's swap crashed in the global router's callback without its incremental mode and took up the wires of the swapped flop's 5 nets with it; found by the resizer and applied to the database alone, one swap (lane_cfg_wdata[6] SDFHx1 L to SL) gives +6.2 ps with every wire in place (flow's estimate; not signed off)
