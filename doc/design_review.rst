@@ -72,7 +72,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
      - clock scripts for insertion and skew at SS, TT and FF, flat timing script
-     - passes: flat timing on the third release run (flat-timing-3, on top-release-3 and lane-release-3) reads 79.6 ps of skew across the hierarchy at SS, 65.4 at TT and 58.3 at FF, and 578.8 ps of insertion at SS, by the specification's definition (flat-timing-2 read 84.3 ps and 585.9 ps; runs/clock_hierarchy.rst, runs/release_1_0_run3.rst)
+     - passes: flat timing on the top's rebuild (flat-timing-5, on top-route-5 with the lane of lane-release-3) reads 54.3 ps of skew across the hierarchy at SS, 41.5 at TT and 37.6 at FF, and 568.5 ps of insertion at SS, by the specification's definition (flat-timing-3 on the third release run read 79.6 ps and 578.8 ps; runs/clock_hierarchy.rst, runs/top_route_5.rst)
    * - R11
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium
@@ -147,8 +147,8 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - A timing ECO with its own sign-off configuration leaves ``lta_top`` judging the database from before the ECO. An ECO run without limits judges none of its own nets.
      - medium
      - The timing ECO is the flow's last stage before the final database. It leaves the clock tree and the unchanged cells in place, and the top's own sign-off judges its result.
-     - the top's sign-off on the final database written by the ECO stage (top-signoff-3, and top-signoff-5 on the third release run)
-     - done: the ECO stage is ``make eco-top``, ahead of ``finish-top``; the lane has one too (``make eco-lane``, lane-signoff-9)
+     - the top's sign-off on the final database written by the ECO stages (top-signoff-3, top-signoff-5 on the third release run, top-signoff-8 on the rebuild top-route-5)
+     - done: the ECO stages are ``make eco-top`` and ``make eco-vt-top`` (threshold flavour swaps on the routed database), ahead of ``finish-top``; the lane has one too (``make eco-lane``, lane-signoff-9)
    * - C4
      - Estimates at placement and global route differed from the extracted figures by more than the misses. Skew across the hierarchy was 94 ps in the tree stage's estimate against 178 ps extracted, and slews passed at global route that fail at sign-off. The two clock scripts also define insertion differently (mean of early and late against late with derate), which differ by about 30 ps at 600 ps.
      - medium

@@ -209,7 +209,7 @@ eco-top: route-top
 	  env $(TOP_LATE_ENV) SDC=constraints/lta_top.shift.sdc CORNERS="SS FF" ECO_MODE=fix \
 	  $(RUN_OPENROAD) flow/scripts/eco.tcl
 
-# The last setup misses on the routed top, by threshold flavour swaps
+# The last setup and slew misses on the routed top, by threshold flavour swaps
 # alone, which leave every wire as routed.
 TOP_ECO_VT := $(COMMON) flow/scripts/reports.tcl flow/scripts/eco_vt.tcl flow/lta_top/settings.tcl
 

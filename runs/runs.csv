@@ -104,3 +104,8 @@ smoke-fixfunc-3,2026-12-21,lta_top,ECO trial,0.015,,0.0024,,,,,as smoke-fixfunc-
 top-eco-trial-5,2026-12-21,lta_top,ECO trial,,,0.0055,,0,,,functional fix session of commit 6f71e18 (balance after the full route: 25 pads in and 6 out; 135 slew buffers in 71 nets with the lanes' pins now limited; setup repair to +15.1 ps on the flow's estimate; 87 hold buffers) and fix session with a route on the guides (3 threads) on a copy of top-release-3's 6_3_eco
 top-eco-trial-5-signoff,2026-12-21,lta_top,sign-off (--only),-0.016,-0.016,0.0055,,,,,signoff run --only parasitics corners slack electrical clocks on top-eco-trial-5: setup -16.1 ps at SS on 1 of 7569 endpoints (lane_cfg_wdata[6] into u_lane7/cfg_wdata[6]: the fix session's estimate of the new buffers' nets missed by 31 ps); electrical passes with the lanes' pins under the 320 ps limit; clocks pass; hold +5.5 ps
 top-eco-trial-5-vt,2026-12-21,lta_top,ECO trial,0.006,,0.0055,,,,,flavour-swap session on top-eco-trial-5's routed database: the flow's extracted estimate reads -16.07 ps as sign-off does; the resizer's swap crashed in the global router's callback without its incremental mode and took up the wires of the swapped flop's 5 nets with it; found by the resizer and applied to the database alone, one swap (lane_cfg_wdata[6] SDFHx1 L to SL) gives +6.2 ps with every wire in place (flow's estimate; not signed off)
+top-route-5,2026-12-22,lta_top,GDS,0.0158,0,0.0034,0,0,5045.4,33859,top rebuilt from its floorplan on 6f71e18 and 1820955 with the lane of lane-release-3 (make -o views-lane -o finish-lane finish-top; 12 threads from the tree on): the lanes' grid halo one row pair shorter on the north side; 320 ps design-wide slew limit; functional fix session with a second branch balance (27 pads; mid-ranges 507.8-542.2 to 531.8-553.3 ps) and setup repair (-14.5 to +19.0 ps on the flow's estimate); routes with 0 violations; flavour-swap stage: no setup swap (+15.8 ps on its extracted estimate)
+top-signoff-6,2026-12-22,lta_top,sign-off (stopped),,,,,,5045.4,33859,signoff run on top-route-5's first flavour-swap build: lvs fails gds/wires (9 M2 patches of the database missing from the GDS: the stage saved its database after an extraction); stopped after that check
+top-signoff-7,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,signoff run --record on top-route-5 with the database saved before extraction: SIGNOFF FAIL (25 passed; failed slack: the pending setup row is stale, nothing fails under it; clocks: slew at TT 65.5 ps against 60 on 14 trace_clk registers behind one leaf; electrical: one pin 0.3209 ns against 0.32; open: ir 2.11% VSS at u_deskew2, VDD 1.67%; the spine row's rail at most 2.4 mV); setup +15.8 ps at SS in func
+flat-timing-5,2026-12-22,flat,timing,0.014,,0.0034,,,,,make flat-timing on top-route-5 and lane-release-3 with the sign-off parasitics of top-signoff-8's first attempt (equal to top-signoff-8's but for the date line) and lane-signoff-9: passes at SS TT FF in both modes; setup +14.0 ps at SS at u_lane7/u_regs/access_wdata[19]; hold +3.4 ps at FF (func and shift) at u_formatter/u_ram_low wdata_in[1]; skew across the hierarchy 54.3/41.5/37.6 ps and insertion 568.5/429.0/350.1 ps at SS/TT/FF; each lane's skew 30.1 ps at SS
+top-signoff-8,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,signoff run --record on top-route-5 with the flavour-swap stage's slew swap (_1479_ INVx1 R to L): SIGNOFF OPEN (27 passed; open: ir 2.11% VSS at u_deskew2 and VDD 1.67%; clocks: slew at TT 65.5 ps on 14 trace_clk registers); electrical, slack, lvs, drc, routing pass; setup +15.8 ps at SS in func; hold +2.9 ps shift FF and +3.4 ps func FF; 142.7 mW; a first attempt was stopped after its slack check to drop the stale setup row, and its parasitics (equal but for the date line) served the own checks

@@ -27,25 +27,88 @@ set step $::env(VT_STEP)
 set swap_file $stage_dir/6_5_eco_vt.swaps
 open_stage 6_4_eco_fix
 set block [ord::get_db_block]
-extract_wires eco_vt_$step
 
 # The flow's constraints time the scan flops' SI pins at the functional
 # clock's period for hold repair. Sign-off's functional mode drops them
 # (scan_en low, scripts/prove_scan_select.sh), so setup repair leaves
 # them out, as the functional sessions of flow/scripts/eco.tcl do.
-set si_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-set_false_path -setup -to $si_pins
-report_stage_timing
+proc drop_si_setup {} {
+  set si_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+  set_false_path -setup -to $si_pins
+}
 
 proc flavourless {master} {
   return [regsub {_(L|R|SL)$} $master {}]
 }
 
+# The next faster flavour of a master, or nothing: SLVT is faster than
+# LVT, and LVT than RVT.
+proc faster_flavour {master_name} {
+  set next [dict create R L L SL]
+  if {![regexp {^(.*)_(L|R|SL)$} $master_name -> base flavour] || ![dict exists $next $flavour]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster ${base}_[dict get $next $flavour]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# Swaps each named cell to its next faster flavour.
+proc swap_faster {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || [$inst isBlock]} {
+      puts "ECO: no flavour swap for the slew at the driver $name"
+      continue
+    }
+    set master [faster_flavour [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      puts "ECO: $name has no faster flavour"
+      continue
+    }
+    $inst swapMaster $master
+  }
+}
+
 if {$step eq "find"} {
+  extract_wires eco_vt_find
+  drop_si_setup
+  report_stage_timing
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+
+  # SLEWS
+  # The fix session's route can leave a pin just over the slew limit:
+  # 0.3209 ns against 0.32 at u_sequencer/place4070/A, behind an INVx1 of
+  # the RVT flavour, after this stage's second build (top-signoff-7). Every
+  # pin over 95% of the limit on the extracted wires gets its driver
+  # swapped to the next faster flavour, which drives harder through the
+  # same pins, in up to three rounds.
+  set_max_transition 304 [current_design]
+  for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {![dict size $drivers]} break
+    swap_faster [dict keys $drivers]
+  }
+  set_max_transition 320 [current_design]
+  report_check_types -max_slew -violators
+
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $setup_margin -max_utilization 80
   set swaps {}
@@ -75,6 +138,9 @@ if {$step eq "find"} {
 }
 
 # APPLY
+# The database is saved before any extraction, which drops the router's
+# patches: saved after it, the GDS lacked nine M2 patches of the database
+# (sign-off's gds/wires after this stage's first build, top-signoff-6).
 proc cells_without_wires {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -86,11 +152,10 @@ proc cells_without_wires {} {
   return $found
 }
 set file [open $swap_file]
-set swaps [split [string trim [read $file]] \n]
+set swaps [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
 close $file
 set db [ord::get_db]
 foreach swap $swaps {
-  if {$swap eq ""} continue
   lassign $swap name old_master new_master
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} {
@@ -113,6 +178,7 @@ check_placement -verbose
 save_stage 6_5_eco_vt
 
 extract_wires 6_5_eco_vt
+drop_si_setup
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_stage_timing
 if {$hold < 0} {

@@ -4,9 +4,9 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after routing](doc/lta_top_final.png)
 
-The picture shows the final top of the third release run (`top-release-3`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
+The picture shows the final top of the rebuild `top-route-5`: the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 candidate, not signed off at the top.** `make -j3 signoff release` ran from a clean checkout of commit 7075724 on the third build machine (`runs/release_1_0_run3.rst`; the first run, on a commit lost with its machine, is `runs/release_1_0.rst`). The lane partition gives SIGNOFF PASS under both the sign-off and the release bars (`lane-signoff-9`, `lane-release-3-signoff`), with its new ECO stage (`runs/lane_eco.rst`), and meets every target of its own. The top gives SIGNOFF FAIL with 26 checks passed (`top-signoff-5`; the release run `top-release-3-signoff` fails as well, since the release bars allow nothing open). What is open at the top: setup at SS in func, -16.9 ps on 24 of 7,569 endpoints of the APB answer path, whose launch clock branch arrives 78 ps after its capture branch once the ECO's full route has moved the branches it balanced; static IR drop on VSS, 2.55% against 2.0% (VDD 1.67%), now at the east end of the row that holds the core_clk spine and its BUFx12 pads, with the deskew register files next (2.1%). The functional fix session added in this run closed the two misses of the first run, hold at FF in func (+7.3 ps now) and one pin's slew (0.310 ns now against 0.32). Of the project's own checks on this run's databases, the simulations, clock, hold-share, SLVT, outline, idle-power, scan-select and reset-tree checks pass with each failing case failing as it should, `make handoff` wrote every view, and flat timing passes skew (79.6 ps across the hierarchy at SS) and insertion (578.8 ps at SS) and fails setup at SS by the same 16.9 ps as sign-off. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: Release 1.0 candidate, not signed off at the top.** The lane partition gives SIGNOFF PASS under both the sign-off and the release bars (`lane-signoff-9`, `lane-release-3-signoff`, from `make -j3 signoff release` on a clean checkout of commit 7075724, `runs/release_1_0_run3.rst`) and meets every target of its own. The top was then rebuilt from its floorplan on the lane of that run, with three changes (`runs/top_route_5.rst`): the core straps now cross the VSS rail of the north band's lowest row, which had reached the grid only between the lanes (2.55% there before, 0.35% now); a design-wide 320 ps slew limit binds the lanes' pins, which their views leave free (122 lane inputs were up to 1.47 ns, and flat timing read 127 ps less slack than the views there); and the ECO balances the clock branches again and repairs setup after its full route, with a last stage that mends the final setup and slew misses by threshold flavour swaps on the routed database. Its sign-off `top-signoff-8` gives SIGNOFF OPEN: 27 checks pass, and the two that fail are on the pending list. Setup at SS now passes (+15.8 ps, against -16.9 ps on the release run), as do hold, every slew and flat timing's skew and insertion. What is open at the top: static IR drop on VSS, 2.11% against 2.0% at the deskew register files (VDD 1.67%), after five attempts; and the clock slew at TT on 14 trace_clk registers behind one leaf buffer, 65.5 ps against 60, which needs that leaf split. Every own check of `make own-checks` passes on the final databases of `lane-release-3` and `top-route-5`, each failing case fails as it should, and flat timing passes at every corner in both modes (`flat-timing-5`: setup +14.0 ps at SS, hold +3.4 ps at FF, skew across the hierarchy 54.3 ps and insertion 568.5 ps at SS); `make handoff` and `make handoff-compare` were not run on them. Every miss stands in `signoff/pending` with its figure and cause. The top's figures come from the commit that records this run, built from commits 6f71e18 and 1820955 and the flavour-swap stage as committed there; the lane's databases were not rebuilt at that commit, whose changes to the ECO script touch only the top's sessions, so a release run from a clean checkout of it remains to be made.
 
 ## Targets and results
 
@@ -14,23 +14,23 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | FAIL (26 passed; failed: slack, electrical; open: ir) | `lane-signoff-9`, `lane-release-3-signoff`, `top-signoff-5` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | OPEN (27 passed; open: ir, clocks) | `lane-signoff-9`, `lane-release-3-signoff`, `top-signoff-8` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
-| setup at SS, functional mode | 0 | +0.068 ns | -0.0169 ns on 24 endpoints | `lane-signoff-9`, `top-signoff-5` |
-| hold at SS, TT and FF, both modes | 0 | +0.0074 ns (shift, FF); +0.0083 ns (func, FF) | +0.0055 ns (shift, FF); +0.0073 ns (func, FF) | `lane-signoff-9`, `top-signoff-5` |
-| hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.62% (SRAM 0.93, port 0.00, boundary 0.50, scan 1.02, other 0.17) | `make check-hold-lane`, `check-hold-top` on `top-release-3`'s final databases |
-| core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `top-release-3` |
-| core_clk skew across the hierarchy | 100 ps | | flat: 79.6 ps SS, 65.4 ps TT, 58.3 ps FF | `make flat-timing` on `top-release-3` |
-| core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 578.8 ps SS, 437.1 ps TT, 358.5 ps FF | `make check-clock-lane`, `make flat-timing` on `top-release-3` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.520 of 3.865 mW) | 0.141 (2.982 of 21.206 mW) | `make idle-power` on `top-release-3`'s final databases with TT SPEF |
-| SLVT share of cells | at most 25% | 0.69% | 1.23% | `make check-vt-lane`, `check-vt-top` on `top-release-3`'s final databases |
+| setup at SS, functional mode | 0 | +0.068 ns | +0.0158 ns | `lane-signoff-9`, `top-signoff-8` |
+| hold at SS, TT and FF, both modes | 0 | +0.0074 ns (shift, FF); +0.0083 ns (func, FF) | +0.0029 ns (shift, FF); +0.0034 ns (func, FF) | `lane-signoff-9`, `top-signoff-8` |
+| hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.96% (SRAM 0.91, port 0.00, boundary 0.67, scan 1.31, other 0.06) | `make check-hold-lane` on `lane-release-3`, `check-hold-top` on `top-route-5` |
+| core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `top-route-5` |
+| core_clk skew across the hierarchy | 100 ps | | flat: 54.3 ps SS, 41.5 ps TT, 37.6 ps FF | `make flat-timing` on `top-route-5` |
+| core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 568.5 ps SS, 429.0 ps TT, 350.1 ps FF | `make check-clock-lane`, `make flat-timing` on `top-route-5` |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.520 of 3.865 mW) | 0.145 (3.109 of 21.444 mW) | `make idle-power` on the final databases of `lane-release-3` and `top-route-5` with TT SPEF |
+| SLVT share of cells | at most 25% | 0.69% | 1.39% | `make check-vt-lane` on `lane-release-3`, `check-vt-top` on `top-route-5` |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.28% | 1.67% VDD, 2.55% VSS at the bump points | `lane-signoff-9`, `top-signoff-5` |
-| DRC, LVS | no class beyond a stock block's | clean | clean | `lane-signoff-9`, `top-signoff-5` |
-| cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,147 placed | 31,660 synthesized, 33,796 placed | `lane-signoff-9`, `top-signoff-5` |
-| die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | `lane-signoff-9`, `top-signoff-5` |
+| static IR drop | lane 1.0%, top 2.0% | 0.28% | 1.67% VDD, 2.11% VSS at the bump points | `lane-signoff-9`, `top-signoff-8` |
+| DRC, LVS | no class beyond a stock block's | clean | clean | `lane-signoff-9`, `top-signoff-8` |
+| cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,147 placed | 31,660 synthesized, 33,859 placed | `lane-signoff-9`, `top-signoff-8` |
+| die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | `lane-signoff-9`, `top-signoff-8` |
 
 The lane's hand-off core_clk latency, from its pin to its registers, is 218.9 to 267.0 ps at SS and 127.4 to 160.4 ps at FF (clock-tree paths of its timing views, `lane-views-2`), with a skew of 32.2 ps among its flip-flops at SS.
 
@@ -47,10 +47,10 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
-- Top setup at SS in func, -16.9 ps on 24 APB endpoints (`top-signoff-5`, and the same in flat timing): the ECO's clock session balances the clock branches on the first route's wires, and its full route afterwards moved branches by up to 40 ps; the functional fix session repairs slews and hold after that route, but no setup (`runs/release_1_0_run3.rst`).
-- Top IR drop on VSS: 2.55% against 2.0% (`top-signoff-5`) at the east end of the row of the core_clk spine, where tree and ECO pads (BUFx12) stand side by side; next come the deskew register files at 2.1%, the worst point of the earlier runs, after four attempts on them (`runs/top_ir_bumps.rst`).
-- The top's sign-off, which times the lanes through their views, and flat timing disagree by about 127 ps on the lanes' configuration inputs: on `top-release-3`, +136.1 ps at `u_lane7/cfg_wdata[17]` in sign-off against +9.1 ps in flat timing, which reads 0.9 ns of slew at lane 7's input buffer behind a five-lane net. Whether the view or the flat joining of the two parasitics files is wrong has not been found; flat timing passes on that run (`runs/top_eco_rebalance.rst`).
+- Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; four attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of the release run.
+- Top clock slew at TT: 65.5 ps against 60 ps on 14 trace_clk registers of `u_formatter/u_read` behind one leaf buffer with 18 loads on `top-route-5`; a faster flavour of that buffer leaves 64.2 ps, so the leaf must be split, which takes a placement and a route.
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
+- The lane was not rebuilt at the commit of the top's figures (its ECO script changed only in the top's sessions), and no release run from a clean checkout of that commit has been made.
 
 ## Tools
 
@@ -73,6 +73,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
     make model-cases    regenerate tests/cases from the reference model
     make views-lane     the lane to GDS and its timing views, one session a corner
     make eco-top        the top's ECO stage on its routed database (clock balance, repair, shift hold)
+    make eco-vt-top     the last setup and slew misses on the routed top, by threshold flavour swaps alone
     make finish-top     the top to GDS from the ECO stage, with the lane's layout merged
     make handoff        hand-off views of both levels into build/handoff/ (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC)
     make picture        the layout picture above
