@@ -361,6 +361,41 @@ foreach net $trunk_nets {
   }
 }
 
+# LEAF BUFFERS
+# The tree builder left a few leaf buffers at their branch point, away
+# from the registers that they clock. One trace_clk leaf stood 38 um
+# from its 17 registers, which lie within 11 um of each other, and its
+# wire gave them 65.5 ps of slew at TT against 60 (top-signoff-8). Most
+# leaves stand within 10 um of the centre of their loads. A leaf buffer
+# more than 20 um from it is moved there (four on that placement), and
+# legalized with the pads.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers || [$inst getPlacementStatus] eq "FIRM"} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+      set points {}
+      break
+    }
+    lappend points [centre $iterm]
+  }
+  if {$points eq {}} continue
+  set x [mean [lmap point $points {lindex $point 0}]]
+  set y [mean [lmap point $points {lindex $point 1}]]
+  lassign [centre $inst] inst_x inst_y
+  set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+  if {$distance <= 20.0} continue
+  $inst setLocation [expr {round(($x - [microns [[$inst getMaster] getWidth]] / 2.0) * $dbu)}] \
+    [expr {round($y * $dbu)}]
+  puts [format "Leaf %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance [llength $points]]
+  incr moved_leaves
+}
+puts "Leaf buffers moved: $moved_leaves"
+
 # The net that a clock net's buffers hang from: the first net up the
 # tree whose driver is not a clock buffer.
 proc tree_root_net {net} {
