@@ -54,7 +54,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
      - four-state reset simulation in Icarus with all lanes idle and one rx_clk stopped; gate-level simulation from random starts
-     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-5, top-signoff-2)
+     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-5, top-signoff-2, and again in lane-signoff-9 and top-signoff-8)
    * - R8
      - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
      - high
@@ -66,7 +66,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
      - hold-buffer script at each level after routing
-     - passes on the final databases: lane 4.49% (scan 3.60%), top 2.35% (SRAM 0.93%, boundary 0.23%, scan 1.01%), make check-hold-lane and check-hold-top on lane-route-7 and top-eco-2
+     - passes on the final databases: lane 4.49% (scan 3.60%), top 2.96% (SRAM 0.91%, boundary 0.67%, scan 1.31%), make check-hold-lane and check-hold-top on lane-release-3 and top-route-5
    * - R10
      - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
      - high
@@ -102,7 +102,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
      - bench run ``resets``; a trace of every reset synchronizer in the final netlists and the slack from its second retiming flop to the flops it resets, with sign-off parasitics at SS and FF (``make check-reset-tree``). Gate-level simulation does not cover it, because its cells have no delay and the asynchronous fall reaches every flop at the same edge with or without the fix.
-     - bench passes; make check-reset-tree passes on lane-route-7 and top-route-3 for all 10 synchronizers (4 in the lane, 6 at the top). The asynchronous stage reaches only status synchronizers, clock-gate enables, ports and the crossing flops that it holds in reset together with retime2 (99 in the lane, 1 at the top). Worst slack on the fan-out is +70.1 ps setup at SS and +33.3 ps hold at FF in the lane, and +19.6 ps setup at SS and +46.1 ps hold at FF at the top.
+     - bench passes; make check-reset-tree passes on lane-release-3 and top-route-5 (make own-checks), and the figures that follow are from its run on lane-route-7 and top-route-3, for all 10 synchronizers (4 in the lane, 6 at the top). The asynchronous stage reaches only status synchronizers, clock-gate enables, ports and the crossing flops that it holds in reset together with retime2 (99 in the lane, 1 at the top). Worst slack on the fan-out is +70.1 ps setup at SS and +33.3 ps hold at FF in the lane, and +19.6 ps setup at SS and +46.1 ps hold at FF at the top.
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
@@ -160,7 +160,7 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - medium
      - A trace of every reset synchronizer in the final netlists and the sign-off slack on its fan-out (R15).
      - ``make check-reset-tree``
-     - passes on lane-route-7 and top-route-3 (R15)
+     - passes on lane-route-7 and top-route-3, and again on lane-release-3 and top-route-5 (R15)
    * - C6
      - The top's cell limit was to move from 32,000 to 64,000. Sign-off reads that figure as the planned size and allows 1.5 times it, so 32,000 already allows 48,000 logic cells against 31,660 synthesized.
      - low

@@ -3,7 +3,7 @@ Isaac-LTA integration notes
 
 ``lta_top`` is delivered as one hard block of 511.81 x 217.08 um, routed on M1 to M7. It contains eight placements of the lane partition ``lta_lane`` (56.70 x 111.24 um, routed on M1 to M6) in a row along the south edge, and the top logic and SRAMs in the north band above them. The lanes are placed from one set of views and need no work at the level above. The chip level sees only the top's pins, its M7 supply straps and its timing views.
 
-These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top was read from its final database (``top-eco-2``, written by the flow's ECO stage) and its sign-off run ``top-signoff-3``, and the lane from ``lane-route-7`` and ``lane-signoff-6``. Release 1.0 (``runs/release_1_0.rst``) rebuilt both levels from a clean checkout: the lane came out the same database, view for view, and the top the same up to its ECO stage, which then added a functional hold repair with the lanes' arcs taken early and a fix session after its last route (33,737 cells against 33,600, and every signal net routed again). The top's figures below that come from ``top-eco-2`` and ``top-signoff-3`` were not measured again on the release's top, and may differ from it by a few picoseconds at a pin. Pin positions are those of the floorplan, which the top's rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
+These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top's latest figures come from its rebuild ``top-route-5`` (its final database, written by the flow's ECO and flavour-swap stages) and that database's sign-off run ``top-signoff-8``, with flat timing ``flat-timing-5`` on both levels' sign-off netlists and parasitics, and the lane's from ``lane-release-3`` and its sign-off ``lane-signoff-9`` (``runs/top_route_5.rst``, ``runs/release_1_0_run3.rst``). Some tables below were measured on earlier builds of the same floorplan and netlist (``top-eco-2`` and ``top-signoff-3`` for the top, ``lane-route-7``, ``lane-views-2`` and ``lane-signoff-6`` for the lane). Each names its run, and those figures were not measured again on the later builds, from which they may differ by a few picoseconds at a pin. Pin positions are those of the floorplan, which every rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
 
 Pins
 ----
@@ -96,33 +96,25 @@ Hold uncertainty is 8 ps on all clocks. The arrivals are those of sign-off (``to
 core_clk insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The neighbours on core_clk must match the insertion delay from the ``core_clk`` port to the flip-flops of both levels. The reference figure is ``make flat-timing``, which times the final netlists and parasitics of ``top-signoff-3`` and ``lane-signoff-6`` in one session. A flip-flop's latency is taken midway between its early and late arrival, as Isaac-LTA specification, section Clocks, defines it, over the 24,973 core_clk flip-flops of both levels.
+The neighbours on core_clk must match the insertion delay from the ``core_clk`` port to the flip-flops of both levels. The reference figure is ``make flat-timing``, which times the final netlists and parasitics of both levels in one session. A flip-flop's latency is taken midway between its early and late arrival, as Isaac-LTA specification, section Clocks, defines it, over the core_clk flip-flops of both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - top flip-flops
-     - lane flip-flops
-     - insertion (latest)
+     - insertion (latest flip-flop)
      - skew across the hierarchy
    * - SS
-     - 501.6 to 577.4 ps
-     - 513.6 to 585.9 ps
-     - 585.9 ps
-     - 84.3 ps
+     - 568.5 ps
+     - 54.3 ps
    * - TT
-     - 374.6 to 438.0 ps
-     - 381.3 to 445.5 ps
-     - 445.5 ps
-     - 71.0 ps
+     - 429.0 ps
+     - 41.5 ps
    * - FF
-     - 302.8 to 361.2 ps
-     - 305.4 to 366.4 ps
-     - 366.4 ps
-     - 63.5 ps
+     - 350.1 ps
+     - 37.6 ps
 
-The limits are 600 ps of insertion and 100 ps of skew across the hierarchy, and both are met at every corner. The margin on insertion at SS is 14 ps. A lane's own flip-flops spread 30.9 ps at SS and 25.6 ps at FF (limit 80 ps).
+These are ``flat-timing-5``, on ``top-route-5`` with the lane of ``lane-release-3``. The limits are 600 ps of insertion and 100 ps of skew across the hierarchy, and both are met at every corner. The margin on insertion at SS is 31.5 ps. A lane's own flip-flops spread 30.1 ps at SS in the same run (limit 80 ps). The earliest and latest flip-flop of each level were not listed by that run; on the earlier build ``top-eco-2`` (``flat-timing-2``) the top's flip-flops read 501.6 to 577.4 ps at SS and the lanes' 513.6 to 585.9 ps.
 
 Supplies and IR drop
 --------------------
@@ -143,16 +135,16 @@ Static IR drop may be at most 3% per rail. The drops of the two levels add at a 
      - run
    * - lane, from its M6 pins
      - 1.0%
-     - 0.29% (2.0 mV at the elastic buffer)
-     - 0.25% (1.8 mV)
-     - ``lane-signoff-6``
+     - 0.28%, worst of both rails
+     - 0.28%, worst of both rails
+     - ``lane-signoff-9``
    * - top, worst node
      - 2.0%
      - 1.67%
-     - 2.13% (14.9 mV at ``u_deskew2``'s register file)
-     - ``top-signoff-3``
+     - 2.11% (14.8 mV at ``u_deskew2``'s register file)
+     - ``top-signoff-8``
 
-The top misses its share on VSS by 0.13% at the deskew register files, the densest supply load of the design (2 mW on 102 um2), and the lane cells see at most the sum of both levels' drops, inside the 3% per rail.
+The top misses its share on VSS by 0.11% at the deskew register files, the densest supply load of the design (2 mW on 102 um2), and the lane cells see at most the sum of both levels' drops, inside the 3% per rail.
 
 Power
 -----
@@ -168,22 +160,22 @@ Full load is the bench's sustained workload with all eight lanes streaming. Idle
      - run
    * - lane, standard cells (``u_lane0``)
      - 3.865 mW
-     - 0.519 mW
-     - ``make idle-power`` on ``lane-route-7`` with the TT SPEF of ``lane-signoff-6``
+     - 0.520 mW
+     - ``make idle-power`` on ``lane-release-3`` with the TT SPEF of ``lane-signoff-9``
    * - top, standard cells of the top
-     - 21.141 mW
-     - 2.924 mW
-     - ``make idle-power`` on ``top-eco-2`` with the TT SPEF of ``top-signoff-3``
+     - 21.444 mW
+     - 3.109 mW
+     - ``make idle-power`` on ``top-route-5`` with the TT SPEF of ``top-signoff-8``
    * - lane, all
-     - 7.00 mW (1.91 mW standard cells, 5.09 mW SRAM, estimate)
+     - 6.90 mW (SRAM figures estimated)
      - not measured
-     - ``lane-signoff-6``
+     - ``lane-signoff-9``
    * - top with lanes and SRAMs
-     - 143.9 mW (19.5 mW top standard cells, 124.4 mW lanes and SRAMs, estimate)
+     - 142.7 mW (SRAM figures estimated)
      - not measured
-     - ``top-signoff-3``
+     - ``top-signoff-8``
 
-Sign-off averages over the whole workload run (14.3 us), and ``make idle-power`` over its streaming window (5,300 to 10,279 ns), so their standard-cell figures differ. If each lane draws what ``u_lane0`` draws, the block's standard cells take 52.1 mW at full load and 7.07 mW in idle.
+Sign-off averages over the whole workload run, and ``make idle-power`` over its streaming window, so their standard-cell figures differ. If each lane draws what ``u_lane0`` draws, the block's standard cells take 52.4 mW at full load and 7.27 mW in idle.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +184,13 @@ Sign-off averages over the whole workload run (14.3 us), and ``make idle-power``
      - hold buffers (limit under 8% of standard-cell area)
      - idle over full load (limit 0.15)
    * - lane
-     - 4.49% (160.2 of 3,568.0 um2)
+     - 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60)
      - 0.134
    * - top
-     - 2.35% (117.5 of 4,994.4 um2)
-     - 0.138
+     - 2.96% (SRAM 0.91, port 0.00, boundary 0.67, scan 1.31, other 0.06)
+     - 0.145
 
-The hold shares come from ``make check-hold-lane`` and ``make check-hold-top`` on the final databases of ``lane-route-7`` and ``top-eco-2``, and the ratios from the ``make idle-power`` run above.
+The hold shares come from ``make check-hold-lane`` and ``make check-hold-top`` on the final databases of ``lane-release-3`` and ``top-route-5``, and the ratios from the ``make idle-power`` runs above.
 
 Scan
 ----
@@ -292,14 +284,14 @@ The sequence at power-up is the following:
 4. Release the raw resets in any order. An APB access ends with ``apb_pslverr`` until the core_clk domain is out of reset, and an access in the first cycle after that is handled normally.
 5. Write each sequencer table entry that can be reached from ``start_state`` before arming, since the tables power up random and no reset clears them. Then program the lanes, deskew and record enables.
 
-A single reset alone follows steps 3 and 4 for its domain while the others keep running, and the table above gives what must be restored after it. A reset may be applied in mid-traffic and no port takes a transfer while the logic behind it is in reset. The testbench checks each reset alone in mid-traffic and an access in the first cycle after each release (bench run ``resets``, passing in ``top-signoff-2``).
+A single reset alone follows steps 3 and 4 for its domain while the others keep running, and the table above gives what must be restored after it. A reset may be applied in mid-traffic and no port takes a transfer while the logic behind it is in reset. The testbench checks each reset alone in mid-traffic and an access in the first cycle after each release (bench run ``resets``, passing in ``top-signoff-8``).
 
 The lane at its pins
 --------------------
 
 The lane is hardened once and placed eight times in orientation R0 at y = 4.32 um, with lane N at x = 1.104, 65.808, 130.512, 195.216, 259.920, 324.624, 389.280 and 453.984 um. All its signal pins are on M5. The 35 lane input pins run along the south edge at x = 27.036 to 30.300 um of the lane, and the 159 core-side pins along the north edge at x = 19.068 to 48.444 um (configuration bus in the west, clock, reset and scan at the centre, word stream and status in the east). Its supply pins are 21 M6 straps a rail.
 
-The lane's sign-off (``lane-signoff-6``, SIGNOFF PASS on the same layout as ``lane-signoff-5``) holds it to these budgets at its pins, with 0 ns minimum delays and the same drivers and loads as the top:
+The lane's sign-off holds it to these budgets (SIGNOFF PASS in ``lane-signoff-6`` and again in ``lane-signoff-9`` on the rebuilt lane; the slacks of the table are ``lane-signoff-6``'s) at its pins, with 0 ns minimum delays and the same drivers and loads as the top:
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +329,7 @@ The lane's sign-off (``lane-signoff-6``, SIGNOFF PASS on the same layout as ``la
 
 The views' setup and hold arcs at the inputs are single values, made with a ``BUFx2_ASAP7_75t_R`` driving each input, and their pins carry no slew limit of their own. A level that times the lane through its views must therefore keep the slew at every lane input within the library's limit (320 ps at SS), as the top's constraints do with a design-wide ``set_max_transition 320``. Without it, the top brought up to 1.47 ns of slew to 122 lane inputs (``cfg_wdata``, ``cfg_addr``, ``cfg_write``, ``scan_in``) on ``top-signoff-5``'s parasitics, and flat timing read a ``cfg_wdata`` path into lane 7 127 ps slower than the view did, since the lane's input buffer slows with the slew it receives.
 
-Worst hold slack in ``lane-signoff-6`` is +0.0085 ns in func and +0.005 ns in shift, both at FF. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
+Worst hold slack in ``lane-signoff-9`` is +0.0083 ns in func and +0.0074 ns in shift, both at FF, and worst setup slack +0.068 ns at SS. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
 
 The hand-off latency is the clock-tree path from the lane's clock pin to its registers in its timing views, written by ``make views-lane`` from ``lane-route-7`` with its extracted wires, without derate or port driver (run ``lane-views-2``; the views before it were written without wires and read 32 to 40 ps less):
 
@@ -387,8 +379,9 @@ Hand-off views
 Open at hand-off
 ----------------
 
-The top's misses that touch the level above, each listed with its cause in ``signoff/pending`` (Release 1.0, ``top-signoff-4``):
+The top's misses, each listed with its cause in ``signoff/pending``:
 
-- IR drop at the top, 2.13% on VSS against 2.0% at the deskew register files (``top-signoff-3``); VDD passes at 1.67%. The drop at a register file follows its distance to the nearest bump of each rail (``runs/top_ir_bumps.rst``), so a change of the bump map near the north edge, with a bump of each rail within about 12 um of every register file, is the next step, and would be stated here.
-- Hold at FF in func, -7.5 ps on 4 endpoints inside the top (``u_timestamp`` into ``u_apb``), and one pin at 0.342 ns of slew at SS against 0.32 ns. Neither is at a pin of the top. Shift hold passes.
-- The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``make handoff-compare``).
+- IR drop at the top, 2.11% on VSS against 2.0% at the deskew register files (``top-signoff-8``); VDD passes at 1.67%. Each register file draws 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump, and four attempts on the bump map and the SRAM grids (``runs/top_ir_bumps.rst``) left it between 1.89% and 3.33%. A lane cell sees at most the sum of both levels' drops, inside the 3% per rail.
+- The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``make handoff-compare``; see Hand-off views).
+
+``top-signoff-8`` also read 65.5 ps of clock slew at TT on the trace_clk registers behind one leaf buffer that the tree builder had left 38 um from them. The tree stage now moves such a leaf to its loads (``runs/top_leaf_buffers.rst``); on a copy of that build the worst register clock slew at TT after routing was 35.7 ps on the flow's extraction, which sign-off has not yet read.

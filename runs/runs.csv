@@ -22,7 +22,7 @@ lane-place-4,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3272.3,20769,rer
 lane-cts-1,2026-12-20,lta_lane,clock tree,-0.002,-0.020,0.020,,,3735.8,24661,SS and FF; core_clk skew 33.7 ps and insertion 271.3 ps at SS; 2935 hold cells (8.02% of cell area)
 lane-place-5,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3272.4,20768,head latch at each scan_in and scan_out gated by test_mode; worst setup slack +0.097 ns
 lane-cts-2,2026-12-20,lta_lane,clock tree,0.000,0.000,0.009,,,3462.7,21980,hold margin 10 ps; worst setup slack +0.081 ns; core_clk skew 33.6 ps at SS
-lane-route-2,2026-12-20,lta_lane,detailed route,,,,0,797,,,stopped after 12 passes at 797 violations, all at the elastic buffer's pins (off the M4 and M5 tracks)
+lane-route-2,2026-12-20,lta_lane,detailed route,,,,0,797,,,"stopped after 12 passes at 797 violations, all at the elastic buffer's pins (off the M4 and M5 tracks)"
 lane-place-6,2026-12-20,lta_lane,placement,0.000,0.000,-0.007,,,3255.7,20691,register root gates; macro on tracks; worst setup slack +0.073 ns
 lane-cts-3,2026-12-20,lta_lane,clock tree,-0.012,-0.047,0.008,,,3563.1,23035,core_clk skew 63.6 ps at SS with the second gate level; port path into the capture register
 lane-route-3,2026-12-20,lta_lane,GDS,0.000,0.000,0.010,0,0,3564.9,23052,setup +0.2 ps after repair at global route; detailed route clean after 7 passes
@@ -95,17 +95,23 @@ top-release-3,2026-12-21,lta_top,GDS,,,,0,0,5013.9,33796,make -j3 signoff releas
 top-signoff-5,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,SIGNOFF FAIL (26 passed; failed slack: setup -16.9 ps at SS on 24 APB endpoints and the stale hold/func/FF pending row; electrical: the stale slew pending row; open ir: VSS 2.55% on the spine row); hold func FF +7.3 ps and shift FF +5.5 ps; worst slew 0.310 ns; recorded in runs/signoff.csv
 top-release-3-signoff,2026-12-21,lta_top,sign-off,-0.017,-0.137,0.0055,0,0,5013.9,33796,signoff run --release: SIGNOFF FAIL (27 passed; failed ir slack electrical)
 flat-timing-3,2026-12-21,flat,timing,-0.017,,0.0055,,,,,make flat-timing on top-release-3 and lane-release-3 with top-signoff-5 and lane-signoff-9 parasitics: setup at SS in func -16.9 ps (as sign-off) fails; skew across the hierarchy 79.6/65.4/58.3 ps and insertion 578.8/437.1/358.5 ps at SS/TT/FF and each lane's skew (30.1 ps SS) pass; hold +7.3 ps func FF and +5.5 ps shift FF
-top-eco-trial-4,2026-12-21,lta_top,ECO trial,,,0.0053,,0,5024.8,,the functional fix session on a copy of top-release-3's 6_3_eco balances the clock branches again on the full route's extracted wires (25 pads added and 6 taken out; mid-ranges 503.8 to 564.6 ps to 530.6 to 553.1 ps), then 24 slew buffers and 87 hold buffers; fix session 1 hold buffer and a route on the guides with 0 violations (8 threads); a first attempt was killed by the out-of-memory killer in its route
+top-eco-trial-4,2026-12-21,lta_top,ECO trial,,,0.0053,,0,5024.8,,"the functional fix session on a copy of top-release-3's 6_3_eco balances the clock branches again on the full route's extracted wires (25 pads added and 6 taken out; mid-ranges 503.8 to 564.6 ps to 530.6 to 553.1 ps), then 24 slew buffers and 87 hold buffers; fix session 1 hold buffer and a route on the guides with 0 violations (8 threads); a first attempt was killed by the out-of-memory killer in its route"
 top-eco-trial-4-signoff,2026-12-21,lta_top,sign-off (--only),-0.005,-0.010,,,,5024.8,,signoff run --only parasitics corners slack electrical clocks ir on top-eco-trial-4: setup -5.3 ps at SS on 6 endpoints; clocks pass; hold and slews pass (the two pending rows it read as stale were those of the checkout it ran in); its ir check had not ended when the work was handed in
 flat-timing-4,2026-12-21,flat,timing,-0.035,,,,,,,make flat-timing at SS in func on top-eco-trial-4: skew across the hierarchy 45.6 ps and insertion 566.8 ps pass; setup -35.2 ps at u_lane7/u_regs/access_wdata[17] (sign-off reads +90.8 ps at u_lane7/cfg_wdata[17]: 0.9 ns of slew at lane 7's input buffer in flat timing)
 top-pdn-trial-1,2026-12-21,lta_top,power grid,,,,,,,,pdn stage on top-release-3's floorplan with the lanes' grid halo one row pair shorter on the north side: VSS vias on the north band's lowest rail (y = 117.72 um) 64 to 847; the M5 straps over the lanes start at 117.29 um instead of 118.24 um
 smoke-fixfunc-2,2026-12-21,lta_top,ECO trial,-0.031,,0.0024,,,,,functional fix session on a copy of top-release-3's 6_3_eco with setup repair after the branch balance (stopped before placement): no GRT-0703 on the routed database; 35 setup endpoints left at the scan flops' SI pins (-30.6 ps at u_apb/core_addr[12]/SI) which sign-off's functional mode drops
-smoke-fixfunc-3,2026-12-21,lta_top,ECO trial,0.015,,0.0024,,,,,as smoke-fixfunc-2 with setup checks to SI pins left out and the design-wide 320 ps slew limit: start -92.2 ps at u_apb/answer_rdata[16] (launch branch 565.0 ps, capture 487.0 ps); after the balance (25 pads in, 6 out) and 135 slew buffers in 71 nets -17.6 ps; after setup repair (13 cells resized) +15.1 ps on the flow's estimate
+smoke-fixfunc-3,2026-12-21,lta_top,ECO trial,0.015,,0.0024,,,,,"as smoke-fixfunc-2 with setup checks to SI pins left out and the design-wide 320 ps slew limit: start -92.2 ps at u_apb/answer_rdata[16] (launch branch 565.0 ps, capture 487.0 ps); after the balance (25 pads in, 6 out) and 135 slew buffers in 71 nets -17.6 ps; after setup repair (13 cells resized) +15.1 ps on the flow's estimate"
 top-eco-trial-5,2026-12-21,lta_top,ECO trial,,,0.0055,,0,,,functional fix session of commit 6f71e18 (balance after the full route: 25 pads in and 6 out; 135 slew buffers in 71 nets with the lanes' pins now limited; setup repair to +15.1 ps on the flow's estimate; 87 hold buffers) and fix session with a route on the guides (3 threads) on a copy of top-release-3's 6_3_eco
 top-eco-trial-5-signoff,2026-12-21,lta_top,sign-off (--only),-0.016,-0.016,0.0055,,,,,signoff run --only parasitics corners slack electrical clocks on top-eco-trial-5: setup -16.1 ps at SS on 1 of 7569 endpoints (lane_cfg_wdata[6] into u_lane7/cfg_wdata[6]: the fix session's estimate of the new buffers' nets missed by 31 ps); electrical passes with the lanes' pins under the 320 ps limit; clocks pass; hold +5.5 ps
-top-eco-trial-5-vt,2026-12-21,lta_top,ECO trial,0.006,,0.0055,,,,,flavour-swap session on top-eco-trial-5's routed database: the flow's extracted estimate reads -16.07 ps as sign-off does; the resizer's swap crashed in the global router's callback without its incremental mode and took up the wires of the swapped flop's 5 nets with it; found by the resizer and applied to the database alone, one swap (lane_cfg_wdata[6] SDFHx1 L to SL) gives +6.2 ps with every wire in place (flow's estimate; not signed off)
+top-eco-trial-5-vt,2026-12-21,lta_top,ECO trial,0.006,,0.0055,,,,,"flavour-swap session on top-eco-trial-5's routed database: the flow's extracted estimate reads -16.07 ps as sign-off does; the resizer's swap crashed in the global router's callback without its incremental mode and took up the wires of the swapped flop's 5 nets with it; found by the resizer and applied to the database alone, one swap (lane_cfg_wdata[6] SDFHx1 L to SL) gives +6.2 ps with every wire in place (flow's estimate; not signed off)"
 top-route-5,2026-12-22,lta_top,GDS,0.0158,0,0.0034,0,0,5045.4,33859,top rebuilt from its floorplan on 6f71e18 and 1820955 with the lane of lane-release-3 (make -o views-lane -o finish-lane finish-top; 12 threads from the tree on): the lanes' grid halo one row pair shorter on the north side; 320 ps design-wide slew limit; functional fix session with a second branch balance (27 pads; mid-ranges 507.8-542.2 to 531.8-553.3 ps) and setup repair (-14.5 to +19.0 ps on the flow's estimate); routes with 0 violations; flavour-swap stage: no setup swap (+15.8 ps on its extracted estimate)
 top-signoff-6,2026-12-22,lta_top,sign-off (stopped),,,,,,5045.4,33859,signoff run on top-route-5's first flavour-swap build: lvs fails gds/wires (9 M2 patches of the database missing from the GDS: the stage saved its database after an extraction); stopped after that check
-top-signoff-7,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,signoff run --record on top-route-5 with the database saved before extraction: SIGNOFF FAIL (25 passed; failed slack: the pending setup row is stale, nothing fails under it; clocks: slew at TT 65.5 ps against 60 on 14 trace_clk registers behind one leaf; electrical: one pin 0.3209 ns against 0.32; open: ir 2.11% VSS at u_deskew2, VDD 1.67%; the spine row's rail at most 2.4 mV); setup +15.8 ps at SS in func
+top-signoff-7,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,"signoff run --record on top-route-5 with the database saved before extraction: SIGNOFF FAIL (25 passed; failed slack: the pending setup row is stale, nothing fails under it; clocks: slew at TT 65.5 ps against 60 on 14 trace_clk registers behind one leaf; electrical: one pin 0.3209 ns against 0.32; open: ir 2.11% VSS at u_deskew2, VDD 1.67%; the spine row's rail at most 2.4 mV); setup +15.8 ps at SS in func"
 flat-timing-5,2026-12-22,flat,timing,0.014,,0.0034,,,,,make flat-timing on top-route-5 and lane-release-3 with the sign-off parasitics of top-signoff-8's first attempt (equal to top-signoff-8's but for the date line) and lane-signoff-9: passes at SS TT FF in both modes; setup +14.0 ps at SS at u_lane7/u_regs/access_wdata[19]; hold +3.4 ps at FF (func and shift) at u_formatter/u_ram_low wdata_in[1]; skew across the hierarchy 54.3/41.5/37.6 ps and insertion 568.5/429.0/350.1 ps at SS/TT/FF; each lane's skew 30.1 ps at SS
-top-signoff-8,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,signoff run --record on top-route-5 with the flavour-swap stage's slew swap (_1479_ INVx1 R to L): SIGNOFF OPEN (27 passed; open: ir 2.11% VSS at u_deskew2 and VDD 1.67%; clocks: slew at TT 65.5 ps on 14 trace_clk registers); electrical, slack, lvs, drc, routing pass; setup +15.8 ps at SS in func; hold +2.9 ps shift FF and +3.4 ps func FF; 142.7 mW; a first attempt was stopped after its slack check to drop the stale setup row, and its parasitics (equal but for the date line) served the own checks
+top-signoff-8,2026-12-22,lta_top,sign-off,0.0158,0,0.0029,,0,5045.4,33859,"signoff run --record on top-route-5 with the flavour-swap stage's slew swap (_1479_ INVx1 R to L): SIGNOFF OPEN (27 passed; open: ir 2.11% VSS at u_deskew2 and VDD 1.67%; clocks: slew at TT 65.5 ps on 14 trace_clk registers); electrical, slack, lvs, drc, routing pass; setup +15.8 ps at SS in func; hold +2.9 ps shift FF and +3.4 ps func FF; 142.7 mW; a first attempt was stopped after its slack check to drop the stale setup row, and its parasitics (equal but for the date line) served the own checks"
+cts-trial-1,2026-12-22,lta_top,final,0.0122,,,0,0,5043.3,33836,"a copy of top-route-5's build from its placement, with the tree stage's leaf move (d173001), carried through route, ECO and flavour swap to GDS: the stage moved 4 leaves (the trace_clk leaf 35.6 um); route 0 violations; flow's extracted estimate worst setup +12.2 ps at SS; worst register clock slew at TT 35.7 ps after route (65.5 ps in top-signoff-8); runs/top_leaf_buffers.rst"
+cts-trial-1-signoff,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run on cts-trial-1: stopped by the machine's shutdown after placement, gatesim and grid had passed; no verdict"
+lane-release-4,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,make -j3 signoff release from a clean checkout of fa26b8e (fourth release run): the lane to GDS and its views; figures equal to lane-release-3's
+lane-signoff-10,2026-12-22,lta_lane,sign-off,0.068,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-4: SIGNOFF PASS (28 passed); setup +0.068281, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW, equal to lane-signoff-9; its signoff.csv row was lost with the machine"
+lane-release-4-signoff,2026-12-22,lta_lane,sign-off,0.068,0,0.0074,,0,3568.9,23147,signoff run --release on lane-release-4: SIGNOFF PASS (29 passed)
+top-release-4,2026-12-22,lta_top,eco,,,,,,,,"fourth release run, top: reached the ECO stage's shift route and was stopped there by the machine's shutdown; no database or verdict kept"
