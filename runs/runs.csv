@@ -115,3 +115,6 @@ lane-release-4,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,make -j3
 lane-signoff-10,2026-12-22,lta_lane,sign-off,0.068,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-4: SIGNOFF PASS (28 passed); setup +0.068281, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW, equal to lane-signoff-9; its signoff.csv row was lost with the machine"
 lane-release-4-signoff,2026-12-22,lta_lane,sign-off,0.068,0,0.0074,,0,3568.9,23147,signoff run --release on lane-release-4: SIGNOFF PASS (29 passed)
 top-release-4,2026-12-22,lta_top,eco,,,,,,,,"fourth release run, top: reached the ECO stage's shift route and was stopped there by the machine's shutdown; no database or verdict kept"
+lane-release-5,2026-12-22,lta_lane,final,0.068,,0.0083,0,0,3568.2,23140,"make -j3 signoff release from a clean checkout of 0d96f6e (fifth release run, fifth machine): the lane to GDS and its views; ECO stage 5 slew buffers, 0 violations; runs/release_1_0_run5.rst"
+lane-signoff-11,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --record on lane-release-5: SIGNOFF PASS (28 passed); setup +0.067948 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW"
+lane-release-5-signoff,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --release on lane-release-5: SIGNOFF PASS (29 passed)"

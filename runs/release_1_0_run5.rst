@@ -1,0 +1,106 @@
+Release 1.0, fifth run: make signoff from a clean checkout
+=========================================================
+
+Commit ``0d96f6e`` was checked out into a clean work tree, with
+``build/`` linked to an empty folder, on the fifth build machine (15
+cores), and built from the RTL with::
+
+    make -j3 signoff release JOBS=6 SIGNOFF_ARGS=--record
+
+It started at 10:03. The fourth run, of ``fa26b8e`` (whose flow is the
+same: ``0d96f6e`` adds only ``runs/top_leaf_buffers.rst``), had given
+SIGNOFF PASS on the lane under both bars (``lane-signoff-10``,
+``lane-release-4-signoff``) and was stopped in the top's ECO stage by
+the machine's shutdown, which also took its build; this run started
+again from nothing. The runs are ``lane-release-5`` and
+``top-release-5`` (flow), ``lane-signoff-11`` and ``top-signoff-9``
+(sign-off, ``--record``), and ``lane-release-5-signoff`` and
+``top-release-5-signoff`` (release bars).
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from
+     - to
+   * - synthesis of both levels
+     - 10:03
+     - 10:04
+   * - lane: floorplan to the tree
+     - 10:04
+     - 10:09
+   * - top: floorplan to placement, beside the lane
+     - 10:04
+     - 10:28
+   * - lane: route (79 minutes, beside a CI run of 21 minutes)
+     - 10:09
+     - 11:33
+   * - lane: ECO stage with its route, finish, views
+     - 11:33
+     - 12:44
+   * - top: tree (on the lane's final views)
+     - 12:44
+     - 12:52
+   * - top: route
+     - 12:52
+     - 13:52
+   * - top ECO: clock, func, then shift with its full route
+     - 13:52
+     - not ended when this record was written (14:25)
+
+Lane
+----
+
+The lane's ECO stage added 5 slew buffers and routed the lane again on
+its guides with 0 violations. Both lane runs give SIGNOFF PASS::
+
+    SIGNOFF PASS lta_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record  (--record)
+    SIGNOFF PASS lta_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
+
+.. list-table:: The lane against ``lane-signoff-9`` (third release run)
+   :header-rows: 1
+
+   * - figure
+     - ``lane-signoff-9``
+     - ``lane-signoff-11``
+   * - setup at SS, func
+     - +0.0683 ns
+     - +0.0679 ns
+   * - hold at FF, func / shift
+     - +0.0083 / +0.0074 ns
+     - +0.0087 / +0.0083 ns
+   * - static IR drop, worst rail
+     - 0.28%
+     - 0.28% (1.98 mV)
+   * - placed cells, cell area
+     - 23,147, 3,568.9 um2
+     - 23,140, 3,568.2 um2
+   * - power (SRAM figures estimated)
+     - 6.90 mW
+     - 6.90 mW
+   * - wire length
+     - 141,585 um
+     - 141,566 um
+
+This machine's lane differs from the third run's by a few cells and
+tenths of a picosecond, where the first and third machines had given
+the same lane: runs repeat exactly on one machine at a fixed thread
+count, not across machines.
+
+Top
+---
+
+The tree stage moved the same four leaf buffers as on ``cts-trial-1``
+(``runs/top_leaf_buffers.rst``)::
+
+    Leaf clkbuf_4_7__f_column_clk\[0\] moved 27.3 um to the centre of its 8 loads
+    Leaf clkbuf_4_0__f_trace_root_clk moved 35.6 um to the centre of its 17 loads
+    Leaf clkbuf_4_1__f_trace_root_clk moved 27.7 um to the centre of its 11 loads
+    Leaf clkbuf_4_5__f_trace_root_clk moved 21.3 um to the centre of its 13 loads
+    Leaf buffers moved: 4
+
+The top's sign-off, release and own-check results follow in this
+record once those runs have ended.
