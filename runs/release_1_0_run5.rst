@@ -47,9 +47,15 @@ Times
    * - top: route
      - 12:52
      - 13:52
-   * - top ECO: clock, func, then shift with its full route
+   * - top ECO: clock, func, shift with its full route
      - 13:52
-     - not ended when this record was written (14:25)
+     - 14:56
+   * - top ECO: fixfunc, fix with its route on the guides, flavour swap, finish
+     - 14:56
+     - 15:51
+   * - top sign-off and release runs
+     - 15:51
+     - not ended when this part was written (16:10)
 
 Lane
 ----
@@ -101,6 +107,19 @@ The tree stage moved the same four leaf buffers as on ``cts-trial-1``
     Leaf clkbuf_4_1__f_trace_root_clk moved 27.7 um to the centre of its 11 loads
     Leaf clkbuf_4_5__f_trace_root_clk moved 21.3 um to the centre of its 13 loads
     Leaf buffers moved: 4
+
+The ECO stage's sessions, from their logs::
+
+    clock    2 balance pads removed; 41 cells added, 75 nets routed again
+    func     316 cells added (slew, resize and hold), 723 nets routed again
+    fixfunc  0 balance pads removed; 161 cells added, 332 nets routed again
+    fix      routed again on the guides, 0 violations
+    vt       1 cell swapped to another flavour, every wire kept
+    final    33,938 cells, 5,054.9 um2 of standard cells, hold buffers
+             2.17% of that area, SLVT 452 cells (1.3%)
+
+``cts-trial-1``, the same flow on the fourth machine from
+``top-route-5``'s placement, ended with 33,836 cells and 5,043.3 um2.
 
 The top's sign-off, release and own-check results follow in this
 record once those runs have ended.

@@ -118,3 +118,4 @@ top-release-4,2026-12-22,lta_top,eco,,,,,,,,"fourth release run, top: reached th
 lane-release-5,2026-12-22,lta_lane,final,0.068,,0.0083,0,0,3568.2,23140,"make -j3 signoff release from a clean checkout of 0d96f6e (fifth release run, fifth machine): the lane to GDS and its views; ECO stage 5 slew buffers, 0 violations; runs/release_1_0_run5.rst"
 lane-signoff-11,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --record on lane-release-5: SIGNOFF PASS (28 passed); setup +0.067948 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW"
 lane-release-5-signoff,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --release on lane-release-5: SIGNOFF PASS (29 passed)"
+top-release-5,2026-12-22,lta_top,final,,,,0,0,5054.9,33938,"fifth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (fix route 0 violations), 1 flavour swap, GDS; runs/release_1_0_run5.rst"
