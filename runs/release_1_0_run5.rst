@@ -55,7 +55,7 @@ Times
      - 15:51
    * - top sign-off and release runs
      - 15:51
-     - not ended when this part was written (16:10)
+     - not ended at 17:05, when this record was last written
 
 Lane
 ----
@@ -121,5 +121,8 @@ The ECO stage's sessions, from their logs::
 ``cts-trial-1``, the same flow on the fourth machine from
 ``top-route-5``'s placement, ended with 33,836 cells and 5,043.3 um2.
 
-The top's sign-off, release and own-check results follow in this
-record once those runs have ended.
+At 17:05 both top sign-off runs (``top-signoff-9``, ``top-release-5-signoff``)
+were still running, past timing and IR, with no verdict; the hand-off
+views and the own checks of ``make signoff`` had not started. Their
+results are not recorded here, and the top's last verdict remains
+``top-signoff-8`` (SIGNOFF OPEN).
