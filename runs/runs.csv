@@ -119,3 +119,8 @@ lane-release-5,2026-12-22,lta_lane,final,0.068,,0.0083,0,0,3568.2,23140,"make -j
 lane-signoff-11,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --record on lane-release-5: SIGNOFF PASS (28 passed); setup +0.067948 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW"
 lane-release-5-signoff,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --release on lane-release-5: SIGNOFF PASS (29 passed)"
 top-release-5,2026-12-22,lta_top,final,,,,0,0,5054.9,33938,"fifth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (fix route 0 violations), 1 flavour swap, GDS; runs/release_1_0_run5.rst"
+top-signoff-9,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --record on top-release-5 (fifth release run): stopped by the machine's shutdown past timing and IR; no verdict, no report kept"
+top-release-5-signoff,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --release on top-release-5: stopped by the machine's shutdown past timing and IR; no verdict, no report kept"
+lane-release-6,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,"make -j3 signoff release from a clean checkout of 7e37a3c (sixth release run, sixth machine): the lane to GDS and its views; ECO stage 6 slew buffers, 0 violations; runs/release_1_0_run6.rst"
+lane-signoff-12,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-6: SIGNOFF PASS (28 passed); setup +0.068281 at SS, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW; equal to lane-signoff-10"
+lane-release-6-signoff,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --release on lane-release-6: SIGNOFF PASS (29 passed)"
