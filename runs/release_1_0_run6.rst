@@ -109,4 +109,26 @@ and the fifth run::
     Leaf clkbuf_4_5__f_trace_root_clk moved 21.3 um to the centre of its 13 loads
     Leaf buffers moved: 4
 
-The top's flow was still running when this record was written.
+The ECO stage's sessions, from their logs::
+
+    clock    4 balance pads removed, 43 cells added, 77 nets routed again;
+             branch mid-ranges at SS 488.7 to 568.1 ps before, 526.3 to 549.0 ps after
+    func     75 slew buffers in 54 nets, 226 hold buffers (301 cells added)
+    shift    3 hold buffers; 700 nets changed in the three sessions, routed again (0 violations)
+    fixfunc  branch mid-ranges at SS 516.0 to 568.4 ps on that route's wires, 538.6 to 559.8 ps after;
+             44 slew buffers, 8 cells resized, 8 hold buffers (78 cells added)
+    fix      2 hold buffers, 167 nets routed again on the guides (0 violations)
+    vt       1 cell swapped to another flavour, every wire kept
+    final    33,836 cells, 5,043.3 um2 of standard cells, hold buffers
+             2.04% of that area (997 cells, 103.1 um2), SLVT 461 cells (1.4%)
+
+These are the cell count and area of ``cts-trial-1`` (the same flow on
+the fourth machine from ``top-route-5``'s placement), where the fifth
+machine's top had 33,938 cells and 5,054.9 um2.
+
+The layout picture ``doc/lta_top_final.png`` was drawn by ``make
+picture`` from this top's final database.
+
+At 23:30 the top's sign-off runs (``top-signoff-10``,
+``top-release-6-signoff``) had started; the hand-off views and the own
+checks of ``make signoff`` follow them.

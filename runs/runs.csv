@@ -124,3 +124,4 @@ top-release-5-signoff,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --release 
 lane-release-6,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,"make -j3 signoff release from a clean checkout of 7e37a3c (sixth release run, sixth machine): the lane to GDS and its views; ECO stage 6 slew buffers, 0 violations; runs/release_1_0_run6.rst"
 lane-signoff-12,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-6: SIGNOFF PASS (28 passed); setup +0.068281 at SS, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW; equal to lane-signoff-10"
 lane-release-6-signoff,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --release on lane-release-6: SIGNOFF PASS (29 passed)"
+top-release-6,2026-12-22,lta_top,final,,,,0,0,5043.3,33836,"sixth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (full route and fix route 0 violations; hold buffers 2.04% of cell area), 1 flavour swap, GDS; same cells and area as cts-trial-1; runs/release_1_0_run6.rst"
