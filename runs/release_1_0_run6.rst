@@ -129,6 +129,64 @@ machine's top had 33,938 cells and 5,054.9 um2.
 The layout picture ``doc/lta_top_final.png`` was drawn by ``make
 picture`` from this top's final database.
 
-At 23:30 the top's sign-off runs (``top-signoff-10``,
-``top-release-6-signoff``) had started; the hand-off views and the own
-checks of ``make signoff`` follow them.
+At 00:50 both top sign-off runs (``top-signoff-10``,
+``top-release-6-signoff``) were still running, with their timing
+reports written and the DRC windows under way, and had no verdict.
+``make signoff`` builds the hand-off views and runs the own checks only
+after both, so neither had started, and their results are not recorded
+here. The top's last verdict remains ``top-signoff-8`` (SIGNOFF OPEN).
+
+Own checks
+----------
+
+Once the top's sign-off run had written its parasitics (23:43), ``make
+own-checks`` was started by hand in the same work tree, on the final
+databases of both levels and their sign-off parasitics, beside the
+sign-off runs. It runs the targets that ``make signoff`` runs after the
+sign-off runs, with the same settings. Each failing case is a target that
+must see its check fail on a bad input, and passes when it does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - figure
+   * - ``reset-sim``, ``reset-sim-fault``
+     - pass
+     - no control output unknown after reset; the copy without trig_out's reset fails
+   * - ``reset-sim-gate``
+     - pass
+     - the same bench on the placed netlists
+   * - ``scan-sim-lane``, ``scan-sim-top``
+     - pass
+     - 2 chains (longest 2,345) and 20 chains (longest 6,057) shifted through
+   * - ``scan-sim-fault``
+     - pass
+     - chain 1 of the lane opened halfway fails
+   * - ``check-clock-lane``, ``check-clock-case``
+     - pass
+     - skew 31.4 ps SS, 26.9 ps TT, 26.0 ps FF (limit 80); insertion 282.6 ps at SS
+   * - ``check-hold-lane``, ``check-hold-top``, ``check-hold-case``
+     - pass
+     - 4.49% of the lane's cell area, 2.91% of the top's (limit 8%)
+   * - ``check-vt-lane``, ``check-vt-top``, ``check-vt-case``
+     - pass
+     - SLVT 0.69% of the lane's cells, 1.36% of the top's (limit 25%)
+   * - ``check-top-outline``, ``check-top-outline-case``
+     - pass
+     - utilization 0.519 at the floorplan, channels 8.0 um (limit 12)
+   * - ``flat-timing`` at SS, func and shift
+     - pass
+     - setup +2.8 ps, hold +32.1 ps; skew across the hierarchy 51.2 ps over
+       24,973 registers, insertion 575.6 ps; each lane's skew 30.1 ps
+   * - ``flat-timing`` at TT and FF, ``flat-timing-case``, ``idle-power``,
+       ``idle-power-fault``, ``prove-scan-select``, ``prove-scan-select-case``,
+       ``check-reset-tree``, ``check-reset-tree-case``
+     - not ended at 00:50
+     - not recorded
+
+The top's hold share, 2.91%, is charged by worst hold path at FF (SRAM
+0.90, port 0.00, boundary 0.65, scan 1.31, other 0.05). The flat setup
+slack at SS, +2.8 ps at a lane's register-write data input, is smaller than
+``flat-timing-5``'s +14.0 ps on ``top-route-5``.
