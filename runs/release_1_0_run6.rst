@@ -129,6 +129,33 @@ machine's top had 33,938 cells and 5,054.9 um2.
 The layout picture ``doc/lta_top_final.png`` was drawn by ``make
 picture`` from this top's final database.
 
+The sign-off run's timing tables (``timing/MODE/CORNER/sta.tsv`` of
+``top-signoff-10``), read before its verdict, give these worst slacks on
+the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at TT
+     - hold at FF
+   * - func
+     - +12.2 ps (``u_formatter/hold_record[1576]``)
+     - +32.1 ps
+     - +18.0 ps
+     - +5.3 ps (an SRAM data input)
+   * - shift
+     - not timed at core_clk
+     - +28.6 ps
+     - +15.1 ps
+     - +5.3 ps
+
+``top-signoff-8`` read +15.8 ps of setup at SS and +3.4 and +2.9 ps of
+hold at FF in func and shift. The verdict weighs more than these tables,
+so they are not the run's result.
+
 At 00:50 both top sign-off runs (``top-signoff-10``,
 ``top-release-6-signoff``) were still running, with their timing
 reports written and the DRC windows under way, and had no verdict.
@@ -180,7 +207,10 @@ must see its check fail on a bad input, and passes when it does.
      - pass
      - setup +2.8 ps, hold +32.1 ps; skew across the hierarchy 51.2 ps over
        24,973 registers, insertion 575.6 ps; each lane's skew 30.1 ps
-   * - ``flat-timing`` at TT and FF, ``flat-timing-case``, ``idle-power``,
+   * - ``flat-timing`` at TT, func and shift
+     - pass
+     - setup +199.5 ps, hold +13.5 ps (shift); skew 43.4 ps, insertion 434.5 ps
+   * - ``flat-timing`` at FF, ``flat-timing-case``, ``idle-power``,
        ``idle-power-fault``, ``prove-scan-select``, ``prove-scan-select-case``,
        ``check-reset-tree``, ``check-reset-tree-case``
      - not ended at 00:50
