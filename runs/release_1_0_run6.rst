@@ -210,10 +210,13 @@ must see its check fail on a bad input, and passes when it does.
    * - ``flat-timing`` at TT, func and shift
      - pass
      - setup +199.5 ps, hold +13.5 ps (shift); skew 43.4 ps, insertion 434.5 ps
-   * - ``flat-timing`` at FF, ``flat-timing-case``, ``idle-power``,
+   * - ``flat-timing`` at FF, func and shift
+     - pass
+     - setup +292.2 ps, hold +5.3 ps (an SRAM data input); skew 41.1 ps, insertion 355.8 ps
+   * - ``flat-timing-case``, ``idle-power``,
        ``idle-power-fault``, ``prove-scan-select``, ``prove-scan-select-case``,
        ``check-reset-tree``, ``check-reset-tree-case``
-     - not ended at 00:50
+     - not ended at 01:05
      - not recorded
 
 The top's hold share, 2.91%, is charged by worst hold path at FF (SRAM

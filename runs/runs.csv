@@ -117,12 +117,12 @@ lane-release-4-signoff,2026-12-22,lta_lane,sign-off,0.068,0,0.0074,,0,3568.9,231
 top-release-4,2026-12-22,lta_top,eco,,,,,,,,"fourth release run, top: reached the ECO stage's shift route and was stopped there by the machine's shutdown; no database or verdict kept"
 lane-release-5,2026-12-22,lta_lane,final,0.068,,0.0083,0,0,3568.2,23140,"make -j3 signoff release from a clean checkout of 0d96f6e (fifth release run, fifth machine): the lane to GDS and its views; ECO stage 5 slew buffers, 0 violations; runs/release_1_0_run5.rst"
 lane-signoff-11,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --record on lane-release-5: SIGNOFF PASS (28 passed); setup +0.067948 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW"
-lane-release-5-signoff,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,"signoff run --release on lane-release-5: SIGNOFF PASS (29 passed)"
+lane-release-5-signoff,2026-12-22,lta_lane,sign-off,0.0679,0,0.0083,,0,3568.2,23140,signoff run --release on lane-release-5: SIGNOFF PASS (29 passed)
 top-release-5,2026-12-22,lta_top,final,,,,0,0,5054.9,33938,"fifth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (fix route 0 violations), 1 flavour swap, GDS; runs/release_1_0_run5.rst"
 top-signoff-9,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --record on top-release-5 (fifth release run): stopped by the machine's shutdown past timing and IR; no verdict, no report kept"
 top-release-5-signoff,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --release on top-release-5: stopped by the machine's shutdown past timing and IR; no verdict, no report kept"
 lane-release-6,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,"make -j3 signoff release from a clean checkout of 7e37a3c (sixth release run, sixth machine): the lane to GDS and its views; ECO stage 6 slew buffers, 0 violations; runs/release_1_0_run6.rst"
 lane-signoff-12,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-6: SIGNOFF PASS (28 passed); setup +0.068281 at SS, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW; equal to lane-signoff-10"
-lane-release-6-signoff,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --release on lane-release-6: SIGNOFF PASS (29 passed)"
+lane-release-6-signoff,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,signoff run --release on lane-release-6: SIGNOFF PASS (29 passed)
 top-release-6,2026-12-22,lta_top,final,,,,0,0,5043.3,33836,"sixth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (full route and fix route 0 violations; hold buffers 2.04% of cell area), 1 flavour swap, GDS; same cells and area as cts-trial-1; runs/release_1_0_run6.rst"
-own-checks-6,2026-12-23,both,own checks,,,,,,,,"make own-checks by hand on the final databases of lane-release-6 and top-release-6 with their sign-off parasitics, beside the top's sign-off runs: every target ended by 00:50 passes (resets, scan, clock, hold 4.49%/2.91%, SLVT 0.69%/1.36%, outline, flat timing at SS: setup +2.8 ps, hold +32.1 ps, skew 51.2 ps, insertion 575.6 ps); TT, FF and the rest not ended; runs/release_1_0_run6.rst"
+own-checks-6,2026-12-23,both,own checks,,,,,,,,"make own-checks by hand on the final databases of lane-release-6 and top-release-6 with their sign-off parasitics, beside the top's sign-off runs: every target ended by 01:05 passes (resets, scan, clock, hold 4.49%/2.91%, SLVT 0.69%/1.36%, outline, flat timing at SS TT FF in both modes: setup +2.8 ps at SS, hold +5.3 ps at FF, skew 51.2 ps and insertion 575.6 ps at SS); idle power, scan-select proofs and reset tree not ended; runs/release_1_0_run6.rst"

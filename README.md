@@ -21,8 +21,8 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | hold at SS, TT and FF, both modes | 0 | +0.0074 ns (shift, FF); +0.0083 ns (func, FF) | +0.0029 ns (shift, FF); +0.0034 ns (func, FF) | `lane-signoff-12`, `top-signoff-8` |
 | hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.91% (SRAM 0.90, port 0.00, boundary 0.65, scan 1.31, other 0.05) | `make check-hold-lane` and `check-hold-top` on the final databases of `lane-release-6` and `top-release-6` |
 | core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `lane-release-6` and `top-release-6` |
-| core_clk skew across the hierarchy | 100 ps | | flat: 54.3 ps SS, 41.5 ps TT, 37.6 ps FF | `make flat-timing` on `top-route-5` |
-| core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 568.5 ps SS, 429.0 ps TT, 350.1 ps FF | `make check-clock-lane`, `make flat-timing` on `top-route-5` |
+| core_clk skew across the hierarchy | 100 ps | | flat: 51.2 ps SS, 43.4 ps TT, 41.1 ps FF | `make flat-timing` on `lane-release-6` and `top-release-6` |
+| core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 575.6 ps SS, 434.5 ps TT, 355.8 ps FF | `make check-clock-lane`, `make flat-timing` on `lane-release-6` and `top-release-6` |
 | idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.520 of 3.865 mW) | 0.145 (3.109 of 21.444 mW) | `make idle-power` on the final databases of `lane-release-3` and `top-route-5` with TT SPEF |
 | SLVT share of cells | at most 25% | 0.69% | 1.36% | `make check-vt-lane` and `check-vt-top` on `lane-release-6` and `top-release-6` |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
