@@ -129,39 +129,49 @@ machine's top had 33,938 cells and 5,054.9 um2.
 The layout picture ``doc/lta_top_final.png`` was drawn by ``make
 picture`` from this top's final database.
 
-The sign-off run's timing tables (``timing/MODE/CORNER/sta.tsv`` of
-``top-signoff-10``), read before its verdict, give these worst slacks on
-the extracted parasitics:
+Verdicts
+--------
+
+The top's run under the release bars ended at 01:14::
+
+    SIGNOFF FAIL lta_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults  (--release)
+
+The release bars fail a row that ``signoff/pending`` holds open, and the
+only such row is the IR drop. Its figures (``top-release-6-signoff``)
+against ``top-signoff-8``:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - setup at SS
-     - hold at SS
-     - hold at TT
-     - hold at FF
-   * - func
-     - +12.2 ps (``u_formatter/hold_record[1576]``)
-     - +32.1 ps
-     - +18.0 ps
-     - +5.3 ps (an SRAM data input)
-   * - shift
-     - not timed at core_clk
-     - +28.6 ps
-     - +15.1 ps
-     - +5.3 ps
+   * - figure
+     - ``top-signoff-8``
+     - ``top-release-6-signoff``
+   * - setup at SS, func
+     - +0.0158 ns
+     - +0.0122 ns (``u_formatter/hold_record[1576]``)
+   * - hold at FF, func / shift
+     - +0.0034 / +0.0029 ns
+     - +0.0053 / +0.0053 ns (an SRAM data input)
+   * - worst register clock slew
+     - 65.5 ps at TT (limit 60), failed
+     - 49.5 ps, passed
+   * - static IR drop, worst rail
+     - 2.11% (VSS)
+     - 2.11% (14.77 mV), failed against 2.0%
+   * - power at full load (SRAM figures estimated)
+     - not listed in this record
+     - 142.7 mW
+   * - placed cells, cell area
+     - 33,859, 5,045.4 um2
+     - 33,836, 5,043.3 um2
 
-``top-signoff-8`` read +15.8 ps of setup at SS and +3.4 and +2.9 ps of
-hold at FF in func and shift. The verdict weighs more than these tables,
-so they are not the run's result.
+The clock slew that ``top-signoff-8`` failed is closed by the tree
+stage's leaf move (``runs/top_leaf_buffers.rst``). The IR drop is where
+the four attempts of ``runs/top_ir_bumps.rst`` left it.
 
-At 00:50 both top sign-off runs (``top-signoff-10``,
-``top-release-6-signoff``) were still running, with their timing
-reports written and the DRC windows under way, and had no verdict.
-``make signoff`` builds the hand-off views and runs the own checks only
-after both, so neither had started, and their results are not recorded
-here. The top's last verdict remains ``top-signoff-8`` (SIGNOFF OPEN).
+At 01:15 the top's run with ``--record`` (``top-signoff-10``) had not
+ended, and ``make signoff`` builds the hand-off views and runs the own
+checks only after it, so those had not started.
 
 Own checks
 ----------

@@ -6,7 +6,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 The picture shows the final top of the sixth release run `top-release-6` (commit 7e37a3c): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 candidate at commit 7e37a3c. The lane is signed off; the top's release verdict was not in when these figures were written.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's sign-off and release runs on that database (`top-signoff-10`, `top-release-6-signoff`) were still running at 00:50, so the top's verdict in the table below is still that of `top-signoff-8`, on the rebuild `top-route-5` (`runs/top_route_5.rst`): SIGNOFF OPEN, 27 checks passed, with two rows open. One is static IR drop on VSS, 2.11% against 2.0% at the deskew register files (VDD 1.67%), after four attempts on the bump map and the register files' grids and the rail fix of `top-route-5`. The other was a clock slew at TT of 65.5 ps against 60 on 14 trace_clk registers behind a leaf buffer left 38 um from them. The tree stage of the release commit moves such leaves to their loads (commit d173001, `runs/top_leaf_buffers.rst`), and the release top is the same size as the trial `cts-trial-1`, whose worst register clock slew at TT read 35.7 ps on the flow's extraction; no finished sign-off run has read it yet. The project's own checks were run with the targets of `make own-checks` on the release run's final databases and sign-off parasitics while its sign-off runs went on, and every one that had ended at 00:50 passes, each failing case failing as it should (table in `runs/release_1_0_run6.rst`). `make handoff` and `make handoff-compare` were not run on the release databases. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after four attempts on the bump map and the register files' grids (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) had not ended when this was written. The project's own checks were run with the targets of `make own-checks` on the release run's final databases and sign-off parasitics while its sign-off runs went on, and every one that had ended passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (table in `runs/release_1_0_run6.rst`). `make handoff` and `make handoff-compare` were not run on the release databases. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | OPEN (27 passed; open: ir, clocks); release run not ended | `lane-signoff-12`, `lane-release-6-signoff`, `top-signoff-8` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | FAIL under the release bars (29 passed; failed: ir) | `lane-signoff-12`, `lane-release-6-signoff`, `top-release-6-signoff` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
-| setup at SS, functional mode | 0 | +0.068 ns | +0.0158 ns | `lane-signoff-12`, `top-signoff-8` |
-| hold at SS, TT and FF, both modes | 0 | +0.0074 ns (shift, FF); +0.0083 ns (func, FF) | +0.0029 ns (shift, FF); +0.0034 ns (func, FF) | `lane-signoff-12`, `top-signoff-8` |
+| setup at SS, functional mode | 0 | +0.068 ns | +0.0122 ns | `lane-signoff-12`, `top-release-6-signoff` |
+| hold at SS, TT and FF, both modes | 0 | +0.0074 ns (shift, FF); +0.0083 ns (func, FF) | +0.0053 ns (shift, FF); +0.0053 ns (func, FF) | `lane-signoff-12`, `top-release-6-signoff` |
 | hold buffers, share of standard-cell area | under 8% | 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60) | 2.91% (SRAM 0.90, port 0.00, boundary 0.65, scan 1.31, other 0.05) | `make check-hold-lane` and `check-hold-top` on the final databases of `lane-release-6` and `top-release-6` |
 | core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `lane-release-6` and `top-release-6` |
 | core_clk skew across the hierarchy | 100 ps | | flat: 51.2 ps SS, 43.4 ps TT, 41.1 ps FF | `make flat-timing` on `lane-release-6` and `top-release-6` |
@@ -27,10 +27,10 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | SLVT share of cells | at most 25% | 0.69% | 1.36% | `make check-vt-lane` and `check-vt-top` on `lane-release-6` and `top-release-6` |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
-| static IR drop | lane 1.0%, top 2.0% | 0.28% | 1.67% VDD, 2.11% VSS at the bump points | `lane-signoff-12`, `top-signoff-8` |
-| DRC, LVS | no class beyond a stock block's | clean | clean | `lane-signoff-12`, `top-signoff-8` |
-| cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,147 placed | 31,660 synthesized, 33,859 placed (33,836 in `top-release-6`) | `lane-signoff-12`, `top-signoff-8` |
-| die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | `lane-signoff-12`, `top-signoff-8` |
+| static IR drop | lane 1.0%, top 2.0% | 0.28% | 2.11% (14.77 mV) on the worst rail | `lane-signoff-12`, `top-release-6-signoff` |
+| DRC, LVS | no class beyond a stock block's | clean | clean | `lane-signoff-12`, `top-release-6-signoff` |
+| cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,147 placed | 31,660 synthesized, 33,836 placed | `lane-signoff-12`, `top-release-6-signoff` |
+| die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | `lane-signoff-12`, `top-release-6-signoff` |
 
 The lane's hand-off core_clk latency, from its pin to its registers, is 218.9 to 267.0 ps at SS and 127.4 to 160.4 ps at FF (clock-tree paths of its timing views, `lane-views-2`), with a skew of 32.2 ps among its flip-flops at SS.
 
@@ -48,9 +48,8 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
 - Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; four attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of the release run.
-- Top clock slew at TT: 65.5 ps against 60 ps on 14 trace_clk registers behind one leaf buffer in `top-signoff-8`. The tree stage now moves that leaf to its registers (35.7 ps on the flow's extraction of `cts-trial-1`), and the release top is built with it; no finished sign-off run has read it yet.
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
-- The top's verdicts on the release commit (`top-signoff-10`, `top-release-6-signoff`) are still to be read; the release bars fail any row that is still open, so the top's release verdict cannot be a pass while the IR row stands.
+- The top's run with `--record` on the release commit (`top-signoff-10`) had not ended, and the hand-off views, idle power, the scan-select proofs and the reset-tree check of the release run had not been run to their end.
 
 ## Tools
 
