@@ -1,5 +1,5 @@
 Release 1.0, sixth run: make signoff from a clean checkout
-=========================================================
+==========================================================
 
 Commit ``7e37a3c`` was checked out into a clean work tree, with
 ``build/`` linked to an empty folder, on the sixth build machine (15
@@ -48,8 +48,22 @@ Times
      - 20:05
    * - top: route
      - 20:05
-     - 
-     - running at 20:55
+     - 21:18
+   * - top ECO: clock, func, shift with its full route
+     - 21:18
+     - 22:11
+   * - top ECO: fixfunc, fix with its route on the guides, flavour swap, finish
+     - 22:11
+     - 23:16
+   * - top release run (``--release``)
+     - 23:16
+     - 01:14
+   * - top sign-off run (``--record``)
+     - 23:16
+     - not ended at 01:15, when this record was last written
+   * - own checks, by hand on the final databases (see below)
+     - 23:44
+     - not ended at 01:05
 
 Lane
 ----
