@@ -60,7 +60,7 @@ Times
      - 01:14
    * - top sign-off run (``--record``)
      - 23:16
-     - not ended at 01:15, when this record was last written
+     - 01:21
    * - own checks, by hand on the final databases (see below)
      - 23:44
      - not ended at 01:05
@@ -146,8 +146,9 @@ picture`` from this top's final database.
 Verdicts
 --------
 
-The top's run under the release bars ended at 01:14::
+The top's runs ended at 01:14 (release bars) and 01:21 (``--record``)::
 
+    SIGNOFF OPEN lta_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record  (--record)
     SIGNOFF FAIL lta_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults  (--release)
 
 The release bars fail a row that ``signoff/pending`` holds open, and the
@@ -183,9 +184,9 @@ The clock slew that ``top-signoff-8`` failed is closed by the tree
 stage's leaf move (``runs/top_leaf_buffers.rst``). The IR drop is where
 the four attempts of ``runs/top_ir_bumps.rst`` left it.
 
-At 01:15 the top's run with ``--record`` (``top-signoff-10``) had not
-ended, and ``make signoff`` builds the hand-off views and runs the own
-checks only after it, so those had not started.
+``make signoff`` builds the hand-off views and runs the own checks after
+both runs, from 01:21; they had not ended when this record was last
+written, so their results are not recorded here.
 
 Own checks
 ----------

@@ -6,7 +6,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 The picture shows the final top of the sixth release run `top-release-6` (commit 7e37a3c): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after four attempts on the bump map and the register files' grids (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) had not ended when this was written. The project's own checks were run with the targets of `make own-checks` on the release run's final databases and sign-off parasitics while its sign-off runs went on, and every one that had ended passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (table in `runs/release_1_0_run6.rst`). `make handoff` and `make handoff-compare` were not run on the release databases. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after four attempts on the bump map and the register files' grids (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) gives SIGNOFF OPEN with 28 checks passed and `ir` open, the figures of `runs/signoff.csv`. The project's own checks were run with the targets of `make own-checks` on the release run's final databases and sign-off parasitics while its sign-off runs went on, and every one that had ended passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (table in `runs/release_1_0_run6.rst`). `make handoff` and `make handoff-compare` were not run on the release databases. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 
 | target | limit | lane | top | runs |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | FAIL under the release bars (29 passed; failed: ir) | `lane-signoff-12`, `lane-release-6-signoff`, `top-release-6-signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks with the release bars, 28 and `record` not applicable with `--record`) | OPEN (28 passed; open: ir); FAIL under the release bars (29 passed; failed: ir) | `lane-signoff-12`, `lane-release-6-signoff`, `top-signoff-10`, `top-release-6-signoff` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
 | setup at SS, functional mode | 0 | +0.068 ns | +0.0122 ns | `lane-signoff-12`, `top-release-6-signoff` |
@@ -49,7 +49,7 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 - Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; four attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of the release run.
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
-- The top's run with `--record` on the release commit (`top-signoff-10`) had not ended, and the hand-off views, idle power, the scan-select proofs and the reset-tree check of the release run had not been run to their end.
+- The hand-off views of the release run, and idle power, the scan-select proofs and the reset-tree check on its databases, had not been run to their end when these figures were written.
 
 ## Tools
 
