@@ -54,7 +54,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every root gate forced open while its domain is in reset and four cycles after release. Closing conditions come only from ungated registers with stated reset values.
      - four-state reset simulation in Icarus with all lanes idle and one rx_clk stopped; gate-level simulation from random starts
-     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-5, top-signoff-2, and again in lane-signoff-9 and top-signoff-8)
+     - passes: make reset-sim (RTL) and make reset-sim-gate on the routed netlists of both levels; sign-off gatesim from three random starts and from all ones passes at both levels (lane-signoff-5, top-signoff-2, and again in lane-signoff-12 and top-signoff-10 on Release 1.0, with make reset-sim-gate in own-checks-6)
    * - R8
      - After reset all lanes are idle and the top gate is closed. A table write from APB reaches a macro with a stopped clock and is lost, and a one-cycle ``arm_in`` pulse into the gated sequencer is lost.
      - high
@@ -66,13 +66,13 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - ``HB1xp67`` to ``HB4xp67`` allowed for hold repair. SRAM drivers and receivers on the macro's own leaf. Column gates keep the boundary skew near 15 ps at FF. The share is reported split by term.
      - hold-buffer script at each level after routing
-     - passes on the final databases: lane 4.49% (scan 3.60%), top 2.96% (SRAM 0.91%, boundary 0.67%, scan 1.31%), make check-hold-lane and check-hold-top on lane-release-3 and top-route-5
+     - passes on the final databases of Release 1.0: lane 4.49% (scan 3.60%), top 2.91% (SRAM 0.90%, boundary 0.65%, scan 1.31%), make check-hold-lane and check-hold-top on lane-release-6 and top-release-6 (own-checks-6)
    * - R10
      - One top root gate must reach registers above lanes 0 and 7 and at the west end, 205 um apart. Top registers land 105 to 215 ps after lane registers at SS, and padding the top pushes the west-end ``trig_out`` register to 600 ps.
      - high
      - Nine copies of the top root gate, one at each trunk tap, under one registered enable. Trunk up to 250 ps and leaf up to 200 ps. The lane's latency is a hand-off figure, and the lane taps are lengthened if the levels must match.
      - clock scripts for insertion and skew at SS, TT and FF, flat timing script
-     - passes: flat timing on the top's rebuild (flat-timing-5, on top-route-5 with the lane of lane-release-3) reads 54.3 ps of skew across the hierarchy at SS, 41.5 at TT and 37.6 at FF, and 568.5 ps of insertion at SS, by the specification's definition (flat-timing-3 on the third release run read 79.6 ps and 578.8 ps; runs/clock_hierarchy.rst, runs/top_route_5.rst)
+     - passes: flat timing on Release 1.0 (own-checks-6, on top-release-6 with the lane of lane-release-6) reads 51.2 ps of skew across the hierarchy at SS, 43.4 at TT and 41.1 at FF, and 575.6 ps of insertion at SS, by the specification's definition (flat-timing-5 on the rebuild top-route-5 read 54.3 ps and 568.5 ps, flat-timing-3 on the third release run 79.6 ps and 578.8 ps; runs/clock_hierarchy.rst, runs/release_1_0_run6.rst)
    * - R11
      - A deskew entry is 46 bits and the lane word with its tag is 64. At 12 filters the flags alone take 12 of the 14 spare bits, and a tag that bypassed the buffer would run up to 15.5 words ahead of its word.
      - medium
@@ -102,7 +102,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - high
      - Every reset synchronizer retimes its output through two plain flops, and the domain's synchronous reset comes from the second, so every flop of a domain sees assertion at the same edge. The asynchronous stage is used only as the in-reset status of a domain whose clock may be stopped.
      - bench run ``resets``; a trace of every reset synchronizer in the final netlists and the slack from its second retiming flop to the flops it resets, with sign-off parasitics at SS and FF (``make check-reset-tree``). Gate-level simulation does not cover it, because its cells have no delay and the asynchronous fall reaches every flop at the same edge with or without the fix.
-     - bench passes; make check-reset-tree passes on lane-release-3 and top-route-5 (make own-checks), and the figures that follow are from its run on lane-route-7 and top-route-3, for all 10 synchronizers (4 in the lane, 6 at the top). The asynchronous stage reaches only status synchronizers, clock-gate enables, ports and the crossing flops that it holds in reset together with retime2 (99 in the lane, 1 at the top). Worst slack on the fan-out is +70.1 ps setup at SS and +33.3 ps hold at FF in the lane, and +19.6 ps setup at SS and +46.1 ps hold at FF at the top.
+     - bench passes; make check-reset-tree passes on the Release 1.0 databases lane-release-6 and top-release-6 (own-checks-7), for all 10 synchronizers (4 in the lane, 6 at the top), and the figures that follow are from that run. The asynchronous stage reaches only status synchronizers, clock-gate enables, ports and the crossing flops that it holds in reset together with retime2 (99 in the lane, 1 at the top). Worst slack on the fan-out is +90.5 ps setup at SS and +33.2 ps hold at FF in the lane, and +16.1 ps setup at SS and +40.4 ps hold at FF at the top.
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
@@ -142,13 +142,13 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - high
      - Hand-off Liberty for each corner in both modes, or a note that shift is timed flat at the level above. Each view is compared with the flat run at the chain ports.
      - ``make handoff`` and ``make handoff-compare`` on the final databases
-     - views of both modes written at every corner; the comparison fails on the views' latest-only clock-to-output and the latches at the chain heads (listed in the pending list)
+     - views of both modes written at every corner from the release databases (handoff-1); the comparison (handoff-compare-1) agrees within 0.1 ps on setup and hold at every functional input and within 0.7 ps on every latest output arrival, and fails on the views' latest-only clock-to-output arcs and the latches at the chain heads (listed in the pending list)
    * - C3
      - A timing ECO with its own sign-off configuration leaves ``lta_top`` judging the database from before the ECO. An ECO run without limits judges none of its own nets.
      - medium
      - The timing ECO is the flow's last stage before the final database. It leaves the clock tree and the unchanged cells in place, and the top's own sign-off judges its result.
-     - the top's sign-off on the final database written by the ECO stages (top-signoff-3, top-signoff-5 on the third release run, top-signoff-8 on the rebuild top-route-5)
-     - done: the ECO stages are ``make eco-top`` and ``make eco-vt-top`` (threshold flavour swaps on the routed database), ahead of ``finish-top``; the lane has one too (``make eco-lane``, lane-signoff-9)
+     - the top's sign-off on the final database written by the ECO stages (top-signoff-3, top-signoff-5 on the third release run, top-signoff-8 on the rebuild top-route-5, top-signoff-10 on Release 1.0)
+     - done: the ECO stages are ``make eco-top`` and ``make eco-vt-top`` (threshold flavour swaps on the routed database), ahead of ``finish-top``; the lane has one too (``make eco-lane``, lane-signoff-9 and lane-signoff-12)
    * - C4
      - Estimates at placement and global route differed from the extracted figures by more than the misses. Skew across the hierarchy was 94 ps in the tree stage's estimate against 178 ps extracted, and slews passed at global route that fail at sign-off. The two clock scripts also define insertion differently (mean of early and late against late with derate), which differ by about 30 ps at 600 ps.
      - medium
@@ -160,10 +160,10 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - medium
      - A trace of every reset synchronizer in the final netlists and the sign-off slack on its fan-out (R15).
      - ``make check-reset-tree``
-     - passes on lane-route-7 and top-route-3, and again on lane-release-3 and top-route-5 (R15)
+     - passes on lane-route-7 and top-route-3, on lane-release-3 and top-route-5, and on the Release 1.0 databases lane-release-6 and top-release-6 (own-checks-7, R15)
    * - C6
      - The top's cell limit was to move from 32,000 to 64,000. Sign-off reads that figure as the planned size and allows 1.5 times it, so 32,000 already allows 48,000 logic cells against 31,660 synthesized.
      - low
      - The limit stays at 32,000. The planned size is corrected to 32,000 in the specification only.
      - the specification's levels table; the size check of the top's sign-off
-     - table corrected; the size check reads 26,563 logic cells against at most 48,000, with 32,000 planned (top-signoff-2)
+     - table corrected; the size check reads 26,563 logic cells against at most 48,000, with 32,000 planned (top-signoff-2, and the same in top-signoff-10)

@@ -63,7 +63,19 @@ Times
      - 01:21
    * - own checks, by hand on the final databases (see below)
      - 23:44
-     - not ended at 01:05
+     - 01:08, then stopped at ``idle-power``
+   * - ``make signoff``'s hand-off views and own checks
+     - 01:21
+     - stopped with the session, in the top's views
+   * - next day: ``make handoff`` in the same work tree
+     - 01:44
+     - 01:48
+   * - next day: the own checks not yet run
+     - 01:44
+     - 02:15
+   * - next day: ``make handoff-compare``
+     - 01:52
+     - 02:02
 
 Lane
 ----
@@ -185,8 +197,12 @@ stage's leaf move (``runs/top_leaf_buffers.rst``). The IR drop is where
 the four attempts of ``runs/top_ir_bumps.rst`` left it.
 
 ``make signoff`` builds the hand-off views and runs the own checks after
-both runs, from 01:21; they had not ended when this record was last
-written, so their results are not recorded here.
+both runs. It began them at 01:21 and was stopped with the session while
+it wrote the top's views. Its results are not recorded. The next day the
+same targets were run by hand in the same work tree, on the same final
+databases and sign-off parasitics: ``make handoff`` (``handoff-1``), the
+own-check targets that the first pass had not reached (``own-checks-7``)
+and ``make handoff-compare`` (``handoff-compare-1``), below.
 
 Own checks
 ----------
@@ -238,13 +254,60 @@ must see its check fail on a bad input, and passes when it does.
    * - ``flat-timing`` at FF, func and shift
      - pass
      - setup +292.2 ps, hold +5.3 ps (an SRAM data input); skew 41.1 ps, insertion 355.8 ps
-   * - ``flat-timing-case``, ``idle-power``,
-       ``idle-power-fault``, ``prove-scan-select``, ``prove-scan-select-case``,
-       ``check-reset-tree``, ``check-reset-tree-case``
-     - not ended at 01:05
-     - not recorded
+   * - ``flat-timing-case``
+     - pass
+     - the flat run at SS with limits of 5 ps of skew and 100 ps of insertion fails, as it should
+   * - ``idle-power``, ``idle-power-fault`` (``own-checks-7``)
+     - pass
+     - idle over full load at TT: lane 0.1344 (0.5196 of 3.8651 mW), top 0.1455
+       (3.1226 of 21.4616 mW), limit 0.15
+   * - ``prove-scan-select``, ``prove-scan-select-case`` (``own-checks-7``)
+     - pass
+     - every scan flip-flop type holds its state independent of D with SE = 1
+   * - ``check-reset-tree``, ``check-reset-tree-case`` (``own-checks-7``)
+     - pass
+     - all 10 synchronizers; worst fan-out slack +90.5 ps setup (SS) and
+       +33.2 ps hold (FF) in the lane, +16.1 ps and +40.4 ps at the top
 
 The top's hold share, 2.91%, is charged by worst hold path at FF (SRAM
 0.90, port 0.00, boundary 0.65, scan 1.31, other 0.05). The flat setup
 slack at SS, +2.8 ps at a lane's register-write data input, is smaller than
 ``flat-timing-5``'s +14.0 ps on ``top-route-5``.
+
+Hand-off views
+--------------
+
+``make handoff`` (``handoff-1``) wrote both levels' GDS, LEF, netlists
+with and without supply pins, the SPEF of SS, TT and FF from sign-off,
+the SDC of both modes, and Liberty of ``func`` and ``shift`` at each
+corner, in four minutes. ``make handoff-compare`` (``handoff-compare-1``)
+then timed each view against its level's netlist with the same SPEF and
+SDC, port group by port group, with a tolerance of 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - view against netlist, worst over both levels, modes and corners
+   * - setup and hold at the functional inputs
+     - within 0.1 ps (45 groups pass)
+   * - latest arrival at the outputs
+     - within 0.7 ps (``cfg_rdata[6]``, func, SS)
+   * - earliest arrival at the outputs
+     - later in the view by up to 25.8 ps at the lane's outputs
+       (``lane_tag[8]``), 79.0 ps at ``trace_valid`` and 120.1 ps at
+       ``apb_pready`` (shift, SS)
+   * - setup at the chain inputs
+     - about 4.9 ns later in the view (up to 4,995.5 ps at ``scan_in[1]``,
+       FF), where the lockup latch at each chain head becomes a rising-edge
+       setup arc
+   * - rx, APB and trigger inputs in shift
+     - untimed in both, since no clock of theirs runs in shift
+
+Every level, mode and corner ends ``VIEW COMPARISON FAILED`` on the last
+three rows. write_timing_model keeps one clock-to-output delay an arc,
+the latest, and writes no latch, so a level above that times hold at
+these outputs through the views would see up to 120 ps more hold slack
+than the netlist has. That stays the ``handoff_compare`` row of
+``signoff/pending``, and the integration notes give the level above
+these figures to allow for.

@@ -128,3 +128,7 @@ top-release-6,2026-12-22,lta_top,final,,,,0,0,5043.3,33836,"sixth release run, t
 own-checks-6,2026-12-23,both,own checks,,,,,,,,"make own-checks by hand on the final databases of lane-release-6 and top-release-6 with their sign-off parasitics, beside the top's sign-off runs: every target ended by 01:05 passes (resets, scan, clock, hold 4.49%/2.91%, SLVT 0.69%/1.36%, outline, flat timing at SS TT FF in both modes: setup +2.8 ps at SS, hold +5.3 ps at FF, skew 51.2 ps and insertion 575.6 ps at SS); idle power, scan-select proofs and reset tree not ended; runs/release_1_0_run6.rst"
 top-release-6-signoff,2026-12-23,lta_top,sign-off,0.0122,0,0.0053,,0,5043.3,33836,"signoff run --release on top-release-6: SIGNOFF FAIL (29 passed; failed: ir 2.11%, 14.77 mV); clock slew 49.5 ps passes; 142.7 mW"
 top-signoff-10,2026-12-23,lta_top,sign-off,0.0122,0,0.0053,,0,5043.3,33836,"signoff run --record on top-release-6: SIGNOFF OPEN (28 passed; open: ir 2.11%, 14.77 mV); figures in runs/signoff.csv"
+top-ir-trial-6,2026-12-23,lta_top,IR on the routed top,,,,,,,,"feed points every 0.544 um along each M7 strap under each 16 um opening (3,915 a rail instead of 405) on top-release-6 with top-signoff-10's powers and solver script: VSS 2.02% (14.1 mV), VDD 1.49% (10.4 mV); worst point still u_deskew2; the three-point feed is kept; runs/top_ir_bumps.rst"
+handoff-1,2026-12-23,both,hand-off views,,,,,,,,"make handoff on the final databases of lane-release-6 and top-release-6 (make signoff of the sixth release run was stopped with the session while writing the top's views): GDS, LEF, netlists, SPEF, SDC and Liberty of func and shift at SS TT FF for both levels, 01:44 to 01:48"
+handoff-compare-1,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-1: setup and hold at every functional input within 0.1 ps; latest output arrivals within 0.7 ps; earliest later in the views by up to 25.8 ps (lane outputs), 79.0 ps (trace_valid) and 120.1 ps (apb_pready), SS; chain-head latches read as setup arcs about 4.9 ns late; VIEW COMPARISON FAILED at all 12, as listed in signoff/pending"
+own-checks-7,2026-12-23,both,own checks,,,,,,,,"the make own-checks targets that own-checks-6 had not reached, by hand on the same databases and sign-off parasitics: idle-power (lane 0.1344, top 0.1455, limit 0.15) and its failing case, prove-scan-select and its case, check-reset-tree (10 synchronizers; worst fan-out slack lane +90.5 ps setup SS and +33.2 ps hold FF, top +16.1 and +40.4 ps) and its case: all PASS"

@@ -132,6 +132,38 @@ register file (a change to the map near the north edge, to be stated in
 the integration notes) or a shorter supply path into the register
 files' M4 pin bars.
 
+The feed points under the whole opening
+---------------------------------------
+
+``scripts/bump_sources.tcl`` feeds each M7 strap under a bump at three
+points 6 um apart, which cover 1.6 um of the 16 um that the opening
+spans. A bump's pad reaches every strap under it over that whole length,
+so ``top-ir-trial-6`` asked how much of the remaining drop the three-point
+model accounts for. On the release top ``top-release-6``, with the
+instance powers of its sign-off run ``top-signoff-10`` and sign-off's own
+solver script, the feed points were written every strap width (0.544 um)
+along each strap under each opening, 29 points a strap and 3,915 a rail
+instead of 405.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - VSS
+     - VDD
+   * - three a strap (``top-signoff-10``)
+     - 14.77 mV, 2.11%
+     - 11.66 mV, 1.67%
+   * - every 0.544 um under the opening (``top-ir-trial-6``)
+     - 14.1 mV, 2.02%
+     - 10.4 mV, 1.49%
+
+The worst point stays at ``u_deskew2``. The feed model accounts for
+0.7 mV of the drop, so the remaining miss lies in the grid between the
+bumps and the register files and not in how a bump meets its straps. The
+sign-off configuration keeps the three-point feed, the more pessimistic
+of the two.
+
 Result on the rebuilt top
 -------------------------
 

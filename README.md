@@ -6,7 +6,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 The picture shows the final top of the sixth release run `top-release-6` (commit 7e37a3c): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after four attempts on the bump map and the register files' grids (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) gives SIGNOFF OPEN with 28 checks passed and `ir` open, the figures of `runs/signoff.csv`. The project's own checks were run with the targets of `make own-checks` on the release run's final databases and sign-off parasitics while its sign-off runs went on, and every one that had ended passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (table in `runs/release_1_0_run6.rst`). `make handoff` and `make handoff-compare` were not run on the release databases. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after four attempts on the bump map and the register files' grids (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) gives SIGNOFF OPEN with 28 checks passed and `ir` open, the figures of `runs/signoff.csv`. `make signoff` was stopped with the session while it wrote the top's hand-off views, so its own pass of the hand-off and the own checks is not recorded. The same targets were run by hand in the release work tree on its final databases and sign-off parasitics: every own check passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (`own-checks-6`, `own-checks-7`), and `make handoff` wrote the views of both levels (`handoff-1`). `make handoff-compare` (`handoff-compare-1`) fails as the pending list states (table in `runs/release_1_0_run6.rst`). Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | core_clk skew in a lane | 80 ps | 31.4 ps SS, 26.0 ps FF (lane alone); 30.1 ps SS (flat) | | `make check-clock-lane`, `make flat-timing` on `lane-release-6` and `top-release-6` |
 | core_clk skew across the hierarchy | 100 ps | | flat: 51.2 ps SS, 43.4 ps TT, 41.1 ps FF | `make flat-timing` on `lane-release-6` and `top-release-6` |
 | core_clk insertion delay | at most 600 ps | 282.6 ps SS (lane alone, from a BUFx2 driver) | flat: 575.6 ps SS, 434.5 ps TT, 355.8 ps FF | `make check-clock-lane`, `make flat-timing` on `lane-release-6` and `top-release-6` |
-| idle over full-load standard-cell power, TT | at most 0.15 | 0.134 (0.520 of 3.865 mW) | 0.145 (3.109 of 21.444 mW) | `make idle-power` on the final databases of `lane-release-3` and `top-route-5` with TT SPEF |
+| idle over full-load standard-cell power, TT | at most 0.15 | 0.1344 (0.5196 of 3.8651 mW) | 0.1455 (3.1226 of 21.4616 mW) | `make idle-power` on the final databases of `lane-release-6` and `top-release-6` with their sign-off TT SPEF (`own-checks-7`) |
 | SLVT share of cells | at most 25% | 0.69% | 1.36% | `make check-vt-lane` and `check-vt-top` on `lane-release-6` and `top-release-6` |
 | starting utilization | lane 54%, top 52% | 53.9% of a 5,949 um2 core | 51.9% of a 109,534 um2 core | `check_floorplan.py` |
 | channel between partitions | at most 12 um | | 8.00 um, no cells | `make check-top-outline` |
@@ -49,7 +49,7 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 - Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; four attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of the release run.
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
-- The hand-off views of the release run, and idle power, the scan-select proofs and the reset-tree check on its databases, had not been run to their end when these figures were written.
+- `make signoff`'s own pass of the hand-off views and the own checks did not end in the release run. Its targets were run by hand on the same databases instead.
 
 ## Tools
 
