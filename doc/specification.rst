@@ -452,7 +452,7 @@ The lanes route on M1 to M6 and the top on M1 to M7. The lane's supply pins are 
 
 Static IR drop must be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is split as 1.0% in the lane and 2.0% at the top (7 mV and 14 mV at 0.7 V). The lane's drop is taken from its M6 pins and the top's up to those pins. Macro power for IR is 3 mW per 64x64, 2 mW per 32x46 and 5 mW per 256x64 or 128x64, so 3 mW in each lane and 4 x 2 + 2 x 5 + 2 x 5 = 28 mW at the top (estimates).
 
-The top is fed from the package's bumps, not from every strap. Each rail has one pad on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, and a pad feeds the M7 straps of its rail under its 16 um opening. ``scripts/bump_sources.tcl`` writes these feed points into the top's sign-off configuration from the power grid.
+The top is fed from the package's bumps, not from every strap. The package gives one bump of each rail per 2,500 um2. The bumps form a checkerboard laid from the die outline, 15 columns of 34.12 um by 6 rows of 36.18 um, with VDD where the column and row indices sum to an even number, so that every outer row and column holds both rails half a cell from the die edge. A bump feeds the M7 straps of its rail under its 16 um opening. ``scripts/bump_sources.tcl`` writes these feed points into the top's sign-off configuration from the power grid.
 
 Timing budgets
 --------------
