@@ -1,8 +1,9 @@
 include = "signoff/lta_top.limits.toml"
 design = "designs/lta_top.json"
 
-# The routed lane's timing views; the early run before routing takes the
-# placed lane's (-D lane_views=build/lta_lane).
+# The routed lane's abstract and timing views, which the top's flow reads
+# from its tree onward; the early run before routing takes the placed
+# lane's (-D lane_views=build/lta_lane).
 [vars]
 lane_views = "build/lta_lane/final"
 
@@ -89,7 +90,7 @@ output_ns = [0.0, 3.0]
 # MACROS
 [[macro]]
 name = "lta_lane"
-lef = "build/lta_lane/lta_lane.lef"
+lef = "$lane_views/lta_lane.lef"
 gds = "build/lta_lane/6_final.gds"
 lib = { slow = "$lane_views/lta_lane_SS.lib", typical = "$lane_views/lta_lane_TT.lib", fast = "$lane_views/lta_lane_FF.lib" }
 
