@@ -3,12 +3,12 @@ Isaac-LTA integration notes
 
 ``lta_top`` is delivered as one hard block of 511.81 x 217.08 um, routed on M1 to M7. It contains eight placements of the lane partition ``lta_lane`` (56.70 x 111.24 um, routed on M1 to M6) in a row along the south edge, and the top logic and SRAMs in the north band above them. The lanes are placed from one set of views and need no work at the level above. The chip level sees only the top's pins, its M7 supply straps and its timing views.
 
-These notes give what the level above needs to place, feed, clock, reset and test the block, and each figure names the run that produced it. The top's latest figures come from its rebuild ``top-route-5`` (its final database, written by the flow's ECO and flavour-swap stages) and that database's sign-off run ``top-signoff-8``, with flat timing ``flat-timing-5`` on both levels' sign-off netlists and parasitics, and the lane's from ``lane-release-3`` and its sign-off ``lane-signoff-9`` (``runs/top_route_5.rst``, ``runs/release_1_0_run3.rst``). Some tables below were measured on earlier builds of the same floorplan and netlist (``top-eco-2`` and ``top-signoff-3`` for the top, ``lane-route-7``, ``lane-views-2`` and ``lane-signoff-6`` for the lane). Each names its run, and those figures were not measured again on the later builds, from which they may differ by a few picoseconds at a pin. Pin positions are those of the floorplan, which every rebuild kept. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
+These notes give what the level above needs to place, feed, clock, reset and test the block. The figures come from Release 1.0 (commit 7e37a3c, the sixth release run, ``runs/release_1_0_run6.rst``) unless a line names another run. Its runs are the final databases ``lane-release-6`` and ``top-release-6``, their sign-off runs ``lane-signoff-12`` and ``top-signoff-10``, the own checks ``own-checks-6`` and ``own-checks-7`` on those databases with the sign-off parasitics, and the hand-off views of ``handoff-1`` with their comparison ``handoff-compare-1``. Figures that rest on the SRAMs' typical-only models (IR drop, power, and paths into or out of an SRAM) are estimates.
 
 Pins
 ----
 
-Pin positions were read from the routed database of ``top-route-3``; the rebuilt top's floorplan is made by the same script from the same netlist. Signal pins stand 0.096 um apart within a group. Inputs are budgeted with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load, and all minimum delays are 0.
+Pin positions were read from the abstract LEF that ``handoff-1`` wrote from the final database of ``top-release-6``. Signal pins stand 0.096 um apart within a group. Inputs are budgeted with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load, and all minimum delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Pin positions were read from the routed database of ``top-route-3``; the rebuilt
 
 Each south group sits directly under the lane's input pins, so the feed into the lane is a short vertical wire through the port buffer strip. ``rx_clk_N`` is the westmost pin of group N, at x = 28.140, 92.844, 157.548, 222.252, 286.956, 351.660, 416.316 and 481.020 um for N = 0 to 7. Six west pins (``scan_in[19:16]`` and ``apb_paddr[1:0]``) stand apart from the others at y = 171.324 to 171.804 um. ``apb_paddr[1:0]`` are not read, because the APB address is a byte address.
 
-Budgets count from the mean clock arrival at the port's registers, given under Clocks. The rx inputs are the exception. No top register is on ``rx_clk_N``, so they count from the ``rx_clk_N`` edge at the port, and the lane absorbs its rx_clk tree (see The lane at its pins). The raw resets are asserted asynchronously and need no timing from the level above. In shift the tester drives and strobes the functional pins on scan_clk with the scan budget, and ``scan_en`` and ``test_mode`` change only while all clocks are held low.
+Budgets count from the mean arrival of the port's clock at its registers, given under Clocks. The constraints take the register nearest that mean as the reference. The rx inputs are the exception. No top register is on ``rx_clk_N``, so they count from the ``rx_clk_N`` edge at the port, and the lane absorbs its rx_clk tree (see The lane at its pins). The raw resets are asserted asynchronously and need no timing from the level above. In shift the tester drives and strobes the functional pins on scan_clk with the scan budget, and ``scan_en`` and ``test_mode`` change only while all clocks are held low.
 
 Clocks
 ------
@@ -69,29 +69,29 @@ Clocks
    * - clock
      - period
      - setup uncertainty
-     - mean arrival at port registers, SS / TT / FF
+     - mean arrival at the registers, SS / TT / FF
    * - ``core_clk``
      - 888.8 ps
      - 26.7 ps
-     - 537.2 / 406.4 / 332.0 ps (``trig_out``, ``arm_in``)
+     - 548.1 / 413.5 / 337.5 ps (``trig_out``, ``arm_in``)
    * - ``rx_clk_N``
      - 1,551.5 ps (Gen2 3,103 ps)
      - 46.6 ps
-     - no top register (lane intake 302.3 / 217.5 / 170.2 ps behind the lane pin)
+     - no top register (lane intake 301.5 / 217.0 / 169.8 ps behind the lane pin)
    * - ``trace_clk``
      - 1,250 ps
      - 37.5 ps
-     - 118.9 / 85.9 / 67.5 ps
+     - 136.2 / 98.8 / 77.8 ps
    * - ``pclk``
      - 5,000 ps
      - 150 ps
-     - 95.7 / 69.3 / 54.2 ps
+     - 94.0 / 68.5 / 54.0 ps
    * - ``scan_clk``
      - 10,000 ps, shift only
      - 300 ps
-     - 775.2 / 592.1 / 487.5 ps
+     - 769.2 / 586.9 / 483.1 ps
 
-Hold uncertainty is 8 ps on all clocks. The arrivals are those of sign-off (``top-signoff-3``, and ``lane-signoff-6`` for the lane intake), with extracted parasitics, the 5% derate and the port driver.
+Hold uncertainty is 8 ps on all clocks. The arrivals are those of sign-off (``top-signoff-10``, and ``lane-signoff-12`` for the lane intake), with extracted parasitics, the 5% derate and the port driver.
 
 core_clk insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,23 +105,23 @@ The neighbours on core_clk must match the insertion delay from the ``core_clk`` 
      - insertion (latest flip-flop)
      - skew across the hierarchy
    * - SS
-     - 568.5 ps
-     - 54.3 ps
+     - 575.6 ps
+     - 51.2 ps
    * - TT
-     - 429.0 ps
-     - 41.5 ps
+     - 434.5 ps
+     - 43.4 ps
    * - FF
-     - 350.1 ps
-     - 37.6 ps
+     - 355.8 ps
+     - 41.1 ps
 
-These are ``flat-timing-5``, on ``top-route-5`` with the lane of ``lane-release-3``. The limits are 600 ps of insertion and 100 ps of skew across the hierarchy, and both are met at every corner. The margin on insertion at SS is 31.5 ps. A lane's own flip-flops spread 30.1 ps at SS in the same run (limit 80 ps). The earliest and latest flip-flop of each level were not listed by that run; on the earlier build ``top-eco-2`` (``flat-timing-2``) the top's flip-flops read 501.6 to 577.4 ps at SS and the lanes' 513.6 to 585.9 ps.
+These come from ``make flat-timing`` in ``own-checks-6``, on the sign-off netlists of ``top-release-6`` and ``lane-release-6`` with the parasitics of ``top-signoff-10`` and ``lane-signoff-12``. The limits are 600 ps of insertion and 100 ps of skew across the hierarchy, and both are met at every corner. The margin on insertion at SS is 24.4 ps. At SS the top's flip-flops lie between 531.2 and 566.2 ps and the lanes' between 524.4 and 575.6 ps. A lane's own flip-flops spread at most 30.1 ps at SS, 26.5 ps at TT and 25.7 ps at FF (limit 80 ps).
 
 Supplies and IR drop
 --------------------
 
-The top's supply pins are its M7 straps, 0.544 um wide, 89 VDD and 90 VSS, all running the core height. Their pitch follows the bump columns: six straps of each rail per column of 34.12 um (5.688 um), with a VDD strap 1.42 um left of each column's centre line and a VSS strap 1.42 um right of it. The lanes' supply pins are 21 M6 straps a rail, which the top's M7 straps reach through V6 arrays. The block occupies every layer up to M7.
+The top's supply pins are its M7 straps, 0.544 um wide, 89 VDD and 90 VSS, all running the core height. Their pitch follows the bump columns, with six straps of each rail per column of 34.12 um at 5.686 um. In the abstract of ``handoff-1`` a VSS strap stands 1.69 to 1.76 um left of each column's centre line and a VDD strap 1.08 to 1.15 um right of it. The lanes' supply pins are 21 M6 straps a rail, which the top's M7 straps reach through V6 arrays. The block occupies every layer up to M7.
 
-The block is fed from package bumps, not from each strap. The package gives one bump of each rail per 2,500 um2. The bump map (``flow/scripts/bump_map.tcl``) is laid from the die outline: a checkerboard of 15 columns of 34.12 um and 6 rows of 36.18 um, VDD where the column and row indices sum to an even number and VSS elsewhere. Every outer row and column holds both rails, the first and last bump centres stand half a cell (17.06 um and 18.09 um) from the die edges, and each rail has 45 bumps, one per 2,469 um2, 1% denser than the package's figure because the cell counts are whole numbers. ``scripts/bump_sources.tcl`` writes the feed points into the top's sign-off configuration from the final grid, at three points 6 um apart on each M7 strap of a bump's rail that lies under the bump's 16 um opening: 405 points on each rail. It fails where a bump has no strap of its rail under it.
+The block is fed from package bumps, not from each strap. The package gives one bump of each rail per 2,500 um2. The bump map (``flow/scripts/bump_map.tcl``) is laid from the die outline: a checkerboard of 15 columns of 34.12 um and 6 rows of 36.18 um, VDD where the column and row indices sum to an even number and VSS elsewhere. Every outer row and column holds both rails, the first and last bump centres stand half a cell (17.06 um and 18.09 um) from the die edges, and each rail has 45 bumps, one per 2,469 um2, 1% denser than the package's figure because the cell counts are whole numbers. ``scripts/bump_sources.tcl`` writes the feed points into the top's sign-off configuration from the final grid, at three points 6 um apart on each M7 strap of a bump's rail that lies under the bump's 16 um opening, and it fails where a bump has no strap of its rail under it. In the abstract of ``handoff-1`` three straps of its rail lie under every bump, and ``top-signoff-10`` is fed at 405 points on each rail.
 
 Static IR drop may be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is split as 1.0% in the lane (7 mV at 0.7 V, from its M6 pins) and 2.0% at the top (14 mV, from the bumps to the lanes' pins). The SRAMs draw their stated power for IR (3 mW per 64x64, 2 mW per 32x46, 5 mW per 256x64 or 128x64), so the IR figures are estimates.
 
@@ -135,14 +135,14 @@ Static IR drop may be at most 3% per rail. The drops of the two levels add at a 
      - run
    * - lane, from its M6 pins
      - 1.0%
-     - 0.28%, worst of both rails
-     - 0.28%, worst of both rails
-     - ``lane-signoff-9``
+     - 0.28% (1.98 mV)
+     - 0.25% (1.73 mV)
+     - ``lane-signoff-12``
    * - top, worst node
      - 2.0%
-     - 1.67%
-     - 2.11% (14.8 mV at ``u_deskew2``'s register file)
-     - ``top-signoff-8``
+     - 1.67% (11.7 mV at ``u_sequencer/u_table0``)
+     - 2.11% (14.77 mV at ``u_deskew2``'s register file)
+     - ``top-signoff-10``
 
 The top misses its share on VSS by 0.11% at the deskew register files, the densest supply load of the design (2 mW on 102 um2), and the lane cells see at most the sum of both levels' drops, inside the 3% per rail.
 
@@ -161,21 +161,21 @@ Full load is the bench's sustained workload with all eight lanes streaming. Idle
    * - lane, standard cells (``u_lane0``)
      - 3.865 mW
      - 0.520 mW
-     - ``make idle-power`` on ``lane-release-3`` with the TT SPEF of ``lane-signoff-9``
+     - ``make idle-power`` in ``own-checks-7``, on ``lane-release-6`` with the TT SPEF of ``lane-signoff-12``
    * - top, standard cells of the top
-     - 21.444 mW
-     - 3.109 mW
-     - ``make idle-power`` on ``top-route-5`` with the TT SPEF of ``top-signoff-8``
+     - 21.462 mW
+     - 3.123 mW
+     - ``make idle-power`` in ``own-checks-7``, on ``top-release-6`` with the TT SPEF of ``top-signoff-10``
    * - lane, all
      - 6.90 mW (SRAM figures estimated)
      - not measured
-     - ``lane-signoff-9``
+     - ``lane-signoff-12``
    * - top with lanes and SRAMs
      - 142.7 mW (SRAM figures estimated)
      - not measured
-     - ``top-signoff-8``
+     - ``top-signoff-10``
 
-Sign-off averages over the whole workload run, and ``make idle-power`` over its streaming window, so their standard-cell figures differ. If each lane draws what ``u_lane0`` draws, the block's standard cells take 52.4 mW at full load and 7.27 mW in idle.
+Sign-off averages over the whole workload run, and ``make idle-power`` over its streaming window, so their standard-cell figures differ. If each lane draws what ``u_lane0`` draws, the block's standard cells take 52.4 mW at full load and 7.28 mW in idle.
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +185,19 @@ Sign-off averages over the whole workload run, and ``make idle-power`` over its 
      - idle over full load (limit 0.15)
    * - lane
      - 4.49% (SRAM 0.26, port 0.51, boundary 0.12, scan 3.60)
-     - 0.134
+     - 0.1344
    * - top
-     - 2.96% (SRAM 0.91, port 0.00, boundary 0.67, scan 1.31, other 0.06)
-     - 0.145
+     - 2.91% (SRAM 0.90, port 0.00, boundary 0.65, scan 1.31, other 0.05)
+     - 0.1455
 
-The hold shares come from ``make check-hold-lane`` and ``make check-hold-top`` on the final databases of ``lane-release-3`` and ``top-route-5``, and the ratios from the ``make idle-power`` runs above.
+The hold shares come from ``make check-hold-lane`` and ``make check-hold-top`` in ``own-checks-6``, on the final databases of ``lane-release-6`` and ``top-release-6``, and the ratios from the ``make idle-power`` run above.
 
 Scan
 ----
 
 There is one mode besides functional operation: scan shift at 100 MHz on ``scan_clk``. ``test_mode`` high selects scan_clk in the clock muxes (core_clk, trace_clk and pclk at the top, rx_clk in each lane), opens the clock gates and holds the synchronized resets inactive. ``scan_en`` high selects the scan input of the scan flops. In shift the raw resets are held high and the functional clocks held low. There is no capture mode.
 
-The top has 20 chains. Chain 2N+k is lane N chain k, wired pin to pin, and chains 16 to 19 hold the top registers, one clock branch each. Lengths are from ``make scan-sim-top`` on ``top-eco-2`` with the lanes of ``lane-route-7``, which shifted all 20 chains end to end.
+The top has 20 chains. Chain 2N+k is lane N chain k, wired pin to pin, and chains 16 to 19 hold the top registers, one clock branch each. Lengths are from ``make scan-sim-top`` in ``own-checks-6``, on ``top-release-6`` with the lanes of ``lane-release-6``, which shifted all 20 chains end to end.
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +284,16 @@ The sequence at power-up is the following:
 4. Release the raw resets in any order. An APB access ends with ``apb_pslverr`` until the core_clk domain is out of reset, and an access in the first cycle after that is handled normally.
 5. Write each sequencer table entry that can be reached from ``start_state`` before arming, since the tables power up random and no reset clears them. Then program the lanes, deskew and record enables.
 
-A single reset alone follows steps 3 and 4 for its domain while the others keep running, and the table above gives what must be restored after it. A reset may be applied in mid-traffic and no port takes a transfer while the logic behind it is in reset. The testbench checks each reset alone in mid-traffic and an access in the first cycle after each release (bench run ``resets``, passing in ``top-signoff-8``).
+A single reset alone follows steps 3 and 4 for its domain while the others keep running, and the table above gives what must be restored after it. A reset may be applied in mid-traffic and no port takes a transfer while the logic behind it is in reset. The testbench checks each reset alone in mid-traffic and an access in the first cycle after each release (bench run ``resets``, passing in ``top-signoff-10`` on the RTL and on the final netlist).
+
+``make check-reset-tree`` in ``own-checks-7`` checks the structure and fan-out of every reset synchronizer on the sign-off netlists of both levels, and times each synchronized reset to the flops it clears at SS and FF. All pass. The least setup slack is +16.1 ps at SS, on the top's core_clk reset (5,355 flops), and the least hold slack +33.2 ps at FF, on a lane's rx_clk reset.
 
 The lane at its pins
 --------------------
 
 The lane is hardened once and placed eight times in orientation R0 at y = 4.32 um, with lane N at x = 1.104, 65.808, 130.512, 195.216, 259.920, 324.624, 389.280 and 453.984 um. All its signal pins are on M5. The 35 lane input pins run along the south edge at x = 27.036 to 30.300 um of the lane, and the 159 core-side pins along the north edge at x = 19.068 to 48.444 um (configuration bus in the west, clock, reset and scan at the centre, word stream and status in the east). Its supply pins are 21 M6 straps a rail.
 
-The lane's sign-off holds it to these budgets (SIGNOFF PASS in ``lane-signoff-6`` and again in ``lane-signoff-9`` on the rebuilt lane; the slacks of the table are ``lane-signoff-6``'s) at its pins, with 0 ns minimum delays and the same drivers and loads as the top:
+The lane's sign-off holds it to these budgets at its pins (SIGNOFF PASS in ``lane-signoff-12``, and under the release bars in ``lane-release-6-signoff``; the slacks of the table are ``lane-signoff-12``'s), with 0 ns minimum delays and the same drivers and loads as the top:
 
 .. list-table::
    :header-rows: 1
@@ -307,13 +309,13 @@ The lane's sign-off holds it to these budgets (SIGNOFF PASS in ``lane-signoff-6`
      - 650 ps in (the top's 620 ps plus 30 ps of feed)
      - 3.3 ns in
      - the ``rx_clk`` pin
-     - +0.364 ns
+     - +0.365 ns
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - ``core_clk``
      - 550 ps in
      - 3.3 ns in
      - mean arrival
-     - +0.069 ns
+     - +0.068 ns
    * - ``lane_*``, ``cfg_ack``, ``cfg_err``, ``cfg_rdata``
      - ``core_clk``
      - 550 ps out
@@ -327,11 +329,13 @@ The lane's sign-off holds it to these budgets (SIGNOFF PASS in ``lane-signoff-6`
      - mean arrival
      - passes
 
-The views' setup and hold arcs at the inputs are single values, made with a ``BUFx2_ASAP7_75t_R`` driving each input, and their pins carry no slew limit of their own. A level that times the lane through its views must therefore keep the slew at every lane input within the library's limit (320 ps at SS), as the top's constraints do with a design-wide ``set_max_transition 320``. Without it, the top brought up to 1.47 ns of slew to 122 lane inputs (``cfg_wdata``, ``cfg_addr``, ``cfg_write``, ``scan_in``) on ``top-signoff-5``'s parasitics, and flat timing read a ``cfg_wdata`` path into lane 7 127 ps slower than the view did, since the lane's input buffer slows with the slew it receives.
+The views' setup and hold arcs at the inputs are single values, made with a ``BUFx2_ASAP7_75t_R`` driving each input, and their pins carry no slew limit of their own. A level that times the lane through its views must therefore keep the slew at every lane input within the library's limit (320 ps at SS), as the top's constraints do with a design-wide ``set_max_transition 320``. Without it, the top brought up to 1.47 ns of slew to 122 lane inputs (``cfg_wdata``, ``cfg_addr``, ``cfg_write``, ``scan_in``) on the parasitics of the earlier run ``top-signoff-5``, and flat timing read a ``cfg_wdata`` path into lane 7 127 ps slower than the view did, since the lane's input buffer slows with the slew it receives. In ``top-signoff-10`` no pin exceeds the limit (worst 305.7 ps at SS).
 
-Worst hold slack in ``lane-signoff-9`` is +0.0083 ns in func and +0.0074 ns in shift, both at FF, and worst setup slack +0.068 ns at SS. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
+On the release databases flat timing reads the lane boundary tighter than the views do. In ``own-checks-6`` its worst setup slack is +2.8 ps at SS, at ``u_lane7/u_regs/access_wdata[19]``, where ``top-signoff-10`` reads +54.3 ps at the view's pin ``u_lane7/cfg_wdata[19]``. Its worst hold slack is +5.3 ps at FF in both modes, at an SRAM data input in the formatter. Every flat check passes at SS, TT and FF in both modes. The 51 ps between the two readings at ``cfg_wdata[19]`` was not traced to its cause, so setup at the lane's inputs should be taken from flat timing.
 
-The hand-off latency is the clock-tree path from the lane's clock pin to its registers in its timing views, written by ``make views-lane`` from ``lane-route-7`` with its extracted wires, without derate or port driver (run ``lane-views-2``; the views before it were written without wires and read 32 to 40 ps less):
+Worst hold slack in ``lane-signoff-12`` is +0.0083 ns in func and +0.0074 ns in shift, both at FF, and worst setup slack in func +0.068 ns at SS. Each north pin is registered beside the pin on both sides of the boundary, and the split of the core_clk period between the levels is derived in Isaac-LTA specification, section Lane boundary.
+
+The hand-off latency is the clock-tree path from the lane's clock pin to its registers in its timing views, written by ``make views-lane`` from the final database of ``lane-release-6`` with its extracted wires, without derate or port driver. The functional views of ``handoff-1`` hold the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +347,21 @@ The hand-off latency is the clock-tree path from the lane's clock pin to its reg
      - ``core_clk`` pin capacitance
    * - SS
      - 0.63 V, 100 C
-     - 218.9 to 267.0 ps
-     - 252.7 to 304.7 ps
-     - 5.11 fF
+     - 218.9 to 266.9 ps
+     - 251.7 to 303.6 ps
+     - 5.08 fF
    * - TT
      - 0.70 V, 25 C
-     - 161.0 to 198.8 ps
-     - 184.8 to 220.5 ps
-     - 5.23 fF
+     - 160.7 to 198.7 ps
+     - 183.6 to 219.7 ps
+     - 5.20 fF
    * - FF
      - 0.77 V, 0 C
-     - 127.4 to 160.4 ps
-     - 145.4 to 173.3 ps
-     - 5.41 fF
+     - 126.7 to 159.5 ps
+     - 144.3 to 172.7 ps
+     - 5.38 fF
 
-With the BUFx2 driver and the derate, the lane's sign-off places the mean arrival at its core_clk port registers at 271.4 ps (SS), 197.1 ps (TT) and 155.8 ps (FF), and ``make flat-timing`` (``flat-timing-2``) measures 30.9 ps of core_clk skew among a lane's flip-flops at SS and 25.6 ps at FF (limit 80 ps). The views of ``make views-lane``, which the top's flow and sign-off read, are written in functional mode. The scan inputs and ``test_mode`` are freed before writing so that the chain pins keep their arcs, and ``scan_clk`` has no arcs in the view.
+With the BUFx2 driver and the derate, ``lane-signoff-12`` places the mean core_clk arrival at the lane's registers at 271.2 ps (SS), 196.9 ps (TT) and 155.6 ps (FF). The skew among a lane's flip-flops in flat timing is given under core_clk insertion delay. The views of ``make views-lane``, which the top's flow and sign-off read, are written in functional mode. The scan inputs and ``test_mode`` are freed before writing so that the chain pins keep their arcs, and ``scan_clk`` has no arcs in the view.
 
 Hand-off views
 --------------
@@ -368,20 +372,18 @@ Hand-off views
 - the abstract LEF, with pins, supply straps and obstructions
 - Liberty timing views at SS, TT and FF, one for ``func`` and one for ``shift`` at each corner, each written in a session of its own without port drivers or derates
 - the final Verilog netlist, and the netlist with supply pins for LVS
-- SPEF at each corner
+- SPEF at each corner (the kit has one set of extraction rules, so the three files hold the same extraction)
 - SDC for both modes as sign-off reads them, with the common file they source
 
-``make handoff-compare`` times each of the lane's views against its netlist with the same parasitics and port constraints. Setup and hold at every input agree within 0.1 ps. Two things a view cannot hold make the comparison fail, and the level above must allow for them:
+``make handoff-compare`` times each view of both levels against its netlist with the same parasitics and port constraints (``handoff-compare-1``, on the views of ``handoff-1``). Setup and hold at the inputs agree within the 0.1 ps the comparison prints, except setup at ``scan_in``, and the latest arrivals at the outputs agree within 0.7 ps. Two things a view cannot hold make the comparison fail, and the level above must allow for them:
 
-- Each clock-to-output arc holds the latest delay only, so a reader's hold check at an output is optimistic by up to 26 ps at SS (lane outputs, 12 ps at FF) and up to 83 ps at the top's outputs (``make handoff-compare`` on the final databases).
-- The chain heads are lockup latches. The view turns each into a rising-edge setup arc, about 5 ns later than the latch closes, so setup at ``scan_in`` must be taken from flat timing.
+- Each clock-to-output arc holds the latest delay only, so a reader's hold check at an output is optimistic. The views' earliest arrivals are later than the netlist's by up to 25.8 ps at the lane's outputs at SS (12.3 ps at FF), and at the top's outputs by up to 110.0 ps in func and 120.1 ps in shift, both at ``apb_pready`` at SS (``trace_valid`` up to 79.0 ps).
+- The chain heads are lockup latches. The view turns each into a rising-edge setup arc that gives 4.93 to 5.00 ns more setup slack at ``scan_in`` than the netlist, so setup at ``scan_in`` must be taken from flat timing.
 
 Open at hand-off
 ----------------
 
 The top's misses, each listed with its cause in ``signoff/pending``:
 
-- IR drop at the top, 2.11% on VSS against 2.0% at the deskew register files (``top-signoff-8``); VDD passes at 1.67%. Each register file draws 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump, and four attempts on the bump map and the SRAM grids (``runs/top_ir_bumps.rst``) left it between 1.89% and 3.33%. A lane cell sees at most the sum of both levels' drops, inside the 3% per rail.
-- The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``make handoff-compare``; see Hand-off views).
-
-``top-signoff-8`` also read 65.5 ps of clock slew at TT on the trace_clk registers behind one leaf buffer that the tree builder had left 38 um from them. The tree stage now moves such a leaf to its loads (``runs/top_leaf_buffers.rst``); on a copy of that build the worst register clock slew at TT after routing was 35.7 ps on the flow's extraction, which sign-off has not yet read.
+- IR drop at the top, 2.11% on VSS against 2.0% at the deskew register files (``top-signoff-10``, and the only failure of the release bars in ``top-release-6-signoff``); VDD passes at 1.67%. Each register file draws 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump, and four attempts on the bump map and the SRAM grids (``runs/top_ir_bumps.rst``) left it between 1.89% and 3.33%. A lane cell sees at most the sum of both levels' drops, inside the 3% per rail.
+- The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``handoff-compare-1``, see Hand-off views).

@@ -148,6 +148,11 @@ The ECO stage's sessions, from their logs::
     final    33,836 cells, 5,043.3 um2 of standard cells, hold buffers
              2.04% of that area (997 cells, 103.1 um2), SLVT 461 cells (1.4%)
 
+The flow's report finds hold buffers by the name ``hold*`` at the top of
+the hierarchy only, so its 2.04% leaves out those placed inside modules.
+``make check-hold-top`` counts 1,438 hold cells and 2.91% (``own-checks-6``),
+the figure of the targets table.
+
 These are the cell count and area of ``cts-trial-1`` (the same flow on
 the fourth machine from ``top-route-5``'s placement), where the fifth
 machine's top had 33,938 cells and 5,054.9 um2.

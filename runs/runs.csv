@@ -124,7 +124,7 @@ top-release-5-signoff,2026-12-22,lta_top,sign-off,,,,,,,,"signoff run --release 
 lane-release-6,2026-12-22,lta_lane,final,0.068,,0.0074,0,0,3568.9,23147,"make -j3 signoff release from a clean checkout of 7e37a3c (sixth release run, sixth machine): the lane to GDS and its views; ECO stage 6 slew buffers, 0 violations; runs/release_1_0_run6.rst"
 lane-signoff-12,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --record on lane-release-6: SIGNOFF PASS (28 passed); setup +0.068281 at SS, hold func FF +0.008275, shift FF +0.007423, IR 0.283%, 6.90 mW; equal to lane-signoff-10"
 lane-release-6-signoff,2026-12-22,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,signoff run --release on lane-release-6: SIGNOFF PASS (29 passed)
-top-release-6,2026-12-22,lta_top,final,,,,0,0,5043.3,33836,"sixth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (full route and fix route 0 violations; hold buffers 2.04% of cell area), 1 flavour swap, GDS; same cells and area as cts-trial-1; runs/release_1_0_run6.rst"
+top-release-6,2026-12-22,lta_top,final,,,,0,0,5043.3,33836,"sixth release run, top: tree on the lane's final views (4 leaves moved), route, ECO stage (full route and fix route 0 violations; hold buffers 2.04% of cell area by the flow report, which counts top-level names only; check-hold-top: 2.91%), 1 flavour swap, GDS; same cells and area as cts-trial-1; runs/release_1_0_run6.rst"
 own-checks-6,2026-12-23,both,own checks,,,,,,,,"make own-checks by hand on the final databases of lane-release-6 and top-release-6 with their sign-off parasitics, beside the top's sign-off runs: every target ended by 01:05 passes (resets, scan, clock, hold 4.49%/2.91%, SLVT 0.69%/1.36%, outline, flat timing at SS TT FF in both modes: setup +2.8 ps at SS, hold +5.3 ps at FF, skew 51.2 ps and insertion 575.6 ps at SS); idle power, scan-select proofs and reset tree not ended; runs/release_1_0_run6.rst"
 top-release-6-signoff,2026-12-23,lta_top,sign-off,0.0122,0,0.0053,,0,5043.3,33836,"signoff run --release on top-release-6: SIGNOFF FAIL (29 passed; failed: ir 2.11%, 14.77 mV); clock slew 49.5 ps passes; 142.7 mW"
 top-signoff-10,2026-12-23,lta_top,sign-off,0.0122,0,0.0053,,0,5043.3,33836,"signoff run --record on top-release-6: SIGNOFF OPEN (28 passed; open: ir 2.11%, 14.77 mV); figures in runs/signoff.csv"
