@@ -32,7 +32,7 @@ Figures come from the runs named; `runs/runs.csv` lists every run, and `runs/*.r
 | cells | lane planned 24,000, top 32,000 | 20,663 synthesized, 23,147 placed | 31,660 synthesized, 33,836 placed | `lane-signoff-12`, `top-release-6-signoff` |
 | die area (goal) | lane 6,340 um2, top 111,700 um2 | 56.70 x 111.24 um, 6,307 um2 | 511.81 x 217.08 um, 111,104 um2 | `lane-signoff-12`, `top-release-6-signoff` |
 
-The lane's hand-off core_clk latency, from its pin to its registers, is 218.9 to 267.0 ps at SS and 127.4 to 160.4 ps at FF (clock-tree paths of its timing views, `lane-views-2`), with a skew of 32.2 ps among its flip-flops at SS.
+The lane's hand-off core_clk latency, from its pin to its registers, is 218.9 to 266.9 ps at SS and 126.7 to 159.5 ps at FF (clock-tree paths of the timing views written from `lane-release-6`).
 
 ## RTL freeze
 
