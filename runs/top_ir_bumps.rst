@@ -71,6 +71,11 @@ Fix
 - ``scripts/bump_sources.tcl`` writes the feed points from the same map
   and fails where a bump finds no strap of its rail under it.
 
+The grid as built puts the rails the other way round from the script's
+comment: in the abstract of the release top ``top-release-6`` the VSS
+strap stands 1.7 um left of each column's centre line and the VDD strap
+1.1 um right of it. Both rails still have three straps under every bump.
+
 The remaining drop is local to the 32x46 register files, the densest
 supply load in the design (2 mW on 102 um2). The solver takes a macro's
 current at its supply pins, and the M4 pin bars between the M5 straps
