@@ -23,7 +23,7 @@ LANE_CTS := $(COMMON) flow/scripts/reports.tcl flow/scripts/cts.tcl flow/lta_lan
 LANE_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_lane/settings.tcl
 LANE_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_lane/settings.tcl
 TOP_FLOORPLAN := $(COMMON) flow/scripts/scan.tcl flow/scripts/floorplan_top.tcl flow/lta_top/settings.tcl
-TOP_PDN := $(COMMON) flow/scripts/pdn_top.tcl flow/lta_top/settings.tcl
+TOP_PDN := $(COMMON) flow/scripts/pdn_top.tcl flow/scripts/pdn_top_grid.tcl flow/scripts/bump_map.tcl flow/lta_top/settings.tcl
 TOP_PLACE := $(COMMON) flow/scripts/scan.tcl flow/scripts/reports.tcl flow/scripts/place.tcl flow/lta_top/settings.tcl
 
 LANE_SDC := constraints/lta_lane.func.sdc constraints/lta_lane.common.sdc

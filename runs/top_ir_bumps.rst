@@ -173,3 +173,68 @@ Result on the rebuilt top
 -------------------------
 
 See ``runs/top_signoff_3.rst``.
+
+A denser M6 strip along the north edge
+--------------------------------------
+
+The release databases were lost with their machine, so
+``top-ir-trial-7`` ran on a placed top of a new build of the same files
+(``build/lta_top/5_place.odb``), with ``scripts/ir_trial.sh``: the grid
+is built again on a copy by ``flow/scripts/pdn_top_grid.tcl`` with a
+setting changed (``scripts/ir_trial_rebuild.tcl``), and each net is
+solved with sign-off's resistances and the feed points of
+``scripts/bump_sources.tcl`` (``scripts/ir_trial_grid.tcl``). Without
+sign-off's instance powers, two models stand in for them:
+
+- by area (``scripts/ir_trial_power.tcl``): each SRAM its stated power
+  for IR, each lane its 6.90 mW, and the standard cells the rest of
+  ``top-signoff-10``'s 142.7 mW in proportion to their area;
+- by the timer (``scripts/ir_trial_power_timer.tcl``): each instance's
+  power at TT with the default activity, the SRAMs' stated power added,
+  the clock drivers' power shared among the registers (before the tree
+  the timer puts each clock net on its driver), scaled to the same total.
+
+Both read about half of sign-off's drop at the register files (timer:
+VSS 6.6 to 7.4 mV against sign-off's 13.9 to 14.8 mV), so their figures
+are compared with each other only. The timer's model puts the worst VDD
+point at ``u_sequencer/u_table0``, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (timer model)
+     - VSS at deskew 0 to 3, mV
+     - VDD at ``u_table0``, mV
+   * - the flow's grid
+     - 7.38, 6.62, 7.41, 6.71
+     - 8.61
+   * - built again on the placed copy, no strip (control)
+     - 7.43, 6.69, 7.61, 6.72
+     - 8.69
+   * - second M6 straps of 0.288 um over the top 40 um
+     - 5.64, 5.01, 5.72, 5.06
+     - 7.11
+   * - second M6 straps of 0.416 um over the top 40 um
+     - 5.23, 4.62, 5.28, 4.70
+     - 6.65
+
+The 0.288 um strip lowers the drop at the register files by a quarter
+(7.61 to 5.72 mV at ``u_deskew2``) and at ``u_table0`` by 18%. The
+wider one gains 6 points more and takes half again as many M6 tracks in
+a band whose congestion stands near the placer's target, so the flow
+takes the 0.288 um strip (``north_m6_depth`` 40, ``north_m6_width``
+0.288 in the top's settings). If sign-off's drop falls by the same
+share, the worst VSS point reads about 11 mV (1.6%).
+
+What the trial showed besides:
+
+- pdngen silently drops a second strap set on a layer with the same
+  width and spacing as the first, whatever its offset: the first strip
+  trials, at 0.544 um, had no strap more than the control, and the grid
+  script now refuses that width.
+- On the rebuilt copies, with and without the strip, VDD reads its worst
+  at the port buffer ``input5093`` (12.7 mV), where the flow's own grid
+  reads far less; building the grid again around placed cells is not
+  the flow's order. The point is listed here and was not followed further.
+- The trials judge no routing. The strip takes about a quarter of the M6
+  tracks in the top 40 um of the band.

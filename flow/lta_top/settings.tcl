@@ -70,6 +70,16 @@ foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# POWER GRID
+# A second set of M6 straps of each rail over the top 40 um of the core
+# (flow/scripts/pdn_top_grid.tcl, NORTH STRIP), where the deskew register
+# files draw their current laterally from bumps up to 34 um away. On the
+# placed top with the timer's powers (scripts/ir_trial.sh, top-ir-trial-7)
+# it lowered the drop at the register files by a quarter; the 0.416 um
+# width gained 6 points more for half again the M6 tracks.
+set north_m6_depth 40
+set north_m6_width 0.288
+
 # LAYERS
 set pin_layers {M4 M5}
 set supply_pin_layer M7
