@@ -217,9 +217,15 @@ point at ``u_sequencer/u_table0``, as sign-off does.
    * - second M6 straps of 0.416 um over the top 40 um
      - 5.23, 4.62, 5.28, 4.70
      - 6.65
+   * - the flow's grid with the 0.288 um strip (the same placement, built
+       from the floorplan with the setting)
+     - 5.60, 4.96, 5.56, 5.05
+     - 7.03
 
 The 0.288 um strip lowers the drop at the register files by a quarter
-(7.61 to 5.72 mV at ``u_deskew2``) and at ``u_table0`` by 18%. The
+(7.61 to 5.72 mV at ``u_deskew2``) and at ``u_table0`` by 18%, and
+the flow's own grid with it gives the same (7.41 to 5.56 mV, 8.61 to
+7.03 mV); its placement is the same cell for cell. The
 wider one gains 6 points more and takes half again as many M6 tracks in
 a band whose congestion stands near the placer's target, so the flow
 takes the 0.288 um strip (``north_m6_depth`` 40, ``north_m6_width``
