@@ -133,3 +133,5 @@ handoff-1,2026-12-23,both,hand-off views,,,,,,,,"make handoff on the final datab
 handoff-compare-1,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-1: setup and hold at every functional input within 0.1 ps; latest output arrivals within 0.7 ps; earliest later in the views by up to 25.8 ps (lane outputs), 79.0 ps (trace_valid) and 120.1 ps (apb_pready), SS; chain-head latches read as setup arcs about 4.9 ns late; VIEW COMPARISON FAILED at all 12, as listed in signoff/pending"
 own-checks-7,2026-12-23,both,own checks,,,,,,,,"the make own-checks targets that own-checks-6 had not reached, by hand on the same databases and sign-off parasitics: idle-power (lane 0.1344, top 0.1455, limit 0.15) and its failing case, prove-scan-select and its case, check-reset-tree (10 synchronizers; worst fan-out slack lane +90.5 ps setup SS and +33.2 ps hold FF, top +16.1 and +40.4 ps) and its case: all PASS"
 top-ir-trial-7,2026-12-23,lta_top,IR on the placed top,,,,,,,,"second M6 straps over the top 40 um of the core on a placed copy of a new build (scripts/ir_trial.sh, timer power model scaled to top-signoff-10's 142.7 mW): VSS at u_deskew2 7.61 mV (control) to 5.72 mV at 0.288 um and 5.28 mV at 0.416 um; VDD at u_table0 8.69 to 7.11 / 6.65 mV; the models read about half of sign-off's drop, so shares only; 0.288 um taken; the flow's own grid with it on the same placement: 5.56 mV and 7.03 mV; runs/top_ir_bumps.rst"
+lane-rebuild-1,2026-12-23,lta_lane,final,,,,,0,3568.2,23140,"make place-top views-lane from an empty build folder of main (lane files equal to Release 1.0's), on a new machine after the release databases were lost: route and ECO route 0 violations; 7 cells fewer than lane-release-6 and equal in count to lane-release-5"
+lane-signoff-13,2026-12-23,lta_lane,sign-off,0.0686,0,0.0083,,0,3568.2,23140,"make signoff-lta_lane SIGNOFF_ARGS=--record on lane-rebuild-1: SIGNOFF PASS (28 passed); setup +0.068641 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW; runs/signoff.csv lane rows from this run"
