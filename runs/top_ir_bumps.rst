@@ -227,10 +227,10 @@ The 0.288 um strip lowers the drop at the register files by a quarter
 the flow's own grid with it gives the same (7.41 to 5.56 mV, 8.61 to
 7.03 mV); its placement is the same cell for cell. The
 wider one gains 6 points more and takes half again as many M6 tracks in
-a band whose congestion stands near the placer's target, so the flow
-takes the 0.288 um strip (``north_m6_depth`` 40, ``north_m6_width``
-0.288 in the top's settings). If sign-off's drop falls by the same
-share, the worst VSS point reads about 11 mV (1.6%).
+a band whose congestion stands near the placer's target, so the 0.288 um
+strip went into the flow (``north_m6_depth`` 40, ``north_m6_width`` 0.288
+in the top's settings, commit a9c4fbb). If sign-off's drop fell by the
+same share, the worst VSS point would read about 11 mV (1.6%).
 
 What the trial showed besides:
 
@@ -244,3 +244,31 @@ What the trial showed besides:
   the flow's order. The point is listed here and was not followed further.
 - The trials judge no routing. The strip takes about a quarter of the M6
   tracks in the top 40 um of the band.
+
+The strip in the flow
+---------------------
+
+``top-strip-1`` took the top with the strip from its floorplan through
+the tree (on the views of ``lane-rebuild-1``, which ``lane-signoff-13``
+signs off) to detailed routing, at 12 threads. The placement is the same
+as without the strip, cell for cell. The detailed route did not converge.
+After its first passes it stood at 27 violations, and through the guide
+iterations it swung between 27 and 142. Every violation lay in one spot:
+shorts and spacing on M6 (a few on M4 and V4) over the trace FIFO half
+``u_formatter/u_ram_high`` (x = 359.97 to 368.33 um, y = 182.4 to
+216.0 um), at x = 359 to 368 um and y = 187 to 198 um. Its twin
+``u_ram_low``, mirrored with its pins on the other side, had none. The
+likely cause, not traced further, is that the SRAM's own M5 grid at
+0.54 um and the strip leave the signal wires over it little of M5 and
+M6. make was stopped at 07:57, after 25 iterations and 2 hours of
+routing, so that no ECO stage followed, and the grid setting is off
+again (``north_m6_depth`` 0): main builds the grid of Release 1.0.
+
+What would keep the gain is the strip without the SRAM bodies that carry
+signal wires over them, the trace FIFOs first: the register files draw
+their current within some 35 um of themselves, away from those FIFOs
+except ``u_deskew2``'s east side. pdngen's core straps cannot be limited
+in x, so that takes straps of their own, for example in a macro grid
+around each register file with a wide halo. That, the route and a
+sign-off run are the next attempt.
+

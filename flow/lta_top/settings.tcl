@@ -71,14 +71,14 @@ foreach vt {L R SL} {
 }
 
 # POWER GRID
-# A second set of M6 straps of each rail over the top 40 um of the core
-# (flow/scripts/pdn_top_grid.tcl, NORTH STRIP), where the deskew register
-# files draw their current laterally from bumps up to 34 um away. On the
-# placed top with the timer's powers (scripts/ir_trial.sh, top-ir-trial-7)
-# it lowered the drop at the register files by a quarter; the 0.416 um
-# width gained 6 points more for half again the M6 tracks.
-set north_m6_depth 40
-set north_m6_width 0.288
+# The north strip of second M6 straps (flow/scripts/pdn_top_grid.tcl,
+# NORTH STRIP) stays off. Over the top 40 um at 0.288 um it cut the drop
+# at the deskew register files by a quarter on the placed top
+# (top-ir-trial-7), but the top's detailed route with it did not converge:
+# 27 to 142 shorts and spacing violations on M6 over the trace FIFO half
+# u_formatter/u_ram_high (x = 359 to 368 um, y = 187 to 198 um), through
+# 25 iterations (top-strip-1, runs/top_ir_bumps.rst).
+set north_m6_depth 0
 
 # LAYERS
 set pin_layers {M4 M5}
