@@ -385,5 +385,5 @@ Open at hand-off
 
 The top's misses, each listed with its cause in ``signoff/pending``:
 
-- IR drop at the top, 2.11% on VSS against 2.0% at the deskew register files (``top-signoff-10``, and the only failure of the release bars in ``top-release-6-signoff``); VDD passes at 1.67%. Each register file draws 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump, and five attempts on the bump map, the SRAM grids and the feed model (``runs/top_ir_bumps.rst``) left it between 1.89% and 3.33%; with feed points along the whole bump opening it reads 2.02% (``top-ir-trial-6``), so the miss lies in the grid between the VSS bumps and the register files. A lane cell sees at most the sum of both levels' drops, inside the 3% per rail.
+- IR drop at the top, 2.11% on VSS against 2.0% at the deskew register files (``top-signoff-10``, and the only failure of the release bars in ``top-release-6-signoff``); VDD passes at 1.67%. Each register file draws 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump, and five attempts on the bump map, the SRAM grids and the feed model (``runs/top_ir_bumps.rst``) left it between 1.89% and 3.33%; with feed points along the whole bump opening it reads 2.02% (``top-ir-trial-6``), so the miss lies in the grid between the VSS bumps and the register files. A second set of M6 straps over the top 40 um of the core cut the drop there by a quarter in a placement model (``top-ir-trial-7``), but the top's route with it did not converge (``top-strip-1``), and the block is delivered without it. A lane cell sees at most the sum of both levels' drops, inside the 3% per rail.
 - The hand-off views hold no earliest clock-to-output arc and no latch at the chain heads (``handoff-compare-1``, see Hand-off views).
