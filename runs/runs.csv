@@ -135,4 +135,4 @@ own-checks-7,2026-12-23,both,own checks,,,,,,,,"the make own-checks targets that
 top-ir-trial-7,2026-12-23,lta_top,IR on the placed top,,,,,,,,"second M6 straps over the top 40 um of the core on a placed copy of a new build (scripts/ir_trial.sh, timer power model scaled to top-signoff-10's 142.7 mW): VSS at u_deskew2 7.61 mV (control) to 5.72 mV at 0.288 um and 5.28 mV at 0.416 um; VDD at u_table0 8.69 to 7.11 / 6.65 mV; the models read about half of sign-off's drop, so shares only; 0.288 um taken; the flow's own grid with it on the same placement: 5.56 mV and 7.03 mV; runs/top_ir_bumps.rst"
 lane-rebuild-1,2026-12-23,lta_lane,final,,,,,0,3568.2,23140,"make place-top views-lane from an empty build folder of main (lane files equal to Release 1.0's), on a new machine after the release databases were lost: route and ECO route 0 violations; 7 cells fewer than lane-release-6 and equal in count to lane-release-5"
 lane-signoff-13,2026-12-23,lta_lane,sign-off,0.0686,0,0.0083,,0,3568.2,23140,"make signoff-lta_lane SIGNOFF_ARGS=--record on lane-rebuild-1: SIGNOFF PASS (28 passed); setup +0.068641 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW; runs/signoff.csv lane rows from this run"
-top-strip-1,2026-12-23,lta_top,detailed route (not converged),,,,,27 to 142,,33392,"the top from its floorplan with the north strip (a9c4fbb, 0.288 um M6 over the top 40 um) on lane-rebuild-1's views, tree and route at 12 threads: placement equal to the release grid's cell for cell; detailed route swung between 27 and 142 violations through 25 iterations, all shorts and spacing on M6 (a few M4, V4) over u_formatter/u_ram_high at x 359-368 um, y 187-198 um; make stopped at 07:57 before the ECO stage; the strip is off again; runs/top_ir_bumps.rst"
+top-strip-1,2026-12-23,lta_top,detailed route (not converged),,,,,27 to 142,,33392,"the top from its floorplan with the north strip (a9c4fbb, 0.288 um M6 over the top 40 um) on lane-rebuild-1's views, tree and route at 12 threads: placement equal to the release grid's cell for cell; detailed route swung between 27 and 142 violations through 27 iterations (ended by hand at 08:09 at 108, no database written), all shorts and spacing on M6 (a few M4, V4) over u_formatter/u_ram_high at x 359-368 um, y 187-198 um; make stopped at 07:57 before the ECO stage; the strip is off again; runs/top_ir_bumps.rst"

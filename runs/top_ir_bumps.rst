@@ -261,8 +261,11 @@ shorts and spacing on M6 (a few on M4 and V4) over the trace FIFO half
 likely cause, not traced further, is that the SRAM's own M5 grid at
 0.54 um and the strip leave the signal wires over it little of M5 and
 M6. make was stopped at 07:57, after 25 iterations and 2 hours of
-routing, so that no ECO stage followed, and the grid setting is off
-again (``north_m6_depth`` 0): main builds the grid of Release 1.0.
+routing, so that no ECO stage followed. The router itself was left to
+run, so that sign-off's IR check could read its database, and was ended
+at 08:09 in its 27th iteration at 108 violations, without writing one;
+so the strip has no sign-off figure. The grid setting is off again
+(``north_m6_depth`` 0): main builds the grid of Release 1.0.
 
 What would keep the gain is the strip without the SRAM bodies that carry
 signal wires over them, the trace FIFOs first: the register files draw

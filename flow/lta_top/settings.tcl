@@ -77,7 +77,7 @@ foreach vt {L R SL} {
 # (top-ir-trial-7), but the top's detailed route with it did not converge:
 # 27 to 142 shorts and spacing violations on M6 over the trace FIFO half
 # u_formatter/u_ram_high (x = 359 to 368 um, y = 187 to 198 um), through
-# 25 iterations (top-strip-1, runs/top_ir_bumps.rst).
+# 27 iterations (top-strip-1, runs/top_ir_bumps.rst).
 set north_m6_depth 0
 
 # LAYERS
