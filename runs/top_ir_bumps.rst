@@ -265,7 +265,10 @@ routing, so that no ECO stage followed. The router itself was left to
 run, so that sign-off's IR check could read its database, and was ended
 at 08:09 in its 27th iteration at 108 violations, without writing one;
 so the strip has no sign-off figure. The grid setting is off again
-(``north_m6_depth`` 0): main builds the grid of Release 1.0.
+(``north_m6_depth`` 0): main builds the grid of Release 1.0. On the
+floorplan of this build, the grid script of main and the one of Release
+1.0 (``flow/scripts/pdn_top.tcl`` at commit 214ee34) wrote the same
+302,970 supply shapes, each equal.
 
 What would keep the gain is the strip without the SRAM bodies that carry
 signal wires over them, the trace FIFOs first: the register files draw
