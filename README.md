@@ -61,7 +61,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit f59517f with an empty HOME, niced beside the top's detailed route, it took 943 s: 573 s for the flow, 566 s for the lane's function checks and 943 s for the top's. On a clean clone of commit a9c4fbb with an empty HOME, niced beside the lane's ECO route and the top's placement, it took 1,162 s: 788 s for the flow, 776 s for the lane's function checks and 1,162 s for the top's. On a clean clone of commit 7c6c603 with an empty HOME, beside the top's sign-off run on the release databases, it took 960 s: 532 s for the flow, 541 s for the lane's function checks and 960 s for the top's. On a clean clone of commit cd6dc32 with an empty HOME it took 996 s on the build machine, beside a top route of the release run: 578 s for the lane's function checks, 996 s for the top's and 547 s for the flow, side by side. On a clean clone of commit cf7c79d with an empty HOME, on an idle machine, it took 713 s. On a clean clone of commit 0d96f6e with an empty HOME, niced beside the lane's route of a release run, it took 1,289 s. On a clean clone of commit 7e37a3c with an empty HOME, beside the lane's route of the sixth release run, it took 1,090 s: 649 s for the flow, 649 s for the lane's function checks and 1,090 s for the top's, side by side. On a clean clone of commit 94ff8f5 with an empty HOME, beside a sign-off run and the own checks of the release run, it took 685 s: 312 s for the lane's function checks, 685 s for the top's and 292 s for the flow. With the clock-gate checks of commit b031abf (`runs/lane_mutants.rst`, `runs/top_mutants.rst`) and all three steps held to four cores beside a place-and-route run, it took 2,167 s: 1,712 s for the lane's function checks, 2,167 s for the top's and 1,907 s for the flow. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit f59517f with an empty HOME, niced and for its first ten minutes beside the top's detailed route, it took 943 s: 573 s for the flow, 566 s for the lane's function checks and 943 s for the top's. On a clean clone of commit a9c4fbb with an empty HOME, niced beside the lane's ECO route and the top's placement, it took 1,162 s: 788 s for the flow, 776 s for the lane's function checks and 1,162 s for the top's. On a clean clone of commit 7c6c603 with an empty HOME, beside the top's sign-off run on the release databases, it took 960 s: 532 s for the flow, 541 s for the lane's function checks and 960 s for the top's. On a clean clone of commit cd6dc32 with an empty HOME it took 996 s on the build machine, beside a top route of the release run: 578 s for the lane's function checks, 996 s for the top's and 547 s for the flow, side by side. On a clean clone of commit cf7c79d with an empty HOME, on an idle machine, it took 713 s. On a clean clone of commit 0d96f6e with an empty HOME, niced beside the lane's route of a release run, it took 1,289 s. On a clean clone of commit 7e37a3c with an empty HOME, beside the lane's route of the sixth release run, it took 1,090 s: 649 s for the flow, 649 s for the lane's function checks and 1,090 s for the top's, side by side. On a clean clone of commit 94ff8f5 with an empty HOME, beside a sign-off run and the own checks of the release run, it took 685 s: 312 s for the lane's function checks, 685 s for the top's and 292 s for the flow. With the clock-gate checks of commit b031abf (`runs/lane_mutants.rst`, `runs/top_mutants.rst`) and all three steps held to four cores beside a place-and-route run, it took 2,167 s: 1,712 s for the lane's function checks, 2,167 s for the top's and 1,907 s for the flow. Other targets:
 
     make signoff        both levels from the RTL to GDS, signoff on each, then every own check (hours;
                         with -j2 the lane's sign-off runs beside the top's flow; SIGNOFF_ARGS=--record
