@@ -6,7 +6,7 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 The picture shows the final top of the sixth release run `top-release-6` (commit 7e37a3c): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). It is drawn by `make picture`.
 
-**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after five attempts on the bump map, the register files' grids and the feed model (`runs/top_ir_bumps.rst`; the fifth, `top-ir-trial-6` on the release top, reads 2.02% with feed points along the whole bump opening) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) gives SIGNOFF OPEN with 28 checks passed and `ir` open, the figures of `runs/signoff.csv`. `make signoff` was stopped with the session while it wrote the top's hand-off views, so its own pass of the hand-off and the own checks is not recorded. The same targets were run by hand in the release work tree on its final databases and sign-off parasitics: every own check passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (`own-checks-6`, `own-checks-7`), and `make handoff` wrote the views of both levels (`handoff-1`). `make handoff-compare` (`handoff-compare-1`) fails as the pending list states (table in `runs/release_1_0_run6.rst`). Every miss stands in `signoff/pending` with its figure and cause. After the release, commit 3fc84b3 points the top's sign-off at the lane's final abstract, which the top's flow reads from its tree onward, in place of the placed lane's, whose obstructions stop 0.27 um short of the final lane's east edge; the release runs above read the placed lane's. A top sign-off run with that configuration on the release databases was started and ended with its machine before its verdict, so no run has yet judged it. On the next machine, with the release databases lost, the lane was built again from an empty build folder of main and signed off (`lane-rebuild-1`, `lane-signoff-13`: SIGNOFF PASS, setup +68.6 ps at SS, hold +8.3 ps at FF, IR 0.28%), and the lane rows of `runs/signoff.csv` come from that run.
+**Status: Release 1.0 at commit 7e37a3c. The lane is signed off. The top is not signed off: static IR drop, 2.11% against 2.0%, is its one open target.** `make -j3 signoff release` from a clean checkout of commit 7e37a3c (`runs/release_1_0_run6.rst`), whose design and flow files are those of 0d96f6e, gives SIGNOFF PASS on the lane under both bars (`lane-signoff-12`, `lane-release-6-signoff`: setup +68.3 ps at SS, hold +7.4 ps at FF, IR 0.28%) and takes the top to GDS (`top-release-6`: 33,836 cells, 5,043.3 um2, every route without violations). The top's run under the release bars (`top-release-6-signoff`) gives SIGNOFF FAIL with 29 checks passed and one failed, `ir`: 2.11% (14.77 mV) at the deskew register files, where the release bars fail a row that the pending list holds open. Setup at SS (+12.2 ps), hold at FF (+5.3 ps in both modes), every slew, the clock checks (worst register clock slew 49.5 ps, which the tree stage's leaf move of commit d173001 brought under 60 ps) and DRC and LVS pass. The IR row stands in `signoff/pending` after six attempts on the bump map, the register files' grids, the feed model and the M6 density along the north edge (`runs/top_ir_bumps.rst`; the fifth, `top-ir-trial-6` on the release top, reads 2.02% with feed points along the whole bump opening; the sixth did not route, below) and the rail fix of `top-route-5`. The top's run with `--record` (`top-signoff-10`) gives SIGNOFF OPEN with 28 checks passed and `ir` open, the figures of `runs/signoff.csv`. `make signoff` was stopped with the session while it wrote the top's hand-off views, so its own pass of the hand-off and the own checks is not recorded. The same targets were run by hand in the release work tree on its final databases and sign-off parasitics: every own check passes, each failing case failing as it should, with flat timing passing at SS, TT and FF in both modes (`own-checks-6`, `own-checks-7`), and `make handoff` wrote the views of both levels (`handoff-1`). `make handoff-compare` (`handoff-compare-1`) fails as the pending list states (table in `runs/release_1_0_run6.rst`). Every miss stands in `signoff/pending` with its figure and cause. After the release, commit 3fc84b3 points the top's sign-off at the lane's final abstract, which the top's flow reads from its tree onward, in place of the placed lane's, whose obstructions stop 0.27 um short of the final lane's east edge; the release runs above read the placed lane's. A top sign-off run with that configuration on the release databases was started and ended with its machine before its verdict, so no run has yet judged it. On the next machine, with the release databases lost, the lane was built again from an empty build folder of main and signed off (`lane-rebuild-1`, `lane-signoff-13`: SIGNOFF PASS, setup +68.6 ps at SS, hold +8.3 ps at FF, IR 0.28%), and the lane rows of `runs/signoff.csv` come from that run.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ The RTL is frozen from this point. No miss that the runs show calls for an RTL c
 
 `signoff/pending` lists every miss of a sign-off check and of the project's own scripts, with its figure and cause. In short:
 
-- Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; five attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of an earlier run. A sixth attempt, a second set of M6 straps over the top 40 um of the core, cut the drop at the register files by a quarter on the placed top in a power model (`top-ir-trial-7`), but the top's detailed route with it did not converge over a trace FIFO (`top-strip-1`), so it is off again. Closing it takes a bump of each rail within about 12 um of every register file, or denser M6 around the register files that keeps clear of the SRAMs that signal wires cross, and a rebuild of the top from its grid.
+- Top IR drop on VSS: 2.11% against 2.0% at the deskew register files (VDD 1.67%), each 2 mW on 102 um2 under one M7 strap of each rail, 33 um from the nearest VSS bump; five attempts on them (`runs/top_ir_bumps.rst`) and the rail fix of `top-route-5`, which removed the worse point of an earlier run. A sixth attempt after the release, a second set of M6 straps over the top 40 um of the core, cut the drop at the register files by a quarter on the placed top in a power model (`top-ir-trial-7`), but the top's detailed route with it did not converge over a trace FIFO (`top-strip-1`), so it is off again. Closing it takes a bump of each rail within about 12 um of every register file, or denser M6 around the register files that keeps clear of the SRAMs that signal wires cross, and a rebuild of the top from its grid.
 - The hand-off views cannot hold the earliest clock-to-output delay or the lockup latches at the chain heads, which `make handoff-compare` shows.
 - `make signoff`'s own pass of the hand-off views and the own checks did not end in the release run. Its targets were run by hand on the same databases instead.
 
