@@ -82,6 +82,20 @@ route-lane: cts-lane
 	  $(LANE_DIR)/6_1_cts.odb $(LANE_ROUTE) $(LANE_FLOW_SDC) -- \
 	  env $(LANE_ROUTE_ENV) $(RUN_OPENROAD) flow/scripts/route.tcl
 
+# Views of the routed lane before its ECO stage, for the top's tree and
+# route, so that those run beside the lane's ECO stage. The ECO stage adds
+# a few slew buffers, and the top's ECO stages, which rebalance its clock
+# branches and repair hold on extracted wires, read the final views.
+LANE_ROUTE_VIEW_DIR := $(LANE_DIR)/route
+
+route-views-lane: route-lane
+	for corner in SS FF; do \
+	  $(STAGE) $(LANE_ROUTE_VIEW_DIR)/lta_lane_$$corner.lib $(LANE_DIR)/logs/route_views_$$corner.log \
+	    $(LANE_DIR)/6_2_route.odb $(LANE_ABSTRACT) $(LANE_SDC) -- \
+	    env $(LANE_ENV) CORNER=$$corner VIEW_STAGE=6_2_route VIEW_DIR=$(LANE_ROUTE_VIEW_DIR) \
+	    $(RUN_OPENROAD) flow/scripts/abstract_lane.tcl || exit 1; \
+	done
+
 # Slews and hold once more on the extracted wires, then a route on the
 # global route's guides.
 LANE_ECO := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/eco.tcl flow/lta_lane/settings.tcl
@@ -155,10 +169,17 @@ TOP_ROUTE := $(COMMON) flow/scripts/reports.tcl flow/scripts/route.tcl flow/lta_
 TOP_FINISH := $(COMMON) flow/scripts/reports.tcl flow/scripts/finish.tcl flow/scripts/stream_out.sh flow/lta_top/settings.tcl
 LANE_VIEW_DIR ?= $(LANE_DIR)/final
 TOP_LANE_VIEWS := $(LANE_VIEW_DIR)/lta_lane.lef $(LANE_VIEW_DIR)/lta_lane_SS.lib $(LANE_VIEW_DIR)/lta_lane_FF.lib
-# The top's detailed routes take most of its flow (58 minutes for the
-# first route and two more in its ECO stage at 8 threads in top-release),
-# so its stages from the tree on run at 12 threads. The thread count is
-# part of each stage's command, since results repeat only at one count.
+# The top's tree and route read the views of the routed lane before its
+# ECO stage and run beside that stage (8 threads), at 7 threads. Its ECO
+# stages and finish read the final views and run at 12 threads, beside
+# the lane's sign-off. The thread count is part of each stage's command,
+# since results repeat only at one count.
+TOP_ROUTE_LANE_VIEWS := $(LANE_ROUTE_VIEW_DIR)/lta_lane.lef $(LANE_ROUTE_VIEW_DIR)/lta_lane_SS.lib \
+  $(LANE_ROUTE_VIEW_DIR)/lta_lane_FF.lib
+TOP_ROUTE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) THREADS=7 \
+  MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
+  BLOCK_LEFS=$(LANE_ROUTE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_ROUTE_VIEW_DIR)/lta_lane_SS.lib \
+  SDC=constraints/lta_top.flow.sdc
 TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) THREADS=12 \
   MACROS="fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64" \
   BLOCK_LEFS=$(LANE_VIEW_DIR)/lta_lane.lef BLOCK_LIBS=$(LANE_VIEW_DIR)/lta_lane_SS.lib \
@@ -166,15 +187,15 @@ TOP_LATE_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) THREADS=12 \
 
 .PHONY: cts-top route-top eco-top eco-vt-top finish-top check-clock-top
 
-cts-top: place-top views-lane
+cts-top: place-top route-views-lane
 	$(STAGE) $(TOP_DIR)/6_1_cts.odb $(TOP_DIR)/logs/6_1_cts.log \
-	  $(TOP_DIR)/5_place.odb $(TOP_CTS) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
-	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/cts_top.tcl
+	  $(TOP_DIR)/5_place.odb $(TOP_CTS) $(TOP_FLOW_SDC) $(TOP_ROUTE_LANE_VIEWS) -- \
+	  env $(TOP_ROUTE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/cts_top.tcl
 
 route-top: cts-top
 	$(STAGE) $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/logs/6_2_route.log \
-	  $(TOP_DIR)/6_1_cts.odb $(TOP_ROUTE) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
-	  env $(TOP_LATE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/route.tcl
+	  $(TOP_DIR)/6_1_cts.odb $(TOP_ROUTE) $(TOP_FLOW_SDC) $(TOP_ROUTE_LANE_VIEWS) -- \
+	  env $(TOP_ROUTE_ENV) CORNERS="SS FF" $(RUN_OPENROAD) flow/scripts/route.tcl
 
 # Clock tree limits of the top's own registers. The lanes' registers sit
 # behind their views, and flat timing counts them.
@@ -190,7 +211,7 @@ check-clock-top: cts-top
 # the same in both modes on the wires of that route.
 TOP_ECO := $(COMMON) flow/scripts/reports.tcl flow/scripts/clock_procs.tcl flow/scripts/eco.tcl flow/lta_top/settings.tcl
 
-eco-top: route-top
+eco-top: route-top views-lane
 	$(STAGE) $(TOP_DIR)/6_3_eco_clock.odb $(TOP_DIR)/logs/6_3_eco_clock.log \
 	  $(TOP_DIR)/6_2_route.odb $(TOP_ECO) $(TOP_FLOW_SDC) $(TOP_LANE_VIEWS) -- \
 	  env $(TOP_LATE_ENV) CORNERS="SS FF" ECO_MODE=clock $(RUN_OPENROAD) flow/scripts/eco.tcl

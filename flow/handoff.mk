@@ -5,7 +5,9 @@
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-SIGNOFF_DIR := $(FLOW_BUILD)/signoff
+# The netlists and parasitics that the sign-off command extracted, from
+# the runs of make's parasitics-LEVEL targets.
+SIGNOFF_DIR := $(FLOW_BUILD)/signoff-parasitics
 
 HANDOFF_LANE_ENV := LEVEL=lta_lane STAGE_DIR=$(LANE_DIR) MACROS=fakeregfile_64x64
 HANDOFF_TOP_ENV := LEVEL=lta_top STAGE_DIR=$(TOP_DIR) \

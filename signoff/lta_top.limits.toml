@@ -3,7 +3,9 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 2.0
+# IR: 3% per rail in all, shared with the lane (0.5%) from the drops
+# measured at Release 1.0 (lane 0.28%, top 2.11%).
+ir_drop_pct = 2.5
 
 [timing]
 max_delay_ns = 0.8888

@@ -1,19 +1,23 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The placed lane gives the top its first views; the routed lane, with
-# its clock trees and extracted wires, gives the hand-off views.
+# The placed lane gives the top its first views. The routed lane before
+# its ECO stage (6_2_route) gives the views that the top's tree and route
+# read, so that those run beside the lane's ECO stage; the final lane,
+# with its clock trees and extracted wires, gives the views that the
+# top's ECO stages, finish and sign-off read, and the hand-off views.
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_place"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $stage_dir}]
 file mkdir $view_dir
 
 # Block views leave out port drivers and derates
 set ::timing_view 1
-if {$view_stage eq "6_final"} {
+set routed [expr {$view_stage in {6_2_route 6_final}}]
+if {$routed} {
   set ::clock_tree_built 1
 }
 open_stage $view_stage
-if {$view_stage eq "6_final"} {
-  extract_wires views_$corner
+if {$routed} {
+  extract_wires ${view_stage}_views_$corner
 } else {
   estimate_parasitics -placement
 }

@@ -122,7 +122,9 @@ proc report_hold_cells {} {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    # Repair names each buffer holdN inside the module where it works
+    # (u_fmt/hold12), as the hold share check counts them.
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr count
     }
