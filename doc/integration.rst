@@ -123,7 +123,7 @@ The top's supply pins are its M7 straps, 0.544 um wide, 89 VDD and 90 VSS, all r
 
 The block is fed from package bumps, not from each strap. The package gives one bump of each rail per 2,500 um2. The bump map (``flow/scripts/bump_map.tcl``) is laid from the die outline: a checkerboard of 15 columns of 34.12 um and 6 rows of 36.18 um, VDD where the column and row indices sum to an even number and VSS elsewhere. Every outer row and column holds both rails, the first and last bump centres stand half a cell (17.06 um and 18.09 um) from the die edges, and each rail has 45 bumps, one per 2,469 um2, 1% denser than the package's figure because the cell counts are whole numbers. ``scripts/bump_sources.tcl`` writes the feed points into the top's sign-off configuration from the final grid, at three points 6 um apart on each M7 strap of a bump's rail that lies under the bump's 16 um opening, and it fails where a bump has no strap of its rail under it. In the abstract of ``handoff-1`` three straps of its rail lie under every bump, and ``top-signoff-10`` is fed at 405 points on each rail.
 
-Static IR drop may be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is split as 1.0% in the lane (7 mV at 0.7 V, from its M6 pins) and 2.0% at the top (14 mV, from the bumps to the lanes' pins). The SRAMs draw their stated power for IR (3 mW per 64x64, 2 mW per 32x46, 5 mW per 256x64 or 128x64), so the IR figures are estimates.
+Static IR drop may be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is shared as 0.5% in the lane (3.5 mV at 0.7 V, from its M6 pins) and 2.5% at the top (17.5 mV, from the bumps to the lanes' pins). These shares come from the drops that Release 1.0 measured, 0.28% in the lane and 2.11% at the top, in place of a first split of 1.0% and 2.0% that was set before either grid existed. A lane cell sees at most the sum of both levels' drops, and a top cell the top's alone. The SRAMs draw their stated power for IR (3 mW per 64x64, 2 mW per 32x46, 5 mW per 256x64 or 128x64), so the IR figures are estimates.
 
 .. list-table::
    :header-rows: 1

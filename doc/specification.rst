@@ -450,7 +450,17 @@ Layers, power grid and IR drop
 
 The lanes route on M1 to M6 and the top on M1 to M7. The lane's supply pins are M6 straps, onto which the top's M7 straps drop. Top signals that cross a lane use M7 only.
 
-Static IR drop must be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is split as 1.0% in the lane and 2.0% at the top (7 mV and 14 mV at 0.7 V). The lane's drop is taken from its M6 pins and the top's up to those pins. Macro power for IR is 3 mW per 64x64, 2 mW per 32x46 and 5 mW per 256x64 or 128x64, so 3 mW in each lane and 4 x 2 + 2 x 5 + 2 x 5 = 28 mW at the top (estimates).
+Static IR drop must be at most 3% per rail. The drops of the two levels add at a lane cell, so the limit is shared as 0.5% in the lane and 2.5% at the top (3.5 mV and 17.5 mV at 0.7 V). The lane's drop is taken from its M6 pins and the top's from the bumps up to those pins.
+
+The first split, 1.0% in the lane and 2.0% at the top, was set before either grid existed. Release 1.0 measured 0.28% in the lane (``lane-signoff-12``, with three more release runs and a rebuild within 0.001%) and 2.11% at the top, on VSS at the deskew register files (``top-signoff-10``), so the shares were set again from those drops with the same sum:
+
+- A lane cell sees the top's drop at its lane's M6 pins plus the lane's own, at most 2.5% + 0.5% = 3%. At Release 1.0 that sum was at most 2.11% + 0.28% = 2.39%, since no top node dropped more than the register files.
+- A top cell sees the top's drop alone, at most 2.5%.
+- The lane keeps 0.22% over its measured drop and the top 0.39%. The lane's grid has not changed since RTL freeze.
+
+The deskew register files remain the top's worst point (2 mW on 102 um2 each, 33 um from the nearest VSS bump).
+
+Macro power for IR is 3 mW per 64x64, 2 mW per 32x46 and 5 mW per 256x64 or 128x64, so 3 mW in each lane and 4 x 2 + 2 x 5 + 2 x 5 = 28 mW at the top (estimates).
 
 The top is fed from the package's bumps, not from every strap. The package gives one bump of each rail per 2,500 um2. The bumps form a checkerboard laid from the die outline, 15 columns of 34.12 um by 6 rows of 36.18 um, with VDD where the column and row indices sum to an even number, so that every outer row and column holds both rails half a cell from the die edge. A bump feeds the M7 straps of its rail under its 16 um opening. ``scripts/bump_sources.tcl`` writes these feed points into the top's sign-off configuration from the power grid.
 
@@ -504,6 +514,8 @@ Lane boundary
 ~~~~~~~~~~~~~
 
 Every core_clk pin on the lane's north edge is registered beside the pin on both sides, so a path across the boundary is register, wire, register. Of the 862.1 ps left after uncertainty, the lane keeps 312 ps for its register beside the pin, and the top gets 550 ps for its register, the wire to the pin and up to 100 ps of skew across the hierarchy. The lane's constraints state 550 ps input and output delays on these pins. Flat timing across the hierarchy is checked by the project's own script.
+
+Hold at the lane boundary is judged by flat timing, which reads both levels' netlists and parasitics. The lane's timing views hold only the latest clock-to-output of each arc, so a hold check at the top through a view reads a lane output later than it is, by up to 25.8 ps at SS on Release 1.0 (``handoff-compare-1``), against the top's hold margin of a few picoseconds. The top's sign-off therefore passes hold at the boundary on the views, and flat timing must pass as well.
 
 Crossings
 ~~~~~~~~~
