@@ -1,7 +1,7 @@
 Isaac-LTA design review
 =======================
 
-Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R17 from a second pass over the plan as fixed. A row stays planned until the run that covers it exists. The status names the result of that run at the last landing.
+Each row is a fault in the plan that was shown with a concrete failing case, worked through step by step against the requirements. The plan, now the specification, was changed to fix each one, and no requirement was eased. R1 to R11 come from the review of the first plan, and R12 to R17 from a second pass over the plan as fixed. C1 to C6 come from the review of the closure work. P1 to P5 come from the review of the plan for the releases after Release 1.0, and S1 records the change of the IR shares that Release 1.0's drops called for. A row stays planned until the run that covers it exists. The status names the result of that run at the last landing.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,21 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - The limit stays at 32,000. The planned size is corrected to 32,000 in the specification only.
      - the specification's levels table; the size check of the top's sign-off
      - table corrected; the size check reads 26,563 logic cells against at most 48,000, with 32,000 planned (top-signoff-2, and the same in top-signoff-10)
+   * - S1
+     - The 3% limit on static IR drop was split as 1.0% in the lane and 2.0% at the top before either grid existed. Release 1.0 measured 0.28% in the lane and 2.11% at the top, on VSS at the deskew register files, so the top failed its share while no lane cell saw more than 2.11% + 0.28% = 2.39%.
+     - medium
+     - The shares are set again from the measured drops as 0.5% in the lane and 2.5% at the top, with the same sum. The register files stay the top's worst point and a listed weakness, with the cure that the IR record names.
+     - the ``ir`` check of both levels' sign-off runs in Release 1.1
+     - planned
+   * - P1
+     - Release 1.0's run reached the top's verdicts after 7 h 40 min, and the hand-off views and own checks after it in series took about two hours more, so one ``make signoff`` ended near 9 h 50 min against an eight-hour build window, and Release 1.0's own tail was lost.
+     - high
+     - The own checks and the hand-off views start as soon as the databases and the sign-off parasitics that they read exist, beside the sign-off runs. Each level has one sign-off run, under the release bars. The top's tree and route run beside the lane's ECO stage on the views of the routed lane. The budget is six hours from an empty build folder, and a run cut off by a stop is resumed on the same build folder.
+     - Release 1.1's ``make signoff`` from a clean checkout, with its times against the budget
+     - planned
+   * - P4
+     - The lane's views hold only the latest clock-to-output, so the top's sign-off reads hold from a lane output up to 25.8 ps optimistic at SS against a top hold margin of +5.3 ps, and ``make handoff-compare`` fails again.
+     - medium
+     - Flat timing, which reads both netlists, is the gate for hold at the lane boundary. The views get early clock-to-output arcs if the timer reads them, and otherwise the comparison stays a listed miss with its figures.
+     - ``make flat-timing`` and ``make handoff-compare`` in Release 1.1's ``make signoff``
+     - planned
