@@ -7,18 +7,18 @@ too, which is optimistic. Question: will OpenSTA (``sta`` 3.1.0, and the
 timer inside OpenROAD 26Q2) read an early arc from a Liberty view, using
 it for min analysis and the late arc for max analysis?
 
-**Answer: yes, but only if the early timing group can be told apart from
-the late one.** A second ``timing()`` group with the same ``related_pin``
+Answer: yes, but only if the early timing group can be told apart from
+the late one. A second ``timing()`` group with the same ``related_pin``
 and ``timing_type`` and nothing else different is kept as a second arc,
 but it gets the *first* group's tables, so its own figures are lost
 without a warning. Add ``sdf_cond : "early";`` (or ``when`` or ``mode``)
 to the early group and both arcs keep their tables. The timer then has
 two parallel arcs: min analysis takes the earlier and max analysis the
 later. ``min_delay_flag`` is not read.
-``scripts/early_arcs.tcl`` adds such early groups to a view that
+``flow/scripts/early_arcs.tcl`` adds such early groups to a view that
 ``write_timing_model`` wrote. With it the views match their netlists on
 the earliest outputs within 0.7 ps, in the experiment and in a trial on
-this release's databases.
+Release 1.1's databases before routing.
 
 Everything below reruns with one command, ``scripts/early_arcs_experiment.sh``
 (5 s, prints ``EARLY ARCS EXPERIMENT PASSED``). The trial on the real
@@ -46,16 +46,16 @@ OpenROAD return the same results for every variant:
      - late
    * - ``ckq_late_early``: late, then early, same related_pin and type
      - late
-     - **late** (the early tables are lost)
+     - late (the early tables are lost)
    * - ``ckq_early_late``: the same two groups, early first
-     - **early**
+     - early
      - early
    * - ``ckq_flag_only``: one 60/70 ps arc with ``min_delay_flag : true``
-     - **early** (the flag is ignored)
+     - early (the flag is ignored)
      - early
    * - ``ckq_late_early_cond``: early group has ``sdf_cond : "early"``
      - late
-     - **early**
+     - early
    * - ``ckq_late_early_when``: early group has ``when : "1"``
      - late
      - early
@@ -113,7 +113,7 @@ Other candidates:
 - ``read_liberty -min/-max`` works, but it needs two files per corner,
   and every reader must be told which is which. The sign-off tool reads
   each macro view with a plain ``read_liberty``
-  (``/opt/signoff/signoff/sta.py``), so that route needs a change to the
+  , so that route needs a change to the
   tool.
 - ``when : "1"`` works, but it makes the early arc conditional. With
   ``sta_cond_default_arcs_enabled 0``, the late arc, which then is the
@@ -126,7 +126,7 @@ Other candidates:
 2. The script
 -------------
 
-``scripts/early_arcs.tcl`` defines ``add_early_arcs VIEW``. It is called
+``flow/scripts/early_arcs.tcl`` defines ``add_early_arcs VIEW``. It is called
 in the session that has just written ``VIEW``, so the design,
 constraints, parasitics and corner are the same. For each
 ``rising_edge``/``falling_edge`` group of an output pin, it sets each
@@ -180,12 +180,12 @@ do not change. When one late figure of the view is made 3 ps later, the
 script refuses the view and leaves it as it was (``EDITED VIEW REFUSED``).
 sta and OpenROAD write the same early arcs.
 
-3. Trial on this release's databases
+3. Trial on Release 1.1's databases
 ------------------------------------
 
 The final databases are still being built, so ``handoff-compare`` was not
-run. ``scripts/early_arcs_trial.sh`` copies the databases in
-``/var/cache/lta-build/rel11`` that exist: the lane after its clock tree
+run. ``scripts/early_arcs_trial.sh`` (run ``early-arcs-trial-1``) copies the
+databases of Release 1.1's build (commit ``cc7946b``) that existed then: the lane after its clock tree
 (``6_1_cts``) and the top after placement (``5_place``). It writes each
 view as ``handoff_views.tcl`` does, at SS, with placement parasitics
 written to a SPEF in place of sign-off's. It writes one view late only
@@ -227,7 +227,7 @@ group still fails in both views:
 check, which the view writes as a rising-edge arc. Early arcs do not
 touch it.
 
-**Would handoff-compare pass?** For output arrivals, yes: every output
+Would handoff-compare pass? For output arrivals, yes: every output
 group fails late only and passes with early arcs, within 0.7 ps against
 the 5 ps tolerance. This is expected to hold on the final databases: the
 script measures in the same session that writes the view, and it refuses
@@ -235,23 +235,17 @@ any view whose late figures it cannot reproduce. Not run: the final
 databases, sign-off's SPEF, and the TT and FF corners. The shift-mode
 chain-input setup failure remains whatever is done here.
 
-4. Not done, and what follows
------------------------------
+4. In the flow, and what follows
+-------------------------------
 
-The flow does not call the script yet, since the release's views are
-being written now. Wiring it in takes two lines after each
-``write_timing_model``:
+The hand-off views now get early arcs: ``flow/scripts/handoff_views.tcl``
+calls ``add_early_arcs`` on each view right after ``write_timing_model``,
+and the hand-off README says so. The views that the top's flow and
+sign-off read (``flow/scripts/abstract_lane.tcl``) are left as they are,
+so that the build of Release 1.1 is unchanged, and hold at the lane
+boundary rests on flat timing until the top is built again.
 
-- ``flow/scripts/handoff_views.tcl``, after it writes ``$partial``:
-  ``source scripts/early_arcs.tcl`` and ``add_early_arcs $partial``. The
-  arc checks that follow read the library held in memory, not the file,
-  so they do not change.
-- ``flow/scripts/abstract_lane.tcl``, after it writes the view. These
-  views feed the top's flow and the sign-off runs.
-- The hand-off README in ``flow/handoff.mk`` ("Each clock-to-output arc
-  holds the latest delay only") would need the new wording.
-
-Once the lane's views hold early arcs, the top's hold checks from lane
+Once the lane's flow views hold early arcs, the top's hold checks from lane
 outputs lose what the views hide now. That is up to 24.8 ps at SS in the
 trial, and 25.8 ps in the earlier comparison, against a hold margin of
 +5.3 ps at the top. Expect new hold violations at the top for its hold
@@ -268,11 +262,11 @@ handoff-compare all use it.
 Files
 -----
 
-- ``scripts/early_arcs.tcl``: ``add_early_arcs``.
+- ``flow/scripts/early_arcs.tcl``: ``add_early_arcs``.
 - ``scripts/early_arcs_experiment.sh``: sections 1 and 2, one command,
   logs in ``build/early_arcs/experiment``.
 - ``scripts/early_arcs_trial.sh``: section 3, on copies of a build's
-  databases (default ``/var/cache/lta-build/rel11``).
+  databases (default ``build``).
 - ``tests/cases/early_arcs/``: the ``ckq`` variants, ``ckq.lef`` (OpenROAD
   links only against LEF masters), ``reader.*``, the mini block
   (``mini_lane.v``, ``.sdc``, ``_wrapper.v``), ``write_view.tcl``,

@@ -5,7 +5,7 @@
 #     and hold through it, and each check must take the arc expected of
 #     its variant (late: 100/110 ps, early: 60/70 ps).
 #  2. The view of a small block, written by write_timing_model and then
-#     given early arcs by scripts/early_arcs.tcl, is compared with the
+#     given early arcs by flow/scripts/early_arcs.tcl, is compared with the
 #     block's netlist as handoff-compare does: the late-only view must
 #     fail on the earliest outputs and the merged view must pass. A view
 #     whose late figures the session cannot reproduce must be refused.

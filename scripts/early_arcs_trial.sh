@@ -9,7 +9,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-build=${1:-/var/cache/lta-build/rel11}
+build=${1:-build}
 lane_stage=${2:-6_1_cts}
 top_stage=${3:-5_place}
 out=$PWD/build/early_arcs/trial

@@ -68,6 +68,13 @@ set partial $view.partial
 file delete $view $partial
 write_timing_model -library_name $library -cell_name $level $partial
 
+# EARLY ARCS
+# write_timing_model keeps the latest clock-to-output alone, which a
+# reader's hold checks at the outputs would use as well. Each arc gets an
+# early timing group measured in this session.
+source [file join [file dirname [info script]] early_arcs.tcl]
+add_early_arcs $partial
+
 # ARCS
 set clock_ports {}
 foreach clock [all_clocks] {

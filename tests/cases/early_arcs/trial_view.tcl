@@ -1,6 +1,6 @@
 # A level's view as flow/scripts/handoff_views.tcl writes it, but from an
 # earlier database (STAGE in STAGE_DIR) with placement parasitics, then
-# the same view with early arcs (scripts/early_arcs.tcl); and the netlist
+# the same view with early arcs (flow/scripts/early_arcs.tcl); and the netlist
 # and SPEF that scripts/compare_views.tcl reads. Everything goes to OUT.
 # For trials before the final databases exist.
 set here [file dirname [file normalize [info script]]]
@@ -29,7 +29,7 @@ if {$mode eq "shift"} {
 
 set name ${level}_${mode}_$corner
 write_timing_model -library_name $name -cell_name $level $out/${name}_late.lib
-source $here/../../../scripts/early_arcs.tcl
+source $here/../../../flow/scripts/early_arcs.tcl
 file copy -force $out/${name}_late.lib $out/${name}_early.lib
 set start [clock seconds]
 add_early_arcs $out/${name}_early.lib

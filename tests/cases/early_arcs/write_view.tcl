@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 set out $::env(OUT)
 write_timing_model -library_name mini_lane_late -cell_name mini_lane $out/mini_lane_late.lib
-source [file join $here .. .. .. scripts early_arcs.tcl]
+source [file join $here .. .. .. flow scripts early_arcs.tcl]
 file copy -force $out/mini_lane_late.lib $out/mini_lane_early.lib
 add_early_arcs $out/mini_lane_early.lib
 

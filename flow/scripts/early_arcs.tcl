@@ -13,7 +13,7 @@
 # The latest delay and slew are measured the same way and must match the
 # view's own tables within late_tolerance, or the view is left as written
 # and the proc fails. Usage, right after write_timing_model:
-#   source scripts/early_arcs.tcl
+#   source flow/scripts/early_arcs.tcl (in the flow: handoff_views.tcl)
 #   add_early_arcs $view
 
 namespace eval early_arcs {
