@@ -114,7 +114,7 @@ Top-level ports (``lta_top``)
    * - ``trig_out``
      - out
      - ``core_clk``
-     - one-cycle pulse for each trigger
+     - high for ``trig_width`` + 1 cycles after each trigger (section Trigger output)
    * - ``arm_in``
      - in
      - ``core_clk``
@@ -432,6 +432,12 @@ Top registers
      - ``TIME_HI``
      - RO
      - bits 47:32 held at the last ``TIME_LO`` read (0 before the first)
+   * - 0x028
+     - ``TRIG_CTRL``
+     - RW
+     - [3:0] ``trig_width`` (0): ``trig_out`` stays high for ``trig_width`` + 1 cycles after a trigger
+
+``TRIG_CTRL`` exists from Release 1.2. Its bits 31:4 are reserved, and a write has no other effect.
 
 Deskew
 ------
@@ -513,7 +519,21 @@ Each state s (0 to 255) has two branches. Branch b of state s is entry s of tabl
 - While armed, in every cycle the flags of all eight lanes that arrived at the top are compared with both branches of the current state. Branch b matches when it is valid and, for some lane l in its lane mask, the flags of lane l and the filter mask share a set bit. Branch 0 wins when both match. The state moves to the next state of the matching branch in the next cycle, so a transition can happen in every cycle and no flag is lost.
 - A flag is at the top in the cycle that its word leaves the lane. ``trig_out`` is launched at most 7 ``core_clk`` edges later (the design takes 4).
 - Table accesses from APB while armed are refused with ``apb_pslverr``. ``SEQ_CTRL`` writes are accepted at any time. A disarm that meets a transition takes effect after it, so the transition and its trigger still happen.
-- Triggers in consecutive cycles keep ``trig_out`` high for as many cycles.
+
+Trigger output
+~~~~~~~~~~~~~~
+
+A trigger launches ``trig_out`` at one ``core_clk`` edge, its launch edge, with the latency given above. For each trigger, t is the cycle that follows its launch edge and w is its width, the value of ``TRIG_CTRL.trig_width`` in the cycle before the launch edge.
+
+- In a cycle n, ``trig_out`` is high if the latest trigger since the last core_clk reset with t <= n has n <= t + w, and low otherwise.
+- A lone trigger therefore gives a pulse in cycles t to t + w, and ``trig_out`` falls at the edge that ends cycle t + w. With w = 0 the pulse is one cycle long, and triggers in consecutive cycles keep ``trig_out`` high for as many cycles.
+- A trigger during a pulse starts the count again with its own width. The pulse can end earlier than the earlier count would have if the width was lowered between the two triggers.
+- A ``TRIG_CTRL`` write that loads the register at the launch edge or later applies from the next trigger, and a pulse keeps the width it started with. A write whose APB access has ended before the trigger's flag is at the top applies to that trigger, and one whose access starts after the launch edge does not.
+- Each trigger, at any width, writes exactly one trigger record, stamped with cycle t, and adds one to the count in ``SEQ_STATUS``.
+- A disarm (``SEQ_CTRL`` written 0 or a stop branch) or an arming (``SEQ_CTRL`` written 1 or ``arm_in``) does not shorten or restart a pulse. A stop branch with the trigger bit set launches its trigger like any other.
+- ``core_rst_n`` ends a pulse. ``trig_out`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls, the first edge of the domain's synchronous reset, and stays low until the first trigger after the release. ``TRIG_CTRL`` returns to 0. ``trace_rst_n`` and ``presetn`` alone do not touch ``trig_out`` or ``TRIG_CTRL``.
+- The top's core_clk column gates stay open while ``trig_out`` is high, so a closing gate never holds it high.
+- If ``core_clk`` stops during a pulse, ``trig_out`` keeps its level and the count goes on when the clock runs again.
 
 Trace records
 -------------
@@ -558,7 +578,7 @@ Trace records
    * - 4
      - trigger
      - 0
-     - cycle in which ``trig_out`` is high
+     - the cycle after the trigger's launch edge (section Trigger output)
      - [63:56] state that fired, [71:64] next state, [87:72] trigger count (bits 15:0)
    * - 5
      - errored block
@@ -601,7 +621,7 @@ Every crossing that holds state on both sides is reset when either side's raw re
      - lane N registers and counters, everything else
      - ``LANE_STATUS`` bit 0, lock lost, ``lane_event`` bit 6 low
    * - ``core_rst_n``
-     - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), trace FIFO, timestamp; the APB access in flight ends with ``apb_pslverr``
+     - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), ``trig_out`` and its count, trace FIFO, timestamp; the APB access in flight ends with ``apb_pslverr``
      - sequencer tables; the lanes lose lock soon after, because ``LANE_CTRL.enable`` resets to 0
      - ``SEQ_STATUS``, ``LANE_CTRL`` and counters read their reset values, timestamp restarts at 0
    * - ``trace_rst_n``
@@ -647,3 +667,17 @@ Requests that meet
      - both held if their holding registers are free, written in round-robin order
    * - trigger records in consecutive cycles
      - all written, in order, ahead of ordinary records
+   * - trigger while ``trig_out`` is high
+     - count starts again with the width sampled at the new launch edge, one record per trigger
+   * - disarm or stop branch while ``trig_out`` is high
+     - pulse runs to its end
+   * - arming (``SEQ_CTRL`` or ``arm_in``) while ``trig_out`` is high
+     - pulse runs to its end, a trigger after the arming starts the count again
+   * - ``SEQ_CTRL`` write
+     - ``TRIG_CTRL`` unchanged
+   * - ``TRIG_CTRL`` write that loads at a trigger's launch edge
+     - that trigger keeps the previous width, the new one applies from the next trigger
+   * - ``core_rst_n`` while ``trig_out`` is high
+     - ``trig_out`` low from the third ``core_clk`` edge after ``core_rst_n`` falls
+   * - column gates closing while ``trig_out`` is high
+     - does not occur, the gates stay open until the pulse has ended

@@ -210,11 +210,11 @@ A flag is at the top in the cycle that its word leaves the lane. The pipeline to
    * - 3
      - state register and table address, action register (trigger, stop)
    * - 4
-     - ``trig_out`` register, trigger record into its queue
+     - ``trig_out`` register and trigger pulse, trigger record into its queue
    * - 5 to 7
      - reserve
 
-The limit is 7 edges and the design uses 4. The reserve allows one more routing stage between the lanes and the sequencer if the 400 um from lane 7 cannot be covered in one cycle. The ``trig_out`` register is on the ungated core_clk branch, like the ``arm_in`` register, so that a closing top gate cannot hold ``trig_out`` high after a stop branch has disarmed the sequencer.
+The limit is 7 edges and the design uses 4. The reserve allows one more routing stage between the lanes and the sequencer if the 400 um from lane 7 cannot be covered in one cycle.
 
 The loop from table clock to table address must fit in one core_clk period. The table figures rest on the typical-only SRAM model and are estimates, derated by 10% as in sign-off.
 
@@ -235,6 +235,22 @@ The loop from table clock to table address must fit in one core_clk period. The 
      - 567.3
 
 The compare and select is an AND of each lane's flags with the filter mask, an OR over 12 bits and over 8 lanes under the lane mask, the priority of branch 0, and an 8-bit three-way select of the next state (branch 0, branch 1 or hold), which is about ten gate levels. The tables and the loop logic share one clock leaf and are placed facing each other at the west end (see Floorplan).
+
+Trigger output
+~~~~~~~~~~~~~~
+
+``trig_out`` stays high for ``trig_width`` + 1 core_clk cycles after each trigger, so that a neighbour that samples it at a quarter of core_clk's rate does not miss a pulse of one cycle (0.89 ns). ``trig_width`` is the 4-bit field of ``TRIG_CTRL``, a register of its own from Release 1.2. It is not a field of ``SEQ_CTRL``, because every ``SEQ_CTRL`` write arms or disarms the sequencer and rewrites ``start_state``. The rules seen at the port are in Isaac-LTA interface, section Trigger output.
+
+The action register (edge 3) feeds two registers at edge 4:
+
+- the trigger pulse, one cycle per trigger, which writes the trigger record and counts the trigger in ``SEQ_STATUS``
+- the ``trig_out`` port register, set by the action register or by a 4-bit down-counter that is still nonzero
+
+Each trigger loads the counter with ``trig_width``, so a trigger during a pulse starts the count again, and a new width applies from the next trigger. Only ``core_rst_n`` clears the counter. A disarm or an arming, whether from ``SEQ_CTRL``, ``arm_in`` or a stop branch, leaves it alone. The stretch adds no register stage, so ``trig_out`` still leaves at edge 4, and with ``trig_width`` at 0 the port register equals the trigger pulse in every cycle.
+
+The formatter takes the trigger pulse and not ``trig_out``. A stretched pulse would write ``trig_width`` + 1 trigger records per trigger, and with the trace FIFO near full it would count false drops.
+
+Both registers sit beside the sequencer on the column 8 leaf of the top gate, not on the ungated branch. The gate therefore must not close while a pulse runs. While the sequencer is armed the column enable is high. After the edge at which the sequencer disarms (a ``SEQ_CTRL`` write of 0 or a stop branch), the enable stays high for the 31 cycles of ``HOLD_CYCLES`` in the column gate enable of ``lta_top``, plus two edges for its registered armed state and the enable register itself, so the column leaf receives the 33 edges that follow the disarm edge. A transition taken in the cycle of the disarm still fires, and its trigger launches ``trig_out`` at the next edge. At ``trig_width`` = 15 the pulse lasts 16 cycles, so ``trig_out`` falls at the 17th edge after the disarm edge, 16 edges before the gate can close. A pulse that meets ``core_rst_n`` therefore finds the gate open, and both registers clear at the first edge of the synchronous reset.
 
 Record formatter
 ~~~~~~~~~~~~~~~~
@@ -347,11 +363,11 @@ Clock gating
 
 - Lane core root gate. An ICG at each lane's core_clk pin, closed when the lane is in electrical idle, its elastic buffer is empty and no configuration access is open.
 - Lane rx root gate. An ICG after ``lane_intake``, closed after 16 rx_clk cycles with ``rx_valid`` low and open while a configuration level is still crossing or the rx domain is in reset. The intake registers are ungated and deep enough to keep the words that arrive while the gate reopens.
-- Top column gates. Nine copies of the top root gate, one at each tap, all driven by one registered enable. A column gate drives only the top registers above its lane, or at the west end. The enable is high when any lane is active, the sequencer is armed, the formatter holds a record or an open gap, a configuration or table access is open, or an arm request is pending.
+- Top column gates. Nine copies of the top root gate, one at each tap, all driven by one registered enable. A column gate drives only the top registers above its lane, or at the west end. The enable is high when any lane is active, the sequencer is armed, the formatter holds a record or an open gap, a configuration or table access is open, or an arm request is pending, and for 31 cycles after the last of these.
 - Every root gate is forced open while its domain is in reset and for four cycles after release, because the synchronous resets need clock edges. A gate's closing condition comes only from ungated registers with stated reset values.
 - In shift mode ``test_mode`` opens all gates through their test enables.
 
-The ungated core_clk logic is the APB bridge's core side, the timestamp, the configuration registers behind their write-enable gates, the crossings' handshakes, the wake-up logic, and the ``arm_in`` and ``trig_out`` registers. The APB bridge drives the tables or a gated register only once the gate is open.
+The ungated core_clk logic is the APB bridge's core side, the timestamp, the configuration registers behind their write-enable gates, the crossings' handshakes, the wake-up logic and the ``arm_in`` register. The APB bridge drives the tables or a gated register only once the gate is open.
 
 Floorplan
 ---------
@@ -576,7 +592,7 @@ Idle is all lanes in electrical idle (``rx_valid`` low, data static, rx_clk runn
 In idle the following stay clocked:
 
 - in each lane, the rx_clk tree up to the rx root gate and the intake registers, and the core_clk branch up to the lane root gate
-- at the top, the core_clk trunk to the nine closed column gates and the ungated branch (timestamp, enable and wake-up logic, handshakes, ``arm_in`` and ``trig_out`` registers)
+- at the top, the core_clk trunk to the nine closed column gates and the ungated branch (timestamp, enable and wake-up logic, handshakes, ``arm_in`` register)
 - the trace_clk read side, whose output registers load only through their own enable gate, and the APB slave on pclk
 
 Configuration registers draw no clock power behind their write-enable gates. The figure is measured by the project's script from two bench workloads on the final netlist with parasitics.
@@ -664,6 +680,9 @@ The reference model (Python) works at the ports. It encodes lane streams for sti
      - planned
    * - trigger
      - flags 0, 1 and 2 cycles apart on one lane and across a pair, runs of a transition in each cycle, ``trig_out`` at edge 4 (limit 7), arming and disarming
+     - planned
+   * - trigger width
+     - ``trig_width`` 0, 1 and 15, a trigger during a pulse, a ``TRIG_CTRL`` write during a pulse, a disarm, a stop branch, an arming and ``core_rst_n`` during a pulse, one trigger record per trigger at width 15 with the trace FIFO near full
      - planned
    * - overload
      - sustained overload with triggers inside it, one overflow record per gap written at 96 or fewer, drop counts against the model, ``trace_ready`` held low
