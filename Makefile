@@ -10,11 +10,14 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := lta_lane lta_top
 
-.PHONY: help ci bench bench-f12 model-cases check-function picture
+.PHONY: help ci bench bench-f12 bench-counters bench-units mutant-tests model-cases check-function picture
 
 help:
 	@echo "make ci            checks that run on every landing"
 	@echo "make bench         testbench on the RTL in Verilator"
+	@echo "make bench-counters  long counter runs of the bench (FILTER_HITS, DROP_COUNT), 5 minutes"
+	@echo "make bench-units   module benches of the round robin and the timestamp"
+	@echo "make mutant-tests  each of those tests against its sign-off survivor, on copies of the RTL"
 	@echo "make model-cases   regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from RTL to GDS, then the sign-off runs"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
@@ -25,6 +28,17 @@ bench:
 
 bench-f12:
 	tb/run_filters12.sh
+
+# Runs too long for the bench's 40 s (runs/mutant_survivors.rst), and module benches.
+bench-counters:
+	tb/run_counters.sh
+
+bench-units:
+	tb/run_units.sh
+
+# MUTANT=m101 (python3 tb/mutants.py list) runs one mutant's test alone.
+mutant-tests:
+	tb/run_mutant_tests.sh $(MUTANT)
 
 model-cases:
 	python3 model/gen_cases.py

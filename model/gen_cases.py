@@ -127,7 +127,7 @@ class LaneBuilder:
         words = [self.word(segment, classes.get(j)) for j in range(self.pwords)]
         self.stream.block("data", words, segment=segment)
         self.written += 1
-        return len(self.stream.blocks()) - 1
+        return self.stream.block_count - 1
 
     def ordered_set(self, segment, type_byte, sequence=0):
         first = type_byte | ((0x10 | self.lane) << 8) | ((sequence & 0xFFFF) << 16)

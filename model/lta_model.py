@@ -102,20 +102,31 @@ MASK39 = (1 << 39) - 1
 MASK58 = (1 << 58) - 1
 
 
+SCRAMBLE_SPAN = 39 * 1024
+
+
 def scramble_bits(data, nbits, state):
     """Scramble nbits of data (bit 0 first); state holds s(n-58)..s(n-1) in bits 0..57."""
+    # 39-bit steps inside spans of 1,024 steps, so that no step shifts the whole stream (linear time).
     out = 0
-    position = 0
+    base = 0
     history = state
-    while position < nbits:
-        chunk = min(39, nbits - position)
-        mask = (1 << chunk) - 1
-        piece = (data >> position) & mask
-        piece ^= (history >> 19) & mask
-        piece ^= history & mask
-        out |= piece << position
-        history = ((history >> chunk) | (piece << (58 - chunk))) & MASK58
-        position += chunk
+    while base < nbits:
+        span_bits = min(SCRAMBLE_SPAN, nbits - base)
+        span = (data >> base) & ((1 << span_bits) - 1)
+        span_out = 0
+        position = 0
+        while position < span_bits:
+            chunk = min(39, span_bits - position)
+            mask = (1 << chunk) - 1
+            piece = (span >> position) & mask
+            piece ^= (history >> 19) & mask
+            piece ^= history & mask
+            span_out |= piece << position
+            history = ((history >> chunk) | (piece << (58 - chunk))) & MASK58
+            position += chunk
+        out |= span_out << base
+        base += span_bits
     return out, history
 
 
@@ -168,10 +179,12 @@ class LaneStream:
         self.items = []          # ("block", Block) or ("gap", cycles)
         self.bubbles = {}        # valid-word index -> rx_valid low cycles before it
         self.seed = (seed & MASK58) or 1
+        self.block_count = 0
 
     def block(self, kind, words, header=None, segment=0):
         assert len(words) == PAYLOAD_WORDS[self.encoding]
         self.items.append(("block", Block(kind, list(words), header, segment)))
+        self.block_count += 1
 
     def gap(self, cycles):
         self.items.append(("gap", cycles))
@@ -201,11 +214,11 @@ def encode(stream):
     payload_bits = 32 * pwords
     blocks = stream.blocks()
 
-    plain = 0
-    for index, blk in enumerate(blocks):
-        for j, word in enumerate(blk.words):
-            plain |= (word & MASK32) << (32 * (index * pwords + j))
+    # words packed bit 0 first, through bytes so that the time stays linear in the stream's length
+    plain = int.from_bytes(b"".join((word & MASK32).to_bytes(4, "little") for blk in blocks for word in blk.words),
+                           "little")
     scrambled, _ = scramble_bits(plain, len(blocks) * payload_bits, stream.seed)
+    scrambled_bytes = scrambled.to_bytes(len(blocks) * payload_bits // 8, "little")
 
     bits = [(0x2B5 >> (i % 10)) & 1 for i in range(stream.offset_bits)]
     block_start_bit = []
@@ -218,7 +231,7 @@ def encode(stream):
             continue
         block_start_bit.append(len(bits))
         bits.extend(header_bits(encoding, item))
-        chunk = (scrambled >> (index * payload_bits)) & ((1 << payload_bits) - 1)
+        chunk = int.from_bytes(scrambled_bytes[index * payload_bits // 8:(index + 1) * payload_bits // 8], "little")
         bits.extend((chunk >> i) & 1 for i in range(payload_bits))
         index += 1
     while len(bits) % 32:
@@ -311,16 +324,19 @@ def decode(stream, encoded, configs):
         return encoded.bit_cycle[position // 32]
 
     # descrambled payload at the true alignment
-    scrambled = 0
+    payloads = []
     for index, start in enumerate(encoded.block_start_bit):
         value = 0
         for i in range(32 * pwords):
             value |= bits[start + hbits + i] << i
-        scrambled |= value << (index * 32 * pwords)
+        payloads.append(value.to_bytes(4 * pwords, "little"))
+    scrambled = int.from_bytes(b"".join(payloads), "little")
     plain = descramble_bits(scrambled, len(blocks) * 32 * pwords, stream.seed)
+    plain_bytes = plain.to_bytes(len(blocks) * 4 * pwords, "little")
 
     def payload_word(block_index, j):
-        return (plain >> (32 * (block_index * pwords + j))) & MASK32
+        offset = 4 * (block_index * pwords + j)
+        return int.from_bytes(plain_bytes[offset:offset + 4], "little")
 
     # electrical idle: (bit position, entry cycle, exit cycle)
     idles = []

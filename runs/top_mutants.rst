@@ -112,3 +112,9 @@ Other findings of the same work:
   for this change.
 - The mutants check reads ``tb/`` and ``tests/cases`` while it runs, so
   an edit to either during a run makes its score meaningless.
+
+Tests that kill survivors 14, 22, 101, 106, 107, 109 and 110 outside the
+bench's 40 s (a long counter run of the bench and two module benches)
+are in the run record Mutant survivors (``runs/mutant_survivors.rst``).
+The mutants check runs only the bench's own runs, so its score is
+unchanged by them.

@@ -77,6 +77,7 @@ module lta_tb;
   int checks = 0;
   int min_checks = 1;
   string test_name = "";
+  string cases_dir = "tests/cases/";   // +cases=DIR/ for command and stim files kept elsewhere (make bench-counters)
 
   function automatic void fail(string message);
     errors++;
@@ -1443,7 +1444,7 @@ module lta_tb;
       end
       "stim": begin
         void'($sscanf(line, "stim %s", text));
-        $readmemh({"tests/cases/", text}, stim);
+        $readmemh({cases_dir, text}, stim);
       end
       "shift": begin
         void'($sscanf(line, "shift %d %d %f", a, b, x));
@@ -1515,6 +1516,16 @@ module lta_tb;
         check(longint'(data) >= b && longint'(data) <= c,
               $sformatf("read %04h = %0d, expected %0d to %0d", a, data, b, c));
         $display("read %04h = %0d, expected %0d to %0d", a, data, b, c);
+      end
+      "rdiff": begin
+        // Two counters that no longer change: the first must exceed the second by exactly the given amount.
+        logic [31:0] other;
+        void'($sscanf(line, "rdiff %h %h %d", a, b, c));
+        apb_read(16'(a), data, 1'b0);
+        apb_read(16'(b), other, 1'b0);
+        check(data - other == 32'(c), $sformatf("read %04h = %0d and %04h = %0d, difference %0d, expected %0d",
+                                                a, data, b, other, data - other, c));
+        $display("read %04h = %0d and %04h = %0d, difference %0d, expected %0d", a, data, b, other, data - other, c);
       end
       "rsame": begin
         void'($sscanf(line, "rsame %h %d", a, b));
@@ -1753,7 +1764,8 @@ module lta_tb;
     verbose = $test$plusargs("verbose");
     dump_records = $test$plusargs("dump_records");
     if ($value$plusargs("period_ns=%f", period_ns)) $display("period_ns %.4f given, core_clk runs at %.4f ns", period_ns, real'(CORE_FS) / 1.0e6);
-    path = {"tests/cases/", test_name, ".cmd"};
+    void'($value$plusargs("cases=%s", cases_dir));
+    path = {cases_dir, test_name, ".cmd"};
     command_file = $fopen(path, "r");
     if (command_file == 0) begin
       $display("cannot open %s", path);
