@@ -35,7 +35,9 @@ handoff: handoff-lane handoff-top
 	  "The timing views hold no port drivers and no derates. Each" \
 	  "clock-to-output arc has a second timing group with the earliest" \
 	  "delay, marked sdf_cond \"early\", which OpenSTA takes for hold" \
-	  "checks while setup takes the latest. The shift views are written with" \
+	  "checks while setup takes the latest. The top's shift views hold the" \
+	  "latest delay only, which a reader's hold checks then use as well." \
+	  "The shift views are written with" \
 	  "test_mode free of case analysis, so that the kit's clock gates pass" \
 	  "the rising edge of scan_clk, and every arc in them counts from a" \
 	  "port that carries scan_clk. The top's views read the lane's view of" \

@@ -1,9 +1,9 @@
 include = "signoff/lta_top.limits.toml"
 design = "designs/lta_top.json"
 
-# The routed lane's abstract and timing views, which the top's flow reads
-# from its tree onward; the early run before routing takes the placed
-# lane's (-D lane_views=build/lta_lane).
+# The routed lane's timing views, which the top's flow reads from its
+# tree onward; the early run before routing takes the placed lane's
+# (-D lane_views=build/lta_lane).
 [vars]
 lane_views = "build/lta_lane/final"
 
@@ -90,7 +90,12 @@ output_ns = [0.0, 3.0]
 # MACROS
 [[macro]]
 name = "lta_lane"
-lef = "$lane_views/lta_lane.lef"
+# The abstract that the top's layout was made with. The top's database
+# keeps the lane master of its floorplan, which reads the placed lane's
+# abstract, and a later read_lef does not replace it. The routed lane's
+# abstract reaches 0.27 um further east, and the merged GDS is judged by
+# drc and lvs.
+lef = "build/lta_lane/lta_lane.lef"
 gds = "build/lta_lane/6_final.gds"
 lib = { slow = "$lane_views/lta_lane_SS.lib", typical = "$lane_views/lta_lane_TT.lib", fast = "$lane_views/lta_lane_FF.lib" }
 
