@@ -172,16 +172,34 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - medium
      - The shares are set again from the measured drops as 0.5% in the lane and 2.5% at the top, with the same sum. The register files stay the top's worst point and a listed weakness, with the cure that the IR record names.
      - the ``ir`` check of both levels' sign-off runs in Release 1.1
-     - planned
+     - passes: lane 0.283% on VDD and 0.247% on VSS against 0.5% (lane-release-7-signoff), top 1.67% and 2.11% against 2.5% (top-release-7-signoff); a lane cell sees at most 2.39%
    * - P1
      - Release 1.0's run reached the top's verdicts after 7 h 40 min, and the hand-off views and own checks after it in series took about two hours more, so one ``make signoff`` ended near 9 h 50 min against an eight-hour build window, and Release 1.0's own tail was lost.
      - high
      - The own checks and the hand-off views start as soon as the databases and the sign-off parasitics that they read exist, beside the sign-off runs. Each level has one sign-off run, under the release bars. The top's tree and route run beside the lane's ECO stage on the views of the routed lane. The budget is six hours from an empty build folder, and a run cut off by a stop is resumed on the same build folder.
      - Release 1.1's ``make signoff`` from a clean checkout, with its times against the budget
-     - planned
+     - done: make signoff of cc7946b from an empty build folder took 4 h 12 min against the 6 h budget, with the 24 own checks and the hand-off views beside the sign-off runs (runs/release_1_1.rst); its top run failed two configuration items, which 7f280b7 mends, and a second run of that commit from an empty folder was started
    * - P4
      - The lane's views hold only the latest clock-to-output, so the top's sign-off reads hold from a lane output up to 25.8 ps optimistic at SS against a top hold margin of +5.3 ps, and ``make handoff-compare`` fails again.
      - medium
      - Flat timing, which reads both netlists, is the gate for hold at the lane boundary. The views get early clock-to-output arcs if the timer reads them, and otherwise the comparison stays a listed miss with its figures.
      - ``make flat-timing`` and ``make handoff-compare`` in Release 1.1's ``make signoff``
+     - flat timing passes hold at SS, TT and FF in both modes (own-checks-8, worst +4.3 ps at FF); the timer reads early arcs marked sdf_cond (runs/early_arcs.rst), the hand-off views carry them, and their functional views pass handoff-compare-3; the shift views still fail on the chain-head latches, and the top's shift views are late only (pending list, handoff_compare)
+   * - P2
+     - The formatter writes a trigger record in every cycle its trigger pulse is high. Stretching that register to ``trig_width`` + 1 cycles writes four records for one trigger at width 3, and with the trace FIFO at 126 entries counts two as lost, adds a false overflow record and loses the next real trigger.
+     - medium
+     - A port register of its own for the stretched ``trig_out``; the one-cycle pulse keeps feeding the formatter and the trigger count.
+     - bench run ``trigger_width`` on the patched tree (one trigger at width 3 with the FIFO two entries from full: one trigger record, no drop, no overflow record), and its fault ``formatter_stretched`` (runs/trigger_width_bench.rst)
+     - passes on the patched RTL; the fault fails the run
+   * - P3
+     - Every ``SEQ_CTRL`` write arms or disarms and rewrites ``start_state``, so a width set in that register would disarm a capture armed by ``arm_in``, or re-arm one that a stop branch ended.
+     - medium
+     - ``trig_width`` in ``TRIG_CTRL`` at 0x028, a register with no action bits, effective from the next trigger, with meeting rules for a width write beside a trigger.
+     - bench run ``trigger_width`` (reset value, read-back, a ``SEQ_CTRL`` write leaves it alone, writes swept across the launch edge)
+     - passes on the patched RTL
+   * - P5
+     - The ECO as first planned had no repair on extracted wires. The width register sits on the ungated branch and the counter on a gated column leaf, about 20 to 30 ps of OCV apart at FF against +4 ps of hold margin. ``[frozen]`` placement also counts the removed read-back cone cells and their repair buffers.
+     - medium
+     - A repair round on sign-off's parasitics (design rules, setup and hold at SS and FF, hold in shift) with only new and resized cells free, and the removed cone cells and buffers under ``except`` with reasons.
+     - the ECO stage and its sign-off configuration
      - planned
