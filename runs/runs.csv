@@ -136,3 +136,14 @@ top-ir-trial-7,2026-12-23,lta_top,IR on the placed top,,,,,,,,"second M6 straps 
 lane-rebuild-1,2026-12-23,lta_lane,final,,,,,0,3568.2,23140,"make place-top views-lane from an empty build folder of main (lane files equal to Release 1.0's), on a new machine after the release databases were lost: route and ECO route 0 violations; 7 cells fewer than lane-release-6 and equal in count to lane-release-5"
 lane-signoff-13,2026-12-23,lta_lane,sign-off,0.0686,0,0.0083,,0,3568.2,23140,"make signoff-lta_lane SIGNOFF_ARGS=--record on lane-rebuild-1: SIGNOFF PASS (28 passed); setup +0.068641 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW; runs/signoff.csv lane rows from this run"
 top-strip-1,2026-12-23,lta_top,detailed route (not converged),,,,,27 to 142,,33392,"the top from its floorplan with the north strip (a9c4fbb, 0.288 um M6 over the top 40 um) on lane-rebuild-1's views, tree and route at 12 threads: placement equal to the release grid's cell for cell; detailed route swung between 27 and 142 violations through 27 iterations (ended by hand at 08:09 at 108, no database written), all shorts and spacing on M6 (a few M4, V4) over u_formatter/u_ram_high at x 359-368 um, y 187-198 um; make stopped at 07:57 before the ECO stage; the strip is off again; runs/top_ir_bumps.rst"
+lane-release-7,2026-12-23,lta_lane,final,,,,0,0,3568.9,23147,"Release 1.1: make -j4 signoff of cc7946b from an empty build folder; route 46 min and ECO stage with its route 41 min at 8 threads, 0 violations; equal to lane-release-6 cell for cell; final 1 h 32 min after the start"
+lane-release-7-signoff,2026-12-23,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --release on lane-release-7 inside make signoff: SIGNOFF PASS (29 passed); hold func FF +0.008275, shift FF +0.007423; IR VDD 0.283% VSS 0.247% against 0.5%; 6.90 mW; record within 2% of lane-signoff-13"
+top-release-7,2026-12-23,lta_top,final,,,,0,0,5049.9,33885,"Release 1.1: tree and route at 7 threads on the routed lane's views beside the lane's ECO stage, ECO stages at 12 threads on the final views (shift route 28 min, fix route 34 min), every route 0 violations; flow report hold cells 1,466, 2.96%; final 2 h 56 min after the start"
+top-release-7-signoff,2026-12-23,lta_top,sign-off,0.0138,0,0.0041,,0,5049.9,33885,"signoff run --release on top-release-7 inside make signoff: SIGNOFF FAIL (28 passed; failed: macros, the configuration named the routed lane's abstract while the layout holds the placed lane's; ir, the pending row lta_top:ir with nothing failing under it); IR VDD 1.67% VSS 2.11% against 2.5%; clock slew 33.4 ps; 142.8 mW; DRC and LVS clean; record within 2%"
+own-checks-8,2026-12-23,both,own checks,0.0138,,0.0043,,,,,"make own-checks inside make signoff on lane-release-7 and top-release-7 with parasitics-lta_lane and parasitics-lta_top: 24 of 24 pass; flat skew 46.4 ps and insertion 589.7 ps at SS; hold shares 4.49% and 2.96%; idle ratios 0.1344 and 0.1490"
+handoff-2,2026-12-23,both,hand-off views,,,,,,,,"make handoff inside make signoff on lane-release-7 and top-release-7: every view written, late clock-to-output only"
+handoff-compare-2,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-2: fails as listed; earliest outputs later in the views by up to 25.8 ps (lane_tag[8]), 61.6 ps (trace_valid) and 107.3 ps (apb_pready, func SS), 117.5 ps (apb_pready, shift SS); chain-head latches about 4.98 ns late"
+handoff-3,2026-12-23,both,hand-off views,,,,,,,,"make handoff with early clock-to-output arcs on the databases of Release 1.1, in a folder of its own: lane views and top func views written with early arcs; the top's shift views refused by add_early_arcs (late figure at scan_out[0] 8.4 ps off the view's)"
+handoff-compare-3,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-3: functional views of both levels pass at SS, TT and FF; lane shift views fail on the chain inputs only; top shift views missing"
+lane-input-gap-1,2026-12-23,both,timing trace,,,,,,,,"lane 7 cfg_wdata[19] at SS on Release 1.1: flat +52.2 ps against +101.2 ps through the view; 33.2 ps from the 185 ps slew at the pin, 15.5 ps from the lane's 5% derates; runs/lane_input_gap.rst"
+early-arcs-trial-1,2026-12-23,both,timing trace,,,,,,,,"early clock-to-output arcs on copies of Release 1.1's lane tree and top placement databases: all output groups match their netlists within 0.7 ps; runs/early_arcs.rst"
