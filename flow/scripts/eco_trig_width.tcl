@@ -546,6 +546,25 @@ if {$eco_step eq "func"} {
   # RECONNECTION
   # Each changed endpoint reads its new cone. The port keeps its output
   # buffer, whose input moves to the new port register's logic.
+  # The register behind a net, through buffers and inverters.
+  proc register_behind {net} {
+    for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+      lassign [driver_of $net] kind driver
+      if {$kind ne "cell"} break
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDFH* $master_name]} {
+        return $inst
+      }
+      if {![regexp {^(BUF|INV|HB)} $master_name]} break
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # A new port register takes the place of the register that drove the
+  # port before, next to its pin.
+  set port_places [dict create]
   set released {}
   foreach name $changed {
     set source [eco_net [dict get $new_endpoints $name]]
@@ -553,6 +572,11 @@ if {$eco_step eq "func"} {
       set bterm [$block findBTerm [string range $name 5 end]]
       set port_net [$bterm getNet]
       lassign [driver_of $port_net] kind driver
+      set previous [register_behind $port_net]
+      set present [register_behind $source]
+      if {$previous ne "" && $present ne "" && [dict exists $new_flops [$present getName]]} {
+        dict set port_places $present [list [$previous getLocation] [$previous getOrient]]
+      }
       if {$kind eq "cell" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set iterm [[$driver getInst] findITerm A]
       } else {
@@ -676,6 +700,13 @@ if {$eco_step eq "func"} {
   }
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_cells {
+      if {[dict exists $port_places $inst]} {
+        lassign [dict get $port_places $inst] location orient
+        $inst setLocation {*}$location
+        $inst setOrient $orient
+        $inst setPlacementStatus PLACED
+        continue
+      }
       set middle [connected_middle $inst]
       if {$middle eq {}} continue
       $inst setLocation {*}$middle
@@ -725,13 +756,48 @@ if {$eco_step eq "func"} {
 }
 
 # REPAIR
-# Every cell that was on the database at the session's start is left
-# untouched, so repair sizes and buffers only the new logic.
-proc lock_old_cells {state} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $inst setDoNotTouch $state
+# Repair may change only the new cells, the nets that reach them and the
+# cells on those nets. Every other cell and net of Release 1.1 is set
+# dont_touch. Old cells themselves cannot all be dont_touch, because the
+# resizer then stops at the first buffer in front of such a load
+# (RSZ-3006) instead of passing over it.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(START_ODB)
+set start_block [[$start_db getChip] getBlock]
+proc protect_unchanged {state} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[$::start_block findInst [$inst getName]] ne "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
     }
+  }
+  set protected 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched $net]} {
+      $net setDoNotTouch $state
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$::start_block findInst [$inst getName]] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set free 0
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $touched [$iterm getNet]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $inst setDoNotTouch $state
+      incr protected
+    }
+  }
+  if {$state} {
+    puts "ECO repair: [dict size $touched] nets free, $protected cells dont_touch"
   }
 }
 if {$eco_step eq "func"} {
@@ -753,27 +819,40 @@ if {$eco_step eq "func"} {
 }
 report_port_register edited
 
-lock_old_cells 1
+protect_unchanged 1
+# Pin swaps, clones and buffer removal would rewire dont_touch nets, which
+# odb refuses (ODB-0372) and which ends the session, so repair sizes and
+# buffers only. A repair that still stops is reported, and the timing
+# reports after it show what is left.
+proc repair_step {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    puts "ECO repair step stopped: [lindex $args 0]: $message"
+  }
+}
 if {$eco_step eq "func"} {
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-  repair_design -slew_margin $eco_slew_margin -max_utilization 80
+  repair_step repair_design -slew_margin $eco_slew_margin -max_utilization 80
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
   set si_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
   set_false_path -setup -to $si_pins
-  repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin -max_utilization 80
+  repair_step repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -setup_margin $eco_setup_margin -max_utilization 80
   set lanes [get_cells -filter "ref_name == lta_lane" *]
   set_timing_derate -early -cell_delay 0.90 $lanes
-  repair_hold -hold_margin $eco_hold_margin -max_utilization 80
+  repair_step repair_hold -hold_margin $eco_hold_margin -max_utilization 80
 } else {
-  repair_hold -hold_margin $eco_shift_hold_margin -max_utilization 80
+  repair_step repair_hold -hold_margin $eco_shift_hold_margin -max_utilization 80
 }
-lock_old_cells 0
+protect_unchanged 0
 
 # PLACEMENT
-# Cells of the session's start are locked, so only new cells move.
+# Cells of the session's start with their own master are locked, so
+# only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -859,9 +938,6 @@ foreach net [$block getNets] {
 
 # COUNTS
 # Against Release 1.1's final database, fill and taps aside.
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(START_ODB)
-set start_block [[$start_db getChip] getBlock]
 proc is_physical {master_name} {
   return [regexp {^(FILLER|TAPCELL|DECAP)} $master_name]
 }
