@@ -12,7 +12,7 @@ eco-tree:
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	git archive HEAD | tar -x -C $(ECO_TREE)
-	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH) \
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH) \
 	  || { echo "FAIL eco-tree: $(ECO_PATCH) does not apply to HEAD"; exit 1; }
 
 # The list is taken inside the patched tree, as synth-top takes it in the
