@@ -897,28 +897,74 @@ if {!$routed} {
 global_route -end_incremental -congestion_report_file $eco_dir/reports/6_final_congestion.rpt
 
 # DETAILED ROUTE
-# A stop on pins without access (DRT-1231) on nets that kept their wires
-# is cured by routing those nets afresh as well, once.
+# The detailed router routes again every net that has guides, wires or
+# not, and the incremental global route leaves guides on all of them: a
+# first run on the final top took 28 minutes for 90% of its first pass,
+# with the violation counts of a full route. Only the nets to route keep
+# their guides here, so every other net keeps its wires as they are.
+# That first run also stopped on a pin without access (DRT-1231,
+# u_formatter/hold_record[390]/SE, on an untouched net beside new
+# cells), so the nets of every cell within a few rows of a new cell are
+# routed again as well.
 set file [open $nets_file]
 set func_nets [read $file]
 close $file
-set failed [catch {
-  detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
-} message]
-if {$failed} {
-  puts "ECO detailed route stopped: $message"
-  if {![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[string first [$net getName] $message] >= 0} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set margin [expr {int(1.08 * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[$start_block findInst [$inst getName]] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {[$start_block findInst [$inst getName]] ne "NULL"} continue
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $margin}]
+  set x_high [expr {[$box xMax] + $margin}]
+  set y_low [expr {[$box yMin] - $margin}]
+  set y_high [expr {[$box yMax] + $margin}]
+  for {set x [expr {$x_low / $bin - 1}]} {$x <= $x_high / $bin} {incr x} {
+    for {set y [expr {$y_low / $bin - 1}]} {$y <= $y_high / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high &&
+            [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
+          dict set neighbours $other 1
+        }
+      }
     }
   }
-  detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
+set to_route [dict create]
+foreach name [concat $func_nets $rerouted] {
+  dict set to_route $name 1
+}
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[dict exists $to_route [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set to_route [$net getName] 1
+    lappend rerouted [$net getName]
+  }
+}
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {![dict exists $to_route [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "ECO detailed route: [dict size $to_route] nets with guides ([dict size $neighbours] cells beside new ones), $kept nets keep their wires"
+detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "some nets are left unrouted"
 }
