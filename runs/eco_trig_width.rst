@@ -174,12 +174,28 @@ nets keep their wires::
 
     ECO detailed route: 6112 nets with guides (3097 cells beside new ones), 28606 nets keep their wires
 
-The detailed route of this second shift session was still in its first
-pass when this record was written, with the violation counts of a full
-route once more (7,474 at 60% of the first pass after 17 minutes), so
-keeping the wires did not keep the router from working over the whole
-top. No ``6_final.odb`` or GDS of the ECO exists yet, and the counts of
-cells and nets below come from the functional session.
+The detailed route of this second shift session worked over the whole
+top once more, with the violation counts of a full route (10,439 at 80%
+of its first pass after 24.5 minutes), so keeping the wires did not keep
+the router to the changed nets. At that point the kernel's out-of-memory
+killer ended it at 20.6 GB, beside the release build::
+
+    Out of memory: Killed process 23696 (openroad.bin) total-vm:21126680kB, anon-rss:20661020kB
+
+No ``6_final.odb`` or GDS of the ECO exists, and the counts of cells and
+nets below come from the functional session. At 3 threads a whole-top
+route takes about 90 minutes (Release 1.1's took 41 minutes at 7
+threads), which did not fit in the time left.
+
+The functional session's database (``6_1_eco_func.odb``) was read back
+for its connections. Every new register has its D cone, clock leaf,
+scan enable and scan links, every input of a new gate is connected, no
+net lacks a driver, and ``trig_out`` is driven by its port buffer from
+a new inverter on ``u_sequencer/stretched_trig_out``. The chain links
+read, for the APB bits::
+
+    u_apb/_0019_ -> trig_width[0] -> trig_width[3] -> deskew_error_sticky[0]
+    net6104      -> trig_width[1] -> trig_width[2] -> lane_count[2]
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +210,10 @@ cells and nets below come from the functional session.
      - 1,090 (823 gates, 267 repair buffers), fill aside
      - at most 1,100
    * - cells resized
-     - 1
+     - 1 (by the slew repair)
      - at most 50
    * - cells moved
-     - 0 (every unchanged cell locked)
+     - 0 expected, since every unchanged cell is locked (not counted)
      - 0
    * - nets routed again
      - 2,090 changed, 6,112 with the cells beside them
@@ -211,12 +227,19 @@ too.
 What was not run
 ----------------
 
-- The detailed route, fill, GDS and the timing on extracted wires of the
-  ECO had not finished, so the timing at the port register after the
-  route is not measured.
+- The detailed route, fill, GDS, the counts against Release 1.1's final
+  top and the timing on extracted wires of the ECO did not run to their
+  end, so the timing at the port register after the route is not
+  measured. The route needs a session with more memory than was free
+  beside the release build (over 21 GB), or one that routes only the
+  changed nets, which this router did not do with kept wires and guides
+  removed.
 - ``signoff run`` on the Release 1.2 configuration was not run. Only
   ``signoff validate`` was, which passes. The frozen, equiv and timing
   checks of Release 1.2 have not judged the ECO.
 - The bench, the scan shift simulation and the own checks were not run
   on the patched RTL or on the ECO's netlist.
 - The incremental route was not tried on ``6_2_route.odb``.
+- After these runs the shift session gained a fallback for a stop on a
+  pin without access: it takes up every signal wire, routes the top
+  globally and routes it again. That branch has not run.

@@ -137,4 +137,4 @@ lane-rebuild-1,2026-12-23,lta_lane,final,,,,,0,3568.2,23140,"make place-top view
 lane-signoff-13,2026-12-23,lta_lane,sign-off,0.0686,0,0.0083,,0,3568.2,23140,"make signoff-lta_lane SIGNOFF_ARGS=--record on lane-rebuild-1: SIGNOFF PASS (28 passed); setup +0.068641 at SS, hold func FF +0.008696, shift FF +0.008257, IR 0.283%, 6.90 mW; runs/signoff.csv lane rows from this run"
 top-strip-1,2026-12-23,lta_top,detailed route (not converged),,,,,27 to 142,,33392,"the top from its floorplan with the north strip (a9c4fbb, 0.288 um M6 over the top 40 um) on lane-rebuild-1's views, tree and route at 12 threads: placement equal to the release grid's cell for cell; detailed route swung between 27 and 142 violations through 27 iterations (ended by hand at 08:09 at 108, no database written), all shorts and spacing on M6 (a few M4, V4) over u_formatter/u_ram_high at x 359-368 um, y 187-198 um; make stopped at 07:57 before the ECO stage; the strip is off again; runs/top_ir_bumps.rst"
 eco-trig-1,2026-12-23,lta_top,ECO functional session,,,,,,,,"make eco-trig on Release 1.1's final top with sign-off's SS and FF SPEF (3 threads): 242 endpoints changed by the patch, 9 registers and 1,039 gates added, 1,090 cells swept, worst setup +6.70 ps and hold +4.10 ps in the flow's timer with new nets on their pins; the shift session's detailed route rerouted the whole top and stopped on DRT-1231 at u_formatter/hold_record[390]/SE at 90% of its first pass; runs/eco_trig_width.rst"
-eco-trig-2,2026-12-23,lta_top,ECO detailed route (in progress),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route still in its first pass at 7,474 violations when recorded; runs/eco_trig_width.rst"
+eco-trig-2,2026-12-23,lta_top,ECO detailed route (killed),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route again over the whole top, killed by the out-of-memory killer at 20.6 GB at 80% of its first pass (10,439 violations, 24.5 min); no ECO database written; runs/eco_trig_width.rst"

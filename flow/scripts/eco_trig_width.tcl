@@ -964,7 +964,26 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO detailed route: [dict size $to_route] nets with guides ([dict size $neighbours] cells beside new ones), $kept nets keep their wires"
-detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# A stop on a pin without access all the same takes up every signal wire
+# and routes the top again from fresh guides, as the project's shift
+# session does, because the Tcl error names no net to destroy.
+if {[catch {detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "ECO detailed route stopped ($message), every net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+  global_route -congestion_iterations 50 -congestion_report_file $eco_dir/reports/6_final_congestion.rpt
+  detailed_route -output_drc $eco_dir/reports/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 if {![design_is_routed]} {
   error "some nets are left unrouted"
 }
