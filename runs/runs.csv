@@ -147,3 +147,5 @@ handoff-3,2026-12-23,both,hand-off views,,,,,,,,"make handoff with early clock-t
 handoff-compare-3,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-3: functional views of both levels pass at SS, TT and FF; lane shift views fail on the chain inputs only; top shift views missing"
 lane-input-gap-1,2026-12-23,both,timing trace,,,,,,,,"lane 7 cfg_wdata[19] at SS on Release 1.1: flat +52.2 ps against +101.2 ps through the view; 33.2 ps from the 185 ps slew at the pin, 15.5 ps from the lane's 5% derates; runs/lane_input_gap.rst"
 early-arcs-trial-1,2026-12-23,both,timing trace,,,,,,,,"early clock-to-output arcs on copies of Release 1.1's lane tree and top placement databases: all output groups match their netlists within 0.7 ps; runs/early_arcs.rst"
+eco-trig-1,2026-12-23,lta_top,ECO functional session,,,,,,,,"make eco-trig on Release 1.1's final top with sign-off's SS and FF SPEF (3 threads): 242 endpoints changed by the patch, 9 registers and 1,039 gates added, 1,090 cells swept, worst setup +6.70 ps and hold +4.10 ps in the flow's timer with new nets on their pins; the shift session's detailed route rerouted the whole top and stopped on DRT-1231 at u_formatter/hold_record[390]/SE at 90% of its first pass; runs/eco_trig_width.rst"
+eco-trig-2,2026-12-23,lta_top,ECO detailed route (killed),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route again over the whole top, killed by the out-of-memory killer at 20.6 GB at 80% of its first pass (10,439 violations, 24.5 min); no ECO database written; runs/eco_trig_width.rst"
