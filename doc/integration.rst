@@ -387,7 +387,7 @@ Each clock-to-output arc of the hand-off views has a second timing group with th
 Open at hand-off
 ----------------
 
-Every sign-off check passes on both levels under the release bars, on the IR shares of 0.5% and 2.5%. The weaknesses that remain:
+Both levels give SIGNOFF PASS under the release bars on the IR shares of 0.5% and 2.5% (``lane-release-7-signoff``, and ``top-release-7-signoff-2`` on the same databases with the configuration of commit 7f280b7). The weaknesses that remain:
 
 - The hand-off views hold no latch at the chain heads, and the top's shift views no early arcs (``signoff/pending``, ``handoff_compare``; see Hand-off views).
 - The deskew register files are the top's worst IR point, 2.11% of the 2.5% share on VSS (see Supplies and IR drop).

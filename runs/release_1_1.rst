@@ -191,9 +191,17 @@ Second run
 Commit ``7f280b7`` changes the top's sign-off configuration, the pending
 list and the hand-off views, none of them an input of a flow stage. The
 top's release run was repeated on the databases of this build with that
-configuration (``top-release-7-signoff-2``), and a second
+configuration, from 19:43 to 21:10 (``top-release-7-signoff-2``)::
+
+    SIGNOFF PASS lta_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the first run's: ``macros`` and ``ir`` pass, the latter
+with 1.67% on VDD and 2.11% on VSS against 2.5%. A second
 ``make -j4 signoff`` of ``7f280b7`` from an empty build folder was
-started at 19:43 (``release-1-1-run-2``).
+started at 19:43 (``release-1-1-run-2``), so that one run of one commit
+gives the verdicts of both levels. At 21:20 it had reached the top's
+route. Until it ends, Release 1.1's top verdict rests on the repeated
+sign-off run on the first run's databases.
 
 Not checked
 -----------

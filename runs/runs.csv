@@ -149,3 +149,5 @@ lane-input-gap-1,2026-12-23,both,timing trace,,,,,,,,"lane 7 cfg_wdata[19] at SS
 early-arcs-trial-1,2026-12-23,both,timing trace,,,,,,,,"early clock-to-output arcs on copies of Release 1.1's lane tree and top placement databases: all output groups match their netlists within 0.7 ps; runs/early_arcs.rst"
 eco-trig-1,2026-12-23,lta_top,ECO functional session,,,,,,,,"make eco-trig on Release 1.1's final top with sign-off's SS and FF SPEF (3 threads): 242 endpoints changed by the patch, 9 registers and 1,039 gates added, 1,090 cells swept, worst setup +6.70 ps and hold +4.10 ps in the flow's timer with new nets on their pins; the shift session's detailed route rerouted the whole top and stopped on DRT-1231 at u_formatter/hold_record[390]/SE at 90% of its first pass; runs/eco_trig_width.rst"
 eco-trig-2,2026-12-23,lta_top,ECO detailed route (killed),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route again over the whole top, killed by the out-of-memory killer at 20.6 GB at 80% of its first pass (10,439 violations, 24.5 min); no ECO database written; runs/eco_trig_width.rst"
+top-release-7-signoff-2,2026-12-23,lta_top,sign-off,0.0138,0,0.0041,,0,5049.9,33885,"signoff run --release on top-release-7 with the configuration of 7f280b7 (the placed lane's abstract, which the top's database holds; no IR pending row): SIGNOFF PASS (30 passed); IR VDD 1.67% VSS 2.11% against 2.5%; figures equal to top-release-7-signoff"
+release-1-1-run-2,2026-12-23,both,in progress,,,,,,,,"make -j4 signoff of 7f280b7 from an empty build folder, started 19:43; at 21:20 the lane was in its ECO stage and the top in its route"
