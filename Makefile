@@ -53,7 +53,6 @@ ci:
 	scripts/ci.sh
 
 -include flow/flow.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 # LAYOUT PICTURE

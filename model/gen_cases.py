@@ -24,6 +24,7 @@ SCRAMBLER_SEED = 0x2F3A_5C71_9E0B_D4
 LANE_CTRL, LANE_STATUS, ERRORED_COUNT, DROP_COUNT, WORD_COUNT = 0x00, 0x01, 0x02, 0x03, 0x04
 ID, SEQ_CTRL, SEQ_STATUS, RECORD_CTRL, RECORD_DROPS = 0x000, 0x004, 0x008, 0x00C, 0x010
 DESKEW_CTRL, DESKEW_STATUS, LINK_STATE, TIME_LO, TIME_HI = 0x014, 0x018, 0x01C, 0x020, 0x024
+TRIG_CTRL = 0x028
 EN_CAPTURE, EN_OS, EN_LINK, EN_ERRORED = 1, 2, 4, 8
 FILTER_CTRL, VALUE_LO, VALUE_HI, MASK_LO, MASK_HI, HITS = range(6)
 ID_VALUE = 0x4C544131
@@ -1148,7 +1149,7 @@ def run_registers():
     run.read(0x0003, ID_VALUE)
     run.read_error(0x0FFC)
     run.write_error(0x0FFC, 1)
-    run.read_error(0x0028)
+    run.read_error(TRIG_CTRL + 4)
     run.write(SEQ_CTRL, 0xFFFFAB00)
     run.read(SEQ_CTRL, 0x0000AB00)
     run.write(SEQ_CTRL, 0)
@@ -1842,8 +1843,314 @@ def run_apb_stop():
     return run
 
 
+# Release 1.1 places trig_out this many bench cycles after the trigger record's timestamp. A lead is the
+# number of lane 0 rx cycles before a step's first flag at which its swept write waits, negative when it
+# waits past the flag. The leads were set from a first run, so that each sweep straddles its case.
+TRIG_OFFSET = 4
+WRITE_LEAD = -7
+DISARM_LEAD = -8
+ARM_LEAD = -7
+
+
+def spread_steps(first_block, count, lengths, period_ps):
+    """Block positions of the first flag of each step, chosen so that the flags' rx phases against the 5 ns
+    pclk grid are spread evenly. A write's start snaps to the next pclk edge, so the step-to-step spread of
+    that phase is what moves each write against its trigger, in whatever phase the streams start."""
+    def phase(block):
+        return ((132 * block + 35) // 32) * period_ps % 5000.0
+
+    blocks = [first_block]
+    base = phase(first_block)
+    for step in range(1, count):
+        target = (base + step * 5000.0 / count) % 5000.0
+        choices = [blocks[-1] + length for length in lengths]
+        blocks.append(min(choices, key=lambda b: min(abs(phase(b) - target), 5000.0 - abs(phase(b) - target))))
+    return blocks
+
+
+def run_trigger_width():
+    """trig_out stretched by TRIG_CTRL: lone triggers at widths 0, 1 and 15, a trigger during a pulse, presetn
+    during a pulse, TRIG_CTRL writes swept across the launch edges of two triggers in a row, SEQ_CTRL disarms and
+    armings swept across a pulse, arm_in during a pulse, a stop branch ahead of idle with the column gates left
+    to close, one trigger with the trace FIFO two entries from full, and core_rst_n during a pulse. Every
+    flag is the start of an ordered set on lane 0, stamped by its own record."""
+    run = Run("trigger_width", 3, 30, 1000, seed=22, lanes=[0])
+    run.start[0] = 200.0
+    period = run.period[0]
+    flag_low, plain_low = 0xF1, 0x11
+    pattern = m.Filter(True, 0b0011, False, True, CLASS_PATTERN, 0xFF)
+    config = lane_config(run, {1: os_start_filter(0, flag_low), 4: pattern})
+    run.set_config(run.active, [1, 2, 3, 4], lambda lane: config)
+    run.record_enables = {1: EN_OS, 2: EN_OS, 4: EN_OS}
+    run.epoch_of_segment = {4: 2}
+    builder = run.lanes[0]
+    flags = []
+
+    def data(segment, count):
+        for _ in range(count):
+            builder.data(segment)
+
+    def flag(segment):
+        builder.ordered_set(segment, OTHER_OS, (len(flags) << 8) | flag_low)
+        flags.append((len(builder.stream.blocks()) - 1, segment))
+        return len(flags) - 1
+
+    def pad_to(block):
+        data(1, block - (len(builder.stream.blocks()) - begin))
+
+    # Ring 0 to 7 triggers on every flag, ring 8 to 15 also stops.
+    flag_mask = (1 << 1) | (1 << 4)
+    table = []
+    for state in range(16):
+        ring = state & 8
+        next_state = ring | ((state + 1) & 7)
+        table.append((0, state, branch(flag_mask, 0b1, next_state, trigger=True, stop=bool(ring))))
+        table.append((1, state, 0))
+
+    # STREAMS
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    begin = len(builder.stream.blocks()) - m.LOCK_HEADERS
+    lone = []
+    for position in (40, 60, 80):
+        pad_to(position)
+        lone.append(flag(1))
+    pad_to(100)
+    retrigger = [flag(1), flag(1)]
+    pad_to(120)
+    flag(1)
+
+    write_steps = spread_steps(150, 14, range(20, 30), period)
+    write_steps += spread_steps(write_steps[-1] + 22, 2, range(20, 30), period)
+    write_flags = []
+    for block in write_steps:
+        pad_to(block)
+        step = [flag(1), flag(1)]
+        pad_to(block + 10)
+        write_flags.append(step + [flag(1)])
+    disarm_steps = spread_steps(write_steps[-1] + 40, 6, range(18, 28), period)
+    disarm_flags = []
+    for block in disarm_steps:
+        pad_to(block)
+        disarm_flags.append([flag(1), flag(1)])
+    arm_steps = spread_steps(disarm_steps[-1] + 30, 6, range(18, 28), period)
+    arm_flags = []
+    for block in arm_steps:
+        pad_to(block)
+        arm_flags.append([flag(1), flag(1)])
+    pad_to(arm_steps[-1] + 30)
+    arm_in_flags = [flag(1)]
+    pad_to(arm_steps[-1] + 50)
+    arm_in_flags.append(flag(1))
+
+    # The stop branch is the segment's last block, so that lane 0 goes idle behind it.
+    unit = 24
+    pad_to(arm_steps[-1] + 70)
+    while (builder.written + 1) % unit:
+        builder.data(1)
+    gate_flag = flag(1)
+    builder.stream.gap(1000)
+
+    # FIFO fill: ordered sets that raise no flag, then one data word that does
+    fill = 126
+    begin_body(run, 2)
+    data(2, 4)
+    for number in range(fill):
+        builder.ordered_set(2, OTHER_OS, (number << 8) | plain_low)
+    data(2, 6)
+    builder.data(2, {1: CLASS_PATTERN})
+    end_body(run, 2, gap=800)
+
+    # After the core reset the lane's alignment is lost, and it locks again in the zeros.
+    relock = 260
+    begin_body(run, 3)
+    data(3, 4)
+    reset_flag = flag(3)
+    end_body(run, 3)
+    zeros_start = len(builder.stream.blocks())
+    zeros_region(run, 3, relock, 300)
+
+    begin_body(run, 4)
+    data(4, 4)
+    after_reset = [flag(4)]
+    data(4, 19)
+    after_reset.append(flag(4))
+    end_body(run, 4)
+    finish(run)
+
+    # Only the flag words and the word after the pattern raise the sequencer's flags.
+    words = run.results[0][1].words
+    flagged = [w for w in words if w.flags & flag_mask]
+    starts = [w for w in flagged if w.os_code and (w.word >> 16) & 0xFF == flag_low]
+    patterns = [w for w in flagged if not w.os_word and w.segment == 2]
+    if len(starts) != len(flags) or len(patterns) != 1 or len(flagged) != len(flags) + 1:
+        raise ValueError("trigger_width: %d flagged words for %d flags" % (len(flagged), len(flags)))
+    cycle = [w.rx_cycle for w in starts]
+    relock_blocks = zeros_start - flags[reset_flag][0] + relock - preamble_blocks(3, 0)
+    relock_by = cycle[reset_flag] + round(4.125 * relock_blocks)
+    pattern_cycle = patterns[0].rx_cycle
+
+    def blocks_later(ident, blocks):
+        return cycle[ident] + round(blocks * 4.125)
+
+    # SETUP
+    run.act("trig_offset %d" % TRIG_OFFSET)
+    run.act("reset_all")
+    for lane in range(1, 8):
+        run.act("rx_clk %d 0" % lane)
+    run.table_writes(table)
+
+    # TRIG_CTRL from reset, its reserved bits, and SEQ_CTRL, presetn and trace_rst_n leaving it alone
+    run.read(TRIG_CTRL, 0)
+    run.write(TRIG_CTRL, 0xFFFFFFFF)
+    run.read(TRIG_CTRL, 0xF)
+    run.write(TRIG_CTRL, 0xA5A5A5A6)
+    run.read(TRIG_CTRL, 0x6)
+    run.write(TRIG_CTRL, 0x9)
+    run.read(TRIG_CTRL, 0x9)
+    run.write(SEQ_CTRL, 0xFFFF0500)
+    run.read(TRIG_CTRL, 0x9)
+    run.write(SEQ_CTRL, 0x00000501)
+    run.read(SEQ_CTRL, 0x0501)
+    run.read(TRIG_CTRL, 0x9)
+    run.write(SEQ_CTRL, 0)
+    run.read(TRIG_CTRL, 0x9)
+    run.act("pulse_rst apb 20")
+    run.read(TRIG_CTRL, 0x9)
+    run.act("pulse_rst trace 20")
+    run.read(TRIG_CTRL, 0x9)
+    run.read_error(TRIG_CTRL + 4)
+    run.write(TRIG_CTRL, 0)
+    run.read(TRIG_CTRL, 0)
+
+    run.lane_ctrl_writes(run.active, lambda lane: config)
+    run.filter_writes(0, config)
+    run.write(RECORD_CTRL, EN_OS)
+    run.write(SEQ_CTRL, 0x0001)
+
+    # LONE TRIGGERS, A TRIGGER DURING A PULSE, PRESETN DURING A PULSE
+    state = 0
+    run.act("pulse_window fixed %d 0" % state)
+    run.act("go")
+    state += 1
+    for ident, width in ((lone[0], 1), (lone[1], 15)):
+        run.act("wait_cycle 0 %d" % blocks_later(ident, 6))
+        run.act("pulse_window fixed %d %d" % (state, width))
+        run.write(TRIG_CTRL, width)
+        state += 1
+        run.act("guard_cycle 0 %d" % (cycle[ident + 1] - 20))
+    run.act("wait_cycle 0 %d" % blocks_later(lone[2], 6))
+    run.act("pulse_window fixed %d 15 15" % state)
+    state += 2
+    run.act("wait_cycle 0 %d" % blocks_later(retrigger[1], 6))
+    run.act("pulse_window fixed %d 15" % state)
+    state += 1
+    run.act("in_pulse apb 2 20")
+    run.read(TRIG_CTRL, 0xF)
+
+    # TRIG_CTRL SWEEP
+    # Each step's write moves against the launch of its first trigger. The first two triggers are about
+    # 7 cycles apart, and the third shows the new width.
+    # The last two steps write after the launch of the second trigger.
+    old = 15
+    for number, step in enumerate(write_flags):
+        new = 2 if old == 15 else 15
+        lead = WRITE_LEAD if number < 14 else WRITE_LEAD - 6
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - 20))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - 20))
+        run.act("pulse_window write %d %d %d" % (state & 7, old, new))
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - lead))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - lead))
+        run.write(TRIG_CTRL, new)
+        state += 3
+        old = new
+
+    # SEQ_CTRL DISARM SWEEP
+    run.act("wait_cycle 0 %d" % blocks_later(write_flags[-1][2], 6))
+    run.write(SEQ_CTRL, 0)
+    run.write(TRIG_CTRL, 15)
+    for step in disarm_flags:
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - DISARM_LEAD - 40))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - DISARM_LEAD - 40))
+        run.act("pulse_window disarm 0 15")
+        run.write(SEQ_CTRL, 0x0001)
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - DISARM_LEAD))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - DISARM_LEAD))
+        run.write(SEQ_CTRL, 0)
+
+    # SEQ_CTRL ARMING SWEEP, on the stop ring
+    for step in arm_flags:
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - ARM_LEAD - 40))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - ARM_LEAD - 40))
+        run.act("pulse_window arm 8 15")
+        run.write(SEQ_CTRL, 0x0801)
+        run.act("guard_cycle 0 %d" % (cycle[step[0]] - ARM_LEAD))
+        run.act("wait_cycle 0 %d" % (cycle[step[0]] - ARM_LEAD))
+        run.write(SEQ_CTRL, 0x0801)
+
+    # ARM_IN DURING A PULSE
+    run.act("wait_cycle 0 %d" % (cycle[arm_in_flags[0]] - 60))
+    run.act("pulse_window rearm 8 15 15")
+    run.write(SEQ_CTRL, 0x0801)
+    run.act("in_pulse arm 3")
+
+    # STOP BRANCH AHEAD OF IDLE
+    # The column gates may close only after the pulse has ended, and then they must.
+    run.act("wait_cycle 0 %d" % blocks_later(arm_in_flags[1], 6))
+    run.act("pulse_window fixed 8 15")
+    run.write(SEQ_CTRL, 0x0801)
+    run.act("guard_cycle 0 %d" % (cycle[gate_flag] - 20))
+    run.act("wait_cycle 0 %d" % (cycle[gate_flag] + 20))
+    run.act("drain 300")
+    run.act("gates_mark")
+    run.act("wait_ns 150")
+    run.act("gates_closed column 00")
+
+    # TRACE FIFO TWO ENTRIES FROM FULL
+    run.write(TRIG_CTRL, 3)
+    run.write(SEQ_CTRL, 0x0001)
+    run.act("ready 0 0")
+    run.act("wait_ns 20")
+    run.act("pulse_window fifo 0 3 %d" % fill)
+    run.act("@guard_gap 0 1 1000")
+    run.act("wait_cycle 0 %d" % (pattern_cycle + 80))
+    run.act("ready 1 100")
+    run.act("drain 300")
+    run.read(RECORD_DROPS, 0)
+    run.act("kind_count 6 0")
+    run.write(RECORD_CTRL, 0)
+    run.act("check_pulses")
+    run.act("pulse_cases write_before,write_at_launch,write_between_lowered,write_between_raised,write_after,"
+            "disarm_inside,arm_inside,fifo")
+
+    # CORE_RST_N DURING A PULSE
+    run.write(TRIG_CTRL, 15)
+    run.write(SEQ_CTRL, 0)
+    run.write(SEQ_CTRL, 0x0001)
+    run.act("guard_cycle 0 %d" % (cycle[reset_flag] - 20))
+    run.act("in_pulse core 3 40")
+    run.act("wait_ns 20")
+    run.read(TRIG_CTRL, 0)
+    run.read(SEQ_STATUS, 0)
+    run.read(RECORD_CTRL, 0)
+    run.lane_ctrl_writes(run.active, lambda lane: config)
+    run.act("guard_cycle 0 %d" % relock_by)
+    run.filter_writes(0, config)
+    run.write(RECORD_CTRL, EN_OS)
+    run.write(TRIG_CTRL, 1)
+    run.write(SEQ_CTRL, 0x0001)
+    run.act("pulse_window fixed 0 1 1")
+    run.act("@guard_gap 0 3 300")
+    run.act("wait_streams")
+    run.act("wait_ns 200")
+    run.act("check_pulses")
+    run.act("check_records")
+    run.act("check_drops 0")
+    return run
+
+
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
-        run_overload, run_overload_stall, run_gen2, run_apb_stop]
+        run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width]
 
 
 def main():

@@ -613,3 +613,35 @@ def follow_link(events_a, events_b):
                 change(target, time, segment)
                 break
     return changes
+
+
+# TRIGGER OUTPUT
+TRIG_WIDTH_MAX = 15
+
+
+def trig_out_cycles(triggers, clears=()):
+    """Cycles in which trig_out is high, from (t, w) of each trigger and the cycles cleared by core_clk reset.
+
+    t is the cycle after the trigger's launch edge and w the trig_width sampled at that edge. The latest
+    trigger sets the end of the pulse, so a trigger during a pulse starts the count again with its own width.
+    """
+    width_of = {}
+    for cycle, width in triggers:
+        if not 0 <= width <= TRIG_WIDTH_MAX:
+            raise ValueError("trig_width %d at cycle %d" % (width, cycle))
+        width_of[cycle] = width
+    cleared = set(clears)
+    if not width_of:
+        return []
+    high = []
+    count = 0
+    for cycle in range(min(width_of), max(width_of) + TRIG_WIDTH_MAX + 1):
+        if cycle in cleared:
+            count = 0
+        elif cycle in width_of:
+            high.append(cycle)
+            count = width_of[cycle]
+        elif count:
+            high.append(cycle)
+            count -= 1
+    return high

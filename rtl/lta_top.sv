@@ -595,10 +595,12 @@ module lta_top
   );
 
   // TRIGGER SEQUENCER
-  // Column 8, at the west end beside trig_out, arm_in and the APB slave.
+  // Column 8, at the west end beside trig_out, arm_in and the APB slave. The formatter takes the
+  // one-cycle trigger_pulse, not the stretched trig_out, so each trigger writes one record.
   logic        seq_arm;
   logic        seq_disarm;
   logic [7:0]  seq_start_state;
+  logic [3:0]  trig_width;
   logic        table_request;
   logic        table_write;
   logic        table_select;
@@ -620,6 +622,7 @@ module lta_top
     .arm                (seq_arm),
     .disarm             (seq_disarm),
     .start_state        (seq_start_state),
+    .trig_width         (trig_width),
     .table_request      (table_request),
     .table_write        (table_write),
     .table_select       (table_select),
@@ -629,12 +632,11 @@ module lta_top
     .armed              (seq_armed),
     .state              (seq_state),
     .trig_out           (trigger_pulse),
+    .stretched_trig_out (trig_out),
     .trigger_state      (trigger_state),
     .trigger_next_state (trigger_next_state),
     .trigger_count      (trigger_count)
   );
-
-  assign trig_out = trigger_pulse;
 
   // TIMESTAMP
   logic [47:0] timestamp;
@@ -716,6 +718,7 @@ module lta_top
     .seq_arm         (seq_arm),
     .seq_disarm      (seq_disarm),
     .seq_start_state (seq_start_state),
+    .trig_width      (trig_width),
     .table_request   (table_request),
     .table_write     (table_write),
     .table_select    (table_select),

@@ -27,6 +27,7 @@ module top_apb
   output logic        seq_arm,
   output logic        seq_disarm,
   output logic [7:0]  seq_start_state,
+  output logic [3:0]  trig_width,
   output logic        table_request,
   output logic        table_write,
   output logic        table_select,
@@ -82,6 +83,7 @@ module top_apb
   localparam logic [9:0] REG_LINK_STATE = 10'h007;
   localparam logic [9:0] REG_TIME_LO = 10'h008;
   localparam logic [9:0] REG_TIME_HI = 10'h009;
+  localparam logic [9:0] REG_TRIG_CTRL = 10'h00A;
 
   // RESETS
   // The bridge holds state on both sides, so either raw reset clears both of its halves.
@@ -311,7 +313,7 @@ module top_apb
   assign is_table = (core_addr[15:11] == 5'b00010) | (core_addr[15:11] == 5'b00100);
   assign is_lane = core_addr[15:13] == 3'b010;
   assign top_offset = core_addr[11:2];
-  assign top_known = top_offset <= REG_TIME_HI;
+  assign top_known = top_offset <= REG_TRIG_CTRL;
   assign lane_number = core_addr[12:10];
 
   assign decode_cycle = (core_state == CORE_DECODE) & bridge_core_rst_n & ~cancel_sync;
@@ -425,11 +427,13 @@ module top_apb
       seq_start_state <= '0;
       record_ctrl <= '0;
       deskew_enable <= '0;
+      trig_width <= '0;
     end else if (register_write) begin
       case (top_offset)
         REG_SEQ_CTRL: seq_start_state <= core_wdata[15:8];
         REG_RECORD_CTRL: record_ctrl <= core_wdata[3:0];
         REG_DESKEW_CTRL: deskew_enable <= core_wdata[3:0];
+        REG_TRIG_CTRL: trig_width <= core_wdata[3:0];
         default: ;
       endcase
     end
@@ -524,6 +528,7 @@ module top_apb
       REG_LINK_STATE: top_read_value = {16'h0, link_state};
       REG_TIME_LO: top_read_value = timestamp[31:0];
       REG_TIME_HI: top_read_value = {16'h0, time_high_held};
+      REG_TRIG_CTRL: top_read_value = {28'h0, trig_width};
       default: top_read_value = '0;
     endcase
   end

@@ -13,6 +13,7 @@ module top_sequencer
   input  logic                             arm,
   input  logic                             disarm,
   input  logic [7:0]                       start_state,
+  input  logic [3:0]                       trig_width,
 
   // TABLE ACCESS FROM APB
   input  logic                             table_request,
@@ -25,7 +26,8 @@ module top_sequencer
   // STATUS AND TRIGGER
   output logic                             armed,
   output logic [7:0]                       state,
-  output logic                             trig_out,
+  output logic                             trig_out,            // one cycle per trigger
+  output logic                             stretched_trig_out,  // port register, trig_width + 1 cycles
   output logic [7:0]                       trigger_state,
   output logic [7:0]                       trigger_next_state,
   output logic [15:0]                      trigger_count
@@ -179,6 +181,25 @@ module top_sequencer
     end
   end
 
+  // PULSE STRETCH
+  // stretched_trig_out is launched from fire_pending at the same edge as trig_out, so the width adds no
+  // latency. Each trigger reloads the count from trig_width, and a disarm leaves it running.
+  logic [3:0] stretch_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stretched_trig_out <= 1'b0;
+      stretch_count <= '0;
+    end else begin
+      stretched_trig_out <= fire_pending | (stretch_count != 4'd0);
+      if (fire_pending) begin
+        stretch_count <= trig_width;
+      end else if (stretch_count != 4'd0) begin
+        stretch_count <= stretch_count - 4'd1;
+      end
+    end
+  end
+
   // CHECKS
   // A behavioural model of the branch rule runs beside the loop. In every armed cycle the
   // evaluated flag vector must move the state at the next edge, and a trigger must leave on
@@ -245,6 +266,7 @@ module top_sequencer
         assert (!armed || (table_enable && table_addr == model_next)) else $error("sequencer skipped the table read of the next state");
         assert (!check_transition || state == check_state) else $error("flag vector lost its transition");
         assert (trig_out == check_fire[EVALUATION_TO_TRIGGER-1]) else $error("trig_out missed its trigger");
+        assert (!trig_out || stretched_trig_out) else $error("stretched trig_out low in a trigger cycle");
         assert (!(armed && table_request)) else $error("table access while armed");
       end
     end

@@ -239,15 +239,20 @@ module lta_tb;
   realtime core_edge_time [$];      // time of each core_clk edge of the current epoch
   longint unsigned trig_cycles [$];
   bit in_core_reset = 1'b1;
+  bit trig_level [$];               // trig_out at each core_clk edge of the current epoch
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_cycle <= 0;
       in_core_reset <= 1'b1;
     end else begin
-      if (in_core_reset) core_edge_time.delete();
+      if (in_core_reset) begin
+        core_edge_time.delete();
+        trig_level.delete();
+      end
       in_core_reset <= 1'b0;
       core_edge_time.push_back($realtime);
+      trig_level.push_back(trig_out === 1'b1);
       if (trig_out === 1'b1) begin
         trig_cycles.push_back(core_cycle);
       end else if (trig_out !== 1'b0) begin
@@ -334,15 +339,21 @@ module lta_tb;
   int apb_wait_cycles = 0;
   int apb_longest = 0;
   logic [31:0] saved [16] = '{default: '0};
+  logic [15:0] control_address [$];   // SEQ_CTRL and TRIG_CTRL writes
+  logic [31:0] control_data [$];
+  realtime     control_start [$];
+  realtime     control_end [$];
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit lost);
     int waited;
+    realtime started;
     lost = 1'b0;
     rdata = '0;
     slverr = 1'b0;
     // A transfer that directly follows another starts its setup phase in the same cycle.
     if ($realtime != apb_last_end) @(posedge pclk);
+    started = $realtime;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -376,6 +387,12 @@ module lta_tb;
     apb_penable <= 1'b0;
     apb_last_end = $realtime;
     if (!lost && !slverr && write) shadow_write(address, wdata);
+    if (!lost && !slverr && write && (address == 16'h0004 || address == 16'h0028)) begin
+      control_address.push_back(address);
+      control_data.push_back(wdata);
+      control_start.push_back(started);
+      control_end.push_back($realtime);
+    end
   endtask
 
   function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
@@ -772,6 +789,7 @@ module lta_tb;
         if (!have_calibration) begin
           have_calibration = 1'b1;
           calibration = offset;
+          $display("trig_out offset %0d cycles from the record timestamp", offset);
         end else begin
           check(offset == calibration,
                 $sformatf("trigger %0d: trig_out cycle and record timestamp differ by %0d, earlier %0d",
@@ -1375,6 +1393,403 @@ module lta_tb;
     check(taken > 0 && refused > 0, "the sweep did not cross the core_clk reset release");
   endtask
 
+  // TRIGGER OUTPUT WIDTH
+  // trig_out is judged at the port against the trigger records of the epoch. A record stamped with
+  // cycle t is expected high from bench cycle t + trig_offset, the offset that Release 1.1 gives with a
+  // width of 0. Windows group the triggers of one case by their cycle, in the order they were opened.
+  int          trig_offset = 0;
+  int          pulse_latency = -1;    // trigger timestamp minus the arrival of its flag
+  string       window_mode [$];
+  int          window_start [$];
+  int          window_widths [$];
+  int          window_w0 [$];
+  int          window_w1 [$];
+  int          window_w2 [$];
+  longint      window_open [$];
+  longint      window_close [$];
+  realtime     window_open_time [$];
+  realtime     window_close_time [$];
+  int          window_epoch [$];
+  int          window_checked = 0;
+  realtime     latest_new = -1.0e9;   // TRIG_CTRL write starts against the first launch of their window
+  realtime     earliest_old = 1.0e9;
+  int          case_counts [string];
+
+  function automatic int ring_next(int state);
+    return int'(table_shadow[0][state][27:20]);
+  endfunction
+
+  function automatic void window_end();
+    int last;
+    last = window_mode.size() - 1;
+    if (last >= 0 && window_close[last] < 0) begin
+      window_close[last] = core_cycle;
+      window_close_time[last] = $realtime;
+    end
+  endfunction
+
+  function automatic void pulse_window(string mode, int start, int count, int w0, int w1, int w2);
+    window_end();
+    window_mode.push_back(mode);
+    window_start.push_back(start);
+    window_widths.push_back(count);
+    window_w0.push_back(w0);
+    window_w1.push_back(w1);
+    window_w2.push_back(w2);
+    window_open.push_back(core_cycle);
+    window_close.push_back(-1);
+    window_open_time.push_back($realtime);
+    window_close_time.push_back(0);
+    window_epoch.push_back(core_epoch);
+  endfunction
+
+  function automatic void count_case(string name);
+    if (!case_counts.exists(name)) case_counts[name] = 0;
+    case_counts[name]++;
+  endfunction
+
+  function automatic int case_count(string name);
+    return case_counts.exists(name) ? case_counts[name] : 0;
+  endfunction
+
+  // Width of one trigger from the cycles it governs, up to the next trigger. A trigger that the next one
+  // meets while trig_out is still high shows only a least width.
+  function automatic void pulse_width(longint first, longint next, output int exact, output int least);
+    longint cycle;
+    longint last;
+    exact = -1;
+    least = 0;
+    last = (next >= 0) ? next - 1 : trig_level.size() - 1;
+    if (first < 0 || first > last) begin
+      fail($sformatf("trigger at bench cycle %0d lies outside the sampled cycles 0 to %0d", first, last));
+      return;
+    end
+    cycle = first;
+    while (cycle <= last && trig_level[cycle]) cycle++;
+    if (cycle == first) begin
+      fail($sformatf("trig_out low in cycle %0d, the first cycle of its trigger", first));
+      return;
+    end
+    if (cycle > last) begin
+      if (next < 0)
+        fail($sformatf("trig_out still high %0d cycles after the trigger at cycle %0d", last - first, first));
+      least = int'(cycle - first - 1);
+      return;
+    end
+    exact = int'(cycle - first - 1);
+    least = exact;
+    for (; cycle <= last; cycle++)
+      if (trig_level[cycle]) begin
+        fail($sformatf("trig_out high in cycle %0d without a trigger, %0d cycles after the one at %0d", cycle,
+                       cycle - first, first));
+        break;
+      end
+    check(exact <= 15, $sformatf("trig_out high for %0d cycles after the trigger at cycle %0d", exact + 1, first));
+  endfunction
+
+  function automatic bit width_fits(int exact, int least, int width);
+    return (exact >= 0) ? exact == width : width >= least;
+  endfunction
+
+  function automatic string width_text(int exact, int least);
+    return (exact >= 0) ? $sformatf("%0d", exact) : $sformatf(">=%0d", least);
+  endfunction
+
+  // The first or the last write to the address given that started inside a window.
+  function automatic int window_write(int window, logic [15:0] address, bit last);
+    int found;
+    found = -1;
+    foreach (control_address[n])
+      if (control_address[n] == address && control_start[n] >= window_open_time[window]
+          && control_start[n] < window_close_time[window] && (last || found < 0)) found = n;
+    return found;
+  endfunction
+
+  task automatic check_pulses();
+    int triggers [$];
+    longint first [$];
+    int exact [$];
+    int least [$];
+    longint quiet_until;
+    logic [31:0] status;
+    window_end();
+
+    // trig_out against the trigger records of this epoch
+    foreach (received[r])
+      if (record_kind(received[r].data) == 4 && received[r].epoch == core_epoch) triggers.push_back(r);
+    foreach (triggers[k]) first.push_back(longint'(record_time(received[triggers[k]].data)) + trig_offset);
+    for (int k = 0; k < triggers.size(); k++) begin
+      int e;
+      int l;
+      check(int'(received[triggers[k]].data[87:72]) == ((k + 1) & 16'hFFFF),
+            $sformatf("trigger record %032h: count %0d, expected %0d", received[triggers[k]].data,
+                      received[triggers[k]].data[87:72], k + 1));
+      if (k > 0 && first[k] <= first[k - 1]) fail($sformatf("trigger records %0d and %0d out of order", k - 1, k));
+      pulse_width(first[k], k + 1 < first.size() ? first[k + 1] : -1, e, l);
+      exact.push_back(e);
+      least.push_back(l);
+    end
+    quiet_until = first.size() > 0 ? first[0] : trig_level.size();
+    for (longint cycle = 0; cycle < quiet_until && cycle < trig_level.size(); cycle++)
+      if (trig_level[cycle]) begin
+        fail($sformatf("trig_out high in cycle %0d of epoch %0d, before its first trigger", cycle, core_epoch));
+        break;
+      end
+    apb_read(16'h0008, status, 1'b0);
+    check(int'(status[31:16]) == (triggers.size() & 16'hFFFF),
+          $sformatf("SEQ_STATUS counts %0d triggers, %0d trigger records in epoch %0d", status[31:16],
+                    triggers.size(), core_epoch));
+
+    // each window of this epoch
+    for (int w = window_checked; w < window_mode.size(); w++) begin
+      int members [$];
+      int flags [$];
+      int state;
+      int write;
+      string mode;
+      string shown;
+      if (window_epoch[w] != core_epoch) continue;
+      mode = window_mode[w];
+      foreach (first[k]) if (first[k] >= window_open[w] && first[k] < window_close[w]) members.push_back(k);
+      foreach (received[r])
+        if (record_kind(received[r].data) == 2 && received[r].epoch == core_epoch
+            && longint'(record_time(received[r].data)) + trig_offset >= window_open[w]
+            && longint'(record_time(received[r].data)) + trig_offset < window_close[w]) flags.push_back(r);
+      shown = "";
+      foreach (members[i]) shown = {shown, " ", width_text(exact[members[i]], least[members[i]])};
+      $display("window %0d %s from cycle %0d: %0d triggers, widths%s", w, mode, window_open[w], members.size(),
+               shown);
+
+      // states that fired, from the start state along branch 0
+      state = window_start[w];
+      foreach (members[i]) begin
+        logic [127:0] data;
+        data = received[triggers[members[i]]].data;
+        if (mode == "rearm" || mode == "arm") state = window_start[w];
+        check(int'(data[63:56]) == state && int'(data[71:64]) == ring_next(state),
+              $sformatf("window %0d trigger %0d: record %032h, expected state %0d to %0d", w, i, data, state,
+                        ring_next(state)));
+        state = ring_next(state);
+      end
+
+      // each trigger at the latency of the first one from the arrival of its flag
+      if (mode != "fifo") begin
+        check(flags.size() >= members.size(),
+              $sformatf("window %0d: %0d triggers but %0d flag records", w, members.size(), flags.size()));
+        foreach (members[i]) begin
+          longint latency;
+          if (i >= flags.size()) break;
+          latency = longint'(record_time(received[triggers[members[i]]].data))
+                    - longint'(record_time(received[flags[i]].data));
+          if (pulse_latency < 0) begin
+            pulse_latency = int'(latency);
+            $display("trigger latency %0d cycles from the flag record to the trigger record", latency);
+            check(latency >= 1 && latency <= 6, $sformatf("trigger latency %0d cycles, 1 to 6 allowed", latency));
+          end
+          check(latency == pulse_latency, $sformatf("window %0d trigger %0d: %0d cycles after its flag, earlier %0d",
+                                                    w, i, latency, pulse_latency));
+        end
+      end
+
+      case (mode)
+        "fixed", "rearm": begin
+          int widths [3];
+          widths = '{window_w0[w], window_w1[w], window_w2[w]};
+          check(members.size() == window_widths[w],
+                $sformatf("window %0d: %0d triggers, %0d expected", w, members.size(), window_widths[w]));
+          foreach (members[i])
+            if (i < 3) check(width_fits(exact[members[i]], least[members[i]], widths[i]),
+                             $sformatf("window %0d trigger %0d at cycle %0d: width %s, expected %0d", w, i,
+                                       first[members[i]], width_text(exact[members[i]], least[members[i]]), widths[i]));
+        end
+        "write": begin
+          int old_width;
+          int new_width;
+          int chosen [3];
+          old_width = window_w0[w];
+          new_width = window_w1[w];
+          write = window_write(w, 16'h0028, 1'b0);
+          check(write >= 0, $sformatf("window %0d: no TRIG_CTRL write", w));
+          check(members.size() == 3, $sformatf("window %0d: %0d triggers, 3 expected", w, members.size()));
+          if (write < 0 || members.size() != 3) continue;
+          foreach (members[i]) begin
+            longint cycle;
+            bit fits_old;
+            bit fits_new;
+            cycle = first[members[i]];
+            fits_old = width_fits(exact[members[i]], least[members[i]], old_width);
+            fits_new = width_fits(exact[members[i]], least[members[i]], new_width);
+            chosen[i] = (fits_old && !fits_new) ? old_width : (fits_new && !fits_old) ? new_width : -1;
+            if (!fits_old && !fits_new)
+              fail($sformatf("window %0d trigger %0d: width %s, neither %0d nor %0d", w, i,
+                             width_text(exact[members[i]], least[members[i]]), old_width, new_width));
+            if (cycle >= 8 && control_end[write] < core_edge_time[cycle - 8])
+              check(fits_new, $sformatf("window %0d trigger %0d: TRIG_CTRL write ended at %0t, %s, but width %s", w, i,
+                                        control_end[write], "7 edges before the launch",
+                                        width_text(exact[members[i]], least[members[i]])));
+            else if (i == 2)
+              fail($sformatf("window %0d: TRIG_CTRL write ended at %0t, too late for the third trigger", w,
+                             control_end[write]));
+            if (control_start[write] > core_edge_time[cycle - 1])
+              check(fits_old, $sformatf("window %0d trigger %0d: TRIG_CTRL write started at %0t, %s, but width %s", w, i,
+                                        control_start[write], "after the launch",
+                                        width_text(exact[members[i]], least[members[i]])));
+          end
+          check(chosen[2] == new_width,
+                $sformatf("window %0d: third trigger does not have the new width %0d", w, new_width));
+          check(!(chosen[0] == new_width && chosen[1] == old_width),
+                $sformatf("window %0d: the first trigger has the new width and the second the old one", w));
+          $display("  TRIG_CTRL %0d to %0d, access from %.2f to %.2f ns against the first launch: widths %0d %0d %0d",
+                   old_width, new_width, (control_start[write] - core_edge_time[first[members[0]] - 1]) / 1ns,
+                   (control_end[write] - core_edge_time[first[members[0]] - 1]) / 1ns, chosen[0], chosen[1], chosen[2]);
+          if (chosen[0] == new_width && control_start[write] - core_edge_time[first[members[0]] - 1] > latest_new)
+            latest_new = control_start[write] - core_edge_time[first[members[0]] - 1];
+          if (chosen[0] == old_width && control_start[write] - core_edge_time[first[members[0]] - 1] < earliest_old)
+            earliest_old = control_start[write] - core_edge_time[first[members[0]] - 1];
+          if (chosen[0] == new_width) count_case("write_before");
+          else if (chosen[0] == old_width && chosen[1] == new_width)
+            count_case(old_width > new_width ? "write_between_lowered" : "write_between_raised");
+          else if (chosen[0] == old_width && chosen[1] == old_width) count_case("write_after");
+        end
+        "disarm", "arm": begin
+          write = window_write(w, 16'h0004, 1'b1);
+          check(write >= 0, $sformatf("window %0d: no SEQ_CTRL write", w));
+          check(flags.size() >= 2, $sformatf("window %0d: %0d flag records, 2 expected", w, flags.size()));
+          foreach (members[i])
+            check(width_fits(exact[members[i]], least[members[i]], window_w0[w]),
+                  $sformatf("window %0d trigger %0d at cycle %0d: width %s, expected %0d", w, i, first[members[i]],
+                            width_text(exact[members[i]], least[members[i]]), window_w0[w]));
+          if (mode == "disarm") check(members.size() <= 2, $sformatf("window %0d: %0d triggers", w, members.size()));
+          else check(members.size() >= 1 && members.size() <= 2,
+                     $sformatf("window %0d: %0d triggers", w, members.size()));
+          if (write < 0 || flags.size() < 2 || members.size() == 0) begin
+            count_case({mode, "_outside"});
+            continue;
+          end
+          $display("  SEQ_CTRL %08h, access from %.2f to %.2f ns against the first launch", control_data[write],
+                   (control_start[write] - core_edge_time[first[members[0]] - 1]) / 1ns,
+                   (control_end[write] - core_edge_time[first[members[0]] - 1]) / 1ns);
+          // the second flag would launch at its arrival plus the latency
+          if (mode == "disarm" && members.size() == 1
+              && longint'(record_time(received[flags[1]].data)) + pulse_latency + trig_offset
+                 <= first[members[0]] + window_w0[w])
+            count_case("disarm_inside");
+          else if (mode == "arm" && members.size() == 2 && first[members[1]] <= first[members[0]] + window_w0[w])
+            count_case("arm_inside");
+          else
+            count_case({mode, "_outside"});
+        end
+        "fifo": begin
+          int ordinary_records;
+          int other_records;
+          int trigger_at;
+          check(members.size() == 1, $sformatf("window %0d: %0d trigger records, 1 expected", w, members.size()));
+          if (members.size() != 1) continue;
+          check(exact[members[0]] == window_w0[w], $sformatf("window %0d: width %s, expected %0d", w,
+                                                             width_text(exact[members[0]], least[members[0]]), window_w0[w]));
+          // Every record taken from the port after the window opened was written before the trigger record,
+          // so the trigger record found the FIFO holding exactly that many.
+          ordinary_records = 0;
+          other_records = 0;
+          trigger_at = -1;
+          foreach (received[r]) begin
+            if (received[r].accept_time < window_open_time[w] || received[r].accept_time >= window_close_time[w])
+              continue;
+            if (r == triggers[members[0]]) trigger_at = ordinary_records + other_records;
+            else if (record_kind(received[r].data) == 2 && trigger_at < 0) ordinary_records++;
+            else other_records++;
+            check(received[r].accept_time > core_edge_time[first[members[0]]],
+                  $sformatf("record %0d taken from the port before the trigger record was written", r));
+          end
+          check(ordinary_records == window_w1[w] && other_records == 0 && trigger_at == window_w1[w],
+                $sformatf("window %0d: trigger record after %0d ordinary records, %0d other records, %0d expected before it",
+                          w, ordinary_records, other_records, window_w1[w]));
+          $display("  trigger record written with %0d records in the FIFO", ordinary_records);
+          count_case("fifo");
+        end
+        default: fail({"unknown window mode ", mode});
+      endcase
+    end
+    window_checked = window_mode.size();
+
+    // The write loads a whole number of core_clk edges after its start, so the first write whose trigger
+    // kept the old width loaded at the launch edge itself when it started less than a period after the
+    // latest write that came in time.
+    if (latest_new > -1.0e9 && earliest_old < 1.0e9) begin
+      $display("TRIG_CTRL writes starting up to %.2f ns against the launch applied, from %.2f ns on they did not",
+               latest_new / 1ns, earliest_old / 1ns);
+      if (earliest_old - latest_new < real'(CORE_FS) / 1000.0 * 1ps) count_case("write_at_launch");
+      latest_new = -1.0e9;
+      earliest_old = 1.0e9;
+    end
+    foreach (first[k]) begin
+      bit covered;
+      covered = 1'b0;
+      foreach (window_mode[w])
+        if (window_epoch[w] == core_epoch && first[k] >= window_open[w] && first[k] < window_close[w]) covered = 1'b1;
+      if (!covered) fail($sformatf("trigger at cycle %0d of epoch %0d outside every window", first[k], core_epoch));
+    end
+  endtask
+
+  // Each case that a sweep must reach at least once.
+  function automatic void pulse_cases(string names);
+    string name;
+    int begin_at;
+    foreach (case_counts[name]) $display("case %s: %0d windows", name, case_counts[name]);
+    begin_at = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        name = names.substr(begin_at, i - 1);
+        check(case_count(name) > 0, $sformatf("no window reached the case '%s'", name));
+        begin_at = i + 1;
+      end
+    end
+  endfunction
+
+  // An action k core_clk edges after trig_out rises: arm_in for one cycle, presetn, or core_rst_n. With
+  // core_rst_n, trig_out must follow its count at the first two edges and be low from the third, the first
+  // edge of the synchronous reset, until the release.
+  task automatic in_pulse(input string action, input int edges, input real duration_ns);
+    bit previous;
+    int seen;
+    previous = 1'b1;
+    forever begin
+      @(posedge core_clk);
+      if (trig_out === 1'b1 && !previous) break;
+      previous = (trig_out === 1'b1);
+    end
+    repeat (edges) @(posedge core_clk);
+    @(negedge core_clk);
+    case (action)
+      "arm": begin
+        arm_in = 1'b1;
+        @(negedge core_clk);
+        arm_in = 1'b0;
+      end
+      "apb": pulse_reset("apb", duration_ns);
+      "core": begin
+        realtime release_time;
+        core_rst_n = 1'b0;
+        release_time = $realtime + duration_ns * 1ns;
+        seen = 0;
+        while ($realtime < release_time) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          seen++;
+          if (seen <= 2)
+            check(trig_out === 1'b1, $sformatf("trig_out %b at edge %0d after core_rst_n fell", trig_out, seen));
+          else check(trig_out === 1'b0, $sformatf("trig_out %b at edge %0d after core_rst_n fell", trig_out, seen));
+        end
+        core_rst_n = 1'b1;
+        core_epoch++;
+        trace_epoch++;
+        fifo_order = 0;
+        $display("core_rst_n low for %0d core_clk edges during a pulse", seen);
+      end
+      default: fail({"unknown action ", action});
+    endcase
+  endtask
+
   // COMMAND INTERPRETER
   int command_file = 0;
   bit verbose = 1'b0;
@@ -1714,6 +2129,31 @@ module lta_tb;
       end
       "figure_lanes": figure_lanes();
       "figure_trace": figure_trace();
+      "trig_offset": void'($sscanf(line, "trig_offset %d", trig_offset));
+      "pulse_window": begin
+        b = 0;
+        c = -1;
+        d = -1;
+        e = -1;
+        void'($sscanf(line, "pulse_window %s %d %d %d %d", text, a, c, d, e));
+        pulse_window(text, a, (c >= 0) + (d >= 0) + (e >= 0), c, d, e);
+      end
+      "check_pulses": check_pulses();
+      "pulse_cases": begin
+        void'($sscanf(line, "pulse_cases %s", text));
+        pulse_cases(text);
+      end
+      "in_pulse": begin
+        x = 0.0;
+        void'($sscanf(line, "in_pulse %s %d %f", text, a, x));
+        in_pulse(text, a, x);
+      end
+      "kind_count": begin
+        void'($sscanf(line, "kind_count %d %d", a, b));
+        c = 0;
+        foreach (received[r]) if (record_kind(received[r].data) == a) c++;
+        check(c == b, $sformatf("%0d records of type %0d, %0d expected", c, a, b));
+      end
       "end": begin
         finish_run();
         finished = 1'b1;

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Usage: tb/run_faults.sh [-o BUILD_DIR] [NAME ...]
+# Usage: tb/run_faults.sh [-o BUILD_DIR] [-j JOBS] [NAME ...]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build_dir=build/bench-fault
-while getopts "o:" option; do
+jobs=4
+while getopts "o:j:" option; do
   case $option in
     o) build_dir=$OPTARG ;;
+    j) jobs=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -29,6 +31,12 @@ faults=(
   "drop_counts_words|lane_regs.sv|.increment (word_tag[TAG_DROP]),|.increment (word_tag[TAG_DROP] \\x7c word_valid),|apb_stop|MISMATCH read 400c = "
   "idle_unseen|lane_status.sv|assign status_idle = idle_synced & running_synced;|assign status_idle = 1'b0;|apb_stop|MISMATCH read 4004 = "
   "update_on_write|lane_regs.sv|assign config_written = write_ok & (lane_select[LANE_CTRL]|assign config_written = write_ok & (1'b1|apb_stop|u_rx_root_gate.u_icg passed"
+  "width_minus_one|top_sequencer.sv|stretch_count <= trig_width;|stretch_count <= trig_width - 4'd1;|trigger_width|width 15, expected 0"
+  "formatter_stretched|lta_top.sv|.trigger_pulse      (trigger_pulse),|.trigger_pulse      (trig_out),|trigger_width|: count 2, expected 3"
+  "stretch_disarmed|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (!armed) begin stretch_count <= '0; end else if (stretch_count != 4'd0) begin|trigger_width|width 2, expected 15"
+  "stretch_rearmed|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (arm) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|without a trigger"
+  "width_clamped|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (stretch_count > trig_width) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|neither 15 nor 2"
+  "count_kept_in_reset|top_sequencer.sv|stretch_count <= '0;||trigger_width|before its first trigger"
 )
 
 # MISSES
@@ -83,7 +91,7 @@ if source.count(text) != 1:
     sys.exit("%s: expected one '%s', found %d" % (path, text, source.count(text)))
 open(path, "w").write(source.replace(text, replacement))
 EOF
-  tb/run_bench.sh -j 4 -r "$folder/rtl" -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
+  tb/run_bench.sh -j "$jobs" -r "$folder/rtl" -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
   judge fault "$name" "$folder" "$test" "$message"
 done
 
@@ -92,7 +100,7 @@ for entry in "${misses[@]}"; do
   chosen "$name" || continue
   folder=$build_dir/misses
   mkdir -p "$folder"
-  tb/run_bench.sh -j 4 -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
+  tb/run_bench.sh -j "$jobs" -o "$folder/out" "$test" > "$folder/summary.txt" 2>&1 || true
   judge miss "$name" "$folder" "$test" "$message"
 done
 

@@ -29,7 +29,7 @@ r 0000 4c544131 ffffffff
 r 0003 4c544131 ffffffff
 re 0ffc
 we 0ffc 00000001
-re 0028
+re 002c
 w 0004 ffffab00
 r 0004 0000ab00 ffffffff
 w 0004 00000000
