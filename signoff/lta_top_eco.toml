@@ -93,7 +93,9 @@ output_ns = [0.0, 3.0]
 # MACROS
 [[macro]]
 name = "lta_lane"
-lef = "$lane_views/lta_lane.lef"
+# The placed lane's abstract, which the top's database keeps from its
+# floorplan and the ECO stage does not replace.
+lef = "build/lta_lane/lta_lane.lef"
 gds = "build/lta_lane/6_final.gds"
 lib = { slow = "$lane_views/lta_lane_SS.lib", typical = "$lane_views/lta_lane_TT.lib", fast = "$lane_views/lta_lane_FF.lib" }
 
