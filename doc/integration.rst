@@ -272,7 +272,7 @@ All resets are active low, asserted asynchronously and released through the rese
    * - ``trace_rst_n``
      - trace FIFO and its records, trace port
      - everything else
-     - records made meanwhile are dropped and counted, and an overflow record follows the release
+     - ordinary records made meanwhile are dropped and counted, trigger records wait in their queue while it has room, and an overflow record follows the release
    * - ``presetn``
      - APB slave and bridge, the access in flight
      - all registers

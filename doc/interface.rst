@@ -106,7 +106,7 @@ Top-level ports (``lta_top``)
    * - ``trace_data[127:0]``, ``trace_valid``
      - out
      - ``trace_clk``
-     - one trace record per cycle in which ``trace_valid`` and ``trace_ready`` are high
+     - one trace record per cycle in which ``trace_valid`` and ``trace_ready`` are high. ``trace_valid`` stays high and ``trace_data`` unchanged until ``trace_ready`` takes the record, unless a reset closes the port.
    * - ``trace_ready``
      - in
      - ``trace_clk``
@@ -166,12 +166,12 @@ Any other header is invalid. The payload is scrambled by the self-synchronizing 
 Block lock
 ~~~~~~~~~~
 
-- After reset, after an exit from electrical idle and after a loss of lock, the lane hunts. It tests the header at its current alignment at each block boundary. A valid header adds one to a count, and an invalid one clears the count and slips the alignment by one bit.
+- After reset, after an exit from electrical idle and after a loss of lock, the lane hunts. It tests the header at its current alignment at each block boundary. A valid header adds one to a count, and an invalid one clears the count and slips the alignment by one bit. The alignment and the bit stream run on across electrical idle, so the first header tested after an exit is the next one in that stream. It may have begun before the idle, and an invalid one slips the alignment.
 - Lock is gained when 32 consecutive headers are valid.
-- While locked, the lane counts invalid headers over windows of 64 blocks. At 16 invalid headers in one window lock is lost and the lane hunts again.
+- While locked, the lane counts invalid headers in consecutive windows of 64 blocks, the first starting with the first written block. The 16th invalid header in a window loses lock, its block is not written, and the lane hunts again.
 - Words are written to the elastic buffer only while locked, starting with the block after the one whose header completes the 32. Codeword counting starts with the same block.
 - While ``LANE_CTRL.enable`` is clear the lane slips on invalid headers but never locks.
-- A block with an invalid header while locked is still written. Its words are data-kind words (``os_word`` clear), and ``data_only`` filters do not match them.
+- Any other block with an invalid header while locked is still written. Its words are data-kind words (``os_word`` clear), and ``data_only`` filters do not match them.
 
 Ordered sets
 ~~~~~~~~~~~~
@@ -360,7 +360,7 @@ Configuration bus
 Top-level APB map
 -----------------
 
-``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase (the design takes at most 7 while ``core_clk`` runs, and ends an access with ``apb_pslverr`` at 15 cycles if ``core_clk`` has stopped). An access with ``apb_pslverr`` set reads 0 and writes nothing. An access that times out stays cancelled until the core_clk side answers it, so a core_clk that starts again later does not carry it out. Only an access that the core_clk side took up just before the time-out can still complete. A write to a read-only register is ignored without ``apb_pslverr``.
+``apb_paddr[15:0]`` is a byte address. Bits 1:0 are ignored. Every access ends with ``apb_pready`` within 16 ``pclk`` cycles of the start of its access phase. The design takes at most 7 while ``core_clk`` runs. If ``core_clk`` has stopped, the access times out and ends with ``apb_pslverr`` in its 15th cycle. An access with ``apb_pslverr`` set reads 0. A timed-out access stays cancelled, so a core_clk that starts again later does not carry it out, but a write that the core_clk side had already taken up may have been carried out, as APB allows for a write with an error response. The same holds for a write in flight when ``core_rst_n`` falls, and only a table write outlasts that reset. Every other access with ``apb_pslverr`` writes nothing. A write to a read-only register is ignored without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +378,9 @@ Top-level APB map
    * - anything else
      - ``apb_pslverr``
 
-``apb_pslverr`` is also set for a lane access that the lane answers with ``cfg_err``, for a table access while the sequencer is armed, for a top register address that is not in the table below, and for any access while the core_clk domain is in reset.
+``apb_pslverr`` is also set for a lane access that the lane answers with ``cfg_err``, for a table access while the sequencer is armed, for a top register address that is not in the table below, and for any access while the core_clk domain is in reset. After a time-out, every access also ends with ``apb_pslverr`` in its first access cycle until the core_clk side has answered the timed-out access, which it does within four ``pclk`` cycles after ``core_clk`` runs again.
 
-Table writes take two accesses. A write of the low word (offset 0) is held in the bridge, and a write of the high word (offset 4) writes both halves to the entry. A read of either word reads the entry from the table. One held low word serves both tables, so a low-word write followed by a write of another entry's high word stores the held low word in that entry. Reserved bits 63:31 are stored as 0. The tables are not cleared by any reset, so software must write every entry that can be reached from ``start_state`` before arming.
+Table writes take two accesses. A write of the low word (offset 0) is held in the bridge, and a write of the high word (offset 4) writes both halves to the entry. A read of either word reads the entry from the table. One held low word serves both tables, so a low-word write followed by a write of another entry's high word stores the held low word in that entry. Reserved bits 63:31 are stored as 0. The held low word survives ``presetn`` and is cleared by ``core_rst_n``. The tables are not cleared by any reset, so software must write every entry that can be reached from ``start_state`` before arming.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ Each link direction k has a state that follows the ordered sets of its pair. A l
      - ``LOW_POWER`` (CL1 or CL2)
      - from ACTIVE, both lanes in electrical idle
 
-From ``LOW_POWER`` a data word on both lanes returns the state to ``ACTIVE``. A lock loss that comes with electrical idle while ``ACTIVE`` is the entry to ``LOW_POWER``, not ``DOWN``. When several conditions hold in one cycle, the furthest state in the table wins. Each change writes a link-state record when enabled.
+From ``LOW_POWER`` a data word on both lanes returns the state to ``ACTIVE``. A lock loss that comes with electrical idle while ``ACTIVE`` is the entry to ``LOW_POWER``, not ``DOWN``. A lock loss of either lane enters ``DOWN`` whatever else holds, apart from this entry to ``LOW_POWER``. An ordered-set condition acts only in the cycle in which it is first met, and of conditions first met together the furthest state wins. Each change writes a link-state record when enabled.
 
 Trigger sequencer
 -----------------
@@ -515,7 +515,7 @@ Each state s (0 to 255) has two branches. Branch b of state s is entry s of tabl
    * - 63:31
      - reserved (written 0, ignored)
 
-- Arming (``SEQ_CTRL.arm`` written 1, or ``arm_in`` high) loads ``start_state``. The sequencer evaluates flags from the second ``core_clk`` cycle after the arm request reaches the core_clk domain.
+- Arming (``SEQ_CTRL.arm`` written 1, or ``arm_in`` high) loads ``start_state``. When ``arm_in`` is high in cycle A, the flags at the top from cycle A on are evaluated. For a ``SEQ_CTRL`` write, A is the last cycle before the write loads ``start_state``. An arm request that meets a table access in flight waits until the access has ended, at most three ``core_clk`` cycles, and the flags that arrive in the meantime are not evaluated.
 - While armed, in every cycle the flags of all eight lanes that arrived at the top are compared with both branches of the current state. Branch b matches when it is valid and, for some lane l in its lane mask, the flags of lane l and the filter mask share a set bit. Branch 0 wins when both match. The state moves to the next state of the matching branch in the next cycle, so a transition can happen in every cycle and no flag is lost.
 - A flag is at the top in the cycle that its word leaves the lane. ``trig_out`` is launched at most 7 ``core_clk`` edges later (the design takes 4).
 - Table accesses from APB while armed are refused with ``apb_pslverr``. ``SEQ_CTRL`` writes are accepted at any time. A disarm that meets a transition takes effect after it, so the transition and its trigger still happen.
@@ -626,11 +626,11 @@ Every crossing that holds state on both sides is reset when either side's raw re
      - ``SEQ_STATUS``, ``LANE_CTRL`` and counters read their reset values, timestamp restarts at 0
    * - ``trace_rst_n``
      - trace FIFO and its records, trace port
-     - everything else; records made while it is low are dropped and counted, records still in holding registers survive, records in the FIFO are lost without a count
+     - everything else; ordinary records made while it is low are dropped and counted, trigger records wait in their two-record queue and only a trigger that finds it full is dropped and counted, records still in holding registers survive, records in the FIFO are lost without a count
      - ``trace_valid`` low, ``RECORD_DROPS``, an overflow record after release
    * - ``presetn``
      - APB slave and bridge; an access in flight is lost
-     - all registers
+     - all registers, the held table low word
      - ``apb_pready`` high, ``apb_prdata`` 0 until the next access
 
 An access in the first cycle after any reset ends (the first cycle after the domain's synchronous reset is released) is handled normally.
@@ -647,6 +647,8 @@ Requests that meet
      - outcome
    * - table write or read while armed
      - refused with ``apb_pslverr``, table unchanged
+   * - arm request (``arm_in`` or ``SEQ_CTRL``) while a table access is in flight
+     - the access completes normally, arming waits until it has ended (at most three ``core_clk`` cycles)
    * - arm request (``arm_in`` or ``SEQ_CTRL``) and disarm write in the same cycle
      - disarm wins
    * - ``arm_in`` while armed

@@ -631,7 +631,7 @@ What each reset alone clears and keeps, and where it shows, is given in Isaac-LT
 
 - ``rx_rst_n_N`` clears lane N's decode state and its elastic buffer. The lane registers and counters survive. An aligned pair flags a pairing error (the other lane runs ahead, or the trailing word finds its entry unwritten), and the link direction goes to DOWN on the loss of lock.
 - ``core_rst_n`` clears all core_clk state, lane registers included, and the timestamp restarts at 0. The lanes keep lock, but no word is written while the elastic buffer is in reset, and an APB access in flight ends with ``apb_pslverr``.
-- ``trace_rst_n`` clears the trace FIFO and the port. Records made meanwhile are dropped and counted, and an overflow record follows the release.
+- ``trace_rst_n`` clears the trace FIFO and the port. Ordinary records made meanwhile are dropped and counted, trigger records wait in their queue while it has room, and an overflow record follows the release.
 - ``presetn`` clears the APB slave and bridge and loses the access in flight. All registers survive.
 
 Idle and wake-up
