@@ -629,7 +629,7 @@ Every crossing that holds state on both sides is reset when either side's raw re
      - everything else; ordinary records made while it is low are dropped and counted, trigger records wait in their two-record queue and only a trigger that finds it full is dropped and counted, records still in holding registers survive, records in the FIFO are lost without a count
      - ``trace_valid`` low, ``RECORD_DROPS``, an overflow record after release
    * - ``presetn``
-     - APB slave and bridge; an access in flight is lost
+     - APB slave and bridge; an access in flight gets no answer, though a write that the core_clk side has already taken up is still carried out
      - all registers, the held table low word
      - ``apb_pready`` high, ``apb_prdata`` 0 until the next access
 
