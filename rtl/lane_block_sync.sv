@@ -20,7 +20,9 @@ module lane_block_sync (
 
   // CONFIGURATION
   logic enable;
+  logic encoding_synced;
   logic encoding;
+  logic encoding_changed;
 
   lta_sync #(.WIDTH(1)) u_enable_sync (
     .clk   (clk),
@@ -29,15 +31,26 @@ module lane_block_sync (
     .q     (enable)
   );
 
-  // The encoding is sampled only while the synchronized enable is low, so it
-  // is stable for at least one cycle before the enable rises.
+  lta_sync #(.WIDTH(1)) u_encoding_sync (
+    .clk   (clk),
+    .rst_n (cfg_rst_n),
+    .d     (cfg_encoding),
+    .q     (encoding_synced)
+  );
+
+  // The encoding changes only while LANE_CTRL.enable is clear, but a disable
+  // and enable written while rx_clk is stopped never show the enable low
+  // here. A change of the synchronized encoding therefore drops lock like a
+  // disable, and the lane hunts again on the new encoding.
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
       encoding <= 1'b0;
-    end else if (!enable) begin
-      encoding <= cfg_encoding;
+    end else begin
+      encoding <= encoding_synced;
     end
   end
+
+  assign encoding_changed = (encoding_synced != encoding);
 
   // GEARBOX CONTROL
   // The window holds the last two valid words and the top four bits of the
@@ -133,7 +146,7 @@ module lane_block_sync (
   logic lose_lock;
   logic written;
 
-  assign stop = idle | ~enable;
+  assign stop = idle | ~enable | encoding_changed;
   assign gain_lock = header_check & ~locked & header_valid & (good_count == 5'd31);
   assign lose_lock = header_check & locked & ~header_valid & (bad_count == 4'd15);
   assign written = locked & ~lose_lock & ~stop;
