@@ -22,7 +22,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
    * - R2
      - Software configures a lane while its rx gate is closed, rx_clk is stopped or ``rx_rst_n`` is low. The handshake into rx_clk never completes and APB hangs. A PHY reset also wipes the lane's settings.
      - high
-     - Lane registers on the ungated core_clk branch, reset by ``core_rst_n`` only, behind write-enable gates. The rx logic reads them as levels qualified by synchronized enables. Every access ends in a fixed number of cycles, with ``cfg_err`` where the logic behind it is in reset.
+     - Lane registers on the ungated core_clk branch, reset by ``core_rst_n`` only, behind write-enable gates. The rx logic reads them as synchronized levels, and a filter's control word crosses on a handshake that no access waits for. Every access ends in a fixed number of cycles, with ``cfg_err`` where the logic behind it is in reset.
      - bench run ``registers`` (every lane after idle, with rx_clk stopped, with rx_rst_n low and in the first cycle after release)
      - passes
    * - R3
@@ -106,7 +106,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
    * - R16
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
-     - No update handshake crosses into rx_clk. The rx logic reads the configuration registers as levels, qualified by synchronized enables, so after any reset it uses the current values.
+     - No access waits for rx_clk. The rx logic reads the lane settings as synchronized levels, and a change of the encoding drops lock. A reset of either side clears both sides of each filter's control handshake, and the core side then launches the current register value, so after any reset the rx side uses the current values.
      - bench run ``registers`` (access with rx_clk stopped and with rx_rst_n low, then traffic)
      - passes
    * - R17

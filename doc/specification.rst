@@ -133,7 +133,7 @@ Here 0.573 is the number of rx words per core_clk cycle at Gen3 (0.8888 ns x 0.6
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
-The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens only in the access cycle, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The enables and the other single-bit controls cross into rx_clk as levels on their own synchronizers, and the rx root gate stays open while a changed level is still crossing. There is no pulse handshake on this crossing. A reset of either side leaves nothing to repeat, and the rx side picks up the current levels when it leaves reset.
+The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens only in the access cycle, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The lane enable, the encoding and ``strip_skp`` cross into rx_clk as levels on their own synchronizers. A change of the synchronized encoding drops lock like a disable, because a disable and enable written while rx_clk is stopped never reach the rx side as a low enable. The seven ``FILTER_CTRL`` fields of a filter cross together as one word, so that every compared word meets either the old or the new setting as a whole. The core side keeps a held copy and a request toggle, and it launches the current register value whenever the rx side has acknowledged the previous word. The rx side loads the held copy once for each new toggle, and the held copy does not change until that load has been acknowledged. An access never waits for the handshake, a write made while rx_clk is stopped is taken when it runs, and the last write wins. A filter's enable also crosses on its own synchronizer and can only mask the loaded word, so a disable takes effect within two rx_clk edges, before a value or mask write can follow. The rx root gate stays open for four cycles after a configuration write reaches rx_clk. A filter word that finds the gate closed is loaded in the third rx_clk cycle after the gate reopens, long before the 32 blocks that the lane needs to lock. A reset of either side clears both sides of the handshake, and the core side then launches the current register value, so the rx side picks up the current settings when it leaves reset.
 
 Top level
 ---------
@@ -536,7 +536,7 @@ Hold at the lane boundary is judged by flat timing, which reads both levels' net
 Crossings
 ~~~~~~~~~
 
-Every path between asynchronous clocks ends in a two-flop synchronizer or is a quasi-static field qualified by one. Each is bounded by a maximum delay of one core_clk period (0.8888 ns) without clock latency, and has no hold check. The crossings are the elastic buffer and trace FIFO pointers (Gray), the APB bridge request and acknowledge, the configuration levels into rx_clk, the lane status levels into core_clk, and the reset synchronizers.
+Every path between asynchronous clocks ends in a two-flop synchronizer or is a quasi-static field qualified by one. Each is bounded by a maximum delay of one core_clk period (0.8888 ns) without clock latency, and has no hold check. The crossings are the elastic buffer and trace FIFO pointers (Gray), the APB bridge request and acknowledge, the configuration levels into rx_clk, the filter control handshakes, the lane status levels into core_clk, and the reset synchronizers.
 
 Hold, power and threshold budgets
 ---------------------------------

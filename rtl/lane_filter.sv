@@ -2,6 +2,8 @@
 module lane_filter (
   input  logic        clk,
   input  logic        cfg_rst_n,
+  input  logic        core_clk,        // ungated core_clk, for the FILTER_CTRL handshake
+  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        cfg_enable,      // FILTER_CTRL fields, core_clk registers
   input  logic [3:0]  cfg_align_mask,
@@ -16,19 +18,95 @@ module lane_filter (
   output logic        capture_hit
 );
 
+  // CONTROL HANDSHAKE
+  // The FILTER_CTRL fields cross as one word. The held copy and the request
+  // toggle change together, and only when the returned acknowledge equals the
+  // request, that is after the rx side has loaded the previous word. The rx
+  // side loads the held copy in the cycle after its synchronizer shows a new
+  // toggle, at least two rx_clk edges after the launch, so the held copy has
+  // settled, and it cannot change again before that load has been
+  // acknowledged. Every loaded word is therefore the whole of one launch. A
+  // write made while a word is in flight or rx_clk is stopped stays in the
+  // register, and the latest value is launched when the acknowledge returns.
+  logic [6:0] setting;
+  logic [6:0] held;
+  logic       request;
+  logic       acknowledge;
+  logic       launch;
+  logic       request_clk;   // core side, open while a word is due or in flight
+  logic       request_synced;
+  logic       seen;
+  logic [6:0] loaded;
+
+  assign setting = {cfg_data_only, cfg_capture, cfg_align_mask, cfg_enable};
+  assign launch = (request == acknowledge) & (held != setting);
+
+  // The acknowledge resets to 1, so that nothing is launched after a reset
+  // until the rx side's own acknowledge has been sampled.
+  lta_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_acknowledge_sync (
+    .clk   (request_clk),
+    .rst_n (core_rst_n),
+    .d     (seen),
+    .q     (acknowledge)
+  );
+
+  lta_clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (launch | (request != acknowledge) | ~core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!core_rst_n) begin
+      held <= 7'd0;
+      request <= 1'b0;
+    end else if (launch) begin
+      held <= setting;
+      request <= ~request;
+    end
+  end
+
+  // rx side
+  lta_sync #(.WIDTH(1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (cfg_rst_n),
+    .d     (request),
+    .q     (request_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      seen <= 1'b0;
+      loaded <= 7'd0;
+    end else if (request_synced != seen) begin
+      seen <= request_synced;
+      loaded <= held;
+    end
+  end
+
   // CONFIGURATION
+  // The enable also crosses on its own synchronizer, so that a disable takes
+  // effect within two rx_clk edges as before and value and mask writes stay
+  // safe. It only ever masks the loaded word, which keeps that word whole.
+  logic       enable_synced;
   logic       enable;
   logic [3:0] align_mask;
   logic       capture;
   logic       data_only;
   logic       active;   // enable of the last cycle, so the compare bank has been clocked
 
-  lta_sync #(.WIDTH(7)) u_control_sync (
+  lta_sync #(.WIDTH(1)) u_enable_sync (
     .clk   (clk),
     .rst_n (cfg_rst_n),
-    .d     ({cfg_data_only, cfg_capture, cfg_align_mask, cfg_enable}),
-    .q     ({data_only, capture, align_mask, enable})
+    .d     (cfg_enable),
+    .q     (enable_synced)
   );
+
+  assign enable = loaded[0] & enable_synced;
+  assign align_mask = loaded[4:1];
+  assign capture = loaded[5];
+  assign data_only = loaded[6];
 
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin

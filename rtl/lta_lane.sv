@@ -256,6 +256,8 @@ module lta_lane
     lane_filter u_filter (
       .clk                (rx_clk_gated),
       .cfg_rst_n          (rx_link_rst_n),
+      .core_clk           (core_clk),
+      .core_rst_n         (core_link_rst_n),
       .test_mode          (test_mode),
       .cfg_enable         (filter_enable[i]),
       .cfg_align_mask     (filter_align_mask[i]),

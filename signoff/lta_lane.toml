@@ -134,22 +134,33 @@ reason = "elastic-buffer pointers in Gray code; the read pointer's top bit is al
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_intake.idle", "u_status.update_toggle", "u_block_sync.locked", "u_regs.g_filter[*].u_control.value"]
-reason = "levels and toggles through two-flop synchronizers"
+from = ["u_intake.idle", "u_status.update_toggle", "u_block_sync.locked"]
+reason = "single-bit levels and a toggle through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_lane_ctrl.value"]
-to = ["u_block_sync.u_enable_sync.stage1", "u_os_match.u_strip_sync.stage1"]
-reason = "lane enable and SKP stripping, one bit each, through two-flop synchronizers"
+to = ["u_block_sync.u_enable_sync.stage1", "u_block_sync.u_encoding_sync.stage1", "u_os_match.u_strip_sync.stage1"]
+reason = "lane enable, encoding and SKP stripping, one bit each, through two-flop synchronizers. The encoding changes only while the lane is disabled, and a change that reaches rx_clk drops lock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.g_filter[*].u_control.value"]
+to = ["g_filter[*].u_filter.u_enable_sync.stage1"]
+reason = "a filter's enable bit alone through a two-flop synchronizer, which only masks the loaded FILTER_CTRL word so that a disable takes effect within two rx_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_filter[*].u_filter.request", "g_filter[*].u_filter.seen"]
+reason = "request and acknowledge toggles of a filter's FILTER_CTRL handshake, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_lane_ctrl.value"]
-to = ["u_block_sync.encoding"]
-reason = "the encoding is sampled only while the synchronized lane enable is low"
+from = ["g_filter[*].u_filter.held"]
+to = ["g_filter[*].u_filter.loaded"]
+reason = "the seven FILTER_CTRL fields cross as one word. The core side changes the held copy only when the acknowledge equals the request, and the rx side loads it once, in the cycle after its request synchronizer shows a new toggle, so every loaded word is the whole of one write"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_filter[*].u_mask_hi.value", "u_regs.g_filter[*].u_mask_lo.value", "u_regs.g_filter[*].u_value_hi.value", "u_regs.g_filter[*].u_value_lo.value"]
-reason = "a filter's value and mask change only while the filter is disabled, and its compare follows the enable synchronized by its u_control_sync"
+reason = "a filter's value and mask change only while the filter is disabled, and its compare bank is clocked only while the enable synchronized by its u_enable_sync is high"
