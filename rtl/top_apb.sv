@@ -91,6 +91,7 @@ module top_apb
   logic apb_async_rst_n;
   logic bridge_raw_rst_n;
   logic bridge_pclk_rst_n;
+  logic bridge_pclk_async_rst_n;
   logic bridge_core_rst_n;
 
   assign bridge_raw_rst_n = presetn & core_rst_n_raw;
@@ -108,7 +109,7 @@ module top_apb
     .raw_rst_n   (bridge_raw_rst_n),
     .test_mode   (test_mode),
     .rst_n       (bridge_pclk_rst_n),
-    .async_rst_n ()
+    .async_rst_n (bridge_pclk_async_rst_n)
   );
 
   lta_reset_sync u_bridge_core_reset_sync (
@@ -147,7 +148,9 @@ module top_apb
   assign unused_byte_offset = apb_paddr[1:0];
   assign setup_phase = apb_psel & ~apb_penable;
   assign outstanding = request_toggle ^ answer_toggle_sync;
-  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & bridge_pclk_rst_n;
+  // A raw reset with pclk stopped takes effect on the pclk half only once pclk runs, so the
+  // asynchronous status also holds back a launch until that reset has cleared the toggle.
+  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & bridge_pclk_rst_n & bridge_pclk_async_rst_n;
 
   // Request hold
   // The fields load in every idle cycle, so they hold the setup phase's values until core_clk
@@ -256,6 +259,8 @@ module top_apb
 
   core_state_t core_state;
   logic        request_toggle_sync;
+  logic        pclk_half_ready;      // the pclk half is out of its bridge reset
+  logic        core_hold;
   logic        new_request;
   logic        request_clk;
   logic [15:2] core_addr;
@@ -263,12 +268,25 @@ module top_apb
   logic        core_write;
   logic [2:0]  lane_count;
 
+  // The two halves leave reset at different times, and the pclk half not at all while pclk is
+  // stopped. The core half therefore holds while either half is in reset and takes the request
+  // toggle as its answer, so it acts only on a toggle that the pclk half launched after both resets.
+  // The toggle's synchronizer has no reset, to keep the value that the answer must follow.
   lta_sync u_request_sync (
     .clk   (core_clk),
-    .rst_n (bridge_core_rst_n),
+    .rst_n (1'b1),
     .d     (request_toggle),
     .q     (request_toggle_sync)
   );
+
+  lta_sync u_pclk_half_sync (
+    .clk   (core_clk),
+    .rst_n (bridge_core_rst_n),
+    .d     (bridge_pclk_rst_n),
+    .q     (pclk_half_ready)
+  );
+
+  assign core_hold = ~bridge_core_rst_n | ~pclk_half_ready;
 
   logic cancel_sync;
 
@@ -279,7 +297,7 @@ module top_apb
     .q     (cancel_sync)
   );
 
-  assign new_request = (core_state == CORE_IDLE) & (request_toggle_sync ^ answer_toggle);
+  assign new_request = (core_state == CORE_IDLE) & (request_toggle_sync ^ answer_toggle) & ~core_hold;
 
   // Request bank
   lta_clock_gate u_request_gate (
@@ -316,7 +334,7 @@ module top_apb
   assign top_known = top_offset <= REG_TRIG_CTRL;
   assign lane_number = core_addr[12:10];
 
-  assign decode_cycle = (core_state == CORE_DECODE) & bridge_core_rst_n & ~cancel_sync;
+  assign decode_cycle = (core_state == CORE_DECODE) & ~core_hold & ~cancel_sync;
   assign register_write = decode_cycle & is_top & core_write;
   assign register_read = decode_cycle & is_top & ~core_write;
   assign hold_write = decode_cycle & is_table & ~seq_armed & core_write & ~core_addr[2];
@@ -325,9 +343,9 @@ module top_apb
 
   // Bridge sequence
   always_ff @(posedge core_clk) begin
-    if (!bridge_core_rst_n) begin
+    if (core_hold) begin
       core_state <= CORE_IDLE;
-      answer_toggle <= 1'b0;
+      answer_toggle <= request_toggle_sync;
       lane_count <= '0;
     end else begin
       case (core_state)
@@ -537,40 +555,45 @@ module top_apb
     answer_load = 1'b0;
     answer_error_next = 1'b0;
     answer_rdata_next = '0;
-    case (core_state)
-      CORE_DECODE: begin
-        answer_load = ~table_start & ~lane_start;
-        if (is_top) begin
-          answer_error_next = ~top_known;
-          if (register_read && top_known) begin
-            answer_rdata_next = top_read_value;
+    if (core_hold) begin
+      answer_load = request_toggle_sync ^ answer_toggle;
+      answer_error_next = 1'b1;
+    end else begin
+      case (core_state)
+        CORE_DECODE: begin
+          answer_load = ~table_start & ~lane_start;
+          if (is_top) begin
+            answer_error_next = ~top_known;
+            if (register_read && top_known) begin
+              answer_rdata_next = top_read_value;
+            end
+          end else if (is_table) begin
+            answer_error_next = seq_armed;
+          end else begin
+            answer_error_next = 1'b1;
           end
-        end else if (is_table) begin
-          answer_error_next = seq_armed;
-        end else begin
-          answer_error_next = 1'b1;
         end
-      end
-      CORE_TABLE: begin
-        answer_load = table_write;
-      end
-      CORE_TABLE_READ: begin
-        answer_load = 1'b1;
-        if (!core_addr[2]) begin
-          answer_rdata_next = {1'b0, table_rdata};
+        CORE_TABLE: begin
+          answer_load = table_write;
         end
-      end
-      CORE_LANE: begin
-        answer_load = lane_count == LANE_ANSWER_COUNT;
-        answer_error_next = ~cfg_ack | cfg_err;
-        if (cfg_ack && !cfg_err) begin
-          answer_rdata_next = cfg_rdata;
+        CORE_TABLE_READ: begin
+          answer_load = 1'b1;
+          if (!core_addr[2]) begin
+            answer_rdata_next = {1'b0, table_rdata};
+          end
         end
-      end
-      default: begin
-        answer_load = 1'b0;
-      end
-    endcase
+        CORE_LANE: begin
+          answer_load = lane_count == LANE_ANSWER_COUNT;
+          answer_error_next = ~cfg_ack | cfg_err;
+          if (cfg_ack && !cfg_err) begin
+            answer_rdata_next = cfg_rdata;
+          end
+        end
+        default: begin
+          answer_load = 1'b0;
+        end
+      endcase
+    end
   end
 
   // Answer bank
