@@ -143,6 +143,7 @@ module top_apb
   logic        setup_phase;
   logic        outstanding;
   logic        launch;
+  logic        pclk_half_ready;      // the pclk half is out of its bridge reset
   logic [1:0]  unused_byte_offset;
 
   assign unused_byte_offset = apb_paddr[1:0];
@@ -150,7 +151,8 @@ module top_apb
   assign outstanding = request_toggle ^ answer_toggle_sync;
   // A raw reset with pclk stopped takes effect on the pclk half only once pclk runs, so the
   // asynchronous status also holds back a launch until that reset has cleared the toggle.
-  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & bridge_pclk_rst_n & bridge_pclk_async_rst_n;
+  assign pclk_half_ready = bridge_pclk_rst_n & bridge_pclk_async_rst_n;
+  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & pclk_half_ready;
 
   // Request hold
   // The fields load in every idle cycle, so they hold the setup phase's values until core_clk
@@ -259,7 +261,7 @@ module top_apb
 
   core_state_t core_state;
   logic        request_toggle_sync;
-  logic        pclk_half_ready;      // the pclk half is out of its bridge reset
+  logic        pclk_half_seen;
   logic        core_hold;
   logic        new_request;
   logic        request_clk;
@@ -282,11 +284,11 @@ module top_apb
   lta_sync u_pclk_half_sync (
     .clk   (core_clk),
     .rst_n (bridge_core_rst_n),
-    .d     (bridge_pclk_rst_n),
-    .q     (pclk_half_ready)
+    .d     (pclk_half_ready),
+    .q     (pclk_half_seen)
   );
 
-  assign core_hold = ~bridge_core_rst_n | ~pclk_half_ready;
+  assign core_hold = ~bridge_core_rst_n | ~pclk_half_seen;
 
   logic cancel_sync;
 

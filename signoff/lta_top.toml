@@ -155,6 +155,12 @@ modes = ["func"]
 reason = "a trace FIFO side's in-reset status, synchronized into the other side so that the reader sees its writer in reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb.u_bridge_pclk_reset_sync.retime2", "u_apb.u_bridge_pclk_reset_sync.stage2"]
+modes = ["func"]
+reason = "the APB bridge's pclk half in-reset status, synchronized into the core half, which holds while it sees the pclk half in reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_formatter.write_gray", "u_formatter.u_read.read_gray", "u_formatter.publish_pointer[7]"]
 reason = "trace FIFO pointers in Gray code; the published pointer's top bit is also the Gray code's top bit, which synthesis merged"
