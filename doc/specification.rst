@@ -627,7 +627,7 @@ Each domain has its own reset synchronizer (``lta_reset_sync``). The raw reset i
 
 Every crossing that keeps state on both sides (the elastic buffer, the trace FIFO, the APB bridge) is reset from both domains. Each side's synchronizer takes the AND of both raw resets. Either reset then clears both pointers, both pointer synchronizers and both handshake states. The port in front of a crossing stays closed until both sides are out of reset, and a reader treats its buffer as empty while it sees the writer in reset. A domain whose clock is stopped is held in reset by the asynchronous output of its synchronizer.
 
-The APB bridge is the exception to clearing both handshake states. Its pclk half takes a reset only at pclk edges, so after a reset with pclk stopped it clears its request toggle once pclk runs, well after the core half has left reset. The core half therefore holds while either half is in reset, as it sees them, and copies the synchronized request toggle into its answer toggle, answering any request still open with an error. It carries out only a request that the pclk half launched after both halves left reset. The pclk half's in-reset status, synchronous and asynchronous as in the trace FIFO, reaches the core half through a synchronizer, and the pclk half launches nothing while it is low. A reset with pclk stopped therefore holds the core half until pclk has run and the toggle is cleared. The synchronous status falls one pclk cycle ahead of the cleared toggle, which covers the synchronizers' one-cycle uncertainty because pclk (5 ns) is slower than core_clk.
+The APB bridge is the exception to clearing both handshake states. Its pclk half takes only presetn, and it takes it only at pclk edges, so after a reset with pclk stopped it clears its request toggle once pclk runs. The core half holds while it is in reset itself or sees the pclk half in reset (the synchronous and asynchronous status, as in the trace FIFO). While it holds, it copies the synchronized request toggle into its answer toggle and answers a request still open with an error. It therefore carries out only a request that the pclk half launched after both halves left reset, and after ``core_rst_n`` alone the toggles stay as they are. The pclk half's status falls at least one pclk cycle ahead of the cleared toggle and rises at least one ahead of the next launch, which covers the synchronizers' one-cycle uncertainty because pclk (5 ns) is slower than core_clk.
 
 What each reset alone clears and keeps, and where it shows, is given in Isaac-LTA interface, section Resets. In short:
 

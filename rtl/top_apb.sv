@@ -91,7 +91,6 @@ module top_apb
   logic apb_async_rst_n;
   logic bridge_raw_rst_n;
   logic bridge_pclk_rst_n;
-  logic bridge_pclk_async_rst_n;
   logic bridge_core_rst_n;
 
   assign bridge_raw_rst_n = presetn & core_rst_n_raw;
@@ -109,7 +108,7 @@ module top_apb
     .raw_rst_n   (bridge_raw_rst_n),
     .test_mode   (test_mode),
     .rst_n       (bridge_pclk_rst_n),
-    .async_rst_n (bridge_pclk_async_rst_n)
+    .async_rst_n ()
   );
 
   lta_reset_sync u_bridge_core_reset_sync (
@@ -143,16 +142,14 @@ module top_apb
   logic        setup_phase;
   logic        outstanding;
   logic        launch;
-  logic        pclk_half_ready;      // the pclk half is out of its bridge reset
+  logic        pclk_half_ready;      // the pclk half is out of reset, as the core half must see it
   logic [1:0]  unused_byte_offset;
 
   assign unused_byte_offset = apb_paddr[1:0];
   assign setup_phase = apb_psel & ~apb_penable;
   assign outstanding = request_toggle ^ answer_toggle_sync;
-  // A raw reset with pclk stopped takes effect on the pclk half only once pclk runs, so the
-  // asynchronous status also holds back a launch until that reset has cleared the toggle.
-  assign pclk_half_ready = bridge_pclk_rst_n & bridge_pclk_async_rst_n;
-  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & pclk_half_ready;
+  assign pclk_half_ready = apb_rst_n & apb_async_rst_n;
+  assign launch = (((apb_state == APB_IDLE) & setup_phase & ~outstanding) | (apb_state == APB_START)) & bridge_pclk_rst_n;
 
   // Request hold
   // The fields load in every idle cycle, so they hold the setup phase's values until core_clk
@@ -165,8 +162,10 @@ module top_apb
     end
   end
 
+  // The pclk half takes only presetn. After core_rst_n alone the core half answers the open
+  // request itself, so the toggles stay as they are.
   always_ff @(posedge pclk) begin
-    if (!bridge_pclk_rst_n) begin
+    if (!apb_rst_n) begin
       request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= ~request_toggle;
@@ -178,7 +177,7 @@ module top_apb
   // The cancel crosses as a level, and a request already taken by a
   // running core_clk may still complete.
   always_ff @(posedge pclk) begin
-    if (!bridge_pclk_rst_n) begin
+    if (!apb_rst_n) begin
       request_cancel <= 1'b0;
     end else if (launch) begin
       request_cancel <= 1'b0;
@@ -189,7 +188,7 @@ module top_apb
 
   lta_sync u_answer_sync (
     .clk   (pclk),
-    .rst_n (bridge_pclk_rst_n),
+    .rst_n (apb_rst_n),
     .d     (answer_toggle),
     .q     (answer_toggle_sync)
   );
@@ -230,7 +229,7 @@ module top_apb
         end
         default: begin
           wait_count <= wait_count + 4'd1;
-          if (!bridge_pclk_rst_n || wait_count == APB_TIMEOUT) begin
+          if (wait_count == APB_TIMEOUT) begin
             apb_state <= APB_IDLE;
             transfer_ready <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -272,8 +271,9 @@ module top_apb
 
   // The two halves leave reset at different times, and the pclk half not at all while pclk is
   // stopped. The core half therefore holds while either half is in reset and takes the request
-  // toggle as its answer, so it acts only on a toggle that the pclk half launched after both resets.
-  // The toggle's synchronizer has no reset, to keep the value that the answer must follow.
+  // toggle as its answer, with an error for a request still open, so it acts only on a toggle
+  // that the pclk half launched after both resets. The toggle's synchronizer keeps its value
+  // through a reset, since the answer must follow it.
   lta_sync u_request_sync (
     .clk   (core_clk),
     .rst_n (1'b1),

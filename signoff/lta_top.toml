@@ -156,7 +156,7 @@ reason = "a trace FIFO side's in-reset status, synchronized into the other side 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb.u_bridge_pclk_reset_sync.retime2", "u_apb.u_bridge_pclk_reset_sync.stage2"]
+from = ["u_apb.u_apb_reset_sync.retime2", "u_apb.u_apb_reset_sync.stage2"]
 modes = ["func"]
 reason = "the APB bridge's pclk half in-reset status, synchronized into the core half, which holds while it sees the pclk half in reset"
 
