@@ -8,9 +8,11 @@ module top_deskew
   input  logic        valid_a,
   input  logic [31:0] data_a,
   input  logic [31:0] tag_a,
+  input  logic        lock_a,
   input  logic        valid_b,
   input  logic [31:0] data_b,
   input  logic [31:0] tag_b,
+  input  logic        lock_b,
   output logic        out_valid,
   output logic [31:0] out_data_a,
   output logic [31:0] out_data_b,
@@ -72,6 +74,29 @@ module top_deskew
   assign meet = enable & !aligned & trail_marker & (waiting | lead_marker);
   assign trail_push = aligned ? enable & trail_valid : meet;
 
+  // STREAM BREAKS
+  // Only a fall of lock counts, because a lane's markers can reach the top
+  // before its synchronized lock level rises again.
+  logic lock_a_last;
+  logic lock_b_last;
+  logic lock_lost;
+  logic word_dropped;
+  logic stream_break;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_a_last <= 1'b0;
+      lock_b_last <= 1'b0;
+    end else begin
+      lock_a_last <= lock_a;
+      lock_b_last <= lock_b;
+    end
+  end
+
+  assign lock_lost = (lock_a_last & !lock_a) | (lock_b_last & !lock_b);
+  assign word_dropped = (valid_a & tag_a[TAG_DROP]) | (valid_b & tag_b[TAG_DROP]);
+  assign stream_break = !hunting & (lock_lost | word_dropped);
+
   // STORE OCCUPANCY AND PAIRING ERRORS
   logic [5:0] fill;               // words accepted for the store and not yet read
   logic [4:0] write_pointer;
@@ -101,7 +126,7 @@ module top_deskew
 
   assign overrun = write_request & (fill == 6'(DEPTH));
   assign underflow = read_request & !entry_ready;
-  assign pair_error = enable & (overrun | underflow);
+  assign pair_error = enable & (overrun | underflow | stream_break);
   assign flush = !enable | pair_error;
   assign write_accept = write_request & !flush;
   assign store_read_enable = enable & read_request & entry_ready;
