@@ -446,6 +446,8 @@ Pair k is lanes 2k and 2k+1. Link direction k follows pair k: link A down, link 
 
 A deskew marker is a lane word with ``block_start`` and ``os_word`` set. While ``DESKEW_CTRL`` bit k is set and the pair is not aligned, pair k waits for a marker on each lane. The lane whose marker arrives first at the top is the leading lane, and lane 2k leads when both arrive in the same cycle. The compare of the two markers takes one ``core_clk`` cycle, in which the pair becomes aligned and the deskew pointers are loaded. After that, word k of the leading lane (counted from its marker, which is word 0) is written to entry k mod 32 of the pair's buffer, and word k of the trailing lane is delayed eight cycles in registers and then read with entry k. The pair's output is the two words k side by side. A pairing error is flagged, and the pair returns to waiting for markers, when the trailing lane's word k leaves its delay and entry k is not yet written, when the leading lane runs 32 words ahead, or when the trailing marker does not arrive within 32 words of the leading one. Up to 24 ns of lane-to-lane skew is absorbed.
 
+A loss of block lock (a fall of ``lane_event`` bit 6) or a word with the ``drop`` bit on either lane is a break in the pair's word stream. While the pair is aligned, or waits for its trailing marker, a break is a pairing error and sets the pair's bit in ``DESKEW_STATUS`` [7:4]. It takes effect in the cycle that the low lock level or the word is at the top, and that word is flushed with the rest. A break while the pair waits for markers on both lanes has no effect, and a marker that reaches the top before the lock level has risen again after a relock is accepted.
+
 A pairing error, or clearing the pair's ``DESKEW_CTRL`` bit, flushes the words in flight and returns the pair to waiting for markers. Words of either lane before its marker are discarded.
 
 Deskew output feeds capture records only. Match flags go to the sequencer from the top input registers, ahead of deskew.

@@ -629,7 +629,7 @@ Every crossing that keeps state on both sides (the elastic buffer, the trace FIF
 
 What each reset alone clears and keeps, and where it shows, is given in Isaac-LTA interface, section Resets. In short:
 
-- ``rx_rst_n_N`` clears lane N's decode state and its elastic buffer. The lane registers and counters survive. An aligned pair flags a pairing error (the other lane runs ahead, or the trailing word finds its entry unwritten), and the link direction goes to DOWN on the loss of lock.
+- ``rx_rst_n_N`` clears lane N's decode state and its elastic buffer. The lane registers and counters survive. The loss of lock flags a pairing error on an aligned pair, or on one that waits for its trailing marker, and takes the link direction to DOWN.
 - ``core_rst_n`` clears all core_clk state, lane registers included, and the timestamp restarts at 0. The lanes keep lock, but no word is written while the elastic buffer is in reset, and an APB access in flight ends with ``apb_pslverr``.
 - ``trace_rst_n`` clears the trace FIFO and the port. Records made meanwhile are dropped and counted, and an overflow record follows the release.
 - ``presetn`` clears the APB slave and bridge and loses the access in flight. All registers survive.
