@@ -457,6 +457,29 @@ def link_events(run, lane, result):
     return sorted(events, key=lambda e: e[0])
 
 
+def pair_deskew(run, pair):
+    """Pairing of a deskewed pair, with each loss of lock on either lane as a break."""
+    lanes = (2 * pair, 2 * pair + 1)
+    words = [[w for w in run.results[lane][1].words if w.segment >= 1] for lane in lanes]
+    breaks = [[word_time_ns(run, lane, cycle) for cycle, locked in run.results[lane][1].lock_events if not locked]
+              for lane in lanes]
+    times = [lambda w, lane=lane: word_time_ns(run, lane, w.rx_cycle) for lane in lanes]
+    return m.deskew_pairs(words[0], words[1], run.restart.get(pair, ()), breaks, times)
+
+
+def deskew_status(run, pairs, time_ns=math.inf, since_ns=-math.inf):
+    """DESKEW_STATUS at a pin time, with error bits for the breaks from since_ns on."""
+    status = 0
+    for pair in pairs:
+        result = pair_deskew(run, pair)
+        for start, end in result.spans:
+            if start + m.BREAK_AFTER_NS <= time_ns and (end is None or time_ns < end):
+                status |= 1 << pair
+        if any(since_ns <= moment < time_ns for moment in result.errors):
+            status |= 0x10 << pair
+    return status
+
+
 def option_of(run, segment, time_ns=None, words=()):
     """Any ordinary record may be dropped with a count when its holding register is still full. A record
     that may be absent for another reason is optional, which is the weaker claim."""
@@ -494,9 +517,7 @@ def record_lines(run):
         a, b = 2 * pair, 2 * pair + 1
         if not run.deskew.get(pair) or a not in run.active or b not in run.active:
             continue
-        words_a = [w for w in run.results[a][1].words if w.segment >= 1]
-        words_b = [w for w in run.results[b][1].words if w.segment >= 1]
-        for wa, wb in m.deskew_pairs(words_a, words_b, run.restart.get(pair, ())):
+        for wa, wb, _ in pair_deskew(run, pair).pairs:
             word = wa if trailing == a else wb
             if (wa.capture or wb.capture) and word.os_code and enabled(word.segment, EN_OS | EN_CAPTURE) == EN_OS | EN_CAPTURE:
                 ties[(trailing, word.index)] = len(ties) + 1
@@ -528,9 +549,7 @@ def record_lines(run):
         if not run.deskew.get(pair) or a not in run.active or b not in run.active:
             continue
         trailing = run.trailing.get(pair)
-        words_a = [w for w in run.results[a][1].words if w.segment >= 1]
-        words_b = [w for w in run.results[b][1].words if w.segment >= 1]
-        for wa, wb in m.deskew_pairs(words_a, words_b, run.restart.get(pair, ())):
+        for wa, wb, certain in pair_deskew(run, pair).pairs:
             if not (wa.capture or wb.capture):
                 continue
             segment = max(wa.segment, wb.segment)
@@ -539,7 +558,7 @@ def record_lines(run):
             payload = m.capture_payload(wa, wb)
             late = max(word_time_ns(run, a, wa.rx_cycle), word_time_ns(run, b, wb.rx_cycle))
             option = option_of(run, segment, late, [wa, wb])
-            if getattr(wa, "after_cut", False) or getattr(wb, "after_cut", False):
+            if getattr(wa, "after_cut", False) or getattr(wb, "after_cut", False) or not certain:
                 option = OPTIONAL
             note_lane, note, tie = 15, 0, 0
             if trailing is not None:
@@ -886,7 +905,7 @@ def run_workload():
         run.read(filter_addr(0, number, HITS), 0)
     for lane in run.active:
         run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
-    run.read(DESKEW_STATUS, 0x0F)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4)))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_sequencer 0 0")
@@ -1121,7 +1140,7 @@ def run_trigger():
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
-    run.read(DESKEW_STATUS, 0x03)
+    run.read(DESKEW_STATUS, deskew_status(run, [0, 1]))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_drops 0")
@@ -1316,7 +1335,7 @@ def run_deskew_gen3():
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
-    run.read(DESKEW_STATUS, 0x0F)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4)))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_drops 0")
@@ -1348,7 +1367,7 @@ def run_deskew_gen2():
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
-    run.read(DESKEW_STATUS, 0x0F)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4)))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_ties")
@@ -1413,7 +1432,7 @@ def run_overload():
     run.act("wait_streams")
     run.act("drain 300")
     stop_clocks(run)
-    run.read(DESKEW_STATUS, 0x03)
+    run.read(DESKEW_STATUS, deskew_status(run, [0, 1]))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_sequencer 1 0")
@@ -1467,7 +1486,7 @@ def run_overload_stall():
     run.act("ready 1 100")
     run.act("drain 300")
     stop_clocks(run)
-    run.read(DESKEW_STATUS, 0x01)
+    run.read(DESKEW_STATUS, deskew_status(run, [0]))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_sequencer 1 1")
@@ -1560,7 +1579,7 @@ def run_gen2():
     run.act("@counters 1 " + " ".join(str(lane) for lane in run.active))
     for lane in run.active:
         run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
-    run.read(DESKEW_STATUS, 0x0C)
+    run.read(DESKEW_STATUS, deskew_status(run, [2, 3]))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_drops 0")
@@ -1687,9 +1706,11 @@ def run_resets():
     run.read(lane_addr(3, LANE_CTRL), config_of(3).ctrl_word())
     run.read(filter_addr(3, 0, MASK_HI), 0xFF << 8)
     run.wait_gap(1, 10, lanes=[0])
-    run.read(DESKEW_STATUS, 0x21, 0xF3)
+    status_time = word_time_ns(run, 3, resets[3][1])
+    status = deskew_status(run, [0, 1], status_time)
+    run.read(DESKEW_STATUS, status, 0xF3)
     run.write(DESKEW_STATUS, 0x20)
-    run.read(DESKEW_STATUS, 0x01, 0xF3)
+    run.read(DESKEW_STATUS, status & ~0x20, 0xF3)
     link_check(3, 2, 0.0)
 
     # trace reset alone, then presetn alone during a transfer
@@ -1762,7 +1783,7 @@ def run_resets():
         for number in counted_filters(run, lane):
             hits = sum(1 for w in words if w.segment >= 3 and w.flags & (1 << number))
             run.read(filter_addr(lane, number, HITS), hits)
-    run.read(DESKEW_STATUS, 0x33)
+    run.read(DESKEW_STATUS, deskew_status(run, [0, 1], since_ns=core_time))
     run.act("check_records")
     run.act("check_spread")
     run.act("check_drops 0")

@@ -525,34 +525,99 @@ def evaluate_filters(lane_word, history, config):
 
 
 # TOP LEVEL
-def deskew_pairs(words_a, words_b, restart_segments=()):
-    """Pairs word k of both lanes from their markers; pairing restarts at the listed segments."""
-    pairs = []
-    segments = sorted(set([None] + list(restart_segments)), key=lambda s: -1 if s is None else s)
+# A break reaches the deskew through a synchronizer while its words take the lane pipeline, so pairs whose
+# later word reaches the pins from BREAK_BEFORE_NS before a break to BREAK_AFTER_NS after it may or may not
+# come out before the flush.
+BREAK_BEFORE_NS = 40.0
+BREAK_AFTER_NS = 20.0
 
-    def markers(words, segment):
+
+@dataclass
+class Deskew:
+    pairs: list               # (word of lane 2k, word of lane 2k+1, certain)
+    errors: list              # pin time of each break that flags a pairing error
+    aligned: bool             # aligned after the last word
+    spans: list               # (later marker, end) pin times of each alignment, end None if it lasts
+
+
+def deskew_pairs(words_a, words_b, restart_segments=(), breaks=((), ()), times=None):
+    """Pairs word k of both lanes from their markers. Pairing restarts at the listed segments, and a break on
+    either lane (its pin time in breaks) while a marker has been seen ends it with a pairing error."""
+    times = times or (lambda w: 0.0, lambda w: 0.0)
+    time_a, time_b = times
+    all_breaks = sorted(set(breaks[0]) | set(breaks[1]))
+    segments = sorted(set([None] + list(restart_segments)), key=lambda s: -1 if s is None else s)
+    pairs = []
+    errors = []
+    spans = []
+    aligned = False
+
+    def marker(words, time_of, segment, after):
         for position, w in enumerate(words):
             if segment is not None and w.segment < segment:
+                continue
+            if time_of(w) < after:
                 continue
             if w.block_start and w.os_word:
                 return position
         return None
 
-    for number, segment in enumerate(segments):
-        start_a = markers(words_a, segment)
-        start_b = markers(words_b, segment)
-        if start_a is None or start_b is None:
-            continue
+    def next_break(after):
+        for moment in all_breaks:
+            if moment >= after:
+                return moment
+        return None
+
+    number = 0
+    after = -1.0e30
+    while number < len(segments):
+        segment = segments[number]
         next_segment = segments[number + 1] if number + 1 < len(segments) else None
+        start_a = marker(words_a, time_a, segment, after)
+        start_b = marker(words_b, time_b, segment, after)
+        if start_a is None or start_b is None or (next_segment is not None and (
+                words_a[start_a].segment >= next_segment or words_b[start_b].segment >= next_segment)):
+            aligned = False
+            number += 1
+            after = -1.0e30
+            continue
+        first = min(time_a(words_a[start_a]), time_b(words_b[start_b]))
+        last = max(time_a(words_a[start_a]), time_b(words_b[start_b]))
+        cut = next_break(first - BREAK_AFTER_NS)
+        if cut is not None and cut < last + BREAK_BEFORE_NS:
+            if cut < first + BREAK_AFTER_NS:
+                raise ValueError("a marker at %.1f ns is too close to a break at %.1f ns" % (first, cut))
+            # a break between the two markers
+            errors.append(cut)
+            after = cut + BREAK_AFTER_NS
+            continue
+        aligned = True
+        spans.append([last, None])
         k = 0
+        reached = None
         while start_a + k < len(words_a) and start_b + k < len(words_b):
             wa = words_a[start_a + k]
             wb = words_b[start_b + k]
             if next_segment is not None and (wa.segment >= next_segment or wb.segment >= next_segment):
+                reached = min(time_a(wa), time_b(wb))
                 break
-            pairs.append((wa, wb))
+            late = max(time_a(wa), time_b(wb))
+            if cut is not None and late >= cut + BREAK_AFTER_NS:
+                break
+            pairs.append((wa, wb, cut is None or late < cut - BREAK_BEFORE_NS))
             k += 1
-    return pairs
+
+        # the next segment's restart counts only if no break came first
+        if cut is not None and (reached is None or cut < reached):
+            errors.append(cut)
+            spans[-1][1] = cut
+            aligned = False
+            after = cut + BREAK_AFTER_NS
+            continue
+        spans[-1][1] = reached
+        number += 1
+        after = -1.0e30
+    return Deskew(pairs, errors, aligned, spans)
 
 
 def capture_payload(wa, wb):

@@ -1014,31 +1014,45 @@ module lta_tb;
     end
   endtask
 
-  // Each gap of a single record source is one run of absent records, counted by one overflow record.
+  // Each gap of a single record source is one run of absent records, counted by one overflow record. An absent
+  // optional record inside or beside such a run may have been dropped with it, so it widens the count's range.
   task automatic check_gaps(input int kind, input int source, input int tolerance);
     int runs [$];
+    int slack [$];
     int run_length;
+    int run_optional;
     int overflow_counts [$];
     run_length = 0;
+    run_optional = 0;
     foreach (expected[e]) begin
       if (expected[e].kind != kind || expected[e].source != source) continue;
       if (!expected[e].matched && expected[e].option == 2) run_length++;
-      else if (expected[e].matched && run_length > 0) begin
-        runs.push_back(run_length);
+      else if (!expected[e].matched && expected[e].option == 1) run_optional++;
+      else if (expected[e].matched) begin
+        if (run_length > 0) begin
+          runs.push_back(run_length);
+          slack.push_back(run_optional);
+        end
         run_length = 0;
+        run_optional = 0;
       end
     end
-    if (run_length > 0) runs.push_back(run_length);
+    if (run_length > 0) begin
+      runs.push_back(run_length);
+      slack.push_back(run_optional);
+    end
     foreach (received[r]) if (record_kind(received[r].data) == 6) overflow_counts.push_back(int'(received[r].data[79:56]));
     check(runs.size() == overflow_counts.size(),
           $sformatf("%0d runs of dropped records but %0d overflow records", runs.size(), overflow_counts.size()));
     for (int n = 0; n < runs.size() && n < overflow_counts.size(); n++)
-      check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + tolerance,
-            $sformatf("gap %0d: %0d records dropped, overflow record counts %0d", n, runs[n], overflow_counts[n]));
+      check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + slack[n] + tolerance,
+            $sformatf("gap %0d: %0d records dropped, %0d optional ones absent, overflow record counts %0d", n,
+                      runs[n], slack[n], overflow_counts[n]));
     // a lost trigger record is counted in the gap it falls into
-    check(overflow_counts.sum() == runs.sum() + lost_triggers,
-          $sformatf("overflow records count %0d drops, %0d records and %0d trigger records were lost",
-                    overflow_counts.sum(), runs.sum(), lost_triggers));
+    check(overflow_counts.sum() >= runs.sum() + lost_triggers
+          && overflow_counts.sum() <= runs.sum() + slack.sum() + lost_triggers,
+          $sformatf("overflow records count %0d drops, %0d records, %0d optional ones and %0d trigger records were lost",
+                    overflow_counts.sum(), runs.sum(), slack.sum(), lost_triggers));
     $display("gaps: %0d runs of dropped records, %0d overflow records", runs.size(), overflow_counts.size());
   endtask
 

@@ -1092,7 +1092,7 @@ rx_clk 4 0
 rx_clk 5 0
 rx_clk 6 0
 rx_clk 7 0
-r 0018 0000000f ffffffff
+r 0018 000000f0 ffffffff
 check_records
 check_spread
 check_drops 0

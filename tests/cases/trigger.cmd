@@ -370,7 +370,7 @@ rx_clk 4 0
 rx_clk 5 0
 rx_clk 6 0
 rx_clk 7 0
-r 0018 00000003 ffffffff
+r 0018 00000030 ffffffff
 check_records
 check_spread
 check_drops 0
