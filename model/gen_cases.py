@@ -1375,6 +1375,54 @@ def run_deskew_gen2():
     return run
 
 
+def run_deskew_idle():
+    """Four aligned Gen3 pairs go idle together and lose lock. After 500 ns lane 2k+1 comes back one block
+    behind lane 2k and delivers one block more, so the word counts of the two lanes no longer match."""
+    run = Run("deskew_idle", 3, 10, 150, seed=22, ppm=[120, -260, -140, 330, 210, -380, 40, 290])
+    skew_starts(run, [3000.0] * 4)
+    run.set_config(run.active, [0, 1, 2], lambda lane: lane_config(run, {0: capture_filter()}))
+    run.record_enables = {1: EN_CAPTURE, 2: EN_CAPTURE}
+    run.deskew = {pair: True for pair in range(4)}
+    idle_gap = round(500.0 / (GEN3_PS / 1000.0))
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    content(run, 1, 60, other_every=20, skp_every=0, capture_rate=6, pattern_rate=0)
+    end_body(run, 1, gap=idle_gap)
+    begin_body(run, 2)
+    for lane in range(1, 8, 2):
+        run.lanes[lane].zeros(2, 1)
+    content(run, 2, 60, other_every=20, skp_every=0, capture_rate=6, pattern_rate=0)
+    end_body(run, 2)
+    finish(run)
+    settle_skews(run, [3000.0] * 4)
+    finish(run)
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        first = [segment_words(run, lane, 2)[0] for lane in (a, b)]
+        print("  pair %d skew %.2f ns, after the idle %.2f ns" % (
+            pair, pair_skew_ns(run, pair, run.results[a][1].words[0].rx_cycle),
+            word_time_ns(run, b, first[1].rx_cycle) - word_time_ns(run, a, first[0].rx_cycle)))
+
+    # aligned on the first markers, then the error bits cleared
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], EN_CAPTURE, 0xF)
+    start_clocks_and_go(run)
+    run.act("@wait_word 0 1 120")
+    run.write(DESKEW_STATUS, 0xF0)
+    run.read(DESKEW_STATUS, 0x0F)
+
+    # realigned on the markers after the idle
+    position = 4 * 50
+    run.act("@wait_word 1 2 %d" % position)
+    status_time = word_time_ns(run, 1, segment_words(run, 1, 2)[position].rx_cycle)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4), status_time))
+    run.act("wait_streams")
+    run.act("drain 300")
+    stop_clocks(run)
+    run.act("check_records")
+    run.act("check_drops 0")
+    return run
+
+
 def sequencer_ring(states, filters, lanes):
     table = []
     for state in range(states):
@@ -2171,7 +2219,7 @@ def run_trigger_width():
 
 
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
-        run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width]
+        run_deskew_idle, run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width]
 
 
 def main():

@@ -40,10 +40,12 @@ faults=(
 )
 
 # MISSES
-# Runs that fail on the RTL as it stands, because it departs from the Isaac-LTA interface. They stay
-# out of the bench's list until the RTL is mended, and this script fails once one of them passes.
+# Runs that fail on the RTL as it stands, because it departs from the Isaac-LTA interface. This script
+# fails once one of them passes, and the entry then gives way to a fault that the run must catch.
 # name | bench run | message
-misses=()
+misses=(
+  "deskew_kept_through_idle|deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
+)
 
 names=()
 for entry in "${faults[@]}" "${misses[@]}"; do
