@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Usage: tb/run_units.sh [-m MUTANT] [-o BUILD_DIR] [BENCH ...]
 #
-# Module benches of single RTL modules in Verilator (make bench-units): round_robin (top_fmt_round_robin)
-# and timestamp (top_timestamp), from tb/units/. Each checks its module's own contract, stated at the top
-# of its file, and prints UNIT PASS or UNIT FAIL; this script ends with UNITS PASS or UNITS FAIL.
+# Module benches of single RTL modules in Verilator (make bench-units): round_robin (top_fmt_round_robin),
+# timestamp (top_timestamp) and filter (lane_filter), from tb/units/. Each checks its module's own
+# contract, stated at the top of its file, and prints UNIT PASS or UNIT FAIL; this script ends with UNITS PASS or UNITS FAIL.
 # -m MUTANT runs them on a copy of the RTL with that mutant of tb/mutants.py, in BUILD_DIR (default
 # build/bench-units/MUTANT); the bench of the mutated module must then fail.
 set -euo pipefail
@@ -20,7 +20,7 @@ while getopts "m:o:" option; do
 done
 shift $((OPTIND - 1))
 benches=("$@")
-[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp)
+[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp filter)
 
 rtl_dir=rtl
 if [ -n "$mutant" ]; then
@@ -33,16 +33,23 @@ fi
 
 status=0
 for bench in "${benches[@]}"; do
+  # The filter bench brings its own lta_sync, whose bits arrive on different edges.
+  extra=()
   case $bench in
     round_robin) module=top_fmt_round_robin ;;
     timestamp) module=top_timestamp ;;
+    filter)
+      module=lane_filter
+      extra=("$rtl_dir/lta_clock_gate.sv" tb/models/ICGx2_ASAP7_75t_R.v tb/units/lta_sync_skewed.sv)
+      ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac
   out=$build_dir/$bench
   mkdir -p "$out"
   begin=$(date +%s.%N)
   if ! verilator --binary --timing -j 2 --top-module "${module}_tb" -Wno-fatal -Wno-lint -Wno-style \
-      --Mdir "$out/obj" -o "${module}_tb" "$rtl_dir/$module.sv" "tb/units/${module}_tb.sv" > "$out/build.log" 2>&1; then
+      --Mdir "$out/obj" -o "${module}_tb" "${extra[@]}" "$rtl_dir/$module.sv" "tb/units/${module}_tb.sv" \
+      > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "UNIT FAIL $module: build failed"
     status=1
