@@ -149,6 +149,7 @@ module lta_tb;
           rx_clk[lane] = 1'b0;
           meter_stop(4 + lane);
           wait (!rx_clock_stopped[lane]);
+          period_fs = longint'(lane_period_ps[lane] * 1000.0);
           now_ps = longint'($realtime * 1000.0);
           edge_fs = now_ps * 1000 + longint'(lane_phase_ps[lane] * 1000.0);
         end
@@ -216,21 +217,32 @@ module lta_tb;
     always @(posedge rx_clk[lane]) meter_edge(4 + lane);
   end
 
+  function automatic void meter_judge(int index);
+    real intent;
+    real error;
+    meter_close(index);
+    intent = meter_intent_ns(index);
+    if (meter_best_cycles[index] < METER_MIN_CYCLES) return;
+    error = (meter_best_ns[index] - intent) / intent;
+    $display("clock %s period %.5f ns over %0d cycles, intended %.5f ns, off by %.1f ppm", meter_name[index],
+             meter_best_ns[index], meter_best_cycles[index], intent, 1.0e6 * error);
+    check(error < 0.001 && error > -0.001,
+          $sformatf("%s period %.5f ns is not within 0.1%% of %.5f ns", meter_name[index], meter_best_ns[index],
+                    intent));
+  endfunction
+
   task automatic report_clocks();
-    for (int index = 0; index < METERS; index++) begin
-      real intent;
-      real error;
-      meter_close(index);
-      intent = meter_intent_ns(index);
-      if (meter_best_cycles[index] < METER_MIN_CYCLES) continue;
-      error = (meter_best_ns[index] - intent) / intent;
-      $display("clock %s period %.5f ns over %0d cycles, intended %.5f ns, off by %.1f ppm", meter_name[index],
-               meter_best_ns[index], meter_best_cycles[index], intent, 1.0e6 * error);
-      check(error < 0.001 && error > -0.001,
-            $sformatf("%s period %.5f ns is not within 0.1%% of %.5f ns", meter_name[index], meter_best_ns[index],
-                      intent));
-    end
+    for (int index = 0; index < METERS; index++) meter_judge(index);
   endtask
+
+  // A stopped rx_clk may run again at another rate. The meter judges its runs at the old rate first.
+  function automatic void retune_rx_clock(int lane, real period_ps);
+    check(rx_clock_stopped[lane], $sformatf("rx_clk_%0d period changed while it runs", lane));
+    meter_judge(4 + lane);
+    meter_best_cycles[4 + lane] = 0;
+    meter_best_ns[4 + lane] = 0.0;
+    lane_period_ps[lane] = period_ps;
+  endfunction
 
   // CORE CYCLE COUNT AND TRIGGER OUTPUT
   longint unsigned core_cycle = 0;  // core_clk cycles since core_rst_n release
@@ -2024,6 +2036,10 @@ module lta_tb;
       "rx_clk": begin
         void'($sscanf(line, "rx_clk %d %d", a, b));
         rx_clock_stopped[a] = (b == 0);
+      end
+      "rx_period": begin
+        void'($sscanf(line, "rx_period %d %f", a, x));
+        retune_rx_clock(a, x);
       end
       "rx_rst": begin
         void'($sscanf(line, "rx_rst %d %d", a, b));
