@@ -38,6 +38,8 @@ module lane_filter_tb;
   lane_filter dut (
     .clk                (rx_clk),
     .cfg_rst_n          (rx_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (rx_rst_n),
     .test_mode          (1'b0),
     .cfg_enable         (cfg_enable),
     .cfg_align_mask     (cfg_align_mask),
