@@ -120,6 +120,12 @@ module lta_tb;
     if (held) meter_stop(0);
   endfunction
 
+  // The meter also stops at the restart, to drop an edge that it may have counted at the stop.
+  function automatic void hold_pclk(bit held);
+    clock_held[2] = held;
+    meter_stop(2);
+  endfunction
+
   task automatic delay_ps(input real duration_ps);
     longint steps;
     steps = longint'(duration_ps);
@@ -1393,6 +1399,88 @@ module lta_tb;
     check(taken > 0 && refused > 0, "the sweep did not cross the core_clk reset release");
   endtask
 
+  // RESETS WITH THE BUS IDLE
+  // The master's last transfer has ended and its address, write and data stay on the bus. A reset falls the
+  // given number of pclk edges after that end plus an offset, and stays low for the time given. With a hold,
+  // pclk stops before the fall and runs again 40 core_clk cycles after the release.
+  task automatic idle_reset(input string kind, input int edges, input real fall_ps, input real low_ps,
+                            input bit hold);
+    repeat (edges) @(posedge pclk);
+    if (hold) hold_pclk(1'b1);
+    delay_ps(fall_ps);
+    if (verbose)
+      $display("[%0t] %s reset for %.3f ns, %0d pclk edges and %.3f ns after the last access%s", $realtime, kind,
+               low_ps / 1000.0, edges, fall_ps / 1000.0, hold ? ", pclk stopped" : "");
+    case (kind)
+      "core": begin
+        core_rst_n = 1'b0;
+        delay_ps(low_ps);
+        core_rst_n = 1'b1;
+        core_epoch++;
+        trace_epoch++;
+        fifo_order = 0;
+      end
+      "apb": begin
+        presetn = 1'b0;
+        delay_ps(low_ps);
+        presetn = 1'b1;
+      end
+      default: fail({"unknown reset ", kind});
+    endcase
+    repeat (40) @(posedge core_clk);
+    if (hold) hold_pclk(1'b0);
+    repeat (30) @(posedge pclk);
+  endtask
+
+  // A core reset like the one above, and a read whose setup phase starts at the first pclk edge after the
+  // core_clk domain leaves reset, the fourth core_clk edge after core_rst_n rises.
+  real release_leads_ns [$];  // setup phase start after the release
+
+  task automatic release_read(input logic [15:0] address, input logic [31:0] expected, input int edges,
+                              input real fall_ps, input real low_ps);
+    realtime release_time;
+    real lead_ns;
+    logic [31:0] rdata;
+    bit slverr;
+    bit lost;
+    repeat (edges) @(posedge pclk);
+    delay_ps(fall_ps);
+    core_rst_n = 1'b0;
+    delay_ps(low_ps);
+    core_rst_n = 1'b1;
+    core_epoch++;
+    trace_epoch++;
+    fifo_order = 0;
+    repeat (4) @(posedge core_clk);
+    release_time = $realtime;
+    @(posedge pclk);
+    lead_ns = ($realtime - release_time) / 1ns;
+    release_leads_ns.push_back(lead_ns);
+    apb_last_end = $realtime;
+    apb_access(1'b0, address, '0, rdata, slverr, lost);
+    if (verbose) $display("  core reset %.3f ns, setup %.3f ns after the release: pslverr %0d, data %08h",
+                          low_ps / 1000.0, lead_ns, slverr, rdata);
+    check(!lost && !slverr && rdata == expected,
+          $sformatf("read %04h set up %.3f ns after core_clk left reset (core_rst_n low %.3f ns): %s%08h, expected %08h",
+                    address, lead_ns, low_ps / 1000.0, slverr ? "pslverr, data " : "data ", rdata, expected));
+  endtask
+
+  // Enough of the reads above must start their setup phase close to the release.
+  function automatic void release_reads(int least, real within_ns);
+    int near;
+    real nearest;
+    near = 0;
+    nearest = 1.0e9;
+    foreach (release_leads_ns[n]) begin
+      if (release_leads_ns[n] < within_ns) near++;
+      if (release_leads_ns[n] < nearest) nearest = release_leads_ns[n];
+    end
+    $display("reads after a core reset: %0d, %0d set up within %.1f ns of the release, the nearest at %.3f ns",
+             release_leads_ns.size(), near, within_ns, nearest);
+    check(near >= least, $sformatf("only %0d reads set up within %.1f ns of the release, %0d required", near,
+                                   within_ns, least));
+  endfunction
+
   // TRIGGER OUTPUT WIDTH
   // trig_out is judged at the port against the trigger records of the epoch. A record stamped with
   // cycle t is expected high from bench cycle t + trig_offset, the offset that Release 1.1 gives with a
@@ -2068,6 +2156,18 @@ module lta_tb;
         a = 0;
         void'($sscanf(line, "core_release_arm %d", a));
         core_release_arm(a);
+      end
+      "idle_reset": begin
+        void'($sscanf(line, "idle_reset %s %d %f %f %d", text, a, x, y, b));
+        idle_reset(text, a, x, y, b != 0);
+      end
+      "release_read": begin
+        void'($sscanf(line, "release_read %h %h %d %f %f", a, data, b, x, y));
+        release_read(16'(a), data, b, x, y);
+      end
+      "release_reads": begin
+        void'($sscanf(line, "release_reads %d %f", a, x));
+        release_reads(a, x);
       end
       "apb_rst_in_flight": begin
         void'($sscanf(line, "apb_rst_in_flight %h %f", a, x));
