@@ -1843,6 +1843,78 @@ def run_apb_stop():
     return run
 
 
+def spread(rng, count, low, high):
+    """count values from low to high, one in each of count equal bins, in random order."""
+    values = [round(low + (high - low) * (k + rng.random()) / count, 1) for k in range(count)]
+    rng.shuffle(values)
+    return values
+
+
+def run_apb_core_reset():
+    """Reads of ID set up in the first pclk cycle after the core_clk domain leaves reset, after core resets of 3
+    to 23 cycles, must be handled normally. Then core_rst_n alone while the APB master idles with its last write's
+    address, write and data on the bus, after an odd or an even number of accesses since the bridge's last reset.
+    The write is SEQ_CTRL = 0x501 or lane 3's LANE_CTRL = 0x5, and the reset must clear it and carry out nothing,
+    also with pclk stopped through it. presetn alone in the same way, after a write that disarms and an arm_in
+    pulse that arms, must leave the sequencer armed."""
+    run = Run("apb_core_reset", 3, 40, 500, seed=25, lanes=[])
+    rng = run.rng
+    lane_ctrl = lane_addr(3, LANE_CTRL)
+    run.act("reset_all")
+    stop_clocks(run)
+    run.table_writes([(0, 5, 0), (1, 5, 0)])
+    accesses = 4
+
+    # Reads of ID make the access that follows an odd or an even one since the last reset.
+    def pad(odd):
+        for _ in range((odd - accesses - 1) % 2 + rng.choice((0, 2))):
+            run.read(ID, ID_VALUE)
+
+    # reads in the first cycle after a core reset
+    # 20 of the 28 resets last 3 to 8 cycles, less than two pclk cycles, so that either side of the bridge can
+    # leave reset first.
+    reads = [(1, low) for low in spread(rng, 17, 3 * CORE_PS, 8 * CORE_PS)]
+    reads += [(0, low) for low in spread(rng, 3, 3 * CORE_PS, 8 * CORE_PS)]
+    reads += [(n % 2, low) for n, low in enumerate(spread(rng, 8, 8 * CORE_PS, 23 * CORE_PS))]
+    rng.shuffle(reads)
+    falls = spread(rng, len(reads), 100, 4900)
+    for n, ((odd, low), fall) in enumerate(zip(reads, falls)):
+        pad(odd)
+        if n % 2:
+            run.read(ID, ID_VALUE)
+        else:
+            run.write(SEQ_CTRL, 0x501)
+        run.act("release_read %04x %08x %d %.1f %.1f" % (ID, ID_VALUE, rng.randint(1, 4), fall, low))
+        run.read(SEQ_CTRL, 0)
+        run.read(SEQ_STATUS, 0)
+        accesses = 3
+    run.act("release_reads 4 2.0")
+
+    # resets with the bus idle: (reset, last write, odd, pclk stopped, count)
+    plan = [("core", "seq", 1, 0, 11), ("core", "seq", 0, 0, 5), ("core", "seq", 1, 1, 3), ("core", "seq", 0, 1, 1),
+            ("core", "lane", 1, 0, 4), ("core", "lane", 0, 0, 2), ("core", "lane", 1, 1, 2), ("core", "lane", 0, 1, 1),
+            ("apb", "seq", 1, 0, 4), ("apb", "seq", 0, 0, 1), ("apb", "seq", 1, 1, 1)]
+    cases = [entry[:4] for entry in plan for _ in range(entry[4])]
+    rng.shuffle(cases)
+    falls = spread(rng, len(cases), 100, 4900)
+    lows = spread(rng, len(cases), 3 * CORE_PS, 11 * CORE_PS)
+    for (reset, write, odd, stopped), fall, low in zip(cases, falls, lows):
+        pad(odd)
+        if reset == "apb":
+            run.write(SEQ_CTRL, 0x500)
+            run.act("arm_pulse")
+        elif write == "seq":
+            run.write(SEQ_CTRL, 0x501)
+        else:
+            run.write(lane_ctrl, 0x5)
+        run.act("idle_reset %s %d %.1f %.1f %d" % (reset, rng.randint(1, 4), fall, low, stopped))
+        run.read(SEQ_CTRL, 0x501 if reset == "apb" else 0)
+        run.read(SEQ_STATUS, 0x105 if reset == "apb" else 0)
+        run.read(lane_ctrl, 0x4)
+        accesses = 3
+    return run
+
+
 # Release 1.1 places trig_out this many bench cycles after the trigger record's timestamp. A lead is the
 # number of lane 0 rx cycles before a step's first flag at which its swept write waits, negative when it
 # waits past the flag. The leads were set from a first run, so that each sweep straddles its case.
@@ -2150,7 +2222,8 @@ def run_trigger_width():
 
 
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
-        run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width]
+        run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width,
+        run_apb_core_reset]
 
 
 def main():
