@@ -2060,6 +2060,7 @@ def run_lane_encoding_stopped():
     run.act("@counters 1 0 5")
     for lane in run.active:
         run.read(lane_addr(lane, LANE_STATUS), 0x4, 0x7)
+    return run
 
 
 def spread(rng, count, low, high):
