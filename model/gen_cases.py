@@ -1754,8 +1754,9 @@ def run_resets():
     run.act("rsame %04x 0" % lane_addr(3, WORD_COUNT))
     run.read(lane_addr(3, LANE_CTRL), config_of(3).ctrl_word())
     run.read(filter_addr(3, 0, MASK_HI), 0xFF << 8)
-    run.wait_gap(1, 10, lanes=[0])
-    status_time = word_time_ns(run, 3, resets[3][1])
+    # Read well inside lane 0's gap, after its loss of lock has reached the deskew and before it locks again.
+    run.wait_gap(1, 40, lanes=[0])
+    status_time = max(word_time_ns(run, 3, resets[3][1]), word_time_ns(run, 0, gap_cycle(run.results[0][0], 1) + 40))
     status = deskew_status(run, [0, 1], status_time)
     run.read(DESKEW_STATUS, status, 0xF3)
     run.write(DESKEW_STATUS, 0x20)
