@@ -47,7 +47,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - ``rx_rst_n_2`` alone in mid-traffic drops the elastic-buffer write pointer from Gray 0001111 to 0, four bits at once. The unreset reader sees a mixed value and replays about 113 unwritten entries with random flags. ``core_rst_n`` alone replays words and ``trace_rst_n`` alone resends records.
      - high
      - Every two-sided crossing is reset from both domains through the AND of both raw resets. Ports stay closed until both sides are out of reset, and a reader treats its buffer as empty while the writer is in reset.
-     - bench run ``resets``: ``rx_rst_n_3``, ``_1``, ``_0`` and ``_2`` in turn, ``core_rst_n``, ``trace_rst_n`` and ``presetn``, each alone in mid-traffic, with a lane word, an arm, a trace transfer or an APB setup in the first cycle after each release, checked against the model; lanes 4 to 7 are not reset in mid-traffic
+     - bench run ``resets``: ``rx_rst_n_3``, ``_1``, ``_0`` and ``_2`` in turn, ``core_rst_n``, ``trace_rst_n`` and ``presetn``, each alone in mid-traffic, with a lane word, an arm, a trace transfer or an APB setup in the first cycle after each release, checked against the model; lanes 4 to 7 are not reset in mid-traffic; bench run ``apb_core_reset``: 57 ``core_rst_n`` pulses and 6 ``presetn`` pulses alone while the master idles with its last write's address and data on the bus, after odd and even access counts, with pclk running and stopped, and 28 reads of ``ID`` set up in the first pclk cycle after the core_clk domain leaves reset; bench run ``deskew_idle``: all four pairs through electrical idle and a relock one block apart
      - passes
    * - R7
      - At power-up with no link the root gates close from the first reset edge, so synchronous-reset registers see no clock in reset. ``trig_out`` and the formatter write pointer keep power-up values and give a false trigger and random records.
@@ -107,7 +107,7 @@ Each row is a fault in the plan that was shown with a concrete failing case, wor
      - A lane in electrical idle with rx_clk stopped takes a configuration write whose update waits for rx_clk. A PHY reset then clears both sides of the crossing and the pending update is lost, while the register reads back the new value.
      - medium
      - No access waits for rx_clk. The rx logic reads the lane settings as synchronized levels, and a change of the encoding drops lock. A reset of either side clears both sides of each filter's control handshake, and the core side then launches the current register value, so after any reset the rx side uses the current values.
-     - bench run ``registers`` (access with rx_clk stopped and with rx_rst_n low, then traffic)
+     - bench run ``registers`` (access with rx_clk stopped and with rx_rst_n low, then traffic); bench run ``lane_encoding_stopped`` (``LANE_CTRL`` encoding and ``strip_skp`` and filter 0 rewritten while rx_clk is stopped, then lock and counts at the new rate, Gen2 to Gen3 and Gen3 to Gen2); the lane filter's module bench in ``make bench-units``, whose synchronizer model delays each bit of a change by its own 2 or 3 edges, so that no word may meet a mix of two ``FILTER_CTRL`` settings
      - passes
    * - R17
      - With the sequencer disarmed and one lane active, the lane's last ordered set leaves the elastic buffer as the lane turns idle. The top enable falls while the word is still in deskew, link state or the formatter, and its record waits until a later wake-up with a late timestamp.

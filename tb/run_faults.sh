@@ -37,6 +37,10 @@ faults=(
   "stretch_rearmed|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (arm) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|without a trigger"
   "width_clamped|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (stretch_count > trig_width) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|neither 15 nor 2"
   "count_kept_in_reset|top_sequencer.sv|stretch_count <= '0;||trigger_width|before its first trigger"
+  "break_ignored|top_deskew.sv|assign stream_break = !hunting & (lock_lost \\x7c word_dropped);|assign stream_break = 1'b0;|deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
+  "core_half_unheld|top_apb.sv|assign core_hold = ~bridge_core_rst_n \\x7c ~pclk_half_seen;|assign core_hold = ~bridge_core_rst_n;|apb_core_reset|MISMATCH read 0004 = 00000500, expected 00000501"
+  "request_sync_cleared|top_apb.sv|.rst_n (1'b1),|.rst_n (bridge_core_rst_n),|apb_core_reset|pslverr, data 00000000, expected 4c544131"
+  "encoding_at_disable|lane_block_sync.sv|      encoding <= encoding_synced;|      encoding <= enable ? encoding : encoding_synced;|lane_encoding_stopped|MISMATCH read 5404 = 00000008, expected 00000002"
 )
 
 # MISSES
@@ -44,7 +48,6 @@ faults=(
 # fails once one of them passes, and the entry then gives way to a fault that the run must catch.
 # name | bench run | message
 misses=(
-  "deskew_kept_through_idle|deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
 )
 
 names=()
