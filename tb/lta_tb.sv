@@ -120,6 +120,12 @@ module lta_tb;
     if (held) meter_stop(0);
   endfunction
 
+  // The meter also stops at the restart, to drop an edge that it may have counted at the stop.
+  function automatic void hold_pclk(bit held);
+    clock_held[2] = held;
+    meter_stop(2);
+  endfunction
+
   task automatic delay_ps(input real duration_ps);
     longint steps;
     steps = longint'(duration_ps);
@@ -149,6 +155,7 @@ module lta_tb;
           rx_clk[lane] = 1'b0;
           meter_stop(4 + lane);
           wait (!rx_clock_stopped[lane]);
+          period_fs = longint'(lane_period_ps[lane] * 1000.0);
           now_ps = longint'($realtime * 1000.0);
           edge_fs = now_ps * 1000 + longint'(lane_phase_ps[lane] * 1000.0);
         end
@@ -216,21 +223,32 @@ module lta_tb;
     always @(posedge rx_clk[lane]) meter_edge(4 + lane);
   end
 
+  function automatic void meter_judge(int index);
+    real intent;
+    real error;
+    meter_close(index);
+    intent = meter_intent_ns(index);
+    if (meter_best_cycles[index] < METER_MIN_CYCLES) return;
+    error = (meter_best_ns[index] - intent) / intent;
+    $display("clock %s period %.5f ns over %0d cycles, intended %.5f ns, off by %.1f ppm", meter_name[index],
+             meter_best_ns[index], meter_best_cycles[index], intent, 1.0e6 * error);
+    check(error < 0.001 && error > -0.001,
+          $sformatf("%s period %.5f ns is not within 0.1%% of %.5f ns", meter_name[index], meter_best_ns[index],
+                    intent));
+  endfunction
+
   task automatic report_clocks();
-    for (int index = 0; index < METERS; index++) begin
-      real intent;
-      real error;
-      meter_close(index);
-      intent = meter_intent_ns(index);
-      if (meter_best_cycles[index] < METER_MIN_CYCLES) continue;
-      error = (meter_best_ns[index] - intent) / intent;
-      $display("clock %s period %.5f ns over %0d cycles, intended %.5f ns, off by %.1f ppm", meter_name[index],
-               meter_best_ns[index], meter_best_cycles[index], intent, 1.0e6 * error);
-      check(error < 0.001 && error > -0.001,
-            $sformatf("%s period %.5f ns is not within 0.1%% of %.5f ns", meter_name[index], meter_best_ns[index],
-                      intent));
-    end
+    for (int index = 0; index < METERS; index++) meter_judge(index);
   endtask
+
+  // A stopped rx_clk may run again at another rate. The meter judges its runs at the old rate first.
+  function automatic void retune_rx_clock(int lane, real period_ps);
+    check(rx_clock_stopped[lane], $sformatf("rx_clk_%0d period changed while it runs", lane));
+    meter_judge(4 + lane);
+    meter_best_cycles[4 + lane] = 0;
+    meter_best_ns[4 + lane] = 0.0;
+    lane_period_ps[lane] = period_ps;
+  endfunction
 
   // CORE CYCLE COUNT AND TRIGGER OUTPUT
   longint unsigned core_cycle = 0;  // core_clk cycles since core_rst_n release
@@ -1014,31 +1032,45 @@ module lta_tb;
     end
   endtask
 
-  // Each gap of a single record source is one run of absent records, counted by one overflow record.
+  // Each gap of a single record source is one run of absent records, counted by one overflow record. An absent
+  // optional record inside or beside such a run may have been dropped with it, so it widens the count's range.
   task automatic check_gaps(input int kind, input int source, input int tolerance);
     int runs [$];
+    int slack [$];
     int run_length;
+    int run_optional;
     int overflow_counts [$];
     run_length = 0;
+    run_optional = 0;
     foreach (expected[e]) begin
       if (expected[e].kind != kind || expected[e].source != source) continue;
       if (!expected[e].matched && expected[e].option == 2) run_length++;
-      else if (expected[e].matched && run_length > 0) begin
-        runs.push_back(run_length);
+      else if (!expected[e].matched && expected[e].option == 1) run_optional++;
+      else if (expected[e].matched) begin
+        if (run_length > 0) begin
+          runs.push_back(run_length);
+          slack.push_back(run_optional);
+        end
         run_length = 0;
+        run_optional = 0;
       end
     end
-    if (run_length > 0) runs.push_back(run_length);
+    if (run_length > 0) begin
+      runs.push_back(run_length);
+      slack.push_back(run_optional);
+    end
     foreach (received[r]) if (record_kind(received[r].data) == 6) overflow_counts.push_back(int'(received[r].data[79:56]));
     check(runs.size() == overflow_counts.size(),
           $sformatf("%0d runs of dropped records but %0d overflow records", runs.size(), overflow_counts.size()));
     for (int n = 0; n < runs.size() && n < overflow_counts.size(); n++)
-      check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + tolerance,
-            $sformatf("gap %0d: %0d records dropped, overflow record counts %0d", n, runs[n], overflow_counts[n]));
+      check(overflow_counts[n] >= runs[n] && overflow_counts[n] <= runs[n] + slack[n] + tolerance,
+            $sformatf("gap %0d: %0d records dropped, %0d optional ones absent, overflow record counts %0d", n,
+                      runs[n], slack[n], overflow_counts[n]));
     // a lost trigger record is counted in the gap it falls into
-    check(overflow_counts.sum() == runs.sum() + lost_triggers,
-          $sformatf("overflow records count %0d drops, %0d records and %0d trigger records were lost",
-                    overflow_counts.sum(), runs.sum(), lost_triggers));
+    check(overflow_counts.sum() >= runs.sum() + lost_triggers
+          && overflow_counts.sum() <= runs.sum() + slack.sum() + lost_triggers,
+          $sformatf("overflow records count %0d drops, %0d records, %0d optional ones and %0d trigger records were lost",
+                    overflow_counts.sum(), runs.sum(), slack.sum(), lost_triggers));
     $display("gaps: %0d runs of dropped records, %0d overflow records", runs.size(), overflow_counts.size());
   endtask
 
@@ -1392,6 +1424,88 @@ module lta_tb;
     $display("core reset release: %0d writes taken, %0d refused", taken, refused);
     check(taken > 0 && refused > 0, "the sweep did not cross the core_clk reset release");
   endtask
+
+  // RESETS WITH THE BUS IDLE
+  // The master's last transfer has ended and its address, write and data stay on the bus. A reset falls the
+  // given number of pclk edges after that end plus an offset, and stays low for the time given. With a hold,
+  // pclk stops before the fall and runs again 40 core_clk cycles after the release.
+  task automatic idle_reset(input string kind, input int edges, input real fall_ps, input real low_ps,
+                            input bit hold);
+    repeat (edges) @(posedge pclk);
+    if (hold) hold_pclk(1'b1);
+    delay_ps(fall_ps);
+    if (verbose)
+      $display("[%0t] %s reset for %.3f ns, %0d pclk edges and %.3f ns after the last access%s", $realtime, kind,
+               low_ps / 1000.0, edges, fall_ps / 1000.0, hold ? ", pclk stopped" : "");
+    case (kind)
+      "core": begin
+        core_rst_n = 1'b0;
+        delay_ps(low_ps);
+        core_rst_n = 1'b1;
+        core_epoch++;
+        trace_epoch++;
+        fifo_order = 0;
+      end
+      "apb": begin
+        presetn = 1'b0;
+        delay_ps(low_ps);
+        presetn = 1'b1;
+      end
+      default: fail({"unknown reset ", kind});
+    endcase
+    repeat (40) @(posedge core_clk);
+    if (hold) hold_pclk(1'b0);
+    repeat (30) @(posedge pclk);
+  endtask
+
+  // A core reset like the one above, and a read whose setup phase starts at the first pclk edge after the
+  // core_clk domain leaves reset, the fourth core_clk edge after core_rst_n rises.
+  real release_leads_ns [$];  // setup phase start after the release
+
+  task automatic release_read(input logic [15:0] address, input logic [31:0] expected, input int edges,
+                              input real fall_ps, input real low_ps);
+    realtime release_time;
+    real lead_ns;
+    logic [31:0] rdata;
+    bit slverr;
+    bit lost;
+    repeat (edges) @(posedge pclk);
+    delay_ps(fall_ps);
+    core_rst_n = 1'b0;
+    delay_ps(low_ps);
+    core_rst_n = 1'b1;
+    core_epoch++;
+    trace_epoch++;
+    fifo_order = 0;
+    repeat (4) @(posedge core_clk);
+    release_time = $realtime;
+    @(posedge pclk);
+    lead_ns = ($realtime - release_time) / 1ns;
+    release_leads_ns.push_back(lead_ns);
+    apb_last_end = $realtime;
+    apb_access(1'b0, address, '0, rdata, slverr, lost);
+    if (verbose) $display("  core reset %.3f ns, setup %.3f ns after the release: pslverr %0d, data %08h",
+                          low_ps / 1000.0, lead_ns, slverr, rdata);
+    check(!lost && !slverr && rdata == expected,
+          $sformatf("read %04h set up %.3f ns after core_clk left reset (core_rst_n low %.3f ns): %s%08h, expected %08h",
+                    address, lead_ns, low_ps / 1000.0, slverr ? "pslverr, data " : "data ", rdata, expected));
+  endtask
+
+  // Enough of the reads above must start their setup phase close to the release.
+  function automatic void release_reads(int least, real within_ns);
+    int near;
+    real nearest;
+    near = 0;
+    nearest = 1.0e9;
+    foreach (release_leads_ns[n]) begin
+      if (release_leads_ns[n] < within_ns) near++;
+      if (release_leads_ns[n] < nearest) nearest = release_leads_ns[n];
+    end
+    $display("reads after a core reset: %0d, %0d set up within %.1f ns of the release, the nearest at %.3f ns",
+             release_leads_ns.size(), near, within_ns, nearest);
+    check(near >= least, $sformatf("only %0d reads set up within %.1f ns of the release, %0d required", near,
+                                   within_ns, least));
+  endfunction
 
   // TRIGGER OUTPUT WIDTH
   // trig_out is judged at the port against the trigger records of the epoch. A record stamped with
@@ -2025,6 +2139,10 @@ module lta_tb;
         void'($sscanf(line, "rx_clk %d %d", a, b));
         rx_clock_stopped[a] = (b == 0);
       end
+      "rx_period": begin
+        void'($sscanf(line, "rx_period %d %f", a, x));
+        retune_rx_clock(a, x);
+      end
       "rx_rst": begin
         void'($sscanf(line, "rx_rst %d %d", a, b));
         rx_rst_n[a] = b[0];
@@ -2068,6 +2186,18 @@ module lta_tb;
         a = 0;
         void'($sscanf(line, "core_release_arm %d", a));
         core_release_arm(a);
+      end
+      "idle_reset": begin
+        void'($sscanf(line, "idle_reset %s %d %f %f %d", text, a, x, y, b));
+        idle_reset(text, a, x, y, b != 0);
+      end
+      "release_read": begin
+        void'($sscanf(line, "release_read %h %h %d %f %f", a, data, b, x, y));
+        release_read(16'(a), data, b, x, y);
+      end
+      "release_reads": begin
+        void'($sscanf(line, "release_reads %d %f", a, x));
+        release_reads(a, x);
       end
       "apb_rst_in_flight": begin
         void'($sscanf(line, "apb_rst_in_flight %h %f", a, x));

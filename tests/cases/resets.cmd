@@ -771,10 +771,10 @@ rx_release 3 3264
 rsame 4c10 0
 r 4c00 00000007 ffffffff
 r 4c50 0000ff00 ffffffff
-wait_cycle 0 3214
-r 0018 00000021 000000f3
+wait_cycle 0 3244
+r 0018 00000030 000000f3
 w 0018 00000020
-r 0018 00000001 000000f3
+r 0018 00000010 000000f3
 wait_cycle 3 3533
 r 001c 00000060 000000f0
 wait_cycle 0 3607
@@ -905,7 +905,7 @@ r 4854 00000025 ffffffff
 r 4874 00000012 ffffffff
 r 4894 00000000 ffffffff
 r 48b4 00000000 ffffffff
-r 0018 00000033 ffffffff
+r 0018 00000030 ffffffff
 check_records
 check_spread
 check_drops 0
