@@ -140,14 +140,14 @@ lane-release-7,2026-12-23,lta_lane,final,,,,0,0,3568.9,23147,"Release 1.1: make 
 lane-release-7-signoff,2026-12-23,lta_lane,sign-off,0.0683,0,0.0074,,0,3568.9,23147,"signoff run --release on lane-release-7 inside make signoff: SIGNOFF PASS (29 passed); hold func FF +0.008275, shift FF +0.007423; IR VDD 0.283% VSS 0.247% against 0.5%; 6.90 mW; record within 2% of lane-signoff-13"
 top-release-7,2026-12-23,lta_top,final,,,,0,0,5049.9,33885,"Release 1.1: tree and route at 7 threads on the routed lane's views beside the lane's ECO stage, ECO stages at 12 threads on the final views (shift route 28 min, fix route 34 min), every route 0 violations; flow report hold cells 1,466, 2.96%; final 2 h 56 min after the start"
 top-release-7-signoff,2026-12-23,lta_top,sign-off,0.0138,0,0.0041,,0,5049.9,33885,"signoff run --release on top-release-7 inside make signoff: SIGNOFF FAIL (28 passed; failed: macros, the configuration named the routed lane's abstract while the layout holds the placed lane's; ir, the pending row lta_top:ir with nothing failing under it); IR VDD 1.67% VSS 2.11% against 2.5%; clock slew 33.4 ps; 142.8 mW; DRC and LVS clean; record within 2%"
-own-checks-8,2026-12-23,both,own checks,0.0138,,0.0043,,,,,"make own-checks inside make signoff on lane-release-7 and top-release-7 with parasitics-lta_lane and parasitics-lta_top: 24 of 24 pass; flat skew 46.4 ps and insertion 589.7 ps at SS; hold shares 4.49% and 2.96%; idle ratios 0.1344 and 0.1490"
+own-checks-8,2026-12-23,both,own checks,0.0138,,0.0043,,,,,make own-checks inside make signoff on lane-release-7 and top-release-7 with parasitics-lta_lane and parasitics-lta_top: 24 of 24 pass; flat skew 46.4 ps and insertion 589.7 ps at SS; hold shares 4.49% and 2.96%; idle ratios 0.1344 and 0.1490
 handoff-2,2026-12-23,both,hand-off views,,,,,,,,"make handoff inside make signoff on lane-release-7 and top-release-7: every view written, late clock-to-output only"
 handoff-compare-2,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-2: fails as listed; earliest outputs later in the views by up to 25.8 ps (lane_tag[8]), 61.6 ps (trace_valid) and 107.3 ps (apb_pready, func SS), 117.5 ps (apb_pready, shift SS); chain-head latches about 4.98 ns late"
 handoff-3,2026-12-23,both,hand-off views,,,,,,,,"make handoff with early clock-to-output arcs on the databases of Release 1.1, in a folder of its own: lane views and top func views written with early arcs; the top's shift views refused by add_early_arcs (late figure at scan_out[0] 8.4 ps off the view's)"
 handoff-compare-3,2026-12-23,both,view comparison,,,,,,,,"make handoff-compare on handoff-3: functional views of both levels pass at SS, TT and FF; lane shift views fail on the chain inputs only; top shift views missing"
 lane-input-gap-1,2026-12-23,both,timing trace,,,,,,,,"lane 7 cfg_wdata[19] at SS on Release 1.1: flat +52.2 ps against +101.2 ps through the view; 33.2 ps from the 185 ps slew at the pin, 15.5 ps from the lane's 5% derates; runs/lane_input_gap.rst"
-early-arcs-trial-1,2026-12-23,both,timing trace,,,,,,,,"early clock-to-output arcs on copies of Release 1.1's lane tree and top placement databases: all output groups match their netlists within 0.7 ps; runs/early_arcs.rst"
+early-arcs-trial-1,2026-12-23,both,timing trace,,,,,,,,early clock-to-output arcs on copies of Release 1.1's lane tree and top placement databases: all output groups match their netlists within 0.7 ps; runs/early_arcs.rst
 eco-trig-1,2026-12-23,lta_top,ECO functional session,,,,,,,,"make eco-trig on Release 1.1's final top with sign-off's SS and FF SPEF (3 threads): 242 endpoints changed by the patch, 9 registers and 1,039 gates added, 1,090 cells swept, worst setup +6.70 ps and hold +4.10 ps in the flow's timer with new nets on their pins; the shift session's detailed route rerouted the whole top and stopped on DRT-1231 at u_formatter/hold_record[390]/SE at 90% of its first pass; runs/eco_trig_width.rst"
 eco-trig-2,2026-12-23,lta_top,ECO detailed route (killed),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route again over the whole top, killed by the out-of-memory killer at 20.6 GB at 80% of its first pass (10,439 violations, 24.5 min); no ECO database written; runs/eco_trig_width.rst"
 top-release-7-signoff-2,2026-12-23,lta_top,sign-off,0.0138,0,0.0041,,0,5049.9,33885,"signoff run --release on top-release-7 with the configuration of 7f280b7 (the placed lane's abstract, which the top's database holds; no IR pending row): SIGNOFF PASS (30 passed); IR VDD 1.67% VSS 2.11% against 2.5%; figures equal to top-release-7-signoff"
-release-1-1-run-2,2026-12-23,both,in progress,,,,,,,,"make -j4 signoff of 7f280b7 from an empty build folder, started 19:43; at 21:20 the lane was in its ECO stage and the top in its route"
+release-1-1-run-2,2026-12-23,both,stopped,,,,,,,,"make -j4 signoff of 7f280b7 from an empty build folder, started 19:43; stopped at about 21:25 with the session, in the top's route, and its build folder was not kept; Release 1.2's run (release-1-2) replaces it as the single run of one commit on both levels"

@@ -70,7 +70,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
 The own checks, each with a target that shows it failing once: `reset-sim` and `reset-sim-gate` (four-state reset simulation, RTL and netlists), `scan-sim-lane` and `scan-sim-top` (scan shift through every chain), `check-clock-lane`, `check-hold-*` (hold-buffer share by cause), `check-vt-*` (SLVT share), `check-top-outline` (utilization and channels), `flat-timing` (both levels' netlists and parasitics in one timer), `idle-power` (idle over full-load power at TT), `prove-scan-select` (the scan flops ignore D in shift and SI in functional mode, which the constraints rely on) and `check-reset-tree` (every reset synchronizer's flops traced to its second retiming flop, with the slack on that fan-out). `make handoff-compare` compares each view with its level's netlist at the ports, with a failing case of its own. Nothing that `make signoff` builds is committed.
 
-Release 1.2 adds a trigger pulse width (`TRIG_CTRL`) as an ECO on Release 1.1's routed top. Its RTL and test change is `eco/trig_width.patch`, which make applies to a copy of the tree, and the tree's RTL stays Release 1.1's. Its ECO stage (`make eco-trig`, `runs/eco_trig_width.rst`) brings the change into Release 1.1's final top, places and repairs it, but its detailed route has not yet finished, and its sign-off configuration (`signoff/lta_top_eco.toml`) has not been run. Neither is part of `make signoff` yet.
+Release 1.2 carries the trigger pulse width (`TRIG_CTRL`) in its RTL, with four RTL mends (`runs/rtl_faults_1_2.rst`), in a new layout of both levels. The earlier ECO of the width on Release 1.1's routed top (`eco/trig_width.patch`, `flow/eco.mk`, `flow/scripts/eco_trig_width.tcl` and `eco_netlist.tcl`, `signoff/lta_top_eco.toml`, `runs/eco_trig_width.rst`) stays in the tree outside the build and CI. It runs at commit 2a4e3cf, whose RTL is Release 1.1's, and its detailed route never finished.
 
 ## Layout
 
