@@ -157,6 +157,55 @@ The first standalone ``make bench-counters`` took 103.5 s and 122.8 s of
 processor time for the two runs, plus a 75.5 s build, beside other
 sessions' jobs. Plan on 5 minutes.
 
+Filter crossing: lane survivors 0 and 6
+---------------------------------------
+
+Release 1.2's ``FILTER_CTRL`` crossing (``runs/rtl_faults_1_2.rst``)
+brought new survivors of sign-off's lane mutants check. ``signoff run
+signoff/lta_lane.toml -j 3 --only mutants --out build/mut-lane`` on
+commit a0047b9 lists four:
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/lane_filter.sv:150: 'active & enable' stuck at 1 in 'active & enable & compare_write', in the logic of g_filter[0].u_filter.match
+   survivor 1 (all): rtl/lane_counter.sv:46: u_regs.g_filter[3].u_hits.high[0] stuck at 1 in 'high == 16'hFFFE', in the logic of u_regs.g_filter[3].u_hits.high_full
+   survivor 6 (all): rtl/lta_sync.sv:14: g_filter[10].u_filter.u_enable_sync.q stuck at 1
+   survivor 15 (all): rtl/lta_lane.sv:84: u_eb.u_read_ready_sync.d stuck at 1 in 'core_link_rst_n & core_link_status_n', in the logic of core_buffer_rst_n
+
+The filter's module bench (``tb/units/lane_filter_tb.sv``) now kills 0
+and 6. ``tb/mutants.py`` writes both as the enable that the filter takes,
+since the bench brings its own ``lta_sync``: ``f0`` sets ``active &
+enable`` to 1 in the match, and ``f6`` sets the synchronized enable to 1,
+so that a disable acts only through the request and acknowledge
+handshake. The CI run of commit d36c802 also listed top survivor 3, the
+same enable synchronizer's first stage stuck at 1, which from the second
+edge after reset on is ``f6``.
+
+``f6`` survived the bench as it was, because every value or mask write
+came long after the disable. Each round now also disables the filter and
+writes a new value and mask ``DISABLE_GAP`` = 4 core_clk cycles later:
+the configuration bus answers a write three cycles after its request and
+takes the next one in the cycle after the answer (Isaac-LTA interface,
+section Configuration bus), so no write can come sooner. The words must
+then still meet one whole setting, never the new value under the old
+enable.
+
+``tb/run_mutant_tests.sh -P 3 original f0 f6`` on commit a0047b9 with
+these changes, beside a release run (6.4 minutes):
+
+.. code-block:: text
+
+   original: passes (exit 0 after 363 s): UNITS PASS COUNTERS PASS
+   f0: killed (exit 1 after 8 s): MISMATCH word at 716.248 ns (written 1, data block 1): hit and capture_hit 10, where FILTER_CTRL 43 gives 00, FILTER_CTRL 30 gives 00
+   f6: killed (exit 1 after 10 s): MISMATCH word at 61154.232 ns (written 1, data block 1): hit and capture_hit 11, where FILTER_CTRL 1e gives 00, FILTER_CTRL 1e gives 00 (an earlier word met a newer setting)
+   MUTANT TESTS PASS
+
+Survivors 1 and 15 have no test yet. Survivor 1 stops a
+``FILTER_HITS`` counter from saturating, which shows only past 2^32 - 1
+words. Survivor 15 lets the elastic buffer's write side accept words
+while the read side is still in reset, which shows only when the rx side
+leaves a link reset before core_clk does.
+
 Other changes
 -------------
 

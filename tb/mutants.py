@@ -59,6 +59,18 @@ MUTANTS = {
              ("assign timestamp = {high_count, middle_count, low_count};",
               "assign timestamp = {high_q, middle_count, low_count};")],
             "timestamp", "high_count[11] stuck at 0: bit 43 of the timestamp never rises"),
+    # Release 1.2's filter crossing (runs/rtl_faults_1_2.rst). Sign-off's lane survivor 0 and, for the
+    # synchronized enable, lane survivor 6 (its q stuck at 1) and top survivor 3 (its stage1 stuck at 1, the
+    # same from the second edge after reset on). The filter's module bench brings its own lta_sync, so both
+    # are written as the enable that the filter takes from it.
+    "f0": ("lane_filter.sv", None,
+           [("assign match = active & enable & compare_write",
+             "assign match = (mutant_on ? 1'b1 : (active & enable)) & compare_write")],
+           "filter", "'active & enable' stuck at 1 in the match: a disabled filter keeps matching"),
+    "f6": ("lane_filter.sv", None,
+           [("assign enable = loaded[0] & enable_synced;",
+             "assign enable = loaded[0] & (mutant_on ? 1'b1 : enable_synced);")],
+           "filter", "the enable's own synchronizer stuck at 1: a disable acts only through the handshake"),
 }
 
 

@@ -28,6 +28,8 @@ entries=(
   "m110_all|tb/run_counters.sh -j 3 -m m110_all counters_drop|MISMATCH read 400c = "
   "m14|tb/run_units.sh -m m14 round_robin|MISMATCH all request after grant 4: requests fff after grant 4: grant 040, expected 020"
   "m22|tb/run_units.sh -m m22 timestamp|MISMATCH across 2^43: timestamp 000000000000, expected 080000000000"
+  "f0|tb/run_units.sh -m f0 filter|MISMATCH word at"
+  "f6|tb/run_units.sh -m f6 filter|gives 00 (an earlier word met a newer setting)"
 )
 
 wanted=("$@")

@@ -14,6 +14,7 @@ module lane_filter_tb;
   localparam realtime RX_HALF = 0.7757ns;   // Gen3 rx_clk
   localparam realtime CORE_HALF = 0.4444ns;
   localparam int SETTLE = 24;
+  localparam int DISABLE_GAP = 4;
   localparam int ROUNDS = 300;
   localparam int CALIBRATION = 300;
   localparam int SHOWN_ERRORS = 10;
@@ -122,6 +123,21 @@ module lane_filter_tb;
     setting.mask = 64'hFF << (8 * position);
     write(setting);
     core_cycles($urandom_range(1, 4));
+  endtask
+
+  // The same with the value and mask written DISABLE_GAP core_clk cycles after the disable, the least
+  // that the filter's contract allows, so that only the enable's own synchronizer stops the compare in time.
+  task automatic new_compare_byte_soon();
+    setting_t setting;
+    int position;
+    write_control(1'b0, settings[settings.size() - 1].align_mask, 1'b0, 1'b0);
+    core_cycles(DISABLE_GAP - 1);
+    position = $urandom_range(7);
+    setting = settings[settings.size() - 1];
+    setting.value = 64'(MARK) << (8 * position);
+    setting.mask = 64'hFF << (8 * position);
+    write(setting);
+    settle();
   endtask
 
   // WORD STREAM
@@ -310,6 +326,9 @@ module lane_filter_tb;
       settle();
 
       new_compare_byte();
+      write_control(1'b1, 4'b1111, 1'b1, 1'b0);
+      settle();
+      new_compare_byte_soon();
     end
     settle();
     repeat (8) @(posedge rx_clk);
