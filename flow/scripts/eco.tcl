@@ -194,6 +194,13 @@ proc remove_pad {pad} {
   }
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $output_net
+
+  # The input net's old wire still ends on the pad's pin, and write_spef
+  # followed it to the destroyed instance and crashed. The net goes
+  # without a wire, and so without parasitics, until the next route.
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
   dict set ::touched_nets [$input_net getName] $input_net
 }
 
