@@ -151,3 +151,8 @@ eco-trig-1,2026-12-23,lta_top,ECO functional session,,,,,,,,"make eco-trig on Re
 eco-trig-2,2026-12-23,lta_top,ECO detailed route (killed),,,,,,,,"make eco-trig after the route change (guides only on the 6,112 nets to route): functional session equal to eco-trig-1; detailed route again over the whole top, killed by the out-of-memory killer at 20.6 GB at 80% of its first pass (10,439 violations, 24.5 min); no ECO database written; runs/eco_trig_width.rst"
 top-release-7-signoff-2,2026-12-23,lta_top,sign-off,0.0138,0,0.0041,,0,5049.9,33885,"signoff run --release on top-release-7 with the configuration of 7f280b7 (the placed lane's abstract, which the top's database holds; no IR pending row): SIGNOFF PASS (30 passed); IR VDD 1.67% VSS 2.11% against 2.5%; figures equal to top-release-7-signoff"
 release-1-1-run-2,2026-12-23,both,stopped,,,,,,,,"make -j4 signoff of 7f280b7 from an empty build folder, started 19:43; stopped at about 21:25 with the session, in the top's route, and its build folder was not kept; Release 1.2's run (release-1-2) replaces it as the single run of one commit on both levels"
+lane-release-8,2026-12-24,lta_lane,final,,,,,0,3678.8,23849,"Release 1.2: make -j4 signoff of a0047b9 (RTL of d36c802, with TRIG_CTRL and the four mends) from an empty build folder; route and ECO stage 0 violations; floorplan at 54% gives 57.51 x 112.86 um; final 1 h 26 min after the 10:29 start; runs/release_1_2.rst"
+lane-release-8-signoff,2026-12-24,lta_lane,sign-off,-0.0027,-0.0027,0.0065,,0,3678.8,23849,"signoff run --release on lane-release-8 inside make signoff: SIGNOFF FAIL (26 passed; failed: slack, setup -2.7 ps at SS from cfg_wdata[18] through two HB4xp67 hold buffers to u_regs/access_wdata[18]; goals, die 6,490.6 um2 against 6,340; record, 8 figures moved by the new RTL); IR 0.278%; 7.24 mW; bench 15 of 15, mutants pass"
+own-checks-9,2026-12-24,lta_lane,own checks,,,,,,,,"make signoff's own checks that read the lane alone or nothing built, on lane-release-8: reset-sim, prove-scan-select, scan-sim-lane, check-clock-lane (skew 54.2 ps, insertion 379.7 ps at SS), check-hold-lane (4.35%), check-vt-lane (0.66%) pass, each case failing as it should; the top's and the parasitics checks not run"
+top-release-8,2026-12-24,lta_top,ECO func session (crashed),,,,,0,5092.9,35255,"Release 1.2's top in the same make signoff: tree and route on the routed lane's views (0 violations); ECO clock session added 20 balance pads and took out 6; the func session crashed in write_spef (signal 11) on the taken-out pads' old wires, and make stopped at 12:32 with exit code 2; no top verdict"
+eco-func-fix-1,2026-12-24,lta_top,ECO func session,0.0114,0,0.0050,,,5125.5,35561,"clock and func sessions of the ECO rerun on top-release-8's routed top with 9eb241e (a taken-out pad's input net loses its old wire): the func session extracts and ends at setup +11.4 ps, hold +5.0 ps on the flow's extracted wires, 1,392 hold cells; shift and fix sessions started after it"
