@@ -46,6 +46,12 @@ MUTANTS = {
     "m110_all": ("lane_counter.sv", None,
                  [("low_full <= (low == 16'hFFFE);", "low_full <= mutant_on ? 1'b0 : (low == 16'hFFFE);")],
                  "counters_drop", "mutant 110 in every lane_counter instance"),
+    # Sign-off's lane survivor 1 (high[0] stuck at 1 in the compare) in every instance: the upper half's
+    # all-ones flag never sets, so a saturating counter wraps to 0 after 0xFFFF_FFFF.
+    "c1": ("lane_counter.sv", None,
+           [("high_full <= (high == 16'hFFFE);",
+             "high_full <= ((mutant_on ? (high | 16'h0001) : high) == 16'hFFFE);")],
+           "counter", "high[0] stuck at 1 in 'high == 16'hFFFE': a saturating counter wraps after 0xFFFF_FFFF"),
     "m14": ("top_fmt_round_robin.sv", None,
             [("assign masked = request & after_last;",
               "assign masked = request & (mutant_on ? (after_last & ~(N'(1) << 5)) : after_last);")],
@@ -71,6 +77,11 @@ MUTANTS = {
            [("assign enable = loaded[0] & enable_synced;",
              "assign enable = loaded[0] & (mutant_on ? 1'b1 : enable_synced);")],
            "filter", "the enable's own synchronizer stuck at 1: a disable acts only through the handshake"),
+    # Sign-off's lane survivor 15: the read side's status as the write side sees it held at 1, so the write
+    # side accepts words while the read side is still in reset.
+    "e15": ("lane_eb.sv", None,
+            [("    .d     (read_status_n),\n", "    .d     (mutant_on ? 1'b1 : read_status_n),\n")],
+            "eb", "u_read_ready_sync.d stuck at 1: words are written while the read side is in reset"),
 }
 
 

@@ -30,6 +30,8 @@ entries=(
   "m22|tb/run_units.sh -m m22 timestamp|MISMATCH across 2^43: timestamp 000000000000, expected 080000000000"
   "f0|tb/run_units.sh -m f0 filter|MISMATCH word at"
   "f6|tb/run_units.sh -m f6 filter|gives 00 (an earlier word met a newer setting)"
+  "c1|tb/run_units.sh -m c1 counter|MISMATCH saturating counter, across 2^32 - 1 from fffe_fff0: value 00000000, expected ffffffff"
+  "e15|tb/run_units.sh -m e15 eb|with write_rst_n 1 and the read side's status 0, delivered"
 )
 
 wanted=("$@")

@@ -2,7 +2,8 @@
 # Usage: tb/run_units.sh [-m MUTANT] [-o BUILD_DIR] [BENCH ...]
 #
 # Module benches of single RTL modules in Verilator (make bench-units): round_robin (top_fmt_round_robin),
-# timestamp (top_timestamp) and filter (lane_filter), from tb/units/. Each checks its module's own
+# timestamp (top_timestamp), filter (lane_filter), counter (lane_counter) and eb (lane_eb, with its
+# macro model and the link reset synchronizers), from tb/units/. Each checks its module's own
 # contract, stated at the top of its file, and prints UNIT PASS or UNIT FAIL; this script ends with UNITS PASS or UNITS FAIL.
 # -m MUTANT runs them on a copy of the RTL with that mutant of tb/mutants.py, in BUILD_DIR (default
 # build/bench-units/MUTANT); the bench of the mutated module must then fail.
@@ -20,7 +21,7 @@ while getopts "m:o:" option; do
 done
 shift $((OPTIND - 1))
 benches=("$@")
-[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp filter)
+[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp filter counter eb)
 
 rtl_dir=rtl
 if [ -n "$mutant" ]; then
@@ -41,6 +42,15 @@ for bench in "${benches[@]}"; do
     filter)
       module=lane_filter
       extra=("$rtl_dir/lta_clock_gate.sv" tb/models/ICGx2_ASAP7_75t_R.v tb/units/lta_sync_skewed.sv)
+      ;;
+    counter)
+      module=lane_counter
+      extra=("$rtl_dir/lta_clock_gate.sv" tb/models/ICGx2_ASAP7_75t_R.v)
+      ;;
+    eb)
+      module=lane_eb
+      extra=("$rtl_dir/lta_sync.sv" "$rtl_dir/lta_reset_sync.sv" "$rtl_dir/lta_ram_eb.sv" tb/models/fakeregfile_64x64.v
+             "$rtl_dir/lta_clock_gate.sv" tb/models/ICGx2_ASAP7_75t_R.v)
       ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac

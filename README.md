@@ -60,7 +60,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
     make own-checks     the project's own checks on the final databases and the command's parasitics
     make bench          the testbench in Verilator
     make bench-counters the long counter runs of the testbench, kept out of the bench's 40 s (5 minutes)
-    make bench-units    module benches of the formatter's round robin, the timestamp and the lane filter
+    make bench-units    module benches of the formatter's round robin, the timestamp, the lane filter, the lane counter and the elastic buffer
     make mutant-tests   each of those tests against the sign-off survivor it kills (runs/mutant_survivors.rst)
     make model-cases    regenerate tests/cases from the reference model
     make views-lane     the lane to GDS and its timing views, one session a corner
