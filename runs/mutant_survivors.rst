@@ -200,11 +200,189 @@ these changes, beside a release run (6.4 minutes):
    f6: killed (exit 1 after 10 s): MISMATCH word at 61154.232 ns (written 1, data block 1): hit and capture_hit 11, where FILTER_CTRL 1e gives 00, FILTER_CTRL 1e gives 00 (an earlier word met a newer setting)
    MUTANT TESTS PASS
 
-Survivors 1 and 15 have no test yet. Survivor 1 stops a
-``FILTER_HITS`` counter from saturating, which shows only past 2^32 - 1
-words. Survivor 15 lets the elastic buffer's write side accept words
-while the read side is still in reset, which shows only when the rx side
-leaves a link reset before core_clk does.
+Counter saturation and elastic-buffer peer reset: lane survivors 1 and 15
+-------------------------------------------------------------------------
+
+Survivor 1 reads bit 0 of ``high`` as 1 in the compare that sets
+``high_full``. The compare then never holds, so the upper half's
+all-ones flag never sets, and a saturating counter (``ERRORED_COUNT``,
+``DROP_COUNT``, ``FILTER_HITS``) wraps to 0 after 0xFFFF_FFFF instead of
+holding. No bench run comes near 2^32 - 1 events. Survivor 15 holds the
+write side's copy of the read side's reset status at 1. The write side
+then accepts words as soon as it leaves reset itself, also while the read
+side is still held in reset with core_clk stopped or slower through the
+release of a link reset, and the read side delivers them after its own
+release. The Isaac-LTA interface (section Elastic buffer) requires such
+words to be dropped and the next written word to carry the ``drop`` bit.
+
+Two new module benches in ``make bench-units`` kill them. Each states
+its contract and assumptions at its top.
+
+- ``lane_counter_tb`` has one instance with ``SATURATE`` = 1 and one
+  with 0, each behind its own clock gate (``lta_clock_gate`` on the ICG
+  model), with ``test_mode`` at 0. A model checks both values after every
+  edge: 0 after reset, one more for each increment, a hold at 0xFFFF_FFFF
+  or a wrap to 0, and a clear that wins over an increment in the same
+  cycle (interface, sections Lane registers and Requests that meet). From
+  reset the bench runs 20,000 cycles with frequent clears, 200 cycles of
+  clear with increment, and 250,000 cycles at 92% increments, which carry
+  three times into the high half. It then deposits 0xFFFF_FFF0,
+  0xFFFE_FFF0, 0xFFFD_FFF4, 0xFFFE_FFFF, 0xFFFF_FFFF and 0xFFFF_FFFE,
+  steps each across 2^32 - 1 with one cycle in eight idle and adds 2,000
+  increments at the top. Last come a hold at the top with a clear against
+  an increment and one carry from each of 40 random high halves.
+- The deposit forces ``low``, ``high``, ``low_full`` and ``high_full`` at
+  a falling edge and releases them. It assumes the module's state layout:
+  the value is {high, low}, and the flags are kept one step ahead, so
+  between edges ``low_full`` = (low == 0xFFFF) and ``high_full`` =
+  (high == 0xFFFF). The bench checks that relation after the carries from
+  reset and after each random carry. Only a carry from 0xFFFE into 0xFFFF
+  tells the mutant apart, so the deposits with a high half of 0xFFFE or
+  0xFFFD kill it. Those at 0xFFFF deposit the flag already set.
+- ``lane_eb_tb`` drives the buffer with ``lta_ram_eb`` and the register
+  file model on both clocks. The raw resets ``rx_rst_n`` and
+  ``core_rst_n`` are ANDed into ``link_raw_rst_n``, and two
+  ``lta_reset_sync`` instances make ``write_rst_n``, ``write_status_n``,
+  ``read_rst_n`` and ``read_status_n`` as ``lta_lane`` does. The core
+  root gate has the terms of ``lane_status``. Every word carries its
+  sequence number. A delivered word must have been offered after the last
+  reset with both sides out of reset, and it must come in order, once,
+  with its tag and with the drop and errored bits that the interface
+  gives (sections Elastic buffer and Lane tag). A word missing between two
+  delivered words must have been dropped with a side in reset or on a
+  full buffer. Both are judged with one rx_clk edge of margin beyond the
+  synchronizers.
+- The eb scenarios are resets of 0.05 to 60 ns while words stream;
+  core_clk stopped before a reset, in it, or up to five cycles after its
+  release and kept stopped for 5 to 300 rx_clk cycles; rx_clk stopped in
+  the same way; and core_clk stopped without a reset until the buffer
+  fills. They run at Gen3 and Gen2 against the 1.125 GHz core_clk, with
+  core_clk at 200 MHz, and with rx_clk at 1.67 GHz.
+
+The eb bench's counts on ``rtl/`` (``build/bench-units/rtl/eb/run.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - count
+   * - offered, in 900 resets
+     - 220,979
+   * - delivered (with the drop bit, with the errored bit)
+     - 115,821 (2,312, 5,906)
+   * - dropped with a side in reset
+     - 48,285
+   * - dropped on a full buffer
+     - 11,377
+   * - lost to a reset or offered in one
+     - 45,496
+   * - offered with the write side out of reset and the read side in reset
+     - 47,703
+   * - delivered, offered between the read side's status release and ``read_rst_n``
+     - 2,909
+
+Assumptions of the eb bench:
+
+- A side is in reset while its status output is low. It rises at the
+  second edge of the side's clock after the raw release, which is the
+  release that the specification gives (section Resets). ``read_rst_n``
+  rises two core_clk edges later. The write side accepts words in between
+  once it has seen the status, and the read side delivers them after its
+  release, in order. The last row above counts them. They come mostly
+  from core_clk stopped just after the status release and from the
+  1.67 GHz rx_clk. If "out of reset" in the interface (section Resets)
+  meant the retimed release, these words would be misses.
+- Words offered while the write side itself is in reset need not set the
+  drop bit. The RTL clears the pending drop with the write side, and the
+  interface does not say. ``lta_lane`` offers no word then, because the
+  link reset clears the lane enable.
+- ``write_clk`` is ``rx_clk``, with the rx root gate taken as open.
+
+The mutants, in every instance (``tb/mutants.py``):
+
+- ``c1``: ``high_full <= ((mutant_on ? (high | 16'h0001) : high) == 16'hFFFE)``
+- ``e15``: the ``d`` input of ``u_read_ready_sync`` is
+  ``mutant_on ? 1'b1 : read_status_n``
+
+``tb/run_mutant_tests.sh -P 2 original c1 e15`` on commit 8e19444, pinned
+to three cores on a machine at a load of 2 to 12 (7.4 minutes):
+
+.. code-block:: text
+
+   original: passes (exit 0 after 419 s): UNITS PASS COUNTERS PASS
+   c1: killed (exit 1 after 20 s): [351235750] MISMATCH saturating counter, across 2^32 - 1 from fffe_fff0: value 00000000, expected ffffffff (increment 1, clear 0)
+   e15: killed (exit 1 after 14 s): [45209436] MISMATCH word 26150 offered at 45025.848 ns, with write_rst_n 1 and the read side's status 0, delivered
+   MUTANT TESTS PASS
+
+The c1 run has three errors, at the deposits at 0xFFFE_FFF0, 0xFFFD_FFF4
+and 0xFFFE_FFFF. The wrapping instance passes, as the mutant changes only
+the saturation. The e15 run prints ten MISMATCH lines for the words
+written while core_clk was stopped, then stops at 46,048 ns on the
+buffer's own assertion ("elastic buffer read of an entry not yet
+written"). ``tb/run_units.sh`` afterwards, from an empty build folder
+(47 s):
+
+.. code-block:: text
+
+   40065 checks, 0 errors / UNIT PASS top_fmt_round_robin      8.1 s with its build
+   72112 checks, 0 errors / UNIT PASS top_timestamp            7.1 s with its build
+   132475 checks, 0 errors / UNIT PASS lane_filter             8.6 s with its build
+   1189598 checks, 0 errors; 3 and 3 carries into the high half from reset, 14157 increments held at 2^32 - 1, 7 wraps
+   UNIT PASS lane_counter                                     14.9 s with its build
+   115821 checks, 0 errors / UNIT PASS lane_eb                 8.7 s with its build
+   UNITS PASS
+
+Each bench also failed once on another bad input. ``tb/run_units.sh -m
+m110_all counter`` (``low_full`` never set) fails at the first carry
+with ``[91513750] MISMATCH saturating counter, first carries: value
+00000000, expected 00010000``. A copy of the RTL in
+``build/bad-input/eb`` with the ``d`` input of ``u_write_ready_sync`` at
+1 (the read side's view of the write side, the mirror of survivor 15)
+reads stale entries after rx_clk stops through a reset: ``[120255028]
+MISMATCH word 69519 (offered at 120155.892 ns) delivered after word
+69564``. That copy was made by hand and is not in ``tb/mutants.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane survivor
+     - where
+     - test
+     - before
+     - after
+   * - 0
+     - ``lane_filter``, match
+     - filter bench (``f0``)
+     - killed
+     - killed
+   * - 1
+     - ``lane_counter``, ``high_full``
+     - counter bench (``c1``)
+     - no test
+     - killed
+   * - 6
+     - ``lane_filter``, enable synchronizer
+     - filter bench (``f6``)
+     - killed
+     - killed
+   * - 15
+     - ``lane_eb``, ``u_read_ready_sync``
+     - eb bench (``e15``)
+     - no test
+     - killed
+
+Not covered:
+
+- Sign-off's mutants check was not rerun. It runs only the bench's runs,
+  so it still lists survivors 1 and 15, and its score is unchanged.
+- The counter with ``test_mode`` at 1, and counts reached by counting
+  rather than by deposit above 0x0004_0000.
+- Metastability in the buffer's synchronizers, which are the plain
+  two-flop ``lta_sync`` here. Words that were not delivered before a
+  reset are not judged, since a word lost to the reset and one dropped
+  wrongly look alike. The rx root gate closing, and the lane around the
+  buffer (``lane_intake``, ``lane_status``, ``lane_out``), are not in the
+  eb bench.
 
 Other changes
 -------------
