@@ -135,7 +135,7 @@ Results
      - passes
    * - lane filter module bench
      - fails, 259 errors
-     - passes, 112,637 checks
+     - passes, 112,637 checks (132,475 since each round also writes a value and mask soon after a disable, ``runs/mutant_survivors.rst``)
    * - the other 12 bench runs
      - pass
      - pass, all 15 runs in 56 s of run time
