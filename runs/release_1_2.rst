@@ -100,7 +100,9 @@ too, so the net has no parasitics until the next route. With it, the clock and f
 were run again on the same routed top (``eco-func-fix-1``): the func
 session extracted, wrote its SPEF and ended with setup +11.4 ps and
 hold +5.0 ps on the flow's extracted wires, with 1,392 hold cells. The
-shift and fix sessions were started after it on the same build. No top
+shift session started after it on the same build, and its detailed
+route was in its first pass (30%, 1,039 violations) at 15:21, when this
+record was written. No top
 database was finished and the top has no verdict.
 
 Not run
