@@ -100,9 +100,14 @@ too, so the net has no parasitics until the next route. With it, the clock and f
 were run again on the same routed top (``eco-func-fix-1``): the func
 session extracted, wrote its SPEF and ended with setup +11.4 ps and
 hold +5.0 ps on the flow's extracted wires, with 1,392 hold cells. The
-shift session started after it on the same build, and its detailed
-route was in its first pass (30%, 1,039 violations) at 15:21, when this
-record was written. No top
+later sessions ran on the same build:
+
+- shift: every signal net routed again, 0 violations at 15:25, shift
+  hold -2.3 ps on its wires;
+- fixfunc: 242 cells added, setup +16.2 ps and hold +5.1 ps on the
+  flow's wires before its 497 changed nets were routed;
+- fix: 1,552 hold cells (3.07%), its route at 90% of the first pass
+  with 8,160 violations at 15:40, when this record was written. No top
 database was finished and the top has no verdict.
 
 Not run
