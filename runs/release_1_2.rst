@@ -106,8 +106,10 @@ later sessions ran on the same build:
   hold -2.3 ps on its wires;
 - fixfunc: 242 cells added, setup +16.2 ps and hold +5.1 ps on the
   flow's wires before its 497 changed nets were routed;
-- fix: 1,552 hold cells (3.07%), its route at 90% of the first pass
-  with 8,160 violations at 15:40, when this record was written. No top
+- fix: 1,555 hold cells (3.08% of 5,156.8 um2), routed to 0 violations
+  at 15:59, shift hold +4.9 ps on its wires.
+
+The flavour swap, finish and the top's sign-off were not run on it. No top
 database was finished and the top has no verdict.
 
 Not run

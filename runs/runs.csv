@@ -155,4 +155,4 @@ lane-release-8,2026-12-24,lta_lane,final,,,,,0,3678.8,23849,"Release 1.2: make -
 lane-release-8-signoff,2026-12-24,lta_lane,sign-off,-0.0027,-0.0027,0.0065,,0,3678.8,23849,"signoff run --release on lane-release-8 inside make signoff: SIGNOFF FAIL (26 passed; failed: slack, setup -2.7 ps at SS from cfg_wdata[18] through two HB4xp67 hold buffers to u_regs/access_wdata[18]; goals, die 6,490.6 um2 against 6,340; record, 8 figures moved by the new RTL); IR 0.278%; 7.24 mW; bench 15 of 15, mutants pass"
 own-checks-9,2026-12-24,lta_lane,own checks,,,,,,,,"make signoff's own checks that read the lane alone or nothing built, on lane-release-8: reset-sim, prove-scan-select, scan-sim-lane, check-clock-lane (skew 54.2 ps, insertion 379.7 ps at SS), check-hold-lane (4.35%), check-vt-lane (0.66%) pass, each case failing as it should; the top's and the parasitics checks not run"
 top-release-8,2026-12-24,lta_top,ECO func session (crashed),,,,,0,5092.9,35255,"Release 1.2's top in the same make signoff: tree and route on the routed lane's views (0 violations); ECO clock session added 20 balance pads and took out 6; the func session crashed in write_spef (signal 11) on the taken-out pads' old wires, and make stopped at 12:32 with exit code 2; no top verdict"
-eco-func-fix-1,2026-12-24,lta_top,ECO func session,0.0114,0,0.0050,,,5125.5,35561,"clock and func sessions of the ECO rerun on top-release-8's routed top with 9eb241e (a taken-out pad's input net loses its old wire): the func session extracts and ends at setup +11.4 ps, hold +5.0 ps on the flow's extracted wires, 1,392 hold cells; then shift (routed, 0 violations, 15:25), fixfunc (242 cells, setup +16.2 ps and hold +5.1 ps before its route) and fix (routing at 15:40) on the same build; no finished database"
+eco-func-fix-1,2026-12-24,lta_top,ECO func session,0.0114,0,0.0050,,,5125.5,35561,"clock and func sessions of the ECO rerun on top-release-8's routed top with 9eb241e (a taken-out pad's input net loses its old wire): the func session extracts and ends at setup +11.4 ps, hold +5.0 ps on the flow's extracted wires, 1,392 hold cells; then shift (routed, 0 violations, 15:25), fixfunc (242 cells, setup +16.2 ps and hold +5.1 ps before its route) and fix (1,555 hold cells, 3.08%, routed to 0 violations at 15:59, shift hold +4.9 ps) on the same build; flavour swap, finish and sign-off not run"
