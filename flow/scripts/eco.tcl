@@ -67,6 +67,82 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# HOLD CELL TRIM
+# Hold repair in the tree and route stages may leave a path more delay
+# than hold needs once the wires are extracted. In Release 1.2's first
+# lane (lane-release-8), two HB4xp67 on cfg_wdata[18] held 53.8 ps of
+# hold slack at FF while setup missed by 2.7 ps at SS in sign-off's
+# timing (+4.1 ps in this stage's). For each endpoint under the setup
+# margin, each hold cell on its worst path steps down to the next
+# smaller delay cell while the worst hold slack through the cell stays
+# at the hold margin or above and setup gains; otherwise it is put back.
+proc hold_cell_ladder {master} {
+  if {![regexp {^HB([1-4])xp67_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    return {}
+  }
+  set smaller {}
+  for {set step [expr {$size - 1}]} {$step >= 1} {incr step -1} {
+    lappend smaller HB${step}xp67_ASAP7_75t_$vt
+  }
+  lappend smaller BUFx2_ASAP7_75t_$vt
+  return $smaller
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc trim_hold_cells {setup_margin hold_margin} {
+  # Names first, since the timer's paths do not outlive a cell change.
+  set targets {}
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
+    # Scan inputs shift on scan_clk at its own period (shift mode).
+    if {[regexp {/SI$} [get_full_name [$path_end pin]]]} continue
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [sta::pin_direction $pin] ne "output"} continue
+      set inst_name [get_full_name $inst]
+      if {[llength [hold_cell_ladder [get_property [get_cells $inst_name] ref_name]]]} {
+        lappend cells $inst_name [get_full_name $pin]
+      }
+    }
+    if {[llength $cells]} {
+      lappend targets [get_full_name [$path_end pin]] $cells
+    }
+  }
+  set trimmed 0
+  foreach {end_name cells} $targets {
+    set end_pin [get_pins $end_name]
+    foreach {inst_name out_name} $cells {
+      set cell [get_cells $inst_name]
+      set out_pin [get_pins $out_name]
+      set master [get_property $cell ref_name]
+      foreach smaller [hold_cell_ladder $master] {
+        set setup_before [pin_slack $end_pin max]
+        if {$setup_before >= $setup_margin} break
+        replace_cell $cell [lindex [get_lib_cells $smaller] 0]
+        set hold_after [pin_slack $out_pin min]
+        set setup_after [pin_slack $end_pin max]
+        if {$hold_after < $hold_margin || $setup_after <= $setup_before} {
+          replace_cell $cell [lindex [get_lib_cells $master] 0]
+          break
+        }
+        puts [format "HOLD TRIM %s %s to %s: setup at %s %.1f to %.1f ps, hold through it %.1f ps" \
+          $inst_name $master $smaller $end_name $setup_before $setup_after $hold_after]
+        set master $smaller
+        incr trimmed
+      }
+    }
+  }
+  puts "HOLD TRIM: $trimmed cells resized"
+}
+
 # CLOCK BRANCHES
 # The tree stage balances its leaves on estimated wires, which put them
 # 125 ps apart once extracted (flat timing, top-route-3), while each leaf
@@ -333,6 +409,9 @@ if {$eco_mode in {func fixfunc}} {
   global_route -start_incremental
   repair_design -slew_margin 20 -max_utilization 80
   repair_hold -hold_margin 5 -max_utilization 80
+  # 20 ps of setup covers the 6.8 ps by which this stage's extraction
+  # read that path better than sign-off's; the hold margin is the flow's.
+  trim_hold_cells 20 $hold_margin
 } elseif {$eco_mode eq "shift"} {
   repair_hold -hold_margin $eco_shift_hold_margin -max_utilization 80
 } elseif {$eco_mode eq "fix"} {
