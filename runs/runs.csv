@@ -156,3 +156,7 @@ lane-release-8-signoff,2026-12-24,lta_lane,sign-off,-0.0027,-0.0027,0.0065,,0,36
 own-checks-9,2026-12-24,lta_lane,own checks,,,,,,,,"make signoff's own checks that read the lane alone or nothing built, on lane-release-8: reset-sim, prove-scan-select, scan-sim-lane, check-clock-lane (skew 54.2 ps, insertion 379.7 ps at SS), check-hold-lane (4.35%), check-vt-lane (0.66%) pass, each case failing as it should; the top's and the parasitics checks not run"
 top-release-8,2026-12-24,lta_top,ECO func session (crashed),,,,,0,5092.9,35255,"Release 1.2's top in the same make signoff: tree and route on the routed lane's views (0 violations); ECO clock session added 20 balance pads and took out 6; the func session crashed in write_spef (signal 11) on the taken-out pads' old wires, and make stopped at 12:32 with exit code 2; no top verdict"
 eco-func-fix-1,2026-12-24,lta_top,ECO func session,0.0114,0,0.0050,,,5125.5,35561,"clock and func sessions of the ECO rerun on top-release-8's routed top with 9eb241e (a taken-out pad's input net loses its old wire): the func session extracts and ends at setup +11.4 ps, hold +5.0 ps on the flow's extracted wires, 1,392 hold cells; then shift (routed, 0 violations, 15:25), fixfunc (242 cells, setup +16.2 ps and hold +5.1 ps before its route) and fix (1,555 hold cells, 3.08%, routed to 0 violations at 15:59, shift hold +4.9 ps) on the same build; flavour swap, finish and sign-off not run"
+hold-trim-proto-1,2026-12-24,lta_lane,ECO hold trim (trial),0.02168,,0.00647,,,,,"The hold trim of 2eb5732 tried in a session of its own on lane-release-8's routed lane (6_3_eco, the flow's extraction, SS and FF loaded, 8 threads): the worst setup read +4.1 ps there against sign-off's -2.7 ps; 13 HB4xp67 on cfg_wdata, cfg_addr inputs stepped to HB3xp67, worst setup +21.7 ps, worst hold +6.5 ps unchanged, the trimmed cells' hold slack 30.8 to 37.6 ps; nothing routed or saved"
+lane-release-9,2026-12-24,lta_lane,final,0.01969,,0.00651,,0,3678.6,23849,"Release 1.2, second pass: the lane ECO stage of 2eb5732 (with the hold trim) on lane-release-8's routed lane in the same build folder, whose earlier stages had the same inputs; 11 HB4xp67 stepped to HB3xp67, 27 nets routed again to 0 violations; worst setup +19.7 ps and hold +6.5 ps in the stage's own timing; ECO 16:31 to 17:17, finish and views by 17:19"
+lane-record-1,2026-12-24,lta_lane,sign-off (--record),0.0,,0.006509,,,3678.6,23849,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench on lane-release-9 (-j 3): 10 passed, SIGNOFF PARTIAL as --only gives; wrote the lane's 17 figures of runs/signoff.csv (ac63e12); setup_slack_ns is 0 from the shift mode's scan paths"
+lane-release-9-signoff,2026-12-24,lta_lane,sign-off,0.012873,0,0.006509,,0,3678.6,23849,"make release-lta_lane on lane-release-9 (signoff run --release, -j 3, 38.5 min): SIGNOFF FAIL (28 passed; failed: goals, the pending row lta_lane:goals:die_area_um2, 6,490.6 um2 against 6,340); slack passes, setup +12.9 ps at SS (cfg_wdata[2] to u_regs/access_wdata[2]), hold +6.5 ps at FF in both modes; IR 0.278% VDD, 0.267% VSS; 7.24 mW; record 19 of 19; bench 15 of 15; mutants and gatesim pass"
