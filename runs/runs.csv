@@ -160,3 +160,5 @@ hold-trim-proto-1,2026-12-24,lta_lane,ECO hold trim (trial),0.02168,,0.00647,,,,
 lane-release-9,2026-12-24,lta_lane,final,0.01969,,0.00651,,0,3678.6,23849,"Release 1.2, second pass: the lane ECO stage of 2eb5732 (with the hold trim) on lane-release-8's routed lane in the same build folder, whose earlier stages had the same inputs; 11 HB4xp67 stepped to HB3xp67, 27 nets routed again to 0 violations; worst setup +19.7 ps and hold +6.5 ps in the stage's own timing; ECO 16:31 to 17:17, finish and views by 17:19"
 lane-record-1,2026-12-24,lta_lane,sign-off (--record),0.0,,0.006509,,,3678.6,23849,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench on lane-release-9 (-j 3): 10 passed, SIGNOFF PARTIAL as --only gives; wrote the lane's 17 figures of runs/signoff.csv (ac63e12); setup_slack_ns is 0 from the shift mode's scan paths"
 lane-release-9-signoff,2026-12-24,lta_lane,sign-off,0.012873,0,0.006509,,0,3678.6,23849,"make release-lta_lane on lane-release-9 (signoff run --release, -j 3, 38.5 min): SIGNOFF FAIL (28 passed; failed: goals, the pending row lta_lane:goals:die_area_um2, 6,490.6 um2 against 6,340); slack passes, setup +12.9 ps at SS (cfg_wdata[2] to u_regs/access_wdata[2]), hold +6.5 ps at FF in both modes; IR 0.278% VDD, 0.267% VSS; 7.24 mW; record 19 of 19; bench 15 of 15; mutants and gatesim pass"
+top-release-9,2026-12-24,lta_top,final,0.00910,,0.00448,,0,5156.5,35807,"Release 1.2, second pass: the top's five ECO sessions of 2eb5732 on top-release-8's routed top with lane-release-9's views, in the same build folder (12 threads): clock session 20 balance pads, 6 taken out; func 289 cells, setup +11.4 ps and hold +5.0 ps on the flow's wires; shift full route to 0 violations; fixfunc 239 cells, setup +15.3 ps; fix routed to 0 violations, hold +4.5 ps; flavour swap 0 cells (setup +9.1 ps); finish 18:34. Sign-off's figures: setup +9.1 ps at SS, hold +4.5 ps at FF; the finish report's -169.8 ps is a scan SI path timed at the functional period by the flow's constraints"
+top-record-1,2026-12-24,lta_top,sign-off (--record),0.0,,0.0044,,,5156.5,35807,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench on top-release-9 (-j 12, 18:41 to 19:27): 10 passed, SIGNOFF PARTIAL as --only gives; wrote the top's 17 figures of runs/signoff.csv (93641db): 33,580 synthesized cells, 146.3 mW, die 518.29 x 220.05 um = 114,050.2 um2 against the goal of 111,700, listed in signoff/pending with its reason"
