@@ -138,9 +138,38 @@ proc check_roles {pin} {
   return $roles
 }
 
+# A chain's scan-out gate: its one output drives scan_out ports alone,
+# through buffers and inverters at most, and
+# its other inputs come from test_mode, which holds it low in functional
+# mode (flow/scripts/scan.tcl). The last flop of a chain drives one.
+proc is_scan_out_gate {pin} {
+  set inst [$pin instance]
+  set outputs [output_pins $inst]
+  if {[llength $outputs] != 1} { return 0 }
+  set ports [lindex [tree [lindex $outputs 0]] 1]
+  if {![llength $ports]} { return 0 }
+  foreach load $ports {
+    if {![$load is_top_level_port] || ![string match {scan_out*} [get_full_name $load]]} { return 0 }
+  }
+  set others 0
+  set inputs [$inst pin_iterator]
+  while {[$inputs has_next]} {
+    set input [$inputs next]
+    if {[sta::pin_direction $input] ne "input" || $input eq $pin} continue
+    incr others
+    if {[source_of $input] ne $::test_mode} {
+      $inputs finish
+      return 0
+    }
+  }
+  $inputs finish
+  return [expr {$others > 0}]
+}
+
 # Kind of a pin where a walk ends, or "" where it goes on through the cell.
 # A scan flop's SI and SE pins are scan links, which a scan flop ignores
-# in functional mode (make prove-scan-select).
+# in functional mode (make prove-scan-select), and so is a chain's
+# scan-out gate.
 proc end_kind {pin} {
   if {[$pin is_top_level_port]} { return port }
   set inst [$pin instance]
@@ -152,6 +181,7 @@ proc end_kind {pin} {
     return other
   }
   if {![string match *_ASAP7_75t_* [get_name [$inst cell]]]} { return macro }
+  if {[is_scan_out_gate $pin]} { return scan }
   if {"setup" in $roles} { return gate }
   return ""
 }
