@@ -184,7 +184,7 @@ reason = "answer held in core_clk registers until the next request; pclk takes i
 # Package bumps in the checkerboard of flow/scripts/bump_map.tcl (one of
 # each rail per 2,469 um2), as points on the M7 straps of the bump's rail
 # under each 16 um opening. Written by scripts/bump_sources.tcl from the
-# final top's power grid.
+# final top's power grid (Release 1.2's, top-release-9).
 [power]
-sources.VDD = [["M7", 23.896, 12.090], ["M7", 23.896, 18.090], ["M7", 23.896, 24.090], ["M7", 18.210, 12.090], ["M7", 18.210, 18.090], ["M7", 18.210, 24.090], ["M7", 12.524, 12.090], ["M7", 12.524, 18.090], ["M7", 12.524, 24.090], ["M7", 92.128, 12.090], ["M7", 92.128, 18.090], ["M7", 92.128, 24.090], ["M7", 86.442, 12.090], ["M7", 86.442, 18.090], ["M7", 86.442, 24.090], ["M7", 80.756, 12.090], ["M7", 80.756, 18.090], ["M7", 80.756, 24.090], ["M7", 160.360, 12.090], ["M7", 160.360, 18.090], ["M7", 160.360, 24.090], ["M7", 154.674, 12.090], ["M7", 154.674, 18.090], ["M7", 154.674, 24.090], ["M7", 148.988, 12.090], ["M7", 148.988, 18.090], ["M7", 148.988, 24.090], ["M7", 228.592, 12.090], ["M7", 228.592, 18.090], ["M7", 228.592, 24.090], ["M7", 222.906, 12.090], ["M7", 222.906, 18.090], ["M7", 222.906, 24.090], ["M7", 217.220, 12.090], ["M7", 217.220, 18.090], ["M7", 217.220, 24.090], ["M7", 296.824, 12.090], ["M7", 296.824, 18.090], ["M7", 296.824, 24.090], ["M7", 291.138, 12.090], ["M7", 291.138, 18.090], ["M7", 291.138, 24.090], ["M7", 285.452, 12.090], ["M7", 285.452, 18.090], ["M7", 285.452, 24.090], ["M7", 365.056, 12.090], ["M7", 365.056, 18.090], ["M7", 365.056, 24.090], ["M7", 359.370, 12.090], ["M7", 359.370, 18.090], ["M7", 359.370, 24.090], ["M7", 353.684, 12.090], ["M7", 353.684, 18.090], ["M7", 353.684, 24.090], ["M7", 433.288, 12.090], ["M7", 433.288, 18.090], ["M7", 433.288, 24.090], ["M7", 427.602, 12.090], ["M7", 427.602, 18.090], ["M7", 427.602, 24.090], ["M7", 421.916, 12.090], ["M7", 421.916, 18.090], ["M7", 421.916, 24.090], ["M7", 501.520, 12.090], ["M7", 501.520, 18.090], ["M7", 501.520, 24.090], ["M7", 495.834, 12.090], ["M7", 495.834, 18.090], ["M7", 495.834, 24.090], ["M7", 490.148, 12.090], ["M7", 490.148, 18.090], ["M7", 490.148, 24.090], ["M7", 58.012, 48.270], ["M7", 58.012, 54.270], ["M7", 58.012, 60.270], ["M7", 52.326, 48.270], ["M7", 52.326, 54.270], ["M7", 52.326, 60.270], ["M7", 46.640, 48.270], ["M7", 46.640, 54.270], ["M7", 46.640, 60.270], ["M7", 126.244, 48.270], ["M7", 126.244, 54.270], ["M7", 126.244, 60.270], ["M7", 120.558, 48.270], ["M7", 120.558, 54.270], ["M7", 120.558, 60.270], ["M7", 114.872, 48.270], ["M7", 114.872, 54.270], ["M7", 114.872, 60.270], ["M7", 194.476, 48.270], ["M7", 194.476, 54.270], ["M7", 194.476, 60.270], ["M7", 188.790, 48.270], ["M7", 188.790, 54.270], ["M7", 188.790, 60.270], ["M7", 183.104, 48.270], ["M7", 183.104, 54.270], ["M7", 183.104, 60.270], ["M7", 262.708, 48.270], ["M7", 262.708, 54.270], ["M7", 262.708, 60.270], ["M7", 257.022, 48.270], ["M7", 257.022, 54.270], ["M7", 257.022, 60.270], ["M7", 251.336, 48.270], ["M7", 251.336, 54.270], ["M7", 251.336, 60.270], ["M7", 330.940, 48.270], ["M7", 330.940, 54.270], ["M7", 330.940, 60.270], ["M7", 325.254, 48.270], ["M7", 325.254, 54.270], ["M7", 325.254, 60.270], ["M7", 319.568, 48.270], ["M7", 319.568, 54.270], ["M7", 319.568, 60.270], ["M7", 399.172, 48.270], ["M7", 399.172, 54.270], ["M7", 399.172, 60.270], ["M7", 393.486, 48.270], ["M7", 393.486, 54.270], ["M7", 393.486, 60.270], ["M7", 387.800, 48.270], ["M7", 387.800, 54.270], ["M7", 387.800, 60.270], ["M7", 467.404, 48.270], ["M7", 467.404, 54.270], ["M7", 467.404, 60.270], ["M7", 461.718, 48.270], ["M7", 461.718, 54.270], ["M7", 461.718, 60.270], ["M7", 456.032, 48.270], ["M7", 456.032, 54.270], ["M7", 456.032, 60.270], ["M7", 23.896, 84.450], ["M7", 23.896, 90.450], ["M7", 23.896, 96.450], ["M7", 18.210, 84.450], ["M7", 18.210, 90.450], ["M7", 18.210, 96.450], ["M7", 12.524, 84.450], ["M7", 12.524, 90.450], ["M7", 12.524, 96.450], ["M7", 92.128, 84.450], ["M7", 92.128, 90.450], ["M7", 92.128, 96.450], ["M7", 86.442, 84.450], ["M7", 86.442, 90.450], ["M7", 86.442, 96.450], ["M7", 80.756, 84.450], ["M7", 80.756, 90.450], ["M7", 80.756, 96.450], ["M7", 160.360, 84.450], ["M7", 160.360, 90.450], ["M7", 160.360, 96.450], ["M7", 154.674, 84.450], ["M7", 154.674, 90.450], ["M7", 154.674, 96.450], ["M7", 148.988, 84.450], ["M7", 148.988, 90.450], ["M7", 148.988, 96.450], ["M7", 228.592, 84.450], ["M7", 228.592, 90.450], ["M7", 228.592, 96.450], ["M7", 222.906, 84.450], ["M7", 222.906, 90.450], ["M7", 222.906, 96.450], ["M7", 217.220, 84.450], ["M7", 217.220, 90.450], ["M7", 217.220, 96.450], ["M7", 296.824, 84.450], ["M7", 296.824, 90.450], ["M7", 296.824, 96.450], ["M7", 291.138, 84.450], ["M7", 291.138, 90.450], ["M7", 291.138, 96.450], ["M7", 285.452, 84.450], ["M7", 285.452, 90.450], ["M7", 285.452, 96.450], ["M7", 365.056, 84.450], ["M7", 365.056, 90.450], ["M7", 365.056, 96.450], ["M7", 359.370, 84.450], ["M7", 359.370, 90.450], ["M7", 359.370, 96.450], ["M7", 353.684, 84.450], ["M7", 353.684, 90.450], ["M7", 353.684, 96.450], ["M7", 433.288, 84.450], ["M7", 433.288, 90.450], ["M7", 433.288, 96.450], ["M7", 427.602, 84.450], ["M7", 427.602, 90.450], ["M7", 427.602, 96.450], ["M7", 421.916, 84.450], ["M7", 421.916, 90.450], ["M7", 421.916, 96.450], ["M7", 501.520, 84.450], ["M7", 501.520, 90.450], ["M7", 501.520, 96.450], ["M7", 495.834, 84.450], ["M7", 495.834, 90.450], ["M7", 495.834, 96.450], ["M7", 490.148, 84.450], ["M7", 490.148, 90.450], ["M7", 490.148, 96.450], ["M7", 58.012, 120.630], ["M7", 58.012, 126.630], ["M7", 58.012, 132.630], ["M7", 52.326, 120.630], ["M7", 52.326, 126.630], ["M7", 52.326, 132.630], ["M7", 46.640, 120.630], ["M7", 46.640, 126.630], ["M7", 46.640, 132.630], ["M7", 126.244, 120.630], ["M7", 126.244, 126.630], ["M7", 126.244, 132.630], ["M7", 120.558, 120.630], ["M7", 120.558, 126.630], ["M7", 120.558, 132.630], ["M7", 114.872, 120.630], ["M7", 114.872, 126.630], ["M7", 114.872, 132.630], ["M7", 194.476, 120.630], ["M7", 194.476, 126.630], ["M7", 194.476, 132.630], ["M7", 188.790, 120.630], ["M7", 188.790, 126.630], ["M7", 188.790, 132.630], ["M7", 183.104, 120.630], ["M7", 183.104, 126.630], ["M7", 183.104, 132.630], ["M7", 262.708, 120.630], ["M7", 262.708, 126.630], ["M7", 262.708, 132.630], ["M7", 257.022, 120.630], ["M7", 257.022, 126.630], ["M7", 257.022, 132.630], ["M7", 251.336, 120.630], ["M7", 251.336, 126.630], ["M7", 251.336, 132.630], ["M7", 330.940, 120.630], ["M7", 330.940, 126.630], ["M7", 330.940, 132.630], ["M7", 325.254, 120.630], ["M7", 325.254, 126.630], ["M7", 325.254, 132.630], ["M7", 319.568, 120.630], ["M7", 319.568, 126.630], ["M7", 319.568, 132.630], ["M7", 399.172, 120.630], ["M7", 399.172, 126.630], ["M7", 399.172, 132.630], ["M7", 393.486, 120.630], ["M7", 393.486, 126.630], ["M7", 393.486, 132.630], ["M7", 387.800, 120.630], ["M7", 387.800, 126.630], ["M7", 387.800, 132.630], ["M7", 467.404, 120.630], ["M7", 467.404, 126.630], ["M7", 467.404, 132.630], ["M7", 461.718, 120.630], ["M7", 461.718, 126.630], ["M7", 461.718, 132.630], ["M7", 456.032, 120.630], ["M7", 456.032, 126.630], ["M7", 456.032, 132.630], ["M7", 23.896, 156.810], ["M7", 23.896, 162.810], ["M7", 23.896, 168.810], ["M7", 18.210, 156.810], ["M7", 18.210, 162.810], ["M7", 18.210, 168.810], ["M7", 12.524, 156.810], ["M7", 12.524, 162.810], ["M7", 12.524, 168.810], ["M7", 92.128, 156.810], ["M7", 92.128, 162.810], ["M7", 92.128, 168.810], ["M7", 86.442, 156.810], ["M7", 86.442, 162.810], ["M7", 86.442, 168.810], ["M7", 80.756, 156.810], ["M7", 80.756, 162.810], ["M7", 80.756, 168.810], ["M7", 160.360, 156.810], ["M7", 160.360, 162.810], ["M7", 160.360, 168.810], ["M7", 154.674, 156.810], ["M7", 154.674, 162.810], ["M7", 154.674, 168.810], ["M7", 148.988, 156.810], ["M7", 148.988, 162.810], ["M7", 148.988, 168.810], ["M7", 228.592, 156.810], ["M7", 228.592, 162.810], ["M7", 228.592, 168.810], ["M7", 222.906, 156.810], ["M7", 222.906, 162.810], ["M7", 222.906, 168.810], ["M7", 217.220, 156.810], ["M7", 217.220, 162.810], ["M7", 217.220, 168.810], ["M7", 296.824, 156.810], ["M7", 296.824, 162.810], ["M7", 296.824, 168.810], ["M7", 291.138, 156.810], ["M7", 291.138, 162.810], ["M7", 291.138, 168.810], ["M7", 285.452, 156.810], ["M7", 285.452, 162.810], ["M7", 285.452, 168.810], ["M7", 365.056, 156.810], ["M7", 365.056, 162.810], ["M7", 365.056, 168.810], ["M7", 359.370, 156.810], ["M7", 359.370, 162.810], ["M7", 359.370, 168.810], ["M7", 353.684, 156.810], ["M7", 353.684, 162.810], ["M7", 353.684, 168.810], ["M7", 433.288, 156.810], ["M7", 433.288, 162.810], ["M7", 433.288, 168.810], ["M7", 427.602, 156.810], ["M7", 427.602, 162.810], ["M7", 427.602, 168.810], ["M7", 421.916, 156.810], ["M7", 421.916, 162.810], ["M7", 421.916, 168.810], ["M7", 501.520, 156.810], ["M7", 501.520, 162.810], ["M7", 501.520, 168.810], ["M7", 495.834, 156.810], ["M7", 495.834, 162.810], ["M7", 495.834, 168.810], ["M7", 490.148, 156.810], ["M7", 490.148, 162.810], ["M7", 490.148, 168.810], ["M7", 58.012, 192.990], ["M7", 58.012, 198.990], ["M7", 58.012, 204.990], ["M7", 52.326, 192.990], ["M7", 52.326, 198.990], ["M7", 52.326, 204.990], ["M7", 46.640, 192.990], ["M7", 46.640, 198.990], ["M7", 46.640, 204.990], ["M7", 126.244, 192.990], ["M7", 126.244, 198.990], ["M7", 126.244, 204.990], ["M7", 120.558, 192.990], ["M7", 120.558, 198.990], ["M7", 120.558, 204.990], ["M7", 114.872, 192.990], ["M7", 114.872, 198.990], ["M7", 114.872, 204.990], ["M7", 194.476, 192.990], ["M7", 194.476, 198.990], ["M7", 194.476, 204.990], ["M7", 188.790, 192.990], ["M7", 188.790, 198.990], ["M7", 188.790, 204.990], ["M7", 183.104, 192.990], ["M7", 183.104, 198.990], ["M7", 183.104, 204.990], ["M7", 262.708, 192.990], ["M7", 262.708, 198.990], ["M7", 262.708, 204.990], ["M7", 257.022, 192.990], ["M7", 257.022, 198.990], ["M7", 257.022, 204.990], ["M7", 251.336, 192.990], ["M7", 251.336, 198.990], ["M7", 251.336, 204.990], ["M7", 330.940, 192.990], ["M7", 330.940, 198.990], ["M7", 330.940, 204.990], ["M7", 325.254, 192.990], ["M7", 325.254, 198.990], ["M7", 325.254, 204.990], ["M7", 319.568, 192.990], ["M7", 319.568, 198.990], ["M7", 319.568, 204.990], ["M7", 399.172, 192.990], ["M7", 399.172, 198.990], ["M7", 399.172, 204.990], ["M7", 393.486, 192.990], ["M7", 393.486, 198.990], ["M7", 393.486, 204.990], ["M7", 387.800, 192.990], ["M7", 387.800, 198.990], ["M7", 387.800, 204.990], ["M7", 467.404, 192.990], ["M7", 467.404, 198.990], ["M7", 467.404, 204.990], ["M7", 461.718, 192.990], ["M7", 461.718, 198.990], ["M7", 461.718, 204.990], ["M7", 456.032, 192.990], ["M7", 456.032, 198.990], ["M7", 456.032, 204.990]]
-sources.VSS = [["M7", 55.169, 12.090], ["M7", 55.169, 18.090], ["M7", 55.169, 24.090], ["M7", 49.483, 12.090], ["M7", 49.483, 18.090], ["M7", 49.483, 24.090], ["M7", 43.797, 12.090], ["M7", 43.797, 18.090], ["M7", 43.797, 24.090], ["M7", 123.401, 12.090], ["M7", 123.401, 18.090], ["M7", 123.401, 24.090], ["M7", 117.715, 12.090], ["M7", 117.715, 18.090], ["M7", 117.715, 24.090], ["M7", 112.029, 12.090], ["M7", 112.029, 18.090], ["M7", 112.029, 24.090], ["M7", 191.633, 12.090], ["M7", 191.633, 18.090], ["M7", 191.633, 24.090], ["M7", 185.947, 12.090], ["M7", 185.947, 18.090], ["M7", 185.947, 24.090], ["M7", 180.261, 12.090], ["M7", 180.261, 18.090], ["M7", 180.261, 24.090], ["M7", 259.865, 12.090], ["M7", 259.865, 18.090], ["M7", 259.865, 24.090], ["M7", 254.179, 12.090], ["M7", 254.179, 18.090], ["M7", 254.179, 24.090], ["M7", 248.493, 12.090], ["M7", 248.493, 18.090], ["M7", 248.493, 24.090], ["M7", 328.097, 12.090], ["M7", 328.097, 18.090], ["M7", 328.097, 24.090], ["M7", 322.411, 12.090], ["M7", 322.411, 18.090], ["M7", 322.411, 24.090], ["M7", 316.725, 12.090], ["M7", 316.725, 18.090], ["M7", 316.725, 24.090], ["M7", 396.329, 12.090], ["M7", 396.329, 18.090], ["M7", 396.329, 24.090], ["M7", 390.643, 12.090], ["M7", 390.643, 18.090], ["M7", 390.643, 24.090], ["M7", 384.957, 12.090], ["M7", 384.957, 18.090], ["M7", 384.957, 24.090], ["M7", 464.561, 12.090], ["M7", 464.561, 18.090], ["M7", 464.561, 24.090], ["M7", 458.875, 12.090], ["M7", 458.875, 18.090], ["M7", 458.875, 24.090], ["M7", 453.189, 12.090], ["M7", 453.189, 18.090], ["M7", 453.189, 24.090], ["M7", 21.053, 48.270], ["M7", 21.053, 54.270], ["M7", 21.053, 60.270], ["M7", 15.367, 48.270], ["M7", 15.367, 54.270], ["M7", 15.367, 60.270], ["M7", 9.681, 48.270], ["M7", 9.681, 54.270], ["M7", 9.681, 60.270], ["M7", 89.285, 48.270], ["M7", 89.285, 54.270], ["M7", 89.285, 60.270], ["M7", 83.599, 48.270], ["M7", 83.599, 54.270], ["M7", 83.599, 60.270], ["M7", 77.913, 48.270], ["M7", 77.913, 54.270], ["M7", 77.913, 60.270], ["M7", 157.517, 48.270], ["M7", 157.517, 54.270], ["M7", 157.517, 60.270], ["M7", 151.831, 48.270], ["M7", 151.831, 54.270], ["M7", 151.831, 60.270], ["M7", 146.145, 48.270], ["M7", 146.145, 54.270], ["M7", 146.145, 60.270], ["M7", 225.749, 48.270], ["M7", 225.749, 54.270], ["M7", 225.749, 60.270], ["M7", 220.063, 48.270], ["M7", 220.063, 54.270], ["M7", 220.063, 60.270], ["M7", 214.377, 48.270], ["M7", 214.377, 54.270], ["M7", 214.377, 60.270], ["M7", 293.981, 48.270], ["M7", 293.981, 54.270], ["M7", 293.981, 60.270], ["M7", 288.295, 48.270], ["M7", 288.295, 54.270], ["M7", 288.295, 60.270], ["M7", 282.609, 48.270], ["M7", 282.609, 54.270], ["M7", 282.609, 60.270], ["M7", 362.213, 48.270], ["M7", 362.213, 54.270], ["M7", 362.213, 60.270], ["M7", 356.527, 48.270], ["M7", 356.527, 54.270], ["M7", 356.527, 60.270], ["M7", 350.841, 48.270], ["M7", 350.841, 54.270], ["M7", 350.841, 60.270], ["M7", 430.445, 48.270], ["M7", 430.445, 54.270], ["M7", 430.445, 60.270], ["M7", 424.759, 48.270], ["M7", 424.759, 54.270], ["M7", 424.759, 60.270], ["M7", 419.073, 48.270], ["M7", 419.073, 54.270], ["M7", 419.073, 60.270], ["M7", 498.677, 48.270], ["M7", 498.677, 54.270], ["M7", 498.677, 60.270], ["M7", 492.991, 48.270], ["M7", 492.991, 54.270], ["M7", 492.991, 60.270], ["M7", 487.305, 48.270], ["M7", 487.305, 54.270], ["M7", 487.305, 60.270], ["M7", 55.169, 84.450], ["M7", 55.169, 90.450], ["M7", 55.169, 96.450], ["M7", 49.483, 84.450], ["M7", 49.483, 90.450], ["M7", 49.483, 96.450], ["M7", 43.797, 84.450], ["M7", 43.797, 90.450], ["M7", 43.797, 96.450], ["M7", 123.401, 84.450], ["M7", 123.401, 90.450], ["M7", 123.401, 96.450], ["M7", 117.715, 84.450], ["M7", 117.715, 90.450], ["M7", 117.715, 96.450], ["M7", 112.029, 84.450], ["M7", 112.029, 90.450], ["M7", 112.029, 96.450], ["M7", 191.633, 84.450], ["M7", 191.633, 90.450], ["M7", 191.633, 96.450], ["M7", 185.947, 84.450], ["M7", 185.947, 90.450], ["M7", 185.947, 96.450], ["M7", 180.261, 84.450], ["M7", 180.261, 90.450], ["M7", 180.261, 96.450], ["M7", 259.865, 84.450], ["M7", 259.865, 90.450], ["M7", 259.865, 96.450], ["M7", 254.179, 84.450], ["M7", 254.179, 90.450], ["M7", 254.179, 96.450], ["M7", 248.493, 84.450], ["M7", 248.493, 90.450], ["M7", 248.493, 96.450], ["M7", 328.097, 84.450], ["M7", 328.097, 90.450], ["M7", 328.097, 96.450], ["M7", 322.411, 84.450], ["M7", 322.411, 90.450], ["M7", 322.411, 96.450], ["M7", 316.725, 84.450], ["M7", 316.725, 90.450], ["M7", 316.725, 96.450], ["M7", 396.329, 84.450], ["M7", 396.329, 90.450], ["M7", 396.329, 96.450], ["M7", 390.643, 84.450], ["M7", 390.643, 90.450], ["M7", 390.643, 96.450], ["M7", 384.957, 84.450], ["M7", 384.957, 90.450], ["M7", 384.957, 96.450], ["M7", 464.561, 84.450], ["M7", 464.561, 90.450], ["M7", 464.561, 96.450], ["M7", 458.875, 84.450], ["M7", 458.875, 90.450], ["M7", 458.875, 96.450], ["M7", 453.189, 84.450], ["M7", 453.189, 90.450], ["M7", 453.189, 96.450], ["M7", 21.053, 120.630], ["M7", 21.053, 126.630], ["M7", 21.053, 132.630], ["M7", 15.367, 120.630], ["M7", 15.367, 126.630], ["M7", 15.367, 132.630], ["M7", 9.681, 120.630], ["M7", 9.681, 126.630], ["M7", 9.681, 132.630], ["M7", 89.285, 120.630], ["M7", 89.285, 126.630], ["M7", 89.285, 132.630], ["M7", 83.599, 120.630], ["M7", 83.599, 126.630], ["M7", 83.599, 132.630], ["M7", 77.913, 120.630], ["M7", 77.913, 126.630], ["M7", 77.913, 132.630], ["M7", 157.517, 120.630], ["M7", 157.517, 126.630], ["M7", 157.517, 132.630], ["M7", 151.831, 120.630], ["M7", 151.831, 126.630], ["M7", 151.831, 132.630], ["M7", 146.145, 120.630], ["M7", 146.145, 126.630], ["M7", 146.145, 132.630], ["M7", 225.749, 120.630], ["M7", 225.749, 126.630], ["M7", 225.749, 132.630], ["M7", 220.063, 120.630], ["M7", 220.063, 126.630], ["M7", 220.063, 132.630], ["M7", 214.377, 120.630], ["M7", 214.377, 126.630], ["M7", 214.377, 132.630], ["M7", 293.981, 120.630], ["M7", 293.981, 126.630], ["M7", 293.981, 132.630], ["M7", 288.295, 120.630], ["M7", 288.295, 126.630], ["M7", 288.295, 132.630], ["M7", 282.609, 120.630], ["M7", 282.609, 126.630], ["M7", 282.609, 132.630], ["M7", 362.213, 120.630], ["M7", 362.213, 126.630], ["M7", 362.213, 132.630], ["M7", 356.527, 120.630], ["M7", 356.527, 126.630], ["M7", 356.527, 132.630], ["M7", 350.841, 120.630], ["M7", 350.841, 126.630], ["M7", 350.841, 132.630], ["M7", 430.445, 120.630], ["M7", 430.445, 126.630], ["M7", 430.445, 132.630], ["M7", 424.759, 120.630], ["M7", 424.759, 126.630], ["M7", 424.759, 132.630], ["M7", 419.073, 120.630], ["M7", 419.073, 126.630], ["M7", 419.073, 132.630], ["M7", 498.677, 120.630], ["M7", 498.677, 126.630], ["M7", 498.677, 132.630], ["M7", 492.991, 120.630], ["M7", 492.991, 126.630], ["M7", 492.991, 132.630], ["M7", 487.305, 120.630], ["M7", 487.305, 126.630], ["M7", 487.305, 132.630], ["M7", 55.169, 156.810], ["M7", 55.169, 162.810], ["M7", 55.169, 168.810], ["M7", 49.483, 156.810], ["M7", 49.483, 162.810], ["M7", 49.483, 168.810], ["M7", 43.797, 156.810], ["M7", 43.797, 162.810], ["M7", 43.797, 168.810], ["M7", 123.401, 156.810], ["M7", 123.401, 162.810], ["M7", 123.401, 168.810], ["M7", 117.715, 156.810], ["M7", 117.715, 162.810], ["M7", 117.715, 168.810], ["M7", 112.029, 156.810], ["M7", 112.029, 162.810], ["M7", 112.029, 168.810], ["M7", 191.633, 156.810], ["M7", 191.633, 162.810], ["M7", 191.633, 168.810], ["M7", 185.947, 156.810], ["M7", 185.947, 162.810], ["M7", 185.947, 168.810], ["M7", 180.261, 156.810], ["M7", 180.261, 162.810], ["M7", 180.261, 168.810], ["M7", 259.865, 156.810], ["M7", 259.865, 162.810], ["M7", 259.865, 168.810], ["M7", 254.179, 156.810], ["M7", 254.179, 162.810], ["M7", 254.179, 168.810], ["M7", 248.493, 156.810], ["M7", 248.493, 162.810], ["M7", 248.493, 168.810], ["M7", 328.097, 156.810], ["M7", 328.097, 162.810], ["M7", 328.097, 168.810], ["M7", 322.411, 156.810], ["M7", 322.411, 162.810], ["M7", 322.411, 168.810], ["M7", 316.725, 156.810], ["M7", 316.725, 162.810], ["M7", 316.725, 168.810], ["M7", 396.329, 156.810], ["M7", 396.329, 162.810], ["M7", 396.329, 168.810], ["M7", 390.643, 156.810], ["M7", 390.643, 162.810], ["M7", 390.643, 168.810], ["M7", 384.957, 156.810], ["M7", 384.957, 162.810], ["M7", 384.957, 168.810], ["M7", 464.561, 156.810], ["M7", 464.561, 162.810], ["M7", 464.561, 168.810], ["M7", 458.875, 156.810], ["M7", 458.875, 162.810], ["M7", 458.875, 168.810], ["M7", 453.189, 156.810], ["M7", 453.189, 162.810], ["M7", 453.189, 168.810], ["M7", 21.053, 192.990], ["M7", 21.053, 198.990], ["M7", 21.053, 204.990], ["M7", 15.367, 192.990], ["M7", 15.367, 198.990], ["M7", 15.367, 204.990], ["M7", 9.681, 192.990], ["M7", 9.681, 198.990], ["M7", 9.681, 204.990], ["M7", 89.285, 192.990], ["M7", 89.285, 198.990], ["M7", 89.285, 204.990], ["M7", 83.599, 192.990], ["M7", 83.599, 198.990], ["M7", 83.599, 204.990], ["M7", 77.913, 192.990], ["M7", 77.913, 198.990], ["M7", 77.913, 204.990], ["M7", 157.517, 192.990], ["M7", 157.517, 198.990], ["M7", 157.517, 204.990], ["M7", 151.831, 192.990], ["M7", 151.831, 198.990], ["M7", 151.831, 204.990], ["M7", 146.145, 192.990], ["M7", 146.145, 198.990], ["M7", 146.145, 204.990], ["M7", 225.749, 192.990], ["M7", 225.749, 198.990], ["M7", 225.749, 204.990], ["M7", 220.063, 192.990], ["M7", 220.063, 198.990], ["M7", 220.063, 204.990], ["M7", 214.377, 192.990], ["M7", 214.377, 198.990], ["M7", 214.377, 204.990], ["M7", 293.981, 192.990], ["M7", 293.981, 198.990], ["M7", 293.981, 204.990], ["M7", 288.295, 192.990], ["M7", 288.295, 198.990], ["M7", 288.295, 204.990], ["M7", 282.609, 192.990], ["M7", 282.609, 198.990], ["M7", 282.609, 204.990], ["M7", 362.213, 192.990], ["M7", 362.213, 198.990], ["M7", 362.213, 204.990], ["M7", 356.527, 192.990], ["M7", 356.527, 198.990], ["M7", 356.527, 204.990], ["M7", 350.841, 192.990], ["M7", 350.841, 198.990], ["M7", 350.841, 204.990], ["M7", 430.445, 192.990], ["M7", 430.445, 198.990], ["M7", 430.445, 204.990], ["M7", 424.759, 192.990], ["M7", 424.759, 198.990], ["M7", 424.759, 204.990], ["M7", 419.073, 192.990], ["M7", 419.073, 198.990], ["M7", 419.073, 204.990], ["M7", 498.677, 192.990], ["M7", 498.677, 198.990], ["M7", 498.677, 204.990], ["M7", 492.991, 192.990], ["M7", 492.991, 198.990], ["M7", 492.991, 204.990], ["M7", 487.305, 192.990], ["M7", 487.305, 198.990], ["M7", 487.305, 204.990]]
+sources.VDD = [["M7", 24.202, 12.338], ["M7", 24.202, 18.338], ["M7", 24.202, 24.338], ["M7", 18.444, 12.338], ["M7", 18.444, 18.338], ["M7", 18.444, 24.338], ["M7", 12.686, 12.338], ["M7", 12.686, 18.338], ["M7", 12.686, 24.338], ["M7", 93.298, 12.338], ["M7", 93.298, 18.338], ["M7", 93.298, 24.338], ["M7", 87.540, 12.338], ["M7", 87.540, 18.338], ["M7", 87.540, 24.338], ["M7", 81.782, 12.338], ["M7", 81.782, 18.338], ["M7", 81.782, 24.338], ["M7", 162.394, 12.338], ["M7", 162.394, 18.338], ["M7", 162.394, 24.338], ["M7", 156.636, 12.338], ["M7", 156.636, 18.338], ["M7", 156.636, 24.338], ["M7", 150.878, 12.338], ["M7", 150.878, 18.338], ["M7", 150.878, 24.338], ["M7", 231.490, 12.338], ["M7", 231.490, 18.338], ["M7", 231.490, 24.338], ["M7", 225.732, 12.338], ["M7", 225.732, 18.338], ["M7", 225.732, 24.338], ["M7", 219.974, 12.338], ["M7", 219.974, 18.338], ["M7", 219.974, 24.338], ["M7", 300.586, 12.338], ["M7", 300.586, 18.338], ["M7", 300.586, 24.338], ["M7", 294.828, 12.338], ["M7", 294.828, 18.338], ["M7", 294.828, 24.338], ["M7", 289.070, 12.338], ["M7", 289.070, 18.338], ["M7", 289.070, 24.338], ["M7", 369.682, 12.338], ["M7", 369.682, 18.338], ["M7", 369.682, 24.338], ["M7", 363.924, 12.338], ["M7", 363.924, 18.338], ["M7", 363.924, 24.338], ["M7", 358.166, 12.338], ["M7", 358.166, 18.338], ["M7", 358.166, 24.338], ["M7", 438.778, 12.338], ["M7", 438.778, 18.338], ["M7", 438.778, 24.338], ["M7", 433.020, 12.338], ["M7", 433.020, 18.338], ["M7", 433.020, 24.338], ["M7", 427.262, 12.338], ["M7", 427.262, 18.338], ["M7", 427.262, 24.338], ["M7", 507.874, 12.338], ["M7", 507.874, 18.338], ["M7", 507.874, 24.338], ["M7", 502.116, 12.338], ["M7", 502.116, 18.338], ["M7", 502.116, 24.338], ["M7", 496.358, 12.338], ["M7", 496.358, 18.338], ["M7", 496.358, 24.338], ["M7", 58.750, 49.013], ["M7", 58.750, 55.013], ["M7", 58.750, 61.013], ["M7", 52.992, 49.013], ["M7", 52.992, 55.013], ["M7", 52.992, 61.013], ["M7", 47.234, 49.013], ["M7", 47.234, 55.013], ["M7", 47.234, 61.013], ["M7", 127.846, 49.013], ["M7", 127.846, 55.013], ["M7", 127.846, 61.013], ["M7", 122.088, 49.013], ["M7", 122.088, 55.013], ["M7", 122.088, 61.013], ["M7", 116.330, 49.013], ["M7", 116.330, 55.013], ["M7", 116.330, 61.013], ["M7", 196.942, 49.013], ["M7", 196.942, 55.013], ["M7", 196.942, 61.013], ["M7", 191.184, 49.013], ["M7", 191.184, 55.013], ["M7", 191.184, 61.013], ["M7", 185.426, 49.013], ["M7", 185.426, 55.013], ["M7", 185.426, 61.013], ["M7", 266.038, 49.013], ["M7", 266.038, 55.013], ["M7", 266.038, 61.013], ["M7", 260.280, 49.013], ["M7", 260.280, 55.013], ["M7", 260.280, 61.013], ["M7", 254.522, 49.013], ["M7", 254.522, 55.013], ["M7", 254.522, 61.013], ["M7", 335.134, 49.013], ["M7", 335.134, 55.013], ["M7", 335.134, 61.013], ["M7", 329.376, 49.013], ["M7", 329.376, 55.013], ["M7", 329.376, 61.013], ["M7", 323.618, 49.013], ["M7", 323.618, 55.013], ["M7", 323.618, 61.013], ["M7", 404.230, 49.013], ["M7", 404.230, 55.013], ["M7", 404.230, 61.013], ["M7", 398.472, 49.013], ["M7", 398.472, 55.013], ["M7", 398.472, 61.013], ["M7", 392.714, 49.013], ["M7", 392.714, 55.013], ["M7", 392.714, 61.013], ["M7", 473.326, 49.013], ["M7", 473.326, 55.013], ["M7", 473.326, 61.013], ["M7", 467.568, 49.013], ["M7", 467.568, 55.013], ["M7", 467.568, 61.013], ["M7", 461.810, 49.013], ["M7", 461.810, 55.013], ["M7", 461.810, 61.013], ["M7", 24.202, 85.688], ["M7", 24.202, 91.688], ["M7", 24.202, 97.688], ["M7", 18.444, 85.688], ["M7", 18.444, 91.688], ["M7", 18.444, 97.688], ["M7", 12.686, 85.688], ["M7", 12.686, 91.688], ["M7", 12.686, 97.688], ["M7", 93.298, 85.688], ["M7", 93.298, 91.688], ["M7", 93.298, 97.688], ["M7", 87.540, 85.688], ["M7", 87.540, 91.688], ["M7", 87.540, 97.688], ["M7", 81.782, 85.688], ["M7", 81.782, 91.688], ["M7", 81.782, 97.688], ["M7", 162.394, 85.688], ["M7", 162.394, 91.688], ["M7", 162.394, 97.688], ["M7", 156.636, 85.688], ["M7", 156.636, 91.688], ["M7", 156.636, 97.688], ["M7", 150.878, 85.688], ["M7", 150.878, 91.688], ["M7", 150.878, 97.688], ["M7", 231.490, 85.688], ["M7", 231.490, 91.688], ["M7", 231.490, 97.688], ["M7", 225.732, 85.688], ["M7", 225.732, 91.688], ["M7", 225.732, 97.688], ["M7", 219.974, 85.688], ["M7", 219.974, 91.688], ["M7", 219.974, 97.688], ["M7", 300.586, 85.688], ["M7", 300.586, 91.688], ["M7", 300.586, 97.688], ["M7", 294.828, 85.688], ["M7", 294.828, 91.688], ["M7", 294.828, 97.688], ["M7", 289.070, 85.688], ["M7", 289.070, 91.688], ["M7", 289.070, 97.688], ["M7", 369.682, 85.688], ["M7", 369.682, 91.688], ["M7", 369.682, 97.688], ["M7", 363.924, 85.688], ["M7", 363.924, 91.688], ["M7", 363.924, 97.688], ["M7", 358.166, 85.688], ["M7", 358.166, 91.688], ["M7", 358.166, 97.688], ["M7", 438.778, 85.688], ["M7", 438.778, 91.688], ["M7", 438.778, 97.688], ["M7", 433.020, 85.688], ["M7", 433.020, 91.688], ["M7", 433.020, 97.688], ["M7", 427.262, 85.688], ["M7", 427.262, 91.688], ["M7", 427.262, 97.688], ["M7", 507.874, 85.688], ["M7", 507.874, 91.688], ["M7", 507.874, 97.688], ["M7", 502.116, 85.688], ["M7", 502.116, 91.688], ["M7", 502.116, 97.688], ["M7", 496.358, 85.688], ["M7", 496.358, 91.688], ["M7", 496.358, 97.688], ["M7", 58.750, 122.363], ["M7", 58.750, 128.363], ["M7", 58.750, 134.363], ["M7", 52.992, 122.363], ["M7", 52.992, 128.363], ["M7", 52.992, 134.363], ["M7", 47.234, 122.363], ["M7", 47.234, 128.363], ["M7", 47.234, 134.363], ["M7", 127.846, 122.363], ["M7", 127.846, 128.363], ["M7", 127.846, 134.363], ["M7", 122.088, 122.363], ["M7", 122.088, 128.363], ["M7", 122.088, 134.363], ["M7", 116.330, 122.363], ["M7", 116.330, 128.363], ["M7", 116.330, 134.363], ["M7", 196.942, 122.363], ["M7", 196.942, 128.363], ["M7", 196.942, 134.363], ["M7", 191.184, 122.363], ["M7", 191.184, 128.363], ["M7", 191.184, 134.363], ["M7", 185.426, 122.363], ["M7", 185.426, 128.363], ["M7", 185.426, 134.363], ["M7", 266.038, 122.363], ["M7", 266.038, 128.363], ["M7", 266.038, 134.363], ["M7", 260.280, 122.363], ["M7", 260.280, 128.363], ["M7", 260.280, 134.363], ["M7", 254.522, 122.363], ["M7", 254.522, 128.363], ["M7", 254.522, 134.363], ["M7", 335.134, 122.363], ["M7", 335.134, 128.363], ["M7", 335.134, 134.363], ["M7", 329.376, 122.363], ["M7", 329.376, 128.363], ["M7", 329.376, 134.363], ["M7", 323.618, 122.363], ["M7", 323.618, 128.363], ["M7", 323.618, 134.363], ["M7", 404.230, 122.363], ["M7", 404.230, 128.363], ["M7", 404.230, 134.363], ["M7", 398.472, 122.363], ["M7", 398.472, 128.363], ["M7", 398.472, 134.363], ["M7", 392.714, 122.363], ["M7", 392.714, 128.363], ["M7", 392.714, 134.363], ["M7", 473.326, 122.363], ["M7", 473.326, 128.363], ["M7", 473.326, 134.363], ["M7", 467.568, 122.363], ["M7", 467.568, 128.363], ["M7", 467.568, 134.363], ["M7", 461.810, 122.363], ["M7", 461.810, 128.363], ["M7", 461.810, 134.363], ["M7", 24.202, 159.038], ["M7", 24.202, 165.038], ["M7", 24.202, 171.038], ["M7", 18.444, 159.038], ["M7", 18.444, 165.038], ["M7", 18.444, 171.038], ["M7", 12.686, 159.038], ["M7", 12.686, 165.038], ["M7", 12.686, 171.038], ["M7", 93.298, 159.038], ["M7", 93.298, 165.038], ["M7", 93.298, 171.038], ["M7", 87.540, 159.038], ["M7", 87.540, 165.038], ["M7", 87.540, 171.038], ["M7", 81.782, 159.038], ["M7", 81.782, 165.038], ["M7", 81.782, 171.038], ["M7", 162.394, 159.038], ["M7", 162.394, 165.038], ["M7", 162.394, 171.038], ["M7", 156.636, 159.038], ["M7", 156.636, 165.038], ["M7", 156.636, 171.038], ["M7", 150.878, 159.038], ["M7", 150.878, 165.038], ["M7", 150.878, 171.038], ["M7", 231.490, 159.038], ["M7", 231.490, 165.038], ["M7", 231.490, 171.038], ["M7", 225.732, 159.038], ["M7", 225.732, 165.038], ["M7", 225.732, 171.038], ["M7", 219.974, 159.038], ["M7", 219.974, 165.038], ["M7", 219.974, 171.038], ["M7", 300.586, 159.038], ["M7", 300.586, 165.038], ["M7", 300.586, 171.038], ["M7", 294.828, 159.038], ["M7", 294.828, 165.038], ["M7", 294.828, 171.038], ["M7", 289.070, 159.038], ["M7", 289.070, 165.038], ["M7", 289.070, 171.038], ["M7", 369.682, 159.038], ["M7", 369.682, 165.038], ["M7", 369.682, 171.038], ["M7", 363.924, 159.038], ["M7", 363.924, 165.038], ["M7", 363.924, 171.038], ["M7", 358.166, 159.038], ["M7", 358.166, 165.038], ["M7", 358.166, 171.038], ["M7", 438.778, 159.038], ["M7", 438.778, 165.038], ["M7", 438.778, 171.038], ["M7", 433.020, 159.038], ["M7", 433.020, 165.038], ["M7", 433.020, 171.038], ["M7", 427.262, 159.038], ["M7", 427.262, 165.038], ["M7", 427.262, 171.038], ["M7", 507.874, 159.038], ["M7", 507.874, 165.038], ["M7", 507.874, 171.038], ["M7", 502.116, 159.038], ["M7", 502.116, 165.038], ["M7", 502.116, 171.038], ["M7", 496.358, 159.038], ["M7", 496.358, 165.038], ["M7", 496.358, 171.038], ["M7", 58.750, 195.713], ["M7", 58.750, 201.713], ["M7", 58.750, 207.713], ["M7", 52.992, 195.713], ["M7", 52.992, 201.713], ["M7", 52.992, 207.713], ["M7", 47.234, 195.713], ["M7", 47.234, 201.713], ["M7", 47.234, 207.713], ["M7", 127.846, 195.713], ["M7", 127.846, 201.713], ["M7", 127.846, 207.713], ["M7", 122.088, 195.713], ["M7", 122.088, 201.713], ["M7", 122.088, 207.713], ["M7", 116.330, 195.713], ["M7", 116.330, 201.713], ["M7", 116.330, 207.713], ["M7", 196.942, 195.713], ["M7", 196.942, 201.713], ["M7", 196.942, 207.713], ["M7", 191.184, 195.713], ["M7", 191.184, 201.713], ["M7", 191.184, 207.713], ["M7", 185.426, 195.713], ["M7", 185.426, 201.713], ["M7", 185.426, 207.713], ["M7", 266.038, 195.713], ["M7", 266.038, 201.713], ["M7", 266.038, 207.713], ["M7", 260.280, 195.713], ["M7", 260.280, 201.713], ["M7", 260.280, 207.713], ["M7", 254.522, 195.713], ["M7", 254.522, 201.713], ["M7", 254.522, 207.713], ["M7", 335.134, 195.713], ["M7", 335.134, 201.713], ["M7", 335.134, 207.713], ["M7", 329.376, 195.713], ["M7", 329.376, 201.713], ["M7", 329.376, 207.713], ["M7", 323.618, 195.713], ["M7", 323.618, 201.713], ["M7", 323.618, 207.713], ["M7", 404.230, 195.713], ["M7", 404.230, 201.713], ["M7", 404.230, 207.713], ["M7", 398.472, 195.713], ["M7", 398.472, 201.713], ["M7", 398.472, 207.713], ["M7", 392.714, 195.713], ["M7", 392.714, 201.713], ["M7", 392.714, 207.713], ["M7", 473.326, 195.713], ["M7", 473.326, 201.713], ["M7", 473.326, 207.713], ["M7", 467.568, 195.713], ["M7", 467.568, 201.713], ["M7", 467.568, 207.713], ["M7", 461.810, 195.713], ["M7", 461.810, 201.713], ["M7", 461.810, 207.713]]
+sources.VSS = [["M7", 55.871, 12.338], ["M7", 55.871, 18.338], ["M7", 55.871, 24.338], ["M7", 50.113, 12.338], ["M7", 50.113, 18.338], ["M7", 50.113, 24.338], ["M7", 44.355, 12.338], ["M7", 44.355, 18.338], ["M7", 44.355, 24.338], ["M7", 124.967, 12.338], ["M7", 124.967, 18.338], ["M7", 124.967, 24.338], ["M7", 119.209, 12.338], ["M7", 119.209, 18.338], ["M7", 119.209, 24.338], ["M7", 113.451, 12.338], ["M7", 113.451, 18.338], ["M7", 113.451, 24.338], ["M7", 194.063, 12.338], ["M7", 194.063, 18.338], ["M7", 194.063, 24.338], ["M7", 188.305, 12.338], ["M7", 188.305, 18.338], ["M7", 188.305, 24.338], ["M7", 182.547, 12.338], ["M7", 182.547, 18.338], ["M7", 182.547, 24.338], ["M7", 263.159, 12.338], ["M7", 263.159, 18.338], ["M7", 263.159, 24.338], ["M7", 257.401, 12.338], ["M7", 257.401, 18.338], ["M7", 257.401, 24.338], ["M7", 251.643, 12.338], ["M7", 251.643, 18.338], ["M7", 251.643, 24.338], ["M7", 332.255, 12.338], ["M7", 332.255, 18.338], ["M7", 332.255, 24.338], ["M7", 326.497, 12.338], ["M7", 326.497, 18.338], ["M7", 326.497, 24.338], ["M7", 320.739, 12.338], ["M7", 320.739, 18.338], ["M7", 320.739, 24.338], ["M7", 401.351, 12.338], ["M7", 401.351, 18.338], ["M7", 401.351, 24.338], ["M7", 395.593, 12.338], ["M7", 395.593, 18.338], ["M7", 395.593, 24.338], ["M7", 389.835, 12.338], ["M7", 389.835, 18.338], ["M7", 389.835, 24.338], ["M7", 470.447, 12.338], ["M7", 470.447, 18.338], ["M7", 470.447, 24.338], ["M7", 464.689, 12.338], ["M7", 464.689, 18.338], ["M7", 464.689, 24.338], ["M7", 458.931, 12.338], ["M7", 458.931, 18.338], ["M7", 458.931, 24.338], ["M7", 21.323, 49.013], ["M7", 21.323, 55.013], ["M7", 21.323, 61.013], ["M7", 15.565, 49.013], ["M7", 15.565, 55.013], ["M7", 15.565, 61.013], ["M7", 9.807, 49.013], ["M7", 9.807, 55.013], ["M7", 9.807, 61.013], ["M7", 90.419, 49.013], ["M7", 90.419, 55.013], ["M7", 90.419, 61.013], ["M7", 84.661, 49.013], ["M7", 84.661, 55.013], ["M7", 84.661, 61.013], ["M7", 78.903, 49.013], ["M7", 78.903, 55.013], ["M7", 78.903, 61.013], ["M7", 159.515, 49.013], ["M7", 159.515, 55.013], ["M7", 159.515, 61.013], ["M7", 153.757, 49.013], ["M7", 153.757, 55.013], ["M7", 153.757, 61.013], ["M7", 147.999, 49.013], ["M7", 147.999, 55.013], ["M7", 147.999, 61.013], ["M7", 228.611, 49.013], ["M7", 228.611, 55.013], ["M7", 228.611, 61.013], ["M7", 222.853, 49.013], ["M7", 222.853, 55.013], ["M7", 222.853, 61.013], ["M7", 217.095, 49.013], ["M7", 217.095, 55.013], ["M7", 217.095, 61.013], ["M7", 297.707, 49.013], ["M7", 297.707, 55.013], ["M7", 297.707, 61.013], ["M7", 291.949, 49.013], ["M7", 291.949, 55.013], ["M7", 291.949, 61.013], ["M7", 286.191, 49.013], ["M7", 286.191, 55.013], ["M7", 286.191, 61.013], ["M7", 366.803, 49.013], ["M7", 366.803, 55.013], ["M7", 366.803, 61.013], ["M7", 361.045, 49.013], ["M7", 361.045, 55.013], ["M7", 361.045, 61.013], ["M7", 355.287, 49.013], ["M7", 355.287, 55.013], ["M7", 355.287, 61.013], ["M7", 435.899, 49.013], ["M7", 435.899, 55.013], ["M7", 435.899, 61.013], ["M7", 430.141, 49.013], ["M7", 430.141, 55.013], ["M7", 430.141, 61.013], ["M7", 424.383, 49.013], ["M7", 424.383, 55.013], ["M7", 424.383, 61.013], ["M7", 504.995, 49.013], ["M7", 504.995, 55.013], ["M7", 504.995, 61.013], ["M7", 499.237, 49.013], ["M7", 499.237, 55.013], ["M7", 499.237, 61.013], ["M7", 493.479, 49.013], ["M7", 493.479, 55.013], ["M7", 493.479, 61.013], ["M7", 55.871, 85.688], ["M7", 55.871, 91.688], ["M7", 55.871, 97.688], ["M7", 50.113, 85.688], ["M7", 50.113, 91.688], ["M7", 50.113, 97.688], ["M7", 44.355, 85.688], ["M7", 44.355, 91.688], ["M7", 44.355, 97.688], ["M7", 124.967, 85.688], ["M7", 124.967, 91.688], ["M7", 124.967, 97.688], ["M7", 119.209, 85.688], ["M7", 119.209, 91.688], ["M7", 119.209, 97.688], ["M7", 113.451, 85.688], ["M7", 113.451, 91.688], ["M7", 113.451, 97.688], ["M7", 194.063, 85.688], ["M7", 194.063, 91.688], ["M7", 194.063, 97.688], ["M7", 188.305, 85.688], ["M7", 188.305, 91.688], ["M7", 188.305, 97.688], ["M7", 182.547, 85.688], ["M7", 182.547, 91.688], ["M7", 182.547, 97.688], ["M7", 263.159, 85.688], ["M7", 263.159, 91.688], ["M7", 263.159, 97.688], ["M7", 257.401, 85.688], ["M7", 257.401, 91.688], ["M7", 257.401, 97.688], ["M7", 251.643, 85.688], ["M7", 251.643, 91.688], ["M7", 251.643, 97.688], ["M7", 332.255, 85.688], ["M7", 332.255, 91.688], ["M7", 332.255, 97.688], ["M7", 326.497, 85.688], ["M7", 326.497, 91.688], ["M7", 326.497, 97.688], ["M7", 320.739, 85.688], ["M7", 320.739, 91.688], ["M7", 320.739, 97.688], ["M7", 401.351, 85.688], ["M7", 401.351, 91.688], ["M7", 401.351, 97.688], ["M7", 395.593, 85.688], ["M7", 395.593, 91.688], ["M7", 395.593, 97.688], ["M7", 389.835, 85.688], ["M7", 389.835, 91.688], ["M7", 389.835, 97.688], ["M7", 470.447, 85.688], ["M7", 470.447, 91.688], ["M7", 470.447, 97.688], ["M7", 464.689, 85.688], ["M7", 464.689, 91.688], ["M7", 464.689, 97.688], ["M7", 458.931, 85.688], ["M7", 458.931, 91.688], ["M7", 458.931, 97.688], ["M7", 21.323, 122.363], ["M7", 21.323, 128.363], ["M7", 21.323, 134.363], ["M7", 15.565, 122.363], ["M7", 15.565, 128.363], ["M7", 15.565, 134.363], ["M7", 9.807, 122.363], ["M7", 9.807, 128.363], ["M7", 9.807, 134.363], ["M7", 90.419, 122.363], ["M7", 90.419, 128.363], ["M7", 90.419, 134.363], ["M7", 84.661, 122.363], ["M7", 84.661, 128.363], ["M7", 84.661, 134.363], ["M7", 78.903, 122.363], ["M7", 78.903, 128.363], ["M7", 78.903, 134.363], ["M7", 159.515, 122.363], ["M7", 159.515, 128.363], ["M7", 159.515, 134.363], ["M7", 153.757, 122.363], ["M7", 153.757, 128.363], ["M7", 153.757, 134.363], ["M7", 147.999, 122.363], ["M7", 147.999, 128.363], ["M7", 147.999, 134.363], ["M7", 228.611, 122.363], ["M7", 228.611, 128.363], ["M7", 228.611, 134.363], ["M7", 222.853, 122.363], ["M7", 222.853, 128.363], ["M7", 222.853, 134.363], ["M7", 217.095, 122.363], ["M7", 217.095, 128.363], ["M7", 217.095, 134.363], ["M7", 297.707, 122.363], ["M7", 297.707, 128.363], ["M7", 297.707, 134.363], ["M7", 291.949, 122.363], ["M7", 291.949, 128.363], ["M7", 291.949, 134.363], ["M7", 286.191, 122.363], ["M7", 286.191, 128.363], ["M7", 286.191, 134.363], ["M7", 366.803, 122.363], ["M7", 366.803, 128.363], ["M7", 366.803, 134.363], ["M7", 361.045, 122.363], ["M7", 361.045, 128.363], ["M7", 361.045, 134.363], ["M7", 355.287, 122.363], ["M7", 355.287, 128.363], ["M7", 355.287, 134.363], ["M7", 435.899, 122.363], ["M7", 435.899, 128.363], ["M7", 435.899, 134.363], ["M7", 430.141, 122.363], ["M7", 430.141, 128.363], ["M7", 430.141, 134.363], ["M7", 424.383, 122.363], ["M7", 424.383, 128.363], ["M7", 424.383, 134.363], ["M7", 504.995, 122.363], ["M7", 504.995, 128.363], ["M7", 504.995, 134.363], ["M7", 499.237, 122.363], ["M7", 499.237, 128.363], ["M7", 499.237, 134.363], ["M7", 493.479, 122.363], ["M7", 493.479, 128.363], ["M7", 493.479, 134.363], ["M7", 55.871, 159.038], ["M7", 55.871, 165.038], ["M7", 55.871, 171.038], ["M7", 50.113, 159.038], ["M7", 50.113, 165.038], ["M7", 50.113, 171.038], ["M7", 44.355, 159.038], ["M7", 44.355, 165.038], ["M7", 44.355, 171.038], ["M7", 124.967, 159.038], ["M7", 124.967, 165.038], ["M7", 124.967, 171.038], ["M7", 119.209, 159.038], ["M7", 119.209, 165.038], ["M7", 119.209, 171.038], ["M7", 113.451, 159.038], ["M7", 113.451, 165.038], ["M7", 113.451, 171.038], ["M7", 194.063, 159.038], ["M7", 194.063, 165.038], ["M7", 194.063, 171.038], ["M7", 188.305, 159.038], ["M7", 188.305, 165.038], ["M7", 188.305, 171.038], ["M7", 182.547, 159.038], ["M7", 182.547, 165.038], ["M7", 182.547, 171.038], ["M7", 263.159, 159.038], ["M7", 263.159, 165.038], ["M7", 263.159, 171.038], ["M7", 257.401, 159.038], ["M7", 257.401, 165.038], ["M7", 257.401, 171.038], ["M7", 251.643, 159.038], ["M7", 251.643, 165.038], ["M7", 251.643, 171.038], ["M7", 332.255, 159.038], ["M7", 332.255, 165.038], ["M7", 332.255, 171.038], ["M7", 326.497, 159.038], ["M7", 326.497, 165.038], ["M7", 326.497, 171.038], ["M7", 320.739, 159.038], ["M7", 320.739, 165.038], ["M7", 320.739, 171.038], ["M7", 401.351, 159.038], ["M7", 401.351, 165.038], ["M7", 401.351, 171.038], ["M7", 395.593, 159.038], ["M7", 395.593, 165.038], ["M7", 395.593, 171.038], ["M7", 389.835, 159.038], ["M7", 389.835, 165.038], ["M7", 389.835, 171.038], ["M7", 470.447, 159.038], ["M7", 470.447, 165.038], ["M7", 470.447, 171.038], ["M7", 464.689, 159.038], ["M7", 464.689, 165.038], ["M7", 464.689, 171.038], ["M7", 458.931, 159.038], ["M7", 458.931, 165.038], ["M7", 458.931, 171.038], ["M7", 21.323, 195.713], ["M7", 21.323, 201.713], ["M7", 21.323, 207.713], ["M7", 15.565, 195.713], ["M7", 15.565, 201.713], ["M7", 15.565, 207.713], ["M7", 9.807, 195.713], ["M7", 9.807, 201.713], ["M7", 9.807, 207.713], ["M7", 90.419, 195.713], ["M7", 90.419, 201.713], ["M7", 90.419, 207.713], ["M7", 84.661, 195.713], ["M7", 84.661, 201.713], ["M7", 84.661, 207.713], ["M7", 78.903, 195.713], ["M7", 78.903, 201.713], ["M7", 78.903, 207.713], ["M7", 159.515, 195.713], ["M7", 159.515, 201.713], ["M7", 159.515, 207.713], ["M7", 153.757, 195.713], ["M7", 153.757, 201.713], ["M7", 153.757, 207.713], ["M7", 147.999, 195.713], ["M7", 147.999, 201.713], ["M7", 147.999, 207.713], ["M7", 228.611, 195.713], ["M7", 228.611, 201.713], ["M7", 228.611, 207.713], ["M7", 222.853, 195.713], ["M7", 222.853, 201.713], ["M7", 222.853, 207.713], ["M7", 217.095, 195.713], ["M7", 217.095, 201.713], ["M7", 217.095, 207.713], ["M7", 297.707, 195.713], ["M7", 297.707, 201.713], ["M7", 297.707, 207.713], ["M7", 291.949, 195.713], ["M7", 291.949, 201.713], ["M7", 291.949, 207.713], ["M7", 286.191, 195.713], ["M7", 286.191, 201.713], ["M7", 286.191, 207.713], ["M7", 366.803, 195.713], ["M7", 366.803, 201.713], ["M7", 366.803, 207.713], ["M7", 361.045, 195.713], ["M7", 361.045, 201.713], ["M7", 361.045, 207.713], ["M7", 355.287, 195.713], ["M7", 355.287, 201.713], ["M7", 355.287, 207.713], ["M7", 435.899, 195.713], ["M7", 435.899, 201.713], ["M7", 435.899, 207.713], ["M7", 430.141, 195.713], ["M7", 430.141, 201.713], ["M7", 430.141, 207.713], ["M7", 424.383, 195.713], ["M7", 424.383, 201.713], ["M7", 424.383, 207.713], ["M7", 504.995, 195.713], ["M7", 504.995, 201.713], ["M7", 504.995, 207.713], ["M7", 499.237, 195.713], ["M7", 499.237, 201.713], ["M7", 499.237, 207.713], ["M7", 493.479, 195.713], ["M7", 493.479, 201.713], ["M7", 493.479, 207.713]]
