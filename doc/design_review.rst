@@ -178,7 +178,7 @@ The closure and hand-off plan was reviewed against the requirements and the proj
      - high
      - The own checks and the hand-off views start as soon as the databases and the sign-off parasitics that they read exist, beside the sign-off runs. Each level has one sign-off run, under the release bars. The top's tree and route run beside the lane's ECO stage on the views of the routed lane. The budget is six hours from an empty build folder, and a run cut off by a stop is resumed on the same build folder.
      - Release 1.1's ``make signoff`` from a clean checkout, with its times against the budget
-     - done: make signoff of cc7946b from an empty build folder took 4 h 12 min against the 6 h budget, with the 24 own checks and the hand-off views beside the sign-off runs (runs/release_1_1.rst); its top run failed two configuration items, which 7f280b7 mends; a second run of that commit was stopped unfinished, and Release 1.2's first run of a0047b9 took 2 h 3 min to the top's ECO stage, where it stopped (runs/release_1_2.rst)
+     - done: make signoff of cc7946b from an empty build folder took 4 h 12 min against the 6 h budget, with the 24 own checks and the hand-off views beside the sign-off runs (runs/release_1_1.rst); its top run failed two configuration items, which 7f280b7 mends; a second run of that commit was stopped unfinished, and Release 1.2's first run of a0047b9 took 2 h 3 min to the top's ECO stage, where it stopped; its second pass on that build, with the lane's hold trim of 2eb5732, went from the lane's ECO stage to the last release verdict in 4 h 15 min (16:31 to 20:46) with two --record runs before the release runs, and was not one make signoff from an empty folder (runs/release_1_2.rst)
    * - P4
      - The lane's views hold only the latest clock-to-output, so the top's sign-off reads hold from a lane output up to 25.8 ps optimistic at SS against a top hold margin of +5.3 ps, and ``make handoff-compare`` fails again.
      - medium

@@ -162,3 +162,8 @@ lane-record-1,2026-12-24,lta_lane,sign-off (--record),0.0,,0.006509,,,3678.6,238
 lane-release-9-signoff,2026-12-24,lta_lane,sign-off,0.012873,0,0.006509,,0,3678.6,23849,"make release-lta_lane on lane-release-9 (signoff run --release, -j 3, 38.5 min): SIGNOFF FAIL (28 passed; failed: goals, the pending row lta_lane:goals:die_area_um2, 6,490.6 um2 against 6,340); slack passes, setup +12.9 ps at SS (cfg_wdata[2] to u_regs/access_wdata[2]), hold +6.5 ps at FF in both modes; IR 0.278% VDD, 0.267% VSS; 7.24 mW; record 19 of 19; bench 15 of 15; mutants and gatesim pass"
 top-release-9,2026-12-24,lta_top,final,0.00910,,0.00448,,0,5156.5,35807,"Release 1.2, second pass: the top's five ECO sessions of 2eb5732 on top-release-8's routed top with lane-release-9's views, in the same build folder (12 threads): clock session 20 balance pads, 6 taken out; func 289 cells, setup +11.4 ps and hold +5.0 ps on the flow's wires; shift full route to 0 violations; fixfunc 239 cells, setup +15.3 ps; fix routed to 0 violations, hold +4.5 ps; flavour swap 0 cells (setup +9.1 ps); finish 18:34. Sign-off's figures: setup +9.1 ps at SS, hold +4.5 ps at FF; the finish report's -169.8 ps is a scan SI path timed at the functional period by the flow's constraints"
 top-record-1,2026-12-24,lta_top,sign-off (--record),0.0,,0.0044,,,5156.5,35807,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench on top-release-9 (-j 12, 18:41 to 19:27): 10 passed, SIGNOFF PARTIAL as --only gives; wrote the top's 17 figures of runs/signoff.csv (93641db): 33,580 synthesized cells, 146.3 mW, die 518.29 x 220.05 um = 114,050.2 um2 against the goal of 111,700, listed in signoff/pending with its reason"
+own-checks-10,2026-12-24,both,own checks,-0.0433,,0.0045,,,,,"make -j4 signoff-views own-checks on lane-release-9 and top-release-9 (with parasitics-lta_lane and parasitics-lta_top): 20 of 24 pass; FAIL flat-timing (func SS setup -43.3 ps at u_lane7/u_regs/access_wdata[24], core_clk insertion 665.8 ps against 600), idle-power (0.1700 lane, 0.1713 top, against 0.15), check-reset-tree and its case (a scan-out gate counted as a second output gate; the case's pin count); skew across the hierarchy 75.2 ps at SS; lane skew 54.3 ps, insertion 379.6 ps; hold shares 4.35% and 3.08%; SLVT 0.66% and 1.47%"
+own-checks-10b,2026-12-24,both,own checks,,,,,,,,"make check-reset-tree check-reset-tree-case with ad97c28 on the same netlists and parasitics as own-checks-10: the check passes on both levels at SS and FF, the case fails on both counts as it should (3 min 26 s)"
+handoff-3,2026-12-24,both,hand-off views,,,,,,,,"make handoff inside own-checks-10: the lane's six view sessions stop at EARLY ARCS FAULT cfg_rdata[9] (late figures 0.75 to 1.34 ps from the view's, tolerance 0.5 ps), so no lane view was written and handoff-compare, handoff-views-case and handoff-compare-case fail for want of them"
+top-release-9-signoff,2026-12-24,lta_top,sign-off,0.009099,0,0.004478,,0,5156.5,35807,"signoff run --release -j 8 on top-release-9 after lane-release-9-signoff (19:44 to 20:46): SIGNOFF FAIL (27 passed; failed: levels, the lane's run says FAIL; goals, die 114,050.2 um2 against 111,700, pending row; ir, could not run: the feed points of signoff/lta_top.toml came from Release 1.1's grid and lie on no M7 wire); setup +9.1 ps at SS, hold +4.5 ps at FF in both modes; DRC and LVS clean; 146.3 mW; record 19 of 19; bench 24 of 24; mutants and gatesim pass"
+top-ir-1,2026-12-24,lta_top,sign-off (power and ir),,,,,,,,"signoff run --only power,ir -j 12 on top-release-9 with the feed points of dd8674c (20:54 to 21:17): SIGNOFF PARTIAL as --only gives; ir passes, VDD 1.6739% at u_sequencer/u_table0/u_macro, VSS 2.1359% at u_deskew2/u_store/u_macro, against 2.5%; 405 feed points per rail; 146.3 mW"

@@ -4,11 +4,11 @@ Isaac-LTA is the capture front end of a USB4 protocol analyzer in ASAP7. It taps
 
 ![lta_top after routing](doc/lta_top_final.png)
 
-The picture shows Release 1.1's final top (`top-release-7`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). `make picture` draws it.
+The picture shows Release 1.2's final top (`top-release-9`): the eight lanes (blue) in a row over the strip of port buffers along the south edge, the SRAMs (orange) in the north band and the top's standard cells (green). `make picture` draws it.
 
 ## Targets and results
 
-The table holds Release 1.1, the last layout signed off on both levels. Release 1.2's RTL (`TRIG_CTRL` and four mends) is not signed off yet, and its lane's figures are in the status below. Every figure in the table comes from Release 1.1's `make signoff` of commit cc7946b from an empty build folder (`runs/release_1_1.rst`): the sign-off runs `lane-release-7-signoff` and `top-release-7-signoff` under the release bars with extracted parasitics, and the own checks of `own-checks-8` on the same databases and the command's parasitics. "Flat" figures come from `make flat-timing`, which times both levels' netlists together. The SRAMs have typical-only models, so every figure that rests on them (IR drop, power, paths into or out of an SRAM) is an estimate.
+The table holds Release 1.1, the last layout signed off on both levels. Release 1.2's layout (`TRIG_CTRL` and four mends) is not signed off, and its figures are in the status below. Every figure in the table comes from Release 1.1's `make signoff` of commit cc7946b from an empty build folder (`runs/release_1_1.rst`): the sign-off runs `lane-release-7-signoff` and `top-release-7-signoff` under the release bars with extracted parasitics, and the own checks of `own-checks-8` on the same databases and the command's parasitics. "Flat" figures come from `make flat-timing`, which times both levels' netlists together. The SRAMs have typical-only models, so every figure that rests on them (IR drop, power, paths into or out of an SRAM) is an estimate.
 
 | target | limit | lane | top | run |
 |---|---|---|---|---|
@@ -35,15 +35,16 @@ The table holds Release 1.1, the last layout signed off on both levels. Release 
 
 Release 1.1 (commit cc7946b, RTL before the mends) is signed off on both levels: `lane-release-7-signoff` and `top-release-7-signoff-2` give SIGNOFF PASS (`runs/release_1_1.rst`).
 
-Release 1.2 is not signed off. Its first `make signoff`, of commit a0047b9 from an empty build folder (`runs/release_1_2.rst`), gave:
-- `lta_lane`: SIGNOFF FAIL (`lane-release-8-signoff`, 26 checks passed). Setup misses by 2.7 ps at SS on one input path, `cfg_wdata[18]` through two hold buffers. The die is 6,490.6 um2 against the goal of 6,340 um2, since the floorplan keeps the starting utilization of 54% and the mends add cells (listed in `signoff/pending`). Eight figures moved from the record, which a `make record` run on the new layout must renew. IR drop 0.278%, hold +6.5 ps at FF, 7.24 mW.
-- `lta_top`: no verdict. The ECO's func session crashed on the wires of clock balance pads that the clock session had taken out (`top-release-8`). Commit 9eb241e mends the ECO script, and with it the func session ends at setup +11.4 ps and hold +5.0 ps on the flow's wires (`eco-func-fix-1`).
+Release 1.2 is not signed off (`runs/release_1_2.rst`). Its first `make signoff` of commit a0047b9 missed setup by 2.7 ps at SS in the lane, on an input path that hold repair had over-served. Commit 2eb5732 trims such hold cells in the lane's ECO stage, and the lane's ECO, the top's ECO sessions and finish, `--record` runs and the release runs were run again on that build (the stages whose inputs had not changed were kept):
+- `lta_lane`: SIGNOFF FAIL (`lane-release-9-signoff`, 28 checks passed). The only failing item is the die goal: 6,490.6 um2 against 6,340 um2. That limit was derived from the starting utilization of 54% with Release 1.0's RTL; at that utilization the mended lane cannot fit it, so `signoff/pending` lists the item with its reason, and under the release bars it stays a failure. Setup +12.9 ps at SS, hold +6.5 ps at FF, IR drop 0.278%, 7.24 mW, 23,849 cells.
+- `lta_top`: SIGNOFF FAIL (`top-release-9-signoff`, 27 checks passed). `levels` fails because the lane's run says FAIL, and `goals` on the top's die, 114,050.2 um2 against 111,700 um2, which follows the wider lanes at the top's 52% (listed in `signoff/pending`). `ir` could not run, since its feed points came from Release 1.1's grid; written again from this grid, a run of the power and IR checks alone (`top-ir-1`) gives 1.67% on VDD and 2.14% on VSS against 2.5%. Setup +9.1 ps at SS, hold +4.5 ps at FF, DRC and LVS clean, 146.3 mW, 35,807 cells.
+- Own checks (`own-checks-10`, `own-checks-10b`): 22 of 24 pass. `flat-timing` fails at SS in the functional mode: setup -43.3 ps from the top's `lane_cfg_wdata[24]` register to lane 7, and core_clk insertion 665.8 ps against 600 ps, since the lane's tree now reaches 379.6 ps. `idle-power` fails: 0.1700 in the lane and 0.1713 at the top against 0.15. The lane's hand-off views stop at one arc of `cfg_rdata[9]` (`handoff-3`), so `make handoff` writes no lane view.
 
 Open, with figures in `signoff/pending` and the integration notes:
 - The hand-off views cannot hold the lockup latch at each scan chain head, and the top's shift views hold the latest clock-to-output only, so `make handoff-compare` fails (`handoff_compare`). Hold at the lane boundary is judged by flat timing, since the lane views that the top's flow and sign-off read hold the latest clock-to-output only.
 - The views' setup and hold arcs at the lane's inputs are single values without derates. The level above must allow 5% of the lane's internal path and the input buffer's slowdown with the slew at the pin (`runs/lane_input_gap.rst`).
 - The top is routed against the placed lane's abstract, whose obstructions stop 0.27 um short of the lane's east edge. The merged GDS passes DRC and LVS.
-- The deskew register files are the top's worst IR point (2.11% on VSS of the 2.5% share). `runs/top_ir_bumps.rst` names the cure.
+- The deskew register files are the top's worst IR point (2.14% on VSS of the 2.5% share in Release 1.2's `top-ir-1`, 2.11% in Release 1.1). `runs/top_ir_bumps.rst` names the cure.
 
 ## Tools
 
