@@ -226,8 +226,13 @@ parasitics of both levels, the hand-off views and every own check
   0.1700 in the lane (0.6761 over 3.9772 mW) and 0.1713 at the top
   (3.8332 over 22.3712 mW) against 0.15 (Release 1.1: 0.1344, 0.1490).
   In the lane's idle window the clock network takes 0.453 mW of 0.805 mW
-  in all groups. Which of the mends' new flops and gates carry that
-  share was not measured.
+  in all groups. Summed by instance name on the same netlist, parasitics
+  and idle window (``idle-power-probe-1``), the clock tree's buffers
+  (``clkbuf``, ``delaybuf``) take 0.443 of the 0.676 mW of standard-cell
+  power (1.607 of 3.977 mW in the workload), ``u_regs`` 0.067 mW and the
+  twelve filters 0.010 mW. The idle share thus rests on the lane's
+  clock tree, the same tree whose insertion fails flat timing, not on
+  the filters' new flops; Release 1.1's tree was not summed this way.
 - ``handoff`` and with it ``handoff-compare`` and the two failing cases
   that need its views: the lane's views stop at one arc,
   ``EARLY ARCS FAULT cfg_rdata[9] from core_clk: the late figures
