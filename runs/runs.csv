@@ -167,4 +167,4 @@ own-checks-10b,2026-12-24,both,own checks,,,,,,,,"make check-reset-tree check-re
 handoff-3,2026-12-24,both,hand-off views,,,,,,,,"make handoff inside own-checks-10: the lane's six view sessions stop at EARLY ARCS FAULT cfg_rdata[9] (late figures 0.75 to 1.34 ps from the view's, tolerance 0.5 ps), so no lane view was written and handoff-compare, handoff-views-case and handoff-compare-case fail for want of them"
 top-release-9-signoff,2026-12-24,lta_top,sign-off,0.009099,0,0.004478,,0,5156.5,35807,"signoff run --release -j 8 on top-release-9 after lane-release-9-signoff (19:44 to 20:46): SIGNOFF FAIL (27 passed; failed: levels, the lane's run says FAIL; goals, die 114,050.2 um2 against 111,700, pending row; ir, could not run: the feed points of signoff/lta_top.toml came from Release 1.1's grid and lie on no M7 wire); setup +9.1 ps at SS, hold +4.5 ps at FF in both modes; DRC and LVS clean; 146.3 mW; record 19 of 19; bench 24 of 24; mutants and gatesim pass"
 top-ir-1,2026-12-24,lta_top,sign-off (power and ir),,,,,,,,"signoff run --only power,ir -j 12 on top-release-9 with the feed points of dd8674c (20:54 to 21:17): SIGNOFF PARTIAL as --only gives; ir passes, VDD 1.6739% at u_sequencer/u_table0/u_macro, VSS 2.1359% at u_deskew2/u_store/u_macro, against 2.5%; 405 feed points per rail; 146.3 mW"
-idle-power-probe-1,2026-12-24,lta_lane,power probe,,,,,,,,"scripts/power_report.tcl with a sum by the first name component added (a copy in /tmp, not committed) on idle-power's lane netlist, sign-off's TT SPEF and the idle and workload windows of own-checks-10: clock tree buffers 0.4428 mW idle, 1.6074 mW workload; u_regs 0.0674 and 0.1524; u_intake 0.0644 and 0.0998; u_eb 0.0424 and 0.1718; the 12 filters 0.0100 and 0.6683; standard-cell total 0.6761 idle"
+idle-power-probe-1,2026-12-24,lta_lane,power probe,,,,,,,,"scripts/power_report.tcl, with its POWER BY NAME lines (first run from an uncommitted copy; the committed script of this row's commit gives the same idle lines and result file), run alone on idle-power's lane netlist, sign-off's TT SPEF and the idle and workload windows of own-checks-10: clock tree buffers 0.4428 mW idle, 1.6074 mW workload; u_regs 0.0674 and 0.1524; u_intake 0.0644 and 0.0998; u_eb 0.0424 and 0.1718; the 12 filters 0.0100 and 0.6683; standard-cell total 0.6761 idle"

@@ -80,6 +80,19 @@ foreach instance [get_cells -hierarchical *] {
   set internal [expr {$internal + $cell_internal}]
   set switching [expr {$switching + $cell_switching}]
   set leakage [expr {$leakage + $cell_leakage}]
+  # Power by the first component of the instance name, the clock tree's
+  # buffers and the flow's glue cells each summed as one.
+  set key [lindex [split [get_full_name $instance] /] 0]
+  regsub {\[[0-9]+\]} $key {[*]} key
+  if {[regexp {^(clkbuf|clkload|delaybuf)} $key]} {
+    set key clock_tree
+  } elseif {[regexp {^(hold|place|wire|input|output|split|rebuffer|clone|_)} $key]} {
+    set key glue
+  }
+  if {![info exists by_name($key)]} {
+    set by_name($key) 0.0
+  }
+  set by_name($key) [expr {$by_name($key) + $cell_internal + $cell_switching + $cell_leakage}]
   foreach pin [get_pins -of_objects $instance] {
     if {[get_property $pin direction] ni {input output bidirect}} continue
     incr pins
@@ -105,6 +118,9 @@ foreach name $missing {
   puts "  $name"
 }
 report_power
+foreach key [lsort [array names by_name]] {
+  puts [format "POWER BY NAME %-28s %.4f mW" $key [expr {$by_name($key) * 1e3}]]
+}
 
 # RESULT
 set result [open $::env(RESULT) w]
