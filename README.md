@@ -56,7 +56,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit bf8d367 with an empty HOME, niced beside an ECO run at 12 threads, it passed in 1,551 s. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane's flow through placement with its floorplan and constraint checks, `signoff run --early` on the placed lane and on the top's netlist, and the floorplan and scan check with its failing case, side by side. On a clean clone of commit 460299a with an empty HOME, on an otherwise idle machine, it passed in 979 s. Other targets:
 
     make -j4 signoff    both levels from the RTL to GDS, one sign-off run per level under the release bars,
                         the hand-off views and their comparison, and every own check beside the sign-off
