@@ -623,7 +623,7 @@ Every crossing that holds state on both sides is reset when either side's raw re
      - lane N registers and counters, everything else
      - ``LANE_STATUS`` bit 0, lock lost, ``lane_event`` bit 6 low
    * - ``core_rst_n``
-     - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), ``trig_out`` and its count, trace FIFO, timestamp; the APB access in flight ends with ``apb_pslverr``
+     - all core_clk state: lane and top registers, counters, elastic buffers, deskew, link state, sequencer (disarmed), ``trig_out`` and its count, trace FIFO, timestamp; the APB access in flight ends with ``apb_pslverr``, unless the core_clk side answered it before its reset acted; then it ends normally with that answer
      - sequencer tables; the lanes lose lock soon after, because ``LANE_CTRL.enable`` resets to 0
      - ``SEQ_STATUS``, ``LANE_CTRL`` and counters read their reset values, timestamp restarts at 0
    * - ``trace_rst_n``

@@ -632,7 +632,7 @@ The APB bridge is the exception to clearing both handshake states. Its pclk half
 What each reset alone clears and keeps, and where it shows, is given in Isaac-LTA interface, section Resets. In short:
 
 - ``rx_rst_n_N`` clears lane N's decode state and its elastic buffer. The lane registers and counters survive. The loss of lock flags a pairing error on an aligned pair, or on one that waits for its trailing marker, and takes the link direction to DOWN.
-- ``core_rst_n`` clears all core_clk state, lane registers included, and the timestamp restarts at 0. The lanes keep lock, but no word is written while the elastic buffer is in reset, and an APB access in flight ends with ``apb_pslverr``.
+- ``core_rst_n`` clears all core_clk state, lane registers included, and the timestamp restarts at 0. The lanes keep lock, but no word is written while the elastic buffer is in reset, and an APB access in flight ends with ``apb_pslverr``, unless the core_clk side answered it before its reset acted; then it ends normally with that answer.
 - ``trace_rst_n`` clears the trace FIFO and the port. Ordinary records made meanwhile are dropped and counted, trigger records wait in their queue while it has room, and an overflow record follows the release.
 - ``presetn`` clears the APB slave and bridge and loses the access in flight. All registers survive.
 
