@@ -15,6 +15,7 @@ module lane_block_sync (
   output logic        out_os_block,
   output logic        out_eligible,    // word of a block that began after lock
   output logic        out_lock_start,  // first word of the first block after lock
+  output logic        out_lock_end,    // cycle after the last word of a lock
   output logic        locked
 );
 
@@ -218,6 +219,7 @@ module lane_block_sync (
       out_os_block <= 1'b0;
       out_eligible <= 1'b0;
       out_lock_start <= 1'b0;
+      out_lock_end <= 1'b0;
     end else begin
       out_valid <= step_valid;
       out_block_start <= header_check;
@@ -225,6 +227,7 @@ module lane_block_sync (
       out_os_block <= header_check ? header_os : block_os;
       out_eligible <= step_valid & (header_check ? written : (block_written & locked & ~stop));
       out_lock_start <= header_check & written & fresh;
+      out_lock_end <= locked & (stop | lose_lock);
     end
   end
 

@@ -9,13 +9,15 @@ module lane_descrambler (
   input  logic        in_os_block,
   input  logic        in_eligible,
   input  logic        in_lock_start,
+  input  logic        in_lock_end,
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic        out_block_start,
   output logic        out_data_block,
   output logic        out_os_block,
   output logic        out_eligible,
-  output logic        out_lock_start
+  output logic        out_lock_start,
+  output logic        out_lock_end
 );
 
   // Last 58 received payload bits, oldest in bit 0
@@ -43,6 +45,7 @@ module lane_descrambler (
       out_os_block <= 1'b0;
       out_eligible <= 1'b0;
       out_lock_start <= 1'b0;
+      out_lock_end <= 1'b0;
     end else begin
       out_valid <= in_valid;
       out_block_start <= in_block_start;
@@ -50,6 +53,7 @@ module lane_descrambler (
       out_os_block <= in_os_block;
       out_eligible <= in_eligible;
       out_lock_start <= in_lock_start;
+      out_lock_end <= in_lock_end;
     end
   end
 

@@ -8,6 +8,7 @@ module lane_eb (
   input  logic [31:0] in_data,
   input  logic [21:0] in_tag,
   input  logic        in_errored,        // may come with a word that is not written
+  input  logic        in_lock_end,       // cycle after the last word of a lock, never with in_write
 
   // READ SIDE, core_clk
   input  logic        read_clk,          // ungated branch: pointers
@@ -18,7 +19,7 @@ module lane_eb (
   output logic        empty,
   output logic        out_valid,
   output logic [31:0] out_data,
-  output logic [23:0] out_tag
+  output logic [25:0] out_tag            // bit 25: break entry without a word
 );
 
   function automatic logic [6:0] to_gray(input logic [6:0] value);
@@ -58,6 +59,7 @@ module lane_eb (
   logic        accept;
   logic        errored_pending;
   logic        drop_pending;
+  logic        break_pending;
   logic        ram_write;
   logic [5:0]  ram_write_addr;
   logic [63:0] ram_write_data;
@@ -70,7 +72,14 @@ module lane_eb (
   );
 
   assign full = (to_gray(write_pointer) == {~read_gray_synced[6:5], read_gray_synced[4:0]});
-  assign accept = in_write & ~full & read_side_ready;
+  assign accept = (in_write | in_lock_end) & ~full & read_side_ready;
+
+  // BREAK ENTRIES
+  // The end of a lock is written as an entry without a word, in its place
+  // among the words, so the top sees it after every word written before
+  // it. If the buffer is full it goes with the next accepted word. Drop and
+  // errored flags wait for the next word, and lane_out ignores the rest of
+  // such an entry.
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
@@ -78,26 +87,32 @@ module lane_eb (
       write_gray <= 7'd0;
       errored_pending <= 1'b0;
       drop_pending <= 1'b0;
+      break_pending <= 1'b0;
       ram_write <= 1'b0;
     end else begin
       write_gray <= to_gray(write_pointer);
       ram_write <= accept;
       if (accept) begin
         write_pointer <= write_pointer + 7'd1;
+        break_pending <= 1'b0;
+      end else begin
+        break_pending <= break_pending | in_lock_end;
+      end
+      if (accept & in_write) begin
         errored_pending <= 1'b0;
         drop_pending <= 1'b0;
       end else begin
         errored_pending <= errored_pending | in_errored;
-        drop_pending <= drop_pending | in_write;
+        drop_pending <= drop_pending | (in_write & ~accept);
       end
     end
   end
 
-  // The macro entry: reserved bits 63:56, tag bits 23:0 in 55:32, word in 31:0.
+  // The macro entry: reserved bits 63:58, tag bits 25:0 in 57:32, word in 31:0.
   always_ff @(posedge write_clk) begin
     if (accept) begin
       ram_write_addr <= write_pointer[5:0];
-      ram_write_data <= {8'd0, drop_pending, errored_pending | in_errored, in_tag, in_data};
+      ram_write_data <= {6'd0, ~in_write, break_pending | in_lock_end, drop_pending, errored_pending | in_errored, in_tag, in_data};
     end
   end
 
@@ -151,7 +166,7 @@ module lane_eb (
   end
 
   assign out_data = ram_read_data[31:0];
-  assign out_tag = ram_read_data[55:32];
+  assign out_tag = ram_read_data[57:32];
 
   // CHECKS
   logic [6:0] written_ahead;

@@ -2,8 +2,9 @@
 module lane_filter (
   input  logic        clk,
   input  logic        cfg_rst_n,
-  input  logic        core_clk,        // ungated core_clk, for the FILTER_CTRL handshake
+  input  logic        core_clk,        // bank root-gated core_clk, for the FILTER_CTRL handshake
   input  logic        core_rst_n,
+  output logic        core_busy,       // core_clk must run: a word is due or in flight, or in reset
   input  logic        test_mode,
   input  logic        cfg_enable,      // FILTER_CTRL fields, core_clk registers
   input  logic [3:0]  cfg_align_mask,
@@ -50,9 +51,12 @@ module lane_filter (
     .q     (acknowledge)
   );
 
+  // The bank root gate that drives core_clk is open while core_busy is high.
+  assign core_busy = launch | (request != acknowledge) | ~core_rst_n;
+
   lta_clock_gate u_request_gate (
     .clk         (core_clk),
-    .enable      (launch | (request != acknowledge) | ~core_rst_n),
+    .enable      (core_busy),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );
@@ -120,7 +124,9 @@ module lane_filter (
   // The bank is clocked only while the synchronized enable is high. Value and
   // mask are written at least four core_clk cycles after a disable, longer
   // than one rx_clk period at either rate, so a value in change reaches the
-  // hit register only after the synchronized enable is low.
+  // hit register only after the synchronized enable is low. rx_clk may stop
+  // only in electrical idle or in reset, when no word is written until the
+  // lane has locked again, long after the enable has crossed.
   logic            compare_clk;
   logic [3:0][7:0] byte_mismatch;
 

@@ -71,24 +71,33 @@ module lane_intake (
   assign update_pending = (update_synced != update_seen);
 
   // ROOT GATE
-  // Held open while the domain is in reset, for four cycles after release,
-  // after idle entry and after a configuration update, so the gated logic
-  // sees its reset, drops lock and takes the new settings.
-  logic [2:0] hold_count;
-  logic [2:0] hold_next;
+  // Held open while the domain is in reset, for four cycles after release
+  // and after a configuration update, so the gated logic sees its reset,
+  // drops lock and takes the new settings. After idle entry it stays open
+  // for ten cycles, so the end of the lock reaches the elastic buffer.
+  logic [3:0] hold_count;
+  logic [3:0] hold_next;
   logic       gate_open;
 
-  assign hold_next = (idle_entry | update_pending) ? 3'd4 : hold_count - {2'd0, hold_count != 3'd0};
+  always_comb begin
+    if (idle_entry) begin
+      hold_next = 4'd10;
+    end else if (update_pending) begin
+      hold_next = 4'd4;
+    end else begin
+      hold_next = hold_count - {3'd0, hold_count != 4'd0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       update_seen <= 1'b0;
-      hold_count <= 3'd4;
+      hold_count <= 4'd4;
       gate_open <= 1'b1;
     end else begin
       update_seen <= update_synced;
       hold_count <= hold_next;
-      gate_open <= ~idle_next | (hold_next != 3'd0);
+      gate_open <= ~idle_next | (hold_next != 4'd0);
     end
   end
 

@@ -13,12 +13,14 @@ module lane_os_match
   input  logic        in_os_block,
   input  logic        in_eligible,
   input  logic        in_lock_start,
+  input  logic        in_lock_end,
   output logic [95:0] out_window,       // {word(n), word(n-1), word(n-2)}
   output logic        out_write,
   output logic        out_data_block,
   output logic        out_block_start,
   output logic        out_os_word,
-  output logic [2:0]  out_os_code
+  output logic [2:0]  out_os_code,
+  output logic        out_lock_end
 );
 
   // CONFIGURATION
@@ -98,12 +100,14 @@ module lane_os_match
       out_block_start <= 1'b0;
       out_os_word <= 1'b0;
       out_os_code <= OS_NONE;
+      out_lock_end <= 1'b0;
     end else begin
       out_write <= write;
       out_data_block <= in_data_block;
       out_block_start <= in_block_start;
       out_os_word <= in_os_block;
       out_os_code <= (in_block_start & in_os_block) ? os_code : OS_NONE;
+      out_lock_end <= in_lock_end;
     end
   end
 

@@ -36,7 +36,11 @@ module lane_regs
   output logic [FILTERS-1:0][63:0] filter_value,
   output logic [FILTERS-1:0][63:0] filter_mask,
   output logic                    config_written,
-  output logic                    access_open
+  output logic                    access_open,
+
+  // FILTER_CTRL HANDSHAKES
+  input  logic                    handshake_busy,   // a word is due or in flight, or a filter is in reset
+  output logic                    handshake_clk     // bank root-gated core_clk
 );
 
   // Lane registers by index, filter registers by offset from 0x10 + 8i
@@ -143,16 +147,20 @@ module lane_regs
   // REGISTER ROOT GATES
   // Every bank and counter has its own gate, and those gates hang behind
   // two root gates, so that in idle the ungated tree ends at two gates
-  // instead of every bank's. The tag is 0 between words.
+  // instead of every bank's. The filters' FILTER_CTRL handshake gates hang
+  // behind the bank root gate, which also opens while a handshake is busy.
+  // The tag is 0 between words.
   logic bank_clk;
   logic counter_clk;
 
   lta_clock_gate u_bank_root_gate (
     .clk         (clk),
-    .enable      (access | ~rst_n),
+    .enable      (access | handshake_busy | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (bank_clk)
   );
+
+  assign handshake_clk = bank_clk;
 
   lta_clock_gate u_counter_root_gate (
     .clk         (clk),

@@ -12,13 +12,15 @@ module lane_tag
   input  logic               in_block_start,
   input  logic               in_os_word,
   input  logic [2:0]         in_os_code,
+  input  logic               in_lock_end,
   input  logic [FILTERS-1:0] hit,
   input  logic [FILTERS-1:0] capture_hit,
   output logic               compare_write,
   output logic               compare_data_block,
   output logic               out_write,
   output logic [31:0]        out_data,
-  output logic [21:0]        out_tag      // tag bits 21:0; errored and drop are added at the buffer
+  output logic [21:0]        out_tag,     // tag bits 21:0; errored, drop and break are added at the buffer
+  output logic               out_lock_end
 );
 
   // COMPARE STAGE
@@ -26,6 +28,7 @@ module lane_tag
   logic        compare_block_start;
   logic        compare_os_word;
   logic [2:0]  compare_os_code;
+  logic        compare_lock_end;
 
   always_ff @(posedge clk) begin
     compare_data <= in_data;
@@ -39,12 +42,14 @@ module lane_tag
       compare_block_start <= 1'b0;
       compare_os_word <= 1'b0;
       compare_os_code <= OS_NONE;
+      compare_lock_end <= 1'b0;
     end else begin
       compare_write <= in_write;
       compare_data_block <= in_data_block;
       compare_block_start <= in_block_start;
       compare_os_word <= in_os_word;
       compare_os_code <= in_os_code;
+      compare_lock_end <= in_lock_end;
     end
   end
 
@@ -59,11 +64,13 @@ module lane_tag
       match_block_start <= 1'b0;
       match_os_word <= 1'b0;
       match_os_code <= OS_NONE;
+      out_lock_end <= 1'b0;
     end else begin
       out_write <= compare_write;
       match_block_start <= compare_block_start;
       match_os_word <= compare_os_word;
       match_os_code <= compare_os_code;
+      out_lock_end <= compare_lock_end;
     end
   end
 

@@ -156,6 +156,7 @@ module lta_lane
   logic        block_os_block;
   logic        block_eligible;
   logic        block_lock_start;
+  logic        block_lock_end;
   logic        rx_locked;
 
   lane_block_sync u_block_sync (
@@ -174,6 +175,7 @@ module lta_lane
     .out_os_block    (block_os_block),
     .out_eligible    (block_eligible),
     .out_lock_start  (block_lock_start),
+    .out_lock_end    (block_lock_end),
     .locked          (rx_locked)
   );
 
@@ -185,6 +187,7 @@ module lta_lane
   logic        plain_os_block;
   logic        plain_eligible;
   logic        plain_lock_start;
+  logic        plain_lock_end;
 
   lane_descrambler u_descrambler (
     .clk             (rx_clk_gated),
@@ -196,13 +199,15 @@ module lta_lane
     .in_os_block     (block_os_block),
     .in_eligible     (block_eligible),
     .in_lock_start   (block_lock_start),
+    .in_lock_end     (block_lock_end),
     .out_valid       (plain_valid),
     .out_data        (plain_data),
     .out_block_start (plain_block_start),
     .out_data_block  (plain_data_block),
     .out_os_block    (plain_os_block),
     .out_eligible    (plain_eligible),
-    .out_lock_start  (plain_lock_start)
+    .out_lock_start  (plain_lock_start),
+    .out_lock_end    (plain_lock_end)
   );
 
   // FEC CHECK
@@ -225,6 +230,7 @@ module lta_lane
   logic        os_block_start;
   logic        os_word;
   logic [2:0]  os_code;
+  logic        os_lock_end;
 
   lane_os_match u_os_match (
     .clk             (rx_clk_gated),
@@ -238,12 +244,14 @@ module lta_lane
     .in_os_block     (plain_os_block),
     .in_eligible     (plain_eligible),
     .in_lock_start   (plain_lock_start),
+    .in_lock_end     (plain_lock_end),
     .out_window      (window),
     .out_write       (os_write),
     .out_data_block  (os_data_block),
     .out_block_start (os_block_start),
     .out_os_word     (os_word),
-    .out_os_code     (os_code)
+    .out_os_code     (os_code),
+    .out_lock_end    (os_lock_end)
   );
 
   // FILTERS
@@ -252,12 +260,16 @@ module lta_lane
   logic [NUM_FILTERS-1:0] hit;
   logic [NUM_FILTERS-1:0] capture_hit;
 
+  logic                   handshake_clk;
+  logic [NUM_FILTERS-1:0] handshake_busy;
+
   for (genvar i = 0; i < NUM_FILTERS; i++) begin : g_filter
     lane_filter u_filter (
       .clk                (rx_clk_gated),
       .cfg_rst_n          (rx_link_rst_n),
-      .core_clk           (core_clk),
+      .core_clk           (handshake_clk),
       .core_rst_n         (core_link_rst_n),
+      .core_busy          (handshake_busy[i]),
       .test_mode          (test_mode),
       .cfg_enable         (filter_enable[i]),
       .cfg_align_mask     (filter_align_mask[i]),
@@ -277,6 +289,7 @@ module lta_lane
   logic        tagged_write;
   logic [31:0] tagged_data;
   logic [21:0] tagged_tag;
+  logic        tagged_lock_end;
 
   lane_tag #(.FILTERS(NUM_FILTERS)) u_tag (
     .clk                (rx_clk_gated),
@@ -287,13 +300,15 @@ module lta_lane
     .in_block_start     (os_block_start),
     .in_os_word         (os_word),
     .in_os_code         (os_code),
+    .in_lock_end        (os_lock_end),
     .hit                (hit),
     .capture_hit        (capture_hit),
     .compare_write      (compare_write),
     .compare_data_block (compare_data_block),
     .out_write          (tagged_write),
     .out_data           (tagged_data),
-    .out_tag            (tagged_tag)
+    .out_tag            (tagged_tag),
+    .out_lock_end       (tagged_lock_end)
   );
 
   // ELASTIC BUFFER
@@ -301,7 +316,7 @@ module lta_lane
   logic        eb_empty;
   logic        eb_valid;
   logic [31:0] eb_data;
-  logic [23:0] eb_tag;
+  logic [25:0] eb_tag;
 
   lane_eb u_eb (
     .write_clk      (rx_clk_gated),
@@ -311,6 +326,7 @@ module lta_lane
     .in_data        (tagged_data),
     .in_tag         (tagged_tag),
     .in_errored     (errored),
+    .in_lock_end    (tagged_lock_end),
     .read_clk       (core_clk),
     .read_clk_gated (core_clk_gated),
     .read_rst_n     (core_buffer_rst_n),
@@ -325,7 +341,8 @@ module lta_lane
   // OUTPUT
   lane_out u_out (
     .clk        (core_clk_gated),
-    .rst_n      (core_buffer_rst_n),
+    .rst_n        (core_buffer_rst_n),
+    .domain_rst_n (core_domain_rst_n),
     .in_valid   (eb_valid),
     .in_data    (eb_data),
     .in_tag     (eb_tag),
@@ -389,7 +406,9 @@ module lta_lane
     .filter_value      (filter_value),
     .filter_mask       (filter_mask),
     .config_written    (config_written),
-    .access_open       (access_open)
+    .access_open       (access_open),
+    .handshake_busy    (|handshake_busy),
+    .handshake_clk     (handshake_clk)
   );
 
   // SCAN

@@ -37,6 +37,7 @@ package lta_pkg;
   localparam int TAG_OS_WORD = 21;
   localparam int TAG_ERRORED = 22;
   localparam int TAG_DROP = 23;
+  localparam int TAG_BREAK = 24;
 
   // RECORD TYPES
   localparam logic [3:0] REC_CAPTURE = 4'h1;

@@ -419,8 +419,8 @@ module lta_top
     logic        valid_reg;
     logic [7:0]  event_reg;
     logic [31:0] data_reg;
-    logic [23:0] tag_reg;      // bits 31:24 of the lane tag are reserved
-    logic [7:0]  unused_tag_bits;
+    logic [24:0] tag_reg;      // bits 31:25 of the lane tag are reserved
+    logic [6:0]  unused_tag_bits;
 
     always_ff @(posedge column_clk[lane]) begin
       if (!core_reset_n) begin
@@ -434,14 +434,14 @@ module lta_top
 
     always_ff @(posedge column_clk[lane]) begin
       data_reg <= lane_data[lane];
-      tag_reg <= lane_tag[lane][23:0];
+      tag_reg <= lane_tag[lane][24:0];
     end
 
-    assign unused_tag_bits = lane_tag[lane][31:24];
+    assign unused_tag_bits = lane_tag[lane][31:25];
     assign top_valid[lane] = valid_reg;
     assign top_event[8*lane +: 8] = event_reg;
     assign top_data[32*lane +: 32] = data_reg;
-    assign top_tag[32*lane +: 32] = {8'h0, tag_reg};
+    assign top_tag[32*lane +: 32] = {7'h0, tag_reg};
     assign top_flags[NUM_FILTERS*lane +: NUM_FILTERS] = tag_reg[NUM_FILTERS-1:0];
   end
 
@@ -463,11 +463,9 @@ module lta_top
     .valid_a     (top_valid[0]),
     .data_a      (top_data[31:0]),
     .tag_a       (top_tag[31:0]),
-    .lock_a      (top_event[6]),
     .valid_b     (top_valid[1]),
     .data_b      (top_data[63:32]),
     .tag_b       (top_tag[63:32]),
-    .lock_b      (top_event[14]),
     .out_valid   (pair_valid[0]),
     .out_data_a  (pair_data_a[31:0]),
     .out_data_b  (pair_data_b[31:0]),
@@ -484,11 +482,9 @@ module lta_top
     .valid_a     (top_valid[2]),
     .data_a      (top_data[95:64]),
     .tag_a       (top_tag[95:64]),
-    .lock_a      (top_event[22]),
     .valid_b     (top_valid[3]),
     .data_b      (top_data[127:96]),
     .tag_b       (top_tag[127:96]),
-    .lock_b      (top_event[30]),
     .out_valid   (pair_valid[1]),
     .out_data_a  (pair_data_a[63:32]),
     .out_data_b  (pair_data_b[63:32]),
@@ -505,11 +501,9 @@ module lta_top
     .valid_a     (top_valid[4]),
     .data_a      (top_data[159:128]),
     .tag_a       (top_tag[159:128]),
-    .lock_a      (top_event[38]),
     .valid_b     (top_valid[5]),
     .data_b      (top_data[191:160]),
     .tag_b       (top_tag[191:160]),
-    .lock_b      (top_event[46]),
     .out_valid   (pair_valid[2]),
     .out_data_a  (pair_data_a[95:64]),
     .out_data_b  (pair_data_b[95:64]),
@@ -526,11 +520,9 @@ module lta_top
     .valid_a     (top_valid[6]),
     .data_a      (top_data[223:192]),
     .tag_a       (top_tag[223:192]),
-    .lock_a      (top_event[54]),
     .valid_b     (top_valid[7]),
     .data_b      (top_data[255:224]),
     .tag_b       (top_tag[255:224]),
-    .lock_b      (top_event[62]),
     .out_valid   (pair_valid[3]),
     .out_data_a  (pair_data_a[127:96]),
     .out_data_b  (pair_data_b[127:96]),

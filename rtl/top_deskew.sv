@@ -8,11 +8,9 @@ module top_deskew
   input  logic        valid_a,
   input  logic [31:0] data_a,
   input  logic [31:0] tag_a,
-  input  logic        lock_a,
   input  logic        valid_b,
   input  logic [31:0] data_b,
   input  logic [31:0] tag_b,
-  input  logic        lock_b,
   output logic        out_valid,
   output logic [31:0] out_data_a,
   output logic [31:0] out_data_b,
@@ -75,27 +73,15 @@ module top_deskew
   assign trail_push = aligned ? enable & trail_valid : meet;
 
   // STREAM BREAKS
-  // Only a fall of lock counts, because a lane's markers can reach the top
-  // before its synchronized lock level rises again.
-  logic lock_a_last;
-  logic lock_b_last;
-  logic lock_lost;
-  logic word_dropped;
+  // A lane marks a break at its place in its word stream: the break bit,
+  // alone or with a word, at the end of a lock or a reset of its elastic
+  // buffer, and the drop bit on the word after words dropped at that buffer.
+  // Every word written before the break has reached the top by then.
+  logic word_break;
   logic stream_break;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lock_a_last <= 1'b0;
-      lock_b_last <= 1'b0;
-    end else begin
-      lock_a_last <= lock_a;
-      lock_b_last <= lock_b;
-    end
-  end
-
-  assign lock_lost = (lock_a_last & !lock_a) | (lock_b_last & !lock_b);
-  assign word_dropped = (valid_a & tag_a[TAG_DROP]) | (valid_b & tag_b[TAG_DROP]);
-  assign stream_break = !hunting & (lock_lost | word_dropped);
+  assign word_break = tag_a[TAG_BREAK] | tag_b[TAG_BREAK] | (valid_a & tag_a[TAG_DROP]) | (valid_b & tag_b[TAG_DROP]);
+  assign stream_break = !hunting & word_break;
 
   // STORE OCCUPANCY AND PAIRING ERRORS
   logic [5:0] fill;               // words accepted for the store and not yet read

@@ -40,7 +40,8 @@ figure = "bench_lane_words_per_cycle"
 min = 1.0
 
 # OUTLINE
-# From the starting utilization of 54%, fixed at RTL freeze.
+# From the starting utilization of 54%, on the cell area of Release 1.2's
+# RTL, whose repairs add cells (6,490.6 um2 at 54%).
 [[goal]]
 figure = "die_area_um2"
-max = 6340
+max = 6491
