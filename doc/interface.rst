@@ -42,7 +42,7 @@ Clocks and resets
      - none
      - every domain in shift mode
 
-All functional clocks are asynchronous to each other. A clock may stop. A domain whose clock is stopped is held in reset while its raw reset is low.
+All functional clocks are asynchronous to each other. A clock may stop, but ``rx_clk_N`` may stop only while lane N is in electrical idle or ``rx_rst_n_N`` is low. A domain whose clock is stopped is held in reset while its raw reset is low.
 
 Lane partition ports (``lta_lane``)
 -----------------------------------
@@ -246,11 +246,14 @@ Lane tag
    * - 23
      - ``drop``
      - one or more words were dropped at the elastic buffer before this word
-   * - 31:24
+   * - 24
+     - ``break``
+     - a break in the lane's word stream at this place: the end of a block lock, or the first cycle of a reset of the elastic buffer after a word was delivered. It comes for one cycle, with ``lane_valid`` low, or with the next word if the buffer was full
+   * - 31:25
      - reserved
      - 0
 
-``lane_tag`` and ``lane_data`` read 0 while ``lane_valid`` is low.
+``lane_data`` is valid only with ``lane_valid``. ``lane_tag`` reads 0 while ``lane_valid`` is low, except for the ``break`` bit.
 
 Filters
 ~~~~~~~
@@ -354,7 +357,7 @@ Configuration bus
 - Requests must be at least one cycle apart after ``cfg_ack``. ``cfg_addr`` and ``cfg_wdata`` need not be held after the request cycle.
 - A write to a read-only register is ignored without ``cfg_err``. ``cfg_rdata`` is 0 whenever ``cfg_err`` is set.
 - ``cfg_err`` is set and nothing changes for: an index that is not in the table, a write to ``LANE_CTRL`` that changes ``encoding`` while ``enable`` is set and stays set, and a write to a filter's value or mask while that filter is enabled.
-- Registers live on ``core_clk`` and are reset by ``core_rst_n`` only. An access never waits for ``rx_clk``, and works the same with ``rx_clk`` stopped, while ``rx_rst_n`` is low, or while the lane is idle.
+- Registers live on ``core_clk`` and are reset by ``core_rst_n`` only. An access never waits for ``rx_clk``, and works the same with ``rx_clk`` stopped (only in electrical idle or while ``rx_rst_n`` is low), while ``rx_rst_n`` is low, or while the lane is idle.
 - A write to a counter clears it. If the counter is incremented in the same cycle, the clear wins.
 
 Top-level APB map
@@ -446,7 +449,7 @@ Pair k is lanes 2k and 2k+1. Link direction k follows pair k: link A down, link 
 
 A deskew marker is a lane word with ``block_start`` and ``os_word`` set. While ``DESKEW_CTRL`` bit k is set and the pair is not aligned, pair k waits for a marker on each lane. The lane whose marker arrives first at the top is the leading lane, and lane 2k leads when both arrive in the same cycle. The compare of the two markers takes one ``core_clk`` cycle, in which the pair becomes aligned and the deskew pointers are loaded. After that, word k of the leading lane (counted from its marker, which is word 0) is written to entry k mod 32 of the pair's buffer, and word k of the trailing lane is delayed eight cycles in registers and then read with entry k. The pair's output is the two words k side by side. A pairing error is flagged, and the pair returns to waiting for markers, when the trailing lane's word k leaves its delay and entry k is not yet written, when the leading lane runs 32 words ahead, or when the trailing marker does not arrive within 32 words of the leading one. Up to 24 ns of lane-to-lane skew is absorbed.
 
-A loss of block lock (a fall of ``lane_event`` bit 6) or a word with the ``drop`` bit on either lane is a break in the pair's word stream. While the pair is aligned, or waits for its trailing marker, a break is a pairing error and sets the pair's bit in ``DESKEW_STATUS`` [7:4]. It takes effect in the cycle that the low lock level or the word is at the top, and that word is flushed with the rest. A break while the pair waits for markers on both lanes has no effect, and a marker that reaches the top before the lock level has risen again after a relock is accepted.
+The ``break`` bit, or a word with the ``drop`` bit, on either lane is a break in the pair's word stream. A lane writes the end of a lock into its elastic buffer in its place among the words, so the break reaches the top after every word written before it, whatever the latency of the lock level (``lane_event`` bit 6), which plays no part in deskew. While the pair is aligned, or waits for its trailing marker, a break is a pairing error and sets the pair's bit in ``DESKEW_STATUS`` [7:4]. It takes effect in the cycle that it is at the top, and a word that comes with it is flushed with the rest. A break while the pair waits for markers on both lanes has no effect.
 
 A pairing error, or clearing the pair's ``DESKEW_CTRL`` bit, flushes the words in flight and returns the pair to waiting for markers. Words of either lane before its marker are discarded.
 

@@ -133,7 +133,7 @@ Here 0.573 is the number of rx words per core_clk cycle at Gen3 (0.8888 ns x 0.6
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
-The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens only in the access cycle, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The lane enable, the encoding and ``strip_skp`` cross into rx_clk as levels on their own synchronizers. A change of the synchronized encoding drops lock like a disable, because a disable and enable written while rx_clk is stopped never reach the rx side as a low enable. The seven ``FILTER_CTRL`` fields of a filter cross together as one word, so that every compared word meets either the old or the new setting as a whole. The core side keeps a held copy and a request toggle, and it launches the current register value whenever the rx side has acknowledged the previous word. The rx side loads the held copy once for each new toggle, and the held copy does not change until that load has been acknowledged. An access never waits for the handshake, a write made while rx_clk is stopped is taken when it runs, and the last write wins. A filter's enable also crosses on its own synchronizer and can only mask the loaded word, so a disable takes effect within two rx_clk edges, before a value or mask write can follow. The rx root gate stays open for four cycles after a configuration write reaches rx_clk. A filter word that finds the gate closed is loaded in the third rx_clk cycle after the gate reopens, long before the 32 blocks that the lane needs to lock. A reset of either side clears both sides of the handshake, and the core side then launches the current register value, so the rx side picks up the current settings when it leaves reset.
+The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens in the access cycle and while a filter's ``FILTER_CTRL`` handshake is busy, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The twelve handshakes' own gates also hang behind the bank root gate. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The lane enable, the encoding and ``strip_skp`` cross into rx_clk as levels on their own synchronizers. A change of the synchronized encoding drops lock like a disable, because a disable and enable written while rx_clk is stopped never reach the rx side as a low enable. The seven ``FILTER_CTRL`` fields of a filter cross together as one word, so that every compared word meets either the old or the new setting as a whole. The core side keeps a held copy and a request toggle, and it launches the current register value whenever the rx side has acknowledged the previous word. The rx side loads the held copy once for each new toggle, and the held copy does not change until that load has been acknowledged. An access never waits for the handshake, a write made while rx_clk is stopped is taken when it runs, and the last write wins. A filter's enable also crosses on its own synchronizer and can only mask the loaded word, so a disable takes effect within two rx_clk edges, before a value or mask write can follow. This needs rx_clk running, and rx_clk may stop only in electrical idle or while ``rx_rst_n`` is low, when the lane is unlocked and compares no written word until it has locked again. The rx root gate stays open for four cycles after a configuration write reaches rx_clk. A filter word that finds the gate closed is loaded in the third rx_clk cycle after the gate reopens, long before the 32 blocks that the lane needs to lock. A reset of either side clears both sides of the handshake, and the core side then launches the current register value, so the rx side picks up the current settings when it leaves reset.
 
 Top level
 ---------
@@ -362,12 +362,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 - Lane core root gate. An ICG at each lane's core_clk pin, closed when the lane is in electrical idle, its elastic buffer is empty and no configuration access is open.
-- Lane rx root gate. An ICG after ``lane_intake``, closed after 16 rx_clk cycles with ``rx_valid`` low and open while a configuration level is still crossing or the rx domain is in reset. The intake registers are ungated and deep enough to keep the words that arrive while the gate reopens.
+- Lane rx root gate. An ICG after ``lane_intake``, closed ten rx_clk cycles after the 16th cycle with ``rx_valid`` low, so that the end of the lock reaches the elastic buffer, and open while a configuration level is still crossing or the rx domain is in reset. The intake registers are ungated and deep enough to keep the words that arrive while the gate reopens.
 - Top column gates. Nine copies of the top root gate, one at each tap, all driven by one registered enable. A column gate drives only the top registers above its lane, or at the west end. The enable is high when any lane is active, the sequencer is armed, the formatter holds a record or an open gap, a configuration or table access is open, or an arm request is pending, and for 31 cycles after the last of these.
 - Every root gate is forced open while its domain is in reset and for four cycles after release, because the synchronous resets need clock edges. A gate's closing condition comes only from ungated registers with stated reset values.
 - In shift mode ``test_mode`` opens all gates through their test enables.
 
-The ungated core_clk logic is the APB bridge's core side, the timestamp, the configuration registers behind their write-enable gates, the crossings' handshakes, the wake-up logic and the ``arm_in`` register. The APB bridge drives the tables or a gated register only once the gate is open.
+The ungated core_clk logic is the APB bridge's core side, the timestamp, the configuration registers behind their write-enable gates, the crossings' handshakes (in a lane, the filters' handshakes sit behind the bank root gate), the wake-up logic and the ``arm_in`` register. The APB bridge drives the tables or a gated register only once the gate is open.
 
 Floorplan
 ---------
