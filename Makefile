@@ -16,7 +16,7 @@ help:
 	@echo "make ci            checks that run on every landing"
 	@echo "make bench         testbench on the RTL in Verilator"
 	@echo "make bench-counters  long counter runs of the bench (FILTER_HITS, DROP_COUNT), 5 minutes"
-	@echo "make bench-units   module benches of the round robin, the timestamp, the lane filter, the lane counter and the elastic buffer"
+	@echo "make bench-units   module benches of the round robin, the timestamp, the lane filter, the lane counter, the elastic buffer and the lane output"
 	@echo "make mutant-tests  each of those tests against its sign-off survivor, on copies of the RTL"
 	@echo "make model-cases   regenerate tests/cases from the reference model"
 	@echo "make signoff       every level from RTL to GDS, then the sign-off runs"

@@ -364,7 +364,7 @@ Clock gating
 - Lane core root gate. An ICG at each lane's core_clk pin, closed when the lane is in electrical idle, its elastic buffer is empty and no configuration access is open.
 - Lane rx root gate. An ICG after ``lane_intake``, closed ten rx_clk cycles after the 16th cycle with ``rx_valid`` low, so that the end of the lock reaches the elastic buffer, and open while a configuration level is still crossing or the rx domain is in reset. The intake registers are ungated and deep enough to keep the words that arrive while the gate reopens.
 - Top column gates. Nine copies of the top root gate, one at each tap, all driven by one registered enable. A column gate drives only the top registers above its lane, or at the west end. The enable is high when any lane is active, the sequencer is armed, the formatter holds a record or an open gap, a configuration or table access is open, or an arm request is pending, and for 31 cycles after the last of these.
-- Every root gate is forced open while its domain is in reset and for four cycles after release, because the synchronous resets need clock edges. A gate's closing condition comes only from ungated registers with stated reset values.
+- Every root gate is forced open while its domain is in reset and for four cycles after release, because the synchronous resets need clock edges. A gate's closing condition comes only from ungated registers with stated reset values. The lane's bank root gate is the exception: it also stays open while a filter's handshake is busy, a condition of the handshake registers behind it. Those registers change only while it is open, and the reset holds it open, so it closes only once every handshake is idle.
 - In shift mode ``test_mode`` opens all gates through their test enables.
 
 The ungated core_clk logic is the APB bridge's core side, the timestamp, the configuration registers behind their write-enable gates, the crossings' handshakes (in a lane, the filters' handshakes sit behind the bank root gate), the wake-up logic and the ``arm_in`` register. The APB bridge drives the tables or a gated register only once the gate is open.

@@ -166,6 +166,9 @@ class Run:
         self.steer = {}
         self.cuts = {}
         self.shifts = {}
+        self.pauses = {}
+        self.block_at = {}
+        self.zones = {}
         self.record_windows = []
         self.epoch_of_segment = {}
         self.epoch_end_ns = {}
@@ -427,7 +430,7 @@ def cut_words(run, lane, result):
 
 def word_time_ns(run, lane, rx_cycle):
     """Arrival of a word at the lane pins, from the start of the streams."""
-    extra = sum(ps for cycle, ps in run.shifts.get(lane, []) if cycle <= rx_cycle)
+    extra = sum(ps for cycle, ps in run.shifts.get(lane, []) + run.pauses.get(lane, []) if cycle <= rx_cycle)
     return (run.start[lane] + run.phase[lane] + extra + (rx_cycle + 1) * run.period[lane]) / 1000.0
 
 
@@ -459,11 +462,15 @@ def link_events(run, lane, result):
 
 
 def pair_deskew(run, pair):
-    """Pairing of a deskewed pair, with each loss of lock on either lane as a break."""
+    """Pairing of a deskewed pair. Each end of a lock on either lane is a break at its place in the lane's words,
+    after the last word written before it."""
     lanes = (2 * pair, 2 * pair + 1)
     words = [[w for w in run.results[lane][1].words if w.segment >= 1] for lane in lanes]
-    breaks = [[word_time_ns(run, lane, cycle) for cycle, locked in run.results[lane][1].lock_events if not locked]
-              for lane in lanes]
+    breaks = []
+    for lane, lane_words in zip(lanes, words):
+        ends = [cycle for cycle, locked in run.results[lane][1].lock_events if not locked]
+        breaks.append([(word_time_ns(run, lane, cycle), sum(1 for w in lane_words if w.rx_cycle < cycle))
+                       for cycle in ends])
     times = [lambda w, lane=lane: word_time_ns(run, lane, w.rx_cycle) for lane in lanes]
     return m.deskew_pairs(words[0], words[1], run.restart.get(pair, ()), breaks, times)
 
@@ -1424,6 +1431,260 @@ def run_deskew_idle():
     return run
 
 
+# BLOCK-INDEXED STREAMS
+# Each word carries its block's index in bits 31:16 and, in byte 1, its lane, the index's low bit and its
+# place in the block, so that the two words of a capture record show whether they come from one block.
+INDEX_CLASS = 0x5A
+MARKER_EVERY = 10
+
+
+def indexed_word(lane, block, place, low=INDEX_CLASS):
+    return low | (((lane << 4) | ((block & 1) << 2) | place) << 8) | ((block & 0xFFFF) << 16)
+
+
+def eighth_filter():
+    """Matches the first word of every even block: one word in eight at Gen3, one in four at Gen2."""
+    return m.Filter(True, 0b1000, True, False, 0, 0x7 << 48)
+
+
+def indexed_blocks(run, lanes, first, last, segment=1, bad=None):
+    """Blocks first to last, with a marker at every index that is 0 mod MARKER_EVERY unless bad lists it."""
+    bad = bad or {}
+    for lane in lanes:
+        builder = run.lanes[lane]
+        for block in range(first, last + 1):
+            words = [indexed_word(lane, block, j) for j in range(builder.pwords)]
+            if block in bad.get(lane, ()):
+                header = (0,) * m.HEADER_BITS[builder.encoding]
+                builder.stream.block("bad", words, header=header, segment=segment)
+            elif block % MARKER_EVERY == 0:
+                words[0] = indexed_word(lane, block, 0, OTHER_OS)
+                builder.stream.block("os", words, segment=segment)
+            else:
+                builder.stream.block("data", words, segment=segment)
+            run.block_at[(lane, block)] = builder.stream.block_count - 1
+
+
+def finish_indexed(run):
+    """Like finish, but a lane may lose lock with a codeword open, and words in a lane's zones may or may not
+    be written. No parity is written, so that every word keeps its block index and every codeword is
+    errored."""
+    run.results = {}
+    for lane in run.active:
+        stream = run.lanes[lane].stream
+        encoded = m.encode(stream)
+        result = m.decode(stream, encoded, run.configs[lane])
+        for low, high in run.zones.get(lane, []):
+            for word in result.words:
+                if low <= word.rx_cycle < high:
+                    word.optional = True
+        run.results[lane] = (encoded, result)
+
+
+def header_cycle(run, lane, block):
+    encoded = run.results[lane][0]
+    bit = encoded.block_start_bit[run.block_at[(lane, block)]] + m.HEADER_BITS[run.lanes[lane].encoding] - 1
+    return encoded.bit_cycle[bit // 32]
+
+
+def cycle_at(run, lane, time_ns):
+    """First rx cycle whose word reaches the pins at or after time_ns."""
+    cycle = max(0, math.ceil((time_ns * 1000.0 - run.start[lane] - run.phase[lane]) / run.period[lane]) - 1)
+    while word_time_ns(run, lane, cycle) < time_ns:
+        cycle += 1
+    return cycle
+
+
+def block_after(run, lane, cycle):
+    """First body block whose header ends at or after cycle."""
+    blocks = sorted(block for key_lane, block in run.block_at if key_lane == lane)
+    return next(block for block in blocks if header_cycle(run, lane, block) >= cycle)
+
+
+# A LANE_CTRL write made once a lane reaches rx cycle c changes the lane's lock at about c + LANE_CTRL_CYCLES,
+# give or take the APB, core_clk and rx_clk phases.
+LANE_CTRL_CYCLES = 7
+LANE_CTRL_SLACK = 6
+PAIR_SKEW_PS = 3500.0
+
+
+def run_deskew_disable():
+    """Four aligned Gen3 pairs: LANE_CTRL disables each lane in turn and enables it again 100 to 600 ns later,
+    and each lane locks again at a block of its own. The first lane of each pair to be disabled trails its
+    partner and loses lock a few words after a marker, while the marker is still on its way to the top. No
+    capture record may pair words of two blocks."""
+    run = Run("deskew_disable", 3, 20, 200, seed=26, ppm=[120, -260, -140, 330, 210, -380, 40, 290])
+    blocks = 340
+    order = list(run.active)
+    run.rng.shuffle(order)
+    first_of_pair = {}
+    for lane in order:
+        first_of_pair.setdefault(lane // 2, lane)
+    skews = [PAIR_SKEW_PS if first_of_pair[pair] % 2 else -PAIR_SKEW_PS for pair in range(4)]
+    skew_starts(run, skews)
+    enabled = lane_config(run, {0: eighth_filter()}, strip_skp=False)
+    disabled = lane_config(run, {0: eighth_filter()}, strip_skp=False, enable=False)
+    for lane in run.active:
+        run.configs[lane] = {0: enabled, 1: enabled, 2: disabled, 3: enabled}
+    run.record_enables = {1: EN_CAPTURE | EN_OS, 2: EN_CAPTURE | EN_OS, 3: EN_CAPTURE | EN_OS}
+    run.deskew = {pair: True for pair in range(4)}
+    run.finisher = finish_indexed
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    indexed_blocks(run, run.active, 1, blocks)
+    finish_indexed(run)
+    settle_skews(run, skews)
+    finish_indexed(run)
+
+    def plan():
+        """Write times for every lane, and the model's segments and open words that follow from them."""
+        for lane in run.active:
+            for block in run.lanes[lane].stream.blocks():
+                block.segment = min(block.segment, 1)
+        run.zones = {}
+        # disables in order, the first of each pair a few words after one of its markers
+        spacing_ns = 45.0
+        writes = []
+        ends = {}
+        last_ns = word_time_ns(run, 0, header_cycle(run, 0, 60))
+        for lane in order:
+            partner = lane ^ 1
+            earliest = last_ns + spacing_ns
+            if partner in ends:
+                earliest = max(earliest, word_time_ns(run, partner, ends[partner]) + 80.0)
+            if first_of_pair[lane // 2] == lane:
+                marker = MARKER_EVERY * math.ceil(block_after(run, lane, cycle_at(run, lane, earliest)) / MARKER_EVERY)
+                while True:
+                    end = header_cycle(run, lane, marker) + 4
+                    if word_time_ns(run, lane, end - LANE_CTRL_CYCLES) >= earliest:
+                        break
+                    marker += MARKER_EVERY
+            else:
+                end = cycle_at(run, lane, earliest) + LANE_CTRL_CYCLES
+            ends[lane] = end
+            wait = end - LANE_CTRL_CYCLES
+            last_ns = word_time_ns(run, lane, wait)
+            writes.append((last_ns, lane, wait, enabled.ctrl_word() & ~1))
+
+        # enables, each so that the lane locks again midway between two markers
+        relocks = {}
+        for lane in order:
+            end = ends[lane]
+            low = word_time_ns(run, lane, end) + 100.0
+            for _ in range(200):
+                target = low + run.rng.uniform(0.0, 430.0)
+                hunt = block_after(run, lane, cycle_at(run, lane, target))
+                while hunt % MARKER_EVERY not in (2, 3, 4):
+                    hunt += 1
+                start = header_cycle(run, lane, hunt - 1) + 2
+                moment = word_time_ns(run, lane, start - LANE_CTRL_CYCLES)
+                if moment - word_time_ns(run, lane, end - LANE_CTRL_CYCLES) > 600.0:
+                    continue
+                if all(abs(moment - other[0]) >= spacing_ns for other in writes):
+                    break
+            else:
+                raise ValueError("deskew_disable: no free time for the enable of lane %d" % lane)
+            writes.append((moment, lane, start - LANE_CTRL_CYCLES, enabled.ctrl_word()))
+            relocks[lane] = hunt
+
+        # the model's segments and the words that the slack leaves open
+        for lane in run.active:
+            stream_blocks = run.lanes[lane].stream.blocks()
+            first_off = block_after(run, lane, ends[lane] + LANE_CTRL_SLACK)
+            for block in range(first_off, blocks + 1):
+                stream_blocks[run.block_at[(lane, block)]].segment = 2 if block < relocks[lane] else 3
+            run.zones[lane] = [(ends[lane] - LANE_CTRL_SLACK, ends[lane] + LANE_CTRL_SLACK + 8)]
+        finish_indexed(run)
+        for pair in range(4):
+            pair_deskew(run, pair)
+        return writes, ends, relocks
+
+    # Enable times that leave a marker racing a break on the other lane are drawn again.
+    for attempt in range(20):
+        try:
+            writes, ends, relocks = plan()
+            break
+        except ValueError as error:
+            print("  drawn again: %s" % error)
+    else:
+        raise ValueError("deskew_disable: no write times found")
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        print("  pair %d skew %.2f ns, lane %d disabled first" % (
+            pair, pair_skew_ns(run, pair, run.results[a][1].words[0].rx_cycle), first_of_pair[pair]))
+    for lane in order:
+        print("  lane %d off at block %d, locks again at block %d" % (
+            lane, block_after(run, lane, ends[lane]), relocks[lane] + 31))
+
+    quiet_config(run, run.active, lambda lane: enabled, EN_CAPTURE | EN_OS, 0xF)
+    start_clocks_and_go(run)
+    check_cycle = header_cycle(run, 0, 50)
+    run.act("wait_cycle 0 %d" % check_cycle)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4), word_time_ns(run, 0, check_cycle)))
+    for _, lane, wait, value in sorted(writes):
+        run.act("wait_cycle %d %d" % (lane, wait))
+        run.write(lane_addr(lane, LANE_CTRL), value)
+    check_cycle = header_cycle(run, 0, blocks - 15)
+    run.act("wait_cycle 0 %d" % check_cycle)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4), word_time_ns(run, 0, check_cycle)))
+    run.act("wait_streams")
+    run.act("drain 300")
+    stop_clocks(run)
+    run.act("check_records")
+    run.act("check_capture_blocks 40")
+    run.act("check_drops 0")
+    return run
+
+
+def run_deskew_headers():
+    """Four aligned Gen3 pairs, lane 2k+1 leading by 4 ns. Lane 2k sends blocks W to W+14 and W+16 with
+    invalid headers in one loss window, with a marker on both lanes at W+15, so that it loses lock at W+16's
+    header while W+15 is on its way to the top. It locks again and does the same once more. No capture record
+    may pair lane 2k's W+15 with another block of lane 2k+1."""
+    run = Run("deskew_headers", 3, 12, 150, seed=27, ppm=[120, -260, -140, 330, 210, -380, 40, 290])
+    blocks = 230
+    skews = [-4000.0] * 4
+    skew_starts(run, skews)
+    config = lane_config(run, {0: eighth_filter()})
+    run.set_config(run.active, [0, 1], lambda lane: config)
+    run.record_enables = {1: EN_CAPTURE | EN_OS}
+    run.deskew = {pair: True for pair in range(4)}
+    run.finisher = finish_indexed
+    bad = {}
+    markers = {}
+    for pair in range(4):
+        first = 30 + 10 * pair
+        # lock comes back on the 32 headers after W+16, and the next window starts with the block after them
+        second = first + 60
+        markers[pair] = (first, second)
+        bad[2 * pair] = set(range(first - 15, first)) | {first + 1} | set(range(second - 15, second)) | {second + 1}
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    indexed_blocks(run, run.active, 1, blocks, bad=bad)
+    finish_indexed(run)
+    settle_skews(run, skews)
+    finish_indexed(run)
+    for pair in range(4):
+        print("  pair %d skew %.2f ns, markers before the losses at blocks %d and %d" % (
+            pair, pair_skew_ns(run, pair, run.results[2 * pair][1].words[0].rx_cycle), *markers[pair]))
+
+    quiet_config(run, run.active, lambda lane: config, EN_CAPTURE | EN_OS, 0xF)
+    start_clocks_and_go(run)
+    check_cycle = header_cycle(run, 0, 25)
+    run.act("wait_cycle 0 %d" % check_cycle)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4), word_time_ns(run, 0, check_cycle)))
+    check_cycle = header_cycle(run, 0, blocks - 15)
+    run.act("wait_cycle 0 %d" % check_cycle)
+    run.read(DESKEW_STATUS, deskew_status(run, range(4), word_time_ns(run, 0, check_cycle)))
+    run.act("wait_streams")
+    run.act("drain 300")
+    stop_clocks(run)
+    run.act("check_records")
+    run.act("check_capture_blocks 40")
+    run.act("check_drops 0")
+    return run
+
+
 def sequencer_ring(states, filters, lanes):
     table = []
     for state in range(states):
@@ -2064,6 +2325,127 @@ def run_lane_encoding_stopped():
     return run
 
 
+# Five lane register writes back to back, as the bench's APB master makes them.
+FIVE_WRITES_NS = 152.5
+
+
+def run_filter_stopped_idle():
+    """Every lane is locked with filter 0 enabled, capturing and never matching. The lane goes to electrical
+    idle and its rx_clk stops; filter 0 is disabled and its value and mask written 0, so that it would match
+    every word, and rx_clk runs again 1 to 30 ns after the last write. Filter 0 must count no hit and capture
+    nothing, while filter 1 goes on capturing. Pairs 0 and 1 run at Gen3, pairs 2 and 3 at Gen2. While one
+    lane of a pair is stopped its partner idles for as long with rx_clk running, so that the pair aligns
+    again."""
+    run = Run("filter_stopped_idle", 3, 20, 120, seed=28)
+    encodings = {lane: 3 if lane < 4 else 2 for lane in run.active}
+    for lane in run.active:
+        base = GEN3_PS if encodings[lane] == 3 else GEN2_PS
+        run.period[lane] = base * (1 + PPM[lane] * 1e-6)
+        run.phase[lane] = round(run.rng.uniform(0, base), 1)
+        run.lanes[lane] = LaneBuilder(lane, encodings[lane], 28 * 16 + lane + 1)
+    for pair in range(4):
+        run.start[2 * pair] = 4000.0
+        run.start[2 * pair + 1] = round(4000.0 + run.phase[2 * pair] - run.phase[2 * pair + 1] + 1000.0, 1)
+
+    def configs(lane):
+        never = m.Filter(True, 0b1111, True, False, run.rng.getrandbits(64), m.MASK64)
+        captures = m.Filter(True, 0b1000, True, False, INDEX_CLASS << 40, (0xFF << 40) | (0x7 << 48))
+        before = m.LaneConfig(enable=True, encoding=encodings[lane], strip_skp=True)
+        before.filters[0] = never
+        before.filters[1] = captures
+        after = m.LaneConfig(enable=True, encoding=encodings[lane], strip_skp=True)
+        after.filters[0] = m.Filter()
+        after.filters[1] = captures
+        return {0: before, 1: before, 2: after}
+
+    for lane in run.active:
+        run.configs[lane] = configs(lane)
+    run.record_enables = {1: EN_CAPTURE, 2: EN_CAPTURE}
+    run.deskew = {pair: True for pair in range(4)}
+    run.finisher = finish_indexed
+
+    # Window w stops lane 2k (w = k) or lane 2k+1 (w = k + 4), about 400 ns after the window before it.
+    spacing_ns = 400.0
+    block_ns = 6.4
+    stops = {lane: run.rng.randint(18, 30) for lane in run.active}
+    delays = {lane: round(run.rng.uniform(1.0, 30.0), 1) for lane in run.active}
+    for lane in run.active:
+        builder = run.lanes[lane]
+        builder.stream.offset_bits = 0
+        builder.zeros(0, preamble_blocks(encodings[lane], 0))
+        builder.stream.gap(40)
+        begin_body(run, 1, lanes=[lane])
+    unit = 16
+    for pair in range(4):
+        lanes = (2 * pair, 2 * pair + 1)
+        first = math.ceil((100 + pair * spacing_ns / block_ns) / unit) * unit
+        second = math.ceil((first + 4 * spacing_ns / block_ns) / unit) * unit
+        last = second + 160
+        for lane in lanes:
+            builder = run.lanes[lane]
+            indexed_blocks(run, [lane], 1, first, segment=1)
+            pause = FIVE_WRITES_NS + delays[lanes[0]]
+            gap = stops[lanes[0]] + 2
+            if lane == lanes[1]:
+                gap += round(pause * 1000.0 / run.period[lane])
+            builder.stream.gap(gap)
+            indexed_blocks(run, [lane], first + 1, second, segment=2 if lane == lanes[0] else 1)
+            pause = FIVE_WRITES_NS + delays[lanes[1]]
+            gap = stops[lanes[1]] + 2
+            if lane == lanes[0]:
+                gap += round(pause * 1000.0 / run.period[lane])
+            builder.stream.gap(gap)
+            indexed_blocks(run, [lane], second + 1, last, segment=2)
+    finish_indexed(run)
+
+    # the stopped lane's words after its window reach the pins later by the stop
+    stop_cycles = {}
+    for lane in run.active:
+        encoded = run.results[lane][0]
+        number = 1 if lane % 2 == 0 else 2
+        stop_cycles[lane] = gap_cycle(encoded, number) + stops[lane]
+        run.pauses[lane] = [(stop_cycles[lane], (FIVE_WRITES_NS + delays[lane]) * 1000.0)]
+    finish_indexed(run)
+    order = sorted((word_time_ns(run, lane, stop_cycles[lane]), lane) for lane in run.active)
+    for (earlier, _), (later, lane) in zip(order, order[1:]):
+        if later - earlier < FIVE_WRITES_NS + 100.0:
+            raise ValueError("filter_stopped_idle: the window of lane %d comes too soon" % lane)
+    for lane in run.active:
+        if any(w.flags & 1 for w in run.results[lane][1].words):
+            raise ValueError("filter_stopped_idle: filter 0 of lane %d matches a word" % lane)
+    for pair in range(4):
+        a, b = 2 * pair, 2 * pair + 1
+        print("  pair %d skew %.2f ns, %d capture records" % (
+            pair, pair_skew_ns(run, pair, run.results[a][1].words[0].rx_cycle),
+            sum(1 for wa, wb, _ in pair_deskew(run, pair).pairs if wa.capture or wb.capture)))
+
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], EN_CAPTURE, 0xF)
+    start_clocks_and_go(run)
+    for _, lane in order:
+        encoded = run.results[lane][0]
+        gap_end = gap_cycle(encoded, 1 if lane % 2 == 0 else 2) + stops[lane] + 2
+        run.act("wait_cycle %d %d" % (lane, stop_cycles[lane]))
+        run.act("guard_cycle %d %d" % (lane, gap_end))
+        run.act("rx_clk %d 0" % lane)
+        run.read(lane_addr(lane, LANE_STATUS), 0x4, 0x6)
+        for offset in (FILTER_CTRL, VALUE_LO, VALUE_HI, MASK_LO, MASK_HI):
+            run.write(filter_addr(lane, 0, offset), 0)
+        run.act("wait_ns %.1f" % delays[lane])
+        run.act("rx_clk %d 1" % lane)
+    run.act("wait_streams")
+    run.act("drain 300")
+    stop_clocks(run)
+    for lane in run.active:
+        words = run.results[lane][1].words
+        run.read(filter_addr(lane, 0, HITS), 0)
+        run.read(filter_addr(lane, 1, HITS), sum(1 for w in words if w.flags & 2))
+        run.read(filter_addr(lane, 0, FILTER_CTRL), 0)
+    run.act("check_records")
+    run.act("check_capture_blocks 40")
+    run.act("check_drops 0")
+    return run
+
+
 def spread(rng, count, low, high):
     """count values from low to high, one in each of count equal bins, in random order."""
     values = [round(low + (high - low) * (k + rng.random()) / count, 1) for k in range(count)]
@@ -2444,7 +2826,8 @@ def run_trigger_width():
 
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
         run_deskew_idle, run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width,
-        run_lane_encoding_stopped, run_apb_core_reset]
+        run_lane_encoding_stopped, run_apb_core_reset, run_deskew_disable, run_deskew_headers,
+        run_filter_stopped_idle]
 
 
 def main():

@@ -397,6 +397,17 @@ def decode(stream, encoded, configs):
         header = tuple(bits[start:start + hbits])
         valid = header in valid_headers
         header_cycle = cycle_of_bit(start + hbits - 1)
+        config = configs[blk.segment]
+        if not config.enable:
+            # a disable ends the lock before this block, and the lane hunts without locking
+            if locked:
+                lock_events.append((header_cycle, False))
+                partial_codewords += 1 if codeword else 0
+            locked = False
+            count = 0
+            codeword = []
+            hunting_words += pwords
+            continue
         if not locked:
             hunting_words += pwords
             if not valid:
@@ -425,10 +436,6 @@ def decode(stream, encoded, configs):
             window_blocks = 0
             window_bad = 0
 
-        config = configs[blk.segment]
-        if not config.enable:
-            hunting_words += pwords
-            continue
         if header == HEADERS[encoding]["os"]:
             kind = "os"
         elif header == HEADERS[encoding]["data"]:
@@ -525,98 +532,158 @@ def evaluate_filters(lane_word, history, config):
 
 
 # TOP LEVEL
-# A break reaches the deskew through a synchronizer while its words take the lane pipeline, so pairs whose
-# later word reaches the pins from BREAK_BEFORE_NS before a break to BREAK_AFTER_NS after it may or may not
-# come out before the flush.
+# A lane writes the end of a lock into its elastic buffer among its words, so a break reaches the deskew after
+# every word of its lane written before it and ahead of every word written after it. Only the other lane's
+# words race it: pairs whose later word reaches the pins from BREAK_BEFORE_NS before a break to BREAK_AFTER_NS
+# after it may or may not come out before the flush.
 BREAK_BEFORE_NS = 40.0
 BREAK_AFTER_NS = 20.0
+MARKER_WAIT_WORDS = 32
 
 
 @dataclass
 class Deskew:
     pairs: list               # (word of lane 2k, word of lane 2k+1, certain)
-    errors: list              # pin time of each break that flags a pairing error
+    errors: list              # pin time of each break or marker time-out that flags a pairing error
     aligned: bool             # aligned after the last word
     spans: list               # (later marker, end) pin times of each alignment, end None if it lasts
 
 
 def deskew_pairs(words_a, words_b, restart_segments=(), breaks=((), ()), times=None):
-    """Pairs word k of both lanes from their markers. Pairing restarts at the listed segments, and a break on
-    either lane (its pin time in breaks) while a marker has been seen ends it with a pairing error."""
+    """Pairs word k of both lanes from their markers. Pairing restarts at the listed segments. A break on a lane
+    is (pin time, index of the lane's first word after it), or a bare pin time; while a marker has been seen it
+    ends the pairing with a pairing error, and so does a leading marker that waits too long for its partner."""
     times = times or (lambda w: 0.0, lambda w: 0.0)
-    time_a, time_b = times
-    all_breaks = sorted(set(breaks[0]) | set(breaks[1]))
+    lanes = (words_a, words_b)
+    cuts = []
+    for lane in (0, 1):
+        for entry in breaks[lane]:
+            if isinstance(entry, tuple):
+                moment, position = entry
+            else:
+                moment = entry
+                position = next((i for i, w in enumerate(lanes[lane]) if times[lane](w) >= moment), len(lanes[lane]))
+            cuts.append((moment, lane, position))
+    cuts.sort()
     segments = sorted(set([None] + list(restart_segments)), key=lambda s: -1 if s is None else s)
     pairs = []
     errors = []
     spans = []
     aligned = False
+    start = [0, 0]
+    after = [-1.0e30, -1.0e30]
 
-    def marker(words, time_of, segment, after):
-        for position, w in enumerate(words):
+    def marker(lane, segment):
+        for position in range(start[lane], len(lanes[lane])):
+            w = lanes[lane][position]
             if segment is not None and w.segment < segment:
                 continue
-            if time_of(w) < after:
+            if times[lane](w) < after[lane]:
                 continue
             if w.block_start and w.os_word:
                 return position
         return None
 
-    def next_break(after):
-        for moment in all_breaks:
-            if moment >= after:
-                return moment
-        return None
+    def take_break(cut, low):
+        """Its own lane looks for markers from its place on, the other lane from when it is surely at the top."""
+        moment, lane, position = cut
+        other = 1 - lane
+        errors.append(moment)
+        start[lane] = max(start[lane], position)
+        after[other] = max(after[other], moment + BREAK_AFTER_NS)
+        # A marker of the other lane that races the break matters only if this lane's next marker comes
+        # before that one would have timed out.
+        own = next((w for w in lanes[lane][position:] if w.block_start and w.os_word), None)
+        for index in range(start[other], len(lanes[other])):
+            w = lanes[other][index]
+            if not (low <= times[other](w) < moment + BREAK_AFTER_NS and w.block_start and w.os_word):
+                continue
+            limit = index + MARKER_WAIT_WORDS
+            if own is not None and (limit >= len(lanes[other]) or times[lane](own) < times[other](lanes[other][limit])):
+                raise ValueError("lane %d: a marker at %.1f ns races a break at %.1f ns on the other lane"
+                                 % (other, times[other](w), moment))
+
+    def restart():
+        start[0] = start[1] = 0
+        after[0] = after[1] = -1.0e30
 
     number = 0
-    after = -1.0e30
     while number < len(segments):
         segment = segments[number]
         next_segment = segments[number + 1] if number + 1 < len(segments) else None
-        start_a = marker(words_a, time_a, segment, after)
-        start_b = marker(words_b, time_b, segment, after)
-        if start_a is None or start_b is None or (next_segment is not None and (
-                words_a[start_a].segment >= next_segment or words_b[start_b].segment >= next_segment)):
+        found = (marker(0, segment), marker(1, segment))
+        if None in found or (next_segment is not None and any(
+                lanes[lane][found[lane]].segment >= next_segment for lane in (0, 1))):
             aligned = False
             number += 1
-            after = -1.0e30
+            restart()
             continue
-        first = min(time_a(words_a[start_a]), time_b(words_b[start_b]))
-        last = max(time_a(words_a[start_a]), time_b(words_b[start_b]))
-        cut = next_break(first - BREAK_AFTER_NS)
-        if cut is not None and cut < last + BREAK_BEFORE_NS:
-            if cut < first + BREAK_AFTER_NS:
-                raise ValueError("a marker at %.1f ns is too close to a break at %.1f ns" % (first, cut))
-            # a break between the two markers
-            errors.append(cut)
-            after = cut + BREAK_AFTER_NS
+        stamp = [times[lane](lanes[lane][found[lane]]) for lane in (0, 1)]
+        lead = 0 if stamp[0] <= stamp[1] else 1
+        trail = 1 - lead
+        first, last = stamp[lead], stamp[trail]
+
+        # WAITING FOR THE TRAILING MARKER
+        events = []
+        timeout = found[lead] + MARKER_WAIT_WORDS
+        if timeout < len(lanes[lead]):
+            moment = times[lead](lanes[lead][timeout])
+            if abs(moment - last) < BREAK_AFTER_NS / 4:
+                raise ValueError("a marker at %.1f ns comes as its partner times out" % last)
+            if moment < last:
+                events.append((moment, "timeout", None))
+        for cut in cuts:
+            moment, lane, position = cut
+            if lane == lead and position > found[lead] and moment < last + BREAK_AFTER_NS:
+                if moment > last - BREAK_AFTER_NS and not events:
+                    raise ValueError("a marker at %.1f ns is too close to a break at %.1f ns" % (last, moment))
+                events.append((moment, "break", cut))
+            elif lane == trail and position <= found[trail] and first - BREAK_AFTER_NS < moment < last:
+                if moment < first + BREAK_AFTER_NS:
+                    # either way the leading marker is lost if it times out first
+                    if any(kind == "timeout" for _, kind, _ in events):
+                        continue
+                    raise ValueError("a marker at %.1f ns is too close to a break at %.1f ns" % (first, moment))
+                events.append((moment, "break", cut))
+        if events:
+            moment, kind, cut = min(events, key=lambda e: e[0])
+            start[lead] = found[lead] + 1
+            if kind == "timeout":
+                errors.append(moment)
+            else:
+                take_break(cut, moment - BREAK_AFTER_NS)
             continue
+
+        # ALIGNED
         aligned = True
         spans.append([last, None])
+        ahead = [c for c in cuts if c[2] > found[c[1]] and c[0] >= last]
+        cut = ahead[0] if ahead else None
         k = 0
         reached = None
-        while start_a + k < len(words_a) and start_b + k < len(words_b):
-            wa = words_a[start_a + k]
-            wb = words_b[start_b + k]
+        while found[0] + k < len(words_a) and found[1] + k < len(words_b):
+            wa = words_a[found[0] + k]
+            wb = words_b[found[1] + k]
             if next_segment is not None and (wa.segment >= next_segment or wb.segment >= next_segment):
-                reached = min(time_a(wa), time_b(wb))
+                reached = min(times[0](wa), times[1](wb))
                 break
-            late = max(time_a(wa), time_b(wb))
-            if cut is not None and late >= cut + BREAK_AFTER_NS:
+            late = max(times[0](wa), times[1](wb))
+            if cut is not None and (late >= cut[0] + BREAK_AFTER_NS or found[cut[1]] + k >= cut[2]):
                 break
-            pairs.append((wa, wb, cut is None or late < cut - BREAK_BEFORE_NS))
+            pairs.append((wa, wb, cut is None or late < cut[0] - BREAK_BEFORE_NS))
             k += 1
+        start[0] = found[0] + k
+        start[1] = found[1] + k
 
         # the next segment's restart counts only if no break came first
-        if cut is not None and (reached is None or cut < reached):
-            errors.append(cut)
-            spans[-1][1] = cut
+        if cut is not None and (reached is None or cut[0] < reached):
+            spans[-1][1] = cut[0]
             aligned = False
-            after = cut + BREAK_AFTER_NS
+            take_break(cut, cut[0])
             continue
         spans[-1][1] = reached
         number += 1
-        after = -1.0e30
+        restart()
     return Deskew(pairs, errors, aligned, spans)
 
 

@@ -681,6 +681,34 @@ module lta_tb;
              received.size(), expected.size(), missing_droppable, missing_optional);
   endtask
 
+  // CAPTURE RECORDS OF ONE BLOCK
+  // In block-indexed streams each word carries its block's index in bits 31:16 and its place in the block in
+  // bits 9:8, so the two words of every capture record must agree on both.
+  task automatic check_capture_blocks(input int least);
+    int compared;
+    int mixed;
+    compared = 0;
+    mixed = 0;
+    foreach (received[r]) begin
+      logic [31:0] word_a;
+      logic [31:0] word_b;
+      if (record_kind(received[r].data) != 1) continue;
+      word_a = received[r].data[87:56];
+      word_b = received[r].data[119:88];
+      compared++;
+      if (word_a[31:16] == word_b[31:16] && word_a[10:8] == word_b[10:8]) begin
+        pass_check();
+      end else begin
+        mixed++;
+        fail($sformatf("pair %0d: capture record %032h pairs block %0d word %0d of lane %0d with block %0d word %0d of lane %0d",
+                       record_source(received[r].data), received[r].data, word_a[31:16], word_a[9:8], word_a[15:12],
+                       word_b[31:16], word_b[9:8], word_b[15:12]));
+      end
+    end
+    check(compared >= least, $sformatf("only %0d capture records, at least %0d expected", compared, least));
+    $display("capture blocks: %0d records compared, %0d pair words of two blocks", compared, mixed);
+  endtask
+
   // SEQUENCER CHECK
   // The sequencer is replayed from the flag arrivals that the records show, or from the model's event list.
   task automatic check_sequencer(input int mode, input int allowed_lost);
@@ -1904,6 +1932,7 @@ module lta_tb;
     endcase
   endtask
 
+
   // COMMAND INTERPRETER
   int command_file = 0;
   bit verbose = 1'b0;
@@ -2243,6 +2272,11 @@ module lta_tb;
         stamp_step(a, b, payload, c, d, other, low, high);
       end
       "check_ties": check_ties();
+      "check_capture_blocks": begin
+        a = 1;
+        void'($sscanf(line, "check_capture_blocks %d", a));
+        check_capture_blocks(a);
+      end
       "check_spread": check_spread();
       "spread": spreads.push_back(line);
       "check_quiet": begin

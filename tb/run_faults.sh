@@ -20,7 +20,7 @@ shift $((OPTIND - 1))
 # A '|' in the text or its replacement is written as \x7c.
 faults=(
   "hold_short|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd4;|idle|MISMATCH 8 records received by"
-  "drop_untagged|lane_eb.sv|{8'd0, drop_pending, errored_pending|{8'd0, 1'b0, errored_pending|idle|MISMATCH read 400c = 00000000, expected 00000001"
+  "drop_untagged|lane_eb.sv|in_lock_end, drop_pending, errored_pending|in_lock_end, 1'b0, errored_pending|idle|MISMATCH read 400c = 00000000, expected 00000001"
   "cancel_early|top_apb.sv|APB_WAIT && wait_count == APB_TIMEOUT|APB_WAIT && wait_count != APB_TIMEOUT|apb_stop|MISMATCH read 000c = 00000000, expected 00000005"
   "hold_five|lta_top.sv|HOLD_CYCLES = 5'd31;|HOLD_CYCLES = 5'd5;|idle|is stamped 2033 cycles after 0000000000013882ab02"
   "drops_uncounted|top_formatter.sv|assign drop_vector = {trigger_lost, ordinary_drop};|assign drop_vector = {trigger_lost, {SOURCES{1'b0}}};|resets|not an overflow record"
@@ -37,7 +37,8 @@ faults=(
   "stretch_rearmed|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (arm) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|without a trigger"
   "width_clamped|top_sequencer.sv|end else if (stretch_count != 4'd0) begin|end else if (stretch_count > trig_width) begin stretch_count <= trig_width; end else if (stretch_count != 4'd0) begin|trigger_width|neither 15 nor 2"
   "count_kept_in_reset|top_sequencer.sv|stretch_count <= '0;||trigger_width|before its first trigger"
-  "break_ignored|top_deskew.sv|assign stream_break = !hunting & (lock_lost \\x7c word_dropped);|assign stream_break = 1'b0;|deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
+  "break_ignored|top_deskew.sv|assign word_break = tag_a[TAG_BREAK] \\x7c tag_b[TAG_BREAK] \\x7c |assign word_break = |deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
+  "lock_end_unwritten|lta_lane.sv|.in_lock_end    (tagged_lock_end),|.in_lock_end    (1'b0),|deskew_idle|MISMATCH read 0018 = 0000000f, expected 000000ff"
   "core_half_unheld|top_apb.sv|assign core_hold = ~bridge_core_rst_n \\x7c ~pclk_half_seen;|assign core_hold = ~bridge_core_rst_n;|apb_core_reset|MISMATCH read 0004 = 00000500, expected 00000501"
   "request_sync_cleared|top_apb.sv|.rst_n (1'b1),|.rst_n (bridge_core_rst_n),|apb_core_reset|pslverr, data 00000000, expected 4c544131"
   "encoding_at_disable|lane_block_sync.sv|      encoding <= encoding_synced;|      encoding <= enable ? encoding : encoding_synced;|lane_encoding_stopped|MISMATCH read 5404 = 00000008, expected 00000002"

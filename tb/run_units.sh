@@ -2,9 +2,10 @@
 # Usage: tb/run_units.sh [-m MUTANT] [-o BUILD_DIR] [BENCH ...]
 #
 # Module benches of single RTL modules in Verilator (make bench-units): round_robin (top_fmt_round_robin),
-# timestamp (top_timestamp), filter (lane_filter), counter (lane_counter) and eb (lane_eb, with its
-# macro model and the link reset synchronizers), from tb/units/. Each checks its module's own
-# contract, stated at the top of its file, and prints UNIT PASS or UNIT FAIL; this script ends with UNITS PASS or UNITS FAIL.
+# timestamp (top_timestamp), filter (lane_filter), counter (lane_counter), eb (lane_eb, with its
+# macro model and the link reset synchronizers) and out (lane_out), from tb/units/. Each checks its
+# module's own contract, stated at the top of its file, and prints UNIT PASS or UNIT FAIL; this script
+# ends with UNITS PASS or UNITS FAIL.
 # -m MUTANT runs them on a copy of the RTL with that mutant of tb/mutants.py, in BUILD_DIR (default
 # build/bench-units/MUTANT); the bench of the mutated module must then fail.
 set -euo pipefail
@@ -21,7 +22,7 @@ while getopts "m:o:" option; do
 done
 shift $((OPTIND - 1))
 benches=("$@")
-[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp filter counter eb)
+[ ${#benches[@]} -gt 0 ] || benches=(round_robin timestamp filter counter eb out)
 
 rtl_dir=rtl
 if [ -n "$mutant" ]; then
@@ -51,6 +52,10 @@ for bench in "${benches[@]}"; do
       module=lane_eb
       extra=("$rtl_dir/lta_sync.sv" "$rtl_dir/lta_reset_sync.sv" "$rtl_dir/lta_ram_eb.sv" tb/models/fakeregfile_64x64.v
              "$rtl_dir/lta_clock_gate.sv" tb/models/ICGx2_ASAP7_75t_R.v)
+      ;;
+    out)
+      module=lane_out
+      extra=("$rtl_dir/lta_pkg.sv")
       ;;
     *) echo "unknown bench $bench"; exit 2 ;;
   esac

@@ -6,6 +6,11 @@
 // meet an older setting than earlier ones, and from SETTLE rx_clk cycles after a write every word meets it.
 // The output latency is taken from a first stretch with one setting, so that a pipeline stage more or
 // less needs no change here.
+//
+// core_busy is high while the core side of the handshake is in reset, and from a FILTER_CTRL write until
+// the rx side's acknowledge can have returned. In the first half of the rounds core_clk reaches the filter
+// through a model of the bank root gate, open only in access cycles, while core_busy is high or in reset,
+// and the same word checks hold.
 module lane_filter_tb;
 
   timeunit 1ns;
@@ -35,12 +40,26 @@ module lane_filter_tb;
   logic        compare_data_block = 1'b0;
   logic        hit;
   logic        capture_hit;
+  logic        core_busy;
+  logic        handshake_clk;
+  logic        access = 1'b0;
+  logic        gating = 1'b1;
+
+  // BANK ROOT GATE
+  // Open for every edge while gating is low.
+  lta_clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (access | core_busy | ~rx_rst_n),
+    .test_enable (~gating),
+    .gated_clk   (handshake_clk)
+  );
 
   lane_filter dut (
     .clk                (rx_clk),
     .cfg_rst_n          (rx_rst_n),
-    .core_clk           (core_clk),
+    .core_clk           (handshake_clk),
     .core_rst_n         (rx_rst_n),
+    .core_busy          (core_busy),
     .test_mode          (1'b0),
     .cfg_enable         (cfg_enable),
     .cfg_align_mask     (cfg_align_mask),
@@ -85,15 +104,22 @@ module lane_filter_tb;
     return setting;
   endfunction
 
-  // The registers change at a core_clk edge, as the lane registers do.
+  // The registers change at the core_clk edge that ends the access cycle, as the lane registers do.
   task automatic write(setting_t setting);
+    bit isolated;
+    isolated = setting_time.size() < 2
+               || $realtime - setting_time[setting_time.size() - 1] > 2 * SETTLE * RX_HALF;
     @(posedge core_clk);
+    access <= 1'b1;
+    @(posedge core_clk);
+    access <= 1'b0;
     cfg_enable <= setting.enable;
     cfg_align_mask <= setting.align_mask;
     cfg_capture <= setting.capture;
     cfg_data_only <= setting.data_only;
     cfg_value <= setting.value;
     cfg_mask <= setting.mask;
+    if (isolated && control_word(setting) != control_word(settings[settings.size() - 1])) -> isolated_write;
     settings.push_back(setting);
     setting_time.push_back($realtime);
   endtask
@@ -109,6 +135,10 @@ module lane_filter_tb;
   task automatic settle();
     repeat (SETTLE + $urandom_range(2, 12)) @(posedge rx_clk);
     core_cycles($urandom_range(3));
+    @(negedge core_clk);
+    if (core_busy && rx_rst_n)
+      fail($sformatf("core_busy still high at %.3f ns, %.3f ns after the last FILTER_CTRL write",
+                     $realtime, ($realtime - setting_time[setting_time.size() - 1]) / 1ns));
   endtask
 
   // Value and mask compare one byte, and change only once a disable has settled.
@@ -131,7 +161,7 @@ module lane_filter_tb;
     setting_t setting;
     int position;
     write_control(1'b0, settings[settings.size() - 1].align_mask, 1'b0, 1'b0);
-    core_cycles(DISABLE_GAP - 1);
+    core_cycles(DISABLE_GAP - 2);
     position = $urandom_range(7);
     setting = settings[settings.size() - 1];
     setting.value = 64'(MARK) << (8 * position);
@@ -199,6 +229,42 @@ module lane_filter_tb;
     errors++;
     if (errors <= SHOWN_ERRORS) $display("MISMATCH %s", message);
   endfunction
+
+  // HANDSHAKE BUSY
+  // After a write that changes FILTER_CTRL with the handshake idle, the word is launched at the next
+  // core_clk edge, seen by the rx side at the third rx_clk edge after that at the earliest, and its
+  // acknowledge returns at the second core_clk edge after that. core_busy must be high at each core_clk
+  // edge up to and including that one.
+  event    isolated_write;
+  bit      busy_due = 1'b0;
+  realtime busy_write_time;
+  int      busy_windows = 0;
+  int      core_edges = 0;
+  int      passed_edges = 0;
+
+  always @(isolated_write) begin
+    busy_write_time = $realtime;
+    @(negedge core_clk);
+    busy_due = 1'b1;
+    @(posedge core_clk);
+    repeat (3) @(posedge rx_clk);
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    busy_due = 1'b0;
+    busy_windows++;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rx_rst_n && !core_busy) fail($sformatf("core_busy low at %.3f ns with core_rst_n low", $realtime));
+    if (busy_due && !core_busy)
+      fail($sformatf("core_busy low at %.3f ns, %.3f ns after the FILTER_CTRL write at %.3f ns, before the acknowledge can have returned",
+                     $realtime, ($realtime - busy_write_time) / 1ns, busy_write_time));
+    if (gating) core_edges++;
+  end
+
+  always @(posedge handshake_clk) begin
+    if (gating) passed_edges++;
+  end
 
   // Word n is compared at edge n with its flags at edge n + 1, and its result shows after edge n + latency.
   function automatic int find_latency(int first, int last, setting_t setting);
@@ -293,7 +359,14 @@ module lane_filter_tb;
     first = edge_time.size();
     repeat (CALIBRATION) @(posedge rx_clk);
 
-    repeat (ROUNDS) begin
+    for (int round = 0; round < ROUNDS; round++) begin
+      if (round == ROUNDS / 2) begin
+        @(negedge core_clk);
+        $display("%0d of %0d core_clk edges passed the root gate, %0d writes checked for core_busy",
+                 passed_edges, core_edges, busy_windows);
+        gating = 1'b0;
+      end
+
       // the change of the fault report, both ways
       write_control(1'b1, 4'b0001, 1'b0, 1'b1);
       settle();
@@ -335,9 +408,12 @@ module lane_filter_tb;
 
     latency = find_latency(first, first + CALIBRATION - 8, calibration);
     if (latency > 0) check_words(first + CALIBRATION, latency);
+    $display("%0d writes checked for core_busy in both halves", busy_windows);
     $display("%0d checks, %0d errors", checks, errors);
-    if (errors == 0 && checks > 10000) $display("UNIT PASS lane_filter");
-    else $display("UNIT FAIL lane_filter");
+    if (errors == 0 && checks > 10000 && busy_windows > 1000 && core_edges > 2 * passed_edges)
+      $display("UNIT PASS lane_filter");
+    else
+      $display("UNIT FAIL lane_filter");
     $finish;
   end
 
