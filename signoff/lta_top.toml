@@ -184,7 +184,7 @@ reason = "answer held in core_clk registers until the next request; pclk takes i
 # Package bumps in the checkerboard of flow/scripts/bump_map.tcl (one of
 # each rail per 2,469 um2), as points on the M7 straps of the bump's rail
 # under each 16 um opening. Written by scripts/bump_sources.tcl from the
-# final top's power grid (Release 1.2's, top-release-9).
+# top's power grid (Release 1.2's third layout, top-release-10).
 [power]
-sources.VDD = [["M7", 24.202, 12.338], ["M7", 24.202, 18.338], ["M7", 24.202, 24.338], ["M7", 18.444, 12.338], ["M7", 18.444, 18.338], ["M7", 18.444, 24.338], ["M7", 12.686, 12.338], ["M7", 12.686, 18.338], ["M7", 12.686, 24.338], ["M7", 93.298, 12.338], ["M7", 93.298, 18.338], ["M7", 93.298, 24.338], ["M7", 87.540, 12.338], ["M7", 87.540, 18.338], ["M7", 87.540, 24.338], ["M7", 81.782, 12.338], ["M7", 81.782, 18.338], ["M7", 81.782, 24.338], ["M7", 162.394, 12.338], ["M7", 162.394, 18.338], ["M7", 162.394, 24.338], ["M7", 156.636, 12.338], ["M7", 156.636, 18.338], ["M7", 156.636, 24.338], ["M7", 150.878, 12.338], ["M7", 150.878, 18.338], ["M7", 150.878, 24.338], ["M7", 231.490, 12.338], ["M7", 231.490, 18.338], ["M7", 231.490, 24.338], ["M7", 225.732, 12.338], ["M7", 225.732, 18.338], ["M7", 225.732, 24.338], ["M7", 219.974, 12.338], ["M7", 219.974, 18.338], ["M7", 219.974, 24.338], ["M7", 300.586, 12.338], ["M7", 300.586, 18.338], ["M7", 300.586, 24.338], ["M7", 294.828, 12.338], ["M7", 294.828, 18.338], ["M7", 294.828, 24.338], ["M7", 289.070, 12.338], ["M7", 289.070, 18.338], ["M7", 289.070, 24.338], ["M7", 369.682, 12.338], ["M7", 369.682, 18.338], ["M7", 369.682, 24.338], ["M7", 363.924, 12.338], ["M7", 363.924, 18.338], ["M7", 363.924, 24.338], ["M7", 358.166, 12.338], ["M7", 358.166, 18.338], ["M7", 358.166, 24.338], ["M7", 438.778, 12.338], ["M7", 438.778, 18.338], ["M7", 438.778, 24.338], ["M7", 433.020, 12.338], ["M7", 433.020, 18.338], ["M7", 433.020, 24.338], ["M7", 427.262, 12.338], ["M7", 427.262, 18.338], ["M7", 427.262, 24.338], ["M7", 507.874, 12.338], ["M7", 507.874, 18.338], ["M7", 507.874, 24.338], ["M7", 502.116, 12.338], ["M7", 502.116, 18.338], ["M7", 502.116, 24.338], ["M7", 496.358, 12.338], ["M7", 496.358, 18.338], ["M7", 496.358, 24.338], ["M7", 58.750, 49.013], ["M7", 58.750, 55.013], ["M7", 58.750, 61.013], ["M7", 52.992, 49.013], ["M7", 52.992, 55.013], ["M7", 52.992, 61.013], ["M7", 47.234, 49.013], ["M7", 47.234, 55.013], ["M7", 47.234, 61.013], ["M7", 127.846, 49.013], ["M7", 127.846, 55.013], ["M7", 127.846, 61.013], ["M7", 122.088, 49.013], ["M7", 122.088, 55.013], ["M7", 122.088, 61.013], ["M7", 116.330, 49.013], ["M7", 116.330, 55.013], ["M7", 116.330, 61.013], ["M7", 196.942, 49.013], ["M7", 196.942, 55.013], ["M7", 196.942, 61.013], ["M7", 191.184, 49.013], ["M7", 191.184, 55.013], ["M7", 191.184, 61.013], ["M7", 185.426, 49.013], ["M7", 185.426, 55.013], ["M7", 185.426, 61.013], ["M7", 266.038, 49.013], ["M7", 266.038, 55.013], ["M7", 266.038, 61.013], ["M7", 260.280, 49.013], ["M7", 260.280, 55.013], ["M7", 260.280, 61.013], ["M7", 254.522, 49.013], ["M7", 254.522, 55.013], ["M7", 254.522, 61.013], ["M7", 335.134, 49.013], ["M7", 335.134, 55.013], ["M7", 335.134, 61.013], ["M7", 329.376, 49.013], ["M7", 329.376, 55.013], ["M7", 329.376, 61.013], ["M7", 323.618, 49.013], ["M7", 323.618, 55.013], ["M7", 323.618, 61.013], ["M7", 404.230, 49.013], ["M7", 404.230, 55.013], ["M7", 404.230, 61.013], ["M7", 398.472, 49.013], ["M7", 398.472, 55.013], ["M7", 398.472, 61.013], ["M7", 392.714, 49.013], ["M7", 392.714, 55.013], ["M7", 392.714, 61.013], ["M7", 473.326, 49.013], ["M7", 473.326, 55.013], ["M7", 473.326, 61.013], ["M7", 467.568, 49.013], ["M7", 467.568, 55.013], ["M7", 467.568, 61.013], ["M7", 461.810, 49.013], ["M7", 461.810, 55.013], ["M7", 461.810, 61.013], ["M7", 24.202, 85.688], ["M7", 24.202, 91.688], ["M7", 24.202, 97.688], ["M7", 18.444, 85.688], ["M7", 18.444, 91.688], ["M7", 18.444, 97.688], ["M7", 12.686, 85.688], ["M7", 12.686, 91.688], ["M7", 12.686, 97.688], ["M7", 93.298, 85.688], ["M7", 93.298, 91.688], ["M7", 93.298, 97.688], ["M7", 87.540, 85.688], ["M7", 87.540, 91.688], ["M7", 87.540, 97.688], ["M7", 81.782, 85.688], ["M7", 81.782, 91.688], ["M7", 81.782, 97.688], ["M7", 162.394, 85.688], ["M7", 162.394, 91.688], ["M7", 162.394, 97.688], ["M7", 156.636, 85.688], ["M7", 156.636, 91.688], ["M7", 156.636, 97.688], ["M7", 150.878, 85.688], ["M7", 150.878, 91.688], ["M7", 150.878, 97.688], ["M7", 231.490, 85.688], ["M7", 231.490, 91.688], ["M7", 231.490, 97.688], ["M7", 225.732, 85.688], ["M7", 225.732, 91.688], ["M7", 225.732, 97.688], ["M7", 219.974, 85.688], ["M7", 219.974, 91.688], ["M7", 219.974, 97.688], ["M7", 300.586, 85.688], ["M7", 300.586, 91.688], ["M7", 300.586, 97.688], ["M7", 294.828, 85.688], ["M7", 294.828, 91.688], ["M7", 294.828, 97.688], ["M7", 289.070, 85.688], ["M7", 289.070, 91.688], ["M7", 289.070, 97.688], ["M7", 369.682, 85.688], ["M7", 369.682, 91.688], ["M7", 369.682, 97.688], ["M7", 363.924, 85.688], ["M7", 363.924, 91.688], ["M7", 363.924, 97.688], ["M7", 358.166, 85.688], ["M7", 358.166, 91.688], ["M7", 358.166, 97.688], ["M7", 438.778, 85.688], ["M7", 438.778, 91.688], ["M7", 438.778, 97.688], ["M7", 433.020, 85.688], ["M7", 433.020, 91.688], ["M7", 433.020, 97.688], ["M7", 427.262, 85.688], ["M7", 427.262, 91.688], ["M7", 427.262, 97.688], ["M7", 507.874, 85.688], ["M7", 507.874, 91.688], ["M7", 507.874, 97.688], ["M7", 502.116, 85.688], ["M7", 502.116, 91.688], ["M7", 502.116, 97.688], ["M7", 496.358, 85.688], ["M7", 496.358, 91.688], ["M7", 496.358, 97.688], ["M7", 58.750, 122.363], ["M7", 58.750, 128.363], ["M7", 58.750, 134.363], ["M7", 52.992, 122.363], ["M7", 52.992, 128.363], ["M7", 52.992, 134.363], ["M7", 47.234, 122.363], ["M7", 47.234, 128.363], ["M7", 47.234, 134.363], ["M7", 127.846, 122.363], ["M7", 127.846, 128.363], ["M7", 127.846, 134.363], ["M7", 122.088, 122.363], ["M7", 122.088, 128.363], ["M7", 122.088, 134.363], ["M7", 116.330, 122.363], ["M7", 116.330, 128.363], ["M7", 116.330, 134.363], ["M7", 196.942, 122.363], ["M7", 196.942, 128.363], ["M7", 196.942, 134.363], ["M7", 191.184, 122.363], ["M7", 191.184, 128.363], ["M7", 191.184, 134.363], ["M7", 185.426, 122.363], ["M7", 185.426, 128.363], ["M7", 185.426, 134.363], ["M7", 266.038, 122.363], ["M7", 266.038, 128.363], ["M7", 266.038, 134.363], ["M7", 260.280, 122.363], ["M7", 260.280, 128.363], ["M7", 260.280, 134.363], ["M7", 254.522, 122.363], ["M7", 254.522, 128.363], ["M7", 254.522, 134.363], ["M7", 335.134, 122.363], ["M7", 335.134, 128.363], ["M7", 335.134, 134.363], ["M7", 329.376, 122.363], ["M7", 329.376, 128.363], ["M7", 329.376, 134.363], ["M7", 323.618, 122.363], ["M7", 323.618, 128.363], ["M7", 323.618, 134.363], ["M7", 404.230, 122.363], ["M7", 404.230, 128.363], ["M7", 404.230, 134.363], ["M7", 398.472, 122.363], ["M7", 398.472, 128.363], ["M7", 398.472, 134.363], ["M7", 392.714, 122.363], ["M7", 392.714, 128.363], ["M7", 392.714, 134.363], ["M7", 473.326, 122.363], ["M7", 473.326, 128.363], ["M7", 473.326, 134.363], ["M7", 467.568, 122.363], ["M7", 467.568, 128.363], ["M7", 467.568, 134.363], ["M7", 461.810, 122.363], ["M7", 461.810, 128.363], ["M7", 461.810, 134.363], ["M7", 24.202, 159.038], ["M7", 24.202, 165.038], ["M7", 24.202, 171.038], ["M7", 18.444, 159.038], ["M7", 18.444, 165.038], ["M7", 18.444, 171.038], ["M7", 12.686, 159.038], ["M7", 12.686, 165.038], ["M7", 12.686, 171.038], ["M7", 93.298, 159.038], ["M7", 93.298, 165.038], ["M7", 93.298, 171.038], ["M7", 87.540, 159.038], ["M7", 87.540, 165.038], ["M7", 87.540, 171.038], ["M7", 81.782, 159.038], ["M7", 81.782, 165.038], ["M7", 81.782, 171.038], ["M7", 162.394, 159.038], ["M7", 162.394, 165.038], ["M7", 162.394, 171.038], ["M7", 156.636, 159.038], ["M7", 156.636, 165.038], ["M7", 156.636, 171.038], ["M7", 150.878, 159.038], ["M7", 150.878, 165.038], ["M7", 150.878, 171.038], ["M7", 231.490, 159.038], ["M7", 231.490, 165.038], ["M7", 231.490, 171.038], ["M7", 225.732, 159.038], ["M7", 225.732, 165.038], ["M7", 225.732, 171.038], ["M7", 219.974, 159.038], ["M7", 219.974, 165.038], ["M7", 219.974, 171.038], ["M7", 300.586, 159.038], ["M7", 300.586, 165.038], ["M7", 300.586, 171.038], ["M7", 294.828, 159.038], ["M7", 294.828, 165.038], ["M7", 294.828, 171.038], ["M7", 289.070, 159.038], ["M7", 289.070, 165.038], ["M7", 289.070, 171.038], ["M7", 369.682, 159.038], ["M7", 369.682, 165.038], ["M7", 369.682, 171.038], ["M7", 363.924, 159.038], ["M7", 363.924, 165.038], ["M7", 363.924, 171.038], ["M7", 358.166, 159.038], ["M7", 358.166, 165.038], ["M7", 358.166, 171.038], ["M7", 438.778, 159.038], ["M7", 438.778, 165.038], ["M7", 438.778, 171.038], ["M7", 433.020, 159.038], ["M7", 433.020, 165.038], ["M7", 433.020, 171.038], ["M7", 427.262, 159.038], ["M7", 427.262, 165.038], ["M7", 427.262, 171.038], ["M7", 507.874, 159.038], ["M7", 507.874, 165.038], ["M7", 507.874, 171.038], ["M7", 502.116, 159.038], ["M7", 502.116, 165.038], ["M7", 502.116, 171.038], ["M7", 496.358, 159.038], ["M7", 496.358, 165.038], ["M7", 496.358, 171.038], ["M7", 58.750, 195.713], ["M7", 58.750, 201.713], ["M7", 58.750, 207.713], ["M7", 52.992, 195.713], ["M7", 52.992, 201.713], ["M7", 52.992, 207.713], ["M7", 47.234, 195.713], ["M7", 47.234, 201.713], ["M7", 47.234, 207.713], ["M7", 127.846, 195.713], ["M7", 127.846, 201.713], ["M7", 127.846, 207.713], ["M7", 122.088, 195.713], ["M7", 122.088, 201.713], ["M7", 122.088, 207.713], ["M7", 116.330, 195.713], ["M7", 116.330, 201.713], ["M7", 116.330, 207.713], ["M7", 196.942, 195.713], ["M7", 196.942, 201.713], ["M7", 196.942, 207.713], ["M7", 191.184, 195.713], ["M7", 191.184, 201.713], ["M7", 191.184, 207.713], ["M7", 185.426, 195.713], ["M7", 185.426, 201.713], ["M7", 185.426, 207.713], ["M7", 266.038, 195.713], ["M7", 266.038, 201.713], ["M7", 266.038, 207.713], ["M7", 260.280, 195.713], ["M7", 260.280, 201.713], ["M7", 260.280, 207.713], ["M7", 254.522, 195.713], ["M7", 254.522, 201.713], ["M7", 254.522, 207.713], ["M7", 335.134, 195.713], ["M7", 335.134, 201.713], ["M7", 335.134, 207.713], ["M7", 329.376, 195.713], ["M7", 329.376, 201.713], ["M7", 329.376, 207.713], ["M7", 323.618, 195.713], ["M7", 323.618, 201.713], ["M7", 323.618, 207.713], ["M7", 404.230, 195.713], ["M7", 404.230, 201.713], ["M7", 404.230, 207.713], ["M7", 398.472, 195.713], ["M7", 398.472, 201.713], ["M7", 398.472, 207.713], ["M7", 392.714, 195.713], ["M7", 392.714, 201.713], ["M7", 392.714, 207.713], ["M7", 473.326, 195.713], ["M7", 473.326, 201.713], ["M7", 473.326, 207.713], ["M7", 467.568, 195.713], ["M7", 467.568, 201.713], ["M7", 467.568, 207.713], ["M7", 461.810, 195.713], ["M7", 461.810, 201.713], ["M7", 461.810, 207.713]]
-sources.VSS = [["M7", 55.871, 12.338], ["M7", 55.871, 18.338], ["M7", 55.871, 24.338], ["M7", 50.113, 12.338], ["M7", 50.113, 18.338], ["M7", 50.113, 24.338], ["M7", 44.355, 12.338], ["M7", 44.355, 18.338], ["M7", 44.355, 24.338], ["M7", 124.967, 12.338], ["M7", 124.967, 18.338], ["M7", 124.967, 24.338], ["M7", 119.209, 12.338], ["M7", 119.209, 18.338], ["M7", 119.209, 24.338], ["M7", 113.451, 12.338], ["M7", 113.451, 18.338], ["M7", 113.451, 24.338], ["M7", 194.063, 12.338], ["M7", 194.063, 18.338], ["M7", 194.063, 24.338], ["M7", 188.305, 12.338], ["M7", 188.305, 18.338], ["M7", 188.305, 24.338], ["M7", 182.547, 12.338], ["M7", 182.547, 18.338], ["M7", 182.547, 24.338], ["M7", 263.159, 12.338], ["M7", 263.159, 18.338], ["M7", 263.159, 24.338], ["M7", 257.401, 12.338], ["M7", 257.401, 18.338], ["M7", 257.401, 24.338], ["M7", 251.643, 12.338], ["M7", 251.643, 18.338], ["M7", 251.643, 24.338], ["M7", 332.255, 12.338], ["M7", 332.255, 18.338], ["M7", 332.255, 24.338], ["M7", 326.497, 12.338], ["M7", 326.497, 18.338], ["M7", 326.497, 24.338], ["M7", 320.739, 12.338], ["M7", 320.739, 18.338], ["M7", 320.739, 24.338], ["M7", 401.351, 12.338], ["M7", 401.351, 18.338], ["M7", 401.351, 24.338], ["M7", 395.593, 12.338], ["M7", 395.593, 18.338], ["M7", 395.593, 24.338], ["M7", 389.835, 12.338], ["M7", 389.835, 18.338], ["M7", 389.835, 24.338], ["M7", 470.447, 12.338], ["M7", 470.447, 18.338], ["M7", 470.447, 24.338], ["M7", 464.689, 12.338], ["M7", 464.689, 18.338], ["M7", 464.689, 24.338], ["M7", 458.931, 12.338], ["M7", 458.931, 18.338], ["M7", 458.931, 24.338], ["M7", 21.323, 49.013], ["M7", 21.323, 55.013], ["M7", 21.323, 61.013], ["M7", 15.565, 49.013], ["M7", 15.565, 55.013], ["M7", 15.565, 61.013], ["M7", 9.807, 49.013], ["M7", 9.807, 55.013], ["M7", 9.807, 61.013], ["M7", 90.419, 49.013], ["M7", 90.419, 55.013], ["M7", 90.419, 61.013], ["M7", 84.661, 49.013], ["M7", 84.661, 55.013], ["M7", 84.661, 61.013], ["M7", 78.903, 49.013], ["M7", 78.903, 55.013], ["M7", 78.903, 61.013], ["M7", 159.515, 49.013], ["M7", 159.515, 55.013], ["M7", 159.515, 61.013], ["M7", 153.757, 49.013], ["M7", 153.757, 55.013], ["M7", 153.757, 61.013], ["M7", 147.999, 49.013], ["M7", 147.999, 55.013], ["M7", 147.999, 61.013], ["M7", 228.611, 49.013], ["M7", 228.611, 55.013], ["M7", 228.611, 61.013], ["M7", 222.853, 49.013], ["M7", 222.853, 55.013], ["M7", 222.853, 61.013], ["M7", 217.095, 49.013], ["M7", 217.095, 55.013], ["M7", 217.095, 61.013], ["M7", 297.707, 49.013], ["M7", 297.707, 55.013], ["M7", 297.707, 61.013], ["M7", 291.949, 49.013], ["M7", 291.949, 55.013], ["M7", 291.949, 61.013], ["M7", 286.191, 49.013], ["M7", 286.191, 55.013], ["M7", 286.191, 61.013], ["M7", 366.803, 49.013], ["M7", 366.803, 55.013], ["M7", 366.803, 61.013], ["M7", 361.045, 49.013], ["M7", 361.045, 55.013], ["M7", 361.045, 61.013], ["M7", 355.287, 49.013], ["M7", 355.287, 55.013], ["M7", 355.287, 61.013], ["M7", 435.899, 49.013], ["M7", 435.899, 55.013], ["M7", 435.899, 61.013], ["M7", 430.141, 49.013], ["M7", 430.141, 55.013], ["M7", 430.141, 61.013], ["M7", 424.383, 49.013], ["M7", 424.383, 55.013], ["M7", 424.383, 61.013], ["M7", 504.995, 49.013], ["M7", 504.995, 55.013], ["M7", 504.995, 61.013], ["M7", 499.237, 49.013], ["M7", 499.237, 55.013], ["M7", 499.237, 61.013], ["M7", 493.479, 49.013], ["M7", 493.479, 55.013], ["M7", 493.479, 61.013], ["M7", 55.871, 85.688], ["M7", 55.871, 91.688], ["M7", 55.871, 97.688], ["M7", 50.113, 85.688], ["M7", 50.113, 91.688], ["M7", 50.113, 97.688], ["M7", 44.355, 85.688], ["M7", 44.355, 91.688], ["M7", 44.355, 97.688], ["M7", 124.967, 85.688], ["M7", 124.967, 91.688], ["M7", 124.967, 97.688], ["M7", 119.209, 85.688], ["M7", 119.209, 91.688], ["M7", 119.209, 97.688], ["M7", 113.451, 85.688], ["M7", 113.451, 91.688], ["M7", 113.451, 97.688], ["M7", 194.063, 85.688], ["M7", 194.063, 91.688], ["M7", 194.063, 97.688], ["M7", 188.305, 85.688], ["M7", 188.305, 91.688], ["M7", 188.305, 97.688], ["M7", 182.547, 85.688], ["M7", 182.547, 91.688], ["M7", 182.547, 97.688], ["M7", 263.159, 85.688], ["M7", 263.159, 91.688], ["M7", 263.159, 97.688], ["M7", 257.401, 85.688], ["M7", 257.401, 91.688], ["M7", 257.401, 97.688], ["M7", 251.643, 85.688], ["M7", 251.643, 91.688], ["M7", 251.643, 97.688], ["M7", 332.255, 85.688], ["M7", 332.255, 91.688], ["M7", 332.255, 97.688], ["M7", 326.497, 85.688], ["M7", 326.497, 91.688], ["M7", 326.497, 97.688], ["M7", 320.739, 85.688], ["M7", 320.739, 91.688], ["M7", 320.739, 97.688], ["M7", 401.351, 85.688], ["M7", 401.351, 91.688], ["M7", 401.351, 97.688], ["M7", 395.593, 85.688], ["M7", 395.593, 91.688], ["M7", 395.593, 97.688], ["M7", 389.835, 85.688], ["M7", 389.835, 91.688], ["M7", 389.835, 97.688], ["M7", 470.447, 85.688], ["M7", 470.447, 91.688], ["M7", 470.447, 97.688], ["M7", 464.689, 85.688], ["M7", 464.689, 91.688], ["M7", 464.689, 97.688], ["M7", 458.931, 85.688], ["M7", 458.931, 91.688], ["M7", 458.931, 97.688], ["M7", 21.323, 122.363], ["M7", 21.323, 128.363], ["M7", 21.323, 134.363], ["M7", 15.565, 122.363], ["M7", 15.565, 128.363], ["M7", 15.565, 134.363], ["M7", 9.807, 122.363], ["M7", 9.807, 128.363], ["M7", 9.807, 134.363], ["M7", 90.419, 122.363], ["M7", 90.419, 128.363], ["M7", 90.419, 134.363], ["M7", 84.661, 122.363], ["M7", 84.661, 128.363], ["M7", 84.661, 134.363], ["M7", 78.903, 122.363], ["M7", 78.903, 128.363], ["M7", 78.903, 134.363], ["M7", 159.515, 122.363], ["M7", 159.515, 128.363], ["M7", 159.515, 134.363], ["M7", 153.757, 122.363], ["M7", 153.757, 128.363], ["M7", 153.757, 134.363], ["M7", 147.999, 122.363], ["M7", 147.999, 128.363], ["M7", 147.999, 134.363], ["M7", 228.611, 122.363], ["M7", 228.611, 128.363], ["M7", 228.611, 134.363], ["M7", 222.853, 122.363], ["M7", 222.853, 128.363], ["M7", 222.853, 134.363], ["M7", 217.095, 122.363], ["M7", 217.095, 128.363], ["M7", 217.095, 134.363], ["M7", 297.707, 122.363], ["M7", 297.707, 128.363], ["M7", 297.707, 134.363], ["M7", 291.949, 122.363], ["M7", 291.949, 128.363], ["M7", 291.949, 134.363], ["M7", 286.191, 122.363], ["M7", 286.191, 128.363], ["M7", 286.191, 134.363], ["M7", 366.803, 122.363], ["M7", 366.803, 128.363], ["M7", 366.803, 134.363], ["M7", 361.045, 122.363], ["M7", 361.045, 128.363], ["M7", 361.045, 134.363], ["M7", 355.287, 122.363], ["M7", 355.287, 128.363], ["M7", 355.287, 134.363], ["M7", 435.899, 122.363], ["M7", 435.899, 128.363], ["M7", 435.899, 134.363], ["M7", 430.141, 122.363], ["M7", 430.141, 128.363], ["M7", 430.141, 134.363], ["M7", 424.383, 122.363], ["M7", 424.383, 128.363], ["M7", 424.383, 134.363], ["M7", 504.995, 122.363], ["M7", 504.995, 128.363], ["M7", 504.995, 134.363], ["M7", 499.237, 122.363], ["M7", 499.237, 128.363], ["M7", 499.237, 134.363], ["M7", 493.479, 122.363], ["M7", 493.479, 128.363], ["M7", 493.479, 134.363], ["M7", 55.871, 159.038], ["M7", 55.871, 165.038], ["M7", 55.871, 171.038], ["M7", 50.113, 159.038], ["M7", 50.113, 165.038], ["M7", 50.113, 171.038], ["M7", 44.355, 159.038], ["M7", 44.355, 165.038], ["M7", 44.355, 171.038], ["M7", 124.967, 159.038], ["M7", 124.967, 165.038], ["M7", 124.967, 171.038], ["M7", 119.209, 159.038], ["M7", 119.209, 165.038], ["M7", 119.209, 171.038], ["M7", 113.451, 159.038], ["M7", 113.451, 165.038], ["M7", 113.451, 171.038], ["M7", 194.063, 159.038], ["M7", 194.063, 165.038], ["M7", 194.063, 171.038], ["M7", 188.305, 159.038], ["M7", 188.305, 165.038], ["M7", 188.305, 171.038], ["M7", 182.547, 159.038], ["M7", 182.547, 165.038], ["M7", 182.547, 171.038], ["M7", 263.159, 159.038], ["M7", 263.159, 165.038], ["M7", 263.159, 171.038], ["M7", 257.401, 159.038], ["M7", 257.401, 165.038], ["M7", 257.401, 171.038], ["M7", 251.643, 159.038], ["M7", 251.643, 165.038], ["M7", 251.643, 171.038], ["M7", 332.255, 159.038], ["M7", 332.255, 165.038], ["M7", 332.255, 171.038], ["M7", 326.497, 159.038], ["M7", 326.497, 165.038], ["M7", 326.497, 171.038], ["M7", 320.739, 159.038], ["M7", 320.739, 165.038], ["M7", 320.739, 171.038], ["M7", 401.351, 159.038], ["M7", 401.351, 165.038], ["M7", 401.351, 171.038], ["M7", 395.593, 159.038], ["M7", 395.593, 165.038], ["M7", 395.593, 171.038], ["M7", 389.835, 159.038], ["M7", 389.835, 165.038], ["M7", 389.835, 171.038], ["M7", 470.447, 159.038], ["M7", 470.447, 165.038], ["M7", 470.447, 171.038], ["M7", 464.689, 159.038], ["M7", 464.689, 165.038], ["M7", 464.689, 171.038], ["M7", 458.931, 159.038], ["M7", 458.931, 165.038], ["M7", 458.931, 171.038], ["M7", 21.323, 195.713], ["M7", 21.323, 201.713], ["M7", 21.323, 207.713], ["M7", 15.565, 195.713], ["M7", 15.565, 201.713], ["M7", 15.565, 207.713], ["M7", 9.807, 195.713], ["M7", 9.807, 201.713], ["M7", 9.807, 207.713], ["M7", 90.419, 195.713], ["M7", 90.419, 201.713], ["M7", 90.419, 207.713], ["M7", 84.661, 195.713], ["M7", 84.661, 201.713], ["M7", 84.661, 207.713], ["M7", 78.903, 195.713], ["M7", 78.903, 201.713], ["M7", 78.903, 207.713], ["M7", 159.515, 195.713], ["M7", 159.515, 201.713], ["M7", 159.515, 207.713], ["M7", 153.757, 195.713], ["M7", 153.757, 201.713], ["M7", 153.757, 207.713], ["M7", 147.999, 195.713], ["M7", 147.999, 201.713], ["M7", 147.999, 207.713], ["M7", 228.611, 195.713], ["M7", 228.611, 201.713], ["M7", 228.611, 207.713], ["M7", 222.853, 195.713], ["M7", 222.853, 201.713], ["M7", 222.853, 207.713], ["M7", 217.095, 195.713], ["M7", 217.095, 201.713], ["M7", 217.095, 207.713], ["M7", 297.707, 195.713], ["M7", 297.707, 201.713], ["M7", 297.707, 207.713], ["M7", 291.949, 195.713], ["M7", 291.949, 201.713], ["M7", 291.949, 207.713], ["M7", 286.191, 195.713], ["M7", 286.191, 201.713], ["M7", 286.191, 207.713], ["M7", 366.803, 195.713], ["M7", 366.803, 201.713], ["M7", 366.803, 207.713], ["M7", 361.045, 195.713], ["M7", 361.045, 201.713], ["M7", 361.045, 207.713], ["M7", 355.287, 195.713], ["M7", 355.287, 201.713], ["M7", 355.287, 207.713], ["M7", 435.899, 195.713], ["M7", 435.899, 201.713], ["M7", 435.899, 207.713], ["M7", 430.141, 195.713], ["M7", 430.141, 201.713], ["M7", 430.141, 207.713], ["M7", 424.383, 195.713], ["M7", 424.383, 201.713], ["M7", 424.383, 207.713], ["M7", 504.995, 195.713], ["M7", 504.995, 201.713], ["M7", 504.995, 207.713], ["M7", 499.237, 195.713], ["M7", 499.237, 201.713], ["M7", 499.237, 207.713], ["M7", 493.479, 195.713], ["M7", 493.479, 201.713], ["M7", 493.479, 207.713]]
+sources.VDD = [["M7", 24.243, 12.360], ["M7", 24.243, 18.360], ["M7", 24.243, 24.360], ["M7", 18.475, 12.360], ["M7", 18.475, 18.360], ["M7", 18.475, 24.360], ["M7", 12.707, 12.360], ["M7", 12.707, 18.360], ["M7", 12.707, 24.360], ["M7", 93.459, 12.360], ["M7", 93.459, 18.360], ["M7", 93.459, 24.360], ["M7", 87.691, 12.360], ["M7", 87.691, 18.360], ["M7", 87.691, 24.360], ["M7", 81.923, 12.360], ["M7", 81.923, 18.360], ["M7", 81.923, 24.360], ["M7", 162.675, 12.360], ["M7", 162.675, 18.360], ["M7", 162.675, 24.360], ["M7", 156.907, 12.360], ["M7", 156.907, 18.360], ["M7", 156.907, 24.360], ["M7", 151.139, 12.360], ["M7", 151.139, 18.360], ["M7", 151.139, 24.360], ["M7", 231.891, 12.360], ["M7", 231.891, 18.360], ["M7", 231.891, 24.360], ["M7", 226.123, 12.360], ["M7", 226.123, 18.360], ["M7", 226.123, 24.360], ["M7", 220.355, 12.360], ["M7", 220.355, 18.360], ["M7", 220.355, 24.360], ["M7", 301.107, 12.360], ["M7", 301.107, 18.360], ["M7", 301.107, 24.360], ["M7", 295.339, 12.360], ["M7", 295.339, 18.360], ["M7", 295.339, 24.360], ["M7", 289.571, 12.360], ["M7", 289.571, 18.360], ["M7", 289.571, 24.360], ["M7", 370.323, 12.360], ["M7", 370.323, 18.360], ["M7", 370.323, 24.360], ["M7", 364.555, 12.360], ["M7", 364.555, 18.360], ["M7", 364.555, 24.360], ["M7", 358.787, 12.360], ["M7", 358.787, 18.360], ["M7", 358.787, 24.360], ["M7", 439.539, 12.360], ["M7", 439.539, 18.360], ["M7", 439.539, 24.360], ["M7", 433.771, 12.360], ["M7", 433.771, 18.360], ["M7", 433.771, 24.360], ["M7", 428.003, 12.360], ["M7", 428.003, 18.360], ["M7", 428.003, 24.360], ["M7", 508.755, 12.360], ["M7", 508.755, 18.360], ["M7", 508.755, 24.360], ["M7", 502.987, 12.360], ["M7", 502.987, 18.360], ["M7", 502.987, 24.360], ["M7", 497.219, 12.360], ["M7", 497.219, 18.360], ["M7", 497.219, 24.360], ["M7", 58.851, 49.080], ["M7", 58.851, 55.080], ["M7", 58.851, 61.080], ["M7", 53.083, 49.080], ["M7", 53.083, 55.080], ["M7", 53.083, 61.080], ["M7", 47.315, 49.080], ["M7", 47.315, 55.080], ["M7", 47.315, 61.080], ["M7", 128.067, 49.080], ["M7", 128.067, 55.080], ["M7", 128.067, 61.080], ["M7", 122.299, 49.080], ["M7", 122.299, 55.080], ["M7", 122.299, 61.080], ["M7", 116.531, 49.080], ["M7", 116.531, 55.080], ["M7", 116.531, 61.080], ["M7", 197.283, 49.080], ["M7", 197.283, 55.080], ["M7", 197.283, 61.080], ["M7", 191.515, 49.080], ["M7", 191.515, 55.080], ["M7", 191.515, 61.080], ["M7", 185.747, 49.080], ["M7", 185.747, 55.080], ["M7", 185.747, 61.080], ["M7", 266.499, 49.080], ["M7", 266.499, 55.080], ["M7", 266.499, 61.080], ["M7", 260.731, 49.080], ["M7", 260.731, 55.080], ["M7", 260.731, 61.080], ["M7", 254.963, 49.080], ["M7", 254.963, 55.080], ["M7", 254.963, 61.080], ["M7", 335.715, 49.080], ["M7", 335.715, 55.080], ["M7", 335.715, 61.080], ["M7", 329.947, 49.080], ["M7", 329.947, 55.080], ["M7", 329.947, 61.080], ["M7", 324.179, 49.080], ["M7", 324.179, 55.080], ["M7", 324.179, 61.080], ["M7", 404.931, 49.080], ["M7", 404.931, 55.080], ["M7", 404.931, 61.080], ["M7", 399.163, 49.080], ["M7", 399.163, 55.080], ["M7", 399.163, 61.080], ["M7", 393.395, 49.080], ["M7", 393.395, 55.080], ["M7", 393.395, 61.080], ["M7", 474.147, 49.080], ["M7", 474.147, 55.080], ["M7", 474.147, 61.080], ["M7", 468.379, 49.080], ["M7", 468.379, 55.080], ["M7", 468.379, 61.080], ["M7", 462.611, 49.080], ["M7", 462.611, 55.080], ["M7", 462.611, 61.080], ["M7", 24.243, 85.800], ["M7", 24.243, 91.800], ["M7", 24.243, 97.800], ["M7", 18.475, 85.800], ["M7", 18.475, 91.800], ["M7", 18.475, 97.800], ["M7", 12.707, 85.800], ["M7", 12.707, 91.800], ["M7", 12.707, 97.800], ["M7", 93.459, 85.800], ["M7", 93.459, 91.800], ["M7", 93.459, 97.800], ["M7", 87.691, 85.800], ["M7", 87.691, 91.800], ["M7", 87.691, 97.800], ["M7", 81.923, 85.800], ["M7", 81.923, 91.800], ["M7", 81.923, 97.800], ["M7", 162.675, 85.800], ["M7", 162.675, 91.800], ["M7", 162.675, 97.800], ["M7", 156.907, 85.800], ["M7", 156.907, 91.800], ["M7", 156.907, 97.800], ["M7", 151.139, 85.800], ["M7", 151.139, 91.800], ["M7", 151.139, 97.800], ["M7", 231.891, 85.800], ["M7", 231.891, 91.800], ["M7", 231.891, 97.800], ["M7", 226.123, 85.800], ["M7", 226.123, 91.800], ["M7", 226.123, 97.800], ["M7", 220.355, 85.800], ["M7", 220.355, 91.800], ["M7", 220.355, 97.800], ["M7", 301.107, 85.800], ["M7", 301.107, 91.800], ["M7", 301.107, 97.800], ["M7", 295.339, 85.800], ["M7", 295.339, 91.800], ["M7", 295.339, 97.800], ["M7", 289.571, 85.800], ["M7", 289.571, 91.800], ["M7", 289.571, 97.800], ["M7", 370.323, 85.800], ["M7", 370.323, 91.800], ["M7", 370.323, 97.800], ["M7", 364.555, 85.800], ["M7", 364.555, 91.800], ["M7", 364.555, 97.800], ["M7", 358.787, 85.800], ["M7", 358.787, 91.800], ["M7", 358.787, 97.800], ["M7", 439.539, 85.800], ["M7", 439.539, 91.800], ["M7", 439.539, 97.800], ["M7", 433.771, 85.800], ["M7", 433.771, 91.800], ["M7", 433.771, 97.800], ["M7", 428.003, 85.800], ["M7", 428.003, 91.800], ["M7", 428.003, 97.800], ["M7", 508.755, 85.800], ["M7", 508.755, 91.800], ["M7", 508.755, 97.800], ["M7", 502.987, 85.800], ["M7", 502.987, 91.800], ["M7", 502.987, 97.800], ["M7", 497.219, 85.800], ["M7", 497.219, 91.800], ["M7", 497.219, 97.800], ["M7", 58.851, 122.520], ["M7", 58.851, 128.520], ["M7", 58.851, 134.520], ["M7", 53.083, 122.520], ["M7", 53.083, 128.520], ["M7", 53.083, 134.520], ["M7", 47.315, 122.520], ["M7", 47.315, 128.520], ["M7", 47.315, 134.520], ["M7", 128.067, 122.520], ["M7", 128.067, 128.520], ["M7", 128.067, 134.520], ["M7", 122.299, 122.520], ["M7", 122.299, 128.520], ["M7", 122.299, 134.520], ["M7", 116.531, 122.520], ["M7", 116.531, 128.520], ["M7", 116.531, 134.520], ["M7", 197.283, 122.520], ["M7", 197.283, 128.520], ["M7", 197.283, 134.520], ["M7", 191.515, 122.520], ["M7", 191.515, 128.520], ["M7", 191.515, 134.520], ["M7", 185.747, 122.520], ["M7", 185.747, 128.520], ["M7", 185.747, 134.520], ["M7", 266.499, 122.520], ["M7", 266.499, 128.520], ["M7", 266.499, 134.520], ["M7", 260.731, 122.520], ["M7", 260.731, 128.520], ["M7", 260.731, 134.520], ["M7", 254.963, 122.520], ["M7", 254.963, 128.520], ["M7", 254.963, 134.520], ["M7", 335.715, 122.520], ["M7", 335.715, 128.520], ["M7", 335.715, 134.520], ["M7", 329.947, 122.520], ["M7", 329.947, 128.520], ["M7", 329.947, 134.520], ["M7", 324.179, 122.520], ["M7", 324.179, 128.520], ["M7", 324.179, 134.520], ["M7", 404.931, 122.520], ["M7", 404.931, 128.520], ["M7", 404.931, 134.520], ["M7", 399.163, 122.520], ["M7", 399.163, 128.520], ["M7", 399.163, 134.520], ["M7", 393.395, 122.520], ["M7", 393.395, 128.520], ["M7", 393.395, 134.520], ["M7", 474.147, 122.520], ["M7", 474.147, 128.520], ["M7", 474.147, 134.520], ["M7", 468.379, 122.520], ["M7", 468.379, 128.520], ["M7", 468.379, 134.520], ["M7", 462.611, 122.520], ["M7", 462.611, 128.520], ["M7", 462.611, 134.520], ["M7", 24.243, 159.240], ["M7", 24.243, 165.240], ["M7", 24.243, 171.240], ["M7", 18.475, 159.240], ["M7", 18.475, 165.240], ["M7", 18.475, 171.240], ["M7", 12.707, 159.240], ["M7", 12.707, 165.240], ["M7", 12.707, 171.240], ["M7", 93.459, 159.240], ["M7", 93.459, 165.240], ["M7", 93.459, 171.240], ["M7", 87.691, 159.240], ["M7", 87.691, 165.240], ["M7", 87.691, 171.240], ["M7", 81.923, 159.240], ["M7", 81.923, 165.240], ["M7", 81.923, 171.240], ["M7", 162.675, 159.240], ["M7", 162.675, 165.240], ["M7", 162.675, 171.240], ["M7", 156.907, 159.240], ["M7", 156.907, 165.240], ["M7", 156.907, 171.240], ["M7", 151.139, 159.240], ["M7", 151.139, 165.240], ["M7", 151.139, 171.240], ["M7", 231.891, 159.240], ["M7", 231.891, 165.240], ["M7", 231.891, 171.240], ["M7", 226.123, 159.240], ["M7", 226.123, 165.240], ["M7", 226.123, 171.240], ["M7", 220.355, 159.240], ["M7", 220.355, 165.240], ["M7", 220.355, 171.240], ["M7", 301.107, 159.240], ["M7", 301.107, 165.240], ["M7", 301.107, 171.240], ["M7", 295.339, 159.240], ["M7", 295.339, 165.240], ["M7", 295.339, 171.240], ["M7", 289.571, 159.240], ["M7", 289.571, 165.240], ["M7", 289.571, 171.240], ["M7", 370.323, 159.240], ["M7", 370.323, 165.240], ["M7", 370.323, 171.240], ["M7", 364.555, 159.240], ["M7", 364.555, 165.240], ["M7", 364.555, 171.240], ["M7", 358.787, 159.240], ["M7", 358.787, 165.240], ["M7", 358.787, 171.240], ["M7", 439.539, 159.240], ["M7", 439.539, 165.240], ["M7", 439.539, 171.240], ["M7", 433.771, 159.240], ["M7", 433.771, 165.240], ["M7", 433.771, 171.240], ["M7", 428.003, 159.240], ["M7", 428.003, 165.240], ["M7", 428.003, 171.240], ["M7", 508.755, 159.240], ["M7", 508.755, 165.240], ["M7", 508.755, 171.240], ["M7", 502.987, 159.240], ["M7", 502.987, 165.240], ["M7", 502.987, 171.240], ["M7", 497.219, 159.240], ["M7", 497.219, 165.240], ["M7", 497.219, 171.240], ["M7", 58.851, 195.960], ["M7", 58.851, 201.960], ["M7", 58.851, 207.960], ["M7", 53.083, 195.960], ["M7", 53.083, 201.960], ["M7", 53.083, 207.960], ["M7", 47.315, 195.960], ["M7", 47.315, 201.960], ["M7", 47.315, 207.960], ["M7", 128.067, 195.960], ["M7", 128.067, 201.960], ["M7", 128.067, 207.960], ["M7", 122.299, 195.960], ["M7", 122.299, 201.960], ["M7", 122.299, 207.960], ["M7", 116.531, 195.960], ["M7", 116.531, 201.960], ["M7", 116.531, 207.960], ["M7", 197.283, 195.960], ["M7", 197.283, 201.960], ["M7", 197.283, 207.960], ["M7", 191.515, 195.960], ["M7", 191.515, 201.960], ["M7", 191.515, 207.960], ["M7", 185.747, 195.960], ["M7", 185.747, 201.960], ["M7", 185.747, 207.960], ["M7", 266.499, 195.960], ["M7", 266.499, 201.960], ["M7", 266.499, 207.960], ["M7", 260.731, 195.960], ["M7", 260.731, 201.960], ["M7", 260.731, 207.960], ["M7", 254.963, 195.960], ["M7", 254.963, 201.960], ["M7", 254.963, 207.960], ["M7", 335.715, 195.960], ["M7", 335.715, 201.960], ["M7", 335.715, 207.960], ["M7", 329.947, 195.960], ["M7", 329.947, 201.960], ["M7", 329.947, 207.960], ["M7", 324.179, 195.960], ["M7", 324.179, 201.960], ["M7", 324.179, 207.960], ["M7", 404.931, 195.960], ["M7", 404.931, 201.960], ["M7", 404.931, 207.960], ["M7", 399.163, 195.960], ["M7", 399.163, 201.960], ["M7", 399.163, 207.960], ["M7", 393.395, 195.960], ["M7", 393.395, 201.960], ["M7", 393.395, 207.960], ["M7", 474.147, 195.960], ["M7", 474.147, 201.960], ["M7", 474.147, 207.960], ["M7", 468.379, 195.960], ["M7", 468.379, 201.960], ["M7", 468.379, 207.960], ["M7", 462.611, 195.960], ["M7", 462.611, 201.960], ["M7", 462.611, 207.960]]
+sources.VSS = [["M7", 55.967, 12.360], ["M7", 55.967, 18.360], ["M7", 55.967, 24.360], ["M7", 50.199, 12.360], ["M7", 50.199, 18.360], ["M7", 50.199, 24.360], ["M7", 44.431, 12.360], ["M7", 44.431, 18.360], ["M7", 44.431, 24.360], ["M7", 125.183, 12.360], ["M7", 125.183, 18.360], ["M7", 125.183, 24.360], ["M7", 119.415, 12.360], ["M7", 119.415, 18.360], ["M7", 119.415, 24.360], ["M7", 113.647, 12.360], ["M7", 113.647, 18.360], ["M7", 113.647, 24.360], ["M7", 194.399, 12.360], ["M7", 194.399, 18.360], ["M7", 194.399, 24.360], ["M7", 188.631, 12.360], ["M7", 188.631, 18.360], ["M7", 188.631, 24.360], ["M7", 182.863, 12.360], ["M7", 182.863, 18.360], ["M7", 182.863, 24.360], ["M7", 263.615, 12.360], ["M7", 263.615, 18.360], ["M7", 263.615, 24.360], ["M7", 257.847, 12.360], ["M7", 257.847, 18.360], ["M7", 257.847, 24.360], ["M7", 252.079, 12.360], ["M7", 252.079, 18.360], ["M7", 252.079, 24.360], ["M7", 332.831, 12.360], ["M7", 332.831, 18.360], ["M7", 332.831, 24.360], ["M7", 327.063, 12.360], ["M7", 327.063, 18.360], ["M7", 327.063, 24.360], ["M7", 321.295, 12.360], ["M7", 321.295, 18.360], ["M7", 321.295, 24.360], ["M7", 402.047, 12.360], ["M7", 402.047, 18.360], ["M7", 402.047, 24.360], ["M7", 396.279, 12.360], ["M7", 396.279, 18.360], ["M7", 396.279, 24.360], ["M7", 390.511, 12.360], ["M7", 390.511, 18.360], ["M7", 390.511, 24.360], ["M7", 471.263, 12.360], ["M7", 471.263, 18.360], ["M7", 471.263, 24.360], ["M7", 465.495, 12.360], ["M7", 465.495, 18.360], ["M7", 465.495, 24.360], ["M7", 459.727, 12.360], ["M7", 459.727, 18.360], ["M7", 459.727, 24.360], ["M7", 21.359, 49.080], ["M7", 21.359, 55.080], ["M7", 21.359, 61.080], ["M7", 15.591, 49.080], ["M7", 15.591, 55.080], ["M7", 15.591, 61.080], ["M7", 9.823, 49.080], ["M7", 9.823, 55.080], ["M7", 9.823, 61.080], ["M7", 90.575, 49.080], ["M7", 90.575, 55.080], ["M7", 90.575, 61.080], ["M7", 84.807, 49.080], ["M7", 84.807, 55.080], ["M7", 84.807, 61.080], ["M7", 79.039, 49.080], ["M7", 79.039, 55.080], ["M7", 79.039, 61.080], ["M7", 159.791, 49.080], ["M7", 159.791, 55.080], ["M7", 159.791, 61.080], ["M7", 154.023, 49.080], ["M7", 154.023, 55.080], ["M7", 154.023, 61.080], ["M7", 148.255, 49.080], ["M7", 148.255, 55.080], ["M7", 148.255, 61.080], ["M7", 229.007, 49.080], ["M7", 229.007, 55.080], ["M7", 229.007, 61.080], ["M7", 223.239, 49.080], ["M7", 223.239, 55.080], ["M7", 223.239, 61.080], ["M7", 217.471, 49.080], ["M7", 217.471, 55.080], ["M7", 217.471, 61.080], ["M7", 298.223, 49.080], ["M7", 298.223, 55.080], ["M7", 298.223, 61.080], ["M7", 292.455, 49.080], ["M7", 292.455, 55.080], ["M7", 292.455, 61.080], ["M7", 286.687, 49.080], ["M7", 286.687, 55.080], ["M7", 286.687, 61.080], ["M7", 367.439, 49.080], ["M7", 367.439, 55.080], ["M7", 367.439, 61.080], ["M7", 361.671, 49.080], ["M7", 361.671, 55.080], ["M7", 361.671, 61.080], ["M7", 355.903, 49.080], ["M7", 355.903, 55.080], ["M7", 355.903, 61.080], ["M7", 436.655, 49.080], ["M7", 436.655, 55.080], ["M7", 436.655, 61.080], ["M7", 430.887, 49.080], ["M7", 430.887, 55.080], ["M7", 430.887, 61.080], ["M7", 425.119, 49.080], ["M7", 425.119, 55.080], ["M7", 425.119, 61.080], ["M7", 505.871, 49.080], ["M7", 505.871, 55.080], ["M7", 505.871, 61.080], ["M7", 500.103, 49.080], ["M7", 500.103, 55.080], ["M7", 500.103, 61.080], ["M7", 494.335, 49.080], ["M7", 494.335, 55.080], ["M7", 494.335, 61.080], ["M7", 55.967, 85.800], ["M7", 55.967, 91.800], ["M7", 55.967, 97.800], ["M7", 50.199, 85.800], ["M7", 50.199, 91.800], ["M7", 50.199, 97.800], ["M7", 44.431, 85.800], ["M7", 44.431, 91.800], ["M7", 44.431, 97.800], ["M7", 125.183, 85.800], ["M7", 125.183, 91.800], ["M7", 125.183, 97.800], ["M7", 119.415, 85.800], ["M7", 119.415, 91.800], ["M7", 119.415, 97.800], ["M7", 113.647, 85.800], ["M7", 113.647, 91.800], ["M7", 113.647, 97.800], ["M7", 194.399, 85.800], ["M7", 194.399, 91.800], ["M7", 194.399, 97.800], ["M7", 188.631, 85.800], ["M7", 188.631, 91.800], ["M7", 188.631, 97.800], ["M7", 182.863, 85.800], ["M7", 182.863, 91.800], ["M7", 182.863, 97.800], ["M7", 263.615, 85.800], ["M7", 263.615, 91.800], ["M7", 263.615, 97.800], ["M7", 257.847, 85.800], ["M7", 257.847, 91.800], ["M7", 257.847, 97.800], ["M7", 252.079, 85.800], ["M7", 252.079, 91.800], ["M7", 252.079, 97.800], ["M7", 332.831, 85.800], ["M7", 332.831, 91.800], ["M7", 332.831, 97.800], ["M7", 327.063, 85.800], ["M7", 327.063, 91.800], ["M7", 327.063, 97.800], ["M7", 321.295, 85.800], ["M7", 321.295, 91.800], ["M7", 321.295, 97.800], ["M7", 402.047, 85.800], ["M7", 402.047, 91.800], ["M7", 402.047, 97.800], ["M7", 396.279, 85.800], ["M7", 396.279, 91.800], ["M7", 396.279, 97.800], ["M7", 390.511, 85.800], ["M7", 390.511, 91.800], ["M7", 390.511, 97.800], ["M7", 471.263, 85.800], ["M7", 471.263, 91.800], ["M7", 471.263, 97.800], ["M7", 465.495, 85.800], ["M7", 465.495, 91.800], ["M7", 465.495, 97.800], ["M7", 459.727, 85.800], ["M7", 459.727, 91.800], ["M7", 459.727, 97.800], ["M7", 21.359, 122.520], ["M7", 21.359, 128.520], ["M7", 21.359, 134.520], ["M7", 15.591, 122.520], ["M7", 15.591, 128.520], ["M7", 15.591, 134.520], ["M7", 9.823, 122.520], ["M7", 9.823, 128.520], ["M7", 9.823, 134.520], ["M7", 90.575, 122.520], ["M7", 90.575, 128.520], ["M7", 90.575, 134.520], ["M7", 84.807, 122.520], ["M7", 84.807, 128.520], ["M7", 84.807, 134.520], ["M7", 79.039, 122.520], ["M7", 79.039, 128.520], ["M7", 79.039, 134.520], ["M7", 159.791, 122.520], ["M7", 159.791, 128.520], ["M7", 159.791, 134.520], ["M7", 154.023, 122.520], ["M7", 154.023, 128.520], ["M7", 154.023, 134.520], ["M7", 148.255, 122.520], ["M7", 148.255, 128.520], ["M7", 148.255, 134.520], ["M7", 229.007, 122.520], ["M7", 229.007, 128.520], ["M7", 229.007, 134.520], ["M7", 223.239, 122.520], ["M7", 223.239, 128.520], ["M7", 223.239, 134.520], ["M7", 217.471, 122.520], ["M7", 217.471, 128.520], ["M7", 217.471, 134.520], ["M7", 298.223, 122.520], ["M7", 298.223, 128.520], ["M7", 298.223, 134.520], ["M7", 292.455, 122.520], ["M7", 292.455, 128.520], ["M7", 292.455, 134.520], ["M7", 286.687, 122.520], ["M7", 286.687, 128.520], ["M7", 286.687, 134.520], ["M7", 367.439, 122.520], ["M7", 367.439, 128.520], ["M7", 367.439, 134.520], ["M7", 361.671, 122.520], ["M7", 361.671, 128.520], ["M7", 361.671, 134.520], ["M7", 355.903, 122.520], ["M7", 355.903, 128.520], ["M7", 355.903, 134.520], ["M7", 436.655, 122.520], ["M7", 436.655, 128.520], ["M7", 436.655, 134.520], ["M7", 430.887, 122.520], ["M7", 430.887, 128.520], ["M7", 430.887, 134.520], ["M7", 425.119, 122.520], ["M7", 425.119, 128.520], ["M7", 425.119, 134.520], ["M7", 505.871, 122.520], ["M7", 505.871, 128.520], ["M7", 505.871, 134.520], ["M7", 500.103, 122.520], ["M7", 500.103, 128.520], ["M7", 500.103, 134.520], ["M7", 494.335, 122.520], ["M7", 494.335, 128.520], ["M7", 494.335, 134.520], ["M7", 55.967, 159.240], ["M7", 55.967, 165.240], ["M7", 55.967, 171.240], ["M7", 50.199, 159.240], ["M7", 50.199, 165.240], ["M7", 50.199, 171.240], ["M7", 44.431, 159.240], ["M7", 44.431, 165.240], ["M7", 44.431, 171.240], ["M7", 125.183, 159.240], ["M7", 125.183, 165.240], ["M7", 125.183, 171.240], ["M7", 119.415, 159.240], ["M7", 119.415, 165.240], ["M7", 119.415, 171.240], ["M7", 113.647, 159.240], ["M7", 113.647, 165.240], ["M7", 113.647, 171.240], ["M7", 194.399, 159.240], ["M7", 194.399, 165.240], ["M7", 194.399, 171.240], ["M7", 188.631, 159.240], ["M7", 188.631, 165.240], ["M7", 188.631, 171.240], ["M7", 182.863, 159.240], ["M7", 182.863, 165.240], ["M7", 182.863, 171.240], ["M7", 263.615, 159.240], ["M7", 263.615, 165.240], ["M7", 263.615, 171.240], ["M7", 257.847, 159.240], ["M7", 257.847, 165.240], ["M7", 257.847, 171.240], ["M7", 252.079, 159.240], ["M7", 252.079, 165.240], ["M7", 252.079, 171.240], ["M7", 332.831, 159.240], ["M7", 332.831, 165.240], ["M7", 332.831, 171.240], ["M7", 327.063, 159.240], ["M7", 327.063, 165.240], ["M7", 327.063, 171.240], ["M7", 321.295, 159.240], ["M7", 321.295, 165.240], ["M7", 321.295, 171.240], ["M7", 402.047, 159.240], ["M7", 402.047, 165.240], ["M7", 402.047, 171.240], ["M7", 396.279, 159.240], ["M7", 396.279, 165.240], ["M7", 396.279, 171.240], ["M7", 390.511, 159.240], ["M7", 390.511, 165.240], ["M7", 390.511, 171.240], ["M7", 471.263, 159.240], ["M7", 471.263, 165.240], ["M7", 471.263, 171.240], ["M7", 465.495, 159.240], ["M7", 465.495, 165.240], ["M7", 465.495, 171.240], ["M7", 459.727, 159.240], ["M7", 459.727, 165.240], ["M7", 459.727, 171.240], ["M7", 21.359, 195.960], ["M7", 21.359, 201.960], ["M7", 21.359, 207.960], ["M7", 15.591, 195.960], ["M7", 15.591, 201.960], ["M7", 15.591, 207.960], ["M7", 9.823, 195.960], ["M7", 9.823, 201.960], ["M7", 9.823, 207.960], ["M7", 90.575, 195.960], ["M7", 90.575, 201.960], ["M7", 90.575, 207.960], ["M7", 84.807, 195.960], ["M7", 84.807, 201.960], ["M7", 84.807, 207.960], ["M7", 79.039, 195.960], ["M7", 79.039, 201.960], ["M7", 79.039, 207.960], ["M7", 159.791, 195.960], ["M7", 159.791, 201.960], ["M7", 159.791, 207.960], ["M7", 154.023, 195.960], ["M7", 154.023, 201.960], ["M7", 154.023, 207.960], ["M7", 148.255, 195.960], ["M7", 148.255, 201.960], ["M7", 148.255, 207.960], ["M7", 229.007, 195.960], ["M7", 229.007, 201.960], ["M7", 229.007, 207.960], ["M7", 223.239, 195.960], ["M7", 223.239, 201.960], ["M7", 223.239, 207.960], ["M7", 217.471, 195.960], ["M7", 217.471, 201.960], ["M7", 217.471, 207.960], ["M7", 298.223, 195.960], ["M7", 298.223, 201.960], ["M7", 298.223, 207.960], ["M7", 292.455, 195.960], ["M7", 292.455, 201.960], ["M7", 292.455, 207.960], ["M7", 286.687, 195.960], ["M7", 286.687, 201.960], ["M7", 286.687, 207.960], ["M7", 367.439, 195.960], ["M7", 367.439, 201.960], ["M7", 367.439, 207.960], ["M7", 361.671, 195.960], ["M7", 361.671, 201.960], ["M7", 361.671, 207.960], ["M7", 355.903, 195.960], ["M7", 355.903, 201.960], ["M7", 355.903, 207.960], ["M7", 436.655, 195.960], ["M7", 436.655, 201.960], ["M7", 436.655, 207.960], ["M7", 430.887, 195.960], ["M7", 430.887, 201.960], ["M7", 430.887, 207.960], ["M7", 425.119, 195.960], ["M7", 425.119, 201.960], ["M7", 425.119, 207.960], ["M7", 505.871, 195.960], ["M7", 505.871, 201.960], ["M7", 505.871, 207.960], ["M7", 500.103, 195.960], ["M7", 500.103, 201.960], ["M7", 500.103, 207.960], ["M7", 494.335, 195.960], ["M7", 494.335, 201.960], ["M7", 494.335, 207.960]]
