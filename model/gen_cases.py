@@ -2446,6 +2446,129 @@ def run_filter_stopped_idle():
     return run
 
 
+CLASS_PLAIN = 0x00
+CLASS_HELD = 0x4B
+
+
+def run_filter_disable(name="filter_disable", relock_hits=False):
+    """Lane 0 alone, with SKP stripped and short rx_valid bubbles. Filters 0 and 5 match every written word
+    (mask 0). Filter 0 is disabled in the first idle gap by a FILTER_CTRL write that keeps its align_mask, and
+    must count no word after it. Filter 5 must count exactly one hit per delivered word up to the second gap.
+    In the third body core_clk stops, an rx reset pulse relocks the lane while core_clk is still stopped, and
+    core_clk runs again: the words written after the relock found the read side in reset and must be
+    dropped. Filter 2 matches only those words, so it must count none, and WORD_COUNT must leave them out.
+    With relock_hits, filter 5 must also have matched every word delivered after the restart."""
+    run = Run(name, 3, 20, 10, seed=29, lanes=[0])
+    run.start[0] = 300.0
+    match_all = m.Filter(True, 0b0001, False, False, 0, 0)
+    match_any_align = m.Filter(True, 0b1111, False, False, 0, 0)
+    # class byte and lane byte of a third-body word, so that no parity word matches
+    held = m.Filter(True, 0b0001, False, False, CLASS_HELD | (0x43 << 8), 0xFFFF)
+    disabled = m.Filter(False, 0b0001, False, False, 0, 0)
+    before = lane_config(run, {0: match_all, 2: held, 5: match_any_align})
+    after = lane_config(run, {0: disabled, 2: held, 5: match_any_align})
+    run.configs[0] = {0: before, 1: before, 2: after, 3: after}
+    pwords = m.PAYLOAD_WORDS[run.encoding]
+    unit = codeword_blocks(run.encoding) * word_unit(run.encoding) // math.gcd(codeword_blocks(run.encoding),
+                                                                                 word_unit(run.encoding))
+
+    # BODIES
+    lead_blocks, held_blocks, tail_blocks, after_blocks = 60, 330, 30, 90
+
+    def plain(lane, index, rng):
+        return {j: CLASS_PLAIN for j in range(pwords)}
+
+    def window(lane, index, rng):
+        cls = CLASS_HELD if lead_blocks <= index < lead_blocks + held_blocks else CLASS_PLAIN
+        return {j: cls for j in range(pwords)}
+
+    start_streams(run, gap=40)
+    for segment, blocks, classes_of in ((1, 120, plain), (2, 120, plain),
+                                        (3, lead_blocks + held_blocks + tail_blocks + after_blocks, window)):
+        begin_body(run, segment)
+        content(run, segment, blocks, other_every=32, skp_every=10, capture_rate=0, pattern_rate=0,
+                classes_of=classes_of)
+        while run.lanes[0].written % unit:
+            run.lanes[0].data(segment, plain(0, 0, None))
+        end_body(run, segment, gap=300 if segment < 3 else None)
+    stream = run.lanes[0].stream
+    bubble_rng = random.Random(29)
+    for word in range(200, 3200, 23):
+        stream.bubbles[word] = 1 + bubble_rng.randrange(12)
+    finish(run)
+
+    words = [w for w in run.results[0][1].words if w.segment >= 1]
+    held_words = [w for w in words if w.flags & (1 << 2)]
+    first_held = min(w.rx_cycle for w in held_words)
+    last_held = max(w.rx_cycle for w in held_words)
+    if any(w.segment != 3 for w in held_words) or len(held_words) < 3 * held_blocks:
+        raise ValueError("%s: filter 2 matches a word outside the held window" % name)
+    if any(w.flags & 1 for w in words if w.segment > 1) or any(w.flags & 0x21 != 0x21 for w in words
+                                                                 if w.segment == 1):
+        raise ValueError("%s: filter 0 does not follow its enable" % name)
+    if any(not w.flags & 0x20 for w in words):
+        raise ValueError("%s: filter 5 misses a word" % name)
+    tail = [w for w in words if w.rx_cycle > last_held]
+    reset_cycle = first_held - 100
+    stop_cycle = reset_cycle - 40
+    restart_cycle = tail[pwords * tail_blocks - 8].rx_cycle
+    first_body = sum(1 for w in words if w.segment == 1)
+    first_bodies = sum(1 for w in words if w.segment <= 2)
+    lowest = sum(1 for w in words if w.rx_cycle < stop_cycle - 20) \
+        + sum(1 for w in words if w.rx_cycle > restart_cycle + 25)
+    highest = sum(1 for w in words if w.rx_cycle < stop_cycle + 5) \
+        + sum(1 for w in words if w.rx_cycle >= restart_cycle - 5)
+    print("  %d and %d words in the first bodies, %d held, delivered %d to %d" % (
+        first_body, first_bodies, len(held_words), lowest, highest))
+
+    # SETUP
+    run.act("reset_all")
+    run.write(lane_addr(0, LANE_CTRL), before.ctrl_word())
+    run.filter_writes(0, before)
+    run.act("go")
+    run.wait_gap(0, 20)
+    run.write(lane_addr(0, WORD_COUNT), 0)
+    for number in (0, 2, 5):
+        run.write(filter_addr(0, number, HITS), 0)
+    run.guard_gap(0, 40)
+
+    # DISABLE KEEPING ALIGN_MASK
+    run.wait_gap(1, 20)
+    run.write(filter_addr(0, 0, FILTER_CTRL), disabled.ctrl_word())
+    run.read(filter_addr(0, 0, FILTER_CTRL), disabled.ctrl_word())
+    run.guard_gap(1, 300)
+
+    run.wait_gap(2, 40)
+    run.read(filter_addr(0, 0, HITS), first_body)
+    run.read(filter_addr(0, 5, HITS), first_bodies)
+    run.read(lane_addr(0, WORD_COUNT), first_bodies)
+    run.guard_gap(2, 300)
+
+    # RX RESET WITH CORE_CLK STOPPED
+    run.act("wait_cycle 0 %d" % stop_cycle)
+    run.act("core_clk 0")
+    run.act("wait_cycle 0 %d" % reset_cycle)
+    run.act("pulse_rx_rst 0 20.0")
+    run.act("wait_cycle 0 %d" % restart_cycle)
+    run.act("core_clk 1")
+
+    # COUNTS
+    run.act("wait_streams")
+    run.act("wait_ns 300")
+    run.read(filter_addr(0, 0, HITS), first_body)
+    run.read(filter_addr(0, 2, HITS), 0)
+    run.read(lane_addr(0, DROP_COUNT), 1)
+    run.act("rrange %04x %d %d" % (lane_addr(0, WORD_COUNT), lowest, highest))
+    if relock_hits:
+        run.act("rdiff %04x %04x 0" % (lane_addr(0, WORD_COUNT), filter_addr(0, 5, HITS)))
+    run.read(lane_addr(0, LANE_STATUS), 0x4, 0x7)
+    return run
+
+
+def run_filter_relock_stopped():
+    return run_filter_disable("filter_relock_stopped", relock_hits=True)
+
+
 def spread(rng, count, low, high):
     """count values from low to high, one in each of count equal bins, in random order."""
     values = [round(low + (high - low) * (k + rng.random()) / count, 1) for k in range(count)]
@@ -2827,7 +2950,8 @@ def run_trigger_width():
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
         run_deskew_idle, run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width,
         run_lane_encoding_stopped, run_apb_core_reset, run_deskew_disable, run_deskew_headers,
-        run_filter_stopped_idle]
+        run_filter_stopped_idle, run_filter_disable,
+        run_filter_relock_stopped]
 
 
 def main():

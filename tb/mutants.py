@@ -82,6 +82,19 @@ MUTANTS = {
     "e15": ("lane_eb.sv", None,
             [("    .d     (read_status_n),\n", "    .d     (mutant_on ? 1'b1 : read_status_n),\n")],
             "eb", "u_read_ready_sync.d stuck at 1: words are written while the read side is in reset"),
+    # Later sign-off lane survivors, each in the instance of lane 0 that sign-off drew. l23 gives the same
+    # tags as the original: a hit in a cycle without compare_write is never written to the elastic buffer.
+    "l0": ("lane_filter.sv", "lta_tb.dut.u_lane0.g_filter[0].u_filter",
+           [("assign match = active & enable & compare_write",
+             "assign match = (mutant_on ? 1'b1 : (active & enable)) & compare_write")],
+           "filter_disable", "'active & enable' stuck at 1 in the match of filter 0"),
+    "l16": ("lane_eb.sv", "lta_tb.dut.u_lane0.u_eb",
+            [("    .d     (read_status_n),\n", "    .d     (mutant_on ? 1'b1 : read_status_n),\n")],
+            "filter_disable", "u_read_ready_sync.d stuck at 1: words are written while the read side is in reset"),
+    "l23": ("lane_filter.sv", "lta_tb.dut.u_lane0.g_filter[5].u_filter",
+            [("assign match = active & enable & compare_write",
+              "assign match = active & enable & (mutant_on ? 1'b1 : compare_write)")],
+            "filter_disable", "compare_write stuck at 1 in the match of filter 5"),
 }
 
 
