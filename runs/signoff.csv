@@ -3,19 +3,19 @@ lta_lane,bench_idle_from_ns,2531
 lta_lane,bench_idle_to_ns,4031
 lta_lane,bench_lane_words_per_cycle,1
 lta_lane,bench_trace_records_per_cycle,1
-lta_lane,cell_area_um2,3678.59
-lta_lane,core_area_um2,6127.24
-lta_lane,die_area_um2,6490.58
-lta_lane,excepted_endpoints,8503
+lta_lane,cell_area_um2,3682.06
+lta_lane,core_area_um2,6154.17
+lta_lane,die_area_um2,6518.32
+lta_lane,excepted_endpoints,8526
 lta_lane,exceptions,16
-lta_lane,hold_slack_ns,0.006509
+lta_lane,hold_slack_ns,0.006582
 lta_lane,max_delays_ns,0.8888
 lta_lane,period_ns,0.8888
-lta_lane,power_mw,7.2432
+lta_lane,power_mw,7.27159
 lta_lane,setup_slack_ns,0
-lta_lane,synth_cells,21431
-lta_lane,timed_endpoints,8036
-lta_lane,wire_length_um,147232
+lta_lane,synth_cells,21480
+lta_lane,timed_endpoints,8042
+lta_lane,wire_length_um,147318
 lta_top,bench_idle_from_ns,2531
 lta_top,bench_idle_to_ns,4031
 lta_top,bench_lane_words_per_cycle,1
