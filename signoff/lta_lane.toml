@@ -106,8 +106,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[allow]]
 what = "constant_output"
-names = ["lane_tag[24]", "lane_tag[25]", "lane_tag[26]", "lane_tag[27]", "lane_tag[28]", "lane_tag[29]", "lane_tag[30]", "lane_tag[31]"]
-reason = "lane_tag[31:24] is reserved and reads 0 (Isaac-LTA interface, lane tag bits)"
+names = ["lane_tag[25]", "lane_tag[26]", "lane_tag[27]", "lane_tag[28]", "lane_tag[29]", "lane_tag[30]", "lane_tag[31]"]
+reason = "lane_tag[31:25] is reserved and reads 0 (Isaac-LTA interface, lane tag bits)"
 
 [[allow]]
 what = "latch"
