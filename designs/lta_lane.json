@@ -61,12 +61,13 @@
       "+test=resets",
       "+test=trigger",
       "+test=registers",
-      "+test=deskew_g3",
+      "+test=filter_disable",
       "+test=deskew_g2",
       "+test=overload",
       "+test=overload_stall",
       "+test=gen2",
-      "+test=apb_stop"
+      "+test=apb_stop",
+      "+test=deskew_rx_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1685,6 +1685,58 @@ def run_deskew_headers():
     return run
 
 
+def run_deskew_rx_resets():
+    """Pair 0 aligned at Gen3, then rx reset pulses on lane 0 about 1 us apart. The first pulse is a break.
+    After it both lanes send their words with rx_valid bubbles, so that lane 0 needs over 3 us to lock again
+    and delivers no word between the pulses, and each marker of lane 1 keeps the pair waiting for lane 0's
+    for about 800 ns. Every later pulse falls into such a wait, and none of them is a break. The pulses differ
+    in length by one core_clk cycle."""
+    run = Run("deskew_rx_resets", 3, 12, 12, seed=30, lanes=[0, 1])
+    skews = [2000.0]
+    skew_starts(run, skews)
+    config = lane_config(run, {})
+    run.set_config(run.active, [0, 1], lambda lane: config)
+    run.finisher = finish_indexed
+    first_reset_block, slow_block, last_block = 40, 46, 110
+    waits = list(range(60, last_block - 9, MARKER_EVERY))
+    lengths_ns = [round(20.0 + CORE_PS / 1000.0 * number, 2) for number in range(len(waits) + 1)]
+    start_streams(run, gap=40)
+    begin_body(run, 1)
+    indexed_blocks(run, run.active, 1, last_block)
+    finish_indexed(run)
+    settle_skews(run, skews)
+    finish_indexed(run)
+    for lane in run.active:
+        encoded = run.results[lane][0]
+        first_slow = encoded.block_start_bit[run.block_at[(lane, slow_block)]] // 32
+        for word in range(first_slow, len(encoded.bit_cycle)):
+            run.lanes[lane].stream.bubbles[word] = m.IDLE_CYCLES - 1
+    finish_indexed(run)
+    print("  pair 0 skew %.2f ns, rx reset pulses of %s ns" % (
+        pair_skew_ns(run, 0, run.results[0][1].words[0].rx_cycle), ", ".join("%.2f" % x for x in lengths_ns)))
+
+    quiet_config(run, run.active, lambda lane: config, 0, 0x1)
+    start_clocks_and_go(run)
+    run.act("wait_cycle 0 %d" % header_cycle(run, 0, first_reset_block - 5))
+    run.read(DESKEW_STATUS, 0x01, 0x11)
+
+    # BREAK WHILE ALIGNED
+    run.act("wait_cycle 0 %d" % header_cycle(run, 0, first_reset_block))
+    run.act("pulse_rx_rst 0 %.2f" % lengths_ns[0])
+    run.act("wait_ns 40")
+    run.read(DESKEW_STATUS, 0x10, 0x11)
+
+    # NO BREAK WHILE WAITING FOR LANE 0
+    for marker, length in zip(waits, lengths_ns[1:]):
+        run.act("wait_cycle 1 %d" % header_cycle(run, 1, marker + 1))
+        run.write(DESKEW_STATUS, 0xF0)
+        run.read(DESKEW_STATUS, 0x00, 0x11)
+        run.act("pulse_rx_rst 0 %.2f" % length)
+        run.act("wait_ns 40")
+        run.read(DESKEW_STATUS, 0x00, 0x11)
+    return run
+
+
 def sequencer_ring(states, filters, lanes):
     table = []
     for state in range(states):
@@ -2950,7 +3002,7 @@ def run_trigger_width():
 RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_deskew_gen3, run_deskew_gen2,
         run_deskew_idle, run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width,
         run_lane_encoding_stopped, run_apb_core_reset, run_deskew_disable, run_deskew_headers,
-        run_filter_stopped_idle, run_filter_disable,
+        run_deskew_rx_resets, run_filter_stopped_idle, run_filter_disable,
         run_filter_relock_stopped]
 
 

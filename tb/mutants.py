@@ -95,6 +95,12 @@ MUTANTS = {
             [("assign match = active & enable & compare_write",
               "assign match = active & enable & (mutant_on ? 1'b1 : compare_write)")],
             "filter_disable", "compare_write stuck at 1 in the match of filter 5"),
+    # After an elastic-buffer reset of an odd number of core_clk cycles lane 0 seems to have delivered a
+    # word, so its next buffer reset flags a break without one.
+    "l11": ("lane_out.sv", "lta_tb.dut.u_lane0.u_out",
+            [("delivered <= delivered & reset_seen;",
+              "delivered <= mutant_on ? ~(delivered & reset_seen) : (delivered & reset_seen);")],
+            "deskew_rx_resets", "'delivered & reset_seen' inverted: delivered toggles through a buffer reset"),
 }
 
 
