@@ -20,16 +20,16 @@ lta_top,bench_idle_from_ns,2531
 lta_top,bench_idle_to_ns,4031
 lta_top,bench_lane_words_per_cycle,1
 lta_top,bench_trace_records_per_cycle,1
-lta_top,cell_area_um2,5156.52
-lta_top,core_area_um2,112460
-lta_top,die_area_um2,114050
+lta_top,cell_area_um2,5022.9
+lta_top,core_area_um2,112788
+lta_top,die_area_um2,114380
 lta_top,excepted_endpoints,13228
 lta_top,exceptions,21
-lta_top,hold_slack_ns,0.004478
+lta_top,hold_slack_ns,0.00683
 lta_top,max_delays_ns,0.8888
 lta_top,period_ns,0.8888
-lta_top,power_mw,146.308
+lta_top,power_mw,145.928
 lta_top,setup_slack_ns,0
-lta_top,synth_cells,33580
-lta_top,timed_endpoints,15542
-lta_top,wire_length_um,414830
+lta_top,synth_cells,31740
+lta_top,timed_endpoints,15544
+lta_top,wire_length_um,406345
