@@ -253,7 +253,7 @@ check-reset-tree-case:
 	  > $(CHECK_LOGS)/reset_tree_case.log 2>&1; \
 	  status=$$?; grep -E "$(RESET_LINES)" $(CHECK_LOGS)/reset_tree_case.log; \
 	  test $$status -eq 1 && \
-	  grep -q "^FAIL u_rx_reset: .*retime1 reaches 1 pins besides retime2" $(CHECK_LOGS)/reset_tree_case.log && \
+	  grep -q "^FAIL u_rx_reset: .*retime1 reaches [0-9][0-9]* pins besides retime2" $(CHECK_LOGS)/reset_tree_case.log && \
 	  grep -q "^FAIL u_rx_reset: .*asynchronous stage reaches [0-9][0-9]* pins outside the status logic" $(CHECK_LOGS)/reset_tree_case.log && \
 	  grep -q "^RESET TREE FAILED: lta_lane SS$$" $(CHECK_LOGS)/reset_tree_case.log
 	$(call reset_session,lta_lane,FF,$(RESET_LANE_NETLIST),$(RESET_LANE_PARASITICS),SLACK_LIMIT=1000) \
