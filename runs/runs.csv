@@ -168,3 +168,13 @@ handoff-3,2026-12-24,both,hand-off views,,,,,,,,"make handoff inside own-checks-
 top-release-9-signoff,2026-12-24,lta_top,sign-off,0.009099,0,0.004478,,0,5156.5,35807,"signoff run --release -j 8 on top-release-9 after lane-release-9-signoff (19:44 to 20:46): SIGNOFF FAIL (27 passed; failed: levels, the lane's run says FAIL; goals, die 114,050.2 um2 against 111,700, pending row; ir, could not run: the feed points of signoff/lta_top.toml came from Release 1.1's grid and lie on no M7 wire); setup +9.1 ps at SS, hold +4.5 ps at FF in both modes; DRC and LVS clean; 146.3 mW; record 19 of 19; bench 24 of 24; mutants and gatesim pass"
 top-ir-1,2026-12-24,lta_top,sign-off (power and ir),,,,,,,,"signoff run --only power,ir -j 12 on top-release-9 with the feed points of dd8674c (20:54 to 21:17): SIGNOFF PARTIAL as --only gives; ir passes, VDD 1.6739% at u_sequencer/u_table0/u_macro, VSS 2.1359% at u_deskew2/u_store/u_macro, against 2.5%; 405 feed points per rail; 146.3 mW"
 idle-power-probe-1,2026-12-24,lta_lane,power probe,,,,,,,,"scripts/power_report.tcl, with its POWER BY NAME lines (first run from an uncommitted copy; the committed script of this row's commit gives the same idle lines and result file), run alone on idle-power's lane netlist, sign-off's TT SPEF and the idle and workload windows of own-checks-10: clock tree buffers 0.4428 mW idle, 1.6074 mW workload; u_regs 0.0674 and 0.1524; u_intake 0.0644 and 0.0998; u_eb 0.0424 and 0.1718; the 12 filters 0.0100 and 0.6683; standard-cell total 0.6761 idle"
+lane-release-10,2026-12-25,lta_lane,final,0.02134,,0.00658,,0,3682.1,23856,"Release 1.2, third layout (make -j4 finish-top views-lane of a7a90c8 from an empty build folder, 23:07 to 02:09): synthesis 3,081.5 um2 of cells, die 57.618 x 113.130 um at 54%; the tree stage's core_clk on the placement's wires 293.0 to 337.6 ps at SS (second pass 340.8 to 407.8), the ungated core_clk net with 5 gate and macro sinks against 17; lane ECO 2 cells, 4 nets, 0 router violations; setup +21.3 ps and hold +6.6 ps in the stage's timing; final 00:39"
+lane-function-1,2026-12-25,lta_lane,sign-off (function),,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 2 on a7a90c8 plus the new bench runs: mutants fail, 24 of 30 caught (80% against 85); survivors 0, 1, 7, 11, 16, 23 (filter match enable, a 2^32 counter bit, filter 10's enable synchronizer, lane_out's delivered flag, the buffer's read-side status, filter 5's compare_write)"
+lane-record-2,2026-12-25,lta_lane,sign-off (--record),0.0,,0.006582,,,3682.1,23856,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench -j 3 on lane-release-10: 10 passed; wrote the lane's 17 figures of runs/signoff.csv (8bbf543): die 6,518.3 um2, 21,480 synthesized cells, 7.27 mW"
+lane-function-3,2026-12-25,lta_lane,sign-off (function),,,,,,,,"the same with filter_disable in place of deskew_g3 in designs/lta_lane.json (the command reads that list, of at most twelve runs, and not tb/bench.json): 25 of 30 caught (83.3%); survivor 0 killed, 16 not (the command's mutant sticks the status operand of core_buffer_rst_n, which filter_disable does not reach)"
+top-release-10,2026-12-25,lta_top,final,0.01055,,0.00683,,0,5022.9,33585,"Release 1.2, third layout, in the same make as lane-release-10: die 519.156 x 220.320 um at 52%; route 00:54 with 0 violations; clock, func, shift, fixfunc and fix ECO sessions with the lane's final views, all routed to 0 violations; flavour swap found nothing; setup +10.6 ps and hold +6.8 ps in the last stage's timing; finish 02:09 (the finish report's -61.1 ps is a scan path timed at the functional period by the flow's constraints)"
+top-record-2,2026-12-25,lta_top,sign-off (--record),0.0,,0.00683,,,5022.9,33585,"signoff run --record --only design,size,placement,routing,parasitics,power,slack,constrained,exceptions,bench -j 11 on top-release-10 (02:13 to 02:53): 10 passed; wrote the top's 17 figures of runs/signoff.csv: die 114,380 um2, 31,740 synthesized cells, 145.9 mW; its parasitics served the own checks of own-checks-11"
+lane-release-10-signoff,2026-12-25,lta_lane,sign-off,0.021345,0,0.006582,,0,3682.1,23856,"signoff run --release -j 4 on lane-release-10 with b10060a's bench (02:39 to 03:14): SIGNOFF FAIL, 28 passed; only goals failed, the pending row lta_lane:goals:die_area_um2 (6,518.3 um2 against 6,491); setup +21.3 ps at SS, hold +11.3 ps func and +6.6 ps shift at FF; IR 0.283% VDD, 0.358% VSS; 7.27 mW; mutants 26 of 30 and 20 of 20 in control logic; record 19 of 19. An earlier release run on the same layout (00:59 to 01:40) also failed structure (lane_tag[24] still listed as a constant output) and mutants (24 of 30)"
+own-checks-11,2026-12-25,both,own checks,0.0019,,0.0066,,,,,"the 24 own checks on lane-release-10 and top-release-10, the lane's on parasitics-lta_lane and the top's on top-record-2's netlist and parasitics (00:59 to 03:40, beside the sign-off runs): 22 of 24 pass; FAIL flat-timing (core_clk insertion 616.5 ps at SS against 600; setup +1.9 ps and hold +34.1 ps func SS, hold +7.8 ps func FF and +6.6 ps shift FF; skew across the hierarchy 41.6 ps), idle-power (lane 0.1425 passes, top 0.1509 against 0.15); check-clock-lane 304.4 ps and 25.3 ps at SS; hold shares 4.28% lane, 2.79% top; SLVT 0.67% and 1.64%; check-reset-tree-case first failed on its expected pin count (9 pins on this netlist, 1 before), passes with 4499902"
+handoff-4,2026-12-25,both,hand-off views,,,,,,,,"make handoff, handoff-compare and both cases on lane-release-10 and top-release-10: every view written (lane early arcs within 0.22 ps of the views' late tables; cfg_rdata[9]'s 1.34 ps of the second layout came from the smallest table load, 1.44 fF, where this session's slew was 16.73 ps against the view's 15.38); handoff-compare fails only on the shift views' chain inputs (scan_in setup about 4.98 ns late, the lockup latch), as the pending row handoff_compare says; the functional views agree within 0.9 ps"
+ci-1,2026-12-25,both,CI,,,,,,,,".ci/run on a clean clone of 4499902 with an empty HOME: passed in 1,196 s, on a machine busy with the top's release run"
