@@ -178,3 +178,4 @@ lane-release-10-signoff,2026-12-25,lta_lane,sign-off,0.021345,0,0.006582,,0,3682
 own-checks-11,2026-12-25,both,own checks,0.0019,,0.0066,,,,,"the 24 own checks on lane-release-10 and top-release-10, the lane's on parasitics-lta_lane and the top's on top-record-2's netlist and parasitics (00:59 to 03:40, beside the sign-off runs): 22 of 24 pass; FAIL flat-timing (core_clk insertion 616.5 ps at SS against 600; setup +1.9 ps and hold +34.1 ps func SS, hold +7.8 ps func FF and +6.6 ps shift FF; skew across the hierarchy 41.6 ps), idle-power (lane 0.1425 passes, top 0.1509 against 0.15); check-clock-lane 304.4 ps and 25.3 ps at SS; hold shares 4.28% lane, 2.79% top; SLVT 0.67% and 1.64%; check-reset-tree-case first failed on its expected pin count (9 pins on this netlist, 1 before), passes with 4499902"
 handoff-4,2026-12-25,both,hand-off views,,,,,,,,"make handoff, handoff-compare and both cases on lane-release-10 and top-release-10: every view written (lane early arcs within 0.22 ps of the views' late tables; cfg_rdata[9]'s 1.34 ps of the second layout came from the smallest table load, 1.44 fF, where this session's slew was 16.73 ps against the view's 15.38); handoff-compare fails only on the shift views' chain inputs (scan_in setup about 4.98 ns late, the lockup latch), as the pending row handoff_compare says; the functional views agree within 0.9 ps"
 ci-1,2026-12-25,both,CI,,,,,,,,".ci/run on a clean clone of 4499902 with an empty HOME: passed in 1,196 s, on a machine busy with the top's release run"
+top-release-10-signoff,2026-12-25,lta_top,sign-off,0.010546,0,0.00683,,0,5022.9,33585,"signoff run --release -j 10 on top-release-10 after lane-release-10-signoff (03:15 to 04:23): SIGNOFF FAIL (28 passed; failed: levels, the lane's run says FAIL; goals, die 114,380.5 um2 against 114,051, pending row); setup +10.5 ps at SS, hold +9.5 ps func and +6.8 ps shift at FF; IR 1.650% VDD at u_sequencer/u_table0, 2.135% VSS at u_deskew2/u_store, on the feed points of 6fd1ce8; DRC and LVS clean; 145.9 mW; mutants pass; record 19 of 19"
