@@ -42,7 +42,7 @@ Clocks and resets
      - none
      - every domain in shift mode
 
-All functional clocks are asynchronous to each other. A clock may stop, but ``rx_clk_N`` may stop only while lane N is in electrical idle or ``rx_rst_n_N`` is low. A domain whose clock is stopped is held in reset while its raw reset is low.
+All functional clocks are asynchronous to each other. A clock may stop, but ``rx_clk_N`` may stop only after 18 consecutive rx_clk cycles with ``rx_valid_N`` low (lane N is then in electrical idle and unlocked) or while ``rx_rst_n_N`` is low. A domain whose clock is stopped is held in reset while its raw reset is low.
 
 Lane partition ports (``lta_lane``)
 -----------------------------------
@@ -357,7 +357,7 @@ Configuration bus
 - Requests must be at least one cycle apart after ``cfg_ack``. ``cfg_addr`` and ``cfg_wdata`` need not be held after the request cycle.
 - A write to a read-only register is ignored without ``cfg_err``. ``cfg_rdata`` is 0 whenever ``cfg_err`` is set.
 - ``cfg_err`` is set and nothing changes for: an index that is not in the table, a write to ``LANE_CTRL`` that changes ``encoding`` while ``enable`` is set and stays set, and a write to a filter's value or mask while that filter is enabled.
-- Registers live on ``core_clk`` and are reset by ``core_rst_n`` only. An access never waits for ``rx_clk``, and works the same with ``rx_clk`` stopped (only in electrical idle or while ``rx_rst_n`` is low), while ``rx_rst_n`` is low, or while the lane is idle.
+- Registers live on ``core_clk`` and are reset by ``core_rst_n`` only. An access never waits for ``rx_clk``, and works the same with ``rx_clk`` stopped (only after 18 consecutive rx_clk cycles with ``rx_valid`` low, or while ``rx_rst_n`` is low), while ``rx_rst_n`` is low, or while the lane is idle.
 - A write to a counter clears it. If the counter is incremented in the same cycle, the clear wins.
 
 Top-level APB map

@@ -133,7 +133,7 @@ Here 0.573 is the number of rx words per core_clk cycle at Gen3 (0.8888 ns x 0.6
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
 
-The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens in the access cycle and while a filter's ``FILTER_CTRL`` handshake is busy, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The twelve handshakes' own gates also hang behind the bank root gate. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The lane enable, the encoding and ``strip_skp`` cross into rx_clk as levels on their own synchronizers. A change of the synchronized encoding drops lock like a disable, because a disable and enable written while rx_clk is stopped never reach the rx side as a low enable. The seven ``FILTER_CTRL`` fields of a filter cross together as one word, so that every compared word meets either the old or the new setting as a whole. The core side keeps a held copy and a request toggle, and it launches the current register value whenever the rx side has acknowledged the previous word. The rx side loads the held copy once for each new toggle, and the held copy does not change until that load has been acknowledged. An access never waits for the handshake, a write made while rx_clk is stopped is taken when it runs, and the last write wins. A filter's enable also crosses on its own synchronizer and can only mask the loaded word, so a disable takes effect within two rx_clk edges, before a value or mask write can follow. This needs rx_clk running, and rx_clk may stop only in electrical idle or while ``rx_rst_n`` is low, when the lane is unlocked and compares no written word until it has locked again. The rx root gate stays open for four cycles after a configuration write reaches rx_clk. A filter word that finds the gate closed is loaded in the third rx_clk cycle after the gate reopens, long before the 32 blocks that the lane needs to lock. A reset of either side clears both sides of the handshake, and the core side then launches the current register value, so the rx side picks up the current settings when it leaves reset.
+The lane registers sit on the lane's ungated core_clk branch and are reset by ``core_rst_n`` only. A PHY reset or a stopped rx_clk loses no setting, and an access does not wait for rx_clk. Each register bank has its own write-enable clock gate and draws no clock power between writes. The bank gates hang behind one root gate that opens in the access cycle and while a filter's ``FILTER_CTRL`` handshake is busy, and the event counters' gates behind one that opens with a valid word or an access, so that in idle the ungated tree ends at these two gates and not at some eighty. The twelve handshakes' own gates also hang behind the bank root gate. The rx logic uses the fields as quasi-static levels. Fields that may change only while disabled (the encoding, a filter's value and mask) are protected by ``cfg_err``. The lane enable, the encoding and ``strip_skp`` cross into rx_clk as levels on their own synchronizers. A change of the synchronized encoding drops lock like a disable, because a disable and enable written while rx_clk is stopped never reach the rx side as a low enable. The seven ``FILTER_CTRL`` fields of a filter cross together as one word, so that every compared word meets either the old or the new setting as a whole. The core side keeps a held copy and a request toggle, and it launches the current register value whenever the rx side has acknowledged the previous word. The rx side loads the held copy once for each new toggle, and the held copy does not change until that load has been acknowledged. An access never waits for the handshake, a write made while rx_clk is stopped is taken when it runs, and the last write wins. A filter's enable also crosses on its own synchronizer and can only mask the loaded word, so a disable takes effect within two rx_clk edges, before a value or mask write can follow. This needs rx_clk running, and rx_clk may stop only after 18 consecutive rx_clk cycles with ``rx_valid`` low or while ``rx_rst_n`` is low, when the lane is unlocked and compares no written word until it has locked again. The rx root gate stays open for four cycles after a configuration write reaches rx_clk. A filter word that finds the gate closed is loaded in the third rx_clk cycle after the gate reopens, long before the 32 blocks that the lane needs to lock. Only ``core_rst_n`` resets the handshake, on both sides, the rx side through a synchronizer of its own. It clears the held and loaded copies to the registers' reset values, and a later write is launched as usual. A PHY reset leaves the loaded copy in place, so the first word after it is compared with the current settings without waiting for core_clk.
 
 Top level
 ---------
@@ -628,6 +628,8 @@ Each domain has its own reset synchronizer (``lta_reset_sync``). The raw reset i
 Every crossing that keeps state on both sides (the elastic buffer, the trace FIFO, the APB bridge) is reset from both domains. Each side's synchronizer takes the AND of both raw resets. Either reset then clears both pointers, both pointer synchronizers and both handshake states. The port in front of a crossing stays closed until both sides are out of reset, and a reader treats its buffer as empty while it sees the writer in reset. A domain whose clock is stopped is held in reset by the asynchronous output of its synchronizer.
 
 The APB bridge is the exception to clearing both handshake states. Its pclk half takes only presetn, and it takes it only at pclk edges, so after a reset with pclk stopped it clears its request toggle once pclk runs. The core half holds while it is in reset itself or sees the pclk half in reset (the synchronous and asynchronous status, as in the trace FIFO). While it holds, it copies the synchronized request toggle into its answer toggle and answers a request still open with an error. It therefore carries out only a request that the pclk half launched after both halves left reset, and after ``core_rst_n`` alone the toggles stay as they are. The pclk half's status falls at least one pclk cycle ahead of the cleared toggle and rises at least one ahead of the next launch, which covers the synchronizers' one-cycle uncertainty because pclk (5 ns) is slower than core_clk.
+
+A lane's ``FILTER_CTRL`` handshakes carry settings, not data, and both of their sides take ``core_rst_n`` alone (Lane configuration).
 
 What each reset alone clears and keeps, and where it shows, is given in Isaac-LTA interface, section Resets. In short:
 

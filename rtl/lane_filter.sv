@@ -2,6 +2,7 @@
 module lane_filter (
   input  logic        clk,
   input  logic        cfg_rst_n,
+  input  logic        copy_rst_n,      // rx side of the handshake, from core_rst_n alone
   input  logic        core_clk,        // bank root-gated core_clk, for the FILTER_CTRL handshake
   input  logic        core_rst_n,
   output logic        core_busy,       // core_clk must run: a word is due or in flight, or in reset
@@ -29,6 +30,9 @@ module lane_filter (
   // acknowledged. Every loaded word is therefore the whole of one launch. A
   // write made while a word is in flight or rx_clk is stopped stays in the
   // register, and the latest value is launched when the acknowledge returns.
+  // Only core_rst_n resets the handshake, on both sides. An rx_rst_n pulse
+  // leaves the loaded copy in place, so the filter needs no core_clk edge
+  // before it compares the first word after the PHY reset.
   logic [6:0] setting;
   logic [6:0] held;
   logic       request;
@@ -74,13 +78,13 @@ module lane_filter (
   // rx side
   lta_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (copy_rst_n),
     .d     (request),
     .q     (request_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!copy_rst_n) begin
       seen <= 1'b0;
       loaded <= 7'd0;
     end else if (request_synced != seen) begin
@@ -125,8 +129,9 @@ module lane_filter (
   // mask are written at least four core_clk cycles after a disable, longer
   // than one rx_clk period at either rate, so a value in change reaches the
   // hit register only after the synchronized enable is low. rx_clk may stop
-  // only in electrical idle or in reset, when no word is written until the
-  // lane has locked again, long after the enable has crossed.
+  // only after 18 rx_clk cycles with rx_valid low, when the lane is unlocked,
+  // or while rx_rst_n is low. No word is then written until the lane has
+  // locked again, long after the enable has crossed.
   logic            compare_clk;
   logic [3:0][7:0] byte_mismatch;
 

@@ -73,6 +73,7 @@ module lta_lane
   logic rx_link_rst_n;
   logic rx_link_status_n;
   logic rx_buffer_rst_n;
+  logic rx_copy_rst_n;           // settings copies, from core_rst_n alone
   logic core_domain_rst_n;
   logic core_link_rst_n;
   logic core_link_status_n;
@@ -97,6 +98,14 @@ module lta_lane
     .test_mode   (test_mode),
     .rst_n       (rx_link_rst_n),
     .async_rst_n (rx_link_status_n)
+  );
+
+  lta_reset_sync u_rx_copy_reset (
+    .clk         (rx_clk_root),
+    .raw_rst_n   (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (rx_copy_rst_n),
+    .async_rst_n ()
   );
 
   lta_reset_sync u_core_reset (
@@ -267,8 +276,9 @@ module lta_lane
     lane_filter u_filter (
       .clk                (rx_clk_gated),
       .cfg_rst_n          (rx_link_rst_n),
+      .copy_rst_n         (rx_copy_rst_n),
       .core_clk           (handshake_clk),
-      .core_rst_n         (core_link_rst_n),
+      .core_rst_n         (core_domain_rst_n),
       .core_busy          (handshake_busy[i]),
       .test_mode          (test_mode),
       .cfg_enable         (filter_enable[i]),

@@ -41,7 +41,8 @@ min = 1.0
 
 # OUTLINE
 # From the starting utilization of 54%, on the cell area of Release 1.2's
-# RTL, whose repairs add cells (6,490.6 um2 at 54%).
+# RTL with its break entries and filter handshake gating (57.618 x 113.130 um
+# = 6,518.3 um2 at 54%).
 [[goal]]
 figure = "die_area_um2"
-max = 6491
+max = 6519

@@ -163,4 +163,4 @@ reason = "the seven FILTER_CTRL fields cross as one word. The core side changes 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_filter[*].u_mask_hi.value", "u_regs.g_filter[*].u_mask_lo.value", "u_regs.g_filter[*].u_value_hi.value", "u_regs.g_filter[*].u_value_lo.value"]
-reason = "the 128 value and mask bits of a filter cross as levels into its compare bank. They may change only while the filter is disabled, and the disable reaches the rx side through u_enable_sync within two rx_clk edges, before a value or mask write (at least four core_clk cycles later). The interface lets rx_clk stop only in electrical idle or while rx_rst_n is low, when the lane is unlocked and writes no word for at least the 32 blocks that it needs to lock, so a word compared with a new value meets the new FILTER_CTRL"
+reason = "the 128 value and mask bits of a filter cross as levels into its compare bank. They may change only while the filter is disabled, and the disable reaches the rx side through u_enable_sync within two rx_clk edges, before a value or mask write (at least four core_clk cycles later). The interface lets rx_clk stop only after 18 consecutive rx_clk cycles with rx_valid low or while rx_rst_n is low, when the lane is unlocked and writes no word for at least the 32 blocks that it needs to lock, so a word compared with a new value meets the new FILTER_CTRL"

@@ -135,7 +135,8 @@ min = 1.0
 
 # OUTLINE
 # From the starting utilization of 52% over top cells, SRAMs and lanes, on
-# the cell area of Release 1.2's RTL and its lanes (114,050.2 um2 at 52%).
+# the cell area of Release 1.2's RTL and its lanes, with the break entries
+# and filter handshake gating (519.156 x 220.320 um = 114,380.5 um2 at 52%).
 [[goal]]
 figure = "die_area_um2"
-max = 114051
+max = 114381

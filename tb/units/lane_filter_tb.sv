@@ -57,6 +57,7 @@ module lane_filter_tb;
   lane_filter dut (
     .clk                (rx_clk),
     .cfg_rst_n          (rx_rst_n),
+    .copy_rst_n         (rx_rst_n),
     .core_clk           (handshake_clk),
     .core_rst_n         (rx_rst_n),
     .core_busy          (core_busy),
