@@ -24,6 +24,9 @@ set sequencer_fence_depth 16.0
 set trunk_buffer BUFx12_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
+# Balance pads run ungated in idle. Into one pad or gate input a small
+# buffer has about the delay of the root buffer for a sixth of the power.
+set clock_pad_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {wclk rclk clk}
 # Pins on each side of a macro clock pin: inputs, then outputs.
 set macro_clock_sides {

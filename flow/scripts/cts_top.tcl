@@ -286,6 +286,36 @@ dict for {index tap} $taps {
   dict set taps $index loads $loads
 }
 
+# TAP BUFFERS
+# The top's own loads of a tap (its column gate, the other gates and the
+# ungated buffer) hang behind one buffer, so that every trunk node drives
+# two lane pins and two tap buffers. With those loads on the node, lanes
+# 0 and 1 sat behind 16 loads, the west tap's among them, and their pins
+# arrived 41 ps after lane 7's at SS (top-release-10), which set the
+# balance target of every branch. The west tap's buffer stands at its
+# trunk node and drives the wire to the west.
+lassign [dict get $taps 0 location] x0
+lassign [dict get $taps 1 location] x1
+dict for {index tap} $taps {
+  lassign [dict get $tap location] x y
+  if {$index == 8} {
+    set x [expr {($x0 + $x1) / 2.0 + 1.0}]
+    set y $spine_y
+  }
+  set lane_loads {}
+  set top_loads {}
+  foreach iterm [dict get $tap loads] {
+    if {$iterm eq [dict get $tap lane] || [string match core_clk_lane* [[$iterm getInst] getName]]} {
+      lappend lane_loads $iterm
+    } else {
+      lappend top_loads $iterm
+    }
+  }
+  set tap_buffer [add_clock_buffer core_clk_tap$index $trunk_buffer [list $x [expr {$y + 0.54}]] \
+    $core_root $top_loads]
+  dict set taps $index loads [concat $lane_loads [list [$tap_buffer findITerm A]]]
+}
+
 # Nodes as {x loads}, from the taps up.
 set nodes [lmap index {0 1 2 3 4 5 6 7} {
   list [lindex [dict get $taps $index location] 0] [dict get $taps $index loads]
@@ -593,7 +623,7 @@ proc pad_entries {entries target} {
     for {set stage 0} {$target - $middle > max($step, 0.0) / 2.0 && $stage < 12} {incr stage} {
       lassign [centre $input] x y
       if {[[$input getInst] isBlock]} { set y $::spine_y }
-      add_clock_buffer core_clk_pad$::pad_count $::clock_root_buffer [list $x $y] [$input getNet] [list $input]
+      add_clock_buffer core_clk_pad$::pad_count $::clock_pad_buffer [list $x $y] [$input getNet] [list $input]
       incr ::pad_count
       set now [dict get [pin_arrival $pin] SS]
       set step [expr {$now - $start}]

@@ -200,7 +200,7 @@ proc clock_branches {} {
       set name [$inst getName]
       if {[$inst isBlock]} {
         lappend branches [list $iterm {}]
-      } elseif {[regexp {^(u_core_clock_mux/|core_clk_drop|core_clk_trunk|core_clk_pad)|(^|/)(core_clk_eco_pad|core_clk_lane_driver)} $name]} {
+      } elseif {[regexp {^(u_core_clock_mux/|core_clk_drop|core_clk_trunk|core_clk_tap|core_clk_pad)|(^|/)(core_clk_eco_pad|core_clk_lane_driver)} $name]} {
         lappend queue [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend branches [list $iterm [flops_behind [[$inst findITerm GCLK] getNet]]]
@@ -304,7 +304,7 @@ proc balance_clock {rounds prefix} {
       set pads [expr {int(round(($target - $middle) / $step))}]
       lassign [centre $iterm] x y
       for {set index 0} {$index < $pads} {incr index} {
-        insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $::clock_root_buffer \
+        insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $::clock_pad_buffer \
           -buffer_name $prefix$added -net_name ${prefix}_net$added \
           -location [list $x $y]
         incr added
@@ -325,16 +325,18 @@ proc balance_clock {rounds prefix} {
 
 if {$eco_mode eq "clock"} {
   # CLOCK BALANCE
-  # A lane pin on a shared trunk net gets a buffer of its own. Lane 0's
+  # A lane pin on a crowded trunk net gets a buffer of its own. Lane 0's
   # pin hung on a trunk node with 14 other loads, at 102 ps of slew, which
   # the view's clock paths do not depend on and which flat timing read as
-  # 18 ps more latency inside the lane.
+  # 18 ps more latency inside the lane. A trunk node of the tree stage
+  # drives two lane pins and two or three tap buffers, all within one lane
+  # pitch, and a buffer there would only add to the insertion delay.
   set lane_drivers 0
   foreach branch [clock_branches] {
     set iterm [lindex $branch 0]
     if {![[$iterm getInst] isBlock]} continue
     set loads [llength [lsearch -all -inline -not [lmap other [[$iterm getNet] getITerms] {$other isOutputSignal}] 1]]
-    if {$loads > 1} {
+    if {$loads > 5} {
       lassign [centre $iterm] x y
       insert_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_cell $clock_root_buffer \
         -buffer_name core_clk_lane_driver$lane_drivers -net_name core_clk_lane_driver_net$lane_drivers \
