@@ -2621,6 +2621,197 @@ def run_filter_relock_stopped():
     return run_filter_disable("filter_relock_stopped", relock_hits=True)
 
 
+# Budget of one APB access of the bench's master, which takes 30 ns when the lane answers at once.
+APB_ACCESS_NS = 35.0
+
+
+def lone_stream(lane, encoding, config, seed, data_blocks):
+    """Lock headers and data blocks that a lane meets after electrical idle or a reset, encoded and decoded on
+    their own. The idle cycles that the model needs ahead of a stream are cut off again."""
+    builder = LaneBuilder(lane, encoding, seed)
+    builder.stream.gap(m.IDLE_CYCLES)
+    builder.zeros(1, m.LOCK_HEADERS)
+    for _ in range(data_blocks):
+        builder.data(1)
+    encoded = m.encode(builder.stream)
+    result = m.decode(builder.stream, encoded, {1: config})
+    for word in result.words:
+        word.rx_cycle -= m.IDLE_CYCLES
+    lock = result.lock_events[0][0] - m.IDLE_CYCLES
+    return encoded.cycles[m.IDLE_CYCLES:], result.words, lock
+
+
+def finish_pieces(run):
+    """The lanes' streams are laid out piece by piece when the run is planned."""
+    run.results = {}
+    for lane in run.active:
+        cycles = run.cycles[lane]
+        words = run.words[lane]
+        for index, word in enumerate(words):
+            word.index = index
+        encoding = run.configs[lane][1].encoding
+        sent = sum(1 for valid, _ in cycles if valid)
+        result = m.LaneResult(words=words, lock_events=[], idle_events=[], skp_stripped=0,
+                              hunting_words=run.hunting[lane] * m.PAYLOAD_WORDS[encoding],
+                              header_words=sent * m.HEADER_BITS[encoding] / block_bits(encoding),
+                              errored_codewords=0, codewords=[], sent_words=sent, partial_codewords=0)
+        run.results[lane] = (m.Encoded([], [], cycles, [], []), result)
+
+
+def run_filter_rx_reset_core_stopped():
+    """Filter 0 of every lane matches every word (mask 0) and is written once. In each round every lane locks on
+    a new stream, core_clk stops and an rx reset ends the stream. A new stream starts after the release and the
+    lane locks on it while core_clk is still stopped, so its words are dropped until core_clk runs again. After
+    the round FILTER_HITS 0 must equal WORD_COUNT. Lanes 0 to 3 run at Gen3, lanes 4 to 7 at Gen2."""
+    rounds = 16
+    run = Run("filter_rx_reset_core_stopped", 3, 80, rounds * 8 * 5, seed=31)
+    rng = run.rng
+    encodings = {lane: 3 if lane < 4 else 2 for lane in run.active}
+    for lane in run.active:
+        base = GEN3_PS if encodings[lane] == 3 else GEN2_PS
+        run.period[lane] = round(base * (1 + PPM[lane] * 1e-6), 4)
+        run.phase[lane] = round(rng.uniform(0, base), 1)
+        config = m.LaneConfig(enable=True, encoding=encodings[lane], strip_skp=True)
+        config.filters[0] = m.Filter(True, rng.randrange(1, 16), False, False, rng.getrandbits(64), 0)
+        run.configs[lane] = {1: config}
+    run.finisher = finish_pieces
+    run.cycles = {}
+    run.words = {lane: [] for lane in run.active}
+    run.hunting = {lane: 0 for lane in run.active}
+
+    def period_ns(lane):
+        return run.period[lane] / 1000.0
+
+    def driven(lane, cycle):
+        """Falling rx_clk edge on which the lane driver puts the word of an rx cycle on the pins."""
+        return (run.phase[lane] + run.period[lane] / 2 + cycle * run.period[lane]) / 1000.0
+
+    def first_driven(lane, time_ns):
+        cycle = max(0, math.floor((time_ns - driven(lane, 0)) / period_ns(lane)))
+        while driven(lane, cycle) < time_ns:
+            cycle += 1
+        return cycle
+
+    def idle_from(lane):
+        return word_time_ns(run, lane, len(run.cycles[lane]) + m.IDLE_CYCLES)
+
+    # FIRST LOCK
+    for lane in run.active:
+        builder = LaneBuilder(lane, encodings[lane], 3100 + lane)
+        builder.zeros(1, preamble_blocks(encodings[lane], 0))
+        run.cycles[lane] = m.encode(builder.stream).cycles
+
+    quiet_config(run, run.active, lambda lane: run.configs[lane][1], 0, 0)
+    start_clocks_and_go(run)
+
+    # ROUNDS
+    # A lane's latency from the pins into its buffer is left open by the interface. WORD_COUNT is bounded with
+    # an allowance for it, and the exact check is FILTER_HITS 0 against WORD_COUNT.
+    spans = {"lock to stop": [], "stop to fall": [], "reset": [], "release to stream": [], "stop to restart": [],
+             "restart to end": []}
+    bounds = {}
+    apb_at = max(idle_from(lane) for lane in run.active) + 150.0
+    for number in range(rounds + 1):
+        last = number == rounds
+        accesses = 8 * ((3 if number else 0) + 1 + (0 if last else 2))
+        ready = apb_at + accesses * APB_ACCESS_NS + 50.0
+
+        # streams that lock ahead of the stop
+        starts, pieces, plan = {}, {}, {}
+        if not last:
+            lead = {}
+            for lane in run.active:
+                pieces[lane] = lone_stream(lane, encodings[lane], run.configs[lane][1], 3200 + 20 * number + lane, 72)
+                starts[lane] = first_driven(lane, ready)
+                lead[lane] = rng.uniform(100.0, 400.0 - period_ns(lane))
+            stop = max(word_time_ns(run, lane, starts[lane] + pieces[lane][2]) + lead[lane] for lane in run.active)
+            restart = stop + rng.uniform(600.0, 1200.0)
+            for lane in run.active:
+                lock = pieces[lane][2]
+                start = starts[lane] + math.floor(
+                    (stop - lead[lane] - word_time_ns(run, lane, starts[lane] + lock)) / period_ns(lane))
+                fall = stop + rng.uniform(1.0, 20.0)
+                release = fall + rng.uniform(30.0, 50.0)
+                cut = first_driven(lane, fall)
+                # The rx domain leaves reset four rx_clk edges after the release. The new stream starts one word
+                # after the first one sampled out of reset, so that the lane hunts from its first header.
+                sampled_first = math.floor((release * 1000.0 - run.phase[lane]) / run.period[lane]) + 4
+                again = rng.choice([cycle for cycle in range(sampled_first + 1, sampled_first + 20)
+                                    if driven(lane, cycle) - release <= 20.0])
+                starts[lane] = start
+                plan[lane] = (start, cut, fall, release, again)
+                spans["lock to stop"].append(stop - word_time_ns(run, lane, start + lock))
+                spans["stop to fall"].append(fall - stop)
+                spans["reset"].append(release - fall)
+                spans["release to stream"].append(driven(lane, again) - release)
+            spans["stop to restart"].append(restart - stop)
+
+        # READS AND CLEARS, EVERY LANE IN ELECTRICAL IDLE
+        run.act("at_ns %.3f" % apb_at)
+        for lane in run.active:
+            if number:
+                run.act("rdiff %04x %04x 0" % (lane_addr(lane, WORD_COUNT), filter_addr(lane, 0, HITS)))
+                run.act("rrange %04x %d %d" % ((lane_addr(lane, WORD_COUNT),) + bounds[lane]))
+            run.read(lane_addr(lane, LANE_STATUS), 0xC, 0xF)
+            if not last:
+                run.write(lane_addr(lane, WORD_COUNT), 0)
+                run.write(filter_addr(lane, 0, HITS), 0)
+                run.act("guard_cycle %d %d" % (lane, plan[lane][0]))
+        if last:
+            break
+
+        # STOP, RX RESETS AND RESTART
+        events = [(stop, "core_clk 0"), (restart, "core_clk 1")]
+        for lane in run.active:
+            _, _, fall, release, _ = plan[lane]
+            events += [(fall, "rx_rst %d 0" % lane), (release, "rx_rst %d 1" % lane)]
+        for moment, line in sorted(events):
+            run.act("at_ns %.3f" % moment)
+            run.act(line)
+
+        # STREAM LAYOUT AND COUNTS
+        for lane in run.active:
+            start, cut, _, _, again = plan[lane]
+            cycles, words, lock = pieces[lane]
+            if start + len(cycles) < cut:
+                raise ValueError("filter_rx_reset_core_stopped: lane %d runs out of words before its reset" % lane)
+            # the new stream ends on a block and word boundary, so the next one locks on its own headers
+            unit = word_unit(encodings[lane])
+            lengths = []
+            for blocks in range(unit, 1200, unit):
+                end = again + (m.LOCK_HEADERS + blocks) * block_bits(encodings[lane]) // 32 - 1
+                if 500.0 <= word_time_ns(run, lane, end) - restart <= 1000.0:
+                    lengths.append(blocks)
+            second, second_words, second_lock = lone_stream(lane, encodings[lane], run.configs[lane][1],
+                                                            3210 + 20 * number + lane, rng.choice(lengths))
+            allowance = 40 * period_ns(lane) + 10.0
+            if word_time_ns(run, lane, again + second_lock) > restart - allowance - 50.0:
+                raise ValueError("filter_rx_reset_core_stopped: lane %d locks too close to the restart" % lane)
+            kept = [w for w in words if start + w.rx_cycle < cut]
+            if any(not w.flags & 1 for w in kept + second_words):
+                raise ValueError("filter_rx_reset_core_stopped: filter 0 of lane %d misses a word" % lane)
+            for word in kept:
+                word.rx_cycle += start
+            for word in second_words:
+                word.rx_cycle += again
+            times = [word_time_ns(run, lane, w.rx_cycle) for w in kept]
+            later = [word_time_ns(run, lane, w.rx_cycle) for w in second_words]
+            bounds[lane] = (sum(1 for t in times if t < stop - allowance)
+                            + sum(1 for t in later if t >= restart + 8 * period_ns(lane) + 10.0),
+                            sum(1 for t in times if t < stop) + sum(1 for t in later if t >= restart - allowance))
+            run.cycles[lane] = run.cycles[lane] + [(0, 0)] * (start - len(run.cycles[lane])) \
+                + cycles[:cut - start] + [(0, 0)] * (again - cut) + second
+            run.words[lane] += kept + second_words
+            run.hunting[lane] += 2 * m.LOCK_HEADERS
+            spans["restart to end"].append(word_time_ns(run, lane, len(run.cycles[lane]) - 1) - restart)
+        apb_at = max(idle_from(lane) for lane in run.active) + 150.0
+
+    run.limit_us = math.ceil(apb_at / 1000.0) + 10
+    for name, values in spans.items():
+        print("  %s %.1f to %.1f ns" % (name, min(values), max(values)))
+    return run
+
+
 def spread(rng, count, low, high):
     """count values from low to high, one in each of count equal bins, in random order."""
     values = [round(low + (high - low) * (k + rng.random()) / count, 1) for k in range(count)]
@@ -3003,7 +3194,7 @@ RUNS = [run_workload, run_idle, run_resets, run_trigger, run_registers, run_desk
         run_deskew_idle, run_overload, run_overload_stall, run_gen2, run_apb_stop, run_trigger_width,
         run_lane_encoding_stopped, run_apb_core_reset, run_deskew_disable, run_deskew_headers,
         run_deskew_rx_resets, run_filter_stopped_idle, run_filter_disable,
-        run_filter_relock_stopped]
+        run_filter_relock_stopped, run_filter_rx_reset_core_stopped]
 
 
 def main():

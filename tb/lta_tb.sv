@@ -1944,12 +1944,37 @@ module lta_tb;
   int idle_records = 0;     // records received before the idle window
   int marked_records = 0;
   int idle_triggers = 0;
+  longint go_ps = 0;        // time of the go command
 
   always @(posedge core_clk) if (idle_window && trig_out === 1'b1) quiet_violations++;
   always @(posedge trace_clk) if (idle_window && trace_valid === 1'b1) quiet_violations++;
 
   task automatic wait_lane_cycle(input int lane, input int unsigned cycle);
     while (lane_cycle[lane] < cycle && !lane_finished[lane]) @(negedge rx_clk[lane] or posedge pclk);
+  endtask
+
+  // A command that names its fields must find them all, else the run fails.
+  function automatic void fields(int found, int needed, string line);
+    if (found < needed) fail({"unparsed line: ", line});
+  endfunction
+
+  // $realtime is copied to a variable before any arithmetic, because Verilator 5.046 rounds it down to whole
+  // nanoseconds inside an expression.
+  function automatic longint now_in_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Times from the go command, on whose time step every rx clock starts its grid again from its phase. A time
+  // already passed fails the run, because the event would land outside the window that the model planned.
+  task automatic wait_from_go(input real time_ns);
+    longint target_ps;
+    longint now_ps;
+    target_ps = go_ps + longint'(time_ns * 1000.0);
+    now_ps = now_in_ps();
+    check(now_ps <= target_ps, $sformatf("at_ns %.3f reached %.3f ns late", time_ns, real'(now_ps - target_ps) / 1000.0));
+    if (target_ps > now_ps) #((target_ps - now_ps) * 1ps);
   endtask
 
   task automatic drain(input real quiet_ns);
@@ -2046,9 +2071,16 @@ module lta_tb;
         ready_mode = a;
         ready_percent = b;
       end
-      "go": lanes_go = 1'b1;
+      "go": begin
+        lanes_go = 1'b1;
+        go_ps = now_in_ps();
+      end
+      "at_ns": begin
+        fields($sscanf(line, "at_ns %f", x), 1, line);
+        wait_from_go(x);
+      end
       "w": begin
-        void'($sscanf(line, "w %h %h", a, data));
+        fields($sscanf(line, "w %h %h", a, data), 2, line);
         apb_write(16'(a), data, 1'b0);
       end
       "we": begin
@@ -2056,7 +2088,7 @@ module lta_tb;
         apb_write(16'(a), data, 1'b1);
       end
       "r": begin
-        void'($sscanf(line, "r %h %h %h", a, data, mask));
+        fields($sscanf(line, "r %h %h %h", a, data, mask), 3, line);
         apb_expect(16'(a), data, mask);
       end
       "re": begin
@@ -2069,7 +2101,7 @@ module lta_tb;
         check(saved[b] != 0, $sformatf("read %04h returned 0", a));
       end
       "rrange": begin
-        void'($sscanf(line, "rrange %h %d %d", a, b, c));
+        fields($sscanf(line, "rrange %h %d %d", a, b, c), 3, line);
         apb_read(16'(a), data, 1'b0);
         check(longint'(data) >= b && longint'(data) <= c,
               $sformatf("read %04h = %0d, expected %0d to %0d", a, data, b, c));
@@ -2078,7 +2110,7 @@ module lta_tb;
       "rdiff": begin
         // Two counters that no longer change: the first must exceed the second by exactly the given amount.
         logic [31:0] other;
-        void'($sscanf(line, "rdiff %h %h %d", a, b, c));
+        fields($sscanf(line, "rdiff %h %h %d", a, b, c), 3, line);
         apb_read(16'(a), data, 1'b0);
         apb_read(16'(b), other, 1'b0);
         check(data - other == 32'(c), $sformatf("read %04h = %0d and %04h = %0d, difference %0d, expected %0d",
@@ -2109,7 +2141,7 @@ module lta_tb;
         wait_lane_cycle(a, b);
       end
       "guard_cycle": begin
-        void'($sscanf(line, "guard_cycle %d %d", a, b));
+        fields($sscanf(line, "guard_cycle %d %d", a, b), 2, line);
         check(lane_cycle[a] < b, $sformatf("lane %0d reached cycle %0d before the configuration was written (limit %0d)",
                                            a, lane_cycle[a], b));
       end
@@ -2143,6 +2175,7 @@ module lta_tb;
       "arm_pulse": arm_pulse();
       "core_clk": begin
         x = 0.0;
+        fields($sscanf(line, "core_clk %d", a), 1, line);
         count = $sscanf(line, "core_clk %d %f", a, x);
         // A delayed change runs beside the commands that follow, so an APB access can be under way when it lands.
         if (count == 2 && x > 0.0) begin
@@ -2173,7 +2206,7 @@ module lta_tb;
         retune_rx_clock(a, x);
       end
       "rx_rst": begin
-        void'($sscanf(line, "rx_rst %d %d", a, b));
+        fields($sscanf(line, "rx_rst %d %d", a, b), 2, line);
         rx_rst_n[a] = b[0];
       end
       "pulse_rx_rst": begin
