@@ -2509,7 +2509,10 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     In the third body core_clk stops, an rx reset pulse relocks the lane while core_clk is still stopped, and
     core_clk runs again: the words written after the relock found the read side in reset and must be
     dropped. Filter 2 matches only those words, so it must count none, and WORD_COUNT must leave them out.
-    With relock_hits, filter 5 must also have matched every word delivered after the restart."""
+    With relock_hits, filter 5 must also have matched every word delivered after the restart. In the last idle
+    gap WORD_COUNT and filter 5 are cleared and core_clk stops. The lane locks on a fourth stream and fills its
+    buffer, then goes idle, and an rx reset flushes those words before core_clk runs again. Only the words of
+    the fifth stream may be counted, exactly."""
     run = Run(name, 3, 20, 10, seed=29, lanes=[0])
     run.start[0] = 300.0
     match_all = m.Filter(True, 0b0001, False, False, 0, 0)
@@ -2519,13 +2522,15 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     disabled = m.Filter(False, 0b0001, False, False, 0, 0)
     before = lane_config(run, {0: match_all, 2: held, 5: match_any_align})
     after = lane_config(run, {0: disabled, 2: held, 5: match_any_align})
-    run.configs[0] = {0: before, 1: before, 2: after, 3: after}
+    run.configs[0] = {0: before, 1: before, 2: after, 3: after, 4: after, 5: after}
     pwords = m.PAYLOAD_WORDS[run.encoding]
     unit = codeword_blocks(run.encoding) * word_unit(run.encoding) // math.gcd(codeword_blocks(run.encoding),
                                                                                  word_unit(run.encoding))
 
     # BODIES
     lead_blocks, held_blocks, tail_blocks, after_blocks = 60, 330, 30, 90
+    flushed_blocks, last_blocks = 8, 48
+    drain_gap, flush_gap = 800, 400
 
     def plain(lane, index, rng):
         return {j: CLASS_PLAIN for j in range(pwords)}
@@ -2542,7 +2547,18 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
                 classes_of=classes_of)
         while run.lanes[0].written % unit:
             run.lanes[0].data(segment, plain(0, 0, None))
-        end_body(run, segment, gap=300 if segment < 3 else None)
+        end_body(run, segment, gap=300 if segment < 3 else drain_gap)
+
+    # A short fourth stream stays within the 64 buffer entries, so none of its words is dropped at the write
+    # side. It ends on a word boundary but not on a codeword.
+    begin_body(run, 4)
+    for _ in range(flushed_blocks):
+        run.lanes[0].data(4, plain(0, 0, None))
+    run.lanes[0].stream.gap(flush_gap)
+    begin_body(run, 5)
+    for _ in range(last_blocks):
+        run.lanes[0].data(5, plain(0, 0, None))
+    end_body(run, 5)
     stream = run.lanes[0].stream
     bubble_rng = random.Random(29)
     for word in range(200, 3200, 23):
@@ -2566,12 +2582,17 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     restart_cycle = tail[pwords * tail_blocks - 8].rx_cycle
     first_body = sum(1 for w in words if w.segment == 1)
     first_bodies = sum(1 for w in words if w.segment <= 2)
-    lowest = sum(1 for w in words if w.rx_cycle < stop_cycle - 20) \
-        + sum(1 for w in words if w.rx_cycle > restart_cycle + 25)
-    highest = sum(1 for w in words if w.rx_cycle < stop_cycle + 5) \
-        + sum(1 for w in words if w.rx_cycle >= restart_cycle - 5)
-    print("  %d and %d words in the first bodies, %d held, delivered %d to %d" % (
-        first_body, first_bodies, len(held_words), lowest, highest))
+    third = [w for w in words if w.segment <= 3]
+    lowest = sum(1 for w in third if w.rx_cycle < stop_cycle - 20) \
+        + sum(1 for w in third if w.rx_cycle > restart_cycle + 25)
+    highest = sum(1 for w in third if w.rx_cycle < stop_cycle + 5) \
+        + sum(1 for w in third if w.rx_cycle >= restart_cycle - 5)
+    flushed = sum(1 for w in words if w.segment == 4)
+    last = sum(1 for w in words if w.segment == 5)
+    if not 20 <= flushed < 64 or flushed_blocks * pwords != flushed:
+        raise ValueError("%s: %d words of the fourth stream do not fit the buffer" % (name, flushed))
+    print("  %d and %d words in the first bodies, %d held, delivered %d to %d, %d flushed, %d last" % (
+        first_body, first_bodies, len(held_words), lowest, highest, flushed, last))
 
     # SETUP
     run.act("reset_all")
@@ -2605,7 +2626,7 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     run.act("core_clk 1")
 
     # COUNTS
-    run.act("wait_streams")
+    run.wait_gap(3, 60)
     run.act("wait_ns 300")
     run.read(filter_addr(0, 0, HITS), first_body)
     run.read(filter_addr(0, 2, HITS), 0)
@@ -2613,6 +2634,29 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     run.act("rrange %04x %d %d" % (lane_addr(0, WORD_COUNT), lowest, highest))
     if relock_hits:
         run.act("rdiff %04x %04x 0" % (lane_addr(0, WORD_COUNT), filter_addr(0, 5, HITS)))
+    run.read(lane_addr(0, LANE_STATUS), 0x4, 0x7)
+
+    # FLUSH WITH CORE_CLK STOPPED
+    run.write(lane_addr(0, WORD_COUNT), 0)
+    run.write(filter_addr(0, 5, HITS), 0)
+    run.act("core_clk 0")
+    run.guard_gap(3, drain_gap)
+    run.wait_gap(4, 20)
+    run.act("pulse_rx_rst 0 20.0")
+    run.act("wait_ns 50")
+    run.act("core_clk 1")
+    run.act("guard_cycle 0 %d" % (gap_cycle(run.results[0][0], 4) + flush_gap))
+    run.act("wait_ns 300")
+    run.guard_gap(4, flush_gap)
+
+    # EXACT COUNTS
+    run.act("wait_streams")
+    run.act("wait_ns 300")
+    run.read(lane_addr(0, WORD_COUNT), last)
+    run.read(filter_addr(0, 5, HITS), last)
+    run.read(filter_addr(0, 0, HITS), first_body)
+    run.read(filter_addr(0, 2, HITS), 0)
+    run.read(lane_addr(0, DROP_COUNT), 1)
     run.read(lane_addr(0, LANE_STATUS), 0x4, 0x7)
     return run
 

@@ -11,7 +11,7 @@ lane 5 1550.9104 533.4 0.0 0
 lane 6 1551.5621 644.6 0.0 0
 lane 7 1551.9499 1510.9 0.0 0
 stim filter_disable.stim.hex
-words 0 3564 2772 300 108.0000 384 0
+words 0 4059 2996 300 123.0000 640 0
 reset_all
 w 4000 00000007
 w 4040 00000003
@@ -41,11 +41,30 @@ wait_cycle 0 3635
 pulse_rx_rst 0 20.0
 wait_cycle 0 5404
 core_clk 1
-wait_streams
+wait_cycle 0 5903
 wait_ns 300
 r 4054 000001b0 ffffffff
 r 4094 00000000 ffffffff
 r 400c 00000001 ffffffff
 rrange 4010 1327 1375
+r 4004 00000004 00000007
+w 4010 00000000
+w 40f4 00000000
+core_clk 0
+guard_cycle 0 6767
+wait_cycle 0 6828
+pulse_rx_rst 0 20.0
+wait_ns 50
+core_clk 1
+guard_cycle 0 7208
+wait_ns 300
+guard_cycle 0 7332
+wait_streams
+wait_ns 300
+r 4010 000000c0 ffffffff
+r 40f4 000000c0 ffffffff
+r 4054 000001b0 ffffffff
+r 4094 00000000 ffffffff
+r 400c 00000001 ffffffff
 r 4004 00000004 00000007
 end
