@@ -373,9 +373,9 @@ def data_block_indices(run, lane, segment):
 
 
 # EXPECTED RESULTS
-def finish(run):
+def finish(run, lanes=None):
     run.results = {}
-    for lane in run.active:
+    for lane in lanes if lanes is not None else run.active:
         stream = run.lanes[lane].stream
         configs = run.configs[lane]
         encoded = m.encode(stream)
@@ -2503,16 +2503,19 @@ CLASS_HELD = 0x4B
 
 
 def run_filter_disable(name="filter_disable", relock_hits=False):
-    """Lane 0 alone, with SKP stripped and short rx_valid bubbles. Filters 0 and 5 match every written word
-    (mask 0). Filter 0 is disabled in the first idle gap by a FILTER_CTRL write that keeps its align_mask, and
-    must count no word after it. Filter 5 must count exactly one hit per delivered word up to the second gap.
-    In the third body core_clk stops, an rx reset pulse relocks the lane while core_clk is still stopped, and
-    core_clk runs again: the words written after the relock found the read side in reset and must be
-    dropped. Filter 2 matches only those words, so it must count none, and WORD_COUNT must leave them out.
-    With relock_hits, filter 5 must also have matched every word delivered after the restart. In the last idle
-    gap WORD_COUNT and filter 5 are cleared and core_clk stops. The lane locks on a fourth stream and fills its
-    buffer, then goes idle, and an rx reset flushes those words before core_clk runs again. Only the words of
-    the fifth stream may be counted, exactly."""
+    """Lane 0 with SKP stripped and short rx_valid bubbles, and lane 1 driven with the same words, bubbles,
+    rx_clk edges, rx resets and register writes. Filters 0 and 5 match every written word (mask 0). Filter 0 is
+    disabled in the first idle gap by a FILTER_CTRL write that keeps its align_mask, and must count no word
+    after it. Filter 5 must count exactly one hit per delivered word up to the second gap. In the third body
+    core_clk stops, an rx reset pulse relocks the lane while core_clk is still stopped, and core_clk runs
+    again: the words written after the relock found the read side in reset and must be dropped. Filter 2
+    matches only those words, so it must count none, and WORD_COUNT must leave them out. With relock_hits,
+    filter 5 must also have matched every word delivered after the restart. In the last idle gap WORD_COUNT
+    and filter 5 are cleared and core_clk stops. The lane locks on a fourth stream and fills its buffer, then
+    goes idle, and an rx reset flushes those words before core_clk runs again. Only the words of the fifth
+    stream may be counted, exactly. Wherever lane 0's counters are read, WORD_COUNT, DROP_COUNT and the hits
+    of filters 0, 2 and 5 must be equal on both lanes, which pins down the count after the restart that the
+    model gives only as a range."""
     run = Run(name, 3, 20, 10, seed=29, lanes=[0])
     run.start[0] = 300.0
     match_all = m.Filter(True, 0b0001, False, False, 0, 0)
@@ -2564,6 +2567,11 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     for word in range(200, 3200, 23):
         stream.bubbles[word] = 1 + bubble_rng.randrange(12)
     finish(run)
+    run.active = [0, 1]
+    run.lanes[1] = run.lanes[0]
+    run.configs[1] = run.configs[0]
+    run.period[1], run.phase[1], run.start[1] = run.period[0], run.phase[0], run.start[0]
+    run.finisher = finish_twin
 
     words = [w for w in run.results[0][1].words if w.segment >= 1]
     held_words = [w for w in words if w.flags & (1 << 2)]
@@ -2594,39 +2602,61 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     print("  %d and %d words in the first bodies, %d held, delivered %d to %d, %d flushed, %d last" % (
         first_body, first_bodies, len(held_words), lowest, highest, flushed, last))
 
+    def clear_counters(lane, numbers=(0, 2, 5)):
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+        for number in numbers:
+            run.write(filter_addr(lane, number, HITS), 0)
+
+    def compare_lanes():
+        for address in [lane_addr(0, WORD_COUNT), lane_addr(0, DROP_COUNT)] + \
+                [filter_addr(0, number, HITS) for number in (0, 2, 5)]:
+            run.act("rdiff %04x %04x 0" % (address, address + lane_addr(1, 0) - lane_addr(0, 0)))
+
+    # Both rx resets fall and rise on the same time step.
+    def pulse_rx_resets():
+        run.act("rx_rst 0 0")
+        run.act("rx_rst 1 0")
+        run.act("wait_ns 20.0")
+        run.act("rx_rst 0 1")
+        run.act("rx_rst 1 1")
+
     # SETUP
     run.act("reset_all")
-    run.write(lane_addr(0, LANE_CTRL), before.ctrl_word())
-    run.filter_writes(0, before)
+    for lane in (0, 1):
+        run.write(lane_addr(lane, LANE_CTRL), before.ctrl_word())
+        run.filter_writes(lane, before)
+    # Filter 2 cannot match the zero preamble, and eight clears do not fit in the first gap.
+    run.write(filter_addr(1, 2, HITS), 0)
     run.act("go")
-    run.wait_gap(0, 20)
-    run.write(lane_addr(0, WORD_COUNT), 0)
-    for number in (0, 2, 5):
-        run.write(filter_addr(0, number, HITS), 0)
+    run.wait_gap(0, 20, lanes=[0])
+    clear_counters(0)
+    clear_counters(1, numbers=(0, 5))
     run.guard_gap(0, 40)
 
     # DISABLE KEEPING ALIGN_MASK
-    run.wait_gap(1, 20)
-    run.write(filter_addr(0, 0, FILTER_CTRL), disabled.ctrl_word())
-    run.read(filter_addr(0, 0, FILTER_CTRL), disabled.ctrl_word())
+    run.wait_gap(1, 20, lanes=[0])
+    for lane in (0, 1):
+        run.write(filter_addr(lane, 0, FILTER_CTRL), disabled.ctrl_word())
+        run.read(filter_addr(lane, 0, FILTER_CTRL), disabled.ctrl_word())
     run.guard_gap(1, 300)
 
-    run.wait_gap(2, 40)
+    run.wait_gap(2, 40, lanes=[0])
     run.read(filter_addr(0, 0, HITS), first_body)
     run.read(filter_addr(0, 5, HITS), first_bodies)
     run.read(lane_addr(0, WORD_COUNT), first_bodies)
+    compare_lanes()
     run.guard_gap(2, 300)
 
     # RX RESET WITH CORE_CLK STOPPED
     run.act("wait_cycle 0 %d" % stop_cycle)
     run.act("core_clk 0")
     run.act("wait_cycle 0 %d" % reset_cycle)
-    run.act("pulse_rx_rst 0 20.0")
+    pulse_rx_resets()
     run.act("wait_cycle 0 %d" % restart_cycle)
     run.act("core_clk 1")
 
     # COUNTS
-    run.wait_gap(3, 60)
+    run.wait_gap(3, 60, lanes=[0])
     run.act("wait_ns 300")
     run.read(filter_addr(0, 0, HITS), first_body)
     run.read(filter_addr(0, 2, HITS), 0)
@@ -2635,14 +2665,16 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     if relock_hits:
         run.act("rdiff %04x %04x 0" % (lane_addr(0, WORD_COUNT), filter_addr(0, 5, HITS)))
     run.read(lane_addr(0, LANE_STATUS), 0x4, 0x7)
+    compare_lanes()
 
     # FLUSH WITH CORE_CLK STOPPED
-    run.write(lane_addr(0, WORD_COUNT), 0)
-    run.write(filter_addr(0, 5, HITS), 0)
+    for lane in (0, 1):
+        run.write(lane_addr(lane, WORD_COUNT), 0)
+        run.write(filter_addr(lane, 5, HITS), 0)
     run.act("core_clk 0")
     run.guard_gap(3, drain_gap)
-    run.wait_gap(4, 20)
-    run.act("pulse_rx_rst 0 20.0")
+    run.wait_gap(4, 20, lanes=[0])
+    pulse_rx_resets()
     run.act("wait_ns 50")
     run.act("core_clk 1")
     run.act("guard_cycle 0 %d" % (gap_cycle(run.results[0][0], 4) + flush_gap))
@@ -2658,7 +2690,14 @@ def run_filter_disable(name="filter_disable", relock_hits=False):
     run.read(filter_addr(0, 2, HITS), 0)
     run.read(lane_addr(0, DROP_COUNT), 1)
     run.read(lane_addr(0, LANE_STATUS), 0x4, 0x7)
+    compare_lanes()
     return run
+
+
+def finish_twin(run):
+    """Lane 1 replays lane 0's stream."""
+    finish(run, lanes=[0])
+    run.results[1] = run.results[0]
 
 
 def run_filter_relock_stopped():

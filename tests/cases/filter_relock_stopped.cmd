@@ -3,7 +3,7 @@ test filter_relock_stopped
 limit_us 20
 min_checks 10
 lane 0 1551.6862 850.4 300.0 1
-lane 1 1551.0966 536.6 0.0 0
+lane 1 1551.6862 850.4 300.0 4988
 lane 2 1552.0120 1310.8 0.0 0
 lane 3 1551.2828 447.8 0.0 0
 lane 4 1551.8258 791.8 0.0 0
@@ -12,6 +12,7 @@ lane 6 1551.5621 644.6 0.0 0
 lane 7 1551.9499 1510.9 0.0 0
 stim filter_relock_stopped.stim.hex
 words 0 4059 2996 300 123.0000 640 0
+words 1 4059 2996 300 123.0000 640 0
 reset_all
 w 4000 00000007
 w 4040 00000003
@@ -19,26 +20,50 @@ w 4084 0000434b
 w 408c 0000ffff
 w 4080 00000003
 w 40e0 0000001f
+w 4400 00000007
+w 4440 00000003
+w 4484 0000434b
+w 448c 0000ffff
+w 4480 00000003
+w 44e0 0000001f
+w 4494 00000000
 go
 wait_cycle 0 976
 w 4010 00000000
 w 4054 00000000
 w 4094 00000000
 w 40f4 00000000
+w 4410 00000000
+w 4454 00000000
+w 44f4 00000000
 guard_cycle 0 1120
+guard_cycle 1 1120
 wait_cycle 0 1845
 w 4040 00000002
 r 4040 00000002 ffffffff
+w 4440 00000002
+r 4440 00000002 ffffffff
 guard_cycle 0 2249
+guard_cycle 1 2249
 wait_cycle 0 3005
 r 4054 000001b0 ffffffff
 r 40f4 00000360 ffffffff
 r 4010 00000360 ffffffff
+rdiff 4010 4410 0
+rdiff 400c 440c 0
+rdiff 4054 4454 0
+rdiff 4094 4494 0
+rdiff 40f4 44f4 0
 guard_cycle 0 3389
+guard_cycle 1 3389
 wait_cycle 0 3595
 core_clk 0
 wait_cycle 0 3635
-pulse_rx_rst 0 20.0
+rx_rst 0 0
+rx_rst 1 0
+wait_ns 20.0
+rx_rst 0 1
+rx_rst 1 1
 wait_cycle 0 5404
 core_clk 1
 wait_cycle 0 5903
@@ -49,17 +74,30 @@ r 400c 00000001 ffffffff
 rrange 4010 1327 1375
 rdiff 4010 40f4 0
 r 4004 00000004 00000007
+rdiff 4010 4410 0
+rdiff 400c 440c 0
+rdiff 4054 4454 0
+rdiff 4094 4494 0
+rdiff 40f4 44f4 0
 w 4010 00000000
 w 40f4 00000000
+w 4410 00000000
+w 44f4 00000000
 core_clk 0
 guard_cycle 0 6767
+guard_cycle 1 6767
 wait_cycle 0 6828
-pulse_rx_rst 0 20.0
+rx_rst 0 0
+rx_rst 1 0
+wait_ns 20.0
+rx_rst 0 1
+rx_rst 1 1
 wait_ns 50
 core_clk 1
 guard_cycle 0 7208
 wait_ns 300
 guard_cycle 0 7332
+guard_cycle 1 7332
 wait_streams
 wait_ns 300
 r 4010 000000c0 ffffffff
@@ -68,4 +106,9 @@ r 4054 000001b0 ffffffff
 r 4094 00000000 ffffffff
 r 400c 00000001 ffffffff
 r 4004 00000004 00000007
+rdiff 4010 4410 0
+rdiff 400c 440c 0
+rdiff 4054 4454 0
+rdiff 4094 4494 0
+rdiff 40f4 44f4 0
 end
