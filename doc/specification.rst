@@ -352,6 +352,8 @@ core_clk tree
 
 The top's core_clk tree is a designed trunk from the port at the north edge centre to nine taps of equal latency, one above each lane's clock pin and one at the west end. Each lane's core_clk pin hangs on its tap, and the top registers in the same column hang on a copy of the top root gate at that tap. Top and lane registers therefore see the same trunk, and the skew across the hierarchy is set by the two leaf trees rather than by distance.
 
+The top's own loads at a tap (its column gate, other gates and the buffer of its ungated registers) hang behind one tap buffer, so that every trunk node drives the same load, two lane pins and two tap buffers, and the eight lane pins arrive together. The west tap's buffer hangs on the westmost node. Branches that arrive early are brought up to the latest mid-range of latency by pads, small buffers in front of their gate, buffer or lane pin. The pads run ungated in idle, so they are the smallest buffer that still gives the step of one pad, and a late lane pin raises every other branch and the insertion delay with it.
+
 - Insertion delay must be at most 600 ps at any core_clk register. We plan the trunk (port, scan mux, trunk buffers to the tap) at up to 250 ps and each leaf tree (root gate and the tree below it) at up to 200 ps, so 450 ps. The remaining 150 ps covers the corners and any lengthening of the lane taps.
 - Skew must be at most 80 ps within a lane and 100 ps across the hierarchy. We plan each leaf tree with a spread of at most 50 ps, the nine taps within 15 ps of each other, and the mean leaf latency of a lane and of a top column within 15 ps of each other (the boundary skew at FF). The worst pair across the hierarchy is then 15 + 15 + 50 = 80 ps, and a pair within a lane is at most 50 ps.
 - The latency of a flip-flop is the arrival of the clock's rising edge at its clock pin, counted from the clock port's edge at one corner, on extracted wires, and taken midway between its early and its late arrival. Skew is the spread of latency over a group of flip-flops (a lane, or the whole hierarchy), and insertion delay is the largest latency. The 5% derates widen early and late arrival equally, so the midway figure is the arrival without them. We use it because the derates are margins that the timer adds to every path check, while the neighbours match the tree's own latency, and one figure serves both skew and insertion. Clock gates, SRAM clock pins and the scan lockup latches are not counted. A lockup latch launches and captures no functional data and is clocked on the falling edge, and its shift paths are checked by the timer. The flow's clock check and the flat timing check use this definition.
@@ -592,7 +594,7 @@ Idle is all lanes in electrical idle (``rx_valid`` low, data static, rx_clk runn
 In idle the following stay clocked:
 
 - in each lane, the rx_clk tree up to the rx root gate and the intake registers, and the core_clk branch up to the lane root gate
-- at the top, the core_clk trunk to the nine closed column gates and the ungated branch (timestamp, enable and wake-up logic, handshakes, ``arm_in`` register)
+- at the top, the core_clk trunk and its balance pads to the nine closed column gates and the ungated branch (timestamp, enable and wake-up logic, handshakes, ``arm_in`` register)
 - the trace_clk read side, whose output registers load only through their own enable gate, and the APB slave on pclk
 
 Configuration registers draw no clock power behind their write-enable gates. The figure is measured by the project's script from two bench workloads on the final netlist with parasitics.
