@@ -273,3 +273,20 @@ it was not run.
 Own checks (``own-checks-12``): 23 of 24 pass; ``flat-timing`` fails on
 the setup path above. Insertion, skew and both idle ratios meet their
 targets again.
+
+Not checked, or weak
+--------------------
+
+- ``filter_rx_reset_core_stopped`` runs only in ``make bench`` (24 s),
+  outside the twelve sign-off runs. Its new streams start 8 to 20 ns
+  after the release, not from 1 ns, the restart within 30 ns of the
+  release is not run, and all eight lanes share each stop.
+- The lane's mutants stay at 25 of 30 (``signoff/pending``). The lane 0
+  to lane 1 comparison catches survivor 16 only where one lane has it.
+- ``make handoff`` stops at EARLY ARCS FAULT on every lane view
+  (``cfg_rdata`` late figures 0.51 to 1.44 ps from the view's), so this
+  layout has no hand-off views and no view comparison.
+- The flat setup miss on the configuration bus to lane 7 is not mended.
+- The top's first release run (``top-release-11-signoff``) ran beside
+  the lane's, which emptied the lane's folder, so its ``levels`` and
+  ``record`` items read no lane run.
