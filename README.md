@@ -8,11 +8,11 @@ The picture shows the final top of Release 1.2's fourth layout (`top-release-11`
 
 ## Targets and results
 
-The table holds Release 1.2's fourth layout, which is not signed off, with every miss marked MISS. Its figures come from the `make -j4 finish-top views-lane` of commit 8c15bc0 from an empty build folder (`runs/release_1_2_pass4.rst`): the sign-off runs `lane-release-11-signoff` and `top-release-11-signoff` under the release bars with extracted parasitics, and the own checks of `own-checks-12` on the command's netlists and parasitics. "Flat" figures come from `make flat-timing`, which times both levels' netlists together. Release 1.1 (`runs/release_1_1.rst`) is the last layout signed off on both levels. The SRAMs have typical-only models, so every figure that rests on them (IR drop, power, paths into or out of an SRAM) is an estimate.
+The table holds Release 1.2's fourth layout, which is not signed off, with every miss marked MISS. Its figures come from the `make -j4 finish-top views-lane` of commit 8c15bc0 from an empty build folder (`runs/release_1_2_pass4.rst`): the sign-off runs `lane-release-11-signoff` and `top-release-11-signoff-2` under the release bars with extracted parasitics, and the own checks of `own-checks-12` on the command's netlists and parasitics. "Flat" figures come from `make flat-timing`, which times both levels' netlists together. Release 1.1 (`runs/release_1_1.rst`) is the last layout signed off on both levels. The SRAMs have typical-only models, so every figure that rests on them (IR drop, power, paths into or out of an SRAM) is an estimate.
 
 | target | limit | lane | top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | MISS: FAIL (28 checks pass; mutants, 25 of 30 caught against 26) | MISS: FAIL (28 checks pass; levels, the lane's verdict, and record, see Status) | `lane-release-11-signoff`, `top-release-11-signoff` |
+| sign-off verdict | SIGNOFF PASS | MISS: FAIL (28 checks pass; mutants, 25 of 30 caught against 26) | MISS: FAIL (29 checks pass; levels, the lane's verdict) | `lane-release-11-signoff`, `top-release-11-signoff-2` |
 | lane throughput (`bench_lane_words_per_cycle`) | at least 1.0 | 1.0000 | | bench run `workload` |
 | trace throughput (`bench_trace_records_per_cycle`) | at least 1.0 | | 1.0000 | bench run `workload` |
 | setup at SS, func | 0 | +18.2 ps | +14.4 ps | sign-off |
@@ -24,7 +24,7 @@ The table holds Release 1.2's fourth layout, which is not signed off, with every
 | hold buffers, share of standard-cell area | under 8% | 4.09% | 2.62% | `check-hold-lane`, `check-hold-top` |
 | idle over full-load standard-cell power, TT | at most 0.15 | 0.1413 | 0.0834 | `idle-power` |
 | SLVT share of cells | at most 25% | 0.65% | 1.72% | `check-vt-lane`, `check-vt-top` |
-| static IR drop, VDD and VSS | 3% in all: lane 0.5%, top 2.5% | 0.339% (worst rail) | 2.13% (worst rail) | sign-off |
+| static IR drop, VDD and VSS | 3% in all: lane 0.5%, top 2.5% | 0.339% (worst rail) | 2.14% (worst rail) | sign-off |
 | DRC, LVS | no class beyond a stock block's | clean | clean | sign-off |
 | power at the workload | | 7.25 mW | 144.1 mW | sign-off |
 | cells | lane 24,000, top 32,000 planned | 21,479 synthesized, 23,779 placed | 31,740 synthesized, 33,405 placed | sign-off |
@@ -37,7 +37,7 @@ Release 1.1 (commit cc7946b, RTL before the mends) is signed off on both levels:
 
 Release 1.2 is not signed off. Its fourth layout (`runs/release_1_2_pass4.rst`) keeps each filter's settings over a PHY reset (its `FILTER_CTRL` handshake now takes `core_rst_n` alone), hangs the top's own clock loads behind a tap buffer at each trunk tap so that the lane pins arrive together, and makes the balance pads small buffers. It was built with `make -j4 finish-top views-lane` of commit 8c15bc0 from an empty build folder (runs `lane-release-11`, `top-release-11`), then `--record` runs and one release run per level. The earlier layouts are in `runs/release_1_2.rst` and `runs/release_1_2_pass3.rst`.
 - `lta_lane`: SIGNOFF FAIL (`lane-release-11-signoff`, 28 checks passed). Only `mutants` fails: 25 of 30 drawn mutants are caught, one fewer than the bar. The new synchronizer of `core_rst_n` on rx_clk brought a drawn mutant (its first stage without reset) that only releases the filters' copy reset one rx_clk cycle earlier, and survivor 16 (the read side's status stuck at 1 in `core_buffer_rst_n`) delivers one word written before an rx_rst_n pulse at a core_clk restart, inside the word range that the lane's open latency allows. `filter_disable` now compares lane 0 with an identically driven lane 1, which catches that fault in one lane, but the command mutates every lane instance. `signoff/pending` lists the five survivors, so the function checks that CI runs end OPEN on this item, and under the release bars it fails. Both die goals are met, and `signoff/pending` no longer lists them. Setup +18.2 ps at SS, hold +12.2 ps (func) and +9.1 ps (shift) at FF, IR drop 0.339%, 7.25 mW, 23,779 cells.
-- `lta_top`: SIGNOFF FAIL (`top-release-11-signoff`, 28 checks passed). It ran beside the lane's last release run, which had emptied its folder when the top's run began, so `levels` found no lane run of this GDS and `record` counted the lanes' power as 0 (86.0 mW against the recorded 144.07). With the lane's run done, `levels` fails on the lane's FAIL. Both die goals are met. Setup +14.4 ps at SS, hold +5.6 ps (func) and +3.0 ps (shift) at FF, IR drop 2.13% against 2.5% on the 405 feed points, DRC and LVS clean, 33,405 cells, mutants pass.
+- `lta_top`: SIGNOFF FAIL (`top-release-11-signoff-2`, 29 checks passed). Only `levels` fails, on the lane's FAIL. Both die goals are met. Setup +14.4 ps at SS, hold +5.6 ps (func) and +3.0 ps (shift) at FF, IR drop 2.14% against 2.5% on the 405 feed points, DRC and LVS clean, 144.1 mW, 33,405 cells, mutants pass. An earlier run beside the lane's (`top-release-11-signoff`) also failed `record`, since the lane's folder was empty when it began.
 - Own checks (`own-checks-12`): 23 of 24 pass. Flat core_clk insertion is 533.9 ps at SS (616.5 ps in the third layout) and the top's idle over full-load power 0.0834 (0.1509), both met again, with skew across the hierarchy at 41.9 ps. Still missed: flat setup at SS, -15.6 ps on the configuration bus path from the top's `lane_cfg_wdata[2]` at the west end to lane 7, whose lane pin the top drives at 160 ps of slew (the views' input arcs do not follow it). `make handoff` fails on this layout (`handoff-5`): every lane view session stops at EARLY ARCS FAULT, where the early-arc step's own late figures at some `cfg_rdata` outputs differ from the view's by 0.51 to 1.44 ps (the small-load delay difference that the third layout's run record names), so no view of either level was written and `handoff-compare` did not run on views of this layout.
 
 Open, with figures in `signoff/pending` and the integration notes:
